@@ -1,0 +1,187 @@
+Design review
+=============
+
+The plan was reviewed before design work began, by readers who had only the
+requirements and the plan. Each finding below was worked through as a concrete
+case and then fixed in the plan, except DR-8. A second reading later found
+R2-1 to R2-5. All five held for the plan as written, and each is fixed by a
+rule that now stands in the specification (``interface.rst`` and
+``plan.rst``).
+
+Tests are named as bench runs (``+test=NAME``). The ordering rules are also
+model-checked with Murphi by ``make model``, in a message model and a
+cycle-level model of the micro-TLB and second-level pipelines.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - DR-1
+     - critical
+     - With ``xlt0_ready`` registered at the pin, a fall of ready is seen one
+       cycle late. One translation is popped but not taken (lost) and a later
+       one is sent twice. The same holds for ``mem_req_ready``,
+       ``axi_bready`` and ``axi_rready``.
+     - Ready inputs of output channels drive the advance of a two-entry
+       output buffer beside the pins directly. Only data and valid inputs are
+       registered first.
+     - ``backpressure``: random ready on every output channel, each tag
+       delivered exactly once
+   * - DR-2
+     - critical
+     - After a core reset the ports reopen while the second-level TLB and
+       page-walk cache still hold valid bits in SRAM. A request in the first
+       cycle hits a stale entry and leaves with an old PA.
+     - Leaving core reset starts an invalidate-all sweep. Lookups and walks
+       wait in the miss queue until it ends.
+     - ``reset_core`` with a preloaded entry and an access in the first cycle
+       after release. Gate-level runs from random SRAM contents.
+   * - DR-3
+     - critical
+     - A core reset with walks outstanding leaves the L2 running. After
+       release walker 0 reissues ID 0 and takes the old response as its new
+       context entry.
+     - Eight per-ID outstanding flags survive a core reset alone. Late
+       responses are taken and dropped, and a walker waits while its ID is
+       flagged.
+     - ``reset_core`` with every walker outstanding and responses returned
+       after release
+   * - DR-4
+     - serious
+     - A reset pin falls shortly before an edge while a handshake is offered.
+       The transfer completes into logic that is already in reset, and an AXI
+       ready flop on ``axi_clk`` sees the core reset up to one ``axi_clk``
+       period late.
+     - Each boundary ready and valid output is gated by the reset of the
+       logic behind it (register-port readies by both resets, its response
+       valids by its own). See R2-2 for the timing of that gate.
+     - ``reset_core`` and ``reset_axi``, asserting each reset at several
+       phases of an active handshake
+   * - DR-5
+     - serious
+     - ``clk_axi_en`` registered at its pin moves ``axi_clk`` one core cycle
+       after the master's clock, leaving 116 ps for outputs where the timing
+       constraints assume 1,292 ps. A reset enable flop would also stop
+       ``axi_clk`` in a core reset.
+     - The enable goes straight to the clock gate, is neither registered nor
+       reset, and sits north beside the register port. The specification
+       states the core edge on which ``axi_clk`` rises.
+     - ``registers``: the bench models the clock controller and the master's
+       425 MHz clock and checks each handshake against the master's edges.
+       ``reset_core`` with register traffic.
+   * - DR-6
+     - critical
+     - With utilization counted over standard cells only, the outline is
+       133 x 173 um. The north half of 86 um cannot hold 84 um macros with
+       halos, taps and the miss-queue register files.
+     - Utilization counts cells and macros over the core, and the core is
+       sized from the expected placed area. This gives about 155 x 202 um,
+       a macro region of about 100 um and port bands of about 25 um.
+     - First floorplan and placement run. CI floorplan check.
+   * - DR-7
+     - high
+     - 61 mW over the small core is 2.7 W/mm\ :sup:`2` with each rail's bumps
+       71 um apart. Scaled from a known grid, the drop is 2.2 to 4.3%
+       before the sparse straps of the port bands are counted.
+     - Larger outline (about 2 W/mm\ :sup:`2`, 20 bump sites), vertical M5
+       and M7 straps at full pitch over the port bands, M8 and M9 sized from
+       an IR run, and a drop budget split between mesh and lower layers.
+     - IR run on the first placed grid. Sign-off IR check with the bump strap
+       points as sources.
+   * - DR-8
+     - medium-high
+     - A cell limit of 100,000 would let synthesis deliver 150,000 cells
+       against an estimate of about 50,000 placed.
+     - Not adopted. Synthesis settings alone move the count by half, so the
+       limit is set at twice the estimate as a ceiling. The placed count
+       against 50,000 is reported as the project's own figure.
+     - Cell count in every synthesis run record and the README's size row
+   * - DR-9
+     - medium
+     - The goal of 3.4 translations per ns is only 0.04% below 4 / 1.176 ns.
+       Pipeline fill or one cold miss in the window fails it.
+     - The figure is taken in a warmed all-hit phase with every ready high,
+       after a stated warm-up and over a stated window.
+     - ``workload`` printing ``translations_per_ns``
+   * - DR-10
+     - high
+     - A fill at edge 1 picks entry 9 as victim while request A's registered
+       hit vector selects entry 9. A leaves with another page's PA.
+     - A fill never overwrites an entry selected by a request in flight. The
+       victim choice leaves out every registered hit vector.
+     - Cycle model. ``random`` with a working set larger than the micro-TLB
+       and cyclic access.
+   * - DR-11
+     - high
+     - A read and a write to a clean page merge on one walk that sets only A.
+       The write leaves with the page still clean, or never leaves and holds
+       back its port's faults. A walk allocated in the same cycle escapes the
+       merge, and the page lands in two ways of one set.
+     - One compare-and-swap sets all that the waiting requests need, each
+       waiter is checked with its own access type, the merge sees walks
+       allocated in the same cycle, and a second-level fill replaces a way
+       that holds the same page.
+     - Message model with a read and a write on one page. ``merge``: merged
+       read and write, first touch read then write, a write to a read-only
+       page merged with a read.
+   * - DR-12
+     - medium
+     - The power virus cannot read the second-level TLB every cycle from four
+       ports that hit every cycle, since a hit never reads it.
+     - One request a cycle, rotating over the ports, is a user access to a
+       supervisor page held in both TLBs, which reads the second-level TLB and
+       walks. Retry is decided only after the second-level lookup.
+     - ``virus``, printing the counter shares. Sign-off power and IR checks.
+   * - R2-1
+     - critical
+     - A walk older than an invalidation reads a freed level 1 table after
+       software reuses its page, takes a data word for a leaf, sets its bit 5
+       by compare-and-swap and returns a translation from it.
+     - The write response of ``INV_COMMAND`` is given only after the sweeps
+       and every walk and lookup from before the command have ended and their
+       results have left the slice. Old walks issue no request after the
+       command takes effect and answer with retry.
+     - ``invalidate``: a freed table reused after the response, with delayed
+       memory responses. Message model.
+   * - R2-2
+     - critical
+     - The reset gate on ``mem_req_valid`` falls inside the L2's setup window
+       when ``rst_n`` falls just before an edge. The L2 may take a request
+       whose outstanding flag stays clear, or the flag is set for a request
+       never taken. ``axi_awready`` has the same race.
+     - Reset assertion is synchronized as well as release, so the gate
+       changes only at a clock edge of its domain and the flags see every
+       completed handshake.
+     - ``reset_core`` and ``reset_axi`` at every phase of a handshake.
+       Four-state simulation after reset.
+   * - R2-3
+     - serious
+     - A page-walk cache entry keeps W = 0 after software sets W, which needs
+       no invalidation. Each replay of the write starts from the cached entry
+       and faults again.
+     - A walk from cached entries that would fault is repeated from the
+       context entry, replacing the cached entries. A fault is recorded only
+       if that walk fails too.
+     - ``faults``: W raised in an upper level after a fault, replay
+       translated at once
+   * - R2-4
+     - critical
+     - A 2 MB fill matches two 4 KB entries of a micro-TLB and replaces only
+       one. The next request hits twice and the one-hot mux ORs two PPNs.
+     - A fill clears all overlapping entries of its ASID, of any size, and
+       writes the new entry into a victim outside the registered hit vectors.
+     - Cycle model with mixed page sizes. ``random`` with tables rewritten
+       between 4 KB and 2 MB pages.
+   * - R2-5
+     - serious
+     - A merged request fails its own check and re-enters as a new miss. It
+       is then younger than a later fault of its port, whose record goes
+       first.
+     - The request keeps its miss-queue entry and age, and only a new walk is
+       started for it. Younger faults of the port keep waiting.
+     - ``faults`` with the case as given. Message model.

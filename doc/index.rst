@@ -1,0 +1,11 @@
+Spindletree-MMU
+===============
+
+The specification of the translation slice is kept in four documents:
+
+* `Plan <plan.rst>`_: the design, with its floorplan, clocking and budgets
+* `Interface <interface.rst>`_: what is seen at the ports and registers
+* `Integration notes <integration.rst>`_: what the cluster provides around
+  the block
+* `Design review <design_review.rst>`_: the review findings, their fixes and
+  the tests that cover them

@@ -1,0 +1,140 @@
+Integration notes
+=================
+
+Spindletree-MMU is a flat hard block, placed once in each of the eight
+graphics processing clusters. Its clients sit on the SM crossbar to the west,
+the L2 crossbar to the east, and the register port and fault interrupt reach
+the cluster's control fabric on the north edge. These notes give what the
+cluster must provide around it. The protocols themselves are specified in
+``interface.rst`` and the block's budgets in ``plan.rst``.
+
+Clocks
+------
+
+The block has one clock pin, ``clk``, at the centre of the south edge, driven
+at 850 MHz in function mode and 100 MHz in scan shift.
+
+The register port runs on ``axi_clk``, which the block makes from ``clk`` by
+a clock gate. The cluster provides the gate's enable on ``clk_axi_en``:
+
+* It must be high in the core cycle before each rising edge of the 425 MHz
+  clock of the AXI4-Lite master, and low in the other cycles. ``axi_clk``
+  then rises on the same core edge as the master's clock.
+* It must alternate, high in one core cycle and low in the next, including
+  while either reset is asserted. The block's constraints take ``axi_clk`` as
+  exactly half the core clock.
+* It should come from a flop on ``clk`` in the clock controller that also
+  makes the master's clock, so that it meets the 560 ps input budget.
+* The master's 425 MHz clock must be derived from the same source as ``clk``,
+  with its rising edges on rising edges of ``clk``.
+
+In shift mode ``scan_en`` opens the gate and ``clk_axi_en`` has no effect.
+
+Resets
+------
+
+``rst_n`` resets the core and ``rst_axi_n`` the register port. Both are active
+low and may be driven asynchronously, since the block synchronizes both edges
+of each. The cluster must keep to the following:
+
+* The clients of the four request ports are reset together with the core,
+  because a core reset drops the requests in flight without an answer.
+* The L2 is not reset with one slice. The block protects its memory IDs
+  across a core reset alone, so the L2 simply answers what it has taken,
+  whenever it can.
+* Both resets together, which clear those protections, are applied only at
+  power-on or while the L2 holds no request of this slice.
+* The AXI4-Lite master shares ``rst_axi_n``, as AXI requires. A register-port
+  reset drops the transfers in progress without a response.
+* Each reset is held for at least 3 cycles of its own clock with the clock
+  running (6 core cycles for ``rst_axi_n``, with ``clk_axi_en`` alternating).
+* At power-on both resets are asserted together for that time.
+
+After a core reset all registers are 0. Software writes ``CONTEXT_BASE_*`` and
+``CONTROL`` again before it expects translations or interrupts. Requests may
+be offered at once. They are taken once the block has started its
+invalidate-all sweep and translated once the sweep has ended.
+
+Handshakes with the partners
+----------------------------
+
+The partners follow the handshakes of ``interface.rst``. Three points matter
+most at integration:
+
+* ``retP`` has no ready, so the clients must take every return in the cycle
+  it is offered.
+* A valid output can fall without a transfer just after the edge at which
+  the reset behind it takes hold. Partners that are not reset with it (the L2
+  crossbar on ``xltP`` and on the memory port) must allow this and must not
+  treat the transfer as made.
+* An invalidation completes only after the translations made before it have
+  left the block, so its write response also waits on ``xltP_ready``.
+
+Software
+--------
+
+* The write response of ``INV_COMMAND`` is the completion of the
+  invalidation. Software must wait for it before it reuses any memory that
+  held page tables or pages covered by the command. No later indication
+  exists.
+* Clients must resend every request answered with a retry return.
+
+When software must invalidate, and how it reads and replays faults, is given
+in ``interface.rst``.
+
+Physical integration
+--------------------
+
+Pins
+~~~~
+
+======== ======================================================================
+Edge     Pins
+======== ======================================================================
+West     Requests and returns, each port's pins inside its own band, port 0
+         southmost
+East     Translations, each port's pins inside that port's band. The memory port
+         in the north half
+North    Register port, ``irq_fault`` and ``clk_axi_en``
+South    ``clk`` at the centre, both resets, scan and test pins
+======== ======================================================================
+
+Horizontal edges carry pins on M5 and M7, vertical edges on M4 and M6. The
+block routes signals on M1 to M7, and its M8 and M9 carry the power mesh.
+
+Power and bumps
+~~~~~~~~~~~~~~~
+
+The block is fed directly from the package's bumps. VDD and VSS bumps sit on
+the package's 50 um grid at (50 i, 50 j) measured from the die's lower-left
+corner, VDD where i + j is even and VSS where it is odd. At the planned
+outline that gives 20 sites. Each bump lands on the block's M9 straps under
+its 16 um pad. The block must therefore be placed with its lower-left corner on
+a grid point of the package.
+
+IR-drop limits are shared between the levels, since their drops add. The
+block holds its static drop within 3% per rail at 1.25 times power-virus power,
+counted from the M9 strap points under the bumps to the cell pins. The drop in
+the bumps, the package and the board must fit the chip's own limit less that
+3%.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The Makefile builds the views from a checkout of the repository:
+
+============ ==================================================================
+View         Use
+============ ==================================================================
+GDS          Layout for the chip's GDS merge
+LEF          Abstract with pins, obstructions and the power straps
+Liberty      Timing model at the SS, TT and FF corners
+Netlist      Final Verilog netlist
+SPEF         Parasitics of the final layout
+SDC          Constraints of both modes, with every timing exception and its
+             reason
+============ ==================================================================
+
+Also handed over are the routed database and the IR-drop map of the virus run.
+The SRAM Liberty is typical only, so the block's timing through the macros
+rests on typical SRAM figures and is an estimate at the SS and FF corners.

@@ -1,0 +1,663 @@
+Interface of the translation slice
+==================================
+
+Spindletree-MMU translates the virtual addresses of four client ports into
+physical addresses. Each port has its own micro-TLB. Misses go to a shared
+second-level TLB and, when that misses too, to eight hardware walkers that read
+the page tables through one memory port to the L2. Faults are kept in a fault
+buffer that software reads over an AXI4-Lite register port.
+
+This document gives what is seen at the pins of ``spindletree_mmu``.
+The testbench and the reference model are written from it. Internal structure,
+floorplan and budgets are in the plan (``plan.rst``).
+
+Conventions
+-----------
+
+* Signals are sampled and driven on the rising edge of ``clk`` (the core
+  clock, 1.176 ns), except the register port and ``irq_fault``, which belong to
+  ``axi_clk``.
+* A transfer on a valid/ready channel takes place at an edge at which valid and
+  ready are both high. A cycle is the time between two core edges.
+* Port ``p`` runs from 0 to 3. ``reqP_valid`` below stands for ``req0_valid``
+  to ``req3_valid``, and so on.
+* Widths: virtual address 48 bits, physical address 44 bits (PPN 32 bits),
+  ASID 16 bits, client tag 12 bits.
+
+Ports
+-----
+
+Clock, resets and test (south edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ===== ===== ================================================
+Signal          Dir   Width Description
+=============== ===== ===== ================================================
+``clk``         in    1     Core clock, 850 MHz in function, 100 MHz in shift
+``rst_n``       in    1     Core reset, active low, asynchronous at the pin
+``rst_axi_n``   in    1     Register-port reset, active low, asynchronous at
+                            the pin
+``scan_en``     in    1     Scan shift enable, also opens the clock gates
+``test_mode``   in    1     Bypasses both reset synchronizers
+``scan_in``     in    16    Scan chain inputs
+``scan_out``    out   16    Scan chain outputs (low in the RTL, since the
+                            chains are stitched after placement)
+=============== ===== ===== ================================================
+
+In function mode ``scan_en`` and ``test_mode`` are held low. In shift mode
+both are high and ``clk`` runs at 100 MHz. No other mode is supported.
+
+Requests (west edge)
+~~~~~~~~~~~~~~~~~~~~
+
+=============== ===== ===== ================================================
+Signal          Dir   Width Description
+=============== ===== ===== ================================================
+``reqP_valid``  in    1     Request present
+``reqP_ready``  out   1     Slice takes the request at this edge
+``reqP_va``     in    48    Virtual address
+``reqP_asid``   in    16    Address-space ID
+``reqP_tag``    in    12    Client tag, returned with the result
+``reqP_write``  in    1     Write access (otherwise a read)
+``reqP_user``   in    1     User access (otherwise a supervisor access)
+=============== ===== ===== ================================================
+
+Fault and retry returns (west edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ===== ===== ================================================
+Signal          Dir   Width Description
+=============== ===== ===== ================================================
+``retP_valid``  out   1     Return present for one cycle (no ready)
+``retP_tag``    out   12    Tag of the request
+``retP_retry``  out   1     1: send the request again later. 0: a fault was
+                            recorded
+``retP_cause``  out   2     Fault cause when ``retP_retry`` is 0, else 0
+=============== ===== ===== ================================================
+
+Translations (east edge)
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+=============== ===== ===== ================================================
+Signal          Dir   Width Description
+=============== ===== ===== ================================================
+``xltP_valid``  out   1     Translation present
+``xltP_ready``  in    1     Receiver takes it at this edge
+``xltP_pa``     out   44    Physical address
+``xltP_tag``    out   12    Tag of the request
+``xltP_write``  out   1     Access type of the request
+=============== ===== ===== ================================================
+
+Memory port to the L2 (east edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================== ===== ===== ===========================================
+Signal               Dir   Width Description
+==================== ===== ===== ===========================================
+``mem_req_valid``    out   1     Request present
+``mem_req_ready``    in    1     L2 takes the request at this edge
+``mem_req_addr``     out   44    Byte address of an 8-byte entry
+                                 (bits 2:0 are 0)
+``mem_req_cas``      out   1     1: compare-and-swap. 0: read
+``mem_req_id``       out   3     Walker number
+``mem_req_compare``  out   64    Expected entry value (compare-and-swap only)
+``mem_req_swap``     out   64    New entry value (compare-and-swap only)
+``mem_rsp_valid``    in    1     Response present
+``mem_rsp_ready``    out   1     Slice takes the response at this edge
+``mem_rsp_id``       in    3     ID of the request answered
+``mem_rsp_data``     in    256   Aligned 32-byte block holding the entry
+==================== ===== ===== ===========================================
+
+Register port and interrupt (north edge)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================== ===== ===== ===========================================
+Signal               Dir   Width Description
+==================== ===== ===== ===========================================
+``clk_axi_en``       in    1     Register-port clock enable, a core-clock
+                                 input placed beside the register port
+``axi_awvalid``      in    1     Write address channel
+``axi_awready``      out   1
+``axi_awaddr``       in    12    Byte address
+``axi_wvalid``       in    1     Write data channel
+``axi_wready``       out   1
+``axi_wdata``        in    32
+``axi_wstrb``        in    4     Byte strobes
+``axi_bvalid``       out   1     Write response channel
+``axi_bready``       in    1
+``axi_bresp``        out   2     OKAY (0) or SLVERR (2)
+``axi_arvalid``      in    1     Read address channel
+``axi_arready``      out   1
+``axi_araddr``       in    12    Byte address
+``axi_rvalid``       out   1     Read data channel
+``axi_rready``       in    1
+``axi_rdata``        out   32
+``axi_rresp``        out   2     OKAY (0) or SLVERR (2)
+``irq_fault``        out   1     Fault interrupt, level, on ``axi_clk``
+==================== ===== ===== ===========================================
+
+Each functional output is driven from a flop, gated by the reset of the logic
+behind it as described under `Resets`_. The slice's ready outputs never depend
+on the partner's valid in the same cycle.
+
+Translation
+-----------
+
+Requests
+~~~~~~~~
+
+A request is taken at an edge with ``reqP_valid`` and ``reqP_ready`` high. The
+client may change or drop a request that has not been taken. ``reqP_ready`` can
+fall at any time, for example when the port's output queue fills behind a low
+``xltP_ready``, and is low during a core reset and for a short time after it.
+
+A request that is taken is answered exactly once, on the same port, by one
+of:
+
+* A translation on ``xltP``, with the tag and access type of the request and
+  ``pa`` = {PPN, VA[11:0]} for a 4 KB page or {PPN[31:9], VA[20:0]} for a
+  2 MB page.
+* A fault return on ``retP`` with ``retry`` = 0 and the cause, after the fault
+  has been recorded in the fault buffer.
+* A retry return on ``retP`` with ``retry`` = 1 and ``cause`` = 0, when a
+  resource was full. The slice keeps nothing of the request, and the client is
+  expected to send it again later.
+
+The one exception is a core reset, which drops the requests in flight without
+an answer. The clients are reset with the core.
+
+Tags are not checked for uniqueness. A client that wants to match results to
+requests keeps its tags unique among its requests in flight.
+
+Fault causes
+~~~~~~~~~~~~
+
+The classes follow the hardware-walk scheme of the thesis "Memory Management
+Unit Design Supporting the Linux Operating System" (section 2.5.1).
+
+===== ===================== ==============================================
+Code  Cause                 Condition
+===== ===================== ==============================================
+0     not present           Context entry invalid, or a table entry with
+                            bit 0 clear, at any level
+1     write to read-only    Write access and effective W = 0
+2     privilege             User access and effective U = 0
+3     (never sent)
+===== ===================== ==============================================
+
+When several apply, the cause is the first in this order: not present,
+privilege, write to read-only. A supervisor access ignores U.
+
+Faults are decided only by walks, from entries read at that walk. A micro-TLB
+or second-level hit that fails the user, write or dirty check is treated as a
+miss and walked.
+
+Order of results
+~~~~~~~~~~~~~~~~
+
+* Translations of one port may leave in any order, and hits may overtake
+  misses.
+* Fault returns of one port leave in the order in which their requests were
+  taken, and their records enter the fault buffer in that order. A fault is
+  recorded only when all older requests of its port has been resolved, that
+  is translated, retried or recorded.
+* Retry returns may leave in any order.
+* Results of different ports are independent.
+
+Capacity
+~~~~~~~~
+
+Each port's micro-TLB holds ``MICRO_TLB_ENTRIES`` translations, a parameter
+that the specification allows from 12 to 18 (16 planned). The bench must not
+depend on the exact value. A working set of at most 12 pages a port always
+fits, and one of more than 18 pages does not.
+
+The second-level TLB holds 1,024 translations in 256 sets of 4 ways, indexed
+by VA[19:12]. A 2 MB page takes one entry for each 4 KB piece that was used.
+A fill takes an invalid way first, so a working set with no more than 4 pieces
+of one VA[19:12] stays resident until an invalidation.
+
+Latency and throughput
+~~~~~~~~~~~~~~~~~~~~~~
+
+Latency is counted in core edges from edge 0, the edge that takes the request.
+A latency of N means that the output register is loaded at edge N, so that
+``xltP_valid`` is high in the cycle after edge N and the translation can be
+taken at edge N + 1.
+
+=========================== ======= ========================
+Case                        Latency Specification's limit
+=========================== ======= ========================
+Micro-TLB hit               4       5
+Second-level hit            7       9
+=========================== ======= ========================
+
+These hold without contention: ``xltP_ready`` high, the port's output queue
+empty and, for a second-level hit, no other port's miss ahead in arbitration
+and no sweep in progress. Walks have no fixed latency, since they wait on the
+memory port.
+
+On hits each port takes and translates one request per cycle while its
+``xltP_ready`` is high, which gives 4 / 1.176 ns = 3.401 translations per ns
+for the slice.
+
+Page tables and walks
+---------------------
+
+Table format
+~~~~~~~~~~~~
+
+A walk starts at the context entry of the request's ASID, at
+``CONTEXT_BASE + ASID * 8``. Bit 0 of the context entry is valid, bits 43:12
+hold the PPN of the level 4 table, and the other bits are ignored.
+
+Levels 4 to 1 follow, indexed by VA[47:39], VA[38:30], VA[29:21] and VA[20:12].
+The entry of a level lies at ``PPN * 4096 + index * 8``, where PPN comes from
+the entry above. Entries are 8 bytes.
+
+===== ============== =====================================================
+Bit   Name           Meaning
+===== ============== =====================================================
+0     present        Entry is in use
+1     writable       Writes allowed (W)
+2     user           User accesses allowed (U)
+5     accessed       Set by the walker before a leaf is used (A)
+6     dirty          Set by the walker before a leaf is used by a write (D)
+7     page size      Level 2 only: the entry is a 2 MB leaf
+43:12 PPN            Next table, or the page frame of a leaf
+===== ============== =====================================================
+
+Other bits are ignored. Bit 7 is ignored at levels 4, 3 and 1. Levels 4 and 3
+never hold leaves and level 1 always does. A 2 MB leaf uses entry bits 43:21 as
+its frame, and bits 20:12 are ignored.
+
+Walk rules
+~~~~~~~~~~
+
+* The walk reads one entry per level and stops at the first entry that is not
+  present (cause not present) or at the leaf.
+* Effective W and U are the AND of bits 1 and 2 over the entries read at the
+  levels walked, leaf included. The context entry has no W or U.
+* A and D are used only at the leaf. The walker never reads or sets them in
+  upper entries.
+* A leaf is used only with A set, and for a write also with D set. When a
+  request passes its permission check and the leaf lacks a bit that it needs,
+  the walker sets the bit by compare-and-swap of the whole entry. Its
+  ``compare`` is the entry as read, and ``swap`` is the same value with bit 5
+  (and bit 6) set. One compare-and-swap sets everything that the requests
+  waiting on that walk need at that time. It sets A when any of them passes
+  its check, and D when a waiting write passes W and U.
+* A compare-and-swap succeeds when the returned lane equals ``compare``. When
+  it does not, the walker reads the entry again with a new read and checks the
+  new value as if it had just been reached. This repeats until the entry is
+  used or faults.
+* A request that fails its check sets nothing, so a fault never sets A or D.
+* A miss to a page that is already being walked in the same epoch (the time
+  between two invalidations, see `Invalidation`_) waits on that walk instead
+  of starting one. The page is the ASID and VA[47:12] of the request.
+* When the walk ends, each waiting request is checked with its access type.
+  The request that started the walk is translated or faults. A request that
+  joined the walk and fails its check (for example a write that joined after
+  the compare-and-swap was issued without D) keeps its place and age in the
+  miss queue, and a new walk is started for it, in which it is the request
+  that started the walk.
+* The fault record names the level at which the walk stopped: 0 for the
+  context entry, 4 to 1 for a table level, and the leaf level for a privilege
+  or read-only fault.
+* Walks may start from upper-level entries held in the page-walk cache, so a
+  walk may read fewer levels than four. A walk that started from cached
+  entries and would fault is repeated from the context entry, reading all
+  levels, and the fault is recorded only if that walk fails as well.
+
+Software must invalidate after it clears a present bit, reduces W or U, moves a
+table or changes ``CONTEXT_BASE``. Until then a request can be translated with
+the old entry or the new one, but never with a mixture of the two. Setting a
+present bit or raising W or U needs no invalidation, because a fault is always
+confirmed by a walk that read each of its levels from memory.
+
+Memory port
+-----------
+
+The memory port carries the walkers' reads and compare-and-swaps to the L2.
+
+* A request is taken at an edge with ``mem_req_valid`` and ``mem_req_ready``
+  high. Once raised, ``mem_req_valid`` and the request stay unchanged until it
+  is taken, except in a core reset.
+* ``mem_req_id`` is the walker number. Each walker has at most one request
+  outstanding, so at most eight are outstanding and no ID is used twice before
+  its response.
+* A read (``cas`` = 0) returns the aligned 32-byte block that holds the entry.
+  The entry is lane ``addr[4:3]``, at bits ``64 * lane + 63`` to
+  ``64 * lane``. ``compare`` and ``swap`` carry no meaning on a read.
+* A compare-and-swap (``cas`` = 1) asks the L2 to compare the 8 bytes at
+  ``addr`` with ``compare`` and, when they are equal, to write ``swap``, as one
+  atomic action. The response carries the block as it was before.
+* The L2 gives exactly one response for each request taken, with the same ID,
+  in any order and with any delay.
+* The L2 holds ``mem_rsp_valid`` and the response until it is taken at an
+  edge with ``mem_rsp_ready`` high. ``mem_rsp_ready`` is high except while the
+  core is in reset and for a few cycles after release.
+
+The walkers share upper-level tables, so several reads of one address may be
+outstanding together. A compare-and-swap loses when the entry has changed
+since the walker read it, for example by software or by a walker of another
+slice.
+
+Register port
+-------------
+
+Clock
+~~~~~
+
+``axi_clk`` is ``clk`` through a clock gate whose enable is ``clk_axi_en``. It
+rises on every core edge that ends a cycle in which ``clk_axi_en`` was high, so
+its rising edges are core edges. The chip's clock controller drives
+``clk_axi_en`` high in the core cycle before each rising edge of the 425 MHz
+clock of the AXI4-Lite master, so that ``axi_clk`` rises with the master's
+clock. ``clk_axi_en`` must alternate, high in one core cycle and low in the
+next, because the timing constraints assume a period of two core cycles.
+The enable is neither registered nor reset, so ``axi_clk`` keeps running
+through a core reset. In shift mode the gate is open and ``axi_clk`` equals
+``clk``.
+
+Transfers
+~~~~~~~~~
+
+The port is an AXI4-Lite slave with a 12-bit byte address and 32-bit data.
+Address bits 1:0 are ignored.
+
+* One write and one read can be in progress at a time. A write is performed
+  when both its address and its data have been taken, in either order, and a
+  new write is taken only after the previous write's response. The same holds
+  for reads.
+* A read and a write in progress together are performed in either order.
+* ``wstrb`` is honoured bytewise on the RW registers. The command registers
+  ``FAULT_POP`` and ``COUNT_CLEAR`` act on any write. ``INV_COMMAND`` acts
+  when ``wstrb[0]`` is set and the command field is not 0.
+* Offsets that the map does not list ignore writes, read as 0 and answer OKAY.
+* Responses are OKAY except as described under `Resets`_.
+* The write response of ``INV_COMMAND`` is given when the invalidation has
+  completed (see `Invalidation`_). Other writes and all reads answer within a
+  few ``axi_clk`` cycles.
+
+Register map
+~~~~~~~~~~~~
+
+All registers reset to 0 with the core reset, except ``VERSION``. Bits that
+the table does not list read as 0.
+
+====== ======================== ====== =========================================
+Offset Name                     Access Fields
+====== ======================== ====== =========================================
+0x000  ``VERSION``              RO     0x00010000
+0x004  ``CONTROL``              RW     [0] IRQ_ENABLE
+0x008  ``CONTEXT_BASE_LO``      RW     [31:12] context table PA[31:12]
+0x00C  ``CONTEXT_BASE_HI``      RW     [11:0] context table PA[43:32]
+0x010  ``INV_ASID``             RW     [15:0] ASID for commands 2 and 3
+0x014  ``INV_VA_LO``            RW     [31:12] VA[31:12] for command 3
+0x018  ``INV_VA_HI``            RW     [15:0] VA[47:32] for command 3
+0x01C  ``INV_COMMAND``          WO     [1:0] 1 all, 2 by ASID, 3 by ASID and
+                                       page, 0 nothing
+0x020  ``STATUS``               RO     [0] invalidation busy, [1] fault
+                                       pending, [2] ``irq_fault``, [14:8] fault
+                                       count (0 to 64)
+0x030  ``FAULT_VA_LO``          RO     Oldest record: VA[31:0]
+0x034  ``FAULT_VA_HI``          RO     Oldest record: [15:0] VA[47:32],
+                                       [31:16] ASID
+0x038  ``FAULT_INFO``           RO     Oldest record: [11:0] tag, [13:12] port,
+                                       [14] write, [15] user, [17:16] cause,
+                                       [20:18] level
+0x03C  ``FAULT_POP``            WO     Any write removes the oldest record
+0x040  ``COUNT_L2_LOOKUPS``     RO     Second-level lookups
+0x044  ``COUNT_WALKS``          RO     Walks started
+0x048  ``COUNT_WALKERS_BUSY``   RO     Core cycles with all eight walkers busy
+0x04C  ``COUNT_CYCLES``         RO     Core cycles
+0x050  ``COUNT_CLEAR``          WO     Any write clears the four counters
+====== ======================== ====== =========================================
+
+Write-only registers read as 0.
+
+Fault buffer
+~~~~~~~~~~~~
+
+The fault buffer is one queue of 64 records in the order in which they were
+written. The three ``FAULT_*`` registers show the oldest record, and read as 0
+when the buffer is empty. A write to ``FAULT_POP`` removes that record and does
+nothing when the buffer is empty. Software replays the faults of each port in
+record order.
+
+``STATUS[1]`` is set while the count is not 0. ``irq_fault`` is
+IRQ_ENABLE AND (fault count not 0), from a flop on ``axi_clk``. With
+IRQ_ENABLE set, it is high no later than 8 core cycles after the fault return
+of a record. It falls within 4 core cycles after the pop that empties the
+buffer, or the write that clears IRQ_ENABLE, takes effect.
+
+Performance counters
+~~~~~~~~~~~~~~~~~~~~
+
+The four counters are 32 bits wide and wrap. ``COUNT_L2_LOOKUPS`` counts
+second-level lookups made for misses, not sweep reads. ``COUNT_WALKS`` counts
+walks started, including a repeat from the context entry, but not the re-read
+after a lost compare-and-swap. ``COUNT_WALKERS_BUSY`` counts core cycles in
+which all eight walkers hold a walk. ``COUNT_CYCLES`` counts core cycles
+out of reset. The bench reads them at the end of the power-virus run to show
+its activity.
+
+Invalidation
+------------
+
+Software writes ``INV_ASID`` and ``INV_VA_*`` as needed and then the command to
+``INV_COMMAND``:
+
+* Command 1 drops all entries.
+* Command 2 drops the entries of ``INV_ASID``.
+* Command 3 drops the entries of ``INV_ASID`` that map the 4 KB page at
+  ``INV_VA``, including a 2 MB entry that contains it, and the page-walk
+  cache entries of that ASID.
+
+Each command clears all four micro-TLBs whole. The command takes effect at one
+core edge, called T below. From T the slice does the following:
+
+* The micro-TLBs are empty, and second-level lookups and new walks wait until
+  the sweeps of the second-level TLB and the page-walk cache have ended.
+* A lookup or walk that started before T fills nothing. A walk that started
+  before T issues no further memory request once T has passed. It waits for
+  its outstanding response, drops it, and answers the requests still waiting
+  on it with a retry return.
+* A request taken after T never uses a walk that started before T.
+
+The write response of ``INV_COMMAND`` is given only when all of the following
+hold, and this response is the completion that software waits for:
+
+* T has passed and both sweeps have ended.
+* Every walk started before T has ended, including its outstanding memory
+  response.
+* Every translation and return that came from a micro-TLB hit, a second-level
+  lookup or a walk made before T has left the slice at its pins.
+
+The response can therefore wait on ``xltP_ready`` and on the L2's responses.
+``STATUS[0]`` is set from the time the command is taken until then. A command
+written while an earlier one is still in progress starts after that one has
+completed. The sweep after a core reset counts as such an earlier command.
+
+For verification the outcome is:
+
+* A request taken before the write response may be answered from the page
+  tables as they were before the command or as they are after it, or with a
+  retry.
+* A request taken after the write response is answered only from page-table
+  entries read after T.
+* After the write response the memory port issues no request on behalf of a
+  walk started before T, so software may reuse the memory of freed tables.
+
+Resets
+------
+
+Each reset pin goes through a two-flop synchronizer in its own domain, for
+assertion as well as release, so the internal reset asserts and releases at a
+clock edge of its domain. In ``test_mode`` the synchronizers are bypassed.
+
+Timing of a reset, counted in edges of its own clock (core edges for
+``rst_n``, ``axi_clk`` edges for ``rst_axi_n``):
+
+* Let A be the first edge that samples the pin low. The internal reset asserts
+  just after edge A + 1. A handshake that was offered before edge A + 1
+  completes normally at A or A + 1, and the gated outputs are low from just
+  after A + 1. From edge A + 2 nothing is taken on a port whose logic is in
+  reset.
+* Let B be the first edge that samples the pin high again. The internal reset
+  releases just after edge B + 1, and B + 2 is the first edge at which the
+  logic runs.
+* The pin must stay low for at least 3 edges of its clock, with the clock
+  running.
+
+Core reset alone
+~~~~~~~~~~~~~~~~
+
+While the core is in reset, ``reqP_ready``, ``retP_valid``, ``xltP_valid``,
+``mem_req_valid`` and ``mem_rsp_ready`` are low, and the register port's
+``awready``, ``wready`` and ``arready`` are low.
+
+The core reset clears the micro-TLBs, the walkers, the miss queue, the fault
+buffer and all registers. Requests in flight are dropped without an answer.
+A register transfer of which any part was taken before the core reset, and
+whose response has not yet been presented, is answered with SLVERR (``rdata``
+0), possibly while the core is still in reset. Its effect is lost with the
+reset. A response already presented keeps its value. An ``INV_COMMAND`` waiting
+for completion is answered with SLVERR. ``irq_fault`` falls, because
+IRQ_ENABLE and the fault count are cleared.
+
+The L2 is not reset with one slice, so the walkers' memory IDs are protected
+across a core reset:
+
+* Eight outstanding flags, one per ID, are kept through a core reset alone.
+  A request taken at edge A or A + 1 sets its flag like any other.
+* After release, a response whose ID is flagged is taken and dropped, and the
+  flag clears. A walker whose ID is flagged does not issue a request until the
+  flag clears.
+* The flags clear only at an edge at which both internal resets are asserted.
+
+On release the slice starts an invalidate-all sweep, because the valid bits of
+the second-level TLB and the page-walk cache are held in SRAM. ``reqP_ready``
+stays low until the sweep has started and rises within 8 core edges after edge
+B. A request taken then misses in the empty micro-TLB, waits until the sweep
+has ended (about 260 cycles), and is walked. No translation after a core reset
+comes from an entry held before it. ``STATUS[0]`` is set during this sweep.
+
+Register-port reset alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The register-port reset clears only the AXI4-Lite handshake state and the
+``irq_fault`` flop. While it is asserted, the five ready and valid outputs of
+the register port and ``irq_fault`` are low.
+
+* Translation, walks and invalidations go on without a gap, and the registers
+  keep their values.
+* Register transfers in progress are dropped without a response, since an
+  AXI4-Lite master shares this reset. A write whose address and data had both
+  been taken is still performed, so an invalidation that was started goes on
+  to completion and a ``FAULT_POP`` still removes its record. A write with only
+  one of the two taken is discarded.
+* After release the port takes transfers again within 4 ``axi_clk`` cycles,
+  and ``irq_fault`` shows the state of the fault buffer again within 2.
+
+Both resets together
+~~~~~~~~~~~~~~~~~~~~
+
+Both resets together do all of the above and also clear the ID flags. They are
+applied only at power-on or with the L2 side idle (``integration.rst``).
+
+Where requests meet
+-------------------
+
+The table gives the outcome wherever requests can meet on one address or
+resource. Where it says that the order is free, the bench accepts either
+outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Case
+     - Outcome
+   * - Two ports, or two requests of one port, miss on the same page
+       (same ASID and VA[47:12]) in one epoch
+     - Both are answered from one walk, as the rows below describe. A miss
+       joins a walk that is in progress or that starts at the same edge, so
+       two walks of one page are not in progress together within an epoch.
+       Which port is answered first is free.
+   * - Two misses of different ports reach the second-level TLB at the same
+       edge
+     - One is looked up per cycle, chosen round-robin. The order is free.
+   * - A micro-TLB hit and a fill of the same entry
+     - A fill never writes an entry selected by a request in flight. A request
+       that compared before the fill leaves with the old entry, one that
+       compares after it with the new one.
+   * - A 2 MB fill over 4 KB entries of the same region, or a 4 KB fill over
+       a 2 MB entry
+     - The fill clears all entries of the same ASID that overlaps the new one,
+       whatever its size, and writes the new entry into a place that no
+       request in flight has selected. No micro-TLB holds two valid entries
+       that match one address, so a PA is never a mixture of two entries.
+   * - A second-level fill and a lookup of the same set
+     - The lookup sees the set before or after the fill. The order is free. A
+       fill replaces a way that holds the same page, so no set holds a page
+       twice.
+   * - An invalidation against hits, lookups, walks and merged waiters
+     - As given under `Invalidation`_. A fill and the micro-TLB clear at the
+       same edge leave the micro-TLB empty.
+   * - A fault that finds the fault buffer full (64 records)
+     - Retry return, no record. A pop frees its place at a core edge between
+       the ``FAULT_POP`` write being taken and its response, so a fault in that
+       window may be recorded or retried.
+   * - A second-level miss that finds the miss queue full (32 entries)
+     - Retry return. Retry is decided only after the second-level lookup, so a
+       second-level hit is never retried. During a sweep, misses enter the
+       miss queue without a lookup, and when it is full they wait in the port,
+       which may lower ``reqP_ready``.
+   * - A compare-and-swap that loses
+     - The walker reads the entry again and checks it afresh (see
+       `Walk rules`_). The request is translated or faults from the new value.
+   * - A read and a write merged on one walk of a clean page
+     - One compare-and-swap sets A and D when the write passes W and U, and
+       both are translated. When the write fails W or U, the swap sets A only
+       and the read is translated. The write then faults if it started the
+       walk, or gets a new walk if it joined, and faults there.
+   * - A write that joins after the compare-and-swap was issued without D
+     - It fails the dirty check when the walk ends, keeps its place in the
+       miss queue and its age, and gets a new walk, which sets D.
+   * - A joined request that needs another walk, while a younger request of
+       its port has already faulted
+     - The younger fault keeps waiting, because the joined request keeps its
+       age. Records stay in the order in which the port's requests were taken.
+   * - A walk from a cached upper entry whose W or U software has since set,
+       with no invalidation
+     - The walk from the cache would fault, so it is repeated from the context
+       entry. The fresh walk succeeds and the request is translated on its
+       first replay.
+   * - A core reset alone, or a register-port reset alone, in mid-traffic
+     - As given under `Resets`_. A request offered in the first cycle after
+       release is taken once ``reqP_ready`` rises and is answered from fresh
+       page-table reads.
+
+Bench figures
+-------------
+
+``micro_tlb_hit_cycles`` and ``l2_hit_cycles`` are the latencies measured as
+defined under `Latency and throughput`_, without contention.
+
+``translations_per_ns`` is measured by ``+test=workload`` in an all-hit phase
+with all ``xltP_ready`` high, each port offering a request in each cycle,
+and a working set of at most 12 pages a port:
+
+* The warm-up ends 200 core cycles after the first translation of the phase is
+  taken.
+* The window is the next 2,000 core cycles, and it starts and ends on core
+  edges.
+* The figure is the number of translations taken at edges inside the window
+  (the starting edge excluded, the ending edge included), divided by the
+  window's length in ns.
+
+With no lost cycle this gives 8,000 / 2,352 ns = 3.401 translations per ns,
+and the specification's goal of 3.4 allows three lost translations in the
+window.

@@ -1,0 +1,479 @@
+Spindletree-MMU plan
+====================
+
+Spindletree-MMU is the address translation slice of one graphics processing
+cluster. The chip carries eight of them. Four client ports on the west edge
+take virtual addresses from the cluster's L1 and texture units. Each port
+translates through its own micro-TLB, and misses go to a shared second-level
+TLB and eight hardware walkers. Physical addresses leave on the east edge
+toward the L2 crossbar, and the walkers reach the L2 through one memory port
+on the same edge. The slice is one flat hard block on ASAP7, signed off at
+850 MHz at SS, 0.63 V and 100 C.
+
+The pins and registers are specified in ``interface.rst``, and the cluster
+integrator's side in ``integration.rst``.
+
+Design
+------
+
+Units
+~~~~~
+
+====================== ====== ==================================================
+Unit                   Copies Contents
+====================== ====== ==================================================
+``mmu_port``           4      Input register, micro-TLB
+                              (``MICRO_TLB_ENTRIES`` entries in flops, tree
+                              pseudo-LRU), compare, hit mux, permission and
+                              dirty check, two-entry miss buffer, output queue
+                              and arbiter for ``xlt`` and ``ret``, two-entry
+                              output buffers at the pins
+``mmu_miss_path``      1      Every unit behind the ports, listed below
+``mmu_miss_arbiter``   1      Round-robin choice of one port miss per cycle
+``mmu_l2_tlb``         1      Second-level TLB: lookup, fill and sweep pipeline
+``mmu_miss_queue``     1      32 waiting requests, walk merge, per-port order,
+                              replay
+``mmu_walker``         8      One walk each, from the context entry or a cached
+                              level down to the leaf, with A and D update
+``mmu_walk_cache``     1      Page-walk cache for upper-level entries
+``mmu_memory_port``    1      Round-robin over walkers, one request per cycle,
+                              per-ID outstanding flags
+``mmu_fault_buffer``   1      64 fault records in arrival order
+``mmu_invalidate``     1      Command, epoch bit, sweeps and completion
+``mmu_registers``      1      AXI4-Lite slave on ``axi_clk``, register file,
+                              interrupt, performance counters
+Wrappers                      ``mmu_sram_256x128``, ``mmu_sram_128x64``,
+                              ``mmu_regfile_32x46``, ``mmu_regfile_64x64``,
+                              ``mmu_clock_gate``, ``mmu_reset_sync``
+====================== ====== ==================================================
+
+The top ``spindletree_mmu`` holds the four ports, ``mmu_miss_path``,
+``mmu_registers``, the register-port clock gate and the two reset
+synchronizers. Shared types and codes are in ``rtl/mmu_pkg.sv``.
+
+Every boundary output is driven by a flop next to its pin, and every data and
+valid input is captured by a flop next to its pin. Two kinds of input are not
+registered first:
+
+* The ready inputs of output channels (``xltP_ready``, ``mem_req_ready``,
+  ``axi_bready``, ``axi_rready``), each of which drives the advance of a
+  two-entry output buffer beside its pins, because the handshake is decided at
+  the same edge.
+* ``clk_axi_en``, which goes straight to the clock gate's enable.
+
+Pipeline
+~~~~~~~~
+
+Edges count from edge 0, at which the input register takes the request.
+
+===== ========================================== ===============================
+Edge  Micro-TLB hit                              Second-level hit
+===== ========================================== ===============================
+1     One-hot hit vector registered              Miss known
+2     Selected PPN, permission and dirty check   Arbitration winner in the SRAM
+                                                 address register
+3     Output queue                               SRAM read
+4     Output register at the east pins           4-way compare result
+5                                                Permission check and PA
+6                                                Output queue
+7                                                Output register at the east
+                                                 pins
+===== ========================================== ===============================
+
+The micro-TLB path takes 4 edges against the specification's limit of 5, and
+the second-level path 7 against 9. The spare cycles are kept for timing fixes
+found at placement, not for new function. The micro-TLB compare stays in one
+cycle although the address fans out to every entry. If it misses timing, it is
+split at the comparator reduction, which spends the spare cycle.
+
+A second-level hit sends a fill to the requesting port's micro-TLB along with
+the response. A second-level miss goes into the miss queue, which merges it
+with a walk of the same page or starts a walker.
+
+Memories
+~~~~~~~~
+
+========================== ===== ============== ================================
+Macro                      Count Size (um)      Use
+========================== ===== ============== ================================
+fakeram_256x128 (1RW)      4     16.72 x 84.0   Second-level TLB, one way each
+fakeram7_128x64 (1RW)      4     16.72 x 21.6   Page-walk cache, 2 tag and 2
+                                                data macros
+fakeregfile_32x46 (1R1W)   2     6.08 x 16.8    Miss-queue payload
+fakeregfile_64x64 (1R1W)   2     8.36 x 28.0    Fault records
+========================== ===== ============== ================================
+
+The macros total 7,735 um\ :sup:`2`.
+
+* The second-level TLB has 1,024 entries in 4 ways of 256 sets, indexed by
+  VA[19:12]. A 128-bit word holds valid, page size, ASID (16), the tag
+  VA[47:20] (28), PPN (32), W, U and D, which is 81 bits. A 2 MB page is kept
+  as the 4 KB piece that was accessed, so one probe of one set serves both
+  page sizes. The micro-TLBs hold 2 MB entries whole.
+* The page-walk cache has 2 ways of 128 sets, with tags in two 128x64 macros
+  and data in the other two. It holds present upper-level entries (levels 4, 3
+  and 2 when not a leaf) with the W and U accumulated down to them.
+* A miss-queue entry holds VA (48), ASID (16), tag (12), port (2), access type
+  (2) and epoch (1), 81 of the 92 bits of the two register files. Entry state
+  is in flops.
+* A fault record is the 128-bit ``fault_record_t`` over the two 64x64
+  register files.
+
+Valid bits live in the SRAM words, so invalidation is a sweep of every set.
+fakeram7_128x64 and the register files ship no usable model, so the wrappers
+hold our own. All SRAM Liberty is typical only, so any figure that depends
+on SRAM timing or power is an estimate.
+
+Walks
+~~~~~
+
+The table format and the walk rules are given in ``interface.rst``. A walker
+steps through the context entry, levels 4 to 1 (or from the deepest page-walk
+cache hit), an optional compare-and-swap of the leaf, and the answer to its
+waiting requests. Each step is one memory request with the walker's number as
+ID, and the memory port arbitrates round-robin among the walkers.
+
+The miss queue compares each new miss with the pages of walks in progress and
+with a walk allocated in the same cycle, in the same epoch. Joined requests
+are linked to the walk, and their access types decide what the
+compare-and-swap sets. A walk that started from the page-walk cache and would
+fault restarts from the context entry, overwriting the cached entries on its
+way. A joined request that fails its own check keeps its entry and age, and
+the queue starts a new walk for it.
+
+Ordering and invalidation
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ordering logic is the main control of the slice.
+
+* **Epoch.** One epoch bit flips at T, the edge at which an invalidation
+  takes effect. Items in the port pipelines and output queues, second-level
+  lookups, walks and miss-queue entries carry the epoch
+  of its lookup. Ports ignore a fill whose epoch is not the current one. The
+  micro-TLB clear at T wins over a fill at the same edge.
+* **Sweeps.** At T the second-level TLB sweeps its 256 sets and the page-walk
+  cache its 128 sets. Lookups and new walks wait in the miss queue until both
+  have ended, which takes about 260 cycles.
+* **Completion.** ``mmu_invalidate`` raises ``invalidate_done``, which
+  releases the write response, when the sweeps have ended, no walker holds an
+  old-epoch walk, and no port reports an old-epoch item in its pipeline,
+  output queue or output buffers. A second command is taken only after that,
+  so one epoch bit is enough.
+* **Old walks.** After T an old-epoch walker issues no memory request. It
+  waits for the response that is outstanding, drops it and answers its
+  waiting requests with retry.
+* **Fault order.** A faulted miss-queue entry is written to the fault buffer
+  only when no older entry of its port is unresolved.
+* **Micro-TLB fill.** A fill clears the valid bits of all entries of the same
+  ASID that overlaps it, and goes into a victim outside all registered hit
+  vectors, chosen by tree pseudo-LRU among the eligible entries.
+* **Second-level fill.** A fill replaces a way that already holds the same
+  page, so no set holds a page twice.
+
+These rules, the walk merge and replay are model-checked with Murphi
+(``make model``, run by rumur) before the miss queue, walker and invalidation
+RTL is written. The message model covers the walk merge, compare-and-swap,
+fault order and invalidation. The cycle model covers the micro-TLB hit and
+fill and the second-level lookup, fill and sweep pipeline, with all its tables
+and only the stalls and bypasses stated here. Both run at two ports, two
+walkers, two pages, a read and a write, and one invalidation, and check
+ownership, data, order and deadlock. Each counterexample becomes a bench test.
+
+Clocks, resets and modes
+------------------------
+
+============ ======== ==========================================================
+Clock        Period   Definition
+============ ======== ==========================================================
+``clk``      1.176 ns Core clock at the ``clk`` pin, function mode
+``axi_clk``  2.352 ns Generated on the output of the register-port clock gate,
+                      edges 1, 2 and 5 of ``clk``, function mode only
+``clk``      10 ns    Scan shift, same pin, shift mode
+============ ======== ==========================================================
+
+Setup uncertainty is 35 ps and hold uncertainty 8 ps, with hold also checked
+at FF. Paths between ``clk`` and ``axi_clk`` are single-cycle core paths and
+need no exception. There are no asynchronous domains, and the only
+asynchronous inputs are the two reset pins, each behind its synchronizer.
+
+Because ``axi_clk`` rises only on alternate core edges, register-port inputs
+must be captured by ``axi_clk`` flops and register-port outputs driven by
+them. A core flop in either place would leave 1,176 - 1,060 - 35 =
+81 ps for the path.
+
+Resets are described in ``interface.rst``. Each goes through a
+``mmu_reset_sync`` of two flops in its own domain, for assertion and release.
+All other flops reset synchronously and only control state is reset. The
+eight ID flags of ``mmu_memory_port`` reset only when both internal resets
+are asserted.
+
+======== =========== ============= =============================================
+Mode     ``scan_en`` ``test_mode`` Use
+======== =========== ============= =============================================
+func     0           0             Function at 850 MHz
+shift    1           1             Scan shift at 100 MHz, every clock gate open,
+                                   reset synchronizers bypassed
+======== =========== ============= =============================================
+
+No other mode is signed off.
+
+Floorplan
+---------
+
+Outline
+~~~~~~~
+
+Utilization is counted as the sign-off and the floorplan count it: standard
+cells (logic, buffers, clock tree and taps, no fill) plus macros, over the core
+area. The core is sized from the expected placed area, which is the synthesis
+area grown by scan, clock tree and repair:
+
+* 12,000 scan flops at 0.36 um\ :sup:`2` give about 4,400 um\ :sup:`2`.
+* About 38,000 other cells at an average of 0.077 um\ :sup:`2` give about
+  2,900 um\ :sup:`2`.
+* The placed standard-cell area is then about 7,300 um\ :sup:`2`.
+
+Core area = (7,300 + 7,735) / 0.48 = 31,300 um\ :sup:`2`. At a height of 1.3
+times the width, the core is 155.2 um wide and 201.8 um tall. This is an
+estimate, to be replaced by the figures of the first placement. The outline
+joins the limits at RTL freeze, from the first routed area.
+
+The standard cells then fill 7,300 / (31,300 - 7,735) = 31% of the area left
+beside the macros, which leaves room for the wire-bound port region.
+
+Regions
+~~~~~~~
+
+From south to north:
+
+================= =========== ==================================================
+Region            Height (um) Contents
+================= =========== ==================================================
+Port bands        4 x 25.4    One horizontal band per port, port 0 southmost
+Row band          14.2        Miss-queue control, arbiter, second-level
+                              pipeline logic
+Macro region      86          Macros (84 um) and a 2 um halo to the north edge
+================= =========== ==================================================
+
+Each port band holds that port's request pins at its west end, the micro-TLB
+in the west half and the output stage at the east end beside the port's
+``xlt`` pins.
+
+The macro region is arranged in columns, west to east:
+
+===================== =========== ==============================================
+Column                Width (um)  Contents
+===================== =========== ==============================================
+Second-level pair 0   43.4        Ways 0 and 1 with a 10 um channel between
+                                  them for their compare
+Register column       12.2        Fault-buffer register files at the north,
+                                  miss-queue register files side by side below
+                                  them, register-port logic in the rows left
+Second-level pair 1   43.4        Ways 2 and 3 with their channel
+Walk-cache stacks     43.4        Two stacks of two 128x64 macros (43.2 um
+                                  tall) at the north edge, 10 um channel
+East strip            12.8        Walkers and memory port, toward the east pins
+===================== =========== ==============================================
+
+The columns add up to 155.2 um, and the halos of 1 um come out of the
+channels. The walkers and the page-walk cache control also fill the 41 um of
+rows under the walk-cache stacks, which span the full 56 um to the east edge.
+
+Rows shorter than 14 um beside a macro get no taps from the stock tap
+command. The row band under the macros is therefore at least 14 um tall, and
+the floorplan script places the taps of the channel, column and east strip
+rows itself.
+
+Macro orientation is R0 or MY only, so the M4 pins keep their direction. Every
+macro has its pins on its west edge, so in each pair the west macro is placed
+MY and the east macro R0, and both pin edges face the channel between them.
+Channels carry room for the hold buffers of the SRAM inputs.
+
+Pins
+~~~~
+
+======= ========================================================== ============
+Edge    Pins                                                       Count
+======= ========================================================== ============
+West    ``reqP_*`` and ``retP_*`` inside band p                    4 x 96
+East    ``xltP_*`` inside band p                                   4 x 59
+East    ``mem_*`` in the north half, beside the walkers            439
+North   ``axi_*``, ``irq_fault`` and ``clk_axi_en`` above the      108
+        register column and the channels next to it
+South   ``clk`` at the centre, ``rst_n``, ``rst_axi_n``,           37
+        ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+======= ========================================================== ============
+
+East and west pins are on M4 (horizontal, 48 nm pitch) and M6, north and south
+pins on M5 and M7. On every other M4 track, the 96 pins of a band need 9.2 um
+of its 25.4 um, and the 439 memory-port pins need 42 um of the 100 um north
+half. The 108 north pins need 10.4 um on every other M5 track.
+
+Power grid and IR drop
+----------------------
+
+The grid has M1 and M2 rails under the rows, vertical M5 and M7 straps at full
+pitch over the whole core, horizontal M4 and M6 straps kept sparse over the
+port bands, and a mesh on M8 and M9. The east-west buses of the ports run on M4
+and M6, which is why only those two layers are thinned there. The vertical
+straps stay at full pitch over the ports, where the power virus peaks.
+
+Bumps sit on the package's 50 um grid at (50 i, 50 j) from the die's
+lower-left corner, VDD where i + j is even and VSS where it is odd. At the
+planned outline that gives 4 x 5 = 20 sites, 10 per rail, with neighbours of
+the same rail 71 um apart. Each bump feeds the M9 straps under its 16 um pad,
+and those strap points are the sources in the sign-off IR check. A site on the
+die edge feeds only the straps under the part of its pad inside the die.
+
+Virus power is about 45 mW of logic plus 16 mW of SRAM (4 x 2.4 + 4 x 0.9 +
+4 x 0.7 mW), 61 mW in all, which is 87 mA at 0.7 V and about 2 W/mm\ :sup:`2`
+over the core. The first power run replaces this figure.
+
+The specification's limit is 3% at 1.25 times virus power. Static drop is
+linear in current, so the check runs at virus power with a limit of 2.4%
+(16.8 mV at 0.7 V). We split it as follows:
+
+============================================= ======= ========
+Part                                          Share   mV
+============================================= ======= ========
+M8 and M9 mesh, from the bump straps down     1.4%    9.8
+M7 to M1 straps, vias and rails               0.8%    5.6
+Margin                                        0.2%    1.4
+============================================= ======= ========
+
+The mesh gets the larger share because the current from each rail's bumps must
+spread up to 50 um, to the sites of the other rail. The lower layers carry only
+the local current over one strap pitch. The mesh width and pitch are set from
+an IR run on the first placed grid. The lower-layer drop is read as the
+difference between the worst cell pin and the M8 node above it, and the mesh is
+widened until its own part stays within 1.4%. The block's share of the chip's
+drop is given in ``integration.rst``.
+
+Clock structure
+---------------
+
+The ``clk`` pin sits at the centre of the south edge. A placed trunk runs up
+the vertical centre line, with taps for each port band and for the macro half.
+The SRAM clock pins are balanced with the register tree. The register-port
+clock gate sits north beside the register port and the ``clk_axi_en`` pin,
+and is fed from the trunk. Its tree is balanced against the core tree, since
+paths between the two clocks are single-cycle.
+
+Skew is at most 80 ps over all register and macro clock pins of both
+clocks, measured by our own script. Port registers sit within the sign-off's
+window around the mean clock arrival, because the port budgets count from it.
+
+Test
+----
+
+Every flop except the four reset-synchronizer flops is replaced by a scan flop
+after the floorplan and stitched by location after global placement into 16
+balanced chains of about 750 flops each. A load at 100 MHz then takes
+7.5 us. No chain ends on the first stage of a synchronizer. Every clock gate is
+a ``mmu_clock_gate`` around the kit's gate, with its test enable on
+``scan_en``.
+
+Our own scripts run a scan shift simulation through each chain, a four-state
+simulation in which no control output is unknown after reset, the skew and
+utilization checks, the SLVT share (at most 32% of cells), the latency check,
+and the floorplan checks in CI (utilization, keep-outs, pin sides, macro
+orientation, chains, routing layers).
+
+Budgets
+-------
+
+Cells
+~~~~~
+
+We expect about 27,000 cells at synthesis and 35,000 to 50,000 placed, of which
+12,000 are flops. Each micro-TLB entry holds 89 flops (valid, ASID, VPN, page
+size, PPN, W, U, D), and together with its 52-bit comparator and its share of
+the hit mux it costs about 200 cells a port, so about 800 cells over the four
+ports. The locked cell limit is a ceiling at twice the 50,000 estimate. The
+placed count against 50,000 is reported as our own figure.
+
+Signals are routed on M1 to M7. M8 and M9 carry power only.
+
+Timing
+~~~~~~
+
+A core stage has 1,176 ps. Less 35 ps of uncertainty and 5% of derate, this
+leaves (1,176 - 35) / 1.05 = 1,087 ps of nominal delay at SS, including
+clock-to-output and setup. A stage that crosses the die (155 um) spends 60 to
+90 ps of that in wire.
+
+The I/O budgets are the specification's. The inside part of each path is what
+the stage leaves after the outside delay, uncertainty and derate.
+
+====================================== =========== ======== ====================
+Interface                              Clock       Outside  Inside (nominal)
+====================================== =========== ======== ====================
+West requests in                       ``clk``     560 ps   553 ps to the input
+                                                            flop
+West ``reqP_ready`` and returns out    ``clk``     470 ps   639 ps from the
+                                                            output flop
+East translations out                  ``clk``     470 ps   639 ps
+East ``xltP_ready`` in                 ``clk``     520 ps   591 ps to the output
+                                                            buffer
+East memory port in                    ``clk``     520 ps   591 ps
+East memory port out                   ``clk``     450 ps   658 ps
+North ``clk_axi_en`` in                ``clk``     560 ps   553 ps to the gate
+                                                            enable
+North register port and ``irq_fault``  ``axi_clk`` 1,060 ps 1,197 ps, in and out
+====================================== =========== ======== ====================
+
+For example, a west input leaves (1,176 - 35 - 560) / 1.05 = 553 ps, and the
+register port (2,352 - 35 - 1,060) / 1.05 = 1,197 ps. Each budgeted path
+runs between a pin and a flop or buffer placed next to it, so these margins
+are wide. The tightest are the ready inputs, which pass through the output
+buffer's select.
+
+Bench figures
+-------------
+
+======================== ================== ============== =======
+Figure                   Run                Specification  Planned
+======================== ================== ============== =======
+``translations_per_ns``  ``+test=workload`` at least 3.4   3.401
+``micro_tlb_hit_cycles`` ``+test=latency``  at most 5      4
+``l2_hit_cycles``        ``+test=latency``  at most 9      7
+======================== ================== ============== =======
+
+The measurements are defined in ``interface.rst``. The power virus is
+``+test=virus``, under 20,000 cycles. Each port presents a request every
+cycle on alternating address bits, and every micro-TLB compare matches. One
+request each cycle, rotating over the ports, is a user access to a
+supervisor-only page held in both TLBs, so it reads the second-level TLB and
+starts or joins a walk. Eight or more such pages keep all walkers busy. At
+the end the run reads the performance counters and prints the shares of
+cycles with a second-level lookup and with all walkers busy.
+
+Sizing of MICRO_TLB_ENTRIES
+---------------------------
+
+``MICRO_TLB_ENTRIES`` is planned at 16 and may lie between 12 and 18. It sets
+most of the logic area, since each entry costs about 800 cells over the four
+ports. The first synthesis decides it as follows.
+
+1. Synthesize at 16, and at 12 and 18, with the same settings.
+2. Take the cell count and area per entry from the difference between the
+   runs, and the slack of the compare stage (edge 0 to edge 1) at each size.
+3. Grow each area to a placed area as in the outline derivation, and work out
+   the core outline and the cell density of one port band.
+4. Choose the largest size at which the compare stage keeps at least 10% of
+   its 1,087 ps as slack at synthesis and a port's cells fill no more than 60%
+   of its band. If 12 misses the slack bound, the compare is split at its
+   reduction. If it misses the density bound, the outline grows.
+
+The table is filled from those synthesis runs, whose records are in
+``runs/``.
+
+======= ====== ====== ========== ================== ============
+Entries Cells  Flops  Area (um2) Compare slack (ps) Band density
+======= ====== ====== ========== ================== ============
+12      open   open   open       open               open
+16      open   open   open       open               open
+18      open   open   open       open               open
+======= ====== ====== ========== ================== ============
+
+The value stays at 16 until these figures are in.
