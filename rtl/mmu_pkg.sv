@@ -42,7 +42,7 @@ package mmu_pkg;
   typedef struct packed {
     logic [ASID_BITS-1:0] asid;
     logic [VPN_BITS-1:0] vpn;                 // VPN[8:0] not compared when large
-    logic large;                              // 2 MB page
+    logic large_page;                         // 2 MB page
     logic [PPN_BITS-1:0] ppn;                 // PPN of the 4 KB page that was accessed
     logic writable;
     logic user;
