@@ -8,6 +8,9 @@
     "rtl/mmu_sram_128x64.sv",
     "rtl/mmu_regfile_32x46.sv",
     "rtl/mmu_regfile_64x64.sv",
+    "rtl/mmu_fifo.sv",
+    "rtl/mmu_lru_tree.sv",
+    "rtl/mmu_micro_tlb.sv",
     "rtl/mmu_port.sv",
     "rtl/mmu_registers.sv",
     "rtl/mmu_miss_arbiter.sv",
@@ -18,26 +21,67 @@
     "rtl/mmu_memory_port.sv",
     "rtl/mmu_fault_buffer.sv",
     "rtl/mmu_invalidate.sv",
+    "rtl/mmu_response_buffer.sv",
     "rtl/mmu_miss_path.sv",
     "rtl/spindletree_mmu.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.176, "target_ns": 1.176}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "rst_axi_n", "active": "low", "sync": false}],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.176,
+      "target_ns": 1.176
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "rst_axi_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "spindletree_mmu_tb",
-    "files": ["tb/spindletree_mmu_tb.sv"],
+    "files": [
+      "tb/spindletree_mmu_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload", "+test=virus", "+test=latency"]
+    "plusargs": [
+      "+test=workload",
+      "+test=virus",
+      "+test=latency"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "tb/mmu_reference.sv",
-  "macros": ["fakeram_256x128", "fakeram7_128x64", "fakeregfile_32x46", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_128x64",
+    "fakeregfile_32x46",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "translations_per_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Memory Management Unit Design Supporting the Linux Operating System (thesis), section 2.5"]}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "translations_per_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Memory Management Unit Design Supporting the Linux Operating System (thesis), section 2.5"
+    ]
+  }
 }

@@ -1,0 +1,350 @@
+// One client port: input register, micro-TLB lookup, miss buffer and the output stage.
+module mmu_port
+  import mmu_pkg::*;
+#(
+  parameter int MICRO_TLB_ENTRIES = 16
+) (
+  input  logic clk,
+  input  logic reset_n,
+
+  // REQUESTS
+  input  logic req_valid,
+  output logic req_ready,
+  input  logic [VA_BITS-1:0] req_va,
+  input  logic [ASID_BITS-1:0] req_asid,
+  input  logic [TAG_BITS-1:0] req_tag,
+  input  logic req_write,
+  input  logic req_user,
+
+  // FAULT AND RETRY RETURNS
+  output logic ret_valid,
+  output logic [TAG_BITS-1:0] ret_tag,
+  output logic ret_retry,
+  output logic [1:0] ret_cause,
+
+  // TRANSLATIONS
+  output logic xlt_valid,
+  input  logic xlt_ready,
+  output logic [PA_BITS-1:0] xlt_pa,
+  output logic [TAG_BITS-1:0] xlt_tag,
+  output logic xlt_write,
+
+  // MISS PATH
+  output logic miss_valid,
+  input  logic miss_ready,
+  output request_t miss_request,
+  input  logic response_valid,
+  output logic response_ready,
+  input  response_t response,
+  input  logic fill_valid,
+  input  entry_t fill_entry,
+  input  logic fill_epoch,
+  input  logic epoch,
+  input  logic micro_tlb_clear,
+  input  logic accept_enable
+);
+
+  // Output queue and miss buffer sizes follow from the registered request
+  // ready: with every stage full, they must still take all that is in flight.
+  localparam int OUTPUT_QUEUE_ENTRIES = 5;
+  localparam int MISS_BUFFER_ENTRIES = 3;
+  localparam int OUTPUT_CREDITS = OUTPUT_QUEUE_ENTRIES + 2;
+
+  typedef struct packed {
+    logic [PA_BITS-1:0] pa;
+    logic [TAG_BITS-1:0] tag;
+    logic write;
+  } translation_t;
+
+  logic req_ready_q;
+  logic accept;
+
+  logic lookup_valid;                         // edge 0
+  request_t lookup_request;
+  logic [MICRO_TLB_ENTRIES-1:0] lookup_hit;
+
+  logic check_valid;                          // edge 1
+  request_t check_request;
+  logic [MICRO_TLB_ENTRIES-1:0] check_hit;
+  logic [PPN_BITS-1:0] entry_ppn;
+  logic entry_large;
+  logic entry_writable;
+  logic entry_user;
+  logic entry_dirty;
+  logic check_pass;
+  logic [PPN_BITS-1:0] check_ppn;
+  logic check_miss;
+
+  logic result_valid;                         // edge 2
+  logic result_hit;
+  request_t result_request;
+  logic [PPN_BITS-1:0] result_ppn;
+  logic result_miss;
+
+  logic [OUTPUT_QUEUE_ENTRIES-1:0] queue_occupied;
+  translation_t queue_head;
+  logic [MISS_BUFFER_ENTRIES-1:0] miss_occupied;
+  logic [1:0] pin_occupied;
+  translation_t pin_head;
+  logic [1:0] response_occupied;
+  response_t response_head;
+
+  logic response_translated;
+  logic response_returned;
+  logic response_turn;
+  logic response_credit;
+  logic grant_response;
+  logic grant_queue;
+  logic pin_push;
+  translation_t pin_data;
+
+  logic [3:0] output_load;
+  logic [3:0] output_estimate;
+  logic [2:0] miss_estimate;
+
+  // INPUT REGISTER
+  assign req_ready = req_ready_q & reset_n;
+  assign accept = req_valid & req_ready;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      lookup_valid <= 1'b0;
+    end else begin
+      lookup_valid <= accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      lookup_request.va <= req_va;
+      lookup_request.asid <= req_asid;
+      lookup_request.tag <= req_tag;
+      lookup_request.write <= req_write;
+      lookup_request.user <= req_user;
+    end
+  end
+
+  // MICRO-TLB
+  mmu_micro_tlb #(
+    .ENTRIES(MICRO_TLB_ENTRIES)
+  ) u_micro_tlb (
+    .clk(clk),
+    .reset_n(reset_n),
+    .lookup_asid(lookup_request.asid),
+    .lookup_vpn(lookup_request.va[VA_BITS-1:12]),
+    .lookup_hit(lookup_hit),
+    .read_valid(check_valid),
+    .read_hit(check_hit),
+    .read_ppn(entry_ppn),
+    .read_large(entry_large),
+    .read_writable(entry_writable),
+    .read_user(entry_user),
+    .read_dirty(entry_dirty),
+    .fill_valid(fill_valid),
+    .fill_entry(fill_entry),
+    .fill_epoch(fill_epoch),
+    .epoch(epoch),
+    .clear(micro_tlb_clear)
+  );
+
+  // HIT VECTOR
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      check_valid <= 1'b0;
+    end else begin
+      check_valid <= lookup_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (lookup_valid) begin
+      check_request <= lookup_request;
+      check_hit <= lookup_hit;
+    end
+  end
+
+  // PERMISSION AND DIRTY CHECK
+  // A hit that fails the check goes to the miss path, so that a fault always
+  // comes from a fresh page-table read.
+  assign check_pass = (|check_hit)
+                    & (~check_request.user | entry_user)
+                    & (~check_request.write | (entry_writable & entry_dirty));
+
+  assign check_miss = check_valid & ~check_pass;
+  assign check_ppn = entry_large ? {entry_ppn[PPN_BITS-1:9], check_request.va[20:12]} : entry_ppn;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      result_valid <= 1'b0;
+    end else begin
+      result_valid <= check_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (check_valid) begin
+      result_hit <= check_pass;
+      result_request <= check_request;
+      result_ppn <= check_ppn;
+    end
+  end
+
+  // MISS BUFFER
+  assign result_miss = result_valid & ~result_hit;
+
+  mmu_fifo #(
+    .WIDTH($bits(request_t)),
+    .DEPTH(MISS_BUFFER_ENTRIES)
+  ) u_miss_buffer (
+    .clk(clk),
+    .reset_n(reset_n),
+    .push(result_miss),
+    .push_data(result_request),
+    .pop(miss_valid & miss_ready),
+    .occupied(miss_occupied),
+    .head(miss_request)
+  );
+
+  assign miss_valid = miss_occupied[0];
+
+  // OUTPUT QUEUE
+  mmu_fifo #(
+    .WIDTH($bits(translation_t)),
+    .DEPTH(OUTPUT_QUEUE_ENTRIES)
+  ) u_output_queue (
+    .clk(clk),
+    .reset_n(reset_n),
+    .push(result_valid & result_hit),
+    .push_data({result_ppn, result_request.va[11:0], result_request.tag, result_request.write}),
+    .pop(grant_queue),
+    .occupied(queue_occupied),
+    .head(queue_head)
+  );
+
+  // RESPONSE BUFFER
+  mmu_fifo #(
+    .WIDTH($bits(response_t)),
+    .DEPTH(2)
+  ) u_response_buffer (
+    .clk(clk),
+    .reset_n(reset_n),
+    .push(response_valid & response_ready),
+    .push_data(response),
+    .pop(grant_response | response_returned),
+    .occupied(response_occupied),
+    .head(response_head)
+  );
+
+  assign response_ready = ~response_occupied[1];
+  assign response_translated = response_occupied[0] & (response_head.outcome == OUTCOME_TRANSLATED);
+  assign response_returned = response_occupied[0] & (response_head.outcome != OUTCOME_TRANSLATED);
+
+  // OUTPUT CREDITS
+  // Every request between the input register and the output queue, and every
+  // translation queued or at the pins, holds one credit. A response takes a
+  // pin slot only while a credit is left over. It counts an empty pin buffer
+  // as holding one, so that the queue still has room for the hits behind it.
+  assign output_load = 4'(ones(8'(queue_occupied)))
+                     + 4'(lookup_valid)
+                     + 4'(check_valid)
+                     + 4'(result_valid & result_hit);
+
+  assign response_credit = output_load + 4'd1 + 4'(pin_occupied[1]) + 4'(req_ready_q) < 4'(OUTPUT_CREDITS);
+
+  // OUTPUT ARBITER
+  // Hits and translated responses take turns for the pin buffer when both wait.
+  assign grant_response = ~pin_occupied[1]
+                        & response_translated
+                        & response_credit
+                        & (response_turn | ~queue_occupied[0]);
+
+  assign grant_queue = ~pin_occupied[1] & queue_occupied[0] & ~grant_response;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      response_turn <= 1'b0;
+    end else if (grant_response) begin
+      response_turn <= 1'b0;
+    end else if (response_translated) begin
+      response_turn <= 1'b1;
+    end
+  end
+
+  assign pin_push = grant_response | grant_queue;
+  assign pin_data = grant_response ? {response_head.pa, response_head.tag, response_head.write} : queue_head;
+
+  // TRANSLATION PINS
+  mmu_fifo #(
+    .WIDTH($bits(translation_t)),
+    .DEPTH(2)
+  ) u_pin_buffer (
+    .clk(clk),
+    .reset_n(reset_n),
+    .push(pin_push),
+    .push_data(pin_data),
+    .pop(xlt_valid & xlt_ready),
+    .occupied(pin_occupied),
+    .head(pin_head)
+  );
+
+  assign xlt_valid = pin_occupied[0] & reset_n;
+  assign xlt_pa = pin_head.pa;
+  assign xlt_tag = pin_head.tag;
+  assign xlt_write = pin_head.write;
+
+  // RETURN PINS
+  logic ret_valid_q;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      ret_valid_q <= 1'b0;
+    end else begin
+      ret_valid_q <= response_returned;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (response_returned) begin
+      ret_tag <= response_head.tag;
+      ret_retry <= response_head.outcome == OUTCOME_RETRY;
+      ret_cause <= response_head.cause;
+    end
+  end
+
+  assign ret_valid = ret_valid_q & reset_n;
+
+  // REQUEST READY
+  // The estimates count every request that may still arrive, including one
+  // accepted at the coming edge, and leave out pops that depend on readies.
+  assign output_estimate = output_load
+                         + 4'(pin_occupied[0])
+                         + 4'(pin_occupied[1])
+                         + 4'(req_ready_q)
+                         + 4'(response_translated);
+
+  assign miss_estimate = 3'(ones(8'(miss_occupied)))
+                       + 3'(result_miss)
+                       + 3'(check_miss)
+                       + 3'(lookup_valid)
+                       + 3'(req_ready_q);
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      req_ready_q <= 1'b0;
+    end else begin
+      req_ready_q <= accept_enable
+                   & (output_estimate < 4'(OUTPUT_CREDITS))
+                   & (miss_estimate < 3'(MISS_BUFFER_ENTRIES));
+    end
+  end
+
+  function automatic int ones(logic [7:0] bits);
+    int count;
+    count = 0;
+    for (int i = 0; i < 8; i++) begin
+      count += int'(bits[i]);
+    end
+    return count;
+  endfunction
+
+endmodule
