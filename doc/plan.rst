@@ -25,7 +25,7 @@ Unit                   Copies Contents
 ``mmu_port``           4      Input register, micro-TLB
                               (``MICRO_TLB_ENTRIES`` entries in flops, tree
                               pseudo-LRU), compare, hit mux, permission and
-                              dirty check, two-entry miss buffer, output queue
+                              dirty check, three-entry miss buffer, output queue
                               and arbiter for ``xlt`` and ``ret``, two-entry
                               output buffers at the pins
 ``mmu_miss_path``      1      Every unit behind the ports, listed below
@@ -147,17 +147,17 @@ Ordering and invalidation
 The ordering logic is the main control of the slice.
 
 * **Epoch.** One epoch bit flips at T, the edge at which an invalidation
-  takes effect. Items in the port pipelines and output queues, second-level
-  lookups, walks and miss-queue entries carry the epoch
-  of its lookup. Ports ignore a fill whose epoch is not the current one. The
+  takes effect. Second-level lookups, walks, miss-queue entries and the
+  answers waiting for a port carry the epoch of their lookup. Ports ignore a fill whose epoch is not the current one. The
   micro-TLB clear at T wins over a fill at the same edge.
 * **Sweeps.** At T the second-level TLB sweeps its 256 sets and the page-walk
   cache its 128 sets. Lookups and new walks wait in the miss queue until both
   have ended, which takes about 260 cycles.
 * **Completion.** ``mmu_invalidate`` raises ``invalidate_done``, which
   releases the write response, when the sweeps have ended, no walker holds an
-  old-epoch walk, and no port reports an old-epoch item in its pipeline,
-  output queue or output buffers. A second command is taken only after that,
+  old-epoch walk, no old-epoch lookup is in the second-level pipeline, and no
+  old-epoch answer waits in the miss queue or in a port's response buffer. A
+  second command is taken only after that,
   so one epoch bit is enough.
 * **Old walks.** After T an old-epoch walker issues no memory request. It
   waits for the response that is outstanding, drops it and answers its
@@ -165,8 +165,11 @@ The ordering logic is the main control of the slice.
 * **Fault order.** A faulted miss-queue entry is written to the fault buffer
   only when no older entry of its port is unresolved.
 * **Micro-TLB fill.** A fill clears the valid bits of all entries of the same
-  ASID that overlaps it, and goes into a victim outside all registered hit
-  vectors, chosen by tree pseudo-LRU among the eligible entries.
+  ASID that overlap it, and goes into the first free entry, else the tree
+  pseudo-LRU victim. A registered hit vector is read at the edge at which a
+  fill writes, so it still selects the old contents. The entry being written
+  is masked out of the compare in that cycle, and a request that would hit
+  only there becomes a miss.
 * **Second-level fill.** A fill replaces a way that already holds the same
   page, so no set holds a page twice.
 
