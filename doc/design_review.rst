@@ -58,8 +58,10 @@ cycle-level model of the micro-TLB and second-level pipelines.
        ready flop on ``axi_clk`` sees the core reset up to one ``axi_clk``
        period late.
      - Each boundary ready and valid output is gated by the reset of the
-       logic behind it (register-port readies by both resets, its response
-       valids by its own). See R2-2 for the timing of that gate.
+       logic behind it. The register port's handshake logic is behind its
+       readies and follows only its own reset, and it answers a transfer
+       taken during a core reset with SLVERR. See R2-2 for the timing of
+       that gate.
      - ``reset_core`` and ``reset_axi``, asserting each reset at several
        phases of an active handshake
    * - DR-5

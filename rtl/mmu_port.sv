@@ -2,7 +2,7 @@
 module mmu_port
   import mmu_pkg::*;
 #(
-  parameter int MICRO_TLB_ENTRIES = 16
+  parameter int MICRO_TLB_ENTRIES = 12
 ) (
   input  logic clk,
   input  logic reset_n,

@@ -95,8 +95,8 @@ module mmu_registers
   logic w_held_next;
   logic bvalid_next;
 
-  assign axi_awready = awready_q & core_reset_n & axi_reset_n;
-  assign axi_wready = wready_q & core_reset_n & axi_reset_n;
+  assign axi_awready = awready_q & axi_reset_n;
+  assign axi_wready = wready_q & axi_reset_n;
   assign axi_bvalid = bvalid_q & axi_reset_n;
 
   assign aw_handshake = axi_awvalid & axi_awready;
@@ -156,7 +156,7 @@ module mmu_registers
   logic ar_held_next;
   logic rvalid_next;
 
-  assign axi_arready = arready_q & core_reset_n & axi_reset_n;
+  assign axi_arready = arready_q & axi_reset_n;
   assign axi_rvalid = rvalid_q & axi_reset_n;
 
   assign ar_handshake = axi_arvalid & axi_arready;

@@ -2,7 +2,7 @@
 module spindletree_mmu
   import mmu_pkg::*;
 #(
-  parameter int MICRO_TLB_ENTRIES = 16
+  parameter int MICRO_TLB_ENTRIES = 12
 ) (
   input  logic clk,
   input  logic rst_n,
