@@ -472,13 +472,8 @@ hold, and this response is the completion that software waits for:
 * T has passed and both sweeps have ended.
 * Every walk started before T has ended, including its outstanding memory
   response.
-* Every answer of a second-level lookup or a walk made before T has been
-  passed to the output queue of its port.
-
-Translations already in a port's output queue at that time were made for
-requests taken before the response, so they may still leave after it. Memory
-of freed tables is safe because no walk started before T reads or swaps after
-T.
+* Every translation and return that came from a micro-TLB hit, a second-level
+  lookup or a walk made before T has left the slice at its pins.
 
 The response can therefore wait on ``xltP_ready`` and on the L2's responses.
 ``STATUS[0]`` is set from the time the command is taken until then. A command

@@ -155,10 +155,11 @@ The ordering logic is the main control of the slice.
   have ended, which takes about 260 cycles.
 * **Completion.** ``mmu_invalidate`` raises ``invalidate_done``, which
   releases the write response, when the sweeps have ended, no walker holds an
-  old-epoch walk, no old-epoch lookup is in the second-level pipeline, and no
-  old-epoch answer waits in the miss queue or in a port's response buffer. A
-  second command is taken only after that,
-  so one epoch bit is enough.
+  old-epoch walk, no old-epoch lookup is in the second-level pipeline, no
+  old-epoch answer waits in the miss queue or in a response buffer, and no
+  port holds an old-epoch item in its pipeline, output queue or output
+  buffers. A second command is taken only after that, so one epoch bit is
+  enough.
 * **Old walks.** After T an old-epoch walker issues no memory request. It
   waits for the response that is outstanding, drops it and answers its
   waiting requests with retry.
