@@ -1,0 +1,139 @@
+# DESIGN
+set design spindletree_mmu
+set flow_dir $::env(FLOW_DIR)
+set results $flow_dir/results
+set reports $flow_dir/reports
+file mkdir $results $reports
+set threads 8
+
+# PLATFORM
+set platform $::env(PLATFORM_DIR)
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set macros {fakeram_256x128 fakeram7_128x64 fakeregfile_32x46 fakeregfile_64x64}
+set site asap7sc7p5t
+set tap_cell TAPCELL_ASAP7_75t_R
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* *DFFLQ* *DFFASRHQN* *DHLx* *DLLx*}
+
+# FLOORPLAN
+# The core holds the expected placed cell area plus the macros at 48% utilization, 1.3 times as
+# tall as wide. The placed area is the synthesized area grown by scan, clock tree and repair.
+set placed_cell_area 11000.0
+set macro_area 7735.0
+set utilization 0.48
+set aspect 1.3
+set core_margin 1.08
+set macro_halo 1.0
+set min_channel 16.0                      ;# 14 um of rows between two halos
+set row_band 14.0
+
+# POWER GRID
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.4
+set m6_width 0.288
+set m6_pitch 10.8
+set m7_width 0.544
+set m7_pitch 10.8
+set m8_width 1.6
+set m8_pitch 10.0
+set m9_width 1.6
+set m9_pitch 10.0
+set bump_pitch 50.0
+
+# ROUTING LAYERS
+# Signals stay on M7 and below, so that M8 and M9 carry only the power mesh.
+set signal_layers M2-M7
+set clock_layers M4-M7
+
+# PLACEMENT
+set place_density 0.62
+set tap_distance 25
+
+# SCAN
+set scan_chains 16
+set scan_exclude {u_core_reset.* u_axi_reset.*}
+
+# TIMING
+set flow_sdc constraints/func.sdc
+
+proc read_physical {} {
+    global platform tech_lef macros threads
+    set_thread_count $threads
+    read_lef $tech_lef
+    foreach vt {R L SL} {
+        read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach macro $macros {
+        read_lef $platform/lef/$macro.lef
+    }
+}
+
+proc read_views {} {
+    global platform macros
+    read_physical
+    set libraries $platform/lib/NLDM
+    foreach vt {RVT LVT SLVT} {
+        foreach file [list INVBUF_${vt}_SS_nldm_220122.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz \
+                          AO_${vt}_SS_nldm_211120.lib.gz OA_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib] {
+            read_liberty $libraries/asap7sc7p5t_$file
+        }
+    }
+    foreach macro $macros {
+        read_liberty $libraries/$macro.lib
+    }
+}
+
+# The flow times scan_en free so that later repairs see the shift paths as well as the functional
+# ones. It then needs an arrival, or every scan enable pin is an unconstrained endpoint.
+proc read_constraints {} {
+    global flow_sdc platform
+    read_sdc $flow_sdc
+    unset_case_analysis [get_ports scan_en]
+    set_input_delay 0 -clock clk [get_ports scan_en]
+    source $platform/setRC.tcl
+    set_wire_rc -clock -layer M5
+    set_dont_use $::dont_use
+}
+
+# Tie cells and buffers that netlist edits leave without loads
+proc remove_dangling {block} {
+    set removed 1
+    while {$removed} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            set master [[$inst getMaster] getName]
+            if {![regexp {^(TIE|BUF)} $master]} continue
+            set loaded 0
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                    set net [$iterm getNet]
+                    if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} { set loaded 1 }
+                }
+            }
+            if {!$loaded} {
+                odb::dbInst_destroy $inst
+                set removed 1
+            }
+        }
+    }
+}
+
+proc load_stage {name} {
+    read_views
+    read_db $::results/$name.odb
+    read_constraints
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Cells that a step adds need their supply pins joined before the database is written.
+proc connect_supplies {} {
+    add_global_connection -net VDD -pin_pattern {^VDD$} -power
+    add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+    global_connect
+}
+
+proc save_stage {name} {
+    connect_supplies
+    write_db $::results/$name.odb
+    write_def $::results/$name.def
+}

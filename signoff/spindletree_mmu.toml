@@ -1,0 +1,127 @@
+include = "signoff/spindletree_mmu.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/synth/spindletree_mmu.v"
+def = "build/flow/results/7_place.def"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# PORTS
+# Budgets for the ports that the specification leaves to the implementation: the clock phase
+# enable and the scan pins in function mode, and every port in shift mode.
+[[timing.port]]
+name = ["clk_axi_en"]
+modes = ["func"]
+input_ns = [0.0, 0.560]
+
+[[timing.port]]
+name = ["scan_in*", "scan_out*"]
+modes = ["func"]
+input_ns = [0.0, 0.560]
+output_ns = [0.0, 0.470]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+
+[[timing.port]]
+name = ["clk"]
+driver = "BUFx4_ASAP7_75t_R"
+
+[[timing.port]]
+name = ["*"]
+driver = "BUFx2_ASAP7_75t_R"
+load_ff = 3
+
+# MACROS
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+[[macro]]
+name = "fakeram7_128x64"
+model = ["models/fakeram7_128x64.v"]
+
+[[macro]]
+name = "fakeregfile_32x46"
+model = ["models/fakeregfile_32x46.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched into chains after global placement"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["rst_n", "rst_axi_n"]
+modes = ["func"]
+reason = "asynchronous reset pins, each asserted and released through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "rst_axi_n"]
+modes = ["shift"]
+reason = "test_mode bypasses the synchronizers so that the pins drive the internal resets, which the tester holds inactive while the chains shift"
+
+# POWER SOURCES
+# The package bumps sit at (50 i, 50 j) um from the die's lower-left corner, VDD where i + j is even
+# and VSS where it is odd. Each feeds the M9 straps of its net under its 16 um pad, and a site on
+# the die edge feeds only the part of its pad inside the die. The points follow the outline and the
+# M9 strap pitch of the power grid, and move with them.
+[power]
+sources.VDD = [
+    ["M9", 7.500, 4.535],
+    ["M9", 7.500, 100.000],
+    ["M9", 7.500, 200.000],
+    ["M9", 47.500, 50.000],
+    ["M9", 57.500, 50.000],
+    ["M9", 47.500, 150.000],
+    ["M9", 57.500, 150.000],
+    ["M9", 97.500, 4.535],
+    ["M9", 107.500, 4.535],
+    ["M9", 97.500, 100.000],
+    ["M9", 107.500, 100.000],
+    ["M9", 97.500, 200.000],
+    ["M9", 107.500, 200.000],
+    ["M9", 147.500, 50.000],
+    ["M9", 157.500, 50.000],
+    ["M9", 147.500, 150.000],
+    ["M9", 157.500, 150.000],
+]
+sources.VSS = [
+    ["M9", 2.500, 50.000],
+    ["M9", 2.500, 150.000],
+    ["M9", 42.500, 4.535],
+    ["M9", 52.500, 4.535],
+    ["M9", 42.500, 100.000],
+    ["M9", 52.500, 100.000],
+    ["M9", 42.500, 200.000],
+    ["M9", 52.500, 200.000],
+    ["M9", 92.500, 50.000],
+    ["M9", 102.500, 50.000],
+    ["M9", 92.500, 150.000],
+    ["M9", 102.500, 150.000],
+    ["M9", 142.500, 4.535],
+    ["M9", 152.500, 4.535],
+    ["M9", 142.500, 100.000],
+    ["M9", 152.500, 100.000],
+    ["M9", 142.500, 200.000],
+    ["M9", 152.500, 200.000],
+]
