@@ -48,6 +48,8 @@
   "bench": {
     "top": "spindletree_mmu_tb",
     "files": [
+      "tb/mmu_reference.sv",
+      "tb/mmu_l2_memory.sv",
       "tb/spindletree_mmu_tb.sv"
     ],
     "inc": [],
@@ -56,8 +58,17 @@
     "plusargs": [
       "+test=workload",
       "+test=virus",
-      "+test=latency"
-    ]
+      "+test=latency",
+      "+test=faults",
+      "+test=merge",
+      "+test=invalidate",
+      "+test=reset_core",
+      "+test=reset_axi",
+      "+test=backpressure",
+      "+test=registers",
+      "+test=random +seed=1"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/mmu_reference.sv",

@@ -10,7 +10,7 @@ Invalidation
    A command takes effect at one core edge, called T. At T every micro-TLB is cleared, the epoch bit flips and the sweeps of the second-level TLB and the page-walk cache start. Until the sweeps end, second-level lookups and new walks wait in the miss queue. A lookup or walk started before T answers only requests that arrived before T and fills nothing. A fill carries the epoch of the lookup or walk that produced it, taken when the lookup entered the SRAM address register or the walk started, and a port drops a fill whose epoch is not the current one. The clear at T wins over a fill at the same edge. A request accepted at edge T or later is translated only from page-table reads issued after T.
 
 Completion
-   The B response of ``INV_COMMAND`` is given only after T, after both sweeps have ended and after the drain. The drain waits until every walk of the old epoch is idle, including its outstanding memory response, and until every answer produced in the old epoch (translation, retry or fault return) has left the port output queues. Micro-TLB hits accepted before T count, since they sit in the same output queues. An old-epoch walk uses data only from reads issued before T. At its first step after T it issues no read and no compare-and-swap and answers its waiting requests with retry. Fault records are not part of the drain (see Decisions).
+   The B response of ``INV_COMMAND`` is given only after T, after both sweeps have ended and after the drain. The drain waits until every walk of the old epoch is idle, including its outstanding memory response, and until every answer produced in the old epoch (translation, retry or fault return) has left the port output queues. Micro-TLB hits accepted before T count, since they sit in the same output queues. An old-epoch walk uses data only from reads issued before T. At its first step after T it issues no read and no compare-and-swap and answers its waiting requests with retry. The model leaves fault records out of the drain, and the RTL drains them too (see Decisions).
 
 Walks and merge
    A miss to a page that a walker of the current epoch is walking joins that walk. The merge check also sees a walk started from the miss queue in the same cycle, and never joins a walk that answers in the same cycle. The walker sets in one compare-and-swap everything that its waiting requests need: A, and D if a waiting write passes W and U. A request that joins after the swap was issued is late. After the walk every waiter is checked with its own access type. A late write that finds D clear keeps its miss-queue entry and its age, and only a new walk is started for it.
@@ -140,7 +140,7 @@ Decisions
 These points were open before the models ran or came up while writing them, and the models now check them as stated:
 
 - The drain covers old-epoch walks, including an outstanding memory response, and every old-epoch answer already in a port output queue, micro-TLB hits included.
-- A fault decided by an old walk before T is not drained. It waits for older entries of its port like any other fault and may enter the buffer after completion. It always reflects a page-table read, so software sees at most a stale fault, which it handles like any spurious fault.
+- The model lets a fault decided by an old walk before T enter the buffer after completion, since it always reflects a page-table read. The RTL is stricter: the fault return of such a fault is an old-epoch answer, so completion waits until it has left the port, and its record is written before the return.
 - An old walk uses data from reads issued before T and answers retry at its first step after T.
 - Walk-cache repair applies to every fault cause, not only to permission faults.
 - A requeued late write keeps its miss-queue entry and age. It may join another walk of the current epoch.

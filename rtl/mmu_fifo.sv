@@ -9,10 +9,9 @@ module mmu_fifo #(
   input  logic [WIDTH-1:0] push_data,
   input  logic pop,
   output logic [DEPTH-1:0] occupied,          // thermometer code, bit 0 is the head
-  output logic [WIDTH-1:0] head
+  output logic [WIDTH-1:0] slot [DEPTH]
 );
 
-  logic [WIDTH-1:0] slot [DEPTH];
   logic [DEPTH-1:0] remaining;
   logic [DEPTH-1:0] write_slot;
 
@@ -51,7 +50,5 @@ module mmu_fifo #(
       slot[DEPTH-1] <= push_data;
     end
   end
-
-  assign head = slot[0];
 
 endmodule

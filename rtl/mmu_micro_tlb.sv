@@ -36,6 +36,7 @@ module mmu_micro_tlb
   logic fill_pending;
   logic fill_write;
   logic [ENTRIES-1:0] overlap;
+  logic [ENTRIES-1:0] kept;
   logic [ENTRIES-1:0] first_free;
   logic [ENTRIES-1:0] lru_victim;
   logic [ENTRIES-1:0] victim;
@@ -60,7 +61,9 @@ module mmu_micro_tlb
   assign fill_write = fill_pending & ~clear;
 
   // VICTIM CHOICE
-  assign first_free = ~valid & (valid + 1'b1);
+  // Entries that the fill clears count as free.
+  assign kept = valid & ~overlap;
+  assign first_free = ~kept & (kept + 1'b1);
   assign victim = |first_free ? first_free : lru_victim;
   assign write_select = fill_pending ? victim : '0;
 

@@ -13,12 +13,14 @@ module mmu_miss_path
   output logic [PORTS-1:0] response_valid,
   input  logic [PORTS-1:0] response_ready,
   output response_t response [PORTS],
+  output logic [PORTS-1:0] response_epoch,
   output logic [PORTS-1:0] fill_valid,
   output entry_t fill_entry [PORTS],
   output logic [PORTS-1:0] fill_epoch,
   output logic epoch,
   output logic micro_tlb_clear,
   output logic accept_enable,
+  input  logic [PORTS-1:0] port_old_pending,
 
   // REGISTERS
   input  logic [31:0] context_base,
@@ -341,6 +343,7 @@ module mmu_miss_path
       .response_valid(response_valid[p]),
       .response_ready(response_ready[p]),
       .response(response[p]),
+      .response_epoch(response_epoch[p]),
       .count(buffer_count[p]),
       .old_held(old_held[p])
     );
@@ -476,7 +479,7 @@ module mmu_miss_path
     end
   end
 
-  assign older_work = older_walks || old_lookups || older_entries || (|old_held);
+  assign older_work = older_walks || old_lookups || older_entries || (|old_held) || (|port_old_pending);
 
   always_ff @(posedge clk) begin
     if (reset) begin

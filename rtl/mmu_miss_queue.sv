@@ -431,8 +431,9 @@ module mmu_miss_queue
   end
 
   // MICRO-TLB FILL
-  // A lookup hit and a drained walk result may both fill in one cycle; the
-  // lookup wins and the other fill is dropped, which costs only a later miss.
+  // A drained walk result and a lookup hit may both fill in one cycle. The walk
+  // wins because its entry may carry a dirty bit it has just set. The lookup's
+  // fill is dropped, which costs only a later miss.
   logic drain_translated;
 
   assign drain_translated = drain_valid && drain_outcome == OUTCOME_TRANSLATED;
@@ -442,22 +443,22 @@ module mmu_miss_queue
       fill_valid <= '0;
     end else begin
       fill_valid <= '0;
-      if (translate) begin
-        fill_valid[result_port] <= 1'b1;
-      end else if (drain_translated) begin
+      if (drain_translated) begin
         fill_valid[drain_port] <= 1'b1;
+      end else if (translate) begin
+        fill_valid[result_port] <= 1'b1;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    if (translate) begin
-      fill_entry <= result_entry;
-      fill_epoch <= result_epoch;
-    end else begin
+    if (drain_translated) begin
       fill_entry <= {payload_out.asid, payload_out.va[47:12], walker_large[drain_walker], walker_ppn[drain_walker],
                      walker_writable[drain_walker], walker_user[drain_walker], walker_dirty[drain_walker]};
       fill_epoch <= drain_epoch;
+    end else begin
+      fill_entry <= result_entry;
+      fill_epoch <= result_epoch;
     end
   end
 

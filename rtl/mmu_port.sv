@@ -36,12 +36,14 @@ module mmu_port
   input  logic response_valid,
   output logic response_ready,
   input  response_t response,
+  input  logic response_epoch,
   input  logic fill_valid,
   input  entry_t fill_entry,
   input  logic fill_epoch,
   input  logic epoch,
   input  logic micro_tlb_clear,
-  input  logic accept_enable
+  input  logic accept_enable,
+  output logic old_epoch_pending              // an item of the previous epoch has not left yet
 );
 
   // Output queue and miss buffer sizes follow from the registered request
@@ -54,17 +56,25 @@ module mmu_port
     logic [PA_BITS-1:0] pa;
     logic [TAG_BITS-1:0] tag;
     logic write;
+    logic epoch;
   } translation_t;
+
+  typedef struct packed {
+    response_t response;
+    logic epoch;
+  } answer_t;
 
   logic req_ready_q;
   logic accept;
 
   logic lookup_valid;                         // edge 0
   request_t lookup_request;
+  logic lookup_epoch;
   logic [MICRO_TLB_ENTRIES-1:0] lookup_hit;
 
   logic check_valid;                          // edge 1
   request_t check_request;
+  logic check_epoch;
   logic [MICRO_TLB_ENTRIES-1:0] check_hit;
   logic [PPN_BITS-1:0] entry_ppn;
   logic entry_large;
@@ -78,15 +88,24 @@ module mmu_port
   logic result_valid;                         // edge 2
   logic result_hit;
   request_t result_request;
+  logic result_epoch;
   logic [PPN_BITS-1:0] result_ppn;
   logic result_miss;
 
   logic [OUTPUT_QUEUE_ENTRIES-1:0] queue_occupied;
   translation_t queue_head;
+  translation_t queue_slot [OUTPUT_QUEUE_ENTRIES];
   logic [MISS_BUFFER_ENTRIES-1:0] miss_occupied;
+  // Only the head of the miss buffer is read.
+  /* verilator lint_off UNUSEDSIGNAL */
+  request_t miss_slot [MISS_BUFFER_ENTRIES];
+  /* verilator lint_on UNUSEDSIGNAL */
   logic [1:0] pin_occupied;
   translation_t pin_head;
+  translation_t pin_slot [2];
   logic [1:0] response_occupied;
+  answer_t answer_head;
+  answer_t answer_slot [2];
   response_t response_head;
 
   logic response_translated;
@@ -121,6 +140,7 @@ module mmu_port
       lookup_request.tag <= req_tag;
       lookup_request.write <= req_write;
       lookup_request.user <= req_user;
+      lookup_epoch <= epoch ^ micro_tlb_clear;
     end
   end
 
@@ -159,6 +179,7 @@ module mmu_port
   always_ff @(posedge clk) begin
     if (lookup_valid) begin
       check_request <= lookup_request;
+      check_epoch <= lookup_epoch;
       check_hit <= lookup_hit;
     end
   end
@@ -185,6 +206,7 @@ module mmu_port
     if (check_valid) begin
       result_hit <= check_pass;
       result_request <= check_request;
+      result_epoch <= check_epoch;
       result_ppn <= check_ppn;
     end
   end
@@ -202,9 +224,10 @@ module mmu_port
     .push_data(result_request),
     .pop(miss_valid & miss_ready),
     .occupied(miss_occupied),
-    .head(miss_request)
+    .slot(miss_slot)
   );
 
+  assign miss_request = miss_slot[0];
   assign miss_valid = miss_occupied[0];
 
   // OUTPUT QUEUE
@@ -215,25 +238,30 @@ module mmu_port
     .clk(clk),
     .reset_n(reset_n),
     .push(result_valid & result_hit),
-    .push_data({result_ppn, result_request.va[11:0], result_request.tag, result_request.write}),
+    .push_data({result_ppn, result_request.va[11:0], result_request.tag, result_request.write, result_epoch}),
     .pop(grant_queue),
     .occupied(queue_occupied),
-    .head(queue_head)
+    .slot(queue_slot)
   );
+
+  assign queue_head = queue_slot[0];
 
   // RESPONSE BUFFER
   mmu_fifo #(
-    .WIDTH($bits(response_t)),
+    .WIDTH($bits(answer_t)),
     .DEPTH(2)
   ) u_response_buffer (
     .clk(clk),
     .reset_n(reset_n),
     .push(response_valid & response_ready),
-    .push_data(response),
+    .push_data({response, response_epoch}),
     .pop(grant_response | response_returned),
     .occupied(response_occupied),
-    .head(response_head)
+    .slot(answer_slot)
   );
+
+  assign answer_head = answer_slot[0];
+  assign response_head = answer_head.response;
 
   assign response_ready = ~response_occupied[1];
   assign response_translated = response_occupied[0] & (response_head.outcome == OUTCOME_TRANSLATED);
@@ -271,7 +299,7 @@ module mmu_port
   end
 
   assign pin_push = grant_response | grant_queue;
-  assign pin_data = grant_response ? {response_head.pa, response_head.tag, response_head.write} : queue_head;
+  assign pin_data = grant_response ? {response_head.pa, response_head.tag, response_head.write, answer_head.epoch} : queue_head;
 
   // TRANSLATION PINS
   mmu_fifo #(
@@ -284,8 +312,10 @@ module mmu_port
     .push_data(pin_data),
     .pop(xlt_valid & xlt_ready),
     .occupied(pin_occupied),
-    .head(pin_head)
+    .slot(pin_slot)
   );
+
+  assign pin_head = pin_slot[0];
 
   assign xlt_valid = pin_occupied[0] & reset_n;
   assign xlt_pa = pin_head.pa;
@@ -294,6 +324,7 @@ module mmu_port
 
   // RETURN PINS
   logic ret_valid_q;
+  logic ret_epoch;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -308,10 +339,40 @@ module mmu_port
       ret_tag <= response_head.tag;
       ret_retry <= response_head.outcome == OUTCOME_RETRY;
       ret_cause <= response_head.cause;
+      ret_epoch <= answer_head.epoch;
     end
   end
 
   assign ret_valid = ret_valid_q & reset_n;
+
+  // INVALIDATION DRAIN
+  // The flag is registered, so it also counts an old response taken at the
+  // coming edge. Otherwise the cycle after the handover would show the item
+  // neither in the miss path nor here.
+  logic old_item;
+
+  always_comb begin
+    old_item = (lookup_valid & (lookup_epoch != epoch))
+             | (check_valid & (check_epoch != epoch))
+             | (result_valid & result_hit & (result_epoch != epoch))
+             | (ret_valid_q & (ret_epoch != epoch))
+             | (response_valid & response_ready & (response_epoch != epoch));
+    for (int i = 0; i < OUTPUT_QUEUE_ENTRIES; i++) begin
+      old_item |= queue_occupied[i] & (queue_slot[i].epoch != epoch);
+    end
+    old_item |= response_occupied[0] & (answer_slot[0].epoch != epoch);
+    old_item |= response_occupied[1] & (answer_slot[1].epoch != epoch);
+    old_item |= pin_occupied[0] & (pin_head.epoch != epoch);
+    old_item |= pin_occupied[1] & (pin_slot[1].epoch != epoch);
+  end
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      old_epoch_pending <= 1'b0;
+    end else begin
+      old_epoch_pending <= old_item;
+    end
+  end
 
   // REQUEST READY
   // The estimates count every request that may still arrive, including one

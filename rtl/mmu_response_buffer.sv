@@ -18,6 +18,7 @@ module mmu_response_buffer
   output logic response_valid,
   input  logic response_ready,
   output response_t response,
+  output logic response_epoch,
 
   output logic [1:0] count,
   output logic old_held                      // holds an answer of the previous epoch
@@ -66,6 +67,7 @@ module mmu_response_buffer
 
   assign response_valid = valid[0];
   assign response = slot[0];
+  assign response_epoch = slot_epoch[0];
   assign count = {valid[1], valid[0] ^ valid[1]};
   assign old_held = (valid[0] && slot_epoch[0] != epoch) || (valid[1] && slot_epoch[1] != epoch);
 

@@ -327,14 +327,16 @@ module mmu_walker
   assign walking = state != IDLE && state != DONE;
   assign done = state == DONE;
 
-  assign cache_request = state == PROBE || state == STORE;
+  // An old walk asks for nothing once the epoch has moved on, so no read,
+  // swap or walk-cache fill of it starts after T. The next step answers retry.
+  assign cache_request = (state == PROBE || state == STORE) && !stale;
   assign cache_fill = state == STORE;
   assign cache_level = level;
   assign cache_ppn = table_ppn;
   assign cache_writable = upper_writable;
   assign cache_user = upper_user;
 
-  assign memory_request = state == READ || state == SWAP;
+  assign memory_request = (state == READ || state == SWAP) && !stale;
   assign memory_cas = state == SWAP;
   assign memory_compare = entry;
   assign memory_swap = swap;

@@ -152,12 +152,14 @@ module spindletree_mmu
   logic [PORTS-1:0] response_valid;
   logic [PORTS-1:0] response_ready;
   response_t response [PORTS];
+  logic [PORTS-1:0] response_epoch;
   logic [PORTS-1:0] fill_valid;
   entry_t fill_entry [PORTS];
   logic [PORTS-1:0] fill_epoch;
   logic epoch;
   logic micro_tlb_clear;
   logic accept_enable;
+  logic [PORTS-1:0] old_epoch_pending;
   logic core_reset;
   logic both_resets;
 
@@ -191,12 +193,14 @@ module spindletree_mmu
     .response_valid(response_valid[0]),
     .response_ready(response_ready[0]),
     .response(response[0]),
+    .response_epoch(response_epoch[0]),
     .fill_valid(fill_valid[0]),
     .fill_entry(fill_entry[0]),
     .fill_epoch(fill_epoch[0]),
     .epoch(epoch),
     .micro_tlb_clear(micro_tlb_clear),
-    .accept_enable(accept_enable)
+    .accept_enable(accept_enable),
+    .old_epoch_pending(old_epoch_pending[0])
   );
 
   mmu_port #(
@@ -226,12 +230,14 @@ module spindletree_mmu
     .response_valid(response_valid[1]),
     .response_ready(response_ready[1]),
     .response(response[1]),
+    .response_epoch(response_epoch[1]),
     .fill_valid(fill_valid[1]),
     .fill_entry(fill_entry[1]),
     .fill_epoch(fill_epoch[1]),
     .epoch(epoch),
     .micro_tlb_clear(micro_tlb_clear),
-    .accept_enable(accept_enable)
+    .accept_enable(accept_enable),
+    .old_epoch_pending(old_epoch_pending[1])
   );
 
   mmu_port #(
@@ -261,12 +267,14 @@ module spindletree_mmu
     .response_valid(response_valid[2]),
     .response_ready(response_ready[2]),
     .response(response[2]),
+    .response_epoch(response_epoch[2]),
     .fill_valid(fill_valid[2]),
     .fill_entry(fill_entry[2]),
     .fill_epoch(fill_epoch[2]),
     .epoch(epoch),
     .micro_tlb_clear(micro_tlb_clear),
-    .accept_enable(accept_enable)
+    .accept_enable(accept_enable),
+    .old_epoch_pending(old_epoch_pending[2])
   );
 
   mmu_port #(
@@ -296,12 +304,14 @@ module spindletree_mmu
     .response_valid(response_valid[3]),
     .response_ready(response_ready[3]),
     .response(response[3]),
+    .response_epoch(response_epoch[3]),
     .fill_valid(fill_valid[3]),
     .fill_entry(fill_entry[3]),
     .fill_epoch(fill_epoch[3]),
     .epoch(epoch),
     .micro_tlb_clear(micro_tlb_clear),
-    .accept_enable(accept_enable)
+    .accept_enable(accept_enable),
+    .old_epoch_pending(old_epoch_pending[3])
   );
 
   // MISS PATH
@@ -330,12 +340,14 @@ module spindletree_mmu
     .response_valid(response_valid),
     .response_ready(response_ready),
     .response(response),
+    .response_epoch(response_epoch),
     .fill_valid(fill_valid),
     .fill_entry(fill_entry),
     .fill_epoch(fill_epoch),
     .epoch(epoch),
     .micro_tlb_clear(micro_tlb_clear),
     .accept_enable(accept_enable),
+    .port_old_pending(old_epoch_pending),
     .context_base(context_base),
     .invalidate_valid(invalidate_valid),
     .invalidate_ready(invalidate_ready),
