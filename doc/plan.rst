@@ -455,29 +455,27 @@ cycles with a second-level lookup and with all walkers busy.
 Sizing of MICRO_TLB_ENTRIES
 ---------------------------
 
-``MICRO_TLB_ENTRIES`` is planned at 16 and may lie between 12 and 18. It sets
-most of the logic area, since each entry costs about 800 cells over the four
-ports. The first synthesis decides it as follows.
+``MICRO_TLB_ENTRIES`` was planned at 16 and may lie between 12 and 18. It sets
+most of the logic area. The first synthesis decided it: we synthesized at 12,
+16 and 18 with the same settings, took the cost of one entry from the
+differences, grew the count to a placed count by the factor that the first
+placement showed (1.087), and chose the size whose placed count comes nearest
+the specification's estimate of about 50,000 cells. The compare stage (edge 0
+to edge 1) must also keep its slack after placement, or it is split at its
+reduction. Run s01 in ``runs/`` has the details.
 
-1. Synthesize at 16, and at 12 and 18, with the same settings.
-2. Take the cell count and area per entry from the difference between the
-   runs, and the slack of the compare stage (edge 0 to edge 1) at each size.
-3. Grow each area to a placed area as in the outline derivation, and work out
-   the core outline and the cell density of one port band.
-4. Choose the largest size at which the compare stage keeps at least 10% of
-   its 1,087 ps as slack at synthesis and a port's cells fill no more than 60%
-   of its band. If 12 misses the slack bound, the compare is split at its
-   reduction. If it misses the density bound, the outline grows.
+======= ====== ====== ========================= ======================
+Entries Cells  Flops  Area with macros (um2)    Compare slack, placed
+======= ====== ====== ========================= ======================
+12      55,381 14,240 15,928                    +355 ps
+16      60,456 15,696 16,760                    +286 ps
+18      62,963 16,424 17,177                    not placed
+======= ====== ====== ========================= ======================
 
-The table is filled from those synthesis runs, whose records are in
-``runs/``.
+One entry over the four ports costs about 1,264 cells, 364 flops and 208 um2,
+well above the 800 cells of the first estimate, because every fill also
+compares against every entry to clear overlapping ones. Every size in the
+range lies above 50,000 placed cells (60,200 at 12), so the size is 12. The
+excess is not cut: it is the miss path's merge and age logic and the inverters
+that the kit's QN-only scan flops need.
 
-======= ====== ====== ========== ================== ============
-Entries Cells  Flops  Area (um2) Compare slack (ps) Band density
-======= ====== ====== ========== ================== ============
-12      open   open   open       open               open
-16      open   open   open       open               open
-18      open   open   open       open               open
-======= ====== ====== ========== ================== ============
-
-The value stays at 16 until these figures are in.
