@@ -229,8 +229,14 @@ taken at edge N + 1.
 Case                        Latency Specification's limit
 =========================== ======= ========================
 Micro-TLB hit               4       5
-Second-level hit            7       9
+Second-level hit            9       9
 =========================== ======= ========================
+
+A second-level hit takes two edges more than the seven of the first pipeline
+sketch. The miss is known only after the permission check at edge 2, and it
+leaves the port from its miss buffer, which keeps one request a cycle flowing
+behind a registered ready. The answer then passes the port's output queue like
+a hit. The limit is met, with no edge to spare.
 
 These hold without contention: ``xltP_ready`` high, the port's output queue
 empty and, for a second-level hit, no other port's miss ahead in arbitration
