@@ -69,22 +69,28 @@ Edges count from edge 0, at which the input register takes the request.
 ===== ========================================== ===============================
 Edge  Micro-TLB hit                              Second-level hit
 ===== ========================================== ===============================
-1     One-hot hit vector registered              Miss known
-2     Selected PPN, permission and dirty check   Arbitration winner in the SRAM
+1     One-hot hit vector registered              Hit vector registered
+2     Selected PPN, permission and dirty check   Miss known after the check
+3     Output queue                               Miss buffer
+4     Output register at the east pins           Arbitration winner in the SRAM
                                                  address register
-3     Output queue                               SRAM read
-4     Output register at the east pins           4-way compare result
-5                                                Permission check and PA
-6                                                Output queue
-7                                                Output register at the east
+5                                                SRAM read
+6                                                4-way compare result
+7                                                Permission check and PA into
+                                                 the port's response buffer
+8                                                Output queue
+9                                                Output register at the east
                                                  pins
 ===== ========================================== ===============================
 
 The micro-TLB path takes 4 edges against the specification's limit of 5, and
-the second-level path 7 against 9. The spare cycles are kept for timing fixes
-found at placement, not for new function. The micro-TLB compare stays in one
-cycle although the address fans out to every entry. If it misses timing, it is
-split at the comparator reduction, which spends the spare cycle.
+the second-level path 9 against 9. The first sketch of the second-level path
+had 7 edges. A hit that fails its permission check is a miss too, so the miss
+is known only after edge 2, and the three-entry miss buffer that keeps one
+request a cycle flowing behind the registered ``reqP_ready`` adds an edge. The
+micro-TLB compare stays in one cycle although the address fans out to every
+entry. It keeps 355 ps of slack after placement, so the spare edge of the hit
+path is unused.
 
 A second-level hit sends a fill to the requesting port's micro-TLB along with
 the response. A second-level miss goes into the miss queue, which merges it
@@ -440,7 +446,7 @@ Figure                   Run                Specification  Planned
 ======================== ================== ============== =======
 ``translations_per_ns``  ``+test=workload`` at least 3.4   3.401
 ``micro_tlb_hit_cycles`` ``+test=latency``  at most 5      4
-``l2_hit_cycles``        ``+test=latency``  at most 9      7
+``l2_hit_cycles``        ``+test=latency``  at most 9      9
 ======================== ================== ============== =======
 
 The measurements are defined in ``interface.rst``. The power virus is
