@@ -66,7 +66,8 @@
       "+test=reset_axi",
       "+test=backpressure",
       "+test=registers",
-      "+test=random +seed=1"
+      "+test=random +seed=1",
+      "+test=random +seed=2"
     ],
     "timescale": "1ns/1ps"
   },

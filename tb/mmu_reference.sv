@@ -198,10 +198,18 @@ package mmu_reference;
     bit retired_table [bit [31:0]];
     bit asid_used [bit [15:0]];
 
-    function new(memory_image image, bit [43:0] context_base, bit [31:0] first_table_ppn);
-      this.image = image;
-      this.context_base = context_base;
-      this.next_table_ppn = first_table_ppn;
+    function new(memory_image target, bit [43:0] base, bit [31:0] first_table_ppn);
+      image = target;
+      context_base = base;
+      next_table_ppn = first_table_ppn;
+    endfunction
+
+    // Bits that a walk must ignore in a pointer entry: A, D, the free bits and bit 7 above level 2.
+    function bit [63:0] ignored_bits(int level);
+      bit [63:0] bits = random_next() & 64'hFFFF_F000_0000_0F78;
+      if (level == 2)
+        bits[BIT_LARGE] = 1'b0;
+      return bits;
     endfunction
 
     function bit [31:0] new_table();
@@ -216,7 +224,7 @@ package mmu_reference;
       asid_used[asid] = 1'b1;
       if (entry[BIT_PRESENT])
         return;
-      image.write(context_address(context_base, asid), {20'h0, new_table(), 12'h001});
+      image.write(context_address(context_base, asid), {20'(random_next()), new_table(), 11'(random_next()), 1'b1});
     endfunction
 
     function void clear_context(bit [15:0] asid);
@@ -245,7 +253,7 @@ package mmu_reference;
         bit [43:0] address = entry_address(entry[43:12], va, above);
         bit [63:0] next = image.read(address);
         if (!next[BIT_PRESENT] || (above == 2 && next[BIT_LARGE])) begin
-          next = {20'h0, new_table(), 12'h000} | FLAGS_POINTER;
+          next = {20'h0, new_table(), 12'h000} | FLAGS_POINTER | ignored_bits(above);
           image.write(address, next);
         end
         entry = next;

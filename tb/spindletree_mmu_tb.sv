@@ -1,0 +1,2885 @@
+module spindletree_mmu_tb;
+  import mmu_reference::*;
+
+  localparam int PORTS = 4;
+  localparam int WALKERS = 8;
+  localparam int MISS_QUEUE_ENTRIES = 32;
+  localparam int FAULT_ENTRIES = 64;
+
+  // PHYSICAL LAYOUT OF THE BENCH TABLES
+  localparam bit [43:0] CONTEXT_BASE = 44'h9_8760_0000;
+  localparam bit [43:0] MIRROR_CONTEXT_BASE = 44'h0;          // the register's value after a core reset
+  localparam bit [31:0] FIRST_TABLE_PPN = 32'h0020_0000;
+  localparam bit [31:0] DATA_PPN_BASE = 32'h8000_0000;
+
+  // REGISTER OFFSETS
+  localparam bit [11:0] REG_VERSION = 12'h000;
+  localparam bit [11:0] REG_CONTROL = 12'h004;
+  localparam bit [11:0] REG_CONTEXT_BASE_LO = 12'h008;
+  localparam bit [11:0] REG_CONTEXT_BASE_HI = 12'h00C;
+  localparam bit [11:0] REG_INV_ASID = 12'h010;
+  localparam bit [11:0] REG_INV_VA_LO = 12'h014;
+  localparam bit [11:0] REG_INV_VA_HI = 12'h018;
+  localparam bit [11:0] REG_INV_COMMAND = 12'h01C;
+  localparam bit [11:0] REG_STATUS = 12'h020;
+  localparam bit [11:0] REG_FAULT_VA_LO = 12'h030;
+  localparam bit [11:0] REG_FAULT_VA_HI = 12'h034;
+  localparam bit [11:0] REG_FAULT_INFO = 12'h038;
+  localparam bit [11:0] REG_FAULT_POP = 12'h03C;
+  localparam bit [11:0] REG_COUNT_L2_LOOKUPS = 12'h040;
+  localparam bit [11:0] REG_COUNT_WALKS = 12'h044;
+  localparam bit [11:0] REG_COUNT_WALKERS_BUSY = 12'h048;
+  localparam bit [11:0] REG_COUNT_CYCLES = 12'h04C;
+  localparam bit [11:0] REG_COUNT_CLEAR = 12'h050;
+
+  localparam bit [31:0] VERSION_VALUE = 32'h0001_0000;
+  localparam bit [1:0] RESPONSE_OKAY = 2'd0;
+  localparam bit [1:0] RESPONSE_SLVERR = 2'd2;
+
+  // LATENCY AND THROUGHPUT OF THE SPECIFICATION
+  localparam int MICRO_TLB_HIT_LATENCY = 4;
+  localparam int MICRO_TLB_HIT_LIMIT = 5;
+  localparam int L2_HIT_LATENCY = 9;
+  localparam int L2_HIT_LIMIT = 9;
+  localparam int WORKLOAD_WARM_UP = 200;
+  localparam int WORKLOAD_WINDOW = 2000;
+  localparam real WORKLOAD_GOAL = 3.4;
+
+  // PINS
+  // State that the test procedures set and other processes read is marked public_flat_rw, since
+  // release 5.046 of Verilator drops some stores to module variables made in loops of a class task.
+  logic clk;
+  logic rst_n /* verilator public_flat_rw */;
+  logic rst_axi_n /* verilator public_flat_rw */;
+  logic clk_axi_en;
+  logic scan_en;
+  logic test_mode;
+  logic [15:0] scan_in;
+  logic [15:0] scan_out;
+
+  logic req_valid [PORTS];
+  logic req_ready [PORTS];
+  logic [47:0] req_va [PORTS];
+  logic [15:0] req_asid [PORTS];
+  logic [11:0] req_tag [PORTS];
+  logic req_write [PORTS];
+  logic req_user [PORTS];
+
+  logic ret_valid [PORTS];
+  logic [11:0] ret_tag [PORTS];
+  logic ret_retry [PORTS];
+  logic [1:0] ret_cause [PORTS];
+
+  logic xlt_valid [PORTS];
+  logic xlt_ready [PORTS];
+  logic [43:0] xlt_pa [PORTS];
+  logic [11:0] xlt_tag [PORTS];
+  logic xlt_write [PORTS];
+
+  logic mem_req_valid;
+  logic mem_req_ready;
+  logic [43:0] mem_req_addr;
+  logic mem_req_cas;
+  logic [2:0] mem_req_id;
+  logic [63:0] mem_req_compare;
+  logic [63:0] mem_req_swap;
+  logic mem_rsp_valid;
+  logic mem_rsp_ready;
+  logic [2:0] mem_rsp_id;
+  logic [255:0] mem_rsp_data;
+
+  logic axi_awvalid /* verilator public_flat_rw */;
+  logic axi_awready;
+  logic [11:0] axi_awaddr /* verilator public_flat_rw */;
+  logic axi_wvalid /* verilator public_flat_rw */;
+  logic axi_wready;
+  logic [31:0] axi_wdata /* verilator public_flat_rw */;
+  logic [3:0] axi_wstrb /* verilator public_flat_rw */;
+  logic axi_bvalid;
+  logic axi_bready /* verilator public_flat_rw */;
+  logic [1:0] axi_bresp;
+  logic axi_arvalid /* verilator public_flat_rw */;
+  logic axi_arready;
+  logic [11:0] axi_araddr /* verilator public_flat_rw */;
+  logic axi_rvalid;
+  logic axi_rready /* verilator public_flat_rw */;
+  logic [31:0] axi_rdata;
+  logic [1:0] axi_rresp;
+  logic irq_fault;
+
+  // DESIGN
+  spindletree_mmu dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .rst_axi_n(rst_axi_n),
+    .clk_axi_en(clk_axi_en),
+    .req0_valid(req_valid[0]), .req0_va(req_va[0]), .req0_asid(req_asid[0]), .req0_tag(req_tag[0]),
+    .req0_write(req_write[0]), .req0_user(req_user[0]), .req0_ready(req_ready[0]),
+    .req1_valid(req_valid[1]), .req1_va(req_va[1]), .req1_asid(req_asid[1]), .req1_tag(req_tag[1]),
+    .req1_write(req_write[1]), .req1_user(req_user[1]), .req1_ready(req_ready[1]),
+    .req2_valid(req_valid[2]), .req2_va(req_va[2]), .req2_asid(req_asid[2]), .req2_tag(req_tag[2]),
+    .req2_write(req_write[2]), .req2_user(req_user[2]), .req2_ready(req_ready[2]),
+    .req3_valid(req_valid[3]), .req3_va(req_va[3]), .req3_asid(req_asid[3]), .req3_tag(req_tag[3]),
+    .req3_write(req_write[3]), .req3_user(req_user[3]), .req3_ready(req_ready[3]),
+    .ret0_valid(ret_valid[0]), .ret0_tag(ret_tag[0]), .ret0_retry(ret_retry[0]), .ret0_cause(ret_cause[0]),
+    .ret1_valid(ret_valid[1]), .ret1_tag(ret_tag[1]), .ret1_retry(ret_retry[1]), .ret1_cause(ret_cause[1]),
+    .ret2_valid(ret_valid[2]), .ret2_tag(ret_tag[2]), .ret2_retry(ret_retry[2]), .ret2_cause(ret_cause[2]),
+    .ret3_valid(ret_valid[3]), .ret3_tag(ret_tag[3]), .ret3_retry(ret_retry[3]), .ret3_cause(ret_cause[3]),
+    .xlt0_valid(xlt_valid[0]), .xlt0_pa(xlt_pa[0]), .xlt0_tag(xlt_tag[0]), .xlt0_write(xlt_write[0]),
+    .xlt0_ready(xlt_ready[0]),
+    .xlt1_valid(xlt_valid[1]), .xlt1_pa(xlt_pa[1]), .xlt1_tag(xlt_tag[1]), .xlt1_write(xlt_write[1]),
+    .xlt1_ready(xlt_ready[1]),
+    .xlt2_valid(xlt_valid[2]), .xlt2_pa(xlt_pa[2]), .xlt2_tag(xlt_tag[2]), .xlt2_write(xlt_write[2]),
+    .xlt2_ready(xlt_ready[2]),
+    .xlt3_valid(xlt_valid[3]), .xlt3_pa(xlt_pa[3]), .xlt3_tag(xlt_tag[3]), .xlt3_write(xlt_write[3]),
+    .xlt3_ready(xlt_ready[3]),
+    .mem_req_valid(mem_req_valid),
+    .mem_req_ready(mem_req_ready),
+    .mem_req_addr(mem_req_addr),
+    .mem_req_cas(mem_req_cas),
+    .mem_req_id(mem_req_id),
+    .mem_req_compare(mem_req_compare),
+    .mem_req_swap(mem_req_swap),
+    .mem_rsp_valid(mem_rsp_valid),
+    .mem_rsp_ready(mem_rsp_ready),
+    .mem_rsp_id(mem_rsp_id),
+    .mem_rsp_data(mem_rsp_data),
+    .axi_awvalid(axi_awvalid),
+    .axi_awready(axi_awready),
+    .axi_awaddr(axi_awaddr),
+    .axi_wvalid(axi_wvalid),
+    .axi_wready(axi_wready),
+    .axi_wdata(axi_wdata),
+    .axi_wstrb(axi_wstrb),
+    .axi_bvalid(axi_bvalid),
+    .axi_bready(axi_bready),
+    .axi_bresp(axi_bresp),
+    .axi_arvalid(axi_arvalid),
+    .axi_arready(axi_arready),
+    .axi_araddr(axi_araddr),
+    .axi_rvalid(axi_rvalid),
+    .axi_rready(axi_rready),
+    .axi_rdata(axi_rdata),
+    .axi_rresp(axi_rresp),
+    .irq_fault(irq_fault),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // L2 MODEL
+  int l2_ready_percent /* verilator public_flat_rw */;
+  int l2_latency_min /* verilator public_flat_rw */;
+  int l2_latency_max /* verilator public_flat_rw */;
+  logic l2_reorder /* verilator public_flat_rw */;
+  logic l2_hold /* verilator public_flat_rw */;
+  logic l2_slow_enable /* verilator public_flat_rw */;
+  logic [31:0] l2_slow_page /* verilator public_flat_rw */;
+  int l2_slow_latency /* verilator public_flat_rw */;
+  logic l2_slow_swaps_only /* verilator public_flat_rw */;
+  logic l2_flush /* verilator public_flat_rw */;
+  logic interfere_valid /* verilator public_flat_rw */;
+  logic [43:0] interfere_address /* verilator public_flat_rw */;
+  logic [63:0] interfere_value /* verilator public_flat_rw */;
+  logic interfere_taken;
+
+  mmu_l2_memory l2 (
+    .clk(clk),
+    .mem_req_valid(mem_req_valid),
+    .mem_req_ready(mem_req_ready),
+    .mem_req_addr(mem_req_addr),
+    .mem_req_cas(mem_req_cas),
+    .mem_req_id(mem_req_id),
+    .mem_req_compare(mem_req_compare),
+    .mem_req_swap(mem_req_swap),
+    .mem_rsp_valid(mem_rsp_valid),
+    .mem_rsp_ready(mem_rsp_ready),
+    .mem_rsp_id(mem_rsp_id),
+    .mem_rsp_data(mem_rsp_data),
+    .ready_percent(l2_ready_percent),
+    .latency_min(l2_latency_min),
+    .latency_max(l2_latency_max),
+    .reorder(l2_reorder),
+    .hold(l2_hold),
+    .slow_enable(l2_slow_enable),
+    .slow_page(l2_slow_page),
+    .slow_latency(l2_slow_latency),
+    .slow_swaps_only(l2_slow_swaps_only),
+    .flush(l2_flush),
+    .interfere_valid(interfere_valid),
+    .interfere_address(interfere_address),
+    .interfere_value(interfere_value),
+    .interfere_taken(interfere_taken)
+  );
+
+  // RUN SETTINGS
+  string test_name;
+  bit tracing;
+  int unsigned seed;
+  real period_ns;
+  longint cycle;
+  int error_count;
+  string first_error;
+  bit judging /* verilator public_flat_rw */;
+  page_tables tables;
+  bit [43:0] context_base_register /* verilator public_flat_rw */;
+
+  // CLOCK CONTROLLER STATE
+  logic master_clk;
+  logic previous_enable;
+
+  // RESET MODELS
+  // Two-flop models of the design's synchronizers, bit 1 high when the logic runs.
+  bit [1:0] core_sync;
+  bit [1:0] axi_sync;
+  int core_running_edges;
+  longint core_reset_edge;          // edge after which the core reset last asserted
+  longint core_release_edge;        // edge B of the last core reset
+  bit core_release_watch;
+
+  // SCOREBOARD STATE
+  class flight;
+    int serial;
+    int port;
+    bit [47:0] va;
+    bit [15:0] asid;
+    bit [11:0] tag;
+    bit write;
+    bit user;
+    longint taken_cycle;
+    outcome_t allowed [$];
+    bit retry_forbidden;
+    bit retry_required;
+    bit answered;
+    bit retried;
+    bit faulted;
+    bit [1:0] fault_cause;
+    bit [43:0] pa;
+    longint answer_cycle;
+  endclass
+
+  typedef struct {
+    bit [47:0] va;
+    bit [15:0] asid;
+    bit [11:0] tag;
+    bit [1:0] port;
+    bit write;
+    bit user;
+    bit [1:0] cause;
+    bit [2:0] level;
+  } record_t;
+
+  typedef struct {
+    bit [43:0] address;
+    bit [63:0] compare;
+    bit [63:0] swap;
+    bit [2:0] id;
+    longint cycle;
+  } swap_t;
+
+  typedef struct {
+    bit [47:0] va;
+    bit [15:0] asid;
+    bit write;
+    bit user;
+    bit retry_forbidden;
+    bit retry_required;
+  } client_request_t;
+
+  flight outstanding [bit [13:0]];
+  flight fault_returned [PORTS][$];
+  record_t records_read [PORTS][$];
+  flight answered_log [$];
+  swap_t swap_log [$];
+  int tag_in_buffer [bit [13:0]];
+  int last_fault_serial [PORTS];
+  int next_serial;
+  bit retry_forbidden /* verilator public_flat_rw */;
+  bit resend_retries /* verilator public_flat_rw */;
+  bit records_must_drain /* verilator public_flat_rw */;
+  int records_in_buffer /* verilator public_flat_rw */;
+
+  int taken_count [PORTS];
+  int translated_count [PORTS];
+  int fault_count [PORTS];
+  int retry_count [PORTS];
+
+  memory_image window_images [$];
+  bit window_open /* verilator public_flat_rw */;
+  bit window_close_pending /* verilator public_flat_rw */;
+  longint window_close_cycle /* verilator public_flat_rw */;
+
+  // MEMORY PORT STATE
+  bit memory_busy [WALKERS];
+  int memory_serial [WALKERS];
+  longint memory_response_cycle [WALKERS];
+  bit memory_busy_at_reset [WALKERS];
+  int memory_request_count;
+  int memory_swap_count;
+  bit previous_mem_stall;
+  bit [43:0] previous_mem_addr;
+  bit previous_mem_cas;
+  bit [2:0] previous_mem_id;
+  bit [63:0] previous_mem_compare;
+  bit [63:0] previous_mem_swap;
+
+  // REGISTER MODELS
+  bit irq_enable_model /* verilator public_flat_rw */;
+  longint irq_enable_cleared_cycle /* verilator public_flat_rw */;
+
+  // WORKLOAD MEASUREMENT
+  bit workload_phase /* verilator public_flat_rw */;
+  longint workload_first_cycle /* verilator public_flat_rw */;
+  int workload_window_count /* verilator public_flat_rw */;
+
+  // CLIENT STATE
+  client_request_t client_queue [PORTS][$];
+  bit offered [PORTS];
+  bit taken_now [PORTS];
+  int offer_percent [PORTS] /* verilator public_flat_rw */;
+  int xlt_ready_percent [PORTS] /* verilator public_flat_rw */;
+  int next_tag [PORTS];
+
+  // RELEASE WATCH
+  bit ready_seen [PORTS];
+
+  // REGISTER PORT TIMING STATE
+  logic [39:0] axi_previous_outputs;
+  logic [2:0] axi_previous_readies;
+  bit axi_previous_known;
+
+  // AXI4-LITE MASTER STATE
+  typedef struct {
+    bit completed;
+    bit [1:0] response;
+    bit [31:0] data;
+    longint first_taken_cycle;
+    longint taken_cycle;
+    longint presented_cycle;
+    longint response_cycle;
+    bit memory_violation;
+  } transfer_t;
+
+  // Tests queue their transfers to one process per channel, which keeps the tests' code small.
+  typedef struct {
+    int ticket;
+    bit [11:0] address;
+    bit [31:0] data;
+    bit [3:0] strobe;
+    int data_delay;
+  } command_t;
+
+  command_t write_commands [$];
+  command_t read_commands [$];
+  transfer_t finished [int];
+  int next_ticket;
+  event transfer_done;
+  int bready_percent /* verilator public_flat_rw */;
+  int rready_percent /* verilator public_flat_rw */;
+  int axi_delay_max /* verilator public_flat_rw */;
+  int data_delay_override /* verilator public_flat_rw */;
+  bit control_write_pending /* verilator public_flat_rw */;
+
+  bit previous_b_stall;
+  bit [1:0] previous_bresp;
+  bit previous_r_stall;
+  bit [33:0] previous_r;
+
+  // FAULT BUFFER
+  bit handler_enabled /* verilator public_flat_rw */;
+  bit handler_running /* verilator public_flat_rw */;
+
+  // Page set with its own tables, for random traffic.
+  typedef struct {
+    bit [15:0] asid;
+    bit [47:0] va;
+    bit two_megabyte;
+  } page_t;
+
+  page_t pages [$];
+
+  // TRAFFIC
+  bit traffic_on /* verilator public_flat_rw */;
+  int traffic_write_percent /* verilator public_flat_rw */;
+  int traffic_user_percent /* verilator public_flat_rw */;
+  int traffic_fault_percent /* verilator public_flat_rw */;
+  page_t port_pool [PORTS][$];
+  bit cyclic [PORTS] /* verilator public_flat_rw */;
+  int cyclic_position [PORTS];
+
+  // WATCHDOG LIMIT
+  longint watchdog_limit;
+
+  // PROCEDURES
+  // Kept in a class so that the simulator compiles each once rather than at every call.
+  class procedures;
+
+    static function void fail(string message);
+      error_count++;
+      if (error_count == 1)
+        first_error = message;
+      if (error_count <= 40)
+        $display("ERROR cycle %0d: %s", cycle, message);
+    endfunction
+
+    static function void note(string message);
+      $display("cycle %0d: %s", cycle, message);
+    endfunction
+
+    static function void trace(string message);
+      if (tracing)
+        note(message);
+    endfunction
+
+    static function bit [13:0] key_of(int port, bit [11:0] tag);
+      return {port[1:0], tag};
+    endfunction
+
+    // SCOREBOARD
+    static function void add_outcome(flight item, outcome_t outcome);
+      foreach (item.allowed[i])
+        if (item.allowed[i] == outcome)
+          return;
+      item.allowed.push_back(outcome);
+    endfunction
+
+    static function string allowed_text(flight item);
+      string text = "";
+      foreach (item.allowed[i])
+        text = {text, (i == 0) ? "" : " or ", outcome_text(item.allowed[i])};
+      return text;
+    endfunction
+
+    static function string request_text(flight item);
+      return $sformatf("port %0d tag %h asid %h va %h %s %s, taken at cycle %0d", item.port, item.tag, item.asid,
+                       item.va, item.write ? "write" : "read", item.user ? "user" : "supervisor", item.taken_cycle);
+    endfunction
+
+    static function void note_taken(int port);
+      flight item = new();
+      bit [13:0] key = key_of(port, req_tag[port]);
+
+      item.serial = next_serial++;
+      item.port = port;
+      item.va = req_va[port];
+      item.asid = req_asid[port];
+      item.tag = req_tag[port];
+      item.write = req_write[port];
+      item.user = req_user[port];
+      item.taken_cycle = cycle;
+      item.retry_forbidden = retry_forbidden || client_queue[port][0].retry_forbidden;
+      item.retry_required = client_queue[port][0].retry_required;
+      foreach (window_images[i])
+        add_outcome(item, translate(window_images[i], context_base_register, item.asid, item.va, item.write,
+                                    item.user));
+      add_outcome(item, translate(live_memory(), context_base_register, item.asid, item.va, item.write,
+                                  item.user));
+
+      if (outstanding.exists(key))
+        fail($sformatf("bench took a second request with tag %h on port %0d", item.tag, port));
+      outstanding[key] = item;
+      taken_count[port]++;
+    endfunction
+
+    // A/D are checked on the leaf that gave the PA, as long as memory still holds that mapping.
+    static function void check_leaf_flags(flight item, outcome_t outcome);
+      bit [63:0] leaf = live_memory().read(outcome.leaf_address);
+      if (!leaf[BIT_PRESENT] || (outcome.level == 2 && !leaf[BIT_LARGE]) ||
+          leaf_pa(leaf, outcome.level, item.va) != outcome.pa)
+        return;
+      if (!leaf[BIT_ACCESSED])
+        fail($sformatf("translated with A clear in the leaf at %h: %s", outcome.leaf_address, request_text(item)));
+      if (item.write && !leaf[BIT_DIRTY])
+        fail($sformatf("write translated with D clear in the leaf at %h: %s", outcome.leaf_address,
+                       request_text(item)));
+    endfunction
+
+    static function void note_translation(int port);
+      bit [13:0] key = key_of(port, xlt_tag[port]);
+      flight item;
+      int match = -1;
+
+      if (!outstanding.exists(key)) begin
+        fail($sformatf("translation on port %0d with tag %h that is not in flight (pa %h)", port, xlt_tag[port],
+                       xlt_pa[port]));
+        return;
+      end
+      item = outstanding[key];
+      outstanding.delete(key);
+      item.answered = 1'b1;
+      item.pa = xlt_pa[port];
+      item.answer_cycle = cycle;
+      answered_log.push_back(item);
+      translated_count[port]++;
+
+      if (xlt_write[port] !== item.write)
+        fail($sformatf("translation has write %b: %s", xlt_write[port], request_text(item)));
+      foreach (item.allowed[i])
+        if (!item.allowed[i].fault && item.allowed[i].pa == xlt_pa[port])
+          match = i;
+      if (match < 0) begin
+        fail($sformatf("translation pa %h, expected %s: %s", xlt_pa[port], allowed_text(item), request_text(item)));
+        return;
+      end
+      if (item.retry_required)
+        fail($sformatf("translated where a retry was required: %s", request_text(item)));
+      check_leaf_flags(item, item.allowed[match]);
+    endfunction
+
+    static function void explain_record(int port, record_t record);
+      foreach (answered_log[i])
+        if (answered_log[i].port == port && answered_log[i].va == record.va)
+          note($sformatf("a request with the record's address was answered at cycle %0d with %s: %s",
+                         answered_log[i].answer_cycle,
+                         answered_log[i].retried ? "a retry" : answered_log[i].faulted ? "a fault" : "a translation",
+                         request_text(answered_log[i])));
+    endfunction
+
+    static function void match_records(int port);
+      while (fault_returned[port].size() > 0 && records_read[port].size() > 0) begin
+        flight item = fault_returned[port].pop_front();
+        record_t record = records_read[port].pop_front();
+        bit level_ok = 1'b0;
+        tag_in_buffer[key_of(port, item.tag)]--;
+        if (tag_in_buffer[key_of(port, item.tag)] == 0)
+          tag_in_buffer.delete(key_of(port, item.tag));
+        if (record.tag != item.tag) begin
+          fail($sformatf("fault record of port %0d has tag %h va %h, expected the next fault return %s", port,
+                         record.tag, record.va, request_text(item)));
+          explain_record(port, record);
+          continue;
+        end
+        foreach (item.allowed[i])
+          if (item.allowed[i].fault && item.allowed[i].cause == record.cause && item.allowed[i].level == record.level)
+            level_ok = 1'b1;
+        if (record.va != item.va || record.asid != item.asid || record.write != item.write ||
+            record.user != item.user || record.cause != item.fault_cause || !level_ok) begin
+          fail($sformatf("fault record va %h asid %h write %b user %b cause %0d level %0d, expected %s: %s",
+                         record.va, record.asid, record.write, record.user, record.cause, record.level,
+                         allowed_text(item), request_text(item)));
+          explain_record(port, record);
+        end
+      end
+    endfunction
+
+    static function void note_return(int port);
+      bit [13:0] key = key_of(port, ret_tag[port]);
+      flight item;
+
+      if (!outstanding.exists(key)) begin
+        fail($sformatf("return on port %0d with tag %h that is not in flight", port, ret_tag[port]));
+        return;
+      end
+      item = outstanding[key];
+      outstanding.delete(key);
+      item.answered = 1'b1;
+      item.answer_cycle = cycle;
+      answered_log.push_back(item);
+
+      if (ret_retry[port]) begin
+        item.retried = 1'b1;
+        retry_count[port]++;
+        if (resend_retries)
+          submit(port, item.asid, item.va, item.write, item.user);
+        if (ret_cause[port] != 2'd0)
+          fail($sformatf("retry return with cause %0d: %s", ret_cause[port], request_text(item)));
+        if (item.retry_forbidden)
+          fail($sformatf("retry return where none may occur: %s", request_text(item)));
+        return;
+      end
+
+      begin
+        bit match = 1'b0;
+        item.faulted = 1'b1;
+        item.fault_cause = ret_cause[port];
+        fault_count[port]++;
+        foreach (item.allowed[i])
+          if (item.allowed[i].fault && item.allowed[i].cause == ret_cause[port])
+            match = 1'b1;
+        if (!match)
+          fail($sformatf("fault return cause %0d, expected %s: %s", ret_cause[port], allowed_text(item),
+                         request_text(item)));
+        if (item.retry_required)
+          fail($sformatf("fault recorded where the fault buffer was full: %s", request_text(item)));
+        if (item.serial < last_fault_serial[port])
+          fail($sformatf("fault return out of arrival order on port %0d: %s", port, request_text(item)));
+        last_fault_serial[port] = item.serial;
+        fault_returned[port].push_back(item);
+        tag_in_buffer[key]++;
+        records_in_buffer++;
+        match_records(port);
+      end
+    endfunction
+
+    static function void note_record(bit [31:0] va_low, bit [31:0] va_high, bit [31:0] info);
+      record_t record;
+      record.va = {va_high[15:0], va_low};
+      record.asid = va_high[31:16];
+      record.tag = info[11:0];
+      record.port = info[13:12];
+      record.write = info[14];
+      record.user = info[15];
+      record.cause = info[17:16];
+      record.level = info[20:18];
+      if (info[31:21] != 0)
+        fail($sformatf("FAULT_INFO has unlisted bits set: %h", info));
+      records_read[record.port].push_back(record);
+      match_records(record.port);
+    endfunction
+
+    // Requests in flight at a core reset are dropped without an answer, and the fault buffer is emptied.
+    static function void forget_on_core_reset();
+      memory_busy_at_reset = memory_busy;
+      outstanding.delete();
+      tag_in_buffer.delete();
+      for (int port = 0; port < PORTS; port++) begin
+        fault_returned[port].delete();
+        records_read[port].delete();
+        last_fault_serial[port] = 0;
+      end
+      records_in_buffer = 0;
+      irq_enable_model = 1'b0;
+      context_base_register = 44'h0;
+      window_images.delete();
+      window_open = 1'b0;
+      window_close_pending = 1'b0;
+      tables.forget_retired();
+    endfunction
+
+    // MEMORY PORT CHECKS
+    static function void check_swap(bit [43:0] address, bit [63:0] compare, bit [63:0] swap, bit [2:0] id);
+      bit [63:0] changed = compare ^ swap;
+      bit needs_accessed = swap[BIT_ACCESSED] && !compare[BIT_ACCESSED];
+      bit needs_dirty = swap[BIT_DIRTY] && !compare[BIT_DIRTY];
+      bit accessed_ok = 1'b0;
+      bit dirty_ok = 1'b0;
+      swap_t entry = '{address: address, compare: compare, swap: swap, id: id, cycle: cycle};
+
+      swap_log.push_back(entry);
+      memory_swap_count++;
+      if ((changed & ~(FLAG_ACCESSED | FLAG_DIRTY)) != 0)
+        fail($sformatf("compare-and-swap at %h changes bits other than A and D: %h to %h", address, compare, swap));
+      if (!swap[BIT_ACCESSED])
+        fail($sformatf("compare-and-swap at %h leaves A clear: %h", address, swap));
+      if (!needs_accessed && !needs_dirty)
+        fail($sformatf("compare-and-swap at %h sets nothing: %h", address, swap));
+      if (!tables.is_live(address))
+        fail($sformatf("compare-and-swap at %h outside the live page tables", address));
+
+      foreach (outstanding[key]) begin
+        flight item = outstanding[key];
+        foreach (item.allowed[i])
+          if (!item.allowed[i].fault && item.allowed[i].has_leaf && item.allowed[i].leaf_address == address) begin
+            accessed_ok = 1'b1;
+            if (item.write)
+              dirty_ok = 1'b1;
+          end
+      end
+      if (needs_accessed && !accessed_ok)
+        fail($sformatf("compare-and-swap sets A at %h with no request in flight that passes there", address));
+      if (needs_dirty && !dirty_ok)
+        fail($sformatf("compare-and-swap sets D at %h with no write in flight that passes there", address));
+    endfunction
+
+    static function void watch_memory_port();
+      if (mem_req_valid && mem_req_ready) begin
+        int id = mem_req_id;
+        memory_request_count++;
+        if (memory_busy[id])
+          fail($sformatf("memory request with ID %0d while its previous request is outstanding", id));
+        memory_busy[id] = 1'b1;
+        memory_serial[id]++;
+        if (mem_req_addr[2:0] != 3'd0)
+          fail($sformatf("memory request address %h is not 8-byte aligned", mem_req_addr));
+        if (!tables.is_table(mem_req_addr) &&
+            !(mem_req_addr >= context_base_register && mem_req_addr < context_base_register + CONTEXT_TABLE_BYTES))
+          fail($sformatf("memory %s at %h outside the page tables", mem_req_cas ? "compare-and-swap" : "read",
+                         mem_req_addr));
+        if (mem_req_cas)
+          check_swap(mem_req_addr, mem_req_compare, mem_req_swap, mem_req_id);
+      end
+
+      if (mem_rsp_valid && mem_rsp_ready) begin
+        if (!memory_busy[mem_rsp_id])
+          fail($sformatf("bench L2 answered ID %0d with nothing outstanding", mem_rsp_id));
+        memory_busy[mem_rsp_id] = 1'b0;
+        memory_response_cycle[mem_rsp_id] = cycle;
+      end
+
+      if (previous_mem_stall && core_sync[1] && core_sync[0]) begin
+        if (!mem_req_valid)
+          fail("mem_req_valid fell before its request was taken");
+        else if (mem_req_addr != previous_mem_addr || mem_req_cas != previous_mem_cas || mem_req_id != previous_mem_id ||
+                 (mem_req_cas && (mem_req_compare != previous_mem_compare || mem_req_swap != previous_mem_swap)))
+          fail("memory request changed before it was taken");
+      end
+      previous_mem_stall = mem_req_valid && !mem_req_ready;
+      previous_mem_addr = mem_req_addr;
+      previous_mem_cas = mem_req_cas;
+      previous_mem_id = mem_req_id;
+      previous_mem_compare = mem_req_compare;
+      previous_mem_swap = mem_req_swap;
+    endfunction
+
+    // PIN CHECKS
+    static function void check_core_gating();
+      for (int port = 0; port < PORTS; port++) begin
+        if (req_ready[port] !== 1'b0)
+          fail($sformatf("req%0d_ready not low in core reset", port));
+        if (xlt_valid[port] !== 1'b0)
+          fail($sformatf("xlt%0d_valid not low in core reset", port));
+        if (ret_valid[port] !== 1'b0)
+          fail($sformatf("ret%0d_valid not low in core reset", port));
+      end
+      if (mem_req_valid !== 1'b0)
+        fail("mem_req_valid not low in core reset");
+      if (mem_rsp_ready !== 1'b0)
+        fail("mem_rsp_ready not low in core reset");
+    endfunction
+
+    static function void check_axi_gating();
+      if (axi_awready !== 1'b0 || axi_wready !== 1'b0 || axi_arready !== 1'b0 || axi_bvalid !== 1'b0 ||
+          axi_rvalid !== 1'b0)
+        fail("register port ready or valid not low in register-port reset");
+      if (irq_fault !== 1'b0)
+        fail("irq_fault not low in register-port reset");
+    endfunction
+
+    static function void check_known();
+      for (int port = 0; port < PORTS; port++) begin
+        if ($isunknown({req_ready[port], xlt_valid[port], ret_valid[port]}))
+          fail($sformatf("port %0d control output unknown", port));
+        if (xlt_valid[port] === 1'b1 && $isunknown({xlt_pa[port], xlt_tag[port], xlt_write[port]}))
+          fail($sformatf("xlt%0d payload unknown", port));
+        if (ret_valid[port] === 1'b1 && $isunknown({ret_tag[port], ret_retry[port], ret_cause[port]}))
+          fail($sformatf("ret%0d payload unknown", port));
+      end
+      if ($isunknown({mem_req_valid, mem_rsp_ready, axi_awready, axi_wready, axi_arready, axi_bvalid, axi_rvalid,
+                      irq_fault}))
+        fail("control output unknown");
+      if (mem_req_valid === 1'b1 && $isunknown({mem_req_addr, mem_req_cas, mem_req_id}))
+        fail("memory request payload unknown");
+    endfunction
+
+    static task wait_master_edge();
+      do
+        @(posedge clk);
+      while (!clk_axi_en);
+    endtask
+
+    static function bit master_reset_now();
+      return rst_axi_n !== 1'b1;
+    endfunction
+
+    // SLVERR answers a transfer that was open when the core reset came or was taken while it lasted.
+    // Edges right at the boundaries may go either way.
+    static function void check_response(string kind, bit [11:0] address, transfer_t transfer);
+      longint asserted = core_reset_edge;
+      longint released = core_release_edge + 1 > asserted ? core_release_edge + 1 : cycle + 2;
+      bit inside_first = transfer.first_taken_cycle >= asserted + 2 && transfer.first_taken_cycle < released;
+      bit inside_last = transfer.taken_cycle >= asserted + 2 && transfer.taken_cycle < released;
+      bit open_at_reset = transfer.first_taken_cycle <= asserted && transfer.presented_cycle > asserted + 2;
+      bit near = transfer.first_taken_cycle >= asserted && transfer.first_taken_cycle <= asserted + 1 ||
+                 transfer.taken_cycle == released || transfer.first_taken_cycle == released ||
+                 transfer.first_taken_cycle <= asserted && transfer.presented_cycle > asserted - 2;
+      if (asserted > 0 && (inside_first || inside_last || open_at_reset)) begin
+        if (transfer.response != RESPONSE_SLVERR)
+          fail($sformatf("%s at %h open in a core reset answered %0d, expected SLVERR", kind, address,
+                         transfer.response));
+        if (kind == "read" && transfer.data != 0)
+          fail($sformatf("SLVERR read at %h returned data %h", address, transfer.data));
+      end else if (!(asserted > 0 && near) && transfer.response != RESPONSE_OKAY) begin
+        fail($sformatf("%s at %h answered %0d", kind, address, transfer.response));
+      end
+    endfunction
+
+    static task perform_write(input command_t command, output transfer_t transfer);
+      bit [11:0] address = command.address;
+      bit address_done = 1'b0;
+      bit data_done = 1'b0;
+      int address_delay = int'(random_below(axi_delay_max + 1));
+      int data_delay = int'(random_below(axi_delay_max + 1));
+      bit memory_busy_then [WALKERS];
+      int memory_serial_then [WALKERS];
+
+      if (command.data_delay >= 0)
+        data_delay = command.data_delay;
+      transfer = '{completed: 1'b0, response: 2'd0, data: 32'h0, first_taken_cycle: 0, taken_cycle: 0,
+                   presented_cycle: 0,
+                   response_cycle: 0, memory_violation: 1'b0};
+      wait_master_edge();
+      while (master_reset_now())
+        wait_master_edge();
+
+      while (!(address_done && data_done)) begin
+        @(negedge clk);
+        axi_awaddr <= address;
+        axi_wdata <= command.data;
+        axi_wstrb <= command.strobe;
+        axi_awvalid <= !address_done && address_delay == 0;
+        axi_wvalid <= !data_done && data_delay == 0;
+        wait_master_edge();
+        if (axi_awvalid && axi_awready)
+          address_done = 1'b1;
+        if (axi_wvalid && axi_wready)
+          data_done = 1'b1;
+        if ((address_done || data_done) && transfer.first_taken_cycle == 0)
+          transfer.first_taken_cycle = cycle;
+        if (master_reset_now())
+          break;
+        if (address_delay > 0)
+          address_delay--;
+        if (data_delay > 0)
+          data_delay--;
+      end
+      transfer.taken_cycle = cycle;
+      memory_busy_then = memory_busy;
+      memory_serial_then = memory_serial;
+
+      while (!master_reset_now()) begin
+        @(negedge clk);
+        axi_awvalid <= 1'b0;
+        axi_wvalid <= 1'b0;
+        axi_bready <= random_chance(bready_percent);
+        wait_master_edge();
+        if (master_reset_now())
+          break;
+        if (axi_bvalid && transfer.presented_cycle == 0) begin
+          transfer.presented_cycle = cycle;
+          for (int id = 0; id < WALKERS; id++)
+            if (memory_busy_then[id] && memory_busy[id] && memory_serial[id] == memory_serial_then[id])
+              transfer.memory_violation = 1'b1;
+        end
+        if (axi_bvalid && axi_bready) begin
+          transfer.completed = 1'b1;
+          transfer.response = axi_bresp;
+          transfer.response_cycle = cycle;
+          break;
+        end
+      end
+
+      @(negedge clk);
+      axi_awvalid <= 1'b0;
+      axi_wvalid <= 1'b0;
+      axi_bready <= 1'b0;
+      if (transfer.completed)
+        check_response("write", address, transfer);
+    endtask
+
+    static task perform_read(input command_t command, output transfer_t transfer);
+      bit [11:0] address = command.address;
+      bit address_done = 1'b0;
+      int address_delay = int'(random_below(axi_delay_max + 1));
+
+      transfer = '{completed: 1'b0, response: 2'd0, data: 32'h0, first_taken_cycle: 0, taken_cycle: 0,
+                   presented_cycle: 0,
+                   response_cycle: 0, memory_violation: 1'b0};
+      wait_master_edge();
+      while (master_reset_now())
+        wait_master_edge();
+
+      while (!address_done) begin
+        @(negedge clk);
+        axi_araddr <= address;
+        axi_arvalid <= address_delay == 0;
+        wait_master_edge();
+        if (axi_arvalid && axi_arready) begin
+          address_done = 1'b1;
+          transfer.first_taken_cycle = cycle;
+        end
+        if (master_reset_now())
+          break;
+        if (address_delay > 0)
+          address_delay--;
+      end
+      transfer.taken_cycle = cycle;
+
+      while (!master_reset_now()) begin
+        @(negedge clk);
+        axi_arvalid <= 1'b0;
+        axi_rready <= random_chance(rready_percent);
+        wait_master_edge();
+        if (master_reset_now())
+          break;
+        if (axi_rvalid && transfer.presented_cycle == 0)
+          transfer.presented_cycle = cycle;
+        if (axi_rvalid && axi_rready) begin
+          transfer.completed = 1'b1;
+          transfer.response = axi_rresp;
+          transfer.data = axi_rdata;
+          transfer.response_cycle = cycle;
+          break;
+        end
+      end
+
+      @(negedge clk);
+      axi_arvalid <= 1'b0;
+      axi_rready <= 1'b0;
+      if (transfer.completed)
+        check_response("read", address, transfer);
+    endtask
+
+    static task register_write(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe,
+                                  output transfer_t transfer);
+      int ticket = next_ticket++;
+      write_commands.push_back('{ticket: ticket, address: address, data: data, strobe: strobe,
+                                 data_delay: data_delay_override});
+      while (!finished.exists(ticket))
+        @(transfer_done);
+      transfer = finished[ticket];
+      finished.delete(ticket);
+    endtask
+
+    static task register_read(input bit [11:0] address, output transfer_t transfer);
+      int ticket = start_read(address);
+      finish_transfer(ticket, transfer);
+    endtask
+
+    static function int start_read(bit [11:0] address);
+      int ticket = next_ticket++;
+      read_commands.push_back('{ticket: ticket, address: address, data: 32'h0, strobe: 4'h0, data_delay: -1});
+      return ticket;
+    endfunction
+
+    static task finish_transfer(input int ticket, output transfer_t transfer);
+      while (!finished.exists(ticket))
+        @(transfer_done);
+      transfer = finished[ticket];
+      finished.delete(ticket);
+    endtask
+
+    static task write_register(input bit [11:0] address, input bit [31:0] data);
+      transfer_t transfer;
+      bit control = address[11:2] == REG_CONTROL[11:2];
+      if (control)
+        control_write_pending = 1'b1;
+      register_write(address, data, 4'hF, transfer);
+      if (!transfer.completed)
+        fail($sformatf("write of %h to %h got no response", data, address));
+      else if (transfer.response == RESPONSE_OKAY && control) begin
+        if (irq_enable_model && !data[0])
+          irq_enable_cleared_cycle = cycle;
+        irq_enable_model = data[0];
+      end
+      if (control)
+        control_write_pending = 1'b0;
+    endtask
+
+    static task read_register(input bit [11:0] address, output bit [31:0] data);
+      transfer_t transfer;
+      register_read(address, transfer);
+      data = transfer.data;
+      if (!transfer.completed)
+        fail($sformatf("read of %h got no response", address));
+    endtask
+
+    static task expect_register(input bit [11:0] address, input bit [31:0] expected, input string what);
+      bit [31:0] data;
+      read_register(address, data);
+      if (data !== expected)
+        fail($sformatf("%s: register %h reads %h, expected %h", what, address, data, expected));
+    endtask
+
+    // CLIENTS
+    static function bit [11:0] free_tag(int port);
+      for (int attempt = 0; attempt < 4096; attempt++) begin
+        bit [11:0] tag = next_tag[port][11:0];
+        next_tag[port]++;
+        if (!outstanding.exists(key_of(port, tag)) && !tag_in_buffer.exists(key_of(port, tag)))
+          return tag;
+      end
+      fail($sformatf("no free tag on port %0d", port));
+      return 12'h0;
+    endfunction
+
+    static function void submit(int port, bit [15:0] asid, bit [47:0] va, bit write, bit user);
+      client_request_t request = '{va: va, asid: asid, write: write, user: user, retry_forbidden: 1'b0,
+                                   retry_required: 1'b0};
+      client_queue[port].push_back(request);
+    endfunction
+
+    static function void submit_expecting_retry(int port, bit [15:0] asid, bit [47:0] va, bit write, bit user);
+      client_request_t request = '{va: va, asid: asid, write: write, user: user, retry_forbidden: 1'b0,
+                                   retry_required: 1'b1};
+      client_queue[port].push_back(request);
+    endfunction
+
+    static function int in_flight();
+      int total = outstanding.size();
+      for (int port = 0; port < PORTS; port++)
+        total += client_queue[port].size();
+      return total;
+    endfunction
+
+    static task wait_cycles(int count);
+      repeat (count) @(posedge clk);
+    endtask
+
+    static task wait_quiet(int limit, string what);
+      longint start = cycle;
+      while (in_flight() > 0) begin
+        @(posedge clk);
+        if (cycle - start > limit) begin
+          fail($sformatf("%s: %0d requests still unanswered after %0d cycles", what, in_flight(), limit));
+          foreach (outstanding[key]) begin
+            note($sformatf("unanswered: %s", request_text(outstanding[key])));
+            break;
+          end
+          return;
+        end
+      end
+      @(negedge clk);
+    endtask
+
+    // PAGE TABLE CHANGES
+    // A change that needs an invalidation opens a window in which requests may see the old or the new
+    // tables. Requests in flight at any change may see either, so they get the new outcome too.
+    static function void begin_change(bit needs_invalidation);
+      if (needs_invalidation) begin
+        window_images.push_back(live_memory().copy());
+        window_open = 1'b1;
+        window_close_pending = 1'b0;
+      end
+    endfunction
+
+    static function void end_change();
+      foreach (outstanding[key]) begin
+        flight item = outstanding[key];
+        add_outcome(item, translate(live_memory(), context_base_register, item.asid, item.va, item.write, item.user));
+      end
+    endfunction
+
+    static task invalidate(bit [1:0] command, bit [15:0] asid, bit [47:0] va);
+      transfer_t transfer;
+      if (command != INVALIDATE_ALL)
+        write_register(REG_INV_ASID, {16'h0, asid});
+      if (command == INVALIDATE_PAGE) begin
+        write_register(REG_INV_VA_LO, {va[31:12], 12'h0});
+        write_register(REG_INV_VA_HI, {16'h0, va[47:32]});
+      end
+      trace($sformatf("INV_COMMAND %0d", command));
+      register_write(REG_INV_COMMAND, {30'h0, command}, 4'hF, transfer);
+      trace($sformatf("INV_COMMAND answered %0d at cycle %0d", transfer.response, transfer.response_cycle));
+      if (!transfer.completed)
+        note("INV_COMMAND dropped in a register-port reset");
+      else if (transfer.response == RESPONSE_OKAY) begin
+        if (transfer.memory_violation)
+          fail("INV_COMMAND answered while a memory request from before it was outstanding");
+        window_close_cycle = transfer.response_cycle;
+        window_close_pending = 1'b1;
+      end
+    endtask
+
+    static task wait_not_busy(int limit);
+      bit [31:0] status;
+      longint start = cycle;
+      do begin
+        read_register(REG_STATUS, status);
+        if (cycle - start > limit) begin
+          fail("STATUS stays busy");
+          return;
+        end
+      end while (status[0]);
+    endtask
+
+    static task configure(bit [43:0] base);
+      write_register(REG_CONTEXT_BASE_LO, {base[31:12], 12'h0});
+      write_register(REG_CONTEXT_BASE_HI, {20'h0, base[43:32]});
+      context_base_register = base;
+      wait_not_busy(2000);
+    endtask
+
+    static task pop_record();
+      bit [31:0] va_low;
+      bit [31:0] va_high;
+      bit [31:0] info;
+      read_register(REG_FAULT_VA_LO, va_low);
+      read_register(REG_FAULT_VA_HI, va_high);
+      read_register(REG_FAULT_INFO, info);
+      note_record(va_low, va_high, info);
+      write_register(REG_FAULT_POP, 32'h1);
+      records_in_buffer--;
+    endtask
+
+    static task drain_records(int limit);
+      bit [31:0] status;
+      longint start = cycle;
+      forever begin
+        read_register(REG_STATUS, status);
+        if (status[14:8] == 0)
+          break;
+        if (status[14:8] > FAULT_ENTRIES)
+          fail($sformatf("STATUS fault count %0d", status[14:8]));
+        if (status[1] != 1'b1)
+          fail("STATUS fault pending clear with records held");
+        pop_record();
+        if (cycle - start > limit) begin
+          fail("fault buffer does not drain");
+          break;
+        end
+      end
+    endtask
+
+    static task fault_handler();
+      bit [31:0] status;
+      handler_running = 1'b1;
+      while (handler_enabled) begin
+        read_register(REG_STATUS, status);
+        if (status[14:8] != 0)
+          pop_record();
+        else
+          wait_cycles(16);
+      end
+      handler_running = 1'b0;
+    endtask
+
+    static task stop_handler();
+      handler_enabled = 1'b0;
+      while (handler_running)
+        @(posedge clk);
+    endtask
+
+    // TABLE BUILDING
+    static function bit [31:0] data_ppn();
+      return DATA_PPN_BASE | 32'(random_below(32'h0100_0000));
+    endfunction
+
+    static function bit [63:0] noise(int level);
+      bit [63:0] bits = {random_next()[19:0], 32'h0, random_next()[3:0], 2'b00, random_next()[1:0], 3'b000};
+      bits &= 64'hFFFF_F000_0000_0F18;
+      if (level != 2)
+        bits[BIT_LARGE] = random_next()[0];
+      return bits;
+    endfunction
+
+    static function bit [47:0] make_va(int top, int upper, int middle, int low, int offset);
+      bit [8:0] i4 = top[8:0];
+      bit [8:0] i3 = upper[8:0];
+      bit [8:0] i2 = middle[8:0];
+      bit [8:0] i1 = low[8:0];
+      bit [11:0] byte_offset = offset[11:0];
+      return {i4, i3, i2, i1, byte_offset};
+    endfunction
+
+    static function bit [47:0] random_offset(bit [47:0] va, bit two_megabyte);
+      bit [47:0] result = va;
+      if (two_megabyte)
+        result[20:0] = 21'(random_next());
+      else
+        result[11:0] = 12'(random_next());
+      return result;
+    endfunction
+
+    static function void build_pages(bit [15:0] asid, int count, int large_percent, int user_percent,
+                                        int writable_percent, int missing_percent, bit preset_flags);
+      for (int i = 0; i < count; i++) begin
+        page_t page;
+        bit [63:0] flags = 64'h0;
+        page.asid = asid;
+        page.two_megabyte = random_chance(large_percent);
+        page.va = make_va(int'(random_below(4)) * 97 + 5, int'(random_below(3)) * 131 + 7,
+                          int'(random_below(512)), int'(random_below(512)), 0);
+        if (page.two_megabyte)
+          page.va[20:0] = 21'h0;
+        if (random_chance(user_percent))
+          flags |= FLAG_USER;
+        if (random_chance(writable_percent))
+          flags |= FLAG_WRITABLE;
+        if (preset_flags && random_chance(50))
+          flags |= FLAG_ACCESSED | (random_chance(50) ? FLAG_DIRTY : 64'h0);
+        // A 2 MB page never replaces a table, and no page goes under a 2 MB leaf
+        if (tables.find_entry(asid, page.va, 2) != 0) begin
+          bit [63:0] above = live_memory().read(tables.find_entry(asid, page.va, 2));
+          if (above[BIT_PRESENT] && (page.two_megabyte || above[BIT_LARGE]))
+            continue;
+        end
+        if (page.two_megabyte)
+          void'(tables.map_large(asid, page.va, data_ppn(), flags | noise(2)));
+        else
+          void'(tables.map_small(asid, page.va, data_ppn(), flags | noise(1)));
+        if (random_chance(missing_percent))
+          tables.write_entry(asid, page.va, page.two_megabyte ? 2 : 1, 64'h0);
+        pages.push_back(page);
+      end
+    endfunction
+
+    // Most requests are steered to an access that the page allows, so that the fault buffer does not
+    // stay full and turn the traffic into retries.
+    static function void random_request(int port, int write_percent, int user_percent);
+      page_t page = pages[random_below(pages.size())];
+      submit_allowed(port, page, write_percent, user_percent);
+    endfunction
+
+    static function void submit_allowed(int port, page_t page, int write_percent, int user_percent);
+      bit [47:0] va = random_offset(page.va, page.two_megabyte);
+      bit write = random_chance(write_percent);
+      bit user = random_chance(user_percent);
+      if (!random_chance(traffic_fault_percent)) begin
+        if (translate(live_memory(), context_base_register, page.asid, va, write, user).fault)
+          write = 1'b0;
+        if (translate(live_memory(), context_base_register, page.asid, va, write, user).fault)
+          user = 1'b0;
+      end
+      submit(port, page.asid, va, write, user);
+    endfunction
+
+    static task traffic();
+      while (traffic_on) begin
+        @(posedge clk);
+        for (int port = 0; port < PORTS; port++) begin
+          if (client_queue[port].size() >= 3)
+            continue;
+          if (port_pool[port].size() == 0) begin
+            random_request(port, traffic_write_percent, traffic_user_percent);
+          end else begin
+            page_t page;
+            if (cyclic[port]) begin
+              page = port_pool[port][cyclic_position[port] % port_pool[port].size()];
+              cyclic_position[port]++;
+            end else begin
+              page = port_pool[port][random_below(port_pool[port].size())];
+            end
+            submit_allowed(port, page, traffic_write_percent, traffic_user_percent);
+          end
+        end
+      end
+    endtask
+
+    static task start_traffic();
+      traffic_on = 1'b1;
+      fork
+        traffic();
+      join_none
+    endtask
+
+    static task stop_traffic();
+      traffic_on = 1'b0;
+      @(posedge clk);
+    endtask
+
+    static task start_handler();
+      handler_enabled = 1'b1;
+      fork
+        fault_handler();
+      join_none
+    endtask
+
+    // SCOREBOARD QUERIES
+    static function int swaps_at(bit [43:0] address, longint since);
+      int count = 0;
+      foreach (swap_log[i])
+        if (swap_log[i].address == address && swap_log[i].cycle >= since)
+          count++;
+      return count;
+    endfunction
+
+    static function swap_t swap_number(bit [43:0] address, longint since, int number);
+      int count = 0;
+      swap_t none = '{address: 44'h0, compare: 64'h0, swap: 64'h0, id: 3'd0, cycle: 0};
+      foreach (swap_log[i])
+        if (swap_log[i].address == address && swap_log[i].cycle >= since) begin
+          if (count == number)
+            return swap_log[i];
+          count++;
+        end
+      return none;
+    endfunction
+
+    static function flight answer_for(int port, bit [47:0] va, bit write, longint since);
+      for (int i = answered_log.size() - 1; i >= 0; i--)
+        if (answered_log[i].port == port && answered_log[i].va == va && answered_log[i].write == write &&
+            answered_log[i].taken_cycle >= since)
+          return answered_log[i];
+      return null;
+    endfunction
+
+    static function void restrict_to_current(bit [47:0] va);
+      foreach (outstanding[key]) begin
+        flight item = outstanding[key];
+        if (item.va == va) begin
+          item.allowed.delete();
+          item.allowed.push_back(translate(live_memory(), context_base_register, item.asid, item.va, item.write,
+                                           item.user));
+        end
+      end
+    endfunction
+
+    static function void expect_translated(flight item, string what);
+      if (item == null)
+        fail($sformatf("%s: no answer", what));
+      else if (!item.answered || item.retried || item.faulted)
+        fail($sformatf("%s: not translated (%s)", what, request_text(item)));
+    endfunction
+
+    static function void expect_fault(flight item, bit [1:0] cause, string what);
+      if (item == null)
+        fail($sformatf("%s: no answer", what));
+      else if (!item.faulted || item.fault_cause != cause)
+        fail($sformatf("%s: expected a fault of cause %0d (%s)", what, cause, request_text(item)));
+    endfunction
+
+    static function void expect_leaf(bit [43:0] address, bit accessed, bit dirty, string what);
+      bit [63:0] leaf = live_memory().read(address);
+      if (leaf[BIT_ACCESSED] != accessed || leaf[BIT_DIRTY] != dirty)
+        fail($sformatf("%s: leaf at %h has A %b D %b, expected A %b D %b", what, address, leaf[BIT_ACCESSED],
+                       leaf[BIT_DIRTY], accessed, dirty));
+    endfunction
+
+    static function int total_faults();
+      return fault_count[0] + fault_count[1] + fault_count[2] + fault_count[3];
+    endfunction
+
+    static function int total_retries();
+      return retry_count[0] + retry_count[1] + retry_count[2] + retry_count[3];
+    endfunction
+
+    static task latency_of(int port, bit [15:0] asid, bit [47:0] va, bit write, bit user, output int latency);
+      longint since = cycle;
+      flight item;
+      submit(port, asid, va, write, user);
+      wait_quiet(3000, "latency probe");
+      item = answer_for(port, va, write, since);
+      latency = -1;
+      if (item == null || item.faulted || item.retried)
+        fail($sformatf("latency probe on port %0d at %h not translated", port, va));
+      else
+        latency = int'(item.answer_cycle - item.taken_cycle - 1);
+      wait_cycles(8);
+    endtask
+
+    // WORKLOAD
+    static task test_workload();
+      bit [15:0] asid [PORTS];
+      int requests = WORKLOAD_WARM_UP + WORKLOAD_WINDOW + 400;
+      real figure;
+
+      retry_forbidden = 1'b1;
+      configure(CONTEXT_BASE);
+      for (int port = 0; port < PORTS; port++) begin
+        asid[port] = 16'h0100 + 16'(port * 16'h0111);
+        for (int i = 0; i < 8; i++) begin
+          page_t page;
+          page.asid = asid[port];
+          page.two_megabyte = i >= 6;
+          page.va = make_va(port * 3 + 1, port * 5 + 2, i * 7 + 3, page.two_megabyte ? 0 : i * 11 + 1, 0);
+          if (page.two_megabyte)
+            void'(tables.map_large(page.asid, page.va, data_ppn(), FLAG_WRITABLE | FLAG_USER | noise(2)));
+          else
+            void'(tables.map_small(page.asid, page.va, data_ppn(), FLAG_WRITABLE | FLAG_USER | noise(1)));
+          port_pool[port].push_back(page);
+        end
+      end
+
+      for (int port = 0; port < PORTS; port++)
+        for (int i = 0; i < port_pool[port].size(); i++)
+          submit(port, asid[port], random_offset(port_pool[port][i].va, port_pool[port][i].two_megabyte), 1'b1, 1'b1);
+      wait_quiet(5000, "workload warm-up");
+      wait_cycles(20);
+
+      for (int port = 0; port < PORTS; port++)
+        for (int n = 0; n < requests; n++) begin
+          page_t page = port_pool[port][random_below(port_pool[port].size())];
+          submit(port, asid[port], random_offset(page.va, page.two_megabyte), random_chance(50), random_chance(50));
+        end
+      workload_first_cycle = -1;
+      workload_window_count = 0;
+      workload_phase = 1'b1;
+      wait_quiet(requests + 2000, "workload");
+      workload_phase = 1'b0;
+
+      if (workload_first_cycle < 0 || cycle <= workload_first_cycle + WORKLOAD_WARM_UP + WORKLOAD_WINDOW)
+        fail("workload ended before its window");
+      figure = real'(workload_window_count) / (real'(WORKLOAD_WINDOW) * period_ns);
+      note($sformatf("workload: %0d translations in %0d cycles of %0.3f ns", workload_window_count, WORKLOAD_WINDOW,
+                     period_ns));
+      $display("FIGURE translations_per_ns %0.4f", figure);
+      if (figure < WORKLOAD_GOAL)
+        fail($sformatf("throughput %0.4f translations per ns is below %0.1f", figure, WORKLOAD_GOAL));
+    endtask
+
+    // LATENCY
+    static task test_latency();
+      bit [15:0] asid = 16'h0777;
+      bit [47:0] small_page [PORTS];
+      bit [47:0] large_page [PORTS];
+      bit [47:0] filled_page [PORTS];
+      int latency;
+      int micro_worst = 0;
+      int l2_worst = 0;
+
+      // Slow memory keeps a walk from passing for a second-level hit
+      retry_forbidden = 1'b1;
+      l2_latency_min = 40;
+      l2_latency_max = 40;
+      configure(CONTEXT_BASE);
+      for (int port = 0; port < PORTS; port++) begin
+        small_page[port] = make_va(2, 3, port, 17 + port, 12'h0A8);
+        large_page[port] = make_va(2, 3, 40 + port, 0, 0) | 48'h0_0001_5678;
+        filled_page[port] = make_va(2, 4, port, 90 + port, 12'h5F0);
+        void'(tables.map_small(asid, small_page[port], data_ppn(), FLAG_WRITABLE | FLAG_USER));
+        void'(tables.map_large(asid, large_page[port], data_ppn(), FLAG_WRITABLE | FLAG_USER));
+        void'(tables.map_small(asid, filled_page[port], data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      end
+
+      for (int port = 0; port < PORTS; port++) begin
+        submit(port, asid, small_page[port], 1'b1, 1'b0);
+        submit(port, asid, large_page[port], 1'b1, 1'b0);
+      end
+      wait_quiet(5000, "latency warm-up");
+      wait_cycles(10);
+
+      for (int port = 0; port < PORTS; port++) begin
+        latency_of(port, asid, small_page[port] ^ 48'h123, 1'b0, 1'b1, latency);
+        micro_worst = latency > micro_worst ? latency : micro_worst;
+        if (latency != MICRO_TLB_HIT_LATENCY)
+          fail($sformatf("micro-TLB hit on port %0d took %0d edges, specified %0d", port, latency, MICRO_TLB_HIT_LATENCY));
+        latency_of(port, asid, large_page[port] ^ 48'h1_2000, 1'b1, 1'b0, latency);
+        micro_worst = latency > micro_worst ? latency : micro_worst;
+        if (latency != MICRO_TLB_HIT_LATENCY)
+          fail($sformatf("micro-TLB hit on a 2 MB page on port %0d took %0d edges", port, latency));
+      end
+
+      for (int port = 0; port < PORTS; port++) begin
+        submit((port + 1) % PORTS, asid, filled_page[port], 1'b1, 1'b1);
+        wait_quiet(3000, "second-level fill");
+        wait_cycles(10);
+        latency_of(port, asid, filled_page[port] ^ 48'h0F8, 1'b0, 1'b1, latency);
+        l2_worst = latency > l2_worst ? latency : l2_worst;
+        if (latency != L2_HIT_LATENCY)
+          fail($sformatf("second-level hit on port %0d took %0d edges, specified %0d", port, latency, L2_HIT_LATENCY));
+      end
+
+      $display("FIGURE micro_tlb_hit_cycles %0d", micro_worst);
+      $display("FIGURE l2_hit_cycles %0d", l2_worst);
+      if (micro_worst > MICRO_TLB_HIT_LIMIT)
+        fail($sformatf("micro-TLB hit latency %0d is above the limit of %0d", micro_worst, MICRO_TLB_HIT_LIMIT));
+      if (l2_worst > L2_HIT_LIMIT)
+        fail($sformatf("second-level hit latency %0d is above the limit of %0d", l2_worst, L2_HIT_LIMIT));
+    endtask
+
+    // FAULTS
+    static task watch_irq_rise(int faults_before);
+      longint since;
+      bit risen = 1'b0;
+      while (total_faults() == faults_before)
+        @(posedge clk);
+      since = cycle;
+      while (cycle <= since + 8 && !risen) begin
+        @(posedge clk);
+        risen = irq_fault === 1'b1;
+      end
+      if (!risen)
+        fail("irq_fault did not rise within 8 cycles of the first fault return");
+    endtask
+
+    static task test_faults();
+      bit [15:0] asid = 16'h0F00;
+      bit [15:0] missing_asid = 16'h0BAD;
+      bit [47:0] ok_page = make_va(1, 1, 1, 1, 12'h010);
+      bit [47:0] no_level4 = make_va(300, 1, 1, 1, 12'h020);
+      bit [47:0] no_level3 = make_va(1, 200, 1, 1, 12'h030);
+      bit [47:0] no_level2 = make_va(1, 1, 100, 1, 12'h040);
+      bit [47:0] no_level1 = make_va(1, 1, 1, 50, 12'h050);
+      bit [47:0] supervisor = make_va(1, 1, 1, 2, 12'h060);
+      bit [47:0] supervisor_above = make_va(2, 3, 1, 1, 12'h070);
+      bit [47:0] missing_below_supervisor = make_va(2, 3, 1, 9, 12'h078);
+      bit [47:0] read_only = make_va(1, 1, 1, 3, 12'h080);
+      bit [47:0] read_only_above = make_va(4, 1, 1, 1, 12'h090);
+      bit [47:0] supervisor_read_only = make_va(1, 1, 1, 4, 12'h0A0);
+      bit [47:0] large_supervisor = make_va(1, 1, 5, 0, 0) | 48'h0_000A_B000;
+      bit [47:0] large_read_only = make_va(1, 1, 6, 0, 0) | 48'h0_0011_1000;
+      bit [47:0] slow_missing = make_va(5, 5, 5, 40, 12'h0C0);
+      bit [47:0] slow_supervisor = make_va(6, 6, 6, 6, 12'h0D0);
+      bit [47:0] quick_missing = make_va(1, 1, 1, 60, 12'h0E0);
+      bit [31:0] status;
+      int faults_before;
+      int retries_before;
+
+      configure(CONTEXT_BASE);
+      write_register(REG_CONTROL, 32'h1);
+      void'(tables.map_small(asid, ok_page, data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      void'(tables.map_small(asid, supervisor, data_ppn(), FLAG_WRITABLE));
+      void'(tables.map_small(asid, supervisor_above, data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      tables.write_entry(asid, supervisor_above, 3, tables.read_entry(asid, supervisor_above, 3) & ~FLAG_USER);
+      void'(tables.map_small(asid, read_only, data_ppn(), FLAG_USER));
+      void'(tables.map_small(asid, read_only_above, data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      tables.write_entry(asid, read_only_above, 4, tables.read_entry(asid, read_only_above, 4) & ~FLAG_WRITABLE);
+      void'(tables.map_small(asid, supervisor_read_only, data_ppn(), 64'h0));
+      void'(tables.map_large(asid, large_supervisor, data_ppn(), FLAG_WRITABLE));
+      void'(tables.map_large(asid, large_read_only, data_ppn(), FLAG_USER));
+      void'(tables.map_small(asid, slow_missing ^ 48'h1000, data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      void'(tables.map_small(asid, slow_supervisor, data_ppn(), FLAG_WRITABLE | FLAG_ACCESSED));
+
+      // Every cause, with the interrupt watched
+      retry_forbidden = 1'b1;
+      faults_before = total_faults();
+      fork
+        watch_irq_rise(faults_before);
+      join_none
+      submit(0, missing_asid, ok_page, 1'b0, 1'b0);
+      submit(0, asid, ok_page, 1'b0, 1'b1);
+      submit(1, asid, no_level4, 1'b0, 1'b0);
+      submit(1, asid, no_level3, 1'b1, 1'b0);
+      submit(1, asid, ok_page ^ 48'h8, 1'b1, 1'b1);
+      submit(2, asid, no_level2, 1'b0, 1'b1);
+      submit(2, asid, no_level1, 1'b1, 1'b1);
+      submit(3, asid, supervisor, 1'b0, 1'b1);
+      submit(3, asid, supervisor, 1'b1, 1'b0);
+      submit(3, asid, supervisor_above, 1'b0, 1'b1);
+      submit(0, asid, supervisor_above, 1'b1, 1'b0);
+      submit(0, asid, missing_below_supervisor, 1'b0, 1'b1);
+      submit(1, asid, read_only, 1'b1, 1'b1);
+      submit(1, asid, read_only, 1'b0, 1'b1);
+      submit(2, asid, read_only_above, 1'b1, 1'b0);
+      submit(2, asid, supervisor_read_only, 1'b1, 1'b1);
+      submit(3, asid, large_supervisor, 1'b0, 1'b1);
+      submit(3, asid, large_read_only, 1'b1, 1'b1);
+      submit(0, asid, large_read_only, 1'b0, 1'b1);
+      wait_quiet(10000, "fault causes");
+      wait_cycles(10);
+      read_register(REG_STATUS, status);
+      if (status[14:8] != records_in_buffer || status[1] != 1'b1 || status[2] != 1'b1)
+        fail($sformatf("STATUS %h with %0d records held and IRQ_ENABLE set", status, records_in_buffer));
+      drain_records(20000);
+      wait_cycles(4);
+      if (irq_fault !== 1'b0)
+        fail("irq_fault still high 4 cycles after the last pop");
+      expect_register(REG_STATUS, 32'h0, "empty fault buffer");
+      expect_register(REG_FAULT_VA_LO, 32'h0, "empty fault buffer");
+      expect_register(REG_FAULT_VA_HI, 32'h0, "empty fault buffer");
+      expect_register(REG_FAULT_INFO, 32'h0, "empty fault buffer");
+      expect_leaf(tables.find_entry(asid, supervisor, 1), 1'b1, 1'b1, "supervisor page after a supervisor write");
+      expect_leaf(tables.find_entry(asid, read_only_above, 1), 1'b0, 1'b0, "page faulted only");
+      expect_leaf(tables.find_entry(asid, large_supervisor, 2), 1'b0, 1'b0, "2 MB page faulted only");
+      expect_leaf(tables.find_entry(asid, supervisor_read_only, 1), 1'b0, 1'b0, "page faulted only");
+
+      // Per-port order with walks of different length
+      l2_slow_enable = 1'b1;
+      l2_slow_page = 32'(tables.find_entry(asid, slow_missing, 1) >> 12);
+      l2_slow_latency = 300;
+      submit(0, asid, slow_missing, 1'b0, 1'b0);
+      submit(0, missing_asid, ok_page, 1'b1, 1'b0);
+      submit(0, asid, ok_page, 1'b0, 1'b0);
+      submit(0, asid, quick_missing, 1'b0, 1'b1);
+      submit(0, asid, supervisor, 1'b0, 1'b1);
+      submit(1, asid, quick_missing, 1'b1, 1'b0);
+      submit(1, asid, slow_missing, 1'b1, 1'b0);
+      submit(1, asid, no_level2, 1'b0, 1'b0);
+      wait_quiet(10000, "fault order");
+
+      // A joined request that needs a walk of its own keeps its age against a younger fault
+      l2_slow_page = 32'(tables.find_entry(asid, slow_supervisor, 1) >> 12);
+      submit(1, asid, slow_supervisor, 1'b0, 1'b0);
+      wait_cycles(3);
+      submit(0, asid, slow_supervisor, 1'b0, 1'b1);
+      submit(0, asid, quick_missing, 1'b0, 1'b0);
+      wait_quiet(10000, "joined request order");
+      l2_slow_enable = 1'b0;
+      drain_records(20000);
+
+      // Fault buffer full
+      retry_forbidden = 1'b0;
+      resend_retries = 1'b1;
+      for (int i = 0; i < FAULT_ENTRIES; i++)
+        submit(i % PORTS, missing_asid, make_va(i, 1, 2, 3, i * 8), i[2], i[3]);
+      wait_quiet(20000, "filling the fault buffer");
+      wait_cycles(10);
+      read_register(REG_STATUS, status);
+      if (status[14:8] != FAULT_ENTRIES)
+        fail($sformatf("STATUS fault count %0d with the buffer full", status[14:8]));
+      resend_retries = 1'b0;
+      retries_before = total_retries();
+      for (int port = 0; port < PORTS; port++)
+        submit_expecting_retry(port, asid, no_level1, 1'b0, 1'b0);
+      submit(0, asid, ok_page, 1'b0, 1'b0);
+      wait_quiet(5000, "faults with the buffer full");
+      if (total_retries() - retries_before != PORTS)
+        fail($sformatf("%0d retries with the fault buffer full, expected %0d", total_retries() - retries_before, PORTS));
+      drain_records(40000);
+
+      // Miss queue full
+      wait_not_busy(2000);
+      for (int i = 0; i < 48; i++)
+        void'(tables.map_small(16'h0F0E, make_va(7, 7, i / 8, i, 0), data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      l2_hold = 1'b1;
+      retries_before = total_retries();
+      for (int i = 0; i < 48; i++)
+        submit(i % PORTS, 16'h0F0E, make_va(7, 7, i / 8, i, 12'h100), 1'b0, 1'b0);
+      begin
+        longint start = cycle;
+        while ((client_queue[0].size() + client_queue[1].size() + client_queue[2].size() + client_queue[3].size() > 0 ||
+                outstanding.size() > MISS_QUEUE_ENTRIES) && cycle < start + 3000)
+          @(posedge clk);
+        wait_cycles(50);
+      end
+      if (total_retries() - retries_before != 48 - MISS_QUEUE_ENTRIES)
+        fail($sformatf("%0d retries with the miss queue full, expected %0d", total_retries() - retries_before,
+                       48 - MISS_QUEUE_ENTRIES));
+      l2_hold = 1'b0;
+      wait_quiet(10000, "miss queue full");
+      drain_records(20000);
+    endtask
+
+    // MERGE
+    static task test_merge();
+      bit [15:0] asid = 16'h0300;
+      bit [47:0] both = make_va(3, 0, 1, 1, 12'h100);
+      bit [47:0] first_read = make_va(3, 0, 1, 2, 12'h200);
+      bit [47:0] read_only = make_va(3, 0, 1, 3, 12'h300);
+      bit [47:0] read_only_late = make_va(3, 0, 1, 4, 12'h340);
+      bit [47:0] lost_ignored = make_va(3, 0, 1, 5, 12'h400);
+      bit [47:0] lost_writable = make_va(3, 0, 1, 6, 12'h500);
+      bit [47:0] lost_moved = make_va(3, 0, 1, 7, 12'h600);
+      bit [47:0] joins_late = make_va(3, 0, 2, 8, 12'h700);
+      bit [43:0] leaf;
+      longint since;
+      swap_t swap;
+
+      configure(CONTEXT_BASE);
+      void'(tables.map_small(asid, both, data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      void'(tables.map_small(asid, first_read, data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      void'(tables.map_small(asid, read_only, data_ppn(), FLAG_USER));
+      void'(tables.map_small(asid, read_only_late, data_ppn(), FLAG_USER));
+      void'(tables.map_small(asid, lost_ignored, data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      void'(tables.map_small(asid, lost_writable, data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      void'(tables.map_small(asid, lost_moved, data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      void'(tables.map_small(asid, joins_late, data_ppn(), FLAG_WRITABLE | FLAG_USER));
+
+      // Read and write at one edge on a clean page: one swap sets A and D
+      since = cycle;
+      leaf = tables.find_entry(asid, both, 1);
+      submit(0, asid, both, 1'b0, 1'b1);
+      submit(1, asid, both | 48'h8, 1'b1, 1'b1);
+      wait_quiet(5000, "merged read and write");
+      expect_translated(answer_for(0, both, 1'b0, since), "merged read");
+      expect_translated(answer_for(1, both | 48'h8, 1'b1, since), "merged write");
+      swap = swap_number(leaf, since, 0);
+      if (swaps_at(leaf, since) != 1 || !swap.swap[BIT_DIRTY])
+        fail($sformatf("merged read and write gave %0d swaps, the first %h", swaps_at(leaf, since), swap.swap));
+      expect_leaf(leaf, 1'b1, 1'b1, "merged read and write");
+
+      // First touch a read, then a write
+      since = cycle;
+      leaf = tables.find_entry(asid, first_read, 1);
+      submit(2, asid, first_read, 1'b0, 1'b0);
+      wait_quiet(5000, "first read");
+      expect_leaf(leaf, 1'b1, 1'b0, "after the first read");
+      submit(2, asid, first_read | 48'h10, 1'b1, 1'b0);
+      wait_quiet(5000, "write after read");
+      expect_translated(answer_for(2, first_read | 48'h10, 1'b1, since), "write after read");
+      if (swaps_at(leaf, since) != 2)
+        fail($sformatf("read then write gave %0d swaps, expected 2", swaps_at(leaf, since)));
+      expect_leaf(leaf, 1'b1, 1'b1, "read then write");
+
+      // Write to a read-only page merged with a read
+      since = cycle;
+      leaf = tables.find_entry(asid, read_only, 1);
+      submit(0, asid, read_only, 1'b1, 1'b1);
+      submit(3, asid, read_only, 1'b0, 1'b1);
+      wait_quiet(5000, "read-only merge");
+      expect_fault(answer_for(0, read_only, 1'b1, since), CAUSE_READ_ONLY, "write to a read-only page");
+      expect_translated(answer_for(3, read_only, 1'b0, since), "read merged with a failing write");
+      expect_leaf(leaf, 1'b1, 1'b0, "read-only merge");
+      if (swaps_at(leaf, since) != 1)
+        fail($sformatf("read-only merge gave %0d swaps", swaps_at(leaf, since)));
+
+      since = cycle;
+      leaf = tables.find_entry(asid, read_only_late, 1);
+      submit(1, asid, read_only_late, 1'b1, 1'b0);
+      wait_cycles(2);
+      submit(2, asid, read_only_late, 1'b0, 1'b0);
+      wait_quiet(5000, "read joining a failing write");
+      expect_fault(answer_for(1, read_only_late, 1'b1, since), CAUSE_READ_ONLY, "write that started the walk");
+      expect_translated(answer_for(2, read_only_late, 1'b0, since), "read that joined");
+      expect_leaf(leaf, 1'b1, 1'b0, "read joining a failing write");
+
+      // A swap that loses to an ignored bit: re-read and swap again
+      since = cycle;
+      leaf = tables.find_entry(asid, lost_ignored, 1);
+      interfere_address = leaf;
+      interfere_value = live_memory().read(leaf) | 64'h200;
+      interfere_valid = 1'b1;
+      submit(0, asid, lost_ignored, 1'b1, 1'b1);
+      wait_quiet(5000, "lost swap");
+      interfere_valid = 1'b0;
+      expect_translated(answer_for(0, lost_ignored, 1'b1, since), "write after a lost swap");
+      swap = swap_number(leaf, since, 1);
+      if (swaps_at(leaf, since) != 2 || !swap.compare[9])
+        fail($sformatf("lost swap: %0d swaps, the second comparing %h", swaps_at(leaf, since), swap.compare));
+      if (live_memory().read(leaf) != (interfere_value | FLAG_ACCESSED | FLAG_DIRTY))
+        fail($sformatf("lost swap left the leaf %h", live_memory().read(leaf)));
+
+      // A swap that loses to a cleared W: the write faults from the new value
+      since = cycle;
+      leaf = tables.find_entry(asid, lost_writable, 1);
+      interfere_address = leaf;
+      interfere_value = live_memory().read(leaf) & ~FLAG_WRITABLE;
+      interfere_valid = 1'b1;
+      submit(1, asid, lost_writable, 1'b1, 1'b1);
+      @(posedge interfere_taken);
+      interfere_valid = 1'b0;
+      end_change();
+      restrict_to_current(lost_writable);
+      wait_quiet(5000, "swap lost to a cleared W");
+      expect_fault(answer_for(1, lost_writable, 1'b1, since), CAUSE_READ_ONLY, "write after W was cleared");
+      expect_leaf(leaf, 1'b0, 1'b0, "swap lost to a cleared W");
+      drain_records(10000);
+
+      // A swap that loses to a new frame: the read takes the new frame
+      since = cycle;
+      leaf = tables.find_entry(asid, lost_moved, 1);
+      interfere_address = leaf;
+      interfere_value = (live_memory().read(leaf) & ~64'h0000_0FFF_FFFF_F000) | {20'h0, data_ppn(), 12'h0};
+      interfere_valid = 1'b1;
+      submit(2, asid, lost_moved, 1'b0, 1'b0);
+      @(posedge interfere_taken);
+      interfere_valid = 1'b0;
+      end_change();
+      restrict_to_current(lost_moved);
+      wait_quiet(5000, "swap lost to a new frame");
+      expect_translated(answer_for(2, lost_moved, 1'b0, since), "read after the frame moved");
+
+      // A write that joins after the swap was issued without D
+      since = cycle;
+      leaf = tables.find_entry(asid, joins_late, 1);
+      l2_slow_enable = 1'b1;
+      l2_slow_swaps_only = 1'b1;
+      l2_slow_page = leaf[43:12];
+      l2_slow_latency = 80;
+      submit(0, asid, joins_late, 1'b0, 1'b1);
+      while (swaps_at(leaf, since) == 0 && cycle < since + 3000)
+        @(posedge clk);
+      wait_cycles(2);
+      submit(3, asid, joins_late | 48'h20, 1'b1, 1'b1);
+      wait_quiet(5000, "write joining after the swap");
+      l2_slow_enable = 1'b0;
+      l2_slow_swaps_only = 1'b0;
+      expect_translated(answer_for(0, joins_late, 1'b0, since), "read that started the walk");
+      expect_translated(answer_for(3, joins_late | 48'h20, 1'b1, since), "write that joined late");
+      if (swaps_at(leaf, since) != 2)
+        fail($sformatf("late write gave %0d swaps, expected 2", swaps_at(leaf, since)));
+      expect_leaf(leaf, 1'b1, 1'b1, "late write");
+    endtask
+
+    // INVALIDATION
+    static task change_page(int kind);
+      page_t page = pages[random_below(pages.size())];
+      int level = page.two_megabyte ? 2 : 1;
+      bit [63:0] entry = tables.read_entry(page.asid, page.va, level);
+      trace($sformatf("table change %0d: asid %h va %h level %0d entry %h", kind, page.asid, page.va, level, entry));
+      if (!entry[BIT_PRESENT])
+        kind = 3;
+
+      // The page is put into every micro-TLB before the change and asked for again after it
+      for (int port = 0; port < PORTS; port++)
+        submit(port, page.asid, random_offset(page.va, page.two_megabyte), 1'b0, 1'b0);
+      wait_cycles(60);
+      case (kind)
+        0: begin
+          begin_change(1'b1);
+          entry = (entry & ~(64'h0000_0FFF_FFFF_F000 | FLAG_ACCESSED | FLAG_DIRTY)) | {20'h0, data_ppn(), 12'h0};
+          tables.write_entry(page.asid, page.va, level, entry | FLAG_PRESENT);
+          end_change();
+          invalidate(INVALIDATE_PAGE, page.asid, page.va);
+        end
+        1: begin
+          begin_change(1'b1);
+          tables.write_entry(page.asid, page.va, level, entry & ~(FLAG_WRITABLE | (random_chance(50) ? FLAG_USER : 0)));
+          end_change();
+          invalidate(INVALIDATE_PAGE, page.asid, random_offset(page.va, page.two_megabyte));
+        end
+        2: begin
+          begin_change(1'b1);
+          tables.write_entry(page.asid, page.va, level, 64'h0);
+          end_change();
+          invalidate(INVALIDATE_ASID, page.asid, page.va);
+        end
+        3: begin
+          begin_change(1'b0);
+          if (!entry[BIT_PRESENT] && page.two_megabyte)
+            void'(tables.map_large(page.asid, page.va, data_ppn(), FLAG_WRITABLE | FLAG_USER));
+          else if (!entry[BIT_PRESENT])
+            void'(tables.map_small(page.asid, page.va, data_ppn(), FLAG_WRITABLE | FLAG_USER));
+          else
+            tables.write_entry(page.asid, page.va, level, entry | FLAG_WRITABLE | FLAG_USER);
+          end_change();
+        end
+        default: begin
+          begin_change(1'b1);
+          for (int i = 0; i < 4; i++) begin
+            page = pages[random_below(pages.size())];
+            level = page.two_megabyte ? 2 : 1;
+            entry = tables.read_entry(page.asid, page.va, level);
+            if (entry[BIT_PRESENT])
+              tables.write_entry(page.asid, page.va, level,
+                                 (entry & ~(64'h0000_0FFF_FFFF_F000 | FLAG_ACCESSED | FLAG_DIRTY)) |
+                                 {20'h0, data_ppn(), 12'h0});
+          end
+          end_change();
+          invalidate(INVALIDATE_ALL, 16'h0, 48'h0);
+        end
+      endcase
+      for (int port = 0; port < PORTS; port++)
+        submit(port, page.asid, random_offset(page.va, page.two_megabyte), random_chance(50), random_chance(50));
+    endtask
+
+    static task fill_garbage(bit [31:0] table_ppn);
+      for (int i = 0; i < 512; i++)
+        live_memory().write({table_ppn, 12'h0} + 44'(i * 8), {20'h0, data_ppn(), 12'h0} | FLAG_PRESENT | FLAG_WRITABLE);
+    endtask
+
+    static task test_invalidate();
+      bit [15:0] asid = 16'h0402;
+      bit [47:0] region = make_va(6, 6, 6, 0, 0);
+      bit [47:0] region_two = make_va(6, 6, 9, 0, 0);
+      bit [47:0] page_a = region | 48'h1000;
+      bit [47:0] page_b = region | 48'h2000;
+      bit [47:0] page_c = region | 48'h9000;
+      bit [47:0] page_d = region | 48'h3000;
+      bit [47:0] two_a = region_two | 48'h1000;
+      bit [47:0] two_b = region_two | 48'h2000;
+      bit [47:0] two_c = region_two | 48'h9000;
+      bit [47:0] upper_write = make_va(7, 7, 7, 7, 12'h100);
+      bit [47:0] upper_user = make_va(7, 7, 8, 1, 12'h200);
+      bit [31:0] first_table;
+      bit [31:0] second_table;
+      bit [43:0] slow_leaf;
+      bit [31:0] status;
+      longint since;
+
+      configure(CONTEXT_BASE);
+      build_pages(16'h0400, 24, 25, 80, 80, 0, 1'b0);
+      build_pages(16'h0401, 16, 25, 80, 80, 0, 1'b0);
+      traffic_write_percent = 30;
+      traffic_user_percent = 50;
+      l2_latency_min = 2;
+      l2_latency_max = 20;
+      start_handler();
+      start_traffic();
+
+      // Changes against traffic
+      for (int round = 0; round < 12; round++) begin
+        wait_cycles(random_range(60, 250));
+        change_page(round % 5);
+      end
+      wait_cycles(200);
+      stop_traffic();
+      wait_quiet(20000, "invalidation against traffic");
+
+      // Completion waits for an old walk, which must not touch the freed table
+      void'(tables.map_large(asid, region, data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      submit(1, asid, page_c, 1'b0, 1'b0);
+      wait_quiet(3000, "2 MB region");
+      begin_change(1'b1);
+      void'(tables.map_small(asid, page_a, data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      void'(tables.map_small(asid, page_b, data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      slow_leaf = tables.map_small(asid, page_d, data_ppn(), FLAG_WRITABLE | FLAG_USER);
+      first_table = slow_leaf[43:12];
+      end_change();
+      invalidate(INVALIDATE_ALL, 16'h0, 48'h0);
+
+      l2_slow_enable = 1'b1;
+      l2_slow_page = first_table;
+      l2_slow_latency = 300;
+      since = cycle;
+      submit(2, asid, page_d, 1'b1, 1'b0);
+      while (!(mem_req_valid && mem_req_ready && mem_req_addr == slow_leaf) && cycle < since + 2000)
+        @(posedge clk);
+      wait_cycles(2);
+      begin_change(1'b1);
+      tables.write_entry(asid, region, 2, {20'h0, data_ppn(), 12'h0} | FLAG_LARGE | FLAG_PRESENT | FLAG_WRITABLE |
+                         FLAG_USER);
+      tables.retire_table(first_table);
+      end_change();
+      fork
+        invalidate(INVALIDATE_ASID, asid, page_d);
+      join_none
+      wait_cycles(100);
+      read_register(REG_STATUS, status);
+      if (!status[0])
+        fail("STATUS shows no invalidation in progress while an old walk is outstanding");
+      wait (window_close_pending == 1'b1);
+      wait_cycles(2);
+      l2_slow_enable = 1'b0;
+      fill_garbage(first_table);
+      submit(0, asid, page_a, 1'b0, 1'b0);
+      submit(1, asid, page_b, 1'b1, 1'b0);
+      submit(2, asid, page_d, 1'b1, 1'b1);
+      submit(3, asid, page_c, 1'b0, 1'b1);
+      wait_quiet(5000, "after the old walk");
+
+      // A 2 MB fill over 4 KB entries held in a micro-TLB
+      void'(tables.map_small(asid, two_a, data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      second_table = 32'(tables.find_entry(asid, two_a, 1) >> 12);
+      void'(tables.map_small(asid, two_b, data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      submit(0, asid, two_a, 1'b0, 1'b0);
+      submit(0, asid, two_b, 1'b0, 1'b0);
+      wait_quiet(3000, "4 KB pages of the second region");
+      begin_change(1'b1);
+      tables.write_entry(asid, region_two, 2, {20'h0, data_ppn(), 12'h0} | FLAG_LARGE | FLAG_PRESENT | FLAG_WRITABLE |
+                         FLAG_USER);
+      tables.retire_table(second_table);
+      end_change();
+      submit(0, asid, two_c, 1'b0, 1'b0);
+      for (int i = 0; i < 6; i++) begin
+        submit(0, asid, two_b | 48'(i * 8), 1'b0, 1'b0);
+        submit(0, asid, two_a | 48'(i * 8), 1'b0, 1'b0);
+      end
+      wait_quiet(5000, "2 MB over 4 KB");
+      invalidate(INVALIDATE_ASID, asid, two_c);
+      wait_cycles(2);
+      fill_garbage(second_table);
+      submit(0, asid, two_a, 1'b0, 1'b0);
+      submit(1, asid, two_b, 1'b1, 1'b0);
+      wait_quiet(5000, "after the 2 MB change");
+
+      // Cached upper entries whose W or U was raised: the replay succeeds
+      void'(tables.map_small(asid, upper_write, data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      tables.write_entry(asid, upper_write, 3, tables.read_entry(asid, upper_write, 3) & ~FLAG_WRITABLE);
+      void'(tables.map_small(asid, upper_user, data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      tables.write_entry(asid, upper_user, 2, tables.read_entry(asid, upper_user, 2) & ~FLAG_USER);
+      since = cycle;
+      submit(0, asid, upper_write, 1'b0, 1'b0);
+      submit(1, asid, upper_user, 1'b0, 1'b0);
+      wait_quiet(3000, "upper entries cached");
+      submit(0, asid, upper_write, 1'b1, 1'b0);
+      submit(1, asid, upper_user, 1'b0, 1'b1);
+      wait_quiet(3000, "faults through cached upper entries");
+      expect_fault(answer_for(0, upper_write, 1'b1, since), CAUSE_READ_ONLY, "write under a read-only level 3");
+      expect_fault(answer_for(1, upper_user, 1'b0, since), CAUSE_PRIVILEGE, "user read under a supervisor level 2");
+      stop_handler();
+      drain_records(10000);
+      begin_change(1'b0);
+      tables.write_entry(asid, upper_write, 3, tables.read_entry(asid, upper_write, 3) | FLAG_WRITABLE);
+      tables.write_entry(asid, upper_user, 2, tables.read_entry(asid, upper_user, 2) | FLAG_USER);
+      end_change();
+      since = cycle;
+      submit(0, asid, upper_write, 1'b1, 1'b0);
+      submit(1, asid, upper_user, 1'b0, 1'b1);
+      wait_quiet(3000, "replays");
+      expect_translated(answer_for(0, upper_write, 1'b1, since), "replayed write");
+      expect_translated(answer_for(1, upper_user, 1'b0, since), "replayed user read");
+    endtask
+
+    // CORE RESET
+    static task core_reset_pulse(int edges);
+      @(posedge clk);
+      #(period_ns * (0.1 + 0.8 * real'(random_below(100)) / 100.0) * 1ns);
+      rst_n = 1'b0;
+      repeat (edges)
+        @(posedge clk);
+      #(period_ns * (0.1 + 0.8 * real'(random_below(100)) / 100.0) * 1ns);
+      rst_n = 1'b1;
+    endtask
+
+    static task test_reset_core();
+      bit [15:0] asid = 16'h0500;
+      longint release_cycle;
+      int late_responses;
+      bit [47:0] preloaded = make_va(8, 8, 8, 8, 12'h123);
+      transfer_t transfer;
+      longint since;
+
+      configure(CONTEXT_BASE);
+      build_pages(16'h0500, 20, 20, 70, 70, 10, 1'b0);
+      build_pages(16'h0501, 20, 20, 70, 70, 10, 1'b0);
+      void'(tables.map_small(asid, preloaded, data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      tables.mirror_contexts(MIRROR_CONTEXT_BASE);
+      submit(0, asid, preloaded, 1'b0, 1'b0);
+      wait_quiet(3000, "preload");
+
+      for (int round = 0; round < 4; round++) begin
+        traffic_write_percent = 40;
+        traffic_user_percent = 50;
+        l2_latency_min = 20;
+        l2_latency_max = 60;
+        for (int port = 0; port < PORTS; port++)
+          xlt_ready_percent[port] = 80;
+        start_handler();
+        start_traffic();
+        wait_cycles(150);
+
+        if (round == 0) begin
+          begin_change(1'b1);
+          void'(tables.map_small(asid, preloaded, data_ppn(), FLAG_WRITABLE | FLAG_USER));
+          end_change();
+        end
+        stop_handler();
+        if (round % 2 == 0)
+          fork
+            invalidate(INVALIDATE_ALL, 16'h0, 48'h0);
+          join_none
+        wait_cycles(20);
+        case (round)
+          1: begin
+            for (int port = 0; port < PORTS; port++)
+              xlt_ready_percent[port] = 0;
+            wait_cycles(30);
+          end
+          2: begin
+            l2_ready_percent = 0;
+            wait_cycles(20);
+          end
+          3: begin
+            fork
+              register_read(REG_VERSION, transfer);
+            join_none
+            while (!axi_arvalid)
+              @(posedge clk);
+          end
+          default: ;
+        endcase
+
+        core_reset_pulse(3 + round);
+        stop_traffic();
+        release_cycle = cycle;
+        l2_ready_percent = 100;
+        for (int port = 0; port < PORTS; port++) begin
+          xlt_ready_percent[port] = 100;
+          client_queue[port].delete();
+          offered[port] = 1'b0;
+        end
+        since = cycle;
+        for (int port = 0; port < PORTS; port++)
+          submit(port, asid, preloaded | 48'(port * 8), port[0], 1'b0);
+        wait_quiet(5000, "first requests after a core reset");
+        for (int port = 0; port < PORTS; port++) begin
+          flight item = answer_for(port, preloaded | 48'(port * 8), port[0], since);
+          expect_translated(item, "first request after a core reset");
+        end
+
+        // The round counts only with walks cut off by the reset and answered after it
+        late_responses = 0;
+        for (int id = 0; id < WALKERS; id++)
+          if (memory_busy_at_reset[id] && memory_response_cycle[id] > release_cycle)
+            late_responses++;
+        note($sformatf("core reset %0d: %0d memory responses of cut-off walks came after release", round,
+                       late_responses));
+        if (late_responses == 0)
+          fail("no walk was outstanding across the core reset");
+        wait_cycles(200);
+      end
+      write_register(REG_CONTEXT_BASE_LO, {CONTEXT_BASE[31:12], 12'h0});
+      write_register(REG_CONTEXT_BASE_HI, {20'h0, CONTEXT_BASE[43:32]});
+      begin_change(1'b1);
+      context_base_register = CONTEXT_BASE;
+      end_change();
+      invalidate(INVALIDATE_ALL, 16'h0, 48'h0);
+      for (int port = 0; port < PORTS; port++)
+        random_request(port, 50, 50);
+      wait_quiet(5000, "after the last core reset");
+      drain_records(20000);
+    endtask
+
+    // REGISTER-PORT RESET
+    static task axi_reset_pulse(int master_cycles);
+      wait_master_edge();
+      #(period_ns * (0.1 + 1.8 * real'(random_below(100)) / 100.0) * 1ns);
+      rst_axi_n = 1'b0;
+      repeat (master_cycles)
+        wait_master_edge();
+      #(period_ns * (0.1 + 1.8 * real'(random_below(100)) / 100.0) * 1ns);
+      rst_axi_n = 1'b1;
+    endtask
+
+    static task test_reset_axi();
+      transfer_t transfer;
+      int ticket;
+      bit [31:0] data;
+      int taken_before;
+      longint release_edge;
+
+      configure(CONTEXT_BASE);
+      build_pages(16'h0600, 24, 20, 70, 70, 10, 1'b0);
+      write_register(REG_CONTROL, 32'h1);
+      traffic_write_percent = 40;
+      traffic_user_percent = 50;
+      l2_latency_min = 10;
+      l2_latency_max = 40;
+      start_traffic();
+
+      for (int round = 0; round < 3; round++) begin
+        wait_cycles(200);
+        case (round)
+          0: begin
+            fork
+              invalidate(INVALIDATE_ALL, 16'h0, 48'h0);
+            join_none
+            wait_cycles(12);
+          end
+          1: begin
+            data_delay_override = 40;
+            fork
+              register_write(REG_CONTROL, 32'h0, 4'hF, transfer);
+            join_none
+            wait_cycles(12);
+          end
+          default: begin
+            rready_percent = 0;
+            fork
+              register_read(REG_VERSION, transfer);
+            join_none
+            wait_cycles(16);
+          end
+        endcase
+        taken_before = taken_count[0] + taken_count[1] + taken_count[2] + taken_count[3];
+        axi_reset_pulse(4);
+        if (taken_count[0] + taken_count[1] + taken_count[2] + taken_count[3] < taken_before + 4)
+          fail("requests not taken during a register-port reset");
+        data_delay_override = -1;
+        rready_percent = 100;
+        release_edge = cycle;
+        ticket = start_read(REG_VERSION);
+
+        // The pin is sampled within two core cycles, and release and the interrupt take three
+        // master cycles more.
+        wait_cycles(10);
+        if (records_in_buffer > 0 && irq_fault !== 1'b1)
+          fail("irq_fault low after a register-port reset with faults held");
+        finish_transfer(ticket, transfer);
+        if (transfer.data != VERSION_VALUE)
+          fail($sformatf("first read after a register-port reset gave %h", transfer.data));
+        if (transfer.taken_cycle > release_edge + 14)
+          fail($sformatf("first register read after a register-port reset taken %0d cycles after the pin rose",
+                         transfer.taken_cycle - release_edge));
+        expect_register(REG_CONTROL, 32'h1, "CONTROL kept through a register-port reset");
+        expect_register(REG_CONTEXT_BASE_LO, {CONTEXT_BASE[31:12], 12'h0}, "CONTEXT_BASE_LO kept");
+        expect_register(REG_CONTEXT_BASE_HI, {20'h0, CONTEXT_BASE[43:32]}, "CONTEXT_BASE_HI kept");
+        wait_not_busy(5000);
+        invalidate(INVALIDATE_ALL, 16'h0, 48'h0);
+      end
+      stop_traffic();
+      wait_quiet(10000, "register-port reset");
+      drain_records(40000);
+      wait_cycles(4);
+      if (irq_fault !== 1'b0)
+        fail("irq_fault high with the fault buffer empty");
+    endtask
+
+    // BACK-PRESSURE
+    static task test_backpressure();
+      configure(CONTEXT_BASE);
+      build_pages(16'h0700, 40, 20, 80, 80, 5, 1'b1);
+      for (int i = 0; i < 20; i++)
+        port_pool[0].push_back(pages[i]);
+      for (int i = 20; i < 34; i++)
+        port_pool[1].push_back(pages[i]);
+      cyclic[0] = 1'b1;
+      cyclic[1] = 1'b1;
+      build_pages(16'h0701, 10, 30, 80, 80, 5, 1'b1);
+      traffic_write_percent = 40;
+      traffic_user_percent = 40;
+      l2_ready_percent = 50;
+      l2_latency_min = 1;
+      l2_latency_max = 30;
+      bready_percent = 50;
+      rready_percent = 50;
+      axi_delay_max = 3;
+      for (int port = 0; port < PORTS; port++) begin
+        xlt_ready_percent[port] = 30 + 15 * port;
+        offer_percent[port] = 85;
+      end
+      start_handler();
+      start_traffic();
+      wait_cycles(5000);
+      invalidate(INVALIDATE_ASID, 16'h0701, 48'h0);
+      wait_cycles(1000);
+      stop_traffic();
+      wait_quiet(20000, "back-pressure");
+      stop_handler();
+      drain_records(20000);
+    endtask
+
+    // REGISTERS
+    static task check_rw(bit [11:0] address, bit [31:0] mask);
+      bit [31:0] data;
+      transfer_t transfer;
+      write_register(address, 32'hFFFF_FFFF);
+      expect_register(address, mask, "all ones");
+      write_register(address, 32'h0);
+      expect_register(address, 32'h0, "zero");
+      register_write(address, 32'hA5A5_A5A5, 4'b0101, transfer);
+      expect_register(address, 32'h00A5_00A5 & mask, "strobes 0101");
+      register_write(address, 32'h5A5A_5A5A, 4'b1010, transfer);
+      expect_register(address, 32'h5AA5_5AA5 & mask, "strobes 1010");
+      register_write(address, 32'hFFFF_FFFF, 4'b0000, transfer);
+      expect_register(address, 32'h5AA5_5AA5 & mask, "no strobes");
+      write_register(address, 32'h0);
+    endtask
+
+    static task test_registers();
+      bit command_done;
+      int ticket;
+      bit [31:0] data;
+      bit [31:0] first;
+      bit [31:0] second;
+      transfer_t transfer;
+      transfer_t other;
+      longint since;
+      bit [11:0] unmapped [$] = '{12'h024, 12'h028, 12'h02C, 12'h054, 12'h058, 12'h100, 12'h800, 12'hFFC};
+      bit [11:0] read_only [$] = '{REG_VERSION, REG_STATUS, REG_FAULT_VA_LO, REG_FAULT_VA_HI, REG_FAULT_INFO,
+                                   REG_COUNT_L2_LOOKUPS, REG_COUNT_WALKS, REG_COUNT_WALKERS_BUSY};
+
+      // Reset values
+      expect_register(REG_VERSION, VERSION_VALUE, "reset value");
+      expect_register(REG_CONTROL, 32'h0, "reset value");
+      expect_register(REG_CONTEXT_BASE_LO, 32'h0, "reset value");
+      expect_register(REG_CONTEXT_BASE_HI, 32'h0, "reset value");
+      expect_register(REG_INV_ASID, 32'h0, "reset value");
+      expect_register(REG_INV_VA_LO, 32'h0, "reset value");
+      expect_register(REG_INV_VA_HI, 32'h0, "reset value");
+      expect_register(REG_INV_COMMAND, 32'h0, "reset value");
+      expect_register(REG_FAULT_VA_LO, 32'h0, "reset value");
+      expect_register(REG_FAULT_VA_HI, 32'h0, "reset value");
+      expect_register(REG_FAULT_INFO, 32'h0, "reset value");
+      expect_register(REG_FAULT_POP, 32'h0, "reset value");
+      expect_register(REG_COUNT_L2_LOOKUPS, 32'h0, "reset value");
+      expect_register(REG_COUNT_WALKS, 32'h0, "reset value");
+      expect_register(REG_COUNT_WALKERS_BUSY, 32'h0, "reset value");
+      expect_register(REG_COUNT_CLEAR, 32'h0, "reset value");
+      read_register(REG_STATUS, data);
+      if (data[31:1] != 0)
+        fail($sformatf("STATUS after reset %h", data));
+      read_register(REG_COUNT_CYCLES, data);
+      if (data == 0 || data > cycle - core_release_edge + 4)
+        fail($sformatf("COUNT_CYCLES %0d at %0d cycles after release", data, cycle - core_release_edge));
+      wait_not_busy(2000);
+      expect_register(REG_STATUS, 32'h0, "after the reset sweep");
+
+      // Read-write registers with byte strobes
+      check_rw(REG_CONTROL, 32'h0000_0001);
+      check_rw(REG_CONTEXT_BASE_LO, 32'hFFFF_F000);
+      check_rw(REG_CONTEXT_BASE_HI, 32'h0000_0FFF);
+      check_rw(REG_INV_ASID, 32'h0000_FFFF);
+      check_rw(REG_INV_VA_LO, 32'hFFFF_F000);
+      check_rw(REG_INV_VA_HI, 32'h0000_FFFF);
+
+      // Read-only, write-only and unmapped offsets
+      foreach (read_only[i]) begin
+        register_write(read_only[i], 32'hFFFF_FFFF, 4'hF, transfer);
+        if (!transfer.completed)
+          fail($sformatf("write to read-only %h got no response", read_only[i]));
+      end
+      expect_register(REG_VERSION, VERSION_VALUE, "after a write");
+      expect_register(REG_COUNT_L2_LOOKUPS, 32'h0, "after a write");
+      expect_register(REG_FAULT_INFO, 32'h0, "after a write");
+      expect_register(REG_STATUS, 32'h0, "after a write");
+      foreach (unmapped[i]) begin
+        register_write(unmapped[i], 32'hFFFF_FFFF, 4'hF, transfer);
+        if (!transfer.completed)
+          fail($sformatf("write to unmapped %h got no response", unmapped[i]));
+        expect_register(unmapped[i], 32'h0, "unmapped offset");
+      end
+      expect_register(12'h001, VERSION_VALUE, "address bits 1:0");
+      expect_register(12'h002, VERSION_VALUE, "address bits 1:0");
+      expect_register(12'h003, VERSION_VALUE, "address bits 1:0");
+      write_register(12'h007, 32'h1);
+      expect_register(REG_CONTROL, 32'h1, "write with address bits 1:0 set");
+      write_register(REG_CONTROL, 32'h0);
+
+      // A read and a write in progress together
+      fork
+        register_write(REG_INV_ASID, 32'h0000_1234, 4'hF, transfer);
+        register_read(REG_VERSION, other);
+      join
+      if (other.data != VERSION_VALUE)
+        fail("VERSION read beside a write");
+      expect_register(REG_INV_ASID, 32'h0000_1234, "write beside a read");
+
+      // Counters
+      configure(CONTEXT_BASE);
+      void'(tables.map_small(16'h0800, make_va(9, 9, 9, 9, 0), data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      write_register(REG_COUNT_CLEAR, 32'h0);
+      read_register(REG_COUNT_CYCLES, data);
+      if (data > 40)
+        fail($sformatf("COUNT_CYCLES %0d just after COUNT_CLEAR", data));
+      expect_register(REG_COUNT_L2_LOOKUPS, 32'h0, "after COUNT_CLEAR");
+      submit(0, 16'h0800, make_va(9, 9, 9, 9, 12'h10), 1'b0, 1'b0);
+      wait_quiet(3000, "counted walk");
+      wait_cycles(10);
+      submit(0, 16'h0800, make_va(9, 9, 9, 9, 12'h20), 1'b0, 1'b0);
+      wait_quiet(3000, "counted micro-TLB hit");
+      wait_cycles(10);
+      submit(1, 16'h0800, make_va(9, 9, 9, 9, 12'h30), 1'b0, 1'b0);
+      wait_quiet(3000, "counted second-level hit");
+      wait_cycles(10);
+      expect_register(REG_COUNT_WALKS, 32'h1, "one walk");
+      expect_register(REG_COUNT_L2_LOOKUPS, 32'h2, "two second-level lookups");
+      expect_register(REG_COUNT_WALKERS_BUSY, 32'h0, "never eight walks");
+      register_read(REG_COUNT_CYCLES, transfer);
+      first = transfer.data;
+      since = transfer.taken_cycle;
+      register_read(REG_COUNT_CYCLES, transfer);
+      second = transfer.data;
+      if (int'(second - first) < int'(transfer.taken_cycle - since) - 2 ||
+          int'(second - first) > int'(transfer.taken_cycle - since) + 2)
+        fail($sformatf("COUNT_CYCLES advanced %0d in %0d core cycles", second - first, transfer.taken_cycle - since));
+
+      // Commands that do nothing
+      register_write(REG_INV_COMMAND, 32'h1, 4'b1110, transfer);
+      expect_register(REG_STATUS, 32'h0, "INV_COMMAND without wstrb[0]");
+      write_register(REG_INV_COMMAND, 32'h0);
+      expect_register(REG_STATUS, 32'h0, "INV_COMMAND 0");
+      write_register(REG_FAULT_POP, 32'h1);
+      expect_register(REG_STATUS, 32'h0, "FAULT_POP on an empty buffer");
+
+      // SLVERR for a transfer taken before a core reset
+      void'(tables.map_small(16'h0800, make_va(9, 9, 9, 10, 0), data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      l2_hold = 1'b1;
+      submit(2, 16'h0800, make_va(9, 9, 9, 10, 12'h40), 1'b0, 1'b0);
+      wait_cycles(60);
+      write_register(REG_CONTROL, 32'h1);
+      command_done = 1'b0;
+      fork
+        begin
+          register_write(REG_INV_COMMAND, 32'h1, 4'hF, transfer);
+          command_done = 1'b1;
+        end
+      join_none
+      wait_cycles(40);
+      read_register(REG_STATUS, data);
+      if (!data[0])
+        fail("STATUS shows no invalidation in progress while a walk waits");
+      core_reset_pulse(4);
+      l2_hold = 1'b0;
+      client_queue[2].delete();
+      offered[2] = 1'b0;
+      while (!command_done)
+        @(posedge clk);
+      if (!transfer.completed || transfer.response != RESPONSE_SLVERR)
+        fail($sformatf("INV_COMMAND across a core reset answered %0d, completed %b", transfer.response,
+                       transfer.completed));
+
+      // A read taken while the core is in reset
+      @(negedge clk);
+      rst_n = 1'b0;
+      while (core_sync[1])
+        @(posedge clk);
+      wait_cycles(2);
+      ticket = start_read(REG_VERSION);
+      wait_cycles(12);
+      @(negedge clk);
+      rst_n = 1'b1;
+      finish_transfer(ticket, other);
+      if (other.response != RESPONSE_SLVERR || other.data != 0)
+        fail($sformatf("read taken in a core reset answered %0d with %h", other.response, other.data));
+      expect_register(REG_CONTROL, 32'h0, "after a core reset");
+      expect_register(REG_CONTEXT_BASE_LO, 32'h0, "after a core reset");
+      expect_register(REG_CONTEXT_BASE_HI, 32'h0, "after a core reset");
+      wait_not_busy(2000);
+      configure(CONTEXT_BASE);
+      submit(3, 16'h0800, make_va(9, 9, 9, 10, 12'h48), 1'b1, 1'b1);
+      wait_quiet(3000, "after SLVERR");
+    endtask
+
+    // POWER VIRUS
+    static task test_virus();
+      bit [15:0] asid_a = 16'h5555;
+      bit [15:0] asid_b = 16'hAAAA;
+      bit [47:0] page_a = 48'h5555_5555_5555;
+      bit [47:0] page_b = 48'hAAAA_AAAA_AAAA;
+      bit [47:0] supervisor [10];
+      int stream = 11000;
+      bit [31:0] cycles_first;
+      bit [31:0] cycles_last;
+      bit [31:0] lookups;
+      bit [31:0] busy;
+      bit [31:0] walks;
+      real cycles_read;
+      int taken_before;
+      int taken_in_stream;
+
+      records_must_drain = 1'b0;
+      configure(CONTEXT_BASE);
+      void'(tables.map_small(asid_a, page_a, 32'h5555_5555, FLAG_WRITABLE | FLAG_USER | FLAG_ACCESSED | FLAG_DIRTY));
+      void'(tables.map_small(asid_b, page_b, 32'hAAAA_AAAA, FLAG_WRITABLE | FLAG_USER | FLAG_ACCESSED | FLAG_DIRTY));
+      for (int k = 0; k < 10; k++) begin
+        supervisor[k] = make_va(170, 85 + k, 170, 85 + 3 * k, 12'hAAA);
+        void'(tables.map_small(asid_a, supervisor[k], data_ppn(), FLAG_WRITABLE | FLAG_ACCESSED | FLAG_DIRTY));
+      end
+      l2_latency_min = 8;
+      l2_latency_max = 16;
+
+      for (int port = 0; port < PORTS; port++) begin
+        submit(port, asid_a, page_a, 1'b1, 1'b0);
+        submit(port, asid_b, page_b, 1'b0, 1'b1);
+        for (int k = port % 2; k < 10; k += 2)
+          submit(port, asid_a, supervisor[k], 1'b0, 1'b0);
+      end
+      wait_quiet(5000, "virus warm-up");
+      wait_cycles(10);
+      write_register(REG_COUNT_CLEAR, 32'h0);
+      taken_before = taken_count[0] + taken_count[1] + taken_count[2] + taken_count[3];
+
+      for (int n = 0; n < stream; n++)
+        for (int port = 0; port < PORTS; port++) begin
+          int index = n * PORTS + port;
+          if (n % PORTS == port)
+            submit(port, asid_a, supervisor[index % 10], 1'b0, 1'b1);
+          else if (n % 2 == 0)
+            submit(port, asid_a, page_a, 1'b1, 1'b0);
+          else
+            submit(port, asid_b, page_b, 1'b0, 1'b1);
+        end
+      while (client_queue[0].size() > 300)
+        @(posedge clk);
+      taken_in_stream = taken_count[0] + taken_count[1] + taken_count[2] + taken_count[3] - taken_before;
+      read_register(REG_COUNT_CYCLES, cycles_first);
+      read_register(REG_COUNT_L2_LOOKUPS, lookups);
+      read_register(REG_COUNT_WALKERS_BUSY, busy);
+      read_register(REG_COUNT_WALKS, walks);
+      read_register(REG_COUNT_CYCLES, cycles_last);
+      wait_quiet(20000, "virus");
+
+      cycles_read = (real'(cycles_first) + real'(cycles_last)) / 2.0;
+      note($sformatf("virus: %0d cycles, %0d second-level lookups, %0d walks, %0d cycles with every walker busy",
+                     cycles_first, lookups, walks, busy));
+      note($sformatf("virus: the ports took %0.3f requests per port and cycle", real'(taken_in_stream) /
+                     (real'(PORTS) * real'(cycles_first))));
+      $display("FIGURE virus_l2_lookup_share %0.3f", real'(lookups) / cycles_read);
+      $display("FIGURE virus_walkers_busy_share %0.3f", real'(busy) / cycles_read);
+      if (real'(lookups) / cycles_read < 0.9)
+        fail("the virus reads the second-level TLB in fewer than 90% of cycles");
+      if (real'(busy) / cycles_read < 0.9)
+        fail("the virus keeps every walker busy in fewer than 90% of cycles");
+    endtask
+
+    // RANDOM MIX
+    static task test_random();
+      configure(CONTEXT_BASE);
+      build_pages(16'h0900, 30, 25, 75, 75, 10, 1'b1);
+      build_pages(16'h0901, 20, 25, 75, 75, 10, 1'b1);
+      build_pages(16'h0902, 10, 25, 75, 75, 10, 1'b1);
+      for (int i = 0; i < 22; i++)
+        port_pool[0].push_back(pages[i]);
+      cyclic[0] = 1'b1;
+      traffic_write_percent = random_range(10, 60);
+      traffic_user_percent = random_range(10, 90);
+      l2_ready_percent = random_range(40, 100);
+      l2_latency_min = random_range(1, 5);
+      l2_latency_max = random_range(6, 40);
+      bready_percent = random_range(50, 100);
+      rready_percent = random_range(50, 100);
+      axi_delay_max = random_range(0, 3);
+      for (int port = 0; port < PORTS; port++) begin
+        xlt_ready_percent[port] = random_range(40, 100);
+        offer_percent[port] = random_range(60, 100);
+      end
+      start_handler();
+      start_traffic();
+      for (int round = 0; round < 10; round++) begin
+        wait_cycles(random_range(200, 600));
+        change_page(int'(random_below(6)));
+      end
+      stop_traffic();
+      wait_quiet(20000, "random");
+      stop_handler();
+      drain_records(20000);
+    endtask
+
+    // RUN CONTROL
+    static function void initialise();
+      cycle = 0;
+      error_count = 0;
+      first_error = "";
+      judging = 1'b0;
+      rst_n = 1'b0;
+      rst_axi_n = 1'b0;
+      scan_en = 1'b0;
+      test_mode = 1'b0;
+      scan_in = 16'h0;
+      for (int port = 0; port < PORTS; port++) begin
+        req_valid[port] = 1'b0;
+        req_va[port] = 48'h0;
+        req_asid[port] = 16'h0;
+        req_tag[port] = 12'h0;
+        req_write[port] = 1'b0;
+        req_user[port] = 1'b0;
+        xlt_ready[port] = 1'b1;
+        offered[port] = 1'b0;
+        taken_now[port] = 1'b0;
+        offer_percent[port] = 100;
+        xlt_ready_percent[port] = 100;
+        next_tag[port] = 0;
+        taken_count[port] = 0;
+        translated_count[port] = 0;
+        fault_count[port] = 0;
+        retry_count[port] = 0;
+        last_fault_serial[port] = 0;
+        ready_seen[port] = 1'b0;
+        cyclic[port] = 1'b0;
+        cyclic_position[port] = 0;
+      end
+      axi_awvalid = 1'b0;
+      axi_awaddr = 12'h0;
+      axi_wvalid = 1'b0;
+      axi_wdata = 32'h0;
+      axi_wstrb = 4'h0;
+      axi_bready = 1'b0;
+      axi_arvalid = 1'b0;
+      axi_araddr = 12'h0;
+      axi_rready = 1'b0;
+
+      l2_ready_percent = 100;
+      l2_latency_min = 2;
+      l2_latency_max = 12;
+      l2_reorder = 1'b1;
+      l2_hold = 1'b0;
+      l2_slow_enable = 1'b0;
+      l2_slow_page = 32'h0;
+      l2_slow_latency = 0;
+      l2_slow_swaps_only = 1'b0;
+      l2_flush = 1'b1;
+      interfere_valid = 1'b0;
+      interfere_address = 44'h0;
+      interfere_value = 64'h0;
+
+      core_sync = 2'b00;
+      axi_sync = 2'b00;
+      core_running_edges = 0;
+      core_reset_edge = 0;
+      core_release_edge = 0;
+      core_release_watch = 1'b0;
+      next_serial = 1;
+      retry_forbidden = 1'b0;
+      resend_retries = 1'b0;
+      records_must_drain = 1'b1;
+      records_in_buffer = 0;
+      window_open = 1'b0;
+      window_close_pending = 1'b0;
+      window_close_cycle = 0;
+      for (int id = 0; id < WALKERS; id++) begin
+        memory_busy[id] = 1'b0;
+        memory_serial[id] = 0;
+        memory_response_cycle[id] = 0;
+        memory_busy_at_reset[id] = 1'b0;
+      end
+      memory_request_count = 0;
+      memory_swap_count = 0;
+      previous_mem_stall = 1'b0;
+      previous_mem_addr = 44'h0;
+      previous_mem_cas = 1'b0;
+      previous_mem_id = 3'd0;
+      previous_mem_compare = 64'h0;
+      previous_mem_swap = 64'h0;
+      irq_enable_model = 1'b0;
+      irq_enable_cleared_cycle = 0;
+      control_write_pending = 1'b0;
+      workload_phase = 1'b0;
+      workload_first_cycle = -1;
+      workload_window_count = 0;
+      next_ticket = 1;
+      bready_percent = 100;
+      rready_percent = 100;
+      axi_delay_max = 1;
+      data_delay_override = -1;
+      handler_enabled = 1'b0;
+      handler_running = 1'b0;
+      previous_b_stall = 1'b0;
+      previous_bresp = 2'd0;
+      previous_r_stall = 1'b0;
+      previous_r = 34'h0;
+      axi_previous_known = 1'b0;
+      axi_previous_outputs = 40'h0;
+      axi_previous_readies = 3'h0;
+      traffic_on = 1'b0;
+      traffic_write_percent = 30;
+      traffic_user_percent = 50;
+      traffic_fault_percent = 10;
+      context_base_register = 44'h0;
+    endfunction
+
+    static task power_on();
+      wait_cycles(6);
+      judging = 1'b1;
+      wait_cycles(14);
+      l2_flush = 1'b0;
+      @(negedge clk);
+      #(period_ns * 0.2 * 1ns);
+      rst_n = 1'b1;
+      rst_axi_n = 1'b1;
+      wait_cycles(12);
+    endtask
+
+    static task finish_run();
+      int total_taken = 0;
+      wait_cycles(20);
+      if (in_flight() > 0)
+        fail($sformatf("%0d requests unanswered at the end", in_flight()));
+      for (int port = 0; port < PORTS; port++) begin
+        total_taken += taken_count[port];
+        if (records_read[port].size() > 0)
+          fail($sformatf("port %0d: %0d fault records read with no fault return", port, records_read[port].size()));
+        if (records_must_drain && fault_returned[port].size() > 0)
+          fail($sformatf("port %0d: %0d fault returns with no record read", port, fault_returned[port].size()));
+        note($sformatf("port %0d: %0d taken, %0d translated, %0d faults, %0d retries", port, taken_count[port],
+                       translated_count[port], fault_count[port], retry_count[port]));
+      end
+      note($sformatf("memory port: %0d requests, %0d compare-and-swaps", memory_request_count, memory_swap_count));
+      $display("FIGURE cycles %0d", cycle);
+      if (error_count == 0)
+        $display("BENCH PASS");
+      else
+        $display("BENCH FAIL %0d errors in +test=%s, first: %s", error_count, test_name, first_error);
+      $finish;
+    endtask
+  endclass
+
+  // CLOCK
+  initial begin
+    period_ns = 1.176;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clk = 1'b0;
+    forever begin
+      #(period_ns * 0.5 * 1ns);
+      clk = ~clk;
+    end
+  end
+
+  // CLOCK CONTROLLER AND MASTER CLOCK
+  // clk_axi_en is high in the core cycle before each rising edge of the master's 425 MHz
+  // clock, so a core edge is a master edge exactly when clk_axi_en was high before it.
+  initial begin
+    clk_axi_en = 1'b0;
+    master_clk = 1'b0;
+    previous_enable = 1'b1;
+  end
+
+  always @(posedge clk) begin
+    master_clk <= clk_axi_en;
+    clk_axi_en <= ~clk_axi_en;
+  end
+
+  always @(posedge clk) begin
+    assert (clk_axi_en !== previous_enable)
+    else procedures::fail("clk_axi_en did not alternate");
+    previous_enable <= clk_axi_en;
+  end
+
+  // MONITOR
+  // Locals of an always block are static, so they are assigned rather than initialised.
+  always @(posedge clk) begin
+    bit master_edge;
+    bit core_asserting;
+    bit core_in_reset;
+    bit axi_in_reset;
+
+    master_edge = clk_axi_en;
+    core_asserting = core_sync[1] && !core_sync[0];
+    core_in_reset = !core_sync[1];
+    axi_in_reset = !axi_sync[1];
+    cycle++;
+    if (window_close_pending && cycle > window_close_cycle) begin
+      window_images.delete();
+      window_open = 1'b0;
+      window_close_pending = 1'b0;
+      tables.forget_retired();
+    end
+
+    for (int port = 0; port < PORTS; port++)
+      taken_now[port] = req_valid[port] === 1'b1 && req_ready[port] === 1'b1;
+
+    if (judging) begin
+      procedures::check_known();
+      if (core_in_reset)
+        procedures::check_core_gating();
+      if (axi_in_reset)
+        procedures::check_axi_gating();
+      if (core_sync[1] && core_running_edges >= 3 && mem_rsp_ready !== 1'b1)
+        procedures::fail("mem_rsp_ready low while the core runs");
+      if (core_release_watch) begin
+        for (int port = 0; port < PORTS; port++)
+          if (req_ready[port] === 1'b1)
+            ready_seen[port] = 1'b1;
+        if (cycle == core_release_edge + 9) begin
+          core_release_watch = 1'b0;
+          for (int port = 0; port < PORTS; port++)
+            if (!ready_seen[port])
+              procedures::fail($sformatf("req%0d_ready did not rise within 8 edges of the core reset release", port));
+        end
+      end
+      if (!irq_enable_model && !control_write_pending && cycle > irq_enable_cleared_cycle + 4 &&
+          irq_fault === 1'b1 && !axi_in_reset)
+        procedures::fail("irq_fault high with IRQ_ENABLE clear");
+
+      for (int port = 0; port < PORTS; port++) begin
+        if (xlt_valid[port] && xlt_ready[port]) begin
+          procedures::note_translation(port);
+          if (workload_phase) begin
+            if (workload_first_cycle < 0)
+              workload_first_cycle = cycle;
+            else if (cycle > workload_first_cycle + WORKLOAD_WARM_UP &&
+                     cycle <= workload_first_cycle + WORKLOAD_WARM_UP + WORKLOAD_WINDOW)
+              workload_window_count++;
+          end
+        end
+        if (ret_valid[port])
+          procedures::note_return(port);
+        if (taken_now[port])
+          procedures::note_taken(port);
+      end
+      procedures::watch_memory_port();
+      if (core_asserting) begin
+        procedures::trace("core reset asserts after this edge");
+        core_reset_edge = cycle;
+        irq_enable_cleared_cycle = cycle;
+        procedures::forget_on_core_reset();
+      end
+    end
+
+    if (!core_sync[1] && core_sync[0]) begin
+      procedures::trace("core reset releases after this edge");
+      core_release_edge = cycle - 1;
+      core_release_watch = 1'b1;
+      for (int port = 0; port < PORTS; port++)
+        ready_seen[port] = 1'b0;
+    end
+    core_running_edges = core_sync[1] ? core_running_edges + 1 : 0;
+    core_sync = {core_sync[0], rst_n === 1'b1};
+
+    if (master_edge) begin
+      axi_sync = {axi_sync[0], rst_axi_n === 1'b1};
+    end
+  end
+
+  // REGISTER PORT TIMING CHECK
+  // The slave's outputs may change only at master edges, which shows that axi_clk rises with the
+  // master's clock. At a falling core edge master_clk tells whether the rising edge before was one.
+  always @(negedge clk) begin
+    logic [39:0] outputs;
+    logic [2:0] readies;
+
+    outputs = {axi_bvalid, axi_bresp, axi_rvalid, axi_rresp, axi_rvalid ? axi_rdata : 32'h0, irq_fault};
+    readies = {axi_awready, axi_wready, axi_arready};
+    if (judging && axi_previous_known && !master_clk) begin
+      if (outputs !== axi_previous_outputs)
+        procedures::fail("register port output changed at a core edge that is not a master edge");
+      if (readies !== axi_previous_readies)
+        procedures::fail("register port ready changed at a core edge that is not a master edge");
+    end
+    axi_previous_outputs = outputs;
+    axi_previous_readies = readies;
+    axi_previous_known = 1'b1;
+  end
+
+  // AXI4-LITE MASTER
+  // The master shares rst_axi_n, and it drives only just after its own edges and samples only at them.
+  initial begin
+    command_t command;
+    transfer_t transfer;
+    wait (cycle > 0);
+    forever begin
+      while (write_commands.size() == 0)
+        @(negedge clk);
+      command = write_commands.pop_front();
+      procedures::perform_write(command, transfer);
+      finished[command.ticket] = transfer;
+      ->transfer_done;
+    end
+  end
+
+  initial begin
+    command_t command;
+    transfer_t transfer;
+    wait (cycle > 0);
+    forever begin
+      while (read_commands.size() == 0)
+        @(negedge clk);
+      command = read_commands.pop_front();
+      procedures::perform_read(command, transfer);
+      finished[command.ticket] = transfer;
+      ->transfer_done;
+    end
+  end
+
+  // AXI4-LITE RESPONSE HOLD
+  // AXI4-Lite asks the slave to hold a response until it is taken.
+  always @(posedge clk) begin
+    if (clk_axi_en && judging) begin
+      if (previous_b_stall && axi_sync[1] && (axi_bvalid !== 1'b1 || axi_bresp !== previous_bresp))
+        procedures::fail("write response withdrawn or changed before it was taken");
+      if (previous_r_stall && axi_sync[1] && (axi_rvalid !== 1'b1 || {axi_rresp, axi_rdata} !== previous_r))
+        procedures::fail("read response withdrawn or changed before it was taken");
+      previous_b_stall = axi_bvalid === 1'b1 && axi_bready !== 1'b1;
+      previous_bresp = axi_bresp;
+      previous_r_stall = axi_rvalid === 1'b1 && axi_rready !== 1'b1;
+      previous_r = {axi_rresp, axi_rdata};
+    end
+  end
+
+  // CLIENTS
+  always @(negedge clk) begin
+    for (int port = 0; port < PORTS; port++) begin
+      if (taken_now[port]) begin
+        void'(client_queue[port].pop_front());
+        offered[port] = 1'b0;
+        taken_now[port] = 1'b0;
+      end
+      if (!offered[port] && client_queue[port].size() > 0 && random_chance(offer_percent[port])) begin
+        client_request_t request;
+        request = client_queue[port][0];
+        req_va[port] <= request.va;
+        req_asid[port] <= request.asid;
+        req_write[port] <= request.write;
+        req_user[port] <= request.user;
+        req_tag[port] <= procedures::free_tag(port);
+        offered[port] = 1'b1;
+      end
+      req_valid[port] <= offered[port];
+      xlt_ready[port] <= random_chance(xlt_ready_percent[port]);
+    end
+  end
+
+  // TEST
+  initial begin
+    memory_image image;
+    procedures::initialise();
+    test_name = "random";
+    seed = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    tracing = $test$plusargs("trace");
+    random_seed(seed);
+    // The image is passed through a variable, because release 5.046 of Verilator hands a
+    // constructor a null handle when the argument is a function call.
+    image = live_memory();
+    tables = new(image, CONTEXT_BASE, FIRST_TABLE_PPN);
+    watchdog_limit = test_name == "virus" ? 19900 : 60000;
+    procedures::note($sformatf("+test=%s +seed=%0d, core clock %0.3f ns", test_name, seed, period_ns));
+
+    procedures::power_on();
+    case (test_name)
+      "workload": procedures::test_workload();
+      "virus": procedures::test_virus();
+      "latency": procedures::test_latency();
+      "faults": procedures::test_faults();
+      "merge": procedures::test_merge();
+      "invalidate": procedures::test_invalidate();
+      "reset_core": procedures::test_reset_core();
+      "reset_axi": procedures::test_reset_axi();
+      "backpressure": procedures::test_backpressure();
+      "registers": procedures::test_registers();
+      "random": procedures::test_random();
+      default: procedures::fail($sformatf("no test named %s", test_name));
+    endcase
+    procedures::finish_run();
+  end
+
+  // WATCHDOG
+  initial begin
+    wait (cycle > 0);
+    forever begin
+      @(posedge clk);
+      if (cycle > watchdog_limit) begin
+        if (error_count > 0)
+          $display("BENCH FAIL watchdog: run still going at cycle %0d after %0d errors, first: %s", cycle, error_count,
+                   first_error);
+        else
+          $display("BENCH FAIL watchdog: run still going at cycle %0d", cycle);
+        $finish;
+      end
+    end
+  end
+
+endmodule
