@@ -24,6 +24,8 @@ module mmu_l2_memory (
   input  logic [31:0] slow_page,          // requests to this frame take slow_latency
   input  int slow_latency,
   input  logic slow_swaps_only,
+  input  logic hold_page_enable,
+  input  logic [31:0] hold_page,          // responses to this frame wait while hold_page_enable is high
   input  logic flush,                     // L2 side idle: forget every pending response
 
   // LOST COMPARE-AND-SWAP
@@ -37,6 +39,7 @@ module mmu_l2_memory (
   typedef struct {
     bit [2:0] id;
     bit [255:0] data;
+    bit [31:0] page;
     longint due;
   } response_t;
 
@@ -88,6 +91,7 @@ module mmu_l2_memory (
           response.data = image.read_block(mem_req_addr);
         end
         response.id = mem_req_id;
+        response.page = mem_req_addr[43:12];
         response.due = cycle + longint'(latency);
         pending.push_back(response);
       end
@@ -103,7 +107,7 @@ module mmu_l2_memory (
     if (!presenting && !hold) begin
       eligible.delete();
       foreach (pending[i])
-        if (pending[i].due <= cycle)
+        if (pending[i].due <= cycle && !(hold_page_enable && pending[i].page == hold_page))
           eligible.push_back(i);
       if (eligible.size() > 0) begin
         pick = reorder ? eligible[random_below(eligible.size())] : eligible[0];

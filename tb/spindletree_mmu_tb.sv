@@ -178,6 +178,8 @@ module spindletree_mmu_tb;
   logic [31:0] l2_slow_page /* verilator public_flat_rw */;
   int l2_slow_latency /* verilator public_flat_rw */;
   logic l2_slow_swaps_only /* verilator public_flat_rw */;
+  logic l2_hold_page_enable /* verilator public_flat_rw */;
+  logic [31:0] l2_hold_page /* verilator public_flat_rw */;
   logic l2_flush /* verilator public_flat_rw */;
   logic interfere_valid /* verilator public_flat_rw */;
   logic [43:0] interfere_address /* verilator public_flat_rw */;
@@ -206,6 +208,8 @@ module spindletree_mmu_tb;
     .slow_page(l2_slow_page),
     .slow_latency(l2_slow_latency),
     .slow_swaps_only(l2_slow_swaps_only),
+    .hold_page_enable(l2_hold_page_enable),
+    .hold_page(l2_hold_page),
     .flush(l2_flush),
     .interfere_valid(interfere_valid),
     .interfere_address(interfere_address),
@@ -221,6 +225,8 @@ module spindletree_mmu_tb;
   longint cycle;
   int error_count;
   string first_error;
+  string case_names;
+  int case_errors;
   bit judging /* verilator public_flat_rw */;
   page_tables tables;
   bit [43:0] context_base_register /* verilator public_flat_rw */;
@@ -279,6 +285,13 @@ module spindletree_mmu_tb;
   } swap_t;
 
   typedef struct {
+    bit [43:0] address;
+    bit [2:0] id;
+    bit cas;
+    longint cycle;
+  } memory_access_t;
+
+  typedef struct {
     bit [47:0] va;
     bit [15:0] asid;
     bit write;
@@ -309,12 +322,16 @@ module spindletree_mmu_tb;
   bit window_open /* verilator public_flat_rw */;
   bit window_close_pending /* verilator public_flat_rw */;
   longint window_close_cycle /* verilator public_flat_rw */;
+  int completion_count /* verilator public_flat_rw */;
 
   // MEMORY PORT STATE
   bit memory_busy [WALKERS];
   int memory_serial [WALKERS];
   longint memory_response_cycle [WALKERS];
   bit memory_busy_at_reset [WALKERS];
+  bit [WALKERS-1:0] memory_ids_seen /* verilator public_flat_rw */;
+  bit memory_logging /* verilator public_flat_rw */;
+  memory_access_t memory_log [$];
   int memory_request_count;
   int memory_swap_count;
   bit previous_mem_stall;
@@ -348,6 +365,8 @@ module spindletree_mmu_tb;
   logic [39:0] axi_previous_outputs;
   logic [2:0] axi_previous_readies;
   bit axi_previous_known;
+  longint aw_taken_cycle;
+  longint ar_taken_cycle;
 
   // AXI4-LITE MASTER STATE
   typedef struct {
@@ -690,6 +709,9 @@ module spindletree_mmu_tb;
           fail($sformatf("memory request with ID %0d while its previous request is outstanding", id));
         memory_busy[id] = 1'b1;
         memory_serial[id]++;
+        memory_ids_seen[id] = 1'b1;
+        if (memory_logging)
+          memory_log.push_back('{address: mem_req_addr, id: mem_req_id, cas: mem_req_cas, cycle: cycle});
         if (mem_req_addr[2:0] != 3'd0)
           fail($sformatf("memory request address %h is not 8-byte aligned", mem_req_addr));
         if (!tables.is_table(mem_req_addr) &&
@@ -1068,6 +1090,7 @@ module spindletree_mmu_tb;
           fail("INV_COMMAND answered while a memory request from before it was outstanding");
         window_close_cycle = transfer.response_cycle;
         window_close_pending = 1'b1;
+        completion_count++;
       end
     endtask
 
@@ -1324,6 +1347,48 @@ module spindletree_mmu_tb;
       if (leaf[BIT_ACCESSED] != accessed || leaf[BIT_DIRTY] != dirty)
         fail($sformatf("%s: leaf at %h has A %b D %b, expected A %b D %b", what, address, leaf[BIT_ACCESSED],
                        leaf[BIT_DIRTY], accessed, dirty));
+    endfunction
+
+    // DIRECTED CASES
+    static function void begin_case(string names);
+      case_names = names;
+      case_errors = error_count;
+      memory_log.delete();
+      memory_logging = 1'b1;
+      note($sformatf("case %s", names));
+    endfunction
+
+    static function void end_case();
+      memory_logging = 1'b0;
+      if (error_count == case_errors)
+        note($sformatf("case %s passed", case_names));
+      else
+        note($sformatf("case %s failed with %0d errors", case_names, error_count - case_errors));
+    endfunction
+
+    static task wait_for_access(bit [43:0] address, bit cas, int limit, output memory_access_t access,
+                                   output bit found);
+      longint start = cycle;
+      found = 1'b0;
+      while (!found && cycle < start + limit) begin
+        @(negedge clk);
+        foreach (memory_log[i])
+          if (memory_log[i].address == address && memory_log[i].cas == cas && memory_log[i].cycle >= start) begin
+            access = memory_log[i];
+            found = 1'b1;
+          end
+      end
+      if (!found)
+        fail($sformatf("%s: no memory %s at %h within %0d cycles", case_names, cas ? "compare-and-swap" : "read",
+                       address, limit));
+    endtask
+
+    static function int accesses_since(bit [31:0] page, longint since);
+      int count = 0;
+      foreach (memory_log[i])
+        if (memory_log[i].address[43:12] == page && memory_log[i].cycle > since)
+          count++;
+      return count;
     endfunction
 
     static function int total_faults();
@@ -1619,6 +1684,162 @@ module spindletree_mmu_tb;
       l2_hold = 1'b0;
       wait_quiet(10000, "miss queue full");
       drain_records(20000);
+
+      // Directed cases
+      retry_forbidden = 1'b1;
+      cached_upper_case();
+      stale_walk_cache_case();
+      requeued_waiter_case();
+      requeue_order_case();
+    endtask
+
+    // Read through a read-only upper entry, raise its W in memory alone, then write a page below it
+    static task cached_upper_case();
+      bit [15:0] asid = 16'h0F30;
+      bit [47:0] first = make_va(12, 3, 7, 20, 12'h100);
+      bit [47:0] second = make_va(12, 3, 7, 21, 12'h200);
+      int faults_before = total_faults();
+      longint since;
+
+      begin_case("fault_from_cached_upper");
+      void'(tables.map_small(asid, first, data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      void'(tables.map_small(asid, second, data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      tables.write_entry(asid, first, 3, tables.read_entry(asid, first, 3) & ~FLAG_WRITABLE);
+      since = cycle;
+      submit(0, asid, first, 1'b0, 1'b0);
+      wait_quiet(3000, "fault_from_cached_upper");
+      expect_translated(answer_for(0, first, 1'b0, since), "read below a read-only level 3");
+
+      begin_change(1'b0);
+      tables.write_entry(asid, first, 3, tables.read_entry(asid, first, 3) | FLAG_WRITABLE);
+      end_change();
+      since = cycle;
+      submit(0, asid, second, 1'b1, 1'b0);
+      wait_quiet(3000, "fault_from_cached_upper");
+      expect_translated(answer_for(0, second, 1'b1, since), "write after level 3 became writable");
+      if (total_faults() != faults_before)
+        fail($sformatf("fault_from_cached_upper: %0d faults recorded", total_faults() - faults_before));
+      end_case();
+    endtask
+
+    // A write faults below a read-only level 3, software raises W there, and the replay is translated
+    static task stale_walk_cache_case();
+      bit [15:0] asid = 16'h0F31;
+      bit [47:0] page = make_va(13, 4, 8, 30, 12'h300);
+      int faults_before;
+      longint since;
+
+      begin_case("review_stale_walk_cache");
+      void'(tables.map_small(asid, page, data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      tables.write_entry(asid, page, 3, tables.read_entry(asid, page, 3) & ~FLAG_WRITABLE);
+      since = cycle;
+      submit(1, asid, page, 1'b0, 1'b0);
+      wait_quiet(3000, "review_stale_walk_cache");
+      submit(1, asid, page | 48'h8, 1'b1, 1'b0);
+      wait_quiet(3000, "review_stale_walk_cache");
+      expect_translated(answer_for(1, page, 1'b0, since), "read below a read-only level 3");
+      expect_fault(answer_for(1, page | 48'h8, 1'b1, since), CAUSE_READ_ONLY, "write below a read-only level 3");
+      drain_records(5000);
+
+      begin_change(1'b0);
+      tables.write_entry(asid, page, 3, tables.read_entry(asid, page, 3) | FLAG_WRITABLE);
+      end_change();
+      faults_before = total_faults();
+      since = cycle;
+      submit(1, asid, page | 48'h8, 1'b1, 1'b0);
+      wait_quiet(3000, "review_stale_walk_cache");
+      expect_translated(answer_for(1, page | 48'h8, 1'b1, since), "first replay of the write");
+      if (total_faults() != faults_before)
+        fail("review_stale_walk_cache: the replay faulted again");
+      end_case();
+    endtask
+
+    // A write joins a read's walk after its swap. The page is unmapped before the write's own walk, and a
+    // younger request of the same port faults in the meantime.
+    static task requeued_waiter_case();
+      bit [15:0] asid = 16'h0F32;
+      bit [47:0] page = make_va(14, 5, 9, 40, 12'h400);
+      bit [47:0] missing = make_va(14, 5, 9, 41, 12'h500);
+      bit [43:0] leaf;
+      memory_access_t swap;
+      bit found;
+      longint since;
+      flight late;
+      flight younger;
+
+      begin_case("requeued_waiter_loses_age");
+      leaf = tables.map_small(asid, page, data_ppn(), FLAG_WRITABLE | FLAG_USER);
+      l2_slow_enable = 1'b1;
+      l2_slow_swaps_only = 1'b1;
+      l2_slow_page = leaf[43:12];
+      l2_slow_latency = 200;
+      since = cycle;
+      submit(1, asid, page, 1'b0, 1'b0);
+      wait_for_access(leaf, 1'b1, 2000, swap, found);
+
+      begin_change(1'b1);
+      live_memory().write(leaf, 64'h0);
+      end_change();
+      submit(0, asid, page | 48'h8, 1'b1, 1'b0);
+      submit(0, asid, missing, 1'b0, 1'b0);
+      wait_quiet(3000, "requeued_waiter_loses_age");
+      l2_slow_enable = 1'b0;
+      l2_slow_swaps_only = 1'b0;
+
+      expect_translated(answer_for(1, page, 1'b0, since), "read that started the walk");
+      late = answer_for(0, page | 48'h8, 1'b1, since);
+      younger = answer_for(0, missing, 1'b0, since);
+      expect_fault(late, CAUSE_NOT_PRESENT, "write that joined after the swap");
+      expect_fault(younger, CAUSE_NOT_PRESENT, "younger request of port 0");
+      if (late != null && younger != null && late.answer_cycle > younger.answer_cycle)
+        fail("requeued_waiter_loses_age: the younger fault of port 0 left first");
+      drain_records(5000);
+      invalidate(INVALIDATE_ASID, asid, page);
+      end_case();
+    endtask
+
+    // A user read joins the walk of a supervisor page late and fails its own check. The walk started from
+    // cached upper entries, so the request needs another walk while a younger fault of its port waits.
+    static task requeue_order_case();
+      bit [15:0] asid = 16'h0F33;
+      bit [47:0] neighbour = make_va(15, 6, 10, 49, 12'h580);
+      bit [47:0] page = make_va(15, 6, 10, 50, 12'h600);
+      bit [47:0] missing = make_va(15, 6, 11, 1, 12'h700);
+      bit [43:0] leaf;
+      memory_access_t swap;
+      bit found;
+      longint since;
+      flight joined;
+      flight younger;
+
+      begin_case("review_requeue_order");
+      void'(tables.map_small(asid, neighbour, data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      leaf = tables.map_small(asid, page, data_ppn(), FLAG_WRITABLE);
+      submit(2, asid, neighbour, 1'b0, 1'b0);
+      wait_quiet(3000, "review_requeue_order");
+
+      l2_slow_enable = 1'b1;
+      l2_slow_swaps_only = 1'b1;
+      l2_slow_page = leaf[43:12];
+      l2_slow_latency = 150;
+      since = cycle;
+      submit(1, asid, page, 1'b0, 1'b0);
+      wait_for_access(leaf, 1'b1, 2000, swap, found);
+      submit(0, asid, page | 48'h10, 1'b0, 1'b1);
+      submit(0, asid, missing, 1'b0, 1'b0);
+      wait_quiet(3000, "review_requeue_order");
+      l2_slow_enable = 1'b0;
+      l2_slow_swaps_only = 1'b0;
+
+      expect_translated(answer_for(1, page, 1'b0, since), "supervisor read that started the walk");
+      joined = answer_for(0, page | 48'h10, 1'b0, since);
+      younger = answer_for(0, missing, 1'b0, since);
+      expect_fault(joined, CAUSE_PRIVILEGE, "user read that joined");
+      expect_fault(younger, CAUSE_NOT_PRESENT, "younger request of port 0");
+      if (joined != null && younger != null && joined.answer_cycle > younger.answer_cycle)
+        fail("review_requeue_order: the younger fault of port 0 left first");
+      drain_records(5000);
+      end_case();
     endtask
 
     // MERGE
@@ -1760,6 +1981,120 @@ module spindletree_mmu_tb;
       if (swaps_at(leaf, since) != 2)
         fail($sformatf("late write gave %0d swaps, expected 2", swaps_at(leaf, since)));
       expect_leaf(leaf, 1'b1, 1'b1, "late write");
+
+      // Micro-TLB fills against entries and compares
+      retry_forbidden = 1'b1;
+      large_fill_case();
+      victim_case();
+    endtask
+
+    static function void expect_pa(flight item, bit [43:0] expected, string what);
+      if (item == null)
+        fail($sformatf("%s: no answer", what));
+      else if (!item.answered || item.retried || item.faulted)
+        fail($sformatf("%s: not translated (%s)", what, request_text(item)));
+      else if (item.pa != expected)
+        fail($sformatf("%s: pa %h, expected %h (%s)", what, item.pa, expected, request_text(item)));
+    endfunction
+
+    // Port 0 holds two 4 KB pages of a region that software then maps as one 2 MB page, and back
+    static task large_fill_case();
+      bit [15:0] asid = 16'h0340;
+      bit [47:0] region = make_va(3, 1, 30, 0, 0);
+      bit [47:0] small_a = region | 48'h1000;
+      bit [47:0] small_b = region | 48'h2000;
+      bit [47:0] other = region | 48'h9000;
+      bit [47:0] small_d = region | 48'h3000;
+      bit [43:0] leaf;
+      bit [31:0] old_table;
+      bit [63:0] large_entry;
+      longint since;
+
+      begin_case("large_fill_keeps_small_entry, review_large_fill_overlap");
+      leaf = tables.map_small(asid, small_a, data_ppn(), FLAG_WRITABLE | FLAG_USER);
+      old_table = leaf[43:12];
+      void'(tables.map_small(asid, small_b, data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      submit(0, asid, small_a, 1'b0, 1'b0);
+      submit(0, asid, small_b, 1'b0, 1'b0);
+      wait_quiet(3000, case_names);
+
+      // 2 MB fill over both 4 KB entries
+      begin_change(1'b1);
+      void'(tables.map_large(asid, region, data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      tables.retire_table(old_table);
+      end_change();
+      large_entry = tables.read_entry(asid, region, 2);
+      since = cycle;
+      submit(0, asid, other, 1'b0, 1'b0);
+      wait_quiet(3000, case_names);
+      expect_pa(answer_for(0, other, 1'b0, since), leaf_pa(large_entry, 2, other), "access that fills the 2 MB entry");
+      since = cycle;
+      for (int i = 0; i < 4; i++) begin
+        submit(0, asid, small_a | 48'(i * 8), 1'b0, 1'b0);
+        submit(0, asid, small_b | 48'(i * 8), 1'b0, 1'b0);
+      end
+      wait_quiet(3000, case_names);
+      for (int i = 0; i < 4; i++) begin
+        expect_pa(answer_for(0, small_a | 48'(i * 8), 1'b0, since), leaf_pa(large_entry, 2, small_a | 48'(i * 8)),
+                  "first 4 KB page after the 2 MB fill");
+        expect_pa(answer_for(0, small_b | 48'(i * 8), 1'b0, since), leaf_pa(large_entry, 2, small_b | 48'(i * 8)),
+                  "second 4 KB page after the 2 MB fill");
+      end
+
+      // 4 KB fill over the 2 MB entry. The write misses the clean 2 MB entry and walks.
+      begin_change(1'b1);
+      leaf = tables.map_small(asid, small_d, data_ppn(), FLAG_WRITABLE | FLAG_USER);
+      end_change();
+      since = cycle;
+      submit(0, asid, small_d, 1'b1, 1'b0);
+      wait_quiet(3000, case_names);
+      for (int i = 1; i < 5; i++)
+        submit(0, asid, small_d | 48'(i * 8), 1'b0, 1'b0);
+      wait_quiet(3000, case_names);
+      for (int i = 0; i < 5; i++)
+        expect_pa(answer_for(0, small_d | 48'(i * 8), i == 0, since),
+                  leaf_pa(live_memory().read(leaf), 1, small_d | 48'(i * 8)), "4 KB page after its fill");
+      invalidate(INVALIDATE_ASID, asid, region);
+      end_case();
+    endtask
+
+    // Port 0 reads a set of clean pages in turn, one a cycle, while writes to other clean pages walk and
+    // fill. Each write moves one place along the stream, so that every read meets the fill edge.
+    static task victim_case();
+      bit [15:0] asid = 16'h0350;
+      bit [47:0] pool [18];
+      bit [47:0] fresh [30];
+      int sizes [2] = '{12, 18};
+      int trial = 0;
+
+      begin_case("victim_skips_registered_hit");
+      for (int i = 0; i < 18; i++) begin
+        pool[i] = make_va(3, 2, 40, 10 + i, 0);
+        void'(tables.map_small(asid, pool[i], data_ppn(), FLAG_WRITABLE | FLAG_USER | FLAG_ACCESSED));
+      end
+      for (int i = 0; i < 30; i++) begin
+        fresh[i] = make_va(3, 2, 40, 100 + i, 0);
+        void'(tables.map_small(asid, fresh[i], data_ppn(), FLAG_WRITABLE | FLAG_USER | FLAG_ACCESSED));
+      end
+      l2_latency_min = 3;
+      l2_latency_max = 3;
+      for (int i = 0; i < 18; i++)
+        submit(0, asid, pool[i], 1'b0, 1'b0);
+      wait_quiet(5000, case_names);
+
+      foreach (sizes[k])
+        for (int shift = 0; shift < sizes[k]; shift++) begin
+          for (int n = 0; n < 80; n++) begin
+            if (n == shift)
+              submit(0, asid, fresh[trial] | 48'h18, 1'b1, 1'b0);
+            submit(0, asid, pool[n % sizes[k]] | 48'(n * 8 % 4096), 1'b0, 1'b0);
+          end
+          trial++;
+          wait_quiet(3000, case_names);
+        end
+      l2_latency_min = 2;
+      l2_latency_max = 12;
+      end_case();
     endtask
 
     // INVALIDATION
@@ -1829,6 +2164,106 @@ module spindletree_mmu_tb;
         live_memory().write({table_ppn, 12'h0} + 44'(i * 8), {20'h0, data_ppn(), 12'h0} | FLAG_PRESENT | FLAG_WRITABLE);
     endtask
 
+    // An old walk holds one read across the command. The read is the level 2 entry or the leaf.
+    static task old_walk_case(string names, int held_level);
+      bit [15:0] asid = 16'h0410 + 16'(held_level);
+      bit [47:0] page = make_va(11, held_level, 3, 4, 12'h238);
+      bit [43:0] pointer_entry;
+      bit [43:0] held_entry;
+      bit [43:0] leaf;
+      bit [31:0] freed_table;
+      memory_access_t held;
+      bit found;
+      int requests_before;
+      int completions_before;
+      longint since;
+      longint completed;
+      flight item;
+
+      begin_case(names);
+      void'(tables.map_small(asid, page, data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      pointer_entry = tables.find_entry(asid, page, 2);
+      held_entry = tables.find_entry(asid, page, held_level);
+      leaf = tables.find_entry(asid, page, 1);
+      freed_table = leaf[43:12];
+
+      // Walk stopped at the held read
+      l2_hold_page = held_entry[43:12];
+      l2_hold_page_enable = 1'b1;
+      since = cycle;
+      submit_expecting_retry(0, asid, page, 1'b1, 1'b0);
+      wait_for_access(held_entry, 1'b0, 2000, held, found);
+      if (!found) begin
+        l2_hold_page_enable = 1'b0;
+        wait_quiet(3000, names);
+        end_case();
+        return;
+      end
+
+      // Unmap, free the level 1 table and invalidate
+      begin_change(1'b1);
+      live_memory().write(pointer_entry, 64'h0);
+      tables.retire_table(freed_table);
+      end_change();
+      requests_before = memory_request_count;
+      completions_before = completion_count;
+      fork
+        invalidate(INVALIDATE_ALL, 16'h0, 48'h0);
+      join_none
+
+      // Longer than the sweeps, so that only the held response can keep the command open
+      repeat (400) begin
+        @(posedge clk);
+        if (axi_bvalid === 1'b1) begin
+          fail($sformatf("%s: INV_COMMAND answered while walker %0d waits for its read of %h", names, held.id,
+                         held_entry));
+          break;
+        end
+      end
+      l2_hold_page_enable = 1'b0;
+      begin
+        longint start = cycle;
+        while (completion_count == completions_before && cycle < start + 3000)
+          @(posedge clk);
+      end
+      if (completion_count == completions_before) begin
+        fail($sformatf("%s: INV_COMMAND did not complete", names));
+        end_case();
+        return;
+      end
+      completed = window_close_cycle;
+
+      // Completion after the response and the retry, and nothing issued after T
+      if (memory_response_cycle[held.id] <= held.cycle || memory_response_cycle[held.id] >= completed)
+        fail($sformatf("%s: INV_COMMAND answered at cycle %0d before the held response of walker %0d was taken",
+                       names, completed, held.id));
+      item = answer_for(0, page, 1'b1, since);
+      if (item == null)
+        fail($sformatf("%s: the request of the old walk was not answered before completion", names));
+      else if (!item.retried)
+        fail($sformatf("%s: the request of the old walk was not answered with retry", names));
+      else if (item.answer_cycle >= completed)
+        fail($sformatf("%s: INV_COMMAND answered at cycle %0d, before the retry of the old walk left at %0d", names,
+                       completed, item.answer_cycle));
+      if (memory_request_count != requests_before)
+        fail($sformatf("%s: %0d memory requests after INV_COMMAND was written, while only the old walk was in flight",
+                       names, memory_request_count - requests_before));
+
+      // The freed table holds data after completion
+      fill_garbage(freed_table);
+      since = cycle;
+      submit(1, asid, page, 1'b0, 1'b0);
+      submit(2, asid, page | 48'h10, 1'b1, 1'b1);
+      wait_quiet(3000, names);
+      expect_fault(answer_for(1, page, 1'b0, since), CAUSE_NOT_PRESENT, names);
+      expect_fault(answer_for(2, page | 48'h10, 1'b1, since), CAUSE_NOT_PRESENT, names);
+      if (accesses_since(freed_table, completed) != 0)
+        fail($sformatf("%s: %0d memory requests to the freed table after completion", names,
+                       accesses_since(freed_table, completed)));
+      drain_records(5000);
+      end_case();
+    endtask
+
     static task test_invalidate();
       bit [15:0] asid = 16'h0402;
       bit [47:0] region = make_va(6, 6, 6, 0, 0);
@@ -1847,8 +2282,16 @@ module spindletree_mmu_tb;
       bit [43:0] slow_leaf;
       bit [31:0] status;
       longint since;
+      bit [63:0] saved_random;
 
       configure(CONTEXT_BASE);
+
+      // Directed cases first, leaving the random sequence of the traffic below as it was
+      saved_random = random_state;
+      old_walk_case("completion_at_t", 2);
+      old_walk_case("review_walk_after_reuse", 1);
+      random_state = saved_random;
+
       build_pages(16'h0400, 24, 25, 80, 80, 0, 1'b0);
       build_pages(16'h0401, 16, 25, 80, 80, 0, 1'b0);
       traffic_write_percent = 30;
@@ -2070,6 +2513,177 @@ module spindletree_mmu_tb;
         random_request(port, 50, 50);
       wait_quiet(5000, "after the last core reset");
       drain_records(20000);
+
+      reset_race_case();
+    endtask
+
+    // Drops rst_n just before the coming edge, or the one after it. Called just after a falling edge.
+    static task drop_core_reset(int edges);
+      if (edges > 1) begin
+        @(negedge clk);
+        #(period_ns * 0.45 * 1ns);
+      end else begin
+        #(period_ns * 0.4 * 1ns);
+      end
+      rst_n = 1'b0;
+    endtask
+
+    static function bit taken_at(bit [2:0] id, bit [43:0] address, longint taken_cycle);
+      foreach (memory_log[i])
+        if (memory_log[i].id == id && memory_log[i].address == address && memory_log[i].cycle == taken_cycle)
+          return 1'b1;
+      return 1'b0;
+    endfunction
+
+    // Phases 0 to 2 race a memory request against the reset, phases 3 to 5 a register transfer
+    static task reset_race_case();
+      bit [15:0] asid = 16'h0510;
+      bit [47:0] burst [6][16];
+      string phases [6] = '{"memory request taken at A", "memory request taken at A + 1",
+                            "memory request offered through the reset", "register write taken at A",
+                            "register write address taken at A + 1 and data in the reset",
+                            "register read taken at A"};
+      bit seen;
+      bit [2:0] id;
+      bit [43:0] address;
+      int ticket;
+      int edges;
+      longint start;
+      longint edge_a;
+      transfer_t transfer;
+      bit [WALKERS-1:0] cut_off;
+      string response_name;
+
+      begin_case("review_reset_race");
+      foreach (burst[phase, i]) begin
+        burst[phase][i] = make_va(10, 10 + phase, 10 + i / 4, 20 + i, 0);
+        void'(tables.map_small(asid, burst[phase][i], data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      end
+      tables.mirror_contexts(MIRROR_CONTEXT_BASE);
+      axi_delay_max = 0;
+      bready_percent = 100;
+      rready_percent = 100;
+      l2_latency_min = 20;
+      l2_latency_max = 40;
+
+      for (int phase = 0; phase < 6; phase++) begin
+        note($sformatf("review_reset_race: %s", phases[phase]));
+        l2_ready_percent = phase == 1 || phase == 2 ? 0 : 100;
+        for (int i = 0; i < 16; i++)
+          submit(i % PORTS, asid, burst[phase][i], 1'b0, 1'b0);
+        wait_cycles(30);
+
+        // Handshake offered just before the reset pin falls
+        seen = 1'b0;
+        start = cycle;
+        if (phase >= 3) begin
+          ticket = next_ticket++;
+          if (phase == 5)
+            read_commands.push_back('{ticket: ticket, address: REG_VERSION, data: 32'h0, strobe: 4'h0, data_delay: -1});
+          else
+            write_commands.push_back('{ticket: ticket, address: REG_INV_VA_LO, data: 32'h1234_5000, strobe: 4'hF,
+                                       data_delay: phase == 4 ? 3 : 0});
+        end
+        while (!seen && cycle < start + 2000) begin
+          @(negedge clk);
+          #(period_ns * 0.05 * 1ns);
+          case (phase)
+            0: seen = mem_req_valid === 1'b1 && mem_req_ready === 1'b1;
+            1, 2: seen = mem_req_valid === 1'b1 && mem_req_ready === 1'b0;
+            5: seen = axi_arvalid === 1'b1 && axi_arready === 1'b1;
+            default: seen = axi_awvalid === 1'b1 && axi_awready === 1'b1;
+          endcase
+        end
+        if (!seen) begin
+          fail($sformatf("review_reset_race: no handshake to race in phase %0d", phase));
+          break;
+        end
+        id = mem_req_id;
+        address = mem_req_addr;
+
+        // A master edge is the edge after a cycle with clk_axi_en high
+        edges = phase < 3 ? 1 : clk_axi_en ? 1 : 2;
+        if (phase == 4)
+          edges--;
+        drop_core_reset(edges);
+        @(posedge clk);
+        if (phase == 1)
+          l2_ready_percent = 100;
+        @(negedge clk);
+        edge_a = cycle;
+
+        // The L2 answers nothing until walks after the reset wait for their IDs
+        l2_hold = 1'b1;
+        repeat (4)
+          @(posedge clk);
+        for (int port = 0; port < PORTS; port++) begin
+          client_queue[port].delete();
+          offered[port] = 1'b0;
+        end
+        @(negedge clk);
+        #(period_ns * 0.3 * 1ns);
+        rst_n = 1'b1;
+        l2_ready_percent = 100;
+
+        // The handshake completed at the edge it was offered for
+        case (phase)
+          0: if (!taken_at(id, address, edge_a))
+               fail($sformatf("review_reset_race: request of walker %0d at %h offered with ready, not taken at A",
+                              id, address));
+          1: if (!taken_at(id, address, edge_a + 1))
+               fail($sformatf("review_reset_race: request of walker %0d at %h offered before A, not taken at A + 1",
+                              id, address));
+          default: ;
+        endcase
+        while (!core_sync[1])
+          @(posedge clk);
+        foreach (memory_busy_at_reset[walker])
+          cut_off[walker] = memory_busy_at_reset[walker];
+        note($sformatf("review_reset_race: walkers %b outstanding at the L2 through the reset", cut_off));
+
+        // Each register transfer is answered
+        start = cycle;
+        if (phase >= 3) begin
+          while (!finished.exists(ticket) && cycle < start + 400)
+            @(posedge clk);
+          if (!finished.exists(ticket)) begin
+            fail($sformatf("review_reset_race: register transfer of phase %0d never answered", phase));
+            break;
+          end
+          finish_transfer(ticket, transfer);
+          response_name = transfer.response == RESPONSE_OKAY ? "OKAY" : "SLVERR";
+          if (!transfer.completed)
+            fail($sformatf("review_reset_race: register transfer of phase %0d not completed", phase));
+          else if (transfer.response != RESPONSE_OKAY && transfer.response != RESPONSE_SLVERR)
+            fail($sformatf("review_reset_race: register transfer answered %0d", transfer.response));
+          else if (phase == 4 && transfer.response != RESPONSE_SLVERR)
+            fail("review_reset_race: write whose data was taken in the core reset answered OKAY");
+          else
+            note($sformatf("review_reset_race: register transfer answered %s", response_name));
+          if ((phase == 5 ? ar_taken_cycle : aw_taken_cycle) != edge_a + (phase == 4 ? 1 : 0))
+            fail($sformatf("review_reset_race: register address taken at cycle %0d, edge A is %0d",
+                           phase == 5 ? ar_taken_cycle : aw_taken_cycle, edge_a));
+        end
+
+        // Walks after the reset wait while their IDs are outstanding, then every walker issues again
+        memory_ids_seen = '0;
+        for (int i = 0; i < 16; i++)
+          submit(i % PORTS, asid, burst[phase][i] | 48'h100, 1'b0, 1'b0);
+        wait_cycles(400);
+        l2_hold = 1'b0;
+        wait_quiet(5000, "review_reset_race");
+        wait_cycles(10);
+        foreach (memory_busy[walker])
+          if (memory_busy[walker])
+            fail($sformatf("review_reset_race: response to walker %0d never taken after the reset", walker));
+        if (memory_ids_seen != '1)
+          fail($sformatf("review_reset_race: walker IDs %b issued no request after the reset", ~memory_ids_seen));
+      end
+      l2_hold = 1'b0;
+      l2_ready_percent = 100;
+      l2_latency_min = 2;
+      l2_latency_max = 12;
+      end_case();
     endtask
 
     // REGISTER-PORT RESET
@@ -2530,6 +3144,8 @@ module spindletree_mmu_tb;
       l2_slow_page = 32'h0;
       l2_slow_latency = 0;
       l2_slow_swaps_only = 1'b0;
+      l2_hold_page_enable = 1'b0;
+      l2_hold_page = 32'h0;
       l2_flush = 1'b1;
       interfere_valid = 1'b0;
       interfere_address = 44'h0;
@@ -2549,12 +3165,17 @@ module spindletree_mmu_tb;
       window_open = 1'b0;
       window_close_pending = 1'b0;
       window_close_cycle = 0;
+      completion_count = 0;
       for (int id = 0; id < WALKERS; id++) begin
         memory_busy[id] = 1'b0;
         memory_serial[id] = 0;
         memory_response_cycle[id] = 0;
         memory_busy_at_reset[id] = 1'b0;
       end
+      memory_ids_seen = '0;
+      memory_logging = 1'b0;
+      case_names = "";
+      case_errors = 0;
       memory_request_count = 0;
       memory_swap_count = 0;
       previous_mem_stall = 1'b0;
@@ -2581,6 +3202,8 @@ module spindletree_mmu_tb;
       previous_r_stall = 1'b0;
       previous_r = 34'h0;
       axi_previous_known = 1'b0;
+      aw_taken_cycle = 0;
+      ar_taken_cycle = 0;
       axi_previous_outputs = 40'h0;
       axi_previous_readies = 3'h0;
       traffic_on = 1'b0;
@@ -2720,6 +3343,10 @@ module spindletree_mmu_tb;
           procedures::note_taken(port);
       end
       procedures::watch_memory_port();
+      if (master_edge && axi_awvalid === 1'b1 && axi_awready === 1'b1)
+        aw_taken_cycle = cycle;
+      if (master_edge && axi_arvalid === 1'b1 && axi_arready === 1'b1)
+        ar_taken_cycle = cycle;
       if (core_asserting) begin
         procedures::trace("core reset asserts after this edge");
         core_reset_edge = cycle;
