@@ -134,13 +134,24 @@ module mmu_l2_tlb
   logic fill_issue;
   logic [2:0] fill_choice;
 
+  // Walkers from the pointer upward come first, then those below it.
   always_comb begin
-    fill_choice = fill_pointer;
-    for (int offset = WALKERS - 1; offset >= 0; offset--) begin
-      if (fill_request[3'(int'(fill_pointer) + offset)]) begin
-        fill_choice = 3'(int'(fill_pointer) + offset);
+    logic upper_any;
+    logic [2:0] upper_choice;
+    logic [2:0] lower_choice;
+    upper_any = 1'b0;
+    upper_choice = '0;
+    lower_choice = '0;
+    for (int w = WALKERS - 1; w >= 0; w--) begin
+      if (fill_request[w] && w[2:0] >= fill_pointer) begin
+        upper_any = 1'b1;
+        upper_choice = w[2:0];
+      end
+      if (fill_request[w]) begin
+        lower_choice = w[2:0];
       end
     end
+    fill_choice = upper_any ? upper_choice : lower_choice;
   end
 
   assign fill_issue = (|fill_request) && !fill_active && !sweeping && !sweep_pending && !sweep_active;

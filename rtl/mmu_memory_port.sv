@@ -56,13 +56,24 @@ module mmu_memory_port
 
   assign eligible = request & ~outstanding;
 
+  // Walkers from the pointer upward come first, then those below it.
   always_comb begin
-    choice = pointer;
-    for (int offset = WALKERS - 1; offset >= 0; offset--) begin
-      if (eligible[3'(int'(pointer) + offset)]) begin
-        choice = 3'(int'(pointer) + offset);
+    logic upper_any;
+    logic [2:0] upper_choice;
+    logic [2:0] lower_choice;
+    upper_any = 1'b0;
+    upper_choice = '0;
+    lower_choice = '0;
+    for (int w = WALKERS - 1; w >= 0; w--) begin
+      if (eligible[w] && w[2:0] >= pointer) begin
+        upper_any = 1'b1;
+        upper_choice = w[2:0];
+      end
+      if (eligible[w]) begin
+        lower_choice = w[2:0];
       end
     end
+    choice = upper_any ? upper_choice : lower_choice;
   end
 
   assign push = (|eligible) && !valid[1];

@@ -1,4 +1,4 @@
-// Round-robin choice of one second-level lookup per cycle among the port misses and the replay slot.
+// Choice of one second-level lookup per cycle: the replay slot first, then the port misses in turn.
 module mmu_miss_arbiter
   import mmu_pkg::*;
 (
@@ -23,12 +23,10 @@ module mmu_miss_arbiter
   output logic [PORTS-1:0] drain_credit
 );
 
-  localparam int REQUESTERS = PORTS + 1;
-
-  logic [2:0] pointer;                        // requester with the highest priority
+  logic [1:0] pointer;                        // port with the highest priority
   logic [PORTS-1:0] admit_credit;
-  logic [REQUESTERS-1:0] request;
-  logic [REQUESTERS-1:0] grant;
+  logic [PORTS:0] request;                    // replay slot on top
+  logic [PORTS:0] grant;
 
   // CREDITS
   // Every lookup in flight and every selected drain holds one place in its port's
@@ -51,14 +49,27 @@ module mmu_miss_arbiter
     request[PORTS] = replay_valid && admit_credit[replay_port];
   end
 
-  // ROUND ROBIN
+  // CHOICE
+  // The replay slot holds an older request and wins. Under round robin, new
+  // misses of its own port could take the port's credit at each of its turns,
+  // and the fetches of all other waiting entries stop behind it.
   always_comb begin
+    logic [PORTS-1:0] first;
+    for (int p = 0; p < PORTS; p++) begin
+      first[p] = request[p] && p[1:0] >= pointer;
+    end
+    if (first == '0) begin
+      first = request[PORTS-1:0];
+    end
     grant = '0;
-    for (int offset = 0; offset < REQUESTERS; offset++) begin
-      logic [2:0] candidate;
-      candidate = 3'((int'(pointer) + offset) % REQUESTERS);
-      if (grant == '0 && request[candidate] && lookup_enable) begin
-        grant[candidate] = 1'b1;
+    if (request[PORTS]) begin
+      grant[PORTS] = lookup_enable;
+    end else begin
+      for (int p = PORTS - 1; p >= 0; p--) begin
+        if (first[p] && lookup_enable) begin
+          grant = '0;
+          grant[p] = 1'b1;
+        end
       end
     end
   end
@@ -70,9 +81,9 @@ module mmu_miss_arbiter
     if (reset) begin
       pointer <= '0;
     end else begin
-      for (int r = 0; r < REQUESTERS; r++) begin
-        if (grant[r]) begin
-          pointer <= (r == REQUESTERS - 1) ? 3'd0 : 3'(r + 1);
+      for (int p = 0; p < PORTS; p++) begin
+        if (grant[p]) begin
+          pointer <= 2'(p + 1);
         end
       end
     end

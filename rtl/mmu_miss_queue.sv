@@ -114,6 +114,7 @@ module mmu_miss_queue
   // carries its port's oldest live number may write a fault record.
   logic [5:0] head [PORTS];
   logic [5:0] tail [PORTS];
+  logic [PORTS-1:0] window_full;
 
   // PAYLOAD STORAGE
   logic payload_write;
@@ -211,8 +212,8 @@ module mmu_miss_queue
   logic start_walk;
 
   assign translate = result_valid && result_hit;
-  assign place = result_valid && !result_hit && (result_replay || free_any);
-  assign refuse = result_valid && !result_hit && !result_replay && !free_any;
+  assign place = result_valid && !result_hit && (result_replay || (free_any && !window_full[result_port]));
+  assign refuse = result_valid && !result_hit && !result_replay && (!free_any || window_full[result_port]);
   assign allocate = place && !result_replay;
   assign place_index = result_replay ? result_index : free_index;
 
@@ -324,15 +325,31 @@ module mmu_miss_queue
   logic fetch_any;
   logic drain_take;
 
+  // Entries above the last one fetched come first, so that no entry waits
+  // behind lower entries that keep coming back to replay.
+  logic [ENTRIES-1:0] replay_wanted;
+  logic [ENTRIES-1:0] fetch_after;            // entries above the last fetch
+  logic [ENTRIES-1:0] replay_after;
+  logic [4:0] after_choice;
+  logic [4:0] any_choice;
+
   always_comb begin
-    fetch_any = 1'b0;
-    fetch_choice = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      replay_wanted[i] = state[i] == REPLAY;
+    end
+    replay_after = replay_wanted & fetch_after;
+    after_choice = '0;
+    any_choice = '0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (state[i] == REPLAY) begin
-        fetch_any = 1'b1;
-        fetch_choice = 5'(i);
+      if (replay_after[i]) begin
+        after_choice = 5'(i);
+      end
+      if (replay_wanted[i]) begin
+        any_choice = 5'(i);
       end
     end
+    fetch_any = |replay_wanted;
+    fetch_choice = |replay_after ? after_choice : any_choice;
   end
 
   assign fetch_select = fetch_any && !replay_valid && !fetching && !sweeping && walker_free_any;
@@ -344,8 +361,14 @@ module mmu_miss_queue
     if (reset) begin
       fetching <= 1'b0;
       replay_valid <= 1'b0;
+      fetch_after <= '0;
     end else begin
       fetching <= fetch_select;
+      if (fetch_select) begin
+        for (int i = 0; i < ENTRIES; i++) begin
+          fetch_after[i] <= 5'(i) > fetch_choice;
+        end
+      end
       if (fetching) begin
         replay_valid <= 1'b1;
       end else if (replay_grant) begin
@@ -508,6 +531,15 @@ module mmu_miss_queue
   end
 
   // PORT ORDER
+  // A port keeps at most 32 numbers between its head and tail, so that no
+  // number is reused while an entry that carries it still waits. A new miss
+  // beyond that is answered with retry, like one that finds the queue full.
+  always_comb begin
+    for (int p = 0; p < PORTS; p++) begin
+      window_full[p] = tail[p] - head[p] >= 6'd32;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (reset) begin
       for (int p = 0; p < PORTS; p++) begin

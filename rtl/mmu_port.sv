@@ -48,8 +48,10 @@ module mmu_port
 
   // Output queue and miss buffer sizes follow from the registered request
   // ready: with every stage full, they must still take all that is in flight.
+  // The miss buffer holds one entry more, so that hits keep flowing while a
+  // miss waits for its turn at the arbiter.
   localparam int OUTPUT_QUEUE_ENTRIES = 5;
-  localparam int MISS_BUFFER_ENTRIES = 3;
+  localparam int MISS_BUFFER_ENTRIES = 4;
   localparam int OUTPUT_CREDITS = OUTPUT_QUEUE_ENTRIES + 2;
 
   typedef struct packed {
@@ -119,7 +121,7 @@ module mmu_port
 
   logic [3:0] output_load;
   logic [3:0] output_estimate;
-  logic [2:0] miss_estimate;
+  logic [3:0] miss_estimate;
 
   // INPUT REGISTER
   assign req_ready = req_ready_q & reset_n;
@@ -383,11 +385,11 @@ module mmu_port
                          + 4'(req_ready_q)
                          + 4'(response_translated);
 
-  assign miss_estimate = 3'(ones(8'(miss_occupied)))
-                       + 3'(result_miss)
-                       + 3'(check_miss)
-                       + 3'(lookup_valid)
-                       + 3'(req_ready_q);
+  assign miss_estimate = 4'(ones(8'(miss_occupied)))
+                       + 4'(result_miss)
+                       + 4'(check_miss)
+                       + 4'(lookup_valid)
+                       + 4'(req_ready_q);
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -395,7 +397,7 @@ module mmu_port
     end else begin
       req_ready_q <= accept_enable
                    & (output_estimate < 4'(OUTPUT_CREDITS))
-                   & (miss_estimate < 3'(MISS_BUFFER_ENTRIES));
+                   & (miss_estimate < 4'(MISS_BUFFER_ENTRIES));
     end
   end
 

@@ -185,7 +185,7 @@ module mmu_registers
       read_offset <= axi_araddr[11:2];
     end
     if (read_answered) begin
-      axi_rdata <= read_data;
+      axi_rdata <= read_lost | read_reset_answer ? '0 : read_data;
       axi_rresp <= read_lost | read_reset_answer ? RESPONSE_SLVERR : RESPONSE_OKAY;
     end
   end
@@ -202,7 +202,7 @@ module mmu_registers
     end
   end
 
-  assign irq_fault = irq_q;
+  assign irq_fault = irq_q & axi_reset_n;
 
   // CORE SIDE, WRITE
   logic [31:12] context_base_low;
