@@ -627,7 +627,9 @@ outcome.
      - Retry return. Retry is decided only after the second-level lookup, so a
        second-level hit is never retried. During a sweep, misses enter the
        miss queue without a lookup, and when it is full they wait in the port,
-       which may lower ``reqP_ready``.
+       which may lower ``reqP_ready``. A miss is also retried when 32 misses of
+       its port are already waiting behind that port's oldest unresolved one,
+       which keeps the per-port fault order exact.
    * - A compare-and-swap that loses
      - The walker reads the entry again and checks it afresh (see
        `Walk rules`_). The request is translated or faults from the new value.
