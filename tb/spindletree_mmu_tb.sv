@@ -701,6 +701,13 @@ module spindletree_mmu_tb;
         fail($sformatf("compare-and-swap sets D at %h with no write in flight that passes there", address));
     endfunction
 
+    static function int walkers_outstanding();
+      int count = 0;
+      foreach (memory_busy[id])
+        count += int'(memory_busy[id]);
+      return count;
+    endfunction
+
     static function void watch_memory_port();
       if (mem_req_valid && mem_req_ready) begin
         int id = mem_req_id;
@@ -2110,6 +2117,10 @@ module spindletree_mmu_tb;
       for (int port = 0; port < PORTS; port++)
         submit(port, page.asid, random_offset(page.va, page.two_megabyte), 1'b0, 1'b0);
       wait_cycles(60);
+
+      // Read the entry again with no time passing before the write below. Walks may have set its A or D
+      // meanwhile, and writing back the older value would clear what their swaps set.
+      entry = tables.read_entry(page.asid, page.va, level);
       case (kind)
         0: begin
           begin_change(1'b1);
@@ -2443,6 +2454,15 @@ module spindletree_mmu_tb;
         start_traffic();
         wait_cycles(150);
 
+        // Hold every L2 response until the reset has ended, and let the walkers fill up before going on.
+        // Walks then stay outstanding across the reset whatever the L2 latency, and the invalidation below
+        // cannot end them first.
+        l2_hold = 1'b1;
+        since = cycle;
+        while (walkers_outstanding() < WALKERS && cycle < since + 300)
+          @(posedge clk);
+        note($sformatf("core reset %0d: %0d walkers wait on held L2 responses", round, walkers_outstanding()));
+
         if (round == 0) begin
           begin_change(1'b1);
           void'(tables.map_small(asid, preloaded, data_ppn(), FLAG_WRITABLE | FLAG_USER));
@@ -2477,6 +2497,7 @@ module spindletree_mmu_tb;
         core_reset_pulse(3 + round);
         stop_traffic();
         release_cycle = cycle;
+        l2_hold = 1'b0;
         l2_ready_percent = 100;
         for (int port = 0; port < PORTS; port++) begin
           xlt_ready_percent[port] = 100;
