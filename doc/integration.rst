@@ -48,7 +48,8 @@ of each. The cluster must keep to the following:
   reset drops the transfers in progress without a response.
 * Each reset is held for at least 3 cycles of its own clock with the clock
   running (6 core cycles for ``rst_axi_n``, with ``clk_axi_en`` alternating).
-* At power-on both resets are asserted together for that time.
+* At power-on both resets are asserted together, overlapping for at least
+  8 core cycles, so that the memory-ID flags are cleared.
 
 After a core reset all registers are 0. Software writes ``CONTEXT_BASE_*`` and
 ``CONTROL`` again before it expects translations or interrupts. Requests may

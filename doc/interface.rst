@@ -467,9 +467,11 @@ core edge, called T below. From T the slice does the following:
 * The micro-TLBs are empty, and second-level lookups and new walks wait until
   the sweeps of the second-level TLB and the page-walk cache have ended.
 * A lookup or walk that started before T fills nothing. A walk that started
-  before T issues no further memory request once T has passed. It waits for
-  its outstanding response, drops it, and answers the requests still waiting
-  on it with a retry return.
+  before T presents no new memory request after T. A request that it handed
+  to the memory port before T still goes out (it may be presented after T
+  while ``mem_req_ready`` is low) and counts as outstanding. The walk waits
+  for its outstanding response, drops it, and answers the requests still
+  waiting on it with a retry return.
 * A request taken after T never uses a walk that started before T.
 
 The write response of ``INV_COMMAND`` is given only when all of the following
@@ -577,8 +579,11 @@ the register port and ``irq_fault`` are low.
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~
 
-Both resets together do all of the above and also clear the ID flags. They are
-applied only at power-on or with the L2 side idle (``integration.rst``).
+Both resets together do all of the above and also clear the ID flags. The
+flags are cleared only at a core edge at which both internal resets are
+asserted, so both pins must be low together for at least 4 core cycles
+(2 ``axi_clk`` cycles) beyond the synchronizer delay of the later one. They
+are applied only at power-on or with the L2 side idle (``integration.rst``).
 
 Where requests meet
 -------------------
@@ -603,9 +608,12 @@ outcome.
        edge
      - One is looked up per cycle, chosen round-robin. The order is free.
    * - A micro-TLB hit and a fill of the same entry
-     - A fill never writes an entry selected by a request in flight. A request
-       that compared before the fill leaves with the old entry, one that
-       compares after it with the new one.
+     - A request whose compare ran before the fill's write edge leaves with
+       the old entry, and one that compares after it with the new one. A
+       request whose compare runs in the cycle that ends at the write edge
+       does not hit the entry being written. It becomes a miss and is
+       answered by the second-level TLB or a walk (9 edges or more, and
+       ``COUNT_L2_LOOKUPS`` counts it).
    * - A 2 MB fill over 4 KB entries of the same region, or a 4 KB fill over
        a 2 MB entry
      - The fill clears all entries of the same ASID that overlaps the new one,
@@ -627,9 +635,10 @@ outcome.
      - Retry return. Retry is decided only after the second-level lookup, so a
        second-level hit is never retried. During a sweep, misses enter the
        miss queue without a lookup, and when it is full they wait in the port,
-       which may lower ``reqP_ready``. A miss is also retried when 32 misses of
-       its port are already waiting behind that port's oldest unresolved one,
-       which keeps the per-port fault order exact.
+       which may lower ``reqP_ready``. A miss is also retried when its port has
+       numbered 32 misses since that port's oldest unresolved miss, because
+       the numbers that keep the per-port fault order exact are 6 bits wide
+       and must not wrap past it.
    * - A compare-and-swap that loses
      - The walker reads the entry again and checks it afresh (see
        `Walk rules`_). The request is translated or faults from the new value.
