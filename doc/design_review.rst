@@ -58,10 +58,10 @@ cycle-level model of the micro-TLB and second-level pipelines.
        ready flop on ``axi_clk`` sees the core reset up to one ``axi_clk``
        period late.
      - Each boundary ready and valid output is gated by the reset of the
-       logic behind it. The register port's handshake logic is behind its
-       readies and follows only its own reset, and it answers a transfer
-       taken during a core reset with SLVERR. See R2-2 for the timing of
-       that gate.
+       logic behind it. The register port's readies come from ``axi_clk``
+       flops that see the core reset, so they fall at the first
+       ``axi_clk`` edge after it asserts. See R2-2 for the timing of that
+       gate.
      - ``reset_core`` and ``reset_axi``, asserting each reset at several
        phases of an active handshake
    * - DR-5
@@ -148,8 +148,8 @@ cycle-level model of the micro-TLB and second-level pipelines.
        and every walk and lookup from before the command have ended and their
        results have left the slice. Old walks issue no request after the
        command takes effect and answer with retry.
-     - ``invalidate``: a freed table reused after the response, with delayed
-       memory responses. Message model.
+     - ``invalidate`` cases ``completion_at_t`` and
+       ``review_walk_after_reuse``. Message model.
    * - R2-2
      - critical
      - The reset gate on ``mem_req_valid`` falls inside the L2's setup window
@@ -159,8 +159,9 @@ cycle-level model of the micro-TLB and second-level pipelines.
      - Reset assertion is synchronized as well as release, so the gate
        changes only at a clock edge of its domain and the flags see every
        completed handshake.
-     - ``reset_core`` and ``reset_axi`` at every phase of a handshake.
-       Four-state simulation after reset.
+     - ``reset_core`` case ``review_reset_race`` (memory and register
+       handshakes at edges A and A + 1), ``reset_axi``. Four-state reset
+       check.
    * - R2-3
      - serious
      - A page-walk cache entry keeps W = 0 after software sets W, which needs
@@ -169,16 +170,16 @@ cycle-level model of the micro-TLB and second-level pipelines.
      - A walk from cached entries that would fault is repeated from the
        context entry, replacing the cached entries. A fault is recorded only
        if that walk fails too.
-     - ``faults``: W raised in an upper level after a fault, replay
-       translated at once
+     - ``faults`` cases ``fault_from_cached_upper`` and
+       ``review_stale_walk_cache``
    * - R2-4
      - critical
      - A 2 MB fill matches two 4 KB entries of a micro-TLB and replaces only
        one. The next request hits twice and the one-hot mux ORs two PPNs.
-     - A fill clears all overlapping entries of its ASID, of any size, and
-       writes the new entry into a victim outside the registered hit vectors.
-     - Cycle model with mixed page sizes. ``random`` with tables rewritten
-       between 4 KB and 2 MB pages.
+     - A fill clears all overlapping entries of its ASID, of any size. The
+       entry being written is masked out of the compare in its write cycle.
+     - Cycle model with mixed page sizes. ``merge`` cases
+       ``large_fill_keeps_small_entry`` and ``victim_skips_registered_hit``.
    * - R2-5
      - serious
      - A merged request fails its own check and re-enters as a new miss. It
@@ -186,4 +187,77 @@ cycle-level model of the micro-TLB and second-level pipelines.
        first.
      - The request keeps its miss-queue entry and age, and only a new walk is
        started for it. Younger faults of the port keep waiting.
-     - ``faults`` with the case as given. Message model.
+     - ``faults`` cases ``requeued_waiter_loses_age`` and
+       ``review_requeue_order``. Message model.
+
+Changes after the review
+------------------------
+
+The RTL moved the plan in a few places: reset assertion is synchronized, the
+register port's readies see the core reset through ``axi_clk`` flops, the
+second-level path has 9 edges, the port's miss buffer has five entries, and
+invalidation completion waits for a drain. These changes were read again by a
+reviewer who had only the requirements and the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R3-1
+     - serious
+     - With the register port's readies following only its own reset, a long
+       core reset leaves ``arready`` high and every read is taken and
+       answered with SLVERR, although the logic behind the port is in reset.
+     - The readies are driven by ``axi_clk`` flops that see the core reset,
+       so they fall at the first ``axi_clk`` edge after it asserts. A
+       transfer taken at that edge is answered with SLVERR.
+     - ``reset_core``, ``registers``
+   * - R3-2
+     - serious
+     - With a registered ``reqP_ready`` four requests are still unclassified
+       when ready is chosen, so a four-entry miss buffer drops ready for one
+       cycle in five when one request in four misses. The power virus then
+       reads the second-level TLB in only 80% of cycles.
+     - The miss buffer has five entries.
+     - ``virus``, with the printed share of cycles with a lookup
+   * - R3-3
+     - medium
+     - The cycle model still has a two-entry miss buffer at the first
+       sketch's edge.
+     - None yet. The model covers the ordering of fills, lookups and sweeps,
+       which the extra buffer edge does not change, but it no longer shows
+       the port's stalls as built.
+     - Open
+   * - R3-4
+     - medium
+     - A read that an old walk handed to the memory port before T is
+       presented after T while ``mem_req_ready`` is low, against the rule
+       that an old walk issues nothing after T.
+     - The rule now says that an old walk presents no new request after T.
+       A request handed over before T still goes out and counts for the
+       drain.
+     - ``invalidate`` case ``completion_at_t``
+   * - R3-5
+     - medium
+     - With synchronized assertion, both pins low together for a short
+       overlap may give no core edge at which both internal resets are
+       asserted, so the ID flags are never cleared.
+     - The integration notes require an overlap of at least 8 core cycles.
+     - Power-on of every bench run. No run at the minimum overlap.
+   * - R3-6
+     - low
+     - A request comparing in the fill's write cycle becomes a miss, which the
+       interface did not say.
+     - The interface gives that outcome.
+     - ``merge`` case ``victim_skips_registered_hit``
+   * - R3-7
+     - low
+     - The per-port retry was stated as 32 waiting misses, which can never
+       happen in a 32-entry queue.
+     - The rule is stated as the 6-bit order numbers that must not wrap.
+     - ``backpressure``, ``random``

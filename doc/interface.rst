@@ -525,13 +525,14 @@ Core reset alone
 While the core is in reset, ``reqP_ready``, ``retP_valid``, ``xltP_valid``,
 ``mem_req_valid`` and ``mem_rsp_ready`` are low.
 
-The register port's handshake logic is on ``axi_clk`` and is not reset by the
-core reset, so ``awready``, ``wready`` and ``arready`` follow only the
-register-port reset. A transfer that the register port takes while the core is
-in reset is answered with SLVERR, like one that was open when the core reset
-came. Gating those readies with the core reset would need a core flop to reach
-an ``axi_clk`` output in one core cycle, which leaves about 100 ps of the
-1,292 ps that the register-port budget gives.
+The register port's handshake flops are on ``axi_clk``. ``awready``,
+``wready`` and ``arready`` are low from the first ``axi_clk`` edge after the
+core's internal reset asserts until the first ``axi_clk`` edge after it
+releases. A transfer taken at that first edge, or open when the core reset
+came, is answered with SLVERR. The readies are driven by ``axi_clk`` flops
+that see the core reset, not gated by it after the flop, because a core flop
+that gated an ``axi_clk`` output directly would leave about 80 ps of the
+register port's output budget.
 
 The core reset clears the micro-TLBs, the walkers, the miss queue, the fault
 buffer and all registers. Requests in flight are dropped without an answer.

@@ -25,7 +25,7 @@ Unit                   Copies Contents
 ``mmu_port``           4      Input register, micro-TLB
                               (``MICRO_TLB_ENTRIES`` entries in flops, tree
                               pseudo-LRU), compare, hit mux, permission and
-                              dirty check, four-entry miss buffer, output queue
+                              dirty check, five-entry miss buffer, output queue
                               and arbiter for ``xlt`` and ``ret``, two-entry
                               output buffers at the pins
 ``mmu_miss_path``      1      Every unit behind the ports, listed below
@@ -86,7 +86,7 @@ Edge  Micro-TLB hit                              Second-level hit
 The micro-TLB path takes 4 edges against the specification's limit of 5, and
 the second-level path 9 against 9. The first sketch of the second-level path
 had 7 edges. A hit that fails its permission check is a miss too, so the miss
-is known only after edge 2, and the four-entry miss buffer that keeps one
+is known only after edge 2, and the five-entry miss buffer that keeps one
 request a cycle flowing behind the registered ``reqP_ready`` adds an edge. The
 micro-TLB compare stays in one cycle although the address fans out to every
 entry. It keeps 355 ps of slack after placement, so the spare edge of the hit
