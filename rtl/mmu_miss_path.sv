@@ -143,6 +143,7 @@ module mmu_miss_path
   logic [VPN_BITS-1:0] start_vpn;
   logic [ASID_BITS-1:0] start_asid;
   logic [WALKERS-1:0] walker_busy;
+  logic [WALKERS-1:0] walker_free;
   logic [WALKERS-1:0] walker_walking;
   logic [VPN_BITS-1:0] walker_vpn [WALKERS];
   logic [ASID_BITS-1:0] walker_asid [WALKERS];
@@ -272,7 +273,7 @@ module mmu_miss_path
     .result_hit(result_hit),
     .result_pa(result_pa),
     .result_entry(result_entry),
-    .walker_busy(walker_busy),
+    .walker_free(walker_free),
     .walker_walking(walker_walking),
     .walker_epoch(walker_epoch),
     .walker_vpn(walker_vpn),
@@ -360,6 +361,7 @@ module mmu_miss_path
       .start_vpn(start_vpn),
       .start_asid(start_asid),
       .busy(walker_busy[w]),
+      .free(walker_free[w]),
       .walking(walker_walking[w]),
       .vpn(walker_vpn[w]),
       .asid(walker_asid[w]),

@@ -20,7 +20,7 @@ module mmu_miss_queue
   input  entry_t result_entry,
 
   // WALKERS
-  input  logic [WALKERS-1:0] walker_busy,
+  input  logic [WALKERS-1:0] walker_free,
   input  logic [WALKERS-1:0] walker_walking,
   input  logic [WALKERS-1:0] walker_epoch,
   input  logic [VPN_BITS-1:0] walker_vpn [WALKERS],
@@ -84,6 +84,8 @@ module mmu_miss_queue
     FREE,
     REPLAY,                                   // needs a lookup, and a walk if it misses
     LOOKUP,                                   // in the replay slot or the lookup pipeline
+    PENDING,                                  // missed in this epoch, needs only a walker
+    STARTING,                                 // in the start slot
     WAIT,                                     // waits on its walker
     READY,                                    // answer known
     DRAINING                                  // answer being sent
@@ -172,34 +174,66 @@ module mmu_miss_queue
     walker_free_any = 1'b0;
     free_walker = '0;
     for (int w = WALKERS - 1; w >= 0; w--) begin
-      if (!walker_busy[w]) begin
+      if (walker_free[w]) begin
         walker_free_any = 1'b1;
         free_walker = 3'(w);
       end
     end
   end
 
+  // START SLOT
+  // A pending entry waits here with its page until it joins a walk or a walker
+  // frees, so its walk starts without a second lookup.
+  logic slot_valid;
+  logic [4:0] slot_index;
+  logic [VPN_BITS-1:0] slot_vpn;
+  logic [ASID_BITS-1:0] slot_asid;
+
   // WALK MERGE
-  // Only the result stage starts walks, one a cycle, and the walker registers
-  // are written at that edge, so the next request already sees the new walk.
+  // The slot and the result stage share one start a cycle. The walker registers
+  // are written at the start edge, so later checks see the new walk, and a
+  // result in the same cycle as a slot start compares with the slot itself.
   logic [WALKERS-1:0] merge;
   logic merge_any;
   logic [2:0] merge_walker;
+  logic [WALKERS-1:0] slot_merge;
+  logic slot_merge_any;
+  logic [2:0] slot_merge_walker;
+  logic slot_same_page;
 
   always_comb begin
     merge_any = 1'b0;
     merge_walker = '0;
+    slot_merge_any = 1'b0;
+    slot_merge_walker = '0;
     for (int w = WALKERS - 1; w >= 0; w--) begin
       merge[w] = walker_walking[w]
               && walker_epoch[w] == epoch
               && walker_vpn[w] == result_request.va[47:12]
               && walker_asid[w] == result_request.asid;
+      slot_merge[w] = walker_walking[w]
+                   && walker_epoch[w] == epoch
+                   && walker_vpn[w] == slot_vpn
+                   && walker_asid[w] == slot_asid;
       if (merge[w]) begin
         merge_any = 1'b1;
         merge_walker = 3'(w);
       end
+      if (slot_merge[w]) begin
+        slot_merge_any = 1'b1;
+        slot_merge_walker = 3'(w);
+      end
     end
   end
+
+  assign slot_same_page = slot_vpn == result_request.va[47:12] && slot_asid == result_request.asid;
+
+  // SLOT START
+  logic slot_join;
+  logic slot_start;
+
+  assign slot_join = slot_valid && !sweeping && slot_merge_any;
+  assign slot_start = slot_valid && !sweeping && !slot_merge_any && walker_free_any;
 
   // RESULT STAGE DECISION
   logic translate;
@@ -217,15 +251,20 @@ module mmu_miss_queue
   assign allocate = place && !result_replay;
   assign place_index = result_replay ? result_index : free_index;
 
+  // A miss that finds no walker is pending. The start bus belongs to the slot
+  // whenever it holds an entry, so the bus select comes from a register.
   always_comb begin
     place_state = REPLAY;
     place_walker = free_walker;
     start_walk = 1'b0;
     if (!result_deferred && !sweeping) begin
+      place_state = PENDING;
       if (merge_any) begin
         place_state = WAIT;
         place_walker = merge_walker;
-      end else if (walker_free_any) begin
+      end else if (slot_start && slot_same_page) begin
+        place_state = WAIT;
+      end else if (walker_free_any && !slot_valid) begin
         place_state = WAIT;
         start_walk = place;
       end
@@ -234,12 +273,12 @@ module mmu_miss_queue
 
   always_comb begin
     walker_start = '0;
-    walker_start[free_walker] = start_walk;
+    walker_start[free_walker] = start_walk || slot_start;
   end
 
-  assign start_vpn = result_request.va[47:12];
-  assign start_asid = result_request.asid;
-  assign event_walk_start = start_walk;
+  assign start_vpn = slot_valid ? slot_vpn : result_request.va[47:12];
+  assign start_asid = slot_valid ? slot_asid : result_request.asid;
+  assign event_walk_start = start_walk || slot_start;
 
   assign payload_write = allocate;
   assign payload_write_index = free_index;
@@ -295,6 +334,9 @@ module mmu_miss_queue
   end
 
   // DRAIN SELECTION
+  // While the fault buffer is full a fault leaves as a retry and writes no
+  // record, so it need not wait for the older entries of its port. The drain
+  // stage checks the order again and records only a fault that is in order.
   logic [ENTRIES-1:0] answerable;
   logic [ENTRIES-1:0] eligible;
   logic drain_select;
@@ -302,7 +344,7 @@ module mmu_miss_queue
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      answerable[i] = state[i] == READY && (outcome[i] != OUTCOME_FAULT || sequence_number[i] == head[port[i]]);
+      answerable[i] = state[i] == READY && (outcome[i] != OUTCOME_FAULT || sequence_number[i] == head[port[i]] || fault_full);
       eligible[i] = answerable[i] && drain_credit[port[i]];
     end
     drain_select = 1'b0;
@@ -315,44 +357,48 @@ module mmu_miss_queue
     end
   end
 
-  // REPLAY FETCH
-  // The fetch reads the payload one cycle ahead of the slot, and takes the
+  // FETCH
+  // One pick a cycle reads the payload of a replaying entry into the replay
+  // slot or of a pending entry into the start slot. The fetch takes the
   // register-file read port before a drain does, at most every other cycle.
   logic fetch_select;
   logic [4:0] fetch_choice;
   logic fetching;
+  logic fetch_to_slot;
   logic [4:0] fetch_index;
   logic fetch_any;
   logic drain_take;
 
   // Entries above the last one fetched come first, so that no entry waits
   // behind lower entries that keep coming back to replay.
-  logic [ENTRIES-1:0] replay_wanted;
+  logic [ENTRIES-1:0] pending;
+  logic [ENTRIES-1:0] fetch_wanted;
   logic [ENTRIES-1:0] fetch_after;            // entries above the last fetch
-  logic [ENTRIES-1:0] replay_after;
+  logic [ENTRIES-1:0] wanted_after;
   logic [4:0] after_choice;
   logic [4:0] any_choice;
 
   always_comb begin
     for (int i = 0; i < ENTRIES; i++) begin
-      replay_wanted[i] = state[i] == REPLAY;
+      pending[i] = state[i] == PENDING;
+      fetch_wanted[i] = (state[i] == REPLAY && !replay_valid) || (pending[i] && !slot_valid);
     end
-    replay_after = replay_wanted & fetch_after;
+    wanted_after = fetch_wanted & fetch_after;
     after_choice = '0;
     any_choice = '0;
     for (int i = ENTRIES - 1; i >= 0; i--) begin
-      if (replay_after[i]) begin
+      if (wanted_after[i]) begin
         after_choice = 5'(i);
       end
-      if (replay_wanted[i]) begin
+      if (fetch_wanted[i]) begin
         any_choice = 5'(i);
       end
     end
-    fetch_any = |replay_wanted;
-    fetch_choice = |replay_after ? after_choice : any_choice;
+    fetch_any = |fetch_wanted;
+    fetch_choice = |wanted_after ? after_choice : any_choice;
   end
 
-  assign fetch_select = fetch_any && !replay_valid && !fetching && !sweeping && walker_free_any;
+  assign fetch_select = fetch_any && !fetching && !sweeping;
   assign drain_take = drain_select && !fetch_select;
   assign payload_read = fetch_select || drain_take;
   assign payload_read_index = fetch_select ? fetch_choice : drain_choice;
@@ -361,6 +407,7 @@ module mmu_miss_queue
     if (reset) begin
       fetching <= 1'b0;
       replay_valid <= 1'b0;
+      slot_valid <= 1'b0;
       fetch_after <= '0;
     end else begin
       fetching <= fetch_select;
@@ -369,10 +416,15 @@ module mmu_miss_queue
           fetch_after[i] <= 5'(i) > fetch_choice;
         end
       end
-      if (fetching) begin
+      if (fetching && !fetch_to_slot) begin
         replay_valid <= 1'b1;
       end else if (replay_grant) begin
         replay_valid <= 1'b0;
+      end
+      if (fetching && fetch_to_slot && !sweeping) begin
+        slot_valid <= 1'b1;
+      end else if (slot_join || slot_start || sweeping) begin
+        slot_valid <= 1'b0;
       end
     end
   end
@@ -380,8 +432,14 @@ module mmu_miss_queue
   always_ff @(posedge clk) begin
     if (fetch_select) begin
       fetch_index <= fetch_choice;
+      fetch_to_slot <= pending[fetch_choice];
     end
-    if (fetching) begin
+    if (fetching && fetch_to_slot) begin
+      slot_index <= fetch_index;
+      slot_vpn <= payload_out.va[47:12];
+      slot_asid <= payload_out.asid;
+    end
+    if (fetching && !fetch_to_slot) begin
       replay_index <= fetch_index;
       replay_request.va <= payload_out.va;
       replay_request.asid <= payload_out.asid;
@@ -400,6 +458,7 @@ module mmu_miss_queue
   logic [2:0] drain_level;
   logic [2:0] drain_walker;
   logic drain_fault;
+  logic drain_in_order;
   logic [1:0] drain_port;
 
   always_ff @(posedge clk) begin
@@ -430,7 +489,8 @@ module mmu_miss_queue
   end
 
   // A fault that finds the fault buffer full is answered with retry and leaves no record.
-  assign drain_fault = drain_outcome == OUTCOME_FAULT && !fault_full;
+  assign drain_in_order = sequence_number[drain_index] == head[drain_port];
+  assign drain_fault = drain_outcome == OUTCOME_FAULT && drain_in_order && !fault_full;
   assign fault_write = drain_valid && drain_fault;
 
   always_comb begin
@@ -501,10 +561,14 @@ module mmu_miss_queue
           state[i] <= checked_state[i];
         end else if (drain_valid && drain_index == 5'(i)) begin
           state[i] <= FREE;
+        end else if ((state[i] == PENDING || state[i] == STARTING) && sweeping) begin
+          state[i] <= REPLAY;
+        end else if ((slot_join || slot_start) && slot_index == 5'(i)) begin
+          state[i] <= WAIT;
+        end else if (fetch_select && fetch_choice == 5'(i)) begin
+          state[i] <= pending[i] ? STARTING : LOOKUP;
         end else if (drain_take && drain_choice == 5'(i)) begin
           state[i] <= DRAINING;
-        end else if (fetch_select && fetch_choice == 5'(i)) begin
-          state[i] <= LOOKUP;
         end
       end
     end
@@ -514,6 +578,9 @@ module mmu_miss_queue
     for (int i = 0; i < ENTRIES; i++) begin
       if (place && place_index == 5'(i)) begin
         walker[i] <= place_walker;
+      end
+      if ((slot_join || slot_start) && slot_index == 5'(i)) begin
+        walker[i] <= slot_join ? slot_merge_walker : free_walker;
       end
       if (state[i] == WAIT && walker_done[walker[i]]) begin
         outcome[i] <= checked_outcome[i];
@@ -566,7 +633,9 @@ module mmu_miss_queue
   end
 
   // WALKER BOOKKEEPING
-  always_comb begin
+  // The release is registered to keep the entry scan out of the start path.
+  // No request attaches to a walk once it is done, so the late copy is safe.
+  always_ff @(posedge clk) begin
     for (int w = 0; w < WALKERS; w++) begin
       logic attached;
       attached = 1'b0;
@@ -576,7 +645,7 @@ module mmu_miss_queue
           attached = 1'b1;
         end
       end
-      walker_release[w] = !attached;
+      walker_release[w] <= !attached;
     end
   end
 

@@ -51,7 +51,7 @@ module mmu_port
   // The miss buffer holds one entry more, so that hits keep flowing while a
   // miss waits for its turn at the arbiter.
   localparam int OUTPUT_QUEUE_ENTRIES = 5;
-  localparam int MISS_BUFFER_ENTRIES = 4;
+  localparam int MISS_BUFFER_ENTRIES = 5;
   localparam int OUTPUT_CREDITS = OUTPUT_QUEUE_ENTRIES + 2;
 
   typedef struct packed {

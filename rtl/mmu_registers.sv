@@ -116,8 +116,10 @@ module mmu_registers
       write_request <= 1'b0;
       write_lost <= 1'b0;
     end else begin
-      awready_q <= ~aw_held_next & ~bvalid_next;
-      wready_q <= ~w_held_next & ~bvalid_next;
+      // The core reset reaches these flops in one core cycle, so the readies fall at the first
+      // axi_clk edge after it asserts; a transfer taken at that edge is answered with SLVERR.
+      awready_q <= ~aw_held_next & ~bvalid_next & core_reset_n;
+      wready_q <= ~w_held_next & ~bvalid_next & core_reset_n;
       bvalid_q <= bvalid_next;
       aw_held <= aw_held_next;
       w_held <= w_held_next;
@@ -172,7 +174,7 @@ module mmu_registers
       read_request <= 1'b0;
       read_lost <= 1'b0;
     end else begin
-      arready_q <= ~ar_held_next & ~rvalid_next;
+      arready_q <= ~ar_held_next & ~rvalid_next & core_reset_n;
       rvalid_q <= rvalid_next;
       ar_held <= ar_held_next;
       read_request <= read_request ? ~read_acknowledge : ar_held_next & ~read_acknowledge;

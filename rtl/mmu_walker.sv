@@ -12,6 +12,7 @@ module mmu_walker
   input  logic [VPN_BITS-1:0] start_vpn,
   input  logic [ASID_BITS-1:0] start_asid,
   output logic busy,
+  output logic free,                          // may take a start in this cycle
   output logic walking,
   output logic [VPN_BITS-1:0] vpn,
   output logic [ASID_BITS-1:0] asid,
@@ -22,7 +23,7 @@ module mmu_walker
   input  logic need_read_user,
   input  logic need_write_supervisor,
   input  logic need_write_user,
-  input  logic release_walk,                  // no request waits on this walk
+  input  logic release_walk,                  // no request waited on this walk in the last cycle
 
   // PAGE-WALK CACHE
   output logic cache_request,
@@ -241,7 +242,7 @@ module mmu_walker
             fill_pending <= 1'b0;
           end
           if (release_walk && !fill_pending) begin
-            state <= IDLE;
+            state <= start ? PROBE : IDLE;
           end
         end
         default: state <= IDLE;
@@ -252,7 +253,7 @@ module mmu_walker
   // WALK DATA
   always_ff @(posedge clk) begin
     case (state)
-      IDLE: begin
+      IDLE, DONE: begin
         if (start) begin
           vpn <= start_vpn;
           asid <= start_asid;
@@ -323,7 +324,10 @@ module mmu_walker
   end
 
   // OUTPUTS
+  // A released walk hands its walker straight to the next start, so a walker
+  // that is needed again never spends a cycle idle.
   assign busy = state != IDLE;
+  assign free = state == IDLE || (state == DONE && release_walk && !fill_pending);
   assign walking = state != IDLE && state != DONE;
   assign done = state == DONE;
 
