@@ -631,7 +631,9 @@ outcome.
    * - A fault that finds the fault buffer full (64 records)
      - Retry return, no record. A pop frees its place at a core edge between
        the ``FAULT_POP`` write being taken and its response, so a fault in that
-       window may be recorded or retried.
+       window may be recorded or retried. While the buffer is full, a fault
+       may be retried ahead of older requests of its port that are still
+       unresolved. Records are always written in per-port arrival order.
    * - A second-level miss that finds the miss queue full (32 entries)
      - Retry return. Retry is decided only after the second-level lookup, so a
        second-level hit is never retried. During a sweep, misses enter the

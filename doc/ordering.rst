@@ -19,7 +19,7 @@ Walk-cache repair
    A walk that started from a page-walk cache hit and would fault is repeated from the context table without cached entries, and the repeated walk replaces the cached entries. A fault is recorded only if that full walk fails too.
 
 Fault order
-   Fault records of one port enter the fault buffer in that port's arrival order. A faulted miss-queue entry is written only when no older entry of its port is unresolved, where age is the age of the miss-queue entry. A fault that then finds the fault buffer full returns ``ret<p>`` with retry set and writes no record.
+   Fault records of one port enter the fault buffer in that port's arrival order. A faulted miss-queue entry is written only when no older entry of its port is unresolved, where age is the age of the miss-queue entry. A fault that then finds the fault buffer full returns ``ret<p>`` with retry set and writes no record. The RTL also lets a faulted entry leave as a retry ahead of older entries of its port while the fault buffer is full, because a retry writes no record and retries carry no order. The message model checks only the first form, in which a fault waits for its turn and then meets the full buffer.
 
 Full resources
    A miss that misses the second-level TLB and finds the miss queue full returns ``ret<p>`` with retry set. A waiter joining a walk also takes a miss-queue entry.
