@@ -20,13 +20,14 @@ export FLOW_DIR := $(FLOW)
 export PLATFORM_DIR
 
 .PHONY: all synth floorplan scan pdn global-place stitch place timing ci ci-signoff ci-flow \
-        check-floorplan eqcheck early picture model signoff FORCE
+        check-floorplan eqcheck early picture ir-estimate model cts route eco finish gds views signoff FORCE
 
 all: timing
 
 include tools/flow.mk
 -include tools/sim.mk
 -include mk/bench.mk
+-include tools/checks.mk
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates. Its stamp holds their
@@ -39,7 +40,7 @@ endef
 
 SYNTH_NETLIST := $(FLOW)/synth/$(DESIGN).v
 export SYNTH_NETLIST
-LAYOUT_SCRIPTS := flow/config.tcl constraints/func.sdc
+LAYOUT_SCRIPTS := flow/config.tcl constraints/func.sdc $(LAYOUT_HOOKS)
 
 $(STAMPS)/synth: $(RTL) $(SYNTH_INPUTS) constraints/func.sdc FORCE
 	$(call stamp,,$(PARAMETERS) $(CLOCK_GATING))
@@ -56,6 +57,20 @@ $(STAMPS)/6_scan_stitch: $(RESULTS)/5_global_place.odb flow/scan_stitch.tcl $(LA
 $(STAMPS)/7_place: $(RESULTS)/6_scan_stitch.odb flow/place.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(call stamp)
 $(STAMPS)/7_place_timing: $(RESULTS)/7_place.odb flow/timing.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(call stamp)
+$(STAMPS)/8_cts: $(RESULTS)/7_place.odb flow/cts.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(call stamp)
+$(STAMPS)/9_global_route: $(RESULTS)/8_cts.odb flow/global_route.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(call stamp)
+$(STAMPS)/10_detail_route: $(RESULTS)/9_global_route.odb flow/detail_route.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(call stamp)
+$(STAMPS)/11_eco: $(RESULTS)/10_detail_route.odb flow/eco.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(call stamp)
+$(STAMPS)/12_final: $(RESULTS)/11_eco.odb flow/finish.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(call stamp)
+$(STAMPS)/gds: $(RESULTS)/12_final.def scripts/merge_gds.py FORCE
+	$(call stamp)
+$(STAMPS)/views: $(RESULTS)/12_final.odb flow/views.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(call stamp)
 
 # STAGES
@@ -78,6 +93,34 @@ $(REPORTS)/7_place.setup.txt: $(STAMPS)/7_place_timing
 	$(call run_layout,timing,7_place_timing,STAGE=7_place)
 	@cat $(REPORTS)/7_place.wns.txt $(REPORTS)/7_place.tns.txt
 
+$(RESULTS)/8_cts.odb: $(STAMPS)/8_cts
+	$(call run_layout,cts,8_cts)
+$(RESULTS)/9_global_route.odb: $(STAMPS)/9_global_route
+	$(call run_layout,global_route,9_global_route)
+$(RESULTS)/10_detail_route.odb: $(STAMPS)/10_detail_route
+	$(call run_layout,detail_route,10_detail_route)
+$(RESULTS)/11_eco.odb: $(STAMPS)/11_eco
+	$(call run_layout,eco,11_eco)
+$(RESULTS)/12_final.odb: $(STAMPS)/12_final
+	$(call run_layout,finish,12_final)
+
+# The stage writes its DEF with its database.
+$(RESULTS)/12_final.def: $(RESULTS)/12_final.odb
+
+$(RESULTS)/$(DESIGN).gds: $(STAMPS)/gds
+	@echo "gds: $(LOGS)/gds.log"
+	@python3 scripts/merge_gds.py --platform $(PLATFORM_DIR) --def $(RESULTS)/12_final.def \
+	    --macros "$(MACROS)" --out $@ > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
+
+# One session a corner, so that each timing model holds its own corner's delays alone.
+VIEWS := $(FLOW)/views
+$(VIEWS)/$(DESIGN)_SS.lib: $(STAMPS)/views
+	$(call run_layout,views,views_SS,VIEW_CORNER=SS VIEW_DIR=$(VIEWS))
+$(VIEWS)/$(DESIGN)_TT.lib: $(STAMPS)/views
+	$(call run_layout,views,views_TT,VIEW_CORNER=TT VIEW_DIR=$(VIEWS))
+$(VIEWS)/$(DESIGN)_FF.lib: $(STAMPS)/views
+	$(call run_layout,views,views_FF,VIEW_CORNER=FF VIEW_DIR=$(VIEWS))
+
 synth: $(SYNTH_NETLIST)
 floorplan: $(RESULTS)/2_floorplan.odb
 scan: $(RESULTS)/3_scan.odb
@@ -86,6 +129,12 @@ global-place: $(RESULTS)/5_global_place.odb
 stitch: $(RESULTS)/6_scan_stitch.odb
 place: $(RESULTS)/7_place.odb
 timing: $(REPORTS)/7_place.setup.txt
+cts: $(RESULTS)/8_cts.odb
+route: $(RESULTS)/10_detail_route.odb
+eco: $(RESULTS)/11_eco.odb
+finish: $(RESULTS)/12_final.odb $(RESULTS)/$(DESIGN).gds
+gds: $(RESULTS)/$(DESIGN).gds
+views: $(foreach corner,SS TT FF,$(VIEWS)/$(DESIGN)_$(corner).lib)
 
 # CHECKS
 check-floorplan: $(RESULTS)/7_place.odb
@@ -93,6 +142,11 @@ check-floorplan: $(RESULTS)/7_place.odb
 
 early: $(RESULTS)/7_place.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/7_place.def
+
+# Vectorless drop on the final database, while the virus workload cannot run
+ir-estimate: $(RESULTS)/12_final.odb
+	$(call run_layout_script,scripts/ir_estimate.tcl,ir_estimate,SIGNOFF_CONFIG=$(SIGNOFF_CONFIG) SIGNOFF_LIMITS=signoff/$(DESIGN).limits.toml)
+	@grep -E 'Total|drop|Worst|Average' $(REPORTS)/ir_estimate.txt
 
 picture: $(RESULTS)/7_place.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS)/7_place.def PICTURE=$(REPORTS)/7_place.png \
@@ -109,7 +163,7 @@ ci: ci-signoff ci-flow
 model:
 	$(MAKE) -C model
 
-signoff: timing
+signoff: finish views
 	signoff run $(SIGNOFF_CONFIG)
 
 FORCE:

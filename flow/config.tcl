@@ -17,12 +17,13 @@ set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* *DFFLQ* *DFFASRHQN* *DHLx* *DLL
 # FLOORPLAN
 # The core holds the expected placed cell area plus the macros at 48% utilization, 1.3 times as
 # tall as wide. The placed area is the synthesized area grown by scan, clock tree and repair.
-set placed_cell_area 11000.0
+set placed_cell_area 11500.0
 set macro_area 7735.0
 set utilization 0.48
 set aspect 1.3
 set core_margin 1.08
 set macro_halo 1.0
+set stack_gap 1.0
 set min_channel 16.0                      ;# 14 um of rows between two halos
 set row_band 14.0
 
@@ -45,6 +46,19 @@ set bump_pitch 50.0
 set signal_layers M2-M7
 set clock_layers M4-M7
 
+# ROUTING
+# The platform's capacity cut on every signal layer, and its rules for extraction.
+set routing_adjustment 0.25
+set rc_rules $platform/rcx_patterns.rules
+
+# ECO
+set eco_rounds 3
+set eco_setup_margin 5
+set eco_hold_margin 5
+
+# FILL
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
 # PLACEMENT
 set place_density 0.62
 set tap_distance 25
@@ -52,6 +66,19 @@ set tap_distance 25
 # SCAN
 set scan_chains 16
 set scan_exclude {u_core_reset.* u_axi_reset.*}
+
+# CLOCK TREE
+# M5 wire for the tree estimate, and LVT buffers, keep the insertion delay near 300 ps. The slew
+# aim at SS leaves the 60 ps limit at the typical corner in hand.
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set macro_clock_buffer BUFx12f_ASAP7_75t_L
+set clock_max_skew 40
+set clock_max_slew 50
+
+# REPAIR
+set setup_margin 20
+set hold_margin 15
 
 # TIMING
 set flow_sdc constraints/func.sdc
@@ -68,18 +95,34 @@ proc read_physical {} {
     }
 }
 
-proc read_views {} {
+# CORNERS
+# From the clock tree on, each session holds the slow corner for setup and the fast one for hold.
+# The SRAM and register-file views are typical only and serve both.
+set corners {slow SS fast FF}
+
+proc read_libraries {stem args} {
     global platform macros
-    read_physical
     set libraries $platform/lib/NLDM
     foreach vt {RVT LVT SLVT} {
-        foreach file [list INVBUF_${vt}_SS_nldm_220122.lib.gz SIMPLE_${vt}_SS_nldm_211120.lib.gz \
-                          AO_${vt}_SS_nldm_211120.lib.gz OA_${vt}_SS_nldm_211120.lib.gz SEQ_${vt}_SS_nldm_220123.lib] {
-            read_liberty $libraries/asap7sc7p5t_$file
+        foreach file [list INVBUF_${vt}_${stem}_nldm_220122.lib.gz SIMPLE_${vt}_${stem}_nldm_211120.lib.gz \
+                          AO_${vt}_${stem}_nldm_211120.lib.gz OA_${vt}_${stem}_nldm_211120.lib.gz SEQ_${vt}_${stem}_nldm_220123.lib] {
+            read_liberty {*}$args $libraries/asap7sc7p5t_$file
         }
     }
     foreach macro $macros {
-        read_liberty $libraries/$macro.lib
+        read_liberty {*}$args $libraries/$macro.lib
+    }
+}
+
+proc read_views {{corner_list {}}} {
+    read_physical
+    if {[llength $corner_list] == 0} {
+        read_libraries SS
+        return
+    }
+    define_corners {*}[dict keys $corner_list]
+    dict for {corner stem} $corner_list {
+        read_libraries $stem -corner $corner
     }
 }
 
@@ -118,10 +161,29 @@ proc remove_dangling {block} {
     }
 }
 
+# Steps that only the layout tool in use provides come in by hook, from the folder that the make
+# include names. Without a hook the step is left out.
+proc run_hook {name} {
+    if {[info exists ::env(FLOW_HOOKS)] && [file exists $::env(FLOW_HOOKS)/$name.tcl]} {
+        uplevel #0 [list source $::env(FLOW_HOOKS)/$name.tcl]
+    }
+}
+
 proc load_stage {name} {
     read_views
     read_db $::results/$name.odb
     read_constraints
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
+# Behind the tree the port delays count from the registers' mean clock arrival, which the
+# constraints find only once clock_tree_built is set.
+proc load_clocked_stage {name} {
+    read_views $::corners
+    read_db $::results/$name.odb
+    set ::clock_tree_built 1
+    read_constraints
+    set_propagated_clock [all_clocks]
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
 }
 
@@ -130,6 +192,26 @@ proc connect_supplies {} {
     add_global_connection -net VDD -pin_pattern {^VDD$} -power
     add_global_connection -net VSS -pin_pattern {^VSS$} -ground
     global_connect
+}
+
+# Slack by corner, area and limits at the end of each stage behind the tree
+proc report_stage {name} {
+    set out [open $::reports/$name.summary.txt w]
+    foreach corner [dict keys $::corners] {
+        foreach side {max min} {
+            with_output_to_variable text [list report_checks -path_delay $side -corner $corner -format slack_only]
+            puts $out "$corner $side"
+            puts $out "[string trimright $text]\n"
+        }
+    }
+    foreach command {{report_tns} {report_tns -min} {report_design_area} {report_clock_skew -digits 1}
+                     {report_check_types -max_slew -max_capacitance -max_fanout -violators}} {
+        with_output_to_variable text $command
+        puts $out [string trimright $text]
+    }
+    close $out
+    report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} -digits 1 > $::reports/$name.setup.txt
+    report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $::reports/$name.hold.txt
 }
 
 proc save_stage {name} {

@@ -72,14 +72,16 @@ foreach name $l2 x $l2_x orient {MY R0 MY R0} {
 
 # Register column: the fault buffer at the north edge under the register port pins, the miss
 # queue below it toward the ports. All four face east into the rows of the register logic.
+# Stacked macros keep a gap, because their M4 pins and obstructions reach the top and bottom
+# edges: abutted, they broke M4 spacing and left pins at the joint without access.
 set column_x [expr {[lindex $l2_x 1] + $l2_width}]
-set y $macro_top
+set y [expr {$macro_top + $stack_gap}]
 foreach name $fault_buffer {
-    set y [track_below [expr {$y - $fb_height}]]
+    set y [track_below [expr {$y - $stack_gap - $fb_height}]]
     place_macro -macro_name $name -location [list $column_x $y] -orientation MY
 }
 foreach name $miss_queue {
-    set y [track_below [expr {$y - $mq_height}]]
+    set y [track_below [expr {$y - $stack_gap - $mq_height}]]
     place_macro -macro_name $name -location [list $column_x $y] -orientation MY
 }
 
@@ -88,7 +90,7 @@ foreach name $miss_queue {
 set wc_west [expr {[lindex $l2_x 3] + $l2_width}]
 set wc_east [expr {$x1 - $wc_width}]
 set wc_upper [track_below [expr {$macro_top - $wc_height}]]
-set wc_bottom [track_below [expr {$wc_upper - $wc_height}]]
+set wc_bottom [track_below [expr {$wc_upper - $stack_gap - $wc_height}]]
 foreach {upper lower} $walk_cache x [list $wc_west $wc_east] orient {MY R0} {
     place_macro -macro_name $upper -location [list $x $wc_upper] -orientation $orient
     place_macro -macro_name $lower -location [list $x $wc_bottom] -orientation $orient

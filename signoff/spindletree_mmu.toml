@@ -3,7 +3,8 @@ design = "design.json"
 
 [files]
 synth = "build/flow/synth/spindletree_mmu.v"
-def = "build/flow/results/7_place.def"
+def = "build/flow/results/12_final.def"
+gds = "build/flow/results/spindletree_mmu.gds"
 
 # MODES
 [[mode]]
@@ -59,6 +60,12 @@ model = ["models/fakeregfile_32x46.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["models/fakeregfile_64x64.v"]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "the register-port addresses are byte addresses of 32-bit registers, so the two low bits select no register and are left unread"
 
 # SCAN
 [[inserted]]
@@ -125,3 +132,9 @@ sources.VSS = [
     ["M9", 142.500, 200.000],
     ["M9", 152.500, 200.000],
 ]
+
+# STRUCTURE
+[[allow]]
+what = "unread_input"
+names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
+reason = "every register is a 32-bit word, so the register port ignores the two byte-address bits as the interface specification states"
