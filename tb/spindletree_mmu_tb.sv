@@ -6,6 +6,9 @@ module spindletree_mmu_tb;
   localparam int MISS_QUEUE_ENTRIES = 32;
   localparam int FAULT_ENTRIES = 64;
 
+  // Twelve virus pages keep a miss to a page not being walked in the queue whenever a walker frees.
+  localparam int SUPERVISOR_PAGES = 12;
+
   // PHYSICAL LAYOUT OF THE BENCH TABLES
   localparam bit [43:0] CONTEXT_BASE = 44'h9_8760_0000;
   localparam bit [43:0] MIRROR_CONTEXT_BASE = 44'h0;          // the register's value after a core reset
@@ -243,6 +246,7 @@ module spindletree_mmu_tb;
   longint core_reset_edge;          // edge after which the core reset last asserted
   longint core_release_edge;        // edge B of the last core reset
   bit core_release_watch;
+  bit core_reset_at_master;         // core in reset at the last master edge
 
   // SCOREBOARD STATE
   class flight;
@@ -2986,19 +2990,23 @@ module spindletree_mmu_tb;
         fail($sformatf("INV_COMMAND across a core reset answered %0d, completed %b", transfer.response,
                        transfer.completed));
 
-      // A read taken while the core is in reset
+      // A read offered while the core is in reset
+      configure(CONTEXT_BASE);
       @(negedge clk);
       rst_n = 1'b0;
       while (core_sync[1])
         @(posedge clk);
       wait_cycles(2);
-      ticket = start_read(REG_VERSION);
+      ticket = start_read(REG_CONTEXT_BASE_LO);
       wait_cycles(12);
       @(negedge clk);
       rst_n = 1'b1;
       finish_transfer(ticket, other);
-      if (other.response != RESPONSE_SLVERR || other.data != 0)
-        fail($sformatf("read taken in a core reset answered %0d with %h", other.response, other.data));
+      if (!other.completed || other.response != RESPONSE_OKAY || other.data != 32'h0)
+        fail($sformatf("read offered in a core reset answered %0d with %h", other.response, other.data));
+      if (other.taken_cycle <= core_release_edge + 2)
+        fail($sformatf("read offered in a core reset taken at cycle %0d, release edge B is %0d", other.taken_cycle,
+                       core_release_edge));
       expect_register(REG_CONTROL, 32'h0, "after a core reset");
       expect_register(REG_CONTEXT_BASE_LO, 32'h0, "after a core reset");
       expect_register(REG_CONTEXT_BASE_HI, 32'h0, "after a core reset");
@@ -3014,7 +3022,7 @@ module spindletree_mmu_tb;
       bit [15:0] asid_b = 16'hAAAA;
       bit [47:0] page_a = 48'h5555_5555_5555;
       bit [47:0] page_b = 48'hAAAA_AAAA_AAAA;
-      bit [47:0] supervisor [10];
+      bit [47:0] supervisor [SUPERVISOR_PAGES];
       int stream = 11000;
       bit [31:0] cycles_first;
       bit [31:0] cycles_last;
@@ -3029,7 +3037,7 @@ module spindletree_mmu_tb;
       configure(CONTEXT_BASE);
       void'(tables.map_small(asid_a, page_a, 32'h5555_5555, FLAG_WRITABLE | FLAG_USER | FLAG_ACCESSED | FLAG_DIRTY));
       void'(tables.map_small(asid_b, page_b, 32'hAAAA_AAAA, FLAG_WRITABLE | FLAG_USER | FLAG_ACCESSED | FLAG_DIRTY));
-      for (int k = 0; k < 10; k++) begin
+      for (int k = 0; k < SUPERVISOR_PAGES; k++) begin
         supervisor[k] = make_va(170, 85 + k, 170, 85 + 3 * k, 12'hAAA);
         void'(tables.map_small(asid_a, supervisor[k], data_ppn(), FLAG_WRITABLE | FLAG_ACCESSED | FLAG_DIRTY));
       end
@@ -3039,7 +3047,7 @@ module spindletree_mmu_tb;
       for (int port = 0; port < PORTS; port++) begin
         submit(port, asid_a, page_a, 1'b1, 1'b0);
         submit(port, asid_b, page_b, 1'b0, 1'b1);
-        for (int k = port % 2; k < 10; k += 2)
+        for (int k = port % 2; k < SUPERVISOR_PAGES; k += 2)
           submit(port, asid_a, supervisor[k], 1'b0, 1'b0);
       end
       wait_quiet(5000, "virus warm-up");
@@ -3051,7 +3059,7 @@ module spindletree_mmu_tb;
         for (int port = 0; port < PORTS; port++) begin
           int index = n * PORTS + port;
           if (n % PORTS == port)
-            submit(port, asid_a, supervisor[index % 10], 1'b0, 1'b1);
+            submit(port, asid_a, supervisor[index % SUPERVISOR_PAGES], 1'b0, 1'b1);
           else if (n % 2 == 0)
             submit(port, asid_a, page_a, 1'b1, 1'b0);
           else
@@ -3178,6 +3186,7 @@ module spindletree_mmu_tb;
       core_reset_edge = 0;
       core_release_edge = 0;
       core_release_watch = 1'b0;
+      core_reset_at_master = 1'b0;
       next_serial = 1;
       retry_forbidden = 1'b0;
       resend_retries = 1'b0;
@@ -3330,6 +3339,8 @@ module spindletree_mmu_tb;
         procedures::check_core_gating();
       if (axi_in_reset)
         procedures::check_axi_gating();
+      if (master_edge && core_reset_at_master && {axi_awready, axi_wready, axi_arready} !== 3'b000)
+        procedures::fail("register port ready not low in core reset");
       if (core_sync[1] && core_running_edges >= 3 && mem_rsp_ready !== 1'b1)
         procedures::fail("mem_rsp_ready low while the core runs");
       if (core_release_watch) begin
@@ -3387,6 +3398,7 @@ module spindletree_mmu_tb;
     core_sync = {core_sync[0], rst_n === 1'b1};
 
     if (master_edge) begin
+      core_reset_at_master = core_in_reset;
       axi_sync = {axi_sync[0], rst_axi_n === 1'b1};
     end
   end
