@@ -14,6 +14,10 @@ define run_synthesis
 endef
 
 # LAYOUT (laypnr, which takes OpenROAD's commands)
+# Steps that need laypnr's own commands or options are hooks, which the stage scripts source.
+export FLOW_HOOKS := tools/hooks
+LAYOUT_HOOKS := $(wildcard tools/hooks/*.tcl)
+
 # A constraint that names nothing only warns in the layout tool, so its log is searched for it.
 define run_layout
 	@mkdir -p $(LOGS)
