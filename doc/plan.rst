@@ -236,20 +236,21 @@ Outline
 Utilization is counted as the sign-off and the floorplan count it: standard
 cells (logic, buffers, clock tree and taps, no fill) plus macros, over the core
 area. The core is sized from the expected placed area, which is the synthesis
-area grown by scan, clock tree and repair:
+area grown by scan, clock tree and repair.
 
-* 12,000 scan flops at 0.36 um\ :sup:`2` give about 4,400 um\ :sup:`2`.
-* About 38,000 other cells at an average of 0.077 um\ :sup:`2` give about
-  2,900 um\ :sup:`2`.
-* The placed standard-cell area is then about 7,300 um\ :sup:`2`.
+The first estimate was 7,300 um\ :sup:`2` of placed cells (12,000 scan flops
+and 38,000 other cells), which gave a core of 155.2 x 201.8 um. The RTL came
+out larger (59,500 cells and 15,000 flops at synthesis, run s01), and the
+placements that followed measured the grown area. We now size the core from
+11,500 um\ :sup:`2` of placed cells:
 
-Core area = (7,300 + 7,735) / 0.48 = 31,300 um\ :sup:`2`. At a height of 1.3
-times the width, the core is 155.2 um wide and 201.8 um tall. This is an
-estimate, to be replaced by the figures of the first placement. The outline
-joins the limits at RTL freeze, from the first routed area.
+* Core area = (11,500 + 7,735) / 0.48 = 40,073 um\ :sup:`2`.
+* At a height of 1.3 times the width the core is 175.6 x 228.1 um, and the die,
+  with the ring of rows that the floorplan leaves outside it, 177.7 x 230.3 um.
+* The routed design of run r04 reads 47.5% utilization on this outline.
 
-The standard cells then fill 7,300 / (31,300 - 7,735) = 31% of the area left
-beside the macros, which leaves room for the wire-bound port region.
+The outline joins the limits at RTL freeze, from the routed area of the final
+run.
 
 Regions
 ~~~~~~~
@@ -269,25 +270,27 @@ Each port band holds that port's request pins at its west end, the micro-TLB
 in the west half and the output stage at the east end beside the port's
 ``xlt`` pins.
 
-The macro region is arranged in columns, west to east:
+The macro region is arranged in columns, west to east, with every macro
+flush with the north edge of the core:
 
-===================== =========== ==============================================
-Column                Width (um)  Contents
-===================== =========== ==============================================
-Second-level pair 0   43.4        Ways 0 and 1 with a 10 um channel between
-                                  them for their compare
-Register column       12.2        Fault-buffer register files at the north,
-                                  miss-queue register files side by side below
-                                  them, register-port logic in the rows left
-Second-level pair 1   43.4        Ways 2 and 3 with their channel
-Walk-cache stacks     43.4        Two stacks of two 128x64 macros (43.2 um
-                                  tall) at the north edge, 10 um channel
-East strip            12.8        Walkers and memory port, toward the east pins
-===================== =========== ==============================================
+===================== ==============================================
+Column                Contents
+===================== ==============================================
+Second-level pair 0   Ways 0 and 1 (MY and R0) with a 16 um channel
+                      between them for their compare
+Register column       24.5 um wide: fault-buffer register files at
+                      the north, the miss-queue register files
+                      stacked below them, every pin edge facing rows
+Second-level pair 1   Ways 2 and 3 with their channel
+Walk-cache stacks     Two stacks of two 128x64 macros, the east stack
+                      flush with the east edge of the core
+===================== ==============================================
 
-The columns add up to 155.2 um, and the halos of 1 um come out of the
-channels. The walkers and the page-walk cache control also fill the 41 um of
-rows under the walk-cache stacks, which span the full 56 um to the east edge.
+Channels are 16 um wide so that, after 1 um halos, 14 um of rows remain and
+every row gets its taps. Stacked macros stand 1 um apart, because their M4
+pins and obstructions reach their top and bottom edges (run r01). The walkers
+and the memory port sit in the rows under the walk-cache stacks, beside the
+east memory-port pins, so there is no separate east strip.
 
 Rows shorter than 14 um beside a macro get no taps from the stock tap
 command. The row band under the macros is therefore at least 14 um tall, and
@@ -362,11 +365,15 @@ drop is given in ``integration.rst``.
 Clock structure
 ---------------
 
-The ``clk`` pin sits at the centre of the south edge. A placed trunk runs up
-the vertical centre line, with taps for each port band and for the macro half.
-The SRAM clock pins are balanced with the register tree. The register-port
-clock gate sits north beside the register port and the ``clk_axi_en`` pin,
-and is fed from the trunk. Its tree is balanced against the core tree, since
+The ``clk`` pin sits at the centre of the south edge. The tree builder's
+root sits at the centre of the die and is reached by a wire from the pin. We
+did not build the placed trunk of the first plan, because the builder's own
+tree met the skew target at sign-off (35 ps in run r04). The SRAM clock pins
+are taken off the clock before the tree is built, and each macro then gets its
+own leaf buffer, fed from the tree level above the nearest register leaf.
+Hanging them directly on a register leaf gave 290 ps of slew. The
+register-port clock gate sits north beside the register port and the
+``clk_axi_en`` pin, and its branch is balanced against the core tree, since
 paths between the two clocks are single-cycle.
 
 Skew is at most 80 ps over all register and macro clock pins of both
