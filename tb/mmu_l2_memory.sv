@@ -26,6 +26,7 @@ module mmu_l2_memory (
   input  logic slow_swaps_only,
   input  logic hold_page_enable,
   input  logic [31:0] hold_page,          // responses to this frame wait while hold_page_enable is high
+  input  logic [7:0] hold_ids,            // responses to these IDs wait
   input  logic flush,                     // L2 side idle: forget every pending response
 
   // LOST COMPARE-AND-SWAP
@@ -107,7 +108,8 @@ module mmu_l2_memory (
     if (!presenting && !hold) begin
       eligible.delete();
       foreach (pending[i])
-        if (pending[i].due <= cycle && !(hold_page_enable && pending[i].page == hold_page))
+        if (pending[i].due <= cycle && !(hold_page_enable && pending[i].page == hold_page) &&
+            !hold_ids[pending[i].id])
           eligible.push_back(i);
       if (eligible.size() > 0) begin
         pick = reorder ? eligible[random_below(eligible.size())] : eligible[0];

@@ -183,6 +183,7 @@ module spindletree_mmu_tb;
   logic l2_slow_swaps_only /* verilator public_flat_rw */;
   logic l2_hold_page_enable /* verilator public_flat_rw */;
   logic [31:0] l2_hold_page /* verilator public_flat_rw */;
+  logic [7:0] l2_hold_ids /* verilator public_flat_rw */;
   logic l2_flush /* verilator public_flat_rw */;
   logic interfere_valid /* verilator public_flat_rw */;
   logic [43:0] interfere_address /* verilator public_flat_rw */;
@@ -213,6 +214,7 @@ module spindletree_mmu_tb;
     .slow_swaps_only(l2_slow_swaps_only),
     .hold_page_enable(l2_hold_page_enable),
     .hold_page(l2_hold_page),
+    .hold_ids(l2_hold_ids),
     .flush(l2_flush),
     .interfere_valid(interfere_valid),
     .interfere_address(interfere_address),
@@ -1424,6 +1426,23 @@ module spindletree_mmu_tb;
       wait_cycles(8);
     endtask
 
+    // Waits on this request alone, so that walks held elsewhere do not stall the probe
+    static task latency_alone(int port, bit [15:0] asid, bit [47:0] va, bit write, bit user, output int latency);
+      longint since = cycle;
+      flight item = null;
+      submit(port, asid, va, write, user);
+      while (item == null && cycle < since + 3000) begin
+        @(posedge clk);
+        item = answer_for(port, va, write, since);
+      end
+      latency = -1;
+      if (item == null || item.faulted || item.retried)
+        fail($sformatf("latency probe on port %0d at %h not translated", port, va));
+      else
+        latency = int'(item.answer_cycle - item.taken_cycle - 1);
+      wait_cycles(8);
+    endtask
+
     // WORKLOAD
     static task test_workload();
       bit [15:0] asid [PORTS];
@@ -1532,6 +1551,107 @@ module spindletree_mmu_tb;
         fail($sformatf("micro-TLB hit latency %0d is above the limit of %0d", micro_worst, MICRO_TLB_HIT_LIMIT));
       if (l2_worst > L2_HIT_LIMIT)
         fail($sformatf("second-level hit latency %0d is above the limit of %0d", l2_worst, L2_HIT_LIMIT));
+
+      l2_latency_min = 4;
+      l2_latency_max = 8;
+      set_ways_case();
+      walker_case();
+    endtask
+
+    // Four pages of one second-level set fill its four ways, once with ones and once with zeros in the
+    // ASID, tag and flag fields. Each page is then a second-level hit for another port.
+    static task set_ways_case();
+      bit [15:0] asid [2] = '{16'hFFFF, 16'h0000};
+      bit [63:0] flags [2] = '{FLAG_WRITABLE | FLAG_USER | FLAG_ACCESSED | FLAG_DIRTY, FLAG_ACCESSED};
+      bit [47:0] page [2][4];
+      int latency;
+
+      begin_case("second_level_ways");
+      foreach (page[k, way]) begin
+        page[k][way] = k == 0 ? make_va(511 - way, 511, 511, 456, 12'hFF8) : make_va(way, 0, 0, 201, 12'h008);
+        void'(tables.map_small(asid[k], page[k][way], data_ppn(), flags[k]));
+      end
+      foreach (page[k, way]) begin
+        submit(0, asid[k], page[k][way], 1'b0, 1'b0);
+        wait_quiet(3000, case_names);
+      end
+      wait_cycles(10);
+
+      write_register(REG_COUNT_CLEAR, 32'h0);
+      foreach (page[k, way]) begin
+        latency_of(1 + k, asid[k], page[k][way] ^ 48'h0F0, k == 0, k == 0, latency);
+        if (latency != L2_HIT_LATENCY)
+          fail($sformatf("second-level hit on way %0d of set %h took %0d edges, specified %0d", way,
+                         page[k][way][19:12], latency, L2_HIT_LATENCY));
+      end
+      expect_register(REG_COUNT_WALKS, 32'h0, "second-level hits in a full set");
+      expect_register(REG_COUNT_L2_LOOKUPS, 32'h8, "second-level hits in a full set");
+      end_case();
+    endtask
+
+    // Every walker but one waits on a held response, which tells which walker takes the next walk. It
+    // walks a user page, which must then be a second-level hit for a user read of another port.
+    static task walker_case();
+      bit [15:0] asid = 16'h0779;
+      bit [47:0] blocker [WALKERS][WALKERS];
+      bit [47:0] user_page [WALKERS];
+      bit [31:0] first;
+      bit [31:0] second;
+      transfer_t transfer;
+      longint since;
+      int latency;
+
+      begin_case("walkers_busy_and_fills");
+      foreach (blocker[w, k]) begin
+        blocker[w][k] = make_va(5, 6 + w, k, 40 + k, 12'h100);
+        void'(tables.map_small(asid, blocker[w][k], data_ppn(), FLAG_WRITABLE | FLAG_USER | FLAG_ACCESSED));
+      end
+      foreach (user_page[w]) begin
+        user_page[w] = make_va(5, 20, w, 60 + w, 12'h200);
+        void'(tables.map_small(asid, user_page[w], data_ppn(), FLAG_USER | FLAG_ACCESSED));
+      end
+
+      for (int w = 0; w < WALKERS; w++) begin
+        // All eight walkers hold a walk
+        l2_hold_ids = 8'hFF;
+        for (int k = 0; k < WALKERS; k++)
+          submit(k % PORTS, asid, blocker[w][k], 1'b0, 1'b0);
+        since = cycle;
+        while (walkers_outstanding() < WALKERS && cycle < since + 1000)
+          @(posedge clk);
+        if (walkers_outstanding() < WALKERS)
+          fail($sformatf("%s: only %0d walkers wait on the L2", case_names, walkers_outstanding()));
+        write_register(REG_COUNT_CLEAR, 32'h0);
+        register_read(REG_COUNT_WALKERS_BUSY, transfer);
+        first = transfer.data;
+        since = transfer.taken_cycle;
+        wait_cycles(30);
+        register_read(REG_COUNT_WALKERS_BUSY, transfer);
+        second = transfer.data;
+        if (int'(second - first) < int'(transfer.taken_cycle - since) - 2 ||
+            int'(second - first) > int'(transfer.taken_cycle - since) + 2)
+          fail($sformatf("COUNT_WALKERS_BUSY advanced %0d in %0d cycles with eight walks held", second - first,
+                         transfer.taken_cycle - since));
+
+        // Walker w alone finishes
+        l2_hold_ids = ~(8'h1 << w);
+        since = cycle;
+        while (outstanding.size() > WALKERS - 1 && cycle < since + 2000)
+          @(posedge clk);
+        wait_cycles(20);
+        write_register(REG_COUNT_CLEAR, 32'h0);
+        wait_cycles(40);
+        expect_register(REG_COUNT_WALKERS_BUSY, 32'h0, $sformatf("seven walks held, walker %0d free", w));
+
+        // The free walker fills the second level
+        latency_alone(w % PORTS, asid, user_page[w], 1'b0, 1'b1, latency);
+        latency_alone((w + 1) % PORTS, asid, user_page[w] ^ 48'h8, 1'b0, 1'b1, latency);
+        if (latency != L2_HIT_LATENCY)
+          fail($sformatf("second-level hit on a user page walked by walker %0d took %0d edges", w, latency));
+        l2_hold_ids = 8'h0;
+        wait_quiet(5000, case_names);
+      end
+      end_case();
     endtask
 
     // FAULTS
@@ -1997,6 +2117,140 @@ module spindletree_mmu_tb;
       retry_forbidden = 1'b1;
       large_fill_case();
       victim_case();
+      joined_write_case();
+      recent_entries_case();
+      walk_cache_set_case();
+    endtask
+
+    // A read starts the walk of a clean page and a write of another port joins it before the leaf is
+    // read. The one compare-and-swap sets A and D, whatever the privilege of either request.
+    static task joined_write_case();
+      bit [15:0] asid = 16'h0370;
+      bit [47:0] page;
+      bit [43:0] leaf;
+      longint since;
+      swap_t swap;
+
+      begin_case("joined_write_sets_dirty");
+      for (int kind = 0; kind < 4; kind++) begin
+        page = make_va(3, 4, 60, kind, 12'h040);
+        leaf = tables.map_small(asid, page, data_ppn(), FLAG_WRITABLE | FLAG_USER);
+        l2_slow_enable = 1'b1;
+        l2_slow_page = leaf[43:12];
+        l2_slow_latency = 100;
+        since = cycle;
+        submit(0, asid, page, 1'b0, kind[1]);
+        wait_cycles(3);
+        submit(1, asid, page | 48'h10, 1'b1, kind[0]);
+        wait_quiet(3000, case_names);
+        l2_slow_enable = 1'b0;
+        expect_translated(answer_for(0, page, 1'b0, since), "read that started the walk");
+        expect_translated(answer_for(1, page | 48'h10, 1'b1, since), "write that joined");
+        swap = swap_number(leaf, since, 0);
+        if (swaps_at(leaf, since) != 1 || !swap.swap[BIT_DIRTY])
+          fail($sformatf("%s: %0d swaps for a %s read and a %s write, the first %h", case_names,
+                         swaps_at(leaf, since), kind[1] ? "user" : "supervisor", kind[0] ? "user" : "supervisor",
+                         swap.swap));
+        expect_leaf(leaf, 1'b1, 1'b1, case_names);
+      end
+
+      // The same with n walkers held and 2n joined requests ahead, so that the pair takes walker n and
+      // deeper places in the miss queue
+      for (int n = 1; n < WALKERS; n++) begin
+        page = make_va(3, 4, 61, n, 12'h080);
+        leaf = tables.map_small(asid, page, data_ppn(), FLAG_WRITABLE | FLAG_USER);
+        for (int k = 0; k < n; k++)
+          void'(tables.map_small(asid, make_va(3, 5, n, 100 + k, 0), data_ppn(),
+                                 FLAG_WRITABLE | FLAG_USER | FLAG_ACCESSED));
+        l2_hold_ids = 8'((1 << n) - 1);
+        for (int k = 0; k < 3 * n; k++) begin
+          submit(2 + k % 2, asid, make_va(3, 5, n, 100 + k % n, 8 * k), 1'b0, 1'b0);
+          wait_cycles(12);
+        end
+        l2_slow_enable = 1'b1;
+        l2_slow_page = leaf[43:12];
+        l2_slow_latency = 100;
+        since = cycle;
+        submit(0, asid, page, 1'b0, n[0]);
+        wait_cycles(3);
+        submit(1, asid, page | 48'h10, 1'b1, 1'b1);
+        while ((answer_for(0, page, 1'b0, since) == null || answer_for(1, page | 48'h10, 1'b1, since) == null) &&
+               cycle < since + 3000)
+          @(posedge clk);
+        l2_slow_enable = 1'b0;
+        l2_hold_ids = 8'h0;
+        wait_quiet(3000, case_names);
+        expect_translated(answer_for(0, page, 1'b0, since), "read that started the walk");
+        expect_translated(answer_for(1, page | 48'h10, 1'b1, since), "user write that joined");
+        swap = swap_number(leaf, since, 0);
+        if (swaps_at(leaf, since) != 1 || !swap.swap[BIT_DIRTY])
+          fail($sformatf("%s: %0d swaps with %0d walkers held, the first %h", case_names, swaps_at(leaf, since), n,
+                         swap.swap));
+      end
+      end_case();
+    endtask
+
+    // Each port touches two pages and then reads a third, which may evict an entry. Tree pseudo-LRU never
+    // evicts either of the two entries touched last, so all three pages are micro-TLB hits afterwards.
+    // The pool is larger than any allowed micro-TLB.
+    static task recent_entries_case();
+      bit [15:0] asid = 16'h0360;
+      bit [47:0] pool [24];
+      int chosen [3];
+      int latency;
+
+      begin_case("recent_entries_kept");
+      foreach (pool[i]) begin
+        pool[i] = make_va(3, 3, 50 + i / 8, 20 + i, 0);
+        void'(tables.map_small(asid, pool[i], data_ppn(), FLAG_WRITABLE | FLAG_USER | FLAG_ACCESSED));
+      end
+      l2_latency_min = 3;
+      l2_latency_max = 3;
+      for (int port = 0; port < PORTS; port++)
+        for (int round = 0; round < 30; round++) begin
+          chosen[0] = int'(random_below(24));
+          do
+            chosen[1] = int'(random_below(24));
+          while (chosen[1] == chosen[0]);
+          do
+            chosen[2] = int'(random_below(24));
+          while (chosen[2] == chosen[0] || chosen[2] == chosen[1]);
+          foreach (chosen[i])
+            latency_of(port, asid, pool[chosen[i]] | 48'(round * 8), 1'b0, 1'b0, latency);
+          foreach (chosen[i]) begin
+            latency_of(port, asid, pool[chosen[i]] | 48'(round * 8 + 4), 1'b0, 1'b0, latency);
+            if (latency != MICRO_TLB_HIT_LATENCY)
+              fail($sformatf("%s: port %0d page %0d took %0d edges, %s", case_names, port, chosen[i], latency,
+                             i == 2 ? "filled last" : "touched before the fill"));
+          end
+        end
+      l2_latency_min = 2;
+      l2_latency_max = 12;
+      end_case();
+    endtask
+
+    // Eight regions share one level 2 set of the page-walk cache, so fills meet entries in the other way.
+    // After each region is walked, a fresh page of every earlier region is walked from the cache.
+    static task walk_cache_set_case();
+      bit [15:0] asid = 16'h0380;
+      bit [47:0] region [8];
+
+      begin_case("walk_cache_shared_set");
+      foreach (region[r]) begin
+        region[r] = make_va(21, 10 + r, 5, 0, 0);
+        for (int i = 0; i < 8; i++)
+          void'(tables.map_small(asid, region[r] | 48'(i * 4096), data_ppn(),
+                                 FLAG_WRITABLE | FLAG_USER | FLAG_ACCESSED));
+      end
+      foreach (region[r]) begin
+        submit(r % PORTS, asid, region[r] | 48'h28, 1'b0, 1'b0);
+        wait_quiet(3000, case_names);
+        for (int older = 0; older < r; older++) begin
+          submit(older % PORTS, asid, region[older] | 48'(r * 4096 + 8), 1'b0, 1'b0);
+          wait_quiet(3000, case_names);
+        end
+      end
+      end_case();
     endtask
 
     static function void expect_pa(flight item, bit [43:0] expected, string what);
@@ -2179,10 +2433,11 @@ module spindletree_mmu_tb;
         live_memory().write({table_ppn, 12'h0} + 44'(i * 8), {20'h0, data_ppn(), 12'h0} | FLAG_PRESENT | FLAG_WRITABLE);
     endtask
 
-    // An old walk holds one read across the command. The read is the level 2 entry or the leaf.
-    static task old_walk_case(string names, int held_level);
-      bit [15:0] asid = 16'h0410 + 16'(held_level);
-      bit [47:0] page = make_va(11, held_level, 3, 4, 12'h238);
+    // An old walk holds one read across the command. The read is the level 2 entry or the leaf. A user
+    // write to a leaf without W and U would fault, so its retry shows that the cause is left at 0.
+    static task old_walk_case(string names, int held_level, bit [63:0] flags, bit user);
+      bit [15:0] asid = 16'h0410 + 16'(held_level) + (user ? 16'h8 : 16'h0);
+      bit [47:0] page = make_va(11, held_level + (user ? 8 : 0), 3, 4, 12'h238);
       bit [43:0] pointer_entry;
       bit [43:0] held_entry;
       bit [43:0] leaf;
@@ -2196,7 +2451,7 @@ module spindletree_mmu_tb;
       flight item;
 
       begin_case(names);
-      void'(tables.map_small(asid, page, data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      void'(tables.map_small(asid, page, data_ppn(), flags));
       pointer_entry = tables.find_entry(asid, page, 2);
       held_entry = tables.find_entry(asid, page, held_level);
       leaf = tables.find_entry(asid, page, 1);
@@ -2206,7 +2461,7 @@ module spindletree_mmu_tb;
       l2_hold_page = held_entry[43:12];
       l2_hold_page_enable = 1'b1;
       since = cycle;
-      submit_expecting_retry(0, asid, page, 1'b1, 1'b0);
+      submit_expecting_retry(0, asid, page, 1'b1, user);
       wait_for_access(held_entry, 1'b0, 2000, held, found);
       if (!found) begin
         l2_hold_page_enable = 1'b0;
@@ -2279,6 +2534,68 @@ module spindletree_mmu_tb;
       end_case();
     endtask
 
+    // Second-level hits of one port wait at the pins behind a low xltP_ready while a command runs, and are
+    // then taken one at a time. Completion may come only after the last of them has left. Two commands
+    // in a row cover both values of the epoch.
+    static task held_answers_case();
+      bit [15:0] asid = 16'h0430;
+      bit [47:0] page [PORTS][6];
+      int taken_before;
+      int completions_before;
+      bit [31:0] lookups;
+      longint since;
+
+      begin_case("completion_after_held_translations");
+      foreach (page[port, i]) begin
+        page[port][i] = make_va(12, port, i, 30 + i, 12'h0);
+        void'(tables.map_small(asid, page[port][i], data_ppn(), FLAG_WRITABLE | FLAG_USER | FLAG_ACCESSED));
+      end
+      for (int port = 0; port < PORTS; port++)
+        for (int round = 0; round < 2; round++) begin
+          for (int i = 0; i < 6; i++)
+            submit((port + 1) % PORTS, asid, page[port][i] | 48'(round * 16), 1'b0, 1'b0);
+          wait_quiet(3000, case_names);
+          wait_cycles(10);
+          write_register(REG_COUNT_CLEAR, 32'h0);
+          xlt_ready_percent[port] = 0;
+          wait_cycles(2);
+          taken_before = taken_count[port];
+          for (int i = 0; i < 6; i++)
+            submit(port, asid, page[port][i] | 48'(round * 16 + 8), 1'b0, 1'b0);
+          wait_cycles(100);
+          read_register(REG_COUNT_L2_LOOKUPS, lookups);
+          if (taken_count[port] != taken_before + 6)
+            fail($sformatf("%s: port %0d took %0d of 6 requests", case_names, port, taken_count[port] - taken_before));
+
+          // The check holds only when every lookup was made before the command
+          completions_before = completion_count;
+          fork
+            invalidate(INVALIDATE_ALL, 16'h0, 48'h0);
+          join_none
+          wait_cycles(400);
+          since = cycle;
+          while (outstanding.size() > 0 && cycle < since + 2000) begin
+            if (completion_count != completions_before && lookups == 6) begin
+              fail($sformatf("%s: INV_COMMAND completed with %0d translations of port %0d still held", case_names,
+                             outstanding.size(), port));
+              break;
+            end
+            xlt_ready_percent[port] = 100;
+            @(posedge clk);
+            xlt_ready_percent[port] = 0;
+            wait_cycles(30);
+          end
+          xlt_ready_percent[port] = 100;
+          if (lookups != 6)
+            note($sformatf("%s: %0d lookups before the command, order not checked", case_names, lookups));
+          since = cycle;
+          while (completion_count == completions_before && cycle < since + 2000)
+            @(posedge clk);
+          wait_quiet(3000, case_names);
+        end
+      end_case();
+    endtask
+
     static task test_invalidate();
       bit [15:0] asid = 16'h0402;
       bit [47:0] region = make_va(6, 6, 6, 0, 0);
@@ -2303,8 +2620,10 @@ module spindletree_mmu_tb;
 
       // Directed cases first, leaving the random sequence of the traffic below as it was
       saved_random = random_state;
-      old_walk_case("completion_at_t", 2);
-      old_walk_case("review_walk_after_reuse", 1);
+      old_walk_case("completion_at_t", 2, FLAG_WRITABLE | FLAG_USER, 1'b0);
+      old_walk_case("review_walk_after_reuse", 1, FLAG_WRITABLE | FLAG_USER, 1'b0);
+      old_walk_case("old_walk_retry_cause", 1, 64'h0, 1'b1);
+      held_answers_case();
       random_state = saved_random;
 
       build_pages(16'h0400, 24, 25, 80, 80, 0, 1'b0);
@@ -2447,7 +2766,7 @@ module spindletree_mmu_tb;
       submit(0, asid, preloaded, 1'b0, 1'b0);
       wait_quiet(3000, "preload");
 
-      for (int round = 0; round < 4; round++) begin
+      for (int round = 0; round < 5; round++) begin
         traffic_write_percent = 40;
         traffic_user_percent = 50;
         l2_latency_min = 20;
@@ -2473,7 +2792,7 @@ module spindletree_mmu_tb;
           end_change();
         end
         stop_handler();
-        if (round % 2 == 0)
+        if (round % 2 == 0 && round < 4)
           fork
             invalidate(INVALIDATE_ALL, 16'h0, 48'h0);
           join_none
@@ -2495,13 +2814,21 @@ module spindletree_mmu_tb;
             while (!axi_arvalid)
               @(posedge clk);
           end
+          4: begin
+            // A register-port reset alone must leave the ID flags of the held walks set
+            axi_reset_pulse(4);
+            while (!axi_sync[1])
+              @(posedge clk);
+            wait_cycles(10);
+          end
           default: ;
         endcase
 
         core_reset_pulse(3 + round);
         stop_traffic();
         release_cycle = cycle;
-        l2_hold = 1'b0;
+        if (round < 4)
+          l2_hold = 1'b0;
         l2_ready_percent = 100;
         for (int port = 0; port < PORTS; port++) begin
           xlt_ready_percent[port] = 100;
@@ -2511,6 +2838,12 @@ module spindletree_mmu_tb;
         since = cycle;
         for (int port = 0; port < PORTS; port++)
           submit(port, asid, preloaded | 48'(port * 8), port[0], 1'b0);
+
+        // The held responses come after the sweep, so the first walks meet flagged IDs
+        if (round == 4) begin
+          wait_cycles(400);
+          l2_hold = 1'b0;
+        end
         wait_quiet(5000, "first requests after a core reset");
         for (int port = 0; port < PORTS; port++) begin
           flight item = answer_for(port, preloaded | 48'(port * 8), port[0], since);
@@ -3175,6 +3508,7 @@ module spindletree_mmu_tb;
       l2_slow_swaps_only = 1'b0;
       l2_hold_page_enable = 1'b0;
       l2_hold_page = 32'h0;
+      l2_hold_ids = 8'h0;
       l2_flush = 1'b1;
       interfere_valid = 1'b0;
       interfere_address = 44'h0;
