@@ -20,7 +20,7 @@ export FLOW_DIR := $(FLOW)
 export PLATFORM_DIR
 
 .PHONY: all synth floorplan scan pdn global-place stitch place timing ci ci-signoff ci-flow \
-        check-floorplan eqcheck early picture ir-estimate model cts route eco finish gds views signoff FORCE
+        check-floorplan eqcheck early picture ir-estimate macro-liberty model cts route eco finish gds views signoff FORCE
 
 all: timing
 
@@ -140,7 +140,19 @@ views: $(foreach corner,SS TT FF,$(VIEWS)/$(DESIGN)_$(corner).lib)
 check-floorplan: $(RESULTS)/7_place.odb
 	$(call run_layout_script,scripts/check_floorplan.tcl,check_floorplan,LAYOUT_DEF=$(RESULTS)/7_place.def)
 
-early: $(RESULTS)/7_place.odb
+# SIGN-OFF MACRO VIEWS
+# The sign-off reads the SRAM and register-file views without their power groups. The
+# specification's per-macro figures stand in for that power, and the sign-off adds them to
+# whatever the view carries, so the views' placeholder tables would count twice.
+MACRO_LIBERTY := $(foreach macro,$(MACROS),build/liberty/$(macro).lib)
+
+build/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/strip_macro_power.py
+	@mkdir -p $(@D)
+	python3 scripts/strip_macro_power.py $< $@
+
+macro-liberty: $(MACRO_LIBERTY)
+
+early: $(RESULTS)/7_place.odb $(MACRO_LIBERTY)
 	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/7_place.def
 
 # Vectorless drop on the final database, while the virus workload cannot run
@@ -155,15 +167,16 @@ picture: $(RESULTS)/7_place.odb
 # CI
 ci-flow: check-floorplan eqcheck early
 
-ci-signoff:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+# The RTL is frozen, so coverage runs with the mutants from here on.
+ci-signoff: $(MACRO_LIBERTY)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 
 ci: ci-signoff ci-flow
 
 model:
 	$(MAKE) -C model
 
-signoff: finish views
-	signoff run $(SIGNOFF_CONFIG)
+signoff: finish views $(MACRO_LIBERTY)
+	signoff run $(SIGNOFF_CONFIG) --record -j 8
 
 FORCE:

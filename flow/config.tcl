@@ -35,11 +35,17 @@ set m6_width 0.288
 set m6_pitch 10.8
 set m7_width 0.544
 set m7_pitch 10.8
-set m8_width 1.6
+set m8_width 2.0
 set m8_pitch 10.0
-set m9_width 1.6
+set m9_width 2.0
 set m9_pitch 10.0
 set bump_pitch 50.0
+
+# Register-file and walk-cache straps
+set macro_m5_pitch 2.16
+set macro_m6_width 0.288
+set macro_m6_pitch 4.32
+set macro_m7_pitch 4.32
 
 # ROUTING LAYERS
 # Signals stay on M7 and below, so that M8 and M9 carry only the power mesh.
@@ -54,7 +60,7 @@ set rc_rules $platform/rcx_patterns.rules
 # ECO
 set eco_rounds 3
 set eco_setup_margin 5
-set eco_hold_margin 5
+set eco_hold_margin 10
 
 # FILL
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}

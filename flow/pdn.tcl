@@ -38,6 +38,22 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # MACRO GRIDS
 # The SRAM supply pins run on M4, and the core's M5 straps cross them.
+# The register files and the walk-cache stacks are narrow, so the core pitch leaves them one M5
+# strap of each net and can leave a net without an M7 strap over them. Their own straps up to M7
+# carry each macro's current straight to the M8 mesh.
+define_pdn_grid -name narrow_macros -macro -cells {fakeregfile_32x46 fakeregfile_64x64 fakeram7_128x64} \
+    -voltage_domains CORE -halo [list $macro_halo $macro_halo]
+add_pdn_stripe -grid narrow_macros -layer M5 -width $m5_width \
+    -spacing [expr {$macro_m5_pitch / 2 - $m5_width}] -pitch $macro_m5_pitch -offset 0.3
+add_pdn_stripe -grid narrow_macros -layer M6 -width $macro_m6_width \
+    -spacing [expr {$macro_m6_pitch / 2 - $macro_m6_width}] -pitch $macro_m6_pitch -offset 0.5
+add_pdn_stripe -grid narrow_macros -layer M7 -width $m7_width \
+    -spacing [expr {$macro_m7_pitch / 2 - $m7_width}] -pitch $macro_m7_pitch -offset 0.5
+add_pdn_connect -grid narrow_macros -layers {M4 M5}
+add_pdn_connect -grid narrow_macros -layers {M5 M6}
+add_pdn_connect -grid narrow_macros -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid narrow_macros -layers {M7 M8}
+
 define_pdn_grid -name macros -macro -default -voltage_domains CORE -halo [list $macro_halo $macro_halo]
 add_pdn_connect -grid macros -layers {M4 M5}
 

@@ -45,20 +45,27 @@ driver = "BUFx2_ASAP7_75t_R"
 load_ff = 3
 
 # MACROS
+# Each macro's view is the kit's with its power groups removed, built by make. The specification's
+# per-macro figures (power.macro_mw) replace that power, because the sign-off adds them to whatever
+# the view carries and the kit's SRAM and register-file power tables are placeholders.
 [[macro]]
 name = "fakeram_256x128"
+lib = { slow = "build/liberty/fakeram_256x128.lib", typical = "build/liberty/fakeram_256x128.lib", fast = "build/liberty/fakeram_256x128.lib" }
 model = ["models/fakeram_256x128.v"]
 
 [[macro]]
 name = "fakeram7_128x64"
+lib = { slow = "build/liberty/fakeram7_128x64.lib", typical = "build/liberty/fakeram7_128x64.lib", fast = "build/liberty/fakeram7_128x64.lib" }
 model = ["models/fakeram7_128x64.v"]
 
 [[macro]]
 name = "fakeregfile_32x46"
+lib = { slow = "build/liberty/fakeregfile_32x46.lib", typical = "build/liberty/fakeregfile_32x46.lib", fast = "build/liberty/fakeregfile_32x46.lib" }
 model = ["models/fakeregfile_32x46.v"]
 
 [[macro]]
 name = "fakeregfile_64x64"
+lib = { slow = "build/liberty/fakeregfile_64x64.lib", typical = "build/liberty/fakeregfile_64x64.lib", fast = "build/liberty/fakeregfile_64x64.lib" }
 model = ["models/fakeregfile_64x64.v"]
 
 # STRUCTURE
