@@ -20,7 +20,7 @@ export FLOW_DIR := $(FLOW)
 export PLATFORM_DIR
 
 .PHONY: all synth floorplan scan pdn global-place stitch place timing ci ci-signoff ci-flow \
-        check-floorplan eqcheck early picture ir-estimate macro-liberty model cts route eco finish gds views signoff FORCE
+        check-floorplan eqcheck early picture readme-picture ir-estimate macro-liberty model cts route eco finish gds views signoff FORCE
 
 all: timing
 
@@ -163,6 +163,11 @@ ir-estimate: $(RESULTS)/12_final.odb
 picture: $(RESULTS)/7_place.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS)/7_place.def PICTURE=$(REPORTS)/7_place.png \
 	    PICTURE_WIDTH=1000 openroad -gui scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
+
+# The README's picture of the routed block, committed as doc/layout.png
+readme-picture: $(RESULTS)/12_final.odb
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS)/12_final.def PICTURE=doc/layout.png \
+	    PICTURE_WIDTH=360 openroad -gui scripts/readme_picture.tcl > $(LOGS)/readme_picture.log 2>&1
 
 # CI
 ci-flow: check-floorplan eqcheck early

@@ -1,0 +1,100 @@
+# Spindletree-MMU
+
+Spindletree-MMU is the address translation slice of one graphics processing
+cluster. Four client ports on the west edge each translate one request per
+cycle through their own 12-entry micro-TLB. Misses share a 1,024-entry, 4-way
+second-level TLB, a page-walk cache and eight hardware walkers that read a
+four-level page table (4 KB and 2 MB pages) through a 256-bit memory port on
+the east edge. Faults are kept in a 64-entry buffer that software reads over an
+AXI4-Lite register port on the north edge. The block is hardened flat on ASAP7
+at 850 MHz (SS, 0.63 V, 100 C) with twelve SRAM macros.
+
+![Routed layout, signal layers M2 to M7 over the macros](doc/layout.png)
+
+The picture is made from the routed DEF by `make readme-picture`
+(`scripts/readme_picture.tcl`).
+
+## Targets and results
+
+**The design is not signed off.** The last whole sign-off run ended SIGNOFF
+FAIL on static IR drop only; `signoff/pending` lists the misses with their
+figures. Figures below come from the run named in the last column (records in
+`runs/`). Figures that rest on the SRAM macros' typical-only Liberty are
+estimates.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Core clock, setup | 850 MHz (1.176 ns), every mode, SS | +61.6 ps (func, SS) | sign-off r04 |
+| Hold | no violation, SS and FF | +7.5 ps (FF) | sign-off r04 |
+| Uncertainty, derate | 35 ps setup, 8 ps hold, 5% OCV | as specified in both modes | sign-off r04 |
+| Clock skew | 80 ps | 35 ps (sign-off), own check see below | sign-off r04 |
+| Port budgets | per interface | met (port register skew 10.4 ps) | sign-off r04 |
+| SLVT share | at most 32% of cells | 3.7% | own check, r04 |
+| Signals on M1 to M7 | M8 and M9 power only | met | sign-off r04 |
+| Outline | 1.3 : 1, 48% utilization | core 175.6 x 228.1 um, 47.5% | sign-off r04 |
+| Static IR drop | 3% at 1.25 times virus power (2.4% at virus power) | **8.50% VDD, 6.94% VSS: open** | sign-off r04 |
+| Translation throughput | 3.4 per ns | 3.4014 per ns | bench `workload` |
+| Micro-TLB hit latency | at most 5 cycles | 4 | bench `latency` |
+| Second-level hit latency | at most 9 cycles | 9 | bench `latency` |
+| Micro-TLB entries | 12 to 18 | 12 | s01 |
+| Cells | about 50,000 placed | 59,443 synthesized, 71,118 placed | sign-off r04 |
+| DRC, LVS, routing | clean | clean, 0 router markers | sign-off r04 |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | sign-off (function group) |
+| Coverage | 90% of lines and branches | passed | sign-off (function group) |
+
+Every size of micro-TLB in the accepted range lies above the 50,000-cell
+estimate (run s01), so the smallest was chosen and the design was neither
+padded nor cut.
+
+## Status
+
+Closed:
+
+- Specification (`doc/interface.rst`, `doc/plan.rst`), integration notes,
+  design review table with its directed tests, and the ordering rules
+  model-checked in Murphi (`doc/ordering.rst`, `make model`).
+- Full-size RTL, frozen. The twelve bench runs pass in Verilator and in the
+  four-state simulator.
+- Flow from RTL to GDS, hand-off views and sign-off, with every layout and
+  timing check passing.
+
+Open:
+
+- Static IR drop, listed in `signoff/pending`.
+- The cycle model of the ordering rules still has the first two-entry miss
+  buffer (review finding R3-3).
+
+## Building
+
+The project needs these tools on the path: the `signoff` command (the
+project's sign-off), the team's synthesis, layout, simulation and equivalence
+tools (versions, and the step each runs, are in `tools/README.rst`), OpenROAD
+for pictures, KLayout, Verilator, Python 3, and the Debian package `rumur` for
+`make model`.
+
+| Command | What it does |
+|---|---|
+| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, then the flow through placement with equivalence, early sign-off and the floorplan check |
+| `make bench` | every testbench run in Verilator (`make poppy-bench` in the four-state simulator) |
+| `make model` | both Murphi models of the ordering rules (outside CI) |
+| `make checks` | own checks: scan shift through every chain, four-state reset, skew, Vt share, registered outputs |
+| `make finish views` | RTL to the routed database, GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
+| `make signoff` | the flow from a clean checkout to GDS, then the whole sign-off command |
+
+Build results go to `build/`, which is never committed.
+
+## Repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `models/` | behavioural models of the SRAM macros |
+| `tb/` | top-level testbench and reference model |
+| `model/` | Murphi models of the ordering rules |
+| `constraints/` | SDC by mode (`func`, `shift`) |
+| `flow/` | layout scripts, one per stage |
+| `scripts/`, `checks/` | the project's own checks and pictures |
+| `signoff/` | sign-off configuration, locked limits and pending list |
+| `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
+| `doc/` | specification, integration notes, review table, ordering rules |
+| `runs/` | run table and run records |
