@@ -1,0 +1,24 @@
+Runs
+====
+
+``runs.csv`` has one row for each layout run: the stage it reached, the worst
+setup slack and total negative slack at SS and the worst hold slack, the
+global router's overflow (edges in its congestion report after routing;
+``n/r`` where that count was not recorded), the detailed router's markers and
+the standard-cell area in um2. The flow's own figures are in the table, and
+the sign-off's figures of a run are in its record.
+
+``signoff.csv`` holds the figures of the last whole sign-off run, written by
+``signoff run --record``. Each ``.rst`` file records a run that decided
+something.
+
+================================== ===================================================
+Record                             Decision
+================================== ===================================================
+``s01_micro_tlb_sizing.rst``       12 micro-TLB entries, from the first synthesis
+``r01_abutted_macro_stacks.rst``   1 um between stacked macros
+``r02_first_signoff.rst``          first GDS and whole sign-off run
+``r04_second_signoff_ir.rst``      outline from the placed area, IR drop found
+``r06_ir_fix.rst``                 macro power and grid fixed, SIGNOFF PASS
+``rtl_freeze.rst``                 RTL freeze and the outline for the limits
+================================== ===================================================
