@@ -16,35 +16,44 @@ The picture is made from the routed DEF by `make readme-picture`
 
 ## Targets and results
 
-**The design is not signed off.** The last whole sign-off run ended SIGNOFF
-FAIL on static IR drop only; `signoff/pending` lists the misses with their
-figures. Figures below come from the run named in the last column (records in
-`runs/`). Figures that rest on the SRAM macros' typical-only Liberty are
-estimates.
+The block is **signed off**: the whole sign-off run r06 ended
+`SIGNOFF PASS spindletree_mmu: 28 passed; not applicable: frozen, antenna,
+rebuilt, levels, faults, record`, and the project's own checks pass on the
+same database. The figures below come from that run, built from commit
+`31d8bcb` with the RTL frozen at `07b38d3` (records in `runs/`). The SRAM
+macros have typical-only Liberty and no power of their own, so the power and
+IR figures rest on the specification's per-macro power and are estimates.
 
-| Target | Specification | Measured | Run |
+| Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 850 MHz (1.176 ns), every mode, SS | +61.6 ps (func, SS) | sign-off r04 |
-| Hold | no violation, SS and FF | +7.5 ps (FF) | sign-off r04 |
-| Uncertainty, derate | 35 ps setup, 8 ps hold, 5% OCV | as specified in both modes | sign-off r04 |
-| Clock skew | 80 ps | 35 ps (sign-off), own check see below | sign-off r04 |
-| Port budgets | per interface | met (port register skew 10.4 ps) | sign-off r04 |
-| SLVT share | at most 32% of cells | 3.7% | own check, r04 |
-| Signals on M1 to M7 | M8 and M9 power only | met | sign-off r04 |
-| Outline | 1.3 : 1, 48% utilization | core 175.6 x 228.1 um, 47.5% | sign-off r04 |
-| Static IR drop | 3% at 1.25 times virus power (2.4% at virus power) | **8.50% VDD, 6.94% VSS: open** | sign-off r04 |
+| Core clock, setup | 850 MHz (1.176 ns), both modes, SS | +77.0 ps (func, SS) | sign-off r06 |
+| Hold | no violation, SS and FF | +9.4 ps (shift, FF), +10.8 ps (func, FF) | sign-off r06 |
+| Uncertainty, derate | 35 ps setup, 8 ps hold, 5% OCV | applied in both modes | sign-off r06 |
+| Clock skew | 80 ps | 35.1 ps (sign-off), 51.1 ps over every register and macro clock pin (own check) | r06 |
+| Port budgets | per interface | met, port register skew 10.1 ps | sign-off r06 |
+| SLVT share | at most 32% of cells | 0.7% | own check, r06 |
+| Signals on M1 to M7 | M8 and M9 power only | met | sign-off r06 |
+| Outline | 1.3 : 1, 48% utilization | die 177.7 x 230.3 um, core 175.6 x 228.2 um, 47.6% | sign-off r06 |
+| Static IR drop | 3% at 1.25 times virus power (2.4% at virus power) | 1.78% VDD, 1.05% VSS at 33.9 mW | sign-off r06 |
 | Translation throughput | 3.4 per ns | 3.4014 per ns | bench `workload` |
 | Micro-TLB hit latency | at most 5 cycles | 4 | bench `latency` |
 | Second-level hit latency | at most 9 cycles | 9 | bench `latency` |
 | Micro-TLB entries | 12 to 18 | 12 | s01 |
-| Cells | about 50,000 placed | 59,443 synthesized, 71,118 placed | sign-off r04 |
-| DRC, LVS, routing | clean | clean, 0 router markers | sign-off r04 |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | sign-off (function group) |
-| Coverage | 90% of lines and branches | passed | sign-off (function group) |
+| Cells | about 50,000 placed | 59,477 synthesized, 71,735 placed | sign-off r06 |
+| DRC, LVS, routing | clean | clean, 0 router markers | sign-off r06 |
+| Coverage | 90% of lines and branches | 99.8% and 99.1% | sign-off r06 |
+| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | sign-off r06 |
+| Scan | full scan, 16 chains | 16 chains of 938 to 939 flops, shift simulated through each | own check, r06 |
 
 Every size of micro-TLB in the accepted range lies above the 50,000-cell
-estimate (run s01), so the smallest was chosen and the design was neither
-padded nor cut.
+estimate (run s01), so the smallest was chosen. The design was neither padded
+nor cut to meet the estimate.
+
+The sign-off adds the specification's per-macro power to whatever the macros'
+Liberty views carry, and the kit's views carry placeholder power tables. The
+sign-off therefore reads copies of those views without their power groups,
+made by `scripts/strip_macro_power.py` at run time (run r06 has the
+reasoning).
 
 ## Status
 
@@ -53,16 +62,17 @@ Closed:
 - Specification (`doc/interface.rst`, `doc/plan.rst`), integration notes,
   design review table with its directed tests, and the ordering rules
   model-checked in Murphi (`doc/ordering.rst`, `make model`).
-- Full-size RTL, frozen. The twelve bench runs pass in Verilator and in the
-  four-state simulator.
-- Flow from RTL to GDS, hand-off views and sign-off, with every layout and
-  timing check passing.
+- Full-size RTL, frozen at `07b38d3`. The twelve bench runs pass in Verilator
+  and in the four-state simulator.
+- Flow from RTL to GDS and hand-off views, and the whole sign-off.
 
 Open:
 
-- Static IR drop, listed in `signoff/pending`.
 - The cycle model of the ordering rules still has the first two-entry miss
   buffer (review finding R3-3).
+- No bench run applies both resets at the minimum overlap that the
+  integration notes require (review finding R3-5).
+- Hold at FF is the thinnest margin, +9.4 ps in shift mode.
 
 ## Building
 
