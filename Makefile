@@ -20,7 +20,7 @@ export FLOW_DIR := $(FLOW)
 export PLATFORM_DIR
 
 .PHONY: all synth floorplan scan pdn global-place stitch place timing ci ci-signoff ci-flow \
-        check-floorplan eqcheck early picture readme-picture ir-estimate macro-liberty model cts route eco finish gds views signoff FORCE
+        check-floorplan eqcheck early picture readme-picture ir-map ir-estimate macro-liberty model cts route eco finish gds views signoff FORCE
 
 all: timing
 
@@ -163,6 +163,11 @@ ir-estimate: $(RESULTS)/12_final.odb
 picture: $(RESULTS)/7_place.odb
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS)/7_place.def PICTURE=$(REPORTS)/7_place.png \
 	    PICTURE_WIDTH=1000 openroad -gui scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
+
+# Static drop maps of the virus run, from the last whole sign-off, committed as doc/ir_map_*.png
+ir-map: build/signoff/$(DESIGN)/ir/VDD.voltage.csv build/signoff/$(DESIGN)/ir/VSS.voltage.csv scripts/ir_map.py
+	python3 scripts/ir_map.py build/signoff/$(DESIGN)/ir/VDD.voltage.csv doc/ir_map_vdd.png
+	python3 scripts/ir_map.py build/signoff/$(DESIGN)/ir/VSS.voltage.csv doc/ir_map_vss.png --ground
 
 # The README's picture of the routed block, committed as doc/layout.png
 readme-picture: $(RESULTS)/12_final.odb

@@ -34,7 +34,7 @@ IR figures rest on the specification's per-macro power and are estimates.
 | SLVT share | at most 32% of cells | 0.7% | own check, r06 |
 | Signals on M1 to M7 | M8 and M9 power only | met | sign-off r06 |
 | Outline | 1.3 : 1, 48% utilization | die 177.7 x 230.3 um, core 175.6 x 228.2 um, 47.6% | sign-off r06 |
-| Static IR drop | 3% at 1.25 times virus power (2.4% at virus power) | 1.78% VDD, 1.05% VSS at 33.9 mW | sign-off r06 |
+| Static IR drop | 3% at 1.25 times virus power (2.4% at virus power) | 1.78% VDD, 1.05% VSS at 33.9 mW (maps: `doc/ir_map_vdd.png`, `doc/ir_map_vss.png`, made by `make ir-map`) | sign-off r06 |
 | Translation throughput | 3.4 per ns | 3.4014 per ns | bench `workload` |
 | Micro-TLB hit latency | at most 5 cycles | 4 | bench `latency` |
 | Second-level hit latency | at most 9 cycles | 9 | bench `latency` |
