@@ -1,4 +1,4 @@
-# Testbench runs in Poppy, four-state: make -f tools/sim.mk poppy-bench, or add TEST=faults SEED=2
+# Testbench runs in Poppy, four-state: make -f tools/sim.mk bench-four-state, or add TEST=faults SEED=2
 
 POPPY_DIR := build/tb/poppy
 POPPY_FILES := $(POPPY_DIR)/files.f
@@ -12,7 +12,7 @@ ifdef TEST
 POPPY_RUNS := $(addsuffix :$(SEED),$(TEST))
 endif
 
-.PHONY: poppy-bench
+.PHONY: bench-four-state
 
 $(POPPY_FILES): $(wildcard rtl/*.sv) $(wildcard models/*.v) $(wildcard tb/*.sv)
 	mkdir -p $(POPPY_DIR)
@@ -21,7 +21,7 @@ $(POPPY_FILES): $(wildcard rtl/*.sv) $(wildcard models/*.v) $(wildcard tb/*.sv)
 	  > $@
 
 # The verdict is the bench's last BENCH line. Poppy exits 1 on an $error or a failed assertion.
-poppy-bench: $(POPPY_FILES)
+bench-four-state: $(POPPY_FILES)
 	@failed=0; \
 	for run in $(POPPY_RUNS); do \
 	  test=$${run%%:*}; seed=$${run##*:}; \
