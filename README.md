@@ -85,7 +85,7 @@ for pictures, KLayout, Verilator, Python 3, and the Debian package `rumur` for
 | Command | What it does |
 |---|---|
 | `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, then the flow through placement with equivalence, early sign-off and the floorplan check |
-| `make bench` | every testbench run in Verilator (`make poppy-bench` in the four-state simulator) |
+| `make bench` | every testbench run in Verilator (`make bench-four-state` in the four-state simulator) |
 | `make model` | both Murphi models of the ordering rules (outside CI) |
 | `make checks` | own checks: scan shift through every chain, four-state reset, skew, Vt share, registered outputs |
 | `make finish views` | RTL to the routed database, GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
