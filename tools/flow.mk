@@ -76,6 +76,6 @@ $(FLOW)/eqcheck/job.yaml: $(FLOW)/eqcheck/in/ref.v $(FLOW)/eqcheck/in/net.v tool
 
 comma := ,
 
-eqcheck: $(FLOW)/eqcheck/job.yaml
+equivalence: $(FLOW)/eqcheck/job.yaml
 	@echo "equivalence: $(FLOW)/eqcheck/run.log"
 	@cd $(EQ_DIR) && eqcheck --config job.yaml > run.log 2>&1; status=$$?; tail -5 run.log; exit $$status
