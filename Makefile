@@ -20,7 +20,7 @@ export FLOW_DIR := $(FLOW)
 export PLATFORM_DIR
 
 .PHONY: all synth floorplan scan pdn global-place stitch place timing ci ci-signoff ci-flow \
-        check-floorplan eqcheck early picture readme-picture ir-map ir-estimate macro-liberty model cts route eco finish gds views signoff FORCE
+        check-floorplan equivalence early picture readme-picture ir-map ir-estimate macro-liberty model cts route eco finish gds views signoff FORCE
 
 all: timing
 
@@ -175,7 +175,7 @@ readme-picture: $(RESULTS)/12_final.odb
 	    PICTURE_WIDTH=360 openroad -gui scripts/readme_picture.tcl > $(LOGS)/readme_picture.log 2>&1
 
 # CI
-ci-flow: check-floorplan eqcheck early
+ci-flow: check-floorplan equivalence early
 
 # The RTL is frozen, so coverage runs with the mutants from here on.
 ci-signoff: $(MACRO_LIBERTY)
