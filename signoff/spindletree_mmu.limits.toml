@@ -94,3 +94,18 @@ max = 5
 [[goal]]
 figure = "bench_l2_hit_cycles"
 max = 9
+
+# OUTLINE
+# Fixed at RTL freeze: 11,155 um2 of routed cells and 7,735 um2 of macros at 48%
+# utilization over the core, 1.3 tall to 1 wide, give a die of 177.714 x 230.310 um.
+# The die may not grow; the lower bound keeps utilization near 48%.
+[[goal]]
+figure = "die_area_um2"
+min = 40520
+max = 40930
+
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.28
+max = 1.32
