@@ -139,9 +139,3 @@ sources.VSS = [
     ["M9", 142.500, 200.000],
     ["M9", 152.500, 200.000],
 ]
-
-# STRUCTURE
-[[allow]]
-what = "unread_input"
-names = ["axi_awaddr[0]", "axi_awaddr[1]", "axi_araddr[0]", "axi_araddr[1]"]
-reason = "every register is a 32-bit word, so the register port ignores the two byte-address bits as the interface specification states"
