@@ -28,6 +28,8 @@ include tools/flow.mk
 -include tools/sim.mk
 -include mk/bench.mk
 -include tools/checks.mk
+-include mk/pictures.mk
+-include mk/records.mk
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates. Its stamp holds their
