@@ -20,7 +20,7 @@ export FLOW_DIR := $(FLOW)
 export PLATFORM_DIR
 
 .PHONY: all synth floorplan scan pdn global-place stitch place timing ci ci-signoff ci-flow \
-        check-floorplan equivalence early picture readme-picture ir-map ir-estimate macro-liberty model cts route eco finish gds views signoff FORCE
+        check-floorplan equivalence early picture readme-picture ir-map ir-split ir-estimate macro-liberty model cts route eco finish gds views signoff FORCE
 
 all: timing
 
@@ -170,6 +170,11 @@ picture: $(RESULTS)/7_place.odb
 ir-map: build/signoff/$(DESIGN)/ir/VDD.voltage.csv build/signoff/$(DESIGN)/ir/VSS.voltage.csv scripts/ir_map.py
 	python3 scripts/ir_map.py build/signoff/$(DESIGN)/ir/VDD.voltage.csv doc/ir_map_vdd.png
 	python3 scripts/ir_map.py build/signoff/$(DESIGN)/ir/VSS.voltage.csv doc/ir_map_vss.png --ground
+
+# The sign-off's drop split into the grid down to the via stacks and the rails beyond them
+ir-split: build/signoff/$(DESIGN)/ir/VDD.voltage.csv build/signoff/$(DESIGN)/ir/VSS.voltage.csv scripts/ir_split.py
+	python3 scripts/ir_split.py build/signoff/$(DESIGN)/ir/VDD.voltage.csv --net VDD
+	python3 scripts/ir_split.py build/signoff/$(DESIGN)/ir/VSS.voltage.csv --net VSS
 
 # The README's picture of the routed block, committed as doc/layout.png
 readme-picture: $(RESULTS)/12_final.odb
