@@ -20,7 +20,7 @@ export FLOW_DIR := $(FLOW)
 export PLATFORM_DIR
 
 .PHONY: all synth floorplan scan pdn global-place stitch place timing ci ci-signoff ci-flow \
-        check-floorplan equivalence early picture readme-picture ir-map ir-split ir-estimate macro-liberty model cts route eco finish gds views signoff FORCE
+        check-floorplan equivalence early picture readme-picture ir-map ir-split cell-breakdown ir-estimate macro-liberty model cts route eco finish gds views signoff FORCE
 
 all: timing
 
@@ -170,6 +170,12 @@ picture: $(RESULTS)/7_place.odb
 ir-map: build/signoff/$(DESIGN)/ir/VDD.voltage.csv build/signoff/$(DESIGN)/ir/VSS.voltage.csv scripts/ir_map.py
 	python3 scripts/ir_map.py build/signoff/$(DESIGN)/ir/VDD.voltage.csv doc/ir_map_vdd.png
 	python3 scripts/ir_map.py build/signoff/$(DESIGN)/ir/VSS.voltage.csv doc/ir_map_vss.png --ground
+
+# Cells by unit and by the step that added them, at synthesis and in the final netlist
+cell-breakdown: $(SYNTH_NETLIST) $(RESULTS)/12_final.odb scripts/cell_breakdown.py
+	python3 scripts/cell_breakdown.py $(SYNTH_NETLIST) > $(REPORTS)/cells_synth.csv
+	python3 scripts/cell_breakdown.py $(RESULTS)/12_final.v > $(REPORTS)/cells_final.csv
+	@column -t -s, $(REPORTS)/cells_synth.csv $(REPORTS)/cells_final.csv
 
 # The sign-off's drop split into the grid down to the via stacks and the rails beyond them
 ir-split: build/signoff/$(DESIGN)/ir/VDD.voltage.csv build/signoff/$(DESIGN)/ir/VSS.voltage.csv scripts/ir_split.py
