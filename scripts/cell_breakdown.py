@@ -168,6 +168,37 @@ def main():
     totals = [sum(counts[(g, k)] for g in groups) for k in kinds]
     print("total," + ",".join(str(n) for n in totals) + f",{sum(totals) - totals[kinds.index('macros')]}")
 
+    # HOLD BUFFER LOADS
+    # Each hold buffer is followed down its chain to the pins that it delays.
+    ends = collections.Counter()
+    for index in range(len(cells)):
+        if kind[index] != "hold buffers":
+            continue
+        found = set()
+        chain = {index}
+        nets = [net for pin, names in cells[index][2].items() if pin in OUTPUT_PINS for net in names]
+        while nets:
+            net = nets.pop()
+            for load in loads.get(net, []):
+                master, _, connections = cells[load]
+                if kind[load] == "hold buffers":
+                    if load not in chain:
+                        chain.add(load)
+                        nets += [n for pin, names in connections.items() if pin in OUTPUT_PINS for n in names]
+                elif kind[load] == "macros":
+                    found.add("macro input")
+                elif any(net in connections.get(pin, []) for pin in ("SI",)):
+                    found.add("scan input")
+                elif any(net in connections.get(pin, []) for pin in ("D",)):
+                    found.add("flop data input")
+                else:
+                    found.add("other")
+        ends[" and ".join(sorted(found)) or "output port"] += 1
+    print()
+    print("hold buffer loads,count")
+    for label, count in ends.most_common():
+        print(f"{label},{count}")
+
 
 if __name__ == "__main__":
     main()
