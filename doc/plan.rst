@@ -247,10 +247,14 @@ placements that followed measured the grown area. We now size the core from
 * Core area = (11,500 + 7,735) / 0.48 = 40,073 um\ :sup:`2`.
 * At a height of 1.3 times the width the core is 175.6 x 228.1 um, and the die,
   with the ring of rows that the floorplan leaves outside it, 177.7 x 230.3 um.
-* The routed design of run r04 reads 47.5% utilization on this outline.
+* The routed design of run r06 reads 47.6% utilization on this outline
+  (11,155 um\ :sup:`2` of cells and 7,735 um\ :sup:`2` of macros over
+  40,053 um\ :sup:`2` of core).
 
-The outline joins the limits at RTL freeze, from the routed area of the final
-run.
+The outline was fixed at RTL freeze and is now part of the limits: a die area
+of 40,520 to 40,930 um\ :sup:`2` and a height of 1.28 to 1.32 times the
+width. The die of 177.714 x 230.310 um (40,929 um\ :sup:`2`, 1.296) lies
+inside both.
 
 Regions
 ~~~~~~~
@@ -338,21 +342,35 @@ the same rail 71 um apart. Each bump feeds the M9 straps under its 16 um pad,
 and those strap points are the sources in the sign-off IR check. A site on the
 die edge feeds only the straps under the part of its pad inside the die.
 
-Virus power is about 45 mW of logic plus 16 mW of SRAM (4 x 2.4 + 4 x 0.9 +
-4 x 0.7 mW), 61 mW in all, which is 87 mA at 0.7 V and about 2 W/mm\ :sup:`2`
-over the core. The first power run replaces this figure.
+The plan estimated the virus power at about 45 mW of logic plus 16 mW of SRAM
+(4 x 2.4 + 4 x 0.9 + 4 x 0.7 mW), 61 mW in all. The sign-off's virus run on
+the routed block (run r06) measured 33.9 mW: 16.1 mW in the macros, which is
+the specification's per-macro figure and an estimate, and 17.9 mW in the
+standard cells, of which 6.6 mW in the clock network. That is 48 mA at 0.7 V
+and 0.85 W/mm\ :sup:`2` over the core.
 
 The specification's limit is 3% at 1.25 times virus power. Static drop is
 linear in current, so the check runs at virus power with a limit of 2.4%
 (16.8 mV at 0.7 V). We split it as follows:
 
-============================================= ======= ========
-Part                                          Share   mV
-============================================= ======= ========
-M8 and M9 mesh, from the bump straps down     1.4%    9.8
-M7 to M1 straps, vias and rails               0.8%    5.6
-Margin                                        0.2%    1.4
-============================================= ======= ========
+============================================= ======= ======== ============ ============
+Part                                          Share   mV       r06 VDD      r06 VSS
+============================================= ======= ======== ============ ============
+Mesh and straps, from the bumps to the via    1.4%    9.8      1.52%        0.55%
+stack nearest the cell
+Rails and short straps beyond that stack      0.8%    5.6      0.26%        0.51%
+Margin                                        0.2%    1.4      0.62%        1.35%
+Total at the worst cell pin                   2.4%    16.8     1.78%        1.05%
+============================================= ======= ======== ============ ============
+
+The measured split is read from the sign-off's voltage maps of run r06 by
+``make ir-split``. Each tile of one strap pitch (10.8 um) holds a via stack,
+so the least dropped pin of a tile stands for the grid above it, and the rest
+of a pin's drop is counted to the rails. At the worst VDD pin (a clock buffer
+at the north edge) the grid takes 10.6 mV of the 12.4 mV. Over the whole die
+the grid's part reaches 1.57% on VDD, above its 1.4% share, and the rails'
+part reaches 0.69%, so the mesh holds less than its share of the margin and
+the rails more.
 
 The mesh gets the larger share because the current from each rail's bumps must
 spread up to 50 um, to the sites of the other rail. The lower layers carry only
@@ -385,8 +403,9 @@ Test
 
 Every flop except the four reset-synchronizer flops is replaced by a scan flop
 after the floorplan and stitched by location after global placement into 16
-balanced chains of about 750 flops each. A load at 100 MHz then takes
-7.5 us. No chain ends on the first stage of a synchronizer. Every clock gate is
+balanced chains. The first estimate of 12,000 flops gave about 750 flops a
+chain. As built, 15,022 scan flops give chains of 938 and 939 flops (run r06),
+so a load at 100 MHz takes 9.39 us. No chain ends on the first stage of a synchronizer. Every clock gate is
 a ``mmu_clock_gate`` around the kit's gate, with its test enable on
 ``scan_en``.
 
@@ -402,12 +421,54 @@ Budgets
 Cells
 ~~~~~
 
-We expect about 27,000 cells at synthesis and 35,000 to 50,000 placed, of which
-12,000 are flops. Each micro-TLB entry holds 89 flops (valid, ASID, VPN, page
-size, PPN, W, U, D), and together with its 52-bit comparator and its share of
-the hit mux it costs about 200 cells a port, so about 800 cells over the four
-ports. The locked cell limit is a ceiling at twice the 50,000 estimate. The
-placed count against 50,000 is reported as our own figure.
+The first plan expected about 27,000 cells at synthesis and 35,000 to 50,000
+placed, of which 12,000 flops, and counted about 200 cells for each micro-TLB
+entry of a port. The block as built is larger, and the measured counts replace
+those figures as its size. The design was neither padded nor cut to meet the
+estimate. The locked cell limit is a ceiling at 1.5 times the 100,000 planned
+by the limits.
+
+The counts below come from ``make cell-breakdown`` on the netlists of run r06
+(synthesis 59,477 cells, final netlist 71,735, which are the sign-off's
+``synth_cells`` and ``placed_cells``). Flops, clock gates and macros carry
+their unit in their names. Every other cell is counted with the nearest
+register or macro that it feeds, so the compare and hit-mux logic of a
+micro-TLB that feeds the port's hit-vector register counts with the port.
+
+=============================== ============ ============
+Kind                            Synthesis    Final
+=============================== ============ ============
+Flops (scan flops in the final) 15,026       15,026
+Clock gates                     2,086        2,086
+Inverters on a scan flop's QN   11,374       10,862
+Other logic                     30,989       31,830
+Ties                            2            380
+Hold buffers                                 6,069
+Repair buffers                               3,992
+Port buffers                                 1,197
+Clock tree buffers                           293
+Total                           59,477       71,735
+=============================== ============ ============
+
+=============================== ============ ============
+Unit                            Synthesis    Final
+=============================== ============ ============
+Micro-TLB entries (4 ports)     9,463        10,306
+Rest of the four ports          20,646       26,357
+Miss path                       27,869       33,187
+Registers, resets, clock gate   1,499        1,885
+=============================== ============ ============
+
+* The kit's scan flop has only a QN output, so most flops need an inverter.
+  These 10,862 inverters are 15% of the final count.
+* The micro-TLBs hold 4,672 flops, 1,168 in each port with the pseudo-LRU
+  state. Sizing run s01 measured 1,264 cells for one more entry over the four
+  ports, against 200 a port in the first estimate, because a fill compares
+  against every entry to clear the overlapping ones.
+* Hold buffers are 8.5% of the final count. Of the 6,069, 2,909 delay scan
+  inputs (short shift paths between neighbouring flops, checked at FF),
+  2,248 functional flop inputs, 511 the inputs of SRAMs and register files,
+  whose pins need about 50 ps of hold, and 401 other pins.
 
 Signals are routed on M1 to M7. M8 and M9 carry power only.
 
@@ -416,8 +477,10 @@ Timing
 
 A core stage has 1,176 ps. Less 35 ps of uncertainty and 5% of derate, this
 leaves (1,176 - 35) / 1.05 = 1,087 ps of nominal delay at SS, including
-clock-to-output and setup. A stage that crosses the die (155 um) spends 60 to
-90 ps of that in wire.
+clock-to-output and setup. The first sketch assumed a die 155 um wide and 60
+to 90 ps of wire for a stage that crosses it. The core as built is 175.6 um
+wide and 228.2 um tall, so the same estimate grows to about 70 to 100 ps
+across its width.
 
 The I/O budgets are the specification's. The inside part of each path is what
 the stage leaves after the outside delay, uncertainty and derate.
