@@ -20,7 +20,7 @@ export FLOW_DIR := $(FLOW)
 export PLATFORM_DIR
 
 .PHONY: all synth floorplan scan pdn global-place stitch place timing ci ci-signoff ci-flow \
-        check-floorplan equivalence early picture readme-picture ir-map ir-split cell-breakdown ir-estimate macro-liberty model cts route eco finish gds views signoff FORCE
+        check-floorplan equivalence early picture readme-picture ir-map ir-split cell-breakdown exception-endpoints ir-estimate macro-liberty model cts route eco finish gds views signoff FORCE
 
 all: timing
 
@@ -170,6 +170,12 @@ picture: $(RESULTS)/7_place.odb
 ir-map: build/signoff/$(DESIGN)/ir/VDD.voltage.csv build/signoff/$(DESIGN)/ir/VSS.voltage.csv scripts/ir_map.py
 	python3 scripts/ir_map.py build/signoff/$(DESIGN)/ir/VDD.voltage.csv doc/ir_map_vdd.png
 	python3 scripts/ir_map.py build/signoff/$(DESIGN)/ir/VSS.voltage.csv doc/ir_map_vss.png --ground
+
+# Endpoints behind each timing exception, by mode
+exception-endpoints: $(RESULTS)/12_final.odb scripts/exception_endpoints.tcl
+	$(call run_layout_script,scripts/exception_endpoints.tcl,exceptions_func,MODE=func)
+	$(call run_layout_script,scripts/exception_endpoints.tcl,exceptions_shift,MODE=shift)
+	@grep -h endpoints $(LOGS)/exceptions_func.log $(LOGS)/exceptions_shift.log
 
 # Cells by unit and by the step that added them, at synthesis and in the final netlist
 cell-breakdown: $(SYNTH_NETLIST) $(RESULTS)/12_final.odb scripts/cell_breakdown.py

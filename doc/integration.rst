@@ -56,6 +56,45 @@ After a core reset all registers are 0. Software writes ``CONTEXT_BASE_*`` and
 be offered at once. They are taken once the block has started its
 invalidate-all sweep and translated once the sweep has ended.
 
+Timing exceptions
+-----------------
+
+The block is timed in two modes, each with its own constraints
+(``constraints/func.sdc`` and ``constraints/shift.sdc``). Every path between
+``clk`` and ``axi_clk`` is a single-cycle path, and there is no multicycle
+path. The table lists every exception of both files, in their order. The
+endpoint counts come from ``make exception-endpoints`` on the final database
+of run r06, with each file loaded alone and, for the case analyses, the
+constant taken off. With the false paths in place, no hold path from either
+reset pin is timed in either mode.
+
+====== ================= ============== ====================== ========== ========================================
+Mode   Kind              From           To                     Endpoints  Reason
+====== ================= ============== ====================== ========== ========================================
+func   case analysis 0   ``scan_en``    scan enables of every  17,108     Function mode: the flops load their
+                                        flop and clock gate               data, and the clock gates follow their
+                                                                          enables
+func   case analysis 0   ``test_mode``  reset bypass muxes     1,980      Function mode: the reset synchronizers
+                                                                          are in use
+func   max delay 1,176   ``rst_n``,     first synchronizer     2          Asynchronous pins: the wire to the first
+       ps, no clock      ``rst_axi_n``  stage of each domain              stage is bounded to one core period
+       latency
+func   false path, hold  ``rst_n``,     first synchronizer     2          A synchronizer's first stage needs no
+                         ``rst_axi_n``  stage of each domain              hold check on an asynchronous input
+shift  case analysis 1   ``scan_en``    scan enables of every  17,108     Shift mode: every flop loads from its
+                                        flop and clock gate               chain and every clock gate is open
+shift  case analysis 1   ``test_mode``  reset bypass muxes     1,980      Shift mode: the reset pins drive the
+                                                                          internal resets past the synchronizers
+shift  max delay 5,000   ``rst_n``,     every register that    1,911 and  Still asynchronous pins, now reaching
+       ps, no clock      ``rst_axi_n``  the reset reaches      84         the reset logic directly: bounded to
+       latency                                                            half the shift period
+shift  false path, hold  ``rst_n``,     every register that    1,911 and  An asynchronous reset has no hold
+                         ``rst_axi_n``  the reset reaches      84         relation to the shift clock
+====== ================= ============== ====================== ========== ========================================
+
+In the shift mode, ``rst_n`` reaches 1,911 endpoints and ``rst_axi_n`` 84.
+The tester holds both resets steady while the chains shift.
+
 Handshakes with the partners
 ----------------------------
 
