@@ -20,7 +20,7 @@ export FLOW_DIR := $(FLOW)
 export PLATFORM_DIR
 
 .PHONY: all synth floorplan scan pdn global-place stitch place timing ci ci-signoff ci-flow \
-        check-floorplan equivalence early picture readme-picture ir-map ir-split cell-breakdown exception-endpoints ir-estimate macro-liberty model cts route eco finish gds views signoff FORCE
+        check-floorplan equivalence early picture ir-map ir-split cell-breakdown exception-endpoints ir-estimate macro-liberty model cts route eco finish gds views signoff FORCE
 
 all: timing
 
@@ -187,11 +187,6 @@ cell-breakdown: $(SYNTH_NETLIST) $(RESULTS)/12_final.odb scripts/cell_breakdown.
 ir-split: build/signoff/$(DESIGN)/ir/VDD.voltage.csv build/signoff/$(DESIGN)/ir/VSS.voltage.csv scripts/ir_split.py
 	python3 scripts/ir_split.py build/signoff/$(DESIGN)/ir/VDD.voltage.csv --net VDD
 	python3 scripts/ir_split.py build/signoff/$(DESIGN)/ir/VSS.voltage.csv --net VSS
-
-# The README's picture of the routed block, committed as doc/layout.png
-readme-picture: $(RESULTS)/12_final.odb
-	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(RESULTS)/12_final.def PICTURE=doc/layout.png \
-	    PICTURE_WIDTH=360 openroad -gui scripts/readme_picture.tcl > $(LOGS)/readme_picture.log 2>&1
 
 # CI
 ci-flow: check-floorplan equivalence early
