@@ -580,11 +580,55 @@ the register port and ``irq_fault`` are low.
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~
 
-Both resets together do all of the above and also clear the ID flags. The
-flags are cleared only at a core edge at which both internal resets are
-asserted, so both pins must be low together for at least 4 core cycles
-(2 ``axi_clk`` cycles) beyond the synchronizer delay of the later one. They
-are applied only at power-on or with the L2 side idle (``integration.rst``).
+Both resets together do all of the above and also clear the ID flags. They
+are applied only at power-on or with the L2 side idle (``integration.rst``),
+because once the flags are clear a response that the L2 still owes would be
+taken by a new walk with the same ID.
+
+The flags clear at every core edge E at which both internal resets are
+asserted, that is, where ``rst_n`` was sampled low at core edge E - 2 and
+``rst_axi_n`` at the earlier of the last two ``axi_clk`` edges before E. The
+register-port reset therefore follows its pin one or two core cycles later
+than the core reset does, depending on the phase of ``clk_axi_en``. When
+``rst_axi_n`` falls with or after ``rst_n`` and rises with or after it, as
+when both pins move together, the flags clear only if the core edges that
+sample both pins low include an ``axi_clk`` edge and the core edge after it:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Core edges that sample both pins low
+     - First of them an ``axi_clk`` edge
+     - First of them not an ``axi_clk`` edge
+   * - 1
+     - Flags kept
+     - Flags kept
+   * - 2
+     - Flags cleared
+     - Flags kept
+   * - 3 or more
+     - Flags cleared
+     - Flags cleared
+
+Other orders of the pins need fewer edges. The pins are asynchronous, so the
+edge at either end of the overlap can go either way. The overlap that the
+integration notes require covers this with margin.
+
+With a shorter overlap the flags keep their values. A flag that was set stays
+set, as after a core reset alone, and at power-on the flags keep whatever
+values they came up with. A response for a flagged ID is still taken and
+dropped, but with the L2 side idle none comes, so the walker with that ID
+never issues a request again:
+
+* A walk given to that walker never ends, and the requests that wait on it get
+  no answer.
+* An invalidation ends such a walk at its edge T and answers its requests with
+  a retry, but the walker then takes the next walk and waits again.
+* With all eight flags set, as when every walker was waiting on the L2 at the
+  reset, no walk ends.
+
+Only both resets with a long enough overlap clear the flags again.
 
 Where requests meet
 -------------------

@@ -2873,6 +2873,7 @@ module spindletree_mmu_tb;
       drain_records(20000);
 
       reset_race_case();
+      both_resets_case();
     endtask
 
     // Drops rst_n just before the coming edge, or the one after it. Called just after a falling edge.
@@ -3038,6 +3039,153 @@ module spindletree_mmu_tb;
           fail($sformatf("review_reset_race: walker IDs %b issued no request after the reset", ~memory_ids_seen));
       end
       l2_hold = 1'b0;
+      l2_ready_percent = 100;
+      l2_latency_min = 2;
+      l2_latency_max = 12;
+      end_case();
+    endtask
+
+    // BOTH RESETS
+    // rst_n falls lead edges before rst_axi_n, both are sampled low at overlap edges, and rst_axi_n rises
+    // lag edges after rst_n. The call returns when rst_n rises. With axi_edge_first clear the overlap
+    // starts on a core edge that is not an axi_clk edge. That is the worse phase, since the register-port
+    // synchronizer then takes the pins a core cycle later and overlaps the core reset for one edge less.
+    static task both_resets_pulse(int lead, int overlap, int lag, bit axi_edge_first);
+      do
+        @(negedge clk);
+      while (clk_axi_en !== (axi_edge_first ^ lead[0]));
+      #(period_ns * 0.2 * 1ns);
+      rst_n = 1'b0;
+      if (lead > 0) begin
+        repeat (lead)
+          @(posedge clk);
+        @(negedge clk);
+        #(period_ns * 0.2 * 1ns);
+      end
+      rst_axi_n = 1'b0;
+      repeat (overlap)
+        @(posedge clk);
+      @(negedge clk);
+      #(period_ns * 0.2 * 1ns);
+      rst_n = 1'b1;
+      if (lag == 0)
+        rst_axi_n = 1'b1;
+      else
+        fork
+          begin
+            repeat (lag)
+              @(posedge clk);
+            @(negedge clk);
+            #(period_ns * 0.2 * 1ns);
+            rst_axi_n = 1'b1;
+          end
+        join_none
+    endtask
+
+    // The L2 side is reset with the slice and loses the responses it owes
+    static task reset_l2_with_core();
+      while (core_sync[1])
+        @(negedge clk);
+      l2_flush = 1'b1;
+      memory_busy = '{default: 1'b0};
+      while (!core_sync[1])
+        @(negedge clk);
+      l2_flush = 1'b0;
+    endtask
+
+    // Walkers 0 to 5 wait on held L2 responses when both resets come. Where the overlap clears the ID
+    // flags, the L2 side is reset too and every walker must issue at once after release. Where it keeps
+    // them, the held responses come late and are dropped, and their walkers wait for them.
+    static task both_resets_case();
+      bit [15:0] asid = 16'h0520;
+      bit [7:0] held = 8'h3F;
+      string phases [3] = '{"8 edges, both pins together, L2 reset with the slice",
+                            "3 edges, rst_n first and rst_axi_n last, L2 reset with the slice",
+                            "2 edges, rst_n first and rst_axi_n last, L2 answers late"};
+      int lead [3] = '{0, 3, 3};
+      int overlap [3] = '{8, 3, 2};
+      int lag [3] = '{0, 6, 6};
+      bit cleared [3] = '{1'b1, 1'b1, 1'b0};
+      bit [47:0] burst [3][16];
+      bit [7:0] waiting;
+      longint since;
+      longint release_cycle;
+      flight item;
+
+      begin_case("review_both_resets");
+      foreach (burst[phase, i]) begin
+        burst[phase][i] = make_va(12, 20 + phase, 40 + i / 4, 60 + i, 0);
+        void'(tables.map_small(asid, burst[phase][i], data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      end
+      tables.mirror_contexts(MIRROR_CONTEXT_BASE);
+
+      for (int phase = 0; phase < 3; phase++) begin
+        note($sformatf("review_both_resets: %s", phases[phase]));
+
+        // Traffic until the held walkers are outstanding
+        l2_latency_min = 20;
+        l2_latency_max = 60;
+        l2_ready_percent = 50;
+        start_traffic();
+        wait_cycles(100);
+        l2_hold_ids = held;
+        since = cycle;
+        do begin
+          @(posedge clk);
+          foreach (memory_busy[id])
+            waiting[id] = memory_busy[id];
+        end while ((waiting & held) != held && cycle < since + 600);
+
+        if (cleared[phase])
+          fork
+            reset_l2_with_core();
+          join_none
+        both_resets_pulse(lead[phase], overlap[phase], lag[phase], 1'b0);
+        stop_traffic();
+        release_cycle = cycle;
+        l2_ready_percent = 100;
+        for (int port = 0; port < PORTS; port++) begin
+          client_queue[port].delete();
+          offered[port] = 1'b0;
+        end
+        memory_ids_seen = '0;
+        for (int i = 0; i < 16; i++)
+          submit(i % PORTS, asid, burst[phase][i], 1'b0, 1'b0);
+
+        // Walkers with flagged IDs wait while their old responses are held
+        if (cleared[phase]) begin
+          l2_hold_ids = 8'h0;
+        end else begin
+          wait_cycles(400);
+          if ((memory_ids_seen & held) != 0)
+            fail($sformatf("review_both_resets: walkers %b issued while their old requests were outstanding",
+                           memory_ids_seen & held));
+          if (memory_ids_seen == 0 || in_flight() == 0)
+            fail("review_both_resets: no walk was started or none waited on a flagged walker");
+          l2_hold_ids = 8'h0;
+        end
+
+        // Each port's first request is taken when it first accepts, and every walker walks again
+        wait_quiet(4000, "review_both_resets");
+        foreach (memory_busy_at_reset[id])
+          waiting[id] = memory_busy_at_reset[id];
+        note($sformatf("review_both_resets: walkers %b were outstanding at the L2 when the core reset came", waiting));
+        if ((waiting & held) != held)
+          fail($sformatf("review_both_resets: walkers %b were not outstanding at the reset", held & ~waiting));
+        for (int port = 0; port < PORTS; port++) begin
+          item = answer_for(port, burst[phase][port], 1'b0, release_cycle);
+          expect_translated(item, $sformatf("review_both_resets: first request of port %0d", port));
+          if (item != null && item.taken_cycle > core_release_edge + 8)
+            fail($sformatf("review_both_resets: first request of port %0d taken at cycle %0d, edge B is %0d", port,
+                           item.taken_cycle, core_release_edge));
+        end
+        if (memory_ids_seen != '1)
+          fail($sformatf("review_both_resets: walkers %b issued no request after the reset", ~memory_ids_seen));
+        foreach (memory_busy[id])
+          if (memory_busy[id])
+            fail($sformatf("review_both_resets: response to walker %0d never taken", id));
+        wait_cycles(50);
+      end
       l2_ready_percent = 100;
       l2_latency_min = 2;
       l2_latency_max = 12;
