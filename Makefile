@@ -72,7 +72,7 @@ $(STAMPS)/12_final: $(RESULTS)/11_eco.odb flow/finish.tcl $(LAYOUT_SCRIPTS) FORC
 	$(call stamp)
 $(STAMPS)/gds: $(RESULTS)/12_final.def scripts/merge_gds.py FORCE
 	$(call stamp)
-$(STAMPS)/views: $(RESULTS)/12_final.odb flow/views.tcl $(LAYOUT_SCRIPTS) FORCE
+$(STAMPS)/views: $(RESULTS)/12_final.odb flow/views.tcl constraints/shift.sdc $(LAYOUT_SCRIPTS) FORCE
 	$(call stamp)
 
 # STAGES
@@ -122,6 +122,9 @@ $(VIEWS)/$(DESIGN)_TT.lib: $(STAMPS)/views
 	$(call run_layout,views,views_TT,VIEW_CORNER=TT VIEW_DIR=$(VIEWS))
 $(VIEWS)/$(DESIGN)_FF.lib: $(STAMPS)/views
 	$(call run_layout,views,views_FF,VIEW_CORNER=FF VIEW_DIR=$(VIEWS))
+# Shift-mode models carry the mode in their names
+$(VIEWS)/$(DESIGN)_shift_%.lib: $(STAMPS)/views
+	$(call run_layout,views,views_shift_$*,VIEW_MODE=shift VIEW_CORNER=$* VIEW_DIR=$(VIEWS))
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -136,7 +139,7 @@ route: $(RESULTS)/10_detail_route.odb
 eco: $(RESULTS)/11_eco.odb
 finish: $(RESULTS)/12_final.odb $(RESULTS)/$(DESIGN).gds
 gds: $(RESULTS)/$(DESIGN).gds
-views: $(foreach corner,SS TT FF,$(VIEWS)/$(DESIGN)_$(corner).lib)
+views: $(foreach corner,SS TT FF,$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_shift_$(corner).lib)
 
 # CHECKS
 check-floorplan: $(RESULTS)/7_place.odb
