@@ -247,8 +247,13 @@ reviewer who had only the requirements and the plan.
      - With synchronized assertion, both pins low together for a short
        overlap may give no core edge at which both internal resets are
        asserted, so the ID flags are never cleared.
-     - The integration notes require an overlap of at least 8 core cycles.
-     - Power-on of every bench run. No run at the minimum overlap.
+     - The flags clear once 3 core edges sample both pins low and the first
+       of them is not an ``axi_clk`` edge (2 when it is). The integration
+       notes require 8 core cycles, which leaves margin for the asynchronous
+       pins, and the interface states what a shorter overlap leaves behind.
+     - ``reset_core`` case ``review_both_resets``: overlaps of 8 and 3 edges
+       with the L2 side reset must clear the flags, and 2 edges with late L2
+       responses must keep them
    * - R3-6
      - low
      - A request comparing in the fill's write cycle becomes a miss, which the

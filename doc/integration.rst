@@ -49,7 +49,16 @@ of each. The cluster must keep to the following:
 * Each reset is held for at least 3 cycles of its own clock with the clock
   running (6 core cycles for ``rst_axi_n``, with ``clk_axi_en`` alternating).
 * At power-on both resets are asserted together, overlapping for at least
-  8 core cycles, so that the memory-ID flags are cleared.
+  8 core cycles, so that the memory-ID flags are cleared. The block itself
+  needs 3 core edges that sample both pins low when the overlap begins on a
+  core edge that is not an ``axi_clk`` edge, and the rest is margin for the
+  asynchronous pins.
+* A shorter overlap leaves the eight memory-ID flags as they were. Flags set
+  by walks outstanding at the reset stay set, and at power-on they keep their
+  power-up values. The L2 side is idle by then, so no response clears them,
+  and every walker with a set flag holds its walks for good until both resets
+  are applied again with enough overlap. An invalidation only turns those
+  walks into retry returns.
 
 After a core reset all registers are 0. Software writes ``CONTEXT_BASE_*`` and
 ``CONTROL`` again before it expects translations or interrupts. Requests may
