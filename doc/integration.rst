@@ -170,20 +170,45 @@ the bumps, the package and the board must fit the chip's own limit less that
 Hand-off views
 ~~~~~~~~~~~~~~
 
-The Makefile builds the views from a checkout of the repository:
+``make finish views`` builds every view from a checkout of the repository,
+and ``make signoff`` builds them too before it runs the sign-off. The routed
+database is the flow's final stage.
 
-============ ==================================================================
-View         Use
-============ ==================================================================
-GDS          Layout for the chip's GDS merge
-LEF          Abstract with pins, obstructions and the power straps
-Liberty      Timing model at the SS, TT and FF corners
-Netlist      Final Verilog netlist
-SPEF         Parasitics of the final layout
-SDC          Constraints of both modes, with every timing exception and its
-             reason
-============ ==================================================================
+======================= ================ ===============================================
+View                    Target           File under ``build/flow/``
+======================= ================ ===============================================
+Routed database         ``make finish``  ``results/12_final.odb``, DEF ``results/12_final.def``
+GDS                     ``make finish``  ``results/spindletree_mmu.gds``
+Netlist                 ``make finish``  ``results/12_final.v``
+SPEF                    ``make finish``  ``results/12_final.spef``
+LEF abstract            ``make views``   ``views/spindletree_mmu.lef``
+Liberty, function mode  ``make views``   ``views/spindletree_mmu_{SS,TT,FF}.lib``
+Liberty, shift mode     ``make views``   ``views/spindletree_mmu_shift_{SS,TT,FF}.lib``
+SDC by mode             ``make views``   ``views/spindletree_mmu_{func,shift}.sdc``
+======================= ================ ===============================================
 
-Also handed over are the routed database and the IR-drop map of the virus run.
-The SRAM Liberty is typical only, so the block's timing through the macros
-rests on typical SRAM figures and is an estimate at the SS and FF corners.
+The IR-drop maps of the virus run are ``doc/ir_map_vdd.png`` and
+``doc/ir_map_vss.png``, made by ``make ir-map`` from the sign-off's voltage
+files.
+
+Each timing model is written in a session of its own, with one corner loaded,
+from the mode's constraints without their driving cells. The written SDC of
+each mode is self-contained (port delays refer to a register clock pin near
+the block's mean clock arrival) and has no driving cells either, so the
+cluster's own drivers apply. The models follow three conventions that the
+cluster's constraints must make up for:
+
+* The clock port's driver is not in the arcs. The cluster's own clock buffer
+  drives ``clk``.
+* The model holds no clock uncertainty. The cluster applies its own.
+* The setup and hold checks of the model include the block's 5% derates, but
+  its clock-to-output arcs are not derated. The cluster must apply its 5%
+  derate to the block's delays, or the early clock-to-output reads about
+  17 ps late at SS (9 to 12 ps at FF) and hold at the cluster looks better
+  than it is.
+
+The shift models time scan shift at 100 MHz at the cluster. Only
+``scan_in``, ``scan_out`` and the held functional pins have arcs there, with
+the 3,000 ps windows of ``constraints/shift.sdc``. The SRAM Liberty is typical
+only, so the block's timing through the macros rests on typical SRAM figures
+and is an estimate at the SS and FF corners.
