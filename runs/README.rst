@@ -21,4 +21,5 @@ Record                             Decision
 ``r04_second_signoff_ir.rst``      outline from the placed area, IR drop found
 ``r06_ir_fix.rst``                 macro power and grid fixed, SIGNOFF PASS
 ``rtl_freeze.rst``                 RTL freeze and the outline for the limits
+``r07_clean_checkout.rst``         clean-checkout sign-off at the frozen outline
 ================================== ===================================================

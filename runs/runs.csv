@@ -5,3 +5,4 @@ r03,12_final,0.041,0.000,0.010,n/r,0,18979,RTL grown to 59359 cells at synthesis
 r04,12_final,0.052,0.000,0.006,8,0,19009,outline from 11500 um2 of placed cells (core 40073 um2); RTL at 59489 cells; second whole sign-off run
 r05,12_final,0.071,0.000,0.014,9,0,19086,macro power from the specification only; M8 and M9 straps 2.0 um; register-file and walk-cache grid on M5 and M6; power and ir checked alone
 r06,12_final,0.063,0.000,0.013,11,0,19051,r05 with the macro grid carried up to M7; ECO hold margin 10 ps; third whole sign-off run
+r07,12_final,0.063,0.000,0.013,11,0,19051,r06's scripts from a fresh clone at the frozen outline; identical DEF; whole sign-off PASS with the outline goals

@@ -8,6 +8,7 @@ spindletree_mmu,bench_virus_walkers_busy_share,0.976
 spindletree_mmu,cell_area_um2,11154.5
 spindletree_mmu,core_area_um2,40052.6
 spindletree_mmu,die_area_um2,40929.3
+spindletree_mmu,die_aspect,1.29596
 spindletree_mmu,excepted_endpoints,3968
 spindletree_mmu,exceptions,8
 spindletree_mmu,hold_slack_ns,0.009388
