@@ -1556,6 +1556,46 @@ module spindletree_mmu_tb;
       l2_latency_max = 8;
       set_ways_case();
       walker_case();
+      stale_entries_case();
+    endtask
+
+    // Fills alone turn every node of a tree pseudo-LRU on the victim's path, so a tree of at most 18
+    // entries (depth 5) has replaced every entry after 32 fills. The micro-TLBs start empty, and each port
+    // touches 18 pages, which fill any allowed size, then 40 new pages once each. None of the first 18
+    // may hit afterwards.
+    static task stale_entries_case();
+      bit [15:0] asid = 16'h077A;
+      bit [47:0] old_page [18];
+      bit [47:0] new_page;
+      int latency;
+
+      begin_case("stale_entries_replaced");
+      invalidate(INVALIDATE_ALL, 16'h0, 48'h0);
+      l2_latency_min = 3;
+      l2_latency_max = 3;
+      for (int port = 0; port < PORTS; port++) begin
+        foreach (old_page[i]) begin
+          old_page[i] = make_va(2, 6, port, 64 * port + i, 12'h100);
+          void'(tables.map_small(asid, old_page[i], data_ppn(), FLAG_WRITABLE | FLAG_USER | FLAG_ACCESSED));
+          latency_of(port, asid, old_page[i], 1'b0, 1'b0, latency);
+        end
+
+        for (int i = 0; i < 40; i++) begin
+          new_page = make_va(2, 6, port, 64 * port + 20 + i, 12'h200);
+          void'(tables.map_small(asid, new_page, data_ppn(), FLAG_WRITABLE | FLAG_USER | FLAG_ACCESSED));
+          latency_of(port, asid, new_page, 1'b0, 1'b0, latency);
+        end
+
+        foreach (old_page[i]) begin
+          latency_of(port, asid, old_page[i] | 48'h8, 1'b0, 1'b0, latency);
+          if (latency >= 0 && latency <= MICRO_TLB_HIT_LIMIT)
+            fail($sformatf("%s: port %0d page %0d hit in %0d edges after 40 fills without a touch", case_names, port,
+                           i, latency));
+        end
+      end
+      l2_latency_min = 4;
+      l2_latency_max = 8;
+      end_case();
     endtask
 
     // Four pages of one second-level set fill its four ways, once with ones and once with zeros in the
@@ -1822,6 +1862,52 @@ module spindletree_mmu_tb;
       stale_walk_cache_case();
       requeued_waiter_case();
       requeue_order_case();
+      port_order_independent_case();
+    endtask
+
+    // Fault order is kept per port, so a port's faults never wait on another port's misses. Port 0 parks
+    // 24 reads on one walk whose leaf read is held, which puts them in most of the miss queue. Port 1
+    // then faults 70 times in a row, which takes its order numbers through every value, and each fault
+    // must come back while port 0 still waits.
+    static task port_order_independent_case();
+      bit [15:0] asid = 16'h0F50;
+      bit [47:0] parked = make_va(14, 2, 3, 4, 12'h000);
+      bit [47:0] missing = make_va(15, 2, 3, 4, 12'h040);
+      bit [43:0] leaf;
+      flight item;
+      longint since;
+
+      begin_case("fault_order_per_port");
+      leaf = tables.map_small(asid, parked, data_ppn(), FLAG_WRITABLE | FLAG_USER | FLAG_ACCESSED);
+      l2_hold_page = leaf[43:12];
+      l2_hold_page_enable = 1'b1;
+      since = cycle;
+      for (int k = 0; k < 24; k++)
+        submit(0, asid, parked | 48'(8 * k), 1'b0, 1'b0);
+      while (client_queue[0].size() > 0 && cycle < since + 2000)
+        @(posedge clk);
+      wait_cycles(40);
+
+      start_handler();
+      for (int k = 0; k < 70; k++) begin
+        since = cycle;
+        submit(1, asid, missing, 1'b0, 1'b0);
+        item = null;
+        while (item == null && cycle < since + 1500) begin
+          @(posedge clk);
+          item = answer_for(1, missing, 1'b0, since);
+        end
+        if (item == null) begin
+          fail($sformatf("%s: fault %0d of port 1 waits while port 0 is held", case_names, k));
+          break;
+        end
+        expect_fault(item, CAUSE_NOT_PRESENT, case_names);
+      end
+      l2_hold_page_enable = 1'b0;
+      wait_quiet(5000, case_names);
+      stop_handler();
+      drain_records(20000);
+      end_case();
     endtask
 
     // Read through a read-only upper entry, raise its W in memory alone, then write a page below it
@@ -2120,6 +2206,7 @@ module spindletree_mmu_tb;
       joined_write_case();
       recent_entries_case();
       walk_cache_set_case();
+      last_walker_late_write_case();
     endtask
 
     // A read starts the walk of a clean page and a write of another port joins it before the leaf is
@@ -2187,6 +2274,54 @@ module spindletree_mmu_tb;
           fail($sformatf("%s: %0d swaps with %0d walkers held, the first %h", case_names, swaps_at(leaf, since), n,
                          swap.swap));
       end
+      end_case();
+    endtask
+
+    // The late write of test_merge on the last walker: seven walks wait on held responses, so the read
+    // takes walker 7. Its swap sets A only, and the write gets a walk of its own that sets D.
+    static task last_walker_late_write_case();
+      bit [15:0] asid = 16'h0390;
+      bit [47:0] page = make_va(3, 8, 1, 1, 12'h700);
+      bit [43:0] leaf;
+      longint since;
+      swap_t swap;
+
+      begin_case("late_write_on_last_walker");
+      leaf = tables.map_small(asid, page, data_ppn(), FLAG_WRITABLE | FLAG_USER);
+      for (int k = 0; k < WALKERS - 1; k++)
+        void'(tables.map_small(asid, make_va(3, 8, 2, k, 0), data_ppn(), FLAG_WRITABLE | FLAG_USER | FLAG_ACCESSED));
+      l2_hold_ids = 8'h7F;
+      for (int k = 0; k < WALKERS - 1; k++) begin
+        submit(2, asid, make_va(3, 8, 2, k, 12'h010), 1'b0, 1'b0);
+        wait_cycles(12);
+      end
+
+      l2_slow_enable = 1'b1;
+      l2_slow_swaps_only = 1'b1;
+      l2_slow_page = leaf[43:12];
+      l2_slow_latency = 80;
+      since = cycle;
+      submit(0, asid, page, 1'b0, 1'b1);
+      while (swaps_at(leaf, since) == 0 && cycle < since + 3000)
+        @(posedge clk);
+      wait_cycles(2);
+      submit(3, asid, page | 48'h20, 1'b1, 1'b1);
+      while ((answer_for(0, page, 1'b0, since) == null || answer_for(3, page | 48'h20, 1'b1, since) == null) &&
+             cycle < since + 3000)
+        @(posedge clk);
+      l2_slow_enable = 1'b0;
+      l2_slow_swaps_only = 1'b0;
+      l2_hold_ids = 8'h0;
+      wait_quiet(3000, case_names);
+
+      swap = swap_number(leaf, since, 0);
+      if (swap.id != 3'd7)
+        fail($sformatf("%s: the first swap came from walker %0d, not the last one", case_names, swap.id));
+      expect_translated(answer_for(0, page, 1'b0, since), "read that started the walk");
+      expect_translated(answer_for(3, page | 48'h20, 1'b1, since), "write that joined late");
+      if (swaps_at(leaf, since) != 2)
+        fail($sformatf("%s: %0d swaps, expected 2", case_names, swaps_at(leaf, since)));
+      expect_leaf(leaf, 1'b1, 1'b1, case_names);
       end_case();
     endtask
 
@@ -2596,6 +2731,149 @@ module spindletree_mmu_tb;
       end_case();
     endtask
 
+    // As above, with a walk of the new epoch answered on the next port while the old translations are
+    // still held, so that answers of both epochs are inside the slice together.
+    static task held_answers_new_walk_case();
+      bit [15:0] asid = 16'h0440;
+      bit [47:0] page [PORTS][6];
+      bit [47:0] fresh [PORTS];
+      int completions_before;
+      bit [31:0] lookups;
+      longint since;
+
+      begin_case("completion_after_held_translations_new_walk");
+      foreach (page[port, i]) begin
+        page[port][i] = make_va(13, port, i, 30 + i, 12'h0);
+        void'(tables.map_small(asid, page[port][i], data_ppn(), FLAG_WRITABLE | FLAG_USER | FLAG_ACCESSED));
+      end
+      foreach (fresh[port]) begin
+        fresh[port] = make_va(13, 8 + port, 1, 1, 12'h0);
+        void'(tables.map_small(asid, fresh[port], data_ppn(), FLAG_WRITABLE | FLAG_USER | FLAG_ACCESSED));
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        int other = (port + 1) % PORTS;
+        for (int i = 0; i < 6; i++)
+          submit(other, asid, page[port][i], 1'b0, 1'b0);
+        wait_quiet(3000, case_names);
+        wait_cycles(10);
+        write_register(REG_COUNT_CLEAR, 32'h0);
+        xlt_ready_percent[port] = 0;
+        wait_cycles(2);
+        for (int i = 0; i < 6; i++)
+          submit(port, asid, page[port][i] | 48'h8, 1'b0, 1'b0);
+        wait_cycles(100);
+        read_register(REG_COUNT_L2_LOOKUPS, lookups);
+
+        completions_before = completion_count;
+        fork
+          invalidate(INVALIDATE_ALL, 16'h0, 48'h0);
+        join_none
+        wait_cycles(400);
+        since = cycle;
+        submit(other, asid, fresh[port], 1'b0, 1'b0);
+        while (answer_for(other, fresh[port], 1'b0, since) == null && cycle < since + 2000)
+          @(posedge clk);
+        expect_translated(answer_for(other, fresh[port], 1'b0, since), "walk of the new epoch");
+
+        since = cycle;
+        while (outstanding.size() > 0 && cycle < since + 2000) begin
+          if (completion_count != completions_before && lookups == 6) begin
+            fail($sformatf("%s: INV_COMMAND completed with %0d translations of port %0d still held", case_names,
+                           outstanding.size(), port));
+            break;
+          end
+          xlt_ready_percent[port] = 100;
+          @(posedge clk);
+          xlt_ready_percent[port] = 0;
+          wait_cycles(30);
+        end
+        xlt_ready_percent[port] = 100;
+        if (lookups != 6)
+          note($sformatf("%s: %0d lookups before the command, order not checked", case_names, lookups));
+        since = cycle;
+        while (completion_count == completions_before && cycle < since + 2000)
+          @(posedge clk);
+        wait_quiet(3000, case_names);
+      end
+      end_case();
+    endtask
+
+    // A miss taken before T waits behind held translations and is looked up after T, so its fill
+    // belongs to the new epoch. The next request of the port hits that entry, and a second command must
+    // then wait for its held translation, although no request of the port was taken in between.
+    static task hit_after_deferred_fill_case();
+      bit [15:0] asid = 16'h0450;
+      bit [47:0] page [PORTS][6];
+      bit [47:0] late [PORTS];
+      int completions_before;
+      bit [31:0] lookups;
+      longint since;
+
+      begin_case("completion_after_hit_on_deferred_fill");
+      foreach (page[port, i]) begin
+        page[port][i] = make_va(16, port, i, 30 + i, 12'h0);
+        void'(tables.map_small(asid, page[port][i], data_ppn(), FLAG_WRITABLE | FLAG_USER | FLAG_ACCESSED));
+      end
+      foreach (late[port]) begin
+        late[port] = make_va(16, 8 + port, 1, 1, 12'h0);
+        void'(tables.map_small(asid, late[port], data_ppn(), FLAG_WRITABLE | FLAG_USER | FLAG_ACCESSED));
+      end
+      for (int port = 0; port < PORTS; port++) begin
+        for (int i = 0; i < 6; i++)
+          submit((port + 1) % PORTS, asid, page[port][i], 1'b0, 1'b0);
+        wait_quiet(3000, case_names);
+        wait_cycles(10);
+        write_register(REG_COUNT_CLEAR, 32'h0);
+        xlt_ready_percent[port] = 0;
+        wait_cycles(2);
+        for (int i = 0; i < 6; i++)
+          submit(port, asid, page[port][i] | 48'h8, 1'b0, 1'b0);
+        wait_cycles(100);
+        submit(port, asid, late[port], 1'b0, 1'b0);
+        wait_cycles(100);
+        read_register(REG_COUNT_L2_LOOKUPS, lookups);
+
+        // First command
+        completions_before = completion_count;
+        fork
+          invalidate(INVALIDATE_ALL, 16'h0, 48'h0);
+        join_none
+        wait_cycles(400);
+        xlt_ready_percent[port] = 100;
+        since = cycle;
+        while ((outstanding.size() > 0 || completion_count == completions_before) && cycle < since + 3000)
+          @(posedge clk);
+        if (completion_count == completions_before)
+          fail($sformatf("%s: first INV_COMMAND not completed", case_names));
+
+        // Second command over a held hit
+        xlt_ready_percent[port] = 0;
+        wait_cycles(2);
+        submit(port, asid, late[port] | 48'h8, 1'b0, 1'b0);
+        wait_cycles(20);
+        completions_before = completion_count;
+        fork
+          invalidate(INVALIDATE_ALL, 16'h0, 48'h0);
+        join_none
+        since = cycle;
+        while (cycle < since + 700) begin
+          if (completion_count != completions_before && lookups == 6) begin
+            fail($sformatf("%s: INV_COMMAND completed with a hit of port %0d still held", case_names, port));
+            break;
+          end
+          @(posedge clk);
+        end
+        xlt_ready_percent[port] = 100;
+        if (lookups != 6)
+          note($sformatf("%s: %0d lookups before the first command, order not checked", case_names, lookups));
+        since = cycle;
+        while (completion_count == completions_before && cycle < since + 2000)
+          @(posedge clk);
+        wait_quiet(3000, case_names);
+      end
+      end_case();
+    endtask
+
     static task test_invalidate();
       bit [15:0] asid = 16'h0402;
       bit [47:0] region = make_va(6, 6, 6, 0, 0);
@@ -2624,6 +2902,8 @@ module spindletree_mmu_tb;
       old_walk_case("review_walk_after_reuse", 1, FLAG_WRITABLE | FLAG_USER, 1'b0);
       old_walk_case("old_walk_retry_cause", 1, 64'h0, 1'b1);
       held_answers_case();
+      held_answers_new_walk_case();
+      hit_after_deferred_fill_case();
       random_state = saved_random;
 
       build_pages(16'h0400, 24, 25, 80, 80, 0, 1'b0);
@@ -3161,6 +3441,125 @@ module spindletree_mmu_tb;
       wait_quiet(20000, "back-pressure");
       stop_handler();
       drain_records(20000);
+      crossing_answers_case();
+      walk_answer_in_stream_case();
+    endtask
+
+    // A port whose translations are held has room for few more answers. A walk of the port ends while
+    // a second-level hit of the same port comes to the lookup, at offsets of -8 to 8 cycles between the
+    // two, with four and with five translations held. Both answers must come out once the port is
+    // released.
+    static task crossing_answers_case();
+      bit [15:0] asid = 16'h0760;
+      bit [47:0] held_page [2][17][6];
+      bit [47:0] walk_page [2][17];
+      bit [43:0] leaf;
+
+      begin_case("walk_answer_meets_lookup");
+      l2_ready_percent = 100;
+      l2_latency_min = 4;
+      l2_latency_max = 4;
+      foreach (held_page[n, k, i]) begin
+        held_page[n][k][i] = make_va(20, 2 + n, k, 102 * n + 6 * k + i, 12'h040);
+        void'(tables.map_small(asid, held_page[n][k][i], data_ppn(), FLAG_WRITABLE | FLAG_USER | FLAG_ACCESSED));
+        submit(2, asid, held_page[n][k][i], 1'b0, 1'b0);
+      end
+      foreach (walk_page[n, k]) begin
+        walk_page[n][k] = make_va(20, 1, 1, 17 * n + k, 12'h080);
+        void'(tables.map_small(asid, walk_page[n][k], data_ppn(), FLAG_WRITABLE | FLAG_USER | FLAG_ACCESSED));
+      end
+      leaf = tables.find_entry(asid, walk_page[0][0], 1);
+      wait_quiet(5000, case_names);
+
+      for (int n = 0; n < 2; n++)
+        for (int k = 0; k < 17; k++) begin
+          int offset = k - 8;
+          memory_access_t access;
+          bit found;
+
+          xlt_ready_percent[1] = 0;
+          l2_hold_page = leaf[43:12];
+          l2_hold_page_enable = 1'b1;
+          submit(1, asid, walk_page[n][k], 1'b0, 1'b0);
+          wait_for_access(tables.find_entry(asid, walk_page[n][k], 1), 1'b0, 2000, access, found);
+          for (int i = 0; i < 4 + n; i++)
+            submit(1, asid, held_page[n][k][i], 1'b0, 1'b0);
+          wait_cycles(60);
+
+          if (offset < 0) begin
+            submit(1, asid, held_page[n][k][5], 1'b0, 1'b0);
+            wait_cycles(-offset);
+            l2_hold_page_enable = 1'b0;
+          end else begin
+            l2_hold_page_enable = 1'b0;
+            wait_cycles(offset);
+            submit(1, asid, held_page[n][k][5], 1'b0, 1'b0);
+          end
+          wait_cycles(60);
+          xlt_ready_percent[1] = 100;
+          wait_quiet(2000, $sformatf("%s with %0d held and offset %0d", case_names, 4 + n, offset));
+        end
+      end_case();
+    endtask
+
+    // A walk answer must not wait for the end of its port's own second-level hits. Port 2 parks 19 reads
+    // on a held walk, so that the walk of port 0 takes a deep place in the miss queue. Port 0 then keeps
+    // a stream of second-level hits going, and its walk must be answered within the stream. The walk
+    // ends in a fault, because a fill of the second-level TLB would pause the stream's lookups.
+    static task walk_answer_in_stream_case();
+      bit [15:0] asid = 16'h0770;
+      bit [47:0] parked = make_va(21, 1, 1, 1, 12'h000);
+      bit [47:0] walked = make_va(21, 2, 1, 1, 12'h100);
+      bit [47:0] stream [32];
+      bit [43:0] walked_leaf;
+      bit [43:0] parked_leaf;
+      longint since;
+      int next;
+
+      begin_case("walk_answer_within_hit_stream");
+      foreach (stream[i]) begin
+        stream[i] = make_va(21, 3, 1, 100 + i, 12'h200);
+        void'(tables.map_small(asid, stream[i], data_ppn(), FLAG_WRITABLE | FLAG_USER | FLAG_ACCESSED));
+        submit(3, asid, stream[i], 1'b0, 1'b0);
+      end
+      walked_leaf = tables.map_small(asid, walked, data_ppn(), FLAG_WRITABLE | FLAG_USER | FLAG_ACCESSED);
+      tables.write_entry(asid, walked, 1, 64'h0);
+      parked_leaf = tables.map_small(asid, parked, data_ppn(), FLAG_WRITABLE | FLAG_USER | FLAG_ACCESSED);
+      wait_quiet(5000, case_names);
+
+      l2_hold_page = parked_leaf[43:12];
+      l2_hold_page_enable = 1'b1;
+      for (int k = 0; k < 19; k++)
+        submit(2, asid, parked | 48'(8 * k), 1'b0, 1'b0);
+      since = cycle;
+      while (client_queue[2].size() > 0 && cycle < since + 2000)
+        @(posedge clk);
+      wait_cycles(40);
+
+      l2_slow_page = walked_leaf[43:12];
+      l2_slow_enable = 1'b1;
+      l2_slow_swaps_only = 1'b0;
+      l2_slow_latency = 150;
+      since = cycle;
+      submit(0, asid, walked, 1'b0, 1'b0);
+      next = 0;
+      while (cycle < since + 1200 && answer_for(0, walked, 1'b0, since) == null) begin
+        while (client_queue[0].size() < 4) begin
+          submit(0, asid, stream[next % 32] | 48'(8 * (next / 32)), 1'b0, 1'b0);
+          next++;
+        end
+        @(posedge clk);
+      end
+      if (answer_for(0, walked, 1'b0, since) == null)
+        fail($sformatf("%s: walk of port 0 unanswered after %0d cycles of its hit stream", case_names,
+                       cycle - since));
+      else
+        expect_fault(answer_for(0, walked, 1'b0, since), CAUSE_NOT_PRESENT, case_names);
+      l2_slow_enable = 1'b0;
+      l2_hold_page_enable = 1'b0;
+      wait_quiet(5000, case_names);
+      drain_records(5000);
+      end_case();
     endtask
 
     // REGISTERS
