@@ -22,4 +22,5 @@ Record                             Decision
 ``r06_ir_fix.rst``                 macro power and grid fixed, SIGNOFF PASS
 ``rtl_freeze.rst``                 RTL freeze and the outline for the limits
 ``r07_clean_checkout.rst``         clean-checkout sign-off at the frozen outline
+``m01_surviving_mutants.rst``      a killing test or an equivalence argument for each survivor
 ================================== ===================================================
