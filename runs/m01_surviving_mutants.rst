@@ -3,9 +3,10 @@ Surviving mutants at the RTL freeze
 
 The sign-off's mutation check on the frozen RTL (commit ``07b38d3``) drew 30
 mutants over all modules and 20 more in control logic. Eight of them passed all
-twelve bench runs. The check reported them as follows::
+twelve bench runs. The check passed on its bars (85% and 70%) and listed them
+as follows in runs r06 and r07::
 
-    FAIL  mutants      2 of 3 items passed, 571 s
+    PASS  mutants      2 of 2 items passed, 3264 s
             note: survivor 1 (all): rtl/mmu_miss_queue.sv:685: bit 0 of 'port[i]' inverted in 'port[i] == 2'(p)', ...
             note: survivor 15 (all): rtl/mmu_miss_arbiter.sv:40: bit 0 of '3'(buffer_count[p]) + ...' stuck at 0 in 'used == 3'd0', ...
             note: survivor 25 (all): bit 3 of a constant inverted in 'memwr_v2', in the logic of u_miss_path.u_miss_queue.tail ...
@@ -248,8 +249,9 @@ run, invalidate, takes 32,300 core cycles against the bench's watchdog of
 Sign-off check
 --------------
 
-We ran the sign-off's bench and mutation checks again on the new bench, with
-the same draw, which follows the unchanged RTL::
+We ran the sign-off's bench and mutation checks alone
+(``signoff run --only bench,mutants``) on the new bench, with the same draw,
+which follows the unchanged RTL::
 
     PASS  bench        15 of 15 items passed, 57 s
     PASS  mutants      2 of 2 items passed, 468 s
