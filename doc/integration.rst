@@ -104,6 +104,24 @@ shift  false path, hold  ``rst_n``,     every register that    1,911 and  An asy
 In the shift mode, ``rst_n`` reaches 1,911 endpoints and ``rst_axi_n`` 84.
 The tester holds both resets steady while the chains shift.
 
+Input timing at the pins
+------------------------
+
+The block's port budgets count from its mean clock arrival at the registers,
+not from the ``clk`` pin. The sign-off measured that arrival at 232 ps at SS,
+170 ps at TT and 137 ps at FF (run r07). An input's outside delay of 560 ps,
+for example, therefore ends 560 ps after the clock reaches the block's
+registers.
+
+Every input is checked for hold with a minimum outside delay of 0 ps from the
+same arrival and 8 ps of hold uncertainty. The partner's data must not change
+before the block's mean clock arrival, which at the ``clk`` pin is a hold
+requirement of up to 97 ps at FF and 134 ps at SS (the register port in the
+timing models, which hold no uncertainty). The thinnest margin against it is +9.4 ps, at ``axi_wstrb[0]``
+in shift mode at FF (runs r06 and r07), so the cluster must not start its
+input paths earlier than the block's budgets assume. The Liberty models give
+the hold requirement of each pin at each corner.
+
 Handshakes with the partners
 ----------------------------
 
