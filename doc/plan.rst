@@ -371,6 +371,8 @@ at the north edge) the grid takes 10.6 mV of the 12.4 mV. Over the whole die
 the grid's part reaches 1.57% on VDD, above its 1.4% share, and the rails'
 part reaches 0.69%, so the mesh holds less than its share of the margin and
 the rails more.
+The macros' share of the current rests on the specification's per-macro
+power, so these drops are estimates.
 
 The mesh gets the larger share because the current from each rail's bumps must
 spread up to 50 um, to the sites of the other rail. The lower layers carry only
