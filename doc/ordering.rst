@@ -7,13 +7,13 @@ Rules
 -----
 
 Invalidation
-   A command takes effect at one core edge, called T. At T every micro-TLB is cleared, the epoch bit flips and the sweeps of the second-level TLB and the page-walk cache start. Until the sweeps end, second-level lookups and new walks wait in the miss queue. A lookup or walk started before T answers only requests that arrived before T and fills nothing. A fill carries the epoch of the lookup or walk that produced it, taken when the lookup entered the SRAM address register or the walk started, and a port drops a fill whose epoch is not the current one. The clear at T wins over a fill at the same edge. A request accepted at edge T or later is translated only from page-table reads issued after T.
+   A command takes effect at one core edge, called T. At T every micro-TLB is cleared, the epoch bit flips and the sweeps of the second-level TLB and the page-walk cache start. Until the sweeps end, no walk starts, and a second-level lookup passes its pipeline without reading the SRAM and leaves its request in the miss queue, from which it is looked up again after the sweeps. A lookup or walk started before T answers only requests that arrived before T and fills nothing. A fill carries the epoch of the lookup or walk that produced it, taken when the lookup entered the SRAM address register or the walk started, and a port drops a fill whose epoch is not the current one. The clear at T wins over a fill at the same edge. A request accepted at edge T or later is translated only from page-table reads issued after T.
 
 Completion
    The B response of ``INV_COMMAND`` is given only after T, after both sweeps have ended and after the drain. The drain waits until every walk of the old epoch is idle, including its outstanding memory response, and until every answer produced in the old epoch (translation, retry or fault return) has left the port output queues. Micro-TLB hits accepted before T count, since they sit in the same output queues. An old-epoch walk uses data only from reads issued before T. At its first step after T it issues no read and no compare-and-swap and answers its waiting requests with retry. The model leaves fault records out of the drain, and the RTL drains them too (see Decisions).
 
 Walks and merge
-   A miss to a page that a walker of the current epoch is walking joins that walk. The merge check also sees a walk started from the miss queue in the same cycle, and never joins a walk that answers in the same cycle. The walker sets in one compare-and-swap everything that its waiting requests need: A, and D if a waiting write passes W and U. A request that joins after the swap was issued is late. After the walk every waiter is checked with its own access type. A late write that finds D clear keeps its miss-queue entry and its age, and only a new walk is started for it.
+   A miss to a page that a walker of the current epoch is walking joins that walk. The merge check also sees a walk started from the miss queue in the same cycle, and never joins a walk that answers in the same cycle. The walker sets in one compare-and-swap everything that its waiting requests need: A, and D if a waiting write passes W and U. A request that joins after the swap was issued is late. After the walk every waiter is checked with its own access type. A late write that finds D clear keeps its miss-queue entry and its age, and is looked up again from the replay slot. A walk follows only if that lookup misses.
 
 Walk-cache repair
    A walk that started from a page-walk cache hit and would fault is repeated from the context table without cached entries, and the repeated walk replaces the cached entries. A fault is recorded only if that full walk fails too.
@@ -22,29 +22,64 @@ Fault order
    Fault records of one port enter the fault buffer in that port's arrival order. A faulted miss-queue entry is written only when no older entry of its port is unresolved, where age is the age of the miss-queue entry. A fault that then finds the fault buffer full returns ``ret<p>`` with retry set and writes no record. The RTL also lets a faulted entry leave as a retry ahead of older entries of its port while the fault buffer is full, because a retry writes no record and retries carry no order. The message model checks only the first form, in which a fault waits for its turn and then meets the full buffer.
 
 Full resources
-   A miss that misses the second-level TLB and finds the miss queue full returns ``ret<p>`` with retry set. A waiter joining a walk also takes a miss-queue entry.
+   A miss that misses the second-level TLB and finds the miss queue full returns ``ret<p>`` with retry set. A waiter joining a walk also takes a miss-queue entry. As built, a miss whose lookup passed the pipeline during a sweep without reading the SRAM also returns retry when it finds the miss queue full, although the interface specification says that such misses wait in the port. This case is listed under Counterexamples.
 
 Micro-TLB contents
-   A fill clears the valid bit of every entry that overlaps the new one, whatever the page sizes. The new entry goes into an invalid entry (the cleared ones included) or else into the pseudo-LRU choice. The fill is written at the edge after the fill arrives. At that edge the victim's bit is cleared in the hit vector that is registered at the same edge, so that request becomes a micro-TLB miss. No other hit vector needs protection, because a registered hit vector is read in the cycle after it is registered, before any later write. The hit mux reads entry contents without looking at the valid bit, and a clear touches only valid bits.
+   A fill clears the valid bit of every entry that overlaps the new one, whatever the page sizes. The new entry goes into an invalid entry (the cleared ones included) or else into the pseudo-LRU choice. The miss path registers the fill at edge F, the micro-TLB takes it into its own fill register at F + 1 unless its epoch is old or a clear comes at that edge, and writes the entry at F + 2 unless a clear comes then. At F + 2 the victim's bit is cleared in the hit vector that is registered at the same edge, so that request becomes a micro-TLB miss. No other hit vector needs protection, because a registered hit vector is read in the cycle after it is registered, before any later write. The hit mux reads entry contents without looking at the valid bit, and a clear touches only valid bits.
 
 Second-level TLB
-   The single SRAM port serves the sweep first, then a walk's fill, then a lookup. A fill replaces a way that already holds the same 4 KB page, so no set holds a page twice. A port takes one fill per cycle. A fill from a finishing walk wins, and a fill from a second-level hit in the same cycle is dropped.
+   The single SRAM port serves the sweep first, then the write of a walk's fill, then the read that starts a fill, then a lookup. A sweep starts only when no lookup or fill read is in the address register or the read stage and no fill is in progress. A fill reads the set, chooses its way from the read and writes two edges after the read. The write is dropped when the walk belongs to an older epoch or a sweep is under way. A fill replaces a way that already holds the same 4 KB page, so no set holds a page twice. A walker stays done until its fill has been written or dropped and its translated waiters have left the miss queue.
+
+Micro-TLB fills
+   The miss path sends one micro-TLB fill a cycle, to one port. A fill from a drained walk result wins, and a fill from a second-level hit in the same cycle is dropped.
 
 Models
 ------
 
-Both models are written for rumur and run at the smallest size at which requests collide: two ports, two walkers, two pages, a read and a write, and one invalidation. ``make model`` runs both, and ``make -C model`` does the same from the model folder. Each model is compiled with ``-O2 -mcx16`` and runs with four threads. A run fails on any property, on a state with no enabled rule, on a cover point that is never reached, and after 300 s. Idle fields are undefined so that they do not multiply the states.
+Both models are written for rumur and run at the smallest size at which requests collide: two ports, two walkers, two pages, a read and a write, and one invalidation. ``make model`` runs them, and ``make -C model`` does the same from the model folder (``BUILD`` names another output folder). Each model is compiled with ``-O2 -mcx16`` and runs with four threads. A run fails on any property, on a state with no enabled rule, on a cover point that is never reached, and after 300 s. Idle fields are undefined so that they do not multiply the states.
 
 The message model (``model/ordering_messages.m``) has one rule for every message a unit takes: a client request at its port, the second-level lookup and miss-queue allocation, a walk start from the queue, a memory response to a walker, a fault-buffer write, an answer leaving its port, and the software steps (unmap, permission upgrade, invalidate, sweep end, completion, fault pop). A response that the receiving walker does not expect in its present step stops the run. Page 0 starts writable and clean, page 1 read-only, and the upper-level entry shared by both pages read-only. Software may make the upper entry writable at any time, without an invalidation, and may unmap page 0 before the invalidation. Port 0 sends two requests in order and port 1 sends one read.
 
-The pipeline model (``model/ordering_pipeline.m``) has a single rule, one core clock cycle, whose parameters are the inputs of that cycle: a request at each port, which walkers get their page-table data, and a software step (remap or invalidate). It reads the present state and writes the next one, stage by stage:
+The pipeline model (``model/ordering_pipeline.m``) has a single rule, one core clock cycle, whose parameters are the inputs of that cycle: a request at each port, which walker gets its page-table data, and a software step (remap or invalidate). It reads the present state and writes the next one, register by register, at the edges of the RTL. A second-level hit takes 9 edges from the edge at which the port takes the request:
 
-- port: input register, compare (hit vector registered at edge 1), hit mux and D check at edge 2, two-entry miss buffer, fill register
-- miss path: round-robin arbiter, SRAM address register, read and way compare, lookup result with merge, allocation or retry
-- second-level TLB: one set of two ways that both pages index, the sweep, and the fill with the same-page rule
-- walkers: start, one page-table read at a cycle chosen by the inputs, and the result, which answers the waiters and sends the fills
+.. list-table::
+   :header-rows: 1
 
-The two pages lie in one 2 MB region. The page table holds them as two 4 KB pages and software may remap them once to one 2 MB page, so the micro-TLBs see 2 MB entries over 4 KB entries and the reverse. Each micro-TLB has two entries. The model starts either empty or with port 0 and the second-level TLB holding both pages clean. Requests 0 and 1 come from port 0 (any page, read or write) and request 2 from port 1 (a read).
+   * - edge
+     - register
+   * - 0
+     - input register
+   * - 1
+     - registered hit vector
+   * - 2
+     - check result, where a miss is known
+   * - 3
+     - port miss buffer (five entries)
+   * - 4
+     - SRAM address register, loaded with the arbiter's winner
+   * - 5
+     - SRAM read data
+   * - 6
+     - way compare and hit
+   * - 7
+     - miss-path response buffer and fill register
+   * - 8
+     - port response buffer and micro-TLB fill register
+   * - 9
+     - pin buffer (``xlt<p>_valid``), and the micro-TLB entry written
+
+A walk result takes the same path from the miss queue. The walker is done at edge D, its waiters are checked at D + 1, the drain stage holds the first of them at D + 2, the response buffer and the fill register take it at D + 3, and its micro-TLB entry is written at D + 5. The second-level fill reads the set at D + 2 at the earliest and writes it at D + 4.
+
+The model keeps these stalls and credits of the RTL:
+
+- The request ready of a port is registered. It is high at the next edge only while the misses that may still reach the miss buffer (the buffer's entries, the misses in the result and check stages, the request in the input register and one more request taken at the coming edge) are fewer than its five entries.
+- The arbiter admits one lookup a cycle, the replay slot ahead of the ports and the ports round robin. A lookup of a port needs a credit: at most one answer for that port may be on its way to the port's two-entry response buffer (in the buffer, the SRAM address register, the read stage, the compare stage or the drain stage), and with one on its way a waiting drain goes first. No lookup is admitted in a cycle that issues or writes a second-level fill.
+- The drain takes the same credit and waits while a lookup of its port is in the read stage. A fetch from the miss queue takes the register-file read port ahead of a drain, at most every other cycle, and fetches the entries above the last one fetched first.
+- During a sweep a lookup does not read the SRAM. Its request takes a miss-queue entry, or returns retry when none is free, and is fetched into the replay slot once the sweep has ended. A pending entry waits in the start slot for a walker, and a sweep sends it back to replay.
+
+The two pages lie in one 2 MB region, which is one set of two ways in the second-level TLB. The page table holds them as two 4 KB pages and software may remap them once to one 2 MB page, so the micro-TLBs see 2 MB entries over 4 KB entries and the reverse. Each micro-TLB has two entries and the miss queue two. The model starts either empty or with port 0 and the second-level TLB holding both pages clean. Requests 0 and 1 come from port 0 (any page, read or write) and request 2 from port 1 (a read). A walk is one page-table read at a cycle chosen by the inputs, which fixes the result and issues the compare-and-swap, and the swap's answer in the next cycle.
+
+The remap and the invalidation are checked in two runs of the model, because together they keep the liveness check running far past the time limit. ``make model`` makes both from ``model/ordering_pipeline.m``. One run leaves out the invalidation and the other the remap, and each drops the cover points that need the step it leaves out.
 
 Properties
 ----------
@@ -76,27 +111,33 @@ Properties
    * - Fault records of one port enter in arrival order
      - yes
      -
-   * - A write never leaves with D clear in its entry or in memory
+   * - A write never leaves with D clear in its entry or in memory, and a write missed by the swap is one that joined too late for it
      - yes
      - yes
    * - No fault from a cached upper entry where the full walk would translate
      - yes
      -
+   * - The port miss buffer never overflows under the registered ready
+     -
+     - yes
+   * - A port's response buffer takes at most one answer a cycle, and the miss queue never holds more requests than its entries
+     -
+     - yes
    * - Every request gets exactly one answer (assertion), every state can reach one in which all requests are answered (liveness), and no state is stuck
      - yes
      - yes
 
-Cover points show that the hard cases are reached: a fault waiting for an older entry of its port, a write merged onto the walk of a read, a late write taking another walk, a swap mismatch, the fault buffer full, a repeated walk, an old walk answering retry, a request after completion translated (message model), and the miss queue full, a merge onto a walk started in the same cycle, a 2 MB fill over a 4 KB entry and the reverse, a hit turned into a miss at a fill, an old lookup answering after T, a fill dropped for its epoch and a fill replacing the way of its page (pipeline model).
+Cover points show that the hard cases are reached: a fault waiting for an older entry of its port, a write merged onto the walk of a read, a late write taking another walk, a swap mismatch, the fault buffer full, a repeated walk, an old walk answering retry, a request after completion translated (message model), and the miss queue full, a miss waiting behind another in the miss buffer, a lookup passing a sweep without a read, a miss retried on a full miss queue during a sweep, a late write looked up again, a 2 MB fill over a 4 KB entry and the reverse, a hit turned into a miss at a fill, an old lookup answering after T, a micro-TLB fill and a second-level fill dropped for their epoch and a fill replacing the way of its page (pipeline model).
 
 Results
 -------
 
-Both models pass with the rules above. Times are wall-clock on the 15-core build machine with four threads, and most of each run is the liveness check.
+All three runs pass with the rules above and the pipeline as built. The figures come from one ``make -C model BUILD=../build/model_r33`` on the 15-core build machine, shared with other jobs, with four threads a run. Times are the verifier's own. Most of each is the liveness check, since the states were all explored within 48 s, 11 s and 46 s. The whole command took 11 min 50 s, about 80 s of it for each rumur and C compile. The invalidation run used 261 s of its 300 s limit, so on a busier machine it can meet the limit.
 
 .. list-table::
    :header-rows: 1
 
-   * - model
+   * - run
      - bits a state
      - states
      - rules fired
@@ -105,19 +146,26 @@ Both models pass with the rules above. Times are wall-clock on the 15-core build
      - 274
      - 5,738,645
      - 17,262,341
-     - 130 s to 157 s
-   * - pipeline
-     - 306
-     - 545,925
-     - 1,339,333
-     - 50 s to 55 s
+     - 155 s
+   * - pipeline, remap
+     - 455
+     - 317,974
+     - 567,347
+     - 54 s
+   * - pipeline, invalidation
+     - 455
+     - 1,506,803
+     - 2,222,950
+     - 261 s
+
+The pipeline model with both steps in one run explored its whole state space, over four million states, without an error or a missed cover point, but its liveness check still had 4,028,271 states to prove when we stopped it after 255 s. It is therefore not part of ``make model``.
 
 ``make -C model counterexamples`` rebuilds each model with the rules set back to the version that failed, and passes when each stops on its expected property. The constants at the top of each model name the rule versions.
 
 Counterexamples
 ---------------
 
-We met five counterexamples. Three are in the message model on the rules as first planned, one is in the pipeline model on the first micro-TLB fill rule, and one is in the pipeline model on the second fill rule, which already cleared overlapping entries. The traces are short (6 to 21 steps in our runs).
+We met six counterexamples. Three are in the message model on the rules as first planned, one is in the pipeline model on the first micro-TLB fill rule, and one is in the pipeline model on the second fill rule, which already cleared overlapping entries. The sixth is in the pipeline model as built and sets the RTL against the interface specification. The traces are short: 6 to 21 steps in the message model and the first pipeline model, and 17 and 25 cycles for the two fill-rule versions of the pipeline model as built.
 
 Completion at T (first rules)
    Port 0 writes page 1, misses and starts a walk, which issues its upper-entry read. Software writes the invalidation, and the response is given right after T as the first rules allowed. The walk's read then reaches the L2 after the response, when software may already have reused the table page. With that assertion taken out, the same rules also let a translation of page 0, made before the unmap and still in port 1's output queue, leave after completion. This is why the response now waits for the drain, and why an old walk issues nothing after T.
@@ -134,6 +182,9 @@ Requeued waiter loses its age (first rules)
 Victim taken from the compare in flight (second fill rule, the victim leaves out the registered hit vectors)
    Port 0 holds clean entries for A and B. A write to A fails the D check in both TLBs and walks, and the walk sets D. The fill of A arrives at port 0 in the cycle in which a read of A is in its compare. The victim is A's old entry, which the fill also clears, and no registered hit vector holds it, because the hit vector that selects it is registered at the same edge as the write. The hit mux then reads the new entry. With two pages the wrong contents are only A's new D bit. With more pages the same timing gives a request another page's address, the case first found in review. The compare result itself is now masked at the write edge, as the micro-TLB rule above states.
 
+Retry without a lookup during a sweep (RTL as built)
+   The model starts empty. Port 1 reads page A, and port 0 reads page A at the next two edges. All three miss in the micro-TLBs. The invalidation takes effect while the first lookup is in the SRAM read stage, so the first two results arrive during the sweep and take both miss-queue entries to be looked up again. The third lookup passed the pipeline without reading the SRAM and finds the queue full, so it is answered with retry (10 cycles). The interface specification says that misses entering the miss queue during a sweep wait in the port when it is full, and that retry follows only a second-level lookup. The RTL answers retry without reading the SRAM. After an invalidate-all both give the same translations, since the swept set would miss, but after a command by ASID or by page a request whose page stays in the second-level TLB is retried where the specification translates it. The RTL is frozen, so the pipeline model follows it and reaches this case as a cover point. Either the RTL or the interface specification must change, and the bench test below decides which one the block is held to.
+
 Decisions
 ---------
 
@@ -143,13 +194,13 @@ These points were open before the models ran or came up while writing them, and 
 - The model lets a fault decided by an old walk before T enter the buffer after completion, since it always reflects a page-table read. The RTL is stricter: the fault return of such a fault is an old-epoch answer, so completion waits until it has left the port, and its record is written before the return.
 - An old walk uses data from reads issued before T and answers retry at its first step after T.
 - Walk-cache repair applies to every fault cause, not only to permission faults.
-- A requeued late write keeps its miss-queue entry and age. It may join another walk of the current epoch.
-- The fill is written at the edge after it arrives, and that edge clears the victim's bit in the hit vector being registered. We chose this over leaving the compare result out of the victim choice, because that would put the compare, the pseudo-LRU tree and the write enables of every entry into one cycle.
+- A requeued late write keeps its miss-queue entry and age and is looked up again. It may join another walk of the current epoch.
+- The micro-TLB writes a fill two edges after the miss path registers it, and that edge clears the victim's bit in the hit vector being registered. We chose this over leaving the compare result out of the victim choice, because that would put the compare, the pseudo-LRU tree and the write enables of every entry into one cycle.
 - A clear (at T or for an overlap) resets valid bits only. A hit vector registered at the clearing edge still reads the old contents, which is correct because that request arrived before the clear.
 - A request accepted at edge T counts as after T. The clear at T wins over a fill.
 - The epoch of a fill is taken when its lookup enters the SRAM address register or its walk starts, not when the fill arrives.
-- The SRAM port serves the sweep, then a walk's fill, then a lookup. A finishing walk of the current epoch waits for its fill slot, and the merge check must not join a walk in its answering cycle.
-- A port takes one fill per cycle, and a walk's fill wins over a second-level hit's fill.
+- The SRAM port serves the sweep, then a fill's write, then a fill's read, then a lookup. The merge check must not join a walk in the cycle in which its waiters are checked.
+- The miss path sends one micro-TLB fill a cycle, and a walk's fill wins over a second-level hit's fill.
 
 What the models leave out
 -------------------------
@@ -158,14 +209,19 @@ What the models leave out
 - There is one invalidation, so the epoch bit never wraps, and the rule that a second command waits for the first one's drain is not checked.
 - Privilege faults are not modelled. They take the same path as the read-only check.
 - In the message model the context entry and levels 4 to 2 are one shared upper entry. A memory request and its response are one step, so the read happens at the response. The second-level lookup is one step. The miss queue never fills, because three requests meet three entries. The pipeline model covers the full miss queue with two entries.
-- In the pipeline model there are no faults, since both pages are present and writable. There is no walk cache, and a walk is a single table read that also sets A and D. The output queues, back-pressure on ``xlt<p>_ready`` and edges 5 to 7 of the second-level path are left out, so a result leaves at the edge at which it is known. The way compare is in the read stage. The queue starts walks lowest request first, not oldest first. Completion is not modelled there, and the pipeline model checks the stronger rule that a request accepted at T or later uses only reads after T.
+- In the pipeline model there are no faults, since both pages are present and writable, so the fault buffer and the per-port numbering are left out. There is no walk cache, and a walk is a single table read followed by the swap's answer. The walk-cache sweep is taken to end with the second-level sweep, which writes its one set in one cycle.
+- The pipeline model has ``xlt<p>_ready`` always high and leaves out the port's output queue, its response buffer and the pin buffer. With two requests a port that response buffer never holds two answers, so the miss-path response buffer empties every cycle and the output side can hold back no lookup. For the same reason the output credits never lower the request ready. An answer is checked where it is decided (hit mux, lookup result or drain stage).
+- At this size a port's miss buffer holds at most two misses, so the model checks the five-entry buffer and its ready rule but never sees the ready fall on the miss estimate.
+- The merge onto a walk that the start slot starts in the same cycle is modelled but not reached. It needs a pending entry in the start slot and a lookup result of the same page in the cycle a walker frees, which takes more requests than two walkers and three requests allow, so the model does not check it.
+- The remap and the invalidation are checked in separate runs, so a remap across T is not checked.
+- Completion is not modelled in the pipeline model, which checks the stronger rule that a request accepted at T or later uses only reads after T.
 - Clients never send a request again after retry, because a resend is a new request.
 - Resets are not modelled.
 
 Counterexamples as bench tests
 ------------------------------
 
-Each counterexample becomes a directed test of the top-level testbench. The names match the ``counterexamples`` targets.
+Each counterexample becomes a directed test of the top-level testbench. The first five names match the ``counterexamples`` targets.
 
 .. list-table::
    :header-rows: 1
@@ -182,3 +238,5 @@ Each counterexample becomes a directed test of the top-level testbench. The name
      - Fill a micro-TLB with a 4 KB page, remap its 2 MB region as one 2 MB page, then access the other half of the region. Check with an assertion on the micro-TLB that no address matches two valid entries, and that the first page translates to the 2 MB mapping.
    * - ``victim_skips_registered_hit``
      - With the micro-TLB full of clean entries, write one page so that its fill arrives while a read of a page held in the victim entry is in its compare. Sweep the read's arrival cycle over the fill arrival and check every translated address.
+   * - ``sweep_full_queue_retry``
+     - Translate one page of ASID Y so that the second-level TLB holds it. Write ``INV_COMMAND`` with command 2 for another ASID X. From the first cycle after the write is taken and while ``STATUS[0]`` stays set, present a request of ASID Y every cycle on all four ports, each missing in the micro-TLB, until 32 have been taken, then a read of the translated page. The interface specification expects that read to wait in its port and leave translated after the sweep. The RTL as built answers it with ``ret<p>_retry`` set, at the earliest 9 edges after it is taken.

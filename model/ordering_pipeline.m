@@ -5,6 +5,11 @@ const
   WALKERS: 2;
   QUEUE_ENTRIES: 2;
   REQUESTS: 3;                  -- requests 0 and 1 from port 0, request 2 from port 1
+  MISS_BUFFER_ENTRIES: 5;
+
+  -- SOFTWARE STEPS
+  REMAP: true;
+  INVALIDATE: true;
 
   -- RULE VERSIONS
   FILL_CLEARS_OVERLAPS: true;
@@ -16,10 +21,12 @@ type
   Way: 0..WAYS-1;
   Walker: 0..WALKERS-1;
   Id: 0..REQUESTS-1;
+  Place: 0..QUEUE_ENTRIES-1;
+  Depth: 0..MISS_BUFFER_ENTRIES-1;
   Page: 0..1;                   -- two 4 KB pages in one 2 MB region
   Version: 0..1;                -- 0 two 4 KB leaves, 1 one 2 MB leaf
-  Depth: 0..1;
-  Used: 0..REQUESTS;
+  Queued: 0..2;
+  Estimate: 0..15;
   Input: 0..4;                  -- none, read A, write A, read B, write B
   Action: enum {NoAction, Remap, Invalidate};
 
@@ -32,15 +39,19 @@ type
     fresh: boolean;             -- read from the page table after T
   end;
 
-  Status: enum {Unsent, InPort, InPath, Queued, Walking, Done};
+  -- Lookup is the miss-queue state of a replay between its fetch and its result.
+  Status: enum {Unsent, InPort, InPath, Replay, Lookup, Pending, Starting,
+                Waiting, Ready, Draining, Done};
 
   Request: record
     status: Status;
     page: Page;
     write: boolean;
     afterT: boolean;
+    place: Place;               -- miss-queue entry
     walker: Walker;
-    late: boolean;              -- joined after its walker read the page table
+    translated: boolean;        -- outcome once ready
+    late: boolean;              -- missed by its walker's swap
   end;
 
   Slot: record
@@ -56,53 +67,90 @@ type
     expected: Translation;
   end;
 
+  Checked: record
+    valid: boolean;
+    id: Id;
+    hit: boolean;
+  end;
+
   Fill: record
     valid: boolean;
     translation: Translation;
-    epoch: boolean;
   end;
 
   PortState: record
-    input: Slot;
-    select: Select;
+    ready: boolean;             -- registered request ready
+    input: Slot;                -- edge 0
+    select: Select;             -- edge 1
+    result: Checked;            -- edge 2
     buffer: array[Depth] of Slot;
     entry: array[Index] of Translation;
     lru: Index;
     fill: Fill;
   end;
 
-  Operation: enum {NoOperation, Lookup, FillWay, SweepSet};
+  Operation: enum {NoOperation, Probe, FillRead, FillWrite};
 
-  Address: record
+  Stage: record
     operation: Operation;
     id: Id;
+    deferred: boolean;
     epoch: boolean;
+    way: Way;
     translation: Translation;
   end;
 
   Result: record
     valid: boolean;
     id: Id;
+    deferred: boolean;
     epoch: boolean;
     translation: Translation;
   end;
 
+  SharedFill: record
+    valid: boolean;
+    port: Port;
+    epoch: boolean;
+    translation: Translation;
+  end;
+
+  Phase: enum {Idle, Walking, Swapped, Finished};
+
   WalkerState: record
-    busy: boolean;
+    phase: Phase;
     page: Page;
     epoch: boolean;
-    read: boolean;
     result: Translation;
+    retry: boolean;
+    needWrite: boolean;         -- undefined in the cycle after the start
+    release: boolean;
+    fillPending: boolean;
   end;
+
+  SweepState: enum {NoSweep, Started, Held, Active, Swept};
 
   Machine: record
     request: array[Id] of Request;
     port: array[Port] of PortState;
     arbiterNext: Port;
-    address: Address;
+    address: Stage;
+    sweepWrite: boolean;
+    read: Stage;
     result: Result;
     way: array[Way] of Translation;
-    wayLru: Way;
+    victim: Way;
+    fillActive: boolean;
+    fillWalker: Walker;
+    fillNext: Walker;
+    responses: array[Port] of Queued;    -- miss-path response buffer
+    fetchLast: Place;
+    replay: Slot;
+    start: Slot;
+    fetch: Slot;
+    drain: Slot;
+    drainWants: array[Port] of boolean;
+    fill: SharedFill;
     walker: array[Walker] of WalkerState;
     version: Version;
     dirty4k: array[Page] of boolean;
@@ -110,6 +158,7 @@ type
     epoch: boolean;
     invalidated: boolean;
     sweeping: boolean;
+    sweep: SweepState;
   end;
 
 var
@@ -147,36 +196,64 @@ begin
   Empty(select.expected);
 end;
 
+procedure ClearChecked(var checked: Checked);
+begin
+  checked.valid := false;
+  undefine checked.id;
+  undefine checked.hit;
+end;
+
 procedure ClearFill(var fill: Fill);
 begin
   fill.valid := false;
   Empty(fill.translation);
-  undefine fill.epoch;
 end;
 
-procedure ClearAddress(var address: Address);
+procedure ClearStage(var stage: Stage);
 begin
-  address.operation := NoOperation;
-  undefine address.id;
-  undefine address.epoch;
-  Empty(address.translation);
+  stage.operation := NoOperation;
+  undefine stage.id;
+  undefine stage.deferred;
+  undefine stage.epoch;
+  undefine stage.way;
+  Empty(stage.translation);
 end;
 
 procedure ClearResult(var result: Result);
 begin
   result.valid := false;
   undefine result.id;
+  undefine result.deferred;
   undefine result.epoch;
   Empty(result.translation);
 end;
 
+procedure ClearSharedFill(var fill: SharedFill);
+begin
+  fill.valid := false;
+  undefine fill.port;
+  undefine fill.epoch;
+  Empty(fill.translation);
+end;
+
 procedure ClearWalker(var walker: WalkerState);
 begin
-  walker.busy := false;
+  walker.phase := Idle;
   undefine walker.page;
   undefine walker.epoch;
-  undefine walker.read;
   Empty(walker.result);
+  undefine walker.retry;
+  undefine walker.needWrite;
+  undefine walker.release;
+  undefine walker.fillPending;
+end;
+
+procedure Leave(var request: Request);
+begin
+  undefine request.place;
+  undefine request.walker;
+  undefine request.translated;
+  request.late := false;
 end;
 
 function Covers(t: Translation; page: Page): boolean;
@@ -221,7 +298,7 @@ begin
   return entry;
 end;
 
-procedure Answer(var n: Machine; id: Id; translated: boolean; t: Translation);
+procedure Answered(var n: Machine; id: Id; translated: boolean; t: Translation);
 begin
   assert m.request[id].status != Done & n.request[id].status != Done "request answered twice";
   if translated then
@@ -236,20 +313,56 @@ begin
     end;
   end;
   n.request[id].status := Done;
-  undefine n.request[id].walker;
-  n.request[id].late := false;
+  undefine n.request[id].page;
+  undefine n.request[id].write;
+  undefine n.request[id].afterT;
+  Leave(n.request[id]);
 end;
 
-function QueueUsed(): Used;
-var used: Used;
+function Holds(status: Status): boolean;
+begin
+  return status = Replay | status = Lookup | status = Pending | status = Starting
+       | status = Waiting | status = Ready | status = Draining;
+end;
+
+function InWalk(w: Walker): boolean;
+begin
+  return m.walker[w].phase = Walking | m.walker[w].phase = Swapped;
+end;
+
+function Free(w: Walker): boolean;
+begin
+  return m.walker[w].phase = Idle
+       | (m.walker[w].phase = Finished & m.walker[w].release & !m.walker[w].fillPending);
+end;
+
+-- Answers on their way to one port's response buffer
+function Used(p: Port): Estimate;
+var used: Estimate;
 begin
   used := 0;
-  for id: Id do
-    if m.request[id].status = Queued | m.request[id].status = Walking then
-      used := used + 1;
-    end;
+  used := m.responses[p];
+  if m.address.operation = Probe then
+    if PortOf(m.address.id) = p then used := used + 1; end;
+  end;
+  if m.read.operation = Probe then
+    if PortOf(m.read.id) = p then used := used + 1; end;
+  end;
+  if m.result.valid then
+    if PortOf(m.result.id) = p then used := used + 1; end;
+  end;
+  if m.drain.valid then
+    if PortOf(m.drain.id) = p then used := used + 1; end;
   end;
   return used;
+end;
+
+function ReadInStage(p: Port): boolean;
+begin
+  if m.read.operation = Probe then
+    return PortOf(m.read.id) = p;
+  end;
+  return false;
 end;
 
 -- Without the hit mask the victim leaves out the registered hit vector.
@@ -285,16 +398,21 @@ begin
   return choice;
 end;
 
+procedure Push(var held: Queued);
+begin
+  held := held + 1;
+end;
+
 -- CLOCK
 
 ruleset request0: Input; request2: Input; respond0: boolean; respond1: boolean; action: Action do
   rule "cycle"
-    (request0 = 0 | m.request[1].status = Unsent)
-    & (request2 = 0 | (m.request[2].status = Unsent & (request2 = 1 | request2 = 3)))
-    & (respond0 -> (m.walker[0].busy & !m.walker[0].read))
-    & (respond1 -> (m.walker[1].busy & !m.walker[1].read))
-    & (action = Remap -> m.version = 0)
-    & (action = Invalidate -> !m.invalidated)
+    (request0 = 0 | (m.request[1].status = Unsent & m.port[0].ready))
+    & (request2 = 0 | (m.request[2].status = Unsent & m.port[1].ready & (request2 = 1 | request2 = 3)))
+    & (respond0 -> (m.walker[0].phase = Walking & !isundefined(m.walker[0].needWrite)))
+    & (respond1 -> (m.walker[1].phase = Walking & !isundefined(m.walker[1].needWrite)))
+    & (action = Remap -> (REMAP & m.version = 0))
+    & (action = Invalidate -> (INVALIDATE & !m.invalidated))
     & (exists id: Id do m.request[id].status != Done end)
   ==>
   var
@@ -302,258 +420,503 @@ ruleset request0: Input; request2: Input; respond0: boolean; respond1: boolean; 
     respond: array[Walker] of boolean;
     input: array[Port] of Input;
     flush: boolean;
-    addressTaken: boolean;
-    finishing: Walker;
-    finishes: boolean;
-    fillTaken: array[Port] of boolean;
+    free: array[Walker] of boolean;
+    freeAny: boolean;
+    freeWalker: Walker;
+    slotStart: boolean;
+    slotJoin: boolean;
+    joinWalker: Walker;
+    startWalk: boolean;
+    fillWriteNow: boolean;
+    fillIssue: boolean;
+    fillChoice: Walker;
+    grantReplay: boolean;
+    grantPort: boolean;
+    winner: Port;
+    admit: array[Port] of boolean;
+    drainCredit: array[Port] of boolean;
+    used: Estimate;
+    fetchSelect: boolean;
+    drainTake: boolean;
+    drainChoice: Id;
+    drainFound: boolean;
+    drainTranslated: boolean;
+    placeFree: boolean;
+    freePlace: Place;
     writeValid: array[Port] of boolean;
     writeIndex: array[Port] of Index;
-    miss: array[Port] of Slot;
-    candidate: array[Port] of Slot;
-    winner: Port;
-    hasWinner: boolean;
-    started: Walker;
-    starts: boolean;
+    miss: array[Port] of boolean;
+    checkMiss: array[Port] of boolean;
+    pushed: array[Port] of boolean;
+    granted: array[Port] of boolean;
+    missEstimate: Estimate;
+    fetchFound: boolean;
+    fetchAfter: boolean;
+    pick: Id;
     id: Id;
     page: Page;
     t: Translation;
     joined: boolean;
     p: Port;
     newId: Id;
-    used: Used;
+    occupied: Estimate;
+    none: Translation;
   begin
+    Empty(none);
     n := m;
     respond[0] := respond0;
     respond[1] := respond1;
     input[0] := request0;
     input[1] := request2;
     flush := action = Invalidate;
-    addressTaken := false;
     for q: Port do
-      fillTaken[q] := false;
       writeValid[q] := false;
       undefine writeIndex[q];
-      ClearSlot(miss[q]);
-      ClearSlot(candidate[q]);
+      miss[q] := false;
+      checkMiss[q] := false;
+      pushed[q] := false;
+      granted[q] := false;
     end;
 
-    -- PAGE TABLE READS
+    -- FREE WALKERS AND ENTRIES
+    freeAny := false;
     for w: Walker do
-      if respond[w] then
+      free[w] := Free(w);
+      if free[w] & !freeAny then
+        freeAny := true;
+        freeWalker := w;
+      end;
+    end;
+    placeFree := false;
+    for k: Place do
+      if !placeFree & !(exists r: Id do Holds(m.request[r].status) & m.request[r].place = k end) then
+        placeFree := true;
+        freePlace := k;
+      end;
+    end;
+
+    -- WALKER STEPS
+    -- A walk is one read, at a cycle chosen by the inputs, and a compare-and-swap
+    -- answered in the next cycle. A walk of an older epoch stops at either.
+    for w: Walker do
+      if respond[w] | m.walker[w].phase = Swapped then
         if m.walker[w].epoch != m.epoch then
-          -- An old walk reaching its read after T stops and answers retry.
-          for r: Id do
-            if m.request[r].status = Walking & m.request[r].walker = w then
-              cover "old walk stops and answers retry" true;
-              Answer(n, r, false, m.walker[w].result);
-            end;
-          end;
-          ClearWalker(n.walker[w]);
-        else
+          cover "old walk stops and answers retry" true;  -- after T
+          n.walker[w].phase := Finished;
+          n.walker[w].retry := true;
+          n.walker[w].fillPending := false;
+          n.walker[w].release := false;
+          Empty(n.walker[w].result);
+          undefine n.walker[w].needWrite;
+        elsif m.walker[w].phase = Walking then
           page := m.walker[w].page;
+          if m.walker[w].needWrite then
+            if m.version = 1 then n.dirty2m := true; else n.dirty4k[page] := true; end;
+          end;
           for r: Id do
-            if m.request[r].status = Walking & m.request[r].walker = w & m.request[r].write then
-              if m.version = 1 then n.dirty2m := true; else n.dirty4k[page] := true; end;
+            if m.request[r].status = Waiting & m.request[r].walker = w & m.request[r].write & !m.walker[w].needWrite then
+              n.request[r].late := true;
             end;
           end;
-          n.walker[w].read := true;
+          n.walker[w].phase := Swapped;
           n.walker[w].result := TableRead(page);
           if m.version = 1 then
             n.walker[w].result.dirty := n.dirty2m;
           else
             n.walker[w].result.dirty := n.dirty4k[page];
           end;
-        end;
-      end;
-    end;
-
-    -- SWEEP HAS THE SRAM FIRST
-    if m.sweeping & m.address.operation != SweepSet then
-      ClearAddress(n.address);
-      n.address.operation := SweepSet;
-      addressTaken := true;
-    else
-      ClearAddress(n.address);
-    end;
-
-    -- WALK RESULTS
-    finishes := false;
-    for w: Walker do
-      if !finishes & m.walker[w].busy & m.walker[w].read then
-        if m.walker[w].epoch = m.epoch then
-          if !addressTaken then
-            finishes := true;
-            finishing := w;
-            addressTaken := true;
-            n.address.operation := FillWay;
-            n.address.epoch := m.walker[w].epoch;
-            n.address.translation := m.walker[w].result;
-          end;
         else
-          finishes := true;
-          finishing := w;
+          n.walker[w].phase := Finished;
+          n.walker[w].retry := false;
+          n.walker[w].fillPending := true;
+          n.walker[w].release := false;
+          undefine n.walker[w].needWrite;
         end;
       end;
     end;
-    if finishes then
-      t := m.walker[finishing].result;
-      for r: Id do
-        if m.request[r].status = Walking & m.request[r].walker = finishing then
-          if m.request[r].write & !t.dirty then
-            assert m.request[r].late "write waiter missed by the swap";
-            cover "late write waiter takes another walk" true;
-            n.request[r].status := Queued;
-            undefine n.request[r].walker;
-            n.request[r].late := false;
-          else
-            Answer(n, r, true, t);
-            p := PortOf(r);
-            fillTaken[p] := true;
-            n.port[p].fill.valid := true;
-            n.port[p].fill.translation := ForMicroTlb(t);
-            n.port[p].fill.epoch := m.walker[finishing].epoch;
+
+    -- WALKERS FINISHED
+    for w: Walker do
+      if m.walker[w].phase = Finished then
+        for r: Id do
+          if m.request[r].status = Waiting & m.request[r].walker = w then
+            if m.walker[w].retry then
+              n.request[r].status := Ready;
+              n.request[r].translated := false;
+            elsif m.request[r].write & !m.walker[w].result.dirty then
+              assert m.request[r].late "write waiter missed by the swap";
+              cover "late write waiter replays" true;
+              n.request[r].status := Replay;
+              undefine n.request[r].walker;
+              n.request[r].late := false;
+            else
+              n.request[r].status := Ready;
+              n.request[r].translated := true;
+            end;
+          end;
+        end;
+        n.walker[w].release := !(exists r: Id do
+          (m.request[r].status = Waiting
+           | ((m.request[r].status = Ready | m.request[r].status = Draining) & m.request[r].translated))
+          & m.request[r].walker = w end);
+        if free[w] then
+          ClearWalker(n.walker[w]);
+        end;
+      end;
+    end;
+    for w: Walker do
+      if InWalk(w) & (n.walker[w].phase = Walking | n.walker[w].phase = Swapped) then
+        n.walker[w].needWrite := exists r: Id do m.request[r].status = Waiting & m.request[r].walker = w & m.request[r].write end;
+      end;
+    end;
+
+    -- SECOND-LEVEL FILL SELECTION
+    fillWriteNow := m.read.operation = FillRead;
+    fillIssue := false;
+    if !m.fillActive & !m.sweeping & m.sweep = NoSweep then
+      for k: Walker do
+        p := (m.fillNext + k) % WALKERS;
+        if !fillIssue & m.walker[p].phase = Finished & m.walker[p].fillPending then
+          fillIssue := true;
+          fillChoice := p;
+        end;
+      end;
+    end;
+
+    -- SRAM
+    -- The address register is loaded at one edge and the SRAM acts at the next.
+    ClearStage(n.read);
+    switch m.address.operation
+    case Probe:
+      n.read := m.address;
+      if !m.address.deferred then
+        for v: Way do
+          if m.way[v].valid & m.way[v].page = m.request[m.address.id].page then
+            n.read.translation := m.way[v];
           end;
         end;
       end;
-      ClearWalker(n.walker[finishing]);
-    end;
-
-    -- SRAM OPERATION
-    ClearResult(n.result);
-    switch m.address.operation
-    case Lookup:
-      n.result.valid := true;
-      n.result.id := m.address.id;
-      n.result.epoch := m.address.epoch;
-      for v: Way do
-        if m.way[v].valid & m.way[v].page = m.request[m.address.id].page then
-          n.result.translation := m.way[v];
-        end;
-      end;
-    case FillWay:
-      t := m.address.translation;
+    case FillRead:
+      n.read := m.address;
+      t := m.walker[m.fillWalker].result;
       joined := false;
       for v: Way do
         if !joined & m.way[v].valid & m.way[v].page = t.page then
           cover "fill replaces the way holding its page" true;
-          n.way[v] := t;
-          n.wayLru := WAYS - 1 - v;
+          n.read.way := v;
           joined := true;
         end;
       end;
       for v: Way do
         if !joined & !m.way[v].valid then
-          n.way[v] := t;
-          n.wayLru := WAYS - 1 - v;
+          n.read.way := v;
           joined := true;
         end;
       end;
       if !joined then
-        n.way[m.wayLru] := t;
-        n.wayLru := WAYS - 1 - m.wayLru;
+        n.read.way := m.victim;
       end;
-    case SweepSet:
+    case FillWrite:
+      n.way[m.address.way] := m.address.translation;
+    end;
+    if m.sweepWrite then
       for v: Way do
         Empty(n.way[v]);
       end;
-      n.sweeping := false;
     end;
 
-    -- WALK STARTS FROM THE QUEUE
-    starts := false;
-    used := QueueUsed();
-    for r: Id do
-      if !starts & m.request[r].status = Queued & !m.sweeping then
-        joined := false;
-        for w: Walker do
-          if !joined & m.walker[w].busy & n.walker[w].busy & m.walker[w].page = m.request[r].page & m.walker[w].epoch = m.epoch then
-            joined := true;
-            n.request[r].status := Walking;
-            n.request[r].walker := w;
-            n.request[r].late := n.walker[w].read;
-          end;
+    -- WAY COMPARE
+    ClearResult(n.result);
+    if m.read.operation = Probe then
+      n.result.valid := true;
+      n.result.id := m.read.id;
+      n.result.deferred := m.read.deferred;
+      n.result.epoch := m.read.epoch;
+      n.result.translation := m.read.translation;
+    end;
+
+    -- SWEEP
+    n.sweepWrite := false;
+    switch m.sweep
+    case Started:
+      n.sweep := Held;
+    case Held:
+      -- The sweep waits until no lookup or fill still reads the SRAM.
+      if !((m.address.operation = Probe & !m.address.deferred) | m.address.operation = FillRead
+           | (m.read.operation = Probe & !m.read.deferred) | m.read.operation = FillRead | m.fillActive) then
+        n.sweep := Active;
+      end;
+    case Active:
+      n.sweepWrite := true;
+      n.sweep := Swept;
+    case Swept:
+      n.sweeping := false;
+      n.sweep := NoSweep;
+    end;
+
+    -- START SLOT
+    slotJoin := false;
+    slotStart := false;
+    if m.start.valid & !m.sweeping then
+      for w: Walker do
+        if !slotJoin & InWalk(w) & m.walker[w].epoch = m.epoch & m.walker[w].page = m.request[m.start.id].page then
+          slotJoin := true;
+          joinWalker := w;
         end;
-        if !joined then
-          for w: Walker do
-            if !starts & !m.walker[w].busy then
-              starts := true;
-              started := w;
-              n.walker[w].busy := true;
-              n.walker[w].page := m.request[r].page;
-              n.walker[w].epoch := m.epoch;
-              n.walker[w].read := false;
-              n.request[r].status := Walking;
-              n.request[r].walker := w;
-              n.request[r].late := false;
-            end;
-          end;
-        end;
+      end;
+      slotStart := !slotJoin & freeAny;
+    end;
+
+    -- RESPONSE BUFFERS
+    -- The port's own response buffer never holds two answers with two requests
+    -- a port and every translation ready high, so this buffer empties each cycle.
+    for q: Port do
+      if m.responses[q] > 0 then
+        n.responses[q] := m.responses[q] - 1;
       end;
     end;
 
     -- LOOKUP RESULT
+    startWalk := false;
+    ClearSharedFill(n.fill);
+    drainTranslated := m.drain.valid & m.request[m.drain.id].translated;
     if m.result.valid then
       id := m.result.id;
       t := m.result.translation;
       p := PortOf(id);
       if t.valid & Passes(t, m.request[id].write) then
-        cover "lookup from before T answers after T" m.result.epoch != m.epoch;
-        Answer(n, id, true, t);
-        if !fillTaken[p] then
-          fillTaken[p] := true;
-          n.port[p].fill.valid := true;
-          n.port[p].fill.translation := ForMicroTlb(t);
-          n.port[p].fill.epoch := m.result.epoch;
+        cover "lookup from before T answers after T" m.result.epoch != m.epoch;  -- after T
+        Answered(n, id, true, t);
+        Push(n.responses[p]);
+        pushed[p] := true;
+        if !drainTranslated then
+          n.fill.valid := true;
+          n.fill.port := p;
+          n.fill.epoch := m.result.epoch;
+          n.fill.translation := ForMicroTlb(t);
         end;
-      elsif used = QUEUE_ENTRIES then
-        cover "miss queue full" true;
-        Answer(n, id, false, t);
-      else
-        -- The merge also sees a walk started in this cycle.
-        joined := false;
-        for w: Walker do
-          if !joined & ((m.walker[w].busy & n.walker[w].busy) | (starts & started = w))
-             & n.walker[w].page = m.request[id].page & n.walker[w].epoch = m.epoch then
-            cover "merge onto a walk started in the same cycle" starts & started = w;
+      elsif m.request[id].status = Lookup | placeFree then
+        if m.request[id].status = InPath then
+          n.request[id].place := freePlace;
+        end;
+        if m.result.deferred | m.sweeping then
+          cover "lookup deferred by the sweep" m.result.deferred;  -- after T
+          n.request[id].status := Replay;
+        else
+          joined := false;
+          for w: Walker do
+            if !joined & InWalk(w) & m.walker[w].epoch = m.epoch & m.walker[w].page = m.request[id].page then
+              joined := true;
+              n.request[id].status := Waiting;
+              n.request[id].walker := w;
+              n.request[id].late := n.walker[w].phase != Walking;
+            end;
+          end;
+          if !joined & slotStart & m.request[m.start.id].page = m.request[id].page then
             joined := true;
-            n.request[id].status := Walking;
-            n.request[id].walker := w;
-            n.request[id].late := n.walker[w].read;
+            n.request[id].status := Waiting;
+            n.request[id].walker := freeWalker;
+          end;
+          if !joined & freeAny & !m.start.valid then
+            joined := true;
+            startWalk := true;
+            n.request[id].status := Waiting;
+            n.request[id].walker := freeWalker;
+          end;
+          if !joined then
+            n.request[id].status := Pending;
           end;
         end;
-        if !joined then
-          n.request[id].status := Queued;
-          for w: Walker do
-            if !joined & !m.sweeping & !m.walker[w].busy & !(starts & started = w) then
-              joined := true;
-              n.walker[w].busy := true;
-              n.walker[w].page := m.request[id].page;
-              n.walker[w].epoch := m.epoch;
-              n.walker[w].read := false;
-              n.request[id].status := Walking;
-              n.request[id].walker := w;
-              n.request[id].late := false;
-            end;
+      else
+        cover "miss queue full" true;
+        cover "deferred miss retried on a full miss queue" m.result.deferred;  -- after T
+        Answered(n, id, false, t);
+        Push(n.responses[p]);
+        pushed[p] := true;
+      end;
+    end;
+
+    -- WALK STARTS
+    if slotJoin then
+      n.request[m.start.id].status := Waiting;
+      n.request[m.start.id].walker := joinWalker;
+      n.request[m.start.id].late := n.walker[joinWalker].phase != Walking;
+    end;
+    if slotStart then
+      n.request[m.start.id].status := Waiting;
+      n.request[m.start.id].walker := freeWalker;
+    end;
+    if slotStart | startWalk then
+      ClearWalker(n.walker[freeWalker]);
+      n.walker[freeWalker].phase := Walking;
+      if slotStart then
+        n.walker[freeWalker].page := m.request[m.start.id].page;
+      else
+        n.walker[freeWalker].page := m.request[m.result.id].page;
+      end;
+      n.walker[freeWalker].epoch := m.epoch;
+    end;
+
+    -- DRAIN STAGE
+    if m.drain.valid then
+      id := m.drain.id;
+      p := PortOf(id);
+      assert !pushed[p] "two answers for one response buffer";
+      if m.request[id].translated then
+        t := m.walker[m.request[id].walker].result;
+        Answered(n, id, true, t);
+        Push(n.responses[p]);
+        n.fill.valid := true;
+        n.fill.port := p;
+        n.fill.epoch := m.walker[m.request[id].walker].epoch;
+        n.fill.translation := ForMicroTlb(t);
+      else
+        Answered(n, id, false, none);
+        Push(n.responses[p]);
+      end;
+      pushed[p] := true;
+    end;
+
+    -- CREDITS
+    for q: Port do
+      used := Used(q);
+      admit[q] := used = 0 | (used = 1 & !m.drainWants[q]);
+      drainCredit[q] := (used = 0 | (used = 1 & m.drainWants[q])) & !ReadInStage(q);
+    end;
+
+    -- FETCH AND DRAIN SELECTION
+    -- Entries above the last one fetched come first.
+    fetchFound := false;
+    fetchAfter := false;
+    for k: Place do
+      for r: Id do
+        if (m.request[r].status = Replay & !m.replay.valid | m.request[r].status = Pending & !m.start.valid)
+           & m.request[r].place = k then
+          if !fetchFound | (!fetchAfter & !isundefined(m.fetchLast) & k > m.fetchLast) then
+            fetchAfter := !isundefined(m.fetchLast) & k > m.fetchLast;
+            fetchFound := true;
+            pick := r;
+          end;
+        end;
+      end;
+    end;
+    fetchSelect := fetchFound & !m.fetch.valid & !m.sweeping;
+    drainFound := false;
+    for k: Place do
+      for r: Id do
+        if !drainFound & m.request[r].status = Ready & m.request[r].place = k & drainCredit[PortOf(r)] then
+          drainFound := true;
+          drainChoice := r;
+        end;
+      end;
+    end;
+    drainTake := drainFound & !fetchSelect;
+
+    ClearSlot(n.drain);
+    if drainTake then
+      n.request[drainChoice].status := Draining;
+      n.drain.valid := true;
+      n.drain.id := drainChoice;
+    end;
+    for q: Port do
+      n.drainWants[q] := exists r: Id do m.request[r].status = Ready & PortOf(r) = q end;
+    end;
+
+    ClearSlot(n.fetch);
+    if m.fetch.valid then
+      if m.request[m.fetch.id].status = Lookup then
+        n.replay := m.fetch;
+      elsif m.request[m.fetch.id].status = Starting & !m.sweeping then
+        n.start := m.fetch;
+      end;
+    end;
+    if fetchSelect then
+      n.fetch.valid := true;
+      n.fetch.id := pick;
+      n.fetchLast := m.request[pick].place;
+      if m.request[pick].status = Replay then
+        n.request[pick].status := Lookup;
+      else
+        n.request[pick].status := Starting;
+      end;
+    end;
+    if slotJoin | slotStart | m.sweeping then
+      ClearSlot(n.start);
+    end;
+    if m.sweeping then
+      for r: Id do
+        if m.request[r].status = Pending | m.request[r].status = Starting then
+          n.request[r].status := Replay;
+        end;
+      end;
+    end;
+
+    -- ARBITRATION
+    -- The replay slot holds an older request and goes first.
+    grantReplay := false;
+    grantPort := false;
+    if !fillWriteNow & !fillIssue then
+      if m.replay.valid & admit[PortOf(m.replay.id)] then
+        grantReplay := true;
+      else
+        for k: Port do
+          p := (m.arbiterNext + k) % PORTS;
+          if !grantPort & m.port[p].buffer[0].valid & admit[p] then
+            grantPort := true;
+            winner := p;
           end;
         end;
       end;
     end;
 
+    -- ADDRESS REGISTER
+    ClearStage(n.address);
+    if fillWriteNow then
+      n.victim := WAYS - 1 - m.victim;
+      n.fillActive := false;
+      n.walker[m.fillWalker].fillPending := false;
+      if m.walker[m.fillWalker].epoch = m.epoch & !m.sweeping then
+        n.address.operation := FillWrite;
+        n.address.way := m.read.way;
+        n.address.translation := m.walker[m.fillWalker].result;
+      else
+        cover "second-level fill dropped for its epoch" true;  -- after T
+      end;
+    elsif fillIssue then
+      n.address.operation := FillRead;
+      n.fillActive := true;
+      n.fillWalker := fillChoice;
+      n.fillNext := (fillChoice + 1) % WALKERS;
+    elsif grantReplay | grantPort then
+      if grantReplay then
+        id := m.replay.id;
+        ClearSlot(n.replay);
+      else
+        id := m.port[winner].buffer[0].id;
+        granted[winner] := true;
+        n.arbiterNext := (winner + 1) % PORTS;
+        n.request[id].status := InPath;
+      end;
+      n.address.operation := Probe;
+      n.address.id := id;
+      n.address.deferred := m.sweeping;
+      n.address.epoch := m.epoch;
+    end;
+    if !n.fillActive then
+      undefine n.fillWalker;
+    end;
+
     -- MICRO-TLB FILL
     for q: Port do
-      if !fillTaken[q] then
-        ClearFill(n.port[q].fill);
-      end;
-      if flush then
-        for i: Index do
-          Empty(n.port[q].entry[i]);
-        end;
-      elsif m.port[q].fill.valid & m.port[q].fill.epoch = m.epoch then
-        t := m.port[q].fill.translation;
-        cover "2 MB fill over a 4 KB entry" t.large & exists i: Index do Overlap(m.port[q].entry[i], t) & !m.port[q].entry[i].large end;
-        cover "4 KB fill under a 2 MB entry" !t.large & exists i: Index do Overlap(m.port[q].entry[i], t) & m.port[q].entry[i].large end;
+      -- The victim is masked out of the compare even when a clear stops the write.
+      if m.port[q].fill.valid then
         writeValid[q] := true;
-        writeIndex[q] := Victim(q, t);
+        writeIndex[q] := Victim(q, m.port[q].fill.translation);
+      end;
+      if m.port[q].fill.valid & !flush then
+        t := m.port[q].fill.translation;
+        cover "2 MB fill over a 4 KB entry" t.large & exists i: Index do Overlap(m.port[q].entry[i], t) & !m.port[q].entry[i].large end;  -- 2 MB
+        cover "4 KB fill under a 2 MB entry" !t.large & exists i: Index do Overlap(m.port[q].entry[i], t) & m.port[q].entry[i].large end;  -- 2 MB
         if FILL_CLEARS_OVERLAPS then
           for i: Index do
             if Overlap(m.port[q].entry[i], t) then
@@ -564,10 +927,25 @@ ruleset request0: Input; request2: Input; respond0: boolean; respond1: boolean; 
         n.port[q].entry[writeIndex[q]] := t;
         n.port[q].lru := ENTRIES - 1 - writeIndex[q];
       end;
+      if flush then
+        for i: Index do
+          Empty(n.port[q].entry[i]);
+        end;
+      end;
+      ClearFill(n.port[q].fill);
+      if m.fill.valid & m.fill.port = q & !flush then
+        if m.fill.epoch = m.epoch then
+          n.port[q].fill.valid := true;
+          n.port[q].fill.translation := m.fill.translation;
+        else
+          cover "micro-TLB fill dropped for its epoch" true;  -- after T
+        end;
+      end;
     end;
 
     -- HIT READ AND CHECK
     for q: Port do
+      ClearChecked(n.port[q].result);
       if m.port[q].select.valid then
         id := m.port[q].select.id;
         if m.port[q].select.hit then
@@ -578,15 +956,18 @@ ruleset request0: Input; request2: Input; respond0: boolean; respond1: boolean; 
           else
             t := m.port[q].select.expected;
           end;
-          if !writeValid[q] then
+          if !(writeValid[q] & !flush) then
             n.port[q].lru := ENTRIES - 1 - m.port[q].select.index;
           end;
         end;
+        n.port[q].result.valid := true;
+        n.port[q].result.id := id;
         if m.port[q].select.hit & Passes(t, m.request[id].write) then
-          Answer(n, id, true, t);
+          Answered(n, id, true, t);
+          n.port[q].result.hit := true;
         else
-          miss[q].valid := true;
-          miss[q].id := id;
+          checkMiss[q] := true;
+          n.port[q].result.hit := false;
         end;
       end;
     end;
@@ -621,44 +1002,41 @@ ruleset request0: Input; request2: Input; respond0: boolean; respond1: boolean; 
       end;
     end;
 
-    -- MISS ARBITRATION
+    -- MISS BUFFER
     for q: Port do
-      if m.port[q].buffer[0].valid then
-        candidate[q] := m.port[q].buffer[0];
-      else
-        candidate[q] := miss[q];
-      end;
-    end;
-    hasWinner := false;
-    if !addressTaken & !m.sweeping then
-      for k: Port do
-        p := (m.arbiterNext + k) % PORTS;
-        if !hasWinner & candidate[p].valid then
-          hasWinner := true;
-          winner := p;
+      if granted[q] then
+        for d: Depth do
+          if d < MISS_BUFFER_ENTRIES - 1 then
+            n.port[q].buffer[d] := n.port[q].buffer[d + 1];
+          end;
         end;
+        ClearSlot(n.port[q].buffer[MISS_BUFFER_ENTRIES - 1]);
+      end;
+      miss[q] := m.port[q].result.valid & !m.port[q].result.hit;
+      if miss[q] then
+        joined := false;
+        for d: Depth do
+          if !joined & !n.port[q].buffer[d].valid then
+            n.port[q].buffer[d].valid := true;
+            n.port[q].buffer[d].id := m.port[q].result.id;
+            joined := true;
+          end;
+        end;
+        assert joined "miss buffer overflow";
+        cover "miss waits behind another in the buffer" exists d: Depth do d > 0 & n.port[q].buffer[d].valid end;
       end;
     end;
-    if hasWinner then
-      n.address.operation := Lookup;
-      n.address.id := candidate[winner].id;
-      n.address.epoch := m.epoch;
-      n.arbiterNext := (winner + 1) % PORTS;
-      n.request[candidate[winner].id].status := InPath;
-    end;
+
+    -- REQUEST READY
     for q: Port do
-      if hasWinner & winner = q & m.port[q].buffer[0].valid then
-        n.port[q].buffer[0] := m.port[q].buffer[1];
-        ClearSlot(n.port[q].buffer[1]);
+      -- Ready is registered, so the estimate counts a request accepted at the coming edge.
+      occupied := 0;
+      for d: Depth do
+        if m.port[q].buffer[d].valid then occupied := occupied + 1; end;
       end;
-      if miss[q].valid & !(hasWinner & winner = q & !m.port[q].buffer[0].valid) then
-        if !n.port[q].buffer[0].valid then
-          n.port[q].buffer[0] := miss[q];
-        else
-          assert !n.port[q].buffer[1].valid "miss buffer overflow";
-          n.port[q].buffer[1] := miss[q];
-        end;
-      end;
+      missEstimate := occupied + (miss[q] ? 1 : 0) + (checkMiss[q] ? 1 : 0)
+                    + (m.port[q].input.valid ? 1 : 0) + (m.port[q].ready ? 1 : 0);
+      n.port[q].ready := missEstimate < MISS_BUFFER_ENTRIES;
     end;
 
     -- REQUESTS ACCEPTED
@@ -689,6 +1067,7 @@ ruleset request0: Input; request2: Input; respond0: boolean; respond1: boolean; 
       n.epoch := !m.epoch;
       n.invalidated := true;
       n.sweeping := true;
+      n.sweep := Started;
     end;
 
     m := n;
@@ -711,12 +1090,13 @@ ruleset warm: boolean do
       undefine m.request[id].page;
       undefine m.request[id].write;
       undefine m.request[id].afterT;
-      undefine m.request[id].walker;
-      m.request[id].late := false;
+      Leave(m.request[id]);
     end;
     for q: Port do
+      m.port[q].ready := true;
       ClearSlot(m.port[q].input);
       ClearSelect(m.port[q].select);
+      ClearChecked(m.port[q].result);
       for d: Depth do
         ClearSlot(m.port[q].buffer[d]);
       end;
@@ -725,14 +1105,27 @@ ruleset warm: boolean do
       end;
       m.port[q].lru := 0;
       ClearFill(m.port[q].fill);
+      m.responses[q] := 0;
+      m.drainWants[q] := false;
     end;
     m.arbiterNext := 0;
-    ClearAddress(m.address);
+    ClearStage(m.address);
+    m.sweepWrite := false;
+    ClearStage(m.read);
     ClearResult(m.result);
     for v: Way do
       Empty(m.way[v]);
     end;
-    m.wayLru := 0;
+    m.victim := 0;
+    m.fillActive := false;
+    undefine m.fillWalker;
+    m.fillNext := 0;
+    ClearSlot(m.replay);
+    ClearSlot(m.start);
+    ClearSlot(m.fetch);
+    ClearSlot(m.drain);
+    undefine m.fetchLast;
+    ClearSharedFill(m.fill);
     for w: Walker do
       ClearWalker(m.walker[w]);
     end;
@@ -743,6 +1136,7 @@ ruleset warm: boolean do
     m.epoch := false;
     m.invalidated := false;
     m.sweeping := false;
+    m.sweep := NoSweep;
 
     -- both pages clean in port 0 and in the second-level TLB
     if warm then
@@ -768,7 +1162,8 @@ invariant "one way holds a page"
 
 invariant "one walk a page and epoch"
   forall a: Walker do forall b: Walker do
-    (a != b & m.walker[a].busy & m.walker[b].busy)
+    (a != b & (m.walker[a].phase = Walking | m.walker[a].phase = Swapped)
+     & (m.walker[b].phase = Walking | m.walker[b].phase = Swapped))
     -> !(m.walker[a].page = m.walker[b].page & m.walker[a].epoch = m.walker[b].epoch)
   end end;
 
@@ -782,8 +1177,10 @@ invariant "second-level TLB holds nothing read before T once swept"
     m.way[v].valid -> m.way[v].fresh
   end;
 
-cover "fill dropped for its epoch"
-  exists q: Port do m.port[q].fill.valid & m.port[q].fill.epoch != m.epoch end;
+invariant "miss queue holds at most its entries"
+  forall a: Id do forall b: Id do
+    (a != b & Holds(m.request[a].status) & Holds(m.request[b].status)) -> m.request[a].place != m.request[b].place
+  end end;
 
 liveness "every request is answered"
   forall id: Id do m.request[id].status = Unsent | m.request[id].status = Done end;
