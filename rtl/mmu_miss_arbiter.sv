@@ -10,6 +10,7 @@ module mmu_miss_arbiter
   input  logic replay_valid,
   input  logic [1:0] replay_port,
   input  logic lookup_enable,
+  input  logic [PORTS-1:0] sweep_room,        // a miss admitted now finds a miss-queue entry
   output logic [PORTS-1:0] grant_port,
   output logic grant_replay,
 
@@ -44,7 +45,7 @@ module mmu_miss_arbiter
   // REQUESTS
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
-      request[p] = miss_valid[p] && admit_credit[p];
+      request[p] = miss_valid[p] && admit_credit[p] && sweep_room[p];
     end
     request[PORTS] = replay_valid && admit_credit[replay_port];
   end

@@ -87,6 +87,7 @@ module mmu_miss_path
 
   // ARBITRATION
   logic lookup_enable;
+  logic [PORTS-1:0] sweep_room;
   logic replay_valid;
   request_t replay_request;
   logic [1:0] replay_port;
@@ -108,6 +109,7 @@ module mmu_miss_path
     .replay_valid(replay_valid),
     .replay_port(replay_port),
     .lookup_enable(lookup_enable),
+    .sweep_room(sweep_room),
     .grant_port(grant_port),
     .grant_replay(grant_replay),
     .buffer_count(buffer_count),
@@ -305,6 +307,7 @@ module mmu_miss_path
     .drain_credit(drain_credit),
     .drain_wants(drain_wants),
     .drain_pending(drain_pending),
+    .sweep_room(sweep_room),
     .lookup_push(lookup_push),
     .lookup_response(lookup_response),
     .lookup_epoch(lookup_epoch),

@@ -56,6 +56,7 @@ module mmu_miss_queue
   input  logic [PORTS-1:0] drain_credit,
   output logic [PORTS-1:0] drain_wants,
   output logic [PORTS-1:0] drain_pending,
+  output logic [PORTS-1:0] sweep_room,
   output logic [PORTS-1:0] lookup_push,
   output response_t lookup_response,
   output logic lookup_epoch,
@@ -604,6 +605,24 @@ module mmu_miss_queue
   always_comb begin
     for (int p = 0; p < PORTS; p++) begin
       window_full[p] = tail[p] - head[p] >= 6'd32;
+    end
+  end
+
+  // SWEEP ADMISSION
+  // A lookup admitted during a sweep reads nothing, so it must find an entry
+  // and a number when its result comes. Up to three lookups ahead of it in the
+  // pipeline may take theirs first. A port is therefore admitted only while
+  // four entries are free and its window has room for four numbers, and
+  // otherwise its misses wait in the port.
+  logic [5:0] free_count;
+
+  always_comb begin
+    free_count = '0;
+    for (int i = 0; i < ENTRIES; i++) begin
+      free_count = free_count + 6'(state[i] == FREE);
+    end
+    for (int p = 0; p < PORTS; p++) begin
+      sweep_room[p] = !sweeping || (free_count >= 6'd4 && 6'(tail[p] - head[p]) <= 6'd28);
     end
   end
 
