@@ -2874,6 +2874,147 @@ module spindletree_mmu_tb;
       end_case();
     endtask
 
+    // Misses of one ASID fill the miss queue while a command for another ASID sweeps, and reads of a page
+    // that stays in the second-level TLB follow them. The pins do not show the end of the sweep. Nothing
+    // else is in flight when the command is written, and its write response then marks that end. A miss
+    // retried before the response was retried without a lookup.
+    static task sweep_full_queue_retry_case();
+      bit [15:0] asid = 16'h0460;
+      bit [15:0] other_asid = 16'h0461;
+      bit [47:0] held_page = make_va(17, 0, 0, 5, 12'h0);
+      bit [47:0] miss_page [64];
+      bit [43:0] held_leaf;
+      client_request_t held_read;
+      flight case_items [$];
+      int miss_limit = 48;
+      int next_miss = 0;
+      int taken_before;
+      int taken_in_sweep = 0;
+      int completions_before;
+      bit address_taken = 1'b0;
+      bit data_taken = 1'b0;
+      longint command_taken;
+      longint response_cycle = 0;
+      longint since;
+
+      begin_case("sweep_full_queue_retry");
+
+      // Held page in the second-level TLB
+      held_leaf = tables.map_small(asid, held_page, data_ppn(), FLAG_WRITABLE | FLAG_USER | FLAG_ACCESSED);
+      foreach (miss_page[i]) begin
+        miss_page[i] = make_va(17, 1, 2, 16 + i, 12'h0);
+        void'(tables.map_small(asid, miss_page[i], data_ppn(), FLAG_WRITABLE | FLAG_USER | FLAG_ACCESSED));
+      end
+      since = cycle;
+      submit(0, asid, held_page, 1'b0, 1'b0);
+      wait_quiet(3000, case_names);
+      expect_translated(answer_for(0, held_page, 1'b0, since), "first read of the held page");
+      wait_cycles(10);
+
+      // Command for the other ASID
+      completions_before = completion_count;
+      fork
+        invalidate(INVALIDATE_ASID, other_asid, 48'h0);
+      join_none
+      since = cycle;
+      while (!(address_taken && data_taken) && cycle < since + 2000) begin
+        @(posedge clk);
+        if (clk_axi_en && axi_awaddr == REG_INV_COMMAND) begin
+          if (axi_awvalid && axi_awready)
+            address_taken = 1'b1;
+          if (axi_wvalid && axi_wready)
+            data_taken = 1'b1;
+        end
+      end
+      if (!(address_taken && data_taken)) begin
+        fail($sformatf("%s: INV_COMMAND not taken", case_names));
+        end_case();
+        return;
+      end
+      command_taken = cycle;
+
+      // Misses on all ports in every cycle
+      // Two are kept queued on each port, so that the next one is offered in the cycle after a take.
+      taken_before = taken_count[0] + taken_count[1] + taken_count[2] + taken_count[3];
+      while (taken_count[0] + taken_count[1] + taken_count[2] + taken_count[3] - taken_before < miss_limit &&
+             response_cycle == 0 && cycle < command_taken + 2000) begin
+        for (int port = 0; port < PORTS; port++)
+          while (client_queue[port].size() < 2 && next_miss < 64)
+            submit(port, asid, miss_page[next_miss++], 1'b0, 1'b0);
+        @(posedge clk);
+        if (axi_bvalid === 1'b1)
+          response_cycle = cycle;
+      end
+
+      // Reads of the held page, in place of the misses not yet offered
+      for (int port = 0; port < PORTS; port++) begin
+        while (client_queue[port].size() > 1)
+          void'(client_queue[port].pop_back());
+        for (int i = 0; i < 2; i++) begin
+          held_read = '{va: held_page | 48'(port * 16 + i * 8), asid: asid, write: 1'b0, user: 1'b0,
+                        retry_forbidden: 1'b1, retry_required: 1'b0};
+          client_queue[port].push_back(held_read);
+        end
+      end
+
+      while (completion_count == completions_before && cycle < command_taken + 5000) begin
+        @(posedge clk);
+        if (axi_bvalid === 1'b1 && response_cycle == 0)
+          response_cycle = cycle;
+      end
+      if (completion_count == completions_before) begin
+        fail($sformatf("%s: INV_COMMAND did not complete", case_names));
+        end_case();
+        return;
+      end
+      wait_quiet(5000, case_names);
+
+      // Held page translated without a walk
+      for (int port = 0; port < PORTS; port++)
+        for (int i = 0; i < 2; i++)
+          expect_translated(answer_for(port, held_page | 48'(port * 16 + i * 8), 1'b0, command_taken),
+                            $sformatf("%s: read of the held page", case_names));
+      if (accesses_since(held_leaf[43:12], command_taken) != 0)
+        fail($sformatf("%s: the held page was walked after a command for another ASID", case_names));
+
+      // Retries of misses
+      // A retry needs a full queue at its lookup, so 32 other requests must be unanswered at some edge
+      // between its take and its return.
+      foreach (answered_log[i])
+        if (answered_log[i].taken_cycle > command_taken)
+          case_items.push_back(answered_log[i]);
+      foreach (case_items[i]) begin
+        flight item = case_items[i];
+        int most_waiting = 0;
+        if (item.taken_cycle < response_cycle)
+          taken_in_sweep++;
+        if (!item.retried || item.retry_forbidden)
+          continue;
+        if (item.answer_cycle < response_cycle) begin
+          fail($sformatf("%s: retry return during the sweep: %s", case_names, request_text(item)));
+          continue;
+        end
+        for (int j = -1; j < case_items.size(); j++) begin
+          longint moment = j < 0 ? item.taken_cycle : case_items[j].taken_cycle + 1;
+          int waiting = 0;
+          if (moment < item.taken_cycle || moment > item.answer_cycle)
+            continue;
+          foreach (case_items[k])
+            if (k != i && case_items[k].taken_cycle < moment && case_items[k].answer_cycle >= moment)
+              waiting++;
+          if (waiting > most_waiting)
+            most_waiting = waiting;
+        end
+        if (most_waiting < MISS_QUEUE_ENTRIES)
+          fail($sformatf("%s: retry return with at most %0d other requests waiting: %s", case_names, most_waiting,
+                         request_text(item)));
+      end
+      if (taken_in_sweep <= MISS_QUEUE_ENTRIES)
+        fail($sformatf("%s: %0d requests taken before the write response, too few to fill the miss queue",
+                       case_names, taken_in_sweep));
+      end_case();
+    endtask
+
     static task test_invalidate();
       bit [15:0] asid = 16'h0402;
       bit [47:0] region = make_va(6, 6, 6, 0, 0);
@@ -2904,6 +3045,7 @@ module spindletree_mmu_tb;
       held_answers_case();
       held_answers_new_walk_case();
       hit_after_deferred_fill_case();
+      sweep_full_queue_retry_case();
       random_state = saved_random;
 
       build_pages(16'h0400, 24, 25, 80, 80, 0, 1'b0);
