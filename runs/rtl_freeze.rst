@@ -41,3 +41,34 @@ Run r06 ended::
 with setup +77.0 ps at SS, hold +9.4 ps at FF, skew 35.1 ps, IR drop 1.78%
 on VDD and 1.05% on VSS, 26 of 30 and 16 of 20 mutants caught, and 99.8% of
 lines and 99.1% of branches covered.
+
+Change after the freeze
+-----------------------
+
+The cycle model, brought to the pipeline as built (review finding R3-3), met
+a request retried without a second-level lookup. During a sweep a lookup
+passes the pipeline without reading the SRAM and takes a miss-queue entry to
+be looked up again later. When the queue had filled meanwhile, the RTL
+answered such a miss with retry, while the interface specification says that
+misses wait in the port during a sweep and that retry follows only a lookup
+that misses. After a command by ASID or by page, a request whose page stayed
+in the second-level TLB was retried.
+
+Commit ``ce3624c`` changes three files of the miss path. During a sweep the
+arbiter admits a port's miss only while four miss-queue entries are free and
+the port's order window has room for four numbers, because up to three
+lookups ahead of it in the pipeline may take an entry first. Otherwise the
+miss waits in the port, whose request ready falls. Replays are not affected.
+The bench case ``sweep_full_queue_retry`` (invalidate run) fails on the RTL of
+``07b38d3`` and passes on the changed RTL, and the cycle model checks the rule.
+
+========================= ============== ==============
+Figure                    ``07b38d3``    ``ce3624c``
+========================= ============== ==============
+Cells at synthesis        59,477         59,817
+Placed cells              71,735         71,258
+Flow setup slack, SS      +63.3 ps       +113.8 ps
+Flow hold slack, FF       +13 ps         +15.2 ps
+========================= ============== ==============
+
+The outline is unchanged, and the RTL is frozen again at ``ce3624c``.
