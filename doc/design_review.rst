@@ -229,10 +229,16 @@ reviewer who had only the requirements and the plan.
      - medium
      - The cycle model still has a two-entry miss buffer at the first
        sketch's edge.
-     - None yet. The model covers the ordering of fills, lookups and sweeps,
-       which the extra buffer edge does not change, but it no longer shows
-       the port's stalls as built.
-     - Open
+     - The cycle model now has the five-entry miss buffer behind the
+       registered request ready, the arbiter's response-buffer credit and
+       replay priority, and the 9-edge second-level path with micro-TLB fills
+       written two edges after the miss path registers them. It found a miss
+       retried without a second-level lookup when a sweep filled the miss
+       queue. The RTL now admits a port's miss during a sweep only while the
+       queue can take it (commit ``ce3624c``).
+     - ``make model`` (remap and invalidation runs of the pipeline model);
+       ``invalidate`` case ``sweep_full_queue_retry``, which fails on the RTL
+       of ``07b38d3``
    * - R3-4
      - medium
      - A read that an old walk handed to the memory port before T is
