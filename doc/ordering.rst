@@ -22,7 +22,10 @@ Fault order
    Fault records of one port enter the fault buffer in that port's arrival order. A faulted miss-queue entry is written only when no older entry of its port is unresolved, where age is the age of the miss-queue entry. A fault that then finds the fault buffer full returns ``ret<p>`` with retry set and writes no record. The RTL also lets a faulted entry leave as a retry ahead of older entries of its port while the fault buffer is full, because a retry writes no record and retries carry no order. The message model checks only the first form, in which a fault waits for its turn and then meets the full buffer.
 
 Full resources
-   A miss that misses the second-level TLB and finds the miss queue full returns ``ret<p>`` with retry set. A waiter joining a walk also takes a miss-queue entry. As built, a miss whose lookup passed the pipeline during a sweep without reading the SRAM also returns retry when it finds the miss queue full, although the interface specification says that such misses wait in the port. This case is listed under Counterexamples.
+   A miss that misses the second-level TLB and finds the miss queue full returns ``ret<p>`` with retry set. A waiter joining a walk also takes a miss-queue entry.
+
+Sweep admission
+   A lookup admitted during a sweep reads nothing, so it must find a miss-queue entry and an order number when its result comes. Up to three lookups ahead of it (in the SRAM address register, the read stage and the compare stage) may take theirs first. During a sweep the arbiter therefore admits a port's miss only while at least four entries are free and the port's 6-bit order window holds at most 28 numbers, and otherwise the miss waits in the port's miss buffer. Replays already hold their entry and are admitted as before. A lookup that passed a sweep thus never finds the queue full, and retry always follows a second-level lookup.
 
 Micro-TLB contents
    A fill clears the valid bit of every entry that overlaps the new one, whatever the page sizes. The new entry goes into an invalid entry (the cleared ones included) or else into the pseudo-LRU choice. The miss path registers the fill at edge F, the micro-TLB takes it into its own fill register at F + 1 unless its epoch is old or a clear comes at that edge, and writes the entry at F + 2 unless a clear comes then. At F + 2 the victim's bit is cleared in the hit vector that is registered at the same edge, so that request becomes a micro-TLB miss. No other hit vector needs protection, because a registered hit vector is read in the cycle after it is registered, before any later write. The hit mux reads entry contents without looking at the valid bit, and a clear touches only valid bits.
@@ -36,7 +39,7 @@ Micro-TLB fills
 Models
 ------
 
-Both models are written for rumur and run at the smallest size at which requests collide: two ports, two walkers, two pages, a read and a write, and one invalidation. ``make model`` runs them, and ``make -C model`` does the same from the model folder (``BUILD`` names another output folder). Each model is compiled with ``-O2 -mcx16`` and runs with four threads. A run fails on any property, on a state with no enabled rule, on a cover point that is never reached, and after 300 s. Idle fields are undefined so that they do not multiply the states.
+Both models are written for rumur and run at the smallest size at which requests collide: two ports, two walkers, two pages, a read and a write, and one invalidation. ``make model`` runs them, and ``make -C model`` does the same from the model folder (``BUILD`` names another output folder). Each model is generated with unpacked states, compiled with ``-O2 -mcx16`` and runs with four threads. A run fails on any property, on a state with no enabled rule, on a cover point that is never reached, and after 300 s. Idle fields are undefined so that they do not multiply the states.
 
 The message model (``model/ordering_messages.m``) has one rule for every message a unit takes: a client request at its port, the second-level lookup and miss-queue allocation, a walk start from the queue, a memory response to a walker, a fault-buffer write, an answer leaving its port, and the software steps (unmap, permission upgrade, invalidate, sweep end, completion, fault pop). A response that the receiving walker does not expect in its present step stops the run. Page 0 starts writable and clean, page 1 read-only, and the upper-level entry shared by both pages read-only. Software may make the upper entry writable at any time, without an invalidation, and may unmap page 0 before the invalidation. Port 0 sends two requests in order and port 1 sends one read.
 
@@ -75,7 +78,10 @@ The model keeps these stalls and credits of the RTL:
 - The request ready of a port is registered. It is high at the next edge only while the misses that may still reach the miss buffer (the buffer's entries, the misses in the result and check stages, the request in the input register and one more request taken at the coming edge) are fewer than its five entries.
 - The arbiter admits one lookup a cycle, the replay slot ahead of the ports and the ports round robin. A lookup of a port needs a credit: at most one answer for that port may be on its way to the port's two-entry response buffer (in the buffer, the SRAM address register, the read stage, the compare stage or the drain stage), and with one on its way a waiting drain goes first. No lookup is admitted in a cycle that issues or writes a second-level fill.
 - The drain takes the same credit and waits while a lookup of its port is in the read stage. A fetch from the miss queue takes the register-file read port ahead of a drain, at most every other cycle, and fetches the entries above the last one fetched first.
-- During a sweep a lookup does not read the SRAM. Its request takes a miss-queue entry, or returns retry when none is free, and is fetched into the replay slot once the sweep has ended. A pending entry waits in the start slot for a walker, and a sweep sends it back to replay.
+- During a sweep a lookup does not read the SRAM. Its request takes a miss-queue entry and is fetched into the replay slot once the sweep has ended. A pending entry waits in the start slot for a walker, and a sweep sends it back to replay.
+- During a sweep a port's miss is admitted only while the free miss-queue entries outnumber the lookups in the address register, the read stage and the compare stage.
+
+The last rule is the RTL's sweep admission at the model's size, derived the same way. Only a lookup result takes an entry, and the results that come before that of an admitted miss are those of the lookups already in the address register, the read stage and the compare stage, each taking at most one. The miss therefore finds an entry if the free entries outnumber those lookups. A replay there is counted too, as in the RTL, although it keeps its own entry. The RTL takes the worst case of three lookups and asks for four free entries of 32. With two entries that constant would keep every port miss out for the whole sweep, so the model counts the lookups that are in those stages. In any state it admits every miss that the RTL would admit. The model has no order numbers, so the window part of the rule is not checked.
 
 The two pages lie in one 2 MB region, which is one set of two ways in the second-level TLB. The page table holds them as two 4 KB pages and software may remap them once to one 2 MB page, so the micro-TLBs see 2 MB entries over 4 KB entries and the reverse. Each micro-TLB has two entries and the miss queue two. The model starts either empty or with port 0 and the second-level TLB holding both pages clean. Requests 0 and 1 come from port 0 (any page, read or write) and request 2 from port 1 (a read). A walk is one page-table read at a cycle chosen by the inputs, which fixes the result and issues the compare-and-swap, and the swap's answer in the next cycle.
 
@@ -123,16 +129,19 @@ Properties
    * - A port's response buffer takes at most one answer a cycle, and the miss queue never holds more requests than its entries
      -
      - yes
+   * - A lookup that passed a sweep without reading the SRAM never finds the miss queue full, so no retry comes without a second-level lookup
+     -
+     - yes
    * - Every request gets exactly one answer (assertion), every state can reach one in which all requests are answered (liveness), and no state is stuck
      - yes
      - yes
 
-Cover points show that the hard cases are reached: a fault waiting for an older entry of its port, a write merged onto the walk of a read, a late write taking another walk, a swap mismatch, the fault buffer full, a repeated walk, an old walk answering retry, a request after completion translated (message model), and the miss queue full, a miss waiting behind another in the miss buffer, a lookup passing a sweep without a read, a miss retried on a full miss queue during a sweep, a late write looked up again, a 2 MB fill over a 4 KB entry and the reverse, a hit turned into a miss at a fill, an old lookup answering after T, a micro-TLB fill and a second-level fill dropped for their epoch and a fill replacing the way of its page (pipeline model).
+Cover points show that the hard cases are reached: a fault waiting for an older entry of its port, a write merged onto the walk of a read, a late write taking another walk, a swap mismatch, the fault buffer full, a repeated walk, an old walk answering retry, a request after completion translated (message model), and the miss queue full, a miss waiting behind another in the miss buffer, a lookup passing a sweep without a read, a port miss held back by the sweep admission, a late write looked up again, a 2 MB fill over a 4 KB entry and the reverse, a hit turned into a miss at a fill, an old lookup answering after T, a micro-TLB fill and a second-level fill dropped for their epoch and a fill replacing the way of its page (pipeline model).
 
 Results
 -------
 
-All three runs pass with the rules above and the pipeline as built. The figures come from one ``make -C model BUILD=../build/model_r33`` on the 15-core build machine, shared with other jobs, with four threads a run. Times are the verifier's own. Most of each is the liveness check, since the states were all explored within 48 s, 11 s and 46 s. The whole command took 11 min 50 s, about 80 s of it for each rumur and C compile. The invalidation run used 261 s of its 300 s limit, so on a busier machine it can meet the limit.
+All three runs pass with the rules above. The figures come from one ``make -C model BUILD=../build/model_sweep`` on the 15-core build machine, shared with other jobs, with four threads a run. Times are the verifier's own. Most of each is the liveness check, since the states were all explored within 36 s, 7 s and 34 s. The whole command took 9 min 4 s, about a minute of it for each rumur and C compile.
 
 .. list-table::
    :header-rows: 1
@@ -146,26 +155,41 @@ All three runs pass with the rules above and the pipeline as built. The figures 
      - 274
      - 5,738,645
      - 17,262,341
-     - 155 s
+     - 116 s
    * - pipeline, remap
      - 455
      - 317,974
      - 567,347
-     - 54 s
+     - 41 s
    * - pipeline, invalidation
      - 455
-     - 1,506,803
-     - 2,222,950
-     - 261 s
+     - 1,465,439
+     - 2,172,157
+     - 188 s
 
-The pipeline model with both steps in one run explored its whole state space, over four million states, without an error or a missed cover point, but its liveness check still had 4,028,271 states to prove when we stopped it after 255 s. It is therefore not part of ``make model``.
+The sweep admission rule took the invalidation run from 1,506,803 to 1,465,439 states and left the other two unchanged. With the verifier's default packed states the invalidation run took 244 s and 264 s in two runs, close to its 300 s limit. Unpacked states cost memory that these models do not need (under 0.5 GB for the largest run) and brought it to 188 s, so the limit stays at 300 s and nothing of the model is cut:
+
+.. list-table::
+   :header-rows: 1
+
+   * - invalidation run
+     - packed states
+     - unpacked states
+   * - states
+     - 1,465,439
+     - 1,465,439
+   * - time
+     - 244 s, 264 s
+     - 188 s
+
+Before the sweep admission rule and with packed states, the pipeline model with both steps in one run explored its whole state space, over four million states, without an error or a missed cover point, but its liveness check still had 4,028,271 states to prove when we stopped it after 255 s. It is therefore not part of ``make model``.
 
 ``make -C model counterexamples`` rebuilds each model with the rules set back to the version that failed, and passes when each stops on its expected property. The constants at the top of each model name the rule versions.
 
 Counterexamples
 ---------------
 
-We met six counterexamples. Three are in the message model on the rules as first planned, one is in the pipeline model on the first micro-TLB fill rule, and one is in the pipeline model on the second fill rule, which already cleared overlapping entries. The sixth is in the pipeline model as built and sets the RTL against the interface specification. The traces are short: 6 to 21 steps in the message model and the first pipeline model, and 17 and 25 cycles for the two fill-rule versions of the pipeline model as built.
+We met six counterexamples. Three are in the message model on the rules as first planned, one is in the pipeline model on the first micro-TLB fill rule, and one is in the pipeline model on the second fill rule, which already cleared overlapping entries. The sixth is in the pipeline model of the RTL as frozen, before the sweep admission rule. The traces are short: 6 to 21 steps in the message model and the first pipeline model, 17 and 25 cycles for the two fill-rule versions of the pipeline model as built, and 10 cycles for the sweep case.
 
 Completion at T (first rules)
    Port 0 writes page 1, misses and starts a walk, which issues its upper-entry read. Software writes the invalidation, and the response is given right after T as the first rules allowed. The walk's read then reaches the L2 after the response, when software may already have reused the table page. With that assertion taken out, the same rules also let a translation of page 0, made before the unmap and still in port 1's output queue, leave after completion. This is why the response now waits for the drain, and why an old walk issues nothing after T.
@@ -182,8 +206,8 @@ Requeued waiter loses its age (first rules)
 Victim taken from the compare in flight (second fill rule, the victim leaves out the registered hit vectors)
    Port 0 holds clean entries for A and B. A write to A fails the D check in both TLBs and walks, and the walk sets D. The fill of A arrives at port 0 in the cycle in which a read of A is in its compare. The victim is A's old entry, which the fill also clears, and no registered hit vector holds it, because the hit vector that selects it is registered at the same edge as the write. The hit mux then reads the new entry. With two pages the wrong contents are only A's new D bit. With more pages the same timing gives a request another page's address, the case first found in review. The compare result itself is now masked at the write edge, as the micro-TLB rule above states.
 
-Retry without a lookup during a sweep (RTL as built)
-   The model starts empty. Port 1 reads page A, and port 0 reads page A at the next two edges. All three miss in the micro-TLBs. The invalidation takes effect while the first lookup is in the SRAM read stage, so the first two results arrive during the sweep and take both miss-queue entries to be looked up again. The third lookup passed the pipeline without reading the SRAM and finds the queue full, so it is answered with retry (10 cycles). The interface specification says that misses entering the miss queue during a sweep wait in the port when it is full, and that retry follows only a second-level lookup. The RTL answers retry without reading the SRAM. After an invalidate-all both give the same translations, since the swept set would miss, but after a command by ASID or by page a request whose page stays in the second-level TLB is retried where the specification translates it. The RTL is frozen, so the pipeline model follows it and reaches this case as a cover point. Either the RTL or the interface specification must change, and the bench test below decides which one the block is held to.
+Retry without a lookup during a sweep (RTL as frozen)
+   Port 0 and the second-level TLB hold both pages clean. Port 1 reads page A, and port 0 writes A at the next edge and reads A at the edge after, which is T. All three miss in the micro-TLBs, since port 1 holds nothing, the write finds D clear and the read comes after the clear. They reach the arbiter one after another during the sweep, so none reads the SRAM. The first two results take both miss-queue entries to be looked up again, and the third finds the queue full and is answered with retry. After an invalidate-all this gives the same translations as a lookup, since the swept set would miss, but after a command by ASID or by page a request whose page stays in the second-level TLB is retried where it should be translated. The RTL now admits a port's miss during a sweep only while the queue can take it (see Sweep admission), and the model checks that no lookup that passed a sweep finds the queue full. With the admission rule taken out of the model, the run stops on that property with this trace. The bench case ``sweep_full_queue_retry`` of the ``+test=invalidate`` run tests it at the pins.
 
 Decisions
 ---------
@@ -239,4 +263,4 @@ Each counterexample becomes a directed test of the top-level testbench. The firs
    * - ``victim_skips_registered_hit``
      - With the micro-TLB full of clean entries, write one page so that its fill arrives while a read of a page held in the victim entry is in its compare. Sweep the read's arrival cycle over the fill arrival and check every translated address.
    * - ``sweep_full_queue_retry``
-     - Translate one page of ASID Y so that the second-level TLB holds it. Write ``INV_COMMAND`` with command 2 for another ASID X. From the first cycle after the write is taken and while ``STATUS[0]`` stays set, present a request of ASID Y every cycle on all four ports, each missing in the micro-TLB, until 32 have been taken, then a read of the translated page. The interface specification expects that read to wait in its port and leave translated after the sweep. The RTL as built answers it with ``ret<p>_retry`` set, at the earliest 9 edges after it is taken.
+     - Translate one page of ASID Y so that the second-level TLB holds it. Write ``INV_COMMAND`` with command 2 for another ASID X. From the first cycle after the write is taken and while ``STATUS[0]`` stays set, present a request of ASID Y every cycle on all four ports, each missing in the micro-TLB, until 48 have been taken or the write response comes, then two reads of the translated page on every port. Check that those reads are translated and never retried, that no miss is retried before the write response, and that a miss retried after it met a full queue. The RTL as frozen answered it with ``ret<p>_retry`` set, at the earliest 9 edges after it was taken.

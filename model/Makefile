@@ -1,6 +1,8 @@
 BUILD := ../build/model
 MODELS := ordering_messages ordering_pipeline_remap ordering_pipeline_invalidate
-RUMURFLAGS := --threads 4 --deadlock-detection stuck --colour off
+# Unpacked states cost memory that these models can spare and take about a
+# quarter off the liveness check.
+RUMURFLAGS := --threads 4 --deadlock-detection stuck --colour off --pack-state off
 CFLAGS := -O2 -mcx16
 LIMIT := 300
 

@@ -357,6 +357,30 @@ begin
   return used;
 end;
 
+-- Free miss-queue entries
+function FreePlaces(): Estimate;
+var count: Estimate;
+begin
+  count := 0;
+  for k: Place do
+    if !(exists r: Id do Holds(m.request[r].status) & m.request[r].place = k end) then
+      count := count + 1;
+    end;
+  end;
+  return count;
+end;
+
+-- Lookups between the arbiter and the miss queue
+function LookupsAhead(): Estimate;
+var count: Estimate;
+begin
+  count := 0;
+  if m.address.operation = Probe then count := count + 1; end;
+  if m.read.operation = Probe then count := count + 1; end;
+  if m.result.valid then count := count + 1; end;
+  return count;
+end;
+
 function ReadInStage(p: Port): boolean;
 begin
   if m.read.operation = Probe then
@@ -434,6 +458,7 @@ ruleset request0: Input; request2: Input; respond0: boolean; respond1: boolean; 
     grantPort: boolean;
     winner: Port;
     admit: array[Port] of boolean;
+    sweepRoom: boolean;
     drainCredit: array[Port] of boolean;
     used: Estimate;
     fetchSelect: boolean;
@@ -729,7 +754,7 @@ ruleset request0: Input; request2: Input; respond0: boolean; respond1: boolean; 
         end;
       else
         cover "miss queue full" true;
-        cover "deferred miss retried on a full miss queue" m.result.deferred;  -- after T
+        assert !m.result.deferred "miss retried without a second-level lookup";
         Answered(n, id, false, t);
         Push(n.responses[p]);
         pushed[p] := true;
@@ -783,6 +808,11 @@ ruleset request0: Input; request2: Input; respond0: boolean; respond1: boolean; 
       admit[q] := used = 0 | (used = 1 & !m.drainWants[q]);
       drainCredit[q] := (used = 0 | (used = 1 & m.drainWants[q])) & !ReadInStage(q);
     end;
+
+    -- SWEEP ADMISSION
+    -- A port miss admitted during a sweep reads nothing and must find an entry at
+    -- its result. Every lookup already past the arbiter may take one first.
+    sweepRoom := !m.sweeping | FreePlaces() > LookupsAhead();
 
     -- FETCH AND DRAIN SELECTION
     -- Entries above the last one fetched come first.
@@ -861,7 +891,8 @@ ruleset request0: Input; request2: Input; respond0: boolean; respond1: boolean; 
       else
         for k: Port do
           p := (m.arbiterNext + k) % PORTS;
-          if !grantPort & m.port[p].buffer[0].valid & admit[p] then
+          cover "port miss held back during a sweep" !grantPort & m.port[p].buffer[0].valid & admit[p] & !sweepRoom;  -- after T
+          if !grantPort & m.port[p].buffer[0].valid & admit[p] & sweepRoom then
             grantPort := true;
             winner := p;
           end;
