@@ -3630,6 +3630,7 @@ module spindletree_mmu_tb;
       int ticket;
       bit [31:0] data;
       int taken_before;
+      bit held;
       longint release_edge;
 
       configure(CONTEXT_BASE);
@@ -3667,7 +3668,8 @@ module spindletree_mmu_tb;
         endcase
         taken_before = taken_count[0] + taken_count[1] + taken_count[2] + taken_count[3];
         axi_reset_pulse(4);
-        if (taken_count[0] + taken_count[1] + taken_count[2] + taken_count[3] < taken_before + 4)
+        held = taken_count[0] + taken_count[1] + taken_count[2] + taken_count[3] < taken_before + 4;
+        if (held && round != 0)
           fail("requests not taken during a register-port reset");
         data_delay_override = -1;
         rready_percent = 100;
@@ -3682,6 +3684,14 @@ module spindletree_mmu_tb;
         finish_transfer(ticket, transfer);
         if (transfer.data != VERSION_VALUE)
           fail($sformatf("first read after a register-port reset gave %h", transfer.data));
+
+        // A command whose write was taken before the reset still takes effect, and its sweep
+        // holds misses in their ports while the miss queue is short. Only that may stop them.
+        if (held && round == 0) begin
+          read_register(REG_STATUS, data);
+          if (!data[0])
+            fail("requests not taken during a register-port reset, with no invalidation under way");
+        end
         if (transfer.taken_cycle > release_edge + 14)
           fail($sformatf("first register read after a register-port reset taken %0d cycles after the pin rose",
                          transfer.taken_cycle - release_edge));
