@@ -23,4 +23,5 @@ Record                             Decision
 ``rtl_freeze.rst``                 RTL freeze and the outline for the limits
 ``r07_clean_checkout.rst``         clean-checkout sign-off at the frozen outline
 ``m01_surviving_mutants.rst``      a killing test or an equivalence argument for each survivor
+``r09_sweep_admission.rst``        RTL change after the freeze, and a bench check made to follow the specification
 ================================== ===================================================

@@ -6,3 +6,4 @@ r04,12_final,0.052,0.000,0.006,8,0,19009,outline from 11500 um2 of placed cells 
 r05,12_final,0.071,0.000,0.014,9,0,19086,macro power from the specification only; M8 and M9 straps 2.0 um; register-file and walk-cache grid on M5 and M6; power and ir checked alone
 r06,12_final,0.063,0.000,0.013,11,0,19051,r05 with the macro grid carried up to M7; ECO hold margin 10 ps; third whole sign-off run
 r07,12_final,0.063,0.000,0.013,11,0,19051,r06's scripts from a fresh clone at the frozen outline; identical DEF; whole sign-off PASS with the outline goals
+r09,12_final,0.114,0.000,0.015,n/r,0,19057,RTL ce3624c (sweep admission); whole sign-off FAIL on gatesim reset_axi only, a bench check stronger than the specification
