@@ -73,7 +73,7 @@ The block is timed in two modes, each with its own constraints
 ``clk`` and ``axi_clk`` is a single-cycle path, and there is no multicycle
 path. The table lists every exception of both files, in their order. The
 endpoint counts come from ``make exception-endpoints`` on the final database
-of run r06, with each file loaded alone and, for the case analyses, the
+of run r10, with each file loaded alone and, for the case analyses, the
 constant taken off. With the false paths in place, no hold path from either
 reset pin is timed in either mode.
 
@@ -108,19 +108,20 @@ Input timing at the pins
 ------------------------
 
 The block's port budgets count from its mean clock arrival at the registers,
-not from the ``clk`` pin. The sign-off measured that arrival at 232 ps at SS,
-170 ps at TT and 137 ps at FF (run r07). An input's outside delay of 560 ps,
+not from the ``clk`` pin. The sign-off measured that arrival at 233 ps at SS,
+172 ps at TT and 138 ps at FF (run r10). An input's outside delay of 560 ps,
 for example, therefore ends 560 ps after the clock reaches the block's
 registers.
 
 Every input is checked for hold with a minimum outside delay of 0 ps from the
 same arrival and 8 ps of hold uncertainty. The partner's data must not change
 before the block's mean clock arrival, which at the ``clk`` pin is a hold
-requirement of up to 97 ps at FF and 134 ps at SS (the register port in the
-timing models, which hold no uncertainty). The thinnest margin against it is +9.4 ps, at ``axi_wstrb[0]``
-in shift mode at FF (runs r06 and r07), so the cluster must not start its
-input paths earlier than the block's budgets assume. The Liberty models give
-the hold requirement of each pin at each corner.
+requirement of up to 93 ps at FF and 132 ps at SS (the worst input of any
+interface in the timing models, which hold no uncertainty). The thinnest
+margin at an input is +15.5 ps, at ``req3_va[18]`` in function mode at FF
+(``make port-timing`` on run r10's database), so the cluster must not start
+its input paths earlier than the block's budgets assume. The Liberty models
+give the hold requirement of each pin at each corner.
 
 Handshakes with the partners
 ----------------------------
@@ -206,8 +207,12 @@ SDC by mode             ``make views``   ``views/spindletree_mmu_{func,shift}.sd
 ======================= ================ ===============================================
 
 The IR-drop maps of the virus run are ``doc/ir_map_vdd.png`` and
-``doc/ir_map_vss.png``, made by ``make ir-map`` from the sign-off's voltage
-files.
+``doc/ir_map_vss.png``, made by ``make ir-map`` from the voltage files of run
+r10, whose routed database met timing in the same run. At 34.0 mW of virus
+power the worst VDD point is 12.5 mV (1.78%) down at ``clkbuf_macro_1``
+(158.3, 229.2 um), and the worst VSS point 7.4 mV (1.06%) up at
+``clkbuf_macro_6`` (144.8, 229.0 um). The macros' part of that power is the
+specification's per-macro figure, so both are estimates.
 
 Each timing model is written in a session of its own, with one corner loaded,
 from the mode's constraints without their driving cells. The written SDC of

@@ -250,8 +250,8 @@ placements that followed measured the grown area. We now size the core from
 * Core area = (11,500 + 7,735) / 0.48 = 40,073 um\ :sup:`2`.
 * At a height of 1.3 times the width the core is 175.6 x 228.1 um, and the die,
   with the ring of rows that the floorplan leaves outside it, 177.7 x 230.3 um.
-* The routed design of run r06 reads 47.6% utilization on this outline
-  (11,155 um\ :sup:`2` of cells and 7,735 um\ :sup:`2` of macros over
+* The routed design of run r10 reads 47.6% utilization on this outline
+  (11,160 um\ :sup:`2` of cells and 7,735 um\ :sup:`2` of macros over
   40,053 um\ :sup:`2` of core).
 
 The outline was fixed at RTL freeze and is now part of the limits: a die area
@@ -347,8 +347,8 @@ die edge feeds only the straps under the part of its pad inside the die.
 
 The plan estimated the virus power at about 45 mW of logic plus 16 mW of SRAM
 (4 x 2.4 + 4 x 0.9 + 4 x 0.7 mW), 61 mW in all. The sign-off's virus run on
-the routed block (run r06) measured 33.9 mW: 16.1 mW in the macros, which is
-the specification's per-macro figure and an estimate, and 17.9 mW in the
+the routed block (run r10) measured 34.0 mW: 16.1 mW in the macros, which is
+the specification's per-macro figure and an estimate, and 18.0 mW in the
 standard cells, of which 6.6 mW in the clock network. That is 48 mA at 0.7 V
 and 0.85 W/mm\ :sup:`2` over the core.
 
@@ -357,22 +357,22 @@ linear in current, so the check runs at virus power with a limit of 2.4%
 (16.8 mV at 0.7 V). We split it as follows:
 
 ============================================= ======= ======== ============ ============
-Part                                          Share   mV       r06 VDD      r06 VSS
+Part                                          Share   mV       r10 VDD      r10 VSS
 ============================================= ======= ======== ============ ============
-Mesh and straps, from the bumps to the via    1.4%    9.8      1.52%        0.55%
+Mesh and straps, from the bumps to the via    1.4%    9.8      1.51%        0.54%
 stack nearest the cell
-Rails and short straps beyond that stack      0.8%    5.6      0.26%        0.51%
-Margin                                        0.2%    1.4      0.62%        1.35%
-Total at the worst cell pin                   2.4%    16.8     1.78%        1.05%
+Rails and short straps beyond that stack      0.8%    5.6      0.27%        0.52%
+Margin                                        0.2%    1.4      0.62%        1.34%
+Total at the worst cell pin                   2.4%    16.8     1.78%        1.06%
 ============================================= ======= ======== ============ ============
 
-The measured split is read from the sign-off's voltage maps of run r06 by
+The measured split is read from the sign-off's voltage maps of run r10 by
 ``make ir-split``. Each tile of one strap pitch (10.8 um) holds a via stack,
 so the least dropped pin of a tile stands for the grid above it, and the rest
 of a pin's drop is counted to the rails. At the worst VDD pin (a clock buffer
-at the north edge) the grid takes 10.6 mV of the 12.4 mV. Over the whole die
-the grid's part reaches 1.57% on VDD, above its 1.4% share, and the rails'
-part reaches 0.69%, so the mesh holds less than its share of the margin and
+at the north edge) the grid takes 10.6 mV of the 12.5 mV. Over the whole die
+the grid's part reaches 1.56% on VDD, above its 1.4% share, and the rails'
+part reaches 0.71%, so the mesh holds less than its share of the margin and
 the rails more.
 The macros' share of the current rests on the specification's per-macro
 power, so these drops are estimates.
@@ -391,7 +391,7 @@ Clock structure
 The ``clk`` pin sits at the centre of the south edge. The tree builder's
 root sits at the centre of the die and is reached by a wire from the pin. We
 did not build the placed trunk of the first plan, because the builder's own
-tree met the skew target at sign-off (35 ps in run r04). The SRAM clock pins
+tree met the skew target at sign-off (41 ps in run r10). The SRAM clock pins
 are taken off the clock before the tree is built, and each macro then gets its
 own leaf buffer, fed from the tree level above the nearest register leaf.
 Hanging them directly on a register leaf gave 290 ps of slew. The
@@ -409,7 +409,7 @@ Test
 Every flop except the four reset-synchronizer flops is replaced by a scan flop
 after the floorplan and stitched by location after global placement into 16
 balanced chains. The first estimate of 12,000 flops gave about 750 flops a
-chain. As built, 15,022 scan flops give chains of 938 and 939 flops (run r06),
+chain. As built, 15,022 scan flops give chains of 938 and 939 flops (run r10),
 so a load at 100 MHz takes 9.39 us. No chain ends on the first stage of a synchronizer. Every clock gate is
 a ``mmu_clock_gate`` around the kit's gate, with its test enable on
 ``scan_en``.
@@ -433,47 +433,48 @@ those figures as its size. The design was neither padded nor cut to meet the
 estimate. The locked cell limit is a ceiling at 1.5 times the 100,000 planned
 by the limits.
 
-The counts below come from ``make cell-breakdown`` on the netlists of run r06
-(synthesis 59,477 cells, final netlist 71,735, which are the sign-off's
-``synth_cells`` and ``placed_cells``). Flops, clock gates and macros carry
-their unit in their names. Every other cell is counted with the nearest
-register or macro that it feeds, so the compare and hit-mux logic of a
-micro-TLB that feeds the port's hit-vector register counts with the port.
+The counts below come from ``make cell-breakdown`` on the netlists of run r10
+(synthesis 59,817 standard cells, final netlist 71,258, which are the
+sign-off's ``synth_cells`` less the twelve macros and ``placed_cells``). Flops,
+clock gates and macros carry their unit in their names. Every other cell is
+counted with the nearest register or macro that it feeds, so the compare and
+hit-mux logic of a micro-TLB that feeds the port's hit-vector register counts
+with the port.
 
 =============================== ============ ============
 Kind                            Synthesis    Final
 =============================== ============ ============
 Flops (scan flops in the final) 15,026       15,026
 Clock gates                     2,086        2,086
-Inverters on a scan flop's QN   11,374       10,862
-Other logic                     30,989       31,830
+Inverters on a scan flop's QN   11,310       10,854
+Other logic                     31,393       31,522
 Ties                            2            380
-Hold buffers                                 6,069
-Repair buffers                               3,992
-Port buffers                                 1,197
-Clock tree buffers                           293
-Total                           59,477       71,735
+Hold buffers                                 5,910
+Repair buffers                               3,932
+Port buffers                                 1,198
+Clock tree buffers                           350
+Total                           59,817       71,258
 =============================== ============ ============
 
 =============================== ============ ============
 Unit                            Synthesis    Final
 =============================== ============ ============
-Micro-TLB entries (4 ports)     9,463        10,306
-Rest of the four ports          20,646       26,357
-Miss path                       27,869       33,187
-Registers, resets, clock gate   1,499        1,885
+Micro-TLB entries (4 ports)     9,663        10,050
+Rest of the four ports          20,418       25,883
+Miss path                       28,261       33,524
+Registers, resets, clock gate   1,475        1,801
 =============================== ============ ============
 
 * The kit's scan flop has only a QN output, so most flops need an inverter.
-  These 10,862 inverters are 15% of the final count.
+  These 10,854 inverters are 15% of the final count.
 * The micro-TLBs hold 4,672 flops, 1,168 in each port with the pseudo-LRU
   state. Sizing run s01 measured 1,264 cells for one more entry over the four
   ports, against 200 a port in the first estimate, because a fill compares
   against every entry to clear the overlapping ones.
-* Hold buffers are 8.5% of the final count. Of the 6,069, 2,909 delay scan
+* Hold buffers are 8.3% of the final count. Of the 5,910, 3,030 delay scan
   inputs (short shift paths between neighbouring flops, checked at FF),
-  2,248 functional flop inputs, 511 the inputs of SRAMs and register files,
-  whose pins need about 50 ps of hold, and 401 other pins.
+  1,641 functional flop inputs, 750 the inputs of SRAMs and register files,
+  whose pins need about 50 ps of hold, and 489 other pins.
 
 Signals are routed on M1 to M7. M8 and M9 carry power only.
 
