@@ -24,4 +24,6 @@ Record                             Decision
 ``r07_clean_checkout.rst``         clean-checkout sign-off at the frozen outline
 ``m01_surviving_mutants.rst``      a killing test or an equivalence argument for each survivor
 ``r09_sweep_admission.rst``        RTL change after the freeze, and a bench check made to follow the specification
+``r10_release.rst``                release run of release 1.0, with its worst setup, port and hold paths
+``r10_views.rst``                  the hand-off views of r10 read as an integrator reads them
 ================================== ===================================================

@@ -7,3 +7,4 @@ r05,12_final,0.071,0.000,0.014,9,0,19086,macro power from the specification only
 r06,12_final,0.063,0.000,0.013,11,0,19051,r05 with the macro grid carried up to M7; ECO hold margin 10 ps; third whole sign-off run
 r07,12_final,0.063,0.000,0.013,11,0,19051,r06's scripts from a fresh clone at the frozen outline; identical DEF; whole sign-off PASS with the outline goals
 r09,12_final,0.114,0.000,0.015,n/r,0,19057,RTL ce3624c (sweep admission); whole sign-off FAIL on gatesim reset_axi only, a bench check stronger than the specification
+r10,12_final,0.114,0.000,0.015,n/r,0,19057,release run: fresh clone of b9de15a (RTL ce3624c); identical DEF to r09; whole sign-off PASS; views of both modes
