@@ -278,3 +278,6 @@ Not checked
 * The bound of survivor 1's case is the bench's own, not a figure of the
   specification.
 * Only the five runs with new cases were run in the four-state simulator.
+
+In the whole release run r10, on the RTL of ``ce3624c`` with the same draw,
+the check caught 29 of 30 and 20 of 20, with survivor 25 left as above.
