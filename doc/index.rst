@@ -1,7 +1,7 @@
 Spindletree-MMU
 ===============
 
-The specification of the translation slice is kept in four documents:
+The specification of the translation slice is kept in these documents:
 
 * `Plan <plan.rst>`_: the design, with its floorplan, clocking and budgets
 * `Interface <interface.rst>`_: what is seen at the ports and registers
@@ -9,3 +9,7 @@ The specification of the translation slice is kept in four documents:
   the block
 * `Design review <design_review.rst>`_: the review findings, their fixes and
   the tests that cover them
+* `Ordering rules <ordering.rst>`_: the rules of the miss path and their
+  Murphi models
+* `Release 1.0 <release.rst>`_: what is delivered, the release run's figures
+  and what is left open

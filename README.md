@@ -1,5 +1,9 @@
 # Spindletree-MMU
 
+**Release 1.0**, signed off by the whole sign-off run r10 (`SIGNOFF PASS`),
+built from commit `b9de15a` with the RTL frozen at `ce3624c`. What is
+delivered and what is left open is in `doc/release.rst`.
+
 Spindletree-MMU is the address translation slice of one graphics processing
 cluster. Four client ports on the west edge each translate one request per
 cycle through their own 12-entry micro-TLB. Misses share a 1,024-entry, 4-way
@@ -9,45 +13,56 @@ the east edge. Faults are kept in a 64-entry buffer that software reads over an
 AXI4-Lite register port on the north edge. The block is hardened flat on ASAP7
 at 850 MHz (SS, 0.63 V, 100 C) with twelve SRAM macros.
 
-![Routed layout, signal layers M2 to M7 over the macros](doc/layout.png)
+![Floorplan of the routed block, standard cells coloured by unit](doc/floorplan.png)
 
-The picture is made from the routed DEF by `make readme-picture`
-(`scripts/readme_picture.tcl`).
+The floorplan of run r10's final database (`make readme-picture`). The twelve
+SRAM and register-file macros stand in a row along the north edge, named by
+function, with the register column between second-level ways 1 and 2. Standard
+cells are coloured by unit: the four port bands from port 0 in the south, the
+miss queue and the response buffers between port 3 and the walkers, and the
+walkers and memory port under the walk cache, beside the east memory pins. Flops take their unit from their instance names, and
+every other cell takes the unit of the named cells it connects to. Clock-tree
+buffers, the register-port clock gate and the reset synchronizers are grey.
+Marks on the die edge are the block pins, coloured by interface. The routed
+picture is kept in `doc/layout.png` (`make layout-picture`).
 
 ## Targets and results
 
-The block is **signed off**: the whole sign-off run r06 ended
-`SIGNOFF PASS spindletree_mmu: 28 passed; not applicable: frozen, antenna,
-rebuilt, levels, faults, record`, and the project's own checks pass on the
-same database. The figures below come from that run, built from commit
-`31d8bcb` with the RTL frozen at `07b38d3` (records in `runs/`). The SRAM
-macros have typical-only Liberty and no power of their own, so the power and
-IR figures rest on the specification's per-macro power and are estimates.
+Every figure below comes from the release run r08, a `make signoff` from a
+fresh clone with an empty `build/`, unless the source column names another
+run. The run ended `SIGNOFF PASS spindletree_mmu: 28 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record`, and the project's own
+checks pass on its database (`runs/r08_release.rst`). The SRAM macros have
+typical-only Liberty and no power of their own, so timing through the macros
+and every power and IR figure rest on typical SRAM views and the
+specification's per-macro power, and are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 850 MHz (1.176 ns), both modes, SS | +77.0 ps (func, SS) | sign-off r06 |
-| Hold | no violation, SS and FF | +9.4 ps (shift, FF), +10.8 ps (func, FF) | sign-off r06 |
-| Uncertainty, derate | 35 ps setup, 8 ps hold, 5% OCV | applied in both modes | sign-off r06 |
-| Clock skew | 80 ps | 35.1 ps (sign-off), 51.1 ps over every register and macro clock pin (own check) | r06 |
-| Port budgets | per interface | met, port register skew 10.1 ps | sign-off r06 |
-| SLVT share | at most 32% of cells | 0.7% | own check, r06 |
-| Signals on M1 to M7 | M8 and M9 power only | met | sign-off r06 |
-| Outline | 1.3 : 1, 48% utilization | die 177.7 x 230.3 um, core 175.6 x 228.2 um, 47.6% | sign-off r06 |
-| Static IR drop | 3% at 1.25 times virus power (2.4% at virus power) | 1.78% VDD, 1.05% VSS at 33.9 mW (maps: `doc/ir_map_vdd.png`, `doc/ir_map_vss.png`, made by `make ir-map`) | sign-off r06 |
-| Translation throughput | 3.4 per ns | 3.4014 per ns | bench `workload` |
-| Micro-TLB hit latency | at most 5 cycles | 4 | bench `latency` |
-| Second-level hit latency | at most 9 cycles | 9 | bench `latency` |
+| Core clock, setup | 850 MHz (1.176 ns), both modes, SS | +128.1 ps (func, SS) | r10 |
+| Hold | no violation, SS and FF | +13.3 ps (func and shift, FF) | r10 |
+| Uncertainty, derate | 35 ps setup, 8 ps hold, 5% OCV | applied in both modes | r10 |
+| Clock skew | 80 ps | 41.4 ps (sign-off); own check over every register and macro clock pin: 65.9 ps | r10 |
+| Port budgets | per interface | met, port register skew 7.8 ps | r10 |
+| SLVT share | at most 32% of cells | 3.6% | own check on r10 |
+| Signals on M1 to M7 | M8 and M9 power only | met | r10 |
+| Outline | die area 40,520 to 40,930 um2, aspect 1.28 to 1.32, 48% utilization | die 177.714 x 230.310 um (40,929 um2, 1.296), core 175.6 x 228.2 um, 47.6% | r10 |
+| Static IR drop (estimate) | 3% at 1.25 times virus power (2.4% at virus power) | 1.78% VDD at `clkbuf_macro_1` (158.3, 229.2 um), 1.06% VSS at `clkbuf_macro_6` (144.8, 229.0 um), at 34.0 mW; maps `doc/ir_map_vdd.png`, `doc/ir_map_vss.png` | r10 |
+| Virus power (estimate) | | 34.0 mW, of which 16.1 mW the specification's macro figures | r10 |
+| Translation throughput | 3.4 per ns | 3.4014 per ns | r10, bench `workload` |
+| Micro-TLB hit latency | at most 5 cycles | 4 | r10, bench `latency` |
+| Second-level hit latency | at most 9 cycles | 9 | r10, bench `latency` |
 | Micro-TLB entries | 12 to 18 | 12 | s01 |
-| Cells | about 50,000 placed | 59,477 synthesized, 71,735 placed | sign-off r06 |
-| DRC, LVS, routing | clean | clean, 0 router markers | sign-off r06 |
-| Coverage | 90% of lines and branches | 99.8% and 99.1% | sign-off r06 |
-| Mutants | 85% of 30, 70% of 20 in control | 26 of 30, 16 of 20 | sign-off r06 |
-| Scan | full scan, 16 chains | 16 chains of 938 to 939 flops, shift simulated through each | own check, r06 |
+| Cells | about 50,000 placed | 59,817 synthesized, 71,258 placed | r10 |
+| DRC, LVS, routing | clean | clean, 0 router markers | r10 |
+| Coverage | 90% of lines and branches | 99.75% and 99.09% | r10 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (the survivor is argued equivalent in `runs/m01_surviving_mutants.rst`) | r10 |
+| Scan | full scan, 16 chains | 16 chains of 938 to 939 flops, shift simulated through each | own check on r10 |
 
 Every size of micro-TLB in the accepted range lies above the 50,000-cell
 estimate (run s01), so the smallest was chosen. The design was neither padded
-nor cut to meet the estimate.
+nor cut to meet the estimate. The measured count, with its breakdown in
+`doc/plan.rst`, is the size of the block.
 
 The sign-off adds the specification's per-macro power to whatever the macros'
 Liberty views carry, and the kit's views carry placeholder power tables. The
@@ -59,20 +74,29 @@ reasoning).
 
 Closed:
 
-- Specification (`doc/interface.rst`, `doc/plan.rst`), integration notes,
-  design review table with its directed tests, and the ordering rules
-  model-checked in Murphi (`doc/ordering.rst`, `make model`).
-- Full-size RTL, frozen at `07b38d3`. The twelve bench runs pass in Verilator
-  and in the four-state simulator.
-- Flow from RTL to GDS and hand-off views, and the whole sign-off.
+- Specification (`doc/interface.rst`, `doc/plan.rst`), integration notes
+  with the timing exceptions and the integrator's requirements, and the
+  design review table, every finding with its test or run.
+- Ordering rules model-checked in Murphi (`doc/ordering.rst`, `make model`),
+  the cycle model at the pipeline as built.
+- Full-size RTL, frozen at `07b38d3` and changed once after the freeze
+  (`ce3624c`, a retry without a second-level lookup that the cycle model found,
+  `runs/rtl_freeze.rst`). The twelve bench runs pass in Verilator and in the
+  four-state simulator, including both resets at the minimum overlap.
+- Every surviving mutant has a killing test or a written equivalence
+  argument (`runs/m01_surviving_mutants.rst`).
+- Flow from RTL to GDS and hand-off views in both modes, and the whole
+  sign-off from a clean checkout.
 
 Open:
 
-- The cycle model of the ordering rules still has the first two-entry miss
-  buffer (review finding R3-3).
-- No bench run applies both resets at the minimum overlap that the
-  integration notes require (review finding R3-5).
-- Hold at FF is the thinnest margin, +9.4 ps in shift mode.
+- The timing models leave the clock port's driver, the clock uncertainty
+  and the derate of the clock-to-output arcs to the integrator
+  (`doc/integration.rst`).
+- Model and bench gaps, and every estimate, are listed in
+  `doc/release.rst`.
+- The plan's hand-placed clock trunk was not built. The tree builder's tree
+  meets the skew target.
 
 ## Building
 
@@ -88,8 +112,11 @@ for pictures, KLayout, Verilator, Python 3, and the Debian package `rumur` for
 | `make bench` | every testbench run in Verilator (`make bench-four-state` in the four-state simulator) |
 | `make model` | both Murphi models of the ordering rules (outside CI) |
 | `make checks` | own checks: scan shift through every chain, four-state reset, skew, Vt share, registered outputs |
-| `make finish views` | RTL to the routed database, GDS, LEF, Liberty per corner, netlist, SPEF and SDC |
-| `make signoff` | the flow from a clean checkout to GDS, then the whole sign-off command |
+| `make finish views` | RTL to the routed database, GDS, LEF, Liberty of both modes per corner, netlist, SPEF and SDC of each mode |
+| `make signoff` | the flow from a clean checkout to GDS and views, then the whole sign-off command |
+| `make readme-picture`, `make layout-picture`, `make ir-map` | the floorplan picture, the routed picture and the IR maps in `doc/` |
+| `make timing-paths`, `make read-views` | path excerpts and the reading of the views for a run record |
+| `make cell-breakdown`, `make ir-split`, `make exception-endpoints` | the cell breakdown, the IR split and the exception counts in `doc/` |
 
 Build results go to `build/`, which is never committed.
 
@@ -103,8 +130,9 @@ Build results go to `build/`, which is never committed.
 | `model/` | Murphi models of the ordering rules |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | layout scripts, one per stage |
-| `scripts/`, `checks/` | the project's own checks and pictures |
-| `signoff/` | sign-off configuration, locked limits and pending list |
+| `scripts/`, `checks/`, `mk/` | the project's own checks, pictures and record scripts, and their make rules |
+| `tests/cases/` | inputs that the project's own scripts must refuse |
+| `signoff/` | sign-off configuration and locked limits (no item is pending) |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
-| `doc/` | specification, integration notes, review table, ordering rules |
+| `doc/` | specification, integration notes, review table, ordering rules, release notes |
 | `runs/` | run table and run records |
