@@ -230,6 +230,16 @@ cluster's constraints must make up for:
   17 ps late at SS (9 to 12 ps at FF) and hold at the cluster looks better
   than it is.
 
+Run r10 read its views as the cluster will (``runs/r10_views.rst``). The
+abstract is 177.714 x 230.310 um, the size of the routed block, and its 1,204
+signal pins stand at the layer and place of the routed DEF, on the sides
+given above. Its power pins are the M9 straps, 17 of VDD and 18 of VSS, 2 um
+wide at a 10 um pitch. Less the three conventions above, the function-mode
+models at SS and FF agree with the flat block's own timing of the worst pin
+of every interface within 1 ps. One pin differs by more than 3 ps:
+``xlt0_valid`` at SS, whose late clock-to-output is 7 ps later in the model,
+which is pessimistic for setup at the cluster.
+
 The shift models time scan shift at 100 MHz at the cluster. Only
 ``scan_in``, ``scan_out`` and the held functional pins have arcs there, with
 the 3,000 ps windows of ``constraints/shift.sdc``. The SRAM Liberty is typical
