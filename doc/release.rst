@@ -9,6 +9,10 @@ r10, a ``make signoff`` from a fresh clone of that commit with an empty
     SIGNOFF PASS spindletree_mmu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 The project's own checks pass on the same database (``runs/r10_release.rst``).
+The documents, pictures and run records that report r10 were committed after
+that commit, together with the figures that ``--record`` wrote to
+``runs/signoff.csv``. No later commit changes the RTL, the bench, the flow or
+the sign-off configuration.
 
 Delivered
 ---------
