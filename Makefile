@@ -170,9 +170,21 @@ picture: $(RESULTS)/7_place.odb
 	    PICTURE_WIDTH=1000 openroad -gui scripts/layout_picture.tcl > $(LOGS)/picture.log 2>&1
 
 # Static drop maps of the virus run, from the last whole sign-off, committed as doc/ir_map_*.png
-ir-map: build/signoff/$(DESIGN)/ir/VDD.voltage.csv build/signoff/$(DESIGN)/ir/VSS.voltage.csv scripts/ir_map.py
-	python3 scripts/ir_map.py build/signoff/$(DESIGN)/ir/VDD.voltage.csv doc/ir_map_vdd.png
-	python3 scripts/ir_map.py build/signoff/$(DESIGN)/ir/VSS.voltage.csv doc/ir_map_vss.png --ground
+# IR_RUN and IR_POWER_MW have no default because the maps print them. The power is the total
+# in the run's ir/VDD.log.
+IR_SIGNOFF ?= build/signoff/$(DESIGN)
+IR_MAPS ?= doc
+IR_RUN ?=
+IR_POWER_MW ?=
+
+ir-map: $(IR_SIGNOFF)/ir/VDD.voltage.csv $(IR_SIGNOFF)/ir/VSS.voltage.csv $(IR_SIGNOFF)/layout/final.def scripts/ir_map.py
+	$(if $(IR_RUN),,$(error ir-map needs IR_RUN=NAME of the sign-off run that wrote $(IR_SIGNOFF)))
+	$(if $(IR_POWER_MW),,$(error ir-map needs IR_POWER_MW=POWER in mW from $(IR_SIGNOFF)/ir/VDD.log))
+	@mkdir -p $(IR_MAPS)
+	python3 scripts/ir_map.py $(IR_SIGNOFF)/ir/VDD.voltage.csv $(IR_MAPS)/ir_map_vdd.png \
+	    --def $(IR_SIGNOFF)/layout/final.def --power-mw $(IR_POWER_MW) --run $(IR_RUN)
+	python3 scripts/ir_map.py $(IR_SIGNOFF)/ir/VSS.voltage.csv $(IR_MAPS)/ir_map_vss.png --ground \
+	    --def $(IR_SIGNOFF)/layout/final.def --power-mw $(IR_POWER_MW) --run $(IR_RUN)
 
 # Endpoints behind each timing exception, by mode
 exception-endpoints: $(RESULTS)/12_final.odb scripts/exception_endpoints.tcl

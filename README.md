@@ -114,7 +114,7 @@ for pictures, KLayout, Verilator, Python 3, and the Debian package `rumur` for
 | `make checks` | own checks: scan shift through every chain, four-state reset, skew, Vt share, registered outputs |
 | `make finish views` | RTL to the routed database, GDS, LEF, Liberty of both modes per corner, netlist, SPEF and SDC of each mode |
 | `make signoff` | the flow from a clean checkout to GDS and views, then the whole sign-off command |
-| `make readme-picture`, `make layout-picture`, `make ir-map` | the floorplan picture, the routed picture and the IR maps in `doc/` |
+| `make readme-picture`, `make layout-picture`, `make ir-map IR_RUN=NAME IR_POWER_MW=P` | the floorplan picture, the routed picture and the IR maps in `doc/` (run name and virus power of the sign-off run that made them) |
 | `make timing-paths`, `make read-views` | path excerpts and the reading of the views for a run record |
 | `make cell-breakdown`, `make ir-split`, `make exception-endpoints` | the cell breakdown, the IR split and the exception counts in `doc/` |
 
