@@ -236,9 +236,9 @@ signal pins stand at the layer and place of the routed DEF, on the sides
 given above. Its power pins are the M9 straps, 17 of VDD and 18 of VSS, 2 um
 wide at a 10 um pitch. Less the three conventions above, the function-mode
 models at SS and FF agree with the flat block's own timing of the worst pin
-of every interface within 1 ps. One pin differs by more than 3 ps:
-``xlt0_valid`` at SS, whose late clock-to-output is 7 ps later in the model,
-which is pessimistic for setup at the cluster.
+of every interface within 1 ps, and every pin within 2.3 ps once the flat
+side takes each output's latest path (the 7 ps first read at ``xlt0_valid``
+came from choosing the flat path by slack).
 
 The shift models time scan shift at 100 MHz at the cluster. Only
 ``scan_in``, ``scan_out`` and the held functional pins have arcs there, with

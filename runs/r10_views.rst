@@ -121,12 +121,112 @@ integrator, as the integration notes say: the clock port's driver (19 to
 hold) and the 5% derate of the clock-to-output arcs. Less those parts, the
 worst pin of every interface agrees within 1 ps. Pin by pin, one check
 differs by more than 3 ps: at SS the late clock-to-output of ``xlt0_valid``
-reads 7.0 ps later in the model than in the flat block. We did not find the
-cause. The difference makes the model pessimistic for setup at that pin.
+reads 7.0 ps later in the model than in the flat block. That difference lies
+in the flat figure, and the model is right at that pin (next section).
+
+The xlt0_valid difference at SS
+-------------------------------
+
+``make port-timing`` records each output with the arrival of its path of
+worst slack. The output delays count from a reference register near the mean
+clock arrival, so the slack of an output path includes a reconvergence credit
+for the clock tree that the launching register shares with that reference
+register. The credit changes from one launching register to the next, and the
+path of worst slack need not be the one that arrives last. The model's arc has
+no reference register and follows the latest path.
+
+Two paths reach ``xlt0_valid`` within 8 ps of each other, from the port 0 pin
+buffer flop ``u_port0.u_pin_buffer.occupied[0]`` and from the core reset
+synchronizer ``u_core_reset.second``, which gates every boundary valid. The
+port-timing session reads the SPEF before the constraints, and the reference
+register then falls on ``u_port0.u_micro_tlb.entry[1][25]``. Its clock leaves
+the clock of port 0's pin buffer only after ``clkbuf_4_7__f_clk``, so the port
+0 path gets 21.4 ps of credit against 8.9 ps for the reset path, whose launch
+branch leaves at ``clkbuf_0_clk``. The reset path therefore has the worst slack
+although it arrives 7.7 ps earlier. Figures in ps from ``report_checks -from
+... -to xlt0_valid -format full_clock_expanded`` in that session at SS:
+
+==================================== ========= ====== ======== ====== ======
+Launch register                      Clock at  Data   Arrival  Credit Slack
+                                     its pin
+==================================== ========= ====== ======== ====== ======
+``u_port0.u_pin_buffer.occupied[0]`` 251.6     261.6  513.2    21.4   388.1
+``u_core_reset.second``              248.8     256.8  505.5    8.9    383.3
+==================================== ========= ====== ======== ====== ======
+
+The port 0 path at the last buffer that launch and reference share:
+
+::
+
+      38.083  158.518 ^ clkbuf_4_7__f_clk/Y (BUFx16f_ASAP7_75t_L)
+              513.211   data arrival time
+      31.921 1313.085 ^ clkbuf_4_7__f_clk/Y (BUFx16f_ASAP7_75t_L)
+      21.433 1371.355   clock reconvergence pessimism
+              388.144   slack (MET)
+
+The model's late arc at ``xlt0_valid``, read at the flat clock slew of
+60.3 ps and 3 fF, is 467.6 ps. The port 0 path less the clk driver's 21.9 ps
+and the 5% derate is 467.9 ps, so the residual is +0.3 ps, as at the other
+translation pins. The same reading against the reset path gives the -7.0 ps
+of the tables above.
+
+We ruled out the other explanations:
+
+* The path. ``xlt0_valid`` has the shape of the other three valid outputs:
+  an ``occupied[0]`` scan flop clocked straight from a leaf buffer with no
+  clock gate, a NOR2 with the reset, inverters and a BUFx3 port buffer
+  driving the 3 fF load.
+* Clock and data halves. The two flat paths differ by 2.9 ps of clock and
+  4.8 ps of data, and the model matches the sum of the later one.
+* Parasitics. The model session reads the same ``12_final.spef`` and agrees
+  with the latest flat path within 0.3 ps, so neither the SPEF nor an
+  extraction of the model writer is involved.
+* The clock driver and slew. The driver's 21.9 ps and the 60.3 ps slew at
+  ``clk`` are the same for every output and cannot move one pin.
+* Other corners and shift mode. At TT and FF the reset path arrives last at
+  ``xlt0_valid`` (369.8 against 360.3 ps at TT, 294.3 against 274.4 ps at
+  FF), so both choices give the same path. In shift mode the synchronizer is
+  bypassed, and the shift model's late arc at ``xlt0_valid`` is within 0.3 ps
+  of the latest flat path at SS.
+
+The reference register depends on what is loaded when the constraints are
+read. The view session reads them before the SPEF and takes
+``u_miss_path.g_walker[1].u_walker.entry[54]``, where both paths get 8.9 ps
+of credit and the port 0 path has the worst slack, so the gap does not
+appear there.
+
+Fix
+~~~
+
+The port timing should record each output with its latest path, and its
+earliest for the early side, chosen by arrival among the 50 worst paths to the
+pin. Inputs keep the choice by slack. ``scripts/port_timing.tcl`` makes
+that choice since this record was written. It was run on the r10 database at
+SS, TT and FF, and ``scripts/read_views.py`` read its figures against the same
+views.
+Only ``xlt0_valid`` at SS takes another path. Residuals in ps (flat less model
+less the conventions), over the 520 timed outputs, late and early:
+
+====== ==================== ==================== ==================================
+Corner ``xlt0_valid`` late  ``xlt0_valid`` late  Largest pin residual,
+       before               after                before and after
+====== ==================== ==================== ==================================
+SS     -7.0                 +0.3                 -7.0 (``xlt0_valid``) and +2.3
+TT     +0.5                 +0.5                 +1.9 and +1.9
+FF     +0.7                 +0.7                 +1.7 and +1.7
+====== ==================== ==================== ==================================
+
+The interface tables above do not change, because ``xlt3_valid`` is the worst
+translation pin either way. A reading of the shift models would also have to
+leave out paths that start at a port. In shift mode 20 outputs have their
+worst slack on a path from ``rst_n`` or ``rst_axi_n``, which are bounded only
+by their 5,000 ps maximum delay, and at 4 of them such a path also arrives
+last.
 
 Not read
 --------
 
-* The TT models and the shift-mode models were written but not compared with
-  the flat block.
+* ``make read-views`` compares the function-mode models at SS and FF only.
+  The TT models were read only with the copy of the port timing above, and
+  the shift-mode models only for their clock-to-output arcs at SS.
 * The abstract's obstructions were not compared with the routed layers.

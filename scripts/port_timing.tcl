@@ -61,6 +61,19 @@ proc worst_path {side args} {
     return $worst
 }
 
+# An output's figure is its arrival, so take the latest (or earliest) path to it. Slack would pick
+# by the reconvergence credit against the reference register, which differs by launching register.
+proc extreme_path {side args} {
+    set chosen ""
+    foreach path [find_timing_paths -path_delay $side {*}$args -group_path_count 50 -endpoint_path_count 50 -unique_paths_to_endpoint] {
+        set arrival [get_property $path arrival]
+        if {$chosen eq "" || ($side eq "max" ? $arrival > [get_property $chosen arrival] : $arrival < [get_property $chosen arrival])} {
+            set chosen $path
+        }
+    }
+    return $chosen
+}
+
 set unconstrained 0
 foreach port [get_ports *] {
     set name [get_full_name $port]
@@ -70,7 +83,7 @@ foreach port [get_ports *] {
         if {$direction eq "input"} {
             set path [worst_path $side -from $port]
         } else {
-            set path [worst_path $side -to $port]
+            set path [extreme_path $side -to $port]
         }
         if {$path eq ""} {
             puts $out [join [list none $name $direction $side] \t]
