@@ -3,9 +3,12 @@ Runs
 
 ``runs.csv`` has one row for each layout run: the stage it reached, the worst
 setup slack and total negative slack at SS and the worst hold slack, the
-global router's overflow (edges in its congestion report after routing;
-``n/r`` where that count was not recorded), the detailed router's markers and
-the standard-cell area in um2. The flow's own figures are in the table, and
+global router's overflow (edges over capacity in the congestion report of
+its first pass, before the repairs), the detailed router's markers and the
+standard-cell area in um2. The builds of r02 and r03 were replaced before
+their overflow was copied out, so those rows say ``not kept``. In r09 and
+r10 each of the 13 edges was one track over, with free tracks on the other
+layers. The flow's own figures are in the table, and
 the sign-off's figures of a run are in its record.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run, written by
