@@ -215,7 +215,13 @@ ci: ci-signoff ci-flow
 model:
 	$(MAKE) -C model
 
+# The project's own checks judge the same final database as the sign-off command. Both always
+# run, and the target fails if either fails.
 signoff: finish views $(MACRO_LIBERTY)
-	signoff run $(SIGNOFF_CONFIG) --record -j 8
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) --record -j 8 || status=1; \
+	$(MAKE) --no-print-directory checks check-floorplan CHECK_STAGE=12_final || status=1; \
+	if [ $$status -ne 0 ]; then echo "signoff: the sign-off command or an own check failed"; fi; \
+	exit $$status
 
 FORCE:

@@ -28,11 +28,11 @@ picture is kept in `doc/layout.png` (`make layout-picture`).
 
 ## Targets and results
 
-Every figure below comes from the release run r08, a `make signoff` from a
+Every figure below comes from the release run r10, a `make signoff` from a
 fresh clone with an empty `build/`, unless the source column names another
 run. The run ended `SIGNOFF PASS spindletree_mmu: 28 passed; not applicable:
 frozen, antenna, rebuilt, levels, faults, record`, and the project's own
-checks pass on its database (`runs/r08_release.rst`). The SRAM macros have
+checks pass on its database (`runs/r10_release.rst`). The SRAM macros have
 typical-only Liberty and no power of their own, so timing through the macros
 and every power and IR figure rest on typical SRAM views and the
 specification's per-macro power, and are estimates.
