@@ -30,6 +30,7 @@ include tools/flow.mk
 -include tools/checks.mk
 -include mk/pictures.mk
 -include mk/records.mk
+-include mk/power.mk
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates. Its stamp holds their
@@ -215,9 +216,11 @@ ci: ci-signoff ci-flow
 model:
 	$(MAKE) -C model
 
-# The project's own checks judge the same final database as the sign-off command. Both always
-# run, and the target fails if either fails.
+# The IR sources must match the final DEF before the sign-off reads them. The project's own checks
+# judge the same final database as the sign-off command. Both always run, and the target fails if
+# either fails.
 signoff: finish views $(MACRO_LIBERTY)
+	$(MAKE) --no-print-directory check-bump-sources
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record -j 8 || status=1; \
 	$(MAKE) --no-print-directory checks check-floorplan CHECK_STAGE=12_final || status=1; \

@@ -97,8 +97,9 @@ reason = "test_mode bypasses the synchronizers so that the pins drive the intern
 # POWER SOURCES
 # The package bumps sit at (50 i, 50 j) um from the die's lower-left corner, VDD where i + j is even
 # and VSS where it is odd. Each feeds the M9 straps of its net under its 16 um pad, and a site on
-# the die edge feeds only the part of its pad inside the die. The points follow the outline and the
-# M9 strap pitch of the power grid, and move with them.
+# the die edge feeds only the part of its pad inside the die. A point sits on the strap's centre
+# line, halfway along the part under the pad. make bump-sources writes both lists from the final
+# DEF, and make check-bump-sources fails while they differ from it.
 [power]
 sources.VDD = [
     ["M9", 7.500, 4.535],
