@@ -3,6 +3,7 @@
 # again and extracts anew. A round that loses slack is taken back.
 set_extraction_rules_file $rc_rules
 repair_routed_timing -rounds $eco_rounds -setup_margin $eco_setup_margin -hold_margin $eco_hold_margin \
+    -hold_args [list -hold_missed_only] \
     -extract_args [list -ext_model_file $rc_rules]
 
 # MARKERS AND WIRING
