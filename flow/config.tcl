@@ -13,6 +13,9 @@ set macros {fakeram_256x128 fakeram7_128x64 fakeregfile_32x46 fakeregfile_64x64}
 set site asap7sc7p5t
 set tap_cell TAPCELL_ASAP7_75t_R
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *DFFHQx4* *DFFLQ* *DFFASRHQN* *DHLx* *DLLx*}
+# The kit's delay cells, free for hold repair alone. Left free for every repair, 4,560 of them
+# became plain buffers.
+set hold_cells {*/HB*_ASAP7_75t_*}
 
 # FLOORPLAN
 # The core holds the expected placed cell area plus the macros at 48% utilization, 1.3 times as
@@ -60,7 +63,7 @@ set rc_rules $platform/rcx_patterns.rules
 # ECO
 set eco_rounds 3
 set eco_setup_margin 5
-set eco_hold_margin 10
+set eco_hold_margin 2
 
 # FILL
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
@@ -83,8 +86,13 @@ set clock_max_skew 40
 set clock_max_slew 50
 
 # REPAIR
+# The SDC's 8 ps of hold uncertainty is the block's own margin. The flow's margin covers only the
+# drift of hold slack up to the routed ECO, measured endpoint by endpoint on release 1.0's layout:
+# from the tree to global route 1% of the endpoints near the margin lost more than 3.4 ps, and
+# from global route to the routed wires 1% lost more than 3.8 ps. The ECO mends the few that drift
+# further, and its margin covers sign-off, which read hold 1.9 ps below the layout timer.
 set setup_margin 20
-set hold_margin 15
+set hold_margin 4
 
 # TIMING
 set flow_sdc constraints/func.sdc
@@ -133,12 +141,16 @@ proc read_views {{corner_list {}}} {
 }
 
 # The flow times scan_en free so that later repairs see the shift paths as well as the functional
-# ones. It then needs an arrival, or every scan enable pin is an unconstrained endpoint.
+# ones. It then needs an arrival, or every scan enable pin is an unconstrained endpoint. It takes
+# the scan inputs' budget from the mean clock arrival. Counted from the clock pin, it missed hold
+# at 3,893 scan enable pins, which neither mode times, and hold repair padded them.
 proc read_constraints {} {
     global flow_sdc platform
     read_sdc $flow_sdc
     unset_case_analysis [get_ports scan_en]
-    set_input_delay 0 -clock clk [get_ports scan_en]
+    set core [at_mean_arrival clk]
+    set_input_delay {*}$core -max 560 [get_ports scan_en]
+    set_input_delay {*}$core -min 0 [get_ports scan_en]
     source $platform/setRC.tcl
     set_wire_rc -clock -layer M5
     set_dont_use $::dont_use
@@ -218,6 +230,15 @@ proc report_stage {name} {
     close $out
     report_checks -path_delay max -group_path_count 10 -fields {fanout capacitance slew} -digits 1 > $::reports/$name.setup.txt
     report_checks -path_delay min -corner fast -group_path_count 10 -digits 1 > $::reports/$name.hold.txt
+}
+
+# Hold repair with the delay cells. Options that only the layout tool in use has come by hook.
+proc repair_hold {} {
+    set ::hold_repair_options {}
+    run_hook hold_repair_options
+    unset_dont_use [get_lib_cells $::hold_cells]
+    repair_timing -hold -hold_margin $::hold_margin {*}$::hold_repair_options
+    set_dont_use [get_lib_cells $::hold_cells]
 }
 
 proc save_stage {name} {

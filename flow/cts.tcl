@@ -101,7 +101,7 @@ report_clock_skew -digits 1
 
 # REPAIR
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold
 detailed_placement
 check_placement
 
