@@ -19,8 +19,9 @@ set hold_cells {*/HB*_ASAP7_75t_*}
 
 # FLOORPLAN
 # The core holds the expected placed cell area plus the macros at 48% utilization, 1.3 times as
-# tall as wide. The placed area is the synthesized area grown by scan, clock tree and repair.
-set placed_cell_area 11500.0
+# tall as wide. The placed area is the synthesized area grown by scan, clock tree and repair, as
+# the last routed run measured it.
+set placed_cell_area 10773.0
 set macro_area 7735.0
 set utilization 0.48
 set aspect 1.3
@@ -29,6 +30,25 @@ set macro_halo 1.0
 set stack_gap 1.0
 set min_channel 16.0                      ;# 14 um of rows between two halos
 set row_band 14.0
+set site_width 0.054
+set row_height 0.27
+
+# The core's width and height. The macro row along the north edge holds four second-level macros,
+# the two walk-cache stacks and the register column with four channels between them, so a small
+# cell area can leave the core no narrower than that row. The height keeps the aspect either way.
+proc planned_core {} {
+    global placed_cell_area macro_area utilization aspect min_channel site_width row_height
+    set width [expr {sqrt(($placed_cell_area + $macro_area) / $utilization / $aspect)}]
+    set row 0.0
+    foreach {master count} {fakeram_256x128 4 fakeram7_128x64 2 fakeregfile_64x64 1} {
+        set row [expr {$row + $count * [ord::dbu_to_microns [[[ord::get_db] findMaster $master] getWidth]]}]
+    }
+    set width [expr {round($width / $site_width) * $site_width}]
+    set narrowest [expr {ceil(($row + 4 * $min_channel) / $site_width - 1e-6) * $site_width}]
+    set width [expr {max($width, $narrowest)}]
+    set height [expr {round($width * $aspect / $row_height) * $row_height}]
+    list $width $height
+}
 
 # POWER GRID
 set rail_width 0.018

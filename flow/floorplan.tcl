@@ -6,11 +6,7 @@ link_design $design
 read_constraints
 
 # OUTLINE
-set site_width 0.054
-set row_height 0.27
-set core_area [expr {($placed_cell_area + $macro_area) / $utilization}]
-set core_width [expr {round(sqrt($core_area / $aspect) / $site_width) * $site_width}]
-set core_height [expr {round($core_width * $aspect / $row_height) * $row_height}]
+lassign [planned_core] core_width core_height
 set x0 $core_margin
 set y0 $core_margin
 set x1 [expr {$x0 + $core_width}]

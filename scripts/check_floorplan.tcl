@@ -26,7 +26,8 @@ set core_height [microns [$core dy]]
 set core_area [expr {$core_width * $core_height}]
 
 # OUTLINE
-set planned_area [expr {($placed_cell_area + $macro_area) / $utilization}]
+lassign [planned_core] planned_width planned_height
+set planned_area [expr {$planned_width * $planned_height}]
 report [expr {abs($core_area / $planned_area - 1) < 0.01}] outline \
     "core [format %.2f $core_width] x [format %.2f $core_height] um, [format %.0f $core_area] um2 against [format %.0f $planned_area] planned"
 report [expr {abs($core_height / $core_width - $aspect) < 0.01}] aspect \
