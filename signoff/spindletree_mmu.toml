@@ -6,6 +6,17 @@ synth = "build/flow/synth/spindletree_mmu.v"
 def = "build/flow/results/12_final.def"
 gds = "build/flow/results/spindletree_mmu.gds"
 
+# AREA AND POWER GOALS
+# Release 1.1 recovers cells that served no function in release 1.0 (71,258 placed cells, 34.0 mW
+# of virus power) and may not give back power for them.
+[[goal]]
+figure = "placed_cells"
+max = 66000
+
+[[goal]]
+figure = "power_mw"
+max = 34.0
+
 # MODES
 [[mode]]
 name = "func"
