@@ -21,7 +21,7 @@ set hold_cells {*/HB*_ASAP7_75t_*}
 # The core holds the expected placed cell area plus the macros at 48% utilization, 1.3 times as
 # tall as wide. The placed area is the synthesized area grown by scan, clock tree and repair, as
 # the last routed run measured it.
-set placed_cell_area 10773.0
+set placed_cell_area 10632.0
 set macro_area 7735.0
 set utilization 0.48
 set aspect 1.3
@@ -83,7 +83,7 @@ set rc_rules $platform/rcx_patterns.rules
 # ECO
 set eco_rounds 3
 set eco_setup_margin 5
-set eco_hold_margin 2
+set eco_hold_margin 5
 
 # FILL
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
@@ -98,8 +98,9 @@ set scan_exclude {u_core_reset.* u_axi_reset.*}
 
 # CLOCK TREE
 # M5 wire for the tree estimate, and LVT buffers, keep the insertion delay near 300 ps. The slew
-# aim at SS leaves the 60 ps limit at the typical corner in hand.
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+# aim at SS leaves the 60 ps limit at the typical corner in hand. BUFx4 is left out: on routed
+# wires one BUFx4 branch came 88.5 ps and put a register 84 ps after the earliest sink.
+set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set macro_clock_buffer BUFx12f_ASAP7_75t_L
 set clock_max_skew 40
@@ -110,7 +111,7 @@ set clock_max_slew 50
 # drift of hold slack up to the routed ECO, measured endpoint by endpoint on release 1.0's layout:
 # from the tree to global route 1% of the endpoints near the margin lost more than 3.4 ps, and
 # from global route to the routed wires 1% lost more than 3.8 ps. The ECO mends the few that drift
-# further, and its margin covers sign-off, which read hold 1.9 ps below the layout timer.
+# further, and its margin covers sign-off, which read hold 1.9 to 3.0 ps below the layout timer.
 set setup_margin 20
 set hold_margin 4
 
