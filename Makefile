@@ -223,7 +223,7 @@ signoff: finish views $(MACRO_LIBERTY)
 	$(MAKE) --no-print-directory check-bump-sources
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) --record -j 8 || status=1; \
-	$(MAKE) --no-print-directory checks check-floorplan CHECK_STAGE=12_final || status=1; \
+	$(MAKE) --no-print-directory -k checks check-floorplan CHECK_STAGE=12_final || status=1; \
 	if [ $$status -ne 0 ]; then echo "signoff: the sign-off command or an own check failed"; fi; \
 	exit $$status
 

@@ -35,7 +35,14 @@ switch $fault {
         [$flop findITerm SI] disconnect
         [$flop findITerm SI] connect $bypass
         puts "chain 5 skips [$skipped getName]"
-        write_verilog -remove_cells [list $tap_cell] $::env(NETLIST)
+        # Taps and fill have no function, and the final database holds fill.
+        set no_function {}
+        foreach library [[ord::get_db] getLibs] {
+            foreach master [$library getMasters] {
+                if {[regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { lappend no_function [$master getName] }
+            }
+        }
+        write_verilog -remove_cells [lsort -unique $no_function] $::env(NETLIST)
         exit 0
     }
     skew {

@@ -77,6 +77,9 @@ proc is_reset {net} {
 }
 
 # OUTPUTS
+# An output is registered when it comes from a flop through buffers and inverters, or through one
+# gate whose other inputs are all reset signals. Synthesis may fold the reset's test_mode select
+# into that gate (an AO21 with two reset inputs), so the gate's kind and width are left free.
 set outputs 0
 set gated 0
 set faults {}
@@ -105,8 +108,7 @@ foreach bterm [$block getBTerms] {
                 incr reset_inputs
             }
         }
-        if {![regexp {^(AND2|NAND2|OR2|NOR2)x} $master] || [llength $inputs] != 2
-            || [llength $flop_inputs] != 1 || $reset_inputs != 1} {
+        if {[llength $flop_inputs] != 1 || $reset_inputs != [llength $inputs] - 1} {
             lappend faults "$name: driven by [$inst getName] ($master)"
             continue
         }
