@@ -8,3 +8,15 @@ r06,12_final,0.063,0.000,0.013,11,0,19051,r05 with the macro grid carried up to 
 r07,12_final,0.063,0.000,0.013,11,0,19051,r06's scripts from a fresh clone at the frozen outline; identical DEF; whole sign-off PASS with the outline goals
 r09,12_final,0.114,0.000,0.015,13,0,19057,RTL ce3624c (sweep admission); whole sign-off FAIL on gatesim reset_axi only, a bench check stronger than the specification
 r10,12_final,0.114,0.000,0.015,13,0,19057,release run: fresh clone of b9de15a (RTL ce3624c); identical DEF to r09; whole sign-off PASS; views of both modes
+r11,12_final,0.084,0.000,0.005,17,0,18881,scan_en from the mean clock arrival; hold margins 4 ps and 3 ps in the ECO
+r12,12_final,0.047,0.000,0.009,13,0,18709,r11 with the delay cells free for every repair (4560 became plain buffers)
+r13,12_final,0.036,0.000,0.002,19,0,18589,delay cells for hold repair alone; ends that meet the margin left alone; ECO margin 2 ps; 1303 hold buffers
+r14,12_final,0.070,0.000,0.002,15,0,18730,r13 without the delay cells; 2486 hold buffers
+r15,12_final,0.093,0.000,0.002,8,0,18508,r13 with no buffers kept from timing-driven placement; 63771 cells; power alone 33.1 mW
+c01,12_final,0.096,0.000,0.012,8,0,18936,release 1.0 flow with clock gates of at least 8 bits; power alone 32.9 mW
+c02,12_final,0.067,0.000,0.010,2,0,18799,release 1.0 flow with clock gates of at least 16 bits; power alone 32.2 mW
+q01,12_final,0.099,0.000,0.012,11,0,18901,release 1.0 flow with the free register policy; sign-off rtl check fails on registers that store the complement
+r16,12_final,0.041,0.000,0.003,5,0,18532,r15 on the outline from 10773 um2 (die 174.852 x 226.530); sign-off hold +0.3 ps; own skew check 83.6 ps fails
+r17,12_final,0.047,0.000,0.002,24,0,18419,r16 with clock gates of at least 8 bits; 63808 cells; own skew 71.3 ps
+r18,12_final,0.054,0.000,0.005,25,0,18367,r17 with no BUFx4 in the clock tree and a 5 ps ECO hold margin; own skew 57.8 ps; 63846 cells
+r19,12_final,0.054,0.000,0.005,25,0,18367,fresh clone of f2a44f1; identical DEF to r18; whole sign-off PASS; own check outputs-registered FAIL on req0_ready and req1_ready
