@@ -29,4 +29,13 @@ Record                             Decision
 ``r09_sweep_admission.rst``        RTL change after the freeze, and a bench check made to follow the specification
 ``r10_release.rst``                release run of release 1.0, with its worst setup, port and hold paths
 ``r10_views.rst``                  the hand-off views of r10 read as an integrator reads them
+``r11_hold_buffers.rst``           hold margins from the measured drift, ``scan_en`` timing, delay cells (r11 to r14)
+``r15_repair_buffers.rst``         no buffers kept from timing-driven placement
+``q01_register_polarity.rst``      the QN inverters stay, because the proof against the RTL needs each register's value
+``c01_clock_gate_grain.rst``       clock gates of at least eight bits (c01, c02, r17)
+``r16_outline.rst``                outline from the recovered cell area, set by the macro row
+``r18_tree_and_eco.rst``           no BUFx4 in the clock tree, 5 ps hold margin in the routed ECO
+``r19_outputs_check.rst``          the own output check taught the reset gate that synthesis builds
+``r20_release.rst``                release run of release 1.1
+``r20_views.rst``                  the hand-off views of r20 read as an integrator reads them
 ================================== ===================================================

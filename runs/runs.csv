@@ -20,3 +20,4 @@ r16,12_final,0.041,0.000,0.003,5,0,18532,r15 on the outline from 10773 um2 (die 
 r17,12_final,0.047,0.000,0.002,24,0,18419,r16 with clock gates of at least 8 bits; 63808 cells; own skew 71.3 ps
 r18,12_final,0.054,0.000,0.005,25,0,18367,r17 with no BUFx4 in the clock tree and a 5 ps ECO hold margin; own skew 57.8 ps; 63846 cells
 r19,12_final,0.054,0.000,0.005,25,0,18367,fresh clone of f2a44f1; identical DEF to r18; whole sign-off PASS; own check outputs-registered FAIL on req0_ready and req1_ready
+r20,12_final,0.054,0.000,0.005,25,0,18367,release run: fresh clone of e473636; identical DEF to r18 and r19; whole sign-off PASS; own checks pass; release 1.1
