@@ -73,53 +73,53 @@ The block is timed in two modes, each with its own constraints
 ``clk`` and ``axi_clk`` is a single-cycle path, and there is no multicycle
 path. The table lists every exception of both files, in their order. The
 endpoint counts come from ``make exception-endpoints`` on the final database
-of run r10, with each file loaded alone and, for the case analyses, the
+of run r20, with each file loaded alone and, for the case analyses, the
 constant taken off. With the false paths in place, no hold path from either
 reset pin is timed in either mode.
 
 ====== ================= ============== ====================== ========== ========================================
 Mode   Kind              From           To                     Endpoints  Reason
 ====== ================= ============== ====================== ========== ========================================
-func   case analysis 0   ``scan_en``    scan enables of every  17,108     Function mode: the flops load their
+func   case analysis 0   ``scan_en``    scan enables of every  16,605     Function mode: the flops load their
                                         flop and clock gate               data, and the clock gates follow their
                                                                           enables
-func   case analysis 0   ``test_mode``  reset bypass muxes     1,980      Function mode: the reset synchronizers
+func   case analysis 0   ``test_mode``  reset bypass muxes     1,981      Function mode: the reset synchronizers
                                                                           are in use
 func   max delay 1,176   ``rst_n``,     first synchronizer     2          Asynchronous pins: the wire to the first
        ps, no clock      ``rst_axi_n``  stage of each domain              stage is bounded to one core period
        latency
 func   false path, hold  ``rst_n``,     first synchronizer     2          A synchronizer's first stage needs no
                          ``rst_axi_n``  stage of each domain              hold check on an asynchronous input
-shift  case analysis 1   ``scan_en``    scan enables of every  17,108     Shift mode: every flop loads from its
+shift  case analysis 1   ``scan_en``    scan enables of every  16,605     Shift mode: every flop loads from its
                                         flop and clock gate               chain and every clock gate is open
-shift  case analysis 1   ``test_mode``  reset bypass muxes     1,980      Shift mode: the reset pins drive the
+shift  case analysis 1   ``test_mode``  reset bypass muxes     1,981      Shift mode: the reset pins drive the
                                                                           internal resets past the synchronizers
-shift  max delay 5,000   ``rst_n``,     every register that    1,911 and  Still asynchronous pins, now reaching
+shift  max delay 5,000   ``rst_n``,     every register that    1,912 and  Still asynchronous pins, now reaching
        ps, no clock      ``rst_axi_n``  the reset reaches      84         the reset logic directly: bounded to
        latency                                                            half the shift period
-shift  false path, hold  ``rst_n``,     every register that    1,911 and  An asynchronous reset has no hold
+shift  false path, hold  ``rst_n``,     every register that    1,912 and  An asynchronous reset has no hold
                          ``rst_axi_n``  the reset reaches      84         relation to the shift clock
 ====== ================= ============== ====================== ========== ========================================
 
-In the shift mode, ``rst_n`` reaches 1,911 endpoints and ``rst_axi_n`` 84.
+In the shift mode, ``rst_n`` reaches 1,912 endpoints and ``rst_axi_n`` 84.
 The tester holds both resets steady while the chains shift.
 
 Input timing at the pins
 ------------------------
 
 The block's port budgets count from its mean clock arrival at the registers,
-not from the ``clk`` pin. The sign-off measured that arrival at 233 ps at SS,
-172 ps at TT and 138 ps at FF (run r10). An input's outside delay of 560 ps,
+not from the ``clk`` pin. The sign-off measured that arrival at 227 ps at SS,
+167 ps at TT and 134 ps at FF (run r20). An input's outside delay of 560 ps,
 for example, therefore ends 560 ps after the clock reaches the block's
 registers.
 
 Every input is checked for hold with a minimum outside delay of 0 ps from the
 same arrival and 8 ps of hold uncertainty. The partner's data must not change
 before the block's mean clock arrival, which at the ``clk`` pin is a hold
-requirement of up to 93 ps at FF and 132 ps at SS (the worst input of any
+requirement of up to 103 ps at FF and 153 ps at SS (the worst input of any
 interface in the timing models, which hold no uncertainty). The thinnest
-margin at an input is +15.5 ps, at ``req3_va[18]`` in function mode at FF
-(``make port-timing`` on run r10's database), so the cluster must not start
+margin at an input is +7.3 ps, at ``req3_va[14]`` in function mode at FF
+(``make port-timing`` on run r20's database), so the cluster must not start
 its input paths earlier than the block's budgets assume. The Liberty models
 give the hold requirement of each pin at each corner.
 
@@ -208,11 +208,12 @@ SDC by mode             ``make views``   ``views/spindletree_mmu_{func,shift}.sd
 
 The IR-drop maps of the virus run are ``doc/ir_map_vdd.png`` and
 ``doc/ir_map_vss.png``, made by ``make ir-map`` from the voltage files of run
-r10, whose routed database met timing in the same run. At 34.0 mW of virus
-power the worst VDD point is 12.5 mV (1.78%) down at ``clkbuf_macro_1``
-(158.3, 229.2 um), and the worst VSS point 7.4 mV (1.06%) up at
-``clkbuf_macro_6`` (144.8, 229.0 um). The macros' part of that power is the
-specification's per-macro figure, so both are estimates.
+r20, whose routed database met timing in the same run. At 32.1 mW of virus
+power the worst VDD point is 11.9 mV (1.70%) down and the worst VSS point
+9.9 mV (1.42%) up, both at the macro clock leaf ``clkbuf_macro_6``
+(142.7, 225.0 um) at the north edge, between the two walk-cache stacks. The
+macros' part of that power is the specification's per-macro figure, so both
+are estimates.
 
 Each timing model is written in a session of its own, with one corner loaded,
 from the mode's constraints without their driving cells. The written SDC of
@@ -230,15 +231,18 @@ cluster's constraints must make up for:
   17 ps late at SS (9 to 12 ps at FF) and hold at the cluster looks better
   than it is.
 
-Run r10 read its views as the cluster will (``runs/r10_views.rst``). The
-abstract is 177.714 x 230.310 um, the size of the routed block, and its 1,204
+Run r20 read its views as the cluster will (``runs/r20_views.rst``). The
+abstract is 174.852 x 226.530 um, the size of the routed block, and its 1,204
 signal pins stand at the layer and place of the routed DEF, on the sides
 given above. Its power pins are the M9 straps, 17 of VDD and 18 of VSS, 2 um
 wide at a 10 um pitch. Less the three conventions above, the function-mode
-models at SS and FF agree with the flat block's own timing of the worst pin
-of every interface within 1 ps, and every pin within 2.3 ps once the flat
-side takes each output's latest path (the 7 ps first read at ``xlt0_valid``
-came from choosing the flat path by slack).
+models at SS and FF agree with the flat block's own timing within 1.1 ps at
+every output and at 579 of the 643 inputs. The other 64 are request pins of
+ports 0 and 1 whose registers keep an enable multiplexer behind their clock
+gate. At these the model asks for up to 13.4 ps more setup and 17.6 ps more
+hold than the block needs at SS (7.0 and 8.0 ps at FF). The error lies in the
+model that the layout tool writes, and it is pessimistic, so the cluster loses
+that much margin at those pins but never meets a path that the block fails.
 
 The shift models time scan shift at 100 MHz at the cluster. Only
 ``scan_in``, ``scan_out`` and the held functional pins have arcs there, with

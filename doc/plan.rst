@@ -243,21 +243,27 @@ area grown by scan, clock tree and repair.
 
 The first estimate was 7,300 um\ :sup:`2` of placed cells (12,000 scan flops
 and 38,000 other cells), which gave a core of 155.2 x 201.8 um. The RTL came
-out larger (59,500 cells and 15,000 flops at synthesis, run s01), and the
-placements that followed measured the grown area. We now size the core from
-11,500 um\ :sup:`2` of placed cells:
+out larger (59,500 cells and 15,000 flops at synthesis, run s01), and release
+1.0 sized its core from 11,500 um\ :sup:`2` of placed cells: a core of
+175.554 x 228.150 um and a die of 177.714 x 230.310 um (40,929 um\ :sup:`2`).
 
-* Core area = (11,500 + 7,735) / 0.48 = 40,073 um\ :sup:`2`.
-* At a height of 1.3 times the width the core is 175.6 x 228.1 um, and the die,
-  with the ring of rows that the floorplan leaves outside it, 177.7 x 230.3 um.
-* The routed design of run r10 reads 47.6% utilization on this outline
-  (11,160 um\ :sup:`2` of cells and 7,735 um\ :sup:`2` of macros over
-  40,053 um\ :sup:`2` of core).
+Release 1.1 recovered the cells that served no function (hold padding, buffers
+kept from placement, clock gates of four bits) and sizes the core from the
+10,632 um\ :sup:`2` of standard cells and taps that run r18 routed:
 
-The outline was fixed at RTL freeze and is now part of the limits: a die area
-of 40,520 to 40,930 um\ :sup:`2` and a height of 1.28 to 1.32 times the
-width. The die of 177.714 x 230.310 um (40,929 um\ :sup:`2`, 1.296) lies
-inside both.
+* Core area = (10,632 + 7,735) / 0.48 = 38,265 um\ :sup:`2`, which at 1.3 to
+  1 is 171.6 um wide.
+* The macro row along the north edge (four second-level SRAMs, the register
+  column and the two walk-cache stacks, 108.686 um together) needs four
+  channels of 16 um beside it, so the core can be no narrower than
+  172.692 um. The floorplan takes the larger width and keeps the height at
+  1.3 times it: a core of 172.692 x 224.370 um (38,747 um\ :sup:`2`).
+* With the ring of rows outside the core, the die is 174.852 x 226.530 um,
+  39,609 um\ :sup:`2` at a height of 1.296 times the width.
+
+The routed design reads 47.4% utilization on this outline, a little under
+48% because the macro row, not the cell area, set the width. The limits allow
+a die of 36,000 to 40,930 um\ :sup:`2`, 1.28 to 1.32 times as tall as wide.
 
 Regions
 ~~~~~~~
@@ -267,10 +273,10 @@ From south to north:
 ================= =========== ==================================================
 Region            Height (um) Contents
 ================= =========== ==================================================
-Port bands        4 x 25.4    One horizontal band per port, port 0 southmost
-Row band          14.2        Miss-queue control, arbiter, second-level
+Port bands        4 x 31.6    One horizontal band per port, port 0 southmost
+Row band          14.0        Miss-queue control, arbiter, second-level
                               pipeline logic
-Macro region      86          Macros (84 um) and a 2 um halo to the north edge
+Macro region      84.0        Macros, flush with the north edge of the core
 ================= =========== ==================================================
 
 Each port band holds that port's request pins at its west end, the micro-TLB
@@ -293,8 +299,9 @@ Walk-cache stacks     Two stacks of two 128x64 macros, the east stack
                       flush with the east edge of the core
 ===================== ==============================================
 
-Channels are 16 um wide so that, after 1 um halos, 14 um of rows remain and
-every row gets its taps. Stacked macros stand 1 um apart, because their M4
+Channels are at least 16 um wide so that, after 1 um halos, 14 um of rows
+remain and every row gets its taps. On the outline of release 1.1 they are
+exactly 16.0 um. Stacked macros stand 1 um apart, because their M4
 pins and obstructions reach their top and bottom edges (run r01). The walkers
 and the memory port sit in the rows under the walk-cache stacks, beside the
 east memory-port pins, so there is no separate east strip.
@@ -347,33 +354,35 @@ die edge feeds only the straps under the part of its pad inside the die.
 
 The plan estimated the virus power at about 45 mW of logic plus 16 mW of SRAM
 (4 x 2.4 + 4 x 0.9 + 4 x 0.7 mW), 61 mW in all. The sign-off's virus run on
-the routed block (run r10) measured 34.0 mW: 16.1 mW in the macros, which is
-the specification's per-macro figure and an estimate, and 18.0 mW in the
-standard cells, of which 6.6 mW in the clock network. That is 48 mA at 0.7 V
-and 0.85 W/mm\ :sup:`2` over the core.
+the routed block of release 1.1 (run r20) measured 32.1 mW: 16.1 mW in the
+macros, which is the specification's per-macro figure and an estimate, and
+16.0 mW in the standard cells, of which 5.3 mW in the clock network. That is
+46 mA at 0.7 V and 0.83 W/mm\ :sup:`2` over the core. Release 1.0 (run r10)
+measured 34.0 mW, 6.6 mW of it in the clock network.
 
 The specification's limit is 3% at 1.25 times virus power. Static drop is
 linear in current, so the check runs at virus power with a limit of 2.4%
 (16.8 mV at 0.7 V). We split it as follows:
 
 ============================================= ======= ======== ============ ============
-Part                                          Share   mV       r10 VDD      r10 VSS
+Part                                          Share   mV       r20 VDD      r20 VSS
 ============================================= ======= ======== ============ ============
-Mesh and straps, from the bumps to the via    1.4%    9.8      1.51%        0.54%
+Mesh and straps, from the bumps to the via    1.4%    9.8      1.37%        0.39%
 stack nearest the cell
-Rails and short straps beyond that stack      0.8%    5.6      0.27%        0.52%
-Margin                                        0.2%    1.4      0.62%        1.34%
-Total at the worst cell pin                   2.4%    16.8     1.78%        1.06%
+Rails and short straps beyond that stack      0.8%    5.6      0.33%        1.03%
+Margin                                        0.2%    1.4      0.70%        0.98%
+Total at the worst cell pin                   2.4%    16.8     1.70%        1.42%
 ============================================= ======= ======== ============ ============
 
-The measured split is read from the sign-off's voltage maps of run r10 by
+The measured split is read from the sign-off's voltage maps of run r20 by
 ``make ir-split``. Each tile of one strap pitch (10.8 um) holds a via stack,
 so the least dropped pin of a tile stands for the grid above it, and the rest
-of a pin's drop is counted to the rails. At the worst VDD pin (a clock buffer
-at the north edge) the grid takes 10.6 mV of the 12.5 mV. Over the whole die
-the grid's part reaches 1.56% on VDD, above its 1.4% share, and the rails'
-part reaches 0.71%, so the mesh holds less than its share of the margin and
-the rails more.
+of a pin's drop is counted to the rails. Both worst pins lie at the north edge
+near x = 142.7 um, in the channel between the two walk-cache stacks. At the
+worst VDD pin the grid takes 9.6 mV of the 11.9 mV. Over the whole die the
+grid's part reaches 1.50% on VDD, above its 1.4% share, and the rails' part
+reaches 1.03% on VSS, above its 0.8% share, so neither part keeps its own
+margin everywhere although both totals do.
 The macros' share of the current rests on the specification's per-macro
 power, so these drops are estimates.
 
@@ -391,7 +400,9 @@ Clock structure
 The ``clk`` pin sits at the centre of the south edge. The tree builder's
 root sits at the centre of the die and is reached by a wire from the pin. We
 did not build the placed trunk of the first plan, because the builder's own
-tree met the skew target at sign-off (41 ps in run r10). The SRAM clock pins
+tree met the skew target at sign-off. The tree is built from BUFx8, BUFx12 and
+BUFx16f. A BUFx4 branch of 88.5 ps on routed wires once put a register 84 ps
+after the earliest sink (run r16), so BUFx4 is not used. The SRAM clock pins
 are taken off the clock before the tree is built, and each macro then gets its
 own leaf buffer, fed from the tree level above the nearest register leaf.
 Hanging them directly on a register leaf gave 290 ps of slew. The
@@ -409,7 +420,7 @@ Test
 Every flop except the four reset-synchronizer flops is replaced by a scan flop
 after the floorplan and stitched by location after global placement into 16
 balanced chains. The first estimate of 12,000 flops gave about 750 flops a
-chain. As built, 15,022 scan flops give chains of 938 and 939 flops (run r10),
+chain. As built, 15,022 scan flops give chains of 938 and 939 flops (run r20),
 so a load at 100 MHz takes 9.39 us. No chain ends on the first stage of a synchronizer. Every clock gate is
 a ``mmu_clock_gate`` around the kit's gate, with its test enable on
 ``scan_en``.
@@ -433,48 +444,60 @@ those figures as its size. The design was neither padded nor cut to meet the
 estimate. The locked cell limit is a ceiling at 1.5 times the 100,000 planned
 by the limits.
 
-The counts below come from ``make cell-breakdown`` on the netlists of run r10
-(synthesis 59,817 standard cells, final netlist 71,258, which are the
-sign-off's ``synth_cells`` less the twelve macros and ``placed_cells``). Flops,
-clock gates and macros carry their unit in their names. Every other cell is
-counted with the nearest register or macro that it feeds, so the compare and
-hit-mux logic of a micro-TLB that feeds the port's hit-vector register counts
-with the port.
+The counts below come from ``make cell-breakdown`` on the netlists of run r19,
+the release run of release 1.1 (``synth_cells`` less the twelve macros, and
+``placed_cells``). Flops, clock gates and macros carry their unit in their
+names. Every other cell is counted with the nearest register or macro that it
+feeds, so the compare and hit-mux logic of a micro-TLB that feeds the port's
+hit-vector register counts with the port. Release 1.0's final counts (run r10)
+are given beside them.
 
-=============================== ============ ============
-Kind                            Synthesis    Final
-=============================== ============ ============
-Flops (scan flops in the final) 15,026       15,026
-Clock gates                     2,086        2,086
-Inverters on a scan flop's QN   11,310       10,854
-Other logic                     31,393       31,522
-Ties                            2            380
-Hold buffers                                 5,910
-Repair buffers                               3,932
-Port buffers                                 1,198
-Clock tree buffers                           350
-Total                           59,817       71,258
-=============================== ============ ============
+=============================== ============ ============ ============
+Kind                            Synthesis    Final        Final, r10
+=============================== ============ ============ ============
+Flops (scan flops in the final) 15,026       15,026       15,026
+Clock gates                     1,583        1,583        2,086
+Inverters on a scan flop's QN   11,314       11,102       10,854
+Other logic                     31,385       31,460       31,522
+Ties                            2            380          380
+Hold buffers                                 1,417        5,910
+Repair buffers                               1,466        3,932
+Port buffers                                 1,198        1,198
+Clock tree buffers                           214          350
+Total                           59,310       63,846       71,258
+=============================== ============ ============ ============
 
 =============================== ============ ============
 Unit                            Synthesis    Final
 =============================== ============ ============
-Micro-TLB entries (4 ports)     9,663        10,050
-Rest of the four ports          20,418       25,883
-Miss path                       28,261       33,524
-Registers, resets, clock gate   1,475        1,801
+Micro-TLB entries (4 ports)     9,513        8,790
+Rest of the four ports          20,313       22,933
+Miss path                       27,997       30,399
+Registers, resets, clock gate   1,487        1,724
 =============================== ============ ============
 
 * The kit's scan flop has only a QN output, so most flops need an inverter.
-  These 10,854 inverters are 15% of the final count.
+  These 11,102 inverters are 17% of the final count. Synthesis keeps each
+  register's value, not its complement, because the sign-off's
+  register-by-register proof against the RTL cannot follow a register that
+  stores the complement. Letting synthesis choose saved about 3,100 of the
+  inverters and 4,000 cells at synthesis, and that proof then failed on
+  13,195 registers (run q01). The inverters are the price of the proof.
 * The micro-TLBs hold 4,672 flops, 1,168 in each port with the pseudo-LRU
   state. Sizing run s01 measured 1,264 cells for one more entry over the four
   ports, against 200 a port in the first estimate, because a fill compares
   against every entry to clear the overlapping ones.
-* Hold buffers are 8.3% of the final count. Of the 5,910, 3,030 delay scan
-  inputs (short shift paths between neighbouring flops, checked at FF),
-  1,641 functional flop inputs, 750 the inputs of SRAMs and register files,
-  whose pins need about 50 ps of hold, and 489 other pins.
+* Hold buffers are 2.2% of the final count. Of the 1,417, 529 delay
+  functional flop inputs (mostly behind input pins, whose hold budget starts
+  at the mean clock arrival), 407 the inputs of SRAMs and register files,
+  whose pins need about 50 ps of hold, 332 scan inputs and 149 other pins.
+  Most are the kit's delay cells. The flow's margins and the causes of the
+  5,910 of release 1.0 are in ``runs/r11_hold_buffers.rst``.
+* Of the 1,466 repair buffers, 444 build the ``scan_en`` tree to the 15,022
+  scan flops and 1,583 clock gates, and the rest mend slew on wide fan-outs
+  (``runs/r15_repair_buffers.rst``).
+* Clock gates serve at least eight bits (run c01). Against four bits that
+  saves 503 gates and about 1.2 mW of virus power.
 
 Signals are routed on M1 to M7. M8 and M9 carry power only.
 
@@ -484,9 +507,9 @@ Timing
 A core stage has 1,176 ps. Less 35 ps of uncertainty and 5% of derate, this
 leaves (1,176 - 35) / 1.05 = 1,087 ps of nominal delay at SS, including
 clock-to-output and setup. The first sketch assumed a die 155 um wide and 60
-to 90 ps of wire for a stage that crosses it. The core as built is 175.6 um
-wide and 228.2 um tall, so the same estimate grows to about 70 to 100 ps
-across its width.
+to 90 ps of wire for a stage that crosses it. The core of release 1.1 is
+172.7 um wide and 224.4 um tall, so the same estimate grows to about 70 to
+100 ps across its width.
 
 The I/O budgets are the specification's. The inside part of each path is what
 the stage leaves after the outside delay, uncertainty and derate.

@@ -1,8 +1,11 @@
 # Spindletree-MMU
 
-**Release 1.0**, signed off by the whole sign-off run r10 (`SIGNOFF PASS`),
-built from commit `b9de15a` with the RTL frozen at `ce3624c`. What is
-delivered and what is left open is in `doc/release.rst`.
+**Release 1.1**, signed off by the whole sign-off run r20 (`SIGNOFF PASS`,
+own checks pass), built from commit `e473636` with the RTL unchanged since
+release 1.0 (frozen at `ce3624c`). Release 1.1 removes cells that served no
+function in release 1.0: 63,846 placed cells instead of 71,258, at 32.1 mW of
+virus power instead of 34.0. What changed, what is delivered and what is left
+open is in `doc/release.rst`.
 
 Spindletree-MMU is the address translation slice of one graphics processing
 cluster. Four client ports on the west edge each translate one request per
@@ -15,49 +18,53 @@ at 850 MHz (SS, 0.63 V, 100 C) with twelve SRAM macros.
 
 ![Floorplan of the routed block, standard cells coloured by unit](doc/floorplan.png)
 
-The floorplan of run r10's final database (`make readme-picture`). The twelve
+The floorplan of run r20's final database (`make readme-picture`). The twelve
 SRAM and register-file macros stand in a row along the north edge, named by
-function, with the register column between second-level ways 1 and 2. Standard
-cells are coloured by unit: the four port bands from port 0 in the south, the
-miss queue and the response buffers between port 3 and the walkers, and the
-walkers and memory port under the walk cache, beside the east memory pins. Flops take their unit from their instance names, and
-every other cell takes the unit of the named cells it connects to. Clock-tree
-buffers, the register-port clock gate and the reset synchronizers are grey.
-Marks on the die edge are the block pins, coloured by interface. The routed
-picture is kept in `doc/layout.png` (`make layout-picture`).
+function, with the register column between second-level ways 1 and 2. That row
+sets the width of the die. Standard cells are coloured by unit: the four port
+bands from port 0 in the south, the miss queue east of ports 1 and 2, the
+response buffers and the arbiter between the ports, and the walkers and memory
+port under the walk cache, beside the east memory pins. Flops take their unit
+from their instance names, and every other cell takes the unit of the named
+cells it connects to. Clock-tree buffers, the register-port clock gate and the
+reset synchronizers are grey. Marks on the die edge are the block pins,
+coloured by interface. The routed picture is kept in `doc/layout.png`
+(`make layout-picture`).
 
 ## Targets and results
 
-Every figure below comes from the release run r10, a `make signoff` from a
+Every figure below comes from the release run r20, a `make signoff` from a
 fresh clone with an empty `build/`, unless the source column names another
 run. The run ended `SIGNOFF PASS spindletree_mmu: 28 passed; not applicable:
 frozen, antenna, rebuilt, levels, faults, record`, and the project's own
-checks pass on its database (`runs/r10_release.rst`). The SRAM macros have
-typical-only Liberty and no power of their own, so timing through the macros
-and every power and IR figure rest on typical SRAM views and the
-specification's per-macro power, and are estimates.
+checks, which `make signoff` runs on the same database, passed
+(`runs/r20_release.rst`). The SRAM macros have typical-only Liberty and no
+power of their own, so timing through the macros and every power and IR
+figure rest on typical SRAM views and the specification's per-macro power,
+and are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 850 MHz (1.176 ns), both modes, SS | +128.1 ps (func, SS) | r10 |
-| Hold | no violation, SS and FF | +13.3 ps (func and shift, FF) | r10 |
-| Uncertainty, derate | 35 ps setup, 8 ps hold, 5% OCV | applied in both modes | r10 |
-| Clock skew | 80 ps | 41.4 ps (sign-off); own check over every register and macro clock pin: 65.9 ps | r10 |
-| Port budgets | per interface | met, port register skew 7.8 ps | r10 |
-| SLVT share | at most 32% of cells | 3.6% | own check on r10 |
-| Signals on M1 to M7 | M8 and M9 power only | met | r10 |
-| Outline | die area 40,520 to 40,930 um2, aspect 1.28 to 1.32, 48% utilization | die 177.714 x 230.310 um (40,929 um2, 1.296), core 175.6 x 228.2 um, 47.6% | r10 |
-| Static IR drop (estimate) | 3% at 1.25 times virus power (2.4% at virus power) | 1.78% VDD at `clkbuf_macro_1` (158.3, 229.2 um), 1.06% VSS at `clkbuf_macro_6` (144.8, 229.0 um), at 34.0 mW; maps `doc/ir_map_vdd.png`, `doc/ir_map_vss.png` | r10 |
-| Virus power (estimate) | | 34.0 mW, of which 16.1 mW the specification's macro figures | r10 |
-| Translation throughput | 3.4 per ns | 3.4014 per ns | r10, bench `workload` |
-| Micro-TLB hit latency | at most 5 cycles | 4 | r10, bench `latency` |
-| Second-level hit latency | at most 9 cycles | 9 | r10, bench `latency` |
+| Core clock, setup | 850 MHz (1.176 ns), both modes, SS | +66.0 ps (func, SS) | r20 |
+| Hold | no violation, SS and FF | +2.9 ps (shift, FF), +3.8 ps (func, FF) | r20 |
+| Uncertainty, derate | 35 ps setup, 8 ps hold, 5% OCV | applied in both modes | r20 |
+| Clock skew | 80 ps | 45.1 ps (sign-off); own check over every register and macro clock pin: 57.8 ps | r20 |
+| Port budgets | per interface | met, port register skew 17.9 ps | r20 |
+| SLVT share | at most 32% of cells | 2.4% | own check on r20 |
+| Signals on M1 to M7 | M8 and M9 power only | met | r20 |
+| Outline | die area 36,000 to 40,930 um2, aspect 1.28 to 1.32, 48% utilization | die 174.852 x 226.530 um (39,609 um2, 1.296), core 172.7 x 224.4 um, 47.4% (the macro row sets the width) | r20 |
+| Static IR drop (estimate) | 3% at 1.25 times virus power (2.4% at virus power) | 1.70% VDD at `clkbuf_macro_6` (142.7, 224.9 um), 1.42% VSS at the same cell (142.7, 225.2 um), at 32.1 mW; maps `doc/ir_map_vdd.png`, `doc/ir_map_vss.png` | r20 |
+| Virus power (estimate) | at most 34.0 mW (release 1.1 goal) | 32.1 mW, of which 16.1 mW the specification's macro figures | r20 |
+| Translation throughput | 3.4 per ns | 3.4014 per ns | r20, bench `workload` |
+| Micro-TLB hit latency | at most 5 cycles | 4 | r20, bench `latency` |
+| Second-level hit latency | at most 9 cycles | 9 | r20, bench `latency` |
 | Micro-TLB entries | 12 to 18 | 12 | s01 |
-| Cells | about 50,000 placed | 59,817 synthesized, 71,258 placed | r10 |
-| DRC, LVS, routing | clean | clean, 0 router markers | r10 |
-| Coverage | 90% of lines and branches | 99.75% and 99.09% | r10 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (the survivor is argued equivalent in `runs/m01_surviving_mutants.rst`) | r10 |
-| Scan | full scan, 16 chains | 16 chains of 938 to 939 flops, shift simulated through each | own check on r10 |
+| Cells | about 50,000 placed; at most 66,000 (release 1.1 goal) | 59,310 synthesized, 63,846 placed | r20 |
+| Hold buffers | at most 2,950 (release 1.1 goal) | 1,417 (`make cell-breakdown`) | r20 |
+| DRC, LVS, routing | clean | clean, 0 router markers | r20 |
+| Coverage | 90% of lines and branches | 99.75% and 99.09% | r20 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (the survivor is argued equivalent in `runs/m01_surviving_mutants.rst`) | r20 |
+| Scan | full scan, 16 chains | 16 chains of 938 to 939 flops, shift simulated through each | own check on r20 |
 
 Every size of micro-TLB in the accepted range lies above the 50,000-cell
 estimate (run s01), so the smallest was chosen. The design was neither padded
@@ -86,7 +93,10 @@ Closed:
 - Every surviving mutant has a killing test or a written equivalence
   argument (`runs/m01_surviving_mutants.rst`).
 - Flow from RTL to GDS and hand-off views in both modes, and the whole
-  sign-off from a clean checkout.
+  sign-off with the own checks from a clean checkout.
+- Release 1.1: hold and repair buffers, clock gates and clock tree recovered,
+  outline re-derived from the recovered cell area, QN inverters kept for the
+  register-by-register proof (`doc/release.rst`, run records `r11` to `r20`).
 
 Open:
 
@@ -113,7 +123,7 @@ for pictures, KLayout, Verilator, Python 3, and the Debian package `rumur` for
 | `make model` | both Murphi models of the ordering rules (outside CI) |
 | `make checks` | own checks: scan shift through every chain, four-state reset, skew, Vt share, registered outputs |
 | `make finish views` | RTL to the routed database, GDS, LEF, Liberty of both modes per corner, netlist, SPEF and SDC of each mode |
-| `make signoff` | the flow from a clean checkout to GDS and views, then the whole sign-off command |
+| `make signoff` | the flow from a clean checkout to GDS and views, then the whole sign-off command and the own checks on the same database; fails if either fails |
 | `make readme-picture`, `make layout-picture`, `make ir-map IR_RUN=NAME IR_POWER_MW=P` | the floorplan picture, the routed picture and the IR maps in `doc/` (run name and virus power of the sign-off run that made them) |
 | `make timing-paths`, `make read-views` | path excerpts and the reading of the views for a run record |
 | `make cell-breakdown`, `make ir-split`, `make exception-endpoints` | the cell breakdown, the IR split and the exception counts in `doc/` |
