@@ -107,6 +107,9 @@ Open:
   `doc/release.rst`.
 - The plan's hand-placed clock trunk was not built. The tree builder's tree
   meets the skew target.
+- Hold is thin by design in release 1.1 (+2.9 ps at FF on top of the 8 ps
+  hold uncertainty), and the function-mode timing models are pessimistic by up
+  to 17.6 ps at 64 request pins (`runs/r20_views.rst`).
 
 ## Building
 
