@@ -6,15 +6,19 @@ Release 1.1
 
 Release 1.1 of Spindletree-MMU is the block as built from commit ``e473636``,
 with the RTL unchanged since release 1.0 (frozen at ``ce3624c``). Its figures
-come from run r19, a ``make signoff`` from a fresh clone of that commit with
+come from run r20, a ``make signoff`` from a fresh clone of that commit with
 an empty ``build/``, which ended::
 
     SIGNOFF PASS spindletree_mmu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 ``make signoff`` now runs the project's own checks on the same final
-database after the sign-off command, and they passed (``runs/r19_release.rst``).
-The documents, pictures and run records that report r19 were committed after
-that commit, with the figures that ``--record`` wrote to ``runs/signoff.csv``.
+database after the sign-off command, and they passed (``runs/r20_release.rst``).
+An earlier run of the same layout, r19, had failed one own check, whose rule
+was then corrected (``runs/r19_outputs_check.rst``). The documents, pictures
+and run records that report r20 were committed after that commit, with the
+figures that ``--record`` wrote to ``runs/signoff.csv``. No later commit
+changes the RTL, the bench, the flow, the checks or the sign-off
+configuration.
 
 What changed
 ~~~~~~~~~~~~
