@@ -96,14 +96,13 @@ figure = "bench_l2_hit_cycles"
 max = 9
 
 # OUTLINE
-# Release 1.0: 11,155 um2 of routed cells and 7,735 um2 of macros at 48% utilization
-# over the core, 1.3 tall to 1 wide, gave a die of 177.714 x 230.310 um. The die may
-# not grow. An outline re-derived at 48% from a recovered cell area may shrink it, down
-# to the die that a fifth less cell area would give; the floorplan check holds the 48%.
+# Release 1.1 re-derived the outline at 48% utilization from the recovered cell area, and the
+# macro row along the north edge then set the core's width: die 174.852 x 226.530 um. The die
+# may not grow, and an ECO keeps it.
 [[goal]]
 figure = "die_area_um2"
-min = 36000
-max = 40930
+min = 39200
+max = 39610
 
 [[goal]]
 figure = "die_aspect"
