@@ -16,7 +16,8 @@ endef
 # LAYOUT (laypnr, which takes OpenROAD's commands)
 # Steps that need laypnr's own commands or options are hooks, which the stage scripts source.
 export FLOW_HOOKS := tools/hooks
-LAYOUT_HOOKS := $(wildcard tools/hooks/*.tcl)
+# The ECO stage's hooks are not the frozen flow's inputs.
+LAYOUT_HOOKS := $(filter-out tools/hooks/functional_eco%,$(wildcard tools/hooks/*.tcl))
 
 # A constraint that names nothing only warns in the layout tool, so its log is searched for it.
 define run_layout
@@ -31,6 +32,15 @@ define run_layout_script
 	@mkdir -p $(LOGS)
 	@echo "$(1): $(LOGS)/$(2).log"
 	@$(3) laypnr -exit $(1) > $(LOGS)/$(2).log 2>&1 || { tail -40 $(LOGS)/$(2).log; exit 1; }
+endef
+
+# $(1): script, $(2): log file, $(3): environment. For flow folders other than $(FLOW).
+define run_layout_at
+	@mkdir -p $(dir $(2))
+	@echo "$(1): $(2)"
+	@$(3) laypnr -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+	@if grep -E '^\[(WARNING|ERROR) STA-[0-9]+\].*not found' $(2); then \
+	    echo "$(2): a constraint or name matched nothing"; exit 1; fi
 endef
 
 # EQUIVALENCE (eqcheck against gatesyn's reference of the RTL)
