@@ -379,7 +379,9 @@ Address bits 1:0 are ignored.
 * A read and a write in progress together are performed in either order.
 * ``wstrb`` is honoured bytewise on the RW registers. The command registers
   ``FAULT_POP`` and ``COUNT_CLEAR`` act on any write. ``INV_COMMAND`` acts
-  when ``wstrb[0]`` is set and the command field is not 0.
+  when ``wstrb[0]`` is set and the command field is not 0. A write to
+  ``STATUS`` clears FAULT_RETRIED when ``wstrb[0]`` is set and ``wdata[3]``
+  is 1, and the other bits of ``STATUS`` ignore writes.
 * Offsets that the map does not list ignore writes, read as 0 and answer OKAY.
 * Responses are OKAY except as described under `Resets`_.
 * The write response of ``INV_COMMAND`` is given when the invalidation has
@@ -395,7 +397,7 @@ the table does not list read as 0.
 ====== ======================== ====== =========================================
 Offset Name                     Access Fields
 ====== ======================== ====== =========================================
-0x000  ``VERSION``              RO     0x00010000
+0x000  ``VERSION``              RO     0x00010001 (see `Revisions`_)
 0x004  ``CONTROL``              RW     [0] IRQ_ENABLE
 0x008  ``CONTEXT_BASE_LO``      RW     [31:12] context table PA[31:12]
 0x00C  ``CONTEXT_BASE_HI``      RW     [11:0] context table PA[43:32]
@@ -404,9 +406,10 @@ Offset Name                     Access Fields
 0x018  ``INV_VA_HI``            RW     [15:0] VA[47:32] for command 3
 0x01C  ``INV_COMMAND``          WO     [1:0] 1 all, 2 by ASID, 3 by ASID and
                                        page, 0 nothing
-0x020  ``STATUS``               RO     [0] invalidation busy, [1] fault
-                                       pending, [2] ``irq_fault``, [14:8] fault
-                                       count (0 to 64)
+0x020  ``STATUS``               R/W1C  [0] invalidation busy, [1] fault
+                                       pending, [2] ``irq_fault``, [3]
+                                       FAULT_RETRIED (write 1 to clear),
+                                       [14:8] fault count (0 to 64)
 0x030  ``FAULT_VA_LO``          RO     Oldest record: VA[31:0]
 0x034  ``FAULT_VA_HI``          RO     Oldest record: [15:0] VA[47:32],
                                        [31:16] ASID
@@ -438,6 +441,31 @@ IRQ_ENABLE set, it is high no later than 8 core cycles after the fault return
 of a record. It falls within 4 core cycles after the pop that empties the
 buffer, or the write that clears IRQ_ENABLE, takes effect.
 
+Fault-retry status
+~~~~~~~~~~~~~~~~~~
+
+``STATUS[3]`` (FAULT_RETRIED) is set when a request that faulted is answered
+with a retry return and no record, because the fault buffer was full (the row
+for a full fault buffer under `Where requests meet`_). Other retries leave it
+unchanged, namely those for a full miss queue, for a port's window of 32
+misses and for a walk that an invalidation ended. The bit is held in the core
+domain, so a retry sets it whatever the phase of ``clk_axi_en``. It does not
+drive ``irq_fault``.
+
+The set can come well before the retry return leaves ``retP``, for example
+when the return waits behind a translation of its port that is held by a low
+``xltP_ready``. Once set, the bit stays 1 until a clearing write (see
+`Transfers`_) or a core reset clears it. A register-port reset alone keeps
+it. The outcome when a set and a clear meet is given under
+`Where requests meet`_.
+
+The bit tells software that at least one fault was retried since the last
+clear, not how many. A retry that comes between software's read of ``STATUS``
+and its clear is merged with the ones already seen and cleared with them.
+Software that must account for retried faults therefore reads ``STATUS``, and
+when bit 3 is set it drains the fault buffer, clears the bit and then reads
+the records again.
+
 Performance counters
 ~~~~~~~~~~~~~~~~~~~~
 
@@ -448,6 +476,22 @@ after a lost compare-and-swap. ``COUNT_WALKERS_BUSY`` counts core cycles in
 which all eight walkers hold a walk. ``COUNT_CYCLES`` counts core cycles
 out of reset. The bench reads them at the end of the power-virus run to show
 its activity.
+
+Revisions
+~~~~~~~~~
+
+``VERSION`` gives the revision of the register interface.
+
+============ =========== ==================================================
+``VERSION``  Releases    Difference
+============ =========== ==================================================
+0x00010000   1.0, 1.1    ``STATUS[3]`` reads 0, and a write to ``STATUS``
+                         does nothing
+0x00010001   1.2         ``STATUS[3]`` is FAULT_RETRIED
+============ =========== ==================================================
+
+Nothing else differs between the two revisions. ``irq_fault``, the fault
+records, the counters, the other registers and every pin are the same.
 
 Invalidation
 ------------
@@ -678,6 +722,26 @@ outcome.
        window may be recorded or retried. While the buffer is full, a fault
        may be retried ahead of older requests of its port that are still
        unresolved. Records are always written in per-port arrival order.
+       Each such retry sets ``STATUS[3]``.
+   * - A fault retried because the fault buffer is full, and a write that
+       clears ``STATUS[3]``
+     - The set, the clear and the sample of a ``STATUS`` read each take
+       effect at one core edge inside a window, after the first and before
+       the second of these edges:
+
+       * a set, after the edge that took the request and before the first
+         edge with its retry return on ``retP``
+       * a clear, after the edge that took the last of the write's address
+         and data and before the first edge with ``axi_bvalid`` high for it
+       * the sample of a ``STATUS`` read, after the edge that took its
+         address and before the first edge with ``axi_rvalid`` high for it
+
+       Two of them take effect in window order when one window ends at or
+       before the edge that starts the other, and in either order when the
+       windows overlap. A retry whose return was on ``retP`` at or before the
+       edge that took the clearing write is therefore cleared by it, and one
+       whose request was taken at or after the clearing write's first edge
+       with ``axi_bvalid`` high leaves the bit set.
    * - A second-level miss that finds the miss queue full (32 entries)
      - Retry return. Retry is decided only after the second-level lookup, so a
        second-level hit is never retried. During a sweep, misses enter the
