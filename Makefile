@@ -31,6 +31,7 @@ include tools/flow.mk
 -include mk/pictures.mk
 -include mk/records.mk
 -include mk/power.mk
+-include mk/eco.mk
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates. Its stamp holds their
