@@ -32,6 +32,7 @@ include tools/flow.mk
 -include mk/records.mk
 -include mk/power.mk
 -include mk/eco.mk
+-include tools/eco.mk
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates. Its stamp holds their
@@ -208,24 +209,42 @@ ir-split: build/signoff/$(DESIGN)/ir/VDD.voltage.csv build/signoff/$(DESIGN)/ir/
 # CI
 ci-flow: check-floorplan equivalence early
 
-# The RTL is frozen, so coverage runs with the mutants from here on.
-ci-signoff: $(MACRO_LIBERTY)
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+# rtl/ and tb/ are frozen at release 1.1, so the frozen configuration needs only its lock item.
+# The ECO's sources and bench are the patched copies that make builds.
+ci-signoff: $(MACRO_LIBERTY) eco-source
+	signoff run $(SIGNOFF_CONFIG) --only lock -j 8 --out build/signoff/ci_frozen
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 
 ci: ci-signoff ci-flow
 
 model:
 	$(MAKE) -C model
 
-# The IR sources must match the final DEF before the sign-off reads them. The project's own checks
-# judge the same final database as the sign-off command. Both always run, and the target fails if
-# either fails.
+# Release 1.2: the frozen database of release 1.1 and its sign-off, then the ECO on a copy of it,
+# its views, its sign-off and the own checks on its database. The IR sources must match each final
+# DEF before a sign-off reads them. The frozen sign-off runs while the ECO is built, and the own
+# checks while the ECO is signed off; one whole sign-off runs at a time. The target fails if any
+# part fails.
+SIGNOFF_LOGS := build/signoff/logs
+
 signoff: finish views $(MACRO_LIBERTY)
-	$(MAKE) --no-print-directory check-bump-sources
+	@$(MAKE) --no-print-directory check-bump-sources
+	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) --record -j 8 || status=1; \
-	$(MAKE) --no-print-directory -k checks check-floorplan CHECK_STAGE=12_final || status=1; \
-	if [ $$status -ne 0 ]; then echo "signoff: the sign-off command or an own check failed"; fi; \
+	echo "sign-off of the frozen database: $(SIGNOFF_LOGS)/frozen.log"; \
+	signoff run $(SIGNOFF_CONFIG) --record -j 8 > $(SIGNOFF_LOGS)/frozen.log 2>&1 & frozen=$$!; \
+	$(MAKE) --no-print-directory eco-finish eco-views || status=1; \
+	wait $$frozen || status=1; \
+	tail -n 1 $(SIGNOFF_LOGS)/frozen.log; \
+	if [ $$status -eq 0 ]; then \
+	    $(MAKE) --no-print-directory check-bump-sources BUMP_DEF=$(ECO_RESULTS)/12_final.def SIGNOFF_CONFIG=$(ECO_CONFIG) || status=1; \
+	    echo "sign-off of the ECO database: $(SIGNOFF_LOGS)/eco.log"; \
+	    signoff run $(ECO_CONFIG) --record -j 8 > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
+	    $(MAKE) --no-print-directory -k eco-checks eco-check-floorplan || status=1; \
+	    wait $$eco || status=1; \
+	    tail -n 1 $(SIGNOFF_LOGS)/eco.log; \
+	fi; \
+	if [ $$status -ne 0 ]; then echo "signoff: a sign-off, the ECO or an own check failed"; fi; \
 	exit $$status
 
 FORCE:

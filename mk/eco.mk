@@ -22,8 +22,7 @@ ECO_VIEWS := $(ECO_FLOW)/views
 # netlists; the others are compared by simulation, and the sign-off's equivalence proves them all.
 ECO_PROVED := u_registers.* u_miss_path.u_miss_queue.*
 
-.PHONY: eco-source eco-synth eco-plan eco-layout eco-views eco-finish eco-checks eco-check-floorplan \
-        eco-equivalence eco-signoff
+.PHONY: eco-source eco-synth eco-plan eco-layout eco-views eco-finish eco-checks eco-check-floorplan
 
 # The frozen flow's rules run again in the ECO's folder for synthesis and the own checks. Those
 # sub-makes must not see the rules below, which would name the same files.
@@ -107,11 +106,5 @@ eco-check-floorplan: $(ECO_RESULTS)/12_final.def scripts/check_floorplan.tcl
 	$(call run_layout_at,scripts/check_floorplan.tcl,$(ECO_LOGS)/check_floorplan.log,FLOW_DIR=$(ECO_FLOW) \
 	    LAYOUT_DEF=$(ECO_RESULTS)/12_final.def)
 	@grep -E '^(FAIL|PASS (scan|utilization|outline))' $(ECO_LOGS)/check_floorplan.log; tail -1 $(ECO_LOGS)/check_floorplan.log
-
-# The ECO's final netlist against the patched RTL, in the ECO's flow folder
-eco-equivalence: $(ECO_RESULTS)/12_final.odb flow/eco_equivalence_netlist.tcl
-	$(call run_layout_at,flow/eco_equivalence_netlist.tcl,$(ECO_LOGS)/eqcheck_netlist.log,FLOW_DIR=$(ECO_FLOW) \
-	    NETLIST=$(ECO_FLOW)/eqcheck/in/net.v)
-	@$(MAKE) --no-print-directory equivalence FLOW=$(ECO_FLOW) RTL="$(ECO_RTL)" -o $(ECO_FLOW)/eqcheck/in/net.v
 
 endif

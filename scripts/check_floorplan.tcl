@@ -225,15 +225,21 @@ foreach bterm [$block getBTerms] {
     }
 }
 report [expr {[llength $high_pins] == 0}] "pin layers" "[llength $high_pins] signal pins above $top_signal"
+# Signal wiring is read from the DEF's NETS section, which holds the routed layers of each net.
 set high_wires {}
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach shape [$wire getShapes] {
-        if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} { lappend high_wires [$net getName] }
+set def [open $::env(LAYOUT_DEF)]
+set in_nets 0
+set net_name ""
+while {[gets $def line] >= 0} {
+    if {[regexp {^NETS [0-9]+ ;} $line]} { set in_nets 1; continue }
+    if {[string match "END NETS*" $line]} break
+    if {!$in_nets} continue
+    regexp {^\s*-\s+(\S+)} $line -> net_name
+    foreach {match layer} [regexp -all -inline {(?:ROUTED|NEW|FIXED|COVER)\s+(M[0-9]+)} $line] {
+        if {[[$tech findLayer $layer] getRoutingLevel] > $top_level} { lappend high_wires $net_name }
     }
 }
+close $def
 report [expr {[llength $high_wires] == 0}] "signal wires" "[llength [lsort -unique $high_wires]] signal nets above $top_signal"
 set top_supply {}
 foreach net [$block getNets] {
