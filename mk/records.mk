@@ -5,8 +5,11 @@
 RECORDS ?= build/records
 RECORD_PATHS := $(RECORDS)/paths
 RECORD_PORTS := $(RECORDS)/ports
+# The sign-off run whose extraction the path excerpts read
+RECORD_SIGNOFF ?= build/signoff/$(DESIGN)
 
-.PHONY: timing-paths port-timing read-views test-read-views record-database
+.PHONY: timing-paths port-timing read-views record-views compare-views test-read-views test-compare-views \
+        record-database
 
 record-database:
 	@for file in $(RESULTS)/12_final.odb $(RESULTS)/12_final.spef $(RESULTS)/12_final.def; do \
@@ -16,22 +19,59 @@ record-database:
 # One mode and one corner a session: setup at SS in function mode, hold at FF in both modes.
 timing-paths: LOGS := $(RECORDS)/logs
 timing-paths: record-database
-	$(call run_layout_script,scripts/timing_paths.tcl,paths_func_SS,PATHS_MODE=func PATHS_CORNER=SS PATHS_CHECK=setup RECORD_DIR=$(RECORD_PATHS))
-	$(call run_layout_script,scripts/timing_paths.tcl,paths_func_FF,PATHS_MODE=func PATHS_CORNER=FF PATHS_CHECK=hold RECORD_DIR=$(RECORD_PATHS))
-	$(call run_layout_script,scripts/timing_paths.tcl,paths_shift_FF,PATHS_MODE=shift PATHS_CORNER=FF PATHS_CHECK=hold RECORD_DIR=$(RECORD_PATHS))
+	$(call run_layout_script,scripts/timing_paths.tcl,paths_func_SS,PATHS_MODE=func PATHS_CORNER=SS PATHS_CHECK=setup PATHS_SIGNOFF=$(RECORD_SIGNOFF) RECORD_DIR=$(RECORD_PATHS))
+	$(call run_layout_script,scripts/timing_paths.tcl,paths_func_FF,PATHS_MODE=func PATHS_CORNER=FF PATHS_CHECK=hold PATHS_SIGNOFF=$(RECORD_SIGNOFF) RECORD_DIR=$(RECORD_PATHS))
+	$(call run_layout_script,scripts/timing_paths.tcl,paths_shift_FF,PATHS_MODE=shift PATHS_CORNER=FF PATHS_CHECK=hold PATHS_SIGNOFF=$(RECORD_SIGNOFF) RECORD_DIR=$(RECORD_PATHS))
 	@grep -h -m1 'slack (' $(RECORD_PATHS)/func_SS_setup.txt $(RECORD_PATHS)/func_FF_hold.txt $(RECORD_PATHS)/shift_FF_hold.txt
 
 # FLAT PORT TIMING
+# One mode and one corner a session, for every timing view that the flow writes
 port-timing: LOGS := $(RECORDS)/logs
 port-timing: record-database
 	$(call run_layout_script,scripts/port_timing.tcl,ports_func_SS,PORTS_MODE=func PORTS_CORNER=SS RECORD_DIR=$(RECORD_PORTS))
+	$(call run_layout_script,scripts/port_timing.tcl,ports_func_TT,PORTS_MODE=func PORTS_CORNER=TT RECORD_DIR=$(RECORD_PORTS))
 	$(call run_layout_script,scripts/port_timing.tcl,ports_func_FF,PORTS_MODE=func PORTS_CORNER=FF RECORD_DIR=$(RECORD_PORTS))
+	$(call run_layout_script,scripts/port_timing.tcl,ports_shift_SS,PORTS_MODE=shift PORTS_CORNER=SS RECORD_DIR=$(RECORD_PORTS))
+	$(call run_layout_script,scripts/port_timing.tcl,ports_shift_TT,PORTS_MODE=shift PORTS_CORNER=TT RECORD_DIR=$(RECORD_PORTS))
+	$(call run_layout_script,scripts/port_timing.tcl,ports_shift_FF,PORTS_MODE=shift PORTS_CORNER=FF RECORD_DIR=$(RECORD_PORTS))
+
+# VIEWS WRITTEN AGAIN
+# The view script on the final database, into the records folder. This serves a flow folder whose
+# own views were written from an earlier database; read them with VIEWS=$(RECORDS)/views.
+record-views: LOGS := $(RECORDS)/logs
+record-views: record-database
+	$(call run_layout_script,flow/views.tcl,views_func_SS,VIEW_MODE=func VIEW_CORNER=SS VIEW_DIR=$(RECORDS)/views)
+	$(call run_layout_script,flow/views.tcl,views_func_TT,VIEW_MODE=func VIEW_CORNER=TT VIEW_DIR=$(RECORDS)/views)
+	$(call run_layout_script,flow/views.tcl,views_func_FF,VIEW_MODE=func VIEW_CORNER=FF VIEW_DIR=$(RECORDS)/views)
+	$(call run_layout_script,flow/views.tcl,views_shift_SS,VIEW_MODE=shift VIEW_CORNER=SS VIEW_DIR=$(RECORDS)/views)
+	$(call run_layout_script,flow/views.tcl,views_shift_TT,VIEW_MODE=shift VIEW_CORNER=TT VIEW_DIR=$(RECORDS)/views)
+	$(call run_layout_script,flow/views.tcl,views_shift_FF,VIEW_MODE=shift VIEW_CORNER=FF VIEW_DIR=$(RECORDS)/views)
 
 # VIEWS AS THE INTEGRATOR READS THEM
+# Function-mode views keep their first names, shift-mode views carry the mode. The reading fails
+# when the abstract is not the routed block's.
+VIEW_CORNERS := SS TT FF
+view_in = $(1)/$(DESIGN)_$(if $(filter func,$(2)),,$(2)_)$(3).lib
+view_of = $(call view_in,$(VIEWS),$(1),$(2))
+
 read-views: port-timing
 	python3 scripts/read_views.py --lef $(VIEWS)/$(DESIGN).lef --def $(RESULTS)/12_final.def \
-	    --sdc constraints/func.sdc --out $(RECORDS)/views_read \
-	    $(foreach corner,SS FF,--liberty $(corner)=$(VIEWS)/$(DESIGN)_$(corner).lib --ports $(corner)=$(RECORD_PORTS)/func_$(corner).tsv)
+	    --sdc func=constraints/func.sdc --sdc shift=constraints/shift.sdc --out $(RECORDS)/views_read \
+	    $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),--liberty $(mode)/$(corner)=$(call view_of,$(mode),$(corner)) \
+	    --ports $(mode)/$(corner)=$(RECORD_PORTS)/$(mode)_$(corner).tsv))
+
+# RELEASE AGAINST RELEASE
+# The views of this flow folder against an earlier release's (BASE_VIEWS). It fails when a pin, a
+# layer, an arc or a constraint differs, and lists every timing figure that moved.
+BASE_VIEWS ?=
+COMPARE_OUT ?= $(RECORDS)/views_compared
+
+compare-views:
+	$(if $(BASE_VIEWS),,$(error compare-views needs BASE_VIEWS=FOLDER of the views to compare with))
+	python3 scripts/compare_views.py --out $(COMPARE_OUT) --lef $(BASE_VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).lef \
+	    $(foreach mode,func shift,--sdc $(BASE_VIEWS)/$(DESIGN)_$(mode).sdc $(VIEWS)/$(DESIGN)_$(mode).sdc \
+	    $(foreach corner,$(VIEW_CORNERS),--liberty $(mode)_$(corner) $(call view_in,$(BASE_VIEWS),$(mode),$(corner)) \
+	    $(call view_of,$(mode),$(corner))))
 
 # A view cut off inside its cell must stop the reading with an error that names the open group.
 test-read-views:
@@ -41,3 +81,12 @@ test-read-views:
 	if [ $$status -ne 0 ] && grep -q 'ends inside group .*pin(req0_va\[0\])' $(RECORDS)/test/truncated.log; then \
 	    echo "test-read-views: truncated view refused, exit $$status: PASS"; \
 	else echo "test-read-views: exit $$status: FAIL"; exit 1; fi
+
+# A pin that loses its setup arc between releases must fail the comparison and be named.
+test-compare-views:
+	@mkdir -p $(RECORDS)/test
+	@python3 scripts/compare_views.py --liberty func_SS tests/cases/view_release.lib tests/cases/view_without_setup.lib \
+	    > $(RECORDS)/test/lost_arc.log 2>&1; status=$$?; tail -3 $(RECORDS)/test/lost_arc.log; \
+	if [ $$status -ne 0 ] && grep -q 'pin req0_valid lost the setup arc' $(RECORDS)/test/lost_arc.log; then \
+	    echo "test-compare-views: lost arc refused, exit $$status: PASS"; \
+	else echo "test-compare-views: exit $$status: FAIL"; exit 1; fi

@@ -63,9 +63,13 @@ proc worst_path {side args} {
 
 # An output's figure is its arrival, so take the latest (or earliest) path to it. Slack would pick
 # by the reconvergence credit against the reference register, which differs by launching register.
+# Paths that start at a port are left out. In shift mode the reset pins reach the gated ready and
+# valid outputs through logic, bounded only by their maximum delay, and the model gives those
+# paths a combinational arc of their own.
 proc extreme_path {side args} {
     set chosen ""
     foreach path [find_timing_paths -path_delay $side {*}$args -group_path_count 50 -endpoint_path_count 50 -unique_paths_to_endpoint] {
+        if {[get_property [get_property $path startpoint] is_port]} continue
         set arrival [get_property $path arrival]
         if {$chosen eq "" || ($side eq "max" ? $arrival > [get_property $chosen arrival] : $arrival < [get_property $chosen arrival])} {
             set chosen $path

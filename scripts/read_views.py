@@ -212,6 +212,7 @@ class Model:
         cells = library.find("cell")
         if len(cells) != 1:
             raise ReadError(f"{path}: {len(cells)} cells, one expected")
+        self.cell = cells[0]
         self.pins = {}
         for pin in cells[0].find("pin") + [pin for bus in cells[0].find("bus") for pin in bus.find("pin")]:
             self.pins[pin.args[0]] = pin
@@ -314,7 +315,8 @@ def read_sdc_figures(path):
 # so the top's own derate on cell delays must be applied to them.
 COMPARED = {"west requests", "west request ready", "west returns", "east translations", "east translation ready",
             "east memory requests", "east memory request ready", "east memory responses",
-            "east memory response ready", "north register port", "north fault interrupt", "north clock phase enable"}
+            "east memory response ready", "north register port", "north fault interrupt", "north clock phase enable",
+            "south test"}
 CHECKS = [
     ("setup", "input", "setup_rising", None, "max", max),
     ("hold", "input", "hold_rising", None, "min", max),
@@ -514,8 +516,11 @@ def abstract_report(lef_path, def_path):
     width, height, lef_pins = read_lef(lef_path)
     def_width, def_height, def_pins = read_def_pins(def_path)
     lines = [f"abstract {lef_path}", f"routed {def_path}", ""]
+    faults = []
+    if abs(width - def_width) > 1e-3 or abs(height - def_height) > 1e-3:
+        faults.append("size")
     lines.append(f"size: {width:g} x {height:g} um in the abstract, {def_width:g} x {def_height:g} um in the routed DEF"
-                 + ("" if (abs(width - def_width) < 1e-3 and abs(height - def_height) < 1e-3) else "  MISMATCH"))
+                 + ("  MISMATCH" if faults else ""))
     groups = {}
     mismatches = []
     for name, pin in sorted(lef_pins.items()):
@@ -543,6 +548,8 @@ def abstract_report(lef_path, def_path):
     for (interface, direction), group in groups.items():
         sides = ",".join(sorted(group["sides"]))
         flag = "" if group["sides"] == {group["expected"]} else "  SIDE DIFFERS"
+        if flag:
+            faults.append(f"side of {interface}")
         lines.append(f"{interface:30} {direction:7} {group['count']:5}  {sides:12} {group['expected']:9} "
                      f"{','.join(sorted(group['layers']))}{flag}")
     lines.append("")
@@ -563,7 +570,9 @@ def abstract_report(lef_path, def_path):
             lines.append(f"{net} {layer}: {found['count']} {found['direction']} straps, width "
                          f"{'/'.join(f'{w:g}' for w in found['widths'])} um, pitch "
                          f"{'/'.join(f'{p:g}' for p in found['pitches'])} um, centres {found['first']:g} to {found['last']:g} um")
-    return lines, set(lef_pins)
+    if mismatches:
+        faults.append(f"{len(mismatches)} signal pins")
+    return lines, set(lef_pins), faults
 
 
 # TABLES
@@ -571,13 +580,14 @@ COLUMNS = ["interface", "check", "ports", "model_port", "model_ps", "model_ideal
            "difference_ps", "explained_ps", "residual_ps", "largest_port_residual_ps", "largest_residual_port", "reason"]
 
 
-def write_tables(corner, model, facts, rows, out_dir):
-    with open(out_dir / f"timing_{corner}.csv", "w", newline="") as target:
+def write_tables(view, model, facts, rows, out_dir):
+    mode, corner = view
+    with open(out_dir / f"timing_{mode}_{corner}.csv", "w", newline="") as target:
         writer = csv.DictWriter(target, fieldnames=COLUMNS)
         writer.writeheader()
         for row in rows:
             writer.writerow({key: (f"{value:.2f}" if isinstance(value, float) else value) for key, value in row.items()})
-    lines = [f"corner {corner}: model {model.path} against the flat block ({facts['mode']}, parasitics {facts['parasitics']})",
+    lines = [f"{mode} mode, corner {corner}: model {model.path} against the flat block (parasitics {facts['parasitics']})",
              "Figures in ps, worst port of each interface. The model counts from its clk pin, without uncertainty",
              "and with nominal clock-to-output arcs. Flat figures count from the clock source in front of the clk",
              "driving cell, with the uncertainty and derates; the explained column holds those parts.",
@@ -597,48 +607,73 @@ def write_tables(corner, model, facts, rows, out_dir):
     lines.append(f"ports whose own residual exceeds {TOLERANCE_PS:g} ps: {len(spread)} interface checks")
     for row in spread:
         lines.append(f"  {row['interface']}, {row['check']}: {row['largest_port_residual_ps']:+.1f} ps at {row['largest_residual_port']}")
-    (out_dir / f"timing_{corner}.txt").write_text("\n".join(lines) + "\n")
+    (out_dir / f"timing_{mode}_{corner}.txt").write_text("\n".join(lines) + "\n")
     return lines
 
 
+# A view is named by its mode and corner (shift/SS). A corner alone means function mode.
 def pairs(values, what):
     found = {}
     for value in values or []:
         if "=" not in value:
-            raise ReadError(f"--{what} {value}: give CORNER=PATH")
-        corner, path = value.split("=", 1)
-        found[corner] = path
+            raise ReadError(f"--{what} {value}: give [MODE/]CORNER=PATH")
+        key, path = value.split("=", 1)
+        mode, _, corner = key.rpartition("/")
+        view = (mode or "func", corner)
+        if view in found:
+            raise ReadError(f"--{what}: {key} given twice")
+        found[view] = path
     return found
+
+
+def sdc_files(values):
+    found = {}
+    for value in values or []:
+        mode, _, path = value.rpartition("=")
+        found[mode or "func"] = path
+    return found
+
+
+# The flow names a function-mode view after the corner alone and any other after its mode too.
+def expected_library(design, mode, corner):
+    return f"{design}_{corner}" if mode == "func" else f"{design}_{mode}_{corner}"
 
 
 def main():
     parser = argparse.ArgumentParser(description="Compare the hand-off views with the flat block.")
-    parser.add_argument("--liberty", action="append", help="CORNER=PATH of a timing view")
-    parser.add_argument("--ports", action="append", help="CORNER=PATH of the flat port timing")
+    parser.add_argument("--liberty", action="append", help="[MODE/]CORNER=PATH of a timing view")
+    parser.add_argument("--ports", action="append", help="[MODE/]CORNER=PATH of the flat port timing")
     parser.add_argument("--lef", help="abstract LEF")
     parser.add_argument("--def", dest="def_path", help="routed DEF")
-    parser.add_argument("--sdc", help="the constraints that both were timed with")
+    parser.add_argument("--sdc", action="append", help="[MODE=]PATH of the constraints that both were timed with")
     parser.add_argument("--out", required=True, help="output folder")
     args = parser.parse_args()
     out_dir = Path(args.out)
     out_dir.mkdir(parents=True, exist_ok=True)
 
     liberty = pairs(args.liberty, "liberty")
-    models = {corner: Model(path) for corner, path in liberty.items()}
+    models = {view: Model(path) for view, path in liberty.items()}
     ports = pairs(args.ports, "ports")
     if set(ports) != set(liberty):
         raise ReadError(f"timing views for {sorted(liberty)} but port timing for {sorted(ports)}")
     if not args.lef or not args.def_path or not args.sdc:
         raise ReadError("--lef, --def and --sdc are needed")
+    constraints = sdc_files(args.sdc)
+    missing = sorted({mode for mode, _ in liberty} - set(constraints))
+    if missing:
+        raise ReadError(f"no --sdc for {' and '.join(missing)} mode")
 
-    lines, lef_ports = abstract_report(args.lef, args.def_path)
+    lines, lef_ports, abstract_faults = abstract_report(args.lef, args.def_path)
     (out_dir / "abstract.txt").write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
-    sdc = read_sdc_figures(args.sdc)
-    for corner, model in models.items():
-        facts = read_port_timing(ports[corner])
-        if facts["corner"] != corner:
-            raise ReadError(f"{ports[corner]} holds corner {facts['corner']}, not {corner}")
+    for view, model in models.items():
+        mode, corner = view
+        if model.name != expected_library(model.cell.args[0], mode, corner):
+            raise ReadError(f"{model.path}: library {model.name} is not a {mode}-mode view at {corner}")
+        sdc = read_sdc_figures(constraints[mode])
+        facts = read_port_timing(ports[view])
+        if (facts["mode"], facts["corner"]) != view:
+            raise ReadError(f"{ports[view]} holds {facts['mode']} mode at {facts['corner']}, not {mode} at {corner}")
         for pin in model.pins:
             if pin not in lef_ports:
                 raise ReadError(f"{model.path}: pin {pin} is not in the abstract")
@@ -650,10 +685,15 @@ def main():
                 continue
             for side in ("max", "min"):
                 if (port, side) not in facts["ports"]:
-                    raise ReadError(f"{ports[corner]}: no {side} path for port {port} ({direction})")
+                    raise ReadError(f"{ports[view]}: no {side} path for port {port} ({direction})")
         rows = compare(model, facts, sdc, lef_ports)
         print()
-        print("\n".join(write_tables(corner, model, facts, rows, out_dir)))
+        print("\n".join(write_tables(view, model, facts, rows, out_dir)))
+
+    # Views that are not the routed block's own are refused once every table is written.
+    if abstract_faults:
+        raise ReadError(f"the abstract differs from the routed DEF in {', '.join(abstract_faults)}; "
+                        f"see {out_dir / 'abstract.txt'}")
 
 
 if __name__ == "__main__":

@@ -17,7 +17,12 @@ read_libraries $corner
 read_db $results/12_final.odb
 
 # PARASITICS
-set spef build/signoff/$design/parasitics/$corner.spef
+# The sign-off run whose extraction is read, if it has one for this corner
+set signoff_dir build/signoff/$design
+if {[info exists ::env(PATHS_SIGNOFF)] && $::env(PATHS_SIGNOFF) ne ""} {
+    set signoff_dir $::env(PATHS_SIGNOFF)
+}
+set spef $signoff_dir/parasitics/$corner.spef
 set spef_note "parasitics: sign-off extraction $spef"
 if {![file exists $spef]} {
     set spef $results/12_final.spef
