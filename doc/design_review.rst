@@ -272,3 +272,83 @@ reviewer who had only the requirements and the plan.
        happen in a 32-entry queue.
      - The rule is stated as the 6-bit order numbers that must not wrap.
      - ``backpressure``, ``random``
+
+Revision 1.2
+------------
+
+Revision 1.2 adds ``STATUS[3]`` FAULT_RETRIED and is made as an ECO on the
+routed database of release 1.1 (``plan.rst``, section on the ECO). Its plan
+was read against the requirements for ordinary operation, limits and mode
+changes, and the ECO's budgets. Each finding was fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - ECO-1
+     - serious
+     - Hung on the clock leaf nearest to it, the new flop lands on an
+       ``axi_clk`` leaf of the register file or behind a synthesis clock
+       gate. On ``axi_clk`` a set in a core cycle without an ``axi_clk`` edge
+       is lost, and behind a gate it is lost while the gate is closed. Shift
+       mode opens every gate, so only the equivalence checks see it.
+     - The flop hangs on the nearest leaf buffer of ``clk`` with no clock
+       gate between it and the clock pin, as the resynthesized netlist has
+       it: not ``axi_clk``, not a synthesis gate, not a macro leaf.
+     - Sign-off ``equiv`` and ``rtl`` (items ``clocks`` and ``registers``)
+       and the own skew check on the ECO database; ``faults`` case
+       ``fault_retried_on_each_axi_clk_phase``, which fails with the set
+       sampled on ``axi_clk``
+   * - ECO-2
+     - medium
+     - Joined to the nearest chain (one of the 939-flop chains), the chains
+       become 938 to 940 flops. The floorplan check read the placement stage
+       and would have passed.
+     - The flop joins the easternmost of the two 938-flop chains at its
+       nearest point. The own checks and the floorplan check read the ECO's
+       final database.
+     - Own scan-shift check through all 16 chains and the floorplan check's
+       scan items, on the ECO database
+   * - ECO-3
+     - medium
+     - The set is at the miss queue's drain edge, but the retry can leave
+       ``retP`` hundreds of cycles later behind a held translation. A clear
+       in between erases a set whose return comes after the clear's
+       response, which a bench written from "set when a retry is returned"
+       flags, and "no retried fault goes unseen" is false for a retry
+       between the read and the clear.
+     - The specification states the outcome at the pins: cleared for a
+       return before the clear was taken, set for a request taken after the
+       clear's response, either order between. It gives software the read,
+       handle and clear order, and drops the claim.
+     - ``faults`` cases ``fault_retried_window``,
+       ``fault_retried_behind_held_translation`` and
+       ``fault_retried_not_for_full_miss_queue``; ``registers`` case
+       ``fault_retried_write_one_to_clear``; ``reset_core`` case
+       ``fault_retried_core_reset``; ``reset_axi`` case
+       ``fault_retried_register_port_reset``
+   * - ECO-4
+     - medium
+     - CI signed off only the frozen configuration, so a landing that broke
+       the patch or the patched bench passed. The release-1.1 goals were not
+       in the ECO's configuration, and an ECO writing ``12_final`` in the
+       frozen flow folder would overwrite its own start.
+     - CI runs the ECO configuration's ``design``, ``bench``, ``coverage``
+       and ``mutants`` after make applies the patches. The ECO configuration
+       carries the release-1.1 goals. The ECO runs in its own flow folder
+       from a copy of the frozen database.
+     - CI on every landing; the release run's ``frozen`` item
+   * - ECO-5
+     - remark
+     - The flop must keep the RTL register's name and true polarity (a scan
+       flop with the inverter behind its inverted output), since the
+       complement fails ``rtl`` (run q01). ``cells_added`` must count hold
+       buffers on the new paths, and ``nets_rerouted`` the nets whose wires
+       the router destroyed to reach a pin.
+     - In the plan and the ECO stage, which counts both.
+     - Sign-off ``rtl``, ``frozen`` and its goals on the ECO database
