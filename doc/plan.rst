@@ -584,3 +584,49 @@ range lies above 50,000 placed cells (60,200 at 12), so the size is 12. The
 excess is not cut: it is the miss path's merge and age logic and the inverters
 that the kit's QN-only scan flops need.
 
+
+Revision 1.2: the functional ECO
+--------------------------------
+
+Revision 1.2 adds ``STATUS[3]`` FAULT_RETRIED (``interface.rst``). Release
+1.1 is frozen, so the change is made the way a block ready for tapeout takes
+a late change: on a copy of its routed final database, with the placement
+kept, and signed off by a configuration of its own
+(``signoff/spindletree_mmu_eco1.toml``). Make builds it in ``build/eco1``:
+
+======================= ======================================================
+Step                    What it does
+======================= ======================================================
+``make eco-source``     copies ``rtl/`` and ``tb/`` and applies the patches
+                        under ``eco/``; the patched copies are the ECO's design
+``make eco-synth``      synthesizes the patched RTL with the frozen script;
+                        that netlist is the sign-off's equivalence golden
+``make eco-plan``       compares the frozen and patched netlists register by
+                        register and writes the change list
+``make eco-layout``     applies the change list to a copy of the frozen final
+                        database, places, routes and repairs
+``make eco-finish``     GDS of the ECO database
+``make eco-views``      views of the ECO database, one session a corner
+``make eco-checks``     the own checks and the floorplan check on the ECO
+``eco-check-floorplan`` database
+======================= ======================================================
+
+The plan (``scripts/eco_diff.py``) finds the registers whose next state
+changed. Both netlists are simulated on the same random patterns, the
+registers of the two touched units are proved by a solver, and a difference
+that a wide decode hides from the patterns is shown by patterns that the
+solver gives. A changed register keeps its old data cone where one joining
+gate with a net proved equal to the missing term suffices. Otherwise its
+cone is copied from the patched netlist up to the nets that the frozen one
+already has, and the old cone's gates that nothing reads any more are
+removed.
+
+The ECO stage (``flow/functional_eco.tcl``) finds every object by query. New
+cells go to free sites beside their pins, with every start cell fixed. Fill
+is taken out and laid again. A signal that repair buffered into a tree is
+taken from the copy nearest the new cell. The new flop keeps its RTL name
+and polarity, hangs on the nearest leaf of ``clk`` with no clock gate
+before it, and joins the easternmost of the two 938-flop chains at its
+nearest point whose scan net does not also drive a port. Only nets whose
+pins changed are routed again, and repair acts only where the new paths
+miss their margins. The stage fails if a start cell moved.

@@ -180,6 +180,7 @@ if {$eco_from eq "start"} {
     # because only those are routed again.
     global_route -start_incremental
     set touched {}
+    set load_target ""
 
     # SIGNALS
     # A reference names a net of the ECO, an existing signal by its first candidate found in the
@@ -210,7 +211,7 @@ if {$eco_from eq "start"} {
                     if {$inst eq "NULL"} continue
                     set iterm [$inst findITerm [dict get $candidate pin]]
                     if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-                        return [$iterm getNet]
+                        return [routed_copy [$iterm getNet]]
                     }
                 }
                 foreach candidate $value {
@@ -250,8 +251,78 @@ if {$eco_from eq "start"} {
         error "change list: $load has an unknown reference ($reference)"
     }
 
+    # Repair buffered many signals, so a signal may be on several nets, one behind each buffer
+    # or delay cell. A new load takes the copy that is routed again anyway, because it feeds a
+    # dead gate or another new load, so that fewer nets are routed again.
+    proc routed_copy {net} {
+        global dying touched
+        set copies [list $net]
+        for {set index 0} {$index < [llength $copies]} {incr index} {
+            foreach iterm [[lindex $copies $index] getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} continue
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                        lappend copies [$output getNet]
+                    }
+                }
+            }
+        }
+        foreach copy $copies {
+            if {[dict exists $dying [$copy getName]]} { return $copy }
+        }
+        foreach copy $copies {
+            if {[dict exists $touched [$copy getName]]} { return $copy }
+        }
+        # A signal buffered into a tree (the core reset, say) is taken from the copy nearest the
+        # new cell's other inputs, so that its root net, and every path through it, keeps its load.
+        global load_target
+        if {[llength $copies] > 1 && $load_target ne ""} {
+            set best $net
+            set best_distance 1e18
+            foreach copy $copies {
+                set driver [$copy getFirstOutput]
+                if {$driver eq "NULL"} continue
+                set gap [distance [centre [$driver getInst]] $load_target]
+                if {$gap < $best_distance} {
+                    set best $copy
+                    set best_distance $gap
+                }
+            }
+            return $best
+        }
+        return $net
+    }
+
+    # Where a new cell's inputs from the start come from, as a guess of where it will sit
+    proc input_target {pins} {
+        global block
+        set points {}
+        dict for {pin reference} $pins {
+            if {[lindex $reference 0] ne "existing"} continue
+            set candidate [lindex [lindex $reference 1] 0]
+            set inst [$block findInst [dict get $candidate inst]]
+            if {$inst ne "NULL"} {
+                lappend points [centre $inst]
+            }
+        }
+        if {[llength $points] == 0} {
+            return ""
+        }
+        set x 0
+        set y 0
+        foreach point $points {
+            lassign $point px py
+            set x [expr {$x + $px}]
+            set y [expr {$y + $py}]
+        }
+        list [expr {$x / [llength $points]}] [expr {$y / [llength $points]}]
+    }
+
     proc connect_pins {inst pins} {
-        global touched
+        global touched load_target
+        set load_target [input_target $pins]
         dict for {pin reference} $pins {
             if {$reference eq ""} continue
             set iterm [$inst findITerm $pin]
@@ -261,6 +332,20 @@ if {$eco_from eq "start"} {
             set net [reference_net $reference "[$inst getName]/$pin"]
             $iterm connect $net
             dict set touched [$net getName] 1
+        }
+    }
+
+    # The nets that feed the plan's dead gates lose a pin and are routed again in any case.
+    set dying {}
+    if {[dict exists $changes cells_dead]} {
+        foreach name [dict get $changes cells_dead] {
+            set inst [$block findInst $name]
+            if {$inst eq "NULL"} continue
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                    dict set dying [[$iterm getNet] getName] 1
+                }
+            }
         }
     }
 
@@ -313,6 +398,7 @@ if {$eco_from eq "start"} {
             dict set touched $old_name 1
             lappend lost_loads $old_name
         }
+        set load_target [centre $inst]
         set net [reference_net [dict get $change to] "[$inst getName]/[dict get $change pin]"]
         $iterm connect $net
         dict set touched [$net getName] 1
@@ -614,6 +700,10 @@ if {$eco_from eq "start"} {
         set here [centre $flop]
         set best_added 1e12
         for {set index 1} {$index < [llength $flops]} {incr index} {
+            # A scan net that also drives an output port would carry the new scan wire into the
+            # port's clock-to-output timing.
+            set through [[[lindex $flops $index] findITerm SI] getNet]
+            if {[$through getBTermCount] > 0} continue
             set previous [centre [lindex $flops [expr {$index - 1}]]]
             set next [centre [lindex $flops $index]]
             set added [expr {[distance $previous $here] + [distance $here $next] - [distance $previous $next]}]

@@ -327,6 +327,58 @@ class Solver:
             return f"(ite {enable} {data} {self.leaf('register:' + register.name)})"
         return data
 
+    def support(self, tag, net):
+        """The source symbols that a net of one design depends on."""
+        design = self.designs[tag]
+        symbols, seen, stack = set(), set(), [net]
+        while stack:
+            current = stack.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current in design.inputs:
+                symbols.add(self.leaf(f"port:{current}"))
+                continue
+            if current not in design.driver:
+                continue
+            name, pin = design.driver[current]
+            cell = design.cells[name]
+            info = self.library[cell.master]
+            if cell.master.startswith(("DFF", "SDF")) and pin in ("Q", "QN"):
+                symbols.add(self.leaf(f"register:{name}"))
+            elif design.is_sequential(cell) or not info["pins"][pin][1]:
+                if not cell.master.startswith("TIE"):
+                    symbols.add(self.leaf(f"source:{name}/{pin}"))
+            else:
+                stack.extend(cell.pins[p] for p, (d, f) in info["pins"].items() if d == "input" and p in cell.pins)
+        return symbols
+
+    def differences(self, left, right, symbols, count):
+        """Up to count assignments of the given sources under which two terms differ."""
+        models = []
+        symbols = sorted(symbols)
+        self.send(f"(push 1)(assert (not (= {left} {right})))")
+        for _ in range(count):
+            self.send("(check-sat)")
+            self.process.stdin.flush()
+            if self.process.stdout.readline().strip() != "sat":
+                break
+            self.send(f"(get-value ({' '.join(symbols)}))")
+            self.process.stdin.flush()
+            text, depth = "", 0
+            while True:
+                line = self.process.stdout.readline()
+                text += line
+                depth += line.count("(") - line.count(")")
+                if depth <= 0 and text.strip():
+                    break
+            model = {symbol: value == "true" for symbol, value in re.findall(r"\((\|[^|]*\|) (true|false)\)", text)}
+            models.append(model)
+            fixed = " ".join(f"(= {symbol} {'true' if value else 'false'})" for symbol, value in model.items())
+            self.send(f"(assert (not (and true {fixed})))")
+        self.send("(pop 1)")
+        return models
+
     def equal(self, left, right):
         self.queries += 1
         self.send(f"(push 1)(assert (not (= {left} {right})))(check-sat)(pop 1)")
@@ -445,6 +497,47 @@ class Design:
             self.signature[current] = self.functions[key](values, MASK) & MASK
             stack.pop()
         return self.signature[net]
+
+    def evaluate(self, leaf, mask):
+        """Every net's value on patterns of its own, with leaf(key) giving the sources."""
+        store = {port: leaf(f"port:{port}") for port in self.inputs}
+        for net in self.driver:
+            stack = [net]
+            while stack:
+                current = stack[-1]
+                if current in store:
+                    stack.pop()
+                    continue
+                if current not in self.driver:
+                    store[current] = leaf(f"undriven:{current}")
+                    stack.pop()
+                    continue
+                name, pin = self.driver[current]
+                cell = self.cells[name]
+                info = self.library[cell.master]
+                if self.is_sequential(cell) or not info["pins"][pin][1] or cell.master.startswith("TIE"):
+                    if cell.master.startswith("TIEHI"):
+                        store[current] = mask
+                    elif cell.master.startswith("TIELO"):
+                        store[current] = 0
+                    elif cell.master.startswith(("DFF", "SDF")) and pin in ("Q", "QN"):
+                        state = leaf(f"register:{name}")
+                        store[current] = state if pin == "Q" else ~state & mask
+                    else:
+                        store[current] = leaf(f"source:{name}/{pin}")
+                    stack.pop()
+                    continue
+                inputs = [p for p, (d, f) in info["pins"].items() if d == "input" and p in cell.pins]
+                missing = [cell.pins[p] for p in inputs if cell.pins[p] not in store]
+                if missing:
+                    stack.extend(missing)
+                    continue
+                key = (cell.master, pin)
+                if key not in self.functions:
+                    self.functions[key] = compile_function(info["pins"][pin][1])
+                store[current] = self.functions[key]({p: store[cell.pins[p]] for p in inputs}, mask) & mask
+                stack.pop()
+        return store
 
     def clock_enable(self, register):
         """Signature of the enable of the clock gate in front of a register, or None."""
@@ -567,6 +660,9 @@ def main():
                 break
         return {"existing": found} if found else None
 
+    def kind_of_gating(name):
+        return frozen.clock_enable(frozen_registers[name]) is not None
+
     # CONES OF THE PATCHED NETLIST
     new_nets = {}
     new_cells = []
@@ -619,9 +715,150 @@ def main():
         cell = patched_registers[entry["name"]]
         entry["pins"]["QN"] = {"new": new_net(cell.pins["QN"])} if "QN" in cell.pins else None
         entry["pins"]["D"] = reference(cell.pins["D"])
+    # A CHANGED REGISTER KEEPS ITS CONE WHERE IT CAN
+    # Where the new next state only adds ones to the old (or only takes some away), the old data
+    # net stays and one gate joins it with a net that the frozen netlist already has, alone or
+    # with an added register's state. The cone is copied only where no such net is proved.
+    frozen_nets = [net for net in frozen.signature if net in frozen.driver or net in frozen.inputs]
+
+    def existing(net):
+        if net in frozen.inputs:
+            return {"port": net}
+        name, pin = frozen.driver[net]
+        return {"existing": [{"inst": name, "pin": pin, "net": net}]}
+
+    def state_net(register):
+        """A new net that carries an added register's state (not its inverted output)."""
+        value = random_value(f"register:{register}")
+        for net, alias in new_nets.items():
+            if patched.value(net) == value:
+                return alias
+        cell = patched_registers[register]
+        entry = {"name": f"{PREFIX}_g{len(copied)}", "master": "INVx1_ASAP7_75t_R",
+                 "patched_name": None, "pins": {"A": {"new": new_net(cell.pins["QN"])}, "Y": None}}
+        copied.add(entry["name"])
+        output = f"{register}/Q"
+        entry["pins"]["Y"] = {"new": new_net(output)}
+        patched.signature[output] = value
+        new_cells.append(entry)
+        return new_nets[output]
+
+    def patch(name):
+        old_net = frozen_registers[name].pins["D"]
+        new_data = patched_registers[name].pins["D"]
+        old, new = frozen.value(old_net), patched.value(new_data)
+        plus, minus = new & ~old & MASK, old & ~new & MASK
+        if not plus and not minus:
+            # The random patterns miss the difference (a wide decode, say), so the solver gives
+            # patterns that show it, and both netlists are simulated on those alone.
+            symbols = solver.support("p", new_data) | solver.support("f", old_net)
+            models = solver.differences(solver.term("p", new_data), solver.term("f", old_net), symbols, 16)
+            if not models:
+                return None
+            width = len(models)
+            mask = (1 << width) - 1
+
+            def leaf(key):
+                symbol = "|" + key.replace("|", "_") + "|"
+                return sum(1 << i for i, model in enumerate(models) if model.get(symbol, False))
+
+            frozen_cases = frozen.evaluate(leaf, mask)
+            patched_cases = patched.evaluate(leaf, mask)
+            old_case, new_case = frozen_cases[old_net], patched_cases[new_data]
+            plus_case, minus_case = new_case & ~old_case & mask, old_case & ~new_case & mask
+            states = {register: leaf(f"register:{register}") for register in added}
+            if plus_case and not minus_case:
+                kind = "or"
+                keep = lambda net, register: (plus_case & ~(frozen_cases[net] & (states[register] if register else mask))) == 0
+            elif minus_case and not plus_case:
+                kind = "and"
+                keep = lambda net, register: register is None and (minus_case & frozen_cases[net]) == 0
+            else:
+                return None
+            joins = [(net, None) for net in frozen_nets
+                     if (kind == "or" and not frozen.signature[net] & ~new & MASK)
+                     or (kind == "and" and not new & ~frozen.signature[net] & MASK
+                         and not old & frozen.signature[net] & ~new & MASK)]
+            if kind == "or":
+                for register in added:
+                    state = random_value(f"register:{register}")
+                    joins += [(net, register) for net in frozen_nets
+                              if not frozen.signature[net] & state & ~new & MASK]
+            # A net of the patched netlist may serve too; its cone is then copied, which costs
+            # gates but usually far fewer than the whole data cone.
+            if kind == "or":
+                patched_nets = [net for net in patched.driver if patched.combinational(patched.driver[net][0])]
+                for register in [None] + added:
+                    state = MASK if register is None else random_value(f"register:{register}")
+                    state_case = mask if register is None else states[register]
+                    joins += [(("p", net), register) for net in patched_nets
+                              if not patched.value(net) & state & ~new & MASK
+                              and not plus_case & ~(patched_cases[net] & state_case)]
+            before = len(joins)
+            joins = [join for join in joins if isinstance(join[0], tuple) or keep(*join)]
+            print(f"eco_diff: {name}: {width} difference patterns, {bin(plus_case).count('1')} add and "
+                  f"{bin(minus_case).count('1')} remove ones, {before} joining nets by simulation, {len(joins)} by the patterns",
+                  file=sys.stderr)
+            def rank(join):
+                net, register = join
+                if isinstance(net, tuple):
+                    return (1, bin(patched.value(net[1])).count("1"), register is not None, net[1])
+                return (0, bin(frozen.signature[net]).count("1"), register is not None, net)
+            joins.sort(key=rank)
+            return join_gate(name, old_net, new_data, kind, joins)
+        if plus and not minus:
+            joins = [(net, None) for net in frozen_nets
+                     if not frozen.signature[net] & ~new & MASK and not plus & ~frozen.signature[net] & MASK]
+            for register in added:
+                state = random_value(f"register:{register}")
+                joins += [(net, register) for net in frozen_nets
+                          if not frozen.signature[net] & state & ~new & MASK
+                          and not plus & ~(frozen.signature[net] & state) & MASK]
+            kind = "or"
+        elif minus and not plus:
+            joins = [(net, None) for net in frozen_nets
+                     if not new & ~frozen.signature[net] & MASK and not old & frozen.signature[net] & ~new & MASK]
+            kind = "and"
+        else:
+            return None
+        joins.sort(key=lambda join: (join[1] is not None, join[0]))
+        return join_gate(name, old_net, new_data, kind, joins)
+
+    def join_gate(name, old_net, new_data, kind, joins):
+        for net, register in joins[:400]:
+            term = solver.term("p", net[1]) if isinstance(net, tuple) else solver.term("f", net)
+            if register is not None:
+                term = f"(and {term} {solver.leaf('register:' + register)})"
+            joined = f"({kind} {solver.term('f', old_net)} {term})"
+            if not solver.equal(solver.term("p", new_data), joined):
+                continue
+            output = f"{PREFIX}_{name}/D"
+            join_ref = reference(net[1]) if isinstance(net, tuple) else existing(net)
+            if register is None:
+                master = "OR2x2_ASAP7_75t_R" if kind == "or" else "AND2x2_ASAP7_75t_R"
+                pins = {"A": existing(old_net), "B": join_ref}
+            else:
+                master = "AO21x1_ASAP7_75t_R"
+                pins = {"A1": join_ref, "A2": {"new": state_net(register)}, "B": existing(old_net)}
+            pins["Y"] = {"new": new_net(output)}
+            entry = {"name": f"{PREFIX}_g{len(copied)}", "master": master, "patched_name": None, "pins": pins}
+            copied.add(entry["name"])
+            new_cells.append(entry)
+            return {"new": new_nets[output]}
+        return None
+
     rewire = []
+    patched_registers_kept = []
     for name in changed:
-        rewire.append({"inst": name, "pin": "D", "to": reference(patched_registers[name].pins["D"])})
+        if kind_of_gating(name):
+            target = None
+        else:
+            target = patch(name)
+        if target is None:
+            target = reference(patched_registers[name].pins["D"])
+        else:
+            patched_registers_kept.append(name)
+        rewire.append({"inst": name, "pin": "D", "to": target})
 
     # CELLS OF THE FROZEN NETLIST THAT ONLY THE OLD CONES USE
     reused = set()
@@ -637,7 +874,7 @@ def main():
         mark(entry["to"])
     dead = set()
     frontier = [frozen.driver[frozen_registers[name].pins["D"]][0] for name in changed
-                if frozen_registers[name].pins["D"] in frozen.driver]
+                if frozen_registers[name].pins["D"] in frozen.driver and name not in patched_registers_kept]
     while frontier:
         name = frontier.pop()
         if name in dead or name in reused or not frozen.combinational(name):
@@ -691,6 +928,9 @@ def main():
             out.write(f"  {name}\n")
         out.write(f"registers with a new next state: {len(changed)}\n")
         for name in changed:
+            out.write(f"  {name}\n")
+        out.write(f"registers that keep their cone and take one joining gate: {len(patched_registers_kept)}\n")
+        for name in patched_registers_kept:
             out.write(f"  {name}\n")
         out.write(f"logic cells added: {len(new_cells)}\n")
         for master, count in sorted(masters.items()):

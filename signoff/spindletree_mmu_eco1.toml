@@ -12,6 +12,8 @@ gds = "build/eco1/flow/results/spindletree_mmu.gds"
 [frozen]
 start = "build/flow/results/12_final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement"]
+except = ["_062215_", "_079347_", "_079348_", "_088313_", "_091577_", "_094301_", "_094302_"]
+reason = "the ECO plan's dead gates (make eco-plan), the part of read-data bit 3's old cone that nothing reads once it takes its new cone"
 
 # AREA AND POWER GOALS
 # Those of release 1.1, which the ECO may not give back.
