@@ -281,3 +281,14 @@ Not checked
 
 In the whole release run r10, on the RTL of ``ce3624c`` with the same draw,
 the check caught 29 of 30 and 20 of 20, with survivor 25 left as above.
+
+Revision 1.2
+------------
+
+The ECO configuration (``signoff/spindletree_mmu_eco1.toml``) runs the same
+check on the patched RTL with the patched bench. Its draw left survivor 25
+alone, the reset value of port 3's tail number, argued equivalent above. No
+mutant of either draw fell in the new logic (the ``STATUS[3]`` flop, its set
+and clear terms, the read of bit 3 and ``VERSION``). That logic is covered by
+the wrong RTL variants that the new bench cases were seen to fail on, listed
+in ``runs/e02_eco_runs.rst``.
