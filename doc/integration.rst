@@ -146,6 +146,12 @@ Software
   held page tables or pages covered by the command. No later indication
   exists.
 * Clients must resend every request answered with a retry return.
+* From revision 1.2 (``VERSION`` 0x0001_0001), ``STATUS[3]`` tells software
+  that a faulting request was retried without a record because the fault
+  buffer was full. Software that must account for every fault reads
+  ``STATUS``, drains the fault buffer, writes 1 to bit 3 and reads the
+  records again. Drivers that also serve releases 1.0 and 1.1 read
+  ``VERSION`` first, since there the bit reads 0.
 
 When software must invalidate, and how it reads and replays faults, is given
 in ``interface.rst``.

@@ -22,7 +22,7 @@ ECO_VIEWS := $(ECO_FLOW)/views
 # netlists; the others are compared by simulation, and the sign-off's equivalence proves them all.
 ECO_PROVED := u_registers.* u_miss_path.u_miss_queue.*
 
-.PHONY: eco-source eco-synth eco-plan eco-layout eco-views eco-finish eco-checks eco-check-floorplan
+.PHONY: eco-source eco-synth eco-plan eco-layout eco-views eco-finish eco-checks eco-check-floorplan eco-picture
 
 # The frozen flow's rules run again in the ECO's folder for synthesis and the own checks. Those
 # sub-makes must not see the rules below, which would name the same files.
@@ -94,6 +94,14 @@ $(ECO_VIEWS)/$(DESIGN)_%.lib: $(ECO_STAMPS)/views
 	    VIEW_MODE=$(if $(filter shift_%,$*),shift) VIEW_CORNER=$(lastword $(subst _, ,$*)) VIEW_DIR=$(ECO_VIEWS))
 
 eco-views: $(foreach corner,SS TT FF,$(ECO_VIEWS)/$(DESIGN)_$(corner).lib $(ECO_VIEWS)/$(DESIGN)_shift_$(corner).lib)
+
+# The ECO's cells and nets highlighted over the cells of the frozen layout around them
+ECO_PICTURE ?= doc/eco_layout.png
+
+eco-picture: $(ECO_RESULTS)/12_final.def $(ECO_CHANGES) scripts/eco_picture.tcl
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_RESULTS)/12_final.def ECO_CHANGES=$(ECO_CHANGES) \
+	    PICTURE=$(ECO_PICTURE) PICTURE_WIDTH=700 openroad -gui scripts/eco_picture.tcl > $(ECO_LOGS)/eco_picture.log 2>&1 \
+	    || { tail -20 $(ECO_LOGS)/eco_picture.log; exit 1; }
 
 # CHECKS ON THE ECO DATABASE
 # The own checks run on the ECO's final database with the patched RTL, in a check folder of their

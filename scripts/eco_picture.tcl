@@ -1,0 +1,69 @@
+set platform $::env(PLATFORM_DIR)
+read_lef $platform/lef/asap7_tech_1x_201209.lef
+foreach vt {R L SL} {
+    read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeram7_128x64 fakeregfile_32x46 fakeregfile_64x64} {
+    read_lef $platform/lef/$macro.lef
+}
+read_def $::env(LAYOUT_DEF)
+set block [ord::get_db_block]
+
+# CELLS OF THE ECO
+# The added registers and cells of the change list, as the database names them
+package require json
+set file [open $::env(ECO_CHANGES)]
+set changes [json::json2dict [read $file]]
+close $file
+set cells {}
+foreach key {registers_added cells_added} {
+    foreach entry [dict get $changes $key] {
+        set name [string map {[ \[ ] \]} [dict get $entry name]]
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} {
+            puts "eco picture: [dict get $entry name] is not in the layout"
+            exit 1
+        }
+        lappend cells $inst
+    }
+}
+puts "eco picture: [llength $cells] cells"
+
+# The window holds every new cell with a margin, and the rest of the die is left out.
+set margin [ord::microns_to_dbu 12]
+set box [[lindex $cells 0] getBBox]
+set x0 [$box xMin]
+set y0 [$box yMin]
+set x1 [$box xMax]
+set y1 [$box yMax]
+foreach inst $cells {
+    set box [$inst getBBox]
+    set x0 [expr {min($x0, [$box xMin])}]
+    set y0 [expr {min($y0, [$box yMin])}]
+    set x1 [expr {max($x1, [$box xMax])}]
+    set y1 [expr {max($y1, [$box yMax])}]
+}
+set die [$block getDieArea]
+set x0 [expr {max([$die xMin], $x0 - $margin)}]
+set y0 [expr {max([$die yMin], $y0 - $margin)}]
+set x1 [expr {min([$die xMax], $x1 + $margin)}]
+set y1 [expr {min([$die yMax], $y1 + $margin)}]
+
+gui::set_display_controls "Nets/Power" visible false
+gui::set_display_controls "Nets/Ground" visible false
+# Cells only, with the new ones highlighted and their nets drawn on every layer
+gui::set_display_controls "Layers/*" visible false
+gui::set_display_controls "Instances/Physical/*" visible false
+foreach inst $cells {
+    select -type Inst -name [$inst getName] -highlight 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+            select -type Net -name [$net getName] -highlight 1
+        }
+    }
+}
+gui::fit
+save_image -area [lmap value [list $x0 $y0 $x1 $y1] {ord::dbu_to_microns $value}] \
+    -width $::env(PICTURE_WIDTH) $::env(PICTURE)
+exit
