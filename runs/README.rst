@@ -8,11 +8,14 @@ its first pass, before the repairs), the detailed router's markers and the
 standard-cell area in um2. The builds of r02 and r03 were replaced before
 their overflow was copied out, so those rows say ``not kept``. In r09 and
 r10 each of the 13 edges was one track over, with free tracks on the other
-layers. The flow's own figures are in the table, and
+layers. The ECO runs route only the touched nets incrementally, so their
+overflow column says ``not run``, and their slack columns are the ECO stage's
+own figures after the edit. The flow's own figures are in the table, and
 the sign-off's figures of a run are in its record.
 
-``signoff.csv`` holds the figures of the last whole sign-off run, written by
-``signoff run --record``. Each ``.rst`` file records a run that decided
+``signoff.csv`` holds the figures of the last whole sign-off run of each
+configuration (``spindletree_mmu`` and the ECO's ``spindletree_mmu_eco1``),
+written by ``signoff run --record``. Each ``.rst`` file records a run that decided
 something.
 
 ================================== ===================================================
@@ -38,4 +41,8 @@ Record                             Decision
 ``r19_outputs_check.rst``          the own output check taught the reset gate that synthesis builds
 ``r20_release.rst``                release run of release 1.1
 ``r20_views.rst``                  the hand-off views of r20 read as an integrator reads them
+``e01_eco_plan.rst``               plan and goals of the functional ECO for revision 1.2
+``e02_eco_runs.rst``               ECO runs e02 (copied cones) and e04 (joining gates, nearer copies)
+``e03_views.rst``                  the ECO's views read as an integrator reads them, TT and shift included
+``r21_release.rst``                release run of release 1.2: frozen database, ECO, both sign-offs
 ================================== ===================================================

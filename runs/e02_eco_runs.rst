@@ -87,6 +87,10 @@ IR drop, VDD              1.70%         1.70%
 Virus power (mW)          32.07         32.08
 DRC, LVS                  clean         clean
 Router violations         0             0
+Frozen check              (start)       ports, pins, pin order,
+                                        outline pass; placement
+                                        passes with the 15 removed
+                                        gates as exceptions
 ========================= ============= =============
 
 Bench cases

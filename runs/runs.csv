@@ -21,3 +21,6 @@ r17,12_final,0.047,0.000,0.002,24,0,18419,r16 with clock gates of at least 8 bit
 r18,12_final,0.054,0.000,0.005,25,0,18367,r17 with no BUFx4 in the clock tree and a 5 ps ECO hold margin; own skew 57.8 ps; 63846 cells
 r19,12_final,0.054,0.000,0.005,25,0,18367,fresh clone of f2a44f1; identical DEF to r18; whole sign-off PASS; own check outputs-registered FAIL on req0_ready and req1_ready
 r20,12_final,0.054,0.000,0.005,25,0,18367,release run: fresh clone of e473636; identical DEF to r18 and r19; whole sign-off PASS; own checks pass; release 1.1
+e02,12_final,0.054,0.000,0.005,not run,0,18368,functional ECO on r20's database: copied read-data cones; 25 cells added and 15 removed; sign-off FAIL on nets_rerouted 126 of 125 and the record only
+e04,12_final,0.054,0.000,0.005,not run,0,18369,functional ECO: read-data bit 0 keeps its cone with a joining gate; buffered signals from nearby copies; 26 added and 7 removed; frozen check 111 nets
+r21,12_final,0.054,0.000,0.005,not run,0,18369,release run: fresh clone of 07bd9bc; frozen DEF identical to r20 and sign-off PASS; ECO as e04 (identical DEF)
