@@ -1,6 +1,159 @@
 Releases
 ========
 
+Release 1.2
+-----------
+
+Release 1.2 of Spindletree-MMU is revision 0x0001_0001 of the register
+interface: ``STATUS[3]`` FAULT_RETRIED tells software that a faulting request
+was answered with a retry and no record because the fault buffer was full
+(``doc/interface.rst``), and ``VERSION`` reads 0x0001_0001. Nothing else
+changes at the pins. It is built from commit ``07bd9bc`` and signed off by
+run r21, a ``make signoff`` from a fresh clone of that commit with an empty
+``build/``, which rebuilt release 1.1, signed it off, made the ECO, signed
+that off and ran the own checks on it::
+
+    SIGNOFF PASS spindletree_mmu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS spindletree_mmu_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The rebuilt release-1.1 DEF is byte for byte run r20's (SHA-256
+``54001cab...96d3647``). The own checks (scan shift through all 16 chains,
+four-state reset, skew, Vt share, registered outputs) and the floorplan check
+passed on the ECO database (``runs/r21_release.rst``). The commits after
+``07bd9bc`` carry only the run records, documents, pictures, CI and
+``runs/signoff.csv``.
+
+Why an ECO
+~~~~~~~~~~
+
+Release 1.1 was frozen, as a block ready for tapeout is, so the change was
+made as a functional ECO on its routed database rather than by running the
+flow again: the placement of every start cell is kept, the pins, their order
+and the outline are the same, and the sign-off's ``frozen`` check proves it
+against release 1.1's DEF. ``rtl/`` and ``tb/`` stay as released; the change
+is the pair of patches under ``eco/``, which make applies to copies
+(``doc/plan.rst``, section on the ECO). The ECO configuration
+``signoff/spindletree_mmu_eco1.toml`` carries release 1.1's goals and the
+ECO's own, set from its plan before the first ECO run
+(``runs/e01_eco_plan.rst``).
+
+What the ECO did
+~~~~~~~~~~~~~~~~
+
+* Added the flop ``u_registers.status_fault_retried`` under its RTL name, as
+  a scan flop with the inverter behind its inverted output as synthesis keeps
+  every register, on the ungated ``clk`` leaf ``clkbuf_leaf_117_clk``, and in
+  scan chain 15 (938 to 939 flops) between two walker flops.
+* Added 25 gates: 8 for the flop's set and clear terms, 7 for read-data bit
+  3's cone copied from the patched netlist, and for read-data bit 0
+  (``VERSION``) an OR gate that joins its kept cone with a 9-gate term copied
+  from the patched netlist. Removed the 7 gates of bit 3's old cone that
+  nothing reads any more.
+* Routed only the touched nets again. No hold or repair buffer was needed:
+  the new paths have +286.0 ps of setup and +47.2 ps of hold at their five ends.
+* The first ECO run copied both read-data cones and missed the
+  ``nets_rerouted`` goal by one (126 of 125), and its views showed a port's
+  clock-to-output and the core reset paths lengthened by its wiring. The
+  released ECO keeps bit 0's cone, takes buffered signals from nearby copies
+  and stitches the scan chain away from port nets (``runs/e02_eco_runs.rst``).
+
+Figures
+~~~~~~~
+
+From run r21: the frozen database's sign-off, which repeats release 1.1's
+run r20, against the ECO database's sign-off. The skew of the own check is
+r20's for release 1.1.
+
+========================= ====================== ======================== =====================
+Figure                    Specification or goal  Release 1.1 (r21 frozen) Release 1.2 (r21 ECO)
+========================= ====================== ======================== =====================
+Cells added, removed      ECO goals 35, 20                                26, 7
+Cells resized, moved      moved: 0 (goal)                                 0, 0
+Nets rerouted             at most 125 (goal)                              111
+Setup, function mode, SS  850 MHz                +66.0 ps                 +65.9 ps
+Setup, shift mode, SS     100 MHz                +1544.9 ps               +1544.8 ps
+Hold, function mode, FF   no violation           +3.8 ps                  +3.8 ps
+Hold, shift mode, FF      no violation           +2.9 ps                  +3.8 ps
+Clock skew, sign-off      80 ps                  45.1 ps                  45.4 ps
+Skew, own check           80 ps                  57.8 ps (r20)            57.9 ps
+Static IR drop (estimate) 2.4% at virus power    1.70% VDD, 1.42% VSS     1.70% VDD, 1.42% VSS
+Virus power (estimate)    at most 34.0 mW (goal) 32.07 mW                 32.08 mW
+Placed cells              at most 66,000 (goal)  63,846                   63,865
+Cell area (um2)                                  10,479                   10,482
+Utilization               48%                    47.4%                    47.4%
+Die                       39,200 to 39,610 um2   174.852 x 226.530 um     174.852 x 226.530 um
+Scan chains               16, balanced           938 to 939 flops         938 to 939 flops
+Registers                                        15,026                   15,027
+DRC, LVS, router markers  clean                  clean, 0                 clean, 0
+Coverage                  90%                    99.75%, 99.09%           99.75%, 99.10%
+Mutants                   85% of 30, 70% of 20   29 of 30, 20 of 20       29 of 30, 20 of 20
+Throughput, latencies     3.4 per ns, 5 and 9    3.4014, 4 and 9          3.4014, 4 and 9
+========================= ====================== ======================== =====================
+
+Views
+~~~~~
+
+The ECO's GDS, LEF, Liberty models of both modes at SS, TT and FF, netlist,
+SPEF and SDC are built by ``make eco-finish eco-views`` into
+``build/eco1/flow`` (``doc/integration.rst``). They were read as the
+integrator will read them, on r21's databases (``runs/e03_views.rst``):
+
+* The LEF abstract and both SDC files are byte for byte release 1.1's. Every
+  model has the same 1,204 pins and the same arcs.
+* All six models, release 1.1's TT and shift-mode models included, agree with
+  the flat block's own port timing within 1.2 ps at the worst pin of every
+  interface, once the clock port's driver, the uncertainty and the derate that
+  the models leave to the cluster are taken off. Release 1.1's reading had
+  compared only the function-mode models at SS and FF.
+* Figures that moved by 0.5 ps or more between releases 1.1 and 1.2, at SS:
+  the register port's outputs -0.9 to +2.9 ps and its inputs -2.3 to +2.1 ps
+  (the change itself), ``irq_fault`` +1.1 ps, ``xlt3_pa[31]``'s
+  clock-to-output +11.3 ps (354.6 ps of slack left against its budget), a few
+  other translation and return pins by up to 2.7 ps, and the shift-mode arc
+  from ``rst_n`` +15.5 ps. The integrator needs to change nothing.
+
+Known and open
+~~~~~~~~~~~~~~
+
+Release 1.1's open items stand, since the ECO touched 33 cells of 63,846.
+Further:
+
+* The ECO's gate that reads the core reset joined the root net of the reset's
+  buffer tree, not a copy near it, because the nearest-copy rule measures
+  from the gate's other inputs. The worst core reset path lost 13.3 ps and
+  keeps 616.2 ps of slack.
+* The new flop's scan enable shares a net with the next flop of its chain,
+  whose wire grew from 56 to 119 um beside ``xlt3_pa[31]``'s output net
+  (+11.3 ps, met by 354.6 ps).
+* The ECO adds 25 gates where the RTL change needs about ten. No single net
+  of the frozen netlist was proved to be the missing read term of either
+  read-data bit, so bit 3 takes a copied cone and bit 0's joining term is
+  itself a 9-gate copy. Pairs of nets were not searched.
+* The plan proves the next state of the two touched units' registers with a
+  solver and compares the others by simulation. The sign-off's ``equiv`` and
+  ``rtl`` items prove the whole ECO layout, and the ECO's equivalence check in
+  the flow found it equal to the patched RTL.
+* No mutant of the sign-off's draws fell in the new logic. Wrong variants of
+  the new logic made by hand were each caught by the new bench cases
+  (``runs/e02_eco_runs.rst``).
+* Fill was taken out and laid again, so the fill cells have new names, and
+  every layer changed where the new cells and nets went. The base layers hold
+  no spare cells, so a later change cannot be metal-only.
+* Release 1.1's thin hold margins, the pessimistic models at 64 request pins
+  of ports 0 and 1, the 25 first-pass overflow edges and the VSS rail share
+  of the IR drop stand as they were (below).
+
+Rebuilding release 1.1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.1 is still built by ``git checkout e473636`` and ``make signoff``
+in a clean checkout, which reproduces run r20's database byte for byte. Its
+sign-off's ``lock`` item then fails, naming ``signoff/spindletree_mmu.limits.toml``,
+because the locked die-area goal is now 39,200 to 39,610 um2; every other item
+is release 1.1's. Release 1.2's ``make signoff`` rebuilds the same database
+as its first step.
+
+
 Release 1.1
 -----------
 

@@ -19,3 +19,23 @@ spindletree_mmu,setup_slack_ns,0.066026
 spindletree_mmu,synth_cells,59310
 spindletree_mmu,timed_endpoints,66246
 spindletree_mmu,wire_length_um,506595
+spindletree_mmu_eco1,bench_cycles,12909
+spindletree_mmu_eco1,bench_l2_hit_cycles,9
+spindletree_mmu_eco1,bench_micro_tlb_hit_cycles,4
+spindletree_mmu_eco1,bench_translations_per_ns,3.4014
+spindletree_mmu_eco1,bench_virus_l2_lookup_share,0.911
+spindletree_mmu_eco1,bench_virus_walkers_busy_share,0.976
+spindletree_mmu_eco1,cell_area_um2,10481.7
+spindletree_mmu_eco1,core_area_um2,38746.9
+spindletree_mmu_eco1,die_area_um2,39609.2
+spindletree_mmu_eco1,die_aspect,1.29555
+spindletree_mmu_eco1,excepted_endpoints,3972
+spindletree_mmu_eco1,exceptions,8
+spindletree_mmu_eco1,hold_slack_ns,0.003799
+spindletree_mmu_eco1,max_delays_ns,6.176
+spindletree_mmu_eco1,period_ns,1.176
+spindletree_mmu_eco1,power_mw,32.0789
+spindletree_mmu_eco1,setup_slack_ns,0.065854
+spindletree_mmu_eco1,synth_cells,59037
+spindletree_mmu_eco1,timed_endpoints,66250
+spindletree_mmu_eco1,wire_length_um,507457

@@ -1,11 +1,13 @@
 # Spindletree-MMU
 
-**Release 1.1**, signed off by the whole sign-off run r20 (`SIGNOFF PASS`,
-own checks pass), built from commit `e473636` with the RTL unchanged since
-release 1.0 (frozen at `ce3624c`). Release 1.1 removes cells that served no
-function in release 1.0: 63,846 placed cells instead of 71,258, at 32.1 mW of
-virus power instead of 34.0. What changed, what is delivered and what is left
-open is in `doc/release.rst`.
+**Release 1.2**, signed off by the release run r21 (`SIGNOFF PASS` for both
+configurations, own checks pass), built from commit `07bd9bc`. Release 1.2 is
+revision 0x0001_0001 of the register interface: `STATUS[3]` FAULT_RETRIED tells
+software that a faulting request was retried without a record because the fault
+buffer was full. It is made as a functional ECO on release 1.1's routed
+database, which stays frozen: 26 cells added, 7 removed, none moved, 111 nets
+routed again, pins and outline unchanged. What changed, what is delivered and
+what is left open is in `doc/release.rst`.
 
 Spindletree-MMU is the address translation slice of one graphics processing
 cluster. Four client ports on the west edge each translate one request per
@@ -18,7 +20,9 @@ at 850 MHz (SS, 0.63 V, 100 C) with twelve SRAM macros.
 
 ![Floorplan of the routed block, standard cells coloured by unit](doc/floorplan.png)
 
-The floorplan of run r20's final database (`make readme-picture`). The twelve
+The floorplan of run r21's ECO database (`make readme-picture`), which differs
+from release 1.1's only in the ECO's cells; `doc/eco_layout.png` shows those
+cells and their nets (`make eco-picture`). The twelve
 SRAM and register-file macros stand in a row along the north edge, named by
 function, with the register column between second-level ways 1 and 2. That row
 sets the width of the die. Standard cells are coloured by unit: the four port
@@ -33,38 +37,42 @@ coloured by interface. The routed picture is kept in `doc/layout.png`
 
 ## Targets and results
 
-Every figure below comes from the release run r20, a `make signoff` from a
+Every figure below comes from the release run r21, a `make signoff` from a
 fresh clone with an empty `build/`, unless the source column names another
-run. The run ended `SIGNOFF PASS spindletree_mmu: 28 passed; not applicable:
-frozen, antenna, rebuilt, levels, faults, record`, and the project's own
-checks, which `make signoff` runs on the same database, passed
-(`runs/r20_release.rst`). The SRAM macros have typical-only Liberty and no
-power of their own, so timing through the macros and every power and IR
-figure rest on typical SRAM views and the specification's per-macro power,
-and are estimates.
+run. The run rebuilt release 1.1's database byte for byte (run r20's DEF) and
+signed it off, made the ECO and signed it off, and ran the project's own checks
+on the ECO database (`runs/r21_release.rst`):
+
+    SIGNOFF PASS spindletree_mmu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS spindletree_mmu_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The figures are the ECO database's. The SRAM macros have typical-only Liberty
+and no power of their own, so timing through the macros and every power and IR
+figure rest on typical SRAM views and the specification's per-macro power, and
+are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| Core clock, setup | 850 MHz (1.176 ns), both modes, SS | +66.0 ps (func, SS) | r20 |
-| Hold | no violation, SS and FF | +2.9 ps (shift, FF), +3.8 ps (func, FF) | r20 |
-| Uncertainty, derate | 35 ps setup, 8 ps hold, 5% OCV | applied in both modes | r20 |
-| Clock skew | 80 ps | 45.1 ps (sign-off); own check over every register and macro clock pin: 57.8 ps | r20 |
-| Port budgets | per interface | met, port register skew 17.9 ps | r20 |
-| SLVT share | at most 32% of cells | 2.4% | own check on r20 |
-| Signals on M1 to M7 | M8 and M9 power only | met | r20 |
-| Outline | die area 36,000 to 40,930 um2, aspect 1.28 to 1.32, 48% utilization | die 174.852 x 226.530 um (39,609 um2, 1.296), core 172.7 x 224.4 um, 47.4% (the macro row sets the width) | r20 |
-| Static IR drop (estimate) | 3% at 1.25 times virus power (2.4% at virus power) | 1.70% VDD at `clkbuf_macro_6` (142.7, 224.9 um), 1.42% VSS at the same cell (142.7, 225.2 um), at 32.1 mW; maps `doc/ir_map_vdd.png`, `doc/ir_map_vss.png` | r20 |
-| Virus power (estimate) | at most 34.0 mW (release 1.1 goal) | 32.1 mW, of which 16.1 mW the specification's macro figures | r20 |
-| Translation throughput | 3.4 per ns | 3.4014 per ns | r20, bench `workload` |
-| Micro-TLB hit latency | at most 5 cycles | 4 | r20, bench `latency` |
-| Second-level hit latency | at most 9 cycles | 9 | r20, bench `latency` |
+| ECO goals | cells added at most 35, removed at most 20, moved 0, nets rerouted at most 125 (set from the plan, `runs/e01_eco_plan.rst`) | 26, 7, 0, 111; no cell resized | r21 `frozen` |
+| Frozen items | pins, pin order, outline, placement of release 1.1 | unchanged; placement changes only by the plan's 7 dead gates | r21 `frozen` |
+| Core clock, setup | 850 MHz (1.176 ns), both modes, SS | +65.9 ps (func, SS) | r21 |
+| Hold | no violation, SS and FF | +3.8 ps (FF, both modes) | r21 |
+| Uncertainty, derate | 35 ps setup, 8 ps hold, 5% OCV | applied in both modes | r21 |
+| Clock skew | 80 ps | 45.4 ps (sign-off); own check over every register and macro clock pin: 57.9 ps | r21 |
+| SLVT share | at most 32% of cells | 2.4% | own check on r21 |
+| Signals on M1 to M7 | M8 and M9 power only | met | r21 |
+| Outline | die area 39,200 to 39,610 um2, aspect 1.28 to 1.32, 48% utilization | die 174.852 x 226.530 um (39,609 um2, 1.296), core 172.7 x 224.4 um, 47.4% (the macro row sets the width) | r21 |
+| Static IR drop (estimate) | 3% at 1.25 times virus power (2.4% at virus power) | 1.70% VDD at `clkbuf_macro_6` (142.7, 224.9 um), 1.42% VSS at the same cell (142.7, 225.2 um), at 32.1 mW; maps `doc/ir_map_vdd.png`, `doc/ir_map_vss.png` | r21 |
+| Virus power (estimate) | at most 34.0 mW (release 1.1 goal) | 32.1 mW, of which 16.1 mW the specification's macro figures | r21 |
+| Translation throughput | 3.4 per ns | 3.4014 per ns | r21, bench `workload` |
+| Micro-TLB hit latency | at most 5 cycles | 4 | r21, bench `latency` |
+| Second-level hit latency | at most 9 cycles | 9 | r21, bench `latency` |
 | Micro-TLB entries | 12 to 18 | 12 | s01 |
-| Cells | about 50,000 placed; at most 66,000 (release 1.1 goal) | 59,310 synthesized, 63,846 placed | r20 |
-| Hold buffers | at most 2,950 (release 1.1 goal) | 1,417 (`make cell-breakdown`) | r20 |
-| DRC, LVS, routing | clean | clean, 0 router markers | r20 |
-| Coverage | 90% of lines and branches | 99.75% and 99.09% | r20 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (the survivor is argued equivalent in `runs/m01_surviving_mutants.rst`) | r20 |
-| Scan | full scan, 16 chains | 16 chains of 938 to 939 flops, shift simulated through each | own check on r20 |
+| Cells | about 50,000 placed; at most 66,000 (release 1.1 goal) | 63,865 placed (release 1.1: 63,846) | r21 |
+| DRC, LVS, routing | clean | clean, 0 router markers | r21 |
+| Coverage | 90% of lines and branches | 99.75% and 99.10% | r21 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (the survivor is argued equivalent in `runs/m01_surviving_mutants.rst`) | r21 |
+| Scan | full scan, 16 chains | 16 chains of 938 to 939 flops, shift simulated through each | own check on r21 |
 
 Every size of micro-TLB in the accepted range lies above the 50,000-cell
 estimate (run s01), so the smallest was chosen. The design was neither padded
@@ -97,6 +105,10 @@ Closed:
 - Release 1.1: hold and repair buffers, clock gates and clock tree recovered,
   outline re-derived from the recovered cell area, QN inverters kept for the
   register-by-register proof (`doc/release.rst`, run records `r11` to `r20`).
+- Release 1.2: `STATUS[3]` FAULT_RETRIED as a functional ECO on release 1.1's
+  routed database, with its plan, goals, review findings ECO-1 to ECO-5 and
+  their tests, its own sign-off configuration and the views read in all six
+  models (run records `e01` to `e03`, `r21`).
 
 Open:
 
@@ -107,26 +119,31 @@ Open:
   `doc/release.rst`.
 - The plan's hand-placed clock trunk was not built. The tree builder's tree
   meets the skew target.
-- Hold is thin by design in release 1.1 (+2.9 ps at FF on top of the 8 ps
-  hold uncertainty), and the function-mode timing models are pessimistic by up
-  to 17.6 ps at 64 request pins (`runs/r20_views.rst`).
+- Hold is thin by design (+3.8 ps at FF on top of the 8 ps hold
+  uncertainty), and the function-mode timing models are pessimistic at 64
+  request pins of ports 0 and 1, as read in runs r20 and r21
+  (`runs/r20_views.rst`, `runs/e03_views.rst`).
+- The ECO adds 25 gates where the RTL change needs about ten, and its wiring
+  cost the core reset paths 13.3 ps and `xlt3_pa[31]` 11.3 ps, all met
+  (`doc/release.rst`).
 
 ## Building
 
 The project needs these tools on the path: the `signoff` command (the
 project's sign-off), the team's synthesis, layout, simulation and equivalence
 tools (versions, and the step each runs, are in `tools/README.rst`), OpenROAD
-for pictures, KLayout, Verilator, Python 3, and the Debian package `rumur` for
-`make model`.
+for pictures, KLayout, Verilator, Python 3, `patch`, the Z3 solver for the ECO
+plan (`make eco-plan`), and the Debian package `rumur` for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: sign-off of lock, design, bench, coverage and mutants, then the flow through placement with equivalence, early sign-off and the floorplan check |
+| `make ci` | the test command: the lock of both sign-off configurations, the ECO configuration's design, bench, coverage and mutants on the patched sources, then the frozen flow through placement with equivalence, early sign-off and the floorplan check |
 | `make bench` | every testbench run in Verilator (`make bench-four-state` in the four-state simulator) |
 | `make model` | both Murphi models of the ordering rules (outside CI) |
 | `make checks` | own checks: scan shift through every chain, four-state reset, skew, Vt share, registered outputs |
 | `make finish views` | RTL to the routed database, GDS, LEF, Liberty of both modes per corner, netlist, SPEF and SDC of each mode |
-| `make signoff` | the flow from a clean checkout to GDS and views, then the whole sign-off command and the own checks on the same database; fails if either fails |
+| `make signoff` | release 1.2 from a clean checkout: release 1.1's database and its sign-off, then the ECO, its views, its sign-off and the own checks on its database; fails if any part fails |
+| `make eco-plan`, `make eco-layout`, `make eco-finish eco-views`, `make eco-checks eco-check-floorplan`, `make eco-equivalence`, `make eco-picture` | the ECO's steps one by one, in `build/eco1` (`doc/plan.rst`) |
 | `make readme-picture`, `make layout-picture`, `make ir-map IR_RUN=NAME IR_POWER_MW=P` | the floorplan picture, the routed picture and the IR maps in `doc/` (run name and virus power of the sign-off run that made them) |
 | `make timing-paths`, `make read-views` | path excerpts and the reading of the views for a run record |
 | `make cell-breakdown`, `make ir-split`, `make exception-endpoints` | the cell breakdown, the IR split and the exception counts in `doc/` |
@@ -137,15 +154,16 @@ Build results go to `build/`, which is never committed.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL, one module per file |
+| `rtl/` | SystemVerilog RTL of release 1.1, one module per file (frozen) |
+| `eco/` | revision 1.2 as patches against `rtl/` and `tb/` |
 | `models/` | behavioural models of the SRAM macros |
-| `tb/` | top-level testbench and reference model |
+| `tb/` | top-level testbench and reference model of release 1.1 (frozen) |
 | `model/` | Murphi models of the ordering rules |
 | `constraints/` | SDC by mode (`func`, `shift`) |
 | `flow/` | layout scripts, one per stage |
 | `scripts/`, `checks/`, `mk/` | the project's own checks, pictures and record scripts, and their make rules |
 | `tests/cases/` | inputs that the project's own scripts must refuse |
-| `signoff/` | sign-off configuration and locked limits (no item is pending) |
+| `signoff/` | sign-off configurations of release 1.1 and of the ECO, and the locked limits (no item is pending) |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `doc/` | specification, integration notes, review table, ordering rules, release notes |
 | `runs/` | run table and run records |
