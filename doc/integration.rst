@@ -195,26 +195,28 @@ the bumps, the package and the board must fit the chip's own limit less that
 Hand-off views
 ~~~~~~~~~~~~~~
 
-``make finish views`` builds every view from a checkout of the repository,
-and ``make signoff`` builds them too before it runs the sign-off. The routed
-database is the flow's final stage.
+Release 1.2 is the ECO database in ``build/eco1/flow``, and its views are
+built from it by ``make eco-finish eco-views``. ``make signoff`` builds them
+too before it signs the ECO off. Release 1.1's views are built the same way
+in ``build/flow`` by ``make finish views``. The file names are the same in
+both folders.
 
-======================= ================ ===============================================
-View                    Target           File under ``build/flow/``
-======================= ================ ===============================================
-Routed database         ``make finish``  ``results/12_final.odb``, DEF ``results/12_final.def``
-GDS                     ``make finish``  ``results/spindletree_mmu.gds``
-Netlist                 ``make finish``  ``results/12_final.v``
-SPEF                    ``make finish``  ``results/12_final.spef``
-LEF abstract            ``make views``   ``views/spindletree_mmu.lef``
-Liberty, function mode  ``make views``   ``views/spindletree_mmu_{SS,TT,FF}.lib``
-Liberty, shift mode     ``make views``   ``views/spindletree_mmu_shift_{SS,TT,FF}.lib``
-SDC by mode             ``make views``   ``views/spindletree_mmu_{func,shift}.sdc``
-======================= ================ ===============================================
+======================= ==================== =========================================================
+View                    Target (1.2)         File under ``build/eco1/flow/`` (1.2), ``build/flow/`` (1.1)
+======================= ==================== =========================================================
+Routed database         ``make eco-layout``  ``results/12_final.odb``, DEF ``results/12_final.def``
+GDS                     ``make eco-finish``  ``results/spindletree_mmu.gds``
+Netlist                 ``make eco-layout``  ``results/12_final.v``
+SPEF                    ``make eco-layout``  ``results/12_final.spef``
+LEF abstract            ``make eco-views``   ``views/spindletree_mmu.lef``
+Liberty, function mode  ``make eco-views``   ``views/spindletree_mmu_{SS,TT,FF}.lib``
+Liberty, shift mode     ``make eco-views``   ``views/spindletree_mmu_shift_{SS,TT,FF}.lib``
+SDC by mode             ``make eco-views``   ``views/spindletree_mmu_{func,shift}.sdc``
+======================= ==================== =========================================================
 
 The IR-drop maps of the virus run are ``doc/ir_map_vdd.png`` and
-``doc/ir_map_vss.png``, made by ``make ir-map`` from the voltage files of run
-r20, whose routed database met timing in the same run. At 32.1 mW of virus
+``doc/ir_map_vss.png``, made by ``make ir-map`` from the voltage files of
+the ECO's sign-off in run r21, whose database met timing in the same run. At 32.1 mW of virus
 power the worst VDD point is 11.9 mV (1.70%) down and the worst VSS point
 9.9 mV (1.42%) up, both at the macro clock leaf ``clkbuf_macro_6``
 (142.7, 225.0 um) at the north edge, between the two walk-cache stacks. The
@@ -249,6 +251,15 @@ gate. At these the model asks for up to 13.4 ps more setup and 17.6 ps more
 hold than the block needs at SS (7.0 and 8.0 ps at FF). The error lies in the
 model that the layout tool writes, and it is pessimistic, so the cluster loses
 that much margin at those pins but never meets a path that the block fails.
+
+Run r21 read release 1.2's views the same way, and all six models, the TT
+and shift-mode ones included (``runs/e03_views.rst``). The LEF abstract and
+both SDC files are byte for byte release 1.1's, and every model has the same
+pins and arcs. All six agree with the flat block within 1.2 ps at the worst
+pin of every interface, less the three conventions. Against release 1.1 the
+register port's figures move by up to 2.9 ps, ``xlt3_pa[31]``'s
+clock-to-output by 11.3 ps at SS (met by 354.6 ps) and a few other pins by up
+to 2.7 ps. A cluster built on release 1.1's views needs no change.
 
 The shift models time scan shift at 100 MHz at the cluster. Only
 ``scan_in``, ``scan_out`` and the held functional pins have arcs there, with

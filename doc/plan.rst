@@ -420,7 +420,8 @@ Test
 Every flop except the four reset-synchronizer flops is replaced by a scan flop
 after the floorplan and stitched by location after global placement into 16
 balanced chains. The first estimate of 12,000 flops gave about 750 flops a
-chain. As built, 15,022 scan flops give chains of 938 and 939 flops (run r20),
+chain. As built, 15,022 scan flops give chains of 938 and 939 flops (run r20;
+revision 1.2's flop makes 15,023, run r21),
 so a load at 100 MHz takes 9.39 us. No chain ends on the first stage of a synchronizer. Every clock gate is
 a ``mmu_clock_gate`` around the kit's gate, with its test enable on
 ``scan_en``.
