@@ -20,8 +20,10 @@ The rebuilt release-1.1 DEF is byte for byte run r20's (SHA-256
 ``54001cab...96d3647``). The own checks (scan shift through all 16 chains,
 four-state reset, skew, Vt share, registered outputs) and the floorplan check
 passed on the ECO database (``runs/r21_release.rst``). The commits after
-``07bd9bc`` carry only the run records, documents, pictures, CI and
-``runs/signoff.csv``.
+``07bd9bc`` add the ECO picture's script and make target and CI's installation
+of ``patch``, and otherwise only run records, documents, pictures and
+``runs/signoff.csv``. None of them changes what ``make signoff`` builds or
+signs off.
 
 Why an ECO
 ~~~~~~~~~~
