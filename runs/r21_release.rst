@@ -195,3 +195,13 @@ tool's timing of ``axi_wdata[9]``). The ECO's clear gates read that register
 and its new nets run beside it. The worst end of both modes is now +3.8 ps.
 Neither move was traced further. The views' reading (``runs/e03_views.rst``) gives what changed at
 the pins.
+
+CI
+--
+
+``.ci/run`` (``make ci``) from a fresh clone of ``3558481``, whose build
+inputs are those of ``07bd9bc``, with an empty ``HOME``, passed in 11.7
+minutes: ``lock`` on both configurations; ``design``, ``bench``,
+``coverage`` and ``mutants`` on the ECO configuration after make applied the
+patches; the frozen flow through placement with equivalence (EQUIVALENT),
+the early sign-off and the floorplan check.
