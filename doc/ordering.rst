@@ -1,7 +1,7 @@
 Ordering rules
 ==============
 
-The ordering logic decides which cached translation or walk a request may use, when an invalidation is complete, and in what order faults reach software. This chapter gives the rules as they stand after model checking, the two Murphi models that check them, what the models found and the points we had to decide on the way. The rules here replace the earlier wording wherever the two differ.
+The ordering logic decides which cached translation or walk a request may use, when an invalidation is complete, and in what order faults reach software. This chapter gives the rules as they stand after model checking, the two Murphi models that check them, what the models found and the points that had to be decided on the way. The rules here replace the earlier wording wherever the two differ.
 
 Rules
 -----
@@ -182,14 +182,14 @@ The sweep admission rule took the invalidation run from 1,506,803 to 1,465,439 s
      - 244 s, 264 s
      - 188 s
 
-Before the sweep admission rule and with packed states, the pipeline model with both steps in one run explored its whole state space, over four million states, without an error or a missed cover point, but its liveness check still had 4,028,271 states to prove when we stopped it after 255 s. It is therefore not part of ``make model``.
+Before the sweep admission rule and with packed states, the pipeline model with both steps in one run explored its whole state space, over four million states, without an error or a missed cover point, but its liveness check still had 4,028,271 states to prove when it was stopped after 255 s. It is therefore not part of ``make model``.
 
 ``make -C model counterexamples`` rebuilds each model with the rules set back to the version that failed, and passes when each stops on its expected property. The constants at the top of each model name the rule versions.
 
 Counterexamples
 ---------------
 
-We met six counterexamples. Three are in the message model on the rules as first planned, one is in the pipeline model on the first micro-TLB fill rule, and one is in the pipeline model on the second fill rule, which already cleared overlapping entries. The sixth is in the pipeline model of the RTL as frozen, before the sweep admission rule. The traces are short: 6 to 21 steps in the message model and the first pipeline model, 17 and 25 cycles for the two fill-rule versions of the pipeline model as built, and 10 cycles for the sweep case.
+Six counterexamples were found. Three are in the message model on the rules as first planned, one is in the pipeline model on the first micro-TLB fill rule, and one is in the pipeline model on the second fill rule, which already cleared overlapping entries. The sixth is in the pipeline model of the RTL as frozen, before the sweep admission rule. The traces are short: 6 to 21 steps in the message model and the first pipeline model, 17 and 25 cycles for the two fill-rule versions of the pipeline model as built, and 10 cycles for the sweep case.
 
 Completion at T (first rules)
    Port 0 writes page 1, misses and starts a walk, which issues its upper-entry read. Software writes the invalidation, and the response is given right after T as the first rules allowed. The walk's read then reaches the L2 after the response, when software may already have reused the table page. With that assertion taken out, the same rules also let a translation of page 0, made before the unmap and still in port 1's output queue, leave after completion. This is why the response now waits for the drain, and why an old walk issues nothing after T.
@@ -219,7 +219,7 @@ These points were open before the models ran or came up while writing them, and 
 - An old walk uses data from reads issued before T and answers retry at its first step after T.
 - Walk-cache repair applies to every fault cause, not only to permission faults.
 - A requeued late write keeps its miss-queue entry and age and is looked up again. It may join another walk of the current epoch.
-- The micro-TLB writes a fill two edges after the miss path registers it, and that edge clears the victim's bit in the hit vector being registered. We chose this over leaving the compare result out of the victim choice, because that would put the compare, the pseudo-LRU tree and the write enables of every entry into one cycle.
+- The micro-TLB writes a fill two edges after the miss path registers it, and that edge clears the victim's bit in the hit vector being registered. This was chosen over leaving the compare result out of the victim choice, because that would put the compare, the pseudo-LRU tree and the write enables of every entry into one cycle.
 - A clear (at T or for an overlap) resets valid bits only. A hit vector registered at the clearing edge still reads the old contents, which is correct because that request arrived before the clear.
 - A request accepted at edge T counts as after T. The clear at T wins over a fill.
 - The epoch of a fill is taken when its lookup enters the SRAM address register or its walk starts, not when the fill arrives.

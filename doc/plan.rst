@@ -127,8 +127,8 @@ The macros total 7,735 um\ :sup:`2`.
 
 Valid bits live in the SRAM words, so invalidation is a sweep of every set.
 fakeram7_128x64 and the register files ship no usable model, so the wrappers
-hold our own. All SRAM Liberty is typical only, so any figure that depends
-on SRAM timing or power is an estimate.
+hold the project's own. All SRAM Liberty is typical only, so any figure that
+depends on SRAM timing or power is an estimate.
 
 Walks
 ~~~~~
@@ -362,7 +362,7 @@ measured 34.0 mW, 6.6 mW of it in the clock network.
 
 The specification's limit is 3% at 1.25 times virus power. Static drop is
 linear in current, so the check runs at virus power with a limit of 2.4%
-(16.8 mV at 0.7 V). We split it as follows:
+(16.8 mV at 0.7 V). It is split as follows:
 
 ============================================= ======= ======== ============ ============
 Part                                          Share   mV       r20 VDD      r20 VSS
@@ -398,9 +398,9 @@ Clock structure
 ---------------
 
 The ``clk`` pin sits at the centre of the south edge. The tree builder's
-root sits at the centre of the die and is reached by a wire from the pin. We
-did not build the placed trunk of the first plan, because the builder's own
-tree met the skew target at sign-off. The tree is built from BUFx8, BUFx12 and
+root sits at the centre of the die and is reached by a wire from the pin. The
+placed trunk of the first plan was not built, because the builder's own tree
+met the skew target at sign-off. The tree is built from BUFx8, BUFx12 and
 BUFx16f. A BUFx4 branch of 88.5 ps on routed wires once put a register 84 ps
 after the earliest sink (run r16), so BUFx4 is not used. The SRAM clock pins
 are taken off the clock before the tree is built, and each macro then gets its
@@ -411,8 +411,9 @@ register-port clock gate sits north beside the register port and the
 paths between the two clocks are single-cycle.
 
 Skew is at most 80 ps over all register and macro clock pins of both
-clocks, measured by our own script. Port registers sit within the sign-off's
-window around the mean clock arrival, because the port budgets count from it.
+clocks, measured by the project's own script. Port registers sit within the
+sign-off's window around the mean clock arrival, because the port budgets
+count from it.
 
 Test
 ----
@@ -426,11 +427,11 @@ so a load at 100 MHz takes 9.39 us. No chain ends on the first stage of a synchr
 a ``mmu_clock_gate`` around the kit's gate, with its test enable on
 ``scan_en``.
 
-Our own scripts run a scan shift simulation through each chain, a four-state
-simulation in which no control output is unknown after reset, the skew and
-utilization checks, the SLVT share (at most 32% of cells), the latency check,
-and the floorplan checks in CI (utilization, keep-outs, pin sides, macro
-orientation, chains, routing layers).
+The project's own scripts run a scan shift simulation through each chain, a
+four-state simulation in which no control output is unknown after reset, the
+skew and utilization checks, the SLVT share (at most 32% of cells), the
+latency check, and the floorplan checks in CI (utilization, keep-outs, pin
+sides, macro orientation, chains, routing layers).
 
 Budgets
 -------
@@ -562,13 +563,14 @@ Sizing of MICRO_TLB_ENTRIES
 ---------------------------
 
 ``MICRO_TLB_ENTRIES`` was planned at 16 and may lie between 12 and 18. It sets
-most of the logic area. The first synthesis decided it: we synthesized at 12,
-16 and 18 with the same settings, took the cost of one entry from the
-differences, grew the count to a placed count by the factor that the first
-placement showed (1.087), and chose the size whose placed count comes nearest
-the specification's estimate of about 50,000 cells. The compare stage (edge 0
-to edge 1) must also keep its slack after placement, or it is split at its
-reduction. Run s01 in ``runs/`` has the details.
+most of the logic area. The first synthesis decided it: the block was
+synthesized at 12, 16 and 18 with the same settings, the cost of one entry was
+taken from the differences, the count was grown to a placed count by the
+factor that the first placement showed (1.087), and the size whose placed
+count comes nearest the specification's estimate of about 50,000 cells was
+chosen. The compare stage (edge 0 to edge 1) must also keep its slack after
+placement, or it is split at its reduction. Run s01 in ``runs/`` has the
+details.
 
 ======= ====== ====== ========================= ======================
 Entries Cells  Flops  Area with macros (um2)    Compare slack, placed

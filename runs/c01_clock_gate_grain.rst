@@ -57,8 +57,8 @@ Overflow (edges)                     5            24
 Decision
 --------
 
-We take the grain of 8 bits. It saves 503 gates and 1.2 mW of virus power at
-the same timing, and its skew stayed inside the limit. The grain of 16 bits
+The grain of 8 bits is taken. It saves 503 gates and 1.2 mW of virus power
+at the same timing, and its skew stayed inside the limit. The grain of 16 bits
 saves another 0.7 mW, but its gates hold long enable cones, its skew comes
 within 6 ps of the 80 ps limit, and it adds about 600 multiplexers to the
 logic. The overflow of r17 is that of the router's first pass, one track on

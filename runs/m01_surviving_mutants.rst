@@ -16,14 +16,14 @@ as follows in runs r06 and r07::
             note: survivor 103 (control): rtl/mmu_miss_queue.sv:621: 'port[i] == 2'(p)' stuck at 1 in 'state[i] != FREE && port[i] == 2'(p)', in the logic of u_miss_path.u_miss_queue.head
             note: survivor 104 (control): rtl/mmu_walker.sv:307: the case match for 'CHECK: begin' stuck at 1, in the logic of u_miss_path.g_walker[7].u_walker.swap
 
-Each mutant is one cell of the netlist, so it acts in one instance only. We
-found the instance in the check's mutated netlist: survivor 1 reads entry 19
+Each mutant is one cell of the netlist, so it acts in one instance only. The
+instance was found in the check's mutated netlist: survivor 1 reads entry 19
 for port 0, survivor 15 is the credit of port 1, survivor 25 is the reset
 value of port 3's tail number (8 instead of 0), survivor 30 is node 3 of port
 3's tree (the node that splits entries 0 to 2 from 3 to 5 at 12 entries), and
-survivor 103 is entry 18 in the head of port 1. We applied each change by hand
-to a copy of the RTL under ``build/``, with a parameter that limits it to that
-instance, and ran all twelve runs on every copy.
+survivor 103 is entry 18 in the head of port 1. Each change was applied by
+hand to a copy of the RTL under ``build/``, with a parameter that limits it to
+that instance, and all twelve runs were run on every copy.
 
 Outcome
 -------
@@ -64,13 +64,13 @@ mutant it is still waiting at 1,200. The specification gives no bound for a
 walk, so the bound stands for its rule that every request taken is answered,
 under a stream that would otherwise never end.
 
-The walk ends in a fault. Our first version walked a present page, and the
-sign-off's mutant (run on its own netlist, with random start values) passed
-it. We traced that run on the RTL copy: the walk's fill of the second-level
-TLB stopped lookups for one cycle just before the answer was ready, the count
-of places fell to zero and the answer left. A fault fills nothing, and the
-case now fails on the RTL copy from zero and from random start values
-(``+verilator+rand+reset+1`` and ``+2``).
+The walk ends in a fault. The first version of the case walked a present
+page, and the sign-off's mutant (run on its own netlist, with random start
+values) passed it. That run was traced on the RTL copy: the walk's fill of
+the second-level TLB stopped lookups for one cycle just before the answer was
+ready, the count of places fell to zero and the answer left. A fault fills
+nothing, and the case now fails on the RTL copy from zero and from random
+start values (``+verilator+rand+reset+1`` and ``+2``).
 
 Survivor 15
 -----------
@@ -102,8 +102,8 @@ The order numbers are used only through ``sequence_number[i] == head[p]``
 (lines 347, 492 and 621), ``tail[p] - head[p] >= 32`` (line 606) and the
 copy ``sequence_number[i] <= tail[p]`` at allocation (line 595). All of these
 are unchanged when port 3's head, tail and the numbers of port 3's live
-entries move together by a constant modulo 64. We therefore compare the
-mutant with the design whose port 3 numbers are all 8 higher.
+entries move together by a constant modulo 64. The mutant is therefore
+compared with the design whose port 3 numbers are all 8 higher.
 
 * After a core reset ``mmu_invalidate`` spends one cycle in START and then
   sweeps, and ``sweeping`` stays high until both sweeps end, at least 256
@@ -249,7 +249,7 @@ run, invalidate, takes 32,300 core cycles against the bench's watchdog of
 Sign-off check
 --------------
 
-We ran the sign-off's bench and mutation checks alone
+The sign-off's bench and mutation checks were run alone
 (``signoff run --only bench,mutants``) on the new bench, with the same draw,
 which follows the unchanged RTL::
 
@@ -267,7 +267,7 @@ control 16 of 20          20 of 20
 The check runs its mutants on its own netlist from random start values, and
 it names the run that failed first: backpressure for 1 and 15, latency for
 30, invalidate for 90 and 101, faults for 103, and invalidate for 104, where
-our RTL copy from zeros failed only in merge.
+the RTL copy from zeros failed only in merge.
 
 Not checked
 -----------

@@ -54,7 +54,7 @@ outputs and 350 macro inputs differ in its list of unproved points, and the
 ten dropped constant bits have no partner. Of the failing registers, 2,194
 store the complement and most of the rest read one through their data or
 their clock gate's enable. Listing these modules as retimed would move them
-onto random simulation, which is a weaker check, so we did not.
+onto random simulation, which is a weaker check, so that was not done.
 
 Decision
 --------

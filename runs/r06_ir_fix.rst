@@ -2,8 +2,8 @@ r06: static IR drop fixed at the macro power and the grid
 ===========================================================
 
 r04 failed static IR at 8.50% on VDD and 6.94% on VSS against 2.4%, worst
-at the miss-queue register files. We found two causes and fixed both on the
-frozen RTL. The flow was rebuilt from a clean synthesis, and r06 is the
+at the miss-queue register files. Two causes were found and both were fixed
+on the frozen RTL. The flow was rebuilt from a clean synthesis, and r06 is the
 third whole sign-off run.
 
 Cause

@@ -2,9 +2,9 @@ r07: whole sign-off from a clean checkout at the frozen outline
 =================================================================
 
 The limits now carry the outline fixed at RTL freeze as goals: a die area of
-40,520 to 40,930 um2 and a height of 1.28 to 1.32 times the width. We cloned
-commit ``33a39c4`` (RTL frozen at ``07b38d3``) into a fresh folder with an
-empty ``build/`` and ran ``make signoff``, as a release run is started. It
+40,520 to 40,930 um2 and a height of 1.28 to 1.32 times the width. Commit
+``33a39c4`` (RTL frozen at ``07b38d3``) was cloned into a fresh folder with an
+empty ``build/`` and ``make signoff`` was run, as a release run is started. It
 took 65 minutes from synthesis to the verdict, 8 threads, 14.6 GB at most.
 
 Result

@@ -3,8 +3,8 @@ r09: whole sign-off of the sweep admission change
 
 The RTL change after the freeze (commit ``ce3624c``, see
 ``rtl_freeze.rst``) admits a port's miss during a sweep only while the miss
-queue can take it. We cloned that commit into a fresh folder with an empty
-``build/`` and ran ``make signoff``. The bench case
+queue can take it. That commit was cloned into a fresh folder with an empty
+``build/`` and ``make signoff`` was run. The bench case
 ``sweep_full_queue_retry`` was not yet in that commit.
 
 Result

@@ -1,11 +1,11 @@
 r10: release run
 ================
 
-Run r10 is the release run of release 1.0. We cloned commit ``b9de15a`` (RTL
-frozen at ``ce3624c``) into a fresh folder with an empty ``build/`` and ran
-``make signoff``, which builds the flow from synthesis to GDS and every view,
-and then runs the whole sign-off with ``--record``. It took 64 minutes at 8
-threads and at most 14.8 GB.
+Run r10 is the release run of release 1.0. Commit ``b9de15a`` (RTL frozen at
+``ce3624c``) was cloned into a fresh folder with an empty ``build/`` and
+``make signoff`` was run. It builds the flow from synthesis to GDS and every
+view, and then runs the whole sign-off with ``--record``. It took 64
+minutes at 8 threads and at most 14.8 GB.
 
 Result
 ------

@@ -170,7 +170,7 @@ and the 5% derate is 467.9 ps, so the residual is +0.3 ps, as at the other
 translation pins. The same reading against the reset path gives the -7.0 ps
 of the tables above.
 
-We ruled out the other explanations:
+The other explanations were ruled out:
 
 * The path. ``xlt0_valid`` has the shape of the other three valid outputs:
   an ``occupied[0]`` scan flop clocked straight from a leaf buffer with no

@@ -9,8 +9,8 @@ constraints and settings, not the RTL or the SDC of either mode.
 Where the buffers came from
 ---------------------------
 
-We listed the hold slack of every endpoint at FF on r10's layout, once after
-the clock tree and before its repair, and once at each later stage.
+The hold slack of every endpoint at FF was listed on r10's layout, once
+after the clock tree and before its repair, and once at each later stage.
 
 * ``scan_en`` was timed in the flow with an input delay of 0 from the clock
   pin, while the clock reaches the registers 140 to 260 ps later. Before
@@ -100,7 +100,7 @@ Die and core stay those of release 1.0 (177.714 x 230.310 um, core 40,053
 um2) in all four. Skew, virus power and IR drop were not measured on these
 runs. The lower setup slack of r12 and r13 lies on the miss-queue paths of
 r10 and carries no delay cell. It moved by up to 78 ps between runs that
-differ only in hold repair, which we take as the spread of the placement.
+differ only in hold repair, which is taken as the spread of the placement.
 
 Decision
 --------

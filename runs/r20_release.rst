@@ -1,9 +1,9 @@
 r20: release run of release 1.1
 ===============================
 
-Run r20 is the release run of release 1.1. We cloned commit ``e473636`` into
-a fresh folder with an empty ``build/`` and ran ``make signoff``. It checks
-the sign-off's IR sources against the final DEF, builds the flow from
+Run r20 is the release run of release 1.1. Commit ``e473636`` was cloned
+into a fresh folder with an empty ``build/`` and ``make signoff`` was run. It
+checks the sign-off's IR sources against the final DEF, builds the flow from
 synthesis to GDS and every view, runs the whole sign-off with ``--record``,
 and then runs the project's own checks on the same database. The routed DEF
 is byte for byte that of runs r18 and r19, which were built from the same

@@ -8,10 +8,10 @@ routed DEF and views r20 repeated byte for byte from the same RTL and flow. The 
 the function-mode models at SS and FF with the flat block's own port timing
 from the same SDC and the flow's final SPEF. The tables below are that
 reading's output. The figures in the later sections come from
-``report_checks`` and ``write_timing_model`` in sessions of our own on the
-same database, set up as ``make port-timing`` or as the view session sets
-them up, and from OpenSTA on the routed netlist and SPEF. Each section says
-which.
+``report_checks`` and ``write_timing_model`` in the project's own sessions
+on the same database, set up as ``make port-timing`` or as the view session
+sets them up, and from OpenSTA on the routed netlist and SPEF. Each section
+says which.
 
 Abstract
 --------
@@ -131,7 +131,7 @@ worst pin is further off:
 The request pins of ports 0 and 1
 ---------------------------------
 
-We applied the reading's arithmetic to every timed pin instead of to the
+The reading's arithmetic was applied to every timed pin instead of to the
 worst of each interface. Each of the 520 outputs and 579 of the 643 inputs
 agrees within 1.1 ps at both corners. The other 64 inputs are request pins of
 ports 0 and 1 (31 of port 0 and 33 of port 1), and the model asks more of
@@ -224,12 +224,13 @@ edge at ``req1_va[19]``:
 The model against its own session
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We wrote the SS model again in a session set up as the view session (SDC
-without driving cells, SPEF read after the constraints) and timed the same
-pins in that session with ``report_checks``, at zero slew on the ports and on
-``clk``. The rewritten model is identical to the delivered one, and so are
-models written in the port-timing order and with the driving cells kept. In
-the model's own terms (from the ``clk`` pin, no uncertainty, derated), in ps:
+The SS model was written again in a session set up as the view session (SDC
+without driving cells, SPEF read after the constraints), and the same pins
+were timed in that session with ``report_checks``, at zero slew on the ports
+and on ``clk``. The rewritten model is identical to the delivered one, and
+so are models written in the port-timing order and with the driving cells
+kept. In the model's own terms (from the ``clk`` pin, no uncertainty,
+derated), in ps:
 
 ================ ===== ==== =========== ====== ===========
 Pin              Check Edge Session STA Model  OpenSTA STA
@@ -251,7 +252,7 @@ for more setup or more hold than the block needs, so it stays safe to
 integrate with. It costs the cluster up to 13.4 ps of setup and 17.6 ps of
 hold budget at these pins at SS.
 
-We ruled out these explanations:
+These explanations were ruled out:
 
 * The reference register and the choice of path, as above.
 * The session. The model does not change with the order of SDC and SPEF or
@@ -268,11 +269,11 @@ We ruled out these explanations:
   rise of ``req1_va[19]``. With B to Y disabled, by +10.9 and +17.1 ps.
   Disabling A1 to Y (the register's own output) changes nothing there.
 
-We keep the views as written. The integration notes should name the 64 pins
-and their extra margin, since they still give release 1.0's figure of 2.3 ps
-for every pin. Writing the views with OpenSTA would remove the difference, but
-also the derates that the models' setup and hold checks include today, so we
-did not take it.
+The views are kept as written. The integration notes should name the 64
+pins and their extra margin, since they still give release 1.0's figure of
+2.3 ps for every pin. Writing the views with OpenSTA would remove the
+difference, but also the derates that the models' setup and hold checks
+include today, so that route was not taken.
 
 Not read
 --------
