@@ -71,6 +71,7 @@ module mmu_miss_queue
 
   // FAULTS
   output logic fault_write,
+  output logic fault_retried,
   output fault_record_t fault_record,
   input  logic fault_full,
 
@@ -493,6 +494,8 @@ module mmu_miss_queue
   assign drain_in_order = sequence_number[drain_index] == head[drain_port];
   assign drain_fault = drain_outcome == OUTCOME_FAULT && drain_in_order && !fault_full;
   assign fault_write = drain_valid && drain_fault;
+  // A fault answered with retry and no record: it was drained because the fault buffer was full.
+  assign fault_retried = drain_valid && drain_outcome == OUTCOME_FAULT && !drain_fault;
 
   always_comb begin
     drain_response.outcome = drain_outcome == OUTCOME_FAULT && !drain_fault ? OUTCOME_RETRY : drain_outcome;

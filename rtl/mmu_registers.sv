@@ -37,6 +37,7 @@ module mmu_registers
   input  logic invalidate_done,
   input  logic invalidate_busy,
   input  logic [6:0] fault_count,
+  input  logic fault_retried,
   input  fault_record_t fault_head,
   output logic fault_pop,
   input  logic event_l2_lookup,
@@ -66,7 +67,7 @@ module mmu_registers
   localparam logic [9:0] OFFSET_COUNT_CYCLES = 10'h013;
   localparam logic [9:0] OFFSET_COUNT_CLEAR = 10'h014;
 
-  localparam logic [31:0] VERSION = 32'h0001_0000;
+  localparam logic [31:0] VERSION = 32'h0001_0001;
 
   // Both sides talk through a four-phase request and acknowledge pair per
   // direction. The core side acts on a level, once, because it raises its
@@ -302,6 +303,23 @@ module mmu_registers
   assign invalidate_asid = inv_asid;
   assign invalidate_vpn = {inv_va_high, inv_va_low};
 
+  // FAULT-RETRY STATUS
+  // STATUS[3] is set when the miss queue answers a fault with retry and no record because the
+  // fault buffer is full, and cleared by a write of 1 to it in byte 0. A set and a clear at one
+  // edge leave it set. Only the core reset clears it.
+  logic status_fault_retried;
+  logic status_clear;
+
+  assign status_clear = write_effect & (write_offset == OFFSET_STATUS) & write_strobe[0] & write_data[3];
+
+  always_ff @(posedge clk) begin
+    if (!core_reset_n) begin
+      status_fault_retried <= 1'b0;
+    end else begin
+      status_fault_retried <= fault_retried | (status_fault_retried & ~status_clear);
+    end
+  end
+
   // PERFORMANCE COUNTERS
   always_ff @(posedge clk) begin
     if (!core_reset_n || count_clear) begin
@@ -333,7 +351,8 @@ module mmu_registers
       OFFSET_INV_ASID: read_value = {16'd0, inv_asid};
       OFFSET_INV_VA_LO: read_value = {inv_va_low, 12'd0};
       OFFSET_INV_VA_HI: read_value = {16'd0, inv_va_high};
-      OFFSET_STATUS: read_value = {17'd0, fault_count, 5'd0, irq_q, fault_pending, invalidate_busy | write_busy};
+      OFFSET_STATUS: read_value = {17'd0, fault_count, 4'd0, status_fault_retried, irq_q, fault_pending,
+                                    invalidate_busy | write_busy};
       OFFSET_FAULT_VA_LO: read_value = fault_pending ? fault_head.va[31:0] : '0;
       OFFSET_FAULT_VA_HI: read_value = fault_pending ? {fault_head.asid, fault_head.va[47:32]} : '0;
       OFFSET_FAULT_INFO: read_value = fault_pending ? {11'd0, fault_head.level, fault_head.cause, fault_head.user,

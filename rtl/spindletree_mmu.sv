@@ -324,6 +324,7 @@ module spindletree_mmu
   logic invalidate_done;
   logic invalidate_busy;
   logic [6:0] fault_count;
+  logic fault_retried;
   fault_record_t fault_head;
   logic fault_pop;
   logic event_l2_lookup;
@@ -357,6 +358,7 @@ module spindletree_mmu
     .invalidate_done(invalidate_done),
     .invalidate_busy(invalidate_busy),
     .fault_count(fault_count),
+    .fault_retried(fault_retried),
     .fault_head(fault_head),
     .fault_pop(fault_pop),
     .event_l2_lookup(event_l2_lookup),
@@ -408,6 +410,7 @@ module spindletree_mmu
     .invalidate_done(invalidate_done),
     .invalidate_busy(invalidate_busy),
     .fault_count(fault_count),
+    .fault_retried(fault_retried),
     .fault_head(fault_head),
     .fault_pop(fault_pop),
     .event_l2_lookup(event_l2_lookup),

@@ -187,6 +187,63 @@ package mmu_reference;
     return $sformatf("fault cause %0d level %0d", outcome.cause, outcome.level);
   endfunction
 
+  // FAULT-RETRY STATUS
+  // STATUS[3] as the pins show it. A retry for a full fault buffer sets it at some edge between its
+  // request being taken and its return, and a clear acts at some edge between its write being taken
+  // and its response, so the bit is known only outside those windows. Edges are core cycle numbers.
+  class fault_retried_rule;
+    longint cleared_taken = 0;                 // last clear taken, or the last core reset
+    longint cleared_answered = 0;
+    longint certain_request = -1;              // latest request whose retry certainly set the bit
+    longint possible_edge = -1;                // last edge at which some retry could have set it
+    int clears_open = 0;
+    int clear_events = 0;
+
+    function void could_set(longint when);
+      possible_edge = when;
+    endfunction
+
+    function void retried(longint taken);
+      if (taken > certain_request)
+        certain_request = taken;
+    endfunction
+
+    function void clear_begins();
+      clears_open++;
+      clear_events++;
+    endfunction
+
+    // A clear cut off by a register-port reset may or may not have acted.
+    function void clear_ends(bit answered, longint taken, longint response);
+      clears_open--;
+      clear_events++;
+      if (answered) begin
+        cleared_taken = taken;
+        cleared_answered = response;
+      end else begin
+        certain_request = -1;
+      end
+    endfunction
+
+    function void core_reset(longint when);
+      cleared_taken = when;
+      cleared_answered = when;
+      certain_request = -1;
+      possible_edge = -1;
+    endfunction
+
+    // For a read that starts now
+    function bit certainly_set();
+      return clears_open == 0 && certain_request > cleared_answered;
+    endfunction
+
+    // For a read that started with cleared_then in force. The two edges of margin cover the master's
+    // own count of the edge that took the clear.
+    function bit certainly_clear(longint cleared_then);
+      return possible_edge + 2 < cleared_then;
+    endfunction
+  endclass
+
   // PAGE TABLES
   // Tables are taken from their own region of physical memory, above the context table,
   // so that a walker read outside a live table is recognised as an error.
