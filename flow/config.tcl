@@ -177,14 +177,14 @@ proc read_constraints {} {
     set_dont_use $::dont_use
 }
 
-# Tie cells and buffers that netlist edits leave without loads
+# Tie cells and buffers that netlist edits leave without loads. Spare cells are marked and stay.
 proc remove_dangling {block} {
     set removed 1
     while {$removed} {
         set removed 0
         foreach inst [$block getInsts] {
             set master [[$inst getMaster] getName]
-            if {![regexp {^(TIE|BUF)} $master]} continue
+            if {![regexp {^(TIE|BUF)} $master] || [$inst isDoNotTouch]} continue
             set loaded 0
             foreach iterm [$inst getITerms] {
                 if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {

@@ -99,6 +99,14 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -digits 1
 
+# SCAN ORDER BY LEAF
+# The chains were stitched by position before the tree existed, so neighbours often sat on leaves
+# whose latencies differ by more than the short scan wire covers, and hold repair padded them.
+# Each chain keeps its flops and ports; they are ordered again leaf by leaf, passing from a leaf
+# to a near one of similar latency, before hold repair sees them.
+source flow/scan_order.tcl
+estimate_parasitics -placement
+
 # REPAIR
 repair_timing -setup -setup_margin $setup_margin
 repair_hold

@@ -1,5 +1,5 @@
 source flow/config.tcl
-load_stage 6_scan_stitch
+load_stage 6_spare_cells
 
 estimate_parasitics -placement
 
