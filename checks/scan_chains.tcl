@@ -69,13 +69,22 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 close $report
 
 # COVERAGE
+# Spare flops belong to no chain. One counts as spare only with its scan input on its cluster's tie.
 set scan_flops 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} continue
+    if {[regexp {^spare_(.+)_SDFHx1_\d+$} [$inst getName] -> cluster]} {
+        set input [[$inst findITerm SI] getNet]
+        if {$input ne "NULL" && [$input getName] eq "spare_${cluster}_tie_low"} {
+            incr spare_flops
+            continue
+        }
+    }
     incr scan_flops
     if {![dict exists $chained [$inst getName]]} {
         puts "chain fault: scan flop [$inst getName] is on no chain"
         incr failures
     }
 }
-puts "scan flops: $scan_flops, on chains: [dict size $chained], chain faults: $failures"
+puts "scan flops: $scan_flops, on chains: [dict size $chained], spare flops left out: $spare_flops, chain faults: $failures"

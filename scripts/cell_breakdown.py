@@ -30,6 +30,8 @@ def fail(message):
 
 def unit_of(name):
     name = name.lstrip("\\")
+    if name.startswith("spare_"):
+        return "spare"
     parts = name.split(".")
     if parts[0].startswith("u_port"):
         return f"{parts[0]}.u_micro_tlb" if len(parts) > 2 and parts[1] == "u_micro_tlb" else parts[0]
@@ -44,6 +46,8 @@ def unit_of(name):
 def group_of(unit):
     if unit is None:
         return "unassigned"
+    if unit == "spare":
+        return "spare cells"
     if re.match(r"u_port\d\.u_micro_tlb$", unit):
         return "micro-TLBs"
     if unit.startswith("u_port"):
@@ -123,7 +127,7 @@ def main():
     # UNITS
     # Named registers and macros carry their unit. Other cells take the unit of the nearest register
     # or macro that they feed, and failing that of the nearest one that feeds them.
-    unit = [unit_of(name) if kind[i] in ("flops", "macros", "clock gates") else None
+    unit = [unit_of(name) if kind[i] in ("flops", "macros", "clock gates") or name.startswith("spare_") else None
             for i, (_, name, _) in enumerate(cells)]
     frontier = [i for i, u in enumerate(unit) if u is not None]
     while frontier:
@@ -157,7 +161,7 @@ def main():
     for index in range(len(cells)):
         counts[(group_of(unit[index]), kind[index])] += 1
     groups = ["micro-TLBs", "ports without micro-TLBs", "miss path", "registers and resets",
-              "unassigned"]
+              "spare cells", "unassigned"]
     kinds = ["flops", "clock gates", "inverters on scan-flop QN", "logic", "macros", "clock tree",
              "hold buffers", "port buffers", "repair buffers", "ties"]
     standard = [k for k in kinds if k != "macros"]

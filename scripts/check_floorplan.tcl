@@ -160,20 +160,31 @@ proc next_in_chain {net} {
     return ""
 }
 
+# A spare flop that the walk meets is listed, not counted, so that the spare items below report
+# it and the lengths and coverage stay those of the functional flops.
 set lengths {}
 set chained 0
 set chain_faults {}
+set chain_nets {}
+set chained_spares {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
+    set steps 0
     set last ""
     set end ""
-    while {$net ne "NULL" && $length <= 100000} {
+    while {$net ne "NULL" && [incr steps] <= 100000} {
+        dict set chain_nets [$net getName] 1
         set step [next_in_chain $net]
         if {$step eq ""} break
         lassign $step kind item
         if {$kind eq "port"} { set end $item; break }
-        incr length
+        dict set chain_nets [[[$item findITerm SI] getNet] getName] 1
+        if {[string match spare_* [$item getName]]} {
+            lappend chained_spares [$item getName]
+        } else {
+            incr length
+        }
         set last $item
         set net [[$item findITerm QN] getNet]
     }
@@ -190,7 +201,7 @@ set scan_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master]} { incr scan_flops }
+    if {[string match SDFH* $master] && ![string match spare_* [$inst getName]]} { incr scan_flops }
     if {[regexp {^(DFF|ASYNC_DFF)} $master]} { lappend plain_flops [$inst getName] }
 }
 set shortest [tcl::mathfunc::min {*}$lengths]
@@ -209,6 +220,341 @@ foreach name $plain_flops {
 }
 report [expr {[llength $strays] == 0}] "scan exclusions" \
     "[llength $plain_flops] plain flops, [llength $strays] outside the synchronizers [lrange $strays 0 4]"
+
+# SPARE CELLS
+# A spare is named spare_<cluster>_<cell>_<index>, the cluster as <region>_<column>_<row> and the
+# index counting the cells of one type in the cluster from 0.
+set spare_reach 20.0
+set spare_mix {NAND2xp5 2 NOR2xp33 2 INVx1 2 AOI22xp5 1 OAI21xp5 1 XNOR2xp5 1 BUFx2 1 HB1xp67 1
+               SDFHx1 1 TIELOx1 1 TIEHIx1 1}
+set spare_suffix _ASAP7_75t_R
+set spare_gaps 0.5                        ;# um of gaps allowed in a cluster's widest row
+
+set clusters {}
+set misnamed {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match spare_* $name]} continue
+    if {[regexp {^spare_([a-z]+[0-9]*_[0-9]+_[0-9]+)_([A-Za-z0-9]+)_([0-9]+)$} $name -> cluster cell index]} {
+        dict lappend clusters $cluster [list $inst $cell $index]
+    } else {
+        lappend misnamed $name
+    }
+}
+set spare_flops {}
+dict for {cluster members} $clusters {
+    foreach member $members {
+        set inst [lindex $member 0]
+        if {[string match SDFH* [[$inst getMaster] getName]]} { lappend spare_flops $inst }
+    }
+}
+set have_spares [expr {[dict size $clusters] > 0}]
+
+# Reach
+# Along a row the distance to the nearest cluster is piecewise linear with breaks only at the
+# clusters' left and right edges. Each row is therefore cut at those edges, and each piece is
+# bounded by the nearest cluster to its left, the nearest to its right and those above or below
+# it, rather than walking the row site by site.
+set boxes {}
+dict for {cluster members} $clusters {
+    set box [[lindex $members 0 0] getBBox]
+    lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
+    foreach member $members {
+        set box [[lindex $member 0] getBBox]
+        set x0 [expr {min($x0, [$box xMin])}]
+        set y0 [expr {min($y0, [$box yMin])}]
+        set x1 [expr {max($x1, [$box xMax])}]
+        set y1 [expr {max($y1, [$box yMax])}]
+    }
+    dict set boxes $cluster [list $x0 $y0 $x1 $y1]
+}
+set box_list [dict values $boxes]
+set box_count [llength $box_list]
+set by_left {}
+set by_right {}
+set box_edges {}
+for {set i 0} {$i < $box_count} {incr i} {
+    lassign [lindex $box_list $i] x0 y0 x1 y1
+    lappend by_left [list $i $x0]
+    lappend by_right [list $i $x1]
+    lappend box_edges $x0 $x1
+}
+set by_left [lsort -real -index 1 $by_left]
+set by_right [lsort -real -index 1 $by_right]
+set box_edges [lsort -real -unique $box_edges]
+
+proc row_farthest {xs xe yc} {
+    global box_list box_count by_left by_right box_edges
+    set huge 1e18
+    set dy [lmap box $box_list {
+        lassign $box x0 y0 x1 y1
+        expr {max(0, $y0 - $yc, $yc - $y1)}
+    }]
+    set right_min [lrepeat [expr {$box_count + 1}] $huge]
+    for {set k [expr {$box_count - 1}]} {$k >= 0} {incr k -1} {
+        lassign [lindex $by_left $k] i x0
+        lset right_min $k [expr {min([lindex $right_min [expr {$k + 1}]], [lindex $dy $i] + $x0)}]
+    }
+    set points [list $xs]
+    foreach x $box_edges {
+        if {$x > $xs && $x < $xe} { lappend points $x }
+    }
+    lappend points $xe
+
+    set left_min $huge
+    set started 0
+    set ended 0
+    set active {}
+    set farthest [list -1 $xs]
+    for {set s 0} {$s < [llength $points] - 1} {incr s} {
+        set p [lindex $points $s]
+        set q [lindex $points [expr {$s + 1}]]
+        while {$started < $box_count && [lindex $by_left $started 1] <= $p} {
+            dict set active [lindex $by_left $started 0] 1
+            incr started
+        }
+        while {$ended < $box_count && [lindex $by_right $ended 1] <= $p} {
+            set i [lindex $by_right $ended 0]
+            dict unset active $i
+            set left_min [expr {min($left_min, [lindex $dy $i] - [lindex $box_list $i 2])}]
+            incr ended
+        }
+        set over $huge
+        foreach i [dict keys $active] {
+            set over [expr {min($over, [lindex $dy $i])}]
+        }
+        set right [lindex $right_min $started]
+        set x [expr {min(max(($right - $left_min) / 2.0, $p), $q)}]
+        set distance [expr {min($over, $x + $left_min, $right - $x)}]
+        if {$distance > [lindex $farthest 0]} { set farthest [list $distance $x] }
+    }
+    return $farthest
+}
+
+set per_micron [expr {double([$block getDbUnitsPerMicron])}]
+set farthest -1
+set farthest_at {}
+set rows_beyond 0
+set row_count 0
+if {$have_spares} {
+    foreach row [$block getRows] {
+        set site [$row getSite]
+        lassign [$row getOrigin] origin_x origin_y
+        set xs [expr {$origin_x + [$site getWidth] / 2.0}]
+        set xe [expr {$xs + ([$row getSiteCount] - 1) * [$row getSpacing]}]
+        set yc [expr {$origin_y + [$site getHeight] / 2.0}]
+        lassign [row_farthest $xs $xe $yc] distance x
+        incr row_count
+        if {$distance > $spare_reach * $per_micron} { incr rows_beyond }
+        if {$distance > $farthest} {
+            set farthest $distance
+            set farthest_at [format "%.2f %.2f" [expr {$x / $per_micron}] [expr {$yc / $per_micron}]]
+        }
+    }
+}
+if {$have_spares} {
+    set reach_detail "farthest site [format %.2f [expr {$farthest / $per_micron}]] um from a cluster at ($farthest_at),"
+    append reach_detail " $rows_beyond of $row_count rows beyond $spare_reach um"
+} else {
+    set reach_detail "no spare clusters"
+}
+report [expr {$have_spares && $row_count > 0 && $rows_beyond == 0}] "spare reach" $reach_detail
+
+# Mix and shape
+# A cluster must fill 2 or 3 adjacent rows, and its box may be at most spare_gaps wider than its
+# widest row packed without gaps. As built that row is the gates' at 2.43 um, so the bound is
+# 2.93 um.
+set expected {}
+dict for {cell count} $spare_mix {
+    for {set index 0} {$index < $count} {incr index} { lappend expected "$cell $index" }
+}
+set expected [lsort $expected]
+set row_order {}
+foreach y [lsort -integer -unique [lmap row [$block getRows] {lindex [$row getOrigin] 1}]] {
+    dict set row_order $y [dict size $row_order]
+}
+set mix_faults [lmap name $misnamed {string cat "$name misnamed"}]
+set widest 0.0
+set cell_count 0
+dict for {cluster members} $clusters {
+    set found {}
+    set row_widths {}
+    foreach member $members {
+        lassign $member inst cell index
+        set master [$inst getMaster]
+        if {[$master getName] ne "$cell$spare_suffix"} {
+            lappend mix_faults "[$inst getName] is [$master getName]"
+        }
+        lappend found "$cell $index"
+        dict incr row_widths [lindex [$inst getLocation] 1] [$master getWidth]
+        incr cell_count
+    }
+    if {[lsort $found] ne $expected} {
+        lappend mix_faults "$cluster holds [llength $found] cells, not the mix"
+    }
+    set ordinals [lsort -integer [lmap y [dict keys $row_widths] {
+        expr {[dict exists $row_order $y] ? [dict get $row_order $y] : -1}
+    }]]
+    set span [expr {[lindex $ordinals end] - [lindex $ordinals 0] + 1}]
+    if {[lindex $ordinals 0] < 0 || [llength $ordinals] ni {2 3} || $span != [llength $ordinals]} {
+        lappend mix_faults "$cluster on [llength $ordinals] rows spanning $span"
+    }
+    lassign [dict get $boxes $cluster] x0 y0 x1 y1
+    set width [microns [expr {$x1 - $x0}]]
+    set packed [microns [tcl::mathfunc::max {*}[dict values $row_widths]]]
+    set widest [expr {max($widest, $width)}]
+    if {$width > $packed + $spare_gaps + 1e-6} {
+        lappend mix_faults "$cluster [format %.2f $width] um wide, rows pack to [format %.2f $packed] um"
+    }
+}
+report [expr {$have_spares && [llength $mix_faults] == 0}] "spare mix" \
+    "[dict size $clusters] clusters, $cell_count cells, widest [format %.2f $widest] um [join [lrange $mix_faults 0 4] {, }]"
+
+# Inputs on the low tie
+set input_count 0
+set tie_faults {}
+dict for {cluster members} $clusters {
+    set low [$block findNet spare_${cluster}_tie_low]
+    set high [$block findNet spare_${cluster}_tie_high]
+    set low_name [expr {$low eq "NULL" ? "" : [$low getName]}]
+    foreach member $members {
+        lassign $member inst cell
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set pin [[$iterm getMTerm] getName]
+            if {$cell eq "SDFHx1" && $pin eq "CLK"} continue
+            incr input_count
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getName] ne $low_name} { lappend tie_faults "[$inst getName]/$pin" }
+        }
+    }
+    if {$low eq "NULL"} {
+        lappend tie_faults "no spare_${cluster}_tie_low"
+    } else {
+        set drivers [lmap iterm [$low getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            string cat [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }]
+        if {$drivers ne [list spare_${cluster}_TIELOx1_0/L] || [llength [$low getBTerms]] > 0} {
+            lappend tie_faults "$low_name driven by [join $drivers {, }]"
+        }
+    }
+    set tie [$block findInst spare_${cluster}_TIEHIx1_0]
+    set tie_net [expr {$tie eq "NULL" ? "NULL" : [[$tie findITerm H] getNet]}]
+    if {$high eq "NULL" || $tie_net eq "NULL" || [$tie_net getName] ne [$high getName]} {
+        lappend tie_faults "spare_${cluster}_TIEHIx1_0/H off its tie_high"
+    }
+}
+report [expr {$input_count > 0 && [llength $tie_faults] == 0}] "spare inputs" \
+    "$input_count inputs, [llength $tie_faults] off their cluster's ties [join [lrange $tie_faults 0 4] {, }]"
+
+# Open outputs
+proc loads_of {net} {
+    set loads [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    return $loads
+}
+
+set output_count 0
+set loaded {}
+dict for {cluster members} $clusters {
+    foreach member $members {
+        lassign $member inst cell
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set pin [[$iterm getMTerm] getName]
+            if {"$cell $pin" in {"TIELOx1 L" "TIEHIx1 H"}} continue
+            incr output_count
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [loads_of $net] > 0} { lappend loaded "[$inst getName]/$pin" }
+        }
+    }
+    set high [$block findNet spare_${cluster}_tie_high]
+    if {$high eq "NULL" || [loads_of $high] > 0} { lappend loaded spare_${cluster}_tie_high }
+}
+report [expr {$output_count > 0 && [llength $loaded] == 0}] "spare outputs" \
+    "$output_count outputs, [llength $loaded] loaded [join [lrange $loaded 0 4] {, }]"
+
+# Out of the chains
+set touching {}
+foreach inst $spare_flops {
+    foreach pin {SI QN} {
+        set net [[$inst findITerm $pin] getNet]
+        if {$net ne "NULL" && [dict exists $chain_nets [$net getName]]} {
+            lappend touching "[$inst getName]/$pin"
+        }
+    }
+}
+set chain_detail [join [lrange [concat $chained_spares $touching] 0 4] {, }]
+report [expr {[llength $spare_flops] > 0 && [llength $chained_spares] + [llength $touching] == 0}] "spare chains" \
+    "[llength $spare_flops] spare flops, [llength $chained_spares] in a chain, [llength $touching] pins on a chain net $chain_detail"
+
+# Clocks
+# SPARE_CLOCK=root before the tree, where the flops sit on clk itself, and leaf after it, where
+# each must be on a leaf net that reaches clk through buffers and inverters alone. A leaf drives
+# no buffer, inverter or clock gate.
+proc clock_path {net root} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        if {$net eq "NULL"} { return open }
+        if {[$net getName] eq [$root getName]} { return [list root $depth] }
+        set drivers [lmap iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set iterm
+        }]
+        if {[llength $drivers] != 1} { return "[llength $drivers] drivers on [$net getName]" }
+        set inst [[lindex $drivers 0] getInst]
+        if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} { return "[$inst getName] [[$inst getMaster] getName]" }
+        set inputs [lmap iterm [$inst getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set iterm
+        }]
+        set net [[lindex $inputs 0] getNet]
+    }
+    return "no clk within 64 levels"
+}
+
+set clock_mode [expr {[info exists ::env(SPARE_CLOCK)] ? $::env(SPARE_CLOCK) : "root"}]
+set clock_port [$block findBTerm clk]
+set clock_root [expr {$clock_port eq "NULL" ? "NULL" : [$clock_port getNet]}]
+set clock_faults {}
+foreach inst $spare_flops {
+    set net [[$inst findITerm CLK] getNet]
+    set name [$inst getName]
+    if {$clock_root eq "NULL"} {
+        lappend clock_faults "no clk net"
+        break
+    }
+    switch -- $clock_mode {
+        root {
+            if {$net eq "NULL" || [$net getName] ne [$clock_root getName]} { lappend clock_faults $name }
+        }
+        leaf {
+            set path [clock_path $net $clock_root]
+            if {$path eq "root 0"} {
+                lappend clock_faults "$name on clk itself"
+                continue
+            }
+            if {[lindex $path 0] ne "root"} {
+                lappend clock_faults "$name from $path"
+                continue
+            }
+            foreach iterm [$net getITerms] {
+                if {[$iterm isInputSignal] && [regexp {^(BUF|INV|ICG)} [[[$iterm getInst] getMaster] getName]]} {
+                    lappend clock_faults "$name ([$net getName] feeds [[$iterm getInst] getName])"
+                    break
+                }
+            }
+        }
+        default {
+            lappend clock_faults "SPARE_CLOCK=$clock_mode is neither root nor leaf"
+            break
+        }
+    }
+}
+report [expr {[llength $spare_flops] > 0 && [llength $clock_faults] == 0}] "spare clocks" \
+    "[llength $spare_flops] spare flops checked for $clock_mode, [llength $clock_faults] astray [join [lrange $clock_faults 0 4] {, }]"
 
 # ROUTING LAYERS
 set tech [ord::get_db_tech]
