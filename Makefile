@@ -19,8 +19,8 @@ export TMPDIR := /tmp
 export FLOW_DIR := $(FLOW)
 export PLATFORM_DIR
 
-.PHONY: all synth floorplan scan pdn global-place stitch place timing ci ci-signoff ci-flow \
-        check-floorplan equivalence early picture ir-map ir-split cell-breakdown exception-endpoints ir-estimate macro-liberty model cts route eco finish gds views signoff FORCE
+.PHONY: all synth floorplan scan pdn global-place stitch spares place timing ci ci-signoff ci-flow \
+        check-floorplan check-floorplan-final check-base base-checksum check-base-case compare-base-case equivalence early picture ir-map ir-split cell-breakdown exception-endpoints ir-estimate macro-liberty model cts route eco finish gds views signoff FORCE
 
 all: timing
 
@@ -31,6 +31,7 @@ include tools/flow.mk
 -include mk/pictures.mk
 -include mk/records.mk
 -include mk/power.mk
+-include mk/cases.mk
 -include mk/eco.mk
 -include tools/eco.mk
 
@@ -59,11 +60,13 @@ $(STAMPS)/5_global_place: $(RESULTS)/4_pdn.odb flow/global_place.tcl $(LAYOUT_SC
 	$(call stamp)
 $(STAMPS)/6_scan_stitch: $(RESULTS)/5_global_place.odb flow/scan_stitch.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(call stamp)
-$(STAMPS)/7_place: $(RESULTS)/6_scan_stitch.odb flow/place.tcl $(LAYOUT_SCRIPTS) FORCE
+$(STAMPS)/6_spare_cells: $(RESULTS)/6_scan_stitch.odb flow/spare_cells.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(call stamp)
+$(STAMPS)/7_place: $(RESULTS)/6_spare_cells.odb flow/place.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(call stamp)
 $(STAMPS)/7_place_timing: $(RESULTS)/7_place.odb flow/timing.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(call stamp)
-$(STAMPS)/8_cts: $(RESULTS)/7_place.odb flow/cts.tcl $(LAYOUT_SCRIPTS) FORCE
+$(STAMPS)/8_cts: $(RESULTS)/7_place.odb flow/cts.tcl flow/scan_order.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(call stamp)
 $(STAMPS)/9_global_route: $(RESULTS)/8_cts.odb flow/global_route.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(call stamp)
@@ -92,6 +95,8 @@ $(RESULTS)/5_global_place.odb: $(STAMPS)/5_global_place
 	$(call run_layout,global_place,5_global_place)
 $(RESULTS)/6_scan_stitch.odb: $(STAMPS)/6_scan_stitch
 	$(call run_layout,scan_stitch,6_scan_stitch)
+$(RESULTS)/6_spare_cells.odb: $(STAMPS)/6_spare_cells
+	$(call run_layout,spare_cells,6_spare_cells)
 $(RESULTS)/7_place.odb: $(STAMPS)/7_place
 	$(call run_layout,place,7_place)
 $(REPORTS)/7_place.setup.txt: $(STAMPS)/7_place_timing
@@ -135,6 +140,7 @@ scan: $(RESULTS)/3_scan.odb
 pdn: $(RESULTS)/4_pdn.odb
 global-place: $(RESULTS)/5_global_place.odb
 stitch: $(RESULTS)/6_scan_stitch.odb
+spares: $(RESULTS)/6_spare_cells.odb
 place: $(RESULTS)/7_place.odb
 timing: $(REPORTS)/7_place.setup.txt
 cts: $(RESULTS)/8_cts.odb
@@ -145,8 +151,13 @@ gds: $(RESULTS)/$(DESIGN).gds
 views: $(foreach corner,SS TT FF,$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_shift_$(corner).lib)
 
 # CHECKS
+# On the placed design the spare flops' clock pins are on clk itself; on the final database each
+# must be on an ungated leaf of the tree.
 check-floorplan: $(RESULTS)/7_place.odb
-	$(call run_layout_script,scripts/check_floorplan.tcl,check_floorplan,LAYOUT_DEF=$(RESULTS)/7_place.def)
+	$(call run_layout_script,scripts/check_floorplan.tcl,check_floorplan,LAYOUT_DEF=$(RESULTS)/7_place.def SPARE_CLOCK=root)
+
+check-floorplan-final: $(RESULTS)/12_final.odb
+	$(call run_layout_script,scripts/check_floorplan.tcl,check_floorplan_final,LAYOUT_DEF=$(RESULTS)/12_final.def SPARE_CLOCK=leaf)
 
 # SIGN-OFF MACRO VIEWS
 # The sign-off reads the SRAM and register-file views without their power groups. The
@@ -206,45 +217,76 @@ ir-split: build/signoff/$(DESIGN)/ir/VDD.voltage.csv build/signoff/$(DESIGN)/ir/
 	python3 scripts/ir_split.py build/signoff/$(DESIGN)/ir/VDD.voltage.csv --net VDD
 	python3 scripts/ir_split.py build/signoff/$(DESIGN)/ir/VSS.voltage.csv --net VSS
 
-# CI
-ci-flow: check-floorplan equivalence early
+# BASE CHECKSUM
+# The released base is the start of every later ECO, whose metal masks are drawn for its cells, so
+# a rebuilt base must equal it byte for byte. The release commits the SHA-256 of its final DEF, and
+# every ECO target runs this comparison first.
+BASE_CHECKSUM := flow/base_def.sha256
+BASE_DEF ?= $(RESULTS)/12_final.def
 
-# rtl/ and tb/ are frozen at release 1.1, so the frozen configuration needs only its lock item.
-# The ECO's sources and bench are the patched copies that make builds.
-ci-signoff: $(MACRO_LIBERTY) eco-source
-	signoff run $(SIGNOFF_CONFIG) --only lock -j 8 --out build/signoff/ci_frozen
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+define compare_base
+	@test -f $(BASE_CHECKSUM) || { echo "check-base: $(BASE_CHECKSUM) is missing: FAIL"; exit 1; }
+	@test -f $(1) || { echo "check-base: $(1) is missing: FAIL"; exit 1; }
+	@committed=$$(awk 'NF == 2 && length($$1) == 64 {print $$1}' $(BASE_CHECKSUM)); \
+	rebuilt=$$(sha256sum $(1) | awk '{print $$1}'); \
+	if [ -z "$$committed" ]; then echo "check-base: no checksum in $(BASE_CHECKSUM): FAIL"; exit 1; fi; \
+	if [ "$$committed" != "$$rebuilt" ]; then \
+	    echo "check-base: $(1) $$rebuilt differs from the released base $$committed: FAIL"; exit 1; fi; \
+	echo "check-base: $(1) equals the released base $$committed: PASS"
+endef
+
+check-base: $(BASE_DEF)
+	$(call compare_base,$(BASE_DEF))
+
+# Run once at release, on the development run's final DEF, and committed.
+base-checksum: $(BASE_DEF)
+	@{ echo "# SHA-256 of the released base's final DEF, written by make base-checksum"; \
+	   sha256sum $(BASE_DEF); } > $(BASE_CHECKSUM)
+	@cat $(BASE_CHECKSUM)
+
+# The comparison must refuse a base with one coordinate changed.
+check-base-case: $(BASE_DEF)
+	@mkdir -p build/cases
+	@awk '!done && /^ *- .* PLACED \( [0-9]+ [0-9]+ \)/ {sub(/PLACED \( [0-9]+/, "&1"); done = 1} {print}' \
+	    $(BASE_DEF) > build/cases/changed_final.def
+	@if cmp -s $(BASE_DEF) build/cases/changed_final.def; then echo "check-base-case: no change made: FAIL"; exit 1; fi
+	@if $(MAKE) --no-print-directory compare-base-case > build/cases/changed_final.log 2>&1; then \
+	    cat build/cases/changed_final.log; echo "check-base-case: a changed DEF passed: FAIL"; exit 1; fi
+	@grep 'differs from the released base' build/cases/changed_final.log
+	@echo "check-base-case: a DEF with one coordinate changed is refused: PASS"
+
+compare-base-case:
+	$(call compare_base,build/cases/changed_final.def)
+
+# CI
+ci-flow: check-floorplan check-floorplan-cases equivalence early
+
+ci-signoff: $(MACRO_LIBERTY)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
 
 ci: ci-signoff ci-flow
 
 model:
 	$(MAKE) -C model
 
-# Release 1.2: the frozen database of release 1.1 and its sign-off, then the ECO on a copy of it,
-# its views, its sign-off and the own checks on its database. The IR sources must match each final
-# DEF before a sign-off reads them. The frozen sign-off runs while the ECO is built, and the own
-# checks while the ECO is signed off; one whole sign-off runs at a time. The target fails if any
-# part fails.
+# RELEASE SIGN-OFF
+# The base from synthesis to GDS and its views, the IR sources against its final DEF, the DEF
+# against the released checksum, then the sign-off with the own checks run while it works. One
+# whole sign-off runs at a time. The target fails if any part fails.
 SIGNOFF_LOGS := build/signoff/logs
 
 signoff: finish views $(MACRO_LIBERTY)
 	@$(MAKE) --no-print-directory check-bump-sources
+	@$(MAKE) --no-print-directory check-base
+	@$(MAKE) --no-print-directory check-base-case
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	echo "sign-off of the frozen database: $(SIGNOFF_LOGS)/frozen.log"; \
-	signoff run $(SIGNOFF_CONFIG) --record -j 8 > $(SIGNOFF_LOGS)/frozen.log 2>&1 & frozen=$$!; \
-	$(MAKE) --no-print-directory eco-finish eco-views || status=1; \
-	wait $$frozen || status=1; \
-	tail -n 1 $(SIGNOFF_LOGS)/frozen.log; \
-	if [ $$status -eq 0 ]; then \
-	    $(MAKE) --no-print-directory check-bump-sources BUMP_DEF=$(ECO_RESULTS)/12_final.def SIGNOFF_CONFIG=$(ECO_CONFIG) || status=1; \
-	    echo "sign-off of the ECO database: $(SIGNOFF_LOGS)/eco.log"; \
-	    signoff run $(ECO_CONFIG) --record -j 8 > $(SIGNOFF_LOGS)/eco.log 2>&1 & eco=$$!; \
-	    $(MAKE) --no-print-directory -k eco-checks eco-check-floorplan || status=1; \
-	    wait $$eco || status=1; \
-	    tail -n 1 $(SIGNOFF_LOGS)/eco.log; \
-	fi; \
-	if [ $$status -ne 0 ]; then echo "signoff: a sign-off, the ECO or an own check failed"; fi; \
+	echo "sign-off: $(SIGNOFF_LOGS)/signoff.log"; \
+	signoff run $(SIGNOFF_CONFIG) --record -j 8 > $(SIGNOFF_LOGS)/signoff.log 2>&1 & run=$$!; \
+	$(MAKE) --no-print-directory -k checks check-floorplan-final CHECK_STAGE=12_final || status=1; \
+	wait $$run || status=1; \
+	tail -n 1 $(SIGNOFF_LOGS)/signoff.log; \
+	if [ $$status -ne 0 ]; then echo "signoff: the sign-off command or an own check failed"; fi; \
 	exit $$status
 
 FORCE:

@@ -1,9 +1,13 @@
 include = "signoff/spindletree_mmu.limits.toml"
 design = "design.json"
 
+# A trial may judge an earlier stage's database (-D stage=7_place).
+[vars]
+stage = "12_final"
+
 [files]
 synth = "build/flow/synth/spindletree_mmu.v"
-def = "build/flow/results/12_final.def"
+def = "build/flow/results/$stage.def"
 gds = "build/flow/results/spindletree_mmu.gds"
 
 # AREA AND POWER GOALS
