@@ -63,6 +63,22 @@ proc net_pins {net} {
     lsort [concat $pins [lmap port [$net getBTerms] {$port getName}]]
 }
 
+# Spare cells and their tie nets as the base placed them, to compare at the end
+proc spare_state {block} {
+    set cells {}
+    foreach inst [$block getInsts] {
+        if {![string match spare_* [$inst getName]]} continue
+        dict set cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] \
+            [$inst getOrient] [$inst getPlacementStatus] [$inst isDoNotTouch]]
+    }
+    set nets {}
+    foreach net [$block getNets] {
+        if {![string match spare_* [$net getName]]} continue
+        dict set nets [$net getName] [list [$net isDoNotTouch] [net_pins $net]]
+    }
+    list cells $cells nets $nets
+}
+
 proc read_record {path} {
     set file [open $path]
     set record [read $file]
@@ -104,8 +120,9 @@ if {$eco_from eq "start"} {
             dict set pins [$net getName] [net_pins $net]
         }
     }
-    write_record $start_record [list places $places wires [wire_signatures $block] pins $pins]
-    puts "start cells besides fill: [dict size $places]"
+    set spares [spare_state $block]
+    write_record $start_record [list places $places wires [wire_signatures $block] pins $pins spares $spares]
+    puts "start cells besides fill: [dict size $places], spare cells: [dict size [dict get $spares cells]]"
 
     # FILL
     # The start is filled from row end to row end, so no site is free for a new cell. The fill
@@ -120,56 +137,14 @@ if {$eco_from eq "start"} {
     puts "fill cells taken out: $fill"
 
     # CHANGE LIST
-    # JSON objects are read as dicts and arrays as lists.
-    proc json_value {text position_name} {
-        upvar 1 $position_name position
-        regexp -start $position -indices {\S} $text found
-        set position [lindex $found 0]
-        set first [string index $text $position]
-        if {$first eq "\{" || $first eq "\["} {
-            set object [expr {$first eq "\{"}]
-            set close [expr {$object ? "\}" : "\]"}]
-            set result {}
-            incr position
-            while {1} {
-                regexp -start $position -indices {\S} $text found
-                set position [lindex $found 0]
-                set next [string index $text $position]
-                if {$next eq $close} {
-                    incr position
-                    return $result
-                }
-                if {$next eq ","} {
-                    incr position
-                    continue
-                }
-                if {$object} {
-                    set key [json_value $text position]
-                    regexp -start $position -indices {\A\s*:} $text found
-                    set position [expr {[lindex $found 1] + 1}]
-                    dict set result $key [json_value $text position]
-                } else {
-                    lappend result [json_value $text position]
-                }
-            }
-        }
-        if {$first eq "\""} {
-            regexp -start $position -indices {\A"((?:[^"\\]|\\.)*)"} $text found inner
-            set position [expr {[lindex $found 1] + 1}]
-            return [subst -nocommands -novariables [string range $text {*}$inner]]
-        }
-        if {![regexp -start $position -indices {\A(?:[-+.0-9eE]+|true|false|null)} $text found]} {
-            error "change list: cannot read [string range $text $position [expr {$position + 20}]]"
-        }
-        set position [expr {[lindex $found 1] + 1}]
-        string map {true 1 false 0 null {}} [string range $text {*}$found]
+    # One Tcl dict. Every key is required, so a change list that was cut short stops the stage.
+    set changes [read_record $::env(ECO_CHANGES)]
+    if {[catch {dict size $changes}]} {
+        error "change list: $::env(ECO_CHANGES) is not a Tcl dict"
     }
-
-    set position 0
-    set changes [json_value [read_record $::env(ECO_CHANGES)] position]
-    foreach key {registers_added cells_added rewire} {
+    foreach key {registers_added cells_added rewire cells_dead} {
         if {![dict exists $changes $key]} {
-            dict set changes $key {}
+            error "change list: $::env(ECO_CHANGES) has no $key"
         }
     }
     puts "change list: [llength [dict get $changes registers_added]] registers,\
@@ -337,14 +312,12 @@ if {$eco_from eq "start"} {
 
     # The nets that feed the plan's dead gates lose a pin and are routed again in any case.
     set dying {}
-    if {[dict exists $changes cells_dead]} {
-        foreach name [dict get $changes cells_dead] {
-            set inst [$block findInst $name]
-            if {$inst eq "NULL"} continue
-            foreach iterm [$inst getITerms] {
-                if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
-                    dict set dying [[$iterm getNet] getName] 1
-                }
+    foreach name [dict get $changes cells_dead] {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} continue
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+                dict set dying [[$iterm getNet] getName] 1
             }
         }
     }
@@ -418,7 +391,8 @@ if {$eco_from eq "start"} {
 
     # DEAD LOGIC
     # A cell that drives nothing after the rewiring goes, and then the cells that fed only it.
-    # Registers, macros, clock cells, taps and fill stay, whatever they drive.
+    # Registers, macros, clock cells, taps, fill and every locked or don't-touch cell (the spares)
+    # stay, whatever they drive.
     proc loaded {net} {
         if {[$net getBTermCount] > 0} {
             return 1
@@ -436,7 +410,7 @@ if {$eco_from eq "start"} {
     while {[llength $lost_loads] > 0} {
         set lost_loads [lassign $lost_loads name]
         set net [$block findNet $name]
-        if {$net eq "NULL" || [loaded $net]} continue
+        if {$net eq "NULL" || [$net isDoNotTouch] || [loaded $net]} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} {
             if {[$net getITermCount] == 0} {
@@ -449,7 +423,8 @@ if {$eco_from eq "start"} {
         set inst [$driver getInst]
         set master [$inst getMaster]
         if {$inst in $new_cells || [$master isSequential] || [$master isBlock]
-            || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
+            || [$master getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}
+            || [$inst isDoNotTouch] || [$inst getPlacementStatus] eq "LOCKED"} continue
         set nets {}
         set keep 0
         foreach iterm [$inst getITerms] {
@@ -474,21 +449,19 @@ if {$eco_from eq "start"} {
     # The plan's own list of dead cells becomes the exceptions of the sign-off's frozen placement,
     # so any difference is reported here.
     set plan_differences {}
-    if {[dict exists $changes cells_dead]} {
-        set found [lmap cell $removed {string map {\\ {}} [lindex $cell 0]}]
-        foreach name [dict get $changes cells_dead] {
-            if {$name ni $found} {
-                lappend plan_differences "$name is dead in the plan but was kept"
-            }
+    set found [lmap cell $removed {string map {\\ {}} [lindex $cell 0]}]
+    foreach name [dict get $changes cells_dead] {
+        if {$name ni $found} {
+            lappend plan_differences "$name is dead in the plan but was kept"
         }
-        foreach name $found {
-            if {$name ni [dict get $changes cells_dead]} {
-                lappend plan_differences "$name was removed but is not dead in the plan"
-            }
+    }
+    foreach name $found {
+        if {$name ni [dict get $changes cells_dead]} {
+            lappend plan_differences "$name was removed but is not dead in the plan"
         }
-        foreach line $plan_differences {
-            puts "warning: $line"
-        }
+    }
+    foreach line $plan_differences {
+        puts "warning: $line"
     }
 
     # TARGETS
@@ -734,7 +707,13 @@ if {$eco_from eq "start"} {
     }
 
     # GLOBAL ROUTE OF THE TOUCHED NETS
+    # The change list names no spare, so an edit that reached a spare net is a fault of the stage.
     connect_supplies
+    foreach name [dict keys $touched] {
+        if {[[$block findNet $name] isDoNotTouch]} {
+            error "the edit changed $name, which is marked don't-touch"
+        }
+    }
     foreach name [dict keys $touched] {
         set wire [[$block findNet $name] getWire]
         if {$wire ne "NULL"} {
@@ -762,7 +741,7 @@ if {$eco_from in {start edit}} {
     # DETAILED ROUTE
     # A pin that the router finds no way into can stop an ECO route on a net that was not
     # touched. The wires of the nets that the error names are then taken out too, and the
-    # route runs again.
+    # route runs again. The spares' tie nets are marked don't-touch and keep their wires.
     set cleared {}
     set violations "not counted"
     if {[catch {detailed_route -output_drc $reports/2_eco_route.drc.rpt -verbose 1} message]} {
@@ -774,7 +753,7 @@ if {$eco_from in {start edit}} {
                     set net [[$inst findITerm $pin] getNet]
                 }
             }
-            if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            if {$net ne "NULL" && ![$net isDoNotTouch] && [$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
                 lappend cleared [$net getName]
             }
@@ -808,28 +787,34 @@ puts "routed slack: [worst_slacks]"
 # TIMING REPAIR
 # The start meets both margins, so the repair changes only what the new paths miss. Start cells
 # are fixed while it places its buffers. A fixed tie cell would get a new tie for each load but
-# one, so the nets of the start's ties are kept whole meanwhile.
+# one, so the nets of the start's ties are kept whole meanwhile. The spare flops, which the base
+# leaves unmarked for the tree builder, are marked too, so the repair cannot size them. Only
+# marks set here are cleared after, so the spares keep their own.
 set fixed {}
-set tie_nets {}
+set marked {}
 foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $start places [$inst getName]]} continue
+    if {![dict exists $start places [$inst getName]]} continue
+    if {[string match spare_* [$inst getName]] && ![$inst isDoNotTouch]} {
+        $inst setDoNotTouch 1
+        lappend marked $inst
+    }
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
     $inst setPlacementStatus FIRM
     lappend fixed $inst
     if {[[$inst getMaster] getType] in {CORE_TIEHIGH CORE_TIELOW}} {
         foreach iterm [$inst getITerms] {
-            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
-                lappend tie_nets [$iterm getNet]
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL" && ![$net isDoNotTouch]} {
+                $net setDoNotTouch 1
+                lappend marked $net
             }
         }
     }
 }
-foreach net $tie_nets {
-    $net setDoNotTouch 1
-}
 set repair_violations [dict get $route violations]
 run_hook functional_eco_repair
-foreach net $tie_nets {
-    $net setDoNotTouch 0
+foreach object $marked {
+    $object setDoNotTouch 0
 }
 foreach inst $fixed {
     $inst setPlacementStatus PLACED
@@ -872,6 +857,44 @@ foreach line $moved {
 if {[llength $moved] > 0 || [llength $unplanned_removals] > 0} {
     error "[llength $moved] start cells moved, and [llength $unplanned_removals] removed that were not\
            dead logic ([lrange $unplanned_removals 0 9])"
+}
+
+# SPARE CELLS
+# Each spare and tie net of the base as it was: master, place, orientation, status, don't-touch
+# mark and pins. A wire that the router moved to make way is counted but allowed.
+set spares_start [dict get $start spares]
+set spares_now [spare_state $block]
+set spare_changes {}
+foreach kind {cells nets} {
+    set before [dict get $spares_start $kind]
+    set after [dict get $spares_now $kind]
+    dict for {name state} $before {
+        if {![dict exists $after $name]} {
+            lappend spare_changes "$name is gone"
+        } elseif {[dict get $after $name] ne $state} {
+            lappend spare_changes "$name was $state, is [dict get $after $name]"
+        }
+    }
+    dict for {name state} $after {
+        if {![dict exists $before $name]} {
+            lappend spare_changes "$name is new"
+        }
+    }
+}
+set saved_wires [wire_signatures $block]
+set spare_wires [lmap name [dict keys [dict get $spares_now nets]] {
+    set was [expr {[dict exists $start wires $name] ? [dict get $start wires $name] : ""}]
+    set now [expr {[dict exists $saved_wires $name] ? [dict get $saved_wires $name] : ""}]
+    if {$was eq $now} continue
+    set name
+}]
+puts "spare cells: [dict size [dict get $spares_now cells]], tie nets: [dict size [dict get $spares_now nets]],\
+      changed: [llength $spare_changes], tie net wires moved: [llength $spare_wires]"
+foreach line [lrange $spare_changes 0 19] {
+    puts "spare changed: $line"
+}
+if {[llength $spare_changes] > 0} {
+    error "[llength $spare_changes] spare cells or tie nets changed"
 }
 
 # DATABASE
@@ -1003,6 +1026,11 @@ foreach line $resized {
     puts $out "    $line"
 }
 puts $out "Cells moved: [llength $moved]"
+puts $out "Spare cells: [dict size [dict get $spares_now cells]] with [dict size [dict get $spares_now nets]] tie nets,\
+           [llength $spare_changes] changed, [llength $spare_wires] tie net wires moved by the router"
+foreach name $spare_wires {
+    puts $out "    $name"
+}
 
 puts $out "\nNets rerouted: [llength $rerouted] ($new_nets new, [expr {[llength $rerouted] - $new_nets - [llength $made_way]}]\
            with changed pins, [llength $made_way] with the same pins)"

@@ -1,9 +1,9 @@
-# FUNCTIONAL ECO, REVISION 1.2
-# rtl/ and tb/ are frozen at release 1.1. The change is a patch under eco/, applied to a copy of
-# both under the ECO's own build folder. The patched RTL is synthesized by the same synthesis
-# script into a flow folder of its own, and the ECO stage edits a copy of the frozen final
-# database there; the frozen flow folder is never written.
-ECO := eco1
+# FUNCTIONAL ECO
+# A change to the released base is a patch under eco/, applied to copies of rtl/ and tb/ under the
+# ECO's own build folder. The patched RTL goes through the same synthesis script into a flow folder
+# of its own, and the ECO stage edits a copy of the base's final database there. The base's flow
+# folder is only read. ECO names the change, its folder and its configuration (ECO=eco2).
+ECO ?= eco
 ECO_DIR := build/$(ECO)
 ECO_SRC := $(ECO_DIR)/src
 ECO_FLOW := $(ECO_DIR)/flow
@@ -15,20 +15,38 @@ ECO_CONFIG := signoff/$(DESIGN)_$(ECO).toml
 ECO_PATCHES := $(sort $(wildcard eco/*.patch))
 ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 ECO_NETLIST := $(ECO_FLOW)/synth/$(DESIGN).v
-ECO_CHANGES := $(ECO_REPORTS)/eco_changes.json
+ECO_CHANGES := $(ECO_REPORTS)/eco_changes.tcl
 ECO_VIEWS := $(ECO_FLOW)/views
 
-# The patch touches these units. Their registers' next states are proved equal between the two
-# netlists; the others are compared by simulation, and the sign-off's equivalence proves them all.
-ECO_PROVED := u_registers.* u_miss_path.u_miss_queue.*
+# Register patterns of the units that the patch touches (ECO_PROVED='u_registers.*'). Their
+# registers' next states are proved equal between the two netlists, the others are compared by
+# simulation, and the sign-off's equivalence proves them all.
+ECO_PROVED ?=
 
-.PHONY: eco-source eco-synth eco-plan eco-layout eco-views eco-finish eco-checks eco-check-floorplan eco-picture
+ECO_TARGETS := eco-source eco-synth eco-plan eco-layout eco-views eco-finish eco-checks \
+    eco-check-floorplan eco-picture eco-equivalence
 
-# The frozen flow's rules run again in the ECO's folder for synthesis and the own checks. Those
+.PHONY: $(ECO_TARGETS)
+
+# An ECO target without a patch or without its configuration stops before anything is built.
+ifneq ($(filter $(ECO_TARGETS),$(MAKECMDGOALS)),)
+ifeq ($(ECO_PATCHES),)
+$(error eco: no patch under eco/, so there is no change to make on the base)
+endif
+ifeq ($(wildcard $(ECO_CONFIG)),)
+$(error eco: no configuration $(ECO_CONFIG) for ECO $(ECO))
+endif
+endif
+
+# The base flow's rules run again in the ECO's folder for synthesis and the own checks. Those
 # sub-makes must not see the rules below, which would name the same files.
 ifneq ($(FLOW),$(ECO_FLOW))
 
+# SOURCES
+# No ECO starts from a base other than the released one, so the base's final DEF is compared
+# with the released checksum first.
 $(ECO_STAMPS)/source: $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(ECO_PATCHES) design.json scripts/eco_design.py FORCE
+	@$(MAKE) --no-print-directory check-base
 	$(call stamp)
 
 # The patched sources and the ECO's design description, which names them
@@ -40,31 +58,32 @@ $(ECO_DIR)/design.json: $(ECO_STAMPS)/source
 
 eco-source: $(ECO_DIR)/design.json
 
-# The patched RTL through the frozen synthesis script. The sub-make's content stamps decide
+# The patched RTL through the base's synthesis script. The sub-make's content stamps decide
 # whether it runs again.
 eco-synth: $(ECO_DIR)/design.json
 	@$(MAKE) --no-print-directory synth FLOW=$(ECO_FLOW) RTL="$(ECO_RTL)"
 
 # ECO PLAN
-# The cells, nets and rewiring that turn the frozen netlist into the patched one
+# The cells, nets and rewiring that turn the base's netlist into the patched one, as a Tcl dict
 $(ECO_STAMPS)/plan: eco-synth $(SYNTH_NETLIST) scripts/eco_diff.py FORCE
 	@mkdir -p $(@D)
-	@{ sha256sum $(SYNTH_NETLIST) $(ECO_NETLIST) scripts/eco_diff.py; echo '$(ECO_PROVED)'; } > $@.new
+	@{ sha256sum $(SYNTH_NETLIST) $(ECO_NETLIST) scripts/eco_diff.py; echo '$(ECO) $(ECO_PROVED)'; } > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(ECO_CHANGES): $(ECO_STAMPS)/plan
 	@mkdir -p $(@D) $(ECO_LOGS)
-	python3 scripts/eco_diff.py $(SYNTH_NETLIST) $(ECO_NETLIST) --liberty $(LIBERTY) --json $@ \
-	    --plan $(ECO_REPORTS)/eco_plan.txt --prove $(foreach p,$(ECO_PROVED),'$(p)') > $(ECO_LOGS)/eco_plan.log 2>&1 \
-	    || { tail -20 $(ECO_LOGS)/eco_plan.log; exit 1; }
+	python3 scripts/eco_diff.py $(SYNTH_NETLIST) $(ECO_NETLIST) --liberty $(LIBERTY) --changes $@ \
+	    --plan $(ECO_REPORTS)/eco_plan.txt --prefix $(ECO) --prove $(foreach p,$(ECO_PROVED),'$(p)') \
+	    > $(ECO_LOGS)/eco_plan.log 2>&1 || { tail -20 $(ECO_LOGS)/eco_plan.log; exit 1; }
 
 eco-plan: $(ECO_CHANGES)
 	@cat $(ECO_REPORTS)/eco_plan.txt
 
 # ECO STAGE
-# A copy of the frozen final database with the change list applied, placed, routed and repaired
+# A copy of the base's final database with the change list applied, placed, routed and repaired
 $(ECO_STAMPS)/12_final: $(RESULTS)/12_final.odb $(RESULTS)/12_final.spef $(ECO_CHANGES) flow/functional_eco.tcl \
         $(LAYOUT_SCRIPTS) FORCE
+	@$(MAKE) --no-print-directory check-base
 	$(call stamp)
 
 $(ECO_RESULTS)/12_final.odb: $(ECO_STAMPS)/12_final
@@ -95,8 +114,8 @@ $(ECO_VIEWS)/$(DESIGN)_%.lib: $(ECO_STAMPS)/views
 
 eco-views: $(foreach corner,SS TT FF,$(ECO_VIEWS)/$(DESIGN)_$(corner).lib $(ECO_VIEWS)/$(DESIGN)_shift_$(corner).lib)
 
-# The ECO's cells and nets highlighted over the cells of the frozen layout around them
-ECO_PICTURE ?= doc/eco_layout.png
+# The ECO's cells and nets highlighted over the base's cells around them
+ECO_PICTURE ?= $(ECO_DIR)/$(ECO)_layout.png
 
 eco-picture: $(ECO_RESULTS)/12_final.def $(ECO_CHANGES) scripts/eco_picture.tcl
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(ECO_RESULTS)/12_final.def ECO_CHANGES=$(ECO_CHANGES) \
@@ -112,7 +131,7 @@ eco-checks:
 
 eco-check-floorplan: $(ECO_RESULTS)/12_final.def scripts/check_floorplan.tcl
 	$(call run_layout_at,scripts/check_floorplan.tcl,$(ECO_LOGS)/check_floorplan.log,FLOW_DIR=$(ECO_FLOW) \
-	    LAYOUT_DEF=$(ECO_RESULTS)/12_final.def)
+	    LAYOUT_DEF=$(ECO_RESULTS)/12_final.def SPARE_CLOCK=leaf)
 	@grep -E '^(FAIL|PASS (scan|utilization|outline))' $(ECO_LOGS)/check_floorplan.log; tail -1 $(ECO_LOGS)/check_floorplan.log
 
 endif

@@ -9,21 +9,21 @@ front of each such register up to the nets whose signature the frozen netlist al
 reuses those. Equal signatures are taken as equal functions here; the equivalence checks of the
 finished layout prove them.
 
-    eco_diff.py FROZEN.v PATCHED.v --liberty LIB [LIB ...] --json OUT.json --plan OUT.txt
+    eco_diff.py FROZEN.v PATCHED.v --liberty LIB [LIB ...] --changes OUT.tcl --plan OUT.txt [--prefix NAME]
+
+The change list is one Tcl dict, which the layout scripts read as it stands.
 """
 import argparse
 import collections
 import fnmatch
 import gzip
 import hashlib
-import json
 import re
 import subprocess
 import sys
 
 WIDTH = 4096
 MASK = (1 << WIDTH) - 1
-PREFIX = "eco1"
 
 
 # NETLIST
@@ -569,16 +569,83 @@ class Design:
         return cell is not None and not self.is_sequential(cell) and not cell.master.startswith("TIE")
 
 
+# CHANGE LIST
+TCL_SPECIAL = re.compile(r'[\s{}\[\]$"\\;]')
+
+
+def braces_balanced(text):
+    depth = 0
+    escaped = False
+    for char in text:
+        if escaped:
+            escaped = False
+        elif char == "\\":
+            escaped = True
+        elif char == "{":
+            depth += 1
+        elif char == "}":
+            depth -= 1
+            if depth < 0:
+                return False
+    return depth == 0 and not escaped
+
+
+def tcl_word(text):
+    """A string as one Tcl list element that reads back to exactly the same bytes."""
+    if text == "":
+        return "{}"
+    if not TCL_SPECIAL.search(text) and not text.startswith("#"):
+        return text
+    if "\n" not in text and "\r" not in text and braces_balanced(text):
+        return "{" + text + "}"
+    escapes = {"\n": "\\n", "\r": "\\r", "\t": "\\t"}
+    return "".join(escapes.get(char, "\\" + char if TCL_SPECIAL.match(char) or char == "#" else char)
+                   for char in text)
+
+
+def tcl_value(value, indent=0):
+    """Dicts become key and value pairs, lists their elements, None an empty string."""
+    if value is None:
+        return "{}"
+    if isinstance(value, bool):
+        return "1" if value else "0"
+    if isinstance(value, (int, float)):
+        return str(value)
+    if isinstance(value, str):
+        return tcl_word(value)
+    if isinstance(value, dict):
+        words = [item for key, element in value.items() for item in (tcl_word(str(key)), tcl_value(element, indent + 1))]
+        pairs = [f"{words[i]} {words[i + 1]}" for i in range(0, len(words), 2)]
+    else:
+        pairs = [tcl_value(element, indent + 1) for element in value]
+    if not pairs:
+        return "{}"
+    inline = "{" + " ".join(pairs) + "}"
+    if len(inline) + 4 * indent <= 100 and "\n" not in inline:
+        return inline
+    pad = "    " * (indent + 1)
+    return "{\n" + "".join(f"{pad}{pair}\n" for pair in pairs) + "    " * indent + "}"
+
+
+def write_changes(path, changes):
+    """The change list as one Tcl dict, a top-level key to a line."""
+    lines = [f"{tcl_word(key)} {tcl_value(value)}" for key, value in changes.items()]
+    with open(path, "w") as f:
+        f.write("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("frozen")
     parser.add_argument("patched")
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--json", required=True)
+    parser.add_argument("--changes", required=True, help="change list, written as a Tcl dict")
     parser.add_argument("--plan", required=True)
+    parser.add_argument("--prefix", default="eco", help="start of the names of new cells and nets")
     parser.add_argument("--prove", nargs="*", default=[],
                         help="registers whose unchanged next state is proved, not only simulated")
     args = parser.parse_args()
+    prefix = args.prefix
 
     library = read_liberty(args.liberty)
     frozen = Design(args.frozen, library)
@@ -690,7 +757,7 @@ def main():
 
     def new_net(net):
         if net not in new_nets:
-            new_nets[net] = f"{PREFIX}_n{len(new_nets)}"
+            new_nets[net] = f"{prefix}_n{len(new_nets)}"
         return new_nets[net]
 
     def copy_cell(name):
@@ -698,7 +765,7 @@ def main():
             return
         copied.add(name)
         cell = patched.cells[name]
-        entry = {"name": f"{PREFIX}_g{len(copied) - 1}", "master": cell.master, "patched_name": name, "pins": {}}
+        entry = {"name": f"{prefix}_g{len(copied) - 1}", "master": cell.master, "patched_name": name, "pins": {}}
         new_cells.append(entry)
         for pin, net in sorted(cell.pins.items()):
             direction = pin_direction(library[cell.master], pin)
@@ -734,7 +801,7 @@ def main():
             if patched.value(net) == value:
                 return alias
         cell = patched_registers[register]
-        entry = {"name": f"{PREFIX}_g{len(copied)}", "master": "INVx1_ASAP7_75t_R",
+        entry = {"name": f"{prefix}_g{len(copied)}", "master": "INVx1_ASAP7_75t_R",
                  "patched_name": None, "pins": {"A": {"new": new_net(cell.pins["QN"])}, "Y": None}}
         copied.add(entry["name"])
         output = f"{register}/Q"
@@ -832,7 +899,7 @@ def main():
             joined = f"({kind} {solver.term('f', old_net)} {term})"
             if not solver.equal(solver.term("p", new_data), joined):
                 continue
-            output = f"{PREFIX}_{name}/D"
+            output = f"{prefix}_{name}/D"
             join_ref = reference(net[1]) if isinstance(net, tuple) else existing(net)
             if register is None:
                 master = "OR2x2_ASAP7_75t_R" if kind == "or" else "AND2x2_ASAP7_75t_R"
@@ -841,7 +908,7 @@ def main():
                 master = "AO21x1_ASAP7_75t_R"
                 pins = {"A1": join_ref, "A2": {"new": state_net(register)}, "B": existing(old_net)}
             pins["Y"] = {"new": new_net(output)}
-            entry = {"name": f"{PREFIX}_g{len(copied)}", "master": master, "patched_name": None, "pins": pins}
+            entry = {"name": f"{prefix}_g{len(copied)}", "master": master, "patched_name": None, "pins": pins}
             copied.add(entry["name"])
             new_cells.append(entry)
             return {"new": new_nets[output]}
@@ -912,9 +979,7 @@ def main():
         "cells_dead": sorted(dead),
         "mismatches": mismatches,
     }
-    with open(args.json, "w") as f:
-        json.dump(result, f, indent=1)
-        f.write("\n")
+    write_changes(args.changes, result)
 
     # PLAN
     masters = collections.Counter(entry["master"] for entry in new_cells)

@@ -10,11 +10,14 @@ read_def $::env(LAYOUT_DEF)
 set block [ord::get_db_block]
 
 # CELLS OF THE ECO
-# The added registers and cells of the change list, as the database names them
-package require json
+# The added registers and cells of the change list, a Tcl dict, as the database names them
 set file [open $::env(ECO_CHANGES)]
-set changes [json::json2dict [read $file]]
+set changes [read $file]
 close $file
+if {[catch {dict get $changes registers_added}] || [catch {dict get $changes cells_added}]} {
+    puts "eco picture: $::env(ECO_CHANGES) is not a change list"
+    exit 1
+}
 set cells {}
 foreach key {registers_added cells_added} {
     foreach entry [dict get $changes $key] {
