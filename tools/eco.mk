@@ -1,6 +1,6 @@
 # FUNCTIONAL ECO: EQUIVALENCE (eqcheck)
 # The ECO's final netlist, without scan outputs, against gatesyn's reference of the patched RTL, in
-# the ECO's flow folder. The frozen flow's rules do the rest; -o keeps them from rebuilding the
+# the ECO's flow folder. The base flow's rules do the rest, and -o keeps them from rebuilding the
 # netlist from a placement stage that the ECO folder does not have.
 .PHONY: eco-equivalence
 
