@@ -125,13 +125,14 @@ proc order_chain {flops start end} {
 
 # RESTITCH
 # The first SI keeps the chain's input net and the last QN feeds what drove scan_out before.
+# A step to a flop clocked more than 2 ps later than the one before it, beyond the spread of one leaf
 proc late_steps {flops} {
     global latency
     set worst 0.0
     set late 0
     for {set i 1} {$i < [llength $flops]} {incr i} {
         set step [expr {[latency_of [lindex $flops $i]] - [latency_of [lindex $flops [expr {$i - 1}]]]}]
-        if {$step > 0} { incr late }
+        if {$step > 2.0} { incr late }
         set worst [expr {max($worst, $step)}]
     }
     list $late $worst
@@ -144,13 +145,54 @@ proc scan_driver {net} {
     return ""
 }
 
+# Every input pin but the chain flops' SI, and every output port but scan_out, must be driven from
+# the same cell pin or port as before, through any buffers.
+proc source_of {net} {
+    for {set depth 0} {$depth < 100} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getIoType] eq "INPUT"} { return [$bterm getName] }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm }
+        }
+        if {$driver eq ""} { return "" }
+        set inst [$driver getInst]
+        if {![string match BUF* [[$inst getMaster] getName]]} {
+            return "[$inst getName]/[[$driver getMTerm] getName]"
+        }
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL"} { return "" }
+    }
+    error "a buffer loop at [$net getName]"
+}
+
+proc pin_sources {block} {
+    set sources [dict create]
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match BUF* $master]} continue
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+            set pin [[$iterm getMTerm] getName]
+            if {$pin eq "SI" && [string match SDFH* $master]} continue
+            dict set sources "[$inst getName]/$pin" [source_of [$iterm getNet]]
+        }
+    }
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "OUTPUT" || [string match scan_out* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+        dict set sources [$bterm getName] [source_of [$bterm getNet]]
+    }
+    return $sources
+}
+set sources_before [pin_sources $block]
+
 set total_before 0
 set total_after 0
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set flops [follow_chain $block $chain]
     set head [[[lindex $flops 0] findITerm SI] getNet]
     set out_port [$block findBTerm "scan_out\[$chain\]"]
-    set tail_net [[[lindex $flops end] findITerm QN] getNet]
     set ordered [order_chain $flops [location [$block findBTerm "scan_in\[$chain\]"]] [location $out_port]]
     lassign [late_steps $flops] late_before worst_before
     lassign [late_steps $ordered] late_after worst_after
@@ -164,18 +206,14 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         set previous [[$flop findITerm QN] getNet]
     }
 
-    # The old tail's net reached scan_out directly or through the port buffer.
-    set tail_load ""
-    foreach iterm [$tail_net getITerms] {
-        set inst [$iterm getInst]
-        if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
-            lassign [buffered_loads [[$inst findITerm Y] getNet]] pins ports
-            if {"scan_out\[$chain\]" in $ports} { set tail_load $iterm }
-        }
-    }
-    if {$tail_load ne ""} {
-        $tail_load disconnect
-        $tail_load connect $previous
+    # The port buffer drives scan_out alone and moves to the new tail. A buffer before it may also
+    # feed functional loads, so it stays where it is.
+    set port_net [$out_port getNet]
+    set port_driver [scan_driver $port_net]
+    if {$port_driver ne "" && [string match BUF* [[$port_driver getMaster] getName]] &&
+        [llength [$port_net getITerms]] == 1 && [llength [$port_net getBTerms]] == 1} {
+        [$port_driver findITerm A] disconnect
+        [$port_driver findITerm A] connect $previous
     } else {
         $out_port disconnect
         $out_port connect $previous
@@ -188,9 +226,19 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
     incr total_before $length_before
     incr total_after $length_after
-    puts [format "chain %2d: %d flops, later-leaf steps %d to %d, latest step %.1f to %.1f ps, wire %.0f to %.0f um" \
+    puts [format "chain %2d: %d flops, steps to a later leaf %d to %d, latest step %.1f to %.1f ps, wire %.0f to %.0f um" \
               $chain [llength $flops] $late_before $late_after $worst_before $worst_after \
               [ord::dbu_to_microns $length_before] [ord::dbu_to_microns $length_after]]
 }
 puts [format "scan wire between flops: %.0f to %.0f um" [ord::dbu_to_microns $total_before] [ord::dbu_to_microns $total_after]]
 remove_dangling $block
+
+set sources_after [pin_sources $block]
+set changed {}
+dict for {pin source} $sources_before {
+    if {![dict exists $sources_after $pin] || [dict get $sources_after $pin] ne $source} { lappend changed $pin }
+}
+if {[llength $changed] > 0} {
+    error "scan order changed the source of [llength $changed] pins besides the chains: [lrange $changed 0 9]"
+}
+puts "scan order: [dict size $sources_after] pins and ports keep their sources"

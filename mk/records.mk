@@ -8,7 +8,7 @@ RECORD_PORTS := $(RECORDS)/ports
 # The sign-off run whose extraction the path excerpts read
 RECORD_SIGNOFF ?= build/signoff/$(DESIGN)
 
-.PHONY: timing-paths port-timing read-views record-views compare-views test-read-views test-compare-views \
+.PHONY: timing-paths port-timing read-views record-views compare-views test-read-views test-compare-views scan-hold \
         record-database
 
 record-database:
@@ -90,3 +90,9 @@ test-compare-views:
 	if [ $$status -ne 0 ] && grep -q 'pin req0_valid lost the setup arc' $(RECORDS)/test/lost_arc.log; then \
 	    echo "test-compare-views: lost arc refused, exit $$status: PASS"; \
 	else echo "test-compare-views: exit $$status: FAIL"; exit 1; fi
+
+# SCAN INPUTS BEHIND HOLD BUFFERS
+# Each with its launch flop and the two clock arrivals at FF
+scan-hold: record-database scripts/scan_hold_buffers.tcl
+	$(call run_layout_script,scripts/scan_hold_buffers.tcl,scan_hold,STAGE=12_final)
+	@grep '^scan-hold:' $(LOGS)/scan_hold.log
