@@ -352,3 +352,96 @@ changes, and the ECO's budgets. Each finding was fixed in the plan.
        the router destroyed to reach a pin.
      - In the plan and the ECO stage, which counts both.
      - Sign-off ``rtl``, ``frozen`` and its goals on the ECO database
+
+Release 1.3
+-----------
+
+Release 1.3 is a new all-layer base on the revision 1.2 RTL, with spare cells
+in the floorplan and the scan chains ordered by clock leaf (the plan,
+sections "Spare cells" and "Test"). Its plan was read for the clock tree and
+repair steps with the spares present, for the later metal-only fix that the
+spares serve, and for the grid's reach over the real floorplan. Each finding
+was fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R13-1
+     - serious
+     - With every spare marked don't-touch before the tree is built, the
+       tree builder's move of each ``clk`` sink to a leaf disconnects the
+       spare flop's clock pin, the database refuses that on a don't-touch
+       instance, and the clock tree stage stops. Spares marked before their
+       supply pins are joined keep open VDD and VSS pins, which the
+       unconnected-supply check and the sign-off's ``grid`` fail.
+     - Spares are created once global placement has spread the design and
+       fixed before detailed placement. Supply pins are joined first, then
+       every spare but the flop is marked. The flops are fixed and left
+       unmarked. A later ECO clears the mark on each spare it uses.
+     - The clock tree stage of run r22 with the spares (105 spare flops hung
+       on ungated leaves), the floorplan check's ``supplies`` and
+       ``spare clocks`` items, the sign-off's ``grid`` and the own skew
+       check on the release run
+   * - R13-2
+     - serious
+     - A later metal-only fix rebuilds the base and takes that rebuild as its
+       ``[frozen]`` start. If the rebuild differs from the released base (a
+       thread count, a tool update), ``base_layers`` still passes against
+       the rebuild, and the metal masks are drawn for cell places that the
+       wafers do not have.
+     - Thread counts are pinned in every stage and the tool versions stand
+       in ``tools/README.rst``. The release commits the SHA-256 of its final
+       DEF (``flow/base_def.sha256``), and ``make check-base`` compares a
+       rebuilt base with it. Every ECO target runs that comparison first
+       and stops on a difference.
+     - ``make check-base`` in the release run, a fresh-clone rebuild that
+       matched the checksum, and ``make check-base-case``, in which a DEF
+       with one coordinate changed is refused
+   * - R13-3
+     - minor
+     - One grid of 20 um over the die leaves the 14 um row band between
+       grid rows whose upper row falls in a macro halo and is dropped, so
+       sites at the top of the band lie about 27 um from a cluster, and a
+       channel narrower than the pitch can get no column. The 70 clusters
+       of one grid cannot meet the reach rule.
+     - Clusters are laid out region by region (port bands, row band,
+       channels, the rows under macro columns that end above the macro
+       row's edge), each on its own grid of at most 20 um that starts half a
+       pitch inside its edges.
+     - The floorplan check's ``spare reach`` item on the placed and final
+       databases (farthest site 16.7 um) and its case
+       ``spare_missing_cluster``
+   * - R13-4
+     - minor
+     - CI's floorplan check reads the globally placed design, where the
+       spare flops' clock pins are still on the root net, so an item that
+       asks for a leaf fails on every landing. ``clocks`` and ``lvs`` tried
+       on the first placed trial fail for want of a tree and a GDS.
+     - In CI the item checks that each spare flop's clock pin is on
+       ``clk``. The leaf is judged on the final database. The first placed
+       trial runs ``equiv``, ``rtl``, ``structure``, ``constrained``,
+       ``crossings`` and ``gatesim``, and ``clocks`` and ``lvs`` wait for the
+       first routed run. In the placed trial ``constrained`` stopped too,
+       because its extraction found no routed net. The early sign-off on the
+       same placement judged the constraints instead, and the routed run
+       ran ``constrained`` in full.
+     - CI's floorplan check (``SPARE_CLOCK=root``), the final database's
+       (``SPARE_CLOCK=leaf``) and its case ``spare_gated_clock``; the
+       placed trial and the routed run r22 (``runs/r22_spare_base.rst``)
+   * - R13-5
+     - minor
+     - Names of the form ``spare_<column>_<row>_<cell>`` give the two
+       NAND2xp5 of one cluster one name. Creating the second fails or is
+       skipped, so about 210 cells go missing and a later ECO cannot tell
+       paired spares apart.
+     - Names are ``spare_<cluster>_<cell>_<index>``, the index counting
+       cells of one type in the cluster, and tie nets
+       ``spare_<cluster>_tie_low`` and ``spare_<cluster>_tie_high``.
+     - The floorplan check's ``spare mix`` item and its case
+       ``spare_wrong_mix``

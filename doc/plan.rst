@@ -336,6 +336,101 @@ pins on M5 and M7. On every other M4 track, the 96 pins of a band need 9.2 um
 of its 25.4 um, and the 439 memory-port pins need 42 um of the 100 um north
 half. The 108 north pins need 10.4 um on every other M5 track.
 
+Spare cells
+~~~~~~~~~~~
+
+From release 1.3 the base carries spare cells, so that a fix after the base
+layers are committed can change only metal and via layers, with every cell,
+fill included, in its place. They are the one group of cells that serves no
+function of this revision. A fix takes its gates, flops, buffers and
+constants from them.
+
+A cluster of 14 RVT cells stands in two adjacent rows. The lower row holds
+the low tie, the flop, two inverters and the high tie (2.0 um), the upper row
+the gates and buffers (2.43 um):
+
+=============== ===== ===============================================
+Cell            Count Use in a fix
+=============== ===== ===============================================
+NAND2xp5        2     any two-input function, with the inverters
+NOR2xp33        2     as above
+INVx1           2     inversion, polarity of a flop's QN
+AOI22xp5        1     a two-way select or a set-clear term
+OAI21xp5        1     an enable or a gated term
+XNOR2xp5        1     a compare bit or a parity
+BUFx2           1     a repeater or a split load
+HB1xp67         1     a hold delay
+SDFHx1          1     a new register, on an ungated ``clk`` leaf
+TIELOx1         1     the cluster's low tie, on every spare input
+TIEHIx1         1     a constant one
+=============== ===== ===============================================
+
+The clusters are laid out region by region. Each region gets its own grid of
+at most 20 um pitch, its points half a pitch inside its edges, so that a site
+lies at most half a pitch in x plus half a pitch in y, under 20 um
+(Manhattan), from a grid point. The spare stage (``flow/spare_cells.tcl``)
+finds the regions by query: the macro row's lower edge is the lowest bottom of
+the macros on the north edge of the core, the port bands and the row band lie
+below it as the floorplan lays them out, the channels are the gaps between
+macro columns (macros whose x extents overlap), and a column that ends more
+than two rows above the row's edge has rows under it. On the outline of
+release 1.1 (run r22):
+
+================= ================ ============ ================ ==========
+Region            Size (um)        Grid         Pitch (um)       Clusters
+================= ================ ============ ================ ==========
+Port bands 0 to 3 172.7 x 31.6     9 x 2 each   19.19 x 15.79    72
+Row band          172.7 x 14.0     9 x 1        19.19 x 14.00    9
+Channels 0 to 3   16.0 x 84.0      1 x 5 each   16.00 x 16.81    20
+Rows under the    16.7 x 39.8      1 x 2 each   16.72 x 19.90    4
+walk-cache stacks
+Total                                                            105
+================= ================ ============ ================ ==========
+
+The register column reaches 8.6 um below the macro row's edge, into the row
+band, so no rows lie under it. The rows beside its narrower miss-queue files
+are reached from the grid of channel 1. The plan's first estimate was about 85
+clusters. Each port band is 31.6 um tall and needs two grid rows of its own,
+which makes 72 clusters in the bands against 63 for one grid over all four,
+and the 84 um channels need five grid points each. The floorplan check
+measures the reach over every site of every row: the farthest site lies
+16.7 um from a cluster.
+
+The 105 clusters hold 1,470 cells and 125.5 um\ :sup:`2`, 1.2% of the
+standard-cell area and 0.3 points of utilization. No cluster stands under a
+macro or within its 1 um halo, or on a tap.
+
+Connection and protection:
+
+* Every spare input is on its cluster's low tie (``spare_<cluster>_tie_low``).
+  The high tie drives ``spare_<cluster>_tie_high``, which has no load. Every
+  other output is open.
+* The flop's D, SI and SE are tied low and its clock pin is put on ``clk``
+  before the tree is built, so the tree builder hangs it on an ungated leaf
+  near it and a later fix does not touch the tree. The spare flops are in no
+  scan chain.
+* Spares are created at their grid places after global placement and fixed
+  before detailed placement. Their supply pins are joined first, and then
+  every spare but the flop, and both tie nets, are marked don't-touch, so
+  that repair, buffer removal, resizing and fill leave them alone. The flops
+  are fixed but not marked, because the tree builder moves their clock pins
+  to a leaf. No repair step changes a flop whose inputs are constant and
+  whose output is open.
+* Names are ``spare_<cluster>_<cell>_<index>``, where the cluster is the
+  region and its grid place and the index counts the cells of one type in the
+  cluster (``spare_rowband_3_0_NAND2xp5_1``).
+
+A metal-only fix takes the spare of the needed type in the nearest cluster.
+It clears the spare's don't-touch mark, and the mark of the cluster's low-tie
+net, then moves each input that the new function uses off the low tie onto
+its signal and joins the output to its loads. Unused inputs stay on the tie,
+and the tie nets get their mark back. A spare flop leaves the tie at D (and
+at SE and SI when it joins a chain) and keeps its clock leaf. A constant one
+comes from the cluster's high tie. The fix keeps every cell and fill in its
+place, so its sign-off configuration freezes ``base_layers``, and it starts
+from the released base, whose final DEF the rebuild must match (section on
+rebuilding the base).
+
 Power grid and IR drop
 ----------------------
 
@@ -421,11 +516,31 @@ Test
 Every flop except the four reset-synchronizer flops is replaced by a scan flop
 after the floorplan and stitched by location after global placement into 16
 balanced chains. The first estimate of 12,000 flops gave about 750 flops a
-chain. As built, 15,022 scan flops give chains of 938 and 939 flops (run r20;
-revision 1.2's flop makes 15,023, run r21),
-so a load at 100 MHz takes 9.39 us. No chain ends on the first stage of a synchronizer. Every clock gate is
-a ``mmu_clock_gate`` around the kit's gate, with its test enable on
-``scan_en``.
+chain. As built, 15,023 scan flops give chains of 938 and 939 flops, so a load
+at 100 MHz takes 9.39 us. The spare flops are in no chain. No chain ends on
+the first stage of a synchronizer. Every clock gate is a ``mmu_clock_gate``
+around the kit's gate, with its test enable on ``scan_en``.
+
+Stitched by position before the tree exists, neighbours in a chain often sit
+on leaves whose latencies differ by more than the short scan wire covers, and
+hold repair pads them. Release 1.1 left 332 hold buffers on scan inputs. From
+release 1.3 the clock tree stage orders each chain again after the tree is
+built and before hold repair (``flow/scan_order.tcl``). A chain keeps its
+flops, its ports and its region. Its flops are taken leaf by leaf, nearest
+first, and the next leaf is the one with the least cost, which is the step's
+length plus 4 um for each picosecond by which its clock comes later than the
+current leaf's. A step to an earlier leaf costs its length alone, because the
+launch then comes later than the capture. The stage checks that every input
+pin except the chain flops' scan inputs, and every output port except
+``scan_out``, keeps the cell pin or port that drives it through any buffers.
+
+In run r23 the steps to a leaf clocked more than 2 ps later fell from 2,231 to
+162 over the 16 chains, and the scan wire between flops stayed at about
+31.5 mm. The hold buffers on scan inputs fell from 295, as the same base
+stitched by position gets them (run r22n), to 42, at 41 scan inputs. Sixteen
+of these are the first flops behind the ``scan_in`` ports, whose hold budget
+counts from the mean clock arrival, and 25 follow a flop, 21 of them on a step
+to a later leaf (``make scan-hold``).
 
 The project's own scripts run a scan shift simulation through each chain, a
 four-state simulation in which no control output is unknown after reset, the
@@ -588,25 +703,40 @@ excess is not cut: it is the miss path's merge and age logic and the inverters
 that the kit's QN-only scan flops need.
 
 
-Revision 1.2: the functional ECO
---------------------------------
+Rebuilding the base
+-------------------
 
-Revision 1.2 adds ``STATUS[3]`` FAULT_RETRIED (``interface.rst``). Release
-1.1 is frozen, so the change is made the way a block ready for tapeout takes
-a late change: on a copy of its routed final database, with the placement
-kept, and signed off by a configuration of its own
-(``signoff/spindletree_mmu_eco1.toml``). Make builds it in ``build/eco1``:
+The base that release 1.3 hands over is the start of every later ECO, and a
+metal-only fix draws its masks for the cells of that base. A rebuild must
+therefore give the released base byte for byte. Every stage runs at a fixed
+thread count (eight for synthesis and layout, four for the own checks), and
+``tools/README.rst`` gives the versions of the tools. At release the SHA-256 of
+the final DEF is committed in ``flow/base_def.sha256`` (``make
+base-checksum``), and ``make check-base`` compares a rebuilt final DEF with
+it. ``make signoff`` and every ECO target run that comparison first and stop on
+a difference. ``make check-base-case`` shows that a DEF with one coordinate
+changed is refused.
+
+Changes after release
+---------------------
+
+A change after release is a functional ECO on the released base, made the way
+a block ready for tapeout takes a late change: on a copy of its routed final
+database, with the placement kept, and signed off by a configuration of its
+own (``signoff/spindletree_mmu_$(ECO).toml``, with a ``[frozen]`` table and
+the ECO's own goals). The RTL and bench change is a patch under ``eco/``.
+Make builds the ECO in ``build/$(ECO)``:
 
 ======================= ======================================================
 Step                    What it does
 ======================= ======================================================
 ``make eco-source``     copies ``rtl/`` and ``tb/`` and applies the patches
                         under ``eco/``; the patched copies are the ECO's design
-``make eco-synth``      synthesizes the patched RTL with the frozen script;
+``make eco-synth``      synthesizes the patched RTL with the base's script;
                         that netlist is the sign-off's equivalence golden
-``make eco-plan``       compares the frozen and patched netlists register by
-                        register and writes the change list
-``make eco-layout``     applies the change list to a copy of the frozen final
+``make eco-plan``       compares the base and patched netlists register by
+                        register and writes the change list as a Tcl dict
+``make eco-layout``     applies the change list to a copy of the base's final
                         database, places, routes and repairs
 ``make eco-finish``     GDS of the ECO database
 ``make eco-views``      views of the ECO database, one session a corner
@@ -616,20 +746,27 @@ Step                    What it does
 
 The plan (``scripts/eco_diff.py``) finds the registers whose next state
 changed. Both netlists are simulated on the same random patterns, the
-registers of the two touched units are proved by a solver, and a difference
-that a wide decode hides from the patterns is shown by patterns that the
-solver gives. A changed register keeps its old data cone where one joining
-gate with a net proved equal to the missing term suffices. Otherwise its
-cone is copied from the patched netlist up to the nets that the frozen one
+registers of the units named in ``ECO_PROVED`` are proved by a solver, and a
+difference that a wide decode hides from the patterns is shown by patterns
+that the solver gives. A changed register keeps its old data cone where one
+joining gate with a net proved equal to the missing term suffices. Otherwise
+its cone is copied from the patched netlist up to the nets that the base
 already has, and the old cone's gates that nothing reads any more are
 removed.
 
 The ECO stage (``flow/functional_eco.tcl``) finds every object by query. New
 cells go to free sites beside their pins, with every start cell fixed. Fill
 is taken out and laid again. A signal that repair buffered into a tree is
-taken from the copy nearest the new cell. The new flop keeps its RTL name
-and polarity, hangs on the nearest leaf of ``clk`` with no clock gate
-before it, and joins the easternmost of the two 938-flop chains at its
-nearest point whose scan net does not also drive a port. Only nets whose
-pins changed are routed again, and repair acts only where the new paths
-miss their margins. The stage fails if a start cell moved.
+taken from the copy nearest the new cell. A new flop keeps its RTL name and
+polarity, hangs on the nearest leaf of ``clk`` with no clock gate before it,
+and joins the easternmost of the shortest chains at the point that adds the
+least scan wire. Only nets whose pins changed are
+routed again, and repair acts only where the new paths miss their margins.
+The stage fails if a start cell moved or if any spare cell or tie net differs
+from the base. This all-layer ECO adds new cells. A metal-only fix uses the
+spares instead (section on spare cells).
+
+Revision 1.2 was made this way on release 1.1's database and released as 1.2
+(``runs/e01_eco_plan.rst``, ``runs/e02_eco_runs.rst``). Release 1.3 folds it
+into ``rtl/`` and ``tb/``, and its configuration and patches retired with the
+database that they changed.
