@@ -561,40 +561,43 @@ those figures as its size. The design was neither padded nor cut to meet the
 estimate. The locked cell limit is a ceiling at 1.5 times the 100,000 planned
 by the limits.
 
-The counts below come from ``make cell-breakdown`` on the netlists of run r19,
-the release run of release 1.1 (``synth_cells`` less the twelve macros, and
+The counts below come from ``make cell-breakdown`` on the netlists of run r24,
+the release run of release 1.3 (``synth_cells`` less the twelve macros, and
 ``placed_cells``). Flops, clock gates and macros carry their unit in their
 names. Every other cell is counted with the nearest register or macro that it
 feeds, so the compare and hit-mux logic of a micro-TLB that feeds the port's
-hit-vector register counts with the port. Release 1.0's final counts (run r10)
-are given beside them.
+hit-vector register counts with the port. The spare cells carry the prefix
+``spare_`` and are counted apart. The final counts of release 1.1 (run r20)
+and release 1.0 (run r10) are given beside them.
 
-=============================== ============ ============ ============
-Kind                            Synthesis    Final        Final, r10
-=============================== ============ ============ ============
-Flops (scan flops in the final) 15,026       15,026       15,026
-Clock gates                     1,583        1,583        2,086
-Inverters on a scan flop's QN   11,314       11,102       10,854
-Other logic                     31,385       31,460       31,522
-Ties                            2            380          380
-Hold buffers                                 1,417        5,910
-Repair buffers                               1,466        3,932
-Port buffers                                 1,198        1,198
-Clock tree buffers                           214          350
-Total                           59,310       63,846       71,258
-=============================== ============ ============ ============
+=============================== ========= ========= ============ ============
+Kind                            Synthesis Final     Final, r20   Final, r10
+=============================== ========= ========= ============ ============
+Flops (scan flops in the final) 15,027    15,027    15,026       15,026
+Clock gates                     1,561     1,561     1,583        2,086
+Inverters on a scan flop's QN   11,338    11,095    11,102       10,854
+Other logic                     31,109    31,492    31,460       31,522
+Ties                            2         380       380          380
+Hold buffers                              881       1,417        5,910
+Repair buffers                            1,309     1,466        3,932
+Port buffers                              1,198     1,198        1,198
+Clock tree buffers                        274       214          350
+Spare cells                               1,470
+Total                           59,037    64,687    63,846       71,258
+=============================== ========= ========= ============ ============
 
 =============================== ============ ============
 Unit                            Synthesis    Final
 =============================== ============ ============
-Micro-TLB entries (4 ports)     9,513        8,790
-Rest of the four ports          20,313       22,933
-Miss path                       27,997       30,399
-Registers, resets, clock gate   1,487        1,724
+Micro-TLB entries (4 ports)     9,555        8,526
+Rest of the four ports          20,221       22,897
+Miss path                       27,755       30,142
+Registers, resets, clock gate   1,506        1,652
+Spare cells                                  1,470
 =============================== ============ ============
 
 * The kit's scan flop has only a QN output, so most flops need an inverter.
-  These 11,102 inverters are 17% of the final count. Synthesis keeps each
+  These 11,095 inverters are 17% of the final count. Synthesis keeps each
   register's value, not its complement, because the sign-off's
   register-by-register proof against the RTL cannot follow a register that
   stores the complement. Letting synthesis choose saved about 3,100 of the
@@ -604,15 +607,22 @@ Registers, resets, clock gate   1,487        1,724
   state. Sizing run s01 measured 1,264 cells for one more entry over the four
   ports, against 200 a port in the first estimate, because a fill compares
   against every entry to clear the overlapping ones.
-* Hold buffers are 2.2% of the final count. Of the 1,417, 529 delay
+* The spare cells are 105 clusters of 14 (section "Spare cells"): 105 flops,
+  1,155 gates and buffers and 210 ties. They serve no function of this
+  revision and are there so that a fix after the base layers are committed
+  changes metal only.
+* Hold buffers are 1.4% of the final count. Of the 881, 468 delay
   functional flop inputs (mostly behind input pins, whose hold budget starts
-  at the mean clock arrival), 407 the inputs of SRAMs and register files,
-  whose pins need about 50 ps of hold, 332 scan inputs and 149 other pins.
-  Most are the kit's delay cells. The flow's margins and the causes of the
-  5,910 of release 1.0 are in ``runs/r11_hold_buffers.rst``.
-* Of the 1,466 repair buffers, 444 build the ``scan_en`` tree to the 15,022
-  scan flops and 1,583 clock gates, and the rest mend slew on wide fan-outs
-  (``runs/r15_repair_buffers.rst``).
+  at the mean clock arrival), 210 the inputs of SRAMs and register files,
+  whose pins need about 50 ps of hold, 42 scan inputs and 161 other pins.
+  Release 1.1 had 1,417, 332 of them on scan inputs; the scan order by clock
+  leaf (section "Test") removed most of those. Most are the kit's delay cells.
+  The flow's margins and the causes of the 5,910 of release 1.0 are in
+  ``runs/r11_hold_buffers.rst``.
+* Of the 1,309 repair buffers, 458 build the ``scan_en`` tree to the 15,023
+  scan flops and 1,561 clock gates, and the rest mend slew on wide fan-outs
+  (``runs/r15_repair_buffers.rst``). The count of the ``scan_en`` tree comes
+  from tracing the final netlist's buffers from the port.
 * Clock gates serve at least eight bits (run c01). Against four bits that
   saves 503 gates and about 1.2 mW of virus power.
 

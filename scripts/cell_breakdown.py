@@ -203,6 +203,26 @@ def main():
     for label, count in ends.most_common():
         print(f"{label},{count}")
 
+    # SCAN ENABLE TREE
+    # The cells that the scan_en port reaches through buffers and inverters alone, by kind.
+    tree = collections.Counter()
+    seen = set()
+    nets = ["scan_en"]
+    while nets:
+        net = nets.pop()
+        for load in loads.get(net, []):
+            master, _, connections = cells[load]
+            if load in seen or not re.match(r"^(BUF|INV|HB)", master):
+                continue
+            seen.add(load)
+            tree[kind[load]] += 1
+            nets += [n for pin, names in connections.items() if pin in OUTPUT_PINS for n in names]
+    print()
+    print("scan_en buffer tree,count")
+    for label in kinds:
+        if tree[label]:
+            print(f"{label},{tree[label]}")
+
 
 if __name__ == "__main__":
     main()
