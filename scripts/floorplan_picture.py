@@ -186,7 +186,7 @@ class Picture:
 
 
 def read_layout(path):
-    layout = {"cells": [], "macros": [], "pins": []}
+    layout = {"cells": [], "spares": [], "macros": [], "pins": []}
     with open(path) as handle:
         for line in handle:
             fields = line.split()
@@ -195,6 +195,8 @@ def read_layout(path):
                 layout["units"] = int(fields[1])
             elif kind in ("die", "core"):
                 layout[kind] = tuple(int(value) for value in fields[1:5])
+            elif kind == "cell" and fields[3] == "spare":
+                layout["spares"].append((fields[1], tuple(int(value) for value in fields[4:8])))
             elif kind == "cell":
                 layout["cells"].append((fields[3], tuple(int(value) for value in fields[4:8])))
             elif kind == "macro":
@@ -287,6 +289,22 @@ def main():
             dominant = max(range(count), key=shares.__getitem__)
             weight = min(1.0, 0.45 + 0.9 * total)
             picture.set(margin + column, margin + row, blend(UNITS[dominant][2], weight, CORE))
+
+    # SPARE CLUSTERS
+    # A cluster is drawn as one outlined box over its cells, at least three pixels a side.
+    clusters = {}
+    for name, (x0, y0, x1, y1) in layout["spares"]:
+        match = re.match(r"spare_(.+)_[A-Z][A-Za-z0-9]*_\d+$", name)
+        if not match:
+            raise SystemExit("floorplan_picture: spare cell %s has no cluster in its name" % name)
+        box = clusters.get(match.group(1), (x0, y0, x1, y1))
+        clusters[match.group(1)] = (min(box[0], x0), min(box[1], y0), max(box[2], x1), max(box[3], y1))
+    for x0, y0, x1, y1 in clusters.values():
+        left, right = round(to_x(x0)), round(to_x(x1))
+        top, bottom = round(to_y(y1)), round(to_y(y0))
+        right, bottom = max(right, left + 2), max(bottom, top + 2)
+        picture.rectangle(left, top, right, bottom, WHITE)
+        picture.outline(left, top, right, bottom, INK)
 
     # MACROS
     groups = {}
@@ -436,6 +454,10 @@ def main():
         picture.rectangle(legend_x, y, legend_x + 10, y + 6, colour)
         picture.text(legend_x + 15, y, label, INK)
         y += LINE + 2
+    picture.rectangle(legend_x + 3, y, legend_x + 7, y + 6, WHITE)
+    picture.outline(legend_x + 3, y, legend_x + 7, y + 6, INK)
+    picture.text(legend_x + 15, y, "spare cluster", INK)
+    y += LINE + 2
     y += 8
     picture.text(legend_x, y, "Pins", INK)
     y += LINE + 4
@@ -452,9 +474,9 @@ def main():
     picture.text(legend_x, y + 10, "50 um", INK)
 
     picture.write(arguments.picture)
-    print("%s: %d x %d px, %.3f px/um, %d cells, %d without a unit, %d pins"
+    print("%s: %d x %d px, %.3f px/um, %d cells, %d without a unit, %d spare cells in %d clusters, %d pins"
           % (arguments.picture, width, height, scale * layout["units"], len(layout["cells"]),
-             unassigned, len(layout["pins"])))
+             unassigned, len(layout["spares"]), len(clusters), len(layout["pins"])))
 
 
 if __name__ == "__main__":

@@ -14,6 +14,7 @@ set block [ord::get_db_block]
 # synchronizers form one group of their own, and every other cell is assigned below.
 proc unit_of {name} {
     set name [string map {\\ {}} $name]
+    if {[string match spare_* $name]} { return spare }
     if {[regexp {^u_port([0-3])\.} $name -> port]} { return port$port }
     if {[regexp {^(clkbuf_|u_core_reset\.|u_axi_reset\.|u_axi_clock_gate\.)} $name]} { return clock }
     if {[string match u_registers.* $name]} { return registers }
@@ -55,7 +56,7 @@ proc connect {max_fanout} {
         set members {}
         foreach iterm $iterms {
             set id [[$iterm getInst] getId]
-            if {[dict exists $unit $id] && [dict get $unit $id] eq "clock"} continue
+            if {[dict exists $unit $id] && [dict get $unit $id] in {clock spare}} continue
             lappend members $id
         }
         if {[llength $members] < 2} continue
@@ -76,7 +77,7 @@ proc spread {} {
         foreach id $frontier {
             if {![dict exists $inst_nets $id]} continue
             set from [dict get $unit $id]
-            if {$from eq "clock"} continue
+            if {$from in {clock spare}} continue
             foreach net [dict get $inst_nets $id] {
                 foreach other [dict get $net_members $net] {
                     if {[dict exists $unit $other]} continue
