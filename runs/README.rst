@@ -14,8 +14,9 @@ own figures after the edit. The flow's own figures are in the table, and
 the sign-off's figures of a run are in its record.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
-configuration (``spindletree_mmu`` and the ECO's ``spindletree_mmu_eco1``),
-written by ``signoff run --record``. Each ``.rst`` file records a run that decided
+configuration, written by ``signoff run --record``: ``spindletree_mmu`` from
+run r24, and ``spindletree_mmu_eco1``, release 1.2's ECO configuration, from
+run r21 (that configuration retired with release 1.2's database). Each ``.rst`` file records a run that decided
 something.
 
 ================================== ===================================================
@@ -45,4 +46,10 @@ Record                             Decision
 ``e02_eco_runs.rst``               ECO runs e02 (copied cones) and e04 (joining gates, nearer copies)
 ``e03_views.rst``                  the ECO's views read as an integrator reads them, TT and shift included
 ``r21_release.rst``                release run of release 1.2: frozen database, ECO, both sign-offs
+``r22_spare_base.rst``             first base with spares and leaf-ordered chains; the first order's chain end broke equivalence
+``r22_views.rst``                  the views of r22 read against release 1.2's (superseded by r24)
+``e05_eco_on_spare_base.rst``      the ECO scripts on the spare base leave every spare and tie net as they were
+``r23_fixed_scan_order.rst``       the mended scan order from a fresh clone; its DEF is the released base
+``r24_release.rst``                release run of release 1.3
+``r24_views.rst``                  release 1.3's views read against release 1.2's, every large move traced
 ================================== ===================================================

@@ -24,3 +24,8 @@ r20,12_final,0.054,0.000,0.005,25,0,18367,release run: fresh clone of e473636; i
 e02,12_final,0.054,0.000,0.005,not run,0,18368,functional ECO on r20's database: copied read-data cones; 25 cells added and 15 removed; sign-off FAIL on nets_rerouted 126 of 125 and the record only
 e04,12_final,0.054,0.000,0.005,not run,0,18369,functional ECO: read-data bit 0 keeps its cone with a joining gate; buffered signals from nearby copies; 26 added and 7 removed; frozen check 111 nets
 r21,12_final,0.054,0.000,0.005,not run,0,18369,release run: fresh clone of 07bd9bc; frozen DEF identical to r20 and sign-off PASS; ECO as e04 (identical DEF)
+r22,12_final,not kept,not kept,not kept,not kept,not run,not kept,release 1.3 first build: revision 1.2 RTL; 105 spare clusters; scan order by leaf (first version); placed trial 5 of 6 (constrained needs routing); whole sign-off FAIL equiv and rtl on 18 port-0 registers; stopped
+r22n,12_final,0.050,0.000,0.005,6,not run,not kept,r22's placement with no scan order (scratch): 295 scan-input hold buffers of 1060; 65779 cells
+e05,12_final,0.039,0.000,0.005,not run,0,not kept,ECO scripts on a copy of r22's base (scratch): trial changes eco and eco2; 7 and 9 cells added; 1470 spares and 210 tie nets unchanged
+r23,12_final,0.041,0.000,0.005,6,0,18494,fresh clone of debe212 (scan order mended): 42 scan-input hold buffers of 881; 64687 cells; own checks pass; routed trial lost with the machine; DEF b1a0402f committed as the base
+r24,12_final,0.041,0.000,0.005,6,0,18494,release run of release 1.3: fresh clone of 7e9d4d0; DEF equals r23's (b1a0402f); whole sign-off PASS; own checks pass

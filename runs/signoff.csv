@@ -5,20 +5,20 @@ spindletree_mmu,bench_micro_tlb_hit_cycles,4
 spindletree_mmu,bench_translations_per_ns,3.4014
 spindletree_mmu,bench_virus_l2_lookup_share,0.911
 spindletree_mmu,bench_virus_walkers_busy_share,0.976
-spindletree_mmu,cell_area_um2,10479.4
+spindletree_mmu,cell_area_um2,10606.5
 spindletree_mmu,core_area_um2,38746.9
 spindletree_mmu,die_area_um2,39609.2
 spindletree_mmu,die_aspect,1.29555
-spindletree_mmu,excepted_endpoints,3970
+spindletree_mmu,excepted_endpoints,3972
 spindletree_mmu,exceptions,8
-spindletree_mmu,hold_slack_ns,0.002861
+spindletree_mmu,hold_slack_ns,0.001217
 spindletree_mmu,max_delays_ns,6.176
 spindletree_mmu,period_ns,1.176
-spindletree_mmu,power_mw,32.0737
-spindletree_mmu,setup_slack_ns,0.066026
-spindletree_mmu,synth_cells,59310
-spindletree_mmu,timed_endpoints,66246
-spindletree_mmu,wire_length_um,506595
+spindletree_mmu,power_mw,32.334
+spindletree_mmu,setup_slack_ns,0.050323
+spindletree_mmu,synth_cells,59037
+spindletree_mmu,timed_endpoints,66206
+spindletree_mmu,wire_length_um,513226
 spindletree_mmu_eco1,bench_cycles,12909
 spindletree_mmu_eco1,bench_l2_hit_cycles,9
 spindletree_mmu_eco1,bench_micro_tlb_hit_cycles,4
