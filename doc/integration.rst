@@ -73,53 +73,54 @@ The block is timed in two modes, each with its own constraints
 ``clk`` and ``axi_clk`` is a single-cycle path, and there is no multicycle
 path. The table lists every exception of both files, in their order. The
 endpoint counts come from ``make exception-endpoints`` on the final database
-of run r20, with each file loaded alone and, for the case analyses, the
+of run r24, with each file loaded alone and, for the case analyses, the
 constant taken off. With the false paths in place, no hold path from either
 reset pin is timed in either mode.
 
 ====== ================= ============== ====================== ========== ========================================
 Mode   Kind              From           To                     Endpoints  Reason
 ====== ================= ============== ====================== ========== ========================================
-func   case analysis 0   ``scan_en``    scan enables of every  16,605     Function mode: the flops load their
+func   case analysis 0   ``scan_en``    scan enables of every  16,584     Function mode: the flops load their
                                         flop and clock gate               data, and the clock gates follow their
                                                                           enables
-func   case analysis 0   ``test_mode``  reset bypass muxes     1,981      Function mode: the reset synchronizers
+func   case analysis 0   ``test_mode``  reset bypass muxes     1,982      Function mode: the reset synchronizers
                                                                           are in use
 func   max delay 1,176   ``rst_n``,     first synchronizer     2          Asynchronous pins: the wire to the first
        ps, no clock      ``rst_axi_n``  stage of each domain              stage is bounded to one core period
        latency
 func   false path, hold  ``rst_n``,     first synchronizer     2          A synchronizer's first stage needs no
                          ``rst_axi_n``  stage of each domain              hold check on an asynchronous input
-shift  case analysis 1   ``scan_en``    scan enables of every  16,605     Shift mode: every flop loads from its
+shift  case analysis 1   ``scan_en``    scan enables of every  16,584     Shift mode: every flop loads from its
                                         flop and clock gate               chain and every clock gate is open
-shift  case analysis 1   ``test_mode``  reset bypass muxes     1,981      Shift mode: the reset pins drive the
+shift  case analysis 1   ``test_mode``  reset bypass muxes     1,982      Shift mode: the reset pins drive the
                                                                           internal resets past the synchronizers
-shift  max delay 5,000   ``rst_n``,     every register that    1,912 and  Still asynchronous pins, now reaching
+shift  max delay 5,000   ``rst_n``,     every register that    1,913 and  Still asynchronous pins, now reaching
        ps, no clock      ``rst_axi_n``  the reset reaches      84         the reset logic directly: bounded to
        latency                                                            half the shift period
-shift  false path, hold  ``rst_n``,     every register that    1,912 and  An asynchronous reset has no hold
+shift  false path, hold  ``rst_n``,     every register that    1,913 and  An asynchronous reset has no hold
                          ``rst_axi_n``  the reset reaches      84         relation to the shift clock
 ====== ================= ============== ====================== ========== ========================================
 
-In the shift mode, ``rst_n`` reaches 1,912 endpoints and ``rst_axi_n`` 84.
+In the shift mode, ``rst_n`` reaches 1,913 endpoints and ``rst_axi_n`` 84.
 The tester holds both resets steady while the chains shift.
 
 Input timing at the pins
 ------------------------
 
 The block's port budgets count from its mean clock arrival at the registers,
-not from the ``clk`` pin. The sign-off measured that arrival at 227 ps at SS,
-167 ps at TT and 134 ps at FF (run r20). An input's outside delay of 560 ps,
+not from the ``clk`` pin. The sign-off measured that arrival at 228 ps at SS,
+167 ps at TT and 134 ps at FF (run r24). An input's outside delay of 560 ps,
 for example, therefore ends 560 ps after the clock reaches the block's
 registers.
 
 Every input is checked for hold with a minimum outside delay of 0 ps from the
 same arrival and 8 ps of hold uncertainty. The partner's data must not change
 before the block's mean clock arrival, which at the ``clk`` pin is a hold
-requirement of up to 103 ps at FF and 153 ps at SS (the worst input of any
+requirement of up to 101 ps at FF and 146 ps at SS (the worst input of any
 interface in the timing models, which hold no uncertainty). The thinnest
-margin at an input is +7.3 ps, at ``req3_va[14]`` in function mode at FF
-(``make port-timing`` on run r20's database), so the cluster must not start
+margin at an input is +6.3 ps, at ``axi_wdata[7]`` in function mode at FF, and
++3.5 ps at the same pin in shift mode (``make port-timing`` on run r24's
+database), so the cluster must not start
 its input paths earlier than the block's budgets assume. The Liberty models
 give the hold requirement of each pin at each corner.
 
@@ -146,9 +147,9 @@ Software
   held page tables or pages covered by the command. No later indication
   exists.
 * Clients must resend every request answered with a retry return.
-* From revision 1.2 (``VERSION`` 0x0001_0001), ``STATUS[3]`` tells software
-  that a faulting request was retried without a record because the fault
-  buffer was full. Software that must account for every fault reads
+* From revision 1.2 (``VERSION`` 0x0001_0001, releases 1.2 and 1.3),
+  ``STATUS[3]`` tells software that a faulting request was retried without a
+  record because the fault buffer was full. Software that must account for every fault reads
   ``STATUS``, drains the fault buffer, writes 1 to bit 3 and reads the
   records again. Drivers that also serve releases 1.0 and 1.1 read
   ``VERSION`` first, since there the bit reads 0.
@@ -192,36 +193,52 @@ counted from the M9 strap points under the bumps to the cell pins. The drop in
 the bumps, the package and the board must fit the chip's own limit less that
 3%.
 
+Spare cells
+~~~~~~~~~~~
+
+Release 1.3 is a new GDS with the pins, the abstract's outline and pins and
+the register interface of release 1.2. It adds 105 clusters of spare cells
+(1,470 cells, 125.5 um\ :sup:`2`), spread over every region of the core so
+that each site lies within 20 um of one: 18 in each port band, nine in the
+row band under the macro row, five in each of the four channels between the
+macro columns and two under each walk-cache stack (the plan, section
+"Spare cells"). They are named ``spare_<cluster>_<cell>_<index>`` and stand in
+the GDS, the netlist and the SPEF. Their inputs are tied low in the cluster and
+their outputs are open, so they have no arc in the timing models. The spare
+flops sit on ungated leaves of the core clock and count among the clock pins
+of the skew figures. A later fix to the block can then be made in metal and
+via layers alone, with every cell in its place.
+
 Hand-off views
 ~~~~~~~~~~~~~~
 
-Release 1.2 is the ECO database in ``build/eco1/flow``, and its views are
-built from it by ``make eco-finish eco-views``. ``make signoff`` builds them
-too before it signs the ECO off. Release 1.1's views are built the same way
-in ``build/flow`` by ``make finish views``. The file names are the same in
-both folders.
+Release 1.3's views are built in ``build/flow`` by ``make finish views``, and
+``make signoff`` builds them before it signs the block off. The base must
+rebuild byte for byte, and ``make check-base`` compares the final DEF with the
+released checksum. Release 1.2's views are those of its commit ``07bd9bc``,
+built there by ``make signoff`` into ``build/eco1/flow`` under the same file
+names.
 
-======================= ==================== =========================================================
-View                    Target (1.2)         File under ``build/eco1/flow/`` (1.2), ``build/flow/`` (1.1)
-======================= ==================== =========================================================
-Routed database         ``make eco-layout``  ``results/12_final.odb``, DEF ``results/12_final.def``
-GDS                     ``make eco-finish``  ``results/spindletree_mmu.gds``
-Netlist                 ``make eco-layout``  ``results/12_final.v``
-SPEF                    ``make eco-layout``  ``results/12_final.spef``
-LEF abstract            ``make eco-views``   ``views/spindletree_mmu.lef``
-Liberty, function mode  ``make eco-views``   ``views/spindletree_mmu_{SS,TT,FF}.lib``
-Liberty, shift mode     ``make eco-views``   ``views/spindletree_mmu_shift_{SS,TT,FF}.lib``
-SDC by mode             ``make eco-views``   ``views/spindletree_mmu_{func,shift}.sdc``
-======================= ==================== =========================================================
+======================= ==================== =========================================
+View                    Target               File under ``build/flow/``
+======================= ==================== =========================================
+Routed database         ``make finish``      ``results/12_final.odb``, DEF ``results/12_final.def``
+GDS                     ``make finish``      ``results/spindletree_mmu.gds``
+Netlist                 ``make finish``      ``results/12_final.v``
+SPEF                    ``make finish``      ``results/12_final.spef``
+LEF abstract            ``make views``       ``views/spindletree_mmu.lef``
+Liberty, function mode  ``make views``       ``views/spindletree_mmu_{SS,TT,FF}.lib``
+Liberty, shift mode     ``make views``       ``views/spindletree_mmu_shift_{SS,TT,FF}.lib``
+SDC by mode             ``make views``       ``views/spindletree_mmu_{func,shift}.sdc``
+======================= ==================== =========================================
 
 The IR-drop maps of the virus run are ``doc/ir_map_vdd.png`` and
-``doc/ir_map_vss.png``, made by ``make ir-map`` from the voltage files of
-the ECO's sign-off in run r21, whose database met timing in the same run. At 32.1 mW of virus
-power the worst VDD point is 11.9 mV (1.70%) down and the worst VSS point
-9.9 mV (1.42%) up, both at the macro clock leaf ``clkbuf_macro_6``
-(142.7, 225.0 um) at the north edge, between the two walk-cache stacks. The
-macros' part of that power is the specification's per-macro figure, so both
-are estimates.
+``doc/ir_map_vss.png``, made by ``make ir-map`` from the voltage files of the
+sign-off in run r24. At 32.3 mW of virus power the worst VDD point is 12.1 mV
+(1.72%) down and the worst VSS point 9.9 mV (1.42%) up, both at the macro
+clock leaf ``clkbuf_macro_6`` (142.7, 224.9 um) at the north edge, between
+the two walk-cache stacks. The macros' part of that power is the
+specification's per-macro figure, so both are estimates.
 
 Each timing model is written in a session of its own, with one corner loaded,
 from the mode's constraints without their driving cells. The written SDC of
@@ -239,27 +256,27 @@ cluster's constraints must make up for:
   17 ps late at SS (9 to 12 ps at FF) and hold at the cluster looks better
   than it is.
 
-Run r20 read its views as the cluster will (``runs/r20_views.rst``). The
-abstract is 174.852 x 226.530 um, the size of the routed block, and its 1,204
-signal pins stand at the layer and place of the routed DEF, on the sides
-given above. Its power pins are the M9 straps, 17 of VDD and 18 of VSS, 2 um
-wide at a 10 um pitch. Less the three conventions above, the function-mode
-models at SS and FF agree with the flat block's own timing within 1.1 ps at
-every output and at 579 of the 643 inputs. The other 64 are request pins of
-ports 0 and 1 whose registers keep an enable multiplexer behind their clock
-gate. At these the model asks for up to 13.4 ps more setup and 17.6 ps more
-hold than the block needs at SS (7.0 and 8.0 ps at FF). The error lies in the
-model that the layout tool writes, and it is pessimistic, so the cluster loses
-that much margin at those pins but never meets a path that the block fails.
+Run r24 read release 1.3's views as the cluster will, all six models
+included, and compared them with release 1.2's (``runs/r24_views.rst``). The
+abstract is byte for byte release 1.2's: 174.852 x 226.530 um, the size of
+the routed block, with its 1,204 signal pins at the layer and place of the
+routed DEF, on the sides given above. Its power pins are the M9 straps, 17 of
+VDD and 18 of VSS, 2 um wide at a 10 um pitch. Less the three conventions
+above, all six models agree with the flat block within 1.2 ps at the worst
+pin of every interface and within 2.1 ps at every pin. The 64 request pins of
+ports 0 and 1, at which the models of releases 1.1 and 1.2 asked up to
+11.6 ps more setup and 9.3 ps more hold than the block needs
+(``runs/r20_views.rst``, ``runs/e03_views.rst``), now agree within 1 ps.
 
-Run r21 read release 1.2's views the same way, and all six models, the TT
-and shift-mode ones included (``runs/e03_views.rst``). The LEF abstract and
-both SDC files are byte for byte release 1.1's, and every model has the same
-pins and arcs. All six agree with the flat block within 1.2 ps at the worst
-pin of every interface, less the three conventions. Against release 1.1 the
-register port's figures move by up to 2.9 ps, ``xlt3_pa[31]``'s
-clock-to-output by 11.3 ps at SS (met by 354.6 ps) and a few other pins by up
-to 2.7 ps. A cluster built on release 1.1's views needs no change.
+Release 1.3 keeps release 1.2's pins, layers, arcs, budgets and SDC
+commands, but its base is synthesized and laid out anew, so the figures in
+the models move by up to 108 ps at the worst pin of an interface in function
+mode (134 ps in shift mode). A cluster built on release 1.2's views must be
+timed again with release 1.3's. In the written function-mode SDC the core
+port delays refer to the clock pin of the spare flop
+``spare_band2_0_1_SDFHx1_0``, whose arrival is nearest the mean. A later fix
+that uses that flop keeps its clock pin on its leaf, or the SDC is written
+again.
 
 The shift models time scan shift at 100 MHz at the cluster. Only
 ``scan_in``, ``scan_out`` and the held functional pins have arcs there, with
