@@ -429,11 +429,13 @@ was fixed in the plan.
        ``crossings`` and ``gatesim``, and ``clocks`` and ``lvs`` wait for the
        first routed run. In the placed trial ``constrained`` stopped too,
        because its extraction found no routed net. The early sign-off on the
-       same placement judged the constraints instead, and the routed run
-       ran ``constrained`` in full.
+       same placement judged the constraints instead, and the release run's
+       whole sign-off ran ``constrained`` in full.
      - CI's floorplan check (``SPARE_CLOCK=root``), the final database's
        (``SPARE_CLOCK=leaf``) and its case ``spare_gated_clock``; the
-       placed trial and the routed run r22 (``runs/r22_spare_base.rst``)
+       placed trial of run r22 (``runs/r22_spare_base.rst``), and the whole
+       sign-off of the release run r24, which passed ``clocks`` and ``lvs``
+       with every other item (``runs/r24_release.rst``)
    * - R13-5
      - minor
      - Names of the form ``spare_<column>_<row>_<cell>`` give the two

@@ -1,6 +1,183 @@
 Releases
 ========
 
+Release 1.3
+-----------
+
+Release 1.3 of Spindletree-MMU is a new all-layer base on the revision 1.2
+RTL, the base that a block takes to tapeout: the function, register interface
+(``VERSION`` 0x0001_0001), pins and outline of release 1.2, with 105 clusters
+of spare cells in the floorplan and the scan chains ordered again by clock
+leaf. It is built from commit ``7e9d4d0`` and signed off by run r24, a
+``make signoff`` from a fresh clone of that commit with an empty ``build/``,
+which built the base and its views, compared the final DEF with the committed
+checksum, signed it off and ran the own checks on it::
+
+    check-base: build/flow/results/12_final.def equals the released base b1a0402f97997cae3a67c69b4627d207bfd9f3b8233e70bc7e613eceb6569508: PASS
+    SIGNOFF PASS spindletree_mmu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks (scan shift through all 16 chains, four-state reset, skew, Vt
+share, registered outputs) and the floorplan check with its spare items
+passed on the final database (``runs/r24_release.rst``). The final DEF is
+byte for byte that of run r23, the development build from which the checksum
+was taken. The commits after ``7e9d4d0`` add run records, documents,
+pictures, ``runs/signoff.csv``, a spare-cluster mark in the floorplan
+picture and a count of the scan-enable tree in the cell breakdown. None of
+them changes what ``make signoff`` builds or signs off.
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+* Revision 1.2 is folded into ``rtl/`` and ``tb/``, which now equal the
+  locked sources. Release 1.2's ECO configuration and patches retired with
+  the database that they changed, and the ECO scripts take their start from
+  the new base. One sign-off configuration remains,
+  ``signoff/spindletree_mmu.toml``, with release 1.1's goals.
+* Spare cells. Release 1.2's base layers held none, so any change after the
+  base layers are committed needed new masks for every layer. The spare stage
+  places 105 clusters of 14 RVT cells (gates, buffers, a hold cell, a scan
+  flop and both ties) on region grids of at most 20 um pitch after global
+  placement, so that every site lies within 16.7 um of a cluster. Inputs are
+  tied low, outputs are open, the flops hang on ungated leaves of ``clk`` and
+  are in no chain, and every spare but the flop is marked don't-touch. The
+  plan's section "Spare cells" derives the grid, count, mix and area and
+  gives the metal-only fix procedure. The floorplan check judges reach, mix,
+  ties, open outputs, chains and clocks, each item failing on its own case in
+  ``tests/cases/``.
+* Scan order by clock leaf. The chains are stitched again after the clock tree
+  and before hold repair, leaf by leaf within each chain's region, on the same
+  ports and balanced as before. The scan-input hold buffers fell from 332 to
+  42 and all hold buffers from 1,417 to 881. The stage fails if any pin but a
+  chain flop's scan input changes its source, which the first version of the
+  order broke (``runs/r22_spare_base.rst``).
+* Byte-for-byte rebuild. Thread counts are pinned in every stage, the tool
+  versions stand in ``tools/README.rst``, and ``flow/base_def.sha256`` holds
+  the released final DEF's SHA-256. ``make signoff`` and every ECO target
+  compare a rebuilt base with it and stop on a difference, and ``make
+  check-base-case`` shows a DEF with one coordinate changed refused.
+
+Figures
+~~~~~~~
+
+From the sign-offs of run r24 and of run r21's ECO database (release 1.2),
+with the own checks of both:
+
+=================================== ====================== ======================= =======================
+Figure                              Specification or goal  Release 1.2 (r21)       Release 1.3 (r24)
+=================================== ====================== ======================= =======================
+Setup, function mode, SS            850 MHz                +65.9 ps                +50.3 ps
+Setup, shift mode, SS               100 MHz                +1,544.8 ps             +1,507.1 ps
+Hold, FF, function and shift        no violation           +3.8, +3.8 ps           +1.2, +1.2 ps
+Clock skew, sign-off                80 ps                  45.4 ps                 40.1 ps
+Skew, own check                     80 ps                  57.9 ps                 53.8 ps
+IR drop VDD, VSS (estimate)         2.4% at virus power    1.70%, 1.42%            1.72%, 1.42%
+Virus power (estimate)              at most 34.0 mW (goal) 32.08 mW                32.33 mW
+Placed cells                        at most 66,000 (goal)  63,865                  64,687
+Spare cells among them                                     0                       1,470 in 105 clusters
+Cell area, no taps                                         10,482 um2              10,606 um2
+Utilization                         48%                    47.4%                   47.7%
+Die                                 39,200 to 39,610 um2   174.852 x 226.530 um    174.852 x 226.530 um
+Hold buffers, on scan inputs                               1,417, 332              881, 42
+Repair buffers                                             1,466                   1,309
+Scan chains                         16, balanced           938 to 939 flops        938 to 939 flops
+Global-route overflow, first pass                          25 edges                6 edges
+DRC, LVS, router markers            clean                  clean, 0                clean, 0
+Coverage                            90%                    99.75%, 99.10%          99.75%, 99.10%
+Mutants                             85% of 30, 70% of 20   29 of 30, 20 of 20      29 of 30, 20 of 20
+Throughput, latencies               3.4 per ns, 5 and 9    3.4014, 4 and 9         3.4014, 4 and 9
+=================================== ====================== ======================= =======================
+
+The run record gives the cause of each figure that got worse. In short:
+setup and the shift-mode reset paths move with the new synthesis and
+placement of the revision 1.2 RTL (the worst path is now the register unit's
+32-bit cycle counter), hold at FF is the write data of a second-level TLB
+macro, which the sign-off reads 4.2 ps below the layout tool, and cells, area,
+power and utilization grow by the spares less 648 fewer buffers.
+
+Views
+~~~~~
+
+The GDS, LEF, Liberty models of both modes at SS, TT and FF, netlist, SPEF
+and SDC are built by ``make finish views`` into ``build/flow``
+(``doc/integration.rst``). Release 1.2's views were built again from
+``07bd9bc`` in a folder of their own, and both sets were read as the
+integrator will read them (``runs/r24_views.rst``):
+
+* The LEF is byte for byte release 1.2's, so every pin keeps its layer, shape
+  and place. The spares do not show in the abstract.
+* Both SDC files have release 1.2's commands and values. Only the register
+  whose clock pin the port delays refer to differs, because the constraints
+  take the register nearest the mean clock arrival. In function mode that is
+  the spare flop ``spare_band2_0_1_SDFHx1_0``. The views comparison reports
+  these 40 lines as differences and fails on them.
+* Every model has release 1.2's 1,204 pins and arcs and agrees with the flat
+  block within 1.2 ps at the worst pin of each interface. The pessimistic
+  figures at 64 request pins of ports 0 and 1 are gone.
+* The figures move by up to 108 ps at the worst pin of an interface in
+  function mode (134 ps in shift mode), every move of 15 ps or more traced to
+  synthesis, placement, repair, the clock tree or the scan order. A cluster
+  built on release 1.2's views must be timed again with release 1.3's.
+
+Known and open
+~~~~~~~~~~~~~~
+
+The estimates and the model and bench gaps of release 1.0 (below) stand,
+since the function did not change. Release 1.2's items on its ECO no longer
+apply, because release 1.3 synthesizes the change with the rest of the RTL.
+Further:
+
+* Hold at FF is +1.2 ps at sign-off on top of the 8 ps of hold uncertainty,
+  at the write data of a second-level TLB macro, whose hold rests on a
+  typical-only macro view. The flow's 5 ps margin of the routed ECO covers the
+  1.9 to 3.0 ps gap between the layout tool and the sign-off measured on
+  release 1.0. Here the gap is 4.2 ps.
+* Setup slack fell from +65.9 to +50.3 ps with the new synthesis. The scan
+  order is not the cause (run r22n, without it, read +49.6 ps in the layout
+  tool).
+* 41 scan inputs still have hold buffers: 16 behind the ``scan_in`` ports,
+  whose hold budget counts from the mean clock arrival, and 25 between flops,
+  21 of them on a step to a later leaf (``make scan-hold``).
+* The plan's first estimate was about 85 clusters. The port bands need two
+  grid rows each and the channels five points each, which makes 105. The
+  spares serve no function of this revision.
+* The function-mode SDC refers the core port delays to a spare flop's clock
+  pin. A metal-only fix that uses ``spare_band2_0_1_SDFHx1_0`` keeps its
+  clock pin on its leaf, or the views are written again.
+* The registered-outputs check's farthest flop is 247.4 um from
+  ``scan_out[10]``, where chain 10 now ends near the north edge. Shift runs
+  at 100 MHz, and ``scan_out``'s worst late arrival fell by 21.0 ps.
+* The placed trial's ``constrained`` item cannot run before routing, because
+  its extraction needs routed nets, so the placed database's constraints were
+  judged by the early sign-off. The routed trial of run r23 was lost with its
+  machine, and r24's whole sign-off ran every item of both trials.
+* The ECO scripts were tried on the spare base with two trial changes in a
+  scratch clone (``runs/e05_eco_on_spare_base.rst``). Their refusals of a
+  missing patch, a missing configuration, a changed base, a changed spare and
+  a cut change list were seen only there, so no case for them stands in
+  ``tests/cases/``. No metal-only fix has yet been made with the spares.
+* At the worst VDD point the grid above the rails takes 1.39% of the 1.72%.
+  On VSS the rails beyond the via stacks take 1.02%, above their 0.8% share
+  (``make ir-split``).
+
+No item of the sign-off is pending or waived, and no check is listed as
+``tool:``.
+
+Rebuilding release 1.2
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 is still built by ``git checkout 07bd9bc`` and ``make signoff``
+in a clean checkout. Its sign-off's ``lock`` item then fails, naming the
+changed ``rtl/`` and ``tb/`` files (``rtl/mmu_miss_path.sv``,
+``rtl/mmu_miss_queue.sv``, ``rtl/mmu_registers.sv``,
+``rtl/spindletree_mmu.sv``, ``tb/mmu_reference.sv`` and one more), because
+the lock now holds revision 1.2's sources. Its ECO patches apply to its own
+copies. For run r24's comparison, ``make eco-views`` in a clone of
+``07bd9bc`` rebuilt release 1.1's base byte for byte (final DEF
+``54001cab...96d3647``, run r20's), made the ECO and wrote its views. Its
+model figures equal those of run e03. The ECO's final DEF in that rebuild has
+the SHA-256 ``5ef5c170...a0314``. Run r21 recorded no checksum of its ECO DEF,
+so that was not compared. Release 1.1 builds from ``e473636`` as before.
+
 Release 1.2
 -----------
 

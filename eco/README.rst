@@ -8,10 +8,10 @@ every ``*.patch`` here, in name order, to a copy of ``rtl/`` and ``tb/`` under
 variable ``ECO`` names the change (``eco`` unless it is set), its build folder
 and its configuration ``signoff/spindletree_mmu_$(ECO).toml``, and
 ``ECO_PROVED`` can name the units that the patch touches (``u_registers.*``).
-We run ``make eco-plan`` for the change list, ``make eco-layout`` for the
-edited final database, and then ``make eco-finish eco-views``,
+``make eco-plan`` writes the change list and ``make eco-layout`` the edited
+final database. ``make eco-finish eco-views``,
 ``make eco-checks eco-check-floorplan``, ``make eco-equivalence`` and
-``make eco-picture``. The ECO's sources and its layout are made only after the
+``make eco-picture`` follow. The ECO's sources and its layout are made only after the
 rebuilt base's final DEF matches the released checksum, and every ECO target
 stops at once while this folder holds no patch or the configuration is
 missing.

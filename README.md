@@ -1,13 +1,14 @@
 # Spindletree-MMU
 
-**Release 1.2**, signed off by the release run r21 (`SIGNOFF PASS` for both
-configurations, own checks pass), built from commit `07bd9bc`. Release 1.2 is
-revision 0x0001_0001 of the register interface: `STATUS[3]` FAULT_RETRIED tells
-software that a faulting request was retried without a record because the fault
-buffer was full. It is made as a functional ECO on release 1.1's routed
-database, which stays frozen: 26 cells added, 7 removed, none moved, 111 nets
-routed again, pins and outline unchanged. What changed, what is delivered and
-what is left open is in `doc/release.rst`.
+**Release 1.3**, signed off by the release run r24 (`SIGNOFF PASS`, own checks
+pass), built from commit `7e9d4d0`. Release 1.3 is a new all-layer base on the
+revision 1.2 RTL (register interface 0x0001_0001, with `STATUS[3]`
+FAULT_RETRIED), with release 1.2's function, pins and outline. It adds 105
+clusters of spare cells, so that a later fix can change metal only, and
+orders the scan chains by clock leaf, which cut the hold buffers on scan
+inputs from 332 to 42. The final DEF's SHA-256 is committed in
+`flow/base_def.sha256`, and every rebuild is compared with it. What changed,
+what is delivered and what is left open is in `doc/release.rst`.
 
 Spindletree-MMU is the address translation slice of one graphics processing
 cluster. Four client ports on the west edge each translate one request per
@@ -20,9 +21,7 @@ at 850 MHz (SS, 0.63 V, 100 C) with twelve SRAM macros.
 
 ![Floorplan of the routed block, standard cells coloured by unit](doc/floorplan.png)
 
-The floorplan of run r21's ECO database (`make readme-picture`), which differs
-from release 1.1's only in the ECO's cells; `doc/eco_layout.png` shows those
-cells and their nets (`make eco-picture`). The twelve
+The floorplan of run r24's final database (`make readme-picture`). The twelve
 SRAM and register-file macros stand in a row along the north edge, named by
 function, with the register column between second-level ways 1 and 2. That row
 sets the width of the die. Standard cells are coloured by unit: the four port
@@ -31,48 +30,50 @@ response buffers and the arbiter between the ports, and the walkers and memory
 port under the walk cache, beside the east memory pins. Flops take their unit
 from their instance names, and every other cell takes the unit of the named
 cells it connects to. Clock-tree buffers, the register-port clock gate and the
-reset synchronizers are grey. Marks on the die edge are the block pins,
-coloured by interface. The routed picture is kept in `doc/layout.png`
-(`make layout-picture`).
+reset synchronizers are grey. The small outlined boxes are the 105 spare-cell
+clusters, on grids over the port bands, the row band under the macros, the
+channels between macro columns and the rows under the walk-cache stacks.
+Marks on the die edge are the block pins, coloured by interface. The routed
+picture is kept in `doc/layout.png` (`make layout-picture`).
 
 ## Targets and results
 
-Every figure below comes from the release run r21, a `make signoff` from a
-fresh clone with an empty `build/`, unless the source column names another
-run. The run rebuilt release 1.1's database byte for byte (run r20's DEF) and
-signed it off, made the ECO and signed it off, and ran the project's own checks
-on the ECO database (`runs/r21_release.rst`):
+Every figure below comes from the release run r24, a `make signoff` from a
+fresh clone of `7e9d4d0` with an empty `build/`, unless the source column names
+another run. The run built the base, found its final DEF equal to the committed
+checksum, signed it off and ran the project's own checks on it
+(`runs/r24_release.rst`):
 
+    check-base: build/flow/results/12_final.def equals the released base b1a0402f97997cae3a67c69b4627d207bfd9f3b8233e70bc7e613eceb6569508: PASS
     SIGNOFF PASS spindletree_mmu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    SIGNOFF PASS spindletree_mmu_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
-The figures are the ECO database's. The SRAM macros have typical-only Liberty
-and no power of their own, so timing through the macros and every power and IR
-figure rest on typical SRAM views and the specification's per-macro power, and
-are estimates.
+The SRAM macros have typical-only Liberty and no power of their own, so timing
+through the macros and every power and IR figure rest on typical SRAM views
+and the specification's per-macro power, and are estimates.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| ECO goals | cells added at most 35, removed at most 20, moved 0, nets rerouted at most 125 (set from the plan, `runs/e01_eco_plan.rst`) | 26, 7, 0, 111; no cell resized | r21 `frozen` |
-| Frozen items | pins, pin order, outline, placement of release 1.1 | unchanged; placement changes only by the plan's 7 dead gates | r21 `frozen` |
-| Core clock, setup | 850 MHz (1.176 ns), both modes, SS | +65.9 ps (func, SS) | r21 |
-| Hold | no violation, SS and FF | +3.8 ps (FF, both modes) | r21 |
-| Uncertainty, derate | 35 ps setup, 8 ps hold, 5% OCV | applied in both modes | r21 |
-| Clock skew | 80 ps | 45.4 ps (sign-off); own check over every register and macro clock pin: 57.9 ps | r21 |
-| SLVT share | at most 32% of cells | 2.4% | own check on r21 |
-| Signals on M1 to M7 | M8 and M9 power only | met | r21 |
-| Outline | die area 39,200 to 39,610 um2, aspect 1.28 to 1.32, 48% utilization | die 174.852 x 226.530 um (39,609 um2, 1.296), core 172.7 x 224.4 um, 47.4% (the macro row sets the width) | r21 |
-| Static IR drop (estimate) | 3% at 1.25 times virus power (2.4% at virus power) | 1.70% VDD at `clkbuf_macro_6` (142.7, 224.9 um), 1.42% VSS at the same cell (142.7, 225.2 um), at 32.1 mW; maps `doc/ir_map_vdd.png`, `doc/ir_map_vss.png` | r21 |
-| Virus power (estimate) | at most 34.0 mW (release 1.1 goal) | 32.1 mW, of which 16.1 mW the specification's macro figures | r21 |
-| Translation throughput | 3.4 per ns | 3.4014 per ns | r21, bench `workload` |
-| Micro-TLB hit latency | at most 5 cycles | 4 | r21, bench `latency` |
-| Second-level hit latency | at most 9 cycles | 9 | r21, bench `latency` |
+| Core clock, setup | 850 MHz (1.176 ns), both modes, SS | +50.3 ps (func, SS; release 1.2: +65.9 ps) | r24 |
+| Hold | no violation, SS and FF | +1.2 ps (FF, both modes; release 1.2: +3.8 ps) | r24 |
+| Uncertainty, derate | 35 ps setup, 8 ps hold, 5% OCV | applied in both modes | r24 |
+| Clock skew | 80 ps | 40.1 ps (sign-off); own check over every register and macro clock pin: 53.8 ps | r24 |
+| SLVT share | at most 32% of cells | 2.3% | own check on r24 |
+| Signals on M1 to M7 | M8 and M9 power only | met | r24 |
+| Outline | die area 39,200 to 39,610 um2, aspect 1.28 to 1.32, 48% utilization | die 174.852 x 226.530 um (39,609 um2, 1.296), core 172.7 x 224.4 um, 47.7% (the macro row sets the width) | r24 |
+| Pins and abstract | release 1.2's | LEF byte for byte release 1.2's | r24 views |
+| Static IR drop (estimate) | 3% at 1.25 times virus power (2.4% at virus power) | 1.72% VDD at `clkbuf_macro_6` (142.7, 224.9 um), 1.42% VSS at the same cell (142.7, 225.2 um), at 32.3 mW; maps `doc/ir_map_vdd.png`, `doc/ir_map_vss.png` | r24 |
+| Virus power (estimate) | at most 34.0 mW (release 1.1 goal) | 32.3 mW, of which 16.1 mW the specification's macro figures | r24 |
+| Translation throughput | 3.4 per ns | 3.4014 per ns | r24, bench `workload` |
+| Micro-TLB hit latency | at most 5 cycles | 4 | r24, bench `latency` |
+| Second-level hit latency | at most 9 cycles | 9 | r24, bench `latency` |
 | Micro-TLB entries | 12 to 18 | 12 | s01 |
-| Cells | about 50,000 placed; at most 66,000 (release 1.1 goal) | 63,865 placed (release 1.1: 63,846) | r21 |
-| DRC, LVS, routing | clean | clean, 0 router markers | r21 |
-| Coverage | 90% of lines and branches | 99.75% and 99.10% | r21 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (the survivor is argued equivalent in `runs/m01_surviving_mutants.rst`) | r21 |
-| Scan | full scan, 16 chains | 16 chains of 938 to 939 flops, shift simulated through each | own check on r21 |
+| Cells | about 50,000 placed; at most 66,000 (release 1.1 goal) | 64,687 placed, 1,470 of them spare cells (release 1.2: 63,865) | r24 |
+| Spare cells | every site within 20 um of a cluster | 105 clusters of 14 cells, farthest site 16.7 um | floorplan check on r24 |
+| Scan | full scan, 16 chains | 16 chains of 938 to 939 flops, shift simulated through each; 42 hold buffers on scan inputs (release 1.2: 332) | own checks on r24 |
+| Rebuild | byte for byte | final DEF equals run r23's and the committed checksum | r24 |
+| DRC, LVS, routing | clean | clean, 0 router markers | r24 |
+| Coverage | 90% of lines and branches | 99.75% and 99.10% | r24 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (the survivor is argued equivalent in `runs/m01_surviving_mutants.rst`) | r24 |
 
 Every size of micro-TLB in the accepted range lies above the 50,000-cell
 estimate (run s01), so the smallest was chosen. The design was neither padded
@@ -109,6 +110,12 @@ Closed:
   routed database, with its plan, goals, review findings ECO-1 to ECO-5 and
   their tests, its own sign-off configuration and the views read in all six
   models (run records `e01` to `e03`, `r21`).
+- Release 1.3: revision 1.2 folded into the RTL and built as a new base with
+  105 spare-cell clusters and leaf-ordered scan chains, review findings R13-1
+  to R13-5 with their tests, the floorplan check's spare items each seen to
+  fail on a case, the ECO scripts retargeted to the new base, the final DEF's
+  checksum committed and matched by the release run, and the views read
+  against release 1.2's (run records `r22` to `r24`, `e05`).
 
 Open:
 
@@ -119,13 +126,15 @@ Open:
   `doc/release.rst`.
 - The plan's hand-placed clock trunk was not built. The tree builder's tree
   meets the skew target.
-- Hold is thin by design (+3.8 ps at FF on top of the 8 ps hold
-  uncertainty), and the function-mode timing models are pessimistic at 64
-  request pins of ports 0 and 1, as read in runs r20 and r21
-  (`runs/r20_views.rst`, `runs/e03_views.rst`).
-- The ECO adds 25 gates where the RTL change needs about ten, and its wiring
-  cost the core reset paths 13.3 ps and `xlt3_pa[31]` 11.3 ps, all met
-  (`doc/release.rst`).
+- Hold is thin: +1.2 ps at FF on top of the 8 ps hold uncertainty, at the
+  write data of a second-level TLB macro, which the sign-off reads 4.2 ps
+  below the layout tool. Setup fell from +65.9 to +50.3 ps with the new
+  synthesis (`runs/r24_release.rst`).
+- 41 scan inputs keep hold buffers, 16 of them behind the `scan_in` ports.
+- No metal-only fix has yet been made with the spares, and the ECO scripts'
+  refusals were seen only in scratch runs (`runs/e05_eco_on_spare_base.rst`).
+- The function-mode SDC of the views refers the core port delays to a spare
+  flop's clock pin (`doc/integration.rst`).
 
 ## Building
 
@@ -137,15 +146,17 @@ plan (`make eco-plan`), and the Debian package `rumur` for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the lock of both sign-off configurations, the ECO configuration's design, bench, coverage and mutants on the patched sources, then the frozen flow through placement with equivalence, early sign-off and the floorplan check |
+| `make ci` | the test command: the sign-off's lock, design, bench, coverage and mutants, then the flow through global placement and the spare stage with the floorplan check and its cases, equivalence and the early sign-off |
 | `make bench` | every testbench run in Verilator (`make bench-four-state` in the four-state simulator) |
 | `make model` | both Murphi models of the ordering rules (outside CI) |
 | `make checks` | own checks: scan shift through every chain, four-state reset, skew, Vt share, registered outputs |
 | `make finish views` | RTL to the routed database, GDS, LEF, Liberty of both modes per corner, netlist, SPEF and SDC of each mode |
-| `make signoff` | release 1.2 from a clean checkout: release 1.1's database and its sign-off, then the ECO, its views, its sign-off and the own checks on its database; fails if any part fails |
-| `make eco-plan`, `make eco-layout`, `make eco-finish eco-views`, `make eco-checks eco-check-floorplan`, `make eco-equivalence`, `make eco-picture` | the ECO's steps one by one, in `build/eco1` (`doc/plan.rst`) |
+| `make signoff` | release 1.3 from a clean checkout: the base to GDS and its views, the final DEF against `flow/base_def.sha256`, the whole sign-off, the own checks and the floorplan check on the final database; fails if any part fails |
+| `make check-base`, `make check-base-case`, `make base-checksum` | the final DEF against the released checksum, the refusal of a changed DEF, and the checksum written at a release |
+| `make eco-plan`, `make eco-layout`, `make eco-finish eco-views`, `make eco-checks eco-check-floorplan`, `make eco-equivalence`, `make eco-picture` | a later change's ECO steps one by one, from a patch under `eco/` and its configuration, in `build/$(ECO)` (`eco/README.rst`, `doc/plan.rst`); each stops unless the rebuilt base matches the checksum |
+| `make check-floorplan-final`, `make check-floorplan-cases`, `make scan-hold` | the floorplan check with the spare flops judged on their leaves, the check's cases, and the scan inputs behind hold buffers |
 | `make readme-picture`, `make layout-picture`, `make ir-map IR_RUN=NAME IR_POWER_MW=P` | the floorplan picture, the routed picture and the IR maps in `doc/` (run name and virus power of the sign-off run that made them) |
-| `make timing-paths`, `make read-views` | path excerpts and the reading of the views for a run record |
+| `make timing-paths`, `make read-views`, `make compare-views BASE_VIEWS=FOLDER` | path excerpts, the reading of the views, and the comparison with an earlier release's views, for a run record |
 | `make cell-breakdown`, `make ir-split`, `make exception-endpoints` | the cell breakdown, the IR split and the exception counts in `doc/` |
 
 Build results go to `build/`, which is never committed.
@@ -154,16 +165,16 @@ Build results go to `build/`, which is never committed.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL of release 1.1, one module per file (frozen) |
-| `eco/` | revision 1.2 as patches against `rtl/` and `tb/` |
+| `rtl/` | SystemVerilog RTL of revision 1.2 (releases 1.2 and 1.3), one module per file, equal to the locked copy |
+| `eco/` | the patches of a later change to the base (none at release 1.3) and how the ECO steps use them |
 | `models/` | behavioural models of the SRAM macros |
-| `tb/` | top-level testbench and reference model of release 1.1 (frozen) |
+| `tb/` | top-level testbench and reference model of revision 1.2, equal to the locked copy |
 | `model/` | Murphi models of the ordering rules |
 | `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | layout scripts, one per stage |
+| `flow/` | layout scripts, one per stage, and the released base's DEF checksum |
 | `scripts/`, `checks/`, `mk/` | the project's own checks, pictures and record scripts, and their make rules |
 | `tests/cases/` | inputs that the project's own scripts must refuse |
-| `signoff/` | sign-off configurations of release 1.1 and of the ECO, and the locked limits (no item is pending) |
+| `signoff/` | the sign-off configuration and the locked limits (no item is pending) |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `doc/` | specification, integration notes, review table, ordering rules, release notes |
 | `runs/` | run table and run records |
