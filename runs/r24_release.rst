@@ -199,8 +199,53 @@ budget counts from the mean clock arrival, and ``scan_in[3]``'s first flop
 has two. Of the 25 behind a flop, 21 sit on a step to a later leaf (up to
 11.9 ps later at FF, ``u_walk_cache.tag_write_data[46]``) and four on a step
 to an earlier leaf of up to 3.5 ps, where the short wire alone does not cover
-the flop's hold. The list with the clock arrival of both flops stands in
-``build/flow/reports/12_final.scan_hold.txt``.
+the flop's hold. The list, from ``build/flow/reports/12_final.scan_hold.txt``
+without the cell-type suffixes of the flop names, gives the capture clock's
+arrival less the launch clock's at FF in ps as the step, and a port's input
+buffer as the launch::
+
+    capture flop                                         launch                                                 step  buffers
+    u_miss_path.g_port[3].u_response_buffer.slot[0][60]  u_miss_path.g_port[1].u_response_buffer.slot[0][60]    -0.8  1
+    u_miss_path.g_port[3].u_response_buffer.valid[0]     u_port3.u_response_buffer.slot[94]                      4.8  1
+    u_miss_path.g_walker[0].u_walker.table_ppn[17]       u_miss_path.g_port[1].u_response_buffer.slot[1][60]     6.7  1
+    u_miss_path.g_walker[4].u_walker.entry[38]           u_miss_path.g_walker[5].u_walker.swap[38]               7.9  1
+    u_miss_path.g_walker[5].u_walker.entry[42]           u_miss_path.g_walker[5].u_walker.swap[37]               2.7  1
+    u_miss_path.g_walker[6].u_walker.swap[44]            input14826 ({scan_in[14]})                                -  1
+    u_miss_path.u_invalidate.sweep_vpn[10]               u_miss_path.u_l2_tlb.sweep_vpn_held[10]                 7.2  1
+    u_miss_path.u_l2_tlb.stage4[85]                      u_miss_path.u_miss_queue.replay_valid                  -3.5  1
+    u_miss_path.u_l2_tlb.stage4_dirty                    u_miss_path.u_l2_tlb.sram_write_data[31]                9.4  1
+    u_miss_path.u_l2_tlb.stage4_ppn[11]                  u_port3.u_micro_tlb.fill_data[13]                       4.0  1
+    u_miss_path.u_memory_port.slot[1][109]               input14827 ({scan_in[15]})                                -  1
+    u_miss_path.u_miss_queue.answer_epoch[6]             u_miss_path.u_miss_queue.replay_index[4]                0.9  1
+    u_miss_path.u_miss_queue.fill_entry[49]              u_port3.u_micro_tlb.entry[5][33]                       10.3  1
+    u_miss_path.u_walk_cache.sweep_active                u_miss_path.u_walk_cache.hit_ppn[18]                    7.3  1
+    u_miss_path.u_walk_cache.tag_write_data[46]          u_miss_path.u_walk_cache.hit_ppn[29]                   11.9  1
+    u_port0.check_request[32]                            input14832 ({scan_in[5]})                                 -  1
+    u_port0.lookup_request[30]                           input14828 ({scan_in[1]})                                 -  1
+    u_port0.lookup_request[34]                           input14829 ({scan_in[2]})                                 -  1
+    u_port0.lookup_request[39]                           input14821 ({scan_in[0]})                                 -  1
+    u_port0.lookup_request[47]                           input14831 ({scan_in[4]})                                 -  1
+    u_port0.lookup_request[51]                           input14830 ({scan_in[3]})                                 -  2
+    u_port0.ret_epoch                                    u_port0.u_output_queue.slot[62]                         2.5  1
+    u_port0.u_micro_tlb.entry[3][20]                     input14835 ({scan_in[8]})                                 -  1
+    u_port0.u_micro_tlb.entry[3][9]                      input14833 ({scan_in[6]})                                 -  1
+    u_port0.u_micro_tlb.entry[8][21]                     input14834 ({scan_in[7]})                                 -  1
+    u_port0.u_output_queue.slot[21]                      u_port0.u_output_queue.slot[40]                         2.6  1
+    u_port0.u_output_queue.slot[270]                     input14822 ({scan_in[10]})                                -  1
+    u_port0.u_output_queue.slot[33]                      u_port0.u_output_queue.slot[104]                        3.6  1
+    u_port0.u_output_queue.slot[96]                      input14836 ({scan_in[9]})                                 -  1
+    u_port0.u_pin_buffer.slot[112]                       input14824 ({scan_in[12]})                                -  1
+    u_port0.u_pin_buffer.slot[74]                        input14823 ({scan_in[11]})                                -  1
+    u_port1.u_micro_tlb.entry[2][18]                     u_port1.u_micro_tlb.entry[5][18]                        3.1  1
+    u_port1.u_micro_tlb.entry[4][30]                     u_port1.u_micro_tlb.entry[1][28]                        1.4  1
+    u_port1.u_micro_tlb.entry[4][9]                      u_port1.u_micro_tlb.entry[11][4]                        2.3  1
+    u_port1.u_miss_buffer.slot[46]                       u_port1.u_miss_buffer.slot[114]                         0.1  1
+    u_port1.u_output_queue.slot[132]                     u_port1.u_output_queue.occupied[0]                     -3.3  1
+    u_port1.u_pin_buffer.slot[85]                        input14825 ({scan_in[13]})                                -  1
+    u_port2.u_micro_tlb.entry[10][11]                    u_port2.u_micro_tlb.entry[11][11]                      -0.1  1
+    u_port2.u_micro_tlb.entry[10][15]                    u_port2.u_micro_tlb.entry[11][15]                       0.1  1
+    u_port3.req_ready_q                                  u_port3.u_output_queue.slot[127]                        3.6  1
+    u_port3.u_output_queue.slot[205]                     u_port3.u_output_queue.slot[214]                        1.4  1
 
 Not run
 -------
