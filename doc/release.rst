@@ -94,6 +94,18 @@ placement of the revision 1.2 RTL (the worst path is now the register unit's
 macro, which the sign-off reads 4.2 ps below the layout tool, and cells, area,
 power and utilization grow by the spares less 648 fewer buffers.
 
+CI
+~~
+
+``.ci/run`` (``make ci``) from a fresh clone of ``5200404``, whose build
+inputs are those of ``7e9d4d0``, with an empty ``HOME``, passed in 12.0
+minutes: ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` of the
+sign-off, then the flow through global placement and the spare stage with the
+floorplan check (``SPARE_CLOCK=root``) and its six spare cases, each refused
+on its own item, equivalence of the placed netlist (EQUIVALENT) and the early
+sign-off (``exceptions``, ``constrained``, ``sdc``, ``placement``). The later
+commits change only documents and run records.
+
 Views
 ~~~~~
 
