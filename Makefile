@@ -33,6 +33,7 @@ include tools/flow.mk
 -include mk/power.mk
 -include mk/cases.mk
 -include mk/eco.mk
+-include mk/eco_cases.mk
 -include tools/eco.mk
 
 # CONTENT STAMPS
@@ -259,19 +260,24 @@ compare-base-case:
 	$(call compare_base,build/cases/changed_final.def)
 
 # CI
+# The base's sign-off items on the locked sources, and the ECO configuration's on the patched
+# copy that make writes from eco/.
 ci-flow: check-floorplan check-floorplan-cases equivalence early
 
-ci-signoff: $(MACRO_LIBERTY)
+ci-signoff: $(MACRO_LIBERTY) eco-source
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_$(ECO)
 
-ci: ci-signoff ci-flow
+ci: ci-signoff ci-flow eco-cases
 
 model:
 	$(MAKE) -C model
 
 # RELEASE SIGN-OFF
-# The base from synthesis to GDS and its views, the IR sources against its final DEF, the DEF
-# against the released checksum, then the sign-off with the own checks run while it works. One
+# Release 1.4: the base from synthesis to GDS and its views, compared with the released checksum
+# and signed off while its own checks run and the metal-only ECO and its views are made; then the
+# ECO, compared with its own checksum and signed off while its own checks, its floorplan check and
+# the mask list run. The IR sources must match each final DEF before a sign-off reads it. One
 # whole sign-off runs at a time. The target fails if any part fails.
 SIGNOFF_LOGS := build/signoff/logs
 
@@ -281,12 +287,22 @@ signoff: finish views $(MACRO_LIBERTY)
 	@$(MAKE) --no-print-directory check-base-case
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	echo "sign-off: $(SIGNOFF_LOGS)/signoff.log"; \
+	echo "sign-off of the base: $(SIGNOFF_LOGS)/signoff.log"; \
 	signoff run $(SIGNOFF_CONFIG) --record -j 8 > $(SIGNOFF_LOGS)/signoff.log 2>&1 & run=$$!; \
 	$(MAKE) --no-print-directory -k checks check-floorplan-final CHECK_STAGE=12_final || status=1; \
+	$(MAKE) --no-print-directory eco-finish eco-views || status=1; \
 	wait $$run || status=1; \
 	tail -n 1 $(SIGNOFF_LOGS)/signoff.log; \
-	if [ $$status -ne 0 ]; then echo "signoff: the sign-off command or an own check failed"; fi; \
+	if [ $$status -eq 0 ]; then \
+	    $(MAKE) --no-print-directory check-bump-sources BUMP_DEF=$(ECO_RESULTS)/12_final.def SIGNOFF_CONFIG=$(ECO_CONFIG) || status=1; \
+	    $(MAKE) --no-print-directory check-eco check-eco-case || status=1; \
+	    echo "sign-off of the ECO $(ECO): $(SIGNOFF_LOGS)/$(ECO).log"; \
+	    signoff run $(ECO_CONFIG) --record -j 8 > $(SIGNOFF_LOGS)/$(ECO).log 2>&1 & eco=$$!; \
+	    $(MAKE) --no-print-directory -k eco-checks eco-check-floorplan eco-masks || status=1; \
+	    wait $$eco || status=1; \
+	    tail -n 1 $(SIGNOFF_LOGS)/$(ECO).log; \
+	else echo "signoff: the ECO is not signed off, since the base failed"; fi; \
+	if [ $$status -ne 0 ]; then echo "signoff: a sign-off, the ECO or an own check failed"; fi; \
 	exit $$status
 
 FORCE:

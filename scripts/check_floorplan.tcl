@@ -17,6 +17,26 @@ proc report {ok name detail} {
 
 proc microns {dbu} { ord::dbu_to_microns $dbu }
 
+# ECO MODE
+# ECO_SPARES names a metal-only ECO's spare mapping: the spares that it uses are judged as logic
+# (their flop as a chain member), and ECO_BASE_LENGTHS gives the base's chain lengths, which every
+# chain but the ECO's keeps.
+set eco_used {}
+set eco_mode [expr {[info exists ::env(ECO_SPARES)] && $::env(ECO_SPARES) ne ""}]
+if {$eco_mode} {
+    set file [open $::env(ECO_SPARES)]
+    set kept {}
+    foreach line [split [read $file] \n] {
+        if {![string match #* [string trim $line]]} { lappend kept $line }
+    }
+    close $file
+    set mapping [join $kept \n]
+    if {[catch {dict keys [dict get $mapping cells]} eco_used]} {
+        report 0 "spare use" "$::env(ECO_SPARES) is not a mapping with cells"
+        set eco_used {}
+    }
+}
+
 set die [$block getDieArea]
 set core [$block getCoreArea]
 set die_width [microns [$die dx]]
@@ -167,6 +187,7 @@ set chained 0
 set chain_faults {}
 set chain_nets {}
 set chained_spares {}
+set eco_chains {}
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set net [[$block findBTerm "scan_in\[$chain\]"] getNet]
     set length 0
@@ -180,9 +201,10 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
         lassign $step kind item
         if {$kind eq "port"} { set end $item; break }
         dict set chain_nets [[[$item findITerm SI] getNet] getName] 1
-        if {[string match spare_* [$item getName]]} {
+        if {[string match spare_* [$item getName]] && [$item getName] ni $eco_used} {
             lappend chained_spares [$item getName]
         } else {
+            if {[$item getName] in $eco_used} { lappend eco_chains $chain }
             incr length
         }
         set last $item
@@ -201,14 +223,36 @@ set scan_flops 0
 set plain_flops {}
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master] && ![string match spare_* [$inst getName]]} { incr scan_flops }
+    if {[string match SDFH* $master] && (![string match spare_* [$inst getName]] || [$inst getName] in $eco_used)} {
+        incr scan_flops
+    }
     if {[regexp {^(DFF|ASYNC_DFF)} $master]} { lappend plain_flops [$inst getName] }
 }
 set shortest [tcl::mathfunc::min {*}$lengths]
 set longest [tcl::mathfunc::max {*}$lengths]
 report [expr {[llength $lengths] == $scan_chains && [llength $chain_faults] == 0}] "scan chains" \
     "$scan_chains chains [join $chain_faults {; }]"
-report [expr {$longest - $shortest <= 1}] "scan balance" "$shortest to $longest flops a chain"
+puts "INFO scan lengths: $lengths"
+if {!$eco_mode} {
+    report [expr {$longest - $shortest <= 1}] "scan balance" "$shortest to $longest flops a chain"
+} else {
+    set base [expr {[info exists ::env(ECO_BASE_LENGTHS)] ? $::env(ECO_BASE_LENGTHS) : ""}]
+    set faults {}
+    if {[llength $base] != $scan_chains} {
+        lappend faults "no base lengths for $scan_chains chains"
+    } else {
+        for {set chain 0} {$chain < $scan_chains} {incr chain} {
+            set added [llength [lsearch -all $eco_chains $chain]]
+            set expected [expr {[lindex $base $chain] + $added}]
+            if {[lindex $lengths $chain] != $expected} {
+                lappend faults "chain $chain has [lindex $lengths $chain], not $expected"
+            }
+        }
+    }
+    set eco_list [lsort -unique -integer $eco_chains]
+    report [expr {[llength $faults] == 0}] "scan balance" \
+        "$shortest to $longest flops a chain; ECO chains $eco_list take [llength $eco_chains] spare flops, the others keep the base's lengths [join $faults {; }]"
+}
 report [expr {$chained == $scan_flops}] "scan coverage" "$chained of $scan_flops scan flops in chains"
 set strays {}
 foreach name $plain_flops {
@@ -245,7 +289,7 @@ set spare_flops {}
 dict for {cluster members} $clusters {
     foreach member $members {
         set inst [lindex $member 0]
-        if {[string match SDFH* [[$inst getMaster] getName]]} { lappend spare_flops $inst }
+        if {[string match SDFH* [[$inst getMaster] getName]] && [$inst getName] ni $eco_used} { lappend spare_flops $inst }
     }
 }
 set have_spares [expr {[dict size $clusters] > 0}]
@@ -419,6 +463,7 @@ dict for {cluster members} $clusters {
     set low_name [expr {$low eq "NULL" ? "" : [$low getName]}]
     foreach member $members {
         lassign $member inst cell
+        if {[$inst getName] in $eco_used} continue
         foreach iterm [$inst getITerms] {
             if {![$iterm isInputSignal]} continue
             set pin [[$iterm getMTerm] getName]
@@ -462,6 +507,7 @@ set loaded {}
 dict for {cluster members} $clusters {
     foreach member $members {
         lassign $member inst cell
+        if {[$inst getName] in $eco_used} continue
         foreach iterm [$inst getITerms] {
             if {![$iterm isOutputSignal]} continue
             set pin [[$iterm getMTerm] getName]
@@ -476,6 +522,34 @@ dict for {cluster members} $clusters {
 }
 report [expr {$output_count > 0 && [llength $loaded] == 0}] "spare outputs" \
     "$output_count outputs, [llength $loaded] loaded [join [lrange $loaded 0 4] {, }]"
+
+# In use
+# Each spare that the ECO names has every input off its tie net and drives a load.
+if {$eco_mode} {
+    set use_faults {}
+    foreach name $eco_used {
+        set inst [$block findInst $name]
+        if {$inst eq "NULL"} { lappend use_faults "no $name"; continue }
+        regexp {^(spare_.*)_[A-Za-z0-9]+_[0-9]+$} $name -> cluster
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} continue
+            set net [$iterm getNet]
+            set pin [[$iterm getMTerm] getName]
+            if {[$iterm isInputSignal]} {
+                if {$net eq "NULL" || [$net getName] eq "${cluster}_tie_low"} { lappend use_faults "$name/$pin" }
+            } elseif {$net eq "NULL" || [loads_of $net] == 0} {
+                lappend use_faults "$name/$pin open"
+            }
+        }
+    }
+    set counts {}
+    foreach name $eco_used {
+        regexp {_([A-Za-z0-9]+)_[0-9]+$} $name -> cell
+        dict incr counts $cell
+    }
+    report [expr {[llength $eco_used] > 0 && [llength $use_faults] == 0}] "spare use" \
+        "[llength $eco_used] spares in use ([join [lmap {cell count} $counts {string cat $count " " $cell}] {, }]), [llength $use_faults] on a tie or open [join [lrange $use_faults 0 4] {, }]"
+}
 
 # Out of the chains
 set touching {}

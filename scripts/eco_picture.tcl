@@ -10,25 +10,42 @@ read_def $::env(LAYOUT_DEF)
 set block [ord::get_db_block]
 
 # CELLS OF THE ECO
-# The added registers and cells of the change list, a Tcl dict, as the database names them
+# A functional ECO's change list names its added registers and cells; a metal-only ECO's spare
+# mapping (comments allowed) names the spares that it uses and the base cells that it rewires,
+# and only the nets that it names are drawn. Both are Tcl dicts, with names as the database has them.
 set file [open $::env(ECO_CHANGES)]
-set changes [read $file]
+set changes [join [lmap line [split [read $file] \n] {
+    if {[string match #* [string trim $line]]} continue
+    set line
+}] \n]
 close $file
-if {[catch {dict get $changes registers_added}] || [catch {dict get $changes cells_added}]} {
-    puts "eco picture: $::env(ECO_CHANGES) is not a change list"
-    exit 1
+proc find_cell {block name} {
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} { set inst [$block findInst $name] }
+    if {$inst eq "NULL"} {
+        puts "eco picture: $name is not in the layout"
+        exit 1
+    }
+    return $inst
 }
 set cells {}
-foreach key {registers_added cells_added} {
-    foreach entry [dict get $changes $key] {
-        set name [string map {[ \[ ] \]} [dict get $entry name]]
-        set inst [$block findInst $name]
-        if {$inst eq "NULL"} {
-            puts "eco picture: [dict get $entry name] is not in the layout"
-            exit 1
+set drawn {}
+if {![catch {dict get $changes cells}] && ![catch {dict get $changes rewire}]} {
+    foreach key {cells rewire} {
+        dict for {name pins} [dict get $changes $key] {
+            lappend cells [find_cell $block $name]
+            foreach net [dict values $pins] { dict set drawn $net 1 }
         }
-        lappend cells $inst
     }
+} elseif {![catch {dict get $changes registers_added}] && ![catch {dict get $changes cells_added}]} {
+    foreach key {registers_added cells_added} {
+        foreach entry [dict get $changes $key] {
+            lappend cells [find_cell $block [dict get $entry name]]
+        }
+    }
+} else {
+    puts "eco picture: $::env(ECO_CHANGES) is neither a change list nor a spare mapping"
+    exit 1
 }
 puts "eco picture: [llength $cells] cells"
 
@@ -61,7 +78,7 @@ foreach inst $cells {
     select -type Inst -name [$inst getName] -highlight 0
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+        if {$net ne "NULL" && [$net getSigType] eq "SIGNAL" && ([dict size $drawn] == 0 || [dict exists $drawn [$net getName]])} {
             select -type Net -name [$net getName] -highlight 1
         }
     }
