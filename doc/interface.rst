@@ -397,8 +397,8 @@ the table does not list read as 0.
 ====== ======================== ====== =========================================
 Offset Name                     Access Fields
 ====== ======================== ====== =========================================
-0x000  ``VERSION``              RO     0x00010001 (see `Revisions`_)
-0x004  ``CONTROL``              RW     [0] IRQ_ENABLE
+0x000  ``VERSION``              RO     0x00010003 (see `Revisions`_)
+0x004  ``CONTROL``              RW     [0] IRQ_ENABLE, [1] RETRY_IRQ_ENABLE
 0x008  ``CONTEXT_BASE_LO``      RW     [31:12] context table PA[31:12]
 0x00C  ``CONTEXT_BASE_HI``      RW     [11:0] context table PA[43:32]
 0x010  ``INV_ASID``             RW     [15:0] ASID for commands 2 and 3
@@ -435,11 +435,8 @@ when the buffer is empty. A write to ``FAULT_POP`` removes that record and does
 nothing when the buffer is empty. Software replays the faults of each port in
 record order.
 
-``STATUS[1]`` is set while the count is not 0. ``irq_fault`` is
-IRQ_ENABLE AND (fault count not 0), from a flop on ``axi_clk``. With
-IRQ_ENABLE set, it is high no later than 8 core cycles after the fault return
-of a record. It falls within 4 core cycles after the pop that empties the
-buffer, or the write that clears IRQ_ENABLE, takes effect.
+``STATUS[1]`` is set while the count is not 0. With IRQ_ENABLE set, a record
+held raises ``irq_fault`` (see `Fault interrupt`_).
 
 Fault-retry status
 ~~~~~~~~~~~~~~~~~~
@@ -449,8 +446,8 @@ with a retry return and no record, because the fault buffer was full (the row
 for a full fault buffer under `Where requests meet`_). Other retries leave it
 unchanged, namely those for a full miss queue, for a port's window of 32
 misses and for a walk that an invalidation ended. The bit is held in the core
-domain, so a retry sets it whatever the phase of ``clk_axi_en``. It does not
-drive ``irq_fault``.
+domain, so a retry sets it whatever the phase of ``clk_axi_en``. With
+RETRY_IRQ_ENABLE set, it raises ``irq_fault`` (see `Fault interrupt`_).
 
 The set can come well before the retry return leaves ``retP``, for example
 when the return waits behind a translation of its port that is held by a low
@@ -461,10 +458,57 @@ it. The outcome when a set and a clear meet is given under
 
 The bit tells software that at least one fault was retried since the last
 clear, not how many. A retry that comes between software's read of ``STATUS``
-and its clear is merged with the ones already seen and cleared with them.
-Software that must account for retried faults therefore reads ``STATUS``, and
-when bit 3 is set it drains the fault buffer, clears the bit and then reads
-the records again.
+and its clear is merged with the ones already seen and cleared with them, so
+software reads the records again after each clear (see `Fault interrupt`_).
+
+Fault interrupt
+~~~~~~~~~~~~~~~
+
+``irq_fault`` is a level from one flop on ``axi_clk``, and ``STATUS[2]``
+reads the same flop. The flop follows two terms:
+
+* IRQ_ENABLE (``CONTROL[0]``) and a fault count that is not 0
+* RETRY_IRQ_ENABLE (``CONTROL[1]``) and FAULT_RETRIED (``STATUS[3]``)
+
+Both enables are written bytewise with ``wstrb[0]``, are held in the core
+domain on ``clk`` beside each other, and are cleared by the core reset only.
+A write to ``CONTROL`` takes effect at one core edge after the edge that took
+the last of its address and data and before the first edge with
+``axi_bvalid`` high for it.
+
+Bounds are counted as latencies are (see `Latency and throughput`_), so a
+bound of N cycles after edge E means that the flop is loaded by edge E + N. A
+return counts from the edge at which it is on ``retP``.
+
+================================================ ====== ==================================
+Event                                            Pin    Bound
+================================================ ====== ==================================
+Fault return of a record, with IRQ_ENABLE set    high   8 cycles after the return
+Retry return that set FAULT_RETRIED, with        high   8 cycles after the return
+RETRY_IRQ_ENABLE set
+Write to ``CONTROL`` that sets an enable whose   high   8 cycles after the write takes
+other condition holds                                   effect
+Pop that empties the buffer, or write that       low    4 cycles after it takes effect
+clears IRQ_ENABLE
+Clearing write to ``STATUS``, or write that      low    4 cycles after it takes effect
+clears RETRY_IRQ_ENABLE
+================================================ ====== ==================================
+
+A fall happens only when the other term does not hold the pin. The
+register-port reset holds the pin low while it lasts and keeps both enables
+and FAULT_RETRIED (see `Resets`_).
+
+Software that must account for every fault works as follows:
+
+* It sets IRQ_ENABLE and RETRY_IRQ_ENABLE.
+* When ``irq_fault`` rises, it reads ``STATUS``.
+* It reads and pops the records until the fault count is 0.
+* When bit 3 was set, it writes 1 to that bit and then reads the records
+  again, because a retried fault that its client replayed can have been
+  recorded in the meantime.
+
+The pin falls after the last step unless a new record or retry has come,
+in which case it stays high and the steps start again.
 
 Performance counters
 ~~~~~~~~~~~~~~~~~~~~
@@ -487,11 +531,26 @@ Revisions
 ============ =========== ==================================================
 0x00010000   1.0, 1.1    ``STATUS[3]`` reads 0, and a write to ``STATUS``
                          does nothing
-0x00010001   1.2         ``STATUS[3]`` is FAULT_RETRIED
+0x00010001   1.2, 1.3    ``STATUS[3]`` is FAULT_RETRIED
+0x00010003   1.4         ``CONTROL[1]`` is RETRY_IRQ_ENABLE, which adds
+                         FAULT_RETRIED to ``irq_fault``
 ============ =========== ==================================================
 
-Nothing else differs between the two revisions. ``irq_fault``, the fault
-records, the counters, the other registers and every pin are the same.
+Revision 1.2 (0x00010001) changes nothing else. ``irq_fault``, the fault
+records, the counters, the other registers and every pin are as in
+0x00010000. Before revision 1.3 (0x00010003), ``CONTROL[1]`` reads 0 and
+ignores writes.
+
+Revision 1.3 changes nothing else either. The pins, the fault records, the
+counters and the other registers stay as they were. The ordering rules and
+their Murphi models stay as well, because the change adds no ordering between
+requests, and the models cover the ordering of requests, not register
+interrupts.
+
+Revision 1.3 reads 0x00010003 rather than 0x00010002, because then only bit 1
+of ``VERSION`` changes. Bit 1 of the read data already changes for
+``CONTROL[1]``, while 0x00010002 would also change bit 0, whose read path the
+revision otherwise leaves alone.
 
 Invalidation
 ------------
@@ -584,8 +643,8 @@ A register transfer of which any part was taken before the core reset, and
 whose response has not yet been presented, is answered with SLVERR (``rdata``
 0), possibly while the core is still in reset. Its effect is lost with the
 reset. A response already presented keeps its value. An ``INV_COMMAND`` waiting
-for completion is answered with SLVERR. ``irq_fault`` falls, because
-IRQ_ENABLE and the fault count are cleared.
+for completion is answered with SLVERR. ``irq_fault`` falls, because both
+enables, the fault count and FAULT_RETRIED are cleared.
 
 The L2 is not reset with one slice, so the walkers' memory IDs are protected
 across a core reset:
@@ -612,14 +671,15 @@ The register-port reset clears only the AXI4-Lite handshake state and the
 the register port and ``irq_fault`` are low.
 
 * Translation, walks and invalidations go on without a gap, and the registers
-  keep their values.
+  keep their values, among them both enables of ``CONTROL`` and
+  FAULT_RETRIED.
 * Register transfers in progress are dropped without a response, since an
   AXI4-Lite master shares this reset. A write whose address and data had both
   been taken is still performed, so an invalidation that was started goes on
   to completion and a ``FAULT_POP`` still removes its record. A write with only
   one of the two taken is discarded.
 * After release the port takes transfers again within 4 ``axi_clk`` cycles,
-  and ``irq_fault`` shows the state of the fault buffer again within 2.
+  and ``irq_fault`` shows both of its terms again within 2.
 
 Both resets together
 ~~~~~~~~~~~~~~~~~~~~
@@ -742,6 +802,21 @@ outcome.
        edge that took the clearing write is therefore cleared by it, and one
        whose request was taken at or after the clearing write's first edge
        with ``axi_bvalid`` high leaves the bit set.
+
+       A set and a clear that take effect at the same edge leave the bit set.
+       With RETRY_IRQ_ENABLE set, ``irq_fault`` follows the bit that results,
+       within the bounds under `Fault interrupt`_.
+   * - A fault retried because the fault buffer is full, and a write to
+       ``CONTROL``
+     - Each takes effect at one core edge inside its window, the set as in
+       the row above and the write as under `Fault interrupt`_. Neither
+       changes the other, also when both take effect at the same edge, so the
+       write takes effect and the bit is set. ``irq_fault`` then follows the
+       new enables and the set bit. With RETRY_IRQ_ENABLE written as 1 it is high no later than 8
+       core cycles after the later of the retry return and the edge at which
+       the write takes effect. With it written as 0 it is low within 4 core
+       cycles after the write takes effect, unless IRQ_ENABLE and a record
+       hold it.
    * - A second-level miss that finds the miss queue full (32 entries)
      - Retry return. Retry is decided only after the second-level lookup, so a
        second-level hit is never retried. During a sweep, misses enter the
