@@ -12,6 +12,85 @@ import re
 import sys
 
 
+STATEMENT = re.compile(r'^(?P<head>\s*(?:\+ ROUTED|NEW)\s+)(?P<layer>M\d+)\s+(?P<body>.*)$')
+POINT = re.compile(r'\(\s*(\S+)\s+(\S+)((?:\s+-?\d+)?)\s*\)')
+
+
+def parse_statement(line):
+    """layer, points, the rest (a via or a patch) of a route statement, or None for other forms"""
+    m = STATEMENT.match(line.rstrip().rstrip(';').rstrip())
+    if not m:
+        return None
+    body = m.group('body')
+    points, x, y, end = [], None, None, 0
+    for p in POINT.finditer(body):
+        if p.start() != end and body[end:p.start()].strip():
+            break
+        if p.group(3).strip():
+            return None                      # an extension value: left as it is
+        x = x if p.group(1) == '*' else int(p.group(1))
+        y = y if p.group(2) == '*' else int(p.group(2))
+        points.append((x, y))
+        end = p.end()
+    return m.group('layer'), points, body[end:].strip()
+
+
+def on_segment(point, a, b):
+    (x, y), (x1, y1), (x2, y2) = point, a, b
+    if x1 == x2 == x:
+        return min(y1, y2) <= y <= max(y1, y2)
+    if y1 == y2 == y:
+        return min(x1, x2) <= x <= max(x1, x2)
+    return False
+
+
+def join_branch(old, new):
+    """A branch's new statements, without those that only draw over the old wire again, and the
+    old statements split wherever a new wire or via lands inside an old segment, so that the
+    branch meets the old wire at a shared point, as a wire graph needs."""
+    old_segments = []
+    for line in old:
+        parsed = parse_statement(line)
+        if parsed and len(parsed[1]) == 2 and not parsed[2]:
+            old_segments.append((parsed[0], parsed[1][0], parsed[1][1]))
+    landing, kept = set(), []
+    for line in new:
+        parsed = parse_statement(line)
+        if parsed is None:
+            kept.append(line)
+            continue
+        layer, points, rest = parsed
+        if len(points) >= 2 and not rest and any(
+                seg_layer == layer and all(on_segment(p, a, b) for p in points)
+                for seg_layer, a, b in old_segments):
+            continue
+        kept.append(line)
+        for point in points:
+            landing.add((layer, point))
+        via = re.match(r'VIA(\d)(\d)', rest)
+        if via and points:
+            landing.add(('M' + via.group(1), points[-1]))
+            landing.add(('M' + via.group(2), points[-1]))
+    joined = []
+    for line in old:
+        parsed = parse_statement(line)
+        if not parsed or len(parsed[1]) != 2 or parsed[2]:
+            joined.append(line)
+            continue
+        layer, (a, b) = parsed[0], parsed[1]
+        cuts = sorted({p for l, p in landing if l == layer and on_segment(p, a, b) and p not in (a, b)},
+                      key=lambda p: abs(p[0] - a[0]) + abs(p[1] - a[1]))
+        if not cuts:
+            joined.append(line)
+            continue
+        head = STATEMENT.match(line).group('head')
+        ends = [a] + cuts + [b]
+        for i, (p, q) in enumerate(zip(ends, ends[1:])):
+            prefix = head if i == 0 else ' ' * (len(head) - len(head.lstrip())) + 'NEW '
+            joined.append(f'{prefix}{layer} ( {p[0]} {p[1]} ) ( {q[0]} {q[1]} )')
+    return joined, kept
+
+
 def sections(lines):
     """Index of the first and last line of the NETS and VIAS sections"""
     found = {}
@@ -122,10 +201,12 @@ def main():
             start = next(i for i, line in enumerate(routed) if '+ ROUTED' in line)
             shapes = [line.replace('+ ROUTED', 'NEW', 1) if i == start else line
                       for i, line in enumerate(routed) if i >= start]
-            shapes = [line for line in shapes if line.strip() not in ('', ';')]
-            shapes[-1] = shapes[-1].rstrip().rstrip(';').rstrip()
-            kept[-1] = kept[-1].rstrip().rstrip(';').rstrip()
-            entry = kept + shapes + ['      ;']
+            shapes = [line.rstrip().rstrip(';').rstrip() for line in shapes]
+            shapes = [line for line in shapes if line.strip()]
+            first = next(i for i, line in enumerate(kept) if '+ ROUTED' in line)
+            wire = [line.rstrip().rstrip(';').rstrip() for line in kept[first:]]
+            wire, shapes = join_branch(wire, shapes)
+            entry = kept[:first] + wire + shapes + ['      ;']
         else:
             if old != new:
                 sys.exit(f'splice: net {name} has other pins in the scratch DEF')
