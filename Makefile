@@ -290,7 +290,7 @@ signoff: finish views $(MACRO_LIBERTY)
 	echo "sign-off of the base: $(SIGNOFF_LOGS)/signoff.log"; \
 	signoff run $(SIGNOFF_CONFIG) --record -j 8 > $(SIGNOFF_LOGS)/signoff.log 2>&1 & run=$$!; \
 	$(MAKE) --no-print-directory -k checks check-floorplan-final CHECK_STAGE=12_final || status=1; \
-	$(MAKE) --no-print-directory eco-finish eco-views || status=1; \
+	$(MAKE) --no-print-directory eco-synth eco-finish eco-views || status=1; \
 	wait $$run || status=1; \
 	tail -n 1 $(SIGNOFF_LOGS)/signoff.log; \
 	if [ $$status -eq 0 ]; then \
