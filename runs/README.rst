@@ -52,4 +52,5 @@ Record                             Decision
 ``r23_fixed_scan_order.rst``       the mended scan order from a fresh clone; its DEF is the released base
 ``r24_release.rst``                release run of release 1.3
 ``r24_views.rst``                  release 1.3's views read against release 1.2's, every large move traced
+``e06_metal_eco.rst``              first metal-only ECO: the spare mapping, branches that keep the old wires, masks M1 to M4 (e06, e07)
 ================================== ===================================================

@@ -39,3 +39,23 @@ spindletree_mmu_eco1,setup_slack_ns,0.065854
 spindletree_mmu_eco1,synth_cells,59037
 spindletree_mmu_eco1,timed_endpoints,66250
 spindletree_mmu_eco1,wire_length_um,507457
+spindletree_mmu_eco2,bench_cycles,12909
+spindletree_mmu_eco2,bench_l2_hit_cycles,9
+spindletree_mmu_eco2,bench_micro_tlb_hit_cycles,4
+spindletree_mmu_eco2,bench_translations_per_ns,3.4014
+spindletree_mmu_eco2,bench_virus_l2_lookup_share,0.911
+spindletree_mmu_eco2,bench_virus_walkers_busy_share,0.976
+spindletree_mmu_eco2,cell_area_um2,10606.5
+spindletree_mmu_eco2,core_area_um2,38746.9
+spindletree_mmu_eco2,die_area_um2,39609.2
+spindletree_mmu_eco2,die_aspect,1.29555
+spindletree_mmu_eco2,excepted_endpoints,3974
+spindletree_mmu_eco2,exceptions,8
+spindletree_mmu_eco2,hold_slack_ns,0.001216
+spindletree_mmu_eco2,max_delays_ns,6.176
+spindletree_mmu_eco2,period_ns,1.176
+spindletree_mmu_eco2,power_mw,32.3343
+spindletree_mmu_eco2,setup_slack_ns,0.050078
+spindletree_mmu_eco2,synth_cells,59109
+spindletree_mmu_eco2,timed_endpoints,66210
+spindletree_mmu_eco2,wire_length_um,513346
