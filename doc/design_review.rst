@@ -447,3 +447,92 @@ was fixed in the plan.
        ``spare_<cluster>_tie_low`` and ``spare_<cluster>_tie_high``.
      - The floorplan check's ``spare mix`` item and its case
        ``spare_wrong_mix``
+
+Release 1.4
+-----------
+
+Release 1.4 makes revision 1.3 of the register interface as a metal-only ECO
+on the release 1.3 base (the plan, section "Release 1.4: metal-only ECO").
+Its plan was read for the chain that the new flop joins, for the mapping of
+the change onto the spare mix, for the masks that the routes change, for the
+polarity of the new register and for the run time of CI and the release run.
+Each finding was fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix
+     - Covered by
+   * - R14-1
+     - serious
+     - 15,023 scan flops in 16 chains are 15 of 939 and one of 938, and the
+       stitch deals flops into columns by x, so the 938-flop chain is the
+       east column. The register unit sits in channel 1 (x about 59 to
+       75 um). Joining the local chain makes 938 to 940 and the floorplan
+       check's balance item (longest less shortest at most 1) fails; taking
+       chain 15 puts the scan path about 190 um out and back.
+     - The flop joins the chain on its own leaf (chain 6, between
+       ``u_registers.inv_va_low[21]`` and ``[25]``); the chains become 938 to
+       940 flops, a spread of two accepted for the ECO with its cost (one
+       more shift cycle). In ECO mode the floorplan check names the ECO's
+       chain and holds the other chains to the base's lengths, which it reads
+       from the base's final DEF.
+     - The own scan-shift check through all 16 chains on the ECO database
+       (938 to 940 flops, 0 failing) and the floorplan check's ``scan
+       chains``, ``scan balance`` and ``scan coverage`` items on it, in runs
+       e06 and r25
+   * - R14-2
+     - serious
+     - Synthesis maps the patch onto the whole library: revision 1.2's cone
+       came out as 6 AO332, 4 AO32, 2 OR4 and others, of which only the
+       inverters and one NAND2 have a spare type, so a gate-for-gate mapping
+       stops at the first AO332. Channel 1's clusters and the nearest
+       row-band cluster hold 12 NAND2, 12 NOR2, 12 INV, 6 AOI22, 6 OAI21 and
+       6 flops, and only one cluster lies within 20 um of ``irq_q``.
+     - Each changed next-state function is written by hand in the mix's
+       types on base nets whose functions were checked over their inputs;
+       every gate is assigned to a named spare and the use is counted by type
+       and cluster against the spares in reach before the goals are set. Two
+       AOI22 are needed, so the terms split over ``channel1_0_0`` and
+       ``channel1_0_1``. VERSION becomes 0x0001_0003, so only bit 1 changes
+       and its term shares the AOI22 of ``CONTROL[1]``.
+     - The plan's gate and use tables (``make eco-plan``), and the sign-off's
+       ``equiv``, ``rtl`` and ``frozen`` with the ECO goals on the ECO
+       database in runs e06 and r25
+   * - R14-3
+     - serious
+     - The masks to change were to be derived from the layers that the
+       touched nets use in the base, but every net that a spare drives is new
+       (r24: 1,260 spare outputs, none loaded), and a touched long net (the
+       reset leaf, the scan-enable leaf, FAULT_RETRIED from x = 130 um) is
+       routed again whole, which changes every layer that it used: the first
+       routed trial removed shapes on M1 to M7 and V1 to V6.
+     - The masks are found by a first routed trial in a scratch session with
+       the other nets held by the special-net method. A net that only gains
+       pins keeps its wire and gets a branch from its nearest wire piece; the
+       routes are held to M2 to M4. The trial's removed and added shapes lie
+       on M1 to M4 and V1 to V3, and ``[frozen] layers`` holds V4 to M9.
+     - The first routed trial's record (``runs/e06_metal_eco.rst``), the
+       sign-off's ``frozen`` item (``layer/V4`` to ``layer/M9``) and the GDS
+       layer comparison with release 1.3 (``make eco-masks``)
+   * - R14-4
+     - minor
+     - The plan gave the inverter behind QN as the reason for true polarity;
+       an engineer could drive D from an inverting AOI22 and rely on QN,
+       which stores the complement and fails the RTL proof.
+     - D carries the true next state (the last gate before D is a NOR2 with
+       the core reset); the inverter only gives the true output to the logic.
+     - The sign-off's ``rtl`` on the ECO database in runs e06 and r25
+   * - R14-5
+     - minor
+     - CI's part and ``make signoff``'s run time were not stated: two whole
+       sign-offs in series (about 2,780 s each in r24) plus the rebuild.
+     - CI runs the ECO configuration's ``lock``, ``design``, ``bench``,
+       ``coverage`` and ``mutants`` on the patched copy, and the five ECO
+       refusal cases; ``make signoff`` takes about two hours.
+     - CI on every landing (run time in the release notes); the release
+       run's time in ``runs/r25_release.rst``

@@ -153,6 +153,22 @@ Software
   ``STATUS``, drains the fault buffer, writes 1 to bit 3 and reads the
   records again. Drivers that also serve releases 1.0 and 1.1 read
   ``VERSION`` first, since there the bit reads 0.
+* From revision 1.3 (``VERSION`` 0x0001_0003, release 1.4), ``CONTROL[1]``
+  RETRY_IRQ_ENABLE lets FAULT_RETRIED raise ``irq_fault`` as well:
+  ``irq_fault`` is (IRQ_ENABLE and a fault count that is not 0) or
+  (RETRY_IRQ_ENABLE and FAULT_RETRIED), from the same ``axi_clk`` flop, which
+  ``STATUS[2]`` reads. With the enable set the pin is high no later than 8
+  core cycles after the retry return that set the bit, and it falls within 4
+  core cycles after the clearing write to ``STATUS``, or the write that clears
+  the enable, takes effect, unless the other term holds it. Both enables are
+  written with ``wstrb[0]`` and cleared by the core reset only; the
+  register-port reset holds the pin low while it lasts and keeps both enables
+  and the bit. A driver sets both enables, and on the interrupt reads
+  ``STATUS``, pops the records until the count is 0, and when bit 3 was set
+  writes 1 to it and reads the records again. Before revision 1.3
+  ``CONTROL[1]`` reads 0 and ignores writes, so a driver that serves older
+  releases reads ``VERSION`` first. The pin, its timing and the interrupt's
+  polarity are those of release 1.3.
 
 When software must invalidate, and how it reads and replays faults, is given
 in ``interface.rst``.
@@ -208,6 +224,18 @@ their outputs are open, so they have no arc in the timing models. The spare
 flops sit on ungated leaves of the core clock and count among the clock pins
 of the skew figures. A later fix to the block can then be made in metal and
 via layers alone, with every cell in its place.
+
+Release 1.4 is such a fix: revision 1.3 of the register interface, built from
+14 spares of two clusters in channel 1 (``channel1_0_0`` and
+``channel1_0_1``: 1 flop, 3 inverters, 4 NOR2, 3 NAND2, 2 AOI22, 1 OAI21),
+with every cell, fill included, in release 1.3's place (the plan, section
+"Release 1.4: metal-only ECO"). Its GDS differs from release 1.3's only in
+M1, V1, M2, V2, M3, V3 and M4; every base layer and V4 to M9 are equal, so
+those seven masks are the ones to make again. The new register is the spare
+flop ``spare_channel1_0_0_SDFHx1_0``, which keeps its name and its clock
+leaf; it sits in scan chain 6, which grows to 940 flops (the others keep 939,
+and chain 15 its 938), so a full load takes 940 shift cycles. 1,456 spares
+remain, 103 clusters with their full mix.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -277,6 +305,28 @@ port delays refer to the clock pin of the spare flop
 ``spare_band2_0_1_SDFHx1_0``, whose arrival is nearest the mean. A later fix
 that uses that flop keeps its clock pin on its leaf, or the SDC is written
 again.
+
+Release 1.4's views are written the same way from the ECO's final database
+into ``build/eco2/flow/views`` (``make eco-views``), under the same file
+names, and were compared with release 1.3's (``make compare-views``, run
+e07):
+
+* The LEF is equal pin for pin (1,206 pins, the same layers and places), and
+  the abstract's size and obstructions are unchanged.
+* Both SDC files have release 1.3's 2,957 and 2,953 commands, equal. The
+  function-mode core port delays still refer to ``spare_band2_0_1_SDFHx1_0``'s
+  clock pin, a spare that release 1.4 leaves unused; the register-port delays
+  refer to ``u_registers.ar_held``.
+* Every model has release 1.3's pins and arcs, and no interface difference
+  was found. The figures that move by 0.05 ps or more are at the register
+  port and ``irq_fault``: the late clock-to-output of ``axi_awready`` and the
+  arcs from ``rst_axi_n`` rise by up to 13.8 ps at SS (7.8 at TT, 5.5 at FF),
+  because the register-port reset net ``_040696_``, which gates the port's
+  outputs, gained the branch to the new interrupt term (its load from 8.3 to
+  9.4 fF, its slew from 135 to 152 ps); ``irq_fault``'s clock-to-output moves
+  by up to 1.4 ps for the same reason, and the register port's setup and hold
+  checks by at most 0.3 ps. The worst of these outputs keeps 785 ps of slack
+  against its budget in the layout tool.
 
 The shift models time scan shift at 100 MHz at the cluster. Only
 ``scan_in``, ``scan_out`` and the held functional pins have arcs there, with

@@ -780,3 +780,125 @@ Revision 1.2 was made this way on release 1.1's database and released as 1.2
 (``runs/e01_eco_plan.rst``, ``runs/e02_eco_runs.rst``). Release 1.3 folds it
 into ``rtl/`` and ``tb/``, and its configuration and patches retired with the
 database that they changed.
+
+Release 1.4: metal-only ECO
+---------------------------
+
+Revision 1.3 of the register interface (``CONTROL[1]`` RETRY_IRQ_ENABLE, the
+retry term of ``irq_fault``, ``VERSION`` 0x0001_0003; see ``interface.rst``)
+is made on the release 1.3 base with its spare cells, after the base layers
+are taken as committed. No cell is added, removed, moved or resized: a hand
+mapping (``eco/eco2_spares.tcl``, a Tcl dict) names each spare that the change
+uses and the net of each of its pins, and the rewired pins of three base
+cells. Make picks this mode whenever ``eco/$(ECO)_spares.tcl`` exists:
+
+======================= ======================================================
+Step                    What it does
+======================= ======================================================
+``make eco-plan``       the mapping's spares, their clusters and places, the
+                        use against the clusters in reach and each net's reach
+``make eco-layout``     joins the spares on a copy of the base's final
+                        database, routes the changed nets with every other net
+                        held, splices the routes in and lists the layers that
+                        they changed (``flow/metal_eco_*.tcl``)
+``make eco-masks``      the GDS layers in which the ECO differs from the base
+``make check-eco``      the ECO's final DEF against ``flow/eco2_def.sha256``
+======================= ======================================================
+
+Synthesis maps a change onto the whole library (revision 1.2's cone came out
+as AO332, AO32 and OR4 gates), so its netlist cannot be copied onto the
+spares. Each changed next-state function is written instead in the spare
+mix's types, on base nets whose functions were read from the final netlist
+and checked exhaustively over their inputs (the register bits they decode).
+The sign-off's ``equiv`` proves the result against the patched RTL's
+netlist:
+
+============================= ==========================================================
+Register and its next state   Spares, in order from the inputs
+============================= ==========================================================
+RETRY_IRQ_ENABLE, a spare     NOR2 (select = CONTROL write with ``wstrb[0]``),
+flop in ``channel1_0_0``      NAND2 (its complement), AOI22 (the select between
+                              ``write_data[1]`` and the register), NOR2 (with the
+                              core reset's leaf net ``net16239``), SDFHx1, and
+                              INVx1 on its QN for the true value
+``irq_q``                     NAND2 (RETRY_IRQ_ENABLE and FAULT_RETRIED), NOR2 (with
+                              the register-port reset), NOR2 and INVx1 (OR with the
+                              old next state, whose gate stays in place)
+``read_data[1]``              AOI22 (offset bits 3 to 0 equal 0, or equal 1 with
+                              RETRY_IRQ_ENABLE), NAND2 (offset bits 9 to 4 equal 0
+                              and the capture enable), INVx1 on the old next state,
+                              OAI21 joining the three
+============================= ==========================================================
+
+The new register's D carries the true next state with the core reset folded
+in, so the register keeps the RTL's polarity, and its clock pin stays on the
+ungated leaf ``clknet_leaf_183_clk`` that the tree gave it. The VERSION term of
+bit 1 is the offset-0 decode in the same AOI22, so revision 1.3 costs no cone
+of its own. No decode had to be built whole: offset 0 and 1 are taken from the
+base's decodes of offset bits 3 to 0 and 9 to 4. No base gate is left dead:
+the old next-state gates of ``irq_q`` and ``read_data[1]`` feed the new OR
+terms.
+
+Use and reach (run e06):
+
+================ ====== ====== ====== ====== ====== ====== ======================
+Cluster          AOI22  NAND2  NOR2   INV    OAI21  SDFH   Place (um)
+================ ====== ====== ====== ====== ====== ====== ======================
+channel1_0_0     1 of 1 1 of 2 2 of 2 1 of 2 0 of 1 1 of 1 (65.7, 149.6)
+channel1_0_1     1 of 1 2 of 2 2 of 2 2 of 2 1 of 1 0 of 1 (65.7, 166.3)
+In reach (11)    2 of   3 of   4 of   3 of   1 of   1 of   channel 1's five,
+                 11     22     22     22     11     11     channel 2's two, the
+                                                           row band's three and
+                                                           one port-band cluster
+================ ====== ====== ====== ====== ====== ====== ======================
+
+``channel1_0_1`` lies 4 um west of ``irq_q`` and ``read_data[1]``, and
+``channel1_0_0`` 3 to 5 um from the CONTROL write decode and ``write_data[1]``.
+Two AOI22 were needed, one a cluster, which is why the terms split over two
+clusters. The longest new net carries RETRY_IRQ_ENABLE between the clusters
+(19.9 um routed); FAULT_RETRIED comes from its flop at x = 130 um as a branch
+of 7.8 um on its existing net, whose 75 um of upper-layer wire is kept.
+
+Scan: the new flop sits on the leaf of ``u_registers.inv_va_low[21]`` and
+``[25]``, neighbours in chain 6, and joins the chain between them, with SE
+from their scan-enable leaf ``net16849``. Chain 6 becomes 940 flops, the other
+fifteen keep 939 (and chain 15 its 938), so a load takes one more shift cycle.
+A detour to the 938-flop chain, in the east column, would cost about 190 um of
+scan wire and a repeater for no gain.
+
+Routes and masks: the 32 nets whose pins change are routed in a scratch
+session from the edited DEF, in which every other net is a special net whose
+shapes the router must keep clear of, so it cannot move a neighbour or a clock
+trunk. A net that only gains pins (13 of them, among them the core reset's
+leaf, the scan-enable leaf and FAULT_RETRIED) keeps its wire, and only a
+branch from its nearest wire piece is drawn. New nets and nets that lose a
+pin (the two tie nets, the scan net into ``[25]``, the old next states of
+``irq_q`` and ``read_data[1]``) are routed again whole. The routes are held
+to M2 to M4. The removed shapes lie on M1 to M3 and V1 to V2, the added ones
+on M1 to M4 and V1 to V3, so the masks to make again are M1, V1, M2, V2, M3,
+V3 and M4. ``[frozen] layers`` holds V4 to M9, and the GDS comparison shows
+every base layer and every other metal and via layer equal.
+
+Goals, set before the first layout run: ``cells_added``, ``cells_removed``,
+``cells_resized`` and ``cells_moved`` at most 0, ``nets_rerouted`` at most 34
+(the mapping's 32 nets and one for each of the two spare delay cells that the
+plan kept in reserve for hold). The ECO's paths met hold without them.
+
+Spares left after release 1.4:
+
+============ ====== ==== ======================================================
+Cell         Placed Used Left
+============ ====== ==== ======================================================
+NAND2xp5     210    3    207 (``channel1_0_0`` 1, ``channel1_0_1`` 0)
+NOR2xp33     210    4    206 (``channel1_0_0`` 0, ``channel1_0_1`` 0)
+INVx1        210    3    207 (``channel1_0_0`` 1, ``channel1_0_1`` 0)
+AOI22xp5     105    2    103 (none in either cluster)
+OAI21xp5     105    1    104 (``channel1_0_1`` 0)
+SDFHx1       105    1    104 (``channel1_0_0`` 0)
+XNOR2xp5,    105    0    105 of each
+BUFx2,
+HB1xp67,
+TIELOx1,
+TIEHIx1
+Total        1,470  14   1,456; the other 103 clusters keep their full mix
+============ ====== ==== ======================================================
