@@ -14,9 +14,11 @@ own figures after the edit. The flow's own figures are in the table, and
 the sign-off's figures of a run are in its record.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
-configuration, written by ``signoff run --record``: ``spindletree_mmu`` from
-run r24, and ``spindletree_mmu_eco1``, release 1.2's ECO configuration, from
-run r21 (that configuration retired with release 1.2's database). Each ``.rst`` file records a run that decided
+configuration, written by ``signoff run --record``: ``spindletree_mmu`` and
+``spindletree_mmu_eco2`` (release 1.4's ECO) from run r25, which wrote the
+same figures as runs r24 and e07, and ``spindletree_mmu_eco1``, release 1.2's
+ECO configuration, from run r21 (that configuration retired with release
+1.2's database). Each ``.rst`` file records a run that decided
 something.
 
 ================================== ===================================================
@@ -53,4 +55,5 @@ Record                             Decision
 ``r24_release.rst``                release run of release 1.3
 ``r24_views.rst``                  release 1.3's views read against release 1.2's, every large move traced
 ``e06_metal_eco.rst``              first metal-only ECO: the spare mapping, branches that keep the old wires, masks M1 to M4 (e06, e07)
+``r25_release.rst``                release run of release 1.4: the base and the metal-only ECO, both sign-offs, the masks
 ================================== ===================================================

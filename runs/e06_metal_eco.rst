@@ -123,7 +123,8 @@ Routed trials
 Masks
 -----
 
-``make eco-masks`` compared release 1.3's GDS with the ECO's layer by layer:
+``make eco-masks`` compared release 1.3's GDS with the ECO's layer by layer,
+on the database of trial 3 (run r25 gives the counts of the released ECO):
 M1, V1, M2, V2, M3, V3 and M4 differ, through 76 VIA12, 84 VIA23 and 82
 VIA34 instances and wires in the top cell (M2: 57 shapes removed, 74 added;
 M3: 17 removed, 86 added; M4: 48 added). Every base layer (wells, fin, gate,
