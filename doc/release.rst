@@ -1,6 +1,209 @@
 Releases
 ========
 
+Release 1.4
+-----------
+
+Release 1.4 of Spindletree-MMU is revision 1.3 of the register interface
+(``VERSION`` 0x0001_0003): ``CONTROL[1]`` RETRY_IRQ_ENABLE lets FAULT_RETRIED
+raise ``irq_fault`` under an enable of its own (``doc/interface.rst``,
+section "Fault interrupt"). It is made as a metal-only ECO on release 1.3's
+base: 14 of its spare cells are joined to the change's nets and every cell,
+fill included, keeps its master, name, place and orientation. Only the masks
+M1, V1, M2, V2, M3, V3 and M4 are made again. It is built from commit
+``fedb293`` and signed off by run r25, a ``make signoff`` from a fresh clone
+of that commit with an empty ``build/``, which rebuilt the base, compared it
+with its checksum, signed it off and ran its own checks, then made the ECO,
+compared it with its own checksum and signed it off with its own checks::
+
+    check-base: build/flow/results/12_final.def equals the released base b1a0402f97997cae3a67c69b4627d207bfd9f3b8233e70bc7e613eceb6569508: PASS
+    SIGNOFF PASS spindletree_mmu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    check-eco: build/eco2/flow/results/12_final.def equals the released ECO 4794c52345820ec4e6c75376cf259842d3b23ab2444ccbf6e5d819c5f53f12a3: PASS
+    SIGNOFF PASS spindletree_mmu_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+* Function. Release 1.2 gave software FAULT_RETRIED only by polling. The new
+  enable adds (RETRY_IRQ_ENABLE and FAULT_RETRIED) to ``irq_fault``, from the
+  same ``axi_clk`` flop, so ``STATUS[2]`` shows it too. ``VERSION`` goes to
+  0x0001_0003 rather than 0x0001_0002, so that only bit 1 changes, in the read
+  cone that ``CONTROL[1]`` changes anyway. Pins, records, counters and the
+  ordering rules stay as they were, and the Murphi models are unchanged
+  because the change adds no ordering between requests.
+* Metal only. The change came after the base layers are taken as committed,
+  so it could not add a cell. Synthesis maps a change onto the whole library,
+  so its netlist could not be copied: the three changed next states (the new
+  register, ``irq_q`` and ``read_data[1]``) are written by hand in the spare
+  mix's types on base nets whose functions were checked, in
+  ``eco/eco2_spares.tcl``. The sign-off's ``equiv`` and ``rtl`` prove the
+  result. The new register is the spare flop ``spare_channel1_0_0_SDFHx1_0``,
+  whose D carries the true next state and whose clock pin stays on its
+  ungated leaf. It joins scan chain 6 between two flops of its leaf, so chain
+  6 holds 940 flops and the others keep 938 and 939.
+* Routes. The changed nets are routed in a scratch session in which every
+  other net is held as a special net, so no neighbour or clock trunk moves.
+  A net that only gains pins keeps its wire and gets a branch from its
+  nearest piece (the core reset's leaf, the scan-enable leaf and the 75 um
+  FAULT_RETRIED net among them), so the shapes that the ECO removes lie on M1
+  to M3 and V1 to V2 and those that it adds on M1 to M4 and V1 to V3. The
+  first trial, which routed every touched net again whole, removed shapes up
+  to M7 (``runs/e06_metal_eco.rst``).
+* Sources and configuration. ``eco/rtl.patch`` and ``eco/tb.patch`` change
+  copies of the locked revision 1.2 files in ``build/eco2``; the bench patch
+  was written from the interface specification by other hands than the RTL
+  patch. ``signoff/spindletree_mmu_eco2.toml`` freezes ``base_layers``,
+  ``placement``, ``clock_tree``, ``ports``, ``pins``, ``pin_order`` and
+  ``outline`` with no exception, holds V4 to M9, and sets the ECO goals before
+  the first layout run: no cell added, removed, resized or moved, and at most
+  34 nets rerouted.
+* Checks. The floorplan check has an ECO mode that judges the used spares as
+  logic and the chains against the base's lengths. The ECO's final DEF has a
+  committed checksum (``flow/eco2_def.sha256``), which ``make check-eco``
+  compares and ``make check-eco-case`` shows refusing a changed DEF. The
+  ECO's five refusals (no patch, no configuration, a changed base, a changed
+  spare, a mapping that is not a Tcl dict) each have a case that CI runs
+  (``make eco-cases``). The review findings R14-1 to R14-5 are in
+  ``doc/design_review.rst``.
+
+Masks
+~~~~~
+
+``make eco-masks`` compares release 1.3's GDS with release 1.4's layer by
+layer:
+
+    differs M1 drawing     19/0: 76 instances of VIA_VIA12
+    differs M2 drawing     20/0: 60 shapes removed, 77 added in the top; 76 instances of VIA_VIA12; 84 instances of VIA_VIA23
+    differs V1 drawing     21/0: 76 instances of VIA_VIA12
+    differs V2 drawing     25/0: 84 instances of VIA_VIA23
+    differs M3 drawing     30/0: 20 shapes removed, 87 added in the top; 82 instances of VIA_VIA34; 84 instances of VIA_VIA23
+    differs V3 drawing     35/0: 82 instances of VIA_VIA34
+    differs M4 drawing     40/0: 0 shapes removed, 48 added in the top; 82 instances of VIA_VIA34
+    masks to make again: M1 drawing (19/0), M2 drawing (20/0), V1 drawing (21/0), V2 drawing (25/0), M3 drawing (30/0), V3 drawing (35/0), M4 drawing (40/0)
+
+Every front-end and base layer (well, fin, gate, gate cut, active, the
+selects, local interconnect, V0, the Vt layers) and every layer from V4 to M9
+is equal, and so are every cell of the GDS and its place. The differences are
+the top cell's wires on M2 to M4 and 76 VIA12, 84 VIA23 and 82 VIA34
+instances.
+
+Figures
+~~~~~~~
+
+From the sign-offs of runs r24 (release 1.3) and r25 (the eco2 configuration
+on release 1.4's database), with the own checks of both:
+
+=================================== ====================== ======================= =======================
+Figure                              Specification or goal  Release 1.3 (r24)       Release 1.4 (r25)
+=================================== ====================== ======================= =======================
+Setup, function mode, SS            850 MHz                +50.3 ps                +50.1 ps
+Setup, shift mode, SS               100 MHz                +1,507.1 ps             +1,507.1 ps
+Hold, FF, function and shift        no violation           +1.2, +1.2 ps           +1.2, +1.2 ps
+Clock skew, sign-off                80 ps                  40.1 ps                 40.1 ps
+Skew, own check                     80 ps                  53.8 ps                 53.8 ps
+IR drop VDD, VSS (estimate)         2.4% at virus power    1.72%, 1.42%            1.72%, 1.42%
+Virus power (estimate)              at most 34.0 mW (goal) 32.33 mW                32.33 mW
+Placed cells                        at most 66,000 (goal)  64,687                  64,687
+Spare cells in use                                         0 of 1,470              14 of 1,470
+Cells added/removed/resized/moved   0 each (ECO goals)                             0, 0, 0, 0
+Nets rerouted                       at most 34 (ECO goal)                          32 (13 as branches)
+Masks changed                                                                      M1, V1, M2, V2, M3, V3, M4
+Scan chains                         16                     938 to 939 flops        938 to 940 flops
+Wire length, vias                                          513,226 um, 722,625     513,346 um, 722,757
+DRC, LVS, router markers            clean                  clean, 0                clean, 0
+Coverage                            90%                    99.75%, 99.10%          99.75%, 99.10%
+Mutants                             85% of 30, 70% of 20   29 of 30, 20 of 20      29 of 30, 20 of 20
+Throughput, latencies               3.4 per ns, 5 and 9    3.4014, 4 and 9         3.4014, 4 and 9
+=================================== ====================== ======================= =======================
+
+Every timing, power and IR figure is within rounding of release 1.3's: the
+ECO's own paths keep at least 22.5 ps of hold and 529.8 ps of setup in the
+layout tool (``make eco-timing``), and the worst paths of the block are
+release 1.3's.
+
+CI
+~~
+
+``.ci/run`` (``make ci``) from a fresh clone of ``ed6d2be``, whose build
+inputs are those of ``fedb293``, with an empty ``HOME``, passed in 1,093 s
+(18.2 minutes, within the 20-minute aim): ``lock``, ``design``, ``bench``,
+``coverage`` and ``mutants`` of the sign-off for the base and for the eco2
+configuration on the patched copy, the flow through global placement and the
+spare stage with the floorplan check and its six spare cases, equivalence of
+the placed netlist (EQUIVALENT), the early sign-off, and the five ECO refusal
+cases, each refused with its own message::
+
+    eco_no_patch: mk/eco.mk:40: *** eco: no patch under eco/, so there is no change to make on the base.  Stop.: PASS
+    eco_no_configuration: mk/eco.mk:43: *** eco: no configuration signoff/spindletree_mmu_eco_case_noconfig.toml for ECO eco_case_noconfig.  Stop.: PASS
+    eco_changed_base: check-base: build/flow/results/7_place.def 497fc84e... differs from the released base b1a0402f...: FAIL: PASS
+    eco_changed_spare: Error: metal_eco_edit.tcl, 98 metal ECO: spare spare_channel1_0_0_NOR2xp33_0/A is not on spare_channel1_0_0_tie_low in the start: PASS
+    eco_not_a_dict: Error: metal_eco_edit.tcl, 31 metal ECO: tests/cases/eco_not_a_dict_spares.tcl is not a Tcl dict: PASS
+
+The later commits change only documents and run records.
+
+Views
+~~~~~
+
+The views of release 1.4 are built by ``make eco-views`` into
+``build/eco2/flow/views`` under release 1.3's file names. Against release
+1.3's (``make compare-views``, ``doc/integration.rst``): the LEF is equal pin
+for pin, both SDC files are equal, and every model keeps release 1.3's pins
+and arcs. The figures that move by 0.05 ps or more are the register port's:
+the late clock-to-output of ``axi_awready`` and the arcs from ``rst_axi_n``
+rise by up to 13.8 ps at SS, because the register-port reset net that gates
+those outputs gained the branch to the new interrupt term. ``irq_fault``
+moves by up to 1.4 ps. The function-mode SDC still refers the core port
+delays to the unused spare ``spare_band2_0_1_SDFHx1_0``.
+
+Known and open
+~~~~~~~~~~~~~~
+
+Release 1.3's items below stand, except that a metal-only fix has now been
+made with the spares and the ECO's refusals have their cases. Further:
+
+* Hold at FF stays +1.2 ps at sign-off, at release 1.3's path (a second-level
+  TLB macro's write data), which the ECO does not touch.
+* The register-port reset net ``_040696_`` is driven by an INVx1 whose slew
+  at SS rose from 135 to 152 ps with the new branch. Its outputs keep 785 ps
+  of slack, and the sign-off's slew limits pass.
+* The own equivalence check (``make eco-equivalence``) on the ECO's netlist
+  ended INCONCLUSIVE after its 900 s budget: 1,664 registers, the spare
+  flops and clock gates among them, found no partner by name, and with the
+  new register renamed to its RTL name in a copy of the netlist it ended the
+  same way. It is not part of ``make signoff`` or CI; the sign-off's ``equiv``
+  (against the patched RTL's netlist) and ``rtl`` (against the patched RTL)
+  prove the ECO database register by register.
+* Chain 6 holds 940 flops, two more than chain 15, so a full scan load takes
+  one more shift cycle than release 1.3's.
+* The interface specification gives one bound that revision 1.3's statement
+  of the change left open: a write to ``CONTROL`` that sets an enable whose
+  other condition already holds raises ``irq_fault`` within 8 core cycles
+  after the write takes effect. The bench checks it, and the RTL meets it
+  with the same flop as the other rises.
+* The bench cannot tell which wins when a clear and a set of FAULT_RETRIED
+  meet at one edge, since the pins allow either outcome when their windows
+  overlap; the RTL leaves the bit set, and the sign-off's ``rtl`` proves the
+  ECO database equal to it. A clearing write's effect cannot be placed on a
+  chosen ``clk_axi_en`` phase, so the fall bound is checked after retries
+  returned on both phases.
+* 1,456 spares remain: 103 clusters with their full mix; ``channel1_0_0``
+  keeps one NAND2, one inverter, the OAI21, the XNOR2, the buffer and the hold
+  cell, and ``channel1_0_1`` the XNOR2, the buffer, the hold cell and the
+  flop.
+
+No item of the sign-off is pending or waived, and no check is listed as
+``tool:``.
+
+Rebuilding release 1.3
+~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4's ``make signoff`` rebuilds release 1.3's base byte for byte
+(``check-base``) and signs it off with ``signoff/spindletree_mmu.toml``
+before it makes the ECO, so the base's views in ``build/flow/views`` are
+release 1.3's. Release 1.3 alone is still built by ``git checkout 7e9d4d0``
+and ``make signoff``. Releases 1.2 and 1.1 build from their commits as
+described below.
+
 Release 1.3
 -----------
 
