@@ -30,5 +30,5 @@ e05,12_final,0.039,0.000,0.005,not run,0,not kept,ECO scripts on a copy of r22's
 r23,12_final,0.041,0.000,0.005,6,0,18494,fresh clone of debe212 (scan order mended): 42 scan-input hold buffers of 881; 64687 cells; own checks pass; routed trial lost with the machine; DEF b1a0402f committed as the base
 r24,12_final,0.041,0.000,0.005,6,0,18494,release run of release 1.3: fresh clone of 7e9d4d0; DEF equals r23's (b1a0402f); whole sign-off PASS; own checks pass
 e06,12_final,0.041,0.000,0.005,not run,0,18494,metal-only ECO eco2 on r24's base: 14 spares joined; 32 nets routed (13 as branches); frozen and ECO goals pass (0 cells added/removed/resized/moved); masks M1-M4 V1-V3; parasitics failed on a branch that met its old wire mid-segment
-e07,12_final,0.041,0.000,0.005,not run,0,18494,e06 with the mended splice: whole eco2 sign-off PASS; ECO DEF 4794c523 committed as flow/eco2_def.sha256; own checks and ECO floorplan check pass; own eqcheck INCONCLUSIVE
+e07,12_final,0.041,0.000,0.005,not run,0,18494,e06 with the mended splice: whole eco2 sign-off PASS; ECO DEF 4794c523 committed as flow/eco2_def.sha256; own checks and ECO floorplan check pass; own equivalence check INCONCLUSIVE
 r25,12_final,0.041,0.000,0.005,6,0,18494,release run of release 1.4: fresh clone of fedb293; base DEF equals r24's (b1a0402f) and ECO DEF equals e07's (4794c523); both whole sign-offs PASS; own checks and floorplan checks pass on both; 5851 s
