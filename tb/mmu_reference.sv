@@ -27,6 +27,12 @@ package mmu_reference;
 
   localparam bit [43:0] CONTEXT_TABLE_BYTES = 44'h80000;   // 65,536 ASIDs of 8 bytes
 
+  // REGISTER INTERFACE
+  localparam bit [31:0] REGISTER_VERSION = 32'h0001_0003;
+  localparam bit [31:0] CONTROL_FIELDS = 32'h0000_0003;       // IRQ_ENABLE, RETRY_IRQ_ENABLE
+  localparam int IRQ_RISE_CYCLES = 8;
+  localparam int IRQ_FALL_CYCLES = 4;
+
   // One answer that the reference allows for a request
   typedef struct {
     bit fault;
@@ -242,7 +248,73 @@ package mmu_reference;
     function bit certainly_clear(longint cleared_then);
       return possible_edge + 2 < cleared_then;
     endfunction
+
+    // For the interrupt, which follows the bit at every edge
+    function bit possibly_set();
+      return possible_edge >= 0 && possible_edge + 2 >= cleared_taken;
+    endfunction
   endclass
+
+  // INTERRUPT ENABLES
+  // CONTROL[1:0] as the bench's writes leave them. Each field is unknown while a write to CONTROL is open
+  // and after a write that a core reset met, until CONTROL is read again.
+  class control_rule;
+    bit [1:0] enables = 2'b00;
+    bit [1:0] known = 2'b11;
+    int writes_open = 0;
+    int write_events = 0;
+
+    // Both fields are in byte 0, so wstrb[0] alone decides whether a write reaches them.
+    static function bit [1:0] written(bit [1:0] old, bit [31:0] data, bit [3:0] strobe);
+      return strobe[0] ? data[1:0] : old;
+    endfunction
+
+    function void write_begins();
+      writes_open++;
+      write_events++;
+    endfunction
+
+    function void write_ends(bit performed, bit certain, bit [31:0] data, bit [3:0] strobe);
+      writes_open--;
+      write_events++;
+      if (!certain)
+        known = 2'b00;
+      else if (performed)
+        enables = written(enables, data, strobe);
+    endfunction
+
+    function void core_reset();
+      enables = 2'b00;
+      known = 2'b11;
+    endfunction
+
+    // For a read with no write open or ended during it. The value read is kept either way.
+    function bit read_agrees(bit [1:0] value);
+      bit agrees = ((value ^ enables) & known) == 2'b00;
+      enables = value;
+      known = 2'b11;
+      return agrees;
+    endfunction
+
+    function bit may_be_set(int field);
+      return writes_open > 0 || !known[field] || enables[field];
+    endfunction
+
+    function bit surely_set(int field);
+      return writes_open == 0 && known[field] && enables[field];
+    endfunction
+  endclass
+
+  // INTERRUPT
+  // irq_fault is (IRQ_ENABLE and a record held) or (RETRY_IRQ_ENABLE and FAULT_RETRIED), from one axi_clk
+  // flop, so STATUS[2] reads the same flop. A record is taken as possible whenever IRQ_ENABLE may be set.
+  function automatic bit irq_may_be_high(control_rule control, bit retried_possible);
+    return control.may_be_set(0) || (control.may_be_set(1) && retried_possible);
+  endfunction
+
+  function automatic bit retry_term_certain(control_rule control, fault_retried_rule retried);
+    return control.surely_set(1) && retried.certainly_set();
+  endfunction
 
   // PAGE TABLES
   // Tables are taken from their own region of physical memory, above the context table,
