@@ -6,7 +6,7 @@ define run_synthesis
 	@mkdir -p $(LOGS) $(@D)
 	@echo "synthesis: $(LOGS)/synth.log"
 	@DESIGN=$(DESIGN) SYNTH_DIR=$(@D) RTL_FILES="$(RTL)" PARAMETERS="$(PARAMETERS)" \
-	    MACROS="$(MACROS)" DONT_USE="*x1p*_ASAP7* *xp*_ASAP7*" SDC_FILE=constraints/func.sdc \
+	    MACROS="$(MACROS)" DONT_USE="*x1p*_ASAP7* *xp*_ASAP7*" SDC_FILE=$(FLOW_SDC) \
 	    CLOCK_GATING=$(CLOCK_GATING) CLOCK_GATE_CELL=$(CLOCK_GATE_CELL) THREADS=$(THREADS) \
 	    gatesyn tools/synth.tcl > $(LOGS)/synth.log 2>&1 || { tail -40 $(LOGS)/synth.log; exit 1; }
 	@grep -E 'FLOW-040|FLOW-042' $(LOGS)/synth.log || true
