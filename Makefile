@@ -9,6 +9,10 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 MACROS := fakeram_256x128 fakeram7_128x64 fakeregfile_32x46 fakeregfile_64x64
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+# The layout is built once, with the function-mode constraints of the 1 GHz grade, and signed off
+# at both grades.
+FLOW_SDC := constraints/func_1ghz.sdc
+export FLOW_SDC
 
 # Synthesis settings. PARAMETERS takes NAME=VALUE words for the top (MICRO_TLB_ENTRIES=12).
 PARAMETERS ?=
@@ -47,9 +51,9 @@ endef
 
 SYNTH_NETLIST := $(FLOW)/synth/$(DESIGN).v
 export SYNTH_NETLIST
-LAYOUT_SCRIPTS := flow/config.tcl constraints/func.sdc $(LAYOUT_HOOKS)
+LAYOUT_SCRIPTS := flow/config.tcl $(FLOW_SDC) $(LAYOUT_HOOKS)
 
-$(STAMPS)/synth: $(RTL) $(SYNTH_INPUTS) constraints/func.sdc FORCE
+$(STAMPS)/synth: $(RTL) $(SYNTH_INPUTS) $(FLOW_SDC) FORCE
 	$(call stamp,,$(PARAMETERS) $(CLOCK_GATING))
 $(STAMPS)/2_floorplan: $(SYNTH_NETLIST) flow/floorplan.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(call stamp)

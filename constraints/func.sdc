@@ -1,3 +1,7 @@
+# FUNCTION MODE AT 850 MHZ
+# The specification's function mode: core clock at 850 MHz, register-port clock at 425 MHz.
+# constraints/func_1ghz.sdc is the same mode at the 1 GHz grade, with which the layout is built.
+
 # CORE CLOCK
 create_clock -name clk -period 1176 [get_ports clk]
 

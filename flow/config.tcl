@@ -116,7 +116,11 @@ set setup_margin 20
 set hold_margin 4
 
 # TIMING
-set flow_sdc constraints/func.sdc
+# The layout is built with the 1 GHz grade's function-mode constraints (make passes them).
+set flow_sdc constraints/func_1ghz.sdc
+if {[info exists ::env(FLOW_SDC)]} {
+    set flow_sdc $::env(FLOW_SDC)
+}
 
 proc read_physical {} {
     global platform tech_lef macros threads
@@ -162,15 +166,19 @@ proc read_views {{corner_list {}}} {
 }
 
 # The flow times scan_en free so that later repairs see the shift paths as well as the functional
-# ones. It then needs an arrival, or every scan enable pin is an unconstrained endpoint. It takes
-# the scan inputs' budget from the mean clock arrival. Counted from the clock pin, it missed hold
-# at 3,893 scan enable pins, which neither mode times, and hold repair padded them.
+# ones. It then needs an arrival, or every scan enable pin is an unconstrained endpoint. Its early
+# arrival is the scan inputs' budget from the mean clock arrival: counted from the clock pin, it
+# missed hold at 3,893 scan enable pins, which neither mode times, and hold repair padded them.
+# Its late arrival is 0: scan_en is held low in function mode, and its only setup check is in
+# shift mode, at 10 ns with 3 ns outside. Against the 1 GHz clock the scan inputs' 560 ps left
+# 6,055 scan enable pins among the worst endpoints of the first trial, and repair spent about
+# 5,200 buffers on them.
 proc read_constraints {} {
     global flow_sdc platform
     read_sdc $flow_sdc
     unset_case_analysis [get_ports scan_en]
     set core [at_mean_arrival clk]
-    set_input_delay {*}$core -max 560 [get_ports scan_en]
+    set_input_delay {*}$core -max 0 [get_ports scan_en]
     set_input_delay {*}$core -min 0 [get_ports scan_en]
     source $platform/setRC.tcl
     set_wire_rc -clock -layer M5
