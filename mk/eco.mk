@@ -2,11 +2,13 @@
 # A change to the released base is a patch under eco/, applied to copies of rtl/ and tb/ under the
 # ECO's own build folder. The patched RTL goes through the same synthesis script into a flow folder
 # of its own, and the ECO stage edits a copy of the base's final database there. The base's flow
-# folder is only read. ECO names the change, its folder and its configuration (ECO=eco2).
+# folder is only read. ECO names the change, its folder and its configuration (ECO=eco3).
 # With a spare mapping eco/$(ECO)_spares.tcl the ECO is metal-only: the mapping's spare cells are
 # joined to their nets and only the changed nets are routed, with no cell added, moved or resized.
 # Without one it is a functional ECO that adds cells from the change list of the two netlists.
-ECO ?= eco2
+# No ECO is open on the base, so there is no default name. The change that adds the first patch
+# sets it here, so that make signoff builds the ECO from a clean checkout.
+ECO ?=
 ECO_DIR := build/$(ECO)
 ECO_SRC := $(ECO_DIR)/src
 ECO_FLOW := $(ECO_DIR)/flow
@@ -34,13 +36,19 @@ ECO_TARGETS := eco-source eco-synth eco-plan eco-layout eco-views eco-finish eco
 
 .PHONY: $(ECO_TARGETS)
 
-# An ECO target without a patch or without its configuration stops before anything is built.
-ifneq ($(filter $(ECO_TARGETS),$(MAKECMDGOALS)),)
+# An ECO target without a patch, a name or a configuration stops before anything is built. The
+# sources' rule stops too, for a target that reaches it as a prerequisite.
 ifeq ($(ECO_PATCHES),)
-$(error eco: no patch under eco/, so there is no change to make on the base)
+ECO_REFUSAL := eco: no patch under eco/, so there is no change to make on the base
+else ifeq ($(ECO),)
+ECO_REFUSAL := eco: no ECO name, so no configuration (ECO=NAME reads signoff/$(DESIGN)_NAME.toml)
+else ifeq ($(wildcard $(ECO_CONFIG)),)
+ECO_REFUSAL := eco: no configuration $(ECO_CONFIG) for ECO $(ECO)
 endif
-ifeq ($(wildcard $(ECO_CONFIG)),)
-$(error eco: no configuration $(ECO_CONFIG) for ECO $(ECO))
+
+ifneq ($(filter $(ECO_TARGETS),$(MAKECMDGOALS)),)
+ifneq ($(ECO_REFUSAL),)
+$(error $(ECO_REFUSAL))
 endif
 endif
 
@@ -52,6 +60,7 @@ ifneq ($(FLOW),$(ECO_FLOW))
 # The patched sources need no layout, so CI makes them without a base. Every stage that reads the
 # base's database first compares its final DEF with the released checksum.
 $(ECO_STAMPS)/source: $(wildcard rtl/*.sv) $(wildcard tb/*.sv) $(ECO_PATCHES) design.json scripts/eco_design.py FORCE
+	@$(if $(ECO_REFUSAL),echo "$(ECO_REFUSAL)"; exit 1)
 	$(call stamp)
 
 # The patched sources and the ECO's design description, which names them

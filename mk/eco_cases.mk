@@ -6,11 +6,12 @@ CASES_DIR ?= build/cases
 ECO_CASES := eco_no_patch eco_no_configuration eco_changed_base eco_changed_spare eco_not_a_dict
 
 # The first two run make with -n, so that a target that failed to refuse would print its commands
-# instead of building the base.
+# instead of building the base. They set the patch list themselves, so that they do not depend on
+# what eco/ holds.
 eco_no_patch.run := -n eco-plan ECO_PATCHES=
 eco_no_patch.expect := eco: no patch under eco/
 
-eco_no_configuration.run := -n eco-plan ECO=eco_case_noconfig
+eco_no_configuration.run := -n eco-plan ECO=eco_case_noconfig ECO_PATCHES=tests/cases/eco_no_configuration.patch
 eco_no_configuration.expect := eco: no configuration signoff/$(DESIGN)_eco_case_noconfig.toml
 
 eco_changed_base.run := check-base BASE_DEF=$(RESULTS)/7_place.def
@@ -18,7 +19,7 @@ eco_changed_base.expect := differs from the released base
 
 eco_changed_spare.run := eco-edit-case CASE=eco_changed_spare
 eco_changed_spare.start := $(CASES_DIR)/eco_changed_spare.odb
-eco_changed_spare.spares := eco/eco2_spares.tcl
+eco_changed_spare.spares := tests/cases/eco_changed_spare_spares.tcl
 eco_changed_spare.expect := metal ECO: spare spare_channel1_0_0_NOR2xp33_0/A is not on spare_channel1_0_0_tie_low in the start
 
 eco_not_a_dict.run := eco-edit-case CASE=eco_not_a_dict
@@ -51,7 +52,7 @@ check_eco_case = rm -f $(call eco_case_log,$(1)); \
 	    echo "$(1): no '$($(1).expect)' in $(call eco_case_log,$(1)): FAIL"; status=1; \
 	fi;
 
-eco-cases: $(CASES_DIR)/eco_changed_spare.odb $(RESULTS)/7_place.odb flow/metal_eco_edit.tcl eco/eco2_spares.tcl \
-        tests/cases/eco_not_a_dict_spares.tcl
+eco-cases: $(CASES_DIR)/eco_changed_spare.odb $(RESULTS)/7_place.odb flow/metal_eco_edit.tcl \
+        tests/cases/eco_no_configuration.patch tests/cases/eco_changed_spare_spares.tcl tests/cases/eco_not_a_dict_spares.tcl
 	@mkdir -p $(CASES_DIR)
 	@status=0; $(foreach case,$(ECO_CASES),$(call check_eco_case,$(case))) exit $$status
