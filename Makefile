@@ -9,6 +9,7 @@ PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 MACROS := fakeram_256x128 fakeram7_128x64 fakeregfile_32x46 fakeregfile_64x64
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+GRADE_CONFIG := signoff/$(DESIGN)_1ghz.toml
 # The layout is built once, with the function-mode constraints of the 1 GHz grade, and signed off
 # at both grades.
 FLOW_SDC := constraints/func_1ghz.sdc
@@ -177,7 +178,7 @@ build/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/strip_macro_power.py
 macro-liberty: $(MACRO_LIBERTY)
 
 early: $(RESULTS)/7_place.odb $(MACRO_LIBERTY)
-	signoff run $(SIGNOFF_CONFIG) --early $(RESULTS)/7_place.def
+	signoff run $(GRADE_CONFIG) --early $(RESULTS)/7_place.def
 
 # Vectorless drop on the final database, while the virus workload cannot run
 ir-estimate: $(RESULTS)/12_final.odb
@@ -264,13 +265,16 @@ compare-base-case:
 	$(call compare_base,build/cases/changed_final.def)
 
 # CI
-# The base's sign-off items on the locked sources, and the ECO configuration's on the patched
-# copy that make writes from eco/.
+# The 1 GHz grade's sign-off items on the locked bench, and the 850 MHz configuration's design and
+# bench. While eco/ holds a patch, the ECO configuration's items on the patched copy as well.
 ci-flow: check-floorplan check-floorplan-cases equivalence early
 
-ci-signoff: $(MACRO_LIBERTY) eco-source
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci
+ci-signoff: $(MACRO_LIBERTY) $(if $(ECO_PATCHES),eco-source)
+	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_1ghz
+	signoff run $(SIGNOFF_CONFIG) --only design,bench -j 8 --out build/signoff/ci
+ifneq ($(ECO_PATCHES),)
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_$(ECO)
+endif
 
 ci: ci-signoff ci-flow eco-cases
 
@@ -278,35 +282,42 @@ model:
 	$(MAKE) -C model
 
 # RELEASE SIGN-OFF
-# Release 1.4: the base from synthesis to GDS and its views, compared with the released checksum
-# and signed off while its own checks run and the metal-only ECO and its views are made; then the
-# ECO, compared with its own checksum and signed off while its own checks, its floorplan check and
-# the mask list run. The IR sources must match each final DEF before a sign-off reads it. One
-# whole sign-off runs at a time. The target fails if any part fails.
+# Release 2.0: the base from synthesis to GDS and its views, built once with the 1 GHz constraints
+# and compared with the released checksum. The one database is signed off at 1 GHz while the own
+# checks and the floorplan check run, then at 850 MHz. While eco/ holds a patch, the ECO follows
+# as in release 1.4: its views, its checksum, its sign-off and its own checks. The IR sources must
+# match each final DEF before a sign-off reads it. One whole sign-off runs at a time, and the
+# target fails if any part fails.
 SIGNOFF_LOGS := build/signoff/logs
 
 signoff: finish views $(MACRO_LIBERTY)
 	@$(MAKE) --no-print-directory check-bump-sources
+	@$(MAKE) --no-print-directory check-bump-sources SIGNOFF_CONFIG=$(GRADE_CONFIG)
 	@$(MAKE) --no-print-directory check-base
 	@$(MAKE) --no-print-directory check-base-case
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
-	echo "sign-off of the base: $(SIGNOFF_LOGS)/signoff.log"; \
-	signoff run $(SIGNOFF_CONFIG) --record -j 8 > $(SIGNOFF_LOGS)/signoff.log 2>&1 & run=$$!; \
+	echo "sign-off at 1 GHz: $(SIGNOFF_LOGS)/$(DESIGN)_1ghz.log"; \
+	signoff run $(GRADE_CONFIG) --record -j 8 > $(SIGNOFF_LOGS)/$(DESIGN)_1ghz.log 2>&1 & run=$$!; \
 	$(MAKE) --no-print-directory -k checks check-floorplan-final CHECK_STAGE=12_final || status=1; \
-	$(MAKE) --no-print-directory eco-synth eco-finish eco-views || status=1; \
 	wait $$run || status=1; \
+	tail -n 1 $(SIGNOFF_LOGS)/$(DESIGN)_1ghz.log; \
+	echo "sign-off at 850 MHz: $(SIGNOFF_LOGS)/signoff.log"; \
+	signoff run $(SIGNOFF_CONFIG) --record -j 8 > $(SIGNOFF_LOGS)/signoff.log 2>&1 || status=1; \
 	tail -n 1 $(SIGNOFF_LOGS)/signoff.log; \
-	if [ $$status -eq 0 ]; then \
-	    $(MAKE) --no-print-directory check-bump-sources BUMP_DEF=$(ECO_RESULTS)/12_final.def SIGNOFF_CONFIG=$(ECO_CONFIG) || status=1; \
-	    $(MAKE) --no-print-directory check-eco check-eco-case || status=1; \
-	    echo "sign-off of the ECO $(ECO): $(SIGNOFF_LOGS)/$(ECO).log"; \
-	    signoff run $(ECO_CONFIG) --record -j 8 > $(SIGNOFF_LOGS)/$(ECO).log 2>&1 & eco=$$!; \
-	    $(MAKE) --no-print-directory -k eco-checks eco-check-floorplan eco-masks || status=1; \
-	    wait $$eco || status=1; \
-	    tail -n 1 $(SIGNOFF_LOGS)/$(ECO).log; \
-	else echo "signoff: the ECO is not signed off, since the base failed"; fi; \
-	if [ $$status -ne 0 ]; then echo "signoff: a sign-off, the ECO or an own check failed"; fi; \
+	if [ -n "$(ECO_PATCHES)" ]; then \
+	    if [ $$status -eq 0 ]; then \
+	        $(MAKE) --no-print-directory eco-synth eco-finish eco-views || status=1; \
+	        $(MAKE) --no-print-directory check-bump-sources BUMP_DEF=$(ECO_RESULTS)/12_final.def SIGNOFF_CONFIG=$(ECO_CONFIG) || status=1; \
+	        $(MAKE) --no-print-directory check-eco check-eco-case || status=1; \
+	        echo "sign-off of the ECO $(ECO): $(SIGNOFF_LOGS)/$(ECO).log"; \
+	        signoff run $(ECO_CONFIG) --record -j 8 > $(SIGNOFF_LOGS)/$(ECO).log 2>&1 & eco=$$!; \
+	        $(MAKE) --no-print-directory -k eco-checks eco-check-floorplan eco-masks || status=1; \
+	        wait $$eco || status=1; \
+	        tail -n 1 $(SIGNOFF_LOGS)/$(ECO).log; \
+	    else echo "signoff: the ECO is not signed off, since the base failed"; fi; \
+	fi; \
+	if [ $$status -ne 0 ]; then echo "signoff: a sign-off or an own check failed"; fi; \
 	exit $$status
 
 FORCE:

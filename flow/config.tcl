@@ -170,9 +170,9 @@ proc read_views {{corner_list {}}} {
 # arrival is the scan inputs' budget from the mean clock arrival: counted from the clock pin, it
 # missed hold at 3,893 scan enable pins, which neither mode times, and hold repair padded them.
 # Its late arrival is 0: scan_en is held low in function mode, and its only setup check is in
-# shift mode, at 10 ns with 3 ns outside. Against the 1 GHz clock the scan inputs' 560 ps left
-# 6,055 scan enable pins among the worst endpoints of the first trial, and repair spent about
-# 5,200 buffers on them.
+# shift mode, at 10 ns with 3 ns outside. Against the 1 GHz clock the scan inputs' 560 ps made
+# 4,892 scan enable pins of the first trial's 6,055 failing endpoints, and repair after the tree
+# inserted 5,226 buffers there, against 1,716 with a late arrival of 0.
 proc read_constraints {} {
     global flow_sdc platform
     read_sdc $flow_sdc
