@@ -84,7 +84,8 @@ $(STAMPS)/12_final: $(RESULTS)/11_eco.odb flow/finish.tcl $(LAYOUT_SCRIPTS) FORC
 	$(call stamp)
 $(STAMPS)/gds: $(RESULTS)/12_final.def scripts/merge_gds.py FORCE
 	$(call stamp)
-$(STAMPS)/views: $(RESULTS)/12_final.odb flow/views.tcl constraints/shift.sdc $(LAYOUT_SCRIPTS) FORCE
+$(STAMPS)/views: $(RESULTS)/12_final.odb flow/views.tcl constraints/func.sdc constraints/shift.sdc \
+    scripts/reference_pin.tcl scripts/check_reference_pins.py $(LAYOUT_SCRIPTS) FORCE
 	$(call stamp)
 
 # STAGES
@@ -128,17 +129,27 @@ $(RESULTS)/$(DESIGN).gds: $(STAMPS)/gds
 	@python3 scripts/merge_gds.py --platform $(PLATFORM_DIR) --def $(RESULTS)/12_final.def \
 	    --macros "$(MACROS)" --out $@ > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
 
-# One session a corner, so that each timing model holds its own corner's delays alone.
+# One session a corner, so that each timing model holds its own corner's delays alone. The
+# function-mode models, the abstract and the 1 GHz grade's SDC come from the layout's constraints.
+# The 850 MHz grade's SDC has a session of its own. A written SDC whose port delays refer to a
+# spare cell is removed with its target.
 VIEWS := $(FLOW)/views
+check_reference_pins = @python3 scripts/check_reference_pins.py $(1) || { rm -f $(sort $@ $(1)); exit 1; }
+
 $(VIEWS)/$(DESIGN)_SS.lib: $(STAMPS)/views
 	$(call run_layout,views,views_SS,VIEW_CORNER=SS VIEW_DIR=$(VIEWS))
+	$(call check_reference_pins,$(VIEWS)/$(DESIGN)_func_1ghz.sdc)
 $(VIEWS)/$(DESIGN)_TT.lib: $(STAMPS)/views
 	$(call run_layout,views,views_TT,VIEW_CORNER=TT VIEW_DIR=$(VIEWS))
 $(VIEWS)/$(DESIGN)_FF.lib: $(STAMPS)/views
 	$(call run_layout,views,views_FF,VIEW_CORNER=FF VIEW_DIR=$(VIEWS))
+$(VIEWS)/$(DESIGN)_func.sdc: $(STAMPS)/views
+	$(call run_layout,views,views_850mhz_SS,VIEW_SDC=constraints/func.sdc VIEW_CORNER=SS VIEW_DIR=$(VIEWS))
+	$(call check_reference_pins,$@)
 # Shift-mode models carry the mode in their names
 $(VIEWS)/$(DESIGN)_shift_%.lib: $(STAMPS)/views
 	$(call run_layout,views,views_shift_$*,VIEW_MODE=shift VIEW_CORNER=$* VIEW_DIR=$(VIEWS))
+	$(if $(filter SS,$*),$(call check_reference_pins,$(VIEWS)/$(DESIGN)_shift.sdc))
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -154,7 +165,7 @@ route: $(RESULTS)/10_detail_route.odb
 eco: $(RESULTS)/11_eco.odb
 finish: $(RESULTS)/12_final.odb $(RESULTS)/$(DESIGN).gds
 gds: $(RESULTS)/$(DESIGN).gds
-views: $(foreach corner,SS TT FF,$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_shift_$(corner).lib)
+views: $(foreach corner,SS TT FF,$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_shift_$(corner).lib) $(VIEWS)/$(DESIGN)_func.sdc
 
 # CHECKS
 # On the placed design the spare flops' clock pins are on clk itself; on the final database each

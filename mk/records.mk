@@ -8,8 +8,8 @@ RECORD_PORTS := $(RECORDS)/ports
 # The sign-off run whose extraction the path excerpts read
 RECORD_SIGNOFF ?= build/signoff/$(DESIGN)
 
-.PHONY: timing-paths port-timing read-views record-views compare-views test-read-views test-compare-views scan-hold \
-        record-database
+.PHONY: timing-paths port-timing read-views record-views compare-views test-read-views test-compare-views \
+        test-reference-pins scan-hold record-database
 
 record-database:
 	@for file in $(RESULTS)/12_final.odb $(RESULTS)/12_final.spef $(RESULTS)/12_final.def; do \
@@ -25,12 +25,16 @@ timing-paths: record-database
 	@grep -h -m1 'slack (' $(RECORD_PATHS)/func_SS_setup.txt $(RECORD_PATHS)/func_FF_hold.txt $(RECORD_PATHS)/shift_FF_hold.txt
 
 # FLAT PORT TIMING
-# One mode and one corner a session, for every timing view that the flow writes
+# One set of constraints and one corner a session, for every timing view that the flow writes.
+# Function mode is timed at both grades.
 port-timing: LOGS := $(RECORDS)/logs
 port-timing: record-database
 	$(call run_layout_script,scripts/port_timing.tcl,ports_func_SS,PORTS_MODE=func PORTS_CORNER=SS RECORD_DIR=$(RECORD_PORTS))
 	$(call run_layout_script,scripts/port_timing.tcl,ports_func_TT,PORTS_MODE=func PORTS_CORNER=TT RECORD_DIR=$(RECORD_PORTS))
 	$(call run_layout_script,scripts/port_timing.tcl,ports_func_FF,PORTS_MODE=func PORTS_CORNER=FF RECORD_DIR=$(RECORD_PORTS))
+	$(call run_layout_script,scripts/port_timing.tcl,ports_func_1ghz_SS,PORTS_MODE=func_1ghz PORTS_CORNER=SS RECORD_DIR=$(RECORD_PORTS))
+	$(call run_layout_script,scripts/port_timing.tcl,ports_func_1ghz_TT,PORTS_MODE=func_1ghz PORTS_CORNER=TT RECORD_DIR=$(RECORD_PORTS))
+	$(call run_layout_script,scripts/port_timing.tcl,ports_func_1ghz_FF,PORTS_MODE=func_1ghz PORTS_CORNER=FF RECORD_DIR=$(RECORD_PORTS))
 	$(call run_layout_script,scripts/port_timing.tcl,ports_shift_SS,PORTS_MODE=shift PORTS_CORNER=SS RECORD_DIR=$(RECORD_PORTS))
 	$(call run_layout_script,scripts/port_timing.tcl,ports_shift_TT,PORTS_MODE=shift PORTS_CORNER=TT RECORD_DIR=$(RECORD_PORTS))
 	$(call run_layout_script,scripts/port_timing.tcl,ports_shift_FF,PORTS_MODE=shift PORTS_CORNER=FF RECORD_DIR=$(RECORD_PORTS))
@@ -43,35 +47,41 @@ record-views: record-database
 	$(call run_layout_script,flow/views.tcl,views_func_SS,VIEW_MODE=func VIEW_CORNER=SS VIEW_DIR=$(RECORDS)/views)
 	$(call run_layout_script,flow/views.tcl,views_func_TT,VIEW_MODE=func VIEW_CORNER=TT VIEW_DIR=$(RECORDS)/views)
 	$(call run_layout_script,flow/views.tcl,views_func_FF,VIEW_MODE=func VIEW_CORNER=FF VIEW_DIR=$(RECORDS)/views)
+	$(call run_layout_script,flow/views.tcl,views_850mhz_SS,VIEW_SDC=constraints/func.sdc VIEW_CORNER=SS VIEW_DIR=$(RECORDS)/views)
 	$(call run_layout_script,flow/views.tcl,views_shift_SS,VIEW_MODE=shift VIEW_CORNER=SS VIEW_DIR=$(RECORDS)/views)
 	$(call run_layout_script,flow/views.tcl,views_shift_TT,VIEW_MODE=shift VIEW_CORNER=TT VIEW_DIR=$(RECORDS)/views)
 	$(call run_layout_script,flow/views.tcl,views_shift_FF,VIEW_MODE=shift VIEW_CORNER=FF VIEW_DIR=$(RECORDS)/views)
+	python3 scripts/check_reference_pins.py $(foreach constraints,$(VIEW_CONSTRAINTS),$(RECORDS)/views/$(DESIGN)_$(constraints).sdc)
 
 # VIEWS AS THE INTEGRATOR READS THEM
-# Function-mode views keep their first names, shift-mode views carry the mode. The reading fails
-# when the abstract is not the routed block's.
+# Function-mode views keep their first names, shift-mode views carry the mode. Both grades read
+# the one set of function-mode models, each against the flat block under its own constraints.
+# The reading fails when the abstract is not the routed block's.
 VIEW_CORNERS := SS TT FF
-view_in = $(1)/$(DESIGN)_$(if $(filter func,$(2)),,$(2)_)$(3).lib
+VIEW_CONSTRAINTS := func func_1ghz shift
+view_in = $(1)/$(DESIGN)_$(if $(filter func%,$(2)),,$(2)_)$(3).lib
 view_of = $(call view_in,$(VIEWS),$(1),$(2))
 
 read-views: port-timing
 	python3 scripts/read_views.py --lef $(VIEWS)/$(DESIGN).lef --def $(RESULTS)/12_final.def \
-	    --sdc func=constraints/func.sdc --sdc shift=constraints/shift.sdc --out $(RECORDS)/views_read \
-	    $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),--liberty $(mode)/$(corner)=$(call view_of,$(mode),$(corner)) \
+	    $(foreach constraints,$(VIEW_CONSTRAINTS),--sdc $(constraints)=constraints/$(constraints).sdc) --out $(RECORDS)/views_read \
+	    $(foreach mode,$(VIEW_CONSTRAINTS),$(foreach corner,$(VIEW_CORNERS),--liberty $(mode)/$(corner)=$(call view_of,$(mode),$(corner)) \
 	    --ports $(mode)/$(corner)=$(RECORD_PORTS)/$(mode)_$(corner).tsv))
 
 # RELEASE AGAINST RELEASE
 # The views of this flow folder against an earlier release's (BASE_VIEWS). It fails when a pin, a
-# layer, an arc or a constraint differs, and lists every timing figure that moved.
+# layer, an arc or a constraint differs, and lists every timing figure that moved. A release
+# without the 1 GHz grade has its function-mode SDC compared with the grade's.
 BASE_VIEWS ?=
 COMPARE_OUT ?= $(RECORDS)/views_compared
+base_sdc = $(firstword $(wildcard $(BASE_VIEWS)/$(DESIGN)_$(1).sdc) $(BASE_VIEWS)/$(DESIGN)_$(firstword $(subst _, ,$(1))).sdc)
 
 compare-views:
 	$(if $(BASE_VIEWS),,$(error compare-views needs BASE_VIEWS=FOLDER of the views to compare with))
 	python3 scripts/compare_views.py --out $(COMPARE_OUT) --lef $(BASE_VIEWS)/$(DESIGN).lef $(VIEWS)/$(DESIGN).lef \
-	    $(foreach mode,func shift,--sdc $(BASE_VIEWS)/$(DESIGN)_$(mode).sdc $(VIEWS)/$(DESIGN)_$(mode).sdc \
-	    $(foreach corner,$(VIEW_CORNERS),--liberty $(mode)_$(corner) $(call view_in,$(BASE_VIEWS),$(mode),$(corner)) \
-	    $(call view_of,$(mode),$(corner))))
+	    $(foreach constraints,$(VIEW_CONSTRAINTS),--sdc $(call base_sdc,$(constraints)) $(VIEWS)/$(DESIGN)_$(constraints).sdc) \
+	    $(foreach mode,func shift,$(foreach corner,$(VIEW_CORNERS),--liberty $(mode)_$(corner) \
+	    $(call view_in,$(BASE_VIEWS),$(mode),$(corner)) $(call view_of,$(mode),$(corner))))
 
 # A view cut off inside its cell must stop the reading with an error that names the open group.
 test-read-views:
@@ -90,6 +100,23 @@ test-compare-views:
 	if [ $$status -ne 0 ] && grep -q 'pin req0_valid lost the setup arc' $(RECORDS)/test/lost_arc.log; then \
 	    echo "test-compare-views: lost arc refused, exit $$status: PASS"; \
 	else echo "test-compare-views: exit $$status: FAIL"; exit 1; fi
+
+# A written SDC whose port delays refer to a spare flop's clock pin must be refused and the pin
+# named. The case is the function-mode SDC of this flow folder with its core reference register
+# swapped for a spare flop.
+REFERENCE_CASE := $(RECORDS)/test/spare_reference.sdc
+
+test-reference-pins:
+	@mkdir -p $(dir $(REFERENCE_CASE))
+	@spare=$$(awk '$$1 == "-" && $$2 ~ /^spare_.*SDF/ {print $$2; exit}' $(RESULTS)/12_final.def); \
+	test -n "$$spare" || { echo "test-reference-pins: no spare flop in $(RESULTS)/12_final.def: FAIL"; exit 1; }; \
+	sed -E "/-clock \[get_clocks \{clk\}\]/ s/(-reference_pin \[get_pins \{)[^}]*/\1$$spare\/CLK/" \
+	    $(VIEWS)/$(DESIGN)_func_1ghz.sdc > $(REFERENCE_CASE); \
+	python3 scripts/check_reference_pins.py $(REFERENCE_CASE) > $(REFERENCE_CASE:.sdc=.log) 2>&1; status=$$?; \
+	cat $(REFERENCE_CASE:.sdc=.log); \
+	if [ $$status -ne 0 ] && grep -q "spare cell pin $$spare/CLK" $(REFERENCE_CASE:.sdc=.log); then \
+	    echo "test-reference-pins: a spare reference pin is refused, exit $$status: PASS"; \
+	else echo "test-reference-pins: exit $$status: FAIL"; exit 1; fi
 
 # SCAN INPUTS BEHIND HOLD BUFFERS
 # Each with its launch flop and the two clock arrivals at FF

@@ -163,7 +163,10 @@ def compare_models(name, before_path, after_path):
 
     old_area = float(before.cell.attributes.get("area", "nan"))
     new_area = float(after.cell.attributes.get("area", "nan"))
-    lines.append(f"library {after.name}, {len(after.pins)} pins, {compared} tables compared, "
+    old_count = sum(len(arcs_of(before, pin)) for pin in before.pins)
+    new_count = sum(len(arcs_of(after, pin)) for pin in after.pins)
+    lines.append(f"library {after.name}, {len(before.pins)} pins before and {len(after.pins)} after, {old_count} arcs "
+                 f"before and {new_count} after, {compared} tables compared, "
                  f"cell area {old_area:.3f} before and {new_area:.3f} um2 after")
     return lines, faults, moves
 
@@ -187,15 +190,42 @@ def sdc_commands(path):
     return Counter(commands)
 
 
+# The register that port delays refer to is chosen afresh for every layout, so its changes are
+# reported once per file rather than once per command.
+REFERENCE = re.compile(r"(-reference_pin\s+)(\[get_(?:pins|ports)\s+(?:\{[^}]*\}|[^\]\s]+)\])")
+
+
+def references(commands):
+    found = Counter()
+    for command, count in commands.items():
+        for match in REFERENCE.finditer(command):
+            found[match.group(2)] += count
+    return found
+
+
+def without_references(commands):
+    found = Counter()
+    for command, count in commands.items():
+        found[REFERENCE.sub(r"\1REFERENCE", command)] += count
+    return found
+
+
 def compare_constraints(before_path, after_path):
     before = sdc_commands(before_path)
     after = sdc_commands(after_path)
-    removed = before - after
-    added = after - before
+    removed = without_references(before) - without_references(after)
+    added = without_references(after) - without_references(before)
     lines = [f"constraints {before_path} against {after_path}: {sum(after.values())} commands, "
-             f"{sum(removed.values())} only before, {sum(added.values())} only after"]
-    faults = [f"{Path(after_path).name}: only before: {command}" for command in sorted(removed)[:10]]
-    faults += [f"{Path(after_path).name}: only after: {command}" for command in sorted(added)[:10]]
+             f"{sum(removed.values())} only before, {sum(added.values())} only after, reference pins aside"]
+    name = Path(after_path).name
+    faults = [f"{name}: only before: {command}" for command in sorted(removed)[:10]]
+    faults += [f"{name}: only after: {command}" for command in sorted(added)[:10]]
+    old_references, new_references = references(before), references(after)
+    for label, found in (("before", old_references), ("after", new_references)):
+        lines.append(f"  reference pins {label}: " + ", ".join(f"{pin} in {count}" for pin, count in sorted(found.items())))
+    if old_references != new_references:
+        faults.append(f"{name}: port delays refer to " + ", ".join(sorted(new_references))
+                      + " instead of " + ", ".join(sorted(old_references)))
     return lines, faults
 
 

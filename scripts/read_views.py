@@ -635,8 +635,9 @@ def sdc_files(values):
 
 
 # The flow names a function-mode view after the corner alone and any other after its mode too.
+# Every grade of function mode (func, func_1ghz) reads the same models.
 def expected_library(design, mode, corner):
-    return f"{design}_{corner}" if mode == "func" else f"{design}_{mode}_{corner}"
+    return f"{design}_{corner}" if mode.split("_")[0] == "func" else f"{design}_{mode}_{corner}"
 
 
 def main():
