@@ -81,9 +81,12 @@ set routing_adjustment 0.25
 set rc_rules $platform/rcx_patterns.rules
 
 # ECO
+# The routed hold margin is the flow's own 5 ps plus the largest gap seen between the layout tool
+# and sign-off at FF (4.2 ps on release 1.3's worst hold end, a second-level TLB macro's write
+# data), so that sign-off still reads the 5 ps that the flow aims at.
 set eco_rounds 3
 set eco_setup_margin 5
-set eco_hold_margin 5
+set eco_hold_margin 10
 
 # FILL
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
