@@ -118,6 +118,21 @@ set clock_max_slew 50
 set setup_margin 20
 set hold_margin 4
 
+# Setup repair sizes cells, swaps their threshold voltage and rebuilds cones of logic, and adds no
+# buffers. At 1 GHz its buffering step added about 1,550 buffers after the tree and took the placed
+# cells over 66,000, while the other moves alone closed the same ends. SLVT is held back for the
+# ends that RVT and LVT cannot close.
+set setup_moves {size swap vt_swap remap}
+set slvt_cells {*_ASAP7_75t_SL}
+
+proc repair_setup {} {
+    set_dont_use [get_lib_cells $::slvt_cells]
+    repair_timing -setup -setup_margin $::setup_margin -sequence $::setup_moves
+    unset_dont_use [get_lib_cells $::slvt_cells]
+    set_dont_use $::dont_use
+    repair_timing -setup -setup_margin $::setup_margin -sequence $::setup_moves
+}
+
 # TIMING
 # The layout is built with the 1 GHz grade's function-mode constraints (make passes them).
 set flow_sdc constraints/func_1ghz.sdc

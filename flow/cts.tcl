@@ -108,7 +108,7 @@ source flow/scan_order.tcl
 estimate_parasitics -placement
 
 # REPAIR
-repair_timing -setup -setup_margin $setup_margin
+repair_setup
 repair_hold
 detailed_placement
 check_placement
