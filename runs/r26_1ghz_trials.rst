@@ -119,7 +119,7 @@ r29   margin 10                                      +25.6    +10.1    18,512   
 r30   margin 0                                       +31.9    +10.1    18,521   66,273    1,445  3.7%
 r31   the tool's option to skip buffering            +33.5    +10.1    18,496   66,067    1,623  2.0%
 r32   sizing, Vt swaps and rebuilt logic only        +43.6    +10.1    18,495   64,711    0      3.1%
-r33   the repair's few-cells steps                   +6.2     +10.1    18,420   64,766    1      5.7%
+r33   steps that change a few cells at a time       +6.2     +10.1    18,420   64,766    1      5.7%
 r34   as r32, SLVT held back for a second pass       +47.8    +10.1    18,526   64,717    0      1.1%
 r35   as r34, synthesis without SLVT                 +32.8    +10.1    18,557   65,053    0      1.3%
 ===== ============================================== ======== ======== ======== ========= ====== ======
