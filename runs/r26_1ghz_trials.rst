@@ -63,19 +63,19 @@ route no endpoint failed, and setup read +35.1 ps with 5 overflow edges.
 Port slack by interface on the placed design, before repair and after global
 route:
 
-================ ============ =============
-Interface        placed (ps)  global route
-================ ============ =============
-``req*`` in      +40.5        +42.8
-``xlt*_ready``   -78.9        +56.7
-``mem_*`` in     +57.4        +70.1
-``axi_*`` in     +585.9       +512.5
-``clk_axi_en``   +328.8       +162.8
-west outputs     +101.6       +27.2
-``xlt*`` outputs +60.6        +11.6
-``mem_*`` outputs +115.7      +30.2
-``axi_*``, irq   +479.6       +492.5
-================ ============ =============
+================== ============ =============
+Interface          placed (ps)  global route
+================== ============ =============
+``req*`` in        +40.5        +42.8
+``xlt*_ready``     -78.9        +56.7
+``mem_*`` in       +57.4        +70.1
+``axi_*`` in       +585.9       +512.5
+``clk_axi_en``     +328.8       +162.8
+west outputs       +101.6       +27.2
+``xlt*`` outputs   +60.6        +11.6
+``mem_*`` outputs  +115.7       +30.2
+``axi_*``, irq     +479.6       +492.5
+================== ============ =============
 
 The worst output paths start at the core reset synchronizer and pass the
 reset gate before the 20 reset-gated outputs. The routed r27 read +45.7 ps
@@ -109,20 +109,20 @@ write data of the second-level TLB macros. Runs r29 to r35 kept r28's routed
 hold margin and changed only the setup repair, with its 20 ps margin unless
 the table says otherwise:
 
-===== ============================================== ======== ======== ======== ========= ====== ======
-Run   Setup repair                                   Setup    Hold     Area     Cells     Buffers SLVT
-                                                     (ps)     (ps)     (um2)              added
-===== ============================================== ======== ======== ======== ========= ====== ======
-r27   margin 20, all moves; routed hold margin 5     +45.7    +5.3     18,487   65,942    1,677  2.4%
-r28   as r27, routed hold margin 10                  +20.9    +10.0    18,505   66,183    n/k    2.4%
-r29   margin 10                                      +25.6    +10.1    18,512   66,144    1,533  3.3%
-r30   margin 0                                       +31.9    +10.1    18,521   66,273    1,445  3.7%
-r31   the tool's option to skip buffering            +33.5    +10.1    18,496   66,067    1,623  2.0%
-r32   sizing, Vt swaps and rebuilt logic only        +43.6    +10.1    18,495   64,711    0      3.1%
-r33   steps that change a few cells at a time       +6.2     +10.1    18,420   64,766    1      5.7%
-r34   as r32, SLVT held back for a second pass       +47.8    +10.1    18,526   64,717    0      1.1%
-r35   as r34, synthesis without SLVT                 +32.8    +10.1    18,557   65,053    0      1.3%
-===== ============================================== ======== ======== ======== ========= ====== ======
+=== ============================================== ===== ===== ====== ====== ======= ====
+Run Setup repair                                   Setup Hold  Area   Cells  Buffers SLVT
+                                                   (ps)  (ps)  (um2)         added
+=== ============================================== ===== ===== ====== ====== ======= ====
+r27 margin 20, all moves; routed hold margin 5     +45.7 +5.3  18,487 65,942 1,677   2.4%
+r28 as r27, routed hold margin 10                  +20.9 +10.0 18,505 66,183 n/k     2.4%
+r29 margin 10                                      +25.6 +10.1 18,512 66,144 1,533   3.3%
+r30 margin 0                                       +31.9 +10.1 18,521 66,273 1,445   3.7%
+r31 the tool's option to skip buffering            +33.5 +10.1 18,496 66,067 1,623   2.0%
+r32 sizing, Vt swaps and rebuilt logic only        +43.6 +10.1 18,495 64,711 0       3.1%
+r33 steps that change a few cells at a time        +6.2  +10.1 18,420 64,766 1       5.7%
+r34 as r32, SLVT held back for a second pass       +47.8 +10.1 18,526 64,717 0       1.1%
+r35 as r34, synthesis without SLVT                 +32.8 +10.1 18,557 65,053 0       1.3%
+=== ============================================== ===== ===== ====== ====== ======= ====
 
 Setup, hold and area are the routed ECO stage's; buffers added are the setup
 repair's timing buffers in the final netlist (r28's build was replaced before
