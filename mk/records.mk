@@ -7,6 +7,7 @@ RECORD_PATHS := $(RECORDS)/paths
 RECORD_PORTS := $(RECORDS)/ports
 # The sign-off run whose extraction the path excerpts read
 RECORD_SIGNOFF ?= build/signoff/$(DESIGN)
+RECORD_SIGNOFF_1GHZ ?= build/signoff/$(DESIGN)_1ghz
 
 .PHONY: timing-paths port-timing read-views record-views compare-views test-read-views test-compare-views \
         test-reference-pins scan-hold record-database
@@ -16,13 +17,17 @@ record-database:
 	    test -f $$file || { echo "records: no $$file"; exit 1; }; done
 
 # TIMING PATHS
-# One mode and one corner a session: setup at SS in function mode, hold at FF in both modes.
+# One mode and one corner a session: setup at SS and hold at FF in function mode at both grades,
+# hold at FF in shift mode.
 timing-paths: LOGS := $(RECORDS)/logs
 timing-paths: record-database
 	$(call run_layout_script,scripts/timing_paths.tcl,paths_func_SS,PATHS_MODE=func PATHS_CORNER=SS PATHS_CHECK=setup PATHS_SIGNOFF=$(RECORD_SIGNOFF) RECORD_DIR=$(RECORD_PATHS))
 	$(call run_layout_script,scripts/timing_paths.tcl,paths_func_FF,PATHS_MODE=func PATHS_CORNER=FF PATHS_CHECK=hold PATHS_SIGNOFF=$(RECORD_SIGNOFF) RECORD_DIR=$(RECORD_PATHS))
+	$(call run_layout_script,scripts/timing_paths.tcl,paths_func_1ghz_SS,PATHS_MODE=func_1ghz PATHS_CORNER=SS PATHS_CHECK=setup PATHS_SIGNOFF=$(RECORD_SIGNOFF_1GHZ) RECORD_DIR=$(RECORD_PATHS))
+	$(call run_layout_script,scripts/timing_paths.tcl,paths_func_1ghz_FF,PATHS_MODE=func_1ghz PATHS_CORNER=FF PATHS_CHECK=hold PATHS_SIGNOFF=$(RECORD_SIGNOFF_1GHZ) RECORD_DIR=$(RECORD_PATHS))
 	$(call run_layout_script,scripts/timing_paths.tcl,paths_shift_FF,PATHS_MODE=shift PATHS_CORNER=FF PATHS_CHECK=hold PATHS_SIGNOFF=$(RECORD_SIGNOFF) RECORD_DIR=$(RECORD_PATHS))
-	@grep -h -m1 'slack (' $(RECORD_PATHS)/func_SS_setup.txt $(RECORD_PATHS)/func_FF_hold.txt $(RECORD_PATHS)/shift_FF_hold.txt
+	@grep -h -m1 'slack (' $(RECORD_PATHS)/func_SS_setup.txt $(RECORD_PATHS)/func_FF_hold.txt \
+	    $(RECORD_PATHS)/func_1ghz_SS_setup.txt $(RECORD_PATHS)/func_1ghz_FF_hold.txt $(RECORD_PATHS)/shift_FF_hold.txt
 
 # FLAT PORT TIMING
 # One set of constraints and one corner a session, for every timing view that the flow writes.
