@@ -32,3 +32,13 @@ r24,12_final,0.041,0.000,0.005,6,0,18494,release run of release 1.3: fresh clone
 e06,12_final,0.041,0.000,0.005,not run,0,18494,metal-only ECO eco2 on r24's base: 14 spares joined; 32 nets routed (13 as branches); frozen and ECO goals pass (0 cells added/removed/resized/moved); masks M1-M4 V1-V3; parasitics failed on a branch that met its old wire mid-segment
 e07,12_final,0.041,0.000,0.005,not run,0,18494,e06 with the mended splice: whole eco2 sign-off PASS; ECO DEF 4794c523 committed as flow/eco2_def.sha256; own checks and ECO floorplan check pass; own equivalence check INCONCLUSIVE
 r25,12_final,0.041,0.000,0.005,6,0,18494,release run of release 1.4: fresh clone of fedb293; base DEF equals r24's (b1a0402f) and ECO DEF equals e07's (4794c523); both whole sign-offs PASS; own checks and floorplan checks pass on both; 5851 s
+r26,9_global_route,0.006,0.000,0.011,3,not run,18816,first 1 GHz trial of the revision 1.3 RTL: placed before repair -150.8 ps over 6055 endpoints (4892 scan_en pins); 5226 repair buffers after the tree; 48.5% utilization
+r27,12_final,0.046,0.000,0.005,5,0,18487,scan_en late arrival 0 in the flow: placed before repair -132.2 ps over 600 endpoints; none after global route; sign-off slack and corners at 1 GHz pass (setup +48.5 ps; hold +2.4 ps); 65942 cells
+r28,12_final,0.021,0.000,0.010,5,0,18505,routed hold margin 10 ps: 66183 cells (over the 66000 goal)
+r29,12_final,0.026,0.000,0.010,10,0,18512,setup margin 10 ps: 66144 cells
+r30,12_final,0.032,0.000,0.010,4,0,18521,setup margin 0: 66273 cells
+r31,12_final,0.034,0.000,0.010,6,0,18496,setup repair with the option to skip buffering (not honoured: 1623 timing buffers): 66067 cells
+r32,12_final,0.044,0.000,0.010,8,0,18495,setup repair by sizing; Vt swaps and rebuilt logic only: 64711 cells; SLVT 3.1%
+r33,12_final,0.006,0.000,0.010,7,0,18420,setup repair by steps of a few cells: -197 ps after the tree; 64766 cells; SLVT 5.7%
+r34,12_final,0.048,0.000,0.010,4,0,18526,r32 with SLVT held back for a second pass: 64717 cells; SLVT 1.1%
+r35,12_final,0.033,0.000,0.010,7,0,18557,r34 with synthesis without SLVT: 65053 cells; SLVT 1.3%
