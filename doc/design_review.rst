@@ -536,3 +536,130 @@ Each finding was fixed in the plan.
        refusal cases; ``make signoff`` takes about two hours.
      - CI on every landing (run time in the release notes); the release
        run's time in ``runs/r25_release.rst``
+
+Release 2.0
+-----------
+
+Release 2.0 is a new all-layer base of the revision 1.3 RTL, closed at
+1.000 ns and signed off twice, at the specification's 850 MHz and at the
+1 GHz grade (the plan, section "Release 2.0: the 1 GHz grade"). Its plan was
+read against the budgets and targets of one database judged at both
+frequencies, and against the project as released in 1.4: the port and
+register RTL, the bench's latency checks, the registered-outputs check, the
+sign-off configuration and the run records of releases 1.1 and 1.3. Each
+finding was fixed in the plan or in the grade's limits. R20-1, R20-2, R20-3
+and R20-6 concern RTL fixes that the plan expected for the grade. From the
+second placed trial (r27) on, the flow's repair closed every group of failing
+endpoints, so no RTL change was made, and each of these rows keeps the rule
+that a later RTL change must follow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R20-1
+     - serious
+     - The plan's fallback split the micro-TLB compare and gave the hit a
+       fifth edge, within its limit of 5. A second-level miss is known from
+       the registered hit vector (``check_miss = check_valid &
+       ~check_pass``), so the second-level hit becomes 10 edges against its
+       limit of 9. The locked bench checks both latencies for equality (4
+       and 9), so ``latency`` fails.
+     - The fallback is dropped, and no RTL change was needed. The micro-TLB
+       groups of the placed trials (48 endpoints at -124.3 ps in r26, 23 at
+       -54.9 ps from fill to LRU in r27) closed in the flow's repair with
+       no new edge. The rule stands for a later change. The latencies stay
+       exactly 4 and 9, and a new edge anywhere on the hit paths reopens
+       this review.
+     - ``latency`` in both configurations (CI and the release run r37); the
+       endpoint groups of r26 and r27 in their run record
+   * - R20-2
+     - serious
+     - The walker fix as planned registers the request fields per walker,
+       8 x 45 flops and about 131 um\ :sup:`2`. The fixed core
+       (172.692 x 224.370 um) at 48% leaves about 116 um\ :sup:`2` over
+       release 1.3's 47.7%, so the floorplan check's utilization item fails
+       before any repair, and the 360 flops and their inverters take half of
+       the 1,313 cells left under the goal of 66,000.
+     - No RTL change was needed. The walker groups (6 endpoints at
+       -111.1 ps in r26, 35 at -54.6 ps and 8 at -96.8 ps in r27) closed in
+       the flow's repair, so no flop was added and the headroom went to no
+       fix. The rule stands for a later change. A walker fix registers the
+       grant or adds one stage after the arbiter in the memory port, and
+       every RTL fix gets an area and cell row against the headroom before
+       its trial. The flow
+       itself missed the cell goal in r28 to r31 (66,183 cells in r28, from
+       the setup repair's timing buffers), and setup repair without
+       buffering brought the count back under it (r32 and r34).
+     - Area and placed cells of every trial r26 to r35 in their run record;
+       the floorplan check's utilization item and the ``placed_cells`` goal
+       on the release database (r36: 47.8%, 64,717 cells; r37)
+   * - R20-3
+     - serious
+     - "The ready advances only the buffer's pointers and output select"
+       puts a 2:1 mux of two slot flops before each of 228 ``xltP`` and 176
+       ``mem_req_*`` outputs. The registered-outputs check accepts only a
+       flop through buffers or inverters, so 404 outputs fail it, and the
+       rule that every boundary output is a flop next to its pin is broken.
+     - No RTL change was needed. The ready groups (401 endpoints at
+       -105.2 ps in r26, 219 at -78.9 ps in r27) closed in the flow's
+       repair, and r27 read +56.7 ps at ``xltP_ready`` after global route.
+       The output buffers keep revision 1.3's structure. The rule stands for
+       a later change. The output flop stays at the pin, its hold and
+       advance next values come from registered state, and the ready is the
+       last 2:1 select before each D, behind its own buffer tree.
+     - Own registered-outputs check on the release database (r36: 536 of
+       536 outputs; r37); flat port timing of ``xltP_ready`` and
+       ``mem_req_ready`` at 1 GHz (r36: +76.3 and +81.9 ps at SS)
+   * - R20-4
+     - serious
+     - The sign-off gives every bench run ``+period_ns`` from the design
+       description's first clock and checks the SDC target against it. With
+       one ``design.json`` at 1.176 ns the grade's workload reads 3.4014
+       translations per ns against its goal of 4.0, and at 1.000 ns the
+       850 MHz configuration's ``sdc`` item fails.
+     - The grade names a design description of its own
+       (``design_1ghz.json``, clock 1.000 ns and the 1 GHz function-mode
+       SDC). ``design.json`` stays at 1.176 ns.
+     - ``design`` and ``bench`` of both configurations in CI; ``design``,
+       ``bench`` and the goals of both configurations in the release run r37
+   * - R20-5
+     - serious
+     - The grade's locked limits kept the specification's SRAM power (16 mW
+       in all), which is for the virus at 850 MHz. At 1 GHz the virus reads
+       every macro 1,000/850 times as often, about 18.8 mW, so the signed-off
+       virus power and IR map would be for a power that the grade never
+       draws (an IR drop of about 1.87% instead of about 2.0% at the macro
+       row).
+     - The grade's ``macro_mw`` is scaled by 1,000/850 to 2.824, 1.059,
+       0.824 and 0.824 mW.
+     - Sign-off ``power`` and ``ir`` of the grade's configuration on the
+       release database, and the IR map of the 1 GHz virus (r37)
+   * - R20-6
+     - minor
+     - The four 32-bit counters share one structure. Split with a 16-bit low
+       part, a counter would carry first at cycle 65,536, which no bench run
+       (about 13,000 cycles) reaches, so the locked bench could not see a
+       read that is one carry behind.
+     - No RTL change was needed. The counter groups (29 endpoints at
+       -117.5 ps in r26, 22 at -119.2 ps into ``count_walks`` in r27)
+       closed in the flow's repair, so the counters keep their 32-bit
+       increment in one cycle. The rule stands for a later change. A split
+       counter has a low part short enough for the bench to cross its carry
+       many times, and a read returns a value that the counter held at some
+       edge.
+     - ``virus`` and ``registers`` (counter reads) in both configurations;
+       mutants on the counter logic in the grade's configuration (CI and
+       r37)
+   * - R20-7
+     - minor
+     - At 1 GHz the throughput goal of 4.0 equals the ideal, so one lost
+       translation in the window fails it (at 850 MHz the goal is 3.4
+       against 3.4014).
+     - Kept, because one translation per port per cycle is the requirement.
+     - ``workload`` in the grade's configuration (CI and r37)

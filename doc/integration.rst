@@ -4,29 +4,41 @@ Integration notes
 Spindletree-MMU is a flat hard block, placed once in each of the eight
 graphics processing clusters. Its clients sit on the SM crossbar to the west,
 the L2 crossbar to the east, and the register port and fault interrupt reach
-the cluster's control fabric on the north edge. These notes give what the
-cluster must provide around it. The protocols themselves are specified in
-``interface.rst`` and the block's budgets in ``plan.rst``.
+the cluster's control fabric on the north edge. The same GDS serves the
+cluster at 850 MHz and in its 1 GHz grade. These notes give what the cluster
+must provide around it. The protocols themselves are specified in the
+interface specification and the block's budgets in the plan.
 
 Clocks
 ------
 
-The block has one clock pin, ``clk``, at the centre of the south edge, driven
-at 850 MHz in function mode and 100 MHz in scan shift.
+The block has one clock pin, ``clk``, at the centre of the south edge. In
+function mode it is driven at 850 MHz, or at 1 GHz in the faster grade, and
+in scan shift at 100 MHz. The cluster times the block with the SDC view of
+its grade:
+
+============ ========== =========================== =================================
+Use          ``clk``    ``axi_clk`` and the master  SDC view
+============ ========== =========================== =================================
+850 MHz      1.176 ns   2.352 ns (425 MHz)          ``spindletree_mmu_func.sdc``
+1 GHz grade  1.000 ns   2.000 ns (500 MHz)          ``spindletree_mmu_func_1ghz.sdc``
+Scan shift   10 ns      gate open                   ``spindletree_mmu_shift.sdc``
+============ ========== =========================== =================================
 
 The register port runs on ``axi_clk``, which the block makes from ``clk`` by
 a clock gate. The cluster provides the gate's enable on ``clk_axi_en``:
 
-* It must be high in the core cycle before each rising edge of the 425 MHz
-  clock of the AXI4-Lite master, and low in the other cycles. ``axi_clk``
-  then rises on the same core edge as the master's clock.
+* It must be high in the core cycle before each rising edge of the clock of
+  the AXI4-Lite master (425 MHz, or 500 MHz in the 1 GHz grade), and low in
+  the other cycles. ``axi_clk`` then rises on the same core edge as the
+  master's clock.
 * It must alternate, high in one core cycle and low in the next, including
   while either reset is asserted. The block's constraints take ``axi_clk`` as
   exactly half the core clock.
 * It should come from a flop on ``clk`` in the clock controller that also
   makes the master's clock, so that it meets the 560 ps input budget.
-* The master's 425 MHz clock must be derived from the same source as ``clk``,
-  with its rising edges on rising edges of ``clk``.
+* The master's clock must be derived from the same source as ``clk``, with
+  its rising edges on rising edges of ``clk``.
 
 In shift mode ``scan_en`` opens the gate and ``clk_axi_en`` has no effect.
 
@@ -68,14 +80,17 @@ invalidate-all sweep and translated once the sweep has ended.
 Timing exceptions
 -----------------
 
-The block is timed in two modes, each with its own constraints
-(``constraints/func.sdc`` and ``constraints/shift.sdc``). Every path between
-``clk`` and ``axi_clk`` is a single-cycle path, and there is no multicycle
-path. The table lists every exception of both files, in their order. The
-endpoint counts come from ``make exception-endpoints`` on the final database
-of run r24, with each file loaded alone and, for the case analyses, the
-constant taken off. With the false paths in place, no hold path from either
-reset pin is timed in either mode.
+The block is timed in two modes. Function mode has one constraints file for
+each grade (``constraints/func.sdc`` and ``constraints/func_1ghz.sdc``),
+which differ only in the core clock's period and in the reset pins' maximum
+delay, which is one core period. Shift mode has ``constraints/shift.sdc``.
+Every path between ``clk`` and ``axi_clk`` is a single-cycle path, and there
+is no multicycle path. The table lists every exception, in the files' order.
+The endpoint counts come from ``make exception-endpoints`` on the final
+database of run r36, with ``constraints/func.sdc`` and
+``constraints/shift.sdc`` each loaded alone and, for the case analyses, the
+constant taken off. They equal run r24's. With the false paths in place, no
+hold path from either reset pin is timed in either mode.
 
 ====== ================= ============== ====================== ========== ========================================
 Mode   Kind              From           To                     Endpoints  Reason
@@ -86,7 +101,8 @@ func   case analysis 0   ``scan_en``    scan enables of every  16,584     Functi
 func   case analysis 0   ``test_mode``  reset bypass muxes     1,982      Function mode: the reset synchronizers
                                                                           are in use
 func   max delay 1,176   ``rst_n``,     first synchronizer     2          Asynchronous pins: the wire to the first
-       ps, no clock      ``rst_axi_n``  stage of each domain              stage is bounded to one core period
+       ps (1,000 ps at   ``rst_axi_n``  stage of each domain              stage is bounded to one core period
+       1 GHz), no clock
        latency
 func   false path, hold  ``rst_n``,     first synchronizer     2          A synchronizer's first stage needs no
                          ``rst_axi_n``  stage of each domain              hold check on an asynchronous input
@@ -104,31 +120,67 @@ shift  false path, hold  ``rst_n``,     every register that    1,913 and  An asy
 In the shift mode, ``rst_n`` reaches 1,913 endpoints and ``rst_axi_n`` 84.
 The tester holds both resets steady while the chains shift.
 
-Input timing at the pins
-------------------------
+Port timing
+-----------
 
-The block's port budgets count from its mean clock arrival at the registers,
-not from the ``clk`` pin. The sign-off measured that arrival at 228 ps at SS,
-167 ps at TT and 134 ps at FF (run r24). An input's outside delay of 560 ps,
-for example, therefore ends 560 ps after the clock reaches the block's
-registers.
+The port budgets of the interface specification count from the block's mean
+clock arrival at its registers, not from the ``clk`` pin. In the layout tool
+on the routed database of run r36 that arrival is 235.4 ps at SS, 172.2 ps
+at TT and 138.3 ps at FF, the mean over the 15,145 register clock pins of
+``clk``, counted from the clock source in front of the constraints' driving
+cell. The mean over the 107 register clock pins of ``axi_clk`` lies within
+1.4 ps of it at every corner. An input's outside delay of 560 ps therefore
+ends 560 ps after the clock reaches the block's registers.
+
+The table gives the worst port of each interface in flat timing of run r36
+(``make port-timing``, the layout tool with the flow's extraction), setup at
+SS and hold at FF, in ps:
+
+========================================= ========= ========= ========== ==========
+Interface                                 Setup,    Setup,    Hold,      Hold,
+                                          850 MHz   1 GHz     function   shift
+========================================= ========= ========= ========== ==========
+West ``reqP_*`` in                        +225.0    +49.0     +9.7       +10.8
+West ``reqP_ready`` out                   +290.8    +114.8    +85.1      +89.9
+West ``retP_*`` out                       +285.4    +109.4    +68.9      +70.0
+East ``xltP_*`` out                       +278.0    +102.0    +51.1      +55.9
+East ``xltP_ready`` in                    +252.3    +76.3     +14.4      +15.5
+East ``mem_req_*`` out                    +272.2    +96.2     +40.9      +42.0
+East ``mem_req_ready`` in                 +257.9    +81.9     +18.7      +19.8
+East ``mem_rsp_*`` in                     +397.8    +221.8    +13.2      +14.3
+East ``mem_rsp_ready`` out                +305.2    +129.2    +59.6      +60.7
+North ``clk_axi_en`` in                   +353.2    +177.2    +43.7      +44.9
+North register port in                    +868.7    +516.7    +11.4      +10.1
+North register port out                   +926.4    +574.4    +55.4      +40.5
+North ``irq_fault`` out                   +937.3    +585.3    +82.2      +71.1
+South ``scan_in`` in                      +375.4    +199.4    +12.3      +13.4
+South ``scan_out`` out                    +416.8    +240.8    +49.4      +53.9
+South resets, maximum delay               +1,006.9  +830.9    not timed  not timed
+========================================= ========= ========= ========== ==========
+
+At every core interface the 1 GHz setup slack is exactly 176 ps below the
+850 MHz figure, and at the register port and ``irq_fault`` 352 ps below it,
+because the budgets are the same in ps. Hold does not depend on the period,
+so the function-mode hold figures hold at both grades. The thinnest setup at
+1 GHz is +49.0 ps at ``req0_valid``. The worst output of each core interface
+is a reset-gated valid or ready whose path starts at the core reset
+synchronizer, and that of the register port starts at the register-port
+reset synchronizer. In shift mode every port keeps more than 6.5 ns of setup,
+and the reset pins' maximum delay keeps +1,479.1 ps (``rst_n`` at SS).
 
 Every input is checked for hold with a minimum outside delay of 0 ps from the
-same arrival and 8 ps of hold uncertainty. The partner's data must not change
-before the block's mean clock arrival, which at the ``clk`` pin is a hold
-requirement of up to 101 ps at FF and 146 ps at SS (the worst input of any
-interface in the timing models, which hold no uncertainty). The thinnest
-margin at an input is +6.3 ps, at ``axi_wdata[7]`` in function mode at FF, and
-+3.5 ps at the same pin in shift mode (``make port-timing`` on run r24's
-database), so the cluster must not start
+mean clock arrival and 8 ps of hold uncertainty. The thinnest margins are
++9.7 ps at ``req1_va[19]`` in function mode and +10.1 ps at
+``axi_wdata[24]`` in shift mode, both at FF, so the cluster must not start
 its input paths earlier than the block's budgets assume. The Liberty models
-give the hold requirement of each pin at each corner.
+give the hold requirement of each pin at each corner. The sign-off's own port
+slack by interface at both grades comes from the release run (r37: TBD).
 
 Handshakes with the partners
 ----------------------------
 
-The partners follow the handshakes of ``interface.rst``. Three points matter
-most at integration:
+The partners follow the handshakes of the interface specification. Three
+points matter most at integration:
 
 * ``retP`` has no ready, so the clients must take every return in the cycle
   it is offered.
@@ -153,8 +205,9 @@ Software
   ``STATUS``, drains the fault buffer, writes 1 to bit 3 and reads the
   records again. Drivers that also serve releases 1.0 and 1.1 read
   ``VERSION`` first, since there the bit reads 0.
-* From revision 1.3 (``VERSION`` 0x0001_0003, release 1.4), ``CONTROL[1]``
-  RETRY_IRQ_ENABLE lets FAULT_RETRIED raise ``irq_fault`` as well:
+* From revision 1.3 (``VERSION`` 0x0001_0003, releases 1.4 and 2.0),
+  ``CONTROL[1]`` RETRY_IRQ_ENABLE lets FAULT_RETRIED raise ``irq_fault`` as
+  well:
   ``irq_fault`` is (IRQ_ENABLE and a fault count that is not 0) or
   (RETRY_IRQ_ENABLE and FAULT_RETRIED), from the same ``axi_clk`` flop, which
   ``STATUS[2]`` reads. With the enable set the pin is high no later than 8
@@ -171,7 +224,7 @@ Software
   polarity are those of release 1.3.
 
 When software must invalidate, and how it reads and replays faults, is given
-in ``interface.rst``.
+in the interface specification.
 
 Physical integration
 --------------------
@@ -225,7 +278,7 @@ flops sit on ungated leaves of the core clock and count among the clock pins
 of the skew figures. A later fix to the block can then be made in metal and
 via layers alone, with every cell in its place.
 
-Release 1.4 is such a fix: revision 1.3 of the register interface, built from
+Release 1.4 was such a fix: revision 1.3 of the register interface, built from
 14 spares of two clusters in channel 1 (``channel1_0_0`` and
 ``channel1_0_1``: 1 flop, 3 inverters, 4 NOR2, 3 NAND2, 2 AOI22, 1 OAI21),
 with every cell, fill included, in release 1.3's place (the plan, section
@@ -237,96 +290,115 @@ leaf; it sits in scan chain 6, which grows to 940 flops (the others keep 939,
 and chain 15 its 938), so a full load takes 940 shift cycles. 1,456 spares
 remain, 103 clusters with their full mix.
 
+Release 2.0 is a new all-layer base, so every mask is made again and release
+1.4's use of the spares does not carry over. Revision 1.3 of the register
+interface is synthesized with the rest of the RTL, and the base carries the
+105 clusters again, all unused. The floorplan check on the final database of
+run r36 finds 1,470 spare cells in 105 clusters, their 2,520 inputs on the
+cluster ties, their 1,260 outputs without a load and the farthest site
+16.7 um from a cluster. The 16 scan chains hold 939 flops each (15,024 scan
+flops), so a full load takes 939 shift cycles.
+
 Hand-off views
 ~~~~~~~~~~~~~~
 
-Release 1.3's views are built in ``build/flow`` by ``make finish views``, and
+Release 2.0's views are built in ``build/flow`` by ``make finish views``, and
 ``make signoff`` builds them before it signs the block off. The base must
 rebuild byte for byte, and ``make check-base`` compares the final DEF with the
-released checksum. Release 1.2's views are those of its commit ``07bd9bc``,
-built there by ``make signoff`` into ``build/eco1/flow`` under the same file
+released checksum. Release 1.4's views are those of its commit ``fedb293``,
+built there by ``make signoff`` into ``build/eco2/flow`` under the same file
 names.
 
-======================= ==================== =========================================
-View                    Target               File under ``build/flow/``
-======================= ==================== =========================================
-Routed database         ``make finish``      ``results/12_final.odb``, DEF ``results/12_final.def``
-GDS                     ``make finish``      ``results/spindletree_mmu.gds``
-Netlist                 ``make finish``      ``results/12_final.v``
-SPEF                    ``make finish``      ``results/12_final.spef``
-LEF abstract            ``make views``       ``views/spindletree_mmu.lef``
-Liberty, function mode  ``make views``       ``views/spindletree_mmu_{SS,TT,FF}.lib``
-Liberty, shift mode     ``make views``       ``views/spindletree_mmu_shift_{SS,TT,FF}.lib``
-SDC by mode             ``make views``       ``views/spindletree_mmu_{func,shift}.sdc``
-======================= ==================== =========================================
+=============================== ==================== ===============================================
+View                            Target               File under ``build/flow/``
+=============================== ==================== ===============================================
+Routed database                 ``make finish``      ``results/12_final.odb``, DEF ``results/12_final.def``
+GDS                             ``make finish``      ``results/spindletree_mmu.gds``
+Netlist                         ``make finish``      ``results/12_final.v``
+SPEF                            ``make finish``      ``results/12_final.spef``
+LEF abstract                    ``make views``       ``views/spindletree_mmu.lef``
+Liberty, function mode          ``make views``       ``views/spindletree_mmu_{SS,TT,FF}.lib``
+Liberty, shift mode             ``make views``       ``views/spindletree_mmu_shift_{SS,TT,FF}.lib``
+SDC, function mode at 850 MHz   ``make views``       ``views/spindletree_mmu_func.sdc``
+SDC, function mode at 1 GHz     ``make views``       ``views/spindletree_mmu_func_1ghz.sdc``
+SDC, shift mode                 ``make views``       ``views/spindletree_mmu_shift.sdc``
+=============================== ==================== ===============================================
 
-The IR-drop maps of the virus run are ``doc/ir_map_vdd.png`` and
-``doc/ir_map_vss.png``, made by ``make ir-map`` from the voltage files of the
-sign-off in run r24. At 32.3 mW of virus power the worst VDD point is 12.1 mV
-(1.72%) down and the worst VSS point 9.9 mV (1.42%) up, both at the macro
-clock leaf ``clkbuf_macro_6`` (142.7, 224.9 um) at the north edge, between
-the two walk-cache stacks. The macros' part of that power is the
-specification's per-macro figure, so both are estimates.
+The abstract and the function-mode models are written from the 1 GHz
+constraints, with which the block is laid out. A model holds arcs and checks,
+not periods, so the one set of function-mode models serves both grades, read
+with the SDC view of the grade. The 850 MHz SDC is written in a session of its
+own from ``constraints/func.sdc``.
+
+The IR-drop maps ``doc/ir_map_vdd.png`` and ``doc/ir_map_vss.png`` are made by
+``make ir-map`` from the voltage files of a whole sign-off. Those in this
+checkout are still run r24's, for the 850 MHz virus of release 1.3. Release
+2.0's maps are those of the 1 GHz virus in the release run, with the worst
+VDD drop at (r37: TBD) and the worst VSS rise at (r37: TBD), at (r37: TBD) of
+virus power. The macros' part of that power is the specification's per-macro
+figure scaled by 1,000/850, so these figures are estimates.
 
 Each timing model is written in a session of its own, with one corner loaded,
-from the mode's constraints without their driving cells. The written SDC of
-each mode is self-contained (port delays refer to a register clock pin near
-the block's mean clock arrival) and has no driving cells either, so the
-cluster's own drivers apply. The models follow three conventions that the
-cluster's constraints must make up for:
+from the mode's constraints without their driving cells. Each written SDC is
+self-contained and has no driving cells either, so the cluster's own drivers
+apply. The models follow three conventions that the cluster's constraints
+must make up for:
 
 * The clock port's driver is not in the arcs. The cluster's own clock buffer
   drives ``clk``.
 * The model holds no clock uncertainty. The cluster applies its own.
 * The setup and hold checks of the model include the block's 5% derates, but
   its clock-to-output arcs are not derated. The cluster must apply its 5%
-  derate to the block's delays, or the early clock-to-output reads about
-  17 ps late at SS (9 to 12 ps at FF) and hold at the cluster looks better
-  than it is.
+  derate to the block's delays, or the early clock-to-output reads 17 to
+  21 ps late at SS (up to 12 ps at FF, run r36) and hold at the cluster looks
+  better than it is.
 
-Run r24 read release 1.3's views as the cluster will, all six models
-included, and compared them with release 1.2's (``runs/r24_views.rst``). The
-abstract is byte for byte release 1.2's: 174.852 x 226.530 um, the size of
-the routed block, with its 1,204 signal pins at the layer and place of the
-routed DEF, on the sides given above. Its power pins are the M9 straps, 17 of
-VDD and 18 of VSS, 2 um wide at a 10 um pitch. Less the three conventions
-above, all six models agree with the flat block within 1.2 ps at the worst
-pin of every interface and within 2.1 ps at every pin. The 64 request pins of
-ports 0 and 1, at which the models of releases 1.1 and 1.2 asked up to
-11.6 ps more setup and 9.3 ps more hold than the block needs
-(``runs/r20_views.rst``, ``runs/e03_views.rst``), now agree within 1 ps.
+In every written SDC the port delays refer to the clock pin of a functional
+register near the mean clock arrival, never to a spare flop, because a later
+metal-only fix may rewire a spare. Releases 1.3 and 1.4 referred the core
+port delays to the spare ``spare_band2_0_1_SDFHx1_0``. The view step refuses a written SDC that names a spare
+(``scripts/check_reference_pins.py``), and ``make test-reference-pins`` shows
+the refusal on a copy whose reference is swapped for a spare flop. In the
+views of run r36 the pins are these:
 
-Release 1.3 keeps release 1.2's pins, layers, arcs, budgets and SDC
-commands, but its base is synthesized and laid out anew, so the figures in
-the models move by up to 108 ps at the worst pin of an interface in function
-mode (134 ps in shift mode). A cluster built on release 1.2's views must be
-timed again with release 1.3's. In the written function-mode SDC the core
-port delays refer to the clock pin of the spare flop
-``spare_band2_0_1_SDFHx1_0``, whose arrival is nearest the mean. A later fix
-that uses that flop keeps its clock pin on its leaf, or the SDC is written
-again.
+================================= ==================================================== ================================================
+SDC view                          ``clk`` ports                                        Register port and ``irq_fault``
+================================= ==================================================== ================================================
+``spindletree_mmu_func.sdc``      ``u_port3.u_micro_tlb.entry[2][12]$_DFFE_PP_/CLK``   ``u_registers.write_data[24]$_DFFE_PP_/CLK``
+``spindletree_mmu_func_1ghz.sdc`` ``u_port3.u_micro_tlb.entry[2][12]$_DFFE_PP_/CLK``   ``u_registers.write_data[24]$_DFFE_PP_/CLK``
+``spindletree_mmu_shift.sdc``     ``u_port2.u_output_queue.slot[90]$_DFFE_PP_/CLK``    the same pin
+================================= ==================================================== ================================================
 
-Release 1.4's views are written the same way from the ECO's final database
-into ``build/eco2/flow/views`` (``make eco-views``), under the same file
-names, and were compared with release 1.3's (``make compare-views``, run
-e07):
+At SS the ``clk`` reference register's clock arrives 215.1 ps early and
+255.7 ps late, a midpoint of 235.4 ps that equals the mean arrival above.
 
-* The LEF is equal pin for pin (1,206 pins, the same layers and places), and
-  the abstract's size and obstructions are unchanged.
-* Both SDC files have release 1.3's 2,957 and 2,953 commands, equal. The
-  function-mode core port delays still refer to ``spare_band2_0_1_SDFHx1_0``'s
-  clock pin, a spare that release 1.4 leaves unused; the register-port delays
-  refer to ``u_registers.ar_held``.
-* Every model has release 1.3's pins and arcs, and no interface difference
-  was found. The figures that move by 0.05 ps or more are at the register
-  port and ``irq_fault``: the late clock-to-output of ``axi_awready`` and the
-  arcs from ``rst_axi_n`` rise by up to 13.8 ps at SS (7.8 at TT, 5.5 at FF),
-  because the register-port reset net ``_040696_``, which gates the port's
-  outputs, gained the branch to the new interrupt term (its load from 8.3 to
-  9.4 fF, its slew from 135 to 152 ps); ``irq_fault``'s clock-to-output moves
-  by up to 1.4 ps for the same reason, and the register port's setup and hold
-  checks by at most 0.3 ps. The worst of these outputs keeps 785 ps of slack
-  against its budget in the layout tool.
+``make read-views`` read run r36's views as the cluster will. The abstract is
+174.852 x 226.530 um, the size of the routed block, with its 1,204 signal pins
+at the layer and place of the routed DEF on the sides given above, and its
+power pins are the M9 straps, 17 of VDD and 18 of VSS, 2 um wide at a 10 um
+pitch. Timed with each of the three constraints files at SS, TT and FF, the
+models agree with the flat block within 1.6 ps at the worst pin of every
+interface, less the three conventions above, and no pin differs by more than
+3 ps.
+
+Against release 1.4 (``make compare-views`` with release 1.4's views of run
+r25):
+
+* The LEF is equal pin for pin. Its 1,206 pins (1,204 signal pins and the
+  two supplies) have the same directions, uses, layers and shapes, and the
+  size and obstructions are the same. It is byte for byte release 1.3's LEF as run r25
+  rebuilt it, and differs from release 1.4's file only in the order in which
+  the supply pins are written.
+* The 850 MHz and shift SDC views have release 1.4's 2,957 and 2,953
+  commands, equal except for the reference pins. The 1 GHz view differs from
+  release 1.4's function-mode SDC in the clock period and the reset pins'
+  maximum delay (1,000 ps) as well. The comparison stops on these seven
+  differences, all of them intended.
+* Every model has release 1.4's pins and arcs (1,204 pins, 2,398 arcs in
+  function mode and 2,436 in shift mode). The figures move, as for any new
+  base laid out at another clock, for example the clock-to-output of the
+  east translations by up to 118 ps at SS. A cluster built on release 1.4's
+  views must be timed again with release 2.0's, at its grade.
 
 The shift models time scan shift at 100 MHz at the cluster. Only
 ``scan_in``, ``scan_out`` and the held functional pins have arcs there, with

@@ -15,8 +15,8 @@ Conventions
 -----------
 
 * Signals are sampled and driven on the rising edge of ``clk`` (the core
-  clock, 1.176 ns), except the register port and ``irq_fault``, which belong to
-  ``axi_clk``.
+  clock, 1.176 ns, or 1.000 ns in the 1 GHz grade), except the register port
+  and ``irq_fault``, which belong to ``axi_clk``.
 * A transfer on a valid/ready channel takes place at an edge at which valid and
   ready are both high. A cycle is the time between two core edges.
 * Port ``p`` runs from 0 to 3. ``reqP_valid`` below stands for ``req0_valid``
@@ -33,7 +33,8 @@ Clock, resets and test (south edge)
 =============== ===== ===== ================================================
 Signal          Dir   Width Description
 =============== ===== ===== ================================================
-``clk``         in    1     Core clock, 850 MHz in function, 100 MHz in shift
+``clk``         in    1     Core clock, 850 MHz or 1 GHz by grade in
+                            function, 100 MHz in shift
 ``rst_n``       in    1     Core reset, active low, asynchronous at the pin
 ``rst_axi_n``   in    1     Register-port reset, active low, asynchronous at
                             the pin
@@ -140,6 +141,43 @@ Each functional output is driven from a flop, gated by the reset of the logic
 behind it as described under `Resets`_. The slice's ready outputs never depend
 on the partner's valid in the same cycle.
 
+Clocks and port timing
+----------------------
+
+The slice is signed off at two grades of the core clock. Setup uncertainty
+is 35 ps and hold uncertainty 8 ps at both, with 5% of derate.
+
+=============== ==================== ==================== ==================
+Clock           850 MHz              1 GHz grade          Shift mode
+=============== ==================== ==================== ==================
+``clk``         1.176 ns             1.000 ns             10 ns
+``axi_clk``     2.352 ns (425 MHz)   2.000 ns (500 MHz)   ``clk``, gate open
+=============== ==================== ==================== ==================
+
+Each port's outside delay is a budget in ps, the same in both grades, because
+it is the neighbour's delay. It counts from the slice's mean clock arrival at
+its registers, and its minimum is 0 ps for hold. The inside share below is
+the period less the setup uncertainty and the budget, before derate, so at
+1 GHz every core port has 176 ps less and the register port 352 ps less.
+
+======================================= =========== ======= ========= =========
+Ports                                   Clock       Outside Inside at Inside at
+                                                    (ps)    850 MHz   1 GHz
+======================================= =========== ======= ========= =========
+``reqP_*`` in                           ``clk``     560     581       405
+``reqP_ready`` and ``retP_*`` out       ``clk``     470     671       495
+``xltP_*`` out                          ``clk``     470     671       495
+``xltP_ready`` in                       ``clk``     520     621       445
+``mem_rsp_*`` and ``mem_req_ready`` in  ``clk``     520     621       445
+``mem_req_*`` and ``mem_rsp_ready`` out ``clk``     450     691       515
+``clk_axi_en`` in                       ``clk``     560     581       405
+``axi_*`` and ``irq_fault``, in and out ``axi_clk`` 1,060   1,257     905
+======================================= =========== ======= ========= =========
+
+In shift mode every port has 3,000 ps outside at the 10 ns clock. Everything
+else seen at the pins, every cycle count, handshake, ordering rule and
+register, is the same in both grades.
+
 Translation
 -----------
 
@@ -245,7 +283,7 @@ memory port.
 
 On hits each port takes and translates one request per cycle while its
 ``xltP_ready`` is high, which gives 4 / 1.176 ns = 3.401 translations per ns
-for the slice.
+for the slice, and 4.000 in the 1 GHz grade.
 
 Page tables and walks
 ---------------------
@@ -358,10 +396,11 @@ Clock
 ``axi_clk`` is ``clk`` through a clock gate whose enable is ``clk_axi_en``. It
 rises on every core edge that ends a cycle in which ``clk_axi_en`` was high, so
 its rising edges are core edges. The chip's clock controller drives
-``clk_axi_en`` high in the core cycle before each rising edge of the 425 MHz
-clock of the AXI4-Lite master, so that ``axi_clk`` rises with the master's
-clock. ``clk_axi_en`` must alternate, high in one core cycle and low in the
-next, because the timing constraints assume a period of two core cycles.
+``clk_axi_en`` high in the core cycle before each rising edge of the clock of
+the AXI4-Lite master (425 MHz, or 500 MHz in the 1 GHz grade), so that
+``axi_clk`` rises with the master's clock. ``clk_axi_en`` must alternate,
+high in one core cycle and low in the next, because the timing constraints
+assume a period of two core cycles.
 The enable is neither registered nor reset, so ``axi_clk`` keeps running
 through a core reset. In shift mode the gate is open and ``axi_clk`` equals
 ``clk``.
@@ -532,7 +571,7 @@ Revisions
 0x00010000   1.0, 1.1    ``STATUS[3]`` reads 0, and a write to ``STATUS``
                          does nothing
 0x00010001   1.2, 1.3    ``STATUS[3]`` is FAULT_RETRIED
-0x00010003   1.4         ``CONTROL[1]`` is RETRY_IRQ_ENABLE, which adds
+0x00010003   1.4, 2.0    ``CONTROL[1]`` is RETRY_IRQ_ENABLE, which adds
                          FAULT_RETRIED to ``irq_fault``
 ============ =========== ==================================================
 
@@ -870,4 +909,5 @@ and a working set of at most 12 pages a port:
 
 With no lost cycle this gives 8,000 / 2,352 ns = 3.401 translations per ns,
 and the specification's goal of 3.4 allows three lost translations in the
-window.
+window. In the 1 GHz grade the window is 2,000 ns and the figure 4.000, and
+the grade's goal of 4.0 allows none.

@@ -8,7 +8,8 @@ translates through its own micro-TLB, and misses go to a shared second-level
 TLB and eight hardware walkers. Physical addresses leave on the east edge
 toward the L2 crossbar, and the walkers reach the L2 through one memory port
 on the same edge. The slice is one flat hard block on ASAP7, signed off at
-850 MHz at SS, 0.63 V and 100 C.
+850 MHz at SS, 0.63 V and 100 C. From release 2.0 the same database is also
+signed off at a 1 GHz grade (section "Release 2.0: the 1 GHz grade").
 
 The pins and registers are specified in ``interface.rst``, and the cluster
 integrator's side in ``integration.rst``.
@@ -902,3 +903,158 @@ TIELOx1,
 TIEHIx1
 Total        1,470  14   1,456; the other 103 clusters keep their full mix
 ============ ====== ==== ======================================================
+
+Release 2.0: the 1 GHz grade
+----------------------------
+
+The cluster also ships in a faster bin whose core clock is 1 GHz at the same
+corner (SS, 0.63 V, 100 C). The slice must fit the same slot, so the die,
+the macro row, the pins and pin order and the bumps stay those of release
+1.3. Release 2.0 is a new all-layer base of the revision 1.3 RTL (``VERSION``
+0x0001_0003, which release 1.4 made as an ECO), laid out once at 1.000 ns.
+The one database is signed off twice, and every other target of the
+specification holds at both frequencies.
+
+=============== ============ ============ ===========================
+Clock           850 MHz      1 GHz grade  Definition
+=============== ============ ============ ===========================
+``clk``, func   1.176 ns     1.000 ns     Core clock at the pin
+``axi_clk``     2.352 ns     2.000 ns     Edges 1, 2 and 5 of ``clk``
+                (425 MHz)    (500 MHz)
+``clk``, shift  10 ns        10 ns        Scan shift, one shift SDC
+=============== ============ ============ ===========================
+
+Uncertainty, derates and corners are the specification's at both. A core
+stage at 1 GHz leaves (1,000 - 35) / 1.05 = 919 ps of nominal delay, 168 ps
+less than at 850 MHz. The port budgets stay in ps, because they are the
+neighbours' delays, so the inside share of every core port shrinks by the
+full 176 ps and that of the register port by 352 ps.
+
+Two configurations
+~~~~~~~~~~~~~~~~~~
+
+======================== ========== ==================== ============================= ==========
+Configuration            Core clock Design description   Function-mode SDC             Power goal
+======================== ========== ==================== ============================= ==========
+``spindletree_mmu``      1.176 ns   ``design.json``      ``constraints/func.sdc``      34.0 mW
+``spindletree_mmu_1ghz`` 1.000 ns   ``design_1ghz.json`` ``constraints/func_1ghz.sdc`` 40.0 mW
+======================== ========== ==================== ============================= ==========
+
+The sign-off takes the bench's period and the SDC target from the design
+description, so each configuration names its own. The grade includes its own
+locked limits file, with the 1 GHz clocks, the same port budgets, a
+throughput goal of 4.0 translations per ns and the scaled SRAM power below.
+Both share the shift SDC and the ``placed_cells`` goal of 66,000.
+
+Area
+~~~~
+
+The core stays 172.692 x 224.370 um (38,747 um\ :sup:`2`), and the die may
+not grow. At 48% the core holds 18,598 um\ :sup:`2` of cells and macros.
+Release 1.3 used 47.7% (18,482 um\ :sup:`2`), so about 116 um\ :sup:`2` was
+left, roughly 320 scan flops or 2,000 small buffers, and 1,313 cells under
+the ``placed_cells`` goal of 66,000. Vt swaps come first, and upsizing, new
+flops and buffers are counted against both margins. The 105 spare clusters
+stay, since this base also starts the later metal-only changes. Run r36 uses
+18,526 um\ :sup:`2` (47.8% by the floorplan check) and 64,717 placed cells.
+
+Trials and RTL changes
+~~~~~~~~~~~~~~~~~~~~~~
+
+An RTL change for the grade needs a failing path from a placed trial at
+1.000 ns with scan, clock gates, OCV and uncertainty in, and an area and cell
+row against the headroom before its own trial. It must keep the cycle
+behaviour at the pins exactly: micro-TLB hit 4 edges, second-level hit 9, one
+translation per port per cycle and every ordering rule (the design review,
+R20-1 to R20-3 and R20-6). The violating endpoints of each trial are grouped
+by the units where their worst paths start and end
+(``scripts/endpoint_groups.tcl``).
+
+Runs r26 to r35 made those trials. In r26, 4,892 of the 6,055 failing
+endpoints were scan enable pins, timed against the scan inputs' 560 ps
+budget, which is false work because ``scan_en`` is held low in function mode
+and timed for setup only in shift. The flow now gives ``scan_en`` a late
+arrival of 0. In r27 every remaining group, the counters, the walkers, the
+memory port and both ready inputs included, closed in the flow's repair, so
+no RTL change was made and the headroom went to no fix. The run record of
+r26 to r35 gives the groups. Run r36, the release candidate, reads +47.8 ps
+of setup at SS and +10.1 ps of hold at FF in the layout tool after the
+routed ECO.
+
+Threshold voltage
+~~~~~~~~~~~~~~~~~
+
+LVT is unrestricted, so synthesis and repair use RVT and LVT freely. SLVT is
+kept for ends that LVT cannot close, and its share stays under the
+specification's 32% of cells (own check). Setup repair after the tree and at
+global route sizes cells, swaps their Vt and rebuilds cones of logic, and adds
+no timing buffers. It runs first with SLVT barred and then, for the ends that
+are left, with SLVT allowed. The buffering step of the repair had added 1,677
+timing buffers in r27 and took r28 over 66,000 cells. Run r36, the release
+candidate with this repair, holds 58,840 RVT, 5,192 LVT and 685 SLVT cells
+(1.1%, against release 1.3's 2.3%).
+
+Hold
+~~~~
+
+The routed hold margin is 10 ps, the flow's own 5 ps plus the largest gap
+measured between the layout tool and sign-off at FF (4.2 ps, at release
+1.3's worst hold end), so that sign-off still reads the 5 ps that the flow
+aims at. The clock tree keeps its structure and the 80 ps skew target, with
+no skew scheduled beyond it. The own skew check reads 54.3 ps over the
+``clk`` pins of r36 and 4.1 ps over those of ``axi_clk``.
+
+Power and IR
+~~~~~~~~~~~~
+
+The specification's SRAM figures are for the virus at 850 MHz, which reads
+every macro each cycle, so the grade's limits scale them by 1,000/850 to
+2.824, 1.059, 0.824 and 0.824 mW (18.8 mW for the twelve macros). Run r24's
+virus power was 32.3 mW, 16.1 mW of it in the macros. Scaled the same way,
+its 16.2 mW of logic becomes 19.1 mW, which puts the virus at about 38 mW
+plus the added leakage of the LVT cells. The grade's goal is 40.0 mW
+(release 1.1's 34.0 mW scaled by 1,000/850), and the 850 MHz configuration
+keeps 34.0 mW.
+
+IR drop is held to 2.4% at virus power in both configurations. Release 1.4's
+1.72% scaled to 38 mW is about 2.0%, so the grid of release 1.3 keeps about
+0.4 points. Straps are added only where the first routed IR run shows the
+need, because they take the M4 to M7 tracks of the east-west buses. The IR
+map of the release is that of the 1 GHz virus, on the database that meets
+timing. Every power and IR figure rests on the specification's per-macro
+power and is an estimate.
+
+Views
+~~~~~
+
+One GDS, LEF, netlist, SPEF and Liberty set comes from the one database. The
+timing models and the abstract are written from the 1 GHz constraints, and a
+function-mode SDC is written for each grade (``spindletree_mmu_func.sdc`` at
+850 MHz, ``spindletree_mmu_func_1ghz.sdc`` at 1 GHz) beside the shift SDC.
+The models hold arcs and checks, not periods, so one set serves both grades.
+In every written SDC the port delays refer to the clock pin of a functional
+register near the mean clock arrival. Releases 1.3 and 1.4 referred them to a
+spare flop, which a metal-only fix may rewire, so the view step now refuses a
+written SDC that names a spare.
+
+Sign-off and CI
+~~~~~~~~~~~~~~~
+
+``make signoff`` builds the base once with the 1 GHz constraints and
+compares its final DEF with the committed checksum. It then signs the
+database off at 1 GHz while the own checks (scan shift, four-state reset,
+skew, Vt share, registered outputs) and the floorplan check run on it, and
+signs it off at 850 MHz after that. It is expected to take about three hours.
+
+CI runs ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` of the
+grade's configuration and ``design`` and ``bench`` of the 850 MHz one. It
+runs the flow through global placement and the spare stage at 1 GHz with the
+floorplan check and its cases, the equivalence of the placed netlist, the
+early sign-off of the grade and the ECO refusal cases.
+
+ECO
+~~~
+
+The eco2 configuration and patches retired with the base that they changed,
+and release 1.4 stays buildable from its commit ``fedb293``. The ECO scripts
+and their refusal cases stay, aimed at the new base and its checksum.
