@@ -173,8 +173,10 @@ mean clock arrival and 8 ps of hold uncertainty. The thinnest margins are
 +9.7 ps at ``req1_va[19]`` in function mode and +10.1 ps at
 ``axi_wdata[24]`` in shift mode, both at FF, so the cluster must not start
 its input paths earlier than the block's budgets assume. The Liberty models
-give the hold requirement of each pin at each corner. The sign-off's own port
-slack by interface at both grades comes from the release run (r37: TBD).
+give the hold requirement of each pin at each corner. The sign-off of run r37
+reads the worst input end at ``req0_valid`` (+49.7 ps at 1 GHz, +225.7 ps at
+850 MHz) and the worst output end at ``mem_req_valid`` behind the reset gate
+(+120.0 ps and +296.0 ps), both at SS; r37's final DEF is r36's.
 
 Handshakes with the partners
 ----------------------------
@@ -331,11 +333,12 @@ with the SDC view of the grade. The 850 MHz SDC is written in a session of its
 own from ``constraints/func.sdc``.
 
 The IR-drop maps ``doc/ir_map_vdd.png`` and ``doc/ir_map_vss.png`` are made by
-``make ir-map`` from the voltage files of a whole sign-off. Those in this
-checkout are still run r24's, for the 850 MHz virus of release 1.3. Release
-2.0's maps are those of the 1 GHz virus in the release run, with the worst
-VDD drop at (r37: TBD) and the worst VSS rise at (r37: TBD), at (r37: TBD) of
-virus power. The macros' part of that power is the specification's per-macro
+``make ir-map`` from the voltage files of a whole sign-off. Release 2.0's
+maps are those of the 1 GHz virus in run r37, with the worst VDD drop of
+2.04% (14.3 mV) at ``clkbuf_leaf_45_clk`` (105.9, 140.7 um), just under the
+macro row, and the worst VSS rise of 1.59% (11.2 mV) at (142.6, 225.2 um),
+at 38.19 mW of virus power. At 850 MHz the same database reads 1.73% and
+1.35% at 32.47 mW. The macros' part of that power is the specification's per-macro
 figure scaled by 1,000/850, so these figures are estimates.
 
 Each timing model is written in a session of its own, with one corner loaded,

@@ -1,6 +1,137 @@
 Releases
 ========
 
+Release 2.0
+-----------
+
+Release 2.0 of Spindletree-MMU is a new all-layer base of revision 1.3
+(``VERSION`` 0x0001_0003), closed at 1.000 ns in release 1.3's slot and
+signed off on one database at the specification's 850 MHz and at the 1 GHz
+grade. The die, the macro row, the pins and their order and the bumps are
+release 1.3's; every other layer is new. It is built from commit ``2f3c818``
+and signed off by run r37, a ``make signoff`` from a fresh clone of that
+commit with an empty ``build/``, which built the base, compared it with its
+checksum, signed it off at 1 GHz while its own checks ran, and then at
+850 MHz::
+
+    check-base: build/flow/results/12_final.def equals the released base 1adcfc8653fb3f783b0b3ff7f6c4c8cfc3a5699950d5fef3cbe8d96cc1746b94: PASS
+    SIGNOFF PASS spindletree_mmu_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS spindletree_mmu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+What changed and why
+~~~~~~~~~~~~~~~~~~~~
+
+* Sources. Release 1.4's two patches are folded into ``rtl/`` and ``tb/``,
+  and the bench equals the grade's locked copy. The RTL is exactly revision
+  1.3: the first placed trials at 1.000 ns (runs r26 and r27) grouped their
+  failing endpoints by unit, and every group, the counters, the walkers, the
+  memory port and both ready inputs among them, closed in the flow's repair.
+  No edge, flop or cycle changed, so the interface specification changes
+  only in its clocks and port timing.
+* Constraints and configurations. ``constraints/func_1ghz.sdc`` is the
+  function mode at 1.000 ns (``axi_clk`` at 2.000 ns), ``constraints/func.sdc``
+  stays at 1.176 ns, and the shift SDC serves both. The grade's configuration
+  ``signoff/spindletree_mmu_1ghz.toml`` includes its locked limits and names
+  ``design_1ghz.json``, since the sign-off takes the bench's period and the
+  SDC target from the design description. Its goals are at most 66,000 placed
+  cells and 40.0 mW; the 850 MHz configuration keeps 66,000 and 34.0 mW.
+* Flow. The layout is built with the 1 GHz constraints. ``scan_en`` has a
+  late arrival of 0 in the flow, because only shift mode times it, and its
+  560 ps budget against the 1 GHz clock had made 4,892 scan enable pins
+  fail (r26). Setup repair after the tree and at global route sizes cells,
+  swaps Vt and rebuilds logic but adds no timing buffers, first with SLVT
+  barred and then with SLVT allowed; with the buffering step the placed
+  cells went over 66,000 (r28 to r31), without it the count fell by 1,466
+  and setup gained 27 ps (r34). The routed hold margin is 10 ps, the flow's
+  5 ps plus the 4.2 ps that sign-off read below the layout tool at release
+  1.3; sign-off now reads the worst hold end 4.0 ps below the layout tool,
+  at +6.1 ps. The trials are in ``runs/r26_1ghz_trials.rst``.
+* Views. The timing models and the abstract come from the 1 GHz
+  constraints, and a function-mode SDC is written for each grade
+  (``spindletree_mmu_func.sdc``, ``spindletree_mmu_func_1ghz.sdc``) beside
+  the shift SDC. Their port delays refer to a functional register near the
+  mean clock arrival; releases 1.3 and 1.4 referred them to a spare flop,
+  and the view step now refuses a written SDC that names a spare.
+* ECO. The eco2 configuration, patches, spare mapping and checksum retired
+  with release 1.3's base. The ECO scripts and their five refusal cases stay,
+  with test inputs of their own under ``tests/cases/``, and every ECO target
+  compares the rebuilt base with the new checksum first. Release 1.4 is built
+  and signed off from its own commit ``fedb293``.
+* Review. The findings R20-1 to R20-7 are in ``doc/design_review.rst`` with
+  their tests and runs.
+
+Figures
+~~~~~~~
+
+From the sign-offs of run r37 on the one database at both grades, with its
+own checks, against release 1.4 (run r25, the eco2 configuration at
+850 MHz):
+
+============================ ===================== ==================== ==================== ==================
+Figure                       Specification or goal Release 1.4 (r25)    Release 2.0, 850 MHz Release 2.0, 1 GHz
+============================ ===================== ==================== ==================== ==================
+Setup, function mode, SS     1.176 ns, 1.000 ns    +50.1 ps             +225.7 ps            +49.7 ps
+Setup, shift mode, SS        100 MHz               +1,507.1 ps          +1,487.3 ps          +1,487.3 ps
+Hold, FF, function and shift no violation          +1.2, +1.2 ps        +6.1, +6.1 ps        +6.1, +6.1 ps
+Port skew, SS                5% of the period      22.7 ps              20.3 ps              20.3 ps
+Clock skew, sign-off         80 ps                 40.1 ps              33.9 ps              33.9 ps
+Skew, own check              80 ps                 53.8 ps              54.3 ps              54.3 ps
+IR drop VDD, VSS (estimate)  2.4% at virus power   1.72%, 1.42%         1.73%, 1.35%         2.04%, 1.59%
+Virus power (estimate)       34.0 mW, 40.0 mW      32.33 mW             32.47 mW             38.19 mW
+Leakage, TT                                        0.043 mW             0.027 mW             0.027 mW
+Vt mix, RVT, LVT, SLVT       SLVT under 32%        58,618, 4,596, 1,473 58,840, 5,192, 685   same cells
+Utilization, floorplan check at most 48%           47.7%                47.8%                47.8%
+Placed cells                 at most 66,000 (goal) 64,687               64,717               64,717
+Scan chains                  16                    938 to 940 flops     939 flops each       939 flops each
+Wire length                                        513,346 um           516,984 um           516,984 um
+DRC, LVS, router markers     clean                 clean, 0             clean, 0             clean, 0
+Coverage                     90%                   99.75%, 99.10%       99.75%, 99.10%       99.75%, 99.10%
+Mutants                      85% of 30, 70% of 20  29 of 30, 20 of 20   29 of 30, 20 of 20   29 of 30, 20 of 20
+Throughput, latencies        3.4 and 4.0 per ns    3.4014, 4 and 9      3.4014, 4 and 9      4.0, 4 and 9
+============================ ===================== ==================== ==================== ==================
+
+Port slack by interface at both grades is in ``doc/integration.rst`` (flat
+port timing of the release database). At 1 GHz the worst setup end is
+``req0_valid`` into the port 0 input register (+49.7 ps), and the worst hold
+end is the write data of a second-level TLB macro (+6.1 ps), with its
+50 ps hold requirement from the typical-only macro view. The virus at 1 GHz
+draws 38.19 mW: 18.90 mW in the macros at the grade's scaled figures, 6.34 mW
+in the clock, 7.54 mW in the flops and 5.41 mW in the logic.
+
+Delivered views
+~~~~~~~~~~~~~~~
+
+From the one database: GDS, LEF, netlist, SPEF, Liberty of function and
+shift mode at SS, TT and FF (one session a corner), and the SDC of each
+function grade and of shift mode. The LEF equals release 1.4's pin for pin,
+and the models keep its pins and arcs, so only the figures move
+(``doc/integration.rst``).
+
+Open
+~~~~
+
+* Hold at FF is +6.1 ps at both grades, at the write data of a second-level
+  TLB macro; sign-off reads it 4.0 ps below the layout tool, inside the
+  routed margin of 10 ps.
+* The grade's throughput goal of 4.0 translations per ns is the ideal, so
+  one lost translation in the window would fail it (R20-7). The bench reads
+  exactly 4.0.
+* The IR drop at the 1 GHz virus is 2.04% against 2.4%, so the grid keeps
+  0.36 points; no strap was added.
+* The bench gaps of release 1.4 stand: it cannot tell which wins when a set
+  and a clear of FAULT_RETRIED meet at one edge, and cannot place a clearing
+  write on a chosen ``clk_axi_en`` phase.
+* Release 1.4's own equivalence check of its ECO netlist ended INCONCLUSIVE;
+  that ECO retired with its base and the check was not run again.
+* Every power and IR figure rests on the specification's per-macro power and
+  is an estimate; the 1 GHz macro power is the specification's scaled by
+  1,000/850.
+
+CI
+~~
+
+@@CI@@
+
 Release 1.4
 -----------
 

@@ -15,10 +15,10 @@ the sign-off's figures of a run are in its record.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
 configuration, written by ``signoff run --record``: ``spindletree_mmu`` and
-``spindletree_mmu_eco2`` (release 1.4's ECO) from run r25, which wrote the
-same figures as runs r24 and e07, and ``spindletree_mmu_eco1``, release 1.2's
-ECO configuration, from run r21 (that configuration retired with release
-1.2's database). Each ``.rst`` file records a run that decided
+``spindletree_mmu_1ghz`` from run r37, the two grades of release 2.0's one
+database; ``spindletree_mmu_eco2``, release 1.4's ECO, from run r25; and
+``spindletree_mmu_eco1``, release 1.2's ECO, from run r21. Both ECO
+configurations retired with the bases that they changed. Each ``.rst`` file records a run that decided
 something.
 
 ================================== ===================================================
@@ -56,4 +56,6 @@ Record                             Decision
 ``r24_views.rst``                  release 1.3's views read against release 1.2's, every large move traced
 ``e06_metal_eco.rst``              first metal-only ECO: the spare mapping, branches that keep the old wires, masks M1 to M4 (e06, e07)
 ``r25_release.rst``                release run of release 1.4: the base and the metal-only ECO, both sign-offs, the masks
+``r26_1ghz_trials.rst``            the 1 GHz trials r26 to r35: endpoint groups, no RTL change, setup repair without buffers
+``r37_release.rst``                release run of release 2.0: one base signed off at 1 GHz and at 850 MHz (r36 and r37)
 ================================== ===================================================

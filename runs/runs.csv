@@ -42,3 +42,5 @@ r32,12_final,0.044,0.000,0.010,8,0,18495,setup repair by sizing; Vt swaps and re
 r33,12_final,0.006,0.000,0.010,7,0,18420,setup repair by steps of a few cells: -197 ps after the tree; 64766 cells; SLVT 5.7%
 r34,12_final,0.048,0.000,0.010,4,0,18526,r32 with SLVT held back for a second pass: 64717 cells; SLVT 1.1%
 r35,12_final,0.033,0.000,0.010,7,0,18557,r34 with synthesis without SLVT: 65053 cells; SLVT 1.3%
+r36,12_final,0.048,0.000,0.010,4,0,18526,r34's flow on the main tree: DEF equals r34's (1adcfc86) and is committed as the base; whole sign-off at 1 GHz passes every check but record (no row yet); own checks pass
+r37,12_final,0.048,0.000,0.010,4,0,18526,release run of release 2.0: fresh clone of 2f3c818; DEF equals r36's (1adcfc86); whole sign-offs at 1 GHz and at 850 MHz PASS; own checks and floorplan check pass; 6935 s

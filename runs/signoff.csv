@@ -5,20 +5,40 @@ spindletree_mmu,bench_micro_tlb_hit_cycles,4
 spindletree_mmu,bench_translations_per_ns,3.4014
 spindletree_mmu,bench_virus_l2_lookup_share,0.911
 spindletree_mmu,bench_virus_walkers_busy_share,0.976
-spindletree_mmu,cell_area_um2,10606.5
+spindletree_mmu,cell_area_um2,10638.9
 spindletree_mmu,core_area_um2,38746.9
 spindletree_mmu,die_area_um2,39609.2
 spindletree_mmu,die_aspect,1.29555
 spindletree_mmu,excepted_endpoints,3972
 spindletree_mmu,exceptions,8
-spindletree_mmu,hold_slack_ns,0.001217
+spindletree_mmu,hold_slack_ns,0.006074
 spindletree_mmu,max_delays_ns,6.176
 spindletree_mmu,period_ns,1.176
-spindletree_mmu,power_mw,32.334
-spindletree_mmu,setup_slack_ns,0.050323
-spindletree_mmu,synth_cells,59037
-spindletree_mmu,timed_endpoints,66206
-spindletree_mmu,wire_length_um,513226
+spindletree_mmu,power_mw,32.4652
+spindletree_mmu,setup_slack_ns,0.225733
+spindletree_mmu,synth_cells,59255
+spindletree_mmu,timed_endpoints,66214
+spindletree_mmu,wire_length_um,516984
+spindletree_mmu_1ghz,bench_cycles,12909
+spindletree_mmu_1ghz,bench_l2_hit_cycles,9
+spindletree_mmu_1ghz,bench_micro_tlb_hit_cycles,4
+spindletree_mmu_1ghz,bench_translations_per_ns,4
+spindletree_mmu_1ghz,bench_virus_l2_lookup_share,0.911
+spindletree_mmu_1ghz,bench_virus_walkers_busy_share,0.976
+spindletree_mmu_1ghz,cell_area_um2,10638.9
+spindletree_mmu_1ghz,core_area_um2,38746.9
+spindletree_mmu_1ghz,die_area_um2,39609.2
+spindletree_mmu_1ghz,die_aspect,1.29555
+spindletree_mmu_1ghz,excepted_endpoints,3972
+spindletree_mmu_1ghz,exceptions,8
+spindletree_mmu_1ghz,hold_slack_ns,0.006074
+spindletree_mmu_1ghz,max_delays_ns,6
+spindletree_mmu_1ghz,period_ns,1
+spindletree_mmu_1ghz,power_mw,38.1864
+spindletree_mmu_1ghz,setup_slack_ns,0.049733
+spindletree_mmu_1ghz,synth_cells,59255
+spindletree_mmu_1ghz,timed_endpoints,66214
+spindletree_mmu_1ghz,wire_length_um,516984
 spindletree_mmu_eco1,bench_cycles,12909
 spindletree_mmu_eco1,bench_l2_hit_cycles,9
 spindletree_mmu_eco1,bench_micro_tlb_hit_cycles,4

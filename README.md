@@ -1,14 +1,16 @@
 # Spindletree-MMU
 
-**Release 1.4**, signed off by the release run r25 (`SIGNOFF PASS` for the
-base and for the ECO, own checks pass on both), built from commit `fedb293`.
-Release 1.4 is revision 1.3 of the register interface (`VERSION`
-0x0001_0003): `CONTROL[1]` RETRY_IRQ_ENABLE lets FAULT_RETRIED raise
-`irq_fault`. It is a metal-only ECO on release 1.3's base: 14 spare cells are
-joined to the change's nets, every cell keeps its place, and only the masks
-M1, V1, M2, V2, M3, V3 and M4 are made again. Both final DEFs match their
-committed SHA-256 (`flow/base_def.sha256`, `flow/eco2_def.sha256`). What
-changed, what is delivered and what is left open is in `doc/release.rst`.
+**Release 2.0**, signed off by the release run r37 (`SIGNOFF PASS` at 850 MHz
+and at the 1 GHz grade on one database, own checks pass), built from commit
+`2f3c818`. Release 2.0 is a new all-layer base of revision 1.3 (`VERSION`
+0x0001_0003, which release 1.4 made as a metal-only ECO) in the same slot as
+release 1.3: the same outline, macro row, pins, pin order and bumps. The
+layout is built once with the 1 GHz constraints and signed off twice, with
+`signoff/spindletree_mmu.toml` at the specification's 850 MHz and with
+`signoff/spindletree_mmu_1ghz.toml` at the 1 GHz grade. No RTL change was
+needed for the grade. The final DEF matches its committed SHA-256
+(`flow/base_def.sha256`). What changed, what is delivered and what is left
+open is in `doc/release.rst`.
 
 Spindletree-MMU is the address translation slice of one graphics processing
 cluster. Four client ports on the west edge each translate one request per
@@ -17,16 +19,16 @@ second-level TLB, a page-walk cache and eight hardware walkers that read a
 four-level page table (4 KB and 2 MB pages) through a 256-bit memory port on
 the east edge. Faults are kept in a 64-entry buffer that software reads over an
 AXI4-Lite register port on the north edge. The block is hardened flat on ASAP7
-at 850 MHz (SS, 0.63 V, 100 C) with twelve SRAM macros.
+at 850 MHz and at a 1 GHz grade (SS, 0.63 V, 100 C) with twelve SRAM macros.
 
 ![Floorplan of the routed block, standard cells coloured by unit](doc/floorplan.png)
 
-The floorplan of run r24's final database (`make readme-picture`). The twelve
+The floorplan of run r37's final database (`make readme-picture`). The twelve
 SRAM and register-file macros stand in a row along the north edge, named by
 function, with the register column between second-level ways 1 and 2. That row
 sets the width of the die. Standard cells are coloured by unit: the four port
-bands from port 0 in the south, the miss queue east of ports 1 and 2, the
-response buffers and the arbiter between the ports, and the walkers and memory
+bands (port 0 in the south, then ports 1, 3 and 2), the miss queue east of
+ports 1 and 3, the response buffers and the arbiter between the ports, and the walkers and memory
 port under the walk cache, beside the east memory pins. Flops take their unit
 from their instance names, and every other cell takes the unit of the named
 cells it connects to. Clock-tree buffers, the register-port clock gate and the
@@ -34,63 +36,48 @@ reset synchronizers are grey. The small outlined boxes are the 105 spare-cell
 clusters, on grids over the port bands, the row band under the macros, the
 channels between macro columns and the rows under the walk-cache stacks.
 Marks on the die edge are the block pins, coloured by interface. The routed
-picture is kept in `doc/layout.png` (`make layout-picture`). Release 1.4
-changes no cell, so the picture holds for it too.
-
-![Release 1.4's ECO in channel 1](doc/eco2_layout.png)
-
-Release 1.4's ECO (`make eco-picture`, run e07's database, the same DEF as
-r25's): channel 1 between two macro columns, with the row band at the
-bottom. The 14 spares of `channel1_0_0` (lower cluster) and `channel1_0_1`
-(upper cluster) and the three rewired registers are green; the nets that the
-mapping names are yellow, whole, so the branch nets show their old wires too,
-among them FAULT_RETRIED leaving to the east and the scan-enable and reset
-leaves.
+picture is kept in `doc/layout.png` (`make layout-picture`).
 
 ## Targets and results
 
-Every figure below comes from the release run r25, a `make signoff` from a
-fresh clone of `fedb293` with an empty `build/`, unless the source column names
-another run. The run rebuilt release 1.3's base, found its final DEF equal to
-the committed checksum and signed it off with its own checks, then made the
-metal-only ECO, found its final DEF equal to its own checksum and signed it
-off with the eco2 configuration and its own checks (`runs/r25_release.rst`).
-The figures are those of the ECO database, the block as release 1.4 hands it
-over:
+Every figure below comes from the release run r37, a `make signoff` from a
+fresh clone of `2f3c818` with an empty `build/`, unless the source column
+names another run. The run built the base, found its final DEF equal to the
+committed checksum, signed it off at 1 GHz while its own checks ran, then
+signed it off at 850 MHz (`runs/r37_release.rst`):
 
-    check-base: build/flow/results/12_final.def equals the released base b1a0402f97997cae3a67c69b4627d207bfd9f3b8233e70bc7e613eceb6569508: PASS
+    check-base: build/flow/results/12_final.def equals the released base 1adcfc8653fb3f783b0b3ff7f6c4c8cfc3a5699950d5fef3cbe8d96cc1746b94: PASS
+    SIGNOFF PASS spindletree_mmu_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS spindletree_mmu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-    check-eco: build/eco2/flow/results/12_final.def equals the released ECO 4794c52345820ec4e6c75376cf259842d3b23ab2444ccbf6e5d819c5f53f12a3: PASS
-    SIGNOFF PASS spindletree_mmu_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 The SRAM macros have typical-only Liberty and no power of their own, so timing
 through the macros and every power and IR figure rest on typical SRAM views
 and the specification's per-macro power, and are estimates.
 
-| Target | Specification | Measured | Source |
-|---|---|---|---|
-| Core clock, setup | 850 MHz (1.176 ns), both modes, SS | +50.1 ps (func, SS; release 1.3: +50.3 ps) | r25 |
-| Hold | no violation, SS and FF | +1.2 ps (FF, both modes; release 1.3: +1.2 ps) | r25 |
-| Uncertainty, derate | 35 ps setup, 8 ps hold, 5% OCV | applied in both modes | r25 |
-| Clock skew | 80 ps | 40.1 ps (sign-off); own check over every register and macro clock pin: 53.8 ps | r25 |
-| SLVT share | at most 32% of cells | 2.3% | own check on r25 |
-| Signals on M1 to M7 | M8 and M9 power only | met | r25 |
-| Outline | die area 39,200 to 39,610 um2, aspect 1.28 to 1.32, 48% utilization | die 174.852 x 226.530 um (39,609 um2, 1.296), core 172.7 x 224.4 um, 47.7% (the macro row sets the width) | r25 |
-| Pins and abstract | release 1.3's | LEF equal pin for pin, both SDC files equal | e07 views |
-| Metal-only change | no cell added, removed, resized or moved; base layers and V4 to M9 unchanged | 0, 0, 0, 0; 32 nets rerouted (goal at most 34); `frozen` passes every layer from V4 to M9; GDS differs in M1 to M4 and V1 to V3 only | r25 |
-| Static IR drop (estimate) | 3% at 1.25 times virus power (2.4% at virus power) | 1.72% VDD at `clkbuf_macro_6` (142.7, 224.9 um), 1.42% VSS at the same cell (142.7, 225.2 um), at 32.3 mW; maps `doc/ir_map_vdd.png`, `doc/ir_map_vss.png` (r24) | r25 |
-| Virus power (estimate) | at most 34.0 mW (release 1.1 goal) | 32.3 mW, of which 16.1 mW the specification's macro figures | r25 |
-| Translation throughput | 3.4 per ns | 3.4014 per ns | r25, bench `workload` |
-| Micro-TLB hit latency | at most 5 cycles | 4 | r25, bench `latency` |
-| Second-level hit latency | at most 9 cycles | 9 | r25, bench `latency` |
-| Micro-TLB entries | 12 to 18 | 12 | s01 |
-| Cells | about 50,000 placed; at most 66,000 (release 1.1 goal) | 64,687 placed, 1,470 of them spare cells, 14 of those now in use | r25 |
-| Spare cells | every site within 20 um of a cluster | 105 clusters of 14 cells, farthest site 16.7 um; 1,456 left | floorplan check on r25 |
-| Scan | full scan, 16 chains | 16 chains of 938 to 940 flops (chain 6 takes the new register), shift simulated through each; 42 hold buffers on scan inputs | own checks on r25 |
-| Rebuild | byte for byte | base and ECO final DEFs equal their committed checksums and runs r24's and e07's | r25 |
-| DRC, LVS, routing | clean | clean, 0 router markers | r25 |
-| Coverage | 90% of lines and branches | 99.75% and 99.10% (revision 1.3) | r25 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 (the survivor is argued equivalent in `runs/m01_surviving_mutants.rst`) | r25 |
+| Target | Specification | Measured at 850 MHz | Measured at 1 GHz | Source |
+|---|---|---|---|---|
+| Core clock, setup | 1.176 ns and 1.000 ns, both modes, SS | +225.7 ps (func, SS) | +49.7 ps (release 1.4 at 850 MHz: +50.1 ps) | r37 |
+| Hold | no violation, SS and FF | +6.1 ps (FF, both modes) | +6.1 ps (FF, both modes; release 1.4: +1.2 ps) | r37 |
+| Uncertainty, derate | 35 ps setup, 8 ps hold, 5% OCV | applied in both modes | applied in both modes | r37 |
+| Clock skew | 80 ps | 33.9 ps (sign-off); own check over every register and macro clock pin: 54.3 ps | same tree | r37 |
+| Port timing | budgets in ps at both grades | worst core port +225.0 ps (`req*` in) | worst core port +49.0 ps (`req*` in) | flat port timing of r36 (`doc/integration.rst`) |
+| SLVT share | at most 32% of cells | 685 of 64,717 (1.1%; release 1.4: 2.3%) | same cells | own check on r37 |
+| Signals on M1 to M7 | M8 and M9 power only | met | met | r37 |
+| Outline | die area 39,200 to 39,610 um2, aspect 1.28 to 1.32, 48% utilization | die 174.852 x 226.530 um (39,609 um2, 1.296), core 172.7 x 224.4 um, 47.8% by the floorplan check | same | r37 |
+| Pins and abstract | release 1.3's | LEF equal to release 1.3's and 1.4's pin for pin | same | r36 views |
+| Static IR drop (estimate) | 3% at 1.25 times virus power (2.4% at virus power) | 1.73% VDD at `clkbuf_leaf_45_clk`, 1.35% VSS, at 32.5 mW | 2.04% VDD at `clkbuf_leaf_45_clk` (105.9, 140.7 um), 1.59% VSS, at 38.2 mW; maps `doc/ir_map_vdd.png`, `doc/ir_map_vss.png` | r37 |
+| Virus power (estimate) | at most 34.0 mW at 850 MHz, 40.0 mW at 1 GHz (goals) | 32.47 mW, of which 16.1 mW the specification's macro figures | 38.19 mW, of which 18.9 mW the grade's macro figures | r37 |
+| Translation throughput | 3.4 per ns, 4.0 per ns | 3.4014 per ns | 4.0 per ns | r37, bench `workload` |
+| Micro-TLB hit latency | at most 5 cycles | 4 | 4 | r37, bench `latency` |
+| Second-level hit latency | at most 9 cycles | 9 | 9 | r37, bench `latency` |
+| Micro-TLB entries | 12 to 18 | 12 | 12 | s01 |
+| Cells | about 50,000 placed; at most 66,000 (goal) | 64,717 placed, 1,470 of them spare cells | same | r37 |
+| Spare cells | every site within 20 um of a cluster | 105 clusters of 14 cells, none in use | same | floorplan check on r37 |
+| Scan | full scan, 16 chains | 16 chains of 939 flops, shift simulated through each | same | own checks on r37 |
+| Rebuild | byte for byte | final DEF equal to the committed checksum and run r36's | same | r37 |
+| DRC, LVS, routing | clean | clean, 0 router markers | clean | r37 |
+| Coverage | 90% of lines and branches | 99.75% and 99.10% | 99.75% and 99.10% | r37 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 (the survivor is argued equivalent in `runs/m01_surviving_mutants.rst`) | r37 |
 
 Every size of micro-TLB in the accepted range lies above the 50,000-cell
 estimate (run s01), so the smallest was chosen. The design was neither padded
@@ -139,6 +126,14 @@ Closed:
   refusals each seen to fail on a case in CI, the ECO DEF's checksum committed
   and matched, the masks listed from the GDS comparison, and the views
   compared with release 1.3's (run records `e06`, `e07`, `r25`).
+- Release 2.0: revision 1.3 folded into the RTL and the bench, a new base
+  closed at 1 GHz in release 1.3's slot with no RTL change, the flow's setup
+  repair without timing buffers and with SLVT held back, a routed hold margin
+  that covers the gap to sign-off, one database signed off at 850 MHz and at
+  the 1 GHz grade, a function-mode SDC view for each grade whose port delays
+  refer to a functional register, review findings R20-1 to R20-7 with their
+  tests, and release 1.4's ECO configuration retired with the ECO scripts and
+  refusal cases kept (run records `r26` to `r37`).
 
 Open:
 
@@ -149,16 +144,11 @@ Open:
   `doc/release.rst`.
 - The plan's hand-placed clock trunk was not built. The tree builder's tree
   meets the skew target.
-- Hold is thin: +1.2 ps at FF on top of the 8 ps hold uncertainty, at the
-  write data of a second-level TLB macro, which the sign-off reads 4.2 ps
-  below the layout tool. Setup is +50.1 ps, release 1.3's path
-  (`runs/r24_release.rst`).
-- 41 scan inputs keep hold buffers, 16 of them behind the `scan_in` ports.
-- The own equivalence check of the ECO's netlist (`make eco-equivalence`)
-  ended INCONCLUSIVE; the sign-off's `equiv` and `rtl` prove the ECO database
-  (`runs/e06_metal_eco.rst`).
-- The function-mode SDC of the views refers the core port delays to an unused
-  spare flop's clock pin (`doc/integration.rst`).
+- Hold is +6.1 ps at FF on top of the 8 ps hold uncertainty, at the write
+  data of a second-level TLB macro, which sign-off reads 4.0 ps below the
+  layout tool; the routed hold margin of 10 ps covers that gap.
+- The own equivalence check of release 1.4's ECO netlist ended INCONCLUSIVE
+  and was not run again; that ECO retired with release 1.3's base.
 
 ## Building
 
@@ -170,17 +160,17 @@ plan (`make eco-plan`), and the Debian package `rumur` for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the sign-off's lock, design, bench, coverage and mutants for the base and for the ECO's patched copy, then the flow through global placement and the spare stage with the floorplan check and its cases, equivalence, the early sign-off and the ECO's refusal cases |
+| `make ci` | the test command: the 1 GHz configuration's lock, design, bench, coverage and mutants, the 850 MHz configuration's design and bench, then the flow through global placement and the spare stage at 1 GHz with the floorplan check and its cases, equivalence, the early sign-off of the grade and the ECO's refusal cases |
 | `make bench` | every testbench run in Verilator (`make bench-four-state` in the four-state simulator) |
 | `make model` | both Murphi models of the ordering rules (outside CI) |
 | `make checks` | own checks: scan shift through every chain, four-state reset, skew, Vt share, registered outputs |
-| `make finish views` | RTL to the routed database, GDS, LEF, Liberty of both modes per corner, netlist, SPEF and SDC of each mode |
-| `make signoff` | release 1.4 from a clean checkout, about two hours: the base to GDS and its views, its final DEF against `flow/base_def.sha256`, its whole sign-off with its own checks and floorplan check; then the metal-only ECO and its views, its final DEF against `flow/eco2_def.sha256`, its whole sign-off with its own checks, its floorplan check and the mask list; fails if any part fails |
+| `make finish views` | RTL to the routed database with the 1 GHz constraints, GDS, LEF, Liberty of both modes per corner, netlist, SPEF, a function-mode SDC for each grade and the shift SDC |
+| `make signoff` | release 2.0 from a clean checkout, about two hours: the base to GDS and its views, its final DEF against `flow/base_def.sha256`, its whole sign-off at 1 GHz while its own checks and floorplan check run, then its whole sign-off at 850 MHz; fails if any part fails |
 | `make check-base`, `make check-base-case`, `make base-checksum` | the final DEF against the released checksum, the refusal of a changed DEF, and the checksum written at a release |
-| `make eco-plan`, `make eco-layout`, `make eco-finish eco-views`, `make eco-checks eco-check-floorplan`, `make eco-masks`, `make eco-timing`, `make check-eco`, `make eco-equivalence`, `make eco-picture`, `make eco-cases` | the ECO's steps one by one (release 1.4's is `eco2`, from the patches and spare mapping under `eco/`), in `build/$(ECO)` (`eco/README.rst`, `doc/plan.rst`); each layout step stops unless the rebuilt base matches the checksum |
+| `make eco-plan`, `make eco-layout`, `make eco-finish eco-views`, `make eco-checks eco-check-floorplan`, `make eco-masks`, `make eco-timing`, `make check-eco`, `make eco-equivalence`, `make eco-picture`, `make eco-cases` | an ECO's steps one by one, in `build/$(ECO)` (`eco/README.rst`, `doc/plan.rst`); no ECO is open on release 2.0, so each stops with its own message, and each layout step stops unless the rebuilt base matches the checksum |
 | `make check-floorplan-final`, `make check-floorplan-cases`, `make scan-hold` | the floorplan check with the spare flops judged on their leaves, the check's cases, and the scan inputs behind hold buffers |
 | `make readme-picture`, `make layout-picture`, `make ir-map IR_RUN=NAME IR_POWER_MW=P` | the floorplan picture, the routed picture and the IR maps in `doc/` (run name and virus power of the sign-off run that made them) |
-| `make timing-paths`, `make read-views`, `make compare-views BASE_VIEWS=FOLDER` | path excerpts, the reading of the views, and the comparison with an earlier release's views, for a run record |
+| `make timing-paths`, `make port-timing`, `make read-views`, `make compare-views BASE_VIEWS=FOLDER` | path excerpts at both grades, flat port timing, the reading of the views, and the comparison with an earlier release's views, for a run record |
 | `make cell-breakdown`, `make ir-split`, `make exception-endpoints` | the cell breakdown, the IR split and the exception counts in `doc/` |
 
 Build results go to `build/`, which is never committed.
@@ -189,16 +179,17 @@ Build results go to `build/`, which is never committed.
 
 | Folder | Contents |
 |---|---|
-| `rtl/` | SystemVerilog RTL of revision 1.2 (releases 1.2 and 1.3; revision 1.3 is `eco/rtl.patch` on it), one module per file, equal to the locked copy |
-| `eco/` | release 1.4's patches to copies of `rtl/` and `tb/` (revision 1.3) and its spare mapping, and how the ECO steps use them |
+| `rtl/` | SystemVerilog RTL of revision 1.3, one module per file |
+| `eco/` | patches of an ECO on the released base (none on release 2.0) and how one is started |
 | `models/` | behavioural models of the SRAM macros |
-| `tb/` | top-level testbench and reference model of revision 1.2, equal to the locked copy |
+| `tb/` | top-level testbench and reference model of revision 1.3, equal to the locked copy |
 | `model/` | Murphi models of the ordering rules |
-| `constraints/` | SDC by mode (`func`, `shift`) |
-| `flow/` | layout scripts, one per stage, the metal-only ECO's scripts, and the released base's and ECO's DEF checksums |
-| `scripts/`, `checks/`, `mk/` | the project's own checks, pictures and record scripts, and their make rules |
-| `tests/cases/` | inputs that the project's own scripts must refuse |
-| `signoff/` | the sign-off configurations of the base and of the ECO `eco2`, and the locked limits (no item is pending) |
+| `constraints/` | SDC by mode and grade (`func` at 850 MHz, `func_1ghz`, `shift`) |
+| `flow/` | layout scripts, one per stage, the metal-only ECO's scripts, and the released base's DEF checksum |
+| `scripts/`, `checks/`, `mk/` | the project's own checks, pictures, trial and record scripts, and their make rules |
+| `tests/cases/` | inputs that the project's own scripts must refuse, and the ECO cases' test patch and mapping |
+| `signoff/` | the sign-off configurations at 850 MHz and at the 1 GHz grade, and the locked limits of both (no item is pending) |
+| `design.json`, `design_1ghz.json` | the design descriptions at 850 MHz and at the 1 GHz grade, which the two configurations name |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `doc/` | specification, integration notes, review table, ordering rules, release notes |
 | `runs/` | run table and run records |
