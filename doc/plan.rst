@@ -1044,7 +1044,7 @@ Sign-off and CI
 compares its final DEF with the committed checksum. It then signs the
 database off at 1 GHz while the own checks (scan shift, four-state reset,
 skew, Vt share, registered outputs) and the floorplan check run on it, and
-signs it off at 850 MHz after that. It is expected to take about three hours.
+signs it off at 850 MHz after that. The release run r37 took 6,935 s.
 
 CI runs ``lock``, ``design``, ``bench``, ``coverage`` and ``mutants`` of the
 grade's configuration and ``design`` and ``bench`` of the 850 MHz one. It

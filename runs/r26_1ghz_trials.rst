@@ -60,25 +60,26 @@ With that change alone, the placed design before repair read -132.2 ps over
 
 The flow's repair after the tree closed every one of them: after global
 route no endpoint failed, and setup read +35.1 ps with 5 overflow edges.
-Port slack by interface on the placed design, before repair and after global
-route:
+Port slack by interface on the placed designs of r26 and r27 before repair,
+and on r27 after global route:
 
-================== ============ =============
-Interface          placed (ps)  global route
-================== ============ =============
-``req*`` in        +40.5        +42.8
-``xlt*_ready``     -78.9        +56.7
-``mem_*`` in       +57.4        +70.1
-``axi_*`` in       +585.9       +512.5
-``clk_axi_en``     +328.8       +162.8
-west outputs       +101.6       +27.2
-``xlt*`` outputs   +60.6        +11.6
-``mem_*`` outputs  +115.7       +30.2
-``axi_*``, irq     +479.6       +492.5
-================== ============ =============
+================== ============ ============ =============
+Interface (ps)     r26 placed   r27 placed   r27 global route
+================== ============ ============ =============
+``req*`` in        +50.6        +40.5        +42.8
+``xlt*_ready``     -105.2       -78.9        +56.7
+``mem_*`` in       +76.2        +57.4        +70.1
+``axi_*`` in       +609.5       +585.9       +512.5
+``clk_axi_en``     +292.5       +328.8       +162.8
+west outputs       -101.9       +101.6       +27.2
+``xlt*`` outputs   +32.5        +60.6        +11.6
+``mem_*`` outputs  +18.7        +115.7       +30.2
+``axi_*``, irq     +523.5       +479.6       +492.5
+================== ============ ============ =============
 
 The worst output paths start at the core reset synchronizer and pass the
-reset gate before the 20 reset-gated outputs. The routed r27 read +45.7 ps
+reset gate before the 20 reset-gated outputs; before repair, r26 read
+``ret3_valid`` at -101.9 ps on that path. The routed r27 read +45.7 ps
 setup and +5.3 ps hold in the layout tool. A sign-off run of ``slack``,
 ``electrical``, ``clocks``, ``corners`` and ``parasitics`` on the grade's
 configuration passed its slack and corner items: setup +48.5 ps at SS and
@@ -133,6 +134,11 @@ SLVT (r35) left more to repair and cost 336 cells and 15 ps.
 
 Decision
 --------
+
+Before detailed routing r34 read +16.2 ps after the tree and +37.7 ps after
+global route, so the second trial was within 5% of the period at SS before
+routing started. The placed database before any repair still reads r27's
+-132.2 ps, since placement is unchanged and repair starts after the tree.
 
 The flow takes r34's setup repair: after the tree and at global route it
 sizes cells, swaps their threshold voltage and rebuilds cones of logic, and

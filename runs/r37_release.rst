@@ -247,7 +247,9 @@ Notes
   outside leaves the inside 405 ps at 1 GHz.
 * Hold at FF rose from +1.2 to +6.1 ps. The routed margin of 10 ps put more
   hold buffers on the second-level TLB's write data, and sign-off still reads
-  that end 4.0 ps below the layout tool (+10.1 ps).
+  that end 4.0 ps below the layout tool (+10.1 ps). Sign-off's worst hold is
+  now above the flow's own 5 ps and above the layout tool's worst hold of
+  release 1.3 (+5.3 ps), which the margin was set to cover.
 * The SLVT share fell from 2.3% to 1.1% and the leakage at TT from 0.043 to
   0.027 mW, because setup repair now tries RVT and LVT first.
 * Placed cells rose by 30 and cell area by 33 um2 against release 1.4; the
