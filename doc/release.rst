@@ -130,7 +130,16 @@ Open
 CI
 ~~
 
-@@CI@@
+``.ci/run`` from a fresh clone of ``fc3e5ad`` with an empty ``HOME`` passed in
+761 s (12.7 minutes, within the 20-minute aim). It ran the grade's ``lock``,
+``design``, ``bench``, ``coverage`` and ``mutants`` (29 of 30 and 20 of 20)
+and the 850 MHz configuration's ``design`` and ``bench``, then the flow
+through global placement and the spare stage at 1 GHz with the floorplan
+check and its six spare cases, the equivalence of the placed netlist with the
+RTL (EQUIVALENT), the grade's early sign-off (``lock``, ``placement``,
+``exceptions``, ``constrained``, ``sdc``) and the five ECO refusal cases,
+each refused with its own message. The commits after ``fc3e5ad`` add only
+records and documents.
 
 Release 1.4
 -----------
