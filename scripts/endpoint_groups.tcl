@@ -1,8 +1,6 @@
 # Violating setup endpoints of a stage, grouped by the unit where each worst path starts and the
 # unit where it ends, with the port slack by interface. A trial's RTL fixes are read off this list.
-#
-#   STAGE=7_place GROUPS_OUT=FILE laypnr -exit scripts/endpoint_groups.tcl
-#
+# The layout tool runs it from the project's root with STAGE (7_place, say) and GROUPS_OUT set.
 # Before the tree the clocks are ideal and the parasitics are estimated from placement; from the
 # tree on, the clocks are propagated. The flow's constraints are read as every stage reads them.
 source flow/config.tcl
