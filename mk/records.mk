@@ -128,3 +128,15 @@ test-reference-pins:
 scan-hold: record-database scripts/scan_hold_buffers.tcl
 	$(call run_layout_script,scripts/scan_hold_buffers.tcl,scan_hold,STAGE=12_final)
 	@grep '^scan-hold:' $(LOGS)/scan_hold.log
+
+# FAILING ENDPOINTS BY UNIT
+# A trial's violating setup endpoints grouped by start and end unit, with the port slack by
+# interface, for one stage of the flow (GROUPS_STAGE=7_place before any repair).
+GROUPS_STAGE ?= 7_place
+.PHONY: endpoint-groups
+endpoint-groups: LOGS := $(RECORDS)/logs
+endpoint-groups:
+	@test -f $(RESULTS)/$(GROUPS_STAGE).odb || { echo "endpoint groups: no $(RESULTS)/$(GROUPS_STAGE).odb"; exit 1; }
+	@mkdir -p $(RECORDS)
+	$(call run_layout_script,scripts/endpoint_groups.tcl,endpoint_groups_$(GROUPS_STAGE),STAGE=$(GROUPS_STAGE) GROUPS_OUT=$(RECORDS)/endpoint_groups_$(GROUPS_STAGE).txt)
+	@head -n 2 $(RECORDS)/endpoint_groups_$(GROUPS_STAGE).txt

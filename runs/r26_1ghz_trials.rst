@@ -16,7 +16,7 @@ First placed trial (r26)
 Synthesis at 1,000 ps gave 59,267 cells, 218 more than at 1,176 ps, and
 estimated the clock met with 0 ps to spare. Before any timing repair the
 placed design read -150.8 ps and -233.7 ns of total negative slack over 6,055
-endpoints. ``scripts/endpoint_groups.tcl`` grouped them by the unit where the
+endpoints. ``make endpoint-groups`` (``scripts/endpoint_groups.tcl``) grouped them by the unit where the
 worst path of each endpoint starts and ends (the largest groups)::
 
     endpoints  worst_ps  from                      to

@@ -170,7 +170,7 @@ plan (`make eco-plan`), and the Debian package `rumur` for `make model`.
 | `make eco-plan`, `make eco-layout`, `make eco-finish eco-views`, `make eco-checks eco-check-floorplan`, `make eco-masks`, `make eco-timing`, `make check-eco`, `make eco-equivalence`, `make eco-picture`, `make eco-cases` | an ECO's steps one by one, in `build/$(ECO)` (`eco/README.rst`, `doc/plan.rst`); no ECO is open on release 2.0, so each stops with its own message, and each layout step stops unless the rebuilt base matches the checksum |
 | `make check-floorplan-final`, `make check-floorplan-cases`, `make scan-hold` | the floorplan check with the spare flops judged on their leaves, the check's cases, and the scan inputs behind hold buffers |
 | `make readme-picture`, `make layout-picture`, `make ir-map IR_RUN=NAME IR_POWER_MW=P` | the floorplan picture, the routed picture and the IR maps in `doc/` (run name and virus power of the sign-off run that made them) |
-| `make timing-paths`, `make port-timing`, `make read-views`, `make compare-views BASE_VIEWS=FOLDER` | path excerpts at both grades, flat port timing, the reading of the views, and the comparison with an earlier release's views, for a run record |
+| `make timing-paths`, `make port-timing`, `make read-views`, `make compare-views BASE_VIEWS=FOLDER`, `make endpoint-groups GROUPS_STAGE=7_place` | path excerpts at both grades, flat port timing, the reading of the views, the comparison with an earlier release's views, and a stage's failing endpoints by unit, for a run record |
 | `make cell-breakdown`, `make ir-split`, `make exception-endpoints` | the cell breakdown, the IR split and the exception counts in `doc/` |
 
 Build results go to `build/`, which is never committed.
