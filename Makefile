@@ -14,6 +14,14 @@ GRADE_CONFIG := signoff/$(DESIGN)_1ghz.toml
 # at both grades.
 FLOW_SDC := constraints/func_1ghz.sdc
 export FLOW_SDC
+# A physical derivative names its settings file (read after flow/config.tcl by every stage) and
+# the stem of its views' file names. The base has neither.
+FLOW_SETTINGS ?=
+VIEW_STEM ?= $(DESIGN)
+# The routed database that the finishing stage reads: the routed ECO's, or in a derivative the
+# shift-mode hold stage's after it.
+ROUTED_STAGE ?= 11_eco
+export FLOW_SETTINGS VIEW_STEM ROUTED_STAGE
 
 # Synthesis settings. PARAMETERS takes NAME=VALUE words for the top (MICRO_TLB_ENTRIES=12).
 PARAMETERS ?=
@@ -24,7 +32,7 @@ export TMPDIR := /tmp
 export FLOW_DIR := $(FLOW)
 export PLATFORM_DIR
 
-.PHONY: all synth floorplan scan pdn global-place stitch spares place timing ci ci-signoff ci-flow \
+.PHONY: all synth floorplan scan pdn global-place stitch spares place timing ci ci-signoff ci-flow ci-compact compact-build \
         check-floorplan check-floorplan-final check-base base-checksum check-base-case compare-base-case equivalence early picture ir-map ir-split cell-breakdown exception-endpoints ir-estimate macro-liberty model cts route eco finish gds views signoff FORCE
 
 all: timing
@@ -40,6 +48,7 @@ include tools/flow.mk
 -include mk/eco.mk
 -include mk/eco_cases.mk
 -include tools/eco.mk
+-include mk/compact.mk
 
 # CONTENT STAMPS
 # A stage reruns when the content of its inputs changes, not their dates. Its stamp holds their
@@ -52,7 +61,7 @@ endef
 
 SYNTH_NETLIST := $(FLOW)/synth/$(DESIGN).v
 export SYNTH_NETLIST
-LAYOUT_SCRIPTS := flow/config.tcl $(FLOW_SDC) $(LAYOUT_HOOKS)
+LAYOUT_SCRIPTS := flow/config.tcl $(FLOW_SDC) $(LAYOUT_HOOKS) $(FLOW_SETTINGS)
 
 $(STAMPS)/synth: $(RTL) $(SYNTH_INPUTS) $(FLOW_SDC) FORCE
 	$(call stamp,,$(PARAMETERS) $(CLOCK_GATING))
@@ -80,7 +89,9 @@ $(STAMPS)/10_detail_route: $(RESULTS)/9_global_route.odb flow/detail_route.tcl $
 	$(call stamp)
 $(STAMPS)/11_eco: $(RESULTS)/10_detail_route.odb flow/eco.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(call stamp)
-$(STAMPS)/12_final: $(RESULTS)/11_eco.odb flow/finish.tcl $(LAYOUT_SCRIPTS) FORCE
+$(STAMPS)/11_eco_shift: $(RESULTS)/11_eco.odb flow/eco_shift.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(call stamp)
+$(STAMPS)/12_final: $(RESULTS)/$(ROUTED_STAGE).odb flow/finish.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(call stamp)
 $(STAMPS)/gds: $(RESULTS)/12_final.def scripts/merge_gds.py FORCE
 	$(call stamp)
@@ -118,38 +129,53 @@ $(RESULTS)/10_detail_route.odb: $(STAMPS)/10_detail_route
 	$(call run_layout,detail_route,10_detail_route)
 $(RESULTS)/11_eco.odb: $(STAMPS)/11_eco
 	$(call run_layout,eco,11_eco)
+$(RESULTS)/11_eco_shift.odb: $(STAMPS)/11_eco_shift
+	$(call run_layout,eco_shift,11_eco_shift)
 $(RESULTS)/12_final.odb: $(STAMPS)/12_final
 	$(call run_layout,finish,12_final)
 
 # The stage writes its DEF with its database.
 $(RESULTS)/12_final.def: $(RESULTS)/12_final.odb
 
-$(RESULTS)/$(DESIGN).gds: $(STAMPS)/gds
+$(RESULTS)/$(VIEW_STEM).gds: $(STAMPS)/gds
 	@echo "gds: $(LOGS)/gds.log"
 	@python3 scripts/merge_gds.py --platform $(PLATFORM_DIR) --def $(RESULTS)/12_final.def \
 	    --macros "$(MACROS)" --out $@ > $(LOGS)/gds.log 2>&1 || { tail -20 $(LOGS)/gds.log; exit 1; }
 
 # One session a corner, so that each timing model holds its own corner's delays alone. The
-# function-mode models, the abstract and the 1 GHz grade's SDC come from the layout's constraints.
-# The 850 MHz grade's SDC has a session of its own. A written SDC whose port delays refer to a
-# spare cell is removed with its target.
+# function-mode models, the abstract and the SDC of the layout's grade come from the layout's
+# constraints. Where the layout is built at 1 GHz, the 850 MHz grade's SDC has a session of its
+# own. A written SDC whose port delays refer to a spare cell is removed with its target. The
+# views' file names begin with the stem: the design's name, or the derivative's.
 VIEWS := $(FLOW)/views
+LAYOUT_SDC_NAME := $(basename $(notdir $(FLOW_SDC)))
 check_reference_pins = @python3 scripts/check_reference_pins.py $(1) || { rm -f $(sort $@ $(1)); exit 1; }
 
-$(VIEWS)/$(DESIGN)_SS.lib: $(STAMPS)/views
+$(VIEWS)/$(VIEW_STEM)_SS.lib: $(STAMPS)/views
 	$(call run_layout,views,views_SS,VIEW_CORNER=SS VIEW_DIR=$(VIEWS))
-	$(call check_reference_pins,$(VIEWS)/$(DESIGN)_func_1ghz.sdc)
-$(VIEWS)/$(DESIGN)_TT.lib: $(STAMPS)/views
+	$(call check_reference_pins,$(VIEWS)/$(VIEW_STEM)_$(LAYOUT_SDC_NAME).sdc)
+$(VIEWS)/$(VIEW_STEM)_TT.lib: $(STAMPS)/views
 	$(call run_layout,views,views_TT,VIEW_CORNER=TT VIEW_DIR=$(VIEWS))
-$(VIEWS)/$(DESIGN)_FF.lib: $(STAMPS)/views
+$(VIEWS)/$(VIEW_STEM)_FF.lib: $(STAMPS)/views
 	$(call run_layout,views,views_FF,VIEW_CORNER=FF VIEW_DIR=$(VIEWS))
-$(VIEWS)/$(DESIGN)_func.sdc: $(STAMPS)/views
+ifneq ($(LAYOUT_SDC_NAME),func)
+$(VIEWS)/$(VIEW_STEM)_func.sdc: $(STAMPS)/views
 	$(call run_layout,views,views_850mhz_SS,VIEW_SDC=constraints/func.sdc VIEW_CORNER=SS VIEW_DIR=$(VIEWS))
 	$(call check_reference_pins,$@)
+else
+$(VIEWS)/$(VIEW_STEM)_func.sdc: $(VIEWS)/$(VIEW_STEM)_SS.lib
+endif
 # Shift-mode models carry the mode in their names
-$(VIEWS)/$(DESIGN)_shift_%.lib: $(STAMPS)/views
+$(VIEWS)/$(VIEW_STEM)_shift_%.lib: $(STAMPS)/views
 	$(call run_layout,views,views_shift_$*,VIEW_MODE=shift VIEW_CORNER=$* VIEW_DIR=$(VIEWS))
-	$(if $(filter SS,$*),$(call check_reference_pins,$(VIEWS)/$(DESIGN)_shift.sdc))
+	$(if $(filter SS,$*),$(call check_reference_pins,$(VIEWS)/$(VIEW_STEM)_shift.sdc))
+# A derivative's netlist and parasitics carry its name as well.
+$(VIEWS)/$(VIEW_STEM).v: $(RESULTS)/12_final.odb
+	@mkdir -p $(@D)
+	cp $(RESULTS)/12_final.v $@
+$(VIEWS)/$(VIEW_STEM).spef: $(RESULTS)/12_final.odb
+	@mkdir -p $(@D)
+	cp $(RESULTS)/12_final.spef $@
 
 synth: $(SYNTH_NETLIST)
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -163,9 +189,10 @@ timing: $(REPORTS)/7_place.setup.txt
 cts: $(RESULTS)/8_cts.odb
 route: $(RESULTS)/10_detail_route.odb
 eco: $(RESULTS)/11_eco.odb
-finish: $(RESULTS)/12_final.odb $(RESULTS)/$(DESIGN).gds
-gds: $(RESULTS)/$(DESIGN).gds
-views: $(foreach corner,SS TT FF,$(VIEWS)/$(DESIGN)_$(corner).lib $(VIEWS)/$(DESIGN)_shift_$(corner).lib) $(VIEWS)/$(DESIGN)_func.sdc
+finish: $(RESULTS)/12_final.odb $(RESULTS)/$(VIEW_STEM).gds
+gds: $(RESULTS)/$(VIEW_STEM).gds
+views: $(foreach corner,SS TT FF,$(VIEWS)/$(VIEW_STEM)_$(corner).lib $(VIEWS)/$(VIEW_STEM)_shift_$(corner).lib) \
+    $(VIEWS)/$(VIEW_STEM)_func.sdc $(if $(FLOW_SETTINGS),$(VIEWS)/$(VIEW_STEM).v $(VIEWS)/$(VIEW_STEM).spef)
 
 # CHECKS
 # On the placed design the spare flops' clock pins are on clk itself; on the final database each
@@ -189,7 +216,7 @@ build/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/strip_macro_power.py
 macro-liberty: $(MACRO_LIBERTY)
 
 early: $(RESULTS)/7_place.odb $(MACRO_LIBERTY)
-	signoff run $(GRADE_CONFIG) --early $(RESULTS)/7_place.def
+	signoff run $(GRADE_CONFIG) --early $(RESULTS)/7_place.def --out build/signoff/early_$(basename $(notdir $(GRADE_CONFIG)))
 
 # Vectorless drop on the final database, while the virus workload cannot run
 ir-estimate: $(RESULTS)/12_final.odb
@@ -248,8 +275,8 @@ define compare_base
 	rebuilt=$$(sha256sum $(1) | awk '{print $$1}'); \
 	if [ -z "$$committed" ]; then echo "check-base: no checksum in $(BASE_CHECKSUM): FAIL"; exit 1; fi; \
 	if [ "$$committed" != "$$rebuilt" ]; then \
-	    echo "check-base: $(1) $$rebuilt differs from the released base $$committed: FAIL"; exit 1; fi; \
-	echo "check-base: $(1) equals the released base $$committed: PASS"
+	    echo "check-base: $(1) $$rebuilt differs from the committed checksum $$committed ($(BASE_CHECKSUM)): FAIL"; exit 1; fi; \
+	echo "check-base: $(1) equals the committed checksum $$committed ($(BASE_CHECKSUM)): PASS"
 endef
 
 check-base: $(BASE_DEF)
@@ -257,7 +284,7 @@ check-base: $(BASE_DEF)
 
 # Run once at release, on the development run's final DEF, and committed.
 base-checksum: $(BASE_DEF)
-	@{ echo "# SHA-256 of the released base's final DEF, written by make base-checksum"; \
+	@{ echo "# SHA-256 of the released final DEF, written by make $(if $(FLOW_SETTINGS),compact-)base-checksum"; \
 	   sha256sum $(BASE_DEF); } > $(BASE_CHECKSUM)
 	@cat $(BASE_CHECKSUM)
 
@@ -269,7 +296,7 @@ check-base-case: $(BASE_DEF)
 	@if cmp -s $(BASE_DEF) build/cases/changed_final.def; then echo "check-base-case: no change made: FAIL"; exit 1; fi
 	@if $(MAKE) --no-print-directory compare-base-case > build/cases/changed_final.log 2>&1; then \
 	    cat build/cases/changed_final.log; echo "check-base-case: a changed DEF passed: FAIL"; exit 1; fi
-	@grep 'differs from the released base' build/cases/changed_final.log
+	@grep 'differs from the committed checksum' build/cases/changed_final.log
 	@echo "check-base-case: a DEF with one coordinate changed is refused: PASS"
 
 compare-base-case:
@@ -277,8 +304,13 @@ compare-base-case:
 
 # CI
 # The 1 GHz grade's sign-off items on the locked bench, and the 850 MHz configuration's design and
-# bench. While eco/ holds a patch, the ECO configuration's items on the patched copy as well.
+# bench. While eco/ holds a patch, the ECO configuration's items on the patched copy as well. The
+# base's flow and the derivative's run side by side, and each step's time is printed.
 ci-flow: check-floorplan check-floorplan-cases equivalence early
+
+ci-compact: $(MACRO_LIBERTY)
+	signoff run $(COMPACT_CONFIG) --only lock -j 8 --out build/signoff/ci_compact
+	@$(COMPACT_MAKE) check-floorplan equivalence early
 
 ci-signoff: $(MACRO_LIBERTY) $(if $(ECO_PATCHES),eco-source)
 	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_1ghz
@@ -287,25 +319,42 @@ ifneq ($(ECO_PATCHES),)
 	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_$(ECO)
 endif
 
-ci: ci-signoff ci-flow eco-cases
+ci_step = start=$$(date +%s); $(MAKE) --no-print-directory $(1) > build/ci/$(1).log 2>&1; result=$$?; \
+	cat build/ci/$(1).log; echo "ci: $(1) exit $$result, $$(( $$(date +%s) - start )) s"; exit $$result
+
+ci:
+	@mkdir -p build/ci
+	@start=$$(date +%s); status=0; \
+	( $(call ci_step,ci-signoff) ) || status=1; \
+	( $(call ci_step,ci-flow) ) & base=$$!; \
+	( $(call ci_step,ci-compact) ) & compact=$$!; \
+	wait $$base || status=1; wait $$compact || status=1; \
+	( $(call ci_step,eco-cases) ) || status=1; \
+	echo "ci: $$(( $$(date +%s) - start )) s in all, exit $$status"; exit $$status
 
 model:
 	$(MAKE) -C model
 
 # RELEASE SIGN-OFF
-# Release 2.0: the base from synthesis to GDS and its views, built once with the 1 GHz constraints
-# and compared with the released checksum. The one database is signed off at 1 GHz while the own
-# checks and the floorplan check run, then at 850 MHz. While eco/ holds a patch, the ECO follows
-# as in release 1.4: its views, its checksum, its sign-off and its own checks. The IR sources must
-# match each final DEF before a sign-off reads it. One whole sign-off runs at a time, and the
-# target fails if any part fails.
+# Release 2.1: the base from synthesis to GDS and its views, built once with the 1 GHz constraints,
+# and the compact derivative in its own folder with the 850 MHz ones. Each final DEF is compared
+# with its committed checksum, and the derivative's abstract with the base's pin by pin. The base
+# is signed off at 1 GHz while its own checks and floorplan check run, then at 850 MHz; the
+# derivative is signed off while its own checks and floorplan check run. While eco/ holds a patch,
+# the ECO follows as in release 1.4. The IR sources must match each final DEF before a sign-off
+# reads it. One whole sign-off runs at a time, and the target fails if any part fails.
 SIGNOFF_LOGS := build/signoff/logs
 
-signoff: finish views $(MACRO_LIBERTY)
+signoff: finish views compact-build $(MACRO_LIBERTY)
 	@$(MAKE) --no-print-directory check-bump-sources
 	@$(MAKE) --no-print-directory check-bump-sources SIGNOFF_CONFIG=$(GRADE_CONFIG)
+	@$(MAKE) --no-print-directory compact-check-bump-sources
 	@$(MAKE) --no-print-directory check-base
 	@$(MAKE) --no-print-directory check-base-case
+	@$(MAKE) --no-print-directory compact-check-base
+	@$(MAKE) --no-print-directory compact-check-base-case
+	@$(MAKE) --no-print-directory compare-lef
+	@$(MAKE) --no-print-directory compare-lef-case
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
 	echo "sign-off at 1 GHz: $(SIGNOFF_LOGS)/$(DESIGN)_1ghz.log"; \
@@ -316,6 +365,11 @@ signoff: finish views $(MACRO_LIBERTY)
 	echo "sign-off at 850 MHz: $(SIGNOFF_LOGS)/signoff.log"; \
 	signoff run $(SIGNOFF_CONFIG) --record -j 8 > $(SIGNOFF_LOGS)/signoff.log 2>&1 || status=1; \
 	tail -n 1 $(SIGNOFF_LOGS)/signoff.log; \
+	echo "sign-off of the compact derivative: $(SIGNOFF_LOGS)/$(DESIGN)_compact.log"; \
+	signoff run $(COMPACT_CONFIG) --record -j 8 > $(SIGNOFF_LOGS)/$(DESIGN)_compact.log 2>&1 & run=$$!; \
+	$(MAKE) --no-print-directory -k compact-checks compact-check-floorplan-final CHECK_STAGE=12_final || status=1; \
+	wait $$run || status=1; \
+	tail -n 1 $(SIGNOFF_LOGS)/$(DESIGN)_compact.log; \
 	if [ -n "$(ECO_PATCHES)" ]; then \
 	    if [ $$status -eq 0 ]; then \
 	        $(MAKE) --no-print-directory eco-synth eco-finish eco-views || status=1; \
@@ -330,5 +384,22 @@ signoff: finish views $(MACRO_LIBERTY)
 	fi; \
 	if [ $$status -ne 0 ]; then echo "signoff: a sign-off or an own check failed"; fi; \
 	exit $$status
+
+# COMPACT DERIVATIVE
+# The same netlist at 850 MHz in the compact slot, built in a folder of its own with the 850 MHz
+# function-mode constraints and the settings of flow/compact.tcl. Any target of this Makefile runs
+# there as compact-TARGET: compact-finish, compact-views, compact-check-floorplan, compact-checks.
+COMPACT_FLOW := build/compact
+COMPACT_CONFIG := signoff/$(DESIGN)_compact.toml
+COMPACT_MAKE = $(MAKE) --no-print-directory FLOW=$(COMPACT_FLOW) FLOW_SDC=constraints/func.sdc \
+    FLOW_SETTINGS=flow/compact.tcl VIEW_STEM=$(DESIGN)_compact ROUTED_STAGE=11_eco_shift SIGNOFF_CONFIG=$(COMPACT_CONFIG) \
+    GRADE_CONFIG=$(COMPACT_CONFIG) BASE_CHECKSUM=flow/compact_def.sha256 \
+    CHECK_DIR=$(COMPACT_FLOW)/checks CASES_DIR=$(COMPACT_FLOW)/cases
+
+compact-%: FORCE
+	@$(COMPACT_MAKE) $*
+
+compact-build: FORCE
+	@$(COMPACT_MAKE) finish views
 
 FORCE:

@@ -30,24 +30,61 @@ set macro_halo 1.0
 set stack_gap 1.0
 set min_channel 16.0                      ;# 14 um of rows between two halos
 set row_band 14.0
+# Port bands: see port_band_top
+set port_bands notched
 set site_width 0.054
 set row_height 0.27
 
-# The core's width and height. The macro row along the north edge holds four second-level macros,
-# the two walk-cache stacks and the register column with four channels between them, so a small
-# cell area can leave the core no narrower than that row. The height keeps the aspect either way.
+# The macro row along the north edge: in the base, four second-level macros, the two walk-cache
+# stacks and the register column with four channels between them.
+set macro_row base
+set row_masters {fakeram_256x128 4 fakeram7_128x64 2 fakeregfile_64x64 1}
+set row_channels 4
+
+# The core's width and height. A small cell area can leave the core no narrower than the macro row
+# with its channels. The height keeps the aspect either way.
 proc planned_core {} {
     global placed_cell_area macro_area utilization aspect min_channel site_width row_height
+    global row_masters row_channels
     set width [expr {sqrt(($placed_cell_area + $macro_area) / $utilization / $aspect)}]
     set row 0.0
-    foreach {master count} {fakeram_256x128 4 fakeram7_128x64 2 fakeregfile_64x64 1} {
+    foreach {master count} $row_masters {
         set row [expr {$row + $count * [ord::dbu_to_microns [[[ord::get_db] findMaster $master] getWidth]]}]
     }
     set width [expr {round($width / $site_width) * $site_width}]
-    set narrowest [expr {ceil(($row + 4 * $min_channel) / $site_width - 1e-6) * $site_width}]
+    set narrowest [expr {ceil(($row + $row_channels * $min_channel) / $site_width - 1e-6) * $site_width}]
     set width [expr {max($width, $narrowest)}]
     set height [expr {round($width * $aspect / $row_height) * $row_height}]
+    # A derivative's slot caps the die; the core then narrows a site at a time until the die fits.
+    if {[info exists ::die_area_max]} {
+        global core_margin
+        while {($width + 2 * $core_margin) * ($height + 2 * $core_margin) > $::die_area_max && $width > $narrowest} {
+            set width [expr {$width - $site_width}]
+            set height [expr {round($width * $aspect / $row_height) * $row_height}]
+        }
+    }
     list $width $height
+}
+
+# The top of the four port bands, which share the rows below it equally, port 0 southmost. Under
+# the macro row the row band keeps 14 um of rows. Macros hung below the row (hung_bottom, their
+# lowest edge, empty when there are none) either end the bands under their halos (whole) or stand
+# in the top band as a notch (notched).
+proc port_band_top {row_bottom hung_bottom} {
+    if {$::port_bands eq "whole" && $hung_bottom ne ""} {
+        return [expr {$hung_bottom - $::macro_halo}]
+    }
+    return [expr {$row_bottom - $::row_band}]
+}
+
+# The memory port's pins on the east edge start at mid-height, or above the top port band where
+# that ends higher, so that they never share a stretch of edge with the translation pins.
+proc memory_port_bottom {core_bottom core_top band_top} {
+    set middle [expr {($core_bottom + $core_top) / 2.0}]
+    if {$::macro_row eq "base"} {
+        return $middle
+    }
+    return [expr {max($middle, $band_top)}]
 }
 
 # POWER GRID
@@ -292,4 +329,11 @@ proc save_stage {name} {
     connect_supplies
     write_db $::results/$name.odb
     write_def $::results/$name.def
+}
+
+# PHYSICAL DERIVATIVE
+# A derivative of the same netlist in another outline takes the settings above from a file of its
+# own, which the make rules name for every stage, check and view of its build folder.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source $::env(FLOW_SETTINGS)
 }

@@ -1,5 +1,11 @@
 source flow/config.tcl
-load_clocked_stage 11_eco
+
+# The routed database: the ECO's, or a derivative's later routed stage that make names
+set routed_stage 11_eco
+if {[info exists ::env(ROUTED_STAGE)] && $::env(ROUTED_STAGE) ne ""} {
+    set routed_stage $::env(ROUTED_STAGE)
+}
+load_clocked_stage $routed_stage
 
 # FILL
 # Plain fillers only, since decaps placed after routing can break spacing to the wires.

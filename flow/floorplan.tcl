@@ -48,48 +48,104 @@ lassign [master_size fakeram7_128x64] wc_width wc_height
 lassign [master_size fakeregfile_32x46] mq_width mq_height
 lassign [master_size fakeregfile_64x64] fb_width fb_height
 
-# The macro row along the north edge, west to east: second-level pair 0, the register column,
-# second-level pair 1 and the walk cache. Each pair is mirrored so that both pin edges face the
-# channel between them, which holds that pair's compare logic. Backs without pins abut.
-set column_width [expr {4 * $l2_width + 2 * $wc_width + $fb_width}]
-set channel [expr {($core_width - $column_width) / 4.0}]
-if {$channel < $min_channel} {
-    error "channels of [format %.2f $channel] um leave rows too short for taps; the core must be wider"
+proc site_near {x} {
+    global x0 site_width
+    expr {$x0 + round(($x - $x0) / $site_width) * $site_width}
 }
+
 set macro_top $y1
 set l2_y [track_below [expr {$macro_top - $l2_height}]]
-set l2_x [list $x0 \
-              [expr {$x0 + $l2_width + $channel}] \
-              [expr {$x0 + 2 * $l2_width + 2 * $channel + $fb_width}] \
-              [expr {$x0 + 3 * $l2_width + 3 * $channel + $fb_width}]]
-foreach name $l2 x $l2_x orient {MY R0 MY R0} {
-    place_macro -macro_name $name -location [list $x $l2_y] -orientation $orient
-}
+set hung_bottom {}
+if {$macro_row eq "base"} {
+    # The macro row along the north edge, west to east: second-level pair 0, the register column,
+    # second-level pair 1 and the walk cache. Each pair is mirrored so that both pin edges face the
+    # channel between them, which holds that pair's compare logic. Backs without pins abut.
+    set column_width [expr {4 * $l2_width + 2 * $wc_width + $fb_width}]
+    set channel [expr {($core_width - $column_width) / 4.0}]
+    if {$channel < $min_channel} {
+        error "channels of [format %.2f $channel] um leave rows too short for taps; the core must be wider"
+    }
+    set l2_x [list $x0 \
+                  [expr {$x0 + $l2_width + $channel}] \
+                  [expr {$x0 + 2 * $l2_width + 2 * $channel + $fb_width}] \
+                  [expr {$x0 + 3 * $l2_width + 3 * $channel + $fb_width}]]
+    foreach name $l2 x $l2_x orient {MY R0 MY R0} {
+        place_macro -macro_name $name -location [list $x $l2_y] -orientation $orient
+    }
 
-# Register column: the fault buffer at the north edge under the register port pins, the miss
-# queue below it toward the ports. All four face east into the rows of the register logic.
-# Stacked macros keep a gap, because their M4 pins and obstructions reach the top and bottom
-# edges: abutted, they broke M4 spacing and left pins at the joint without access.
-set column_x [expr {[lindex $l2_x 1] + $l2_width}]
-set y [expr {$macro_top + $stack_gap}]
-foreach name $fault_buffer {
-    set y [track_below [expr {$y - $stack_gap - $fb_height}]]
-    place_macro -macro_name $name -location [list $column_x $y] -orientation MY
-}
-foreach name $miss_queue {
-    set y [track_below [expr {$y - $stack_gap - $mq_height}]]
-    place_macro -macro_name $name -location [list $column_x $y] -orientation MY
-}
+    # Register column: the fault buffer at the north edge under the register port pins, the miss
+    # queue below it toward the ports. All four face east into the rows of the register logic.
+    # Stacked macros keep a gap, because their M4 pins and obstructions reach the top and bottom
+    # edges: abutted, they broke M4 spacing and left pins at the joint without access.
+    set column_x [expr {[lindex $l2_x 1] + $l2_width}]
+    set y [expr {$macro_top + $stack_gap}]
+    foreach name $fault_buffer {
+        set y [track_below [expr {$y - $stack_gap - $fb_height}]]
+        place_macro -macro_name $name -location [list $column_x $y] -orientation MY
+    }
+    foreach name $miss_queue {
+        set y [track_below [expr {$y - $stack_gap - $mq_height}]]
+        place_macro -macro_name $name -location [list $column_x $y] -orientation MY
+    }
 
-# Walk cache: one way per stack (data and tag), the two stacks facing each other across the
-# walkers' channel, the east stack flush with the east edge.
-set wc_west [expr {[lindex $l2_x 3] + $l2_width}]
-set wc_east [expr {$x1 - $wc_width}]
-set wc_upper [track_below [expr {$macro_top - $wc_height}]]
-set wc_bottom [track_below [expr {$wc_upper - $stack_gap - $wc_height}]]
-foreach {upper lower} $walk_cache x [list $wc_west $wc_east] orient {MY R0} {
-    place_macro -macro_name $upper -location [list $x $wc_upper] -orientation $orient
-    place_macro -macro_name $lower -location [list $x $wc_bottom] -orientation $orient
+    # Walk cache: one way per stack (data and tag), the two stacks facing each other across the
+    # walkers' channel, the east stack flush with the east edge.
+    set wc_west [expr {[lindex $l2_x 3] + $l2_width}]
+    set wc_east [expr {$x1 - $wc_width}]
+    set wc_upper [track_below [expr {$macro_top - $wc_height}]]
+    set wc_bottom [track_below [expr {$wc_upper - $stack_gap - $wc_height}]]
+    foreach {upper lower} $walk_cache x [list $wc_west $wc_east] orient {MY R0} {
+        place_macro -macro_name $upper -location [list $x $wc_upper] -orientation $orient
+        place_macro -macro_name $lower -location [list $x $wc_bottom] -orientation $orient
+    }
+} elseif {$macro_row eq "compact"} {
+    # The derivative's row, west to east: second-level pair 0, pair 1 and the walk cache, with
+    # three channels. Each pair is mirrored so that both pin edges face the channel between them,
+    # and the pairs stand back to back, since way 1 and way 2 carry no pins on their backs. The
+    # west walk-cache stack stands against way 3's back and faces the walkers' channel.
+    set column_width [expr {4 * $l2_width + 2 * $wc_width}]
+    set channel [expr {($core_width - $column_width) / 3.0}]
+    if {$channel < $min_channel} {
+        error "channels of [format %.2f $channel] um leave rows too short for taps; the core must be wider"
+    }
+    set l2_x [list $x0 \
+                  [expr {$x0 + $l2_width + $channel}] \
+                  [expr {$x0 + 2 * $l2_width + $channel}] \
+                  [expr {$x0 + 3 * $l2_width + 2 * $channel}]]
+    foreach name $l2 x $l2_x orient {MY R0 MY R0} {
+        place_macro -macro_name $name -location [list $x $l2_y] -orientation $orient
+    }
+
+    set wc_west [expr {[lindex $l2_x 3] + $l2_width}]
+    set wc_east [expr {$x1 - $wc_width}]
+    set wc_upper [track_below [expr {$macro_top - $wc_height}]]
+    set wc_bottom [track_below [expr {$wc_upper - $stack_gap - $wc_height}]]
+    foreach {upper lower} $walk_cache x [list $wc_west $wc_east] orient {MY R0} {
+        place_macro -macro_name $upper -location [list $x $wc_upper] -orientation $orient
+        place_macro -macro_name $lower -location [list $x $wc_bottom] -orientation $orient
+    }
+
+    # The register files hang one gap under the row in back-to-back pairs, level with each other at
+    # the top, each pair centred on a joint of the row where two macros stand back to back: the
+    # fault buffer under pair 0 and pair 1, facing both pairs' channels, and the miss queue under
+    # way 3 and the west walk-cache stack, facing pair 1's channel and the walkers' channel.
+    set files_top [expr {$l2_y - $stack_gap}]
+    proc hang_pair {names width height joint top} {
+        global stack_gap
+        set y [track_below [expr {$top - $height}]]
+        set west [site_near [expr {$joint - $stack_gap / 2.0 - $width}]]
+        set east [site_near [expr {$joint + $stack_gap / 2.0}]]
+        lassign $names first second
+        place_macro -macro_name $first -location [list $west $y] -orientation R0
+        place_macro -macro_name $second -location [list $east $y] -orientation MY
+        return $y
+    }
+    set fb_y [hang_pair $fault_buffer $fb_width $fb_height [lindex $l2_x 2] $files_top]
+    set mq_y [hang_pair $miss_queue $mq_width $mq_height $wc_west $files_top]
+    set hung_bottom [expr {min($fb_y, $mq_y)}]
+    set register_pins [list [expr {[lindex $l2_x 2] + $l2_width + $macro_halo}] [expr {[lindex $l2_x 3] - $macro_halo}]]
+} else {
+    error "unknown macro row $macro_row"
 }
 
 foreach inst [[ord::get_db_block] getInsts] {
@@ -128,7 +184,11 @@ proc port_names {patterns} {
 
 # Port bands under the macro row and its row band, port 0 southmost. Requests and returns enter
 # west, translations leave east, each inside its own band.
-set band_height [expr {($l2_y - $row_band - $y0) / 4.0}]
+if {$macro_row eq "base"} {
+    set band_height [expr {($l2_y - $row_band - $y0) / 4.0}]
+} else {
+    set band_height [expr {([port_band_top $l2_y $hung_bottom] - $y0) / 4.0}]
+}
 for {set p 0} {$p < 4} {incr p} {
     set bottom [expr {$y0 + $p * $band_height}]
     set top [expr {$bottom + $band_height}]
@@ -138,11 +198,19 @@ for {set p 0} {$p < 4} {incr p} {
 }
 
 # Memory port on the east edge of the north half, under the walk cache and beside the walkers.
-spread_pins [port_names {mem_req_* mem_rsp_*}] east [expr {($y0 + $y1) / 2.0}] [expr {$wc_bottom - $macro_halo}] M4
+if {$macro_row eq "base"} {
+    set memory_bottom [expr {($y0 + $y1) / 2.0}]
+} else {
+    set memory_bottom [memory_port_bottom $y0 $y1 [expr {$y0 + 4 * $band_height}]]
+}
+spread_pins [port_names {mem_req_* mem_rsp_*}] east $memory_bottom [expr {$wc_bottom - $macro_halo}] M4
 
-# Register port, interrupt and clock phase enable on the north edge over the register column.
-spread_pins [port_names {clk_axi_en axi_* irq_fault}] north \
-    [expr {$column_x + $fb_width + $macro_halo}] [expr {[lindex $l2_x 2] - $macro_halo}] M5
+# Register port, interrupt and clock phase enable on the north edge over the channel of the
+# register logic: in the base east of the register column, in the derivative pair 1's channel.
+if {$macro_row eq "base"} {
+    set register_pins [list [expr {$column_x + $fb_width + $macro_halo}] [expr {[lindex $l2_x 2] - $macro_halo}]]
+}
+spread_pins [port_names {clk_axi_en axi_* irq_fault}] north {*}$register_pins M5
 
 # Clock, resets and test controls at the south centre. The chains are stitched by column, so each
 # chain's scan_in and scan_out sit at the two ends of its own slot of the south edge.

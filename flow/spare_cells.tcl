@@ -18,11 +18,19 @@ foreach inst [$block getInsts] {
     lappend macro_boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {ord::dbu_to_microns $value}]
 }
 
-# The macro row's lower edge is the lowest bottom among the macros on the north edge.
+# The macro row's lower edge is the lowest bottom among the macros on the north edge. Macros hung
+# under the row in a derivative have their tops below it.
 set row_bottom $core_y1
 foreach box $macro_boxes {
     lassign $box bx0 by0 bx1 by1
     if {abs($by1 - $core_y1) < 0.5} { set row_bottom [expr {min($row_bottom, $by0)}] }
+}
+set hung_bottom {}
+foreach box $macro_boxes {
+    lassign $box bx0 by0 bx1 by1
+    if {$by1 < $row_bottom} {
+        set hung_bottom [expr {$hung_bottom eq "" ? $by0 : min($hung_bottom, $by0)}]
+    }
 }
 
 # REGIONS
@@ -30,7 +38,11 @@ foreach box $macro_boxes {
 # columns and the rows under columns that end above the macro row's edge. A column is a group of
 # macros whose x extents overlap.
 set regions {}
-set band_top [expr {$row_bottom - $row_band}]
+if {$macro_row eq "base"} {
+    set band_top [expr {$row_bottom - $row_band}]
+} else {
+    set band_top [port_band_top $row_bottom $hung_bottom]
+}
 set band_height [expr {($band_top - $core_y0) / 4.0}]
 for {set band 0} {$band < 4} {incr band} {
     set bottom [expr {$core_y0 + $band * $band_height}]
@@ -41,6 +53,8 @@ lappend regions [list rowband $core_x0 $band_top $core_x1 $row_bottom]
 set columns {}
 foreach box [lsort -real -index 0 $macro_boxes] {
     lassign $box bx0 by0 bx1 by1
+    # A macro hung under the row is no part of a column; the clusters keep clear of it.
+    if {$by1 < $row_bottom} continue
     if {[llength $columns] > 0} {
         lassign [lindex $columns end] cx0 cx1 cy0
         if {$bx0 < $cx1 - 1e-3} {

@@ -29,9 +29,14 @@ set models [expr {$mode ne "func" || [file normalize $mode_sdc] eq [file normali
 if {!$models} {
     puts "views: $mode_sdc is not the layout's, so only its SDC is written"
 }
-set view_name ${design}_$corner
+# File names begin with the stem, the design's name or a derivative's; the cell stays the design.
+set stem $design
+if {[info exists ::env(VIEW_STEM)] && $::env(VIEW_STEM) ne ""} {
+    set stem $::env(VIEW_STEM)
+}
+set view_name ${stem}_$corner
 if {$mode ne "func"} {
-    set view_name ${design}_${mode}_$corner
+    set view_name ${stem}_${mode}_$corner
 }
 
 read_physical
@@ -79,8 +84,8 @@ if {$models} {
     write_timing_model -library_name $view_name -cell_name $design $view_dir/$view_name.lib
 }
 if {$corner eq "SS"} {
-    write_sdc $view_dir/${design}_$constraints.sdc
+    write_sdc $view_dir/${stem}_$constraints.sdc
 }
 if {$mode eq "func" && $models && $corner eq "SS"} {
-    write_abstract_lef -bloat_occupied_layers $view_dir/$design.lef
+    write_abstract_lef -bloat_occupied_layers $view_dir/$stem.lef
 }

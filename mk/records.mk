@@ -5,7 +5,8 @@
 RECORDS ?= build/records
 RECORD_PATHS := $(RECORDS)/paths
 RECORD_PORTS := $(RECORDS)/ports
-# The sign-off run whose extraction the path excerpts read
+# The sign-off run whose extraction the path excerpts read. A derivative (FLOW_SETTINGS) has no
+# 1 GHz grade, so its records leave those sessions out.
 RECORD_SIGNOFF ?= build/signoff/$(DESIGN)
 RECORD_SIGNOFF_1GHZ ?= build/signoff/$(DESIGN)_1ghz
 
@@ -23,11 +24,11 @@ timing-paths: LOGS := $(RECORDS)/logs
 timing-paths: record-database
 	$(call run_layout_script,scripts/timing_paths.tcl,paths_func_SS,PATHS_MODE=func PATHS_CORNER=SS PATHS_CHECK=setup PATHS_SIGNOFF=$(RECORD_SIGNOFF) RECORD_DIR=$(RECORD_PATHS))
 	$(call run_layout_script,scripts/timing_paths.tcl,paths_func_FF,PATHS_MODE=func PATHS_CORNER=FF PATHS_CHECK=hold PATHS_SIGNOFF=$(RECORD_SIGNOFF) RECORD_DIR=$(RECORD_PATHS))
-	$(call run_layout_script,scripts/timing_paths.tcl,paths_func_1ghz_SS,PATHS_MODE=func_1ghz PATHS_CORNER=SS PATHS_CHECK=setup PATHS_SIGNOFF=$(RECORD_SIGNOFF_1GHZ) RECORD_DIR=$(RECORD_PATHS))
-	$(call run_layout_script,scripts/timing_paths.tcl,paths_func_1ghz_FF,PATHS_MODE=func_1ghz PATHS_CORNER=FF PATHS_CHECK=hold PATHS_SIGNOFF=$(RECORD_SIGNOFF_1GHZ) RECORD_DIR=$(RECORD_PATHS))
+	$(if $(FLOW_SETTINGS),,$(call run_layout_script,scripts/timing_paths.tcl,paths_func_1ghz_SS,PATHS_MODE=func_1ghz PATHS_CORNER=SS PATHS_CHECK=setup PATHS_SIGNOFF=$(RECORD_SIGNOFF_1GHZ) RECORD_DIR=$(RECORD_PATHS)))
+	$(if $(FLOW_SETTINGS),,$(call run_layout_script,scripts/timing_paths.tcl,paths_func_1ghz_FF,PATHS_MODE=func_1ghz PATHS_CORNER=FF PATHS_CHECK=hold PATHS_SIGNOFF=$(RECORD_SIGNOFF_1GHZ) RECORD_DIR=$(RECORD_PATHS)))
 	$(call run_layout_script,scripts/timing_paths.tcl,paths_shift_FF,PATHS_MODE=shift PATHS_CORNER=FF PATHS_CHECK=hold PATHS_SIGNOFF=$(RECORD_SIGNOFF) RECORD_DIR=$(RECORD_PATHS))
 	@grep -h -m1 'slack (' $(RECORD_PATHS)/func_SS_setup.txt $(RECORD_PATHS)/func_FF_hold.txt \
-	    $(RECORD_PATHS)/func_1ghz_SS_setup.txt $(RECORD_PATHS)/func_1ghz_FF_hold.txt $(RECORD_PATHS)/shift_FF_hold.txt
+	    $(if $(FLOW_SETTINGS),,$(RECORD_PATHS)/func_1ghz_SS_setup.txt $(RECORD_PATHS)/func_1ghz_FF_hold.txt) $(RECORD_PATHS)/shift_FF_hold.txt
 
 # FLAT PORT TIMING
 # One set of constraints and one corner a session, for every timing view that the flow writes.
@@ -37,9 +38,9 @@ port-timing: record-database
 	$(call run_layout_script,scripts/port_timing.tcl,ports_func_SS,PORTS_MODE=func PORTS_CORNER=SS RECORD_DIR=$(RECORD_PORTS))
 	$(call run_layout_script,scripts/port_timing.tcl,ports_func_TT,PORTS_MODE=func PORTS_CORNER=TT RECORD_DIR=$(RECORD_PORTS))
 	$(call run_layout_script,scripts/port_timing.tcl,ports_func_FF,PORTS_MODE=func PORTS_CORNER=FF RECORD_DIR=$(RECORD_PORTS))
-	$(call run_layout_script,scripts/port_timing.tcl,ports_func_1ghz_SS,PORTS_MODE=func_1ghz PORTS_CORNER=SS RECORD_DIR=$(RECORD_PORTS))
-	$(call run_layout_script,scripts/port_timing.tcl,ports_func_1ghz_TT,PORTS_MODE=func_1ghz PORTS_CORNER=TT RECORD_DIR=$(RECORD_PORTS))
-	$(call run_layout_script,scripts/port_timing.tcl,ports_func_1ghz_FF,PORTS_MODE=func_1ghz PORTS_CORNER=FF RECORD_DIR=$(RECORD_PORTS))
+	$(if $(FLOW_SETTINGS),,$(call run_layout_script,scripts/port_timing.tcl,ports_func_1ghz_SS,PORTS_MODE=func_1ghz PORTS_CORNER=SS RECORD_DIR=$(RECORD_PORTS)))
+	$(if $(FLOW_SETTINGS),,$(call run_layout_script,scripts/port_timing.tcl,ports_func_1ghz_TT,PORTS_MODE=func_1ghz PORTS_CORNER=TT RECORD_DIR=$(RECORD_PORTS)))
+	$(if $(FLOW_SETTINGS),,$(call run_layout_script,scripts/port_timing.tcl,ports_func_1ghz_FF,PORTS_MODE=func_1ghz PORTS_CORNER=FF RECORD_DIR=$(RECORD_PORTS)))
 	$(call run_layout_script,scripts/port_timing.tcl,ports_shift_SS,PORTS_MODE=shift PORTS_CORNER=SS RECORD_DIR=$(RECORD_PORTS))
 	$(call run_layout_script,scripts/port_timing.tcl,ports_shift_TT,PORTS_MODE=shift PORTS_CORNER=TT RECORD_DIR=$(RECORD_PORTS))
 	$(call run_layout_script,scripts/port_timing.tcl,ports_shift_FF,PORTS_MODE=shift PORTS_CORNER=FF RECORD_DIR=$(RECORD_PORTS))

@@ -65,8 +65,17 @@ foreach inst [$block getInsts] {
     if {[$master isBlock]} { lappend macros $inst }
 }
 set used [expr {$cell_area / $core_area}]
-report [expr {$used <= $utilization}] utilization \
-    "[format %.1f [expr {100 * $used}]]% of the core, target [format %.0f [expr {100 * $utilization}]]%"
+if {[info exists utilization_ceiling]} {
+    # A derivative's window: the ceiling on every database, the floor on the final one alone
+    # (SPARE_CLOCK=leaf), since the tree, hold repair and sizing still add cells after placement.
+    set final [expr {[info exists ::env(SPARE_CLOCK)] && $::env(SPARE_CLOCK) eq "leaf"}]
+    set floor [expr {$final ? $utilization_floor : 0.0}]
+    report [expr {$used >= $floor && $used <= $utilization_ceiling}] utilization \
+        "[format %.2f [expr {100 * $used}]]% of the core, window [format %.1f [expr {100 * $floor}]]% to [format %.1f [expr {100 * $utilization_ceiling}]]%"
+} else {
+    report [expr {$used <= $utilization}] utilization \
+        "[format %.1f [expr {100 * $used}]]% of the core, target [format %.0f [expr {100 * $utilization}]]%"
+}
 
 # MACROS
 foreach inst $macros {
@@ -136,7 +145,20 @@ foreach inst $macros {
     }
 }
 set band_base [microns [$core yMin]]
-set band_height [expr {($l2_bottom - $row_band - $band_base) / 4.0}]
+if {$macro_row eq "base"} {
+    set band_height [expr {($l2_bottom - $row_band - $band_base) / 4.0}]
+} else {
+    # Macros hung under the row have their tops below the second-level macros' bottom.
+    set hung_bottom {}
+    foreach inst $macros {
+        set box [$inst getBBox]
+        if {[microns [$box yMax]] < $l2_bottom} {
+            set bottom [microns [$box yMin]]
+            set hung_bottom [expr {$hung_bottom eq "" ? $bottom : min($hung_bottom, $bottom)}]
+        }
+    }
+    set band_height [expr {([port_band_top $l2_bottom $hung_bottom] - $band_base) / 4.0}]
+}
 for {set p 0} {$p < 4} {incr p} {
     set low [expr {$band_base + $p * $band_height}]
     set high [expr {$low + $band_height}]
@@ -144,7 +166,12 @@ for {set p 0} {$p < 4} {incr p} {
     check_pins "returns $p" "ret${p}_*" west $low $high
     check_pins "translations $p" "xlt${p}_*" east $low $high
 }
-check_pins "memory port" "mem_*" east [expr {$die_height / 2}]
+if {$macro_row eq "base"} {
+    check_pins "memory port" "mem_*" east [expr {$die_height / 2}]
+} else {
+    check_pins "memory port" "mem_*" east \
+        [memory_port_bottom $band_base [microns [$core yMax]] [expr {$band_base + 4 * $band_height}]]
+}
 check_pins "register port" "axi_*" north
 check_pins "interrupt" irq_fault north
 check_pins "clock enable" clk_axi_en north
@@ -154,6 +181,53 @@ foreach pin {clk rst_n rst_axi_n} {
 }
 foreach pattern {scan_en test_mode scan_in* scan_out*} {
     check_pins $pattern $pattern south
+}
+
+# PIN DENSITY
+# A derivative keeps at least pin_tracks_min routing tracks of the pins' layer a pin over every
+# stretch of pin_stretch um or more along every edge, counting every pin on the edge: from each pin
+# to the first one at least pin_stretch away, the distance over the gaps between them.
+if {[info exists pin_tracks_min]} {
+    set tech [[ord::get_db] getTech]
+    set along {}
+    set pitch {}
+    foreach bterm [$block getBTerms] {
+        lassign [side_of $bterm] where at
+        dict lappend along $where $at
+        set layer [[lindex [$bterm getBPins] 0] getBoxes]
+        set layer [[[lindex $layer 0] getTechLayer] getName]
+        dict set pitch $where $layer [microns [[$tech findLayer $layer] getPitch]]
+    }
+    foreach where {west east north south} {
+        if {![dict exists $along $where]} {
+            report 0 "pin tracks $where" "no pins on the edge"
+            continue
+        }
+        set positions [lsort -real [dict get $along $where]]
+        set layers [dict get $pitch $where]
+        set step [tcl::mathfunc::max {*}[dict values $layers]]
+        set worst 1e9
+        set worst_at {}
+        set count [llength $positions]
+        for {set i 0} {$i < $count} {incr i} {
+            set start [lindex $positions $i]
+            for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+                if {[lindex $positions $j] - $start >= $pin_stretch - 1e-6} break
+            }
+            if {$j >= $count} break
+            set tracks [expr {([lindex $positions $j] - $start) / ($j - $i) / $step}]
+            if {$tracks < $worst} {
+                set worst $tracks
+                set worst_at [format "%.2f to %.2f um, %d pins" $start [lindex $positions $j] [expr {$j - $i + 1}]]
+            }
+        }
+        if {$worst > 1e8} {
+            report 0 "pin tracks $where" "$count pins span less than $pin_stretch um"
+            continue
+        }
+        report [expr {$worst >= $pin_tracks_min - 1e-9}] "pin tracks $where" \
+            "$count pins on [join [dict keys $layers] {, }], fewest tracks a pin [format %.2f $worst] at $worst_at, at least $pin_tracks_min"
+    }
 }
 
 # SCAN CHAINS

@@ -1,0 +1,40 @@
+# COMPACT DERIVATIVE: PINS
+# The derivative keeps the base's pins, directions, layers, edges and order along each edge. Its
+# abstract is compared with the base's, and the comparison must refuse an abstract in which two
+# neighbouring pins of one edge trade places.
+BASE_LEF ?= build/flow/views/$(DESIGN).lef
+COMPACT_LEF ?= $(COMPACT_FLOW)/views/$(DESIGN)_compact.lef
+
+.PHONY: compare-lef compare-lef-case
+
+compare-lef:
+	@python3 scripts/compare_lef_pins.py $(BASE_LEF) $(COMPACT_LEF)
+
+compare-lef-case:
+	@mkdir -p build/cases
+	@python3 scripts/swap_lef_pins.py $(COMPACT_LEF) build/cases/swapped_pins.lef
+	@if python3 scripts/compare_lef_pins.py $(BASE_LEF) build/cases/swapped_pins.lef > build/cases/swapped_pins.log 2>&1; then \
+	    cat build/cases/swapped_pins.log; echo "compare-lef-case: two swapped pins passed: FAIL"; exit 1; fi
+	@grep 'order differs' build/cases/swapped_pins.log
+	@echo "compare-lef-case: an abstract with two pins swapped is refused: PASS"
+
+# GLOBAL-ROUTE CONGESTION
+# Usage by gcell of the stage's placement, routed again by the picture tool, with a summary by port
+# band, for a run record: make congestion-map CONGESTION_RUN=NAME (compact-congestion-map for the
+# derivative). CONGESTION_PICTURE names the picture to write. The rule reads the stage's DEF as it
+# stands and never starts a stage.
+CONGESTION_STAGE ?= 9_global_route
+CONGESTION_RUN ?=
+CONGESTION_PICTURE ?= $(REPORTS)/$(CONGESTION_STAGE).congestion.png
+CONGESTION_GRID := $(REPORTS)/$(CONGESTION_STAGE).congestion.csv
+
+.PHONY: congestion-map
+congestion-map:
+	$(if $(CONGESTION_RUN),,$(error congestion-map needs CONGESTION_RUN=NAME of the run that built $(FLOW)))
+	@test -f $(RESULTS)/$(CONGESTION_STAGE).def || { echo "congestion-map: no $(RESULTS)/$(CONGESTION_STAGE).def"; exit 1; }
+	@mkdir -p $(LOGS)
+	QT_QPA_PLATFORM=offscreen CONGESTION_DEF=$(RESULTS)/$(CONGESTION_STAGE).def CONGESTION_CSV=$(CONGESTION_GRID) \
+	    openroad -threads 4 -exit -gui scripts/congestion_map.tcl > $(LOGS)/congestion_map.log 2>&1 \
+	    || { tail -20 $(LOGS)/congestion_map.log; exit 1; }
+	python3 scripts/congestion_picture.py $(CONGESTION_GRID) $(CONGESTION_PICTURE) --def $(RESULTS)/$(CONGESTION_STAGE).def \
+	    --run $(CONGESTION_RUN) --bands $$(cat $(CONGESTION_GRID).bands)
