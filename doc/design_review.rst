@@ -663,3 +663,109 @@ that a later RTL change must follow.
        against 3.4014).
      - Kept, because one translation per port per cycle is the requirement.
      - ``workload`` in the grade's configuration (CI and r37)
+
+Release 2.1
+-----------
+
+Release 2.1 adds a compact derivative beside the release 2.0 base: the
+revision 1.3 RTL and bench at the specification's 850 MHz, in a slot of the
+same aspect whose die is at most 31,690 um\ :sup:`2` (the plan, section
+"Release 2.1: the compact derivative"). The findings below concern that
+plan against the derivative's locked limits and the project as released in
+2.0, and each is fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R21-1
+     - serious
+     - The plan first took the walk cache out of the row. Its stacks are
+       44.2 um tall, so hung under the east end of the row, whose bottom is
+       about 117.4 um up, they reach down to 72.2 um. They take the east
+       edge and the east end of port 3's band, where its output stage and 59
+       ``xlt3`` pins belong, and leave the 439 memory-port pins 71 um of edge
+       below them, shared with ``xlt0`` to ``xlt2``. That puts 601 pins at
+       about 2.5 tracks each and the memory port south of ``xlt3``, out of
+       release 2.0's pin order.
+     - That arrangement is dropped. The register column leaves the row
+       instead, the second-level pairs abut back to back and three channels
+       of about 17.9 um remain. The register column's four files hang under
+       the row as R21-2 gives.
+     - The floorplan check's pin side, pin order and macro orientation items
+       on the derivative's placed and final databases (``make
+       compact-check-floorplan``, ``make compact-check-floorplan-final``),
+       and the derivative's LEF against release 2.0's pin by pin (``make
+       compare-lef``)
+   * - R21-2
+     - serious
+     - With the register column out of the row, its files (8.36 x 28 um and
+       6.08 x 16.8 um, R0 or MY) do not fit the 14 um row band. A
+       fault-buffer file hung 1 um under the row reaches down to 87.4 um with
+       its halo and takes 16 um of port 3's 25.6 um band, which leaves
+       9.6 um. Kept clear of the bands, the files leave bands of 21.6 um, not
+       the plan's "about 25".
+     - The plan gives both layouts with their band heights, whole bands of
+       about 21.6 um or 25.6 um bands with a 16 um notch in port 3's, and
+       takes both to global route, judged by overflow, the congestion map,
+       wirelength and setup. The four files hang under the row in two
+       back-to-back pairs: the fault buffer's two under the joint of
+       second-level pairs 0 and 1, the miss queue's two under the joint of
+       way 3 and the west walk-cache stack.
+     - Global-route trials of both layouts, runs r38 (notched bands) and r39
+       (whole bands), in ``runs/r38_compact_trials.rst``; overflow and setup
+       of the chosen layout at each later stage
+   * - R21-3
+     - serious
+     - Under the locked die of at most 31,690 um\ :sup:`2` at aspect 1.3 the
+       largest core is about 154.2 x 200.3 um, and 10,790 um\ :sup:`2` of
+       cells with 7,735 um\ :sup:`2` of macros fill 60% of it. The
+       specification's 48% needs a die of about 39,500 um\ :sup:`2`. The
+       plan had put a 60% window in place of 48% without saying so.
+     - The plan states that the derivative's slot sets 60%, so the
+       derivative does not meet the specification's 48% by construction,
+       and that the base remains the product that meets 48%. The README, the
+       release notes and the integration notes give both figures side by
+       side and say so.
+     - The floorplan check's utilization item on the derivative's final
+       database (59.5% to 60.5%), and the README and the release notes,
+       which give 48% and 60% side by side
+   * - R21-4
+     - lesser
+     - CI checks the floorplan on the placed database, before the clock
+       tree, hold repair and sizing, which added about 100 to
+       220 um\ :sup:`2` in release 2.0. At 60.0% on the final database, a
+       floor of 59.5% in CI would read about 59.3% to 59.7% and fail.
+     - The 59.5% floor applies only to the final database. In CI the placed
+       database is held to at most 60.5%.
+     - The floorplan check in CI on the placed database (at most 60.5%) and
+       on the final database (59.5% to 60.5%)
+   * - R21-5
+     - lesser
+     - The plan called the memory-port stretch (3.2 tracks a pin) the base's
+       densest. Counting every pin, the stretch from 113.3 to 127.4 um holds
+       93 memory-port and 26 ``xlt3`` pins, about 2.5 tracks a pin, and the
+       plan's arrangement gives the memory port about 2.6 tracks from
+       mid-height to the walk cache.
+     - At least 2.5 M4 tracks a pin over every stretch of every edge,
+       counting every pin. Where a stretch would be denser, the memory-port
+       pins start lower or ``xlt3`` packs into the lower part of its band,
+       and the floorplan check's memory-port bound moves with them.
+     - The floorplan check's pin tracks items on the derivative (at least
+       2.5 tracks a pin over every stretch of 5 um or more of each edge,
+       counting every pin) and its memory-port bound; the LEF comparison
+       with release 2.0 (``make compare-lef``)
+   * - R21-6
+     - lesser
+     - The derivative's netlist is its own (its constraints, scan chains and
+       spares), and the plan's CI additions left out its equivalence with
+       the RTL.
+     - CI proves the derivative's last flow netlist equal to the RTL, beside
+       the base's.
+     - CI's equivalence step on both flows (``make equivalence``, ``make
+       compact-equivalence``)

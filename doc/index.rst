@@ -11,5 +11,5 @@ The specification of the translation slice is kept in these documents:
   the tests that cover them
 * `Ordering rules <ordering.rst>`_: the rules of the miss path and their
   Murphi models
-* `Releases <release.rst>`_: releases 1.4, 1.3, 1.2, 1.1 and 1.0, what changed, the
+* `Releases <release.rst>`_: every release from 1.0 to 2.1, what changed, the
   release runs' figures and what is left open

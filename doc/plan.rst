@@ -1058,3 +1058,144 @@ ECO
 The eco2 configuration and patches retired with the base that they changed,
 and release 1.4 stays buildable from its commit ``fedb293``. The ECO scripts
 and their refusal cases stay, aimed at the new base and its checksum.
+
+Release 2.1: the compact derivative
+-----------------------------------
+
+A cost-reduced chip of the same family carries the slice in a slot of the
+same aspect, pin sides and bump grid whose die is at most 80% of the base's
+(31,690 um\ :sup:`2`). It runs at the specification's 850 MHz only. The
+derivative is physical: the revision 1.3 RTL and bench exactly, every pin,
+clock, mode, port budget, latency and throughput target of the
+specification, with a new outline, macro arrangement, grid, spare grid and
+chains. The release 2.0 base stays as released.
+
+=========================== ================================= ======================================
+Item                        Base (release 2.0)                Compact derivative (release 2.1)
+=========================== ================================= ======================================
+Configuration               ``spindletree_mmu``,              ``spindletree_mmu_compact``
+                            ``spindletree_mmu_1ghz``
+Layout constraints          ``constraints/func_1ghz.sdc``     ``constraints/func.sdc``
+Build folder                ``build/flow``                    ``build/compact``
+Settings                    ``flow/config.tcl``               ``flow/config.tcl`` and
+                                                              ``flow/compact.tcl``
+Final DEF checksum          ``flow/base_def.sha256``          ``flow/compact_def.sha256``
+Utilization                 48% (the specification's)         60%, set by the slot
+=========================== ================================= ======================================
+
+The derivative's settings file is read after ``flow/config.tcl`` by every
+stage, check and view of its folder, so the base's stages run the same
+commands as before and its final DEF keeps its checksum. Its views carry
+``spindletree_mmu_compact`` in their file names.
+
+Outline
+~~~~~~~
+
+The core is derived from the derivative's own routed cell area at 60% and
+1.3:1, as release 1.1 derived the base's at 48%. The slot caps the die, so
+where the 60% core would not fit, the core narrows a site at a time until the
+die does. With the derivative's 10,850 um\ :sup:`2` of cells (run r39, with
+taps and spares) and the 7,735 um\ :sup:`2` of macros, the 60% core would need
+a die of 31,757 um\ :sup:`2`. The largest that fits is a core of 154.170 x
+200.340 um and a die of 156.330 x 202.500 um (31,657 um\ :sup:`2`, aspect
+1.295), which the cells fill to a little over 60%.
+
+The specification's 48% is the base's outline. The derivative's slot sets
+60%, so the derivative does not meet the specification's 48% by
+construction, and the base remains the product that meets it. The floorplan
+check holds the final database at 59.5% to 60.5% and the placed database of
+CI at no more than 60.5%, because the tree, hold repair and sizing add 100 to
+220 um\ :sup:`2` after placement.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The base's row (two mirrored second-level pairs, the register column, the
+two walk-cache stacks and four channels of at least 16 um) needs 172.7 um,
+about 19 um more than the derivative's core. The register column leaves the
+row. The second-level pairs then stand back to back, since way 1 and way 2
+carry no pins on their backs, and the west walk-cache stack stands against
+way 3's back. Three channels of 17.95 um remain: each pair's pins face its
+own channel, and the walk cache faces the walkers' channel. The register
+port's pins move over pair 1's channel, which holds the register logic.
+
+The register files do not fit in the 14 um row band, and there are four of
+them (two fault-buffer files of 8.36 x 28 um, two miss-queue files of 6.08 x
+16.8 um). They hang one gap under the row in back-to-back pairs, each pair
+centred on a joint where two row macros stand back to back, so that each file
+faces outward into open rows:
+
+* the fault buffer under the joint of pair 0 and pair 1, facing both pairs'
+  channels, down to 88.4 um (87.4 um with its halo);
+* the miss queue under the joint of way 3 and the west walk-cache stack,
+  facing pair 1's channel and the walkers' channel, down to 99.6 um.
+
+Moving the walk cache out of the row instead was rejected: its stacks are
+44.2 um tall, and hung under the east end of the row they would take the east
+edge where port 3's output stage and its ``xlt3`` pins belong, and push the
+memory port south of ``xlt3``, out of the base's pin order.
+
+Port bands
+~~~~~~~~~~
+
+Two layouts of the port bands were taken to global route (runs r38 and r39,
+``runs/r38_compact_trials.rst``):
+
+* notched: bands of 25.4 um under the 14 um row band, the fault buffer
+  standing 16 um deep in port 3's band, which keeps about 9.6 um there;
+* whole: four bands of 21.4 um under the files' halos, and the rows beside
+  the files joined to the row band (21.6 um in the final outline).
+
+They were judged by overflow, the congestion over the port bands, the length
+of the memory response and second-level read nets, and setup at SS. The whole
+bands were taken: port 3's band had 72 gcells at 90% usage or more against
+1,148, setup at SS after global route was +87.9 ps against +55.6 ps, and the
+net lengths were within 9%. A third trial (r40) spread the cells further
+(placement density 0.55 against 0.62) and took the edges over the derated
+capacity after repair from 8 to 2.
+
+Pins
+~~~~
+
+The pins keep the base's sides and their order along each edge, over edges
+about 11% shorter: west 384, east 675, north 108 and south 37. The derivative
+keeps at least 2.5 routing tracks a pin over every stretch of 5 um or more of
+every edge, counting every pin. With whole bands the memory port's 439 pins
+start at mid-height, above port 3's band, and end under the walk cache's
+halo, about 2.6 tracks a pin. The floorplan check reads each edge's densest
+stretch, and the derivative's abstract is compared with the base's pin by
+pin (``make compare-lef``).
+
+Power grid, bumps and IR
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps the base's straps and pitches. The bumps stay on the 50 um
+grid from the die's lower-left corner, VDD where i + j is even: x = 0, 50,
+100 and 150 and y = 0 to 200, twenty sites, of which those at x = 150 and
+y = 200 stand partly off the die. The virus draws about 32.5 mW on 80% of the
+base's area. IR is held to the locked 2.4% per rail at virus power, read on
+the database that meets timing, and straps are added only where that run
+shows the need.
+
+Clock, scan, spares and hold
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+As in release 2.0: the tree within 80 ps of skew by the own check, sixteen
+chains ordered by leaf and balanced, setup repair without timing buffers and
+with SLVT held back, and a routed hold margin of 10 ps. The spare grid is
+derived anew for the outline with the same 20 um reach, from the same
+regions: the port bands, the row band, the channels and the rows under the
+walk-cache stacks. The hung files are no part of a macro column, and the
+clusters keep clear of them. The derivative has 99 clusters (1,386 spare
+cells) against the base's 105.
+
+Sign-off and CI
+~~~~~~~~~~~~~~~
+
+``make signoff`` builds the base and the derivative from one checkout,
+compares each final DEF with its committed checksum and the derivative's
+abstract with the base's, and runs the three configurations whole with the
+own checks and the floorplan check on both databases. CI adds ``lock`` on the
+derivative's configuration, its flow through placement with the floorplan
+check, the equivalence of its placed netlist with the RTL and its early
+sign-off, beside the base's.
