@@ -308,8 +308,10 @@ compare-base-case:
 # base's flow and the derivative's run side by side, and each step's time is printed.
 ci-flow: check-floorplan check-floorplan-cases equivalence early
 
+# The derivative's lock with its design item, which judges the same sources: where the locked copy
+# is absent, lock alone would judge nothing.
 ci-compact: $(MACRO_LIBERTY)
-	signoff run $(COMPACT_CONFIG) --only lock -j 8 --out build/signoff/ci_compact
+	signoff run $(COMPACT_CONFIG) --only lock,design -j 8 --out build/signoff/ci_compact
 	@$(COMPACT_MAKE) check-floorplan equivalence early
 
 ci-signoff: $(MACRO_LIBERTY) $(if $(ECO_PATCHES),eco-source)
