@@ -408,3 +408,59 @@ The shift models time scan shift at 100 MHz at the cluster. Only
 the 3,000 ps windows of ``constraints/shift.sdc``. The SRAM Liberty is typical
 only, so the block's timing through the macros rests on typical SRAM figures
 and is an estimate at the SS and FF corners.
+
+Compact derivative
+------------------
+
+Release 2.1 adds a compact derivative of the block for a smaller slot: the
+same RTL, pins, modes, clocks and port budgets at 850 MHz, in a die of
+156.330 x 202.500 um (31,657 um\ :sup:`2`, aspect 1.295) against the base's
+174.852 x 226.530 um. The specification's 48% utilization is the base's
+outline; the derivative's slot sets 60%, so the derivative does not meet 48%
+by construction, and the base remains the product that meets it. The
+derivative has no 1 GHz grade. Its floorplan, from the final DEF of run r43,
+is ``doc/compact_floorplan.png``.
+
+Pins
+~~~~
+
+Every pin keeps the base's edge, layer and direction, and the pins of each
+interface keep their order along the edge, on edges about 11% shorter. The
+ports' bands are 21.6 um tall against 31.6 um in the base. The memory port's
+439 pins run from mid-height to the walk cache, above port 3's band, so
+``mem_*`` and ``xlt3_*`` no longer share a stretch of the east edge as they do
+in the base. Each edge keeps at least 2.5 M4 tracks a pin over every stretch
+of 5 um or more (2.59 at the densest, on the east edge), and the register port
+stands over the channel of second-level pair 1 on the north edge.
+
+Power and bumps
+~~~~~~~~~~~~~~~
+
+The bumps keep the package's 50 um grid from the die's lower-left corner, VDD
+where i + j is even. At the derivative's outline the sites are x = 0, 50,
+100 and 150 and y = 0 to 200; those at x = 150 and y = 200 stand partly off
+the die and feed only the part of their pad inside it, so the block has 15
+VDD and 18 VSS source points on its M9 straps. The grid's straps and pitches
+are the base's, with no strap added.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The derivative's views are built in ``build/compact`` by ``make
+compact-finish compact-views`` and carry its name:
+
+=============================== ==============================================================
+View                            File under ``build/compact/``
+=============================== ==============================================================
+GDS                             ``results/spindletree_mmu_compact.gds``
+Netlist, SPEF                   ``views/spindletree_mmu_compact.v``, ``.spef``
+LEF abstract                    ``views/spindletree_mmu_compact.lef``
+Liberty, function mode          ``views/spindletree_mmu_compact_{SS,TT,FF}.lib``
+Liberty, shift mode             ``views/spindletree_mmu_compact_shift_{SS,TT,FF}.lib``
+SDC, function mode at 850 MHz   ``views/spindletree_mmu_compact_func.sdc``
+SDC, shift mode                 ``views/spindletree_mmu_compact_shift.sdc``
+=============================== ==============================================================
+
+The cell in every view is ``spindletree_mmu``, as in the base. The models
+and the abstract are written from the 850 MHz constraints, with which the
+derivative is laid out, and follow the base's three conventions above.

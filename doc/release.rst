@@ -1,13 +1,156 @@
 Releases
 ========
 
+Release 2.1
+-----------
+
+Release 2.1 of Spindletree-MMU adds a compact derivative beside the release
+2.0 base, for a cost-reduced chip of the same family that carries the slice
+in a smaller slot. The derivative is the revision 1.3 RTL and bench exactly,
+at the specification's 850 MHz only, in a die of at most 31,690 um\ :sup:`2`
+(80% of release 2.0's 39,609 um\ :sup:`2`) with the same aspect, pin sides
+and bump grid. Every pin, clock, mode, port budget, latency and throughput
+target of the specification applies to it. Only the outline, the macro
+arrangement, the power grid, the spares and the scan chains are new. Release
+2.0 stays as released, with its final DEF equal to the committed checksum
+``1adcfc86...`` and signed off at 850 MHz and at the 1 GHz grade.
+
+Release 2.1 is in progress. It has no release commit and no release run yet,
+and no figure of the derivative has been measured. The figures below will be
+taken from its run records.
+
+What changes and why
+~~~~~~~~~~~~~~~~~~~~
+
+* Configuration. ``signoff/spindletree_mmu_compact.toml`` includes the locked
+  ``spindletree_mmu_compact.limits.toml``, which keeps the specification's
+  limits at 850 MHz and sets a die area of at most 31,690 um\ :sup:`2` with an
+  aspect of 1.28 to 1.32. Its goals are at most 66,000 placed cells and
+  34.0 mW, as in the base's 850 MHz configuration. The top module and
+  ``design.json`` are the base's. ``rtl/`` and ``tb/`` are both locked,
+  because both products are built from them, so a congestion or timing
+  problem of the derivative is solved in the layout.
+* Build. The derivative is built in ``build/compact`` with the 850 MHz
+  function-mode constraints, the shift constraints and the settings of
+  ``flow/compact.tcl``, which every stage reads after the base's. Its views
+  carry ``spindletree_mmu_compact`` in their file names.
+* Utilization. Release 2.0's placed cells (about 10,790 um\ :sup:`2` with
+  spares and taps) and the 7,735 um\ :sup:`2` of macros fill 60% of the
+  largest core under the locked die at aspect 1.3, about 154 x 200 um. The
+  specification's 48% would need a die of about 39,500 um\ :sup:`2`. The
+  derivative's slot sets 60%, so the derivative does not meet the
+  specification's 48% by construction, and the base remains the product that
+  meets 48%. The core is sized from the derivative's own placed area at 60%.
+  The floorplan check holds the final database to 59.5% to 60.5% and the
+  placed database of CI to at most 60.5%, because the clock tree, hold repair
+  and sizing add 100 to 220 um\ :sup:`2` after placement.
+* Macro row. Release 2.0's row needs 172.7 um and the core is about 154 um
+  wide, so the register column leaves the row. The second-level pairs abut
+  back to back, the walk-cache stacks stay at the east end, and three
+  channels of about 17.9 um remain. The four register files hang under the
+  row in two back-to-back pairs: the fault buffer's two under the joint of
+  second-level pairs 0 and 1, and the miss queue's two under the joint of way
+  3 and the west walk-cache stack. Taking the walk cache out of the row
+  instead would have put it over port 3's output stage and pins, and the
+  memory port south of ``xlt3``.
+* Port bands. A fault-buffer file under the row reaches down to about 87.4 um
+  with its halo, so the bands are either whole, about 21.6 um each against
+  31.6 um in the base, or about 25.6 um with a 16 um notch in port 3's band
+  under the files. Both layouts were taken to global route, in runs r38
+  (notched bands) and r39 (whole bands), and judged by overflow, the
+  congestion map over the port bands, wirelength and setup at SS
+  (``runs/r38_compact_trials.rst``). The whole bands were taken: 72 gcells
+  of port 3's band at 90% usage or more against 1,148, and setup after global
+  route +87.9 ps against +55.6 ps, with the read and response nets within 9%.
+* Placement. Rows are half full on average, against about a third in the
+  base, and at the base's placement density of 0.62 the rows east of pair 1's
+  channel ran hot while the south corners stayed empty. The derivative places
+  at 0.55 (run r40): the global-route edges over the derated capacity after
+  repair fell from 8 to 2.
+* Outline. At the derivative's own 10,850 um\ :sup:`2` of cells (run r39) the
+  60% core would need a die of 31,757 um\ :sup:`2`, so the floorplan takes the
+  largest core inside the slot: 154.170 x 200.340 um, die 156.330 x
+  202.500 um (31,657 um\ :sup:`2`, aspect 1.295).
+* Shift-mode hold. The register port's inputs count from the core clock's
+  mean arrival in shift mode, and the derivative's gated register-port tree
+  came out 33 ps later than that, so four inputs missed hold at FF in shift
+  mode by up to 1.0 ps, which the flow's function-mode repair does not see.
+  A stage after the routed ECO (``flow/eco_shift.tcl``) repairs hold against
+  the shift constraints with the same 10 ps margin (53 hold buffers, run
+  r42). The base's stages do not run it.
+* Pins. Every pin keeps release 2.0's side, layer and direction, and the
+  pins of each interface keep their order along the edge, on edges about 11%
+  shorter. Every stretch of 5 um or more of each edge keeps at least 2.5 M4
+  tracks a pin, counting every pin (2.59 at the densest). The memory port
+  starts above port 3's band, so the 117 places of the east edge where the
+  base interleaves ``mem_*`` and ``xlt3_*`` pins are not interleaved in the
+  derivative. ``make compare-lef`` compares the derivative's LEF with the
+  base's pin by pin, and ``make compare-lef-case`` shows it refusing two
+  swapped pins.
+* Power grid. The bumps stay on the package's 50 um grid from the die's
+  lower-left corner; the sites at x = 150 and y = 200 stand partly off the
+  die, which leaves 15 VDD and 18 VSS source points. IR drop is held to the
+  locked 2.4% at virus power per rail. The first routed IR run (r41) read
+  1.91% on VDD and 1.84% on VSS at 32.8 mW, so no strap was added.
+* Clock, scan, spares and hold as in release 2.0: tree skew within 80 ps by
+  the own check, sixteen chains ordered by leaf, setup repair without timing
+  buffers and with SLVT held back, and a routed hold margin of 10 ps. The
+  spare grid is derived again for the outline with the same reach of 20 um.
+* Sign-off and CI. ``make signoff`` builds both products, compares each final
+  DEF with its committed checksum (the derivative's in
+  ``flow/compact_def.sha256``) and runs three whole sign-offs (the base at
+  1 GHz and at 850 MHz, the derivative at 850 MHz), with the own checks on
+  both databases. CI proves the derivative's last flow netlist
+  equal to the RTL beside the base's.
+* Review. The findings R21-1 to R21-6 are in the design review, section
+  "Release 2.1", with their tests and runs.
+
+Figures
+~~~~~~~
+
+Release 2.0 at 850 MHz from run r37, against the derivative:
+
+============================ ================================== ==================== ================
+Figure                       Specification or goal              Release 2.0, 850 MHz Release 2.1
+============================ ================================== ==================== ================
+Setup, function mode, SS     1.176 ns                           +225.7 ps            not yet measured
+Setup, shift mode, SS        100 MHz                            +1,487.3 ps          not yet measured
+Hold, FF, function and shift no violation                       +6.1, +6.1 ps        not yet measured
+Port skew, SS                5% of the period                   20.3 ps              not yet measured
+Clock skew, sign-off         80 ps                              33.9 ps              not yet measured
+Skew, own check              80 ps                              54.3 ps              not yet measured
+IR drop VDD, VSS (estimate)  2.4% at virus power                1.73%, 1.35%         not yet measured
+Virus power (estimate)       at most 34.0 mW (goal)             32.47 mW             not yet measured
+Vt mix, RVT, LVT, SLVT       SLVT under 32%                     58,840, 5,192, 685   not yet measured
+Die area, base               39,200 to 39,610 um2               39,609 um2
+Die area, derivative         at most 31,690 um2                                      not yet measured
+Die aspect                   1.28 to 1.32                       1.296                not yet measured
+Utilization, floorplan check 48% (specification)                47.8%
+                             60% (set by the derivative's slot)                      not yet measured
+Placed cells                 at most 66,000 (goal)              64,717               not yet measured
+Scan chains                  16                                 939 flops each       not yet measured
+Wire length                                                     516,984 um           not yet measured
+DRC, LVS, router markers     clean                              clean, 0             not yet measured
+Coverage                     90%                                99.75%, 99.10%       not yet measured
+Mutants                      85% of 30, 70% of 20               29 of 30, 20 of 20   not yet measured
+Throughput, latencies        3.4 per ns, 5 and 9                3.4014, 4 and 9      not yet measured
+============================ ================================== ==================== ================
+
+Open
+~~~~
+
+* The derivative's layout, views, final DEF checksum, integration notes and
+  release run are not finished.
+* Its power and IR figures will rest on the specification's per-macro power,
+  as the base's do, and will be estimates.
+
 Release 2.0
 -----------
 
 Release 2.0 of Spindletree-MMU is a new all-layer base of revision 1.3
-(``VERSION`` 0x0001_0003), closed at 1.000 ns in release 1.3's slot and
-signed off on one database at the specification's 850 MHz and at the 1 GHz
-grade. The die, the macro row, the pins and their order and the bumps are
+(``VERSION`` 0x0001_0003, which release 1.4 made as a metal-only ECO),
+closed at 1.000 ns in release 1.3's slot and signed off on one database at
+the specification's 850 MHz and at the 1 GHz grade. The die, the macro row, the pins and their order and the bumps are
 release 1.3's; every other layer is new. It is built from commit ``2f3c818``
 and signed off by run r37, a ``make signoff`` from a fresh clone of that
 commit with an empty ``build/``, which built the base, compared it with its
@@ -398,6 +541,8 @@ What changed and why
   the released final DEF's SHA-256. ``make signoff`` and every ECO target
   compare a rebuilt base with it and stop on a difference, and ``make
   check-base-case`` shows a DEF with one coordinate changed refused.
+* Review. The findings R13-1 to R13-5 are in the design review, section
+  "Release 1.3", with their tests.
 
 Figures
 ~~~~~~~
@@ -570,6 +715,8 @@ is the pair of patches under ``eco/``, which make applies to copies
 ``signoff/spindletree_mmu_eco1.toml`` carries release 1.1's goals and the
 ECO's own, set from its plan before the first ECO run
 (``runs/e01_eco_plan.rst``).
+The review findings ECO-1 to ECO-5 on that plan are in the design review,
+section "Revision 1.2", with their tests.
 
 What the ECO did
 ~~~~~~~~~~~~~~~~
@@ -831,7 +978,9 @@ Release 1.0
 -----------
 
 Release 1.0 of Spindletree-MMU is the block as built from commit
-``b9de15a``, with the RTL frozen at ``ce3624c``. Its figures come from run
+``b9de15a``. The RTL was frozen at ``07b38d3`` and changed once after the
+freeze, in ``ce3624c``, for a retry without a second-level lookup that the
+cycle model found (``runs/rtl_freeze.rst``). Its figures come from run
 r10, a ``make signoff`` from a fresh clone of that commit with an empty
 ``build/``, which ended::
 
@@ -851,9 +1000,12 @@ Delivered
   figures (``doc/plan.rst``), the integration notes with every timing
   exception and the integrator's requirements (``doc/integration.rst``), the
   design review table (``doc/design_review.rst``) and the ordering rules with
-  their Murphi models (``doc/ordering.rst``, ``model/``).
+  their Murphi models (``doc/ordering.rst``, ``model/``), the cycle model at
+  the pipeline as built.
 * The self-checking testbench and reference model (``tb/``), twelve runs in
-  Verilator and in the four-state simulator.
+  Verilator and in the four-state simulator, both resets at the minimum
+  overlap among them. Every surviving mutant has a killing test or a written
+  equivalence argument (``runs/m01_surviving_mutants.rst``).
 * The flow from RTL to GDS (``flow/``, ``constraints/``, ``tools/``) and the
   sign-off configuration (``signoff/``).
 * The hand-off views, built by ``make finish views`` from a checkout: the

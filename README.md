@@ -1,83 +1,80 @@
 # Spindletree-MMU
 
-**Release 2.0**, signed off by the release run r37 (`SIGNOFF PASS` at 850 MHz
-and at the 1 GHz grade on one database, own checks pass), built from commit
-`2f3c818`. Release 2.0 is a new all-layer base of revision 1.3 (`VERSION`
-0x0001_0003, which release 1.4 made as a metal-only ECO) in the same slot as
-release 1.3: the same outline, macro row, pins, pin order and bumps. The
-layout is built once with the 1 GHz constraints and signed off twice, with
-`signoff/spindletree_mmu.toml` at the specification's 850 MHz and with
-`signoff/spindletree_mmu_1ghz.toml` at the 1 GHz grade. No RTL change was
-needed for the grade. The final DEF matches its committed SHA-256
-(`flow/base_def.sha256`). What changed, what is delivered and what is left
-open is in `doc/release.rst`.
-
 Spindletree-MMU is the address translation slice of one graphics processing
 cluster. Four client ports on the west edge each translate one request per
 cycle through their own 12-entry micro-TLB. Misses share a 1,024-entry, 4-way
 second-level TLB, a page-walk cache and eight hardware walkers that read a
 four-level page table (4 KB and 2 MB pages) through a 256-bit memory port on
 the east edge. Faults are kept in a 64-entry buffer that software reads over an
-AXI4-Lite register port on the north edge. The block is hardened flat on ASAP7
-at 850 MHz and at a 1 GHz grade (SS, 0.63 V, 100 C) with twelve SRAM macros.
+AXI4-Lite register port on the north edge. The revision 1.3 RTL is hardened
+flat on ASAP7 (SS, 0.63 V, 100 C) with twelve SRAM macros as two products: the
+release 2.0 base, signed off at 850 MHz and at the 1 GHz grade, and the
+release 2.1 compact derivative, which runs at 850 MHz in a smaller slot and is
+in progress.
 
 ![Floorplan of the routed block, standard cells coloured by unit](doc/floorplan.png)
 
-The floorplan of run r37's final database (`make readme-picture`). The twelve
-SRAM and register-file macros stand in a row along the north edge, named by
-function, with the register column between second-level ways 1 and 2. That row
-sets the width of the die. Standard cells are coloured by unit: the four port
-bands (port 0 in the south, then ports 1, 3 and 2), the miss queue east of
-ports 1 and 3, the response buffers and the arbiter between the ports, and the walkers and memory
-port under the walk cache, beside the east memory pins. Flops take their unit
-from their instance names, and every other cell takes the unit of the named
-cells it connects to. Clock-tree buffers, the register-port clock gate and the
-reset synchronizers are grey. The small outlined boxes are the 105 spare-cell
-clusters, on grids over the port bands, the row band under the macros, the
-channels between macro columns and the rows under the walk-cache stacks.
-Marks on the die edge are the block pins, coloured by interface. The routed
-picture is kept in `doc/layout.png` (`make layout-picture`).
+The floorplan of the release 2.0 base, from run r37's final database (`make
+readme-picture`). The twelve SRAM and register-file macros stand in a row
+along the north edge, with the register column between second-level ways 1
+and 2, and that row sets the width of the die. Standard cells are coloured by
+unit: the four port bands (port 0 in the south, then ports 1, 3 and 2), the
+miss queue, the response buffers and the arbiter between the ports, and the
+walkers and memory port under the walk cache beside the east memory pins.
+Clock-tree buffers, the register-port clock gate and the reset synchronizers
+are grey. The small outlined boxes are the 105 spare-cell clusters, and the
+marks on the die edge are the block pins, coloured by interface. The routed
+picture is `doc/layout.png` (`make layout-picture`).
 
 ## Targets and results
 
-Every figure below comes from the release run r37, a `make signoff` from a
-fresh clone of `2f3c818` with an empty `build/`, unless the source column
-names another run. The run built the base, found its final DEF equal to the
-committed checksum, signed it off at 1 GHz while its own checks ran, then
-signed it off at 850 MHz (`runs/r37_release.rst`):
+Release 2.0 is signed off by the release run r37, a `make signoff` from a
+fresh clone of `2f3c818` with an empty `build/`. Every figure of the base
+comes from that run unless the source column names another. The run built the
+base, found its final DEF equal to the committed checksum, and signed it off
+at 1 GHz and at 850 MHz (`runs/r37_release.rst`):
 
     check-base: build/flow/results/12_final.def equals the released base 1adcfc8653fb3f783b0b3ff7f6c4c8cfc3a5699950d5fef3cbe8d96cc1746b94: PASS
     SIGNOFF PASS spindletree_mmu_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS spindletree_mmu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
+Release 2.1 is not signed off, and no run has measured the derivative yet. Its
+column gives the limits of its own configuration where they differ from the
+specification's at 850 MHz, and every other limit is as at 850 MHz.
+
 The SRAM macros have typical-only Liberty and no power of their own, so timing
 through the macros and every power and IR figure rest on typical SRAM views
 and the specification's per-macro power, and are estimates.
 
-| Target | Specification | Measured at 850 MHz | Measured at 1 GHz | Source |
-|---|---|---|---|---|
-| Core clock, setup | 1.176 ns and 1.000 ns, both modes, SS | +225.7 ps (func, SS) | +49.7 ps (release 1.4 at 850 MHz: +50.1 ps) | r37 |
-| Hold | no violation, SS and FF | +6.1 ps (FF, both modes) | +6.1 ps (FF, both modes; release 1.4: +1.2 ps) | r37 |
-| Uncertainty, derate | 35 ps setup, 8 ps hold, 5% OCV | applied in both modes | applied in both modes | r37 |
-| Clock skew | 80 ps | 33.9 ps (sign-off); own check over every register and macro clock pin: 54.3 ps | same tree | r37 |
-| Port timing | budgets in ps at both grades | worst core port +225.0 ps (`req*` in) | worst core port +49.0 ps (`req*` in) | flat port timing of r36 (`doc/integration.rst`) |
-| SLVT share | at most 32% of cells | 685 of 64,717 (1.1%; release 1.4: 2.3%) | same cells | own check on r37 |
-| Signals on M1 to M7 | M8 and M9 power only | met | met | r37 |
-| Outline | die area 39,200 to 39,610 um2, aspect 1.28 to 1.32, 48% utilization | die 174.852 x 226.530 um (39,609 um2, 1.296), core 172.7 x 224.4 um, 47.8% by the floorplan check | same | r37 |
-| Pins and abstract | release 1.3's | LEF equal to release 1.3's and 1.4's pin for pin | same | r36 views |
-| Static IR drop (estimate) | 3% at 1.25 times virus power (2.4% at virus power) | 1.73% VDD at `clkbuf_leaf_45_clk`, 1.35% VSS, at 32.5 mW | 2.04% VDD at `clkbuf_leaf_45_clk` (105.9, 140.7 um), 1.59% VSS, at 38.2 mW; maps `doc/ir_map_vdd.png`, `doc/ir_map_vss.png` | r37 |
-| Virus power (estimate) | at most 34.0 mW at 850 MHz, 40.0 mW at 1 GHz (goals) | 32.47 mW, of which 16.1 mW the specification's macro figures | 38.19 mW, of which 18.9 mW the grade's macro figures | r37 |
-| Translation throughput | 3.4 per ns, 4.0 per ns | 3.4014 per ns | 4.0 per ns | r37, bench `workload` |
-| Micro-TLB hit latency | at most 5 cycles | 4 | 4 | r37, bench `latency` |
-| Second-level hit latency | at most 9 cycles | 9 | 9 | r37, bench `latency` |
-| Micro-TLB entries | 12 to 18 | 12 | 12 | s01 |
-| Cells | about 50,000 placed; at most 66,000 (goal) | 64,717 placed, 1,470 of them spare cells | same | r37 |
-| Spare cells | every site within 20 um of a cluster | 105 clusters of 14 cells, none in use | same | floorplan check on r37 |
-| Scan | full scan, 16 chains | 16 chains of 939 flops, shift simulated through each | same | own checks on r37 |
-| Rebuild | byte for byte | final DEF equal to the committed checksum and run r36's | same | r37 |
-| DRC, LVS, routing | clean | clean, 0 router markers | clean | r37 |
-| Coverage | 90% of lines and branches | 99.75% and 99.10% | 99.75% and 99.10% | r37 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 (the survivor is argued equivalent in `runs/m01_surviving_mutants.rst`) | r37 |
+| Target | Specification | Base at 850 MHz | Base at 1 GHz | Compact derivative at 850 MHz | Source (base) |
+|---|---|---|---|---|---|
+| Core clock, setup | 1.176 ns and 1.000 ns, both modes, SS | +225.7 ps (func, SS) | +49.7 ps | 1.176 ns only; open (release 2.1) | r37 |
+| Hold | no violation, SS and FF | +6.1 ps (FF, both modes) | +6.1 ps (FF, both modes) | open (release 2.1) | r37 |
+| Uncertainty, derate | 35 ps setup, 8 ps hold, 5% OCV | applied in both modes | applied in both modes | open (release 2.1) | r37 |
+| Clock skew | 80 ps | 33.9 ps (sign-off); own check over every register and macro clock pin: 54.3 ps | same tree | open (release 2.1) | r37 |
+| Port timing | budgets in ps at both grades | worst core port +225.0 ps (`req*` in) | worst core port +49.0 ps (`req*` in) | open (release 2.1) | flat port timing of r36 (`doc/integration.rst`) |
+| SLVT share | at most 32% of cells | 685 of 64,717 (1.1%) | same cells | open (release 2.1) | own check on r37 |
+| Signals on M1 to M7 | M8 and M9 power only | met | met | open (release 2.1) | r37 |
+| Outline | die area 39,200 to 39,610 um2, aspect 1.28 to 1.32 | die 174.852 x 226.530 um (39,609 um2, 1.296), core 172.7 x 224.4 um | same | die area at most 31,690 um2, aspect 1.28 to 1.32; open (release 2.1) | r37 |
+| Utilization | 48% | 47.8% by the floorplan check | same | 60%, set by the slot (59.5% to 60.5% by the floorplan check); open (release 2.1) | r37 |
+| Pins and abstract | release 1.3's | LEF equal to release 1.3's and 1.4's pin for pin | same | release 2.0's pin for pin; open (release 2.1) | r36 views |
+| Static IR drop (estimate) | 3% at 1.25 times virus power (2.4% at virus power) | 1.73% VDD at `clkbuf_leaf_45_clk`, 1.35% VSS, at 32.5 mW | 2.04% VDD at `clkbuf_leaf_45_clk` (105.9, 140.7 um), 1.59% VSS, at 38.2 mW; maps `doc/ir_map_vdd.png`, `doc/ir_map_vss.png` | open (release 2.1) | r37 |
+| Virus power (estimate) | at most 34.0 mW at 850 MHz, 40.0 mW at 1 GHz (goals) | 32.47 mW, of which 16.1 mW the specification's macro figures | 38.19 mW, of which 18.9 mW the grade's macro figures | at most 34.0 mW (goal); open (release 2.1) | r37 |
+| Translation throughput | 3.4 per ns, 4.0 per ns | 3.4014 per ns | 4.0 per ns | 3.4 per ns; open (release 2.1) | r37, bench `workload` |
+| Micro-TLB hit latency | at most 5 cycles | 4 | 4 | open (release 2.1) | r37, bench `latency` |
+| Second-level hit latency | at most 9 cycles | 9 | 9 | open (release 2.1) | r37, bench `latency` |
+| Micro-TLB entries | 12 to 18 | 12 | 12 | 12 (the same RTL) | s01 |
+| Cells | about 50,000 placed; at most 66,000 (goal) | 64,717 placed, 1,470 of them spare cells | same | at most 66,000 placed (goal); open (release 2.1) | r37 |
+| Spare cells | every site within 20 um of a cluster | 105 clusters of 14 cells, none in use | same | open (release 2.1) | floorplan check on r37 |
+| Scan | full scan, 16 chains | 16 chains of 939 flops, shift simulated through each | same | open (release 2.1) | own checks on r37 |
+| Rebuild | byte for byte | final DEF equal to the committed checksum and run r36's | same | open (release 2.1) | r37 |
+| DRC, LVS, routing | clean | clean, 0 router markers | clean | open (release 2.1) | r37 |
+| Coverage | 90% of lines and branches | 99.75% and 99.10% | 99.75% and 99.10% | open (release 2.1) | r37 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 (the survivor is argued equivalent in `runs/m01_surviving_mutants.rst`) | open (release 2.1) | r37 |
+
+The specification's outline is at 48% utilization, and the base meets it. The
+derivative's slot sets 60%, so the derivative does not meet the
+specification's 48% by construction. The base is the product that meets 48%.
 
 Every size of micro-TLB in the accepted range lies above the 50,000-cell
 estimate (run s01), so the smallest was chosen. The design was neither padded
@@ -92,51 +89,11 @@ reasoning).
 
 ## Status
 
-Closed:
+Release 2.0 is signed off with no item pending. Each release, what it changed
+and what it left open is in `doc/release.rst`. Open now:
 
-- Specification (`doc/interface.rst`, `doc/plan.rst`), integration notes
-  with the timing exceptions and the integrator's requirements, and the
-  design review table, every finding with its test or run.
-- Ordering rules model-checked in Murphi (`doc/ordering.rst`, `make model`),
-  the cycle model at the pipeline as built.
-- Full-size RTL, frozen at `07b38d3` and changed once after the freeze
-  (`ce3624c`, a retry without a second-level lookup that the cycle model found,
-  `runs/rtl_freeze.rst`). The twelve bench runs pass in Verilator and in the
-  four-state simulator, including both resets at the minimum overlap.
-- Every surviving mutant has a killing test or a written equivalence
-  argument (`runs/m01_surviving_mutants.rst`).
-- Flow from RTL to GDS and hand-off views in both modes, and the whole
-  sign-off with the own checks from a clean checkout.
-- Release 1.1: hold and repair buffers, clock gates and clock tree recovered,
-  outline re-derived from the recovered cell area, QN inverters kept for the
-  register-by-register proof (`doc/release.rst`, run records `r11` to `r20`).
-- Release 1.2: `STATUS[3]` FAULT_RETRIED as a functional ECO on release 1.1's
-  routed database, with its plan, goals, review findings ECO-1 to ECO-5 and
-  their tests, its own sign-off configuration and the views read in all six
-  models (run records `e01` to `e03`, `r21`).
-- Release 1.3: revision 1.2 folded into the RTL and built as a new base with
-  105 spare-cell clusters and leaf-ordered scan chains, review findings R13-1
-  to R13-5 with their tests, the floorplan check's spare items each seen to
-  fail on a case, the ECO scripts retargeted to the new base, the final DEF's
-  checksum committed and matched by the release run, and the views read
-  against release 1.2's (run records `r22` to `r24`, `e05`).
-- Release 1.4: revision 1.3 of the register interface as a metal-only ECO on
-  release 1.3's base, mapped by hand onto 14 spare cells, routed with every
-  other net held, review findings R14-1 to R14-5 with their tests, the ECO's
-  refusals each seen to fail on a case in CI, the ECO DEF's checksum committed
-  and matched, the masks listed from the GDS comparison, and the views
-  compared with release 1.3's (run records `e06`, `e07`, `r25`).
-- Release 2.0: revision 1.3 folded into the RTL and the bench, a new base
-  closed at 1 GHz in release 1.3's slot with no RTL change, the flow's setup
-  repair without timing buffers and with SLVT held back, a routed hold margin
-  that covers the gap to sign-off, one database signed off at 850 MHz and at
-  the 1 GHz grade, a function-mode SDC view for each grade whose port delays
-  refer to a functional register, review findings R20-1 to R20-7 with their
-  tests, and release 1.4's ECO configuration retired with the ECO scripts and
-  refusal cases kept (run records `r26` to `r37`).
-
-Open:
-
+- The compact derivative of release 2.1 is in progress. Its layout, views,
+  checksum and sign-off are not finished, and its figures are open.
 - The timing models leave the clock port's driver, the clock uncertainty
   and the derate of the clock-to-output arcs to the integrator
   (`doc/integration.rst`).
@@ -146,9 +103,7 @@ Open:
   meets the skew target.
 - Hold is +6.1 ps at FF on top of the 8 ps hold uncertainty, at the write
   data of a second-level TLB macro, which sign-off reads 4.0 ps below the
-  layout tool; the routed hold margin of 10 ps covers that gap.
-- The own equivalence check of release 1.4's ECO netlist ended INCONCLUSIVE
-  and was not run again; that ECO retired with release 1.3's base.
+  layout tool. The routed hold margin of 10 ps covers that gap.
 
 ## Building
 
@@ -160,13 +115,18 @@ plan (`make eco-plan`), and the Debian package `rumur` for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the 1 GHz configuration's lock, design, bench, coverage and mutants, the 850 MHz configuration's design and bench, then the flow through global placement and the spare stage at 1 GHz with the floorplan check and its cases, equivalence, the early sign-off of the grade and the ECO's refusal cases |
+| `make ci` | the test command: the 1 GHz configuration's lock, design, bench, coverage and mutants, the 850 MHz configuration's design and bench; then side by side the base's flow through global placement and the spare stage at 1 GHz with the floorplan check and its cases, equivalence and the grade's early sign-off, and the derivative's lock, its flow to the same stage at 850 MHz with the floorplan check, equivalence and early sign-off; then the ECO's refusal cases; each step's time is printed |
 | `make bench` | every testbench run in Verilator (`make bench-four-state` in the four-state simulator) |
 | `make model` | both Murphi models of the ordering rules (outside CI) |
 | `make checks` | own checks: scan shift through every chain, four-state reset, skew, Vt share, registered outputs |
 | `make finish views` | RTL to the routed database with the 1 GHz constraints, GDS, LEF, Liberty of both modes per corner, netlist, SPEF, a function-mode SDC for each grade and the shift SDC |
-| `make signoff` | release 2.0 from a clean checkout, about two hours: the base to GDS and its views, its final DEF against `flow/base_def.sha256`, its whole sign-off at 1 GHz while its own checks and floorplan check run, then its whole sign-off at 850 MHz; fails if any part fails |
+| `make signoff` | both products from a clean checkout, several hours: the base and the derivative to GDS and their views, each final DEF against its committed checksum (`flow/base_def.sha256`, `flow/compact_def.sha256`), and three whole sign-offs (the base at 1 GHz and at 850 MHz, the derivative at 850 MHz) with the own checks and the floorplan check on both final databases; fails if any part fails |
 | `make check-base`, `make check-base-case`, `make base-checksum` | the final DEF against the released checksum, the refusal of a changed DEF, and the checksum written at a release |
+| `make compact-finish compact-views` | the compact derivative from RTL to its routed database, GDS and views in `build/compact`, with the 850 MHz function-mode constraints and the settings of `flow/compact.tcl`; any other target runs there as `compact-TARGET`, and the views' file names begin with `spindletree_mmu_compact` |
+| `make compact-check-floorplan`, `make compact-check-floorplan-final` | the floorplan check on the derivative's placed database (utilization at most 60.5%) and on its final database (59.5% to 60.5%), with pin sides and order, pin tracks, the memory-port bound and macro orientation |
+| `make compact-checks` | the own checks on the derivative's final database |
+| `make congestion-map CONGESTION_RUN=NAME` | a stage's global-route usage by gcell with a summary by port band, for a run record (`compact-congestion-map` for the derivative) |
+| `make compare-lef` | the derivative's LEF against the base's pin by pin (names, directions, layers, sides and order along each edge) |
 | `make eco-plan`, `make eco-layout`, `make eco-finish eco-views`, `make eco-checks eco-check-floorplan`, `make eco-masks`, `make eco-timing`, `make check-eco`, `make eco-equivalence`, `make eco-picture`, `make eco-cases` | an ECO's steps one by one, in `build/$(ECO)` (`eco/README.rst`, `doc/plan.rst`); no ECO is open on release 2.0, so each stops with its own message, and each layout step stops unless the rebuilt base matches the checksum |
 | `make check-floorplan-final`, `make check-floorplan-cases`, `make scan-hold` | the floorplan check with the spare flops judged on their leaves, the check's cases, and the scan inputs behind hold buffers |
 | `make readme-picture`, `make layout-picture`, `make ir-map IR_RUN=NAME IR_POWER_MW=P` | the floorplan picture, the routed picture and the IR maps in `doc/` (run name and virus power of the sign-off run that made them) |
@@ -177,19 +137,23 @@ Build results go to `build/`, which is never committed.
 
 ## Repository
 
-| Folder | Contents |
+| Path | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL of revision 1.3, one module per file |
 | `eco/` | patches of an ECO on the released base (none on release 2.0) and how one is started |
 | `models/` | behavioural models of the SRAM macros |
 | `tb/` | top-level testbench and reference model of revision 1.3, equal to the locked copy |
 | `model/` | Murphi models of the ordering rules |
-| `constraints/` | SDC by mode and grade (`func` at 850 MHz, `func_1ghz`, `shift`) |
+| `constraints/` | SDC by mode and grade (`func` at 850 MHz, `func_1ghz`, `shift`); the derivative is built with `func` and `shift` |
 | `flow/` | layout scripts, one per stage, the metal-only ECO's scripts, and the released base's DEF checksum |
+| `flow/compact.tcl` | the compact derivative's settings, read after the base's: its outline at 60% utilization, its macro row without the register column, its port bands and its floorplan check window |
+| `flow/compact_def.sha256` | the SHA-256 of the derivative's final DEF, committed at its release |
 | `scripts/`, `checks/`, `mk/` | the project's own checks, pictures, trial and record scripts, and their make rules |
 | `tests/cases/` | inputs that the project's own scripts must refuse, and the ECO cases' test patch and mapping |
-| `signoff/` | the sign-off configurations at 850 MHz and at the 1 GHz grade, and the locked limits of both (no item is pending) |
-| `design.json`, `design_1ghz.json` | the design descriptions at 850 MHz and at the 1 GHz grade, which the two configurations name |
+| `signoff/` | the base's sign-off configurations at 850 MHz and at the 1 GHz grade, and the locked limits of both (no item is pending) |
+| `signoff/spindletree_mmu_compact.toml` | the derivative's sign-off configuration at 850 MHz, with the goals of at most 66,000 placed cells and 34.0 mW of virus power |
+| `signoff/spindletree_mmu_compact.limits.toml` | the derivative's locked limits: the specification's at 850 MHz, with a die area of at most 31,690 um2 and an aspect of 1.28 to 1.32 |
+| `design.json`, `design_1ghz.json` | the design descriptions at 850 MHz and at the 1 GHz grade; both 850 MHz configurations, the base's and the derivative's, name `design.json` |
 | `tools/` | everything specific to the synthesis, layout, simulation and equivalence tools |
 | `doc/` | specification, integration notes, review table, ordering rules, release notes |
 | `runs/` | run table and run records |
