@@ -58,4 +58,5 @@ Record                             Decision
 ``r25_release.rst``                release run of release 1.4: the base and the metal-only ECO, both sign-offs, the masks
 ``r26_1ghz_trials.rst``            the 1 GHz trials r26 to r35: endpoint groups, no RTL change, setup repair without buffers
 ``r37_release.rst``                release run of release 2.0: one base signed off at 1 GHz and at 850 MHz (r36 and r37)
+``r38_compact_trials.rst``         the compact derivative: whole port bands, placement density 0.55, the core capped to the slot, the shift-mode hold stage (r38 to r43)
 ================================== ===================================================

@@ -44,3 +44,9 @@ r34,12_final,0.048,0.000,0.010,4,0,18526,r32 with SLVT held back for a second pa
 r35,12_final,0.033,0.000,0.010,7,0,18557,r34 with synthesis without SLVT: 65053 cells; SLVT 1.3%
 r36,12_final,0.048,0.000,0.010,4,0,18526,r34's flow on the main tree: DEF equals r34's (1adcfc86) and is committed as the base; whole sign-off at 1 GHz passes every check but record (no row yet); own checks pass
 r37,12_final,0.048,0.000,0.010,4,0,18526,release run of release 2.0: fresh clone of 2f3c818; DEF equals r36's (1adcfc86); whole sign-offs at 1 GHz and at 850 MHz PASS; own checks and floorplan check pass; 6935 s
+r38,9_global_route,0.056,0.000,0.005,13,,18483,compact derivative: notched port bands at global route; port 3's band 1148 gcells at 90% or more
+r39,12_final,0.097,0.000,0.010,18,0,18585,compact derivative: whole port bands; 72 hot gcells in port 3's band; cells 10850 um2 (60.7% of that core); taken
+r40,9_global_route,0.034,0.000,0.004,11,,18502,r39 with placement density 0.55: 2 edges over the derated capacity after repair against 8; taken
+r41,12_final,0.043,0.000,0.010,9,0,18527,compact candidate: core capped to the slot (die 31657 um2); 59.98% final; sign-off items: shift-mode hold -1.0 ps at the register port; IR 1.91/1.84% at 32.8 mW
+r42,12_final,0.043,0.000,0.010,9,0,18527,r41 with the shift-mode hold stage: 53 hold buffers; shift hold +10.1 ps in the layout tool
+r43,12_final,0.043,0.000,0.010,9,0,18527,make compact-finish compact-views in a folder of its own: DEF equals r42's (584d8c22) and is committed as the derivative's checksum
