@@ -15,7 +15,7 @@ eco_no_configuration.run := -n eco-plan ECO=eco_case_noconfig ECO_PATCHES=tests/
 eco_no_configuration.expect := eco: no configuration signoff/$(DESIGN)_eco_case_noconfig.toml
 
 eco_changed_base.run := check-base BASE_DEF=$(RESULTS)/7_place.def
-eco_changed_base.expect := differs from the released base
+eco_changed_base.expect := differs from the committed checksum
 
 eco_changed_spare.run := eco-edit-case CASE=eco_changed_spare
 eco_changed_spare.start := $(CASES_DIR)/eco_changed_spare.odb
