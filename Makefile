@@ -396,7 +396,7 @@ COMPACT_CONFIG := signoff/$(DESIGN)_compact.toml
 COMPACT_MAKE = $(MAKE) --no-print-directory FLOW=$(COMPACT_FLOW) FLOW_SDC=constraints/func.sdc \
     FLOW_SETTINGS=flow/compact.tcl VIEW_STEM=$(DESIGN)_compact ROUTED_STAGE=11_eco_shift SIGNOFF_CONFIG=$(COMPACT_CONFIG) \
     GRADE_CONFIG=$(COMPACT_CONFIG) BASE_CHECKSUM=flow/compact_def.sha256 \
-    CHECK_DIR=$(COMPACT_FLOW)/checks CASES_DIR=$(COMPACT_FLOW)/cases
+    CHECK_DIR=$(COMPACT_FLOW)/checks CASES_DIR=$(COMPACT_FLOW)/cases RECORDS=$(COMPACT_FLOW)/records
 
 compact-%: FORCE
 	@$(COMPACT_MAKE) $*

@@ -443,6 +443,44 @@ the die and feed only the part of their pad inside it, so the block has 15
 VDD and 18 VSS source points on its M9 straps. The grid's straps and pitches
 are the base's, with no strap added.
 
+Port timing
+~~~~~~~~~~~
+
+The port budgets, their reference at the mean clock arrival and the SDC
+views follow the base's rules above. The table gives the worst port of each
+interface in flat timing of run r43's final database (``make
+compact-port-timing``, then ``scripts/port_summary.py``), setup at SS and
+hold at FF, in ps, beside the base at 850 MHz (run r36):
+
+========================================= ========== ========== ========== ========== ========== ==========
+Interface                                 Setup,     Setup,     Hold,      Hold,      Hold,      Hold,
+                                          base       derivative function,  function,  shift,     shift,
+                                                                base       derivative base       derivative
+========================================= ========== ========== ========== ========== ========== ==========
+West ``reqP_*`` in                        +225.0     +181.8     +9.7       +11.4      +10.8      +11.7
+West ``reqP_ready`` out                   +290.8     +289.0     +85.1      +97.4      +89.9      +100.2
+West ``retP_*`` out                       +285.4     +154.5     +68.9      +72.5      +70.0      +70.4
+East ``xltP_*`` out                       +278.0     +257.0     +51.1      +37.1      +55.9      +37.2
+East ``xltP_ready`` in                    +252.3     +109.3     +14.4      +15.0      +15.5      +15.3
+East ``mem_req_*`` out                    +272.2     +230.2     +40.9      +42.5      +42.0      +42.6
+East ``mem_req_ready`` in                 +257.9     +137.0     +18.7      +12.1      +19.8      +12.4
+East ``mem_rsp_*`` in                     +397.8     +380.5     +13.2      +11.6      +14.3      +11.9
+East ``mem_rsp_ready`` out                +305.2     +211.5     +59.6      +47.9      +60.7      +48.1
+North ``clk_axi_en`` in                   +353.2     +364.0     +43.7      +63.6      +44.9      +63.9
+North register port in                    +868.7     +829.6     +11.4      +21.8      +10.1      +11.6
+North register port out                   +926.4     +782.8     +55.4      +49.5      +40.5      +48.7
+North ``irq_fault`` out                   +937.3     +788.8     +82.2      +71.8      +71.1      +71.0
+South ``scan_in`` in                      +375.4     +367.0     +12.3      +11.7      +13.4      +12.0
+South ``scan_out`` out                    +416.8     +336.6     +49.4      +43.3      +53.9      +39.1
+South resets, maximum delay               +1,006.9   +1,091.5   not timed  not timed  not timed  not timed
+========================================= ========== ========== ========== ========== ========== ==========
+
+The thinnest setup is +109.3 ps at ``xltP_ready``, whose ready paths cross
+the shorter port bands to the output stages; the thinnest hold is +11.4 ps
+in function mode at a request input and +11.6 ps in shift mode at the
+register port, which the derivative's shift-mode hold stage repaired
+(``runs/r38_compact_trials.rst``).
+
 Hand-off views
 ~~~~~~~~~~~~~~
 
