@@ -232,6 +232,7 @@ picture: $(RESULTS)/7_place.odb
 # in the run's ir/VDD.log.
 IR_SIGNOFF ?= build/signoff/$(DESIGN)
 IR_MAPS ?= doc
+IR_MAP_STEM ?= ir_map
 IR_RUN ?=
 IR_POWER_MW ?=
 
@@ -239,9 +240,9 @@ ir-map: $(IR_SIGNOFF)/ir/VDD.voltage.csv $(IR_SIGNOFF)/ir/VSS.voltage.csv $(IR_S
 	$(if $(IR_RUN),,$(error ir-map needs IR_RUN=NAME of the sign-off run that wrote $(IR_SIGNOFF)))
 	$(if $(IR_POWER_MW),,$(error ir-map needs IR_POWER_MW=POWER in mW from $(IR_SIGNOFF)/ir/VDD.log))
 	@mkdir -p $(IR_MAPS)
-	python3 scripts/ir_map.py $(IR_SIGNOFF)/ir/VDD.voltage.csv $(IR_MAPS)/ir_map_vdd.png \
+	python3 scripts/ir_map.py $(IR_SIGNOFF)/ir/VDD.voltage.csv $(IR_MAPS)/$(IR_MAP_STEM)_vdd.png \
 	    --def $(IR_SIGNOFF)/layout/final.def --power-mw $(IR_POWER_MW) --run $(IR_RUN)
-	python3 scripts/ir_map.py $(IR_SIGNOFF)/ir/VSS.voltage.csv $(IR_MAPS)/ir_map_vss.png --ground \
+	python3 scripts/ir_map.py $(IR_SIGNOFF)/ir/VSS.voltage.csv $(IR_MAPS)/$(IR_MAP_STEM)_vss.png --ground \
 	    --def $(IR_SIGNOFF)/layout/final.def --power-mw $(IR_POWER_MW) --run $(IR_RUN)
 
 # Endpoints behind each timing exception, by mode
@@ -396,7 +397,8 @@ COMPACT_CONFIG := signoff/$(DESIGN)_compact.toml
 COMPACT_MAKE = $(MAKE) --no-print-directory FLOW=$(COMPACT_FLOW) FLOW_SDC=constraints/func.sdc \
     FLOW_SETTINGS=flow/compact.tcl VIEW_STEM=$(DESIGN)_compact ROUTED_STAGE=11_eco_shift SIGNOFF_CONFIG=$(COMPACT_CONFIG) \
     GRADE_CONFIG=$(COMPACT_CONFIG) BASE_CHECKSUM=flow/compact_def.sha256 \
-    CHECK_DIR=$(COMPACT_FLOW)/checks CASES_DIR=$(COMPACT_FLOW)/cases RECORDS=$(COMPACT_FLOW)/records
+    CHECK_DIR=$(COMPACT_FLOW)/checks CASES_DIR=$(COMPACT_FLOW)/cases RECORDS=$(COMPACT_FLOW)/records \
+    RECORD_SIGNOFF=build/signoff/$(DESIGN)_compact IR_SIGNOFF=build/signoff/$(DESIGN)_compact IR_MAP_STEM=compact_ir_map
 
 compact-%: FORCE
 	@$(COMPACT_MAKE) $*
