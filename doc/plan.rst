@@ -1198,4 +1198,5 @@ abstract with the base's, and runs the three configurations whole with the
 own checks and the floorplan check on both databases. CI adds ``lock`` on the
 derivative's configuration, its flow through placement with the floorplan
 check, the equivalence of its placed netlist with the RTL and its early
-sign-off, beside the base's.
+sign-off, beside the base's. The release run r44 took 8,477 s, and CI from a
+fresh clone 829 s.

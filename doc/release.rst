@@ -15,9 +15,24 @@ arrangement, the power grid, the spares and the scan chains are new. Release
 2.0 stays as released, with its final DEF equal to the committed checksum
 ``1adcfc86...`` and signed off at 850 MHz and at the 1 GHz grade.
 
-Release 2.1 is in progress. It has no release commit and no release run yet,
-and no figure of the derivative has been measured. The figures below will be
-taken from its run records.
+Release 2.1 is built from commit ``1284790`` and signed off by the release
+run r44 (``runs/r44_release.rst``): ``make signoff`` from a fresh clone with
+an empty ``build/``, 8,477 s, exit 0. Both final DEFs equal their committed
+checksums (``1adcfc86...`` for the base, ``584d8c22...`` for the derivative,
+which r42 and r43 had built), each checksum refuses a changed DEF, the
+derivative's abstract keeps the base's pins, sides, layers and the order of
+each interface's pins (a swapped pair is refused), and the three whole
+sign-offs passed::
+
+    SIGNOFF PASS spindletree_mmu_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS spindletree_mmu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS spindletree_mmu_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks (scan shift, four-state reset, skew, Vt share, registered
+outputs) and the floorplan check passed on both final databases. The
+commits after ``1284790`` add only records, documents, the IR maps and the
+recorded sign-off figures. The derivative's floorplan is
+``doc/compact_floorplan.png``.
 
 What changes and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -108,41 +123,81 @@ What changes and why
 Figures
 ~~~~~~~
 
-Release 2.0 at 850 MHz from run r37, against the derivative:
+Release 2.0 at 850 MHz from run r37 (r44 rebuilt the same DEF and read the
+same figures), against the derivative in r44:
 
-============================ ================================== ==================== ================
+============================ ================================== ==================== ====================
 Figure                       Specification or goal              Release 2.0, 850 MHz Release 2.1
-============================ ================================== ==================== ================
-Setup, function mode, SS     1.176 ns                           +225.7 ps            not yet measured
-Setup, shift mode, SS        100 MHz                            +1,487.3 ps          not yet measured
-Hold, FF, function and shift no violation                       +6.1, +6.1 ps        not yet measured
-Port skew, SS                5% of the period                   20.3 ps              not yet measured
-Clock skew, sign-off         80 ps                              33.9 ps              not yet measured
-Skew, own check              80 ps                              54.3 ps              not yet measured
-IR drop VDD, VSS (estimate)  2.4% at virus power                1.73%, 1.35%         not yet measured
-Virus power (estimate)       at most 34.0 mW (goal)             32.47 mW             not yet measured
-Vt mix, RVT, LVT, SLVT       SLVT under 32%                     58,840, 5,192, 685   not yet measured
+============================ ================================== ==================== ====================
+Setup, function mode, SS     1.176 ns                           +225.7 ps            +51.5 ps
+Setup, shift mode, SS        100 MHz                            +1,487.3 ps          +1,489.6 ps
+Hold, FF, function and shift no violation                       +6.1, +6.1 ps        +7.5, +7.5 ps
+Port skew, SS                5% of the period                   20.3 ps              21.4 ps
+Clock skew, sign-off         80 ps                              33.9 ps              34.3 ps
+Skew, own check              80 ps                              54.3 ps              59.4 ps
+IR drop VDD, VSS (estimate)  2.4% at virus power                1.73%, 1.35%         1.91%, 1.84%
+Virus power (estimate)       at most 34.0 mW (goal)             32.47 mW             32.79 mW
+Leakage (power corner)                                          0.027 mW             0.024 mW
+Vt mix, RVT, LVT, SLVT       SLVT under 32%                     58,840, 5,192, 685   60,794, 3,438, 535
 Die area, base               39,200 to 39,610 um2               39,609 um2
-Die area, derivative         at most 31,690 um2                                      not yet measured
-Die aspect                   1.28 to 1.32                       1.296                not yet measured
+Die area, derivative         at most 31,690 um2                                      31,657 um2
+Die aspect                   1.28 to 1.32                       1.296                1.295
 Utilization, floorplan check 48% (specification)                47.8%
-                             60% (set by the derivative's slot)                      not yet measured
-Placed cells                 at most 66,000 (goal)              64,717               not yet measured
-Scan chains                  16                                 939 flops each       not yet measured
-Wire length                                                     516,984 um           not yet measured
-DRC, LVS, router markers     clean                              clean, 0             not yet measured
-Coverage                     90%                                99.75%, 99.10%       not yet measured
-Mutants                      85% of 30, 70% of 20               29 of 30, 20 of 20   not yet measured
-Throughput, latencies        3.4 per ns, 5 and 9                3.4014, 4 and 9      not yet measured
-============================ ================================== ==================== ================
+                             60% (set by the derivative's slot)                      60.0%
+Placed cells                 at most 66,000 (goal)              64,717               64,767
+Scan chains                  16                                 939 flops each       939 flops each
+Wire length                                                     516,984 um           544,595 um
+Global route, edges over the                                    4                    9 (0 after repair)
+cut capacity, first pass
+DRC, LVS, router markers     clean                              clean, 0             clean, 0
+Coverage                     90%                                99.75%, 99.10%       99.75%, 99.10%
+Mutants                      85% of 30, 70% of 20               29 of 30, 20 of 20   29 of 30, 20 of 20
+Throughput, latencies        3.4 per ns, 5 and 9                3.4014, 4 and 9      3.4014, 4 and 9
+============================ ================================== ==================== ====================
+
+Port slack by interface is in the integration notes, section "Compact
+derivative", beside the base's. The worst setup path is the 32-bit cycle
+counter, and the worst hold end a second-level TLB macro's write data, as in
+the base.
+
+CI
+~~
+
+``.ci/run`` from a fresh clone of ``1284790`` with an empty ``HOME`` passed in
+829 s (13.8 minutes, within the 20-minute aim). It started while the release
+run's last sign-off was in its single-threaded checks, so about its first ten
+minutes shared the machine. By step:
+
+* ``ci-signoff``, 374 s: the 1 GHz configuration's lock, design, bench,
+  coverage and mutants, and the 850 MHz configuration's design and bench.
+* ``ci-flow``, 450 s: the base's flow to the spare stage at 1 GHz, the
+  floorplan check and its six cases, equivalence (EQUIVALENT) and the
+  grade's early sign-off.
+* ``ci-compact``, 402 s, side by side with ``ci-flow``: the derivative's lock
+  and design, its flow to the spare stage at 850 MHz, the floorplan check,
+  equivalence (EQUIVALENT) and its early sign-off.
+* ``eco-cases``, 5 s: the five ECO refusal cases.
 
 Open
 ~~~~
 
-* The derivative's layout, views, final DEF checksum, integration notes and
-  release run are not finished.
-* Its power and IR figures will rest on the specification's per-macro power,
-  as the base's do, and will be estimates.
+* The derivative's setup at SS is +51.5 ps against the base's +225.7 ps at
+  850 MHz, because it is laid out at 850 MHz in 20% less area; the worst
+  path is the 32-bit cycle counter.
+* The derivative meets 60% utilization, which its slot sets, not the
+  specification's 48%, which the base meets.
+* The derivative's IR drop keeps 0.49 points of the 2.4% limit on VDD; its
+  sites at x = 150 stand half off the die, so 15 VDD source points feed it
+  against 17 in the base. No strap was added.
+* The derivative's register-port inputs needed a shift-mode hold stage after
+  the routed ECO, because the flow repairs hold in function mode only; the
+  base does not run it.
+* The congestion maps of the band trials come from the picture tool's
+  global router, not the layout tool's.
+* The derivative's views were read by the LEF comparison and the
+  reference-pin check only; ``make read-views`` was not run on them.
+* Its power and IR figures rest on the specification's per-macro power, as
+  the base's do, and are estimates.
 
 Release 2.0
 -----------

@@ -15,8 +15,9 @@ the sign-off's figures of a run are in its record.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
 configuration, written by ``signoff run --record``: ``spindletree_mmu`` and
-``spindletree_mmu_1ghz`` from run r37, the two grades of release 2.0's one
-database; ``spindletree_mmu_eco2``, release 1.4's ECO, from run r25; and
+``spindletree_mmu_1ghz`` from run r44 (the same figures as r37, the two
+grades of release 2.0's one database); ``spindletree_mmu_compact``, release
+2.1's derivative, from run r44; ``spindletree_mmu_eco2``, release 1.4's ECO, from run r25; and
 ``spindletree_mmu_eco1``, release 1.2's ECO, from run r21. Both ECO
 configurations retired with the bases that they changed. Each ``.rst`` file records a run that decided
 something.
@@ -59,4 +60,5 @@ Record                             Decision
 ``r26_1ghz_trials.rst``            the 1 GHz trials r26 to r35: endpoint groups, no RTL change, setup repair without buffers
 ``r37_release.rst``                release run of release 2.0: one base signed off at 1 GHz and at 850 MHz (r36 and r37)
 ``r38_compact_trials.rst``         the compact derivative: whole port bands, placement density 0.55, the core capped to the slot, the shift-mode hold stage (r38 to r43)
+``r44_release.rst``                release run of release 2.1: the base and the compact derivative, three whole sign-offs
 ================================== ===================================================

@@ -50,3 +50,4 @@ r40,9_global_route,0.034,0.000,0.004,11,,18502,r39 with placement density 0.55: 
 r41,12_final,0.043,0.000,0.010,9,0,18527,compact candidate: core capped to the slot (die 31657 um2); 59.98% final; sign-off items: shift-mode hold -1.0 ps at the register port; IR 1.91/1.84% at 32.8 mW
 r42,12_final,0.043,0.000,0.010,9,0,18527,r41 with the shift-mode hold stage: 53 hold buffers; shift hold +10.1 ps in the layout tool
 r43,12_final,0.043,0.000,0.010,9,0,18527,make compact-finish compact-views in a folder of its own: DEF equals r42's (584d8c22) and is committed as the derivative's checksum
+r44,12_final,0.043,0.000,0.010,9,0,18527,release run of release 2.1: fresh clone of 1284790; base DEF equals 1adcfc86 and derivative DEF equals 584d8c22; whole sign-offs at 1 GHz and 850 MHz (base) and 850 MHz (derivative) PASS; own checks and floorplan checks pass on both; 8477 s (derivative's figures)

@@ -39,6 +39,26 @@ spindletree_mmu_1ghz,setup_slack_ns,0.049733
 spindletree_mmu_1ghz,synth_cells,59255
 spindletree_mmu_1ghz,timed_endpoints,66214
 spindletree_mmu_1ghz,wire_length_um,516984
+spindletree_mmu_compact,bench_cycles,12909
+spindletree_mmu_compact,bench_l2_hit_cycles,9
+spindletree_mmu_compact,bench_micro_tlb_hit_cycles,4
+spindletree_mmu_compact,bench_translations_per_ns,3.4014
+spindletree_mmu_compact,bench_virus_l2_lookup_share,0.911
+spindletree_mmu_compact,bench_virus_walkers_busy_share,0.976
+spindletree_mmu_compact,cell_area_um2,10668.3
+spindletree_mmu_compact,core_area_um2,30886.4
+spindletree_mmu_compact,die_area_um2,31656.8
+spindletree_mmu_compact,die_aspect,1.29534
+spindletree_mmu_compact,excepted_endpoints,3972
+spindletree_mmu_compact,exceptions,8
+spindletree_mmu_compact,hold_slack_ns,0.007507
+spindletree_mmu_compact,max_delays_ns,6.176
+spindletree_mmu_compact,period_ns,1.176
+spindletree_mmu_compact,power_mw,32.786
+spindletree_mmu_compact,setup_slack_ns,0.051487
+spindletree_mmu_compact,synth_cells,59109
+spindletree_mmu_compact,timed_endpoints,66214
+spindletree_mmu_compact,wire_length_um,544595
 spindletree_mmu_eco1,bench_cycles,12909
 spindletree_mmu_eco1,bench_l2_hit_cycles,9
 spindletree_mmu_eco1,bench_micro_tlb_hit_cycles,4

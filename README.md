@@ -9,8 +9,8 @@ the east edge. Faults are kept in a 64-entry buffer that software reads over an
 AXI4-Lite register port on the north edge. The revision 1.3 RTL is hardened
 flat on ASAP7 (SS, 0.63 V, 100 C) with twelve SRAM macros as two products: the
 release 2.0 base, signed off at 850 MHz and at the 1 GHz grade, and the
-release 2.1 compact derivative, which runs at 850 MHz in a smaller slot and is
-in progress.
+release 2.1 compact derivative, signed off at 850 MHz in a slot 20% smaller
+(`doc/compact_floorplan.png`).
 
 ![Floorplan of the routed block, standard cells coloured by unit](doc/floorplan.png)
 
@@ -24,23 +24,28 @@ walkers and memory port under the walk cache beside the east memory pins.
 Clock-tree buffers, the register-port clock gate and the reset synchronizers
 are grey. The small outlined boxes are the 105 spare-cell clusters, and the
 marks on the die edge are the block pins, coloured by interface. The routed
-picture is `doc/layout.png` (`make layout-picture`).
+picture is `doc/layout.png` (`make layout-picture`). The derivative's row has
+no register column; its four register files hang under the row.
 
 ## Targets and results
 
-Release 2.0 is signed off by the release run r37, a `make signoff` from a
-fresh clone of `2f3c818` with an empty `build/`. Every figure of the base
-comes from that run unless the source column names another. The run built the
-base, found its final DEF equal to the committed checksum, and signed it off
-at 1 GHz and at 850 MHz (`runs/r37_release.rst`):
+**Release 2.1** is signed off by the release run r44, a `make signoff` from a
+fresh clone of `1284790` with an empty `build/` (`runs/r44_release.rst`). It
+built the base and the derivative, found each final DEF equal to its
+committed checksum, compared the derivative's abstract with the base's, and
+signed off the base at 1 GHz and at 850 MHz and the derivative at 850 MHz,
+with the own checks and the floorplan check on both databases:
 
-    check-base: build/flow/results/12_final.def equals the released base 1adcfc8653fb3f783b0b3ff7f6c4c8cfc3a5699950d5fef3cbe8d96cc1746b94: PASS
+    check-base: build/flow/results/12_final.def equals the committed checksum 1adcfc8653fb3f783b0b3ff7f6c4c8cfc3a5699950d5fef3cbe8d96cc1746b94 (flow/base_def.sha256): PASS
+    check-base: build/compact/results/12_final.def equals the committed checksum 584d8c229de6a12c6ace408e3b3cf23e0aadc6d0bb134cb6153b012a43172122 (flow/compact_def.sha256): PASS
     SIGNOFF PASS spindletree_mmu_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS spindletree_mmu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS spindletree_mmu_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-Release 2.1 is not signed off, and no run has measured the derivative yet. Its
-column gives the limits of its own configuration where they differ from the
-specification's at 850 MHz, and every other limit is as at 850 MHz.
+The base's database is release 2.0's, and its figures below are those of
+release 2.0's run r37, which r44 read again. The derivative's column comes
+from r44 unless it names another run; where its limit differs from the
+specification's at 850 MHz, the cell gives it.
 
 The SRAM macros have typical-only Liberty and no power of their own, so timing
 through the macros and every power and IR figure rest on typical SRAM views
@@ -48,29 +53,29 @@ and the specification's per-macro power, and are estimates.
 
 | Target | Specification | Base at 850 MHz | Base at 1 GHz | Compact derivative at 850 MHz | Source (base) |
 |---|---|---|---|---|---|
-| Core clock, setup | 1.176 ns and 1.000 ns, both modes, SS | +225.7 ps (func, SS) | +49.7 ps | 1.176 ns only; open (release 2.1) | r37 |
-| Hold | no violation, SS and FF | +6.1 ps (FF, both modes) | +6.1 ps (FF, both modes) | open (release 2.1) | r37 |
-| Uncertainty, derate | 35 ps setup, 8 ps hold, 5% OCV | applied in both modes | applied in both modes | open (release 2.1) | r37 |
-| Clock skew | 80 ps | 33.9 ps (sign-off); own check over every register and macro clock pin: 54.3 ps | same tree | open (release 2.1) | r37 |
-| Port timing | budgets in ps at both grades | worst core port +225.0 ps (`req*` in) | worst core port +49.0 ps (`req*` in) | open (release 2.1) | flat port timing of r36 (`doc/integration.rst`) |
-| SLVT share | at most 32% of cells | 685 of 64,717 (1.1%) | same cells | open (release 2.1) | own check on r37 |
-| Signals on M1 to M7 | M8 and M9 power only | met | met | open (release 2.1) | r37 |
-| Outline | die area 39,200 to 39,610 um2, aspect 1.28 to 1.32 | die 174.852 x 226.530 um (39,609 um2, 1.296), core 172.7 x 224.4 um | same | die area at most 31,690 um2, aspect 1.28 to 1.32; open (release 2.1) | r37 |
-| Utilization | 48% | 47.8% by the floorplan check | same | 60%, set by the slot (59.5% to 60.5% by the floorplan check); open (release 2.1) | r37 |
-| Pins and abstract | release 1.3's | LEF equal to release 1.3's and 1.4's pin for pin | same | release 2.0's pin for pin; open (release 2.1) | r36 views |
-| Static IR drop (estimate) | 3% at 1.25 times virus power (2.4% at virus power) | 1.73% VDD at `clkbuf_leaf_45_clk`, 1.35% VSS, at 32.5 mW | 2.04% VDD at `clkbuf_leaf_45_clk` (105.9, 140.7 um), 1.59% VSS, at 38.2 mW; maps `doc/ir_map_vdd.png`, `doc/ir_map_vss.png` | open (release 2.1) | r37 |
-| Virus power (estimate) | at most 34.0 mW at 850 MHz, 40.0 mW at 1 GHz (goals) | 32.47 mW, of which 16.1 mW the specification's macro figures | 38.19 mW, of which 18.9 mW the grade's macro figures | at most 34.0 mW (goal); open (release 2.1) | r37 |
-| Translation throughput | 3.4 per ns, 4.0 per ns | 3.4014 per ns | 4.0 per ns | 3.4 per ns; open (release 2.1) | r37, bench `workload` |
-| Micro-TLB hit latency | at most 5 cycles | 4 | 4 | open (release 2.1) | r37, bench `latency` |
-| Second-level hit latency | at most 9 cycles | 9 | 9 | open (release 2.1) | r37, bench `latency` |
+| Core clock, setup | 1.176 ns and 1.000 ns, both modes, SS | +225.7 ps (func, SS) | +49.7 ps | 1.176 ns only: +51.5 ps (func, SS) | r37 |
+| Hold | no violation, SS and FF | +6.1 ps (FF, both modes) | +6.1 ps (FF, both modes) | +7.5 ps (FF, both modes) | r37 |
+| Uncertainty, derate | 35 ps setup, 8 ps hold, 5% OCV | applied in both modes | applied in both modes | applied in both modes | r37 |
+| Clock skew | 80 ps | 33.9 ps (sign-off); own check over every register and macro clock pin: 54.3 ps | same tree | 34.3 ps (sign-off); own check: 59.4 ps | r37 |
+| Port timing | budgets in ps at both grades | worst core port +225.0 ps (`req*` in) | worst core port +49.0 ps (`req*` in) | worst core port +109.3 ps (`xltP_ready` in), flat port timing of r43's DEF (`doc/integration.rst`) | flat port timing of r36 (`doc/integration.rst`) |
+| SLVT share | at most 32% of cells | 685 of 64,717 (1.1%) | same cells | 535 of 64,767 (0.8%) | own check on r37 |
+| Signals on M1 to M7 | M8 and M9 power only | met | met | met | r37 |
+| Outline | die area 39,200 to 39,610 um2, aspect 1.28 to 1.32 | die 174.852 x 226.530 um (39,609 um2, 1.296), core 172.7 x 224.4 um | same | at most 31,690 um2, aspect 1.28 to 1.32: die 156.330 x 202.500 um (31,657 um2, 1.295), core 154.2 x 200.3 um | r37 |
+| Utilization | 48% | 47.8% by the floorplan check | same | 60%, set by the slot: 60.0% by the floorplan check (window 59.5% to 60.5%) | r37 |
+| Pins and abstract | release 1.3's | LEF equal to release 1.3's and 1.4's pin for pin | same | release 2.0's pins, sides, layers and order within each interface (`make compare-lef`) | r36 views |
+| Static IR drop (estimate) | 3% at 1.25 times virus power (2.4% at virus power) | 1.73% VDD at `clkbuf_leaf_45_clk`, 1.35% VSS, at 32.5 mW | 2.04% VDD at `clkbuf_leaf_45_clk` (105.9, 140.7 um), 1.59% VSS, at 38.2 mW; maps `doc/ir_map_vdd.png`, `doc/ir_map_vss.png` | 1.91% VDD at `clkbuf_macro_5`, 1.84% VSS, at 32.8 mW; maps `doc/compact_ir_map_vdd.png`, `doc/compact_ir_map_vss.png` | r37 |
+| Virus power (estimate) | at most 34.0 mW at 850 MHz, 40.0 mW at 1 GHz (goals) | 32.47 mW, of which 16.1 mW the specification's macro figures | 38.19 mW, of which 18.9 mW the grade's macro figures | at most 34.0 mW (goal): 32.79 mW, of which 16.1 mW the macro figures | r37 |
+| Translation throughput | 3.4 per ns, 4.0 per ns | 3.4014 per ns | 4.0 per ns | 3.4 per ns: 3.4014 per ns | r37, bench `workload` |
+| Micro-TLB hit latency | at most 5 cycles | 4 | 4 | 4 | r37, bench `latency` |
+| Second-level hit latency | at most 9 cycles | 9 | 9 | 9 | r37, bench `latency` |
 | Micro-TLB entries | 12 to 18 | 12 | 12 | 12 (the same RTL) | s01 |
-| Cells | about 50,000 placed; at most 66,000 (goal) | 64,717 placed, 1,470 of them spare cells | same | at most 66,000 placed (goal); open (release 2.1) | r37 |
-| Spare cells | every site within 20 um of a cluster | 105 clusters of 14 cells, none in use | same | open (release 2.1) | floorplan check on r37 |
-| Scan | full scan, 16 chains | 16 chains of 939 flops, shift simulated through each | same | open (release 2.1) | own checks on r37 |
-| Rebuild | byte for byte | final DEF equal to the committed checksum and run r36's | same | open (release 2.1) | r37 |
-| DRC, LVS, routing | clean | clean, 0 router markers | clean | open (release 2.1) | r37 |
-| Coverage | 90% of lines and branches | 99.75% and 99.10% | 99.75% and 99.10% | open (release 2.1) | r37 |
-| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 (the survivor is argued equivalent in `runs/m01_surviving_mutants.rst`) | open (release 2.1) | r37 |
+| Cells | about 50,000 placed; at most 66,000 (goal) | 64,717 placed, 1,470 of them spare cells | same | at most 66,000 placed (goal): 64,767, 1,386 of them spare cells | r37 |
+| Spare cells | every site within 20 um of a cluster | 105 clusters of 14 cells, none in use | same | 99 clusters of 14 cells, none in use | floorplan check on r37 |
+| Scan | full scan, 16 chains | 16 chains of 939 flops, shift simulated through each | same | 16 chains of 939 flops, shift simulated through each | own checks on r37 |
+| Rebuild | byte for byte | final DEF equal to the committed checksum and run r36's | same | final DEF equal to the committed checksum and run r43's | r37 |
+| DRC, LVS, routing | clean | clean, 0 router markers | clean | clean, 0 router markers | r37 |
+| Coverage | 90% of lines and branches | 99.75% and 99.10% | 99.75% and 99.10% | 99.75% and 99.10% | r37 |
+| Mutants | 85% of 30, 70% of 20 in control | 29 of 30, 20 of 20 | 29 of 30, 20 of 20 (the survivor is argued equivalent in `runs/m01_surviving_mutants.rst`) | 29 of 30, 20 of 20 | r37 |
 
 The specification's outline is at 48% utilization, and the base meets it. The
 derivative's slot sets 60%, so the derivative does not meet the
@@ -89,11 +94,14 @@ reasoning).
 
 ## Status
 
-Release 2.0 is signed off with no item pending. Each release, what it changed
+Release 2.1 is signed off with no item pending: the base at 850 MHz and at
+1 GHz, and the compact derivative at 850 MHz. Each release, what it changed
 and what it left open is in `doc/release.rst`. Open now:
 
-- The compact derivative of release 2.1 is in progress. Its layout, views,
-  checksum and sign-off are not finished, and its figures are open.
+- The derivative meets 60% utilization, which its slot sets, not the
+  specification's 48%; the base is the product that meets 48%.
+- The derivative's setup at SS is +51.5 ps, against +225.7 ps for the base at
+  850 MHz, at the 32-bit cycle counter.
 - The timing models leave the clock port's driver, the clock uncertainty
   and the derate of the clock-to-output arcs to the integrator
   (`doc/integration.rst`).
@@ -101,9 +109,10 @@ and what it left open is in `doc/release.rst`. Open now:
   `doc/release.rst`.
 - The plan's hand-placed clock trunk was not built. The tree builder's tree
   meets the skew target.
-- Hold is +6.1 ps at FF on top of the 8 ps hold uncertainty, at the write
-  data of a second-level TLB macro, which sign-off reads 4.0 ps below the
-  layout tool. The routed hold margin of 10 ps covers that gap.
+- Hold is +6.1 ps in the base and +7.5 ps in the derivative at FF on top of
+  the 8 ps hold uncertainty, at the write data of a second-level TLB macro,
+  which sign-off reads 2.6 to 4.0 ps below the layout tool. The routed hold
+  margin of 10 ps covers that gap.
 
 ## Building
 
@@ -120,7 +129,7 @@ plan (`make eco-plan`), and the Debian package `rumur` for `make model`.
 | `make model` | both Murphi models of the ordering rules (outside CI) |
 | `make checks` | own checks: scan shift through every chain, four-state reset, skew, Vt share, registered outputs |
 | `make finish views` | RTL to the routed database with the 1 GHz constraints, GDS, LEF, Liberty of both modes per corner, netlist, SPEF, a function-mode SDC for each grade and the shift SDC |
-| `make signoff` | both products from a clean checkout, several hours: the base and the derivative to GDS and their views, each final DEF against its committed checksum (`flow/base_def.sha256`, `flow/compact_def.sha256`), and three whole sign-offs (the base at 1 GHz and at 850 MHz, the derivative at 850 MHz) with the own checks and the floorplan check on both final databases; fails if any part fails |
+| `make signoff` | both products from a clean checkout, about 2.4 hours (8,477 s in r44): the base and the derivative to GDS and their views, each final DEF against its committed checksum (`flow/base_def.sha256`, `flow/compact_def.sha256`), and three whole sign-offs (the base at 1 GHz and at 850 MHz, the derivative at 850 MHz) with the own checks and the floorplan check on both final databases; fails if any part fails |
 | `make check-base`, `make check-base-case`, `make base-checksum` | the final DEF against the released checksum, the refusal of a changed DEF, and the checksum written at a release |
 | `make compact-finish compact-views` | the compact derivative from RTL to its routed database, GDS and views in `build/compact`, with the 850 MHz function-mode constraints and the settings of `flow/compact.tcl`; any other target runs there as `compact-TARGET`, and the views' file names begin with `spindletree_mmu_compact` |
 | `make compact-check-floorplan`, `make compact-check-floorplan-final` | the floorplan check on the derivative's placed database (utilization at most 60.5%) and on its final database (59.5% to 60.5%), with pin sides and order, pin tracks, the memory-port bound and macro orientation |
