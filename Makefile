@@ -313,7 +313,7 @@ ci-flow: check-floorplan check-floorplan-cases equivalence early
 # is absent, lock alone would judge nothing.
 ci-compact: $(MACRO_LIBERTY)
 	signoff run $(COMPACT_CONFIG) --only lock,design -j 8 --out build/signoff/ci_compact
-	@$(COMPACT_MAKE) check-floorplan equivalence early
+	@$(COMPACT_MAKE) check-floorplan check-compact-cases equivalence early
 
 ci-signoff: $(MACRO_LIBERTY) $(if $(ECO_PATCHES),eco-source)
 	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_1ghz

@@ -38,3 +38,18 @@ congestion-map:
 	    || { tail -20 $(LOGS)/congestion_map.log; exit 1; }
 	python3 scripts/congestion_picture.py $(CONGESTION_GRID) $(CONGESTION_PICTURE) --def $(RESULTS)/$(CONGESTION_STAGE).def \
 	    --run $(CONGESTION_RUN) --bands $$(cat $(CONGESTION_GRID).bands)
+
+# COMPACT DERIVATIVE: FLOORPLAN CASES
+# Each case edits a copy of the derivative's placed database so that one of its own floorplan
+# items must fail: the pin density and the utilization ceiling. make compact-check-floorplan-cases.
+COMPACT_CASES := pins_crowded utilization_over
+pins_crowded.item := pin tracks east
+utilization_over.item := utilization
+
+.PHONY: check-compact-cases
+check-compact-cases: $(foreach case,$(COMPACT_CASES),$(CASES_DIR)/$(case).def) scripts/check_floorplan.tcl
+	@status=0; $(foreach case,$(COMPACT_CASES),$(call check_case,$(case))) exit $$status
+
+$(COMPACT_CASES:%=$(CASES_DIR)/%.def): $(CASES_DIR)/%.def: tests/cases/%.tcl scripts/apply_case.tcl $(RESULTS)/7_place.odb
+	@mkdir -p $(@D)
+	$(call run_layout_script,scripts/apply_case.tcl,case_$*,LAYOUT_DEF=$(RESULTS)/7_place.def CASE=$< CASE_DEF=$@)

@@ -1,0 +1,6 @@
+# One second-level macro more, placed at the core's corner, adds 1,404 um2 and lifts the
+# derivative's utilization well over its 60.5% ceiling.
+set master [[ord::get_db] findMaster fakeram_256x128]
+set inst [odb::dbInst_create $block $master case_extra_macro]
+$inst setLocation 0 0
+$inst setPlacementStatus PLACED
