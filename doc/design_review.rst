@@ -744,7 +744,8 @@ plan against the derivative's locked limits and the project as released in
      - The 59.5% floor applies only to the final database. In CI the placed
        database is held to at most 60.5%.
      - The floorplan check in CI on the placed database (at most 60.5%) and
-       on the final database (59.5% to 60.5%)
+       on the final database (59.5% to 60.5%); the case
+       ``tests/cases/utilization_over.tcl`` fails the item in CI
    * - R21-5
      - lesser
      - The plan called the memory-port stretch (3.2 tracks a pin) the base's
@@ -758,8 +759,9 @@ plan against the derivative's locked limits and the project as released in
        and the floorplan check's memory-port bound moves with them.
      - The floorplan check's pin tracks items on the derivative (at least
        2.5 tracks a pin over every stretch of 5 um or more of each edge,
-       counting every pin) and its memory-port bound; the LEF comparison
-       with release 2.0 (``make compare-lef``)
+       counting every pin) and its memory-port bound, with the case
+       ``tests/cases/pins_crowded.tcl`` failing the item in CI; the LEF
+       comparison with release 2.0 (``make compare-lef``)
    * - R21-6
      - lesser
      - The derivative's netlist is its own (its constraints, scan chains and

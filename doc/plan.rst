@@ -1199,4 +1199,4 @@ own checks and the floorplan check on both databases. CI adds ``lock`` on the
 derivative's configuration, its flow through placement with the floorplan
 check, the equivalence of its placed netlist with the RTL and its early
 sign-off, beside the base's. The release run r44 took 8,477 s, and CI from a
-fresh clone 829 s.
+fresh clone 837 s.

@@ -30,8 +30,10 @@ sign-offs passed::
 
 The own checks (scan shift, four-state reset, skew, Vt share, registered
 outputs) and the floorplan check passed on both final databases. The
-commits after ``1284790`` add only records, documents, the IR maps and the
-recorded sign-off figures. The derivative's floorplan is
+commits after ``1284790`` add only records, documents, the IR maps, the
+recorded sign-off figures and two floorplan cases of the derivative that CI
+runs (``make compact-check-compact-cases``), which ``make signoff`` does not
+use. The derivative's floorplan is
 ``doc/compact_floorplan.png``.
 
 What changes and why
@@ -163,20 +165,21 @@ the base.
 CI
 ~~
 
-``.ci/run`` from a fresh clone of ``1284790`` with an empty ``HOME`` passed in
-829 s (13.8 minutes, within the 20-minute aim). It started while the release
-run's last sign-off was in its single-threaded checks, so about its first ten
-minutes shared the machine. By step:
+``.ci/run`` from a fresh clone of ``8fda36b`` with an empty ``HOME`` passed in
+837 s (14.0 minutes, within the 20-minute aim), alone on the machine. An
+earlier run on ``1284790``, before the derivative's floorplan cases, passed
+in 829 s. By step:
 
-* ``ci-signoff``, 374 s: the 1 GHz configuration's lock, design, bench,
+* ``ci-signoff``, 375 s: the 1 GHz configuration's lock, design, bench,
   coverage and mutants, and the 850 MHz configuration's design and bench.
-* ``ci-flow``, 450 s: the base's flow to the spare stage at 1 GHz, the
+* ``ci-flow``, 458 s: the base's flow to the spare stage at 1 GHz, the
   floorplan check and its six cases, equivalence (EQUIVALENT) and the
   grade's early sign-off.
-* ``ci-compact``, 402 s, side by side with ``ci-flow``: the derivative's lock
-  and design, its flow to the spare stage at 850 MHz, the floorplan check,
-  equivalence (EQUIVALENT) and its early sign-off.
-* ``eco-cases``, 5 s: the five ECO refusal cases.
+* ``ci-compact``, 422 s, side by side with ``ci-flow``: the derivative's lock
+  and design, its flow to the spare stage at 850 MHz, the floorplan check and
+  its two cases (crowded pins, an over-full core), equivalence (EQUIVALENT)
+  and its early sign-off.
+* ``eco-cases``, 4 s: the five ECO refusal cases.
 
 Open
 ~~~~

@@ -124,7 +124,7 @@ plan (`make eco-plan`), and the Debian package `rumur` for `make model`.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the 1 GHz configuration's lock, design, bench, coverage and mutants, the 850 MHz configuration's design and bench; then side by side the base's flow through global placement and the spare stage at 1 GHz with the floorplan check and its cases, equivalence and the grade's early sign-off, and the derivative's lock, its flow to the same stage at 850 MHz with the floorplan check, equivalence and early sign-off; then the ECO's refusal cases; each step's time is printed |
+| `make ci` | the test command: the 1 GHz configuration's lock, design, bench, coverage and mutants, the 850 MHz configuration's design and bench; then side by side the base's flow through global placement and the spare stage at 1 GHz with the floorplan check and its cases, equivalence and the grade's early sign-off, and the derivative's lock, its flow to the same stage at 850 MHz with the floorplan check and its two cases, equivalence and early sign-off; then the ECO's refusal cases; each step's time is printed |
 | `make bench` | every testbench run in Verilator (`make bench-four-state` in the four-state simulator) |
 | `make model` | both Murphi models of the ordering rules (outside CI) |
 | `make checks` | own checks: scan shift through every chain, four-state reset, skew, Vt share, registered outputs |
