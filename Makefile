@@ -7,7 +7,9 @@ STAMPS := $(FLOW)/stamps
 FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 MACROS := fakeram_256x128 fakeram7_128x64 fakeregfile_32x46 fakeregfile_64x64
-RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+# The design description names the RTL: a derivative with its own units names its own.
+DESIGN_JSON ?= design.json
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["files"]))')
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 GRADE_CONFIG := signoff/$(DESIGN)_1ghz.toml
 # The layout is built once, with the function-mode constraints of the 1 GHz grade, and signed off

@@ -911,3 +911,51 @@ With no lost cycle this gives 8,000 / 2,352 ns = 3.401 translations per ns,
 and the specification's goal of 3.4 allows three lost translations in the
 window. In the 1 GHz grade the window is 2,000 ns and the figure 4.000, and
 the grade's goal of 4.0 allows none.
+
+Large-TLB derivative
+--------------------
+
+The large-TLB derivative (release 2.2, configuration
+``spindletree_mmu_large_tlb``) is the revision 1.3 slice with a second-level
+TLB of twice the reach. Every pin, clock, mode, port budget, latency,
+throughput and register of this specification is unchanged, ``VERSION``
+included: software sees no difference but capacity. Its memory list departs
+from the one under `Capacity`_ and from the specification's twelve macros: it
+has sixteen macros, eight of them 256x128 for a second-level TLB of 2,048
+translations, against four for 1,024.
+
+Second-level TLB
+~~~~~~~~~~~~~~~~
+
+* 2,048 translations in 512 sets of 4 ways, indexed by VA[20:12]. VA[20] is
+  the bank, VA[19:12] the set within the bank, and the tag is VA[47:21] with
+  the ASID. Each bank is four ways of one 256x128 macro.
+* A 2 MB page still takes one entry for each 4 KB piece that was used, in the
+  bank and set of that piece.
+* A fill takes, in the bank of its page, the way that already holds the page,
+  else an invalid way, else the rotating victim. A working set with no more
+  than 4 pieces of one VA[20:12] therefore stays resident until an
+  invalidation: for example four pieces of one VA[19:12] with VA[20] clear and
+  four with VA[20] set. A working set that the 1,024-entry TLB keeps resident
+  (no more than 4 pieces of one VA[19:12]) has no more than 4 of one
+  VA[20:12], so it stays resident here too.
+* Two pages that differ only in VA[20] lie in different banks and keep their
+  own translations.
+* Latencies are unchanged: a second-level hit takes 9 core edges, the
+  specification's limit.
+* Invalidation commands keep their meaning, ordering and completion. Command 3
+  drops the 4 KB entry of ``INV_VA`` in its bank, and every piece of a 2 MB
+  entry that contains ``INV_VA``, in both banks. A sweep visits each of the 256
+  set addresses once and reads and writes both banks at that address
+  together, so it takes as many cycles as in the 1,024-entry TLB (about 260
+  after a core reset, three a set address for commands 2 and 3).
+
+Implementation (not visible at the pins):
+
+* A lookup enables only its bank's four macros. The bank bit travels with the
+  request through the unit's second and third stages, and a select per way in
+  front of the way compare picks the bank's word in the same stage, so no
+  edge is added.
+* A fill reads and writes only its bank.
+* No stage, stall or bypass changes, so the ordering rules and their Murphi
+  models (see the ordering document) hold for the derivative as they stand.
