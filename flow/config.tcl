@@ -4,7 +4,11 @@ set flow_dir $::env(FLOW_DIR)
 set results $flow_dir/results
 set reports $flow_dir/reports
 file mkdir $results $reports
+# Runs repeat exactly at a set thread count, which make passes (8 but in CI's lanes).
 set threads 8
+if {[info exists ::env(LAYOUT_THREADS)]} {
+    set threads $::env(LAYOUT_THREADS)
+}
 
 # PLATFORM
 set platform $::env(PLATFORM_DIR)
@@ -69,8 +73,11 @@ proc planned_core {} {
 # The top of the four port bands, which share the rows below it equally, port 0 southmost. Under
 # the macro row the row band keeps 14 um of rows. Macros hung below the row (hung_bottom, their
 # lowest edge, empty when there are none) either end the bands under their halos (whole) or stand
-# in the top band as a notch (notched).
+# in the top band as a notch (notched). Bands of a set height (fixed) leave rows above them.
 proc port_band_top {row_bottom hung_bottom} {
+    if {$::port_bands eq "fixed"} {
+        return [expr {$::core_margin + 4 * $::port_band_height}]
+    }
     if {$::port_bands eq "whole" && $hung_bottom ne ""} {
         return [expr {$hung_bottom - $::macro_halo}]
     }
@@ -78,11 +85,15 @@ proc port_band_top {row_bottom hung_bottom} {
 }
 
 # The memory port's pins on the east edge start at mid-height, or above the top port band where
-# that ends higher, so that they never share a stretch of edge with the translation pins.
+# that ends higher, so that they never share a stretch of edge with the translation pins. Under
+# bands of a set height they start at the top band.
 proc memory_port_bottom {core_bottom core_top band_top} {
     set middle [expr {($core_bottom + $core_top) / 2.0}]
     if {$::macro_row eq "base"} {
         return $middle
+    }
+    if {$::port_bands eq "fixed"} {
+        return $band_top
     }
     return [expr {max($middle, $band_top)}]
 }

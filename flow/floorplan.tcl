@@ -144,8 +144,83 @@ if {$macro_row eq "base"} {
     set mq_y [hang_pair $miss_queue $mq_width $mq_height $wc_west $files_top]
     set hung_bottom [expr {min($fb_y, $mq_y)}]
     set register_pins [list [expr {[lindex $l2_x 2] + $l2_width + $macro_halo}] [expr {[lindex $l2_x 3] - $macro_halo}]]
+} elseif {$macro_row eq "large_tlb"} {
+    # The large-TLB derivative's row: eight second-level macros in four pairs by way, bank 0
+    # mirrored and bank 1 upright, so that both pin edges face the pair's channel, which holds the
+    # way's bank select and compare. Neighbouring pairs stand back to back.
+    set column_width [expr {8 * $l2_width}]
+    set channel [expr {($core_width - $column_width) / 4.0}]
+    if {$channel < $min_channel} {
+        error "channels of [format %.2f $channel] um leave rows too short for taps; the core must be wider"
+    }
+    set pair_width [expr {2 * $l2_width + $channel}]
+    set l2_x {}
+    for {set pair 0} {$pair < 4} {incr pair} {
+        lappend l2_x [expr {$x0 + $pair * $pair_width}] [expr {$x0 + $pair * $pair_width + $l2_width + $channel}]
+    }
+
+    # place_macro rounds the origin to its own grid, which can bring a macro onto the back of its
+    # western neighbour: such a macro moves east a site at a time.
+    set east_edge $x0
+    set placed_x {}
+    foreach name $l2 x $l2_x orient {MY R0 MY R0 MY R0 MY R0} {
+        set x [expr {max($x, $east_edge)}]
+        while 1 {
+            place_macro -macro_name $name -location [list $x $l2_y] -orientation $orient
+            set box [[[ord::get_db_block] findInst $name] getBBox]
+            if {[ord::dbu_to_microns [$box xMin]] >= $east_edge - 1e-6} break
+            set x [expr {$x + $site_width}]
+        }
+        lappend placed_x [ord::dbu_to_microns [$box xMin]]
+        set east_edge [ord::dbu_to_microns [$box xMax]]
+    }
+    set l2_x $placed_x
+    set joints [lmap pair {1 2 3} {expr {$x0 + $pair * $pair_width}}]
+
+    # Register files in back-to-back pairs one gap under the row: the fault buffer under the first
+    # joint, the miss queue under the centre joint.
+    set files_top [expr {$l2_y - $stack_gap}]
+    proc hang_pair {names width height joint top} {
+        global stack_gap
+        set y [track_below [expr {$top - $height}]]
+        set west [site_near [expr {$joint - $stack_gap / 2.0 - $width}]]
+        set east [site_near [expr {$joint + $stack_gap / 2.0}]]
+        lassign $names first second
+        place_macro -macro_name $first -location [list $west $y] -orientation R0
+        place_macro -macro_name $second -location [list $east $y] -orientation MY
+        return $y
+    }
+    set fb_y [hang_pair $fault_buffer $fb_width $fb_height [lindex $joints 0] $files_top]
+    set mq_y [hang_pair $miss_queue $mq_width $mq_height [lindex $joints 1] $files_top]
+
+    # Walk cache: one way per stack (data over tag), the two stacks back to back under the east end
+    # of the row, pins facing out. Either as far east as the strip of rows beside the memory-port
+    # pins allows, or with its east halo at the west edge of pair 3's channel, which then opens
+    # downward.
+    set block_width [expr {2 * $wc_width}]
+    if {$walk_cache_place eq "east"} {
+        set wc_east_edge [expr {$x1 - $wc_edge_strip - $macro_halo}]
+    } elseif {$walk_cache_place eq "west"} {
+        set wc_east_edge [expr {[lindex $joints 2] + $l2_width - $macro_halo}]
+    } else {
+        error "unknown walk-cache place $walk_cache_place"
+    }
+    set wc_west [site_near [expr {$wc_east_edge - $block_width}]]
+    set wc_east [expr {$wc_west + $wc_width}]
+    set wc_upper [track_below [expr {$files_top - $wc_height}]]
+    set wc_bottom [track_below [expr {$wc_upper - $stack_gap - $wc_height}]]
+    foreach {upper lower} $walk_cache x [list $wc_west $wc_east] orient {R0 MY} {
+        place_macro -macro_name $upper -location [list $x $wc_upper] -orientation $orient
+        place_macro -macro_name $lower -location [list $x $wc_bottom] -orientation $orient
+    }
+    set hung_bottom [expr {min($fb_y, $mq_y, $wc_bottom)}]
+    set memory_top [expr {$l2_y - $macro_halo}]
+    set register_pins [list [expr {[lindex $l2_x 2] + $l2_width + $macro_halo}] [expr {[lindex $l2_x 3] - $macro_halo}]]
 } else {
     error "unknown macro row $macro_row"
+}
+if {![info exists memory_top]} {
+    set memory_top [expr {$wc_bottom - $macro_halo}]
 }
 
 foreach inst [[ord::get_db_block] getInsts] {
@@ -197,13 +272,14 @@ for {set p 0} {$p < 4} {incr p} {
     spread_pins [port_names [list xlt${p}_*]] east $bottom $top M4
 }
 
-# Memory port on the east edge of the north half, under the walk cache and beside the walkers.
+# Memory port on the east edge of the north half, under the walk cache and beside the walkers, or
+# in the large-TLB derivative from the top port band to the row's halo.
 if {$macro_row eq "base"} {
     set memory_bottom [expr {($y0 + $y1) / 2.0}]
 } else {
     set memory_bottom [memory_port_bottom $y0 $y1 [expr {$y0 + 4 * $band_height}]]
 }
-spread_pins [port_names {mem_req_* mem_rsp_*}] east $memory_bottom [expr {$wc_bottom - $macro_halo}] M4
+spread_pins [port_names {mem_req_* mem_rsp_*}] east $memory_bottom $memory_top M4
 
 # Register port, interrupt and clock phase enable on the north edge over the channel of the
 # register logic: in the base east of the register column, in the derivative pair 1's channel.

@@ -138,7 +138,7 @@ proc row_holds {y x0 x1} {
 }
 
 # The free place nearest a grid point, by Manhattan distance from the cluster's centre
-proc cluster_place {x y} {
+proc cluster_place {x y {reach_um 10.0}} {
     global rows row_pitch cluster_width obstacles
     set site [lindex $rows 0 4]
     set origin [lindex $rows 0 1]
@@ -146,7 +146,7 @@ proc cluster_place {x y} {
     foreach row_y [lsort -unique -integer [lmap row $rows {lindex $row 0}]] {
         lappend candidates [list [expr {abs($row_y + $row_pitch - $y)}] $row_y]
     }
-    set reach [ord::microns_to_dbu 10.0]
+    set reach [ord::microns_to_dbu $reach_um]
     set best {}
     set best_cost 1e18
     foreach candidate [lsort -integer -index 0 $candidates] {
@@ -199,10 +199,16 @@ foreach region $regions {
             set gx [ord::microns_to_dbu [expr {$x0 + ($i + 0.5) * $pitch_x}]]
             set gy [ord::microns_to_dbu [expr {$y0 + ($j + 0.5) * $pitch_y}]]
             set place [cluster_place $gx $gy]
+            # A grid point inside a macro hung under the row looks twice as far for free rows.
+            if {[llength $place] == 0} {
+                set place [cluster_place $gx $gy 20.0]
+            }
             if {[llength $place] == 0} {
                 error "no free place for a spare cluster near grid point $i $j of $name"
             }
             lassign $place cx cy
+            # Two grid points beside one macro can find the same free place.
+            lappend obstacles [list $cx $cy [expr {$cx + $cluster_width}] [expr {$cy + 2 * $row_pitch}]]
             set cluster ${name}_${i}_$j
             set tie_low [odb::dbNet_create $block spare_${cluster}_tie_low]
             set tie_high [odb::dbNet_create $block spare_${cluster}_tie_high]

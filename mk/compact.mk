@@ -1,18 +1,19 @@
-# COMPACT DERIVATIVE: PINS
-# The derivative keeps the base's pins, directions, layers, edges and order along each edge. Its
+# DERIVATIVES: PINS
+# A derivative keeps the base's pins, directions, layers, edges and order along each edge. Its
 # abstract is compared with the base's, and the comparison must refuse an abstract in which two
-# neighbouring pins of one edge trade places.
+# neighbouring pins of one edge trade places. The compact derivative's by default, or
+# DERIVATIVE_LEF=FILE.
 BASE_LEF ?= build/flow/views/$(DESIGN).lef
-COMPACT_LEF ?= $(COMPACT_FLOW)/views/$(DESIGN)_compact.lef
+DERIVATIVE_LEF ?= $(COMPACT_FLOW)/views/$(DESIGN)_compact.lef
 
 .PHONY: compare-lef compare-lef-case
 
 compare-lef:
-	@python3 scripts/compare_lef_pins.py $(BASE_LEF) $(COMPACT_LEF)
+	@python3 scripts/compare_lef_pins.py $(BASE_LEF) $(DERIVATIVE_LEF)
 
 compare-lef-case:
 	@mkdir -p build/cases
-	@python3 scripts/swap_lef_pins.py $(COMPACT_LEF) build/cases/swapped_pins.lef
+	@python3 scripts/swap_lef_pins.py $(DERIVATIVE_LEF) build/cases/swapped_pins.lef
 	@if python3 scripts/compare_lef_pins.py $(BASE_LEF) build/cases/swapped_pins.lef > build/cases/swapped_pins.log 2>&1; then \
 	    cat build/cases/swapped_pins.log; echo "compare-lef-case: two swapped pins passed: FAIL"; exit 1; fi
 	@grep 'order differs' build/cases/swapped_pins.log
@@ -50,6 +51,15 @@ utilization_over.item := utilization
 check-compact-cases: $(foreach case,$(COMPACT_CASES),$(CASES_DIR)/$(case).def) scripts/check_floorplan.tcl
 	@status=0; $(foreach case,$(COMPACT_CASES),$(call check_case,$(case))) exit $$status
 
-$(COMPACT_CASES:%=$(CASES_DIR)/%.def): $(CASES_DIR)/%.def: tests/cases/%.tcl scripts/apply_case.tcl $(RESULTS)/7_place.odb
+# LARGE-TLB DERIVATIVE: FLOORPLAN CASES
+# The same two, and a memory-port pin above the halo under the row. make large-check-large-cases.
+LARGE_CASES := pins_crowded utilization_over memory_pin_high
+memory_pin_high.item := pins memory port
+
+.PHONY: check-large-cases
+check-large-cases: $(foreach case,$(LARGE_CASES),$(CASES_DIR)/$(case).def) scripts/check_floorplan.tcl
+	@status=0; $(foreach case,$(LARGE_CASES),$(call check_case,$(case))) exit $$status
+
+$(patsubst %,$(CASES_DIR)/%.def,$(sort $(COMPACT_CASES) $(LARGE_CASES))): $(CASES_DIR)/%.def: tests/cases/%.tcl scripts/apply_case.tcl $(RESULTS)/7_place.odb
 	@mkdir -p $(@D)
 	$(call run_layout_script,scripts/apply_case.tcl,case_$*,LAYOUT_DEF=$(RESULTS)/7_place.def CASE=$< CASE_DEF=$@)

@@ -70,8 +70,21 @@ if {[info exists utilization_ceiling]} {
     # (SPARE_CLOCK=leaf), since the tree, hold repair and sizing still add cells after placement.
     set final [expr {[info exists ::env(SPARE_CLOCK)] && $::env(SPARE_CLOCK) eq "leaf"}]
     set floor [expr {$final ? $utilization_floor : 0.0}]
+    # Where the macro row and its channels, not the area, set the core's width, the core is larger
+    # than the target asks, and the floor follows the planned area over that core.
+    set row_width 0.0
+    foreach {master count} $row_masters {
+        set row_width [expr {$row_width + $count * [microns [[[ord::get_db] findMaster $master] getWidth]]}]
+    }
+    set area_width [expr {sqrt(($placed_cell_area + $macro_area) / $utilization / $aspect)}]
+    set by_row [expr {$row_width + $row_channels * $min_channel > $area_width}]
+    set window_note ""
+    if {$by_row && $final} {
+        set floor [expr {min($floor, ($placed_cell_area + $macro_area) / $core_area - ($utilization - $utilization_floor))}]
+        set window_note ", floor lowered because the macro row sets the width"
+    }
     report [expr {$used >= $floor && $used <= $utilization_ceiling}] utilization \
-        "[format %.2f [expr {100 * $used}]]% of the core, window [format %.1f [expr {100 * $floor}]]% to [format %.1f [expr {100 * $utilization_ceiling}]]%"
+        "[format %.2f [expr {100 * $used}]]% of the core, window [format %.1f [expr {100 * $floor}]]% to [format %.1f [expr {100 * $utilization_ceiling}]]%$window_note"
 } else {
     report [expr {$used <= $utilization}] utilization \
         "[format %.1f [expr {100 * $used}]]% of the core, target [format %.0f [expr {100 * $utilization}]]%"
@@ -166,11 +179,26 @@ for {set p 0} {$p < 4} {incr p} {
     check_pins "returns $p" "ret${p}_*" west $low $high
     check_pins "translations $p" "xlt${p}_*" east $low $high
 }
+# The memory port ends under the walk cache's halo where the walk cache stands in the row, and
+# under the row's halo where it hangs below the row.
+set walk_cache_bottom [microns [$core yMax]]
+set walk_cache_top 0.0
+foreach inst $macros {
+    if {[[$inst getMaster] getName] eq "fakeram7_128x64"} {
+        set walk_cache_bottom [expr {min($walk_cache_bottom, [microns [[$inst getBBox] yMin]])}]
+        set walk_cache_top [expr {max($walk_cache_top, [microns [[$inst getBBox] yMax]])}]
+    }
+}
+if {$walk_cache_top < $l2_bottom} {
+    set memory_top [expr {$l2_bottom - $macro_halo}]
+} else {
+    set memory_top [expr {$walk_cache_bottom - $macro_halo}]
+}
 if {$macro_row eq "base"} {
-    check_pins "memory port" "mem_*" east [expr {$die_height / 2}]
+    check_pins "memory port" "mem_*" east [expr {$die_height / 2}] $memory_top
 } else {
     check_pins "memory port" "mem_*" east \
-        [memory_port_bottom $band_base [microns [$core yMax]] [expr {$band_base + 4 * $band_height}]]
+        [memory_port_bottom $band_base [microns [$core yMax]] [expr {$band_base + 4 * $band_height}]] $memory_top
 }
 check_pins "register port" "axi_*" north
 check_pins "interrupt" irq_fault north

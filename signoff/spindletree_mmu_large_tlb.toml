@@ -113,3 +113,47 @@ from = ["rst_n", "rst_axi_n"]
 modes = ["shift"]
 reason = "test_mode bypasses the synchronizers so that the pins drive the internal resets, which the tester holds inactive while the chains shift"
 
+# POWER SOURCES
+# The package bumps sit at (50 i, 50 j) um from the die's lower-left corner, VDD where i + j is even
+# and VSS where it is odd. Each feeds the M9 straps of its net under its 16 um pad, and a site on
+# the die edge feeds only the part of its pad inside the die. A point sits on the strap's centre
+# line, halfway along the part under the pad. make large-bump-sources writes both lists from the
+# derivative's final DEF, and make large-check-bump-sources fails while they differ from it.
+[power]
+sources.VDD = [
+    ["M9", 7.500, 4.535],
+    ["M9", 7.500, 100.000],
+    ["M9", 7.500, 196.714],
+    ["M9", 47.500, 50.000],
+    ["M9", 57.500, 50.000],
+    ["M9", 47.500, 150.000],
+    ["M9", 57.500, 150.000],
+    ["M9", 97.500, 4.535],
+    ["M9", 107.500, 4.535],
+    ["M9", 97.500, 100.000],
+    ["M9", 107.500, 100.000],
+    ["M9", 97.500, 196.714],
+    ["M9", 107.500, 196.714],
+    ["M9", 147.500, 50.000],
+    ["M9", 147.500, 150.000],
+]
+sources.VSS = [
+    ["M9", 2.500, 50.000],
+    ["M9", 2.500, 150.000],
+    ["M9", 42.500, 4.535],
+    ["M9", 52.500, 4.535],
+    ["M9", 42.500, 100.000],
+    ["M9", 52.500, 100.000],
+    ["M9", 42.500, 196.714],
+    ["M9", 52.500, 196.714],
+    ["M9", 92.500, 50.000],
+    ["M9", 102.500, 50.000],
+    ["M9", 92.500, 150.000],
+    ["M9", 102.500, 150.000],
+    ["M9", 142.500, 4.535],
+    ["M9", 152.500, 4.535],
+    ["M9", 142.500, 100.000],
+    ["M9", 152.500, 100.000],
+    ["M9", 142.500, 196.714],
+    ["M9", 152.500, 196.714],
+]
