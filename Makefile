@@ -28,13 +28,16 @@ export FLOW_SETTINGS VIEW_STEM ROUTED_STAGE
 # Synthesis settings. PARAMETERS takes NAME=VALUE words for the top (MICRO_TLB_ENTRIES=12).
 PARAMETERS ?=
 CLOCK_GATING ?= 1
+# Runs repeat exactly at a set thread count: 8 for every product's build, fewer in CI's lanes.
 THREADS ?= 8
+export LAYOUT_THREADS := $(THREADS)
 
 export TMPDIR := /tmp
 export FLOW_DIR := $(FLOW)
 export PLATFORM_DIR
 
-.PHONY: all synth floorplan scan pdn global-place stitch spares place timing ci ci-signoff ci-flow ci-compact compact-build \
+.PHONY: all synth floorplan scan pdn global-place stitch spares place timing global-route ci ci-signoff ci-flow ci-compact \
+        ci-large-signoff ci-large-flow compact-build large-build \
         check-floorplan check-floorplan-final check-base base-checksum check-base-case compare-base-case equivalence early picture ir-map ir-split cell-breakdown exception-endpoints ir-estimate macro-liberty model cts route eco finish gds views signoff FORCE
 
 all: timing
@@ -189,6 +192,7 @@ spares: $(RESULTS)/6_spare_cells.odb
 place: $(RESULTS)/7_place.odb
 timing: $(REPORTS)/7_place.setup.txt
 cts: $(RESULTS)/8_cts.odb
+global-route: $(RESULTS)/9_global_route.odb
 route: $(RESULTS)/10_detail_route.odb
 eco: $(RESULTS)/11_eco.odb
 finish: $(RESULTS)/12_final.odb $(RESULTS)/$(VIEW_STEM).gds
@@ -218,7 +222,7 @@ build/liberty/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib scripts/strip_macro_power.py
 macro-liberty: $(MACRO_LIBERTY)
 
 early: $(RESULTS)/7_place.odb $(MACRO_LIBERTY)
-	signoff run $(GRADE_CONFIG) --early $(RESULTS)/7_place.def --out build/signoff/early_$(basename $(notdir $(GRADE_CONFIG)))
+	signoff run $(GRADE_CONFIG) --early $(RESULTS)/7_place.def -j $(THREADS) --out build/signoff/early_$(basename $(notdir $(GRADE_CONFIG)))
 
 # Vectorless drop on the final database, while the virus workload cannot run
 ir-estimate: $(RESULTS)/12_final.odb
@@ -306,34 +310,49 @@ compare-base-case:
 	$(call compare_base,build/cases/changed_final.def)
 
 # CI
-# The 1 GHz grade's sign-off items on the locked bench, and the 850 MHz configuration's design and
-# bench. While eco/ holds a patch, the ECO configuration's items on the patched copy as well. The
-# base's flow and the derivative's run side by side, and each step's time is printed.
+# Three lanes side by side, one per product, each with its own thread count, which together fill
+# the machine's 15 cores: the base's (the 1 GHz grade's sign-off items on the locked bench, the
+# 850 MHz configuration's design and bench, then its flow through placement), the compact
+# derivative's and the large-TLB derivative's. While eco/ holds a patch, the ECO configuration's
+# items run in the base's lane. Each step's time is printed.
+CI_BASE_THREADS := 6
+CI_COMPACT_THREADS := 4
+CI_LARGE_THREADS := 5
+
 ci-flow: check-floorplan check-floorplan-cases equivalence early
 
-# The derivative's lock with its design item, which judges the same sources: where the locked copy
-# is absent, lock alone would judge nothing.
-ci-compact: $(MACRO_LIBERTY)
-	signoff run $(COMPACT_CONFIG) --only lock,design -j 8 --out build/signoff/ci_compact
-	@$(COMPACT_MAKE) check-floorplan check-compact-cases equivalence early
-
 ci-signoff: $(MACRO_LIBERTY) $(if $(ECO_PATCHES),eco-source)
-	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_1ghz
-	signoff run $(SIGNOFF_CONFIG) --only design,bench -j 8 --out build/signoff/ci
+	signoff run $(GRADE_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_1ghz
+	signoff run $(SIGNOFF_CONFIG) --only design,bench -j $(THREADS) --out build/signoff/ci
 ifneq ($(ECO_PATCHES),)
-	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/ci_$(ECO)
+	signoff run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_$(ECO)
 endif
 
-ci_step = start=$$(date +%s); $(MAKE) --no-print-directory $(1) > build/ci/$(1).log 2>&1; result=$$?; \
+# The compact derivative's lock with its design item, which judges the same sources: where the
+# locked copy is absent, lock alone would judge nothing.
+ci-compact: $(MACRO_LIBERTY)
+	signoff run $(COMPACT_CONFIG) --only lock,design -j $(THREADS) --out build/signoff/ci_compact
+	@$(COMPACT_MAKE) check-floorplan check-compact-cases equivalence early
+
+# The large-TLB derivative's own unit: its sign-off items over both benches, then its flow.
+ci-large-signoff: $(MACRO_LIBERTY)
+	signoff run $(LARGE_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_large_tlb
+
+ci-large-flow: $(MACRO_LIBERTY)
+	@$(LARGE_MAKE) check-floorplan check-large-cases equivalence early
+
+ci_step = start=$$(date +%s); $(MAKE) --no-print-directory $(1) $(if $(2),THREADS=$(2)) > build/ci/$(1).log 2>&1; result=$$?; \
 	cat build/ci/$(1).log; echo "ci: $(1) exit $$result, $$(( $$(date +%s) - start )) s"; exit $$result
 
 ci:
 	@mkdir -p build/ci
 	@start=$$(date +%s); status=0; \
-	( $(call ci_step,ci-signoff) ) || status=1; \
-	( $(call ci_step,ci-flow) ) & base=$$!; \
-	( $(call ci_step,ci-compact) ) & compact=$$!; \
-	wait $$base || status=1; wait $$compact || status=1; \
+	( ( $(call ci_step,ci-signoff,$(CI_BASE_THREADS)) ); first=$$?; \
+	  ( $(call ci_step,ci-flow,$(CI_BASE_THREADS)) ); exit $$(( first || $$? )) ) & base=$$!; \
+	( $(call ci_step,ci-compact,$(CI_COMPACT_THREADS)) ) & compact=$$!; \
+	( ( $(call ci_step,ci-large-signoff,$(CI_LARGE_THREADS)) ); first=$$?; \
+	  ( $(call ci_step,ci-large-flow,$(CI_LARGE_THREADS)) ); exit $$(( first || $$? )) ) & large=$$!; \
+	wait $$base || status=1; wait $$compact || status=1; wait $$large || status=1; \
 	( $(call ci_step,eco-cases) ) || status=1; \
 	echo "ci: $$(( $$(date +%s) - start )) s in all, exit $$status"; exit $$status
 
@@ -341,40 +360,45 @@ model:
 	$(MAKE) -C model
 
 # RELEASE SIGN-OFF
-# Release 2.1: the base from synthesis to GDS and its views, built once with the 1 GHz constraints,
-# and the compact derivative in its own folder with the 850 MHz ones. Each final DEF is compared
-# with its committed checksum, and the derivative's abstract with the base's pin by pin. The base
-# is signed off at 1 GHz while its own checks and floorplan check run, then at 850 MHz; the
-# derivative is signed off while its own checks and floorplan check run. While eco/ holds a patch,
-# the ECO follows as in release 1.4. The IR sources must match each final DEF before a sign-off
-# reads it. One whole sign-off runs at a time, and the target fails if any part fails.
+# Release 2.2: the base from synthesis to GDS and its views, built once with the 1 GHz constraints,
+# and the compact and large-TLB derivatives in their own folders with the 850 MHz ones. Each final
+# DEF is compared with its committed checksum, and each derivative's abstract with the base's pin by
+# pin. The four configurations are then signed off side by side (the base at 1 GHz and at 850 MHz,
+# both derivatives at 850 MHz), while the own checks and the floorplan check run on the three
+# databases one after another. While eco/ holds a patch, the ECO follows as in release 1.4. The IR
+# sources must match each final DEF before a sign-off reads it. The target fails if any part fails.
 SIGNOFF_LOGS := build/signoff/logs
+SIGNOFF_THREADS := 3
+LARGE_LEF := $(LARGE_FLOW)/views/$(DESIGN)_large_tlb.lef
+RELEASE_CONFIGS := $(GRADE_CONFIG) $(SIGNOFF_CONFIG) $(COMPACT_CONFIG) $(LARGE_CONFIG)
 
-signoff: finish views compact-build $(MACRO_LIBERTY)
+signoff: finish views compact-build large-build $(MACRO_LIBERTY)
 	@$(MAKE) --no-print-directory check-bump-sources
 	@$(MAKE) --no-print-directory check-bump-sources SIGNOFF_CONFIG=$(GRADE_CONFIG)
 	@$(MAKE) --no-print-directory compact-check-bump-sources
+	@$(MAKE) --no-print-directory large-check-bump-sources
 	@$(MAKE) --no-print-directory check-base
 	@$(MAKE) --no-print-directory check-base-case
 	@$(MAKE) --no-print-directory compact-check-base
 	@$(MAKE) --no-print-directory compact-check-base-case
+	@$(MAKE) --no-print-directory large-check-base
+	@$(MAKE) --no-print-directory large-check-base-case
 	@$(MAKE) --no-print-directory compare-lef
 	@$(MAKE) --no-print-directory compare-lef-case
+	@$(MAKE) --no-print-directory compare-lef DERIVATIVE_LEF=$(LARGE_LEF)
+	@$(MAKE) --no-print-directory compare-lef-case DERIVATIVE_LEF=$(LARGE_LEF)
 	@mkdir -p $(SIGNOFF_LOGS)
-	@status=0; \
-	echo "sign-off at 1 GHz: $(SIGNOFF_LOGS)/$(DESIGN)_1ghz.log"; \
-	signoff run $(GRADE_CONFIG) --record -j 8 > $(SIGNOFF_LOGS)/$(DESIGN)_1ghz.log 2>&1 & run=$$!; \
+	@status=0; runs=""; \
+	for config in $(RELEASE_CONFIGS); do \
+	    name=$$(basename $$config .toml); \
+	    echo "sign-off of $$name: $(SIGNOFF_LOGS)/$$name.log"; \
+	    signoff run $$config --record -j $(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/$$name.log 2>&1 & runs="$$runs $$!"; \
+	done; \
 	$(MAKE) --no-print-directory -k checks check-floorplan-final CHECK_STAGE=12_final || status=1; \
-	wait $$run || status=1; \
-	tail -n 1 $(SIGNOFF_LOGS)/$(DESIGN)_1ghz.log; \
-	echo "sign-off at 850 MHz: $(SIGNOFF_LOGS)/signoff.log"; \
-	signoff run $(SIGNOFF_CONFIG) --record -j 8 > $(SIGNOFF_LOGS)/signoff.log 2>&1 || status=1; \
-	tail -n 1 $(SIGNOFF_LOGS)/signoff.log; \
-	echo "sign-off of the compact derivative: $(SIGNOFF_LOGS)/$(DESIGN)_compact.log"; \
-	signoff run $(COMPACT_CONFIG) --record -j 8 > $(SIGNOFF_LOGS)/$(DESIGN)_compact.log 2>&1 & run=$$!; \
 	$(MAKE) --no-print-directory -k compact-checks compact-check-floorplan-final CHECK_STAGE=12_final || status=1; \
-	wait $$run || status=1; \
-	tail -n 1 $(SIGNOFF_LOGS)/$(DESIGN)_compact.log; \
+	$(MAKE) --no-print-directory -k large-checks large-check-floorplan-final CHECK_STAGE=12_final || status=1; \
+	for run in $$runs; do wait $$run || status=1; done; \
+	for config in $(RELEASE_CONFIGS); do tail -n 1 $(SIGNOFF_LOGS)/$$(basename $$config .toml).log; done; \
 	if [ -n "$(ECO_PATCHES)" ]; then \
 	    if [ $$status -eq 0 ]; then \
 	        $(MAKE) --no-print-directory eco-synth eco-finish eco-views || status=1; \
@@ -409,3 +433,22 @@ compact-build: FORCE
 	@$(COMPACT_MAKE) finish views
 
 FORCE:
+
+# LARGE-TLB DERIVATIVE
+# The revision 1.3 RTL with the second-level TLB of rtl/large_tlb/ (design_large_tlb.json), at
+# 850 MHz and 48%, built in a folder of its own with the settings of flow/large_tlb.tcl. Any target
+# of this Makefile runs there as large-TARGET: large-finish, large-views, large-check-floorplan.
+LARGE_FLOW := build/large_tlb
+LARGE_CONFIG := signoff/$(DESIGN)_large_tlb.toml
+LARGE_SETTINGS ?= flow/large_tlb.tcl
+LARGE_MAKE = $(MAKE) --no-print-directory FLOW=$(LARGE_FLOW) FLOW_SDC=constraints/func.sdc DESIGN_JSON=design_large_tlb.json \
+    FLOW_SETTINGS=$(LARGE_SETTINGS) VIEW_STEM=$(DESIGN)_large_tlb ROUTED_STAGE=11_eco_shift SIGNOFF_CONFIG=$(LARGE_CONFIG) \
+    GRADE_CONFIG=$(LARGE_CONFIG) BASE_CHECKSUM=flow/large_tlb_def.sha256 \
+    CHECK_DIR=$(LARGE_FLOW)/checks CASES_DIR=$(LARGE_FLOW)/cases RECORDS=$(LARGE_FLOW)/records \
+    RECORD_SIGNOFF=build/signoff/$(DESIGN)_large_tlb IR_SIGNOFF=build/signoff/$(DESIGN)_large_tlb IR_MAP_STEM=large_tlb_ir_map
+
+large-%: FORCE
+	@$(LARGE_MAKE) $*
+
+large-build: FORCE
+	@$(LARGE_MAKE) finish views
