@@ -63,13 +63,14 @@ record-views: record-database
 # Function-mode views keep their first names, shift-mode views carry the mode. Both grades read
 # the one set of function-mode models, each against the flat block under its own constraints.
 # The reading fails when the abstract is not the routed block's.
+# A derivative has no 1 GHz grade, and its views' names begin with its own stem.
 VIEW_CORNERS := SS TT FF
-VIEW_CONSTRAINTS := func func_1ghz shift
-view_in = $(1)/$(DESIGN)_$(if $(filter func%,$(2)),,$(2)_)$(3).lib
+VIEW_CONSTRAINTS := func $(if $(FLOW_SETTINGS),,func_1ghz) shift
+view_in = $(1)/$(VIEW_STEM)_$(if $(filter func%,$(2)),,$(2)_)$(3).lib
 view_of = $(call view_in,$(VIEWS),$(1),$(2))
 
 read-views: port-timing
-	python3 scripts/read_views.py --lef $(VIEWS)/$(DESIGN).lef --def $(RESULTS)/12_final.def \
+	python3 scripts/read_views.py --lef $(VIEWS)/$(VIEW_STEM).lef --def $(RESULTS)/12_final.def --stem $(VIEW_STEM) \
 	    $(foreach constraints,$(VIEW_CONSTRAINTS),--sdc $(constraints)=constraints/$(constraints).sdc) --out $(RECORDS)/views_read \
 	    $(foreach mode,$(VIEW_CONSTRAINTS),$(foreach corner,$(VIEW_CORNERS),--liberty $(mode)/$(corner)=$(call view_of,$(mode),$(corner)) \
 	    --ports $(mode)/$(corner)=$(RECORD_PORTS)/$(mode)_$(corner).tsv))

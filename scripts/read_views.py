@@ -634,8 +634,9 @@ def sdc_files(values):
     return found
 
 
-# The flow names a function-mode view after the corner alone and any other after its mode too.
-# Every grade of function mode (func, func_1ghz) reads the same models.
+# The flow names a function-mode view after the corner alone and any other after its mode too, each
+# behind the views' stem (the design's name, or a derivative's). Every grade of function mode
+# (func, func_1ghz) reads the same models.
 def expected_library(design, mode, corner):
     return f"{design}_{corner}" if mode.split("_")[0] == "func" else f"{design}_{mode}_{corner}"
 
@@ -647,6 +648,7 @@ def main():
     parser.add_argument("--lef", help="abstract LEF")
     parser.add_argument("--def", dest="def_path", help="routed DEF")
     parser.add_argument("--sdc", action="append", help="[MODE=]PATH of the constraints that both were timed with")
+    parser.add_argument("--stem", help="the views' stem, if not the cell's name")
     parser.add_argument("--out", required=True, help="output folder")
     args = parser.parse_args()
     out_dir = Path(args.out)
@@ -669,7 +671,7 @@ def main():
     print("\n".join(lines))
     for view, model in models.items():
         mode, corner = view
-        if model.name != expected_library(model.cell.args[0], mode, corner):
+        if model.name != expected_library(args.stem or model.cell.args[0], mode, corner):
             raise ReadError(f"{model.path}: library {model.name} is not a {mode}-mode view at {corner}")
         sdc = read_sdc_figures(constraints[mode])
         facts = read_port_timing(ports[view])
