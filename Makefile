@@ -291,7 +291,7 @@ check-base: $(BASE_DEF)
 
 # Run once at release, on the development run's final DEF, and committed.
 base-checksum: $(BASE_DEF)
-	@{ echo "# SHA-256 of the released final DEF, written by make $(if $(FLOW_SETTINGS),compact-)base-checksum"; \
+	@{ echo "# SHA-256 of the released final DEF, written by make $(TARGET_PREFIX)base-checksum"; \
 	   sha256sum $(BASE_DEF); } > $(BASE_CHECKSUM)
 	@cat $(BASE_CHECKSUM)
 
@@ -420,7 +420,7 @@ signoff: finish views compact-build large-build $(MACRO_LIBERTY)
 # there as compact-TARGET: compact-finish, compact-views, compact-check-floorplan, compact-checks.
 COMPACT_FLOW := build/compact
 COMPACT_CONFIG := signoff/$(DESIGN)_compact.toml
-COMPACT_MAKE = $(MAKE) --no-print-directory FLOW=$(COMPACT_FLOW) FLOW_SDC=constraints/func.sdc \
+COMPACT_MAKE = $(MAKE) --no-print-directory TARGET_PREFIX=compact- FLOW=$(COMPACT_FLOW) FLOW_SDC=constraints/func.sdc \
     FLOW_SETTINGS=flow/compact.tcl VIEW_STEM=$(DESIGN)_compact ROUTED_STAGE=11_eco_shift SIGNOFF_CONFIG=$(COMPACT_CONFIG) \
     GRADE_CONFIG=$(COMPACT_CONFIG) BASE_CHECKSUM=flow/compact_def.sha256 \
     CHECK_DIR=$(COMPACT_FLOW)/checks CASES_DIR=$(COMPACT_FLOW)/cases RECORDS=$(COMPACT_FLOW)/records \
@@ -441,7 +441,7 @@ FORCE:
 LARGE_FLOW := build/large_tlb
 LARGE_CONFIG := signoff/$(DESIGN)_large_tlb.toml
 LARGE_SETTINGS ?= flow/large_tlb.tcl
-LARGE_MAKE = $(MAKE) --no-print-directory FLOW=$(LARGE_FLOW) FLOW_SDC=constraints/func.sdc DESIGN_JSON=design_large_tlb.json \
+LARGE_MAKE = $(MAKE) --no-print-directory TARGET_PREFIX=large- FLOW=$(LARGE_FLOW) FLOW_SDC=constraints/func.sdc DESIGN_JSON=design_large_tlb.json \
     FLOW_SETTINGS=$(LARGE_SETTINGS) VIEW_STEM=$(DESIGN)_large_tlb ROUTED_STAGE=11_eco_shift SIGNOFF_CONFIG=$(LARGE_CONFIG) \
     GRADE_CONFIG=$(LARGE_CONFIG) BASE_CHECKSUM=flow/large_tlb_def.sha256 \
     CHECK_DIR=$(LARGE_FLOW)/checks CASES_DIR=$(LARGE_FLOW)/cases RECORDS=$(LARGE_FLOW)/records \

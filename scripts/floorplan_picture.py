@@ -208,7 +208,9 @@ def read_layout(path):
 
 # Label of each macro, from its instance name. Stacked register files of one unit share a label.
 def macro_label(name):
-    match = re.search(r"u_l2_tlb\.g_way\[(\d)\]", name)
+    match = re.search(r"u_l2_tlb\.g_way\[(\d)\](\.g_bank\[(\d)\])?", name)
+    if match and match.group(3) is not None:
+        return name, ["L2 TLB", "way " + match.group(1), "bank " + match.group(3)]
     if match:
         return name, ["L2 TLB", "way " + match.group(1)]
     match = re.search(r"u_walk_cache\.g_way\[(\d)\]\.u_(tag|data)", name)

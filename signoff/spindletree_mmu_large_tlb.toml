@@ -123,37 +123,52 @@ reason = "test_mode bypasses the synchronizers so that the pins drive the intern
 sources.VDD = [
     ["M9", 7.500, 4.535],
     ["M9", 7.500, 100.000],
-    ["M9", 7.500, 196.714],
+    ["M9", 7.500, 200.000],
     ["M9", 47.500, 50.000],
     ["M9", 57.500, 50.000],
     ["M9", 47.500, 150.000],
     ["M9", 57.500, 150.000],
+    ["M9", 47.500, 250.000],
+    ["M9", 57.500, 250.000],
     ["M9", 97.500, 4.535],
     ["M9", 107.500, 4.535],
     ["M9", 97.500, 100.000],
     ["M9", 107.500, 100.000],
-    ["M9", 97.500, 196.714],
-    ["M9", 107.500, 196.714],
+    ["M9", 97.500, 200.000],
+    ["M9", 107.500, 200.000],
     ["M9", 147.500, 50.000],
+    ["M9", 157.500, 50.000],
     ["M9", 147.500, 150.000],
+    ["M9", 157.500, 150.000],
+    ["M9", 147.500, 250.000],
+    ["M9", 157.500, 250.000],
+    ["M9", 197.500, 4.535],
+    ["M9", 197.500, 100.000],
+    ["M9", 197.500, 200.000],
 ]
 sources.VSS = [
     ["M9", 2.500, 50.000],
     ["M9", 2.500, 150.000],
+    ["M9", 2.500, 250.000],
     ["M9", 42.500, 4.535],
     ["M9", 52.500, 4.535],
     ["M9", 42.500, 100.000],
     ["M9", 52.500, 100.000],
-    ["M9", 42.500, 196.714],
-    ["M9", 52.500, 196.714],
+    ["M9", 42.500, 200.000],
+    ["M9", 52.500, 200.000],
     ["M9", 92.500, 50.000],
     ["M9", 102.500, 50.000],
     ["M9", 92.500, 150.000],
     ["M9", 102.500, 150.000],
+    ["M9", 92.500, 250.000],
+    ["M9", 102.500, 250.000],
     ["M9", 142.500, 4.535],
     ["M9", 152.500, 4.535],
     ["M9", 142.500, 100.000],
     ["M9", 152.500, 100.000],
-    ["M9", 142.500, 196.714],
-    ["M9", 152.500, 196.714],
+    ["M9", 142.500, 200.000],
+    ["M9", 152.500, 200.000],
+    ["M9", 192.500, 50.000],
+    ["M9", 192.500, 150.000],
+    ["M9", 192.500, 250.000],
 ]
