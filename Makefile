@@ -45,6 +45,7 @@ all: timing
 include tools/flow.mk
 -include tools/sim.mk
 -include mk/bench.mk
+-include mk/large_tlb_bench.mk
 -include tools/checks.mk
 -include mk/pictures.mk
 -include mk/records.mk

@@ -87,6 +87,14 @@ name = "fakeregfile_64x64"
 lib = { slow = "build/liberty/fakeregfile_64x64.lib", typical = "build/liberty/fakeregfile_64x64.lib", fast = "build/liberty/fakeregfile_64x64.lib" }
 model = ["models/fakeregfile_64x64.v"]
 
+# SECOND BENCH
+# Written at the pins from the specification's section on the derivative, for its second-level TLB.
+[[extra_bench]]
+top = "large_tlb_tb"
+files = ["tb/mmu_reference.sv", "tb/mmu_l2_memory.sv", "tests/bench/large_tlb_tb.sv"]
+plusargs = ["+test=residency", "+test=bank_alias", "+test=invalidate_page"]
+timescale = "1ns/1ps"
+
 # STRUCTURE
 [[allow]]
 what = "unread_input"
