@@ -364,14 +364,18 @@ model:
 # Release 2.2: the base from synthesis to GDS and its views, built once with the 1 GHz constraints,
 # and the compact and large-TLB derivatives in their own folders with the 850 MHz ones. Each final
 # DEF is compared with its committed checksum, and each derivative's abstract with the base's pin by
-# pin. The four configurations are then signed off side by side (the base at 1 GHz and at 850 MHz,
-# both derivatives at 850 MHz), while the own checks and the floorplan check run on the three
-# databases one after another. While eco/ holds a patch, the ECO follows as in release 1.4. The IR
-# sources must match each final DEF before a sign-off reads it. The target fails if any part fails.
+# pin. The four configurations are then signed off two at a time, since one whole sign-off of the
+# large-TLB derivative held up to 12.8 GB (run r50): the base at 1 GHz and then at 850 MHz beside
+# the large-TLB derivative and then the compact one, all at 850 MHz but the grade, while the own
+# checks and the floorplan check run on the three databases one after another. While eco/ holds a
+# patch, the ECO follows as in release 1.4. The IR sources must match each final DEF before a
+# sign-off reads it. The target fails if any part fails.
 SIGNOFF_LOGS := build/signoff/logs
-SIGNOFF_THREADS := 3
+SIGNOFF_THREADS := 7
 LARGE_LEF := $(LARGE_FLOW)/views/$(DESIGN)_large_tlb.lef
 RELEASE_CONFIGS := $(GRADE_CONFIG) $(SIGNOFF_CONFIG) $(COMPACT_CONFIG) $(LARGE_CONFIG)
+release_signoff = name=$$(basename $(1) .toml); echo "sign-off of $$name: $(SIGNOFF_LOGS)/$$name.log"; \
+	signoff run $(1) --record -j $(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/$$name.log 2>&1
 
 signoff: finish views compact-build large-build $(MACRO_LIBERTY)
 	@$(MAKE) --no-print-directory check-bump-sources
@@ -389,16 +393,13 @@ signoff: finish views compact-build large-build $(MACRO_LIBERTY)
 	@$(MAKE) --no-print-directory compare-lef DERIVATIVE_LEF=$(LARGE_LEF)
 	@$(MAKE) --no-print-directory compare-lef-case DERIVATIVE_LEF=$(LARGE_LEF)
 	@mkdir -p $(SIGNOFF_LOGS)
-	@status=0; runs=""; \
-	for config in $(RELEASE_CONFIGS); do \
-	    name=$$(basename $$config .toml); \
-	    echo "sign-off of $$name: $(SIGNOFF_LOGS)/$$name.log"; \
-	    signoff run $$config --record -j $(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/$$name.log 2>&1 & runs="$$runs $$!"; \
-	done; \
+	@status=0; \
+	( $(call release_signoff,$(GRADE_CONFIG)); first=$$?; $(call release_signoff,$(SIGNOFF_CONFIG)); exit $$(( first || $$? )) ) & base=$$!; \
+	( $(call release_signoff,$(LARGE_CONFIG)); first=$$?; $(call release_signoff,$(COMPACT_CONFIG)); exit $$(( first || $$? )) ) & derivatives=$$!; \
 	$(MAKE) --no-print-directory -k checks check-floorplan-final CHECK_STAGE=12_final || status=1; \
 	$(MAKE) --no-print-directory -k compact-checks compact-check-floorplan-final CHECK_STAGE=12_final || status=1; \
 	$(MAKE) --no-print-directory -k large-checks large-check-floorplan-final CHECK_STAGE=12_final || status=1; \
-	for run in $$runs; do wait $$run || status=1; done; \
+	wait $$base || status=1; wait $$derivatives || status=1; \
 	for config in $(RELEASE_CONFIGS); do tail -n 1 $(SIGNOFF_LOGS)/$$(basename $$config .toml).log; done; \
 	if [ -n "$(ECO_PATCHES)" ]; then \
 	    if [ $$status -eq 0 ]; then \
