@@ -181,8 +181,9 @@ if {$check eq "setup"} {
         -path_delay max -group_path_count 3 -endpoint_path_count 1
 
     set l2_macros [get_cells -quiet -filter "ref_name == fakeram_256x128" u_miss_path.u_l2_tlb.*]
-    if {[llength $l2_macros] != 4} {
-        error "timing paths: [llength $l2_macros] second-level TLB macros found, 4 expected"
+    set all_macros [get_cells -quiet -filter "ref_name == fakeram_256x128" *]
+    if {[llength $l2_macros] == 0 || [llength $l2_macros] != [llength $all_macros]} {
+        error "timing paths: [llength $l2_macros] second-level TLB macros found of [llength $all_macros] 256x128 macros"
     }
     set l2_reads [get_pins -of_objects $l2_macros -filter "direction == output"]
     report_paths $file "worst setup path through the second-level TLB read and way compare" \
