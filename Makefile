@@ -372,8 +372,8 @@ model:
 # sign-off reads it. The target fails if any part fails.
 SIGNOFF_LOGS := build/signoff/logs
 SIGNOFF_THREADS := 7
-LARGE_LEF := $(LARGE_FLOW)/views/$(DESIGN)_large_tlb.lef
-RELEASE_CONFIGS := $(GRADE_CONFIG) $(SIGNOFF_CONFIG) $(COMPACT_CONFIG) $(LARGE_CONFIG)
+LARGE_LEF = $(LARGE_FLOW)/views/$(DESIGN)_large_tlb.lef
+RELEASE_CONFIGS = $(GRADE_CONFIG) $(SIGNOFF_CONFIG) $(COMPACT_CONFIG) $(LARGE_CONFIG)
 release_signoff = name=$$(basename $(1) .toml); echo "sign-off of $$name: $(SIGNOFF_LOGS)/$$name.log"; \
 	signoff run $(1) --record -j $(SIGNOFF_THREADS) > $(SIGNOFF_LOGS)/$$name.log 2>&1
 
