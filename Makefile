@@ -38,7 +38,7 @@ export PLATFORM_DIR
 
 .PHONY: all synth floorplan scan pdn global-place stitch spares place timing global-route ci ci-signoff ci-flow ci-compact \
         ci-large-signoff ci-large-flow compact-build large-build \
-        check-floorplan check-floorplan-final check-base base-checksum check-base-case compare-base-case equivalence early picture ir-map ir-split cell-breakdown exception-endpoints ir-estimate macro-liberty model cts route eco finish gds views signoff FORCE
+        check-floorplan check-floorplan-final port-bands check-port-bands-case check-base base-checksum check-base-case compare-base-case equivalence early picture ir-map ir-split cell-breakdown exception-endpoints ir-estimate macro-liberty model cts route eco finish gds views signoff FORCE
 
 all: timing
 
@@ -210,6 +210,19 @@ check-floorplan: $(RESULTS)/7_place.odb
 check-floorplan-final: $(RESULTS)/12_final.odb
 	$(call run_layout_script,scripts/check_floorplan.tcl,check_floorplan_final,LAYOUT_DEF=$(RESULTS)/12_final.def SPARE_CLOCK=leaf)
 
+# Each port's registers against its own pins' band, on a stage's DEF. The released base and
+# compact layouts fail it (run r45), so only the large-TLB derivative's lane of CI runs it.
+PORT_BANDS_STAGE ?= 7_place
+port-bands: $(RESULTS)/$(PORT_BANDS_STAGE).odb
+	python3 scripts/port_bands.py $(RESULTS)/$(PORT_BANDS_STAGE).def
+
+check-port-bands-case:
+	@if python3 scripts/port_bands.py tests/cases/port_bands_crossed.def > build/port_bands_crossed.txt; then \
+	    cat build/port_bands_crossed.txt; echo "check-port-bands-case: crossed ports accepted: FAIL"; exit 1; fi; \
+	grep -q "^FAIL: .* for port 2, 3$$" build/port_bands_crossed.txt || \
+	    { cat build/port_bands_crossed.txt; echo "check-port-bands-case: not refused for ports 2 and 3: FAIL"; exit 1; }; \
+	echo "check-port-bands-case: ports 2 and 3 crossed, refused: PASS"
+
 # SIGN-OFF MACRO VIEWS
 # The sign-off reads the SRAM and register-file views without their power groups. The
 # specification's per-macro figures stand in for that power, and the sign-off adds them to
@@ -340,7 +353,7 @@ ci-large-signoff: $(MACRO_LIBERTY)
 	signoff run $(LARGE_CONFIG) --only lock,design,bench,coverage,mutants -j $(THREADS) --out build/signoff/ci_large_tlb
 
 ci-large-flow: $(MACRO_LIBERTY)
-	@$(LARGE_MAKE) check-floorplan check-large-cases equivalence early
+	@$(LARGE_MAKE) check-floorplan check-large-cases port-bands check-port-bands-case equivalence early
 
 ci_step = start=$$(date +%s); $(MAKE) --no-print-directory $(1) $(if $(2),THREADS=$(2)) > build/ci/$(1).log 2>&1; result=$$?; \
 	cat build/ci/$(1).log; echo "ci: $(1) exit $$result, $$(( $$(date +%s) - start )) s"; exit $$result

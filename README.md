@@ -18,8 +18,9 @@ The floorplan of the release 2.0 base, from run r37's final database (`make
 readme-picture`). The twelve SRAM and register-file macros stand in a row
 along the north edge, with the register column between second-level ways 1
 and 2, and that row sets the width of the die. Standard cells are coloured by
-unit: the four port bands (port 0 in the south, then ports 1, 3 and 2), the
-miss queue, the response buffers and the arbiter between the ports, and the
+unit: the four ports' logic (port 0 in the south, then ports 1, 3 and 2,
+although the pins of port p stand in band p, so ports 2 and 3 cross between
+their pins and their logic, run r45), the miss queue, the response buffers and the arbiter between the ports, and the
 walkers and memory port under the walk cache beside the east memory pins.
 Clock-tree buffers, the register-port clock gate and the reset synchronizers
 are grey. The small outlined boxes are the 105 spare-cell clusters, and the
