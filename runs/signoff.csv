@@ -99,3 +99,23 @@ spindletree_mmu_eco2,setup_slack_ns,0.050078
 spindletree_mmu_eco2,synth_cells,59109
 spindletree_mmu_eco2,timed_endpoints,66210
 spindletree_mmu_eco2,wire_length_um,513346
+spindletree_mmu_large_tlb,bench_cycles,12909
+spindletree_mmu_large_tlb,bench_l2_hit_cycles,9
+spindletree_mmu_large_tlb,bench_micro_tlb_hit_cycles,4
+spindletree_mmu_large_tlb,bench_translations_per_ns,3.4014
+spindletree_mmu_large_tlb,bench_virus_l2_lookup_share,0.911
+spindletree_mmu_large_tlb,bench_virus_walkers_busy_share,0.976
+spindletree_mmu_large_tlb,cell_area_um2,10810
+spindletree_mmu_large_tlb,core_area_um2,51142.5
+spindletree_mmu_large_tlb,die_area_um2,52132.5
+spindletree_mmu_large_tlb,die_aspect,1.2968
+spindletree_mmu_large_tlb,excepted_endpoints,3982
+spindletree_mmu_large_tlb,exceptions,8
+spindletree_mmu_large_tlb,hold_slack_ns,0.006577
+spindletree_mmu_large_tlb,max_delays_ns,6.176
+spindletree_mmu_large_tlb,period_ns,1.176
+spindletree_mmu_large_tlb,power_mw,42.6082
+spindletree_mmu_large_tlb,setup_slack_ns,0.091882
+spindletree_mmu_large_tlb,synth_cells,59689
+spindletree_mmu_large_tlb,timed_endpoints,67340
+spindletree_mmu_large_tlb,wire_length_um,592541
