@@ -771,3 +771,141 @@ plan against the derivative's locked limits and the project as released in
        the base's.
      - CI's equivalence step on both flows (``make equivalence``, ``make
        compact-equivalence``)
+
+Release 2.2
+-----------
+
+Release 2.2 adds a large-TLB derivative beside the release 2.0 base and the
+release 2.1 compact derivative: the revision 1.3 RTL with a second-level TLB
+of 2,048 translations on eight 256x128 macros, at the specification's
+850 MHz and 48% (the plan, section "Release 2.2: the large-TLB derivative").
+The findings below concern that plan against the derivative's locked limits
+and the project as released in 2.1, and each is fixed in the plan. The runs
+named are the floorplan trials r46 to r49, the derivative's first whole
+sign-off r50 and the release run r53.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R22-1
+     - serious
+     - The plan's port bands were 4 x 31.6 um, ending at 126.4 um above the
+       core's south edge. The walk-cache stacks, hung flush east under the
+       row (bottom at 173.9 um), reach down to 128.7 um, 127.7 um with the
+       halo. Below them the 439 memory-port pins get 1.3 um of east edge,
+       0.06 tracks a pin, where 2.5 tracks a pin need 52.7 um. With the
+       stacks moved off the edge, the stretch from the bands to the row's
+       halo is 46.5 um, still only 2.2 tracks a pin.
+     - Bands of 29.5 um (118 um together). The walk-cache stacks stand with
+       at least 14 um of rows between their east halo and the core's east
+       edge. The memory-port pins run from the top of port 3's band to the
+       halo under the row (119.1 to 173.9 um, 2.59 tracks a pin over the
+       densest 5 um in r46), and the floorplan check's memory-port bound
+       follows that stretch.
+     - The floorplan check's pin tracks and memory-port items on the
+       derivative's placed database in CI (``make large-check-floorplan``)
+       and final database (``make large-check-floorplan-final``), with the
+       case ``tests/cases/memory_pin_high.tcl`` (one memory-port pin above
+       the halo under the row) failing the memory-port item in CI; the
+       derivative's LEF against release 2.0's pin by pin (``make
+       compare-lef`` on the derivative's abstract, in ``make signoff``)
+   * - R22-2
+     - serious
+     - The plan gave the bands as ports 0, 1, 3, 2 from the south, with the
+       memory port above ``xlt2``. The floorplan script places band p at p
+       band heights from the south, so release 2.0's east edge reads
+       ``xlt0`` to ``xlt3`` and then the memory port. The plan's order would
+       fail the LEF comparison, which ``make signoff`` runs before any
+       sign-off.
+     - Bands 0, 1, 2, 3 from the south, and the memory port above ``xlt3``.
+     - ``make compare-lef`` on the derivative's abstract with its refusal
+       case ``make compare-lef-case`` (two neighbouring pins of one edge
+       swapped must be refused), both in ``make signoff``; the floorplan
+       check's pin items by band (requests, returns and translations of
+       each port, and the memory port) on the placed and final databases
+   * - R22-3
+     - serious
+     - With 8 x 16.72 um of macros the channels are (198.4 - 133.76) / 4 =
+       16.16 um, and the joints of the row stand at about 49.6, 99.2 and
+       148.8 um from the core's west edge. Miss-queue files hung under the
+       only joint east of the centre (148.8 um) span about 142.2 to
+       155.4 um and reach from 172.9 down to 156.1 um. That crosses the
+       west walk-cache stack (about 148.8 to 165.5 um, 128.7 to 172.9 um),
+       and the floorplan stops on the overlap.
+     - The fault buffer hangs under the joint at about 49.6 um and the miss
+       queue under the centre joint at about 99.2 um, each pair back to
+       back. On the committed database they stand at 41.80 to 59.55 um and
+       93.69 to 106.84 um from the die's lower-left corner, and the walk
+       cache at 150.98 to 184.42 um under pair 3.
+     - The floorplan stage's macro check, which stops on a macro outside
+       the core or overlapping another; the sign-off's ``macros`` item
+       (r50, r53); the floorplan check's orientation and keep-out items
+   * - R22-4
+     - serious
+     - Release 2.1's CI took 837 s: 375 s of sign-off items, then the base's
+       and the compact derivative's flows side by side (458 and 422 s). The
+       derivative adds about 315 s of ``lock``, ``design``, ``bench``,
+       ``coverage`` and ``mutants`` over two benches and a third flow of
+       about 450 s. In series that is about 1,150 s before the third flow
+       starts, and a third flow at 8 threads oversubscribes the machine's
+       15 cores.
+     - Three lanes side by side, one per product, at 6, 4 and 5 threads,
+       which fill the 15 cores without oversubscribing them. The release
+       notes give CI's time by step from a fresh clone. The 20-minute aim
+       stays, no product leaves CI, and an overrun is written down with its
+       cause.
+     - ``make ci`` (through ``.ci/run``) from a fresh clone with an empty
+       ``HOME``, timed by step, in the release notes, section "Release 2.2":
+       535 s in all from ``7aa72bd``, the large-TLB lane the longest at
+       532 s
+   * - R22-5
+     - lesser
+     - The plan said that a later fix to the second-level TLB is made in both
+       files. The base's file is locked and both released final DEFs are
+       checksummed, so that edit fails ``lock`` and the checksum
+       comparisons.
+     - A fix to the base's unit is a new revision or ECO of the released
+       products, and the derivative's file takes the same fix.
+     - ``lock`` on every configuration (in CI on the grade's, the compact
+       derivative's and the large-TLB derivative's, and in each whole
+       sign-off); the final DEF checksum comparisons of ``make signoff``
+       against ``flow/base_def.sha256``, ``flow/compact_def.sha256`` and
+       ``flow/large_tlb_def.sha256``, each with its refusal case (a DEF with
+       one coordinate changed)
+   * - R22-6
+     - lesser
+     - The residency statement ran the wrong way. Eight pieces of one
+       VA[19:12] split over VA[20] may also split 5 and 3, and the bank
+       that holds five evicts one, so a correct design starts a walk that
+       the case forbids.
+     - Four pieces with VA[20] clear and four with it set. A working set
+       that the base keeps resident (at most 4 pieces of one VA[19:12]) has
+       at most 4 pieces of one VA[20:12], so the locked bench's residency
+       cases hold in the derivative.
+     - The derivative's second bench ``tests/bench/large_tlb_tb.sv``
+       (``+test=residency``, with ``bank_alias`` and ``invalidate_page``),
+       an extra bench of its configuration, in CI, r50 and r53; ``make
+       check-large-tlb-bench-cases``, in which a copy of the unit with a
+       short tag must fail ``residency``; the locked bench on the
+       derivative, through its configuration's ``bench`` item
+   * - R22-7
+     - lesser
+     - The specification fixes twelve macros and a 1,024-entry second-level
+       TLB on four 256x128. The derivative has sixteen macros and 2,048
+       entries, and the plan did not ask the documents to say so. The plan
+       also gave the macro power as 25.7 mW, where 8 x 2.4 + 4 x 0.9 +
+       4 x 0.7 = 25.6 mW.
+     - The README, the release notes and the integration notes state the
+       departure beside the specification's figures, and the figure is
+       corrected to 25.6 mW. The virus power counts 2.4 mW for every
+       256x128 macro although a lookup reads one bank, which is
+       conservative, and the documents say so.
+     - The README and the release notes; the sign-off's ``power`` item with
+       the specification's per-macro figures (42.61 mW in r50, goal at most
+       45.0 mW)

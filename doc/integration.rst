@@ -512,3 +512,122 @@ SDC, shift mode                 ``views/spindletree_mmu_compact_shift.sdc``
 The cell in every view is ``spindletree_mmu``, as in the base. The models
 and the abstract are written from the 850 MHz constraints, with which the
 derivative is laid out, and follow the base's three conventions above.
+
+Large-TLB derivative
+--------------------
+
+Release 2.2 adds a large-TLB derivative for a chip that wants twice the
+second-level reach: the revision 1.3 block with a second-level TLB of 2,048
+translations on eight 256x128 macros, at 850 MHz, in a die of 200.502 x
+260.010 um (52,133 um\ :sup:`2`, aspect 1.297) sized at the specification's
+48%. Software sees no difference but capacity: the register map and VERSION
+are the base's. The derivative has no 1 GHz grade. Its floorplan, from the
+final DEF of run r53, is ``doc/large_tlb_floorplan.png``.
+
+The derivative departs from the specification's memory list, which fixes
+twelve macros and a 1,024-entry second-level TLB on four 256x128 macros. The
+derivative has sixteen macros and 2,048 entries. Its virus power of
+42.61 mW counts the specification's 2.4 mW for each of the eight 256x128
+macros, although a lookup or a fill enables only one bank, so the figure is
+conservative. The chip's power budget may take 42.61 mW as an upper bound
+for the slice at 850 MHz.
+
+Pins
+~~~~
+
+Every pin keeps the base's edge, layer and direction, and the pins of each
+interface keep their order along the edge, on edges about 15% longer. The
+ports' bands are 29.5 um tall from the south in port order, against 31.6 um
+in the base. The memory port's 439 pins run from the top of port 3's band to
+the halo under the macro row (119.1 to 173.9 um on the east edge), above
+``xlt3_*``, so, as in the compact derivative, ``mem_*`` and ``xlt3_*`` do
+not share a stretch of the east edge. Each edge keeps at least 2.5 M4 tracks
+a pin over every stretch of 5 um or more (2.59 at the densest, on the east
+edge). ``make compare-lef`` shows the abstract equal to the base's pin by
+pin in names, directions, layers, sides and order.
+
+Power and bumps
+~~~~~~~~~~~~~~~
+
+The bumps keep the package's 50 um grid from the die's lower-left corner,
+VDD where i + j is even. At the derivative's outline the sites are x = 0 to
+200 and y = 0 to 250, 30 sites, 15 a rail, which give 24 VDD and 24 VSS
+source points on the block's M9 straps. The grid's straps and pitches are
+the base's, with no strap added.
+
+The IR maps are ``doc/large_tlb_ir_map_vdd.png`` and
+``doc/large_tlb_ir_map_vss.png`` (``make large-ir-map``), from the virus of
+run r50 at 42.61 mW on the final database that r53 rebuilt byte for byte.
+The worst VDD drop is 1.76% (12.3 mV) at the macro clock buffer
+``clkbuf_macro_4`` (108.8, 173.1 um), under the macro row near its centre,
+and the worst VSS rise 1.35% at the cell ``_068641_``, against 1.73% and
+1.35% for the base at 850 MHz. The block holds 3% at 1.25 times virus power
+per rail, as the base does, so the package's share of the drop stays as for
+the base although the current is about 31% higher.
+
+Port timing
+~~~~~~~~~~~
+
+The port budgets, their reference at the mean clock arrival and the SDC
+views follow the base's rules above. The table gives the worst port of each
+interface in flat timing of run r53's final database (``make
+large-port-timing``, then ``scripts/port_summary.py``), setup at SS and hold
+at FF, in ps, beside the base at 850 MHz (run r36):
+
+========================================= ========== ========== ========== ========== ========== ==========
+Interface                                 Setup,     Setup,     Hold,      Hold,      Hold,      Hold,
+                                          base       derivative function,  function,  shift,     shift,
+                                                                base       derivative base       derivative
+========================================= ========== ========== ========== ========== ========== ==========
+West ``reqP_*`` in                        +225.0     +155.9     +9.7       +12.0      +10.8      +13.0
+West ``reqP_ready`` out                   +290.8     +106.9     +85.1      +104.8     +89.9      +105.7
+West ``retP_*`` out                       +285.4     +160.6     +68.9      +69.1      +70.0      +70.0
+East ``xltP_*`` out                       +278.0     +200.5     +51.1      +50.2      +55.9      +51.1
+East ``xltP_ready`` in                    +252.3     +92.5      +14.4      +18.2      +15.5      +19.2
+East ``mem_req_*`` out                    +272.2     +248.1     +40.9      +40.4      +42.0      +41.3
+East ``mem_req_ready`` in                 +257.9     +135.7     +18.7      +26.4      +19.8      +27.3
+East ``mem_rsp_*`` in                     +397.8     +364.4     +13.2      +13.0      +14.3      +14.0
+East ``mem_rsp_ready`` out                +305.2     +123.8     +59.6      +64.8      +60.7      +65.7
+North ``clk_axi_en`` in                   +353.2     +373.7     +43.7      +30.2      +44.9      +31.2
+North register port in                    +868.7     +859.9     +11.4      +20.5      +10.1      +13.0
+North register port out                   +926.4     +932.8     +55.4      +52.1      +40.5      +47.3
+North ``irq_fault`` out                   +937.3     +930.1     +82.2      +73.4      +71.1      +68.5
+South ``scan_in`` in                      +375.4     +358.9     +12.3      +12.0      +13.4      +13.0
+South ``scan_out`` out                    +416.8     +322.4     +49.4      +53.3      +53.9      +54.2
+South resets, maximum delay               +1,006.9   +997.7     not timed  not timed  not timed  not timed
+========================================= ========== ========== ========== ========== ========== ==========
+
+The thinnest setup is +92.5 ps at ``xltP_ready`` and +106.9 ps at
+``reqP_ready``. The thinnest hold is +12.0 ps in function mode, at a request
+input and at ``scan_in``. Every figure in the table is positive.
+
+``make large-read-views`` reads the derivative's models against the flat
+block at every corner in both modes. In function mode no interface has more
+than 3 ps left unexplained. In shift mode the models read the hold at
+``xlt1_ready`` 5.4 ps (FF) to 9.3 ps (SS) below the flat block, where the
+flat block's worst port is ``xlt3_ready``, so the shift models are
+pessimistic there by that much. The cause was not traced.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The derivative's views are built in ``build/large_tlb`` by ``make
+large-finish large-views`` and carry its name:
+
+=============================== ==============================================================
+View                            File under ``build/large_tlb/``
+=============================== ==============================================================
+GDS                             ``results/spindletree_mmu_large_tlb.gds``
+Netlist, SPEF                   ``views/spindletree_mmu_large_tlb.v``, ``.spef``
+LEF abstract                    ``views/spindletree_mmu_large_tlb.lef``
+Liberty, function mode          ``views/spindletree_mmu_large_tlb_{SS,TT,FF}.lib``
+Liberty, shift mode             ``views/spindletree_mmu_large_tlb_shift_{SS,TT,FF}.lib``
+SDC, function mode at 850 MHz   ``views/spindletree_mmu_large_tlb_func.sdc``
+SDC, shift mode                 ``views/spindletree_mmu_large_tlb_shift.sdc``
+=============================== ==============================================================
+
+The cell in every view is ``spindletree_mmu``, as in the base, with the same
+pins. The models and the abstract are written from the 850 MHz constraints
+and follow the base's three conventions above. The SRAM Liberty is typical
+only, so the timing through the eight second-level macros is an estimate at
+the SS and FF corners.

@@ -1200,3 +1200,211 @@ derivative's configuration, its flow through placement with the floorplan
 check, the equivalence of its placed netlist with the RTL and its early
 sign-off, beside the base's. The release run r44 took 8,477 s, and CI from a
 fresh clone 837 s.
+
+Release 2.2: the large-TLB derivative
+-------------------------------------
+
+A compute chip of the same family wants twice the second-level reach. The
+large-TLB derivative is the revision 1.3 RTL and bench with one unit
+replaced: its second-level TLB (``rtl/large_tlb/mmu_l2_tlb.sv``, same module
+name and ports) holds 2,048 translations in 4 ways of 512 sets, on eight
+256x128 macros in two banks. Its behaviour at the pins is given in the
+interface specification (Interface of the translation slice), section
+"Large-TLB derivative". Every pin, clock, mode, port budget, latency,
+throughput and IR target of the specification holds at 850 MHz, and the
+outline is sized at the specification's 48%. The base and the compact
+derivative stay as released, with final DEFs ``1adcfc86...`` and
+``584d8c22...``.
+
+The specification's memory list (twelve macros, and a 1,024-entry
+second-level TLB on four 256x128) is the base's. The derivative departs from
+it by design, with sixteen macros and 2,048 entries.
+
+=================== ================================= ======================================
+Item                Compact derivative (release 2.1)  Large-TLB derivative (release 2.2)
+=================== ================================= ======================================
+Configuration       ``spindletree_mmu_compact``       ``spindletree_mmu_large_tlb``
+Design description  ``design.json``                   ``design_large_tlb.json``
+Second-level TLB    1,024 entries, four 256x128       2,048 entries, eight 256x128
+Build folder        ``build/compact``                 ``build/large_tlb``
+Settings            ``flow/compact.tcl``              ``flow/large_tlb.tcl``
+Final DEF checksum  ``flow/compact_def.sha256``       ``flow/large_tlb_def.sha256``
+Utilization         60%, set by the slot              48% (the specification's)
+=================== ================================= ======================================
+
+The unit takes VA[20] as the bank, VA[19:12] as the set within the bank and
+VA[47:21] as the tag. The eight macros share one address, write and
+write-data register, and each has its own enable. A lookup or a fill enables
+its bank's four macros, and a sweep enables all eight. The bank bit travels
+with the operation through stages 2 and 3, and a 2:1 select per way picks the
+bank's word in front of the way compare, so no edge is added and the
+second-level hit stays at 9 cycles.
+
+Outline
+~~~~~~~
+
+The core holds the placed cells and the sixteen macros at 48% and 1.3:1.
+
+=================== ===== ============== =====================
+Macro               Count Size (um)      Area (um\ :sup:`2`)
+=================== ===== ============== =====================
+fakeram_256x128     8     16.72 x 84.0   11,235.8
+fakeram7_128x64     4     16.72 x 21.6   1,444.6
+fakeregfile_64x64   2     8.36 x 28.0    468.2
+fakeregfile_32x46   2     6.08 x 16.8    204.3
+Total               16                   13,352.9
+=================== ===== ============== =====================
+
+We planned about 11,200 um\ :sup:`2` of placed cells (10,850 in the compact
+derivative) for the bank selects, four more sweep compares, more spares and
+more taps. At 48% that is a core of about 51,150 um\ :sup:`2`, about 198.4 x
+257.9 um at aspect 1.3, and a die of about 200.6 x 260.1 um. On the site and
+row grid the floorplan makes the core 198.342 x 257.850 um
+(51,142 um\ :sup:`2`) and the die 200.502 x 260.010 um (52,133 um\ :sup:`2`,
+aspect 1.297), inside the locked goals of 50,000 to 54,000 um\ :sup:`2` and
+1.28 to 1.32.
+
+The macro row needs 8 x 16.72 + 4 x 16 = 197.76 um, 0.6 um less than the
+width that the area asks (198.36 um). The area sets the width by that small
+margin, and the four channels come out at 16.15 um. The floorplan check makes
+the same comparison. Since the row does not set the width, its window stays
+47.5% to 48.5% on the final database, floor not lowered, and at most 48.5% on
+the placed database of CI. The figures of run r50 stand as measured:
+
+================================ ======================================
+Die                              200.502 x 260.010 um, aspect 1.297
+Core                             198.342 x 257.850 um
+Placed cells                     65,933 (goal at most 68,000)
+Utilization, placed database     47.0%
+Utilization, final database      47.62% by the floorplan check
+================================ ======================================
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+The eight second-level macros form one row at the north edge, in four pairs
+by way. In each pair way w of bank 0 is placed MY and way w of bank 1 R0, so
+both pin edges face the pair's channel, which holds that way's bank select
+and compare. Neighbouring pairs stand back to back. The floorplan places pair
+p at x0 + p (2 x 16.72 + channel), which puts the joints at 50.67, 100.25 and
+149.84 um from the die's lower-left corner (49.6, 99.2 and 148.8 um from the
+core's west edge). The register port's pins sit over pair 1's channel (67.39
+to 83.53 um), which holds the register logic.
+
+The walk cache and the register files hang one gap under the row, clear of
+one another, with every pin edge facing rows. Positions are those of the
+committed database (final DEF ``5f2227df...``):
+
+============ ======================================= ================ ================
+Macros       Rule                                    x (um)           y (um)
+============ ======================================= ================ ================
+Fault buffer Back to back under the first joint      41.80 to 59.55   145.87 to 173.87
+Miss queue   Back to back under the centre joint     93.69 to 106.84  157.10 to 173.90
+Walk cache   Two stacks back to back, pins facing    150.98 to 184.42 129.70 to 173.90
+             out, 14 um of rows east of the halo
+============ ======================================= ================ ================
+
+The walk cache stands under pair 3, at the east end near the memory port, and
+the strip of rows east of it keeps the memory-port pins' edge free. Runs
+r46 and r47 compared it at global route with a position further west, its
+east halo at the west edge of pair 3's channel (run record of r46 to r49):
+
+============================================ ================= ==========
+Figure                                       r46, under pair 3 r47, west
+============================================ ================= ==========
+Edges over the derated capacity after repair 2                 33
+Port 3's band, gcells at 90% usage or more   92                218
+Setup at SS                                  +71.9 ps          +89.7 ps
+Second-level read nets                       32,210 um         27,519 um
+============================================ ================= ==========
+
+The west position shortens the read nets, but cells crowd under it and into
+port 3's band. r46 already met setup, so we kept the walk cache under pair 3.
+
+Regions and pins
+~~~~~~~~~~~~~~~~
+
+============= ================ ================================================
+Region        y (um)           Contents
+============= ================ ================================================
+Port bands    1.08 to 119.08   Four bands of 29.5 um, port 0 southmost
+Middle rows   119.08 to 174.91 Miss path and second-level pipeline
+Macro row     174.91 to 258.91 Eight 256x128 macros and four channels
+============= ================ ================================================
+
+The bands have a set height (``port_band_height``) and each port's west and
+east pins lie inside its band. From the first placement on (r46), each port's
+cells stay in their band. The walk cache's halo ends 9.6 um above port 3's
+band.
+
+On the east edge the 439 memory-port pins run from the top of port 3's band
+to the halo under the row, 119.08 to 173.91 um. That is 2.6 M4 tracks a pin
+on average and 2.59 over the densest 5 um (r46). Every stretch of 5 um or
+more of every edge must keep at least 2.5 tracks a pin, counting every pin,
+and the floorplan check bounds the memory-port pins to this stretch. Pin
+counts and order are the base's: west 384, east 675 (``xlt0`` to ``xlt3``
+from the south, then the memory port), north 108 and south 37. The abstract
+is compared with the base's pin by pin.
+
+Power grid, bumps and IR
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid keeps the base's straps and pitches. Bumps stay on the 50 um grid
+from the die's lower-left corner, VDD where i + j is even, at x = 0 to 200
+and y = 0 to 250 um, 30 sites and 15 a rail. The sign-off counts the
+specification's figures for every macro, 25.6 mW in all (8 x 2.4 + 4 x 0.9 +
+4 x 0.7). A lookup reads one bank, so four of the eight 256x128 macros are
+idle in a lookup cycle and the virus power is conservative by that much.
+Every power and IR figure rests on them and is an estimate.
+
+================= ============================================= ===================
+Figure (run r50)  Large-TLB derivative                          Limit or goal
+================= ============================================= ===================
+Virus power       42.61 mW                                      at most 45.0 mW
+IR drop, VDD      1.76% at ``clkbuf_macro_4`` (108.8, 173.1 um) 2.4% at virus power
+IR drop, VSS      1.35%                                         2.4% at virus power
+================= ============================================= ===================
+
+The worst VDD point is the clock buffer of the miss-queue files, under way 2
+of bank 0 at the row's lower edge. No strap was needed.
+
+Timing, clock, scan and spares
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new long paths are the read data from the outer pairs, the fill write
+data to eight macros, and the lookup address and enables. Write data and
+address could be registered per pair if placed timing asked for it. The read
+path kept +132.2 ps in r50, so no such register was added.
+
+============================ ========================
+Figure (run r50)             Large-TLB derivative
+============================ ========================
+Setup, func, SS              +91.9 ps
+Setup, shift, SS             +1,440.8 ps
+Hold, FF, both modes         +6.6 ps
+Second-level read path       +132.2 ps
+Clock skew, sign-off         30.7 ps
+Clock skew, skew check       41.7 ps (at most 80 ps)
+============================ ========================
+
+SRAM Liberty is typical only, so paths through the macros are estimates. As
+in the compact derivative, the routed hold margin is 10 ps with the
+shift-mode hold stage, setup repair adds no timing buffers and holds SLVT
+back, and sixteen chains are ordered by leaf and balanced. The spare grid
+keeps the 20 um reach: 130 clusters (1,820 cells), 20 in each port band, 30
+in the middle rows and 5 in each pair's channel, clear of the hung macros.
+
+Sign-off and CI
+~~~~~~~~~~~~~~~
+
+``make signoff`` builds the three products from one checkout, compares each
+final DEF with its committed checksum and each derivative's abstract with the
+base's, and runs the own checks and the floorplan check on the three
+databases. The four configurations are signed off two at a time, because one
+whole sign-off of the derivative held 12.8 GB (r50). CI runs one lane per
+product side by side, at 6, 4 and 5 threads. The derivative's lane runs its
+sign-off items over both benches, then its flow through placement with the
+floorplan check and its cases, the port-band check, equivalence and the
+early sign-off. CI's time by step from a fresh clone is in the release
+notes. The release run r53 signed off all four configurations, the
+derivative on the same final DEF as r50 (``runs/r53_release.rst``).

@@ -1,6 +1,220 @@
 Releases
 ========
 
+Release 2.2
+-----------
+
+Release 2.2 of Spindletree-MMU adds a large-TLB derivative beside the release
+2.0 base and the release 2.1 compact derivative, for a compute chip of the
+same family that wants twice the second-level reach. The derivative is the
+revision 1.3 RTL with one unit replaced: its second-level TLB
+(``rtl/large_tlb/mmu_l2_tlb.sv``) holds 2,048 translations, 4 ways of 512
+sets, on eight 256x128 macros in two banks. Every pin, clock, mode, port
+budget, latency, throughput and IR target of the specification applies at
+850 MHz, and the outline is sized at the specification's 48% from the
+derivative's own area, aspect 1.3. The base and the compact derivative stay
+as released.
+
+The derivative departs from the specification's memory list. The
+specification fixes twelve macros and a 1,024-entry second-level TLB on four
+256x128 macros; the derivative has sixteen macros and 2,048 entries on eight.
+Its virus power counts the specification's 2.4 mW for each of the eight
+256x128 macros, although a lookup or fill enables only one bank, so the
+figure of 42.61 mW (25.6 mW of it the macros', 8 x 2.4 + 4 x 0.9 + 4 x 0.7)
+is conservative.
+
+Release 2.2 is built from commit ``6edd5ce`` and signed off by the release
+run r53 (``runs/r53_release.rst``): ``make signoff`` from a fresh clone with
+an empty ``build/``, 3,524 s, exit 0. The three final DEFs equal their
+committed checksums (``1adcfc86...``, ``584d8c22...`` and, for the new
+derivative, ``5f2227df...``), each checksum refuses a changed DEF, both
+derivatives' abstracts keep the base's pins, sides, layers and order (a
+swapped pair is refused), and the four whole sign-offs passed::
+
+    SIGNOFF PASS spindletree_mmu_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS spindletree_mmu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS spindletree_mmu_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS spindletree_mmu_large_tlb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks and the floorplan check passed on the three final databases.
+The commits after ``6edd5ce`` add the port-band check and its case (run in
+CI's derivative lane, not by ``make signoff``), records, documents and the
+recorded sign-off figures. The derivative's floorplan is
+``doc/large_tlb_floorplan.png``.
+
+What changes and why
+~~~~~~~~~~~~~~~~~~~~
+
+* Configuration. ``signoff/spindletree_mmu_large_tlb.toml`` includes the
+  locked ``spindletree_mmu_large_tlb.limits.toml``: the specification's
+  limits at 850 MHz with a die of 50,000 to 54,000 um\ :sup:`2` and an aspect
+  of 1.28 to 1.32. Its goals are at most 68,000 placed cells and 45.0 mW.
+  The design description ``design_large_tlb.json`` lists the derivative's
+  unit in place of the base's, with the same module name and ports. No
+  locked file changes, so a fix to the base's unit is a new revision or ECO
+  of the released products, and the derivative's file takes the same fix.
+* Unit. VA[20] selects the bank, VA[19:12] the set within it and VA[47:21]
+  is the tag. A lookup or a fill enables only its bank's four macros. The
+  bank bit travels with the operation through stages 2 and 3 and selects
+  each way's word in front of the compare in the same stage, so the
+  second-level hit stays at 9 cycles. A sweep reads and writes both banks at
+  each of the 256 set addresses in the same phases, so it takes as long as
+  the base's. No stage, stall or bypass changes, so the Murphi models stand
+  and ``make model`` passes unchanged. The register map and VERSION are
+  unchanged.
+* Verification. The locked bench runs on the derivative unchanged. A second
+  bench top from the derivative's section of the specification
+  (``tests/bench/large_tlb_tb.sv``) is an extra bench of its configuration:
+  four pieces of one VA[19:12] in each bank stay resident, pages that differ
+  only in VA[20] keep their own translations, and a command by page removes
+  a 4 KB entry in bank 1 and every piece of a 2 MB page in both banks. Two
+  broken copies of the unit, with the bank bit ignored and the tag one bit
+  short, each fail their test (``make check-large-tlb-bench-cases``).
+  Coverage and mutants count both benches: 99.76% of lines and 99.11% of
+  branches, 29 of 30 mutants and 20 of 20 in control.
+* Outline. The plan's 11,200 um\ :sup:`2` of placed cells and the
+  13,353 um\ :sup:`2` of macros at 48% and 1.3 give a core of 198.342 x
+  257.850 um and a die of 200.502 x 260.010 um (52,133 um\ :sup:`2`, aspect
+  1.297). The row of eight macros and four channels needs 197.76 um, so the
+  area sets the width, by 0.6 um. The floorplan check holds the final
+  database to 47.5% to 48.5% (47.62% in r53) and CI's placed database to at
+  most 48.5%.
+* Macro row. Four pairs by way, bank 0 mirrored and bank 1 upright, each
+  pair facing one channel of about 16.2 um that holds its select and compare,
+  neighbouring pairs back to back. The walk-cache stacks hang under pair 3
+  with at least 14 um of rows to the east edge, the fault-buffer files under
+  the first joint and the miss-queue files under the centre joint. The walk
+  cache was taken to global route under pair 3 (r46) and shifted west
+  (r47); r46 was taken for its routability, 2 edges over the derated
+  capacity after repair against 33, with +71.9 ps of setup
+  (``runs/r46_large_tlb_trials.rst``).
+* Port bands and pins. Bands 0, 1, 2 and 3 from the south, 29.5 um each. The
+  memory-port pins run from port 3's band top to the row's halo (119.1 to
+  173.9 um), at no less than 2.59 M4 tracks a pin. Every port's registers
+  lie in its own pins' band from the first placement on, and CI holds them
+  there (``make large-port-bands``, run r45). ``make compare-lef`` compares
+  the derivative's LEF with release 2.0's pin by pin.
+* Power grid and IR. The bumps stay on the 50 um grid from the die's
+  lower-left corner, 30 sites, 24 VDD and 24 VSS source points on the
+  straps. The first routed IR run (r50) read 1.76% on VDD and 1.35% on VSS at
+  42.61 mW, within the locked 2.4%, so no strap was added.
+* Clock, scan, spares and hold as in release 2.1: tree skew within 80 ps by
+  the own check (41.7 ps), sixteen leaf-ordered chains of 939 to 940 flops,
+  130 spare clusters with a reach of 20 um, setup repair as in release 2.0,
+  a routed hold margin of 10 ps and the shift-mode hold stage (36 buffers).
+  The second-level read has +132.2 ps at SS, so no write data or address
+  registers per pair were added.
+* Sign-off. ``make signoff`` builds the three products, compares the three
+  final DEFs with their checksums and both derivatives' LEFs with the base's,
+  and runs the four configurations whole, two at a time at 7 threads each,
+  because one whole sign-off of the derivative held up to 12.8 GB (r50).
+* CI. Three lanes side by side, one per product, at 6, 4 and 5 threads.
+* Views. ``make large-finish large-views`` writes the derivative's views as
+  ``spindletree_mmu_large_tlb.*``. ``make read-views`` ran on both
+  derivatives' views (r51, and again in r53).
+* Review. The findings R22-1 to R22-7 are in the design review, section
+  "Release 2.2", with their tests and runs.
+* Port bands of the released layouts (run r45). In the base and the compact
+  derivative, the pins of port p stand in band p, but global placement put
+  port 2's logic over port 3's pins and port 3's below it. The floorplan
+  picture is right and its caption now says that the logic crosses. The
+  released DEFs stay as they are.
+
+Figures
+~~~~~~~
+
+Release 2.0 at 850 MHz from run r37 (r44 and r53 rebuilt the same DEF and
+read the same figures), against the large-TLB derivative in r53. The full
+table, with the worst paths, is in ``runs/r53_release.rst``.
+
+============================ ================================== ==================== ====================
+Figure                       Specification or goal              Release 2.0, 850 MHz Release 2.2
+============================ ================================== ==================== ====================
+Setup, function mode, SS     1.176 ns                           +225.7 ps            +91.9 ps
+Setup, shift mode, SS        100 MHz                            +1,487.3 ps          +1,440.8 ps
+Hold, FF, function and shift no violation                       +6.1, +6.1 ps        +6.6, +6.6 ps
+Port skew, SS                5% of the period                   20.3 ps              15.5 ps
+Clock skew, sign-off         80 ps                              33.9 ps              30.7 ps
+Skew, own check              80 ps                              54.3 ps              41.7 ps
+IR drop VDD, VSS (estimate)  2.4% at virus power                1.73%, 1.35%         1.76%, 1.35%
+Virus power (estimate)       34.0 mW; 45.0 mW (goals)           32.47 mW             42.61 mW
+Leakage (power corner)                                          0.027 mW             0.025 mW
+Vt mix, RVT, LVT, SLVT       SLVT under 32%                     58,840, 5,192, 685   62,060, 3,282, 591
+Die area, base               39,200 to 39,610 um2               39,609 um2
+Die area, derivative         50,000 to 54,000 um2                                    52,133 um2
+Die aspect                   1.28 to 1.32                       1.296                1.297
+Utilization, floorplan check 48%                                47.8%                47.6%
+Macros                       twelve (specification)             12                   16
+Placed cells                 66,000; 68,000 (goals)             64,717               65,933
+Scan chains                  16                                 939 flops each       939 to 940 flops
+Wire length                                                     516,984 um           592,541 um
+Global route, edges over the                                    4                    5 (2 after repair)
+cut capacity, first pass
+DRC, LVS, router markers     clean                              clean, 0             clean, 0
+Coverage                     90%                                99.75%, 99.10%       99.76%, 99.11%
+Mutants                      85% of 30, 70% of 20               29 of 30, 20 of 20   29 of 30, 20 of 20
+Throughput, latencies        3.4 per ns, 5 and 9                3.4014, 4 and 9      3.4014, 4 and 9
+============================ ================================== ==================== ====================
+
+Port slack by interface is in the integration notes, section "Large-TLB
+derivative". The worst setup path runs from port 2's output queue to a
+clock gate's enable, and the worst hold end is a second-level macro's write
+data, as in the base.
+
+CI
+~~
+
+``.ci/run`` from a fresh clone of ``7aa72bd`` with an empty ``HOME`` passed in
+535 s (8.9 minutes, within the 20-minute aim), alone on the machine, with
+the three lanes side by side at 6, 4 and 5 threads (15 cores). By step:
+
+* Base lane, 471 s. ``ci-signoff``, 257 s: the 1 GHz configuration's lock,
+  design, bench, coverage and mutants, and the 850 MHz configuration's design
+  and bench. Then ``ci-flow``, 214 s: the base's flow to the spare stage at
+  1 GHz, the floorplan check and its six cases, equivalence and the grade's
+  early sign-off.
+* Compact lane, ``ci-compact``, 260 s: the derivative's lock and design, its
+  flow to the spare stage, the floorplan check and its two cases,
+  equivalence and early sign-off.
+* Large-TLB lane, 532 s. ``ci-large-signoff``, 307 s: the derivative's lock,
+  design, both benches, coverage and mutants. Then ``ci-large-flow``, 225 s:
+  its flow to the spare stage, the floorplan check and its three cases
+  (crowded pins, an over-full core, a memory-port pin above the halo), the
+  port-band check and its case, equivalence and early sign-off.
+* ``eco-cases``, 3 s: the five ECO refusal cases, after the lanes.
+
+The large-TLB lane is the longest and sets CI's time. An earlier CI from a
+fresh clone of ``584fd0c``, before the port-band check, passed in 910 s on
+a machine of the same size (its lanes 850, 557 and 905 s). The steps are
+the same but for the port-band check, which takes under a second; why the
+later run was faster was not looked into.
+
+Open
+~~~~
+
+* The derivative departs from the specification's memory list: sixteen
+  macros and 2,048 second-level entries against twelve and 1,024.
+* Its virus power counts both banks' macros at 2.4 mW each although a lookup
+  reads one bank, so 42.61 mW is conservative. Every power and IR figure
+  rests on the specification's per-macro power and is an estimate, and the
+  SRAM timing is typical only.
+* The area sets the derivative's width by only 0.6 um over the macro row; a
+  larger cell area would let the row set it.
+* The shift-mode hold stage runs in the two derivatives only; the base's
+  stages do not run it.
+* The derivative's shift-mode models read the hold at ``xlt1_ready`` 5.4 to
+  9.3 ps below the flat block, so they are pessimistic there. The cause was
+  not traced.
+* Port 0's registers have a median 1.7 um under the top of their band, the
+  least room of any port. The released base and compact layouts cross ports
+  2 and 3 and stay as released.
+* The band trials' congestion maps come from the picture tool's global
+  router, not the layout tool's.
+* One mutant of 30 survives, in the miss queue's tail pointer, as in every
+  configuration (``runs/m01_surviving_mutants.rst``).
+* The placed-cell figure of the plan is an estimate; the measured count is
+  the block's size.
+
 Release 2.1
 -----------
 

@@ -16,8 +16,9 @@ the sign-off's figures of a run are in its record.
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
 configuration, written by ``signoff run --record``: ``spindletree_mmu`` and
 ``spindletree_mmu_1ghz`` from run r44 (the same figures as r37, the two
-grades of release 2.0's one database); ``spindletree_mmu_compact``, release
-2.1's derivative, from run r44; ``spindletree_mmu_eco2``, release 1.4's ECO, from run r25; and
+grades of release 2.0's one database; r53 read them again);
+``spindletree_mmu_compact``, release 2.1's derivative, from run r44;
+``spindletree_mmu_large_tlb``, release 2.2's derivative, from run r53; ``spindletree_mmu_eco2``, release 1.4's ECO, from run r25; and
 ``spindletree_mmu_eco1``, release 1.2's ECO, from run r21. Both ECO
 configurations retired with the bases that they changed. Each ``.rst`` file records a run that decided
 something.
@@ -61,4 +62,8 @@ Record                             Decision
 ``r37_release.rst``                release run of release 2.0: one base signed off at 1 GHz and at 850 MHz (r36 and r37)
 ``r38_compact_trials.rst``         the compact derivative: whole port bands, placement density 0.55, the core capped to the slot, the shift-mode hold stage (r38 to r43)
 ``r44_release.rst``                release run of release 2.1: the base and the compact derivative, three whole sign-offs
+``r45_port_bands.rst``             port logic against the pins' bands: the released layouts cross ports 2 and 3, the large-TLB derivative does not, CI holds it
+``r46_large_tlb_trials.rst``       the large-TLB derivative's outline and macro row, the walk cache under pair 3 (r46 to r49)
+``r50_large_tlb_signoff.rst``      the large-TLB derivative's first whole sign-off, no strap and no per-pair registers, sign-offs two at a time (r50 to r52)
+``r53_release.rst``                release run of release 2.2: three products, four whole sign-offs, the table against release 2.0
 ================================== ===================================================

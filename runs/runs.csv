@@ -51,3 +51,12 @@ r41,12_final,0.043,0.000,0.010,9,0,18527,compact candidate: core capped to the s
 r42,12_final,0.043,0.000,0.010,9,0,18527,r41 with the shift-mode hold stage: 53 hold buffers; shift hold +10.1 ps in the layout tool
 r43,12_final,0.043,0.000,0.010,9,0,18527,make compact-finish compact-views in a folder of its own: DEF equals r42's (584d8c22) and is committed as the derivative's checksum
 r44,12_final,0.043,0.000,0.010,9,0,18527,release run of release 2.1: fresh clone of 1284790; base DEF equals 1adcfc86 and derivative DEF equals 584d8c22; whole sign-offs at 1 GHz and 850 MHz (base) and 850 MHz (derivative) PASS; own checks and floorplan checks pass on both; 8477 s (derivative's figures)
+r45,5_global_place,,,,,,,port bands read on the released final DEFs (base and compact cross ports 2 and 3); global placement trials with and without fences on the base's 4_pdn.def in the picture tool's placer
+r46,9_global_route,0.072,0.000,0.004,5,,23982,large-TLB derivative: walk cache under pair 3; 2 edges over the derated capacity after repair; L2 read nets 32210 um; taken
+r47,9_global_route,0.090,0.000,0.004,39,,23979,large-TLB derivative: walk cache shifted west so that pair 3's channel opens downward; 33 edges after repair; 218 hot gcells in port 3's band
+r48,12_final,0.080,0.000,0.010,5,0,24352,large-TLB derivative to the final database with r46's floorplan: DEF 5f2227df
+r49,12_final,0.080,0.000,0.010,5,0,24352,large-TLB derivative rebuilt in a folder of its own: DEF equals r48's (5f2227df) and is committed as its checksum; base and compact rebuilt to 1adcfc86 and 584d8c22 after the spare-step changes
+r50,12_final,0.080,0.000,0.010,5,0,24352,whole sign-off of the large-TLB derivative: every item passes but record (no --record); 42.61 mW; IR 1.76/1.35%; peak memory 12.8 GB
+r51,12_final,0.080,0.000,0.010,5,0,24352,make read-views on both derivatives: compact none over 3 ps; large shift-mode hold at xlt1_ready 5.4 to 9.3 ps below flat
+r52,12_final,,,,,,,release run attempt from a fresh clone of 2c98ddf: three DEFs equal their checksums; stopped at the LEF comparison (empty folder name in the large derivative's abstract path)
+r53,12_final,0.080,0.000,0.010,5,0,24352,release run of release 2.2: fresh clone of 6edd5ce; DEFs equal 1adcfc86 584d8c22 5f2227df; whole sign-offs of four configurations PASS; own checks and floorplan checks pass on three databases; 3524 s (large derivative's figures)
