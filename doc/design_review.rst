@@ -862,8 +862,8 @@ sign-off r50 and the release run r53.
        cause.
      - ``make ci`` (through ``.ci/run``) from a fresh clone with an empty
        ``HOME``, timed by step, in the release notes, section "Release 2.2":
-       535 s in all from ``7aa72bd``, the large-TLB lane the longest at
-       532 s
+       556 s in all from ``0aaf55f``, the large-TLB lane the longest at
+       553 s
    * - R22-5
      - lesser
      - The plan said that a later fix to the second-level TLB is made in both

@@ -60,8 +60,9 @@ What changes and why
   second-level hit stays at 9 cycles. A sweep reads and writes both banks at
   each of the 256 set addresses in the same phases, so it takes as long as
   the base's. No stage, stall or bypass changes, so the Murphi models stand
-  and ``make model`` passes unchanged. The register map and VERSION are
-  unchanged.
+  and ``make model`` passes unchanged (on ``0aaf55f``: three models,
+  5,738,645, 317,974 and 1,465,439 states, no error found). The register map
+  and VERSION are unchanged.
 * Verification. The locked bench runs on the derivative unchanged. A second
   bench top from the derivative's section of the specification
   (``tests/bench/large_tlb_tb.sv``) is an extra bench of its configuration:
@@ -164,27 +165,28 @@ data, as in the base.
 CI
 ~~
 
-``.ci/run`` from a fresh clone of ``7aa72bd`` with an empty ``HOME`` passed in
-535 s (8.9 minutes, within the 20-minute aim), alone on the machine, with
+``.ci/run`` from a fresh clone of ``0aaf55f`` with an empty ``HOME`` passed in
+556 s (9.3 minutes, within the 20-minute aim), alone on the machine, with
 the three lanes side by side at 6, 4 and 5 threads (15 cores). By step:
 
-* Base lane, 471 s. ``ci-signoff``, 257 s: the 1 GHz configuration's lock,
+* Base lane, 491 s. ``ci-signoff``, 276 s: the 1 GHz configuration's lock,
   design, bench, coverage and mutants, and the 850 MHz configuration's design
-  and bench. Then ``ci-flow``, 214 s: the base's flow to the spare stage at
+  and bench. Then ``ci-flow``, 215 s: the base's flow to the spare stage at
   1 GHz, the floorplan check and its six cases, equivalence and the grade's
   early sign-off.
-* Compact lane, ``ci-compact``, 260 s: the derivative's lock and design, its
+* Compact lane, ``ci-compact``, 278 s: the derivative's lock and design, its
   flow to the spare stage, the floorplan check and its two cases,
   equivalence and early sign-off.
-* Large-TLB lane, 532 s. ``ci-large-signoff``, 307 s: the derivative's lock,
-  design, both benches, coverage and mutants. Then ``ci-large-flow``, 225 s:
+* Large-TLB lane, 553 s. ``ci-large-signoff``, 324 s: the derivative's lock,
+  design, both benches, coverage and mutants. Then ``ci-large-flow``, 229 s:
   its flow to the spare stage, the floorplan check and its three cases
   (crowded pins, an over-full core, a memory-port pin above the halo), the
   port-band check and its case, equivalence and early sign-off.
 * ``eco-cases``, 3 s: the five ECO refusal cases, after the lanes.
 
-The large-TLB lane is the longest and sets CI's time. An earlier CI from a
-fresh clone of ``584fd0c``, before the port-band check, passed in 910 s on
+The large-TLB lane is the longest and sets CI's time. A run from ``7aa72bd``
+an hour earlier passed in 535 s. An earlier CI from a fresh clone of
+``584fd0c``, before the port-band check, passed in 910 s on
 a machine of the same size (its lanes 850, 557 and 905 s). The steps are
 the same but for the port-band check, which takes under a second; why the
 later run was faster was not looked into.
