@@ -36,6 +36,8 @@ module mmu_micro_tlb
   logic fill_pending;
   logic fill_write;
   logic [ENTRIES-1:0] overlap;
+  logic [ENTRIES-1:0] holds;
+  logic fill_held;
   logic [ENTRIES-1:0] kept;
   logic [ENTRIES-1:0] first_free;
   logic [ENTRIES-1:0] lru_victim;
@@ -58,14 +60,17 @@ module mmu_micro_tlb
     end
   end
 
-  assign fill_write = fill_pending & ~clear;
+  // A fill that an entry already holds for its address is not written, so the
+  // entry stays in the compare. For a 2 MB page every 4 KB piece counts.
+  assign fill_held = |holds;
+  assign fill_write = fill_pending & ~fill_held & ~clear;
 
   // VICTIM CHOICE
   // Entries that the fill clears count as free.
   assign kept = valid & ~overlap;
   assign first_free = ~kept & (kept + 1'b1);
   assign victim = |first_free ? first_free : lru_victim;
-  assign write_select = fill_pending ? victim : '0;
+  assign write_select = fill_pending & ~fill_held ? victim : '0;
 
   mmu_lru_tree #(
     .ENTRIES(ENTRIES)
@@ -83,6 +88,16 @@ module mmu_micro_tlb
                       & (entry[i].asid == fill_data.asid)
                       & (entry[i].vpn[VPN_BITS-1:9] == fill_data.vpn[VPN_BITS-1:9])
                       & (entry[i].large_page | fill_data.large_page | (entry[i].vpn[8:0] == fill_data.vpn[8:0]));
+
+    // The same translation: the hit mux reads PPN[8:0] of a 2 MB entry from
+    // the request, so only the 4 KB page's low bits are compared.
+    assign holds[i] = overlap[i]
+                    & (entry[i].large_page == fill_data.large_page)
+                    & (entry[i].ppn[PPN_BITS-1:9] == fill_data.ppn[PPN_BITS-1:9])
+                    & (fill_data.large_page | (entry[i].ppn[8:0] == fill_data.ppn[8:0]))
+                    & (entry[i].writable == fill_data.writable)
+                    & (entry[i].user == fill_data.user)
+                    & (entry[i].dirty == fill_data.dirty);
 
     always_ff @(posedge clk) begin
       if (!reset_n || clear) begin

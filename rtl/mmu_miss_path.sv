@@ -36,7 +36,7 @@ module mmu_miss_path
   output fault_record_t fault_head,
   input  logic fault_pop,
   output logic event_l2_lookup,
-  output logic event_walk_start,
+  output logic [3:0] event_walks,              // walks started or repeated in this cycle
   output logic event_walkers_busy,
 
   // MEMORY PORT
@@ -146,6 +146,8 @@ module mmu_miss_path
   logic [VPN_BITS-1:0] start_vpn;
   logic [ASID_BITS-1:0] start_asid;
   logic [WALKERS-1:0] walker_busy;
+  logic [WALKERS-1:0] walker_repeat;
+  logic walk_start;
   logic [WALKERS-1:0] walker_free;
   logic [WALKERS-1:0] walker_walking;
   logic [VPN_BITS-1:0] walker_vpn [WALKERS];
@@ -323,7 +325,7 @@ module mmu_miss_path
     .fault_record(fault_record),
     .fault_full(fault_full),
     .older_entries(older_entries),
-    .event_walk_start(event_walk_start)
+    .event_walk_start(walk_start)
   );
 
   // One fill register serves all four ports; only the addressed port sees its valid.
@@ -409,8 +411,17 @@ module mmu_miss_path
       .result_user(walker_user[w]),
       .result_accessed(walker_accessed[w]),
       .result_dirty(walker_dirty[w]),
-      .result_from_cache(walker_from_cache[w])
+      .result_from_cache(walker_from_cache[w]),
+      .repeat_walk(walker_repeat[w])
     );
+  end
+
+  // COUNT_WALKS adds the walk started and every walk repeated from the context entry in a cycle.
+  always_comb begin
+    event_walks = 4'(walk_start);
+    for (int w = 0; w < WALKERS; w++) begin
+      event_walks += 4'(walker_repeat[w]);
+    end
   end
 
   // PAGE-WALK CACHE

@@ -41,7 +41,7 @@ module mmu_registers
   input  fault_record_t fault_head,
   output logic fault_pop,
   input  logic event_l2_lookup,
-  input  logic event_walk_start,
+  input  logic [3:0] event_walks,
   input  logic event_walkers_busy
 );
 
@@ -67,7 +67,7 @@ module mmu_registers
   localparam logic [9:0] OFFSET_COUNT_CYCLES = 10'h013;
   localparam logic [9:0] OFFSET_COUNT_CLEAR = 10'h014;
 
-  localparam logic [31:0] VERSION = 32'h0001_0003;
+  localparam logic [31:0] VERSION = 32'h0001_0004;
 
   // Both sides talk through a four-phase request and acknowledge pair per
   // direction. The core side acts on a level, once, because it raises its
@@ -223,22 +223,27 @@ module mmu_registers
 
   logic write_start;
   logic write_effect;
-  logic write_busy;                           // waiting for an invalidation to complete
-  logic write_dropped;                        // its request was dropped by a register-port reset
+  logic write_command;                        // the write is an INV_COMMAND that acts
+  logic command_busy;                         // an invalidation is started and not complete
+  logic write_waiting;                        // the write's response waits for its invalidation
   logic count_clear;
   logic [1:0] command;
 
-  assign write_start = write_request & ~write_acknowledge & ~write_busy;
+  // A write starts at once unless it is a command that acts while an earlier one is still in
+  // progress, whose request a register-port reset may have dropped.
+  assign command = write_data[1:0];
+  assign write_command = ~write_lost & (write_offset == OFFSET_INV_COMMAND) & write_strobe[0]
+                       & (command != INVALIDATE_NONE);
+  assign write_start = write_request & ~write_acknowledge & ~write_waiting & ~(write_command & command_busy);
   assign write_effect = write_start & ~write_lost;
   assign count_clear = write_effect & (write_offset == OFFSET_COUNT_CLEAR);
-  assign command = write_data[1:0];
 
   always_ff @(posedge clk) begin
     if (!core_reset_n) begin
       write_acknowledge <= write_request;
       write_reset_answer <= 1'b1;
-      write_busy <= 1'b0;
-      write_dropped <= 1'b0;
+      command_busy <= 1'b0;
+      write_waiting <= 1'b0;
       invalidate_valid <= 1'b0;
       fault_pop <= 1'b0;
     end else begin
@@ -248,21 +253,27 @@ module mmu_registers
         invalidate_valid <= 1'b0;
       end
 
+      if (invalidate_done) begin
+        command_busy <= 1'b0;
+      end
+
+      // A register-port reset drops the request of a waiting command, whose response is then
+      // never given; the invalidation goes on, and the next write is taken at once.
       if (write_start) begin
         write_reset_answer <= 1'b0;
-        if (write_effect && write_offset == OFFSET_INV_COMMAND && command != INVALIDATE_NONE) begin
+        if (write_command) begin
           invalidate_valid <= 1'b1;
-          write_busy <= 1'b1;
+          command_busy <= 1'b1;
+          write_waiting <= 1'b1;
         end else begin
           write_acknowledge <= 1'b1;
         end
-      end else if (write_busy) begin
-        if (invalidate_done) begin
-          write_busy <= 1'b0;
-          write_dropped <= 1'b0;
-          write_acknowledge <= write_request & ~write_dropped;
-        end else begin
-          write_dropped <= write_dropped | ~write_request;
+      end else if (write_waiting) begin
+        if (!write_request) begin
+          write_waiting <= 1'b0;
+        end else if (invalidate_done) begin
+          write_waiting <= 1'b0;
+          write_acknowledge <= 1'b1;
         end
       end else if (!write_request) begin
         write_acknowledge <= 1'b0;
@@ -271,7 +282,7 @@ module mmu_registers
   end
 
   always_ff @(posedge clk) begin
-    if (write_effect && write_offset == OFFSET_INV_COMMAND) begin
+    if (write_start && write_command) begin
       invalidate_command <= command;
     end
   end
@@ -335,7 +346,7 @@ module mmu_registers
       count_cycles <= '0;
     end else begin
       count_l2_lookups <= count_l2_lookups + 32'(event_l2_lookup);
-      count_walks <= count_walks + 32'(event_walk_start);
+      count_walks <= count_walks + 32'(event_walks);
       count_walkers_busy <= count_walkers_busy + 32'(event_walkers_busy);
       count_cycles <= count_cycles + 32'd1;
     end
@@ -358,7 +369,7 @@ module mmu_registers
       OFFSET_INV_VA_LO: read_value = {inv_va_low, 12'd0};
       OFFSET_INV_VA_HI: read_value = {16'd0, inv_va_high};
       OFFSET_STATUS: read_value = {17'd0, fault_count, 4'd0, status_fault_retried, irq_q, fault_pending,
-                                    invalidate_busy | write_busy};
+                                    invalidate_busy | command_busy};
       OFFSET_FAULT_VA_LO: read_value = fault_pending ? fault_head.va[31:0] : '0;
       OFFSET_FAULT_VA_HI: read_value = fault_pending ? {fault_head.asid, fault_head.va[47:32]} : '0;
       OFFSET_FAULT_INFO: read_value = fault_pending ? {11'd0, fault_head.level, fault_head.cause, fault_head.user,

@@ -65,7 +65,8 @@ module mmu_walker
   output logic result_user,
   output logic result_accessed,
   output logic result_dirty,
-  output logic result_from_cache
+  output logic result_from_cache,
+  output logic repeat_walk                     // the walk starts again from the context entry
 );
 
   // Entry bits
@@ -354,5 +355,10 @@ module mmu_walker
   assign result_accessed = entry[BIT_ACCESSED];
   assign result_dirty = entry[BIT_DIRTY];
   assign result_from_cache = from_cache;
+
+  // A walk through cached levels is repeated in full when the entry that it read is not present
+  // or its leaf would fault.
+  assign repeat_walk = (state == READ_WAIT && memory_response && !stale && !present && from_cache && level != 3'd0)
+                     || (state == CHECK && !stale && would_fault && from_cache);
 
 endmodule

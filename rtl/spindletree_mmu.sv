@@ -328,7 +328,7 @@ module spindletree_mmu
   fault_record_t fault_head;
   logic fault_pop;
   logic event_l2_lookup;
-  logic event_walk_start;
+  logic [3:0] event_walks;
   logic event_walkers_busy;
 
   mmu_miss_path u_miss_path (
@@ -362,7 +362,7 @@ module spindletree_mmu
     .fault_head(fault_head),
     .fault_pop(fault_pop),
     .event_l2_lookup(event_l2_lookup),
-    .event_walk_start(event_walk_start),
+    .event_walks(event_walks),
     .event_walkers_busy(event_walkers_busy),
     .mem_req_valid(mem_req_valid),
     .mem_req_ready(mem_req_ready),
@@ -414,7 +414,7 @@ module spindletree_mmu
     .fault_head(fault_head),
     .fault_pop(fault_pop),
     .event_l2_lookup(event_l2_lookup),
-    .event_walk_start(event_walk_start),
+    .event_walks(event_walks),
     .event_walkers_busy(event_walkers_busy)
   );
 
