@@ -4,8 +4,6 @@ set_clock_uncertainty -setup 35 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # MODE
-# Shift mode: every scan flop loads from its chain and every clock gate is open.
-set_case_analysis 1 [get_ports scan_en]
 # Shift mode: the reset pins drive the internal resets past the synchronizers.
 set_case_analysis 1 [get_ports test_mode]
 
@@ -40,6 +38,13 @@ set_input_delay {*}$core -max 3000 $held_in
 set_input_delay {*}$core -min 0 $held_in
 set_output_delay {*}$core -max 3000 $held_out
 set_output_delay {*}$core -min 0 $held_out
+
+# SCAN ENABLE
+# The tester switches scan_en between shift and capture. It gets the held pins' window, so that
+# this mode times setup and hold from it to every scan enable and clock-gate test pin. With
+# scan_en free, the flops' data paths and the clock gates' enables are timed here as well.
+set_input_delay {*}$core -max 3000 [get_ports scan_en]
+set_input_delay {*}$core -min 0 [get_ports scan_en]
 
 # RESETS
 # test_mode bypasses the synchronizers, so the reset pins reach every register's reset logic.
