@@ -60,8 +60,9 @@ module mmu_micro_tlb
     end
   end
 
-  // A fill that an entry already holds for its address is not written, so the
-  // entry stays in the compare. For a 2 MB page every 4 KB piece counts.
+  // A fill is not written when an entry of its page size already maps its
+  // address with the same W, U and D, so that entry stays in the compare and
+  // keeps its frame. For a 2 MB page every 4 KB piece counts.
   assign fill_held = |holds;
   assign fill_write = fill_pending & ~fill_held & ~clear;
 
@@ -89,12 +90,8 @@ module mmu_micro_tlb
                       & (entry[i].vpn[VPN_BITS-1:9] == fill_data.vpn[VPN_BITS-1:9])
                       & (entry[i].large_page | fill_data.large_page | (entry[i].vpn[8:0] == fill_data.vpn[8:0]));
 
-    // The same translation: the hit mux reads PPN[8:0] of a 2 MB entry from
-    // the request, so only the 4 KB page's low bits are compared.
     assign holds[i] = overlap[i]
                     & (entry[i].large_page == fill_data.large_page)
-                    & (entry[i].ppn[PPN_BITS-1:9] == fill_data.ppn[PPN_BITS-1:9])
-                    & (fill_data.large_page | (entry[i].ppn[8:0] == fill_data.ppn[8:0]))
                     & (entry[i].writable == fill_data.writable)
                     & (entry[i].user == fill_data.user)
                     & (entry[i].dirty == fill_data.dirty);
