@@ -95,7 +95,7 @@ $(STAMPS)/10_detail_route: $(RESULTS)/9_global_route.odb flow/detail_route.tcl $
 	$(call stamp)
 $(STAMPS)/11_eco: $(RESULTS)/10_detail_route.odb flow/eco.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(call stamp)
-$(STAMPS)/11_eco_shift: $(RESULTS)/11_eco.odb flow/eco_shift.tcl $(LAYOUT_SCRIPTS) FORCE
+$(STAMPS)/11_eco_shift: $(RESULTS)/11_eco.odb flow/eco_shift.tcl constraints/shift.sdc $(LAYOUT_SCRIPTS) FORCE
 	$(call stamp)
 $(STAMPS)/12_final: $(RESULTS)/$(ROUTED_STAGE).odb flow/finish.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(call stamp)

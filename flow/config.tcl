@@ -173,12 +173,15 @@ set hold_margin 4
 set setup_moves {size swap vt_swap remap}
 set slvt_cells {*_ASAP7_75t_SL}
 
-proc repair_setup {} {
+proc repair_setup {{scope all}} {
+    set ::setup_repair_scope $scope
+    set ::setup_repair_options {}
+    run_hook setup_repair_options
     set_dont_use [get_lib_cells $::slvt_cells]
-    repair_timing -setup -setup_margin $::setup_margin -sequence $::setup_moves
+    repair_timing -setup -setup_margin $::setup_margin -sequence $::setup_moves {*}$::setup_repair_options
     unset_dont_use [get_lib_cells $::slvt_cells]
     set_dont_use $::dont_use
-    repair_timing -setup -setup_margin $::setup_margin -sequence $::setup_moves
+    repair_timing -setup -setup_margin $::setup_margin -sequence $::setup_moves {*}$::setup_repair_options
 }
 
 # TIMING
@@ -233,8 +236,8 @@ proc read_views {{corner_list {}}} {
 
 # The flow times scan_en free so that later repairs see the shift paths as well as the functional
 # ones. It then needs an arrival, or every scan enable pin is an unconstrained endpoint. Its early
-# arrival is the scan inputs' budget from the mean clock arrival: counted from the clock pin, it
-# missed hold at 3,893 scan enable pins, which neither mode times, and hold repair padded them.
+# arrival is the shift constraints' 0 from the mean clock arrival: counted from the clock pin, it
+# missed hold at 3,893 scan enable pins, and hold repair padded them.
 # Its late arrival is 0: scan_en is held low in function mode, and its only setup check is in
 # shift mode, at 10 ns with 3 ns outside. Against the 1 GHz clock the scan inputs' 560 ps made
 # 4,892 scan enable pins of the first trial's 6,055 failing endpoints, and repair after the tree

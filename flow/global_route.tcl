@@ -11,7 +11,7 @@ global_route -congestion_report_file $reports/9_global_route.congestion.rpt -con
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-repair_setup
+repair_setup failing
 repair_hold
 detailed_placement
 check_placement

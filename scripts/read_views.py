@@ -28,8 +28,9 @@ INTERFACES = [
     ("south test", "output", r"scan_out", "south"),
 ]
 
-# Ports that carry no timing arc in function mode
+# Ports that carry no timing arc. Shift mode times scan_en.
 UNTIMED = re.compile(r"clk|rst_n|rst_axi_n|scan_en|test_mode|axi_(aw|ar)addr\[[01]\]")
+UNTIMED_SHIFT = re.compile(r"clk|rst_n|rst_axi_n|test_mode|axi_(aw|ar)addr\[[01]\]")
 
 
 class ReadError(Exception):
@@ -684,7 +685,8 @@ def main():
             if port not in model.pins and port not in ("VDD", "VSS"):
                 raise ReadError(f"{model.path}: no pin for port {port} of the abstract")
             direction = "input" if port in model.pins and model.pins[port].attributes.get("direction") == "input" else "output"
-            if port in ("VDD", "VSS") or UNTIMED.fullmatch(port):
+            untimed = UNTIMED_SHIFT if mode == "shift" else UNTIMED
+            if port in ("VDD", "VSS") or untimed.fullmatch(port):
                 continue
             for side in ("max", "min"):
                 if (port, side) not in facts["ports"]:
