@@ -73,13 +73,15 @@ module mmu_micro_tlb
   assign victim = |first_free ? first_free : lru_victim;
   assign write_select = fill_pending & ~fill_held ? victim : '0;
 
+  // A dropped fill still touches its victim, which is then the held entry or
+  // an invalid one, to keep the held-entry compare out of the tree's update.
   mmu_lru_tree #(
     .ENTRIES(ENTRIES)
   ) u_lru (
     .clk(clk),
     .reset_n(reset_n),
     .hit_touch(read_valid ? read_hit : '0),
-    .fill_touch(fill_write ? victim : '0),
+    .fill_touch(fill_pending & ~clear ? victim : '0),
     .victim(lru_victim)
   );
 
