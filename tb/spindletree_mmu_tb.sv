@@ -1632,6 +1632,89 @@ module spindletree_mmu_tb;
       $display("FIGURE translations_per_ns %0.4f", figure);
       if (figure < WORKLOAD_GOAL)
         fail($sformatf("throughput %0.4f translations per ns is below %0.1f", figure, WORKLOAD_GOAL));
+      stream_windows_case();
+    endtask
+
+    // Each port streams requests at random offsets of its own page, and the window is counted as for the
+    // throughput figure. With 'command' set, the streams first run from the micro-TLBs for 100 cycles,
+    // software invalidates a page of an ASID that holds no entry, and the warm-up starts at its response.
+    static task stream_window(page_t page [PORTS], bit command, bit [15:0] other_asid, output int count);
+      int requests = WORKLOAD_WARM_UP + WORKLOAD_WINDOW + 400 + (command ? 1200 : 0);
+      longint start;
+
+      for (int port = 0; port < PORTS; port++)
+        for (int n = 0; n < requests; n++)
+          submit(port, page[port].asid, random_offset(page[port].va, page[port].two_megabyte), random_chance(50),
+                 random_chance(50));
+      if (command) begin
+        wait_cycles(100);
+        invalidate(INVALIDATE_PAGE, other_asid, page[0].va);
+      end
+      workload_first_cycle = -1;
+      workload_window_count = 0;
+      workload_phase = 1'b1;
+      start = cycle;
+      while ((workload_first_cycle < 0 || cycle <= workload_first_cycle + WORKLOAD_WARM_UP + WORKLOAD_WINDOW) &&
+             cycle < start + requests)
+        @(posedge clk);
+      @(negedge clk);
+      workload_phase = 1'b0;
+      count = workload_window_count;
+      if (workload_first_cycle < 0 || cycle <= workload_first_cycle + WORKLOAD_WARM_UP + WORKLOAD_WINDOW)
+        fail($sformatf("%s: the window did not end within %0d cycles", case_names, requests));
+      if (client_queue[0].size() + client_queue[1].size() + client_queue[2].size() + client_queue[3].size() == 0)
+        fail($sformatf("%s: the streams ran out before the window ended", case_names));
+      wait_quiet(requests + 2000, case_names);
+    endtask
+
+    // Streams whose micro-TLBs start without their page, each port on a page of its own: 4 KB pages that
+    // the second level holds, the same pages across an invalidation of another ASID's page, and 2 MB pages
+    // at random 4 KB pieces. Once the first fill of a page is written, its port hits in every cycle, so
+    // each window holds four translations a cycle.
+    static task stream_windows_case();
+      bit [15:0] other_asid = 16'h01FF;
+      string names [3] = '{"4 KB pages from empty micro-TLBs", "4 KB pages across INV_COMMAND 3 of another ASID",
+                           "2 MB pages at random 4 KB pieces from empty micro-TLBs"};
+      string figures [3] = '{"first_fill_translations_per_ns", "after_invalidation_translations_per_ns",
+                             "large_page_translations_per_ns"};
+      page_t small_page [PORTS];
+      page_t large_page [PORTS];
+      int count [3];
+
+      begin_case("stream_windows_after_first_fill");
+      for (int port = 0; port < PORTS; port++) begin
+        small_page[port] = '{asid: 16'h0200 + 16'(port), va: make_va(20 + port, 4, 5, 6 + port, 0), two_megabyte: 1'b0};
+        large_page[port] = '{asid: 16'h0200 + 16'(port), va: make_va(24 + port, 4, 9, 0, 0), two_megabyte: 1'b1};
+        void'(tables.map_small(small_page[port].asid, small_page[port].va, data_ppn(),
+                               FLAG_WRITABLE | FLAG_USER | FLAG_ACCESSED | FLAG_DIRTY | noise(1)));
+        void'(tables.map_large(large_page[port].asid, large_page[port].va, data_ppn(),
+                               FLAG_WRITABLE | FLAG_USER | FLAG_ACCESSED | FLAG_DIRTY | noise(2)));
+      end
+
+      // Each page walked by the next port, so that the second level holds it
+      for (int port = 0; port < PORTS; port++)
+        submit((port + 1) % PORTS, small_page[port].asid, small_page[port].va, 1'b0, 1'b0);
+      wait_quiet(3000, case_names);
+      invalidate(INVALIDATE_PAGE, other_asid, small_page[0].va);
+      stream_window(small_page, 1'b0, other_asid, count[0]);
+      stream_window(small_page, 1'b1, other_asid, count[1]);
+
+      // Early misses of new pieces fill the miss queue, and their retries are sent again
+      invalidate(INVALIDATE_PAGE, other_asid, large_page[0].va);
+      retry_forbidden = 1'b0;
+      resend_retries = 1'b1;
+      stream_window(large_page, 1'b0, other_asid, count[2]);
+      retry_forbidden = 1'b1;
+      resend_retries = 1'b0;
+
+      foreach (count[k]) begin
+        note($sformatf("%s: %0d translations in the window, %s", case_names, count[k], names[k]));
+        $display("FIGURE %s %0.4f", figures[k], real'(count[k]) / (real'(WORKLOAD_WINDOW) * period_ns));
+        if (count[k] != PORTS * WORKLOAD_WINDOW)
+          fail($sformatf("%s: %0d translations in the window of %0d cycles, expected %0d, with %s", case_names,
+                         count[k], WORKLOAD_WINDOW, PORTS * WORKLOAD_WINDOW, names[k]));
+      end
+      end_case();
     endtask
 
     // LATENCY
@@ -1698,6 +1781,7 @@ module spindletree_mmu_tb;
       set_ways_case();
       walker_case();
       stale_entries_case();
+      streamed_page_case();
     endtask
 
     // Fills alone turn every node of a tree pseudo-LRU on the victim's path, so a tree of at most 18
@@ -1736,6 +1820,92 @@ module spindletree_mmu_tb;
       end
       l2_latency_min = 4;
       l2_latency_max = 8;
+      end_case();
+    endtask
+
+    // A page that the second level holds is streamed on port 0, one request every 1, 2, 4 and 8 cycles,
+    // from an empty micro-TLB. The fill's write edge is not seen at the pins, so requests taken up to the
+    // edge that takes the first translation may miss, and no other request may reach the second level.
+    // Once the answers to those misses have left, every request must hit in 4 edges.
+    static task streamed_page_case();
+      bit [15:0] asid = 16'h077B;
+      int spacing [4] = '{1, 2, 4, 8};
+      int requests = 64;
+      bit [47:0] page;
+      bit [31:0] lookups;
+      longint since;
+      longint first_answer;
+      longint drained;
+      int answered;
+      int early;
+      int checked;
+      int misses;
+      flight first_miss;
+
+      begin_case("streamed_page_settles");
+      foreach (spacing[k]) begin
+        page = make_va(2, 8, k, 70 + k, 12'h000);
+        void'(tables.map_small(asid, page, data_ppn(), FLAG_WRITABLE | FLAG_USER));
+        invalidate(INVALIDATE_ALL, 16'h0, 48'h0);
+        submit(1, asid, page | 48'hFF8, 1'b0, 1'b0);
+        wait_quiet(3000, case_names);
+        wait_cycles(10);
+        write_register(REG_COUNT_CLEAR, 32'h0);
+
+        since = cycle;
+        for (int n = 0; n < requests; n++) begin
+          submit(0, asid, page | 48'(8 * n), 1'b0, 1'b0);
+          wait_cycles(spacing[k]);
+        end
+        wait_quiet(3000, case_names);
+        read_register(REG_COUNT_L2_LOOKUPS, lookups);
+
+        // First translation, and the last answer to a request taken up to it
+        first_answer = -1;
+        answered = 0;
+        foreach (answered_log[i])
+          if (answered_log[i].port == 0 && answered_log[i].taken_cycle >= since) begin
+            answered++;
+            if (first_answer < 0 || answered_log[i].answer_cycle < first_answer)
+              first_answer = answered_log[i].answer_cycle;
+          end
+        early = 0;
+        drained = first_answer;
+        foreach (answered_log[i])
+          if (answered_log[i].port == 0 && answered_log[i].taken_cycle >= since &&
+              answered_log[i].taken_cycle <= first_answer) begin
+            early++;
+            if (answered_log[i].answer_cycle > drained)
+              drained = answered_log[i].answer_cycle;
+          end
+
+        checked = 0;
+        misses = 0;
+        first_miss = null;
+        foreach (answered_log[i])
+          if (answered_log[i].port == 0 && answered_log[i].taken_cycle >= since &&
+              answered_log[i].taken_cycle > drained) begin
+            checked++;
+            if (answered_log[i].answer_cycle - answered_log[i].taken_cycle - 1 != MICRO_TLB_HIT_LATENCY) begin
+              misses++;
+              if (first_miss == null)
+                first_miss = answered_log[i];
+            end
+          end
+        note($sformatf("%s: one request every %0d cycles, %0d taken up to the first translation, %0d lookups",
+                       case_names, spacing[k], early, lookups));
+        if (answered != requests || checked < requests / 2)
+          fail($sformatf("%s: one request every %0d cycles, %0d of %0d answered, %0d after the early misses",
+                         case_names, spacing[k], answered, requests, checked));
+        if (lookups > early)
+          fail($sformatf("%s: one request every %0d cycles, %0d second-level lookups, %0d requests taken %s",
+                         case_names, spacing[k], lookups, early, "up to the first translation"));
+        if (first_miss != null)
+          fail($sformatf("%s: one request every %0d cycles, %0d of %0d later requests missed, the first %s: %s",
+                         case_names, spacing[k], misses, checked,
+                         $sformatf("in %0d edges", first_miss.answer_cycle - first_miss.taken_cycle - 1),
+                         request_text(first_miss)));
+      end
       end_case();
     endtask
 
@@ -2001,6 +2171,7 @@ module spindletree_mmu_tb;
       // Directed cases
       retry_forbidden = 1'b1;
       cached_upper_case();
+      walk_count_case();
       stale_walk_cache_case();
       requeued_waiter_case();
       requeue_order_case();
@@ -2540,6 +2711,77 @@ module spindletree_mmu_tb;
       expect_translated(answer_for(0, second, 1'b1, since), "write after level 3 became writable");
       if (total_faults() != faults_before)
         fail($sformatf("fault_from_cached_upper: %0d faults recorded", total_faults() - faults_before));
+      end_case();
+    endtask
+
+    // COUNT_WALKS across one request, read before it is sent and after it is answered
+    static task walks_for(int port, bit [15:0] asid, bit [47:0] va, bit write, output int walks);
+      bit [31:0] count_before;
+      bit [31:0] count_after;
+      read_register(REG_COUNT_WALKS, count_before);
+      submit(port, asid, va, write, 1'b0);
+      wait_quiet(3000, case_names);
+      wait_cycles(10);
+      read_register(REG_COUNT_WALKS, count_after);
+      walks = int'(count_after - count_before);
+    endtask
+
+    // A walk repeated from the context entry counts as a second walk, and the re-read after a lost
+    // compare-and-swap does not. Three pages share a level-1 table below a read-only level 3, and a read of
+    // the first leaves levels 4 to 2 in the page-walk cache. A walk from there to a leaf that is not present
+    // is repeated, and so is a write once software has raised W in level 3 without an invalidation.
+    static task walk_count_case();
+      bit [15:0] asid = 16'h0F34;
+      bit [47:0] first = make_va(16, 7, 12, 60, 12'h100);
+      bit [47:0] missing = make_va(16, 7, 12, 61, 12'h200);
+      bit [47:0] raised = make_va(16, 7, 12, 62, 12'h300);
+      bit [47:0] contested = make_va(17, 7, 12, 63, 12'h400);
+      bit [43:0] leaf;
+      longint since;
+      int walks;
+
+      begin_case("walk_count_with_repeats");
+      void'(tables.map_small(asid, first, data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      void'(tables.map_small(asid, missing, data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      void'(tables.map_small(asid, raised, data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      leaf = tables.map_small(asid, contested, data_ppn(), FLAG_WRITABLE | FLAG_USER);
+      tables.write_entry(asid, missing, 1, 64'h0);
+      tables.write_entry(asid, first, 3, tables.read_entry(asid, first, 3) & ~FLAG_WRITABLE);
+
+      since = cycle;
+      walks_for(0, asid, first, 1'b0, walks);
+      expect_translated(answer_for(0, first, 1'b0, since), "read below a read-only level 3");
+      if (walks != 1)
+        fail($sformatf("%s: COUNT_WALKS advanced %0d for the first walk, expected 1", case_names, walks));
+
+      walks_for(1, asid, missing, 1'b0, walks);
+      expect_fault(answer_for(1, missing, 1'b0, since), CAUSE_NOT_PRESENT, "leaf not present below cached levels");
+      if (walks != 2)
+        fail($sformatf("%s: COUNT_WALKS advanced %0d for a cached walk to a leaf not present, expected 2",
+                       case_names, walks));
+      drain_records(5000);
+
+      begin_change(1'b0);
+      tables.write_entry(asid, first, 3, tables.read_entry(asid, first, 3) | FLAG_WRITABLE);
+      end_change();
+      walks_for(2, asid, raised, 1'b1, walks);
+      expect_translated(answer_for(2, raised, 1'b1, since), "write after level 3 became writable");
+      if (walks != 2)
+        fail($sformatf("%s: COUNT_WALKS advanced %0d for a cached walk whose write would fault, expected 2",
+                       case_names, walks));
+
+      // The swap loses to an ignored bit, so the walker reads the leaf again and swaps again
+      interfere_address = leaf;
+      interfere_value = live_memory().read(leaf) | 64'h200;
+      interfere_valid = 1'b1;
+      walks_for(3, asid, contested, 1'b0, walks);
+      interfere_valid = 1'b0;
+      expect_translated(answer_for(3, contested, 1'b0, since), "read after a lost swap");
+      if (swaps_at(leaf, since) != 2)
+        fail($sformatf("%s: %0d compare-and-swaps at the contested leaf, expected 2", case_names,
+                       swaps_at(leaf, since)));
+      if (walks != 1)
+        fail($sformatf("%s: COUNT_WALKS advanced %0d for a walk with a lost swap, expected 1", case_names, walks));
       end_case();
     endtask
 
@@ -4435,6 +4677,119 @@ module spindletree_mmu_tb;
       drain_records(40000);
       end_case();
       retry_interrupt_register_port_reset_case();
+      write_after_register_port_reset_case();
+    endtask
+
+    // An INV_COMMAND whose address and data were taken is cut off by a register-port reset 2 to 40 cycles
+    // later. Its invalidation goes on with STATUS[0] set, and the first write after release, to CONTROL,
+    // FAULT_POP or INV_ASID in turn, is answered as soon as a write without a reset. In every seventh
+    // round a command that acts follows at once, and it must start only when the earlier one completes.
+    // Each command then holds the core for at least its time alone less a write's answer time.
+    static task write_after_register_port_reset_case();
+      bit [11:0] targets [3] = '{REG_CONTROL, REG_FAULT_POP, REG_INV_ASID};
+      bit [31:0] values [3] = '{32'h0000_0002, 32'h0000_0001, 32'h0000_0602};
+      transfer_t command;
+      transfer_t written;
+      transfer_t second;
+      transfer_t status;
+      transfer_t polls [$];
+      longint answer_limit = 0;
+      longint sweep;
+      longint start;
+      longint taken;
+      longint release_edge;
+      bit second_done;
+      int kind;
+
+      begin_case("write_after_register_port_reset");
+      wait_not_busy(5000);
+      write_register(REG_INV_ASID, values[2]);
+      for (int k = 0; k < 4; k++) begin
+        register_write(REG_CONTROL, values[0], 4'hF, written);
+        if (written.presented_cycle - written.taken_cycle > answer_limit)
+          answer_limit = written.presented_cycle - written.taken_cycle;
+      end
+      register_write(REG_INV_COMMAND, 32'h2, 4'hF, command);
+      sweep = command.presented_cycle - command.taken_cycle;
+      note($sformatf("%s: a write is answered %0d cycles after it is taken, INV_COMMAND 2 alone %0d", case_names,
+                     answer_limit, sweep));
+
+      for (int delay = 2; delay <= 40; delay++) begin
+        kind = (delay - 2) % 3;
+        start = cycle;
+        fork
+          register_write(REG_INV_COMMAND, 32'h2, 4'hF, command);
+        join_none
+        while (aw_taken_cycle <= start || w_taken_cycle <= start)
+          @(posedge clk);
+        taken = aw_taken_cycle > w_taken_cycle ? aw_taken_cycle : w_taken_cycle;
+
+        // Low for three axi_clk edges, at a random point of the core cycle
+        while (cycle < taken + delay)
+          @(posedge clk);
+        #(period_ns * (0.1 + 0.8 * real'(random_below(100)) / 100.0) * 1ns);
+        rst_axi_n = 1'b0;
+        repeat (3)
+          wait_master_edge();
+        #(period_ns * (0.1 + 1.8 * real'(random_below(100)) / 100.0) * 1ns);
+        rst_axi_n = 1'b1;
+        release_edge = cycle;
+
+        register_write(targets[kind], values[kind], 4'hF, written);
+        if (command.completed)
+          fail($sformatf("%s: INV_COMMAND answered before a register-port reset %0d cycles after it was taken",
+                         case_names, delay));
+        if (!written.completed || written.response != RESPONSE_OKAY)
+          fail($sformatf("%s: write to %h after a reset %0d cycles into INV_COMMAND answered %0d, completed %b",
+                         case_names, targets[kind], delay, written.response, written.completed));
+        else if (written.taken_cycle > release_edge + 14)
+          fail($sformatf("%s: write to %h taken %0d cycles after the pin rose", case_names, targets[kind],
+                         written.taken_cycle - release_edge));
+        else if (written.presented_cycle - written.taken_cycle > answer_limit)
+          fail($sformatf("%s: write to %h after a reset %0d cycles into INV_COMMAND answered in %0d cycles, not %0d",
+                         case_names, targets[kind], delay, written.presented_cycle - written.taken_cycle,
+                         answer_limit));
+
+        // The dropped command's invalidation is still in progress
+        if (delay % 7 != 2) begin
+          register_read(REG_STATUS, status);
+          if (status.response_cycle < taken + sweep - 8 && !status.data[0])
+            fail($sformatf("%s: STATUS %h %0d cycles after an INV_COMMAND cut off by a register-port reset",
+                           case_names, status.data, status.response_cycle - taken));
+          wait_not_busy(3000);
+          continue;
+        end
+
+        // A command written now waits for the dropped one, and STATUS[0] stays set until its answer
+        polls.delete();
+        second_done = 1'b0;
+        fork
+          begin
+            register_write(REG_INV_COMMAND, 32'h2, 4'hF, second);
+            second_done = 1'b1;
+          end
+          while (!second_done) begin
+            register_read(REG_STATUS, status);
+            polls.push_back(status);
+            wait_cycles(20);
+          end
+        join
+        if (!second.completed || second.response != RESPONSE_OKAY)
+          fail($sformatf("%s: INV_COMMAND after a register-port reset answered %0d, completed %b", case_names,
+                         second.response, second.completed));
+        else if (second.presented_cycle < taken + 2 * (sweep - answer_limit))
+          fail($sformatf("%s: INV_COMMAND after a register-port reset answered %0d cycles after the dropped %s %0d",
+                         case_names, second.presented_cycle - taken, "one, two commands take at least",
+                         2 * (sweep - answer_limit)));
+        note($sformatf("%s: reset %0d cycles into INV_COMMAND, the next one answered %0d cycles after the first",
+                       case_names, delay, second.presented_cycle - taken));
+        foreach (polls[i])
+          if (polls[i].first_taken_cycle > second.taken_cycle && polls[i].response_cycle < second.presented_cycle &&
+              !polls[i].data[0])
+            fail($sformatf("%s: STATUS %h %0d cycles after the dropped INV_COMMAND, with another waiting",
+                           case_names, polls[i].data, polls[i].response_cycle - taken));
+      end
+      end_case();
     endtask
 
     // A register-port reset alone, in traffic, with FAULT_RETRIED set and the fault buffer full, under both
@@ -4719,6 +5074,61 @@ module spindletree_mmu_tb;
       end_case();
     endtask
 
+    // INV_COMMAND acts only with wstrb[0] set. Commands 1 to 3 are written with the other strobes after a
+    // page was translated on port 0, each byte carrying the command. They must be answered as soon as a
+    // write to INV_ASID, leave STATUS[0] clear while a read runs beside them, and leave the page in the
+    // micro-TLB. The command registers point at the page, so that any command would drop it.
+    static task inv_command_strobes_case();
+      bit [15:0] asid = 16'h0801;
+      bit [47:0] page = make_va(9, 9, 11, 12, 12'h000);
+      bit [3:0] strobes [3] = '{4'h0, 4'h2, 4'hE};
+      transfer_t plain;
+      transfer_t command;
+      transfer_t status;
+      longint answer_limit = 0;
+      int latency;
+      int probe = 0;
+
+      begin_case("inv_command_without_wstrb0");
+      void'(tables.map_small(asid, page, data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      write_register(REG_INV_VA_LO, {page[31:12], 12'h0});
+      write_register(REG_INV_VA_HI, {16'h0, page[47:32]});
+      for (int k = 0; k < 4; k++) begin
+        register_write(REG_INV_ASID, {16'h0, asid}, 4'hF, plain);
+        if (plain.presented_cycle - plain.taken_cycle > answer_limit)
+          answer_limit = plain.presented_cycle - plain.taken_cycle;
+      end
+      note($sformatf("%s: writes to INV_ASID answered %0d cycles after they were taken", case_names, answer_limit));
+      submit(0, asid, page, 1'b0, 1'b0);
+      wait_quiet(3000, case_names);
+      wait_cycles(10);
+
+      for (int code = 1; code <= 3; code++)
+        foreach (strobes[k]) begin
+          string what = $sformatf("INV_COMMAND %0d with wstrb %h", code, strobes[k]);
+          fork
+            register_write(REG_INV_COMMAND, {4{6'h0, 2'(code)}}, strobes[k], command);
+            begin
+              wait_cycles(6);
+              register_read(REG_STATUS, status);
+            end
+          join
+          if (!command.completed || command.response != RESPONSE_OKAY)
+            fail($sformatf("%s: %s answered %0d, completed %b", case_names, what, command.response, command.completed));
+          else if (command.presented_cycle - command.taken_cycle > answer_limit)
+            fail($sformatf("%s: %s answered %0d cycles after it was taken, a plain write %0d", case_names, what,
+                           command.presented_cycle - command.taken_cycle, answer_limit));
+          if (status.data[0])
+            fail($sformatf("%s: STATUS %h beside %s shows an invalidation", case_names, status.data, what));
+          probe++;
+          latency_of(0, asid, page | 48'(8 * probe), 1'b0, 1'b0, latency);
+          if (latency != MICRO_TLB_HIT_LATENCY)
+            fail($sformatf("%s: the page took %0d edges after %s, a micro-TLB hit takes %0d", case_names, latency,
+                           what, MICRO_TLB_HIT_LATENCY));
+        end
+      end_case();
+    endtask
+
     static task write_control_expecting(bit [31:0] data, bit [3:0] strobe, bit [1:0] expected, string what);
       transfer_t transfer;
       register_write(REG_CONTROL, data, strobe, transfer);
@@ -4863,6 +5273,7 @@ module spindletree_mmu_tb;
       expect_register(REG_STATUS, 32'h0, "FAULT_POP on an empty buffer");
       write_one_to_clear_case();
       control_strobes_case();
+      inv_command_strobes_case();
 
       // SLVERR for a transfer taken before a core reset
       void'(tables.map_small(16'h0800, make_va(9, 9, 9, 10, 0), data_ppn(), FLAG_WRITABLE | FLAG_USER));
