@@ -30,6 +30,8 @@ Sweep admission
 Micro-TLB contents
    A fill clears the valid bit of every entry that overlaps the new one, whatever the page sizes. The new entry goes into an invalid entry (the cleared ones included) or else into the pseudo-LRU choice. The miss path registers the fill at edge F, the micro-TLB takes it into its own fill register at F + 1 unless its epoch is old or a clear comes at that edge, and writes the entry at F + 2 unless a clear comes then. At F + 2 the victim's bit is cleared in the hit vector that is registered at the same edge, so that request becomes a micro-TLB miss. No other hit vector needs protection, because a registered hit vector is read in the cycle after it is registered, before any later write. The hit mux reads entry contents without looking at the valid bit, and a clear touches only valid bits.
 
+   A fill is dropped when a valid entry already holds its translation, that is when the entry overlaps the fill and has the same page size and the same W, U and D bits. The frame is not compared: a fill with another frame for a held address follows only a page-table change without an invalidation, after which either translation may be used. A 2 MB entry therefore holds the fill made for any 4 KB piece of its page. A dropped fill writes and clears no entry and masks no hit, so a request for that page in its compare keeps its hit. It still touches its victim in the pseudo-LRU, which is then the held entry or an invalid one, and a fill's touch wins over a hit's.
+
 Second-level TLB
    The single SRAM port serves the sweep first, then the write of a walk's fill, then the read that starts a fill, then a lookup. A sweep starts only when no lookup or fill read is in the address register or the read stage and no fill is in progress. A fill reads the set, chooses its way from the read and writes two edges after the read. The write is dropped when the walk belongs to an older epoch or a sweep is under way. A fill replaces a way that already holds the same 4 KB page, so no set holds a page twice. A walker stays done until its fill has been written or dropped and its translated waiters have left the miss queue.
 
@@ -136,12 +138,12 @@ Properties
      - yes
      - yes
 
-Cover points show that the hard cases are reached: a fault waiting for an older entry of its port, a write merged onto the walk of a read, a late write taking another walk, a swap mismatch, the fault buffer full, a repeated walk, an old walk answering retry, a request after completion translated (message model), and the miss queue full, a miss waiting behind another in the miss buffer, a lookup passing a sweep without a read, a port miss held back by the sweep admission, a late write looked up again, a 2 MB fill over a 4 KB entry and the reverse, a hit turned into a miss at a fill, an old lookup answering after T, a micro-TLB fill and a second-level fill dropped for their epoch and a fill replacing the way of its page (pipeline model).
+Cover points show that the hard cases are reached: a fault waiting for an older entry of its port, a write merged onto the walk of a read, a late write taking another walk, a swap mismatch, the fault buffer full, a repeated walk, an old walk answering retry, a request after completion translated (message model), and the miss queue full, a miss waiting behind another in the miss buffer, a lookup passing a sweep without a read, a port miss held back by the sweep admission, a late write looked up again, a 2 MB fill over a 4 KB entry and the reverse, a fill dropped because an entry holds its translation (2 MB pages included), a hit turned into a miss at a fill, an old lookup answering after T, a micro-TLB fill and a second-level fill dropped for their epoch and a fill replacing the way of its page (pipeline model).
 
 Results
 -------
 
-All three runs pass with the rules above. The figures come from one ``make -C model BUILD=../build/model_sweep`` on the 15-core build machine, shared with other jobs, with four threads a run. Times are the verifier's own. Most of each is the liveness check, since the states were all explored within 36 s, 7 s and 34 s. The whole command took 9 min 4 s, about a minute of it for each rumur and C compile.
+All three runs pass with the rules above. The figures come from one ``make model`` on the 15-core build machine, shared with other jobs, with four threads a run. Times are the verifier's own, and most of each is the liveness check. The whole command took 8 min 8 s, about a minute of it for each rumur and C compile.
 
 .. list-table::
    :header-rows: 1
@@ -155,17 +157,17 @@ All three runs pass with the rules above. The figures come from one ``make -C mo
      - 274
      - 5,738,645
      - 17,262,341
-     - 116 s
+     - 126 s
    * - pipeline, remap
      - 455
      - 317,974
      - 567,347
-     - 41 s
+     - 38 s
    * - pipeline, invalidation
      - 455
      - 1,465,439
      - 2,172,157
-     - 188 s
+     - 177 s
 
 The sweep admission rule took the invalidation run from 1,506,803 to 1,465,439 states and left the other two unchanged. With the verifier's default packed states the invalidation run took 244 s and 264 s in two runs, close to its 300 s limit. Unpacked states cost memory that these models do not need (under 0.5 GB for the largest run) and brought it to 188 s, so the limit stays at 300 s and nothing of the model is cut:
 
@@ -237,6 +239,7 @@ What the models leave out
 - The pipeline model has ``xlt<p>_ready`` always high and leaves out the port's output queue, its response buffer and the pin buffer. With two requests a port that response buffer never holds two answers, so the miss-path response buffer empties every cycle and the output side can hold back no lookup. For the same reason the output credits never lower the request ready. An answer is checked where it is decided (hit mux, lookup result or drain stage).
 - At this size a port's miss buffer holds at most two misses, so the model checks the five-entry buffer and its ready rule but never sees the ready fall on the miss estimate.
 - The merge onto a walk that the start slot starts in the same cycle is modelled but not reached. It needs a pending entry in the start slot and a lookup result of the same page in the cycle a walker frees, which takes more requests than two walkers and three requests allow, so the model does not check it.
+- Port 0 sends two requests and port 1 one, so no request is in its compare when a fill of its own translation is dropped. The model reaches the dropped fill and checks every property with it, but not that the hit it keeps stays a hit.
 - The remap and the invalidation are checked in separate runs, so a remap across T is not checked.
 - Completion is not modelled in the pipeline model, which checks the stronger rule that a request accepted at T or later uses only reads after T.
 - Clients never send a request again after retry, because a resend is a new request.

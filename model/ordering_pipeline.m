@@ -266,6 +266,14 @@ begin
   return a.valid & b.valid & (a.large | b.large | a.page = b.page);
 end;
 
+-- An entry holds the translation of a fill when it maps the fill's address with
+-- the same page size and D bit, whatever its frame. A 2 MB entry holds every
+-- 4 KB piece of it. The model has no W or U bits.
+function SameTranslation(entry: Translation; t: Translation): boolean;
+begin
+  return Overlap(entry, t) & entry.large = t.large & entry.dirty = t.dirty;
+end;
+
 function Passes(t: Translation; write: boolean): boolean;
 begin
   return !write | t.dirty;
@@ -470,6 +478,8 @@ ruleset request0: Input; request2: Input; respond0: boolean; respond1: boolean; 
     freePlace: Place;
     writeValid: array[Port] of boolean;
     writeIndex: array[Port] of Index;
+    held: array[Port] of boolean;
+    touchIndex: array[Port] of Index;
     miss: array[Port] of boolean;
     checkMiss: array[Port] of boolean;
     pushed: array[Port] of boolean;
@@ -939,15 +949,26 @@ ruleset request0: Input; request2: Input; respond0: boolean; respond1: boolean; 
 
     -- MICRO-TLB FILL
     for q: Port do
-      -- The victim is masked out of the compare even when a clear stops the write.
+      held[q] := false;
       if m.port[q].fill.valid then
+        held[q] := exists i: Index do SameTranslation(m.port[q].entry[i], m.port[q].fill.translation) end;
+        touchIndex[q] := Victim(q, m.port[q].fill.translation);
+      end;
+
+      -- The victim is masked out of the compare even when a clear stops the write.
+      if m.port[q].fill.valid & !held[q] then
         writeValid[q] := true;
-        writeIndex[q] := Victim(q, m.port[q].fill.translation);
+        writeIndex[q] := touchIndex[q];
       end;
       if m.port[q].fill.valid & !flush then
         t := m.port[q].fill.translation;
         cover "2 MB fill over a 4 KB entry" t.large & exists i: Index do Overlap(m.port[q].entry[i], t) & !m.port[q].entry[i].large end;  -- 2 MB
         cover "4 KB fill under a 2 MB entry" !t.large & exists i: Index do Overlap(m.port[q].entry[i], t) & m.port[q].entry[i].large end;  -- 2 MB
+        cover "fill of a held translation dropped" held[q];
+        cover "fill of a held 2 MB page dropped" held[q] & t.large;  -- 2 MB
+      end;
+      if writeValid[q] & !flush then
+        t := m.port[q].fill.translation;
         if FILL_CLEARS_OVERLAPS then
           for i: Index do
             if Overlap(m.port[q].entry[i], t) then
@@ -956,7 +977,10 @@ ruleset request0: Input; request2: Input; respond0: boolean; respond1: boolean; 
           end;
         end;
         n.port[q].entry[writeIndex[q]] := t;
-        n.port[q].lru := ENTRIES - 1 - writeIndex[q];
+      end;
+      -- A dropped fill touches its victim too, and a fill's touch wins over a hit's.
+      if m.port[q].fill.valid & !flush then
+        n.port[q].lru := ENTRIES - 1 - touchIndex[q];
       end;
       if flush then
         for i: Index do
@@ -987,7 +1011,7 @@ ruleset request0: Input; request2: Input; respond0: boolean; respond1: boolean; 
           else
             t := m.port[q].select.expected;
           end;
-          if !(writeValid[q] & !flush) then
+          if !(m.port[q].fill.valid & !flush) then
             n.port[q].lru := ENTRIES - 1 - m.port[q].select.index;
           end;
         end;
