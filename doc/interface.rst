@@ -189,6 +189,9 @@ client may change or drop a request that has not been taken. ``reqP_ready`` can
 fall at any time, for example when the port's output queue fills behind a low
 ``xltP_ready``, and is low during a core reset and for a short time after it.
 
+Once raised, ``xltP_valid`` and its ``pa``, ``tag`` and ``write`` stay
+unchanged until the translation is taken, except in a core reset.
+
 A request that is taken is answered exactly once, on the same port, by one
 of:
 
@@ -247,13 +250,28 @@ Capacity
 
 Each port's micro-TLB holds ``MICRO_TLB_ENTRIES`` translations, a parameter
 that the specification allows from 12 to 18 (16 planned). The bench must not
-depend on the exact value. A working set of at most 12 pages a port always
-fits, and one of more than 18 pages does not.
+depend on the exact value. A fill that is written goes into a free entry,
+else into the pseudo-LRU victim.
+
+A fill is not written when the micro-TLB holds an entry of the same ASID and
+page size that maps its address with the same W, U and D, for a 4 KB page or
+for any 4 KB piece of a held 2 MB page. The held entry then keeps answering
+with its own frame, so with a working set of at most 12 pages a port, each
+page streamed on a port hits at the micro-TLB hit latency after its first
+fill. A fill with another frame for a held address follows only a page-table
+change without an invalidation, after which either translation may be used
+(see `Walk rules`_). Which requests around that fill hit is given
+under `Where requests meet`_.
+
+Once a working set of at most 12 pages a port is held whole, it stays while
+only its pages are used. After other pages were used, the pseudo-LRU victim
+choice can take several passes over the set to get there, and the number of
+passes is free. A working set of more than 18 pages a port does not fit.
 
 The second-level TLB holds 1,024 translations in 256 sets of 4 ways, indexed
 by VA[19:12]. A 2 MB page takes one entry for each 4 KB piece that was used.
 A fill takes an invalid way first, so a working set with no more than 4 pieces
-of one VA[19:12] stays resident until an invalidation.
+of one VA[19:12] stays resident until an invalidation that names it.
 
 Latency and throughput
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -354,7 +372,7 @@ Walk rules
   levels, and the fault is recorded only if that walk fails as well.
 
 Software must invalidate after it clears a present bit, reduces W or U, moves a
-table or changes ``CONTEXT_BASE``. Until then a request can be translated with
+page or a table, or changes ``CONTEXT_BASE``. Until then a request can be translated with
 the old entry or the new one, but never with a mixture of the two. Setting a
 present bit or raising W or U needs no invalidation, because a fault is always
 confirmed by a walk that read each of its levels from memory.
@@ -379,8 +397,9 @@ The memory port carries the walkers' reads and compare-and-swaps to the L2.
 * The L2 gives exactly one response for each request taken, with the same ID,
   in any order and with any delay.
 * The L2 holds ``mem_rsp_valid`` and the response until it is taken at an
-  edge with ``mem_rsp_ready`` high. ``mem_rsp_ready`` is high except while the
-  core is in reset and for a few cycles after release.
+  edge with ``mem_rsp_ready`` high. ``mem_rsp_ready`` is low while the core
+  is in reset and is loaded high again at edge B + 2 (see `Resets`_), so the
+  first response after a core reset is taken at edge B + 3 at the earliest.
 
 The walkers share upper-level tables, so several reads of one address may be
 outstanding together. A compare-and-swap loses when the entry has changed
@@ -412,9 +431,9 @@ The port is an AXI4-Lite slave with a 12-bit byte address and 32-bit data.
 Address bits 1:0 are ignored.
 
 * One write and one read can be in progress at a time. A write is performed
-  when both its address and its data have been taken, in either order, and a
-  new write is taken only after the previous write's response. The same holds
-  for reads.
+  when both its address and its data have been taken, in either order. A new
+  write's address or data is taken only at an ``axi_clk`` edge after the one
+  that took the previous write's response. The same holds for reads.
 * A read and a write in progress together are performed in either order.
 * ``wstrb`` is honoured bytewise on the RW registers. The command registers
   ``FAULT_POP`` and ``COUNT_CLEAR`` act on any write. ``INV_COMMAND`` acts
@@ -423,9 +442,11 @@ Address bits 1:0 are ignored.
   is 1, and the other bits of ``STATUS`` ignore writes.
 * Offsets that the map does not list ignore writes, read as 0 and answer OKAY.
 * Responses are OKAY except as described under `Resets`_.
-* The write response of ``INV_COMMAND`` is given when the invalidation has
-  completed (see `Invalidation`_). Other writes and all reads answer within a
-  few ``axi_clk`` cycles.
+* The write response of an ``INV_COMMAND`` write that acts is given when the
+  invalidation has completed (see `Invalidation`_). Other writes load their
+  response at the first ``axi_clk`` edge after the one that took the last of
+  their address and data, and reads at the first ``axi_clk`` edge after the
+  one that took their address.
 
 Register map
 ~~~~~~~~~~~~
@@ -436,7 +457,7 @@ the table does not list read as 0.
 ====== ======================== ====== =========================================
 Offset Name                     Access Fields
 ====== ======================== ====== =========================================
-0x000  ``VERSION``              RO     0x00010003 (see `Revisions`_)
+0x000  ``VERSION``              RO     0x00010004 (see `Revisions`_)
 0x004  ``CONTROL``              RW     [0] IRQ_ENABLE, [1] RETRY_IRQ_ENABLE
 0x008  ``CONTEXT_BASE_LO``      RW     [31:12] context table PA[31:12]
 0x00C  ``CONTEXT_BASE_HI``      RW     [11:0] context table PA[43:32]
@@ -457,7 +478,7 @@ Offset Name                     Access Fields
                                        [20:18] level
 0x03C  ``FAULT_POP``            WO     Any write removes the oldest record
 0x040  ``COUNT_L2_LOOKUPS``     RO     Second-level lookups
-0x044  ``COUNT_WALKS``          RO     Walks started
+0x044  ``COUNT_WALKS``          RO     Walks started and repeated
 0x048  ``COUNT_WALKERS_BUSY``   RO     Core cycles with all eight walkers busy
 0x04C  ``COUNT_CYCLES``         RO     Core cycles
 0x050  ``COUNT_CLEAR``          WO     Any write clears the four counters
@@ -484,7 +505,7 @@ Fault-retry status
 with a retry return and no record, because the fault buffer was full (the row
 for a full fault buffer under `Where requests meet`_). Other retries leave it
 unchanged, namely those for a full miss queue, for a port's window of 32
-misses and for a walk that an invalidation ended. The bit is held in the core
+numbers and for a walk that an invalidation ended. The bit is held in the core
 domain, so a retry sets it whatever the phase of ``clk_axi_en``. With
 RETRY_IRQ_ENABLE set, it raises ``irq_fault`` (see `Fault interrupt`_).
 
@@ -553,12 +574,19 @@ Performance counters
 ~~~~~~~~~~~~~~~~~~~~
 
 The four counters are 32 bits wide and wrap. ``COUNT_L2_LOOKUPS`` counts
-second-level lookups made for misses, not sweep reads. ``COUNT_WALKS`` counts
-walks started, including a repeat from the context entry, but not the re-read
-after a lost compare-and-swap. ``COUNT_WALKERS_BUSY`` counts core cycles in
-which all eight walkers hold a walk. ``COUNT_CYCLES`` counts core cycles
-out of reset. The bench reads them at the end of the power-virus run to show
-its activity.
+second-level lookups made for misses, not sweep reads. A miss that passes the
+pipeline during a sweep counts once, at its lookup after the sweep.
+
+``COUNT_WALKS`` counts walks started, plus every repeat of a walk from the
+context entry, which follows when a walk through cached levels reads an entry
+that is not present or reaches a leaf that would fault. It does not count the
+re-read after a lost compare-and-swap. Several walks started or repeated in
+one cycle all count.
+
+``COUNT_WALKERS_BUSY`` counts core cycles in which all eight walkers hold a
+walk. ``COUNT_CYCLES`` counts every core edge from edge B + 2 of a core reset,
+and from the edge after the one at which ``COUNT_CLEAR`` clears the counters.
+The bench reads them at the end of the power-virus run to show its activity.
 
 Revisions
 ~~~~~~~~~
@@ -571,8 +599,20 @@ Revisions
 0x00010000   1.0, 1.1    ``STATUS[3]`` reads 0, and a write to ``STATUS``
                          does nothing
 0x00010001   1.2, 1.3    ``STATUS[3]`` is FAULT_RETRIED
-0x00010003   1.4, 2.0    ``CONTROL[1]`` is RETRY_IRQ_ENABLE, which adds
+0x00010003   1.4 to 2.2  ``CONTROL[1]`` is RETRY_IRQ_ENABLE, which adds
                          FAULT_RETRIED to ``irq_fault``
+0x00010004   2.3         A micro-TLB does not write a fill for an
+                         address that it already maps with the same page
+                         size, W, U and D (see `Capacity`_), so a streamed
+                         page hits after its first fill. ``INV_COMMAND``
+                         with ``wstrb[0]`` clear does nothing and is
+                         answered like any other write. ``COUNT_WALKS``
+                         also counts repeats from the context entry, and
+                         every walk started or repeated in one cycle. After
+                         a register-port reset that dropped a command's
+                         response, other writes no longer wait for that
+                         invalidation, and only a new command that acts
+                         waits for it.
 ============ =========== ==================================================
 
 Revision 1.2 (0x00010001) changes nothing else. ``irq_fault``, the fault
@@ -591,6 +631,9 @@ of ``VERSION`` changes. Bit 1 of the read data already changes for
 ``CONTROL[1]``, while 0x00010002 would also change bit 0, whose read path the
 revision otherwise leaves alone.
 
+Revision 1.4 (0x00010004) changes nothing else at the pins or in the
+registers.
+
 Invalidation
 ------------
 
@@ -600,8 +643,11 @@ Software writes ``INV_ASID`` and ``INV_VA_*`` as needed and then the command to
 * Command 1 drops all entries.
 * Command 2 drops the entries of ``INV_ASID``.
 * Command 3 drops the entries of ``INV_ASID`` that map the 4 KB page at
-  ``INV_VA``, including a 2 MB entry that contains it, and the page-walk
-  cache entries of that ASID.
+  ``INV_VA``, including every piece held for a 2 MB page that contains it,
+  and the page-walk cache entries of that ASID.
+
+Commands 2 and 3 keep every second-level and page-walk cache entry that they
+do not name.
 
 Each command clears all four micro-TLBs whole. The command takes effect at one
 core edge, called T below. From T the slice does the following:
@@ -616,8 +662,9 @@ core edge, called T below. From T the slice does the following:
   waiting on it with a retry return.
 * A request taken after T never uses a walk that started before T.
 
-The write response of ``INV_COMMAND`` is given only when all of the following
-hold, and this response is the completion that software waits for:
+The write response of a command that acts (see `Transfers`_) is given only
+when all of the following hold, and this response is the completion that
+software waits for:
 
 * T has passed and both sweeps have ended.
 * Every walk started before T has ended, including its outstanding memory
@@ -629,6 +676,11 @@ The response can therefore wait on ``xltP_ready`` and on the L2's responses.
 ``STATUS[0]`` is set from the time the command is taken until then. A command
 written while an earlier one is still in progress starts after that one has
 completed. The sweep after a core reset counts as such an earlier command.
+
+Without traffic, the write response of command 1 is loaded 264 cycles after
+the edge that took the last of the command's address and data, and that of
+commands 2 and 3 776 cycles after it. After a core reset ``STATUS[0]`` clears
+by edge B + 270.
 
 For verification the outcome is:
 
@@ -681,9 +733,10 @@ buffer and all registers. Requests in flight are dropped without an answer.
 A register transfer of which any part was taken before the core reset, and
 whose response has not yet been presented, is answered with SLVERR (``rdata``
 0), possibly while the core is still in reset. Its effect is lost with the
-reset. A response already presented keeps its value. An ``INV_COMMAND`` waiting
-for completion is answered with SLVERR. ``irq_fault`` falls, because both
-enables, the fault count and FAULT_RETRIED are cleared.
+reset. A response already presented keeps its value, and one loaded at edge
+A + 2 may be OKAY or SLVERR. An ``INV_COMMAND`` waiting for completion is
+answered with SLVERR. ``irq_fault`` falls, because both enables, the fault
+count and FAULT_RETRIED are cleared.
 
 The L2 is not reset with one slice, so the walkers' memory IDs are protected
 across a core reset:
@@ -699,8 +752,9 @@ On release the slice starts an invalidate-all sweep, because the valid bits of
 the second-level TLB and the page-walk cache are held in SRAM. ``reqP_ready``
 stays low until the sweep has started and rises within 8 core edges after edge
 B. A request taken then misses in the empty micro-TLB, waits until the sweep
-has ended (about 260 cycles), and is walked. No translation after a core reset
-comes from an entry held before it. ``STATUS[0]`` is set during this sweep.
+has ended (see `Invalidation`_ for its length), and is walked. No translation
+after a core reset comes from an entry held before it. ``STATUS[0]`` is set
+during this sweep.
 
 Register-port reset alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -717,6 +771,10 @@ the register port and ``irq_fault`` are low.
   been taken is still performed, so an invalidation that was started goes on
   to completion and a ``FAULT_POP`` still removes its record. A write with only
   one of the two taken is discarded.
+* When the reset dropped the response of an ``INV_COMMAND``, ``STATUS[0]``
+  stays set until that invalidation has completed. Other writes are answered
+  meanwhile as under `Transfers`_, and a new ``INV_COMMAND`` that acts waits
+  for the earlier one as under `Invalidation`_.
 * After release the port takes transfers again within 4 ``axi_clk`` cycles,
   and ``irq_fault`` shows both of its terms again within 2.
 
@@ -801,7 +859,9 @@ outcome.
        request whose compare runs in the cycle that ends at the write edge
        does not hit the entry being written. It becomes a miss and is
        answered by the second-level TLB or a walk (9 edges or more, and
-       ``COUNT_L2_LOOKUPS`` counts it).
+       ``COUNT_L2_LOOKUPS`` counts it). A fill that is not written (see
+       `Capacity`_) changes no entry, and a request that compares in any of
+       these cycles hits the held entry.
    * - A 2 MB fill over 4 KB entries of the same region, or a 4 KB fill over
        a 2 MB entry
      - The fill clears all entries of the same ASID that overlaps the new one,
@@ -860,10 +920,11 @@ outcome.
      - Retry return. Retry is decided only after the second-level lookup, so a
        second-level hit is never retried. During a sweep, misses enter the
        miss queue without a lookup, and when it is full they wait in the port,
-       which may lower ``reqP_ready``. A miss is also retried when its port has
-       numbered 32 misses since that port's oldest unresolved miss, because
-       the numbers that keep the per-port fault order exact are 6 bits wide
-       and must not wrap past it.
+       which may lower ``reqP_ready``. A miss is also retried when its port's
+       oldest unresolved miss and the 31 after it hold numbers. Numbers are
+       freed from the oldest, one a cycle, from the edge after the miss that
+       holds one is resolved. The numbers keep the per-port fault order and
+       are 6 bits wide, so they must not wrap past the oldest.
    * - A compare-and-swap that loses
      - The walker reads the entry again and checks it afresh (see
        `Walk rules`_). The request is translated or faults from the new value.
@@ -897,7 +958,8 @@ defined under `Latency and throughput`_, without contention.
 
 ``translations_per_ns`` is measured by ``+test=workload`` in an all-hit phase
 with all ``xltP_ready`` high, each port offering a request in each cycle,
-and a working set of at most 12 pages a port:
+and a working set of at most 12 pages a port that is held whole (see
+`Capacity`_):
 
 * The warm-up ends 200 core cycles after the first translation of the phase is
   taken.
@@ -915,14 +977,14 @@ the grade's goal of 4.0 allows none.
 Large-TLB derivative
 --------------------
 
-The large-TLB derivative (release 2.2, configuration
-``spindletree_mmu_large_tlb``) is the revision 1.3 slice with a second-level
-TLB of twice the reach. Every pin, clock, mode, port budget, latency,
-throughput and register of this specification is unchanged, ``VERSION``
-included: software sees no difference but capacity. Its memory list departs
-from the one under `Capacity`_ and from the specification's twelve macros: it
-has sixteen macros, eight of them 256x128 for a second-level TLB of 2,048
-translations, against four for 1,024.
+The large-TLB derivative (configuration ``spindletree_mmu_large_tlb``, first
+released in 2.2 on revision 1.3) is the slice of this specification with a
+second-level TLB of twice the reach. Every pin, clock, mode, port budget,
+latency, throughput and register of this specification is unchanged,
+``VERSION`` included: software sees no difference but capacity. Its memory
+list departs from the one under `Capacity`_ and from the specification's
+twelve macros: it has sixteen macros, eight of them 256x128 for a
+second-level TLB of 2,048 translations, against four for 1,024.
 
 Second-level TLB
 ~~~~~~~~~~~~~~~~
@@ -935,10 +997,10 @@ Second-level TLB
 * A fill takes, in the bank of its page, the way that already holds the page,
   else an invalid way, else the rotating victim. A working set with no more
   than 4 pieces of one VA[20:12] therefore stays resident until an
-  invalidation: for example four pieces of one VA[19:12] with VA[20] clear and
-  four with VA[20] set. A working set that the 1,024-entry TLB keeps resident
-  (no more than 4 pieces of one VA[19:12]) has no more than 4 of one
-  VA[20:12], so it stays resident here too.
+  invalidation that names it, for example four pieces of one VA[19:12] with
+  VA[20] clear and four with VA[20] set. A working set that the 1,024-entry
+  TLB keeps resident (no more than 4 pieces of one VA[19:12]) has no more
+  than 4 of one VA[20:12], so it stays resident here too.
 * Two pages that differ only in VA[20] lie in different banks and keep their
   own translations.
 * Latencies are unchanged: a second-level hit takes 9 core edges, the
@@ -947,8 +1009,8 @@ Second-level TLB
   drops the 4 KB entry of ``INV_VA`` in its bank, and every piece of a 2 MB
   entry that contains ``INV_VA``, in both banks. A sweep visits each of the 256
   set addresses once and reads and writes both banks at that address
-  together, so it takes as many cycles as in the 1,024-entry TLB (about 260
-  after a core reset, three a set address for commands 2 and 3).
+  together, so every command and the sweep after a core reset take as long
+  as given under `Invalidation`_.
 
 Implementation (not visible at the pins):
 

@@ -159,10 +159,10 @@ The ordering logic is the main control of the slice.
   micro-TLB clear at T wins over a fill at the same edge.
 * **Sweeps.** At T the second-level TLB sweeps its 256 sets and the page-walk
   cache its 128 sets. Lookups and new walks wait in the miss queue until both
-  have ended, and when the queue cannot take more, misses wait in the port. An invalidate-all writes each set once and takes about 260
-  cycles. A command by ASID or by page reads, compares and writes each set,
-  and its response came 777 cycles after the write in the bench's
-  ``sweep_full_queue_retry`` case.
+  have ended, and when the queue cannot take more, misses wait in the port.
+  An invalidate-all writes each set once. A command by ASID or by page reads,
+  compares and writes each set. Their lengths are given under Invalidation in
+  the interface specification.
 * **Completion.** ``mmu_invalidate`` raises ``invalidate_done``, which
   releases the write response, when the sweeps have ended, no walker holds an
   old-epoch walk, no old-epoch lookup is in the second-level pipeline, no
