@@ -87,7 +87,7 @@ if {[info exists utilization_ceiling]} {
         "[format %.2f [expr {100 * $used}]]% of the core, window [format %.1f [expr {100 * $floor}]]% to [format %.1f [expr {100 * $utilization_ceiling}]]%$window_note"
 } else {
     report [expr {$used <= $utilization}] utilization \
-        "[format %.1f [expr {100 * $used}]]% of the core, target [format %.0f [expr {100 * $utilization}]]%"
+        "[format %.2f [expr {100 * $used}]]% of the core, target [format %.0f [expr {100 * $utilization}]]%"
 }
 
 # MACROS
