@@ -85,9 +85,11 @@ The model keeps these stalls and credits of the RTL:
 
 The last rule is the RTL's sweep admission at the model's size, derived the same way. Only a lookup result takes an entry, and the results that come before that of an admitted miss are those of the lookups already in the address register, the read stage and the compare stage, each taking at most one. The miss therefore finds an entry if the free entries outnumber those lookups. A replay there is counted too, as in the RTL, although it keeps its own entry. The RTL takes the worst case of three lookups and asks for four free entries of 32. With two entries that constant would keep every port miss out for the whole sweep, so the model counts the lookups that are in those stages. In any state it admits every miss that the RTL would admit. The model has no order numbers, so the window part of the rule is not checked.
 
-The two pages lie in one 2 MB region, which is one set of two ways in the second-level TLB. The page table holds them as two 4 KB pages and software may remap them once to one 2 MB page, so the micro-TLBs see 2 MB entries over 4 KB entries and the reverse. Each micro-TLB has two entries and the miss queue two. The model starts either empty or with port 0 and the second-level TLB holding both pages clean. Requests 0 and 1 come from port 0 (any page, read or write) and request 2 from port 1 (a read). A walk is one page-table read at a cycle chosen by the inputs, which fixes the result and issues the compare-and-swap, and the swap's answer in the next cycle.
+The two pages lie in one 2 MB region, which is one set of two ways in the second-level TLB. The page table holds them as two 4 KB pages and software may remap them once to one 2 MB page, so the micro-TLBs see 2 MB entries over 4 KB entries and the reverse. Each micro-TLB has two entries and the miss queue two. The model starts either empty or with port 0 and the second-level TLB holding both pages clean. Requests 0 and 1 come from port 0 (any page, read or write) and request 2 from port 1 (a read). In the stream run described below, request 2 also comes from port 0 (any page, read or write) and port 1 sends nothing. A walk is one page-table read at a cycle chosen by the inputs, which fixes the result and issues the compare-and-swap, and the swap's answer in the next cycle.
 
 The remap and the invalidation are checked in two runs of the model, because together they keep the liveness check running far past the time limit. ``make model`` makes both from ``model/ordering_pipeline.m``. One run leaves out the invalidation and the other the remap, and each drops the cover points that need the step it leaves out.
+
+With two requests on port 0, no hit vector is registered at the write edge (F + 2) of a fill whose translation the selected entry already holds. A third run, the stream run, therefore sends all three requests from port 0 (``PORT0_REQUESTS`` set to 3). It keeps the remap and leaves out the invalidation. With the remap it reaches that edge with a held 4 KB entry and with a held 2 MB entry, and it takes 30 s. The clear at T empties every micro-TLB, so after T the same edge meets only entries filled after T. With the invalidation in place of the remap the stream run also passed, with 963,505 states in 134 s, which leaves less margin under the limit on a shared machine. The other two runs drop the stream run's cover points.
 
 Properties
 ----------
@@ -131,6 +133,9 @@ Properties
    * - A port's response buffer takes at most one answer a cycle, and the miss queue never holds more requests than its entries
      -
      - yes
+   * - A hit vector registered at the write edge of a fill keeps its hit when the selected entry holds the fill's translation
+     -
+     - stream run
    * - A lookup that passed a sweep without reading the SRAM never finds the miss queue full, so no retry comes without a second-level lookup
      -
      - yes
@@ -138,12 +143,12 @@ Properties
      - yes
      - yes
 
-Cover points show that the hard cases are reached: a fault waiting for an older entry of its port, a write merged onto the walk of a read, a late write taking another walk, a swap mismatch, the fault buffer full, a repeated walk, an old walk answering retry, a request after completion translated (message model), and the miss queue full, a miss waiting behind another in the miss buffer, a lookup passing a sweep without a read, a port miss held back by the sweep admission, a late write looked up again, a 2 MB fill over a 4 KB entry and the reverse, a fill dropped because an entry holds its translation (2 MB pages included), a hit turned into a miss at a fill, an old lookup answering after T, a micro-TLB fill and a second-level fill dropped for their epoch and a fill replacing the way of its page (pipeline model).
+Cover points show that the hard cases are reached: a fault waiting for an older entry of its port, a write merged onto the walk of a read, a late write taking another walk, a swap mismatch, the fault buffer full, a repeated walk, an old walk answering retry, a request after completion translated (message model), and the miss queue full, a miss waiting behind another in the miss buffer, a lookup passing a sweep without a read, a port miss held back by the sweep admission, a late write looked up again, a 2 MB fill over a 4 KB entry and the reverse, a fill dropped because an entry holds its translation (2 MB pages included), a hit registered at the write edge of a fill that its entry holds (2 MB entries included, stream run), a hit turned into a miss at a fill, an old lookup answering after T, a micro-TLB fill and a second-level fill dropped for their epoch and a fill replacing the way of its page (pipeline model).
 
 Results
 -------
 
-All three runs pass with the rules above. The figures come from one ``make model`` on the 15-core build machine, shared with other jobs, with four threads a run. Times are the verifier's own, and most of each is the liveness check. The whole command took 8 min 8 s, about a minute of it for each rumur and C compile.
+All four runs pass with the rules above. The figures come from one ``make model`` on the 15-core build machine, shared with other jobs, with four threads a run. Times are the verifier's own, and most of each is the liveness check. The whole command took 11 min 41 s, about a minute of it for each rumur and C compile.
 
 .. list-table::
    :header-rows: 1
@@ -157,17 +162,22 @@ All three runs pass with the rules above. The figures come from one ``make model
      - 274
      - 5,738,645
      - 17,262,341
-     - 126 s
+     - 154 s
    * - pipeline, remap
      - 455
      - 317,974
      - 567,347
-     - 38 s
+     - 44 s
    * - pipeline, invalidation
      - 455
      - 1,465,439
      - 2,172,157
-     - 177 s
+     - 200 s
+   * - pipeline, stream with remap
+     - 455
+     - 217,875
+     - 391,034
+     - 30 s
 
 The sweep admission rule took the invalidation run from 1,506,803 to 1,465,439 states and left the other two unchanged. With the verifier's default packed states the invalidation run took 244 s and 264 s in two runs, close to its 300 s limit. Unpacked states cost memory that these models do not need (under 0.5 GB for the largest run) and brought it to 188 s, so the limit stays at 300 s and nothing of the model is cut:
 
@@ -191,7 +201,7 @@ Before the sweep admission rule and with packed states, the pipeline model with 
 Counterexamples
 ---------------
 
-Six counterexamples were found. Three are in the message model on the rules as first planned, one is in the pipeline model on the first micro-TLB fill rule, and one is in the pipeline model on the second fill rule, which already cleared overlapping entries. The sixth is in the pipeline model of the RTL as frozen, before the sweep admission rule. The traces are short: 6 to 21 steps in the message model and the first pipeline model, 17 and 25 cycles for the two fill-rule versions of the pipeline model as built, and 10 cycles for the sweep case.
+Seven counterexamples were found. Three are in the message model on the rules as first planned, one is in the pipeline model on the first micro-TLB fill rule, and one is in the pipeline model on the second fill rule, which already cleared overlapping entries. The sixth is in the pipeline model of the RTL as frozen, before the sweep admission rule. The seventh is in the stream run on the fill rule of revision 1.3, which wrote every fill. The traces are short: 6 to 21 steps in the message model and the first pipeline model, 17 and 25 cycles for the two fill-rule versions of the pipeline model as built, 10 cycles for the sweep case and 17 cycles for the held fill. Traces found with four threads can be a few cycles longer than these.
 
 Completion at T (first rules)
    Port 0 writes page 1, misses and starts a walk, which issues its upper-entry read. Software writes the invalidation, and the response is given right after T as the first rules allowed. The walk's read then reaches the L2 after the response, when software may already have reused the table page. With that assertion taken out, the same rules also let a translation of page 0, made before the unmap and still in port 1's output queue, leave after completion. This is why the response now waits for the drain, and why an old walk issues nothing after T.
@@ -210,6 +220,9 @@ Victim taken from the compare in flight (second fill rule, the victim leaves out
 
 Retry without a lookup during a sweep (RTL as frozen)
    Port 0 and the second-level TLB hold both pages clean. Port 1 reads page A, and port 0 writes A at the next edge and reads A at the edge after, which is T. All three miss in the micro-TLBs, since port 1 holds nothing, the write finds D clear and the read comes after the clear. They reach the arbiter one after another during the sweep, so none reads the SRAM. The first two results take both miss-queue entries to be looked up again, and the third finds the queue full and is answered with retry. After an invalidate-all this gives the same translations as a lookup, since the swept set would miss, but after a command by ASID or by page a request whose page stays in the second-level TLB is retried where it should be translated. The RTL now admits a port's miss during a sweep only while the queue can take it (see Sweep admission), and the model checks that no lookup that passed a sweep finds the queue full. With the admission rule taken out of the model, the run stops on that property with this trace. The bench case ``sweep_full_queue_retry`` of the ``+test=invalidate`` run tests it at the pins.
+
+Held fill masks the hit (revision 1.3, every fill written)
+   The TLBs start empty. Port 0 reads page A, and three cycles later reads A again. The second read joins the walk of the first, both leave the drain in consecutive cycles, and two fills of the same translation reach port 0 one cycle apart. The first is written into an entry for A, and a third read of A is taken at that edge. The third read is in its compare at the edge at which the second fill is written. That fill overlaps the entry, takes it as its victim and masks its hit, so the read misses although the entry holds its translation. A fill is now dropped when an entry holds its translation (see Micro-TLB contents), and the stream run checks that such a read keeps its hit. The bench case ``streamed_page_settles`` of the ``+test=latency`` run tests it at the pins.
 
 Decisions
 ---------
@@ -236,10 +249,10 @@ What the models leave out
 - Privilege faults are not modelled. They take the same path as the read-only check.
 - In the message model the context entry and levels 4 to 2 are one shared upper entry. A memory request and its response are one step, so the read happens at the response. The second-level lookup is one step. The miss queue never fills, because three requests meet three entries. The pipeline model covers the full miss queue with two entries.
 - In the pipeline model there are no faults, since both pages are present and writable, so the fault buffer and the per-port numbering are left out. There is no walk cache, and a walk is a single table read followed by the swap's answer. The walk-cache sweep is taken to end with the second-level sweep, which writes its one set in one cycle.
-- The pipeline model has ``xlt<p>_ready`` always high and leaves out the port's output queue, its response buffer and the pin buffer. With two requests a port that response buffer never holds two answers, so the miss-path response buffer empties every cycle and the output side can hold back no lookup. For the same reason the output credits never lower the request ready. An answer is checked where it is decided (hit mux, lookup result or drain stage).
-- At this size a port's miss buffer holds at most two misses, so the model checks the five-entry buffer and its ready rule but never sees the ready fall on the miss estimate.
+- The pipeline model has ``xlt<p>_ready`` always high and leaves out the port's output queue, its response buffer and the pin buffer. With at most three requests a port, that response buffer holds two answers only when a hit has taken the pin buffer ahead of the first of them, and then no further answer of the port can come. It therefore takes every answer at once, so the miss-path response buffer empties every cycle and the output side can hold back no lookup. The output estimate counts at most the three requests and one request being taken, below the port's seven output credits, so the output credits never lower the request ready. An answer is checked where it is decided (hit mux, lookup result or drain stage).
+- At this size a port's miss buffer holds at most two misses (three in the stream run), so the model checks the five-entry buffer and its ready rule but never sees the ready fall on the miss estimate.
 - The merge onto a walk that the start slot starts in the same cycle is modelled but not reached. It needs a pending entry in the start slot and a lookup result of the same page in the cycle a walker frees, which takes more requests than two walkers and three requests allow, so the model does not check it.
-- Port 0 sends two requests and port 1 one, so no request is in its compare when a fill of its own translation is dropped. The model reaches the dropped fill and checks every property with it, but not that the hit it keeps stays a hit.
+- Only the stream run checks that a hit registered at the write edge of a fill stays a hit when its entry holds the fill's translation. That run leaves out the invalidation, so ``make model`` does not check a clear at T at that edge. Port 1 is idle in the stream run, so the arbitration between ports is checked only in the other two runs.
 - The remap and the invalidation are checked in separate runs, so a remap across T is not checked.
 - Completion is not modelled in the pipeline model, which checks the stronger rule that a request accepted at T or later uses only reads after T.
 - Clients never send a request again after retry, because a resend is a new request.
@@ -248,7 +261,7 @@ What the models leave out
 Counterexamples as bench tests
 ------------------------------
 
-Each counterexample becomes a directed test of the top-level testbench. The first five names match the ``counterexamples`` targets.
+Each counterexample becomes a directed test of the top-level testbench. The first five names match the ``counterexamples`` targets, and ``streamed_page_settles`` is the test of the ``held_fill_masks_hit`` target.
 
 .. list-table::
    :header-rows: 1
@@ -267,3 +280,5 @@ Each counterexample becomes a directed test of the top-level testbench. The firs
      - With the micro-TLB full of clean entries, write one page so that its fill arrives while a read of a page held in the victim entry is in its compare. Sweep the read's arrival cycle over the fill arrival and check every translated address.
    * - ``sweep_full_queue_retry``
      - Translate one page of ASID Y so that the second-level TLB holds it. Write ``INV_COMMAND`` with command 2 for another ASID X. From the first cycle after the write is taken and while ``STATUS[0]`` stays set, present a request of ASID Y every cycle on all four ports, each missing in the micro-TLB, until 48 have been taken or the write response comes, then two reads of the translated page on every port. Check that those reads are translated and never retried, that no miss is retried before the write response, and that a miss retried after it met a full queue. The RTL as frozen answered it with ``ret<p>_retry`` set, at the earliest 9 edges after it was taken.
+   * - ``streamed_page_settles``
+     - With the second-level TLB holding a page and the micro-TLB of port 0 empty, stream 64 reads of that page on port 0, one every 1, 2, 4 and 8 cycles. Check that no more second-level lookups are made than requests taken up to the first translation, and that every request taken after the answers to those requests have left hits at the micro-TLB hit latency.

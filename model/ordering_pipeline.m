@@ -4,7 +4,8 @@ const
   WAYS: 2;                      -- ways of the one set that both pages index
   WALKERS: 2;
   QUEUE_ENTRIES: 2;
-  REQUESTS: 3;                  -- requests 0 and 1 from port 0, request 2 from port 1
+  REQUESTS: 3;
+  PORT0_REQUESTS: 2;            -- the rest from port 1
   MISS_BUFFER_ENTRIES: 5;
 
   -- SOFTWARE STEPS
@@ -14,6 +15,7 @@ const
   -- RULE VERSIONS
   FILL_CLEARS_OVERLAPS: true;
   MASK_HIT_AT_FILL: true;
+  DROP_HELD_FILL: true;
 
 type
   Port: 0..PORTS-1;
@@ -168,7 +170,7 @@ var
 
 function PortOf(id: Id): Port;
 begin
-  if id = 2 then return 1; else return 0; end;
+  if id < PORT0_REQUESTS then return 0; else return 1; end;
 end;
 
 procedure Empty(var t: Translation);
@@ -439,8 +441,9 @@ end;
 
 ruleset request0: Input; request2: Input; respond0: boolean; respond1: boolean; action: Action do
   rule "cycle"
-    (request0 = 0 | (m.request[1].status = Unsent & m.port[0].ready))
-    & (request2 = 0 | (m.request[2].status = Unsent & m.port[1].ready & (request2 = 1 | request2 = 3)))
+    (request0 = 0 | (m.request[PORT0_REQUESTS - 1].status = Unsent & m.port[0].ready))
+    & (request2 = 0 | (PORT0_REQUESTS < REQUESTS & m.request[2].status = Unsent & m.port[1].ready
+                       & (request2 = 1 | request2 = 3)))
     & (respond0 -> (m.walker[0].phase = Walking & !isundefined(m.walker[0].needWrite)))
     & (respond1 -> (m.walker[1].phase = Walking & !isundefined(m.walker[1].needWrite)))
     & (action = Remap -> (REMAP & m.version = 0))
@@ -703,8 +706,9 @@ ruleset request0: Input; request2: Input; respond0: boolean; respond1: boolean; 
     end;
 
     -- RESPONSE BUFFERS
-    -- The port's own response buffer never holds two answers with two requests
-    -- a port and every translation ready high, so this buffer empties each cycle.
+    -- With at most three requests a port and every translation ready high, the
+    -- port's own response buffer takes every answer at once, so this buffer
+    -- empties each cycle.
     for q: Port do
       if m.responses[q] > 0 then
         n.responses[q] := m.responses[q] - 1;
@@ -951,7 +955,7 @@ ruleset request0: Input; request2: Input; respond0: boolean; respond1: boolean; 
     for q: Port do
       held[q] := false;
       if m.port[q].fill.valid then
-        held[q] := exists i: Index do SameTranslation(m.port[q].entry[i], m.port[q].fill.translation) end;
+        held[q] := DROP_HELD_FILL & exists i: Index do SameTranslation(m.port[q].entry[i], m.port[q].fill.translation) end;
         touchIndex[q] := Victim(q, m.port[q].fill.translation);
       end;
 
@@ -1054,6 +1058,15 @@ ruleset request0: Input; request2: Input; respond0: boolean; respond1: boolean; 
         if !n.port[q].select.hit then
           undefine n.port[q].select.index;
         end;
+
+        -- hit on a held translation at its fill
+        if m.port[q].fill.valid
+           & exists i: Index do Covers(m.port[q].entry[i], m.request[id].page)
+                                & SameTranslation(m.port[q].entry[i], m.port[q].fill.translation) end then
+          cover "compare during a fill of its held translation" true;  -- stream
+          cover "compare during a fill of its held 2 MB page" m.port[q].fill.translation.large;  -- stream
+          assert n.port[q].select.hit "hit lost to a fill of the translation it holds";
+        end;
       end;
     end;
 
@@ -1102,8 +1115,10 @@ ruleset request0: Input; request2: Input; respond0: boolean; respond1: boolean; 
           newId := 2;
         elsif m.request[0].status = Unsent then
           newId := 0;
-        else
+        elsif m.request[1].status = Unsent then
           newId := 1;
+        else
+          newId := 2;
         end;
         n.port[q].input.valid := true;
         n.port[q].input.id := newId;
