@@ -77,7 +77,7 @@ $(STAMPS)/3_scan: $(RESULTS)/2_floorplan.odb flow/scan_swap.tcl $(LAYOUT_SCRIPTS
 	$(call stamp)
 $(STAMPS)/4_pdn: $(RESULTS)/3_scan.odb flow/pdn.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(call stamp)
-$(STAMPS)/5_global_place: $(RESULTS)/4_pdn.odb flow/global_place.tcl $(LAYOUT_SCRIPTS) FORCE
+$(STAMPS)/5_global_place: $(RESULTS)/4_pdn.odb flow/global_place.tcl flow/port_cells.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(call stamp)
 $(STAMPS)/6_scan_stitch: $(RESULTS)/5_global_place.odb flow/scan_stitch.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(call stamp)

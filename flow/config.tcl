@@ -84,6 +84,11 @@ proc port_band_top {row_bottom hung_bottom} {
     return [expr {$row_bottom - $::row_band}]
 }
 
+# The bottom of port p's band, for bands of a set height.
+proc port_band_bottom {port} {
+    expr {$::core_margin + $port * $::port_band_height}
+}
+
 # The memory port's pins on the east edge start at mid-height, or above the top port band where
 # that ends higher, so that they never share a stretch of edge with the translation pins. Under
 # bands of a set height they start at the top band.

@@ -22,6 +22,10 @@ set wc_edge_strip 14.0
 set port_bands fixed
 set port_band_height 29.5
 
+# Each port's cells are held in its band during global placement (flow/global_place.tcl). On the
+# revision 1.4 netlist the placer put port 0's logic over port 1's pins without them.
+set port_regions 1
+
 # FLOORPLAN CHECK
 # The final database must fill 47.5% to 48.5% of the core, the placed one no more than 48.5%.
 set utilization_floor 0.475
