@@ -251,7 +251,9 @@ Capacity
 Each port's micro-TLB holds ``MICRO_TLB_ENTRIES`` translations, a parameter
 that the specification allows from 12 to 18 (16 planned). The bench must not
 depend on the exact value. A fill that is written goes into a free entry,
-else into the pseudo-LRU victim.
+else into the victim of a tree pseudo-LRU over the entries. Every leaf of the
+tree is at least three nodes deep, so with only fills between, an entry just
+written survives the next seven fills.
 
 A fill is not written when the micro-TLB holds an entry of the same ASID and
 page size that maps its address with the same W, U and D, for a 4 KB page or

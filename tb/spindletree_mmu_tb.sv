@@ -48,6 +48,12 @@ module spindletree_mmu_tb;
   localparam int WORKLOAD_WARM_UP = 200;
   localparam int WORKLOAD_WINDOW = 2000;
   localparam real WORKLOAD_GOAL = 3.4;
+  localparam int COMMAND_ALL_RESPONSE = 264;       // edges from taking an INV_COMMAND 1 to loading its response
+  localparam int COMMAND_ASID_RESPONSE = 776;      // the same for commands 2 and 3
+
+  // Micro-TLB pages filled in a row without a hit that every allowed size keeps, and rounds of them
+  localparam int RECENT_FILLS = 8;
+  localparam int RECENT_FILL_ROUNDS = 24;
 
   // Core cycles by which a clear or CONTROL write may start after a retry's own window, where they meet
   localparam int MEET_MARGIN = 8;
@@ -1781,6 +1787,7 @@ module spindletree_mmu_tb;
       set_ways_case();
       walker_case();
       stale_entries_case();
+      recent_fills_case();
       streamed_page_case();
     endtask
 
@@ -1821,6 +1828,94 @@ module spindletree_mmu_tb;
       l2_latency_min = 4;
       l2_latency_max = 8;
       end_case();
+    endtask
+
+    // A tree pseudo-LRU of 12 to 18 entries has no leaf less than three nodes deep. A fill turns every
+    // node on its path away from its entry, and fills alone turn a node back only on every second visit,
+    // so with no hit in between a page is kept for at least the next 7 fills. Each port fills its
+    // micro-TLB with 18 new pages, so that no entry is free, and then fills 8 new pages at a time, all of
+    // which must then hit. The ports run together, each on its own pages.
+    static task recent_fills_case();
+      bit [15:0] asid = 16'h077C;
+
+      begin_case("recent_fills_kept");
+      l2_latency_min = 3;
+      l2_latency_max = 3;
+      fork
+        recent_fills_on_port(0, asid);
+        recent_fills_on_port(1, asid);
+        recent_fills_on_port(2, asid);
+        recent_fills_on_port(3, asid);
+      join
+      l2_latency_min = 4;
+      l2_latency_max = 8;
+      end_case();
+    endtask
+
+    // As latency_alone for a read, but it looks only at answers logged since the request, because
+    // four of these wait together on a log of several thousand answers.
+    static task probe_alone(int port, bit [15:0] asid, bit [47:0] va, output int latency);
+      longint since = cycle;
+      int first = answered_log.size();
+      flight item = null;
+
+      submit(port, asid, va, 1'b0, 1'b0);
+      while (item == null && cycle < since + 3000) begin
+        @(posedge clk);
+        for (int i = first; i < answered_log.size() && item == null; i++)
+          if (answered_log[i].port == port && answered_log[i].va == va && !answered_log[i].write)
+            item = answered_log[i];
+        first = item == null ? answered_log.size() : first;
+      end
+      latency = -1;
+      if (item == null || item.faulted || item.retried)
+        fail($sformatf("%s: request on port %0d at %h not translated", case_names, port, va));
+      else
+        latency = int'(item.answer_cycle - item.taken_cycle - 1);
+      wait_cycles(8);
+    endtask
+
+    // A spare cycle at random after each request varies the spacing of the fills, because a tree node
+    // that changes while idle would show at one phase only.
+    static task recent_fills_on_port(int port, bit [15:0] asid);
+      bit [47:0] page [RECENT_FILLS];
+      bit [47:0] va;
+      int order [RECENT_FILLS];
+      int latency;
+      int next = 0;
+
+      repeat (18) begin
+        va = make_va(2, 10, port, next, 12'h300);
+        void'(tables.map_small(asid, va, data_ppn(), FLAG_WRITABLE | FLAG_USER | FLAG_ACCESSED));
+        probe_alone(port, asid, va, latency);
+        next++;
+      end
+
+      for (int round = 0; round < RECENT_FILL_ROUNDS; round++) begin
+        foreach (page[i]) begin
+          page[i] = make_va(2, 10, port, next, 12'h300);
+          void'(tables.map_small(asid, page[i], data_ppn(), FLAG_WRITABLE | FLAG_USER | FLAG_ACCESSED));
+          probe_alone(port, asid, page[i], latency);
+          wait_cycles(int'(random_below(2)));
+          next++;
+        end
+
+        foreach (order[i])
+          order[i] = i;
+        for (int i = RECENT_FILLS - 1; i > 0; i--) begin
+          int j = int'(random_below(i + 1));
+          int held = order[i];
+          order[i] = order[j];
+          order[j] = held;
+        end
+        foreach (order[k]) begin
+          probe_alone(port, asid, page[order[k]] | 48'h8, latency);
+          if (latency < 0 || latency > MICRO_TLB_HIT_LIMIT)
+            fail($sformatf("%s: port %0d round %0d, the page of fill %0d of %0d took %0d edges, a hit takes %0d",
+                           case_names, port, round, order[k] + 1, RECENT_FILLS, latency, MICRO_TLB_HIT_LATENCY));
+          wait_cycles(int'(random_below(2)));
+        end
+      end
     endtask
 
     // A page that the second level holds is streamed on port 0, one request every 1, 2, 4 and 8 cycles,
@@ -5129,6 +5224,96 @@ module spindletree_mmu_tb;
       end_case();
     endtask
 
+    // Each command runs alone, with a page of another ASID in port 0's micro-TLB and the second level. Its
+    // response must be loaded at the specified edge, with STATUS[0] set while it runs and clear from then on.
+    // The page must then miss the micro-TLB, and after commands 2 and 3, which keep it in the second
+    // level, hit there in 9 edges, which a sweep still in progress would not allow.
+    static task command_lengths_case();
+      bit [15:0] asid = 16'h0802;
+      bit [15:0] other_asid = 16'h0803;
+      bit [47:0] page = make_va(9, 9, 12, 13, 12'h000);
+      int expected [4] = '{0, COMMAND_ALL_RESPONSE, COMMAND_ASID_RESPONSE, COMMAND_ASID_RESPONSE};
+      transfer_t command;
+      transfer_t during;
+      bit [31:0] status;
+      bit answered;
+      bit read_done;
+      longint start;
+      int loaded;
+      int latency;
+      int probe = 0;
+
+      begin_case("command_lengths");
+      void'(tables.map_small(asid, page, data_ppn(), FLAG_WRITABLE | FLAG_USER));
+      write_register(REG_INV_ASID, {16'h0, other_asid});
+      write_register(REG_INV_VA_LO, {page[31:12], 12'h0});
+      write_register(REG_INV_VA_HI, {16'h0, page[47:32]});
+      submit(0, asid, page, 1'b0, 1'b0);
+      wait_quiet(3000, case_names);
+      wait_cycles(10);
+
+      for (int code = 1; code <= 3; code++) begin
+        probe++;
+        latency_of(0, asid, page | 48'(8 * probe), 1'b0, 1'b0, latency);
+        if (latency != MICRO_TLB_HIT_LATENCY)
+          fail($sformatf("%s: the page took %0d edges before command %0d, a micro-TLB hit takes %0d", case_names,
+                         latency, code, MICRO_TLB_HIT_LATENCY));
+        wait_cycles(10);
+
+        // Command with a read of STATUS while it runs
+        answered = 1'b0;
+        read_done = 1'b0;
+        start = cycle;
+        fork
+          begin
+            register_write(REG_INV_COMMAND, {30'h0, 2'(code)}, 4'hF, command);
+            answered = 1'b1;
+          end
+          begin
+            wait_cycles(100);
+            register_read(REG_STATUS, during);
+            read_done = 1'b1;
+          end
+        join_none
+        while (!(answered && read_done) && cycle < start + 2 * COMMAND_ASID_RESPONSE)
+          @(posedge clk);
+        if (!answered) begin
+          fail($sformatf("%s: command %0d not answered within %0d cycles", case_names, code,
+                         2 * COMMAND_ASID_RESPONSE));
+          return;
+        end
+        read_register(REG_STATUS, status);
+
+        // The master first sees bvalid at the axi_clk edge after the one that loads it
+        loaded = int'(command.presented_cycle - command.taken_cycle) - 2;
+        note($sformatf("%s: command %0d response loaded %0d cycles after its write was taken", case_names, code,
+                       loaded));
+        if (!command.completed || command.response != RESPONSE_OKAY)
+          fail($sformatf("%s: command %0d answered %0d, completed %b", case_names, code, command.response,
+                         command.completed));
+        else if (loaded != expected[code])
+          fail($sformatf("%s: command %0d response loaded %0d cycles after its write was taken, specified %0d",
+                         case_names, code, loaded, expected[code]));
+        if (!during.data[0])
+          fail($sformatf("%s: STATUS %h 100 cycles into command %0d", case_names, during.data, code));
+        if (status[0])
+          fail($sformatf("%s: STATUS %h right after the response to command %0d", case_names, status, code));
+
+        // The page after the command
+        probe++;
+        latency_of(0, asid, page | 48'(8 * probe), 1'b0, 1'b0, latency);
+        if (code == INVALIDATE_ALL && latency >= 0 && latency <= MICRO_TLB_HIT_LIMIT)
+          fail($sformatf("%s: the page hit in %0d edges after command 1", case_names, latency));
+        if (code != INVALIDATE_ALL && latency != L2_HIT_LATENCY)
+          fail($sformatf("%s: the page took %0d edges after command %0d of another ASID, %s %0d", case_names,
+                         latency, code, "a second-level hit takes", L2_HIT_LATENCY));
+        read_register(REG_STATUS, status);
+        if (status[0])
+          fail($sformatf("%s: STATUS %h after a request that followed command %0d", case_names, status, code));
+      end
+      end_case();
+    endtask
+
     static task write_control_expecting(bit [31:0] data, bit [3:0] strobe, bit [1:0] expected, string what);
       transfer_t transfer;
       register_write(REG_CONTROL, data, strobe, transfer);
@@ -5274,6 +5459,7 @@ module spindletree_mmu_tb;
       write_one_to_clear_case();
       control_strobes_case();
       inv_command_strobes_case();
+      command_lengths_case();
 
       // SLVERR for a transfer taken before a core reset
       void'(tables.map_small(16'h0800, make_va(9, 9, 9, 10, 0), data_ppn(), FLAG_WRITABLE | FLAG_USER));
