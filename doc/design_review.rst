@@ -909,3 +909,52 @@ sign-off r50 and the release run r53.
      - The README and the release notes; the sign-off's ``power`` item with
        the specification's per-macro figures (42.61 mW in r50, goal at most
        45.0 mW)
+
+Release 2.3
+-----------
+
+The plan's release 2.3 was a respin of the base and the compact derivative
+with each port's registers held in its own band by placement regions, a
+shift-mode hold stage in the base and a hand-placed clock trunk. That respin
+was not carried out. Release 2.3 is instead the respin of all three products
+on the revision 1.4 RTL, with the flow's placement, tree and stages as in
+release 2.2 but for the setup repair after global route (run records r54 to
+r61). The review's findings on the band respin therefore have no test in
+this release, and we list them with what stands:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 9 33 30 22
+
+   * - ID
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R23-1
+     - serious
+     - Region and trunk switches in ``flow/config.tcl`` would turn regions
+       on in the large-TLB build, and a base settings file passed as
+       ``FLOW_SETTINGS`` would drop the base's 1 GHz records and views.
+     - Not applicable: no region or trunk switch was built. The flow change
+       of this release (setup repair on failing paths after global route)
+       is shared by the three products on purpose, and all three are laid
+       out again.
+     - The release run's comparison of each final DEF with its new checksum
+       and the base's 1 GHz records and views in the release run (r61)
+   * - R23-2
+     - lesser
+     - The 90% share rule of the port-band check had no case of its own.
+     - Not applicable: the share rule was not added; the port-band check
+       keeps the median rule and its crossed case.
+     - The port-band check and ``tests/cases/port_bands_crossed.def`` in
+       CI's large-TLB lane, as in release 2.2
+   * - R23-3
+     - lesser
+     - A view comparison with release 2.2 fails by design on the reference
+       register of the port delays, which a new placement changes.
+     - The views of release 2.3 were compared with release 2.2's base
+       views, built again from ``10c36b5``; the reference-pin difference is
+       expected, and the worst pin of each interface is given.
+     - ``make compare-views`` against release 2.2's views, in the release
+       notes, section "Release 2.3"

@@ -86,16 +86,16 @@ which differ only in the core clock's period and in the reset pins' maximum
 delay, which is one core period. Shift mode has ``constraints/shift.sdc``.
 Every path between ``clk`` and ``axi_clk`` is a single-cycle path, and there
 is no multicycle path. The table lists every exception, in the files' order.
-The endpoint counts come from ``make exception-endpoints`` on the final
-database of run r36, with ``constraints/func.sdc`` and
+The endpoint counts come from ``make exception-endpoints`` on the base's
+final database of run r60, with ``constraints/func.sdc`` and
 ``constraints/shift.sdc`` each loaded alone and, for the case analyses, the
-constant taken off. They equal run r24's. With the false paths in place, no
-hold path from either reset pin is timed in either mode.
+constant taken off. With the false paths in place, no hold path from either
+reset pin is timed in either mode.
 
 ====== ================= ============== ====================== ========== ========================================
 Mode   Kind              From           To                     Endpoints  Reason
 ====== ================= ============== ====================== ========== ========================================
-func   case analysis 0   ``scan_en``    scan enables of every  16,584     Function mode: the flops load their
+func   case analysis 0   ``scan_en``    scan enables of every  16,587     Function mode: the flops load their
                                         flop and clock gate               data, and the clock gates follow their
                                                                           enables
 func   case analysis 0   ``test_mode``  reset bypass muxes     1,982      Function mode: the reset synchronizers
@@ -106,8 +106,6 @@ func   max delay 1,176   ``rst_n``,     first synchronizer     2          Asynch
        latency
 func   false path, hold  ``rst_n``,     first synchronizer     2          A synchronizer's first stage needs no
                          ``rst_axi_n``  stage of each domain              hold check on an asynchronous input
-shift  case analysis 1   ``scan_en``    scan enables of every  16,584     Shift mode: every flop loads from its
-                                        flop and clock gate               chain and every clock gate is open
 shift  case analysis 1   ``test_mode``  reset bypass muxes     1,982      Shift mode: the reset pins drive the
                                                                           internal resets past the synchronizers
 shift  max delay 5,000   ``rst_n``,     every register that    1,913 and  Still asynchronous pins, now reaching
@@ -120,19 +118,25 @@ shift  false path, hold  ``rst_n``,     every register that    1,913 and  An asy
 In the shift mode, ``rst_n`` reaches 1,913 endpoints and ``rst_axi_n`` 84.
 The tester holds both resets steady while the chains shift.
 
+Shift mode times ``scan_en`` as an input with the held pins' window, 3,000 ps
+late and 0 ps early from the mean clock arrival at the registers, so setup
+and hold are checked from it to all 16,587 scan enable and clock-gate test
+pins, and the shift-mode views carry its arcs. With ``scan_en`` free, the
+flops' data paths and the clock gates' enables are timed in shift mode as
+well. The tester must hold ``scan_en`` within that window of the shift
+clock.
+
 Port timing
 -----------
 
 The port budgets of the interface specification count from the block's mean
-clock arrival at its registers, not from the ``clk`` pin. In the layout tool
-on the routed database of run r36 that arrival is 235.4 ps at SS, 172.2 ps
-at TT and 138.3 ps at FF, the mean over the 15,145 register clock pins of
-``clk``, counted from the clock source in front of the constraints' driving
-cell. The mean over the 107 register clock pins of ``axi_clk`` lies within
-1.4 ps of it at every corner. An input's outside delay of 560 ps therefore
-ends 560 ps after the clock reaches the block's registers.
+clock arrival at its registers, not from the ``clk`` pin: the mean over the
+register clock pins of ``clk``, counted from the clock source in front of the
+constraints' driving cell. An input's outside delay of 560 ps therefore ends
+560 ps after the clock reaches the block's registers.
 
-The table gives the worst port of each interface in flat timing of run r36
+The table gives the worst port of each interface in flat timing of the base's
+final database of run r60, which the release run r61 rebuilt byte for byte
 (``make port-timing``, the layout tool with the flow's extraction), setup at
 SS and hold at FF, in ps:
 
@@ -140,43 +144,42 @@ SS and hold at FF, in ps:
 Interface                                 Setup,    Setup,    Hold,      Hold,
                                           850 MHz   1 GHz     function   shift
 ========================================= ========= ========= ========== ==========
-West ``reqP_*`` in                        +225.0    +49.0     +9.7       +10.8
-West ``reqP_ready`` out                   +290.8    +114.8    +85.1      +89.9
-West ``retP_*`` out                       +285.4    +109.4    +68.9      +70.0
-East ``xltP_*`` out                       +278.0    +102.0    +51.1      +55.9
-East ``xltP_ready`` in                    +252.3    +76.3     +14.4      +15.5
-East ``mem_req_*`` out                    +272.2    +96.2     +40.9      +42.0
-East ``mem_req_ready`` in                 +257.9    +81.9     +18.7      +19.8
-East ``mem_rsp_*`` in                     +397.8    +221.8    +13.2      +14.3
-East ``mem_rsp_ready`` out                +305.2    +129.2    +59.6      +60.7
-North ``clk_axi_en`` in                   +353.2    +177.2    +43.7      +44.9
-North register port in                    +868.7    +516.7    +11.4      +10.1
-North register port out                   +926.4    +574.4    +55.4      +40.5
-North ``irq_fault`` out                   +937.3    +585.3    +82.2      +71.1
-South ``scan_in`` in                      +375.4    +199.4    +12.3      +13.4
-South ``scan_out`` out                    +416.8    +240.8    +49.4      +53.9
-South resets, maximum delay               +1,006.9  +830.9    not timed  not timed
+West ``reqP_*`` in                        +238.9    +62.9     +12.1      +12.2
+West ``reqP_ready`` out                   +302.6    +126.6    +88.4      +88.5
+West ``retP_*`` out                       +306.8    +130.8    +64.8      +68.9
+East ``xltP_*`` out                       +310.9    +134.9    +53.6      +49.9
+East ``xltP_ready`` in                    +229.4    +53.4     +12.7      +12.8
+East ``mem_req_*`` out                    +352.3    +176.3    +46.4      +46.4
+East ``mem_req_ready`` in                 +246.3    +70.3     +13.5      +13.6
+East ``mem_rsp_*`` in                     +385.6    +209.6    +12.1      +12.2
+East ``mem_rsp_ready`` out                +321.9    +145.9    +60.3      +60.3
+North ``clk_axi_en`` in                   +350.1    +174.1    +43.9      +44.0
+North register port in                    +865.9    +513.9    +11.1      +7.0
+North register port out                   +985.2    +633.2    +50.4      +40.6
+North ``irq_fault`` out                   +990.3    +638.3    +85.8      +76.0
+South ``scan_in`` in                      +367.5    +191.5    +12.5      +12.6
+South ``scan_out`` out                    +403.3    +227.3    +44.2      +40.6
+South resets, maximum delay               +1,019.7  +843.7    not timed  not timed
 ========================================= ========= ========= ========== ==========
 
 At every core interface the 1 GHz setup slack is exactly 176 ps below the
 850 MHz figure, and at the register port and ``irq_fault`` 352 ps below it,
 because the budgets are the same in ps. Hold does not depend on the period,
 so the function-mode hold figures hold at both grades. The thinnest setup at
-1 GHz is +49.0 ps at ``req0_valid``. The worst output of each core interface
+1 GHz is +53.4 ps at ``xlt1_ready``. The worst output of each core interface
 is a reset-gated valid or ready whose path starts at the core reset
 synchronizer, and that of the register port starts at the register-port
-reset synchronizer. In shift mode every port keeps more than 6.5 ns of setup,
-and the reset pins' maximum delay keeps +1,479.1 ps (``rst_n`` at SS).
+reset synchronizer. In shift mode every port keeps more than 6.3 ns of setup
+(``scan_en`` the least, +6,355.2 ps at SS, and +68.4 ps of hold at FF), and
+the reset pins' maximum delay keeps +1,568.7 ps (``rst_n`` at SS).
 
 Every input is checked for hold with a minimum outside delay of 0 ps from the
 mean clock arrival and 8 ps of hold uncertainty. The thinnest margins are
-+9.7 ps at ``req1_va[19]`` in function mode and +10.1 ps at
-``axi_wdata[24]`` in shift mode, both at FF, so the cluster must not start
-its input paths earlier than the block's budgets assume. The Liberty models
-give the hold requirement of each pin at each corner. The sign-off of run r37
-reads the worst input end at ``req0_valid`` (+49.7 ps at 1 GHz, +225.7 ps at
-850 MHz) and the worst output end at ``mem_req_valid`` behind the reset gate
-(+120.0 ps and +296.0 ps), both at SS; r37's final DEF is r36's.
++11.1 ps at ``axi_rready`` in function mode and +7.0 ps at the same pin in
+shift mode, both at FF, so the cluster must not start its input paths
+earlier than the block's budgets assume. The Liberty models give the hold
+requirement of each pin at each corner. The sign-off figures of the release
+run are in the release notes, section "Release 2.3".
 
 Handshakes with the partners
 ----------------------------
@@ -224,6 +227,14 @@ Software
   ``CONTROL[1]`` reads 0 and ignores writes, so a driver that serves older
   releases reads ``VERSION`` first. The pin, its timing and the interrupt's
   polarity are those of release 1.3.
+* From revision 1.4 (``VERSION`` 0x0001_0004, release 2.3), ``INV_COMMAND``
+  acts only when ``wstrb[0]`` is set; a write with it clear does nothing and
+  is answered at once, so a driver writes the command with ``wstrb[0]`` set.
+  ``COUNT_WALKS`` also counts each walk repeated from the context entry.
+  After a register-port reset that dropped a command's response, the command
+  still completes (``STATUS[0]`` falls when it has), other writes are
+  answered at once and a new command waits for it. A driver that polled
+  ``STATUS[0]`` after such a reset keeps working.
 
 When software must invalidate, and how it reads and replays faults, is given
 in the interface specification.
@@ -292,19 +303,19 @@ leaf; it sits in scan chain 6, which grows to 940 flops (the others keep 939,
 and chain 15 its 938), so a full load takes 940 shift cycles. 1,456 spares
 remain, 103 clusters with their full mix.
 
-Release 2.0 is a new all-layer base, so every mask is made again and release
-1.4's use of the spares does not carry over. Revision 1.3 of the register
-interface is synthesized with the rest of the RTL, and the base carries the
-105 clusters again, all unused. The floorplan check on the final database of
-run r36 finds 1,470 spare cells in 105 clusters, their 2,520 inputs on the
-cluster ties, their 1,260 outputs without a load and the farthest site
-16.7 um from a cluster. The 16 scan chains hold 939 flops each (15,024 scan
-flops), so a full load takes 939 shift cycles.
+Releases 2.0 and 2.3 are new all-layer layouts, so every mask is made again
+and release 1.4's use of the spares does not carry over. Release 2.3 is
+revision 1.4 of the RTL, and the base carries the 105 clusters again, all
+unused. The floorplan check on the final database of run r60 finds 1,470
+spare cells in 105 clusters, their 2,520 inputs on the cluster ties, their
+1,260 outputs without a load and the farthest site 16.7 um from a cluster.
+The 16 scan chains hold 939 flops each (15,024 scan flops), so a full load
+takes 939 shift cycles.
 
 Hand-off views
 ~~~~~~~~~~~~~~
 
-Release 2.0's views are built in ``build/flow`` by ``make finish views``, and
+Release 2.3's views are built in ``build/flow`` by ``make finish views``, and
 ``make signoff`` builds them before it signs the block off. The base must
 rebuild byte for byte, and ``make check-base`` compares the final DEF with the
 released checksum. Release 1.4's views are those of its commit ``fedb293``,
@@ -352,9 +363,9 @@ must make up for:
 * The model holds no clock uncertainty. The cluster applies its own.
 * The setup and hold checks of the model include the block's 5% derates, but
   its clock-to-output arcs are not derated. The cluster must apply its 5%
-  derate to the block's delays, or the early clock-to-output reads 17 to
-  21 ps late at SS (up to 12 ps at FF, run r36) and hold at the cluster looks
-  better than it is.
+  derate to the block's delays, or the early clock-to-output reads late by
+  the derate's share of the arc and hold at the cluster looks better than it
+  is.
 
 In every written SDC the port delays refer to the clock pin of a functional
 register near the mean clock arrival, never to a spare flop, because a later
@@ -362,50 +373,44 @@ metal-only fix may rewire a spare. Releases 1.3 and 1.4 referred the core
 port delays to the spare ``spare_band2_0_1_SDFHx1_0``. The view step refuses a written SDC that names a spare
 (``scripts/check_reference_pins.py``), and ``make test-reference-pins`` shows
 the refusal on a copy whose reference is swapped for a spare flop. In the
-views of run r36 the pins are these:
+views of run r60 the pins are these:
 
-================================= ==================================================== ================================================
-SDC view                          ``clk`` ports                                        Register port and ``irq_fault``
-================================= ==================================================== ================================================
-``spindletree_mmu_func.sdc``      ``u_port3.u_micro_tlb.entry[2][12]$_DFFE_PP_/CLK``   ``u_registers.write_data[24]$_DFFE_PP_/CLK``
-``spindletree_mmu_func_1ghz.sdc`` ``u_port3.u_micro_tlb.entry[2][12]$_DFFE_PP_/CLK``   ``u_registers.write_data[24]$_DFFE_PP_/CLK``
-``spindletree_mmu_shift.sdc``     ``u_port2.u_output_queue.slot[90]$_DFFE_PP_/CLK``    the same pin
-================================= ==================================================== ================================================
+================================= =========================================================== ================================================
+SDC view                          ``clk`` ports                                               Register port and ``irq_fault``
+================================= =========================================================== ================================================
+``spindletree_mmu_func.sdc``      ``u_miss_path.u_l2_tlb.sram_write_data[123]$_DFFE_PP_/CLK``   ``u_registers.write_lost$_DFF_P_/CLK``
+``spindletree_mmu_func_1ghz.sdc`` ``u_miss_path.u_l2_tlb.sram_write_data[123]$_DFFE_PP_/CLK``   ``u_registers.write_lost$_DFF_P_/CLK``
+``spindletree_mmu_shift.sdc``     ``u_port3.u_micro_tlb.fill_data[86]$_DFFE_PP_/CLK``         the same pin
+================================= =========================================================== ================================================
 
-At SS the ``clk`` reference register's clock arrives 215.1 ps early and
-255.7 ps late, a midpoint of 235.4 ps that equals the mean arrival above.
-
-``make read-views`` read run r36's views as the cluster will. The abstract is
+``make read-views`` read run r60's views as the cluster will. The abstract is
 174.852 x 226.530 um, the size of the routed block, with its 1,204 signal pins
 at the layer and place of the routed DEF on the sides given above, and its
 power pins are the M9 straps, 17 of VDD and 18 of VSS, 2 um wide at a 10 um
 pitch. Timed with each of the three constraints files at SS, TT and FF, the
-models agree with the flat block within 1.6 ps at the worst pin of every
+models agree with the flat block within 1.0 ps at the worst pin of every
 interface, less the three conventions above, and no pin differs by more than
-3 ps.
+3 ps. The shift-mode models carry ``scan_en``'s setup and hold arcs.
 
-Against release 1.4 (``make compare-views`` with release 1.4's views of run
-r25):
+Against release 2.2 (``make compare-views`` with release 2.2's base views,
+built again from its commit ``10c36b5`` in a folder of its own):
 
-* The LEF is equal pin for pin. Its 1,206 pins (1,204 signal pins and the
-  two supplies) have the same directions, uses, layers and shapes, and the
-  size and obstructions are the same. It is byte for byte release 1.3's LEF as run r25
-  rebuilt it, and differs from release 1.4's file only in the order in which
-  the supply pins are written.
-* The 850 MHz and shift SDC views have release 1.4's 2,957 and 2,953
-  commands, equal except for the reference pins. The 1 GHz view differs from
-  release 1.4's function-mode SDC in the clock period and the reset pins'
-  maximum delay (1,000 ps) as well. The comparison stops on these seven
-  differences, all of them intended.
-* Every model has release 1.4's pins and arcs (1,204 pins, 2,398 arcs in
-  function mode and 2,436 in shift mode). The figures move, as for any new
-  base laid out at another clock, for example the clock-to-output of the
-  east translations by up to 118 ps at SS. A cluster built on release 1.4's
-  views must be timed again with release 2.0's, at its grade.
+* The LEF is equal pin for pin: 174.852 x 226.530 um, 1,206 pins (1,204
+  signal pins and the two supplies) with the same directions, uses, layers
+  and sides, and the same obstructions.
+* The SDC views have release 2.2's commands but for the reference pins, and
+  the shift view replaces the case analysis on ``scan_en`` with its input
+  delays of 3,000 ps late and 0 ps early.
+* Every model has release 2.2's 1,204 pins and 2,398 function-mode arcs. The
+  shift models gain ``scan_en``'s setup and hold arcs. The comparison stops on
+  these twelve differences, all of them intended. The figures move, as for
+  any new layout, for example the early clock-to-output of the east
+  translations by up to 146 ps at SS. A cluster built on release 2.2's views
+  must be timed again with release 2.3's.
 
 The shift models time scan shift at 100 MHz at the cluster. Only
-``scan_in``, ``scan_out`` and the held functional pins have arcs there, with
-the 3,000 ps windows of ``constraints/shift.sdc``. The SRAM Liberty is typical
+``scan_in``, ``scan_out``, ``scan_en`` and the held functional pins have arcs
+there, with the 3,000 ps windows of ``constraints/shift.sdc``. The SRAM Liberty is typical
 only, so the block's timing through the macros rests on typical SRAM figures
 and is an estimate at the SS and FF corners.
 
@@ -418,7 +423,7 @@ same RTL, pins, modes, clocks and port budgets at 850 MHz, in a die of
 174.852 x 226.530 um. The specification's 48% utilization is the base's
 outline; the derivative's slot sets 60%, so the derivative does not meet 48%
 by construction, and the base remains the product that meets it. The
-derivative has no 1 GHz grade. Its floorplan, from the final DEF of run r43,
+derivative has no 1 GHz grade. Its floorplan, from the final DEF of run r60,
 is ``doc/compact_floorplan.png``.
 
 Pins
@@ -458,38 +463,40 @@ Port timing
 
 The port budgets, their reference at the mean clock arrival and the SDC
 views follow the base's rules above. The table gives the worst port of each
-interface in flat timing of run r43's final database (``make
+interface in flat timing of run r60's final database (``make
 compact-port-timing``, then ``scripts/port_summary.py``), setup at SS and
-hold at FF, in ps, beside the base at 850 MHz (run r36):
+hold at FF, in ps, beside the base at 850 MHz (run r60):
 
 ========================================= ========== ========== ========== ========== ========== ==========
 Interface                                 Setup,     Setup,     Hold,      Hold,      Hold,      Hold,
                                           base       derivative function,  function,  shift,     shift,
                                                                 base       derivative base       derivative
 ========================================= ========== ========== ========== ========== ========== ==========
-West ``reqP_*`` in                        +225.0     +181.8     +9.7       +11.4      +10.8      +11.7
-West ``reqP_ready`` out                   +290.8     +289.0     +85.1      +97.4      +89.9      +100.2
-West ``retP_*`` out                       +285.4     +154.5     +68.9      +72.5      +70.0      +70.4
-East ``xltP_*`` out                       +278.0     +257.0     +51.1      +37.1      +55.9      +37.2
-East ``xltP_ready`` in                    +252.3     +109.3     +14.4      +15.0      +15.5      +15.3
-East ``mem_req_*`` out                    +272.2     +230.2     +40.9      +42.5      +42.0      +42.6
-East ``mem_req_ready`` in                 +257.9     +137.0     +18.7      +12.1      +19.8      +12.4
-East ``mem_rsp_*`` in                     +397.8     +380.5     +13.2      +11.6      +14.3      +11.9
-East ``mem_rsp_ready`` out                +305.2     +211.5     +59.6      +47.9      +60.7      +48.1
-North ``clk_axi_en`` in                   +353.2     +364.0     +43.7      +63.6      +44.9      +63.9
-North register port in                    +868.7     +829.6     +11.4      +21.8      +10.1      +11.6
-North register port out                   +926.4     +782.8     +55.4      +49.5      +40.5      +48.7
-North ``irq_fault`` out                   +937.3     +788.8     +82.2      +71.8      +71.1      +71.0
-South ``scan_in`` in                      +375.4     +367.0     +12.3      +11.7      +13.4      +12.0
-South ``scan_out`` out                    +416.8     +336.6     +49.4      +43.3      +53.9      +39.1
-South resets, maximum delay               +1,006.9   +1,091.5   not timed  not timed  not timed  not timed
+West ``reqP_*`` in                        +238.9     +157.9     +12.1      +13.6      +12.2      +11.6
+West ``reqP_ready`` out                   +302.6     +328.6     +88.4      +93.7      +88.5      +99.6
+West ``retP_*`` out                       +306.8     +175.0     +64.8      +69.5      +68.9      +67.5
+East ``xltP_*`` out                       +310.9     +241.1     +53.6      +39.4      +49.9      +37.4
+East ``xltP_ready`` in                    +229.4     +135.5     +12.7      +16.3      +12.8      +14.4
+East ``mem_req_*`` out                    +352.3     +274.5     +46.4      +43.0      +46.4      +41.0
+East ``mem_req_ready`` in                 +246.3     +128.8     +13.5      +17.9      +13.6      +15.9
+East ``mem_rsp_*`` in                     +385.6     +370.5     +12.1      +14.6      +12.2      +12.6
+East ``mem_rsp_ready`` out                +321.9     +278.6     +60.3      +105.5     +60.3      +103.5
+North ``clk_axi_en`` in                   +350.1     +394.7     +43.9      +26.4      +44.0      +24.5
+North register port in                    +865.9     +839.8     +11.1      +18.1      +7.0       +12.1
+North register port out                   +985.2     +968.3     +50.4      +51.9      +40.6      +42.5
+North ``irq_fault`` out                   +990.3     +968.6     +85.8      +81.9      +76.0      +72.4
+South ``scan_in`` in                      +367.5     +377.5     +12.5      +18.1      +12.6      +16.1
+South ``scan_out`` out                    +403.3     +377.4     +44.2      +46.7      +40.6      +43.0
+South resets, maximum delay               +1,019.7   +986.2     not timed  not timed  not timed  not timed
 ========================================= ========== ========== ========== ========== ========== ==========
 
-The thinnest setup is +109.3 ps at ``xltP_ready``, whose ready paths cross
-the shorter port bands to the output stages; the thinnest hold is +11.4 ps
-in function mode at a request input and +11.6 ps in shift mode at the
-register port, which the derivative's shift-mode hold stage repaired
-(``runs/r38_compact_trials.rst``).
+The thinnest setup is +128.8 ps at ``mem_req_ready`` and +135.5 ps at
+``xltP_ready``; the thinnest hold is +13.6 ps in function mode and +11.6 ps
+in shift mode, both at a request input. ``make compact-read-views`` finds the
+models within 3 ps of the flat block at the worst pin of every interface,
+but one pin: the hold of ``req3_valid`` reads 3.5 ps (TT) to 6.0 ps (FF)
+below the flat block in both modes, so the models are pessimistic there by
+that much. The cause was not traced.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -517,12 +524,14 @@ Large-TLB derivative
 --------------------
 
 Release 2.2 adds a large-TLB derivative for a chip that wants twice the
-second-level reach: the revision 1.3 block with a second-level TLB of 2,048
+second-level reach: the block with a second-level TLB of 2,048
 translations on eight 256x128 macros, at 850 MHz, in a die of 200.502 x
 260.010 um (52,133 um\ :sup:`2`, aspect 1.297) sized at the specification's
 48%. Software sees no difference but capacity: the register map and VERSION
 are the base's. The derivative has no 1 GHz grade. Its floorplan, from the
-final DEF of run r53, is ``doc/large_tlb_floorplan.png``.
+final DEF of run r60, is ``doc/large_tlb_floorplan.png``. From release 2.3
+each port's cells are held in their own band during global placement, so
+every port's logic lies between its pins.
 
 The derivative departs from the specification's memory list, which fixes
 twelve macros and a 1,024-entry second-level TLB on four 256x128 macros. The
@@ -570,43 +579,40 @@ Port timing
 
 The port budgets, their reference at the mean clock arrival and the SDC
 views follow the base's rules above. The table gives the worst port of each
-interface in flat timing of run r53's final database (``make
+interface in flat timing of run r60's final database (``make
 large-port-timing``, then ``scripts/port_summary.py``), setup at SS and hold
-at FF, in ps, beside the base at 850 MHz (run r36):
+at FF, in ps, beside the base at 850 MHz (run r60):
 
 ========================================= ========== ========== ========== ========== ========== ==========
 Interface                                 Setup,     Setup,     Hold,      Hold,      Hold,      Hold,
                                           base       derivative function,  function,  shift,     shift,
                                                                 base       derivative base       derivative
 ========================================= ========== ========== ========== ========== ========== ==========
-West ``reqP_*`` in                        +225.0     +155.9     +9.7       +12.0      +10.8      +13.0
-West ``reqP_ready`` out                   +290.8     +106.9     +85.1      +104.8     +89.9      +105.7
-West ``retP_*`` out                       +285.4     +160.6     +68.9      +69.1      +70.0      +70.0
-East ``xltP_*`` out                       +278.0     +200.5     +51.1      +50.2      +55.9      +51.1
-East ``xltP_ready`` in                    +252.3     +92.5      +14.4      +18.2      +15.5      +19.2
-East ``mem_req_*`` out                    +272.2     +248.1     +40.9      +40.4      +42.0      +41.3
-East ``mem_req_ready`` in                 +257.9     +135.7     +18.7      +26.4      +19.8      +27.3
-East ``mem_rsp_*`` in                     +397.8     +364.4     +13.2      +13.0      +14.3      +14.0
-East ``mem_rsp_ready`` out                +305.2     +123.8     +59.6      +64.8      +60.7      +65.7
-North ``clk_axi_en`` in                   +353.2     +373.7     +43.7      +30.2      +44.9      +31.2
-North register port in                    +868.7     +859.9     +11.4      +20.5      +10.1      +13.0
-North register port out                   +926.4     +932.8     +55.4      +52.1      +40.5      +47.3
-North ``irq_fault`` out                   +937.3     +930.1     +82.2      +73.4      +71.1      +68.5
-South ``scan_in`` in                      +375.4     +358.9     +12.3      +12.0      +13.4      +13.0
-South ``scan_out`` out                    +416.8     +322.4     +49.4      +53.3      +53.9      +54.2
-South resets, maximum delay               +1,006.9   +997.7     not timed  not timed  not timed  not timed
+West ``reqP_*`` in                        +238.9     +158.8     +12.1      +9.7       +12.2      +10.0
+West ``reqP_ready`` out                   +302.6     +182.9     +88.4      +100.2     +88.5      +100.3
+West ``retP_*`` out                       +306.8     +167.6     +64.8      +59.6      +68.9      +59.8
+East ``xltP_*`` out                       +310.9     +195.7     +53.6      +48.9      +49.9      +49.0
+East ``xltP_ready`` in                    +229.4     +121.9     +12.7      +15.6      +12.8      +15.8
+East ``mem_req_*`` out                    +352.3     +207.3     +46.4      +48.8      +46.4      +54.1
+East ``mem_req_ready`` in                 +246.3     +128.4     +13.5      +21.5      +13.6      +21.7
+East ``mem_rsp_*`` in                     +385.6     +342.9     +12.1      +11.0      +12.2      +11.2
+East ``mem_rsp_ready`` out                +321.9     +88.8      +60.3      +62.4      +60.3      +67.7
+North ``clk_axi_en`` in                   +350.1     +373.0     +43.9      +50.9      +44.0      +51.1
+North register port in                    +865.9     +834.8     +11.1      +18.1      +7.0       +10.3
+North register port out                   +985.2     +922.4     +50.4      +61.3      +40.6      +56.1
+North ``irq_fault`` out                   +990.3     +889.7     +85.8      +99.8      +76.0      +94.5
+South ``scan_in`` in                      +367.5     +358.9     +12.5      +10.1      +12.6      +10.3
+South ``scan_out`` out                    +403.3     +346.8     +44.2      +46.2      +40.6      +39.8
+South resets, maximum delay               +1,019.7   +1,083.2   not timed  not timed  not timed  not timed
 ========================================= ========== ========== ========== ========== ========== ==========
 
-The thinnest setup is +92.5 ps at ``xltP_ready`` and +106.9 ps at
-``reqP_ready``. The thinnest hold is +12.0 ps in function mode, at a request
-input and at ``scan_in``. Every figure in the table is positive.
+The thinnest setup is +88.8 ps at ``mem_rsp_ready`` and +121.9 ps at
+``xltP_ready``. The thinnest hold is +9.7 ps in function mode at a request
+input and +10.0 ps in shift mode. Every figure in the table is positive.
 
 ``make large-read-views`` reads the derivative's models against the flat
-block at every corner in both modes. In function mode no interface has more
-than 3 ps left unexplained. In shift mode the models read the hold at
-``xlt1_ready`` 5.4 ps (FF) to 9.3 ps (SS) below the flat block, where the
-flat block's worst port is ``xlt3_ready``, so the shift models are
-pessimistic there by that much. The cause was not traced.
+block at every corner in both modes, and no interface has more than 3 ps
+left unexplained at any pin.
 
 Hand-off views
 ~~~~~~~~~~~~~~

@@ -180,7 +180,9 @@ The ordering logic is the main control of the slice.
   pseudo-LRU victim. A registered hit vector is read at the edge at which a
   fill writes, so it still selects the old contents. The entry being written
   is masked out of the compare in that cycle, and a request that would hit
-  only there becomes a miss.
+  only there becomes a miss. A fill is dropped when an entry of its page size
+  already maps its address with the same W, U and D, so a page streamed on a
+  port keeps hitting; the dropped fill still touches its victim in the tree.
 * **Second-level fill.** A fill replaces a way that already holds the same
   page, so no set holds a page twice.
 

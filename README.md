@@ -6,26 +6,25 @@ cycle through their own 12-entry micro-TLB. Misses share a 1,024-entry, 4-way
 second-level TLB, a page-walk cache and eight hardware walkers that read a
 four-level page table (4 KB and 2 MB pages) through a 256-bit memory port on
 the east edge. Faults are kept in a 64-entry buffer that software reads over an
-AXI4-Lite register port on the north edge. The revision 1.3 RTL is hardened
-flat on ASAP7 (SS, 0.63 V, 100 C) as three products: the release 2.0 base
-with twelve SRAM macros, signed off at 850 MHz and at the 1 GHz grade; the
-release 2.1 compact derivative, the same RTL at 850 MHz in a slot 20%
-smaller (`doc/compact_floorplan.png`); and the release 2.2 large-TLB
-derivative at 850 MHz, whose second-level TLB holds 2,048 translations on
-eight 256x128 macros (`doc/large_tlb_floorplan.png`). The large-TLB
-derivative departs from the specification's memory list: it has sixteen
-macros and 2,048 second-level entries against the specification's twelve and
-1,024.
+AXI4-Lite register port on the north edge. Release 2.3 hardens the revision
+1.4 RTL flat on ASAP7 (SS, 0.63 V, 100 C) as three products: the base with
+twelve SRAM macros, signed off at 850 MHz and at the 1 GHz grade; the
+compact derivative, the same RTL at 850 MHz in a slot 20% smaller
+(`doc/compact_floorplan.png`); and the large-TLB derivative at 850 MHz, whose
+second-level TLB holds 2,048 translations on eight 256x128 macros
+(`doc/large_tlb_floorplan.png`). The large-TLB derivative departs from the
+specification's memory list: it has sixteen macros and 2,048 second-level
+entries against the specification's twelve and 1,024.
 
 ![Floorplan of the routed block, standard cells coloured by unit](doc/floorplan.png)
 
-The floorplan of the release 2.0 base, from run r37's final database (`make
-readme-picture`). The twelve SRAM and register-file macros stand in a row
-along the north edge, with the register column between second-level ways 1
-and 2, and that row sets the width of the die. Standard cells are coloured by
-unit: the four ports' logic (port 0 in the south, then ports 1, 3 and 2,
-although the pins of port p stand in band p, so ports 2 and 3 cross between
-their pins and their logic, run r45), the miss queue, the response buffers
+The floorplan of the release 2.3 base, from run r60's final database, which
+the release run r61 rebuilt byte for byte (`make readme-picture`). The twelve
+SRAM and register-file macros stand in a row along the north edge, with the
+register column between second-level ways 1 and 2, and that row sets the
+width of the die. Standard cells are coloured by unit: the four ports' logic
+(ports 0 to 3 from the south, each by its own pins, although port 0's median
+register lies 0.5 um above its band), the miss queue, the response buffers
 and the arbiter, and the walkers and memory port under the walk cache beside
 the east memory pins. Clock-tree buffers and the reset synchronizers are
 grey, the small boxes are the 105 spare-cell clusters, and the marks on the
@@ -123,7 +122,7 @@ plan (`make eco-plan`), and the Debian package `rumur` for `make model`.
 |---|---|
 | `make ci` | the test command: three lanes side by side at 6, 4 and 5 threads, one a product. The base's: the 1 GHz configuration's lock, design, bench, coverage and mutants and the 850 MHz configuration's design and bench, then its flow through the spare stage at 1 GHz with the floorplan check and its cases, equivalence and early sign-off. The compact's: lock, design, its flow to the same stage with the floorplan check and its cases, equivalence and early sign-off. The large-TLB's: lock, design, both benches, coverage and mutants, then its flow with the floorplan check, its cases and the port-band check, equivalence and early sign-off. Then the ECO's refusal cases; each step's time is printed |
 | `make bench` | every testbench run in Verilator (`make bench-four-state` in the four-state simulator) |
-| `make model` | both Murphi models of the ordering rules (outside CI) |
+| `make model` | the Murphi models of the ordering rules in four runs (outside CI) |
 | `make checks` | own checks: scan shift through every chain, four-state reset, skew, Vt share, registered outputs |
 | `make finish views` | RTL to the routed database with the 1 GHz constraints, GDS, LEF, Liberty of both modes per corner, netlist, SPEF, a function-mode SDC for each grade and the shift SDC |
 | `make signoff` | the three products from a clean checkout, about an hour (3,524 s in r53): each to GDS and its views, each final DEF against its committed checksum (`flow/*_def.sha256`), both derivatives' LEFs against the base's, four whole sign-offs two at a time, and the own checks and the floorplan check on the three final databases; fails if any part fails |
@@ -133,7 +132,7 @@ plan (`make eco-plan`), and the Debian package `rumur` for `make model`.
 | `make compact-checks`, `make large-checks`, `make large-tlb-bench`, `make large-port-bands` | the own checks on a derivative's final database; the large-TLB derivative's second bench; each port's registers against its pins' band on a stage's DEF (`PORT_BANDS_STAGE`) |
 | `make congestion-map CONGESTION_RUN=NAME` | a stage's global-route usage by gcell with a summary by port band, for a run record (`compact-congestion-map` for the derivative) |
 | `make compare-lef` | a derivative's LEF against the base's pin by pin (names, directions, layers, sides and order along each edge) |
-| `make eco-plan`, `make eco-layout`, `make eco-finish eco-views`, `make eco-checks eco-check-floorplan`, `make eco-masks`, `make eco-timing`, `make check-eco`, `make eco-equivalence`, `make eco-picture`, `make eco-cases` | an ECO's steps one by one, in `build/$(ECO)` (`eco/README.rst`, `doc/plan.rst`); no ECO is open on release 2.0, so each stops with its own message, and each layout step stops unless the rebuilt base matches the checksum |
+| `make eco-plan`, `make eco-layout`, `make eco-finish eco-views`, `make eco-checks eco-check-floorplan`, `make eco-masks`, `make eco-timing`, `make check-eco`, `make eco-equivalence`, `make eco-picture`, `make eco-cases` | an ECO's steps one by one, in `build/$(ECO)` (`eco/README.rst`, `doc/plan.rst`); no ECO is open on release 2.3, so each stops with its own message, and each layout step stops unless the rebuilt base matches the checksum |
 | `make check-floorplan-final`, `make check-floorplan-cases`, `make scan-hold` | the floorplan check with the spare flops judged on their leaves, the check's cases, and the scan inputs behind hold buffers |
 | `make readme-picture`, `make layout-picture`, `make ir-map IR_RUN=NAME IR_POWER_MW=P` | the floorplan picture, the routed picture and the IR maps in `doc/` (run name and virus power of the sign-off run that made them) |
 | `make timing-paths`, `make port-timing`, `make read-views`, `make compare-views BASE_VIEWS=FOLDER`, `make endpoint-groups GROUPS_STAGE=7_place` | path excerpts at both grades, flat port timing, the reading of the views, the comparison with an earlier release's views, and a stage's failing endpoints by unit, for a run record |
@@ -145,10 +144,10 @@ Build results go to `build/`, which is never committed.
 
 | Path | Contents |
 |---|---|
-| `rtl/`, `rtl/large_tlb/` | SystemVerilog RTL of revision 1.3, one module per file, and the large-TLB derivative's second-level TLB |
-| `eco/` | patches of an ECO on the released base (none on release 2.0) and how one is started |
+| `rtl/`, `rtl/large_tlb/` | SystemVerilog RTL of revision 1.4, one module per file, and the large-TLB derivative's second-level TLB |
+| `eco/` | patches of an ECO on the released base (none on release 2.3) and how one is started |
 | `models/` | behavioural models of the SRAM macros |
-| `tb/` | top-level testbench and reference model of revision 1.3, equal to the locked copy |
+| `tb/` | top-level testbench and reference model of revision 1.4 |
 | `model/` | Murphi models of the ordering rules |
 | `constraints/` | SDC by mode and grade (`func` at 850 MHz, `func_1ghz`, `shift`); the derivatives are built with `func` and `shift` |
 | `flow/` | layout scripts, one per stage, the metal-only ECO's scripts, and the released base's DEF checksum |
