@@ -1410,3 +1410,38 @@ floorplan check and its cases, the port-band check, equivalence and the
 early sign-off. CI's time by step from a fresh clone is in the release
 notes. The release run r53 signed off all four configurations, the
 derivative on the same final DEF as r50 (``runs/r53_release.rst``).
+
+Release 2.3: revision 1.4 on every product
+------------------------------------------
+
+Revision 1.4 mends four faults of the revision 1.3 RTL that the three
+products share, and shift mode times ``scan_en``. All three products are laid
+out again from synthesis with the same outlines, macro rows, pins, bumps and
+grid, and signed off in all four configurations. No ECO is used.
+
+================================ ==============================================================
+Change                           Where
+================================ ==============================================================
+Micro-TLB drops a fill that an   ``rtl/mmu_micro_tlb.sv``; ordering rules, section "Micro-TLB
+entry of its page size already   contents"; pipeline model with a fourth run that streams three
+maps with the same W, U and D    requests on one port
+``INV_COMMAND`` needs            ``rtl/mmu_registers.sv``
+``wstrb[0]``
+``COUNT_WALKS`` counts repeats   ``rtl/mmu_walker.sv``, ``rtl/mmu_miss_path.sv``,
+from the context entry           ``rtl/mmu_registers.sv``
+Writes after a register-port     ``rtl/mmu_registers.sv``
+reset are answered at once
+``VERSION`` 0x00010004           ``rtl/mmu_registers.sv``, interface specification, Revisions
+``scan_en`` timed in shift mode  ``constraints/shift.sdc``
+Setup repair after global route  ``tools/hooks/setup_repair_options.tcl``
+on failing paths alone
+Large-TLB ports held in their    ``flow/port_cells.tcl``, ``flow/global_place.tcl``,
+bands in global placement        ``flow/large_tlb.tcl``
+================================ ==============================================================
+
+The fill rule compares the page size, W, U and D but not the frame, because
+the frame compare cost a sixth of the base's remaining area at 48% (run
+r55), and a fill with another frame for a held address can follow only a
+page-table change without an invalidation. The base's utilization is the
+one target that release 2.3 misses: 48.04% against at most 48%, 15.4 um2
+over, with the die at its locked maximum (runs r54 to r60).

@@ -66,4 +66,6 @@ Record                             Decision
 ``r46_large_tlb_trials.rst``       the large-TLB derivative's outline and macro row, the walk cache under pair 3 (r46 to r49)
 ``r50_large_tlb_signoff.rst``      the large-TLB derivative's first whole sign-off, no strap and no per-pair registers, sign-offs two at a time (r50 to r52)
 ``r53_release.rst``                release run of release 2.2: three products, four whole sign-offs, the table against release 2.0
+``r54_revision_1_4.rst``           revision 1.4 laid out (r54 to r60): the fill rule by area, setup repair on failing paths, the base's utilization gap, the large-TLB ports held in their bands
+``r61_release.rst``                release run of release 2.3: three products on revision 1.4, four whole sign-offs
 ================================== ===================================================

@@ -101,18 +101,61 @@ The derivatives in r57, same RTL and flow: compact 59.94% (64,814 cells,
 +32.7 and +10.1 ps), large-TLB 47.64% (65,932 cells, +49.7 and +10.1 ps),
 both inside their windows.
 
+Large-TLB port bands (r60)
+--------------------------
+
+The first build of the three products at ``13f2aaa`` put the large-TLB
+derivative's port 0 over port 1's pins: ``make large-port-bands`` read port
+0's median register at 60.5 um, in band 2, with 0.8% of its registers in its
+own band, and port 1 at 45.9 um, so CI's check refuses it (setup +100.6 ps,
+47.63%). The base reads ports 0 to 3 from the south but port 0's median
+0.5 um above its band, and the compact derivative crosses ports 1 and 3, as
+it did in release 2.1; CI checks only the large-TLB derivative.
+
+We held each port in its band during global placement with placement
+regions, removed before the stage is saved, and read the bands and global
+route after each trial:
+
+============================================ ==================== ====================== ==================
+Cells held in a region                       Port medians, um     Global route           Taken
+============================================ ==================== ====================== ==================
+Each port's flops in its band                25.3, 54.8, 84.3,    fails: 3,429 nets      no
+                                             113.8, 100% in band  across the north-west
+                                                                  strip, 3,552 tracks
+Flops of ports 0 to 2 under their band tops  port 3 at 121.5,     passes                 no
+                                             2.5 um over
+Flops of ports 0 and 1 under their band tops port 2 at 91.2,      passes                 no
+                                             1.7 um over
+Each port's flops and the cells joined to    17.7, 45.8, 75.4,    passes                 yes
+them by a vote over their nets               104.7, 100% in band
+============================================ ==================== ====================== ==================
+
+Holding the flops alone left their logic free: it was placed above the
+bands and in the macro channels, with the flops packed in strips at the band
+tops, so the route over the north-west crowded. Each held port also pushed
+the next one north. With the whole port held, from the same vote that
+colours the floorplan picture (``flow/port_cells.tcl``, 7,529 to 7,608 cells
+and about 1,400 um2 a port), the derivative's final database holds every
+port 100% in its band, with setup +41.7 ps and hold +10.0 ps in the layout
+tool, 47.67% utilization and 66,028 cells. The worst setup path is then the
+32-bit ``COUNT_WALKERS_BUSY`` increment. A lower placement density (0.55)
+with the flops held made the route worse (4,099 nets across the same strip)
+and was not taken.
+
 Products (r60)
 --------------
 
 ``make finish views compact-build large-build`` at ``13f2aaa`` built the
-three products. Their DEFs are committed as the checksums of release 2.3.
+three products, and at ``97f764b`` again with the large-TLB derivative's port
+regions; the base's and the compact's DEFs did not change. Their DEFs are
+committed as the checksums of release 2.3.
 
 ================== ============ ============ ============ ==================== =================
 Product            Utilization  Window       Placed cells Setup, hold (layout) DEF
 ================== ============ ============ ============ ==================== =================
 Base, 1 GHz        48.04%       at most 48%  65,751       +41.7, +10.1 ps      ``89bb4d99``
 Compact, 850 MHz   60.00%       59.5 to 60.5 65,024       +71.6, +10.1 ps      ``b38ca64a``
-Large-TLB, 850 MHz 47.63%       47.5 to 48.5 66,250       +100.6, +10.1 ps     ``6aaaebce``
+Large-TLB, 850 MHz 47.67%       47.5 to 48.5 66,028       +41.7, +10.0 ps      ``7013a733``
 ================== ============ ============ ============ ==================== =================
 
 The base misses its utilization target by 15.4 um2 (0.04%): the floorplan

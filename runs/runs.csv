@@ -60,3 +60,10 @@ r50,12_final,0.080,0.000,0.010,5,0,24352,whole sign-off of the large-TLB derivat
 r51,12_final,0.080,0.000,0.010,5,0,24352,make read-views on both derivatives: compact none over 3 ps; large shift-mode hold at xlt1_ready 5.4 to 9.3 ps below flat
 r52,12_final,,,,,,,release run attempt from a fresh clone of 2c98ddf: three DEFs equal their checksums; stopped at the LEF comparison (empty folder name in the large derivative's abstract path)
 r53,12_final,0.080,0.000,0.010,5,0,24352,release run of release 2.2: fresh clone of 6edd5ce; DEFs equal 1adcfc86 584d8c22 5f2227df; whole sign-offs of four configurations PASS; own checks and floorplan checks pass on three databases; 3524 s (large derivative's figures)
+r54,12_final,0.036,0.000,0.010,,0,18937,first layout of revision 1.4 with the whole translation compared at a micro-TLB fill: base 48.9% and 67694 cells (over the 66000 goal); compact 61.07% (window 59.5 to 60.5)
+r55,synthesis,,,,,,,syntheses of each mend alone and of the fill rules: whole translation +339.0 um2; frame read once +176.1; page size W U D +69.9; revision 1.3 laid out again to its DEF 1adcfc86 at 18526 um2 (47.81%)
+r56,12_final,0.032,0.000,0.010,,0,18675,fill rule on page size W U and D: base 48.2%; setup repair after global route resized 10145 cells for 3 failing ends (setup from the global-route stage)
+r57,12_final,0.044,0.000,0.010,,0,18621,r56 with setup repair on failing paths after global route: base 48.1%; compact 59.94% and large-TLB 47.64% on the same flow
+r58,12_final,0.042,0.000,0.010,,0,18614,r57 with a dropped fill touching its victim in the pseudo-LRU: base 48.04% (15.4 um2 over 48%); 1454 hold buffers against 935 in revision 1.3
+r59,12_final,0.028,0.000,0.010,,0,18617,r58 with the hold repair after the tree left to global route: no area gained and setup 13 ps lower; not taken
+r60,12_final,0.042,0.000,0.010,,0,18614,products at 13f2aaa and 97f764b: base 89bb4d99 (48.04%); compact b38ca64a (60.00%); large-TLB 7013a733 with each port's cells held in its band in global placement (47.67%; ports 100% in band; setup +41.7 ps)
