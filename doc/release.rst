@@ -1,6 +1,126 @@
 Releases
 ========
 
+Release 2.3
+-----------
+
+Release 2.3 of Spindletree-MMU is revision 1.4 of the RTL on every product:
+the base at 850 MHz and at the 1 GHz grade, the compact derivative and the
+large-TLB derivative at 850 MHz. Revision 1.4 mends four faults that the
+three products shared (a page streamed on one port never settled in its
+micro-TLB, ``INV_COMMAND`` acted with ``wstrb[0]`` clear, ``COUNT_WALKS``
+missed walks repeated from the context entry, and a write after a
+register-port reset waited for the invalidation whose response the reset had
+dropped), and shift mode now times ``scan_en``. All three products were laid
+out again from synthesis with their outlines, macro rows, pins, bumps and
+grid; no ECO was used. ``VERSION`` reads 0x00010004.
+
+Release 2.3 is built from commit ``97f764b``. Its release run r61 was a
+``make signoff`` from a fresh clone with an empty ``build/``
+(``runs/r61_release.rst``). It built the three products, found each final
+DEF equal to its new committed checksum (``89bb4d99...``, ``b38ca64a...``,
+``7013a733...``; each checksum refuses a changed DEF), found both
+derivatives' abstracts equal to the base's pin by pin, and ran the own
+checks and the floorplan check on the three databases. The floorplan check
+fails on the base's utilization, 48.04% against at most 48%, and on nothing
+else. The base's whole sign-off at 850 MHz passed in r61::
+
+    SIGNOFF PASS spindletree_mmu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The other three sign-offs were stopped by the machine's out-of-memory killer
+and are run again whole in r62 (``runs/r61_release.rst``). The large-TLB
+derivative's passed::
+
+    SIGNOFF PASS spindletree_mmu_large_tlb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its setup fell to +50.5 ps (+91.9 ps in release 2.2), the worst path being
+the 32-bit ``COUNT_WALKERS_BUSY`` increment, and its static IR rose to 2.21%
+on VDD and 2.33% on VSS at 42.61 mW against the 2.4% limit, with every port
+now held in its band. The whole sign-offs of the 1 GHz grade and the compact
+derivative are running again in r62.
+
+What changes and why
+~~~~~~~~~~~~~~~~~~~~
+
+* Micro-TLB fill (``rtl/mmu_micro_tlb.sv``). A fill is not written when an
+  entry of its page size already maps its address with the same W, U and D,
+  for a 4 KB page or any 4 KB piece of a held 2 MB page. On revision 1.3 the
+  entry that held the translation counted as free, became the victim, was
+  written again and was masked out of the compare in its write cycle, so a
+  page streamed every 1, 2, 4 or 8 cycles kept missing. The frame is not
+  compared (run r55): comparing it cost 339 um\ :sup:`2` at synthesis and
+  took the base to 48.9% utilization, and a fill with another frame for a
+  held address follows only a page-table change without an invalidation,
+  after which either translation may be used. A dropped fill still touches
+  its victim in the pseudo-LRU tree, so the compare stays out of the tree's
+  update (r58). The ordering document and the pipeline model follow the
+  rule; a fourth model run streams three requests on one port and checks
+  that a held page keeps its hit.
+* ``INV_COMMAND`` acts only with ``wstrb[0]`` set (``rtl/mmu_registers.sv``).
+* ``COUNT_WALKS`` adds the walk started and every walk repeated from the
+  context entry in a cycle: a walk through cached levels whose entry is not
+  present, or whose leaf would fault (``rtl/mmu_walker.sv``,
+  ``rtl/mmu_miss_path.sv``).
+* After a register-port reset that dropped an ``INV_COMMAND``'s response,
+  other writes are answered at once; a new command that acts waits until the
+  earlier one has completed, and ``STATUS[0]`` stays set until then.
+* ``VERSION`` reads 0x00010004. The pins, the fault records and every other
+  register are unchanged.
+* Shift mode times ``scan_en`` (``constraints/shift.sdc``): the held pins'
+  window of 3,000 ps late and 0 ps early from the mean clock arrival, in
+  place of the case analysis, so setup and hold are checked at its 16,587
+  scan enable and clock-gate test pins, and the shift-mode views carry its
+  arcs. The flow already timed ``scan_en`` with that early arrival and a late
+  arrival of 0 against the function-mode clock, so no stage changes for it.
+* Flow. After global route the setup repair changes the cells of failing
+  paths alone (``tools/hooks/setup_repair_options.tcl``, r57); there it had
+  resized 10,145 cells for 3 failing ends.
+* Large-TLB derivative. On the revision 1.4 netlist the placer put port 0's
+  logic over port 1's pins, which the port-band check refuses. Each port's
+  cells are now held in their own band during global placement
+  (``flow/port_cells.tcl``, ``port_regions`` in ``flow/large_tlb.tcl``) and
+  the regions are removed before the stage is saved. The base and the compact
+  derivative are placed as before.
+* Verification. Tests of each repair in the testbench, each seen to fail on
+  revision 1.3: a page streamed every 1, 2, 4 and 8 cycles (``latency``), the
+  specification's window with one page a port, 4 KB from empty micro-TLBs,
+  4 KB across a command 3 of another ASID and 2 MB at random pieces, 8,000
+  translations each (``workload``), ``INV_COMMAND`` with ``wstrb[0]`` clear
+  and the command lengths (``registers``), ``COUNT_WALKS`` with repeated
+  walks (``faults``) and writes after a register-port reset (``reset_axi``).
+  A pseudo-LRU test kills a mutant that survived the first sign-off.
+
+
+Open
+~~~~
+
+* The base misses its utilization target: 48.04% of the core against at
+  most 48%, 15.4 um\ :sup:`2` over, with the die at its locked maximum. The
+  repair's logic and the hold buffering at the macros' inputs took the 72
+  um\ :sup:`2` that release 2.0 left (``runs/r54_revision_1_4.rst``). The
+  floorplan check therefore fails on the base, and ``make signoff`` exits 1.
+* The fill rule does not compare the frame, so after a page-table change
+  without an invalidation a micro-TLB may keep the old frame for an address
+  that a racing fill brought anew. The specification requires an
+  invalidation after a page is moved.
+* Two mutants of 30 survive in every configuration: 25, in the miss queue's
+  tail pointer (``runs/m01_surviving_mutants.rst``), and 103, which reads
+  ``write_waiting`` inverted after a plain write. Mutant 103 changes no
+  output while ``clk_axi_en`` alternates as the specification requires (4
+  million random cycles and a bounded proof to step 62 showed none), so no
+  test can kill it.
+* The base's and the compact derivative's ports are placed as before, without
+  regions: the base's port 0 has its median register 0.5 um above its band,
+  and the compact derivative crosses ports 1 and 3. CI checks the bands of
+  the large-TLB derivative only.
+* The compact derivative's models read the hold at ``req3_valid`` 3.5 to
+  6.0 ps below the flat block. The cause was not traced.
+* The large-TLB derivative departs from the specification's memory list, and
+  its virus power counts both banks. Every power and IR figure rests on the
+  specification's per-macro power and is an estimate; SRAM timing is typical
+  only.
+* The shift-mode hold stage runs in the two derivatives only.
+
 Release 2.2
 -----------
 
