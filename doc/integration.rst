@@ -344,12 +344,12 @@ with the SDC view of the grade. The 850 MHz SDC is written in a session of its
 own from ``constraints/func.sdc``.
 
 The IR-drop maps ``doc/ir_map_vdd.png`` and ``doc/ir_map_vss.png`` are made by
-``make ir-map`` from the voltage files of a whole sign-off. Release 2.0's
-maps are those of the 1 GHz virus in run r37, with the worst VDD drop of
-2.04% (14.3 mV) at ``clkbuf_leaf_45_clk`` (105.9, 140.7 um), just under the
-macro row, and the worst VSS rise of 1.59% (11.2 mV) at (142.6, 225.2 um),
-at 38.19 mW of virus power. At 850 MHz the same database reads 1.73% and
-1.35% at 32.47 mW. The macros' part of that power is the specification's per-macro
+``make ir-map`` from the voltage files of a whole sign-off. Release 2.3's
+maps are those of the 850 MHz virus in run r61, with the worst VDD drop of
+1.78% (12.5 mV) at ``clkbuf_leaf_0_clk`` (72.8, 149.3 um), just under the
+macro row, and the worst VSS rise of 1.40% (9.8 mV) at (142.6, 225.2 um), at
+32.62 mW of virus power. At 1 GHz the same database reads 2.10% and 1.65% at
+38.37 mW (the sign-off of the same DEF at the tree of ``f18d4e4``). The macros' part of that power is the specification's per-macro
 figure scaled by 1,000/850, so these figures are estimates.
 
 Each timing model is written in a session of its own, with one corner loaded,
@@ -566,13 +566,13 @@ the base's, with no strap added.
 
 The IR maps are ``doc/large_tlb_ir_map_vdd.png`` and
 ``doc/large_tlb_ir_map_vss.png`` (``make large-ir-map``), from the virus of
-run r50 at 42.61 mW on the final database that r53 rebuilt byte for byte.
-The worst VDD drop is 1.76% (12.3 mV) at the macro clock buffer
-``clkbuf_macro_4`` (108.8, 173.1 um), under the macro row near its centre,
-and the worst VSS rise 1.35% at the cell ``_068641_``, against 1.73% and
-1.35% for the base at 850 MHz. The block holds 3% at 1.25 times virus power
-per rail, as the base does, so the package's share of the drop stays as for
-the base although the current is about 31% higher.
+run r62 at 42.61 mW. The worst VDD drop is 2.21% (15.5 mV) at the macro
+clock buffer ``clkbuf_macro_5`` (108.5, 172.5 um), under the macro row near
+its centre, and the worst VSS rise 2.33% (16.3 mV) at a spare flop at
+(169.3, 175.0 um) beside the walk cache, against 1.78% and 1.40% for the base
+at 850 MHz. Both lie within the 2.4% limit, by 0.07% on VSS: with each port
+held in its band the logic under the row is denser than in release 2.2,
+which read 1.76% and 1.35%.
 
 Port timing
 ~~~~~~~~~~~

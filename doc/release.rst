@@ -36,8 +36,18 @@ derivative's passed::
 Its setup fell to +50.5 ps (+91.9 ps in release 2.2), the worst path being
 the 32-bit ``COUNT_WALKERS_BUSY`` increment, and its static IR rose to 2.21%
 on VDD and 2.33% on VSS at 42.61 mW against the 2.4% limit, with every port
-now held in its band. The whole sign-offs of the 1 GHz grade and the compact
-derivative are running again in r62.
+now held in its band. The compact derivative's sign-off failed on one item::
+
+    SIGNOFF FAIL spindletree_mmu_compact: 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Five pins of net ``_026612_``, an INVx1 driving four loads over a long wire,
+reach 350.4 ps of slew at SS against the 320 ps limit in both modes. The
+routed repair does not size for slew, and no routed ECO was made in this
+release, so the compact derivative is not signed off. ``tb/pending`` lists
+the two items with their figure, and with it the configuration reads OPEN
+(``signoff run ... --only lock,electrical`` in r62). Its other figures:
+setup +80.6 ps, hold +6.6 ps in both modes, IR 1.91% and 1.37% at 32.59 mW.
+The whole sign-off of the 1 GHz grade is running again in r62.
 
 What changes and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -94,6 +104,9 @@ What changes and why
 Open
 ~~~~
 
+* The compact derivative is not signed off: max slew at SS on five pins of
+  one net, up to 350.4 ps against 320 ps. A routed ECO that sizes the driver
+  up mends it; it was not made in this release.
 * The base misses its utilization target: 48.04% of the core against at
   most 48%, 15.4 um\ :sup:`2` over, with the die at its locked maximum. The
   repair's logic and the hold buffering at the macros' inputs took the 72

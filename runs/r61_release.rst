@@ -67,7 +67,16 @@ Sign-off
 
     SIGNOFF PASS spindletree_mmu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS spindletree_mmu_large_tlb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record   (r62)
-    (r62: the 1 GHz grade and the compact derivative, running)
+    SIGNOFF FAIL spindletree_mmu_compact: 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record   (r62)
+        fail slew/func/SS: 5 pins over; worst _079731_/B1 0.3504 ns (at most 0.32), _100343_/A2 0.3484 ns (at most 0.32)
+        fail slew/shift/SS: 5 pins over; the same pins
+    (r62: the 1 GHz grade, running)
+
+The five pins are the loads of net ``_026612_`` and its driver, the INVx1
+``_068964_``, which drives four inputs over a long wire. ``tb/pending`` lists
+the two items, and ``signoff run signoff/spindletree_mmu_compact.toml --only
+lock,electrical`` then read them as open (lock passes with the narrowed
+list).
 
 The base at 850 MHz, item by item in r61::
 
