@@ -450,11 +450,11 @@ are the base's, with no strap added.
 
 The derivative's IR maps are ``doc/compact_ir_map_vdd.png`` and
 ``doc/compact_ir_map_vss.png`` (``make ir-map`` with ``IR_MAP_STEM=compact_ir_map``),
-from the 850 MHz virus of the release run r44 at 32.79 mW. The worst VDD drop
-is 1.91% (13.4 mV) at the macro clock buffer ``clkbuf_macro_5`` (105.5,
-117.5 um), under the joint of second-level way 3 and the walk cache, and the
-worst VSS rise 1.84% (12.9 mV) at ``clkbuf_macro_11`` (63.0, 113.9 um), beside
-the fault buffer, against 1.73% and 1.35% for the base at 850 MHz. The block
+from the 850 MHz virus of run r62 at 32.59 mW. The worst VDD drop is 1.91%
+(13.3 mV) at the macro clock buffer ``clkbuf_macro_5`` (105.5, 117.5 um),
+under the joint of second-level way 3 and the walk cache, and the worst VSS
+rise 1.37% (9.6 mV) at (122.4, 173.3 um), against 1.78% and 1.40% for the
+base at 850 MHz. The block
 holds the same 3% at 1.25 times virus power per rail, so the package's share
 stays as for the base.
 
