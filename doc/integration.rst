@@ -349,7 +349,7 @@ maps are those of the 850 MHz virus in run r61, with the worst VDD drop of
 1.78% (12.5 mV) at ``clkbuf_leaf_0_clk`` (72.8, 149.3 um), just under the
 macro row, and the worst VSS rise of 1.40% (9.8 mV) at (142.6, 225.2 um), at
 32.62 mW of virus power. At 1 GHz the same database reads 2.10% and 1.65% at
-38.37 mW (the sign-off of the same DEF at the tree of ``f18d4e4``). The macros' part of that power is the specification's per-macro
+38.37 mW (run r62). The macros' part of that power is the specification's per-macro
 figure scaled by 1,000/850, so these figures are estimates.
 
 Each timing model is written in a session of its own, with one corner loaded,

@@ -47,7 +47,9 @@ release, so the compact derivative is not signed off. ``tb/pending`` lists
 the two items with their figure, and with it the configuration reads OPEN
 (``signoff run ... --only lock,electrical`` in r62). Its other figures:
 setup +80.6 ps, hold +6.6 ps in both modes, IR 1.91% and 1.37% at 32.59 mW.
-The whole sign-off of the 1 GHz grade is running again in r62.
+The whole sign-off of the 1 GHz grade, run again in r62, passed::
+
+    SIGNOFF PASS spindletree_mmu_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 What changes and why
 ~~~~~~~~~~~~~~~~~~~~
@@ -99,6 +101,69 @@ What changes and why
   and the command lengths (``registers``), ``COUNT_WALKS`` with repeated
   walks (``faults``) and writes after a register-port reset (``reset_axi``).
   A pseudo-LRU test kills a mutant that survived the first sign-off.
+
+Figures
+~~~~~~~
+
+The base against release 2.0 (run r37), and the derivatives against releases
+2.1 (r44) and 2.2 (r53), from the sign-offs of r61 and r62. The own skew and
+the Vt mix come from the own checks of r61. Every throughput figure is the
+workload's; the three new windows (one page a port from empty micro-TLBs,
+across a command 3, and 2 MB pages at random pieces) read the same in every
+configuration. The mutants are those of r61 and r62, on the testbench of
+``97f764b``.
+
+=========================== ================== ================== ============= ==================
+Figure                      2.0, 850 MHz       2.3, 850 MHz       2.0, 1 GHz    2.3, 1 GHz
+=========================== ================== ================== ============= ==================
+Setup, function mode, SS    +225.7 ps          +234.6 ps          +49.7 ps      +58.6 ps
+Setup, shift mode, SS       +1,487.3 ps        +1,575.9 ps        +1,487.3 ps   +1,575.9 ps
+Hold, FF, function, shift   +6.1, +6.1 ps      +6.9, +6.9 ps      +6.1, +6.1 ps +6.9, +6.9 ps
+Port skew, SS               20.3 ps            24.7 ps            20.3 ps       24.7 ps
+Clock skew, sign-off        33.9 ps            39.6 ps            33.9 ps       39.6 ps
+Skew, own check             54.3 ps            62.1 ps            54.3 ps       62.1 ps
+IR drop VDD, VSS (estimate) 1.73%, 1.35%       1.78%, 1.40%       2.04%, 1.59%  2.10%, 1.65%
+Virus power (estimate)      32.47 mW           32.62 mW           38.19 mW      38.37 mW
+Leakage                     0.027 mW           0.032 mW           0.027 mW      0.032 mW
+Vt mix, SLVT, LVT, RVT      685, 5,192, 58,840 989, 8,038, 56,724 same cells    989, 8,038, 56,724
+Die area, aspect            39,609 um2, 1.296  39,609 um2, 1.296  same          39,609 um2, 1.296
+Utilization                 47.8%              48.04%             same          48.04%
+Placed cells                64,717             65,751             same          65,751
+Wire length                 516,984 um         523,895 um         same          523,895 um
+Coverage, lines, branches   99.75%, 99.10%     99.76%, 99.10%     same          99.76%, 99.10%
+Mutants                     29 of 30, 20 of 20 28 of 30, 19 of 20 same          28 of 30, 19 of 20
+Throughput, latencies       3.4014, 4 and 9    3.4014, 4 and 9    4.0, 4 and 9  4.0, 4 and 9
+=========================== ================== ================== ============= ==================
+
+=========================== ================== ================== ================== ==================
+Figure                      Compact 2.1        Compact 2.3        Large-TLB 2.2      Large-TLB 2.3
+=========================== ================== ================== ================== ==================
+Setup, function mode, SS    +51.5 ps           +80.6 ps           +91.9 ps           +50.5 ps
+Setup, shift mode, SS       +1,489.6 ps        +1,507.9 ps        +1,440.8 ps        +1,376.6 ps
+Hold, FF, function, shift   +7.5, +7.5 ps      +6.6, +6.6 ps      +6.6, +6.6 ps      +6.0, +6.2 ps
+Port skew, SS               21.4 ps            27.8 ps            15.5 ps            21.0 ps
+Clock skew, sign-off        34.3 ps            42.9 ps            30.7 ps            43.8 ps
+Skew, own check             59.4 ps            54.4 ps            41.7 ps            65.6 ps
+IR drop VDD, VSS (estimate) 1.91%, 1.84%       1.91%, 1.37%       1.76%, 1.35%       2.21%, 2.33%
+Virus power (estimate)      32.79 mW           32.59 mW           42.61 mW           42.61 mW
+Leakage                     0.024 mW           0.028 mW           0.025 mW           0.023 mW
+Vt mix, SLVT, LVT, RVT      535, 3,438, 60,794 775, 3,902, 60,347 591, 3,282, 62,060 619, 3,464, 61,945
+Die area, aspect            31,657 um2, 1.295  31,657 um2, 1.295  52,133 um2, 1.297  52,133 um2, 1.297
+Utilization                 60.0%              60.00%             47.6%              47.67%
+Placed cells                64,767             65,024             65,933             66,028
+Wire length                 544,595 um         548,368 um         592,541 um         616,291 um
+Coverage, lines, branches   99.75%, 99.10%     99.76%, 99.10%     99.76%, 99.11%     99.76%, 99.11%
+Mutants                     29 of 30, 20 of 20 28 of 30, 19 of 20 29 of 30, 20 of 20 28 of 30, 19 of 20
+Throughput, latencies       3.4014, 4 and 9    3.4014, 4 and 9    3.4014, 4 and 9    3.4014, 4 and 9
+=========================== ================== ================== ================== ==================
+
+The base's worst setup path at 1 GHz runs from the miss queue's start slot
+to an entry's state (+58.6 ps); its worst hold end is the write data of a second-level macro
+(+6.9 ps, with the macro view's 50 ps hold requirement). The large-TLB
+derivative's worst setup path is the 32-bit ``COUNT_WALKERS_BUSY``
+increment (+50.5 ps), and it lost IR margin to its port regions (2.33% on
+VSS), within the limit.
+
 
 
 Open

@@ -70,7 +70,7 @@ Sign-off
     SIGNOFF FAIL spindletree_mmu_compact: 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record   (r62)
         fail slew/func/SS: 5 pins over; worst _079731_/B1 0.3504 ns (at most 0.32), _100343_/A2 0.3484 ns (at most 0.32)
         fail slew/shift/SS: 5 pins over; the same pins
-    (r62: the 1 GHz grade, running)
+    SIGNOFF PASS spindletree_mmu_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record   (r62)
 
 The five pins are the loads of net ``_026612_`` and its driver, the INVx1
 ``_068964_``, which drives four inputs over a long wire. ``tb/pending`` lists
@@ -105,3 +105,60 @@ signoff/spindletree_mmu_1ghz.toml --only bench,coverage,mutants,gatesim``
 on that commit's testbench and the same build passed with 29 of 30 and 19 of
 20 (survivors 25 and 103), lines 99.76% and branches 99.10%.
 
+
+Figures
+-------
+
+The tables of the release notes, section "Release 2.3", come from the
+``report.json`` of each sign-off and its IR logs::
+
+    =========================== ================== ================== ============= ==================
+    Figure                      2.0, 850 MHz       2.3, 850 MHz       2.0, 1 GHz    2.3, 1 GHz
+    =========================== ================== ================== ============= ==================
+    Setup, function mode, SS    +225.7 ps          +234.6 ps          +49.7 ps      +58.6 ps
+    Setup, shift mode, SS       +1,487.3 ps        +1,575.9 ps        +1,487.3 ps   +1,575.9 ps
+    Hold, FF, function, shift   +6.1, +6.1 ps      +6.9, +6.9 ps      +6.1, +6.1 ps +6.9, +6.9 ps
+    Port skew, SS               20.3 ps            24.7 ps            20.3 ps       24.7 ps
+    Clock skew, sign-off        33.9 ps            39.6 ps            33.9 ps       39.6 ps
+    Skew, own check             54.3 ps            62.1 ps            54.3 ps       62.1 ps
+    IR drop VDD, VSS (estimate) 1.73%, 1.35%       1.78%, 1.40%       2.04%, 1.59%  2.10%, 1.65%
+    Virus power (estimate)      32.47 mW           32.62 mW           38.19 mW      38.37 mW
+    Leakage                     0.027 mW           0.032 mW           0.027 mW      0.032 mW
+    Vt mix, SLVT, LVT, RVT      685, 5,192, 58,840 989, 8,038, 56,724 same cells    989, 8,038, 56,724
+    Die area, aspect            39,609 um2, 1.296  39,609 um2, 1.296  same          39,609 um2, 1.296
+    Utilization                 47.8%              48.04%             same          48.04%
+    Placed cells                64,717             65,751             same          65,751
+    Wire length                 516,984 um         523,895 um         same          523,895 um
+    Coverage, lines, branches   99.75%, 99.10%     99.76%, 99.10%     same          99.76%, 99.10%
+    Mutants                     29 of 30, 20 of 20 28 of 30, 19 of 20 same          28 of 30, 19 of 20
+    Throughput, latencies       3.4014, 4 and 9    3.4014, 4 and 9    4.0, 4 and 9  4.0, 4 and 9
+    =========================== ================== ================== ============= ==================
+    
+    =========================== ================== ================== ================== ==================
+    Figure                      Compact 2.1        Compact 2.3        Large-TLB 2.2      Large-TLB 2.3
+    =========================== ================== ================== ================== ==================
+    Setup, function mode, SS    +51.5 ps           +80.6 ps           +91.9 ps           +50.5 ps
+    Setup, shift mode, SS       +1,489.6 ps        +1,507.9 ps        +1,440.8 ps        +1,376.6 ps
+    Hold, FF, function, shift   +7.5, +7.5 ps      +6.6, +6.6 ps      +6.6, +6.6 ps      +6.0, +6.2 ps
+    Port skew, SS               21.4 ps            27.8 ps            15.5 ps            21.0 ps
+    Clock skew, sign-off        34.3 ps            42.9 ps            30.7 ps            43.8 ps
+    Skew, own check             59.4 ps            54.4 ps            41.7 ps            65.6 ps
+    IR drop VDD, VSS (estimate) 1.91%, 1.84%       1.91%, 1.37%       1.76%, 1.35%       2.21%, 2.33%
+    Virus power (estimate)      32.79 mW           32.59 mW           42.61 mW           42.61 mW
+    Leakage                     0.024 mW           0.028 mW           0.025 mW           0.023 mW
+    Vt mix, SLVT, LVT, RVT      535, 3,438, 60,794 775, 3,902, 60,347 591, 3,282, 62,060 619, 3,464, 61,945
+    Die area, aspect            31,657 um2, 1.295  31,657 um2, 1.295  52,133 um2, 1.297  52,133 um2, 1.297
+    Utilization                 60.0%              60.00%             47.6%              47.67%
+    Placed cells                64,767             65,024             65,933             66,028
+    Wire length                 544,595 um         548,368 um         592,541 um         616,291 um
+    Coverage, lines, branches   99.75%, 99.10%     99.76%, 99.10%     99.76%, 99.11%     99.76%, 99.11%
+    Mutants                     29 of 30, 20 of 20 28 of 30, 19 of 20 29 of 30, 20 of 20 28 of 30, 19 of 20
+    Throughput, latencies       3.4014, 4 and 9    3.4014, 4 and 9    3.4014, 4 and 9    3.4014, 4 and 9
+    =========================== ================== ================== ================== ==================
+    
+
+In r62 the large-TLB derivative's sign-off took about 100 minutes beside
+others, the compact derivative's about 60 and the 1 GHz grade's about 50. ``runs/signoff.csv`` holds the rows
+that ``--record`` wrote for the base at both grades and the large-TLB
+derivative; the compact derivative failed and wrote none, so its rows are
+still release 2.1's.

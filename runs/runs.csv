@@ -67,3 +67,5 @@ r57,12_final,0.044,0.000,0.010,,0,18621,r56 with setup repair on failing paths a
 r58,12_final,0.042,0.000,0.010,,0,18614,r57 with a dropped fill touching its victim in the pseudo-LRU: base 48.04% (15.4 um2 over 48%); 1454 hold buffers against 935 in revision 1.3
 r59,12_final,0.028,0.000,0.010,,0,18617,r58 with the hold repair after the tree left to global route: no area gained and setup 13 ps lower; not taken
 r60,12_final,0.042,0.000,0.010,,0,18614,products at 13f2aaa and 97f764b: base 89bb4d99 (48.04%); compact b38ca64a (60.00%); large-TLB 7013a733 with each port's cells held in its band in global placement (47.67%; ports 100% in band; setup +41.7 ps)
+r61,12_final,0.235,0.000,0.007,,0,18614,release run of release 2.3: fresh clone of 97f764b; DEFs equal 89bb4d99 b38ca64a 7013a733; base at 850 MHz SIGNOFF PASS; the other three sign-offs stopped by the out-of-memory killer; floorplan check fails on the base's utilization (48.04%)
+r62,12_final,0.051,0.000,0.006,,0,,the three stopped sign-offs run whole again on r61's build: 1 GHz grade PASS (+58.6 ps); large-TLB PASS (+50.5 ps; IR 2.21/2.33%); compact FAIL on max slew at SS (5 pins; 350.4 ps against 320) listed in tb/pending

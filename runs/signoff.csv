@@ -1,46 +1,55 @@
 name,figure,value
+spindletree_mmu,bench_after_invalidation_translations_per_ns,3.4014
 spindletree_mmu,bench_cycles,12909
+spindletree_mmu,bench_first_fill_translations_per_ns,3.4014
 spindletree_mmu,bench_l2_hit_cycles,9
+spindletree_mmu,bench_large_page_translations_per_ns,3.4014
 spindletree_mmu,bench_micro_tlb_hit_cycles,4
 spindletree_mmu,bench_translations_per_ns,3.4014
 spindletree_mmu,bench_virus_l2_lookup_share,0.911
 spindletree_mmu,bench_virus_walkers_busy_share,0.976
-spindletree_mmu,cell_area_um2,10638.9
+spindletree_mmu,cell_area_um2,10726.3
 spindletree_mmu,core_area_um2,38746.9
 spindletree_mmu,die_area_um2,39609.2
 spindletree_mmu,die_aspect,1.29555
 spindletree_mmu,excepted_endpoints,3972
-spindletree_mmu,exceptions,8
-spindletree_mmu,hold_slack_ns,0.006074
+spindletree_mmu,exceptions,7
+spindletree_mmu,hold_slack_ns,0.006855
 spindletree_mmu,max_delays_ns,6.176
 spindletree_mmu,period_ns,1.176
-spindletree_mmu,power_mw,32.4652
-spindletree_mmu,setup_slack_ns,0.225733
-spindletree_mmu,synth_cells,59255
-spindletree_mmu,timed_endpoints,66214
-spindletree_mmu,wire_length_um,516984
+spindletree_mmu,power_mw,32.6184
+spindletree_mmu,setup_slack_ns,0.234595
+spindletree_mmu,synth_cells,59622
+spindletree_mmu,timed_endpoints,82801
+spindletree_mmu,wire_length_um,523895
+spindletree_mmu_1ghz,bench_after_invalidation_translations_per_ns,4
 spindletree_mmu_1ghz,bench_cycles,12909
+spindletree_mmu_1ghz,bench_first_fill_translations_per_ns,4
 spindletree_mmu_1ghz,bench_l2_hit_cycles,9
+spindletree_mmu_1ghz,bench_large_page_translations_per_ns,4
 spindletree_mmu_1ghz,bench_micro_tlb_hit_cycles,4
 spindletree_mmu_1ghz,bench_translations_per_ns,4
 spindletree_mmu_1ghz,bench_virus_l2_lookup_share,0.911
 spindletree_mmu_1ghz,bench_virus_walkers_busy_share,0.976
-spindletree_mmu_1ghz,cell_area_um2,10638.9
+spindletree_mmu_1ghz,cell_area_um2,10726.3
 spindletree_mmu_1ghz,core_area_um2,38746.9
 spindletree_mmu_1ghz,die_area_um2,39609.2
 spindletree_mmu_1ghz,die_aspect,1.29555
 spindletree_mmu_1ghz,excepted_endpoints,3972
-spindletree_mmu_1ghz,exceptions,8
-spindletree_mmu_1ghz,hold_slack_ns,0.006074
+spindletree_mmu_1ghz,exceptions,7
+spindletree_mmu_1ghz,hold_slack_ns,0.006855
 spindletree_mmu_1ghz,max_delays_ns,6
 spindletree_mmu_1ghz,period_ns,1
-spindletree_mmu_1ghz,power_mw,38.1864
-spindletree_mmu_1ghz,setup_slack_ns,0.049733
-spindletree_mmu_1ghz,synth_cells,59255
-spindletree_mmu_1ghz,timed_endpoints,66214
-spindletree_mmu_1ghz,wire_length_um,516984
+spindletree_mmu_1ghz,power_mw,38.3656
+spindletree_mmu_1ghz,setup_slack_ns,0.058595
+spindletree_mmu_1ghz,synth_cells,59622
+spindletree_mmu_1ghz,timed_endpoints,82801
+spindletree_mmu_1ghz,wire_length_um,523895
+spindletree_mmu_compact,bench_after_invalidation_translations_per_ns,3.4014
 spindletree_mmu_compact,bench_cycles,12909
+spindletree_mmu_compact,bench_first_fill_translations_per_ns,3.4014
 spindletree_mmu_compact,bench_l2_hit_cycles,9
+spindletree_mmu_compact,bench_large_page_translations_per_ns,3.4014
 spindletree_mmu_compact,bench_micro_tlb_hit_cycles,4
 spindletree_mmu_compact,bench_translations_per_ns,3.4014
 spindletree_mmu_compact,bench_virus_l2_lookup_share,0.911
@@ -50,15 +59,15 @@ spindletree_mmu_compact,core_area_um2,30886.4
 spindletree_mmu_compact,die_area_um2,31656.8
 spindletree_mmu_compact,die_aspect,1.29534
 spindletree_mmu_compact,excepted_endpoints,3972
-spindletree_mmu_compact,exceptions,8
-spindletree_mmu_compact,hold_slack_ns,0.007507
+spindletree_mmu_compact,exceptions,7
+spindletree_mmu_compact,hold_slack_ns,0.006608
 spindletree_mmu_compact,max_delays_ns,6.176
 spindletree_mmu_compact,period_ns,1.176
-spindletree_mmu_compact,power_mw,32.786
-spindletree_mmu_compact,setup_slack_ns,0.051487
-spindletree_mmu_compact,synth_cells,59109
-spindletree_mmu_compact,timed_endpoints,66214
-spindletree_mmu_compact,wire_length_um,544595
+spindletree_mmu_compact,power_mw,32.5898
+spindletree_mmu_compact,setup_slack_ns,0.080591
+spindletree_mmu_compact,synth_cells,59358
+spindletree_mmu_compact,timed_endpoints,82801
+spindletree_mmu_compact,wire_length_um,548368
 spindletree_mmu_eco1,bench_cycles,12909
 spindletree_mmu_eco1,bench_l2_hit_cycles,9
 spindletree_mmu_eco1,bench_micro_tlb_hit_cycles,4
@@ -99,23 +108,26 @@ spindletree_mmu_eco2,setup_slack_ns,0.050078
 spindletree_mmu_eco2,synth_cells,59109
 spindletree_mmu_eco2,timed_endpoints,66210
 spindletree_mmu_eco2,wire_length_um,513346
+spindletree_mmu_large_tlb,bench_after_invalidation_translations_per_ns,3.4014
 spindletree_mmu_large_tlb,bench_cycles,12909
+spindletree_mmu_large_tlb,bench_first_fill_translations_per_ns,3.4014
 spindletree_mmu_large_tlb,bench_l2_hit_cycles,9
+spindletree_mmu_large_tlb,bench_large_page_translations_per_ns,3.4014
 spindletree_mmu_large_tlb,bench_micro_tlb_hit_cycles,4
 spindletree_mmu_large_tlb,bench_translations_per_ns,3.4014
 spindletree_mmu_large_tlb,bench_virus_l2_lookup_share,0.911
 spindletree_mmu_large_tlb,bench_virus_walkers_busy_share,0.976
-spindletree_mmu_large_tlb,cell_area_um2,10810
+spindletree_mmu_large_tlb,cell_area_um2,10835.8
 spindletree_mmu_large_tlb,core_area_um2,51142.5
 spindletree_mmu_large_tlb,die_area_um2,52132.5
 spindletree_mmu_large_tlb,die_aspect,1.2968
 spindletree_mmu_large_tlb,excepted_endpoints,3982
-spindletree_mmu_large_tlb,exceptions,8
-spindletree_mmu_large_tlb,hold_slack_ns,0.006577
+spindletree_mmu_large_tlb,exceptions,7
+spindletree_mmu_large_tlb,hold_slack_ns,0.005975
 spindletree_mmu_large_tlb,max_delays_ns,6.176
 spindletree_mmu_large_tlb,period_ns,1.176
-spindletree_mmu_large_tlb,power_mw,42.6082
-spindletree_mmu_large_tlb,setup_slack_ns,0.091882
-spindletree_mmu_large_tlb,synth_cells,59689
-spindletree_mmu_large_tlb,timed_endpoints,67340
-spindletree_mmu_large_tlb,wire_length_um,592541
+spindletree_mmu_large_tlb,power_mw,42.6106
+spindletree_mmu_large_tlb,setup_slack_ns,0.050506
+spindletree_mmu_large_tlb,synth_cells,59845
+spindletree_mmu_large_tlb,timed_endpoints,83933
+spindletree_mmu_large_tlb,wire_length_um,616291

@@ -39,20 +39,17 @@ stopped in r61 (`runs/r61_release.rst`). The three final DEFs equal their
 committed checksums (`89bb4d99`, `b38ca64a`, `7013a733`) and both
 derivatives' abstracts equal the base's pin by pin:
 
+    SIGNOFF PASS spindletree_mmu_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS spindletree_mmu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-
+    SIGNOFF FAIL spindletree_mmu_compact: 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS spindletree_mmu_large_tlb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
-    SIGNOFF FAIL spindletree_mmu_compact: 27 passed; failed: electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
-
 The compact derivative is not signed off: five pins of one net exceed the
-320 ps slew limit at SS by up to 30.4 ps, and `tb/pending` lists them, so its
-sign-off reads OPEN until a routed ECO mends them. The whole sign-off of the
-1 GHz grade is running again in r62; until it ends, that grade is not signed
-off.
+320 ps slew limit at SS by up to 30.4 ps. `tb/pending` lists them with that
+figure, so its sign-off reads OPEN until a routed ECO mends them.
 
 The base misses one target: its utilization is 48.04% against at most 48%,
-so the floorplan check fails on it and `make signoff` exits 1 (run records
+so the floorplan check fails on it, and with it `make signoff` (run records
 r54 and r61). A derivative's cell gives its own limit where it differs from
 the specification's at 850 MHz. Per-product detail, port slack by interface
 and the worst paths are in `doc/release.rst`, `doc/integration.rst` and the
@@ -63,30 +60,30 @@ estimates.
 
 | Target | Specification | Base, 850 MHz | Base, 1 GHz | Compact, 850 MHz | Large-TLB, 850 MHz |
 |---|---|---|---|---|---|
-| Setup, SS (func) | 1.176 ns, 1.000 ns | +234.6 ps | in r62 | +80.6 ps | +50.5 ps |
-| Hold, FF, both modes | no violation | +6.9 ps | in r62 | +6.6 ps | +6.0 ps |
-| Uncertainty, derate | 35 ps, 8 ps, 5% OCV | applied | in r62 | applied | applied |
+| Setup, SS (func) | 1.176 ns, 1.000 ns | +234.6 ps | +58.6 ps | +80.6 ps | +50.5 ps |
+| Hold, FF, both modes | no violation | +6.9 ps | +6.9 ps | +6.6 ps | +6.0 ps |
+| Uncertainty, derate | 35 ps, 8 ps, 5% OCV | applied | applied | applied | applied |
 | Clock skew, sign-off and own check | 80 ps | 39.6, 62.1 ps | same tree | 42.9, 54.4 ps | 43.8, 65.6 ps |
-| Max slew, SS | 320 ps | met | in r62 | **350.4 ps on 5 pins (open)** | met |
-| Port skew, sign-off | 5% of the period | 24.7 ps | in r62 | 27.8 ps | 21.0 ps |
+| Max slew, SS | 320 ps | met | met | **350.4 ps on 5 pins (open)** | met |
+| Port skew, sign-off | 5% of the period | 24.7 ps | 24.7 ps | 27.8 ps | 21.0 ps |
 | SLVT share | at most 32% | 1.5% | same cells | 1.2% | 0.9% |
-| Signals on M1 to M7 | M8, M9 power only | met | in r62 | met | met |
+| Signals on M1 to M7 | M8, M9 power only | met | met | met | met |
 | Die area, aspect | 39,200 to 39,610 um2, 1.28 to 1.32 | 39,609 um2, 1.296 | same | at most 31,690: 31,657 um2, 1.295 | 50,000 to 54,000: 52,133 um2, 1.297 |
 | Utilization | 48% | **48.04% (missed)** | same | 60.00%, set by the slot | 47.67% |
 | Macros | twelve, 1,024-entry L2 | 12 | 12 | 12 | 16, 2,048-entry L2 |
 | Pins and abstract | release 1.3's | equal pin for pin | same | base's pins and order | base's pins and order |
-| Static IR VDD, VSS (estimate) | 2.4% at virus power | 1.78%, 1.40% | in r62 | 1.91%, 1.37% | 2.21%, 2.33% |
-| Virus power (estimate) | 34.0, 40.0 mW (goals) | 32.62 mW | in r62 | 32.59 mW | at most 45.0: 42.61 mW |
-| Throughput, four windows | 3.4, 4.0 per ns | 3.4014 each | in r62 | 3.4014 each | 3.4014 each |
-| Micro-TLB, L2 hit latency | at most 5, 9 cycles | 4, 9 | in r62 | 4, 9 | 4, 9 |
+| Static IR VDD, VSS (estimate) | 2.4% at virus power | 1.78%, 1.40% | 2.10%, 1.65% | 1.91%, 1.37% | 2.21%, 2.33% |
+| Virus power (estimate) | 34.0, 40.0 mW (goals) | 32.62 mW | 38.37 mW | 32.59 mW | at most 45.0: 42.61 mW |
+| Throughput, four windows | 3.4, 4.0 per ns | 3.4014 each | 4.0 each | 3.4014 each | 3.4014 each |
+| Micro-TLB, L2 hit latency | at most 5, 9 cycles | 4, 9 | 4, 9 | 4, 9 | 4, 9 |
 | Micro-TLB entries | 12 to 18 | 12 | 12 | 12 | 12 |
 | Placed cells | about 50,000; at most 66,000 (goal) | 65,751 | same | 65,024 | at most 68,000: 66,028 |
 | Spare cells, 20 um reach | every site | 105 clusters | same | 99 clusters | 130 clusters |
 | Scan | 16 chains, shift simulated | 939 flops each | same | 939 each | 939 to 940 |
 | Rebuild | byte for byte | checksum | same | checksum | checksum |
-| DRC, LVS, routing | clean | clean | in r62 | clean | clean |
-| Coverage, lines and branches | 90% | 99.76%, 99.10% | in r62 | 99.76%, 99.10% | 99.76%, 99.11% |
-| Mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20; 29 of 30 with the tests of `9c34563` | in r62 | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
+| DRC, LVS, routing | clean | clean | clean | clean | clean |
+| Coverage, lines and branches | 90% | 99.76%, 99.10% | same | 99.76%, 99.10% | 99.76%, 99.11% |
+| Mutants | 85% of 30, 70% of 20 | 28 of 30, 19 of 20; 29 of 30 with the tests of `9c34563` | same | 28 of 30, 19 of 20 | 28 of 30, 19 of 20 |
 
 The base is the product of the specification's memory list, and it misses
 the 48% by 0.04%. The compact derivative meets 60%, which its slot sets. The
