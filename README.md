@@ -140,7 +140,7 @@ plan (`make eco-plan`), and the Debian package `rumur` for `make model`.
 | `make model` | the Murphi models of the ordering rules in four runs (outside CI) |
 | `make checks` | own checks: scan shift through every chain, four-state reset, skew, Vt share, registered outputs |
 | `make finish views` | RTL to the routed database with the 1 GHz constraints, GDS, LEF, Liberty of both modes per corner, netlist, SPEF, a function-mode SDC for each grade and the shift SDC |
-| `make signoff` | the three products from a clean checkout, about an hour (3,524 s in r53): each to GDS and its views, each final DEF against its committed checksum (`flow/*_def.sha256`), both derivatives' LEFs against the base's, four whole sign-offs two at a time, and the own checks and the floorplan check on the three final databases; fails if any part fails |
+| `make signoff` | the three products from a clean checkout, about two hours with release 2.3's shift-mode timing (the products built in 17 minutes in r61, a whole sign-off about 65 minutes, two at a time): each to GDS and its views, each final DEF against its committed checksum (`flow/*_def.sha256`), both derivatives' LEFs against the base's, four whole sign-offs two at a time, and the own checks and the floorplan check on the three final databases; fails if any part fails |
 | `make check-base`, `make check-base-case`, `make base-checksum` | the final DEF against the released checksum, the refusal of a changed DEF, and the checksum written at a release |
 | `make compact-finish compact-views`, `make large-finish large-views` | a derivative from RTL to its routed database, GDS and views in `build/compact` or `build/large_tlb`, with the 850 MHz constraints and the settings of `flow/compact.tcl` or `flow/large_tlb.tcl`; any other target runs there as `compact-TARGET` or `large-TARGET`, and the views' names begin with the configuration's |
 | `make compact-check-floorplan`, `make large-check-floorplan` (and `-final`) | the floorplan check on a derivative's placed and final databases, with its utilization window, pin sides and order, pin tracks, the memory-port bound and macro orientation |
@@ -162,7 +162,7 @@ Build results go to `build/`, which is never committed.
 | `rtl/`, `rtl/large_tlb/` | SystemVerilog RTL of revision 1.4, one module per file, and the large-TLB derivative's second-level TLB |
 | `eco/` | patches of an ECO on the released base (none on release 2.3) and how one is started |
 | `models/` | behavioural models of the SRAM macros |
-| `tb/` | top-level testbench and reference model of revision 1.4 |
+| `tb/` | top-level testbench and reference model of revision 1.4, and `tb/pending`, the sign-off items that are not met, with their figures |
 | `model/` | Murphi models of the ordering rules |
 | `constraints/` | SDC by mode and grade (`func` at 850 MHz, `func_1ghz`, `shift`); the derivatives are built with `func` and `shift` |
 | `flow/` | layout scripts, one per stage, the metal-only ECO's scripts, and the released base's DEF checksum |
@@ -170,7 +170,7 @@ Build results go to `build/`, which is never committed.
 | `flow/compact_def.sha256`, `flow/large_tlb_def.sha256` | the SHA-256 of each derivative's final DEF, committed at its release |
 | `scripts/`, `checks/`, `mk/` | the project's own checks, pictures, trial and record scripts, and their make rules |
 | `tests/cases/`, `tests/bench/` | inputs that the project's own scripts must refuse, the ECO cases' patch and mapping, the broken copies of the derivative's unit; the large-TLB derivative's second bench |
-| `signoff/` | the sign-off configurations of the base at 850 MHz and at the 1 GHz grade (no item is pending in any configuration) |
+| `signoff/` | the sign-off configurations of the base at 850 MHz and at the 1 GHz grade |
 | `signoff/spindletree_mmu_compact.toml`, `signoff/spindletree_mmu_large_tlb.toml` | the derivatives' sign-off configurations at 850 MHz, with their goals (placed cells, virus power); the large-TLB one adds its second bench |
 | `signoff/*.limits.toml` | the locked limits of the four configurations: the specification's, with each derivative's die area and aspect |
 | `design.json`, `design_1ghz.json`, `design_large_tlb.json` | the design descriptions at 850 MHz, at the 1 GHz grade, and of the large-TLB derivative; the compact derivative names `design.json` |
