@@ -166,6 +166,19 @@ VSS), within the limit.
 
 
 
+CI
+~~
+
+``.ci/run`` from a fresh clone of ``c95406c`` with an empty ``HOME`` passed in
+1,021 s (17 minutes, within the 20-minute aim), alone on the machine, with
+the three lanes side by side at 6, 4 and 5 threads: base ``ci-signoff`` 505 s
+and ``ci-flow`` 416 s, compact ``ci-compact`` 472 s, large-TLB
+``ci-large-signoff`` 575 s and ``ci-large-flow`` 442 s (with the port-band
+check on the derivative's placed database), then the ECO's refusal cases in
+4 s. The early sign-offs are slower than in release 2.2 by the shift-mode
+constraint audit (about 300 s each). An earlier CI run, started beside the
+release run's sign-offs, was stopped when it ran the machine out of memory.
+
 Open
 ~~~~
 
