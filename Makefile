@@ -20,8 +20,8 @@ export FLOW_SDC
 # the stem of its views' file names. The base has neither.
 FLOW_SETTINGS ?=
 VIEW_STEM ?= $(DESIGN)
-# The routed database that the finishing stage reads: the routed ECO's, or in a derivative the
-# shift-mode hold stage's after it.
+# The routed database that the limit stage on the test-pin nets reads, and the finishing stage after
+# it: the routed ECO's, or in a derivative the shift-mode hold stage's after it.
 ROUTED_STAGE ?= 11_eco
 export FLOW_SETTINGS VIEW_STEM ROUTED_STAGE
 
@@ -97,7 +97,9 @@ $(STAMPS)/11_eco: $(RESULTS)/10_detail_route.odb flow/eco.tcl $(LAYOUT_SCRIPTS) 
 	$(call stamp)
 $(STAMPS)/11_eco_shift: $(RESULTS)/11_eco.odb flow/eco_shift.tcl constraints/shift.sdc $(LAYOUT_SCRIPTS) FORCE
 	$(call stamp)
-$(STAMPS)/12_final: $(RESULTS)/$(ROUTED_STAGE).odb flow/finish.tcl $(LAYOUT_SCRIPTS) FORCE
+$(STAMPS)/11_eco_electrical: $(RESULTS)/$(ROUTED_STAGE).odb flow/eco_electrical.tcl $(LAYOUT_SCRIPTS) FORCE
+	$(call stamp,,$(ROUTED_STAGE))
+$(STAMPS)/12_final: $(RESULTS)/11_eco_electrical.odb flow/finish.tcl $(LAYOUT_SCRIPTS) FORCE
 	$(call stamp)
 $(STAMPS)/gds: $(RESULTS)/12_final.def scripts/merge_gds.py FORCE
 	$(call stamp)
@@ -137,6 +139,8 @@ $(RESULTS)/11_eco.odb: $(STAMPS)/11_eco
 	$(call run_layout,eco,11_eco)
 $(RESULTS)/11_eco_shift.odb: $(STAMPS)/11_eco_shift
 	$(call run_layout,eco_shift,11_eco_shift)
+$(RESULTS)/11_eco_electrical.odb: $(STAMPS)/11_eco_electrical
+	$(call run_layout,eco_electrical,11_eco_electrical)
 $(RESULTS)/12_final.odb: $(STAMPS)/12_final
 	$(call run_layout,finish,12_final)
 

@@ -32,3 +32,7 @@ set utilization_ceiling 0.605
 # Pins: at least 2.5 M4 tracks a pin over every stretch of 5 um or more of every edge.
 set pin_tracks_min 2.5
 set pin_stretch 5.0
+
+# ROUTED ECO
+# No area recovery: the utilization window is two-sided and was sized from the unrecovered area.
+set eco_recover_area 0

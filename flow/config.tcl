@@ -141,6 +141,20 @@ set eco_rounds 3
 set eco_setup_margin 5
 set eco_hold_margin 10
 
+# AREA RECOVERY
+# The base's outline is held to at most 48% utilization at its locked largest die. The routed ECO
+# may give setup slack above the recovery margin back for area: on the revision 1.4 netlist at
+# 1 GHz this took 85 um2 off (48.04% to 47.82%) for 7 ps of the 41.7 ps of setup slack in the layout
+# timer. The 30 ps margin keeps 3% of the 1 GHz period in hand. The derivatives' windows are two-sided
+# and were sized from their unrecovered areas, so their settings turn it off.
+set eco_recover_area 1
+set eco_recover_margin 30
+
+# TEST-PIN NETS
+# Ports that the constraints hold by case analysis in every mode. The routed limit stage
+# (flow/eco_electrical.tcl) frees them to judge slew and capacitance on their nets.
+set test_case_ports {test_mode}
+
 # FILL
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 

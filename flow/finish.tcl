@@ -1,11 +1,7 @@
 source flow/config.tcl
 
-# The routed database: the ECO's, or a derivative's later routed stage that make names
-set routed_stage 11_eco
-if {[info exists ::env(ROUTED_STAGE)] && $::env(ROUTED_STAGE) ne ""} {
-    set routed_stage $::env(ROUTED_STAGE)
-}
-load_clocked_stage $routed_stage
+# The routed database after the limit stage on the test-pin nets
+load_clocked_stage 11_eco_electrical
 
 # FILL
 # Plain fillers only, since decaps placed after routing can break spacing to the wires.

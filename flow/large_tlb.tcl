@@ -32,3 +32,7 @@ set utilization_floor 0.475
 set utilization_ceiling 0.485
 set pin_tracks_min 2.5
 set pin_stretch 5.0
+
+# ROUTED ECO
+# No area recovery: the utilization window is two-sided and was sized from the unrecovered area.
+set eco_recover_area 0
