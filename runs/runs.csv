@@ -69,3 +69,5 @@ r59,12_final,0.028,0.000,0.010,,0,18617,r58 with the hold repair after the tree 
 r60,12_final,0.042,0.000,0.010,,0,18614,products at 13f2aaa and 97f764b: base 89bb4d99 (48.04%); compact b38ca64a (60.00%); large-TLB 7013a733 with each port's cells held in its band in global placement (47.67%; ports 100% in band; setup +41.7 ps)
 r61,12_final,0.235,0.000,0.007,,0,18614,release run of release 2.3: fresh clone of 97f764b; DEFs equal 89bb4d99 b38ca64a 7013a733; base at 850 MHz SIGNOFF PASS; the other three sign-offs stopped by the out-of-memory killer; floorplan check fails on the base's utilization (48.04%)
 r62,12_final,0.051,0.000,0.006,,0,,the three stopped sign-offs run whole again on r61's build: 1 GHz grade PASS (+58.6 ps); large-TLB PASS (+50.5 ps; IR 2.21/2.33%); compact FAIL on max slew at SS (5 pins; 350.4 ps against 320) listed in tb/pending
+r63,12_final,0.034,0.000,0.010,,0,18529,routed ECO recovery trials on the base at setup aims 5/20/30 ps (+7.6/+21.2/+34.2 ps; 18529/18527/18529 um2); test_mode freed on the three release 2.3 databases: 5 pins over the slew limit on the compact's _026612_ alone
+r64,12_final,0.034,0.000,0.010,,0,18529,products at 7b5d9f9 with the limit stage on test-pin nets and base recovery at 30 ps: base 5e1dfab0 (47.82%; 65746 cells); compact 5fe50325 (INVx1 _068964_ to SLVT; slew and slack pass in signoff --only); large-TLB unchanged 7013a733
