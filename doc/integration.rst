@@ -87,7 +87,7 @@ delay, which is one core period. Shift mode has ``constraints/shift.sdc``.
 Every path between ``clk`` and ``axi_clk`` is a single-cycle path, and there
 is no multicycle path. The table lists every exception, in the files' order.
 The endpoint counts come from ``make exception-endpoints`` on the base's
-final database of run r60, with ``constraints/func.sdc`` and
+final database of run r64, with ``constraints/func.sdc`` and
 ``constraints/shift.sdc`` each loaded alone and, for the case analyses, the
 constant taken off. With the false paths in place, no hold path from either
 reset pin is timed in either mode.
@@ -136,42 +136,41 @@ constraints' driving cell. An input's outside delay of 560 ps therefore ends
 560 ps after the clock reaches the block's registers.
 
 The table gives the worst port of each interface in flat timing of the base's
-final database of run r60, which the release run r61 rebuilt byte for byte
-(``make port-timing``, the layout tool with the flow's extraction), setup at
+final database of run r64 (``make port-timing``, the layout tool with the flow's extraction), setup at
 SS and hold at FF, in ps:
 
 ========================================= ========= ========= ========== ==========
 Interface                                 Setup,    Setup,    Hold,      Hold,
                                           850 MHz   1 GHz     function   shift
 ========================================= ========= ========= ========== ==========
-West ``reqP_*`` in                        +238.9    +62.9     +12.1      +12.2
-West ``reqP_ready`` out                   +302.6    +126.6    +88.4      +88.5
-West ``retP_*`` out                       +306.8    +130.8    +64.8      +68.9
-East ``xltP_*`` out                       +310.9    +134.9    +53.6      +49.9
-East ``xltP_ready`` in                    +229.4    +53.4     +12.7      +12.8
-East ``mem_req_*`` out                    +352.3    +176.3    +46.4      +46.4
-East ``mem_req_ready`` in                 +246.3    +70.3     +13.5      +13.6
-East ``mem_rsp_*`` in                     +385.6    +209.6    +12.1      +12.2
-East ``mem_rsp_ready`` out                +321.9    +145.9    +60.3      +60.3
-North ``clk_axi_en`` in                   +350.1    +174.1    +43.9      +44.0
-North register port in                    +865.9    +513.9    +11.1      +7.0
-North register port out                   +985.2    +633.2    +50.4      +40.6
-North ``irq_fault`` out                   +990.3    +638.3    +85.8      +76.0
-South ``scan_in`` in                      +367.5    +191.5    +12.5      +12.6
-South ``scan_out`` out                    +403.3    +227.3    +44.2      +40.6
-South resets, maximum delay               +1,019.7  +843.7    not timed  not timed
+West ``reqP_*`` in                        +240.4    +64.4     +12.9      +12.3
+West ``reqP_ready`` out                   +293.4    +117.4    +95.2      +99.1
+West ``retP_*`` out                       +239.1    +63.1     +68.6      +68.0
+East ``xltP_*`` out                       +252.4    +76.4     +54.3      +50.0
+East ``xltP_ready`` in                    +207.8    +31.8     +14.6      +14.0
+East ``mem_req_*`` out                    +298.7    +122.7    +47.0      +46.4
+East ``mem_req_ready`` in                 +256.8    +80.8     +12.9      +12.4
+East ``mem_rsp_*`` in                     +385.1    +209.1    +12.8      +12.2
+East ``mem_rsp_ready`` out                +255.0    +79.0     +61.0      +60.4
+North ``clk_axi_en`` in                   +349.8    +173.8    +44.5      +44.0
+North register port in                    +865.5    +513.5    +11.1      +7.1
+North register port out                   +948.6    +596.6    +50.3      +40.7
+North ``irq_fault`` out                   +951.8    +599.8    +93.5      +83.9
+South ``scan_in`` in                      +366.7    +190.7    +13.1      +12.6
+South ``scan_out`` out                    +314.9    +138.9    +48.0      +47.3
+South resets, maximum delay               +997.3     821.3    nonot timed  t timed    not timed
 ========================================= ========= ========= ========== ==========
 
 At every core interface the 1 GHz setup slack is exactly 176 ps below the
 850 MHz figure, and at the register port and ``irq_fault`` 352 ps below it,
 because the budgets are the same in ps. Hold does not depend on the period,
 so the function-mode hold figures hold at both grades. The thinnest setup at
-1 GHz is +53.4 ps at ``xlt1_ready``. The worst output of each core interface
+1 GHz is +31.8 ps at ``xlt1_ready``. The worst output of each core interface
 is a reset-gated valid or ready whose path starts at the core reset
 synchronizer, and that of the register port starts at the register-port
-reset synchronizer. In shift mode every port keeps more than 6.3 ns of setup
-(``scan_en`` the least, +6,355.2 ps at SS, and +68.4 ps of hold at FF), and
-the reset pins' maximum delay keeps +1,568.7 ps (``rst_n`` at SS).
+reset synchronizer. In shift mode every port keeps more than 6.2 ns of setup
+(``scan_en`` the least, +6,238.5 ps at SS, and +66.9 ps of hold at FF), and
+the reset pins' maximum delay keeps +1,509.2 ps (``rst_n`` at SS).
 
 Every input is checked for hold with a minimum outside delay of 0 ps from the
 mean clock arrival and 8 ps of hold uncertainty. The thinnest margins are
@@ -306,7 +305,7 @@ remain, 103 clusters with their full mix.
 Releases 2.0 and 2.3 are new all-layer layouts, so every mask is made again
 and release 1.4's use of the spares does not carry over. Release 2.3 is
 revision 1.4 of the RTL, and the base carries the 105 clusters again, all
-unused. The floorplan check on the final database of run r60 finds 1,470
+unused. The floorplan check on the final database of run r64 finds 1,470
 spare cells in 105 clusters, their 2,520 inputs on the cluster ties, their
 1,260 outputs without a load and the farthest site 16.7 um from a cluster.
 The 16 scan chains hold 939 flops each (15,024 scan flops), so a full load
@@ -373,17 +372,17 @@ metal-only fix may rewire a spare. Releases 1.3 and 1.4 referred the core
 port delays to the spare ``spare_band2_0_1_SDFHx1_0``. The view step refuses a written SDC that names a spare
 (``scripts/check_reference_pins.py``), and ``make test-reference-pins`` shows
 the refusal on a copy whose reference is swapped for a spare flop. In the
-views of run r60 the pins are these:
+views of run r64 the pins are these:
 
 ================================= =========================================================== ================================================
 SDC view                          ``clk`` ports                                               Register port and ``irq_fault``
 ================================= =========================================================== ================================================
-``spindletree_mmu_func.sdc``      ``u_miss_path.u_l2_tlb.sram_write_data[123]$_DFFE_PP_/CLK``   ``u_registers.write_lost$_DFF_P_/CLK``
-``spindletree_mmu_func_1ghz.sdc`` ``u_miss_path.u_l2_tlb.sram_write_data[123]$_DFFE_PP_/CLK``   ``u_registers.write_lost$_DFF_P_/CLK``
-``spindletree_mmu_shift.sdc``     ``u_port3.u_micro_tlb.fill_data[86]$_DFFE_PP_/CLK``         the same pin
+``spindletree_mmu_func.sdc``      ``u_port2.u_miss_buffer.slot[262]$_DFFE_PP_/CLK``             ``u_registers.write_offset[5]$_DFFE_PP_/CLK``
+``spindletree_mmu_func_1ghz.sdc`` ``u_port2.u_miss_buffer.slot[262]$_DFFE_PP_/CLK``             ``u_registers.write_offset[5]$_DFFE_PP_/CLK``
+``spindletree_mmu_shift.sdc``     ``u_miss_path.u_l2_tlb.sram_write_data[123]$_DFFE_PP_/CLK``   the same pin
 ================================= =========================================================== ================================================
 
-``make read-views`` read run r60's views as the cluster will. The abstract is
+``make read-views`` read run r64's views as the cluster will. The abstract is
 174.852 x 226.530 um, the size of the routed block, with its 1,204 signal pins
 at the layer and place of the routed DEF on the sides given above, and its
 power pins are the M9 straps, 17 of VDD and 18 of VSS, 2 um wide at a 10 um
@@ -407,6 +406,20 @@ built again from its commit ``10c36b5`` in a folder of its own):
   any new layout, for example the early clock-to-output of the east
   translations by up to 146 ps at SS. A cluster built on release 2.2's views
   must be timed again with release 2.3's.
+
+Against release 2.3's base views (``make compare-views`` with the views of
+the release run r61), release 2.3.1's are the same but for their figures and
+reference pins: the LEF is equal pin for pin, every model has the same 1,204
+pins and the same arcs (2,398 in function mode, 2,438 in shift mode), and
+the SDC views have the same commands with the reference pins of the table
+above. The routed ECO's area recovery sized cells on paths with slack down,
+and some of them drive ports: at the constraints' 3 fF the worst west return
+leaves 67.7 ps later and the worst ``scan_out`` 88.4 ps later than in release
+2.3, and at the models' largest table loads at SS ``scan_out[11]``'s
+clock-to-output rises by up to 145.7 ps and ``ret0_valid``'s output slew by
+up to 184.3 ps. Every port budget still holds at both grades (table above).
+The models' cell area falls from 18,229.5 to 18,144.3 um\ :sup:`2`. A cluster
+built on release 2.3's views must be timed again with release 2.3.1's.
 
 The shift models time scan shift at 100 MHz at the cluster. Only
 ``scan_in``, ``scan_out``, ``scan_en`` and the held functional pins have arcs
@@ -463,31 +476,32 @@ Port timing
 
 The port budgets, their reference at the mean clock arrival and the SDC
 views follow the base's rules above. The table gives the worst port of each
-interface in flat timing of run r60's final database (``make
-compact-port-timing``, then ``scripts/port_summary.py``), setup at SS and
-hold at FF, in ps, beside the base at 850 MHz (run r60):
+interface in flat timing of run r64's final database (``make
+compact-port-timing``, then ``scripts/port_summary.py``; the same figures as
+release 2.3's run r60), setup at SS and hold at FF, in ps, beside the base at
+850 MHz (run r64):
 
 ========================================= ========== ========== ========== ========== ========== ==========
 Interface                                 Setup,     Setup,     Hold,      Hold,      Hold,      Hold,
                                           base       derivative function,  function,  shift,     shift,
                                                                 base       derivative base       derivative
 ========================================= ========== ========== ========== ========== ========== ==========
-West ``reqP_*`` in                        +238.9     +157.9     +12.1      +13.6      +12.2      +11.6
-West ``reqP_ready`` out                   +302.6     +328.6     +88.4      +93.7      +88.5      +99.6
-West ``retP_*`` out                       +306.8     +175.0     +64.8      +69.5      +68.9      +67.5
-East ``xltP_*`` out                       +310.9     +241.1     +53.6      +39.4      +49.9      +37.4
-East ``xltP_ready`` in                    +229.4     +135.5     +12.7      +16.3      +12.8      +14.4
-East ``mem_req_*`` out                    +352.3     +274.5     +46.4      +43.0      +46.4      +41.0
-East ``mem_req_ready`` in                 +246.3     +128.8     +13.5      +17.9      +13.6      +15.9
-East ``mem_rsp_*`` in                     +385.6     +370.5     +12.1      +14.6      +12.2      +12.6
-East ``mem_rsp_ready`` out                +321.9     +278.6     +60.3      +105.5     +60.3      +103.5
-North ``clk_axi_en`` in                   +350.1     +394.7     +43.9      +26.4      +44.0      +24.5
-North register port in                    +865.9     +839.8     +11.1      +18.1      +7.0       +12.1
-North register port out                   +985.2     +968.3     +50.4      +51.9      +40.6      +42.5
-North ``irq_fault`` out                   +990.3     +968.6     +85.8      +81.9      +76.0      +72.4
-South ``scan_in`` in                      +367.5     +377.5     +12.5      +18.1      +12.6      +16.1
-South ``scan_out`` out                    +403.3     +377.4     +44.2      +46.7      +40.6      +43.0
-South resets, maximum delay               +1,019.7   +986.2     not timed  not timed  not timed  not timed
+West ``reqP_*`` in                        +240.4     +157.9     +12.9      +13.6      +12.3      +11.6
+West ``reqP_ready`` out                   +293.4     +328.6     +95.2      +93.7      +99.1      +99.6
+West ``retP_*`` out                       +239.1     +175.0     +68.6      +69.5      +68.0      +67.5
+East ``xltP_*`` out                       +252.4     +241.1     +54.3      +39.4      +50.0      +37.4
+East ``xltP_ready`` in                    +207.8     +135.5     +14.6      +16.3      +14.0      +14.4
+East ``mem_req_*`` out                    +298.7     +274.5     +47.0      +43.0      +46.4      +41.0
+East ``mem_req_ready`` in                 +256.8     +128.8     +12.9      +17.9      +12.4      +15.9
+East ``mem_rsp_*`` in                     +385.1     +370.5     +12.8      +14.6      +12.2      +12.6
+East ``mem_rsp_ready`` out                +255.0     +278.6     +61.0      +105.5     +60.4      +103.5
+North ``clk_axi_en`` in                   +349.8     +394.7     +44.5      +26.4      +44.0      +24.5
+North register port in                    +865.5     +839.8     +11.1      +18.1      +7.1       +12.1
+North register port out                   +948.6     +968.3     +50.3      +51.9      +40.7      +42.5
+North ``irq_fault`` out                   +951.8     +968.6     +93.5      +81.9      +83.9      +72.4
+South ``scan_in`` in                      +366.7     +377.5     +13.1      +18.1      +12.6      +16.1
+South ``scan_out`` out                    +314.9     +377.4     +48.0      +46.7      +47.3      +43.0
+South resets, maximum delay               +997.3     +986.2     not timed  not timed  not timed  not timed
 ========================================= ========== ========== ========== ========== ========== ==========
 
 The thinnest setup is +128.8 ps at ``mem_req_ready`` and +135.5 ps at
@@ -580,30 +594,31 @@ Port timing
 The port budgets, their reference at the mean clock arrival and the SDC
 views follow the base's rules above. The table gives the worst port of each
 interface in flat timing of run r60's final database (``make
-large-port-timing``, then ``scripts/port_summary.py``), setup at SS and hold
-at FF, in ps, beside the base at 850 MHz (run r60):
+large-port-timing``, then ``scripts/port_summary.py``; the derivative's DEF
+is unchanged since), setup at SS and hold at FF, in ps, beside the base at
+850 MHz (run r64):
 
 ========================================= ========== ========== ========== ========== ========== ==========
 Interface                                 Setup,     Setup,     Hold,      Hold,      Hold,      Hold,
                                           base       derivative function,  function,  shift,     shift,
                                                                 base       derivative base       derivative
 ========================================= ========== ========== ========== ========== ========== ==========
-West ``reqP_*`` in                        +238.9     +158.8     +12.1      +9.7       +12.2      +10.0
-West ``reqP_ready`` out                   +302.6     +182.9     +88.4      +100.2     +88.5      +100.3
-West ``retP_*`` out                       +306.8     +167.6     +64.8      +59.6      +68.9      +59.8
-East ``xltP_*`` out                       +310.9     +195.7     +53.6      +48.9      +49.9      +49.0
-East ``xltP_ready`` in                    +229.4     +121.9     +12.7      +15.6      +12.8      +15.8
-East ``mem_req_*`` out                    +352.3     +207.3     +46.4      +48.8      +46.4      +54.1
-East ``mem_req_ready`` in                 +246.3     +128.4     +13.5      +21.5      +13.6      +21.7
-East ``mem_rsp_*`` in                     +385.6     +342.9     +12.1      +11.0      +12.2      +11.2
-East ``mem_rsp_ready`` out                +321.9     +88.8      +60.3      +62.4      +60.3      +67.7
-North ``clk_axi_en`` in                   +350.1     +373.0     +43.9      +50.9      +44.0      +51.1
-North register port in                    +865.9     +834.8     +11.1      +18.1      +7.0       +10.3
-North register port out                   +985.2     +922.4     +50.4      +61.3      +40.6      +56.1
-North ``irq_fault`` out                   +990.3     +889.7     +85.8      +99.8      +76.0      +94.5
-South ``scan_in`` in                      +367.5     +358.9     +12.5      +10.1      +12.6      +10.3
-South ``scan_out`` out                    +403.3     +346.8     +44.2      +46.2      +40.6      +39.8
-South resets, maximum delay               +1,019.7   +1,083.2   not timed  not timed  not timed  not timed
+West ``reqP_*`` in                        +240.4     +158.8     +12.9      +9.7       +12.3      +10.0
+West ``reqP_ready`` out                   +293.4     +182.9     +95.2      +100.2     +99.1      +100.3
+West ``retP_*`` out                       +239.1     +167.6     +68.6      +59.6      +68.0      +59.8
+East ``xltP_*`` out                       +252.4     +195.7     +54.3      +48.9      +50.0      +49.0
+East ``xltP_ready`` in                    +207.8     +121.9     +14.6      +15.6      +14.0      +15.8
+East ``mem_req_*`` out                    +298.7     +207.3     +47.0      +48.8      +46.4      +54.1
+East ``mem_req_ready`` in                 +256.8     +128.4     +12.9      +21.5      +12.4      +21.7
+East ``mem_rsp_*`` in                     +385.1     +342.9     +12.8      +11.0      +12.2      +11.2
+East ``mem_rsp_ready`` out                +255.0     +88.8      +61.0      +62.4      +60.4      +67.7
+North ``clk_axi_en`` in                   +349.8     +373.0     +44.5      +50.9      +44.0      +51.1
+North register port in                    +865.5     +834.8     +11.1      +18.1      +7.1       +10.3
+North register port out                   +948.6     +922.4     +50.3      +61.3      +40.7      +56.1
+North ``irq_fault`` out                   +951.8     +889.7     +93.5      +99.8      +83.9      +94.5
+South ``scan_in`` in                      +366.7     +358.9     +13.1      +10.1      +12.6      +10.3
+South ``scan_out`` out                    +314.9     +346.8     +48.0      +46.2      +47.3      +39.8
+South resets, maximum delay               +997.3     +1,083.2   not timed  not timed  not timed  not timed
 ========================================= ========== ========== ========== ========== ========== ==========
 
 The thinnest setup is +88.8 ps at ``mem_rsp_ready`` and +121.9 ps at
