@@ -1445,3 +1445,26 @@ r55), and a fill with another frame for a held address can follow only a
 page-table change without an invalidation. The base's utilization is the
 one target that release 2.3 misses: 48.04% against at most 48%, 15.4 um2
 over, with the die at its locked maximum (runs r54 to r60).
+
+Release 2.3.1
+-------------
+
+Release 2.3.1 closes release 2.3's two open items in the flow, with the
+revision 1.4 RTL, outlines, pins, bumps and grid unchanged:
+
+================================ ==============================================================
+Change                           Where
+================================ ==============================================================
+A routed stage frees             ``flow/eco_electrical.tcl`` (stage ``11_eco_electrical``),
+``test_mode`` and repairs the    ``test_case_ports`` in ``flow/config.tcl``,
+slew and capacitance limits on   ``tools/hooks/eco_electrical_repair.tcl``
+its nets
+The base's routed ECO gives      ``eco_recover_area`` and ``eco_recover_margin`` in
+setup slack above 30 ps back for ``flow/config.tcl``, off in both derivatives' settings;
+area                             ``tools/hooks/eco_repair.tcl``
+================================ ==============================================================
+
+The compact derivative's max slew came from ``test_mode``'s case analysis,
+which hid its nets from every repair; one cell changes there. The base's
+utilization falls from 48.04% to 47.82%. The large-TLB derivative's DEF does
+not change (run records r63 and r64).
