@@ -158,7 +158,7 @@ North register port out                   +948.6    +596.6    +50.3      +40.7
 North ``irq_fault`` out                   +951.8    +599.8    +93.5      +83.9
 South ``scan_in`` in                      +366.7    +190.7    +13.1      +12.6
 South ``scan_out`` out                    +314.9    +138.9    +48.0      +47.3
-South resets, maximum delay               +997.3     821.3    nonot timed  t timed    not timed
+South resets, maximum delay               +997.3    +821.3    not timed  not timed
 ========================================= ========= ========= ========== ==========
 
 At every core interface the 1 GHz setup slack is exactly 176 ps below the
