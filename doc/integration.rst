@@ -436,8 +436,9 @@ same RTL, pins, modes, clocks and port budgets at 850 MHz, in a die of
 174.852 x 226.530 um. The specification's 48% utilization is the base's
 outline; the derivative's slot sets 60%, so the derivative does not meet 48%
 by construction, and the base remains the product that meets it. The
-derivative has no 1 GHz grade. Its floorplan, from the final DEF of run r60,
-is ``doc/compact_floorplan.png``.
+derivative has no 1 GHz grade. Its floorplan, from the final DEF of run r64
+(drawn again, the same picture as from run r60's), is
+``doc/compact_floorplan.png``.
 
 Pins
 ~~~~
