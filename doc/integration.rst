@@ -343,12 +343,12 @@ with the SDC view of the grade. The 850 MHz SDC is written in a session of its
 own from ``constraints/func.sdc``.
 
 The IR-drop maps ``doc/ir_map_vdd.png`` and ``doc/ir_map_vss.png`` are made by
-``make ir-map`` from the voltage files of a whole sign-off. Release 2.3's
-maps are those of the 850 MHz virus in run r61, with the worst VDD drop of
+``make ir-map`` from the voltage files of a whole sign-off. Release 2.3.1's
+maps are those of the 850 MHz virus in run r65, with the worst VDD drop of
 1.78% (12.5 mV) at ``clkbuf_leaf_0_clk`` (72.8, 149.3 um), just under the
 macro row, and the worst VSS rise of 1.40% (9.8 mV) at (142.6, 225.2 um), at
-32.62 mW of virus power. At 1 GHz the same database reads 2.10% and 1.65% at
-38.37 mW (run r62). The macros' part of that power is the specification's per-macro
+32.51 mW of virus power. At 1 GHz the same database reads 2.10% and 1.65% at
+38.24 mW (run r65). The macros' part of that power is the specification's per-macro
 figure scaled by 1,000/850, so these figures are estimates.
 
 Each timing model is written in a session of its own, with one corner loaded,
@@ -464,7 +464,9 @@ are the base's, with no strap added.
 
 The derivative's IR maps are ``doc/compact_ir_map_vdd.png`` and
 ``doc/compact_ir_map_vss.png`` (``make ir-map`` with ``IR_MAP_STEM=compact_ir_map``),
-from the 850 MHz virus of run r62 at 32.59 mW. The worst VDD drop is 1.91%
+from the 850 MHz virus of run r62 at 32.59 mW, on release 2.3's DEF; the
+whole sign-off of release 2.3.1's DEF (one inverter changed, run r65) reads
+the same worst drops at the same places. The worst VDD drop is 1.91%
 (13.3 mV) at the macro clock buffer ``clkbuf_macro_5`` (105.5, 117.5 um),
 under the joint of second-level way 3 and the walk cache, and the worst VSS
 rise 1.37% (9.6 mV) at (122.4, 173.3 um), against 1.78% and 1.40% for the

@@ -8,20 +8,20 @@ spindletree_mmu,bench_micro_tlb_hit_cycles,4
 spindletree_mmu,bench_translations_per_ns,3.4014
 spindletree_mmu,bench_virus_l2_lookup_share,0.911
 spindletree_mmu,bench_virus_walkers_busy_share,0.976
-spindletree_mmu,cell_area_um2,10726.3
+spindletree_mmu,cell_area_um2,10641.1
 spindletree_mmu,core_area_um2,38746.9
 spindletree_mmu,die_area_um2,39609.2
 spindletree_mmu,die_aspect,1.29555
 spindletree_mmu,excepted_endpoints,3972
 spindletree_mmu,exceptions,7
-spindletree_mmu,hold_slack_ns,0.006855
+spindletree_mmu,hold_slack_ns,0.006888
 spindletree_mmu,max_delays_ns,6.176
 spindletree_mmu,period_ns,1.176
-spindletree_mmu,power_mw,32.6184
-spindletree_mmu,setup_slack_ns,0.234595
+spindletree_mmu,power_mw,32.5104
+spindletree_mmu,setup_slack_ns,0.227824
 spindletree_mmu,synth_cells,59622
 spindletree_mmu,timed_endpoints,82801
-spindletree_mmu,wire_length_um,523895
+spindletree_mmu,wire_length_um,523654
 spindletree_mmu_1ghz,bench_after_invalidation_translations_per_ns,4
 spindletree_mmu_1ghz,bench_cycles,12909
 spindletree_mmu_1ghz,bench_first_fill_translations_per_ns,4
@@ -31,20 +31,20 @@ spindletree_mmu_1ghz,bench_micro_tlb_hit_cycles,4
 spindletree_mmu_1ghz,bench_translations_per_ns,4
 spindletree_mmu_1ghz,bench_virus_l2_lookup_share,0.911
 spindletree_mmu_1ghz,bench_virus_walkers_busy_share,0.976
-spindletree_mmu_1ghz,cell_area_um2,10726.3
+spindletree_mmu_1ghz,cell_area_um2,10641.1
 spindletree_mmu_1ghz,core_area_um2,38746.9
 spindletree_mmu_1ghz,die_area_um2,39609.2
 spindletree_mmu_1ghz,die_aspect,1.29555
 spindletree_mmu_1ghz,excepted_endpoints,3972
 spindletree_mmu_1ghz,exceptions,7
-spindletree_mmu_1ghz,hold_slack_ns,0.006855
+spindletree_mmu_1ghz,hold_slack_ns,0.006888
 spindletree_mmu_1ghz,max_delays_ns,6
 spindletree_mmu_1ghz,period_ns,1
-spindletree_mmu_1ghz,power_mw,38.3656
-spindletree_mmu_1ghz,setup_slack_ns,0.058595
+spindletree_mmu_1ghz,power_mw,38.2389
+spindletree_mmu_1ghz,setup_slack_ns,0.051824
 spindletree_mmu_1ghz,synth_cells,59622
 spindletree_mmu_1ghz,timed_endpoints,82801
-spindletree_mmu_1ghz,wire_length_um,523895
+spindletree_mmu_1ghz,wire_length_um,523654
 spindletree_mmu_compact,bench_after_invalidation_translations_per_ns,3.4014
 spindletree_mmu_compact,bench_cycles,12909
 spindletree_mmu_compact,bench_first_fill_translations_per_ns,3.4014
