@@ -69,4 +69,5 @@ Record                             Decision
 ``r54_revision_1_4.rst``           revision 1.4 laid out (r54 to r60): the fill rule by area, setup repair on failing paths, the base's utilization gap, the large-TLB ports held in their bands
 ``r61_release.rst``                release run of release 2.3: three products on revision 1.4, four whole sign-offs
 ``r63_test_pins_and_recovery.rst`` the compact's slew on a test_mode net and the base's utilization (r63, r64)
+``r65_release.rst``                release run of release 2.3.1: three products, four whole sign-offs (r65, r66)
 ================================== ===================================================
