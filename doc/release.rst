@@ -1,6 +1,98 @@
 Releases
 ========
 
+Release 2.3.1
+-------------
+
+Release 2.3.1 closes the two items that release 2.3 left open, with the
+revision 1.4 RTL unchanged. Both came from the flow:
+
+* The compact derivative's max slew. Both modes' constraints hold
+  ``test_mode`` by case analysis, so the layout timer gave the nets behind it
+  no slew and no stage repaired them, while sign-off judges every net. On
+  the compact derivative one ``test_mode`` net (``_026612_``, an INVx1 with
+  a load 81 um away) reached 350.4 ps at SS. A new routed stage,
+  ``11_eco_electrical`` (``flow/eco_electrical.tcl``), reads each product's
+  routed database with ``test_mode`` free and repairs any slew or capacitance
+  limit it finds there on the routed wires. On the compact derivative it
+  swapped that inverter to SLVT (one cell); on the base and the large-TLB
+  derivative it found nothing and saved the database unchanged.
+* The base's utilization. The base's routed ECO now gives setup slack above
+  a 30 ps aim back for area. That took 85 um\ :sup:`2` off, from 48.04% to
+  47.82% of the core, for 7.5 ps of setup slack at 1 GHz in the layout timer
+  (``runs/r63_test_pins_and_recovery.rst``). The derivatives' windows are
+  two-sided, so they recover nothing.
+
+The base's final DEF is now ``5e1dfab0...`` and the compact derivative's
+``5fe50325...``. The large-TLB derivative's DEF is unchanged
+(``7013a733...``), so its release 2.3 sign-off (r62) holds for it. The pins,
+abstracts, outlines, bumps and grid are the same as in release 2.3, and
+``tb/pending`` is gone.
+
+Release 2.3.1 is built from commit ``166c02e``. Its release run r65 was a
+``make signoff`` from a fresh clone with an empty ``build/``
+(``runs/r65_release.rst``). It built the three products, found each final
+DEF equal to its committed checksum (each checksum refuses a changed DEF),
+found both derivatives' abstracts equal to the base's pin by pin, checked the
+IR sources against the final DEFs, and ran the own checks and the floorplan
+check on the three databases, which all pass: the base at 47.82% of its core,
+the compact derivative at 60.00% and the large-TLB derivative at 47.67%.
+Three of the four whole sign-offs passed in r65::
+
+    SIGNOFF PASS spindletree_mmu_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS spindletree_mmu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS spindletree_mmu_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The machine's out-of-memory killer stopped the large-TLB derivative's
+sign-off, which ran beside the 1 GHz grade's and the own checks, so ``make
+signoff`` exited 1 with every other part passing. That derivative's DEF is
+the one that passed whole in release 2.3 (r62), on the same RTL, testbench
+and configuration. Run r66 runs its sign-off whole again on r65's build
+(``runs/r65_release.rst``).
+
+Figures
+~~~~~~~
+
+Release 2.3.1 against release 2.3 (runs r61 and r62), from the sign-offs of
+r65 and the own checks of r65:
+
+=========================== ============== ============== ============== ============== ============== ==============
+Figure                      Base 850 MHz,  Base 850 MHz,  Base 1 GHz,    Base 1 GHz,    Compact, 2.3   Compact, 2.3.1
+                            2.3            2.3.1          2.3            2.3.1
+=========================== ============== ============== ============== ============== ============== ==============
+Setup, function mode, SS    +234.6 ps      +227.8 ps      +58.6 ps       +51.8 ps       +80.6 ps       +80.6 ps
+Hold, FF                    +6.9 ps        +6.9 ps        +6.9 ps        +6.9 ps        +6.6 ps        +6.6 ps
+Max slew, SS                met            285.6 ps       met            285.6 ps       350.4 ps       299.0 ps
+Port skew, SS               24.7 ps        24.8 ps        24.7 ps        24.8 ps        27.8 ps        27.5 ps
+IR VDD, VSS (estimate)      1.78%, 1.40%   1.78%, 1.40%   2.10%, 1.65%   2.10%, 1.65%   1.91%, 1.37%   1.91%, 1.37%
+Virus power (estimate)      32.62 mW       32.51 mW       38.37 mW       38.24 mW       32.59 mW       32.59 mW
+Utilization                 48.04%         47.82%         same           same           60.00%         60.00%
+Placed cells                65,751         65,746         same           same           65,024         65,024
+Vt mix, SLVT, LVT           989, 8,038     941, 7,545     same           same           775, 3,902     776, 3,902
+Mutants                     28/30, 19/20   29/30, 19/20   28/30, 19/20   29/30, 19/20   28/30, 19/20   29/30, 19/20
+=========================== ============== ============== ============== ============== ============== ==============
+
+The mutants of release 2.3 were run on the testbench of its build commit;
+release 2.3.1's testbench has the pseudo-LRU test that kills mutant 31. The
+base's recovery slowed some port drivers: every port budget still holds, and
+the thinnest 1 GHz port setup is +31.8 ps at ``xlt1_ready`` in flat timing
+(``doc/integration.rst``). The workload gives 3.4014 translations per ns at
+850 MHz and 4.0 at 1 GHz in every window, with hit latencies of 4 and 9.
+
+Open
+~~~~
+
+* The large-TLB derivative's whole sign-off in this release run was stopped
+  by the out-of-memory killer; its unchanged DEF passed whole in r62, and
+  r66's result is in ``runs/r65_release.rst``.
+* Release 2.3's other open items stand: the fill rule does not compare the
+  frame; mutants 25 and 103 survive; the base's port 0 lies 0.5 um above its
+  band and the compact derivative crosses ports 1 and 3; the compact
+  derivative's models read the hold at ``req3_valid`` 3.5 to 6.0 ps below
+  the flat block; the large-TLB derivative departs from the memory list; the
+  power and IR figures and the SRAM timing are estimates.
+
+
 Release 2.3
 -----------
 
