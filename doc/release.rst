@@ -47,8 +47,9 @@ The machine's out-of-memory killer stopped the large-TLB derivative's
 sign-off, which ran beside the 1 GHz grade's and the own checks, so ``make
 signoff`` exited 1 with every other part passing. That derivative's DEF is
 the one that passed whole in release 2.3 (r62), on the same RTL, testbench
-and configuration. Run r66 runs its sign-off whole again on r65's build
-(``runs/r65_release.rst``).
+and configuration. Run r66 ran its sign-off whole again on r65's build; it
+had not ended when this release landed, with every group it had finished
+passing (``runs/r65_release.rst``).
 
 Figures
 ~~~~~~~
@@ -84,7 +85,7 @@ Open
 
 * The large-TLB derivative's whole sign-off in this release run was stopped
   by the out-of-memory killer; its unchanged DEF passed whole in r62, and
-  r66's result is in ``runs/r65_release.rst``.
+  the rerun r66 had not ended when this release landed.
 * Release 2.3's other open items stand: the fill rule does not compare the
   frame; mutants 25 and 103 survive; the base's port 0 lies 0.5 um above its
   band and the compact derivative crosses ports 1 and 3; the compact

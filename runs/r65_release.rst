@@ -50,9 +50,16 @@ own checks ran, and the kernel's out-of-memory killer stopped it (its log
 ends in ``Killed``; every item until then passed). ``make signoff``
 therefore exited 1, with every other part passing. Its final DEF is the one
 that passed whole in r62 (``7013a733...``). Run r66 runs that sign-off whole
-again in r65's folder, after the base's 850 MHz sign-off had passed, with
-``signoff run signoff/spindletree_mmu_large_tlb.toml --record -j 5``; its
-result is given below when it has ended.
+again in r65's folder, started during the last minutes of the base's 850 MHz
+sign-off, with
+``signoff run signoff/spindletree_mmu_large_tlb.toml --record -j 5``. It had
+not ended when this release landed: after 4,211 s its lock, size, design,
+structure, crossings, equiv, placement, bench, lvs, coverage, rtl, grid,
+parasitics, electrical, slack, corners, power, drc and routing groups had
+passed and nothing had failed, and the rest (macros, gate simulation, IR,
+mutants and the constraint audits) was still running. So the large-TLB
+derivative has no whole sign-off in this release run; its signed-off
+result remains r62's on the same DEF, RTL, testbench and configuration.
 
 =========================== ============== ============== ==============
 Figure (sign-off)           Base, 850 MHz  Base, 1 GHz    Compact

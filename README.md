@@ -47,7 +47,8 @@ The machine's out-of-memory killer stopped the large-TLB derivative's
 sign-off in r65, so `make signoff` exited 1 there. That derivative's DEF did
 not change from release 2.3, where it passed whole (r62:
 `SIGNOFF PASS spindletree_mmu_large_tlb: 28 passed`). Run r66 runs it whole
-again, and its result is in `runs/r65_release.rst`.
+again; it had not ended when this release landed (every group it had
+finished passed; `runs/r65_release.rst`).
 
 A derivative's cell gives its own limit where it differs from
 the specification's at 850 MHz. Per-product detail, port slack by interface
@@ -104,7 +105,7 @@ derivative's max slew (a `test_mode` net, now repaired by the routed stage
 
 - The large-TLB derivative's whole sign-off in the release run r65 was
   stopped by the out-of-memory killer; its DEF is release 2.3's, which passed
-  whole in r62, and r66's rerun is recorded in `runs/r65_release.rst`.
+  whole in r62. The rerun r66 had not ended when this release landed.
 - The base's recovery made some port drivers slower than in release 2.3;
   every port budget holds, the thinnest at 1 GHz +31.8 ps (`xlt1_ready`).
 - The compact derivative meets 60%, not 48%; the large-TLB derivative
