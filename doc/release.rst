@@ -47,9 +47,10 @@ The machine's out-of-memory killer stopped the large-TLB derivative's
 sign-off, which ran beside the 1 GHz grade's and the own checks, so ``make
 signoff`` exited 1 with every other part passing. That derivative's DEF is
 the one that passed whole in release 2.3 (r62), on the same RTL, testbench
-and configuration. Run r66 ran its sign-off whole again on r65's build; it
-had not ended when this release landed, with every group it had finished
-passing (``runs/r65_release.rst``).
+and configuration. Run r66 ran its sign-off whole again on r65's build, and
+it passed with release 2.3's figures (``runs/r65_release.rst``)::
+
+    SIGNOFF PASS spindletree_mmu_large_tlb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
 
 Figures
 ~~~~~~~
@@ -83,9 +84,10 @@ the thinnest 1 GHz port setup is +31.8 ps at ``xlt1_ready`` in flat timing
 Open
 ~~~~
 
-* The large-TLB derivative's whole sign-off in this release run was stopped
-  by the out-of-memory killer; its unchanged DEF passed whole in r62, and
-  the rerun r66 had not ended when this release landed.
+* ``make signoff`` exited 1 in r65 only because the out-of-memory killer
+  stopped the large-TLB sign-off, which passed whole when run again (r66).
+  The release target still runs a large-TLB sign-off beside another while
+  the own checks run, which this machine's memory did not always hold.
 * Release 2.3's other open items stand: the fill rule does not compare the
   frame; mutants 25 and 103 survive; the base's port 0 lies 0.5 um above its
   band and the compact derivative crosses ports 1 and 3; the compact

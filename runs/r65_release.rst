@@ -52,14 +52,14 @@ therefore exited 1, with every other part passing. Its final DEF is the one
 that passed whole in r62 (``7013a733...``). Run r66 runs that sign-off whole
 again in r65's folder, started during the last minutes of the base's 850 MHz
 sign-off, with
-``signoff run signoff/spindletree_mmu_large_tlb.toml --record -j 5``. It had
-not ended when this release landed: after 4,211 s its lock, size, design,
-structure, crossings, equiv, placement, bench, lvs, coverage, rtl, grid,
-parasitics, electrical, slack, corners, power, drc and routing groups had
-passed and nothing had failed, and the rest (macros, gate simulation, IR,
-mutants and the constraint audits) was still running. So the large-TLB
-derivative has no whole sign-off in this release run; its signed-off
-result remains r62's on the same DEF, RTL, testbench and configuration.
+``signoff run signoff/spindletree_mmu_large_tlb.toml --record -j 5``, in
+about 74 minutes::
+
+    SIGNOFF PASS spindletree_mmu_large_tlb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal r62's on the same DEF: setup +50.5 ps, hold +6.0 ps, IR
+2.21% and 2.33% at 42.61 mW; the mutants are now 29 of 30 and 19 of 20 on
+release 2.3.1's testbench.
 
 =========================== ============== ============== ==============
 Figure (sign-off)           Base, 850 MHz  Base, 1 GHz    Compact

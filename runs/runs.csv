@@ -72,4 +72,4 @@ r62,12_final,0.051,0.000,0.006,,0,,the three stopped sign-offs run whole again o
 r63,12_final,0.034,0.000,0.010,,0,18529,routed ECO recovery trials on the base at setup aims 5/20/30 ps (+7.6/+21.2/+34.2 ps; 18529/18527/18529 um2); test_mode freed on the three release 2.3 databases: 5 pins over the slew limit on the compact's _026612_ alone
 r64,12_final,0.034,0.000,0.010,,0,18529,products at 7b5d9f9 with the limit stage on test-pin nets and base recovery at 30 ps: base 5e1dfab0 (47.82%; 65746 cells); compact 5fe50325 (INVx1 _068964_ to SLVT; slew and slack pass in signoff --only); large-TLB unchanged 7013a733
 r65,12_final,0.052,0.000,0.007,,0,18529,release run of release 2.3.1: fresh clone of 166c02e; DEFs equal 5e1dfab0 5fe50325 7013a733; base at 850 MHz and 1 GHz and compact SIGNOFF PASS; large-TLB sign-off stopped by the out-of-memory killer; every own check and floorplan check passes (base 47.82%)
-r66,12_final,,,,,,,large-TLB whole sign-off run again on r65's build after the out-of-memory stop; not ended when the release landed (19 groups passed after 4211 s; none failed)
+r66,12_final,0.051,0.000,0.006,,0,,large-TLB whole sign-off run again on r65's build after the out-of-memory stop: SIGNOFF PASS with r62's figures (DEF 7013a733 unchanged)

@@ -45,10 +45,11 @@ on all three products:
 
 The machine's out-of-memory killer stopped the large-TLB derivative's
 sign-off in r65, so `make signoff` exited 1 there. That derivative's DEF did
-not change from release 2.3, where it passed whole (r62:
-`SIGNOFF PASS spindletree_mmu_large_tlb: 28 passed`). Run r66 runs it whole
-again; it had not ended when this release landed (every group it had
-finished passed; `runs/r65_release.rst`).
+not change from release 2.3, and run r66 ran its sign-off whole again on
+r65's build:
+
+    SIGNOFF PASS spindletree_mmu_large_tlb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
 
 A derivative's cell gives its own limit where it differs from
 the specification's at 850 MHz. Per-product detail, port slack by interface
@@ -83,7 +84,7 @@ estimates.
 | Rebuild | byte for byte | checksum | same | checksum | checksum |
 | DRC, LVS, routing | clean | clean | clean | clean | clean |
 | Coverage, lines and branches | 90% | 99.76%, 99.10% | same | 99.76%, 99.10% | 99.76%, 99.11% |
-| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | same | 29 of 30, 19 of 20 | 28 of 30, 19 of 20 (release 2.3's testbench, r62) |
+| Mutants | 85% of 30, 70% of 20 | 29 of 30, 19 of 20 | same | 29 of 30, 19 of 20 | 29 of 30, 19 of 20 |
 
 The base is the product of the specification's memory list, and it meets
 48% at 47.82% since its routed ECO gives setup slack above 30 ps back for
@@ -103,9 +104,8 @@ left open is in `doc/release.rst`. Closed in release 2.3.1: the compact
 derivative's max slew (a `test_mode` net, now repaired by the routed stage
 `flow/eco_electrical.tcl`) and the base's utilization (47.82%). Open now:
 
-- The large-TLB derivative's whole sign-off in the release run r65 was
-  stopped by the out-of-memory killer; its DEF is release 2.3's, which passed
-  whole in r62. The rerun r66 had not ended when this release landed.
+- `make signoff` exited 1 in r65 only because the out-of-memory killer
+  stopped the large-TLB sign-off; it passed whole when run again (r66).
 - The base's recovery made some port drivers slower than in release 2.3;
   every port budget holds, the thinnest at 1 GHz +31.8 ps (`xlt1_ready`).
 - The compact derivative meets 60%, not 48%; the large-TLB derivative
