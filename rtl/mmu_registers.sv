@@ -67,7 +67,7 @@ module mmu_registers
   localparam logic [9:0] OFFSET_COUNT_CYCLES = 10'h013;
   localparam logic [9:0] OFFSET_COUNT_CLEAR = 10'h014;
 
-  localparam logic [31:0] VERSION = 32'h0001_0004;
+  localparam logic [31:0] VERSION = 32'h0001_0005;
 
   // Both sides talk through a four-phase request and acknowledge pair per
   // direction. The core side acts on a level, once, because it raises its
@@ -125,7 +125,9 @@ module mmu_registers
       aw_held <= aw_held_next;
       w_held <= w_held_next;
       write_request <= write_request ? ~write_acknowledge : aw_held_next & w_held_next & ~write_acknowledge;
-      write_lost <= (write_lost | (~core_reset_n & (aw_held | w_held))) & ~write_answered;
+      // A part taken at this edge counts as open: at the one axi_clk edge inside the shortest
+      // core reset it is not held yet, and the core is out of reset at the next edge.
+      write_lost <= (write_lost | (~core_reset_n & (aw_held_next | w_held_next))) & ~write_answered;
     end
   end
 
@@ -179,7 +181,7 @@ module mmu_registers
       rvalid_q <= rvalid_next;
       ar_held <= ar_held_next;
       read_request <= read_request ? ~read_acknowledge : ar_held_next & ~read_acknowledge;
-      read_lost <= (read_lost | (~core_reset_n & ar_held)) & ~read_answered;
+      read_lost <= (read_lost | (~core_reset_n & ar_held_next)) & ~read_answered;
     end
   end
 

@@ -28,7 +28,7 @@ package mmu_reference;
   localparam bit [43:0] CONTEXT_TABLE_BYTES = 44'h80000;   // 65,536 ASIDs of 8 bytes
 
   // REGISTER INTERFACE
-  localparam bit [31:0] REGISTER_VERSION = 32'h0001_0004;
+  localparam bit [31:0] REGISTER_VERSION = 32'h0001_0005;
   localparam bit [31:0] CONTROL_FIELDS = 32'h0000_0003;       // IRQ_ENABLE, RETRY_IRQ_ENABLE
   localparam int IRQ_RISE_CYCLES = 8;
   localparam int IRQ_FALL_CYCLES = 4;
