@@ -418,6 +418,7 @@ module spindletree_mmu_tb;
     bit [11:0] address;
     bit [31:0] data;
     bit [3:0] strobe;
+    int address_delay;                    // master edges before the address is offered, or -1 for random
     int data_delay;
   } command_t;
 
@@ -869,15 +870,16 @@ module spindletree_mmu_tb;
     endfunction
 
     // SLVERR answers a transfer that was open when the core reset came or was taken while it lasted.
-    // Edges right at the boundaries may go either way.
+    // Edges right at the boundaries may go either way. The master stamps a take before the monitor counts
+    // its edge, so transfer cycles run one behind core_reset_edge, and a first part taken at asserted or
+    // asserted + 1 came at the first axi_clk edge after the reset asserted (A + 2 or A + 3).
     static function void check_response(string kind, bit [11:0] address, transfer_t transfer);
       longint asserted = core_reset_edge;
       longint released = core_release_edge + 1 > asserted ? core_release_edge + 1 : cycle + 2;
-      bit inside_first = transfer.first_taken_cycle >= asserted + 2 && transfer.first_taken_cycle < released;
+      bit inside_first = transfer.first_taken_cycle >= asserted && transfer.first_taken_cycle < released;
       bit inside_last = transfer.taken_cycle >= asserted + 2 && transfer.taken_cycle < released;
       bit open_at_reset = transfer.first_taken_cycle <= asserted && transfer.presented_cycle > asserted + 2;
-      bit near = transfer.first_taken_cycle >= asserted && transfer.first_taken_cycle <= asserted + 1 ||
-                 transfer.taken_cycle == released || transfer.first_taken_cycle == released ||
+      bit near = transfer.taken_cycle == released || transfer.first_taken_cycle == released ||
                  transfer.first_taken_cycle <= asserted && transfer.presented_cycle > asserted - 2;
       if (asserted > 0 && (inside_first || inside_last || open_at_reset)) begin
         if (transfer.response != RESPONSE_SLVERR)
@@ -906,6 +908,8 @@ module spindletree_mmu_tb;
         retried_rule.clear_begins();
       if (control)
         control_model.write_begins();
+      if (command.address_delay >= 0)
+        address_delay = command.address_delay;
       if (command.data_delay >= 0)
         data_delay = command.data_delay;
       transfer = '{completed: 1'b0, response: 2'd0, data: 32'h0, first_taken_cycle: 0, taken_cycle: 0,
@@ -989,6 +993,8 @@ module spindletree_mmu_tb;
       int control_events = control_model.write_events;
       bit [1:0] irq_seen = 2'b00;
 
+      if (command.address_delay >= 0)
+        address_delay = command.address_delay;
       transfer = '{completed: 1'b0, response: 2'd0, data: 32'h0, first_taken_cycle: 0, taken_cycle: 0,
                    presented_cycle: 0,
                    response_cycle: 0, memory_violation: 1'b0};
@@ -1071,7 +1077,7 @@ module spindletree_mmu_tb;
     static task register_write(input bit [11:0] address, input bit [31:0] data, input bit [3:0] strobe,
                                   output transfer_t transfer);
       int ticket = next_ticket++;
-      write_commands.push_back('{ticket: ticket, address: address, data: data, strobe: strobe,
+      write_commands.push_back('{ticket: ticket, address: address, data: data, strobe: strobe, address_delay: -1,
                                  data_delay: data_delay_override});
       while (!finished.exists(ticket))
         @(transfer_done);
@@ -1086,7 +1092,8 @@ module spindletree_mmu_tb;
 
     static function int start_read(bit [11:0] address);
       int ticket = next_ticket++;
-      read_commands.push_back('{ticket: ticket, address: address, data: 32'h0, strobe: 4'h0, data_delay: -1});
+      read_commands.push_back('{ticket: ticket, address: address, data: 32'h0, strobe: 4'h0, address_delay: -1,
+                                data_delay: -1});
       return ticket;
     endfunction
 
@@ -4240,6 +4247,7 @@ module spindletree_mmu_tb;
       retry_interrupt_core_reset_case();
       reset_race_case();
       both_resets_case();
+      shortest_core_reset_case();
     endtask
 
     static task retried_core_reset_case();
@@ -4406,10 +4414,11 @@ module spindletree_mmu_tb;
         if (phase >= 3) begin
           ticket = next_ticket++;
           if (phase == 5)
-            read_commands.push_back('{ticket: ticket, address: REG_VERSION, data: 32'h0, strobe: 4'h0, data_delay: -1});
+            read_commands.push_back('{ticket: ticket, address: REG_VERSION, data: 32'h0, strobe: 4'h0,
+                                      address_delay: -1, data_delay: -1});
           else
             write_commands.push_back('{ticket: ticket, address: REG_INV_VA_LO, data: 32'h1234_5000, strobe: 4'hF,
-                                       data_delay: phase == 4 ? 3 : 0});
+                                       address_delay: -1, data_delay: phase == 4 ? 3 : 0});
         end
         while (!seen && cycle < start + 2000) begin
           @(negedge clk);
@@ -4657,6 +4666,128 @@ module spindletree_mmu_tb;
       l2_ready_percent = 100;
       l2_latency_min = 2;
       l2_latency_max = 12;
+      end_case();
+    endtask
+
+    // SHORTEST CORE RESET
+    // A part expected in the reset must be taken at the first axi_clk edge after the internal reset
+    // asserts, and a delayed part only after release, else the round missed its window.
+    static function void check_taken(string where, string part, longint taken, bit in_reset, longint first_edge);
+      if (in_reset && taken != first_edge)
+        fail($sformatf("%s: %s taken at cycle %0d, not at the first axi_clk edge of the core reset (%0d)", where,
+                       part, taken, first_edge));
+      if (!in_reset && taken <= core_release_edge + 1)
+        fail($sformatf("%s: %s taken at cycle %0d, not after the core reset released (after %0d)", where, part,
+                       taken, core_release_edge + 1));
+    endfunction
+
+    // Kind 0 delays the data past the reset, kind 1 the address, and kind 2 adds a read. The transfers are
+    // queued just after a master edge E, so they are first offered for edge E + 4. rst_n is then sampled low
+    // at exactly three core edges from A = E + 1, or from A = E + 2 with axi_edge_a2 set, which makes E + 4
+    // the first axi_clk edge after the internal reset asserts on either phase.
+    static task shortest_reset_round(bit axi_edge_a2, int kind);
+      string kinds [3] = '{"address in the reset and data after release",
+                           "data in the reset and address after release",
+                           "address, data and a read in the reset"};
+      bit [11:0] addresses [3] = '{REG_INV_ASID, REG_INV_VA_LO, REG_CONTEXT_BASE_LO};
+      bit [31:0] values [3] = '{32'h0000_515F, 32'hA5A5_A000, 32'h1234_5000};
+      bit [11:0] address = addresses[kind];
+      bit [31:0] data = values[kind];
+      int address_delay = kind == 1 ? 1 : 0;
+      int data_delay = kind == 0 ? 1 : 0;
+      bit with_read = kind == 2;
+      string phases [2] = '{"between axi_clk edges", "an axi_clk edge"};
+      string where = $sformatf("%s, A + 2 %s, %s", case_names, phases[axi_edge_a2], kinds[kind]);
+      string response_name;
+      int write_ticket;
+      int read_ticket;
+      longint start;
+      longint first_edge;
+      longint edge_a;
+      longint address_taken;
+      longint data_taken;
+      longint read_taken;
+      transfer_t written;
+      transfer_t fetched;
+
+      wait_master_edge();
+      write_ticket = next_ticket++;
+      write_commands.push_back('{ticket: write_ticket, address: address, data: data, strobe: 4'hF,
+                                 address_delay: address_delay, data_delay: data_delay});
+      if (with_read) begin
+        read_ticket = next_ticket++;
+        read_commands.push_back('{ticket: read_ticket, address: REG_VERSION, data: 32'h0, strobe: 4'h0,
+                                  address_delay: 0, data_delay: -1});
+      end
+
+      // Pin low for the shortest legal time
+      if (axi_edge_a2)
+        @(posedge clk);
+      #(period_ns * 0.3 * 1ns);
+      rst_n = 1'b0;
+      repeat (3)
+        @(posedge clk);
+      #(period_ns * 0.3 * 1ns);
+      rst_n = 1'b1;
+
+      // Responses
+      start = cycle;
+      while (!(finished.exists(write_ticket) && (!with_read || finished.exists(read_ticket))) && cycle < start + 200)
+        @(posedge clk);
+      if (!finished.exists(write_ticket) || (with_read && !finished.exists(read_ticket))) begin
+        fail($sformatf("%s: transfer not answered within 200 cycles of the core reset", where));
+        return;
+      end
+      address_taken = aw_taken_cycle;
+      data_taken = w_taken_cycle;
+      read_taken = ar_taken_cycle;
+      finish_transfer(write_ticket, written);
+      if (with_read)
+        finish_transfer(read_ticket, fetched);
+
+      // Reset length, phase and the edges that took each part
+      edge_a = core_reset_edge - 1;
+      first_edge = core_reset_edge + 1 + ((core_reset_edge + 1 - last_master_cycle) & 1);
+      if (core_release_edge != edge_a + 3)
+        fail($sformatf("%s: rst_n sampled low at %0d core edges, expected 3", where, core_release_edge - edge_a));
+      if ((first_edge == edge_a + 2) != axi_edge_a2)
+        fail($sformatf("%s: first axi_clk edge after the core reset asserts is A + %0d", where, first_edge - edge_a));
+      check_taken(where, "address", address_taken, address_delay == 0, first_edge);
+      check_taken(where, "data", data_taken, data_delay == 0, first_edge);
+      if (with_read)
+        check_taken(where, "read address", read_taken, 1'b1, first_edge);
+      note($sformatf("%s: address taken at A + %0d, data at A + %0d, B at A + %0d", where, address_taken - edge_a,
+                     data_taken - edge_a, core_release_edge - edge_a));
+
+      // SLVERR, read data 0, and the write lost with the reset
+      response_name = !written.completed ? "nothing" : written.response == RESPONSE_OKAY ? "OKAY" : "SLVERR";
+      if (!written.completed || written.response != RESPONSE_SLVERR)
+        fail($sformatf("%s: write of %h to %h answered %s, expected SLVERR", where, data, address, response_name));
+      if (with_read && (!fetched.completed || fetched.response != RESPONSE_SLVERR || fetched.data != 32'h0))
+        fail($sformatf("%s: read of VERSION answered %0d with data %h, expected SLVERR and 0", where,
+                       fetched.response, fetched.data));
+      expect_register(address, 32'h0, $sformatf("%s, after the lost write", where));
+    endtask
+
+    // Each part taken at the first axi_clk edge of the shortest core reset is lost with the reset, including
+    // a write whose other part is taken only after release, on both phases of clk_axi_en.
+    static task shortest_core_reset_case();
+      longint start = cycle;
+      int saved_delay = axi_delay_max;
+      int saved_bready = bready_percent;
+      int saved_rready = rready_percent;
+
+      begin_case("shortest_core_reset_register_port");
+      axi_delay_max = 0;
+      bready_percent = 100;
+      rready_percent = 100;
+      for (int phase = 0; phase < 2; phase++)
+        for (int kind = 0; kind < 3; kind++)
+          shortest_reset_round(phase[0], kind);
+      note($sformatf("%s: %0d cycles", case_names, cycle - start));
+      axi_delay_max = saved_delay;
+      bready_percent = saved_bready;
+      rready_percent = saved_rready;
       end_case();
     endtask
 
