@@ -234,6 +234,12 @@ Software
   still completes (``STATUS[0]`` falls when it has), other writes are
   answered at once and a new command waits for it. A driver that polled
   ``STATUS[0]`` after such a reset keeps working.
+* From revision 1.5 (``VERSION`` 0x0001_0005, release 2.4), a register write
+  of which one part is taken at the first ``axi_clk`` edge after the core's
+  internal reset asserts is answered with SLVERR and has no effect, as the
+  interface specification states, also when the core reset is the shortest
+  and its other part is taken after release. Before, such a write was
+  performed and answered OKAY.
 
 When software must invalidate, and how it reads and replays faults, is given
 in the interface specification.

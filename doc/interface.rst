@@ -459,7 +459,7 @@ the table does not list read as 0.
 ====== ======================== ====== =========================================
 Offset Name                     Access Fields
 ====== ======================== ====== =========================================
-0x000  ``VERSION``              RO     0x00010004 (see `Revisions`_)
+0x000  ``VERSION``              RO     0x00010005 (see `Revisions`_)
 0x004  ``CONTROL``              RW     [0] IRQ_ENABLE, [1] RETRY_IRQ_ENABLE
 0x008  ``CONTEXT_BASE_LO``      RW     [31:12] context table PA[31:12]
 0x00C  ``CONTEXT_BASE_HI``      RW     [11:0] context table PA[43:32]
@@ -615,6 +615,13 @@ Revisions
                          response, other writes no longer wait for that
                          invalidation, and only a new command that acts
                          waits for it.
+0x00010005   2.4         A write or read with a part taken at the first
+                         ``axi_clk`` edge after the core's internal reset
+                         asserts is answered with SLVERR and has no
+                         effect, also when that edge is the only
+                         ``axi_clk`` edge inside the core reset and the
+                         write's other part is taken after release (see
+                         `Core reset alone`_).
 ============ =========== ==================================================
 
 Revision 1.2 (0x00010001) changes nothing else. ``irq_fault``, the fault
@@ -634,7 +641,7 @@ of ``VERSION`` changes. Bit 1 of the read data already changes for
 revision otherwise leaves alone.
 
 Revision 1.4 (0x00010004) changes nothing else at the pins or in the
-registers.
+registers, and neither does revision 1.5 (0x00010005).
 
 Invalidation
 ------------

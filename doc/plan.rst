@@ -1468,3 +1468,29 @@ The compact derivative's max slew came from ``test_mode``'s case analysis,
 which hid its nets from every repair; one cell changes there. The base's
 utilization falls from 48.04% to 47.82%. The large-TLB derivative's DEF does
 not change (run records r63 and r64).
+
+Release 2.4: revision 1.5 on every product
+------------------------------------------
+
+Revision 1.5 mends one fault of the revision 1.4 RTL that the three products
+share. A register write with one part taken at the first ``axi_clk`` edge
+after the core's internal reset asserts must be answered with SLVERR and lose
+its effect. In the shortest core reset, with edge A + 2 not an ``axi_clk``
+edge, that edge is the only ``axi_clk`` edge inside the internal reset, and
+revision 1.4 marked a write lost only for parts held before it, so a write
+whose other part came after release was performed and answered OKAY. All
+three products are laid out again from synthesis with the same outlines,
+macro rows, pins, bumps, grid and flow, and signed off in all four
+configurations. No ECO is used.
+
+================================ ==============================================================
+Change                           Where
+================================ ==============================================================
+A write or read part taken at    ``rtl/mmu_registers.sv``
+the first ``axi_clk`` edge in a
+core reset marks it lost
+``VERSION`` 0x00010005           ``rtl/mmu_registers.sv``, interface specification, Revisions
+The shortest core reset at both  ``tb/spindletree_mmu_tb.sv``, test ``reset_core``
+``clk_axi_en`` phases, with
+writes and a read at that edge
+================================ ==============================================================

@@ -10,9 +10,9 @@ configuration. Every stage that reads the base's database first compares the
 rebuilt base's final DEF with ``flow/base_def.sha256``, which is written for
 each released base.
 
-No ECO is open on release 2.3, so this folder holds no patch and ``ECO`` has
-no default. Revision 1.4 was laid out again in full rather than made as an
-ECO, so no patch or ECO script was written for it. Every ECO target stops at once with its own message while there
+No ECO is open on release 2.4, so this folder holds no patch and ``ECO`` has
+no default. Revisions 1.4 and 1.5 were laid out again in full rather than
+made as ECOs, so no patch or ECO script was written for them. Every ECO target stops at once with its own message while there
 is no patch, no name or no configuration.
 
 Starting an ECO
