@@ -70,4 +70,6 @@ Record                             Decision
 ``r61_release.rst``                release run of release 2.3: three products on revision 1.4, four whole sign-offs
 ``r63_test_pins_and_recovery.rst`` the compact's slew on a test_mode net and the base's utilization (r63, r64)
 ``r65_release.rst``                release run of release 2.3.1: three products, four whole sign-offs (r65, r66)
+``r67_revision_1_5.rst``           revision 1.5 laid out, its bench case failing on revision 1.4 and passing on 1.5
+``r68_release.rst``                release run of release 2.4: three products on revision 1.5, four whole sign-offs
 ================================== ===================================================
