@@ -87,7 +87,7 @@ delay, which is one core period. Shift mode has ``constraints/shift.sdc``.
 Every path between ``clk`` and ``axi_clk`` is a single-cycle path, and there
 is no multicycle path. The table lists every exception, in the files' order.
 The endpoint counts come from ``make exception-endpoints`` on the base's
-final database of run r64, with ``constraints/func.sdc`` and
+final database of run r67, with ``constraints/func.sdc`` and
 ``constraints/shift.sdc`` each loaded alone and, for the case analyses, the
 constant taken off. With the false paths in place, no hold path from either
 reset pin is timed in either mode.
@@ -136,49 +136,49 @@ constraints' driving cell. An input's outside delay of 560 ps therefore ends
 560 ps after the clock reaches the block's registers.
 
 The table gives the worst port of each interface in flat timing of the base's
-final database of run r64 (``make port-timing``, the layout tool with the flow's extraction), setup at
+final database of run r67 (``make port-timing``, the layout tool with the flow's extraction), setup at
 SS and hold at FF, in ps:
 
 ========================================= ========= ========= ========== ==========
 Interface                                 Setup,    Setup,    Hold,      Hold,
                                           850 MHz   1 GHz     function   shift
 ========================================= ========= ========= ========== ==========
-West ``reqP_*`` in                        +240.4    +64.4     +12.9      +12.3
-West ``reqP_ready`` out                   +293.4    +117.4    +95.2      +99.1
-West ``retP_*`` out                       +239.1    +63.1     +68.6      +68.0
-East ``xltP_*`` out                       +252.4    +76.4     +54.3      +50.0
-East ``xltP_ready`` in                    +207.8    +31.8     +14.6      +14.0
-East ``mem_req_*`` out                    +298.7    +122.7    +47.0      +46.4
-East ``mem_req_ready`` in                 +256.8    +80.8     +12.9      +12.4
-East ``mem_rsp_*`` in                     +385.1    +209.1    +12.8      +12.2
-East ``mem_rsp_ready`` out                +255.0    +79.0     +61.0      +60.4
-North ``clk_axi_en`` in                   +349.8    +173.8    +44.5      +44.0
-North register port in                    +865.5    +513.5    +11.1      +7.1
-North register port out                   +948.6    +596.6    +50.3      +40.7
-North ``irq_fault`` out                   +951.8    +599.8    +93.5      +83.9
-South ``scan_in`` in                      +366.7    +190.7    +13.1      +12.6
-South ``scan_out`` out                    +314.9    +138.9    +48.0      +47.3
-South resets, maximum delay               +997.3    +821.3    not timed  not timed
+West ``reqP_*`` in                        +226.9    +50.9     +12.7      +13.5
+West ``reqP_ready`` out                   +299.4    +123.4    +83.3      +86.1
+West ``retP_*`` out                       +279.3    +103.3    +64.8      +69.1
+East ``xltP_*`` out                       +283.6    +107.6    +55.3      +59.0
+East ``xltP_ready`` in                    +274.6    +98.6     +15.8      +16.6
+East ``mem_req_*`` out                    +364.9    +188.9    +51.7      +43.7
+East ``mem_req_ready`` in                 +275.9    +99.9     +17.9      +18.7
+East ``mem_rsp_*`` in                     +392.3    +216.3    +12.8      +13.6
+East ``mem_rsp_ready`` out                +307.0    +131.0    +62.2      +62.9
+North ``clk_axi_en`` in                   +352.2    +176.2    +42.8      +43.6
+North register port in                    +854.5    +502.5    +9.5       +7.0
+North register port out                   +938.0    +586.0    +53.4      +41.7
+North ``irq_fault`` out                   +959.1    +607.1    +76.3      +67.1
+South ``scan_in`` in                      +370.6    +194.6    +13.3      +14.0
+South ``scan_out`` out                    +426.1    +250.1    +44.2      +44.9
+South resets, maximum delay               +983.0    +807.0    not timed  not timed
 ========================================= ========= ========= ========== ==========
 
 At every core interface the 1 GHz setup slack is exactly 176 ps below the
 850 MHz figure, and at the register port and ``irq_fault`` 352 ps below it,
 because the budgets are the same in ps. Hold does not depend on the period,
 so the function-mode hold figures hold at both grades. The thinnest setup at
-1 GHz is +31.8 ps at ``xlt1_ready``. The worst output of each core interface
+1 GHz is +50.9 ps at ``req0_valid``. The worst output of each core interface
 is a reset-gated valid or ready whose path starts at the core reset
 synchronizer, and that of the register port starts at the register-port
 reset synchronizer. In shift mode every port keeps more than 6.2 ns of setup
-(``scan_en`` the least, +6,238.5 ps at SS, and +66.9 ps of hold at FF), and
-the reset pins' maximum delay keeps +1,509.2 ps (``rst_n`` at SS).
+(``scan_en`` the least, +6,340.1 ps at SS, and +67.2 ps of hold at FF), and
+the reset pins' maximum delay keeps +1,569.9 ps (``rst_axi_n`` at SS).
 
 Every input is checked for hold with a minimum outside delay of 0 ps from the
 mean clock arrival and 8 ps of hold uncertainty. The thinnest margins are
-+11.1 ps at ``axi_rready`` in function mode and +7.0 ps at the same pin in
++9.5 ps at ``axi_araddr[4]`` in function mode and +7.0 ps at the same pin in
 shift mode, both at FF, so the cluster must not start its input paths
 earlier than the block's budgets assume. The Liberty models give the hold
 requirement of each pin at each corner. The sign-off figures of the release
-run are in the release notes, section "Release 2.3".
+run are in the release notes, section "Release 2.4".
 
 Handshakes with the partners
 ----------------------------
@@ -308,10 +308,10 @@ leaf; it sits in scan chain 6, which grows to 940 flops (the others keep 939,
 and chain 15 its 938), so a full load takes 940 shift cycles. 1,456 spares
 remain, 103 clusters with their full mix.
 
-Releases 2.0 and 2.3 are new all-layer layouts, so every mask is made again
-and release 1.4's use of the spares does not carry over. Release 2.3 is
-revision 1.4 of the RTL, and the base carries the 105 clusters again, all
-unused. The floorplan check on the final database of run r64 finds 1,470
+Releases 2.0, 2.3 and 2.4 are new all-layer layouts, so every mask is made
+again and release 1.4's use of the spares does not carry over. Release 2.4 is
+revision 1.5 of the RTL, and the base carries the 105 clusters again, all
+unused. The floorplan check on the final database of run r67 finds 1,470
 spare cells in 105 clusters, their 2,520 inputs on the cluster ties, their
 1,260 outputs without a load and the farthest site 16.7 um from a cluster.
 The 16 scan chains hold 939 flops each (15,024 scan flops), so a full load
@@ -320,7 +320,7 @@ takes 939 shift cycles.
 Hand-off views
 ~~~~~~~~~~~~~~
 
-Release 2.3's views are built in ``build/flow`` by ``make finish views``, and
+Release 2.4's views are built in ``build/flow`` by ``make finish views``, and
 ``make signoff`` builds them before it signs the block off. The base must
 rebuild byte for byte, and ``make check-base`` compares the final DEF with the
 released checksum. Release 1.4's views are those of its commit ``fedb293``,
@@ -349,12 +349,12 @@ with the SDC view of the grade. The 850 MHz SDC is written in a session of its
 own from ``constraints/func.sdc``.
 
 The IR-drop maps ``doc/ir_map_vdd.png`` and ``doc/ir_map_vss.png`` are made by
-``make ir-map`` from the voltage files of a whole sign-off. Release 2.3.1's
-maps are those of the 850 MHz virus in run r65, with the worst VDD drop of
-1.78% (12.5 mV) at ``clkbuf_leaf_0_clk`` (72.8, 149.3 um), just under the
-macro row, and the worst VSS rise of 1.40% (9.8 mV) at (142.6, 225.2 um), at
-32.51 mW of virus power. At 1 GHz the same database reads 2.10% and 1.65% at
-38.24 mW (run r65). The macros' part of that power is the specification's per-macro
+``make ir-map`` from the voltage files of a whole sign-off. Release 2.4's
+maps are those of the 850 MHz virus in run r68, with the worst VDD drop of
+1.68% (11.8 mV) at the macro clock buffer ``clkbuf_macro_6`` (142.7,
+224.9 um) and the worst VSS rise of 1.40% (9.8 mV) at (142.6, 225.2 um),
+both at the north edge over the walk cache, at 32.60 mW of virus power. At
+1 GHz the same database reads 1.98% and 1.65% at 38.34 mW (run r68). The macros' part of that power is the specification's per-macro
 figure scaled by 1,000/850, so these figures are estimates.
 
 Each timing model is written in a session of its own, with one corner loaded,
@@ -378,22 +378,22 @@ metal-only fix may rewire a spare. Releases 1.3 and 1.4 referred the core
 port delays to the spare ``spare_band2_0_1_SDFHx1_0``. The view step refuses a written SDC that names a spare
 (``scripts/check_reference_pins.py``), and ``make test-reference-pins`` shows
 the refusal on a copy whose reference is swapped for a spare flop. In the
-views of run r64 the pins are these:
+views of run r67 the pins are these:
 
 ================================= =========================================================== ================================================
 SDC view                          ``clk`` ports                                               Register port and ``irq_fault``
 ================================= =========================================================== ================================================
-``spindletree_mmu_func.sdc``      ``u_port2.u_miss_buffer.slot[262]$_DFFE_PP_/CLK``             ``u_registers.write_offset[5]$_DFFE_PP_/CLK``
-``spindletree_mmu_func_1ghz.sdc`` ``u_port2.u_miss_buffer.slot[262]$_DFFE_PP_/CLK``             ``u_registers.write_offset[5]$_DFFE_PP_/CLK``
-``spindletree_mmu_shift.sdc``     ``u_miss_path.u_l2_tlb.sram_write_data[123]$_DFFE_PP_/CLK``   the same pin
+``spindletree_mmu_func.sdc``      ``u_port2.result_request[72]$_DFFE_PP_/CLK``                  ``u_registers.axi_rdata[25]$_DFFE_PP_/CLK``
+``spindletree_mmu_func_1ghz.sdc`` ``u_port2.result_request[72]$_DFFE_PP_/CLK``                  ``u_registers.axi_rdata[25]$_DFFE_PP_/CLK``
+``spindletree_mmu_shift.sdc``     ``u_miss_path.u_memory_port.slot[1][15]$_DFFE_PP_/CLK``       the same pin
 ================================= =========================================================== ================================================
 
-``make read-views`` read run r64's views as the cluster will. The abstract is
+``make read-views`` read run r67's views as the cluster will. The abstract is
 174.852 x 226.530 um, the size of the routed block, with its 1,204 signal pins
 at the layer and place of the routed DEF on the sides given above, and its
 power pins are the M9 straps, 17 of VDD and 18 of VSS, 2 um wide at a 10 um
 pitch. Timed with each of the three constraints files at SS, TT and FF, the
-models agree with the flat block within 1.0 ps at the worst pin of every
+models agree with the flat block within 1.1 ps at the worst pin of every
 interface, less the three conventions above, and no pin differs by more than
 3 ps. The shift-mode models carry ``scan_en``'s setup and hold arcs.
 
@@ -413,19 +413,21 @@ built again from its commit ``10c36b5`` in a folder of its own):
   translations by up to 146 ps at SS. A cluster built on release 2.2's views
   must be timed again with release 2.3's.
 
-Against release 2.3's base views (``make compare-views`` with the views of
-the release run r61), release 2.3.1's are the same but for their figures and
-reference pins: the LEF is equal pin for pin, every model has the same 1,204
-pins and the same arcs (2,398 in function mode, 2,438 in shift mode), and
-the SDC views have the same commands with the reference pins of the table
-above. The routed ECO's area recovery sized cells on paths with slack down,
-and some of them drive ports: at the constraints' 3 fF the worst west return
-leaves 67.7 ps later and the worst ``scan_out`` 88.4 ps later than in release
-2.3, and at the models' largest table loads at SS ``scan_out[11]``'s
-clock-to-output rises by up to 145.7 ps and ``ret0_valid``'s output slew by
-up to 184.3 ps. Every port budget still holds at both grades (table above).
-The models' cell area falls from 18,229.5 to 18,144.3 um\ :sup:`2`. A cluster
-built on release 2.3's views must be timed again with release 2.3.1's.
+Against release 2.3.1's base views (``make compare-views`` with the views
+of its commit ``166c02e``, built again in a folder of its own, whose final
+DEF equals release 2.3.1's checksum), release 2.4's are the same but for
+their figures and reference pins: the LEF is equal pin for pin (174.852 x
+226.530 um, 1,206 pins, the same obstructions), every model has the same
+1,204 pins and the same arcs (2,398 in function mode, 2,438 in shift mode),
+and the SDC views have the same commands (2,957 in each function-mode view,
+2,954 in the shift view) with the reference pins of the table above; the
+comparison stops on those three reference-pin differences alone. The
+figures move as for any new layout, both ways: at SS the largest rise is
+70.0 ps on a west return's clock-to-output (``ret3_cause[1]``) and the
+largest fall 262.6 ps on ``scan_out[11]``'s, at the models' table loads.
+The models' cell area rises from 18,144.3 to 18,173.9 um\ :sup:`2`. A
+cluster built on release 2.3.1's views must be timed again with release
+2.4's.
 
 The shift models time scan shift at 100 MHz at the cluster. Only
 ``scan_in``, ``scan_out``, ``scan_en`` and the held functional pins have arcs
@@ -442,9 +444,8 @@ same RTL, pins, modes, clocks and port budgets at 850 MHz, in a die of
 174.852 x 226.530 um. The specification's 48% utilization is the base's
 outline; the derivative's slot sets 60%, so the derivative does not meet 48%
 by construction, and the base remains the product that meets it. The
-derivative has no 1 GHz grade. Its floorplan, from the final DEF of run r64
-(drawn again, the same picture as from run r60's), is
-``doc/compact_floorplan.png``.
+derivative has no 1 GHz grade. Its floorplan, from the final DEF of run r67,
+is ``doc/compact_floorplan.png``.
 
 Pins
 ~~~~
@@ -470,13 +471,11 @@ are the base's, with no strap added.
 
 The derivative's IR maps are ``doc/compact_ir_map_vdd.png`` and
 ``doc/compact_ir_map_vss.png`` (``make ir-map`` with ``IR_MAP_STEM=compact_ir_map``),
-from the 850 MHz virus of run r62 at 32.59 mW, on release 2.3's DEF; the
-whole sign-off of release 2.3.1's DEF (one inverter changed, run r65) reads
-the same worst drops at the same places. The worst VDD drop is 1.91%
-(13.3 mV) at the macro clock buffer ``clkbuf_macro_5`` (105.5, 117.5 um),
+from the 850 MHz virus of run r68 at 32.56 mW. The worst VDD drop is 1.96%
+(13.7 mV) at the macro clock buffer ``clkbuf_macro_5`` (105.5, 117.5 um),
 under the joint of second-level way 3 and the walk cache, and the worst VSS
-rise 1.37% (9.6 mV) at (122.4, 173.3 um), against 1.78% and 1.40% for the
-base at 850 MHz. The block
+rise 1.67% (11.7 mV) at the macro clock buffer ``clkbuf_macro_11`` (63.0,
+113.9 um), against 1.68% and 1.40% for the base at 850 MHz. The block
 holds the same 3% at 1.25 times virus power per rail, so the package's share
 stays as for the base.
 
@@ -485,41 +484,41 @@ Port timing
 
 The port budgets, their reference at the mean clock arrival and the SDC
 views follow the base's rules above. The table gives the worst port of each
-interface in flat timing of run r64's final database (``make
-compact-port-timing``, then ``scripts/port_summary.py``; the same figures as
-release 2.3's run r60), setup at SS and hold at FF, in ps, beside the base at
-850 MHz (run r64):
+interface in flat timing of run r67's final database (``make
+compact-port-timing``, then ``scripts/port_summary.py``), setup at SS and
+hold at FF, in ps, beside the base at 850 MHz (run r67):
 
 ========================================= ========== ========== ========== ========== ========== ==========
 Interface                                 Setup,     Setup,     Hold,      Hold,      Hold,      Hold,
                                           base       derivative function,  function,  shift,     shift,
                                                                 base       derivative base       derivative
 ========================================= ========== ========== ========== ========== ========== ==========
-West ``reqP_*`` in                        +240.4     +157.9     +12.9      +13.6      +12.3      +11.6
-West ``reqP_ready`` out                   +293.4     +328.6     +95.2      +93.7      +99.1      +99.6
-West ``retP_*`` out                       +239.1     +175.0     +68.6      +69.5      +68.0      +67.5
-East ``xltP_*`` out                       +252.4     +241.1     +54.3      +39.4      +50.0      +37.4
-East ``xltP_ready`` in                    +207.8     +135.5     +14.6      +16.3      +14.0      +14.4
-East ``mem_req_*`` out                    +298.7     +274.5     +47.0      +43.0      +46.4      +41.0
-East ``mem_req_ready`` in                 +256.8     +128.8     +12.9      +17.9      +12.4      +15.9
-East ``mem_rsp_*`` in                     +385.1     +370.5     +12.8      +14.6      +12.2      +12.6
-East ``mem_rsp_ready`` out                +255.0     +278.6     +61.0      +105.5     +60.4      +103.5
-North ``clk_axi_en`` in                   +349.8     +394.7     +44.5      +26.4      +44.0      +24.5
-North register port in                    +865.5     +839.8     +11.1      +18.1      +7.1       +12.1
-North register port out                   +948.6     +968.3     +50.3      +51.9      +40.7      +42.5
-North ``irq_fault`` out                   +951.8     +968.6     +93.5      +81.9      +83.9      +72.4
-South ``scan_in`` in                      +366.7     +377.5     +13.1      +18.1      +12.6      +16.1
-South ``scan_out`` out                    +314.9     +377.4     +48.0      +46.7      +47.3      +43.0
-South resets, maximum delay               +997.3     +986.2     not timed  not timed  not timed  not timed
+West ``reqP_*`` in                        +226.9     +147.9     +12.7      +16.8      +13.5      +16.1
+West ``reqP_ready`` out                   +299.4     +249.4     +83.3      +107.3     +86.1      +106.6
+West ``retP_*`` out                       +279.3     +178.4     +64.8      +68.4      +69.1      +67.8
+East ``xltP_*`` out                       +283.6     +196.6     +55.3      +38.1      +59.0      +37.5
+East ``xltP_ready`` in                    +274.6     +135.9     +15.8      +18.7      +16.6      +18.1
+East ``mem_req_*`` out                    +364.9     +241.3     +51.7      +41.6      +43.7      +40.9
+East ``mem_req_ready`` in                 +275.9     +154.7     +17.9      +19.3      +18.7      +18.7
+East ``mem_rsp_*`` in                     +392.3     +359.6     +12.8      +17.1      +13.6      +16.5
+East ``mem_rsp_ready`` out                +307.0     +244.9     +62.2      +73.6      +62.9      +73.0
+North ``clk_axi_en`` in                   +352.2     +343.1     +42.8      +46.7      +43.6      +46.1
+North register port in                    +854.5     +855.8     +9.5       +19.4      +7.0       +16.7
+North register port out                   +938.0     +964.9     +53.4      +52.1      +41.7      +40.0
+North ``irq_fault`` out                   +959.1     +935.3     +76.3      +87.5      +67.1      +75.4
+South ``scan_in`` in                      +370.6     +364.2     +13.3      +17.7      +14.0      +17.0
+South ``scan_out`` out                    +426.1     +372.7     +44.2      +42.0      +44.9      +41.4
+South resets, maximum delay               +983.0     +1,073.6   not timed  not timed  not timed  not timed
 ========================================= ========== ========== ========== ========== ========== ==========
 
-The thinnest setup is +128.8 ps at ``mem_req_ready`` and +135.5 ps at
-``xltP_ready``; the thinnest hold is +13.6 ps in function mode and +11.6 ps
-in shift mode, both at a request input. ``make compact-read-views`` finds the
-models within 3 ps of the flat block at the worst pin of every interface,
-but one pin: the hold of ``req3_valid`` reads 3.5 ps (TT) to 6.0 ps (FF)
-below the flat block in both modes, so the models are pessimistic there by
-that much. The cause was not traced.
+The thinnest setup is +135.9 ps at ``xlt2_ready`` and +147.9 ps at
+``req0_valid``; the thinnest hold is +16.8 ps in function mode and +16.1 ps
+in shift mode, both at ``req1_va[35]``. ``make compact-read-views`` finds the
+models within 1.3 ps of the flat block at the worst pin of every interface,
+less the base's three conventions, at every corner in both modes; no pin is
+left more than 3 ps apart. Release 2.3's models read the hold of
+``req3_valid`` 3.5 to 6.0 ps below the flat block; on this layout that pin
+is within the rest.
 
 Hand-off views
 ~~~~~~~~~~~~~~
@@ -552,16 +551,16 @@ translations on eight 256x128 macros, at 850 MHz, in a die of 200.502 x
 260.010 um (52,133 um\ :sup:`2`, aspect 1.297) sized at the specification's
 48%. Software sees no difference but capacity: the register map and VERSION
 are the base's. The derivative has no 1 GHz grade. Its floorplan, from the
-final DEF of run r60, is ``doc/large_tlb_floorplan.png``. From release 2.3
+final DEF of run r67, is ``doc/large_tlb_floorplan.png``. From release 2.3
 each port's cells are held in their own band during global placement, so
 every port's logic lies between its pins.
 
 The derivative departs from the specification's memory list, which fixes
 twelve macros and a 1,024-entry second-level TLB on four 256x128 macros. The
 derivative has sixteen macros and 2,048 entries. Its virus power of
-42.61 mW counts the specification's 2.4 mW for each of the eight 256x128
+42.38 mW counts the specification's 2.4 mW for each of the eight 256x128
 macros, although a lookup or a fill enables only one bank, so the figure is
-conservative. The chip's power budget may take 42.61 mW as an upper bound
+conservative. The chip's power budget may take 42.38 mW as an upper bound
 for the slice at 850 MHz.
 
 Pins
@@ -589,54 +588,52 @@ the base's, with no strap added.
 
 The IR maps are ``doc/large_tlb_ir_map_vdd.png`` and
 ``doc/large_tlb_ir_map_vss.png`` (``make large-ir-map``), from the virus of
-run r62 at 42.61 mW. The worst VDD drop is 2.21% (15.5 mV) at the macro
-clock buffer ``clkbuf_macro_5`` (108.5, 172.5 um), under the macro row near
-its centre, and the worst VSS rise 2.33% (16.3 mV) at a spare flop at
-(169.3, 175.0 um) beside the walk cache, against 1.78% and 1.40% for the base
-at 850 MHz. Both lie within the 2.4% limit, by 0.07% on VSS: with each port
-held in its band the logic under the row is denser than in release 2.2,
-which read 1.76% and 1.35%.
+run r68 at 42.38 mW. The worst VDD drop is 2.21% (15.5 mV) at cell
+``_089495_`` (108.5, 172.5 um), under the macro row near its centre, and the
+worst VSS rise 1.91% (13.4 mV) at ``clkbuf_leaf_140_clk`` (181.1, 175.0 um)
+beside the walk cache, against 1.68% and 1.40% for the base at 850 MHz. Both
+lie within the 2.4% limit.
 
 Port timing
 ~~~~~~~~~~~
 
 The port budgets, their reference at the mean clock arrival and the SDC
 views follow the base's rules above. The table gives the worst port of each
-interface in flat timing of run r60's final database (``make
-large-port-timing``, then ``scripts/port_summary.py``; the derivative's DEF
-is unchanged since), setup at SS and hold at FF, in ps, beside the base at
-850 MHz (run r64):
+interface in flat timing of run r67's final database (``make
+large-port-timing``, then ``scripts/port_summary.py``), setup at SS and hold
+at FF, in ps, beside the base at 850 MHz (run r67):
 
 ========================================= ========== ========== ========== ========== ========== ==========
 Interface                                 Setup,     Setup,     Hold,      Hold,      Hold,      Hold,
                                           base       derivative function,  function,  shift,     shift,
                                                                 base       derivative base       derivative
 ========================================= ========== ========== ========== ========== ========== ==========
-West ``reqP_*`` in                        +240.4     +158.8     +12.9      +9.7       +12.3      +10.0
-West ``reqP_ready`` out                   +293.4     +182.9     +95.2      +100.2     +99.1      +100.3
-West ``retP_*`` out                       +239.1     +167.6     +68.6      +59.6      +68.0      +59.8
-East ``xltP_*`` out                       +252.4     +195.7     +54.3      +48.9      +50.0      +49.0
-East ``xltP_ready`` in                    +207.8     +121.9     +14.6      +15.6      +14.0      +15.8
-East ``mem_req_*`` out                    +298.7     +207.3     +47.0      +48.8      +46.4      +54.1
-East ``mem_req_ready`` in                 +256.8     +128.4     +12.9      +21.5      +12.4      +21.7
-East ``mem_rsp_*`` in                     +385.1     +342.9     +12.8      +11.0      +12.2      +11.2
-East ``mem_rsp_ready`` out                +255.0     +88.8      +61.0      +62.4      +60.4      +67.7
-North ``clk_axi_en`` in                   +349.8     +373.0     +44.5      +50.9      +44.0      +51.1
-North register port in                    +865.5     +834.8     +11.1      +18.1      +7.1       +10.3
-North register port out                   +948.6     +922.4     +50.3      +61.3      +40.7      +56.1
-North ``irq_fault`` out                   +951.8     +889.7     +93.5      +99.8      +83.9      +94.5
-South ``scan_in`` in                      +366.7     +358.9     +13.1      +10.1      +12.6      +10.3
-South ``scan_out`` out                    +314.9     +346.8     +48.0      +46.2      +47.3      +39.8
-South resets, maximum delay               +997.3     +1,083.2   not timed  not timed  not timed  not timed
+West ``reqP_*`` in                        +226.9     +149.4     +12.7      +12.9      +13.5      +12.8
+West ``reqP_ready`` out                   +299.4     +142.2     +83.3      +91.8      +86.1      +91.3
+West ``retP_*`` out                       +279.3     +184.1     +64.8      +56.8      +69.1      +56.4
+East ``xltP_*`` out                       +283.6     +225.1     +55.3      +50.2      +59.0      +49.7
+East ``xltP_ready`` in                    +274.6     +147.3     +15.8      +14.5      +16.6      +14.3
+East ``mem_req_*`` out                    +364.9     +199.2     +51.7      +52.4      +43.7      +52.0
+East ``mem_req_ready`` in                 +275.9     +145.4     +17.9      +18.6      +18.7      +18.4
+East ``mem_rsp_*`` in                     +392.3     +327.9     +12.8      +20.1      +13.6      +20.0
+East ``mem_rsp_ready`` out                +307.0     +198.1     +62.2      +79.8      +62.9      +79.3
+North ``clk_axi_en`` in                   +352.2     +341.6     +42.8      +30.0      +43.6      +29.8
+North register port in                    +854.5     +764.6     +9.5       +36.3      +7.0       +14.8
+North register port out                   +938.0     +954.1     +53.4      +51.2      +41.7      +61.6
+North ``irq_fault`` out                   +959.1     +915.5     +76.3      +109.4     +67.1      +119.7
+South ``scan_in`` in                      +370.6     +358.5     +13.3      +13.9      +14.0      +13.7
+South ``scan_out`` out                    +426.1     +269.5     +44.2      +47.2      +44.9      +46.7
+South resets, maximum delay               +983.0     +982.3     not timed  not timed  not timed  not timed
 ========================================= ========== ========== ========== ========== ========== ==========
 
-The thinnest setup is +88.8 ps at ``mem_rsp_ready`` and +121.9 ps at
-``xltP_ready``. The thinnest hold is +9.7 ps in function mode at a request
-input and +10.0 ps in shift mode. Every figure in the table is positive.
+The thinnest setup is +142.2 ps at ``req0_ready`` and +145.4 ps at
+``mem_req_ready``. The thinnest hold is +12.9 ps in function mode and
++12.8 ps in shift mode, both at ``req1_va[5]``. Every figure in the table is
+positive.
 
 ``make large-read-views`` reads the derivative's models against the flat
 block at every corner in both modes, and no interface has more than 3 ps
-left unexplained at any pin.
+left unexplained at any pin (1.5 ps at most).
 
 Hand-off views
 ~~~~~~~~~~~~~~
