@@ -74,3 +74,4 @@ r64,12_final,0.034,0.000,0.010,,0,18529,products at 7b5d9f9 with the limit stage
 r65,12_final,0.052,0.000,0.007,,0,18529,release run of release 2.3.1: fresh clone of 166c02e; DEFs equal 5e1dfab0 5fe50325 7013a733; base at 850 MHz and 1 GHz and compact SIGNOFF PASS; large-TLB sign-off stopped by the out-of-memory killer; every own check and floorplan check passes (base 47.82%)
 r66,12_final,0.051,0.000,0.006,,0,,large-TLB whole sign-off run again on r65's build after the out-of-memory stop: SIGNOFF PASS with r62's figures (DEF 7013a733 unchanged)
 r67,12_final,0.049,0.000,0.010,,0,18560,revision 1.5 (write_lost and read_lost count parts taken at the edge that sees the core reset) laid out on a new machine: base 35a06847 (47.90%); compact ca6b526e (60.04%); large-TLB 2ef791f6 (47.64%); signoff --only slack and electrical pass on all four; bench case fails on revision 1.4 and passes on 1.5
+r68,12_final,0.054,0.000,0.006,,0,18560,release run of release 2.4: fresh clone of b33ab7e; DEFs equal 35a06847 ca6b526e 2ef791f6; all four configurations SIGNOFF PASS (+53.5 ps at 1 GHz; +229.5/+91.3/+71.6 ps at 850 MHz); every own check and floorplan check passes; make signoff exit 0 in 4534 s
