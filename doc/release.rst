@@ -1,6 +1,122 @@
 Releases
 ========
 
+Release 2.4
+-----------
+
+Release 2.4 of Spindletree-MMU is revision 1.5 of the RTL on every product:
+the base at 850 MHz and at the 1 GHz grade, the compact derivative and the
+large-TLB derivative at 850 MHz. Revision 1.5 mends one fault that the three
+products shared. A register write with one part taken at the first
+``axi_clk`` edge after the core's internal reset asserts must be answered
+with SLVERR and lose its effect (interface specification, section "Core
+reset alone"). In the shortest core reset, with the pin low for three edges
+and edge A + 2 not an ``axi_clk`` edge, that edge is the only ``axi_clk``
+edge inside the internal reset. Revision 1.4 marked a write lost only for
+parts held before that edge, so a write whose other part was taken after
+release was performed and answered OKAY. All three products were laid out
+again from synthesis with the outlines, macro rows, pins, bumps, grid and
+flow of release 2.3.1; no ECO was used. ``VERSION`` reads 0x00010005.
+
+What changes and why
+~~~~~~~~~~~~~~~~~~~~
+
+* Register port (``rtl/mmu_registers.sv``). ``write_lost`` counts the write
+  parts taken at the ``axi_clk`` edge that sees the core reset as well as
+  the parts held before it, and ``read_lost`` does the same for a read
+  address. A write or read with any part taken at the first ``axi_clk`` edge
+  after the core's internal reset asserts is now answered with SLVERR (read
+  data 0) at both phases of ``clk_axi_en`` and has no effect. Revision 1.4
+  already answered a read, or a write with both parts, taken at that edge
+  with SLVERR, because its request reached the core while the core was still
+  in reset; the read side's change makes that hold without relying on it.
+* ``VERSION`` reads 0x00010005. The pins, the fault records and every other
+  register are unchanged.
+* Verification. The testbench's ``reset_core`` test adds the shortest core
+  reset at both ``clk_axi_en`` phases, with a write whose address is taken at
+  that first edge and its data after release, the reverse, and a write with
+  both parts and a read taken at that edge; it checks the response codes,
+  read data 0 and that each write's register keeps its reset value. On the
+  revision 1.4 register file it fails on the two split writes on the phase
+  with A + 2 between ``axi_clk`` edges (``runs/r67_revision_1_5.rst``). The
+  bench's general response check now demands SLVERR for a first part taken
+  at that edge as well.
+
+Release 2.4 is built from commit ``b33ab7e``. Its release run r68 was a
+``make signoff`` from a fresh clone with an empty ``build/``
+(``runs/r68_release.rst``), which exited 0 in 76 minutes. It built the three
+products, found each final DEF equal to its new committed checksum
+(``35a06847...``, ``ca6b526e...``, ``2ef791f6...``; each checksum refuses a
+changed DEF), found both derivatives' abstracts equal to the base's pin by
+pin, checked the IR sources against the final DEFs, and ran the own checks
+and the floorplan check on the three databases, which all pass: the base at
+47.90% of its core, the compact derivative at 60.04% and the large-TLB
+derivative at 47.64%. All four whole sign-offs passed::
+
+    SIGNOFF PASS spindletree_mmu_1ghz: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS spindletree_mmu: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS spindletree_mmu_compact: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS spindletree_mmu_large_tlb: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The pins, abstracts, outlines, bumps and grid are those of release 2.3.1,
+and the views differ from release 2.3.1's only in their figures and
+reference pins (``doc/integration.rst``). ``tb/pending`` is the locked file
+as it stands and lists no item.
+
+Figures
+~~~~~~~
+
+Release 2.4 against release 2.3.1 (runs r65 and r66), from the sign-offs of
+r68 and the own checks of r68:
+
+=========================== ============== ============== ============== ============== ============== ==============
+Figure                      Base 850 MHz   Base 1 GHz     Compact        Large-TLB      Base 1 GHz,    Large-TLB,
+                            2.4            2.4            2.4            2.4            2.3.1          2.3.1
+=========================== ============== ============== ============== ============== ============== ==============
+Setup, function mode, SS    +229.5 ps      +53.5 ps       +91.3 ps       +71.6 ps       +51.8 ps       +50.5 ps
+Hold, FF                    +5.5 ps        +5.5 ps        +7.6 ps        +8.9 ps        +6.9 ps        +6.0 ps
+Max slew, SS                293.2 ps       293.2 ps       289.6 ps       262.4 ps       285.6 ps       met
+Port skew                   20.2 ps        20.2 ps        16.1 ps        32.7 ps        24.8 ps        21.0 ps
+IR VDD, VSS (estimate)      1.68%, 1.40%   1.98%, 1.65%   1.96%, 1.67%   2.21%, 1.91%   2.10%, 1.65%   2.21%, 2.33%
+Virus power (estimate)      32.60 mW       38.34 mW       32.56 mW       42.38 mW       38.24 mW       42.61 mW
+Utilization                 47.90%         same           60.04%         47.64%         47.82%         47.67%
+Placed cells                65,416         same           65,445         66,341         65,746         66,028
+SLVT cells (own check)      2,801 (4.3%)   same           604 (0.9%)     636 (1.0%)     941 (1.4%)     619 (0.9%)
+Mutants                     29/30, 19/20   29/30, 19/20   29/30, 19/20   29/30, 19/20   29/30, 19/20   29/30, 19/20
+=========================== ============== ============== ============== ============== ============== ==============
+
+Release 2.3.1's base read +227.8 ps at 850 MHz and its compact derivative
++80.6 ps, 299.0 ps of slew and IR 1.91% and 1.37%. The new netlist moved
+the base from 47.82% to 47.90% of its core, within the 48% target, with
+2,801 SLVT cells against 941 (4.3% against the 32% limit); the cause of
+that rise was not traced. The workload gives 3.4014 translations per ns at 850 MHz
+and 4.0 at 1 GHz in every window, with hit latencies of 4 and 9, on all four
+configurations.
+
+Open
+~~~~
+
+* The bench's stamps of a transfer run one cycle behind its monitor's edge
+  count, because of the order in which the simulator runs two processes at
+  one clock edge. The new case and the general response check rely on that
+  order in Verilator; another simulator could shift their bounds by one.
+* The register port takes a transfer at the first ``axi_clk`` edge inside a
+  core reset, at A + 2 or A + 3, and answers it with SLVERR, as the
+  interface specification's section "Core reset alone" states; its section
+  "Resets" says more generally that from edge A + 2 nothing is taken on a
+  port whose logic is in reset, and does not name this exception.
+* ``make signoff`` still runs the large-TLB sign-off beside the 1 GHz
+  grade's while the own checks run. In r68 the machine's used memory peaked
+  at 41.9 of 47 GB there and nothing was stopped; in r61 and r65 the
+  out-of-memory killer stopped a sign-off at that point.
+* Release 2.3.1's other open items stand: the fill rule does not compare the
+  frame; mutants 25 and 103 survive; the compact derivative's port 3 logic
+  median lies 5.8 um above its band (the base's four ports now lie in their
+  bands); the large-TLB derivative departs from the memory list; the power
+  and IR figures and the SRAM timing are estimates. The compact derivative's
+  models no longer read ``req3_valid``'s hold below the flat block.
+
+
 Release 2.3.1
 -------------
 

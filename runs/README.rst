@@ -14,11 +14,9 @@ own figures after the edit. The flow's own figures are in the table, and
 the sign-off's figures of a run are in its record.
 
 ``signoff.csv`` holds the figures of the last whole sign-off run of each
-configuration, written by ``signoff run --record``: ``spindletree_mmu`` and
-``spindletree_mmu_1ghz`` from run r44 (the same figures as r37, the two
-grades of release 2.0's one database; r53 read them again);
-``spindletree_mmu_compact``, release 2.1's derivative, from run r44;
-``spindletree_mmu_large_tlb``, release 2.2's derivative, from run r53; ``spindletree_mmu_eco2``, release 1.4's ECO, from run r25; and
+configuration, written by ``signoff run --record``: ``spindletree_mmu``,
+``spindletree_mmu_1ghz``, ``spindletree_mmu_compact`` and
+``spindletree_mmu_large_tlb`` from the release run r68 of release 2.4; ``spindletree_mmu_eco2``, release 1.4's ECO, from run r25; and
 ``spindletree_mmu_eco1``, release 1.2's ECO, from run r21. Both ECO
 configurations retired with the bases that they changed. Each ``.rst`` file records a run that decided
 something.
