@@ -1494,3 +1494,7 @@ The shortest core reset at both  ``tb/spindletree_mmu_tb.sv``, test ``reset_core
 ``clk_axi_en`` phases, with
 writes and a read at that edge
 ================================ ==============================================================
+
+The base's utilization rises from 47.82% to 47.90% on the new netlist,
+within the target, and all four configurations are signed off in the
+release run (run records r67 and r68).
