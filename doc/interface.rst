@@ -715,7 +715,11 @@ Timing of a reset, counted in edges of its own clock (core edges for
   just after edge A + 1. A handshake that was offered before edge A + 1
   completes normally at A or A + 1, and the gated outputs are low from just
   after A + 1. From edge A + 2 nothing is taken on a port whose logic is in
-  reset.
+  reset, with one exception: in a core reset alone the register port's
+  handshake flops, which are in the register-port domain, may still take a
+  transfer at the first ``axi_clk`` edge after the core's internal reset
+  asserts (A + 2 or A + 3), and answer it with SLVERR without effect (see
+  `Core reset alone`_).
 * Let B be the first edge that samples the pin high again. The internal reset
   releases just after edge B + 1, and B + 2 is the first edge at which the
   logic runs.

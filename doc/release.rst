@@ -32,6 +32,12 @@ What changes and why
   in reset; the read side's change makes that hold without relying on it.
 * ``VERSION`` reads 0x00010005. The pins, the fault records and every other
   register are unchanged.
+* Interface specification. The section "Resets" now names the register
+  port's exception to its rule that nothing is taken from edge A + 2 on a
+  port whose logic is in reset: in a core reset alone the register port may
+  take a transfer at the first ``axi_clk`` edge after the internal reset
+  asserts, and answers it with SLVERR, as the section "Core reset alone"
+  states.
 * Verification. The testbench's ``reset_core`` test adds the shortest core
   reset at both ``clk_axi_en`` phases, with a write whose address is taken at
   that first edge and its data after release, the reverse, and a write with
@@ -100,11 +106,6 @@ Open
   count, because of the order in which the simulator runs two processes at
   one clock edge. The new case and the general response check rely on that
   order in Verilator; another simulator could shift their bounds by one.
-* The register port takes a transfer at the first ``axi_clk`` edge inside a
-  core reset, at A + 2 or A + 3, and answers it with SLVERR, as the
-  interface specification's section "Core reset alone" states; its section
-  "Resets" says more generally that from edge A + 2 nothing is taken on a
-  port whose logic is in reset, and does not name this exception.
 * ``make signoff`` still runs the large-TLB sign-off beside the 1 GHz
   grade's while the own checks run. In r68 the machine's used memory peaked
   at 41.9 of 47 GB there and nothing was stopped; in r61 and r65 the
