@@ -94,8 +94,11 @@ Mutants                     29/30, 19/20   29/30, 19/20   29/30, 19/20   29/30, 
 Release 2.3.1's base read +227.8 ps at 850 MHz and its compact derivative
 +80.6 ps, 299.0 ps of slew and IR 1.91% and 1.37%. The new netlist moved
 the base from 47.82% to 47.90% of its core, within the 48% target, with
-2,801 SLVT cells against 941 (4.3% against the 32% limit); the cause of
-that rise was not traced. The workload gives 3.4014 translations per ns at 850 MHz
+2,801 SLVT cells against 941 (4.3% against the 32% limit). They come in at
+global placement (2,797 in its database) and stay through the clock tree
+(2,776) and routing; the derivatives at 850 MHz keep about 600 after the
+tree. Why the new netlist needed more of them at the base's 1 GHz placement
+was not traced. The workload gives 3.4014 translations per ns at 850 MHz
 and 4.0 at 1 GHz in every window, with hit latencies of 4 and 9, on all four
 configurations.
 

@@ -122,7 +122,8 @@ each release changed and left open is in `doc/release.rst`. Open now:
   band and CI checks it.
 - Hold at FF is +5.5 ps at `axi_wdata[4]` in shift mode in the base, and
   +6.7 ps in function mode at a second-level macro's write data; the base's
-  SLVT cells rose from 941 to 2,801 (4.3%), cause not traced.
+  SLVT cells rose from 941 to 2,801 (4.3%), set at global placement; why
+  the new netlist needed them there was not traced.
 - Model and bench gaps and every estimate are listed in `doc/release.rst`.
 
 ## Building
