@@ -99,4 +99,6 @@ CI
 --
 
 ``.ci/run`` from a fresh clone of ``1a3162b`` with an empty ``HOME`` passed
-in 614 s after r68 ended (``ci: 613 s in all, exit 0``).
+in 614 s after r68 ended (``ci: 613 s in all, exit 0``), and again from a
+fresh clone of ``875673b``, the last commit with the records and documents,
+in 707 s (``ci: 707 s in all, exit 0``).
